@@ -4,7 +4,9 @@
 // readback word is compared with the model.
 `timescale 1ps/1ps
 
-module tb_top;
+module tb_top #(
+  parameter int FOLD = 3
+);
 
   localparam int ENC_HALF = 12500;
   localparam int DEPTH    = 8192;
@@ -32,7 +34,7 @@ module tb_top;
   // power-on reset: an edge at 1 ps so every asynchronous reset takes effect
   initial #1 rst_n = 1'b0;
 
-  rx_top dut (
+  rx_top #(.FOLD(FOLD)) dut (
     .enc_clk, .rst_n,
     .adc_dco, .adc_fco, .adc_data, .adc_sclk, .adc_sdio, .adc_csb_n, .adc_pdwn,
     .line_sync, .frame_sync,
@@ -221,6 +223,10 @@ module tb_top;
       for (int c = 0; c < 32; c++) ideal_sample[c] = get_sample(c, longint'(dut.slot_count) + ideal_offset + 1);
   end
 
+  // case commands of the link and control suites
+`include "link_cases.svh"
+`include "ctrl_cases.svh"
+
 `ifdef PROBE_TRAIN
 `include "probe_train.svh"
 `endif
@@ -329,7 +335,13 @@ module tb_top;
           if (c == 0) compare_file(words, {vectors, "/", file}, 2 * b, d, file);
         end
         "end": break;
-        default: $fatal(1, "plan: unknown command %s", command);
+        default: begin
+          bit handled;
+          handled = 1'b0;
+          link_command(command, fd, handled);
+          if (!handled) ctrl_command(command, fd, handled);
+          if (!handled) $fatal(1, "plan: unknown command %s", command);
+        end
       endcase
     end
 
