@@ -88,8 +88,10 @@ multiplier j (0 to 12/F - 1) takes tap i = jF + p, so it adds the pair
 takes taps 0, 1, 2 and multiplier 3 takes taps 9, 10, 11. The 36-bit products
 go through a pipelined adder tree into a 40-bit accumulator that restarts in
 phase 0. Rounding by 17 bits and saturation to 18 take two more register
-stages. The bandpass output for sample n is valid F + 5 + ceil(log2(12/F))
-cycles after the sample, which is 10 cycles at both folds.
+stages. The stage registers its input once, and each group of four taps
+takes its own copy of the shift and clear, so no enable net spans the chain.
+The bandpass output for sample n is valid F + 6 + ceil(log2(12/F)) cycles
+after the sample, which is 11 cycles at both folds.
 
 Demodulation
 ^^^^^^^^^^^^
@@ -133,8 +135,12 @@ first PHI samples therefore close a point before point 0, which is computed
 and not sent. After the last sample the stage inserts 3 - s empty slots,
 every F cycles, that shift in zeros. No tap reads them, and the last of them
 closes point N/4 - 1. This assumes N is a multiple of 4, as the product
-setting N = 4,096 is. Point m is valid F + 5 + ceil(log2(6/F)) = 9 cycles
-(both folds) after the sample or empty slot that closes it.
+setting N = 4,096 is. As in the bandpass, the input is registered once and
+each pair of taps takes its own copy of the history's load and clear, which
+are registered from their next-cycle values (a simulation check compares
+every copy with the stage's own enable in every cycle). Point m is valid
+F + 6 + ceil(log2(6/F)) = 10 cycles (both folds) after the sample or empty
+slot that closes it.
 
 Envelope
 ^^^^^^^^
@@ -179,19 +185,19 @@ Latency
 =====================  ============================  ============================
 Stage                  F = 3 (cycles)                F = 2 (cycles)
 =====================  ============================  ============================
-Bandpass               10                            10
+Bandpass               11                            11
 Demodulation           6                             6
-Low-pass, decimation   9 after the closing slot      9 after the closing slot
+Low-pass, decimation   10 after the closing slot     10 after the closing slot
 Envelope               26                            30
 Log compression        13                            13
 =====================  ============================  ============================
 
-So I/Q point m is valid 25 cycles after the chain accepts sample
+So I/Q point m is valid 27 cycles after the chain accepts sample
 4m + PHI + 3 (or after the empty slot that takes its place), and pixel m is
 valid 39 (F = 3) or 43 (F = 2) cycles after I/Q point m. From the cycle of
-``in_last`` to the cycle of ``pix_last`` this gives 64 + 3 PHI cycles at
-F = 3 (22 to 25 slots) and 68 + 2 PHI cycles at F = 2 (34 to 37 slots). The
-specification allows P = 96 slots, so at least 59 slots remain. The smoke
+``in_last`` to the cycle of ``pix_last`` this gives 66 + 3 PHI cycles at
+F = 3 (22 to 25 slots) and 70 + 2 PHI cycles at F = 2 (35 to 38 slots). The
+specification allows P = 96 slots, so at least 58 slots remain. The smoke
 testbench measures these figures for every phase at both folds.
 
 Reset

@@ -45,14 +45,56 @@ module chain_bandpass
   always_ff @(posedge clk)
     if (coef_we && coef_addr < 4'(HALF)) coef[coef_addr] <= coef_data;
 
+  // Input stage. The history's shift and clear drive over 400 flip-flops,
+  // so each group of taps gets its own kept copy of them; one net from the
+  // beamformer spread across the chain's columns and missed clk_dp.
+  localparam int GROUP  = 4;
+  localparam int GROUPS = TAPS / GROUP;
+
+  logic                     valid_q;
+  logic                     first_q;
+  logic                     last_q;
+  logic signed [BEAM_W-1:0] data_q;
+  logic [GROUPS-1:0]        shift_copy;
+  logic [GROUPS-1:0]        clear_copy;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      valid_q <= 1'b0;
+      first_q <= 1'b0;
+      last_q  <= 1'b0;
+    end else begin
+      valid_q <= in_valid;
+      first_q <= in_first;
+      last_q  <= in_last;
+    end
+
+  always_ff @(posedge clk) data_q <= in_data;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_hist_ctl
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        shift_copy[g] <= 1'b0;
+        clear_copy[g] <= 1'b0;
+      end else begin
+        shift_copy[g] <= in_valid;
+        clear_copy[g] <= in_valid && in_first;
+      end
+  end
+
   // sample history
   logic signed [BEAM_W-1:0] hist [TAPS];
 
-  always_ff @(posedge clk)
-    if (in_valid) begin
-      hist[0] <= in_data;
-      for (int k = 1; k < TAPS; k++) hist[k] <= in_first ? '0 : hist[k-1];
+  for (genvar k = 0; k < TAPS; k++) begin : g_hist
+    if (k == 0) begin : g_head
+      always_ff @(posedge clk)
+        if (shift_copy[0]) hist[0] <= data_q;
+    end else begin : g_tail
+      always_ff @(posedge clk)
+        if (shift_copy[k / GROUP]) hist[k] <= clear_copy[k / GROUP] ? '0 : hist[k-1];
     end
+  end
 
   // compute cycles
   logic               active;
@@ -66,11 +108,11 @@ module chain_bandpass
       phase      <= '0;
       slot_first <= 1'b0;
       slot_last  <= 1'b0;
-    end else if (in_valid) begin
+    end else if (valid_q) begin
       active     <= 1'b1;
       phase      <= '0;
-      slot_first <= in_first;
-      slot_last  <= in_last;
+      slot_first <= first_q;
+      slot_last  <= last_q;
     end else if (active) begin
       active <= phase != PHASE_W'(FOLD - 1);
       phase  <= phase + 1'b1;

@@ -43,6 +43,34 @@ module chain_lowpass
     $error("chain_lowpass supports FOLD 2 and 3");
   end
 
+  // Input stage. The history's load enable and clear drive over 800
+  // flip-flops, so each group of taps gets its own kept copy, registered
+  // from the next-cycle values of arrive and of the line clear.
+  localparam int GROUP  = 2;
+  localparam int GROUPS = TAPS / GROUP;
+
+  logic                     valid_q;
+  logic                     first_q;
+  logic                     last_q;
+  logic signed [FILT_W-1:0] i_q;
+  logic signed [FILT_W-1:0] q_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      valid_q <= 1'b0;
+      first_q <= 1'b0;
+      last_q  <= 1'b0;
+    end else begin
+      valid_q <= in_valid;
+      first_q <= in_first;
+      last_q  <= in_last;
+    end
+
+  always_ff @(posedge clk) begin
+    i_q <= in_i;
+    q_q <= in_q;
+  end
+
   // slot pacing and end-of-line flush
   logic               active;
   logic [PHASE_W-1:0] phase;
@@ -55,11 +83,27 @@ module chain_lowpass
   logic               final_slot;
   logic               fresh;
   logic [1:0]         flush_left;
+  logic [1:0]         flush_left_next;
   logic [GAP_W-1:0]   gap;
+  logic [GAP_W-1:0]   gap_next;
+  logic               arrive_next;
 
-  assign flush_tick = !in_valid && flush_left != '0 && gap == GAP_W'(FOLD - 1);
-  assign arrive     = in_valid || flush_tick;
-  assign next_slot  = (in_valid && in_first) ? -decim_phase : slot + 1'b1;
+  assign flush_tick = !valid_q && flush_left != '0 && gap == GAP_W'(FOLD - 1);
+  assign arrive     = valid_q || flush_tick;
+  assign next_slot  = (valid_q && first_q) ? -decim_phase : slot + 1'b1;
+
+  always_comb begin
+    if (valid_q && last_q) flush_left_next = ~next_slot;
+    else if (valid_q)      flush_left_next = '0;
+    else if (flush_tick)   flush_left_next = flush_left - 1'b1;
+    else                   flush_left_next = flush_left;
+
+    if (arrive)                          gap_next = '0;
+    else if (gap != GAP_W'(FOLD - 1))    gap_next = gap + 1'b1;
+    else                                 gap_next = gap;
+
+    arrive_next = in_valid || (flush_left_next != '0 && gap_next == GAP_W'(FOLD - 1));
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -70,46 +114,64 @@ module chain_lowpass
       flush_left <= '0;
       gap        <= '0;
     end else begin
-      if (arrive) begin
-        slot <= next_slot;
-        gap  <= '0;
-      end else if (gap != GAP_W'(FOLD - 1)) begin
-        gap <= gap + 1'b1;
-      end
+      flush_left <= flush_left_next;
+      gap        <= gap_next;
+      if (arrive) slot <= next_slot;
 
       // With a non-zero phase the first samples of a line end an output
       // before point 0, which is computed but not sent.
-      if (in_valid && in_first)        skip <= decim_phase != '0;
+      if (valid_q && first_q)          skip <= decim_phase != '0;
       else if (arrive && slot == 2'd3) skip <= 1'b0;
 
-      if (in_valid && in_first)              fresh <= 1'b1;
+      if (valid_q && first_q)                fresh <= 1'b1;
       else if (active && close_now && !skip) fresh <= 1'b0;
 
-      if (in_valid && in_last) begin
-        flush_left <= ~next_slot;
-        final_slot <= next_slot == 2'd3;
-      end else if (in_valid) begin
-        flush_left <= '0;
-        final_slot <= 1'b0;
-      end else if (flush_tick) begin
-        flush_left <= flush_left - 1'b1;
-        final_slot <= flush_left == 2'd1;
-      end
+      if (valid_q && last_q)  final_slot <= next_slot == 2'd3;
+      else if (valid_q)       final_slot <= 1'b0;
+      else if (flush_tick)    final_slot <= flush_left == 2'd1;
     end
+
+  // history load and clear, one kept copy per group
+  logic [GROUPS-1:0] load_copy;
+  logic [GROUPS-1:0] clear_copy;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_hist_ctl
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        load_copy[g]  <= 1'b0;
+        clear_copy[g] <= 1'b0;
+      end else begin
+        load_copy[g]  <= arrive_next;
+        clear_copy[g] <= in_valid && in_first;
+      end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (load_copy != {GROUPS{arrive}} || clear_copy != {GROUPS{valid_q && first_q}})
+      $error("chain_lowpass: history enable copy differs from arrive");
+`endif
 
   // sample history, zeros shifted in by the flush
   logic signed [FILT_W-1:0] hist_i [TAPS];
   logic signed [FILT_W-1:0] hist_q [TAPS];
 
-  always_ff @(posedge clk)
-    if (arrive) begin
-      hist_i[0] <= in_valid ? in_i : '0;
-      hist_q[0] <= in_valid ? in_q : '0;
-      for (int k = 1; k < TAPS; k++) begin
-        hist_i[k] <= (in_valid && in_first) ? '0 : hist_i[k-1];
-        hist_q[k] <= (in_valid && in_first) ? '0 : hist_q[k-1];
-      end
+  for (genvar k = 0; k < TAPS; k++) begin : g_hist
+    if (k == 0) begin : g_head
+      always_ff @(posedge clk)
+        if (load_copy[0]) begin
+          hist_i[0] <= valid_q ? i_q : '0;
+          hist_q[0] <= valid_q ? q_q : '0;
+        end
+    end else begin : g_tail
+      always_ff @(posedge clk)
+        if (load_copy[k / GROUP]) begin
+          hist_i[k] <= clear_copy[k / GROUP] ? '0 : hist_i[k-1];
+          hist_q[k] <= clear_copy[k / GROUP] ? '0 : hist_q[k-1];
+        end
     end
+  end
 
   // compute cycles
   assign close_now = slot == 2'd3 && phase == PHASE_W'(FOLD - 1);

@@ -12,7 +12,7 @@ module tb_chain_full
   localparam int MAX_LOADS  = NUM_BEAMS * (NUM_CH * KNOTS + 1024 + 12 + 512 + 512 + 24);
 
   // latencies of the chain chapter
-  localparam int IQ_LATENCY  = 25;
+  localparam int IQ_LATENCY  = 27;
   localparam int PIX_LATENCY = FOLD == 3 ? 39 : 43;
 
   logic clk = 1'b0;

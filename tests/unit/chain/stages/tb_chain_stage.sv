@@ -74,7 +74,7 @@ module tb_chain_stage #(
 
   // Fixed latency of each stage in cycles, from the input that completes an
   // output (or the empty slot after the last input that stands for it).
-  localparam int LATENCY = STAGE == 0 ? 10 : STAGE == 1 ? 6 : STAGE == 2 ? 9 :
+  localparam int LATENCY = STAGE == 0 ? 11 : STAGE == 1 ? 6 : STAGE == 2 ? 10 :
                            STAGE == 3 ? (FOLD == 3 ? 26 : 30) : 13;
 
   // expected outputs of the line in flight
