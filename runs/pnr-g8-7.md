@@ -7,7 +7,7 @@ column band of the top 30 rows, beside multiplier row 10. `PNR_EXPLORE=1
 scripts/pnr.sh 8 1` and `8 2` side by side, 1,364 s and 1,454 s on a loaded
 machine. Both pack a bitstream and `scripts/crossings.py` passes on both (35
 groups, none unknown, none over its bound). Seed 3 was started with them and
-had not finished when this record was written.
+stopped unfinished after 39 CPU minutes, when the next netlist was ready.
 
 ![placement, seed 1](img/pnr-g8-7.png)
 
