@@ -1,0 +1,71 @@
+#!/bin/bash
+# Hold and I/O register checks on small routed designs, each shown passing on a
+# clean design and failing on a planted fault.
+set -u
+cd "$(dirname "$0")/../.."
+out=${BUILD_DIR:-build}/hold
+mkdir -p "$out"
+passed=0
+failed=0
+
+# expect pass|fail NAME PATTERN COMMAND...: exit status, and PATTERN in the output
+expect() {
+  local want=$1 name=$2 pattern=$3
+  shift 3
+  "$@" > "$out/$name.log" 2>&1
+  local rc=$?
+  local ok=0
+  { [ "$want" = pass ] && [ $rc -eq 0 ]; } || { [ "$want" = fail ] && [ $rc -eq 1 ]; } || ok=1
+  if [ $ok -eq 0 ] && [ -n "$pattern" ] && ! grep -qE -- "$pattern" "$out/$name.log"; then
+    ok=1
+  fi
+  if [ $ok -eq 0 ]; then
+    echo "ok      $name"; passed=$((passed + 1))
+  else
+    echo "FAILED  $name (exit $rc, see $out/$name.log)"; failed=$((failed + 1))
+  fi
+}
+
+# builds, four at a time; nextpnr exits non-zero on hold_skew, which is the point
+for design in hold_clean hold_skew hold_pll; do
+  tests/hold/run.sh $design "$out/$design" > "$out/build_$design.log" 2>&1 &
+done
+tests/hold/run_io.sh bridge "$out/io_bridge" > "$out/build_io_bridge.log" 2>&1 &
+wait
+for variant in proof fabric; do
+  tests/hold/run_io.sh $variant "$out/io_$variant" > "$out/build_io_$variant.log" 2>&1 &
+done
+wait
+for design in hold_clean hold_skew hold_pll io_bridge io_proof io_fabric; do
+  [ -s "$out/$design/routed.json" ] || { echo "FAILED  build of $design"; failed=$((failed + 1)); }
+done
+
+# nextpnr flags the path out of the late clock, which is safe, and misses the one into it
+expect pass engine_skew_safe_path 'Hold/min time violation for path .posedge clk_late' grep "Hold/min time violation" "$out/hold_skew/pnr.log"
+expect fail engine_skew_missed '' grep -q "Hold/min time violation for path 'posedge clk.TRELLIS_IO_IN' -> 'posedge clk_late'" "$out/hold_skew/pnr.log"
+expect fail engine_pll_silent '' grep -q "Hold/min time" "$out/hold_pll/pnr.log"
+
+expect pass hold_clean 'hold_report: ok' python3 scripts/hold_report.py "$out/hold_clean"
+expect pass hold_pll 'clk_op +clk_os +one PLL' python3 scripts/hold_report.py "$out/hold_pll"
+expect fail hold_skew 'launch_TRELLIS_FF_Q -> capture_TRELLIS_FF_Q/M .* VIOLATED' python3 scripts/hold_report.py "$out/hold_skew"
+# one flip-flop on PLL A's 80 MHz output is left on fabric clock routing, 5 ns late
+expect fail hold_io_fabric_clock 'clk_link +clk_dp80 +one PLL .* VIOLATED' python3 scripts/hold_report.py "$out/io_bridge"
+
+expect pass io_bridge 'io_placement: ok' python3 scripts/io_placement.py "$out/io_bridge"
+expect fail io_proof 'general routing, no clock tree.*|NOT MET' python3 scripts/io_placement.py "$out/io_proof"
+expect fail io_fabric 'usb_wr_n: output register in the fabric' python3 scripts/io_placement.py "$out/io_fabric"
+
+# bad inputs: an edited routed netlist, a damaged SDF, a folder without a run
+rm -rf "$out/bad_mode" "$out/bad_sdf" "$out/empty"
+mkdir -p "$out/bad_mode" "$out/bad_sdf" "$out/empty"
+cp "$out/io_bridge/"{pnr.log,report.json,summary.txt} "$out/bad_mode/"
+sed '0,/"MODE": "IREG_OREG"/s//"MODE": "IREG_XREG"/' "$out/io_bridge/routed.json" > "$out/bad_mode/routed.json"
+expect fail io_bad_mode 'unparsed I/O logic mode' python3 scripts/io_placement.py "$out/bad_mode"
+cp "$out/hold_clean/"{pnr.log,report.json,summary.txt,routed.json,routed.sdf} "$out/bad_sdf/"
+sed -i 's/(IOPATH CLK Q/(IOPATH CLK Q Q/' "$out/bad_sdf/routed.sdf"
+expect fail hold_bad_sdf 'unparsed line' python3 scripts/hold_report.py "$out/bad_sdf"
+expect fail hold_empty 'missing' python3 scripts/hold_report.py "$out/empty"
+expect fail io_empty 'missing' python3 scripts/io_placement.py "$out/empty"
+
+echo "hold checks: $passed passed, $failed failed"
+[ $failed -eq 0 ]
