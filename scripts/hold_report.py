@@ -113,6 +113,7 @@ class Timing:
         for entry in self.checks:
             clock_pins[entry[0]].add(entry[2])
             self.checks_by_instance[entry[0]].append(entry)
+        self.clock_pins = clock_pins
         self.launches = []
         self.comb_arcs = []
         for instance, source, sink, low, high in self.cell_arcs:
@@ -222,8 +223,8 @@ class Timing:
                     continue
                 match = check.match(line)
                 if match:
-                    hold = float(match.group(10)) / 1000
-                    self.checks.append((current, match.group(2), match.group(4), match.group(3), hold))
+                    setup, hold = float(match.group(7)) / 1000, float(match.group(10)) / 1000
+                    self.checks.append((current, match.group(2), match.group(4), match.group(3), hold, setup))
                     continue
                 match = celltype.match(line)
                 if match:
@@ -434,7 +435,7 @@ def analyse(grade, netlist, timing, report):
     groups = {}
     skipped = collections.Counter()
     seen = set()
-    for instance, data_pin, clock_pin, edge, hold in timing.checks:
+    for instance, data_pin, clock_pin, edge, hold, setup in timing.checks:
         if (instance, data_pin) in seen:
             continue
         seen.add((instance, data_pin))
@@ -480,12 +481,32 @@ def analyse(grade, netlist, timing, report):
                 entry["slack"] = slack
                 shown = "/".join(start) if launch_edge == "sampled" else start[0]
                 entry["path"] = (shown, f"{instance}/{data_pin}", value, capture_high, hold)
+    # A PLL output sampled as data is timed by nothing else, so its setup to
+    # the capture edge is bounded here too.
     sampled = []
-    check_pins = {timing.node_index.get((entry[0], entry[1])) for entry in timing.checks}
+    check_at = {(entry[0], entry[1]): entry for entry in timing.checks}
     for source, sink, low, high in timing.net_arcs:
         instance, pin = timing.nodes[source]
-        if timing.cell_type.get(instance) == "EHXPLLL" and pin in PLL_OUTPUTS and sink in check_pins:
-            sampled.append((clocks[source]["name"], "/".join(timing.nodes[sink]), low, high))
+        if not (timing.cell_type.get(instance) == "EHXPLLL" and pin in PLL_OUTPUTS):
+            continue
+        entry = check_at.get(timing.nodes[sink])
+        if entry is None:
+            sink_instance, sink_pin = timing.nodes[sink]
+            clock_input = (sink_pin in timing.clock_pins[sink_instance] or sink_pin in REGISTER_CLOCK_PINS
+                           or timing.cell_type.get(sink_instance) in ("DCCA", "EHXPLLL", "CLKDIVF", "ECLKSYNCB"))
+            if not clock_input:
+                sampled.append((clocks[source]["name"], "/".join(timing.nodes[sink]), low, high, None))
+            continue
+        capture_root, capture_low, capture_high = clock_of(entry[0], entry[2])
+        launch, capture = clocks[source], clocks[capture_root]
+        if capture["group"] != launch["group"]:
+            sampled.append((launch["name"], "/".join(timing.nodes[sink]), low, high, None))
+            continue
+        period, phase = edge_time(capture, entry[3])
+        cycles = (launch["phase"] - phase) // period + 1
+        window = phase + cycles * period - launch["phase"]
+        slack = float(window) + capture_low - (high + entry[5]) - SKEW_TWO_OUTPUTS
+        sampled.append((launch["name"], "/".join(timing.nodes[sink]), low, high, slack))
     return groups, skipped, fabric_clocks, clocks, sampled
 
 
@@ -511,7 +532,7 @@ def iologic_mode(cell, pin):
 
 
 def register_edge(timing, instance, clock_pin):
-    for check_instance, data_pin, pin, edge, hold in timing.checks_by_instance.get(instance, ()):
+    for check_instance, data_pin, pin, edge, hold, setup in timing.checks_by_instance.get(instance, ()):
         if pin == clock_pin:
             return edge
     return "posedge"
@@ -636,13 +657,20 @@ def main():
         print(f"not checked here: {count} register inputs {reason}")
     for name in sorted(fabric_clocks):
         print(f"clock through fabric logic: {name}")
-    for name, pin, low, high in sampled:
-        print(f"PLL output sampled as data: {name} reaches {pin} in {low:.3f} to {high:.3f} ns")
+    for name, pin, low, high, slack in sampled:
+        if slack is None:
+            failed += 1
+            print(f"PLL output {name} reaches {pin}, which no check bounds  NOT BOUNDED")
+            continue
+        bad = slack < 0
+        failed += bad
+        print(f"PLL output sampled as data: {name} reaches {pin} in {low:.3f} to {high:.3f} ns, "
+              f"setup slack to its capture edge {slack:.3f} ns{'  VIOLATED' if bad else ''}")
     total = failed + (1 if reported else 0)
     if reported:
         print("hold_report: FAIL, nextpnr reports hold violations")
     if failed:
-        print(f"hold_report: FAIL, {failed} clock pairs with negative hold slack")
+        print(f"hold_report: FAIL, {failed} clock pairs or sampled clocks with negative slack")
     if not total:
         print(f"hold_report: ok, {sum(e['count'] for e in groups.values())} register inputs in "
               f"{len(groups)} clock pairs")

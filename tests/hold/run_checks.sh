@@ -55,6 +55,10 @@ expect pass io_bridge 'io_placement: ok' python3 scripts/io_placement.py "$out/i
 expect fail io_proof 'general routing, no clock tree.*|NOT MET' python3 scripts/io_placement.py "$out/io_proof"
 expect fail io_fabric 'usb_wr_n: output register in the fabric' python3 scripts/io_placement.py "$out/io_fabric"
 
+# the bridge budget at the phase the fixed variant uses, and at a phase that breaks it
+expect pass bridge_budget_ahead 'budget: ok$' python3 tests/pins/budget.py --bridge-phase -1.25
+expect fail bridge_budget_late 'negative margin, Bridge.*output setup' python3 tests/pins/budget.py --bridge-phase 3
+
 # bad inputs: an edited routed netlist, a damaged SDF, a folder without a run
 rm -rf "$out/bad_mode" "$out/bad_sdf" "$out/empty"
 mkdir -p "$out/bad_mode" "$out/bad_sdf" "$out/empty"
