@@ -655,6 +655,8 @@ def main():
     print()
     for reason, count in sorted(skipped.items()):
         print(f"not checked here: {count} register inputs {reason}")
+    print("not checked here: clock tree skew, which nextpnr takes as zero; the assumed figures stand in")
+    print("not checked here: asynchronous assertion of the domain resets")
     for name in sorted(fabric_clocks):
         print(f"clock through fabric logic: {name}")
     for name, pin, low, high, slack in sampled:
@@ -670,7 +672,7 @@ def main():
     if reported:
         print("hold_report: FAIL, nextpnr reports hold violations")
     if failed:
-        print(f"hold_report: FAIL, {failed} clock pairs or sampled clocks with negative slack")
+        print(f"hold_report: FAIL, negative slack in {failed} clock pairs or sampled clocks")
     if not total:
         print(f"hold_report: ok, {sum(e['count'] for e in groups.values())} register inputs in "
               f"{len(groups)} clock pairs")

@@ -30,6 +30,12 @@ PINS = [
     ("adc_fco", 4, ("ddr input",), None),
 ]
 INTERFACE = {"sram": "SRAM", "usb": "bridge", "adc": "converters"}
+UNCHECKED = [
+    "SRAM margins, which tests/pins/budget.py gives from the plan (register sites and clocks are checked)",
+    "bridge bus turnaround through the tristate registers",
+    "clock tree delays and skew, which nextpnr takes as zero; the assumed figures stand in",
+    "pad buffer delays, which are not in nextpnr's SDF; the database figures stand in",
+]
 IOLOGIC_MODES = ("IREG_OREG", "IDDRXN", "IDDRX1_ODDRX1")
 
 
@@ -418,6 +424,9 @@ def main():
     print(f"(static spread in the eye rows: {max(spread, budget.ASSUMED['eclk_skew']):.3f} ns, routed "
           f"{spread:.3f} ns against {budget.ASSUMED['eclk_skew']} ns assumed)")
 
+    print()
+    for line in UNCHECKED:
+        print(f"not checked here: {line}")
     print(f"\nio_placement: {'FAIL' if failed else 'ok'}" + (f", {failed} problems" if failed else ""))
     return 1 if failed else 0
 
