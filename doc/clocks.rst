@@ -259,3 +259,93 @@ The SRAM pin registers are never reset, so a write in flight completes
 
 The pin plan puts ``rst_n`` on ``AD3``, which has no I/O register. It needs
 none, because ``reset_sync`` takes it asynchronously.
+
+Hold
+====
+
+Every register path of the receive image runs within one primary clock,
+within one edge clock, or between two outputs of one PLL, so hold comes down
+to three terms: the shortest routed path, the skew of the clock trees, and
+the relation between the launch and capture edges. nextpnr-ecp5 covers the
+first term only, within one clock, and the release flow therefore runs
+``scripts/hold_report.py`` on every routed run.
+
+What nextpnr checks
+-------------------
+
+Its timing engine has a min-delay check and prints ``N Hold/min time
+violations`` when N is above zero. It checks a path only within one clock or
+between two clocks with a single combinational driver in common, and it
+takes primary and edge clock trees as ideal. Two outputs of one PLL are
+unrelated to it, pins are asynchronous end points, and for a clock derived
+through LUTs it counts the LUT delays without their routing and with the
+wrong sign. With ideal trees no path within one primary clock can fail,
+because the shortest clock-to-out (0.33 ns at grade 8) exceeds the longest
+hold time (0.28 ns). A small design with a late capture clock shows all of
+this (``tests/hold/hold_skew.sv``, ``runs/hold-check-1.md``): nextpnr flags
+the safe path out of the late clock and misses the one into it.
+
+How we check it
+---------------
+
+``hold_report.py`` loads the routed netlist back into nextpnr with nothing
+to pack, place or route, writes an SDF and times every register input from
+its minimum delays. It takes the phase of every PLL output from the routed
+PLL parameters, with the phase counted as in PLL settings above, and the I/O
+register figures from the Trellis database, since nextpnr writes a flat
+0.5 ns for those. A path meets hold when::
+
+    offset + launch clock delay + clock-to-out + data path
+        >= capture clock delay + hold time + assumed skew
+
+with minimum delays on the left and maximum delays on the right. The offset
+is the launch edge less the capture edge that must not see the new data,
+which is the first capture edge after the launch edge less one capture
+period. Where launch and capture share part of a clock route, its spread is
+counted once. Any hold line from nextpnr fails the check too.
+
+=======================================  ==========  =================================================
+Launch, capture                          Offset, ns  Reason
+=======================================  ==========  =================================================
+any clock, the same clock and edge       0           the capture edge is the launch edge
+``clk_sram``, falling ``clk_sram``       3.750       half a period
+falling ``clk_sram``, ``clk_sram_cap``   3.281       ``clk_sram_cap`` rises 0.469 ns after ``clk_sram``
+``clk_sram_cap``, ``clk_sram``           0.469       the same phase step, the other way
+``clk_link_q``, ``clk_dp`` (grade 8)     2.083       ``clk_link_q`` trails by one VCO period
+falling ``clk_link_q``, ``clk_link_q``   4.167       half a period
+``enc_ref`` as data, ``clk_dp``          4.167       rising edge only, see below
+``clk_sram``, ``clk_ctrl`` and back      0           the edges meet every 60 ns
+``clk_link``, ``clk_dp`` (grade 7)       0           the 80 MHz edge meets a link edge every 25 ns
+=======================================  ==========  =================================================
+
+nextpnr models no clock tree delay, so the skew is assumed: 0.2 ns between
+two sinks of one primary clock (the figure of the pin and bank plan for I/O
+cells of one edge) and 0.4 ns between sinks of two outputs of one PLL, which
+adds 0.2 ns between the outputs. A path from one PLL output into a
+synchronizer or handshake register of another, recognized by the names of
+the crossing check, is reported but does not fail, because missing hold
+there costs at most one synchronizer cycle.
+
+``enc_ref`` is sampled as data by ``slot_timer``, which looks for rising
+edges only, because the falling edge of the 40 MHz reference lands on a
+``clk_link`` edge. No other check times this net, since nextpnr leaves it
+out of its report, so ``hold_report.py`` also checks its setup to the link
+edge 4.17 ns after the reference edge, with the same 0.4 ns skew.
+
+Not covered here: paths between clocks from different sources, which the
+crossing check bounds, paths from and to pins, which ``io_placement.py``
+holds against the interface budgets of the pin and bank plan, and the
+asynchronous assertion of the domain resets.
+
+Results
+-------
+
+On run j (``runs/hold-check-1.md``) hold is met on both seeds. The smallest
+slack within one clock is 0.117 ns (``clk_dp``, a line buffer address), and
+between two outputs of one PLL 0.774 ns (read data from ``clk_sram_cap``).
+Seed 3 fails the ``enc_ref`` setup by 0.864 ns: the reference takes 4.39 to
+4.78 ns to reach its synchronizer, longer than the 4.17 ns before the link
+edge, so the slot grid comes out one link cycle later than on seed 2
+(3.03 to 3.31 ns). Both seeds put PLL A on the lower-left PLL site, where
+``enc_clk`` comes over 3.9 to 4.3 ns of fabric, and PLL B on the upper-left
+one, the other way round from the PLL settings above.

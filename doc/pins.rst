@@ -160,7 +160,7 @@ SRAM clock to output, output hold (tCO, tDOH)                        3.5, 1.5 (A
 SRAM clock to high-Z, to low-Z (tCHZ max, tCLZ min)                  3.5, 1.5 (A)
 bridge output valid after its clock                                  1.0 to 7.0 (A)
 bridge input setup, hold                                             1.0, 0 (A)
-PLL C error, I/O cell clock against the ``usb_clk`` pin              0.5 either way (A)
+PLL C error and tree skew, I/O cells against the fed-back clock      0.5 either way (A)
 primary clock tree from a PCLK pin, no PLL                           2.5 to 5.7 (A)
 transmit controller, sync after its encode edge                      1.0 to 6.0 (A)
 sync flight                                                          up to 1.0 (A)
@@ -231,29 +231,55 @@ Bridge at 100 MHz
 -----------------
 
 The bridge launches its outputs on its clock and samples ours on the same
-edge. PLL C aligns the clock at our I/O cells with the ``usb_clk`` pin, within
-the assumed 0.5 ns, and the bottom-edge pins add the top-to-bottom skew. All
-37 signal pins are registered in their I/O cells, the tristate enables of the
-32 data pins included.
+edge. All 37 signal pins are registered in their I/O cells, the tristate
+enables of the 32 data pins included. PLL C's phase detector compares its
+CLKI input with the fed-back clock, so the loop lines the edge at our I/O
+cells up with the edge at CLKI, not with the ``usb_clk`` pin. That edge trails
+the pin by the input buffer (0.92 to 0.97 ns at speed 8) and the dedicated
+route to the PLL (0.25 ns), and the loop holds it there within the assumed
+0.5 ns of PLL error and tree skew, provided the feedback runs through the
+clock tree of the I/O cells. The bottom-edge pins add the top-to-bottom skew.
 
-========================================  ==========  ==========
-Margin                                       grade 8     grade 7
-========================================  ==========  ==========
-input setup, top                                0.91        0.77
-input hold, top                                 0.86        0.87
-output setup, top                               4.29        3.96
-output hold, top                                2.74        2.91
-input setup, bottom                             0.51        0.37
-input hold, bottom                              0.46        0.47
-output setup, bottom                            3.89        3.56
-output hold, bottom                             2.34        2.51
-without PLL C: window less tree spread         -0.82       -0.96
-========================================  ==========  ==========
+With the I/O cells on the fed-back output itself, as ``clock_reset`` has it
+today, the capture edge comes too late for the bridge's shortest output hold.
+A second PLL C output 1.25 ns ahead of the fed-back one (6 steps of 0.208 ns
+at the 600 MHz VCO, the result of ``budget.py --search-bridge``) centres the
+window. Margins in ns at grades 8 and 7:
+
+========================================  ===========  ===========  ===========  ===========
+Margin                                    as built, 8  as built, 7     ahead, 8     ahead, 7
+========================================  ===========  ===========  ===========  ===========
+input setup, top                                 2.08         1.97         0.83         0.72
+input hold, top                                 -0.36        -0.43         0.89         0.82
+output setup, top                                3.07         2.65         4.32         3.90
+output hold, top                                 3.91         4.12         2.66         2.87
+input setup, bottom                              1.68         1.57         0.43         0.32
+input hold, bottom                              -0.76        -0.83         0.49         0.42
+output setup, bottom                             2.67         2.25         3.92         3.50
+output hold, bottom                              3.51         3.72         2.26         2.47
+without PLL C: window less tree spread          -0.82        -0.96        -0.82        -0.96
+========================================  ===========  ===========  ===========  ===========
 
 The last row is the reason for PLL C. On the primary clock tree alone the
 capture edge moves by the assumed 3.2 ns spread of the tree plus the
 top-to-bottom skew, which is wider than the 2.8 ns the bridge's data stay
 valid at our registers, so no fixed input delay could centre it.
+
+``scripts/io_placement.py`` recomputes these margins for every bridge pin of
+a routed run, from the routed route into CLKI, the routed delay of the
+feedback, the clock delay of each I/O cell and the wires between pad and I/O
+cell. In run j (``runs/hold-check-1.md``) CLKFB is wired to CLKOP, and
+nextpnr routes it over 0.59 to 0.70 ns of general routing beside the PLL. The
+loop then compensates none of the tree to the bridge pins, and with the
+assumed tree delay from a PCLK pin the input hold misses by 4.65 ns and the
+output setup by 1.37 ns on the top edge. The I/O plan proof top with the
+feedback through a DCCA of its own and the pins on CLKOS, 1.25 ns ahead
+(``tests/hold/run_io.sh bridge``), meets every margin, the smallest being
+0.18 ns (input setup, bottom edge, with 0.2 ns added for the two outputs on
+separate trees). ``clock_reset`` needs both changes: the feedback through the
+clock tree and the bridge pins on the earlier output. Until then the two input
+hold rows are an open item of the plan, which ``budget.py`` prints without
+failing and ``io_placement.py`` fails on.
 
 Converter lanes at 480 Mb/s
 ---------------------------
@@ -276,6 +302,14 @@ DELAYF range against one bit period                 1.12        1.12
 
 The 1.08 ns remaining leaves about 0.5 ns either side of the trained sampling
 point, about 20 steps.
+
+On a routed run ``scripts/io_placement.py`` checks that each lane's IDDRX2F
+sits in the I/O logic of its own pin, on the edge clock of its own
+converter's DCO and the word clock divided from that edge clock, and adds the
+spread of the routed wires to the static terms where it exceeds the assumed
+edge clock skew. nextpnr's wires are fixed figures, 0.150 ns from pin to
+IDDRX2F and 0.350 ns from the DCO pin to the edge clock for every lane, so in
+run j the spread is zero and the margins above stand.
 
 Line and frame sync
 -------------------
@@ -314,6 +348,11 @@ Command                                   What it checks
                                           bad input
 ``tests/pins/run_io_build.sh``            the proof top built with nextpnr and packed, edge
                                           clocks and dividers as planned, every clock met
+``scripts/io_placement.py RUN``           every SRAM, bridge and converter pin register in
+                                          the I/O logic of its own pin on its clock, the
+                                          bridge and converter margins with the routed wires
+``tests/hold/run_checks.sh``              the check above passing on a proof top with the
+                                          bridge fix and failing on planted faults
 ========================================  ==================================================
 
 .. pin tables begin (generated by scripts/gen_pins.py, do not edit)
