@@ -221,8 +221,10 @@ def arc(timing, index, source, sink):
     return index[key]
 
 
-def bridge_budget(design, timing, index, pins, figures, grade):
+def bridge_budget(design, timing, index, pins, figures):
     bridge = [p for p in pins if p[0].startswith("usb")]
+    if not bridge:
+        raise CheckError("no bridge pin has I/O logic")
     clocks = set()
     for port, name, pio, iol, pio_site in bridge:
         roots = timing.insertion(timing.node(iol, "CLK"))
@@ -271,8 +273,8 @@ def bridge_budget(design, timing, index, pins, figures, grade):
         if list(roots) != [fed_root]:
             raise CheckError(f"{pll} CLKFB is not fed from {fed_back} alone")
         feedback_low, feedback_high = roots[fed_root][:2]
-        where = "/".join(timing.nodes[feedback_source[0]])
-        feedback_note = f"CLKFB from {where}, " + (
+        source_name = "/".join(timing.nodes[feedback_source[0]])
+        feedback_note = f"CLKFB from {source_name}, " + (
             "the clock tree of the bridge I/O cells" if same_tree else
             "a primary clock tree of its own" if through_tree else "general routing, no clock tree")
     period, phase_out = routed.pll_clock(design, pll, output)
@@ -284,7 +286,9 @@ def bridge_budget(design, timing, index, pins, figures, grade):
     # the tree to the I/O cells, which nextpnr takes as ideal, is compensated only
     # when the feedback runs through it
     assumed = budget.ASSUMED
-    tree = (0.0, 0.0) if through_tree else (assumed["insertion_min"] - buffer_high, assumed["insertion_max"] - buffer_low)
+    tree = (0.0, 0.0)
+    if not through_tree:
+        tree = (assumed["insertion_min"] - buffer_high, assumed["insertion_max"] - buffer_low)
 
     lines = [f"bridge clock: {pad_cell} into {pll}/CLKI {pin_low:.3f} to {pin_high:.3f} ns, input buffer "
              f"{buffer_low:.3f} to {buffer_high:.3f} ns, I/O cells on {output}, {phase:+.3f} ns from the "
@@ -397,7 +401,7 @@ def main():
         for source, sink, low, high in timing.net_arcs:
             index[(source, sink)] = (low, high)
         figures = budget.fpga(grade)
-        bridge_lines, bridge_rows = bridge_budget(design, timing, index, pins, figures, grade)
+        bridge_lines, bridge_rows = bridge_budget(design, timing, index, pins, figures)
         link_lines, link_rows, spread = link_budget(design, timing, index, pins, figures)
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"io_placement: FAIL, {error}")

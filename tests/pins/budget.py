@@ -4,7 +4,8 @@
 FPGA figures come from the Trellis speed-grade data at run time; board, part and clock
 tree figures are the assumed ones listed in ASSUMED. Prints one table per interface and
 fails if a margin the plan relies on is negative. With --search it scans the PLL B
-phase grid for the forward and capture phases with the largest smallest margin.
+phase grid for the forward and capture phases with the largest smallest margin, and
+with --search-bridge the PLL C output phase for the bridge.
 """
 
 import argparse
