@@ -74,13 +74,14 @@ def write_sdf(run, grade):
         return sdf
     # The routed netlist is loaded back with its placement and routing and
     # nothing else is done to it, so the SDF carries the run's own routes.
+    part = f"{sdf}.{os.getpid()}.part"
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", str(grade),
                "--json", str(routed), "--no-pack", "--no-place", "--no-route",
-               "--sdf", str(sdf) + ".part", "-l", str(run / "routed_sdf.log"), "--quiet"]
+               "--sdf", part, "-l", str(run / "routed_sdf.log"), "--quiet"]
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    if result.returncode != 0:
+    if result.returncode != 0 or not os.path.isfile(part):
         raise CheckError("nextpnr could not reload the routed netlist:\n" + result.stdout[-2000:])
-    os.replace(str(sdf) + ".part", sdf)
+    os.replace(part, sdf)
     return sdf
 
 

@@ -1,12 +1,12 @@
 # Hold check 1: nextpnr's min-delay check, routed hold and I/O registers of run j
 
-Scripts of commit a9bad13 (`scripts/hold_report.py`, `scripts/io_placement.py`,
+Scripts of commit 9234c46 (`scripts/hold_report.py`, `scripts/io_placement.py`,
 `tests/hold/`), nextpnr-ecp5 0.11.1, yosys 0.69, the installed Trellis
 database. The routed input is run j (netlist of commit 79dff51, seeds 2 and 3,
 `runs/pnr-g8-6.md`); its place and route was not repeated here.
 
 ```
-tests/hold/run_checks.sh                        # 16 passed, 0 failed, 79 s
+tests/hold/run_checks.sh                        # 16 passed, 0 failed, 80 to 95 s
 python3 scripts/hold_report.py build/pnr-g8j-s2     # and -s3
 python3 scripts/io_placement.py build/pnr-g8j-s2    # and -s3
 python3 tests/pins/budget.py
