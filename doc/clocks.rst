@@ -263,8 +263,9 @@ none, because ``reset_sync`` takes it asynchronously.
 Hold
 ====
 
-Every register path of the receive image runs within one primary clock,
-within one edge clock, or between two outputs of one PLL, so hold comes down
+Every register path of the receive image that is not one of the crossings
+above runs within one primary clock, within one edge clock, or between two
+outputs of one PLL, so hold comes down
 to three terms: the shortest routed path, the skew of the clock trees, and
 the relation between the launch and capture edges. nextpnr-ecp5 covers the
 first term only, within one clock, and the release flow therefore runs
@@ -345,7 +346,7 @@ slack within one clock is 0.117 ns (``clk_dp``, a line buffer address), and
 between two outputs of one PLL 0.774 ns (read data from ``clk_sram_cap``).
 Seed 3 fails the ``enc_ref`` setup by 0.864 ns: the reference takes 4.39 to
 4.78 ns to reach its synchronizer, longer than the 4.17 ns before the link
-edge, so the slot grid comes out one link cycle later than on seed 2
-(3.03 to 3.31 ns). Both seeds put PLL A on the lower-left PLL site, where
+edge, so the slot grid comes out one link cycle later than on seed 2, where
+it takes 3.03 to 3.31 ns. Both seeds put PLL A on the lower-left PLL site, where
 ``enc_clk`` comes over 3.9 to 4.3 ns of fabric, and PLL B on the upper-left
 one, the other way round from the PLL settings above.

@@ -241,7 +241,8 @@ route to the PLL (0.25 ns), and the loop holds it there within the assumed
 clock tree of the I/O cells. The bottom-edge pins add the top-to-bottom skew.
 
 With the I/O cells on the fed-back output itself, as ``clock_reset`` has it
-today, the capture edge comes too late for the bridge's shortest output hold.
+today, the capture edge comes after the bridge's earliest output change and
+the input hold fails.
 A second PLL C output 1.25 ns ahead of the fed-back one (6 steps of 0.208 ns
 at the 600 MHz VCO, the result of ``budget.py --search-bridge``) centres the
 window. Margins in ns at grades 8 and 7:
@@ -266,7 +267,7 @@ top-to-bottom skew, which is wider than the 2.8 ns the bridge's data stay
 valid at our registers, so no fixed input delay could centre it.
 
 ``scripts/io_placement.py`` recomputes these margins for every bridge pin of
-a routed run, from the routed route into CLKI, the routed delay of the
+a routed run, from the routed wire into CLKI, the routed delay of the
 feedback, the clock delay of each I/O cell and the wires between pad and I/O
 cell. In run j (``runs/hold-check-1.md``) CLKFB is wired to CLKOP, and
 nextpnr routes it over 0.59 to 0.70 ns of general routing beside the PLL. The
