@@ -219,7 +219,9 @@ Reset             Asserted by                            A reset of this domain 
                                                          found the encode phase and aligned again.
 ``rst_dp``        ``rst_n``, PLL A lock                  Lines in flight are dropped and no output comes
                                                          from them. Tables and weight banks keep their
-                                                         contents (beamformer and chain chapters).
+                                                         contents (beamformer and chain chapters). The
+                                                         sequencer takes a freeze back from the frame
+                                                         store (host chapter).
 ``rst_sram``      ``rst_n``, PLL B lock                  The SRAM is deselected for two cycles first,
                                                          then the frame store resets and the frame in
                                                          progress is lost (frame store chapter).

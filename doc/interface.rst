@@ -458,5 +458,6 @@ Reset              Effect seen from outside
                    frame packet whose header has left is padded the same way; one
                    whose header has not left is dropped.
 ``rst_dp``         table entries still in the table FIFO are lost, the sequencer returns to
-                   not scanning, and the host must reload the tables.
+                   not scanning, and the host must reload the tables. A freeze survives: the
+                   image stays frozen while FREEZE is set and unfreezes once it is clear.
 =================  ===========================================================================

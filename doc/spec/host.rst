@@ -268,6 +268,8 @@ Port                      Dir    Use
 ``frame_sync``            in     pin, I/O register
 ``slot_phase``            in     0 to FOLD - 1 from the slot timer
 ``cfg``                   in     ``scan_enable``, ``freeze``, ``transmits_per_frame``, ``conv_latency``
+``cfg_valid``             in     ``cfg`` holds the registers' value, low from ``rst_dp`` until ``cfg_cdc``
+                                 has delivered it
 ``pipe_busy``             in     OR of the datapath units' ``busy``
 ``live[3:0]``             in     link live levels
 ``delay_clamp``           in     beamformer clamp event
@@ -382,6 +384,40 @@ the sequencer stops waiting for ``store_frozen`` to rise.
 The first-frame flag is set by reset, by a rising ``scan_enable`` and by the
 release after unfreeze, and cleared by ``frame_done``. A cut frame leaves it
 set. ``frame_first`` gives its value at ``frame_start``.
+
+Datapath reset
+""
+
+``rst_dp`` clears the sequencer but not the frame store, whose frozen state
+lives in ``clk_sram``. Outside a reset the store is frozen only while the
+sequencer is, so the sequencer sets ``frozen`` whenever the synchronized
+``store_frozen`` is high and it is not. After a reset this takes the freeze
+back from the store within three cycles, and the two agree again. We wait
+for ``cfg_valid`` and those three cycles before acting on ``cfg.freeze``,
+because the configuration copy in ``clk_dp`` reads as zero until
+``cfg_cdc`` has carried the registers across again. Without that wait a
+reset value of ``freeze`` would unfreeze a store that the host still wants
+frozen.
+
+=============================================  =================================================
+Reset while                                    Outcome
+=============================================  =================================================
+frozen, FREEZE still set                       frozen again, no second freeze marker, line syncs
+                                               ignored until FREEZE is cleared, then one
+                                               unfreeze and a first frame at the next frame sync
+frozen, FREEZE cleared before or during the    one unfreeze once ``cfg_valid`` is high, then a
+reset                                          first frame at the next frame sync
+unfreeze sent, store still frozen by a         frozen again and the unfreeze is sent a second
+readback                                       time, and acquisition restarts once the store has
+                                               thawed. The store takes the first unfreeze and
+                                               ignores the second, which its rule 10 check
+                                               reports in simulation
+freeze pending in a frame                      the frame is lost; the freeze takes effect once
+                                               ``cfg_valid`` is high if FREEZE is still set
+=============================================  =================================================
+
+No frame start reaches a frozen store in any of these cases, which the unit
+test ``host_seq_dp_reset`` checks together with the markers above.
 
 Resources and timing
 ^^^^^^^^^^^^^^^^^^^^

@@ -1,7 +1,8 @@
 // Multi-bit configuration across clocks. The source resends its current value
 // in a toggle handshake loop, and the destination takes a value only after two
 // successive captures agree, so a capture torn by a reset of either side never
-// reaches the output.
+// reaches the output. dst_valid rises with the first value taken after a
+// destination reset, for a user that must not act on the reset value.
 module cfg_cdc #(
   parameter int WIDTH = 8,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
@@ -11,7 +12,8 @@ module cfg_cdc #(
   input  logic [WIDTH-1:0] src_data,
   input  logic             dst_clk,
   input  logic             dst_rst,
-  output logic [WIDTH-1:0] dst_data
+  output logic [WIDTH-1:0] dst_data,
+  output logic             dst_valid
 );
 
   logic             src_req;
@@ -43,11 +45,15 @@ module cfg_cdc #(
       capture  <= RESET_VALUE;
       captured <= 1'b0;
       dst_data <= RESET_VALUE;
+      dst_valid <= 1'b0;
     end else if (dst_req_sync != dst_ack) begin
       dst_ack  <= dst_req_sync;
       capture  <= hold;
       captured <= 1'b1;
-      if (captured && capture == hold) dst_data <= hold;
+      if (captured && capture == hold) begin
+        dst_data  <= hold;
+        dst_valid <= 1'b1;
+      end
     end
 
 endmodule

@@ -89,12 +89,14 @@ module regs
   // frame number in the headers.
   logic [31:0] frames_s, dropped_s, dropped_seen;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   cfg_cdc #(.WIDTH(32)) u_frames (
     .src_clk(clk_sram), .src_rst(rst_sram), .src_data(frame_count),
-    .dst_clk(clk_ctrl), .dst_rst(rst_ctrl), .dst_data(frames_s));
+    .dst_clk(clk_ctrl), .dst_rst(rst_ctrl), .dst_data(frames_s), .dst_valid());
   cfg_cdc #(.WIDTH(32)) u_dropped (
     .src_clk(clk_sram), .src_rst(rst_sram), .src_data(dropped_count),
-    .dst_clk(clk_ctrl), .dst_rst(rst_ctrl), .dst_data(dropped_s));
+    .dst_clk(clk_ctrl), .dst_rst(rst_ctrl), .dst_data(dropped_s), .dst_valid());
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge clk_ctrl or posedge rst_ctrl)
     if (rst_ctrl) dropped_seen <= '0;

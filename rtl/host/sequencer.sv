@@ -3,7 +3,8 @@
 // line until the slot in which the links present its sample 0. There it is
 // accepted or rejected by the outcome table, and accepted lines are counted
 // into frames. Freeze and scan disable act at frame boundaries only, and a
-// frame ends once the datapath is idle after its last line.
+// frame ends once the datapath is idle after its last line. The frozen state
+// follows the frame store's, so a datapath reset cannot make the two differ.
 module sequencer
   import rx_pkg::cfg_t;
   import rx_pkg::LINK_LATENCY_SLOTS;
@@ -23,6 +24,7 @@ module sequencer
   /* verilator lint_off UNUSEDSIGNAL */
   input  cfg_t       cfg,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic       cfg_valid,
   input  logic       pipe_busy,
   input  logic [3:0] live,
   input  logic       delay_clamp,
@@ -128,6 +130,20 @@ module sequencer
   cdc_sync u_store_frozen (.clk(clk_dp), .rst(rst_dp), .d(store_frozen), .q(store_frozen_s));
   reset_sync u_store_rst (.clk(clk_dp), .arst(rst_sram), .rst(store_in_reset));
 
+  // After a reset the store's frozen level needs two cycles through its
+  // synchronizer and the configuration a whole crossing; freeze and unfreeze
+  // wait for both, so neither acts on a reset value.
+  logic [1:0] settle;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp)              settle <= '0;
+    else if (settle != 2'd3) settle <= settle + 1'b1;
+
+  wire known          = (settle == 2'd3) && cfg_valid;
+  wire scan_request   = cfg_valid && cfg.scan_enable;
+  wire freeze_request = known && cfg.freeze;
+  wire thaw_request   = known && !cfg.freeze;
+
   wire line_busy = pipe_busy || (guard != '0);
   wire all_sent  = (tx_next == cfg.transmits_per_frame);
 
@@ -203,12 +219,12 @@ module sequencer
       short_frame <= cut;
 
       // scan enable and freeze
-      enabled <= cfg.scan_enable;
-      if (cfg.scan_enable && !enabled) begin
+      enabled <= scan_request;
+      if (scan_request && !enabled) begin
         first      <= 1'b1;
         wait_frame <= 1'b1;
       end
-      if (!cfg.scan_enable && enabled && in_frame) begin
+      if (!scan_request && enabled && in_frame) begin
         if (all_sent) done_pending <= 1'b1;
         else          cut_pending  <= 1'b1;
       end
@@ -217,18 +233,23 @@ module sequencer
       // frame boundary. The marker follows the frame's last data.
       freeze   <= 1'b0;
       unfreeze <= 1'b0;
-      if (cfg.freeze && !frozen) freeze_pending <= 1'b1;
+      if (freeze_request && !frozen) freeze_pending <= 1'b1;
       if (freeze_pending && !in_frame && !start) begin
         freeze_pending <= 1'b0;
         frozen         <= 1'b1;
         freeze         <= 1'b1;
       end
 
+      // The store is frozen only while we are, except after a datapath reset,
+      // which clears our state and not the store's. We take the freeze back
+      // from the store then, so the unfreeze below still reaches it.
+      if (store_frozen_s && !frozen) frozen <= 1'b1;
+
       // Unfreeze is sent once the store reports frozen, and acquisition
       // restarts only after the store has left the frozen state, because the
       // store holds the unfreeze back while a readback runs.
       if (store_in_reset && (frozen || freeze_pending)) store_lost <= 1'b1;
-      if (frozen && !freeze && !cfg.freeze && !unfreeze_sent && (store_frozen_s || store_lost)) begin
+      if (frozen && !freeze && thaw_request && !unfreeze_sent && (store_frozen_s || store_lost)) begin
         unfreeze      <= 1'b1;
         unfreeze_sent <= 1'b1;
       end
@@ -298,6 +319,6 @@ module sequencer
       end
     end
 
-  assign scanning = enabled || cfg.scan_enable || in_frame || line_busy;
+  assign scanning = enabled || scan_request || in_frame || line_busy;
 
 endmodule

@@ -66,14 +66,15 @@ module rx_top
   // The frame store takes its settings from the acquisition stream's frame
   // markers, so only the link enables and the datapath need a copy.
   cfg_t                 cfg_ctrl, cfg_dp;
+  logic                 cfg_dp_valid;
   logic [NUM_LINKS-1:0] link_enable;
 
   cfg_cdc #(.WIDTH(NUM_LINKS)) u_cfg_link (
     .src_clk(clk_ctrl), .src_rst(rst_ctrl), .src_data(cfg_ctrl.link_enable),
-    .dst_clk(clk_link), .dst_rst(rst_link), .dst_data(link_enable));
+    .dst_clk(clk_link), .dst_rst(rst_link), .dst_data(link_enable), .dst_valid());
   cfg_cdc #(.WIDTH(CFG_W)) u_cfg_dp (
     .src_clk(clk_ctrl), .src_rst(rst_ctrl), .src_data(cfg_ctrl),
-    .dst_clk(clk_dp), .dst_rst(rst_dp), .dst_data(cfg_dp));
+    .dst_clk(clk_dp), .dst_rst(rst_dp), .dst_data(cfg_dp), .dst_valid(cfg_dp_valid));
 
   // Datapath reset for the large units, from two kept register stages each,
   // so that no reset net spans the die: one register driving every reset in
@@ -233,7 +234,8 @@ module rx_top
 
   sequencer #(.FOLD(FOLD)) u_seq (
     .clk_dp, .rst_dp, .line_sync, .frame_sync,
-    .slot_phase((FOLD == 3) ? copy_phase[SLOT_SEQ] : dp_slot_phase), .cfg(cfg_dp), .pipe_busy,
+    .slot_phase((FOLD == 3) ? copy_phase[SLOT_SEQ] : dp_slot_phase), .cfg(cfg_dp),
+    .cfg_valid(cfg_dp_valid), .pipe_busy,
     .live((FOLD == 3) ? live_copy : dp_live), .delay_clamp(clamp_event),
     .store_frozen, .rst_sram,
     .line_start, .line_start_next, .line_tx, .frame_start, .frame_first, .frame_done,

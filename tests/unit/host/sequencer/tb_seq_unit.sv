@@ -44,6 +44,18 @@ module tb_seq_unit;
   logic [31:0] frame_errors;
   logic       freeze, unfreeze, scanning, frozen, early_line, extra_line, short_frame;
 
+  // configuration crossing stand-in: valid some cycles after each rst_dp
+  int   cfg_delay = 12;
+  int   cfg_wait  = 0;
+  logic cfg_valid = 1'b0;
+
+  always @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      cfg_valid <= 1'b0;
+      cfg_wait  <= cfg_delay;
+    end else if (cfg_wait > 0) cfg_wait <= cfg_wait - 1;
+    else cfg_valid <= 1'b1;
+
   sequencer #(.FOLD(FOLD)) dut (.*);
 
   // checks
@@ -129,6 +141,7 @@ module tb_seq_unit;
   int     early_slots [$];
   int     extra_slots [$];
   int     stray = 0;
+  int     start_store_frozen = 0;
 
   always @(posedge clk_dp) if (!rst_dp) begin
     if (line_start) begin
@@ -138,6 +151,8 @@ module tb_seq_unit;
       lines.push_back(e);
     end
     if (frame_start && !line_start) stray++;
+    // the store ignores a frame start while it is frozen
+    if (frame_start && store_frozen) start_store_frozen++;
     if (frame_start) start_cycles.push_back(cycle);
     if (frame_done) begin
       done_cycles.push_back(cycle);
@@ -667,6 +682,8 @@ module tb_seq_unit;
     expect_line("after mid-slot release transmit 1", s1, 1, 0);
     expect_counts("after mid-slot release", 2, 1, 0, 0, 0, 0);
 
+    run_dp_reset_frozen();
+
     // a sync that starts and ends inside the reset is not taken
     mark();
     @(posedge clk_dp iff slot_phase == LAST);
@@ -678,6 +695,96 @@ module tb_seq_unit;
     wait_slots(P + latency());
     expect_counts("sync inside the reset", 0, 0, 0, 0, 0, 0);
     eq("outputs quiet in reset", reset_activity, 0);
+  endtask
+
+  // rst_dp while the store is frozen: the sequencer takes the freeze back
+  // from the store, sends no second freeze and unfreezes only on FREEZE low
+  task automatic run_dp_reset_frozen();
+    int s, s1, freezes, unfreezes;
+    wait_slots(P);
+    cfg.freeze = 1;
+    wait_slots(4);
+    eq("frozen before the reset", frozen, 1);
+    wait (store_frozen);
+    wait_slots(2);
+    freezes = n_freeze;
+    unfreezes = n_unfreeze;
+
+    // FREEZE still set: frozen again, no marker, syncs ignored
+    mark();
+    pulse_reset(5, 0);
+    wait_slots(2);
+    eq("frozen right after the reset", frozen, 1);
+    launch(1, s);
+    line_after(0, P, s1);
+    wait_slots(P + latency());
+    expect_counts("frozen after the reset", 0, 0, 0, 0, 0, 0);
+    eq("no second freeze marker", n_freeze - freezes, 0);
+    eq("no unfreeze while FREEZE is set", n_unfreeze - unfreezes, 0);
+    eq("still frozen", frozen, 1);
+
+    // FREEZE cleared: one unfreeze, then a first frame at the next frame sync
+    cfg.freeze = 0;
+    wait (!store_frozen);
+    wait_slots(4);
+    eq("unfreeze after the reset", n_unfreeze - unfreezes, 1);
+    eq("released after the reset", frozen, 0);
+    mark();
+    launch(1, s);
+    line_after(0, P, s1);
+    wait_slots(P + latency());
+    expect_line("first frame after the frozen reset", s, 0, 1, 1);
+    expect_counts("frame after the frozen reset", 2, 1, 0, 0, 0, 0);
+
+    // FREEZE cleared while rst_dp is held
+    cfg.freeze = 1;
+    wait (store_frozen);
+    wait_slots(2);
+    freezes = n_freeze;
+    unfreezes = n_unfreeze;
+    @(posedge clk_dp);
+    #(PERIOD_PS / 3);
+    rst_dp = 1;
+    wait_slots(3);
+    cfg.freeze = 0;
+    @(posedge clk_dp iff slot_phase == LAST);
+    #1 rst_dp = 0;
+    wait (!store_frozen);
+    wait_slots(4);
+    eq("unfreeze for a FREEZE cleared in reset", n_unfreeze - unfreezes, 1);
+    eq("no freeze marker for a FREEZE cleared in reset", n_freeze - freezes, 0);
+    eq("released after FREEZE cleared in reset", frozen, 0);
+    mark();
+    launch(1, s);
+    line_after(0, P, s1);
+    wait_slots(P + latency());
+    expect_line("first frame after FREEZE cleared in reset", s, 0, 1, 1);
+
+    // reset while the unfreeze waits for the store (a readback runs): the
+    // unfreeze is sent again and acquisition restarts once the store thaws
+    cfg.freeze = 1;
+    wait (store_frozen);
+    wait_slots(2);
+    unfreezes = n_unfreeze;
+    store_unfreeze_delay = 150 * FOLD;
+    cfg.freeze = 0;
+    wait_slots(10);
+    eq("unfreeze before the reset", n_unfreeze - unfreezes, 1);
+    pulse_reset(5, 0);
+    wait_slots(10);
+    eq("frozen while the store holds the unfreeze", frozen, 1);
+    eq("unfreeze sent again after the reset", n_unfreeze - unfreezes, 2);
+    wait (!store_frozen);
+    wait_slots(4);
+    eq("released once the store thaws", frozen, 0);
+    store_unfreeze_delay = 40;
+    mark();
+    launch(1, s);
+    wait_slots(P + latency());
+    expect_line("first frame after the held unfreeze", s, 0, 1, 1);
+
+    eq("frame starts while the store is frozen", start_store_frozen, 0);
+    wait_slots(P);
   endtask
 
   // launch in the slot that starts now (phase 0 after the release)

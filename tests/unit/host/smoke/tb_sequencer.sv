@@ -21,6 +21,7 @@ module tb_sequencer;
 
   logic line_sync = 0, frame_sync = 0;
   cfg_t cfg;
+  logic cfg_valid = 1;
   logic pipe_busy;
   logic [3:0] live = 4'hF;
   logic delay_clamp = 0;
