@@ -347,11 +347,22 @@ Order  Condition                                                              Ou
 
 The previous line counts as busy while ``pipe_busy`` is high and for 4 slots
 after every ``line_start``, which covers the units' delay in raising
-``busy``. When T transmits have started, the frame completes once the line
-is no longer busy: ``frame_done`` is then high for one cycle, with the
-blanked converters and the frame's error flags. A cut and the next frame's
-start can come from one decision. ``frame_cut`` and ``frame_start`` are then
-high in the same cycle, and the cut belongs to the earlier frame.
+``busy``. ``pipe_busy`` is the OR of the beamformer's, the chains' and the
+acquisition packer's ``busy``, which come from all over the die, so the
+sequencer registers it before any logic. When T transmits have started, the
+frame completes once the line is no longer busy: ``frame_done`` is then high
+for one cycle, with the blanked converters and the frame's error flags. A cut
+and the next frame's start can come from one decision. ``frame_cut`` and
+``frame_start`` are then high in the same cycle, and the cut belongs to the
+earlier frame.
+
+=========================================  =====================================
+From                                       To, ``clk_dp`` cycles
+=========================================  =====================================
+last unit's ``busy`` low                   ``frame_done`` or ``frame_cut`` after
+                                           2 to 3 (the register adds one)
+``line_start``                             busy for at least 4 slots (guard)
+=========================================  =====================================
 
 The error flags of a frame are: bit 0 an early line sync during the frame,
 bit 1 the frame began by cutting the previous one short, bit 2 a delay clamp

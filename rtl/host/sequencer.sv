@@ -130,6 +130,14 @@ module sequencer
   cdc_sync u_store_frozen (.clk(clk_dp), .rst(rst_dp), .d(store_frozen), .q(store_frozen_s));
   reset_sync u_store_rst (.clk(clk_dp), .arst(rst_sram), .rst(store_in_reset));
 
+  // The busy OR of the datapath units crosses the die, so it is registered
+  // here and the frame ends one cycle later.
+  logic pipe_busy_q;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) pipe_busy_q <= 1'b0;
+    else        pipe_busy_q <= pipe_busy;
+
   // After a reset the store's frozen level needs two cycles through its
   // synchronizer and the configuration a whole crossing; freeze and unfreeze
   // wait for both, so neither acts on a reset value.
@@ -144,7 +152,7 @@ module sequencer
   wire freeze_request = known && cfg.freeze;
   wire thaw_request   = known && !cfg.freeze;
 
-  wire line_busy = pipe_busy || (guard != '0);
+  wire line_busy = pipe_busy_q || (guard != '0);
   wire all_sent  = (tx_next == cfg.transmits_per_frame);
 
   // outcome of a line sync
@@ -292,7 +300,7 @@ module sequencer
       // samples. It rejoins in a line_start cycle, and live arrives here one
       // cycle later through a register by the link, so the line_start cycle
       // itself does not count and the cycle after it does.
-      if (in_frame && (line_start_seen || (pipe_busy && !line_start))) blanked <= blanked | ~live;
+      if (in_frame && (line_start_seen || (pipe_busy_q && !line_start))) blanked <= blanked | ~live;
 
       if (in_frame && !start) begin
         if (early)       flags[FRAME_EARLY_LINE]  <= 1'b1;

@@ -306,7 +306,7 @@ module tb_seq_unit;
     expect_counts("complete frame", 3, 1, 0, 0, 0, 0);
     if (done_cycles.size() > base_done) begin
       longint d = done_cycles[base_done] - busy_fell;
-      ok("frame done after idle", d >= 1 && d <= 2);
+      ok("frame done after idle", d >= 2 && d <= 3);
       eq("frame done errors", done_errors[base_done], 0);
       eq("frame done blanked", done_blanked[base_done], 0);
     end
