@@ -169,7 +169,7 @@ From, to                            What                          Mechanism     
                                     with ``clk_link_q``
 ``enc_ref``, ``clk_link``           encode phase reference        ``cdc_sync``, sampled mid-level     enc_ref at its first register
                                                                                                       within 2.0 ns of ``clk_link``
-``clk_link``, ``clk_dp`` (grade 7)  aligned samples               synchronous 3:2 gearbox, one PLL    4.17 ns path between nearest edges
+``clk_link``, ``clk_dp`` (grade 7)  aligned samples and live      synchronous 3:2 gearbox, one PLL    4.17 ns path between nearest edges
 ``clk_ctrl``, link, dp, SRAM        configuration                 ``cfg_cdc``, quasi-static           one destination period
 ``clk_bridge``, ``clk_dp``          table writes                  ``dc_fifo`` (table loader)          pointer bit spread below 8.33 ns
 ``clk_dp``, ``clk_sram``            acquisition words             ``store_fifo`` (``acq_pack``)       pointer bit spread below 7.5 ns
@@ -183,7 +183,6 @@ From, to                            What                          Mechanism     
 ``clk_link``, ``clk_ctrl``          events (drop, window, slip)   ``pulse_cdc``                       one destination period
 ``clk_bridge``, ``clk_ctrl``        bad packet event              ``pulse_cdc``                       one destination period
 ``clk_ctrl``, ``clk_link``          train start                   ``pulse_cdc``                       one destination period
-``clk_dp``, ``clk_link`` (grade 7)  line start                    ``pulse_cdc``                       one destination period
 ``clk_sram``, ``clk_ctrl``          frame and drop counts         ``cfg_cdc``                         one destination period
 ``clk_link``, ``clk_ctrl``          link levels, PLL lock         ``cdc_sync``, quasi-static          20 ns
 ``clk_dp``, ``clk_bridge``          scanning                      ``cdc_sync``, quasi-static          10 ns
@@ -199,6 +198,11 @@ The bound on ``enc_ref`` is a term of the alignment window in the
 specification. Half a link cycle (4.17 ns) separates the sampling edge from
 the reference edge, and 2.0 ns of routed skew leaves the rest for the
 register's setup and hold and the PLL's jitter.
+
+The line start never leaves ``clk_dp``. At grade 8 ``clk_link`` and
+``clk_dp`` are one net, and at grade 7 the links' rejoin gates sit after the
+gearbox in ``clk_dp`` (link chapter), so the line start has no crossing at
+either grade.
 
 Resets
 ======

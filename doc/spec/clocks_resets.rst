@@ -40,9 +40,10 @@ each link, the beamformer and the sequencer the same way, from a register of
 their own loaded with the phase that the slot timer will show in the next
 cycle, so each copy equals the timer's output in every cycle once the phase is
 found. Each link likewise takes its reset from two stages of its own. The line
-start reaches each link from a register beside it, loaded with the decision
+start reaches each link's rejoin gate (in the link at grade 8, after the
+gearbox at grade 7) from a register beside it, loaded with the decision
 that the sequencer's own ``line_start`` register takes, so both rise in the
 same cycle; each link's ``live`` returns to the sequencer through a register
-beside the link, one cycle late, and the sequencer counts blanking from the
+beside the gate, one cycle late, and the sequencer counts blanking from the
 cycle after the line start. The floorplan document lists every replicated
 register.

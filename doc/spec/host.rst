@@ -307,6 +307,8 @@ slot, which shifts at the end of every slot.
 
 Sample 0 of a line launched in slot s is presented by the links in slot
 s + L, with L = CONV_LATENCY + LINK_LATENCY_SLOTS (24 at the default of 16).
+At grade 7 the gearbox hands it to the datapath one slot later, so there L
+counts one slot more (25 at the default).
 The capture puts the event into tap 0 at the end of slot s, and ``line_start``
 is registered, so the decision reads tap L - 2 in the last cycle of slot
 s + L - 1. A copy of the tap taken one cycle earlier is used, since the taps
@@ -324,7 +326,8 @@ s + L - 1              2            decision
 s + L                  0            ``line_start`` (and ``frame_start``)
 =====================  ===========  ==================================================
 
-The delay line is 38 taps long, enough for CONV_LATENCY up to 31.
+The delay line is 38 taps long at grade 8 and 39 at grade 7, enough for
+CONV_LATENCY up to 31.
 
 Outcome of a line sync
 """"""""""""""""""""""

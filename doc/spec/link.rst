@@ -67,7 +67,8 @@ Port                       Dir     Meaning
 ``data[7:0]``              in      converter lanes; lane d carries channel 8k + d
 ``slot_first``             in      from ``slot_timer``
 ``slot_phase[1:0]``        in      from ``slot_timer``
-``line_start``             in      high in the ``slot_first`` cycle of the slot that presents sample 0
+``line_start``             in      high in the ``slot_first`` cycle of the slot that presents sample 0;
+                                   held high at grade 7, see `Grade 7 gearbox`_
 ``enable``                 in      link enable (``cfg_t.link_enable[k]``), quasi-static
 ``train_start``            in      one-cycle pulse, starts training on the test pattern
 ``sample[7:0][11:0]``      out     held for the slot, 0 while ``live`` is low
@@ -340,6 +341,34 @@ the payload and the slot count, which the link side has held from the end of
 the slot's first cycle, with 16.7 ns of setup and 8.3 ns of hold. The
 datapath therefore presents the samples of link slot s in its slot s + 1,
 with the slot count s, so the slot count moves with the samples and the line
-buffer addresses are the same at both grades. ``line_start`` for the links
-must be given in the link domain; at grade 7 it has to be made one slot
-early, or the sequencer's line start delayed by the gearbox's slot.
+buffer addresses are the same at both grades.
+
+The line start follows the samples. At grade 7 the sequencer reads its delay
+line one tap later, so its ``line_start`` falls in datapath slot s + L + 1,
+which holds link slot s + L and therefore sample 0 (host chapter). The links
+would need that line start in link slot s + L, a slot before the sequencer
+has decided it. So at grade 7 the rejoin rule is kept in ``clk_dp`` instead.
+Every link has its ``line_start`` held high and goes live as soon as it is
+aligned, and a ``link_join`` per link after the gearbox applies the rule of
+`Placement`_ to the geared ``live`` and samples, with a copy of the
+sequencer's ``line_start``. It sets its joined flag in a ``slot_first``
+cycle with the line start and the link live, clears it at the first slot in
+which the link is not live, and zeros the samples while not joined. No line
+start crosses back to the link clock, and ``LINK_STATUS`` shows the gated
+``live`` at both grades.
+
+For example, with the default latency a line sync launched in slot 1,000
+starts the line in datapath slot 1,025, which holds what the links presented
+in slot 1,024, the conversion of encode edge 1,000. A link that finished
+realigning in slot 1,010 has been live at its own output since then, but
+``link_join`` keeps its samples at zero until slot 1,025 and passes them from
+there, so the line holds that converter's samples from sample 0 on.
+
+The unit test in ``tests/unit/link/rejoin`` runs at both folds
+(``link_drop_return``, ``link_slip`` and their ``_f2`` forms). At FOLD 2 it
+checks the gated outputs in ``clk_dp``: the link that returns goes live only
+in a line start slot, its first sample there is the right conversion, and the
+other link stays live throughout. Wired as the grade 7 build was before, with
+the line start brought back to the link clock through ``pulse_cdc`` and no
+gate after the gearbox, the same test fails, because the links went live two
+slots after the line start.

@@ -1,6 +1,6 @@
 // Transmit sequencer in clk_dp. The sync pins are sampled once per slot in
 // its last cycle, and every rising line sync travels down a slot-wide delay
-// line until the slot in which the links present its sample 0. There it is
+// line until the slot in which its sample 0 reaches the datapath. There it is
 // accepted or rejected by the outcome table, and accepted lines are counted
 // into frames. Freeze and scan disable act at frame boundaries only, and a
 // frame ends once the datapath is idle after its last line. The frozen state
@@ -52,7 +52,10 @@ module sequencer
 );
 
   localparam logic [1:0] LAST_PHASE = 2'(FOLD - 1);
-  localparam int DELAY_DEPTH = 31 + LINK_LATENCY_SLOTS - 1;
+
+  // The grade 7 gearbox hands the datapath each link slot one slot later.
+  localparam int GEARBOX_SLOTS = (FOLD == 2) ? 1 : 0;
+  localparam int DELAY_DEPTH   = 31 + LINK_LATENCY_SLOTS + GEARBOX_SLOTS - 1;
 
   // pin capture
   (* syn_useioff = 1 *) logic line_pad;
@@ -89,7 +92,7 @@ module sequencer
   // reads tap L-2.
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) tap <= '0;
-    else        tap <= 6'(cfg.conv_latency) + 6'(LINK_LATENCY_SLOTS - 2);
+    else        tap <= 6'(cfg.conv_latency) + 6'(LINK_LATENCY_SLOTS + GEARBOX_SLOTS - 2);
 
   // The taps only move at the end of a slot, so a copy taken one cycle
   // early is still current when the decision is made.

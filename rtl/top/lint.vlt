@@ -21,6 +21,3 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rx_top.sv" -match "*'copy_first'*"
 // the datapath reset also feeds the synchronous reset copies of the large units
 lint_off -rule SYNCASYNCNET -file "*rtl/top/rx_top.sv" -match "*rst_dp*"
 lint_off -rule SYNCASYNCNET -file "*rtl/top/rx_top.sv" -match "*rst_link*"
-// the folded build takes the line start and live through the gearbox path
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rx_top.sv" -match "*'line_start_copy'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rx_top.sv" -match "*'live_copy'*"

@@ -170,6 +170,7 @@ module rx_top
   // samples, slot timing and line start in the datapath clock
   logic [NUM_CH-1:0][SAMPLE_W-1:0] dp_sample;
   logic [NUM_LINKS-1:0] dp_live;
+  logic [NUM_LINKS-1:0] status_live;
   logic [1:0] dp_slot_phase;
   logic       dp_slot_first;
   logic       line_start;
@@ -180,27 +181,34 @@ module rx_top
     assign dp_slot_phase   = copy_phase[SLOT_BF];
     assign dp_slot_first   = copy_first[SLOT_BF];
     assign line_start_to_link = line_start_copy;
+    assign status_live     = link_live;
   end else begin : g_gearbox
     logic [NUM_CH*SAMPLE_W+NUM_LINKS-1:0] dp_data;
+    logic [NUM_CH-1:0][SAMPLE_W-1:0]      geared_sample;
+    logic [NUM_LINKS-1:0]                 geared_live;
 
-    // Line start returns to the link clock for the links' rejoin rule. It
-    // arrives a few link cycles into the slot, which the known-issues list
-    // records for the folded build.
     link_gearbox #(.FOLD(FOLD), .WIDTH(NUM_CH*SAMPLE_W+NUM_LINKS)) u_gearbox (
       .clk_link, .rst_link, .slot_phase, .slot_count,
       .link_data({link_live, link_sample}),
       .clk_dp, .rst_dp, .dp_slot_first, .dp_slot_phase, .dp_slot_count(),
       .dp_data);
 
-    assign {dp_live, dp_sample} = dp_data;
+    assign {geared_live, geared_sample} = dp_data;
 
-    logic line_start_link;
+    // The links present a slot's samples a slot before the datapath gets
+    // them, and the sequencer decides a line start only in the slot before
+    // the datapath's. So the links join as soon as they are aligned, and the
+    // rejoin rule is kept after the gearbox, where the line start is made.
+    assign line_start_to_link = '1;
 
-    pulse_cdc u_line_start (
-      .src_clk(clk_dp), .src_rst(rst_dp), .src_pulse(line_start),
-      .dst_clk(clk_link), .dst_rst(rst_link), .dst_pulse(line_start_link));
+    for (genvar k = 0; k < NUM_LINKS; k++) begin : g_join
+      link_join u_join (
+        .clk_dp, .rst_dp, .slot_first(dp_slot_first), .line_start(line_start_copy[k]),
+        .live_in(geared_live[k]), .sample_in(geared_sample[CH_PER_LINK*k +: CH_PER_LINK]),
+        .live(dp_live[k]), .sample(dp_sample[CH_PER_LINK*k +: CH_PER_LINK]));
+    end
 
-    assign line_start_to_link = {NUM_LINKS{line_start_link}};
+    assign status_live = dp_live;
   end
 
   // sequencer
@@ -216,9 +224,9 @@ module rx_top
 
   assign pipe_busy = bf_busy | (|chain_busy) | acq_busy;
 
-  // line start for each link and live back from it, through kept registers by
-  // the link: the rejoin gate sits in the link, so a line start from the
-  // sequencer and the live that it opens made a round trip across the die
+  // Line start for each rejoin gate and live back from it, through kept
+  // registers beside the gate: a line start from the sequencer and the live
+  // that it opens made a round trip across the die in one cycle.
 
   for (genvar k = 0; k < NUM_LINKS; k++) begin : g_link_line
     (* keep *)
@@ -236,7 +244,7 @@ module rx_top
     .clk_dp, .rst_dp, .line_sync, .frame_sync,
     .slot_phase((FOLD == 3) ? copy_phase[SLOT_SEQ] : dp_slot_phase), .cfg(cfg_dp),
     .cfg_valid(cfg_dp_valid), .pipe_busy,
-    .live((FOLD == 3) ? live_copy : dp_live), .delay_clamp(clamp_event),
+    .live(live_copy), .delay_clamp(clamp_event),
     .store_frozen, .rst_sram,
     .line_start, .line_start_next, .line_tx, .frame_start, .frame_first, .frame_done,
     .frame_blanked, .frame_errors, .frame_cut,
@@ -410,7 +418,7 @@ module rx_top
     .cfg(cfg_ctrl),
     .clk_dp, .rst_dp, .scanning, .early_line, .extra_line, .short_frame,
     .delay_clamp(clamp_event),
-    .clk_link, .rst_link, .link_live, .train_done, .train_error,
+    .clk_link, .rst_link, .link_live(status_live), .train_done, .train_error,
     .link_clock_lost(link_lost), .link_slip, .link_window_error(link_window),
     .train_start,
     .clk_sram, .rst_sram, .frozen(store_frozen), .frame_count, .dropped_count,

@@ -174,8 +174,9 @@ module tb_seq_unit;
                    extra_line || short_frame || freeze || unfreeze))
       reset_activity++;
 
+  // at FOLD 2 the datapath sees the link slots one slot late, through the gearbox
   function automatic int latency();
-    return int'(cfg.conv_latency) + LINK_LATENCY_SLOTS;
+    return int'(cfg.conv_latency) + LINK_LATENCY_SLOTS + (FOLD == 2 ? 1 : 0);
   endfunction
 
   // Launch a sync on the encode edge that starts the next slot: the pins

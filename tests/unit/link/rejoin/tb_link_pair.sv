@@ -1,21 +1,26 @@
-// Two converter links on one slot timer: drop and return, and a slip, of link A alone
+// Two converter links on one slot timer: drop and return, and a slip, of link A alone.
+// At FOLD 2 the links feed the gearbox and the rejoin gates of the 80 MHz
+// datapath, and every check is made there.
 `timescale 1ps/1ps
 
 module tb_link_pair;
   import rx_pkg::*;
 
   parameter int CUT_BITS = 38;
+  parameter int FOLD = 3;
 
   localparam int LINE_SLOTS = 96;
   localparam int LINKS = 2;
 
   // Clocks from one 25 ns encode period. The link clock leads every encode
   // edge by half a cycle, enc_ref is in phase with the encode clock and
-  // clk_link_q trails the link clock by 2.08 ns, as PLL A makes them.
+  // clk_link_q trails the link clock by 2.08 ns, as PLL A makes them. The
+  // 80 MHz datapath clock rises with the link edge that starts each slot.
   logic enc = 1'b0;
   logic enc_ref = 1'b0;
   logic clk_link = 1'b0;
   logic clk_link_q = 1'b0;
+  logic clk_dp = 1'b0;
 
   initial begin
     #(25000);
@@ -36,6 +41,16 @@ module tb_link_pair;
         clk_link = (k % 2 == 0);
         #(((k + 1) * 25000) / 6 - (k * 25000) / 6);
       end
+  end
+
+  initial begin
+    #(25000 - 4167);
+    forever begin
+      clk_dp = 1'b1;
+      #(6250);
+      clk_dp = 1'b0;
+      #(6250);
+    end
   end
 
   initial begin
@@ -70,11 +85,55 @@ module tb_link_pair;
   slot_timer u_slot (
     .clk_link, .rst_link, .enc_ref, .slot_phase, .slot_first, .slot_count, .phase_found, .phase_error);
 
-  assign line_start = slot_first && (slot_count % LINE_SLOTS == 0);
-
   logic [LINKS-1:0][7:0][11:0] sample;
   logic [LINKS-1:0] live, clock_lost, returned, slip, window_error, train_done;
   logic [LINKS-1:0][3:0] state_code;
+
+  // where the checks look: the link outputs, or the datapath at FOLD 2
+  logic                        check_clk;
+  logic                        check_first;
+  logic                        check_line;
+  logic [LINKS-1:0]            check_live;
+  logic [LINKS-1:0][7:0][11:0] check_sample;
+  int                          check_slots;
+
+  if (FOLD == 3) begin : g_link_side
+    assign line_start   = slot_first && (slot_count % LINE_SLOTS == 0);
+    assign check_clk    = clk_link;
+    assign check_first  = slot_first;
+    assign check_line   = line_start;
+    assign check_live   = live;
+    assign check_sample = sample;
+    assign check_slots  = 0;
+  end else begin : g_datapath_side
+    logic              rst_dp = 1'b1;
+    logic              dp_slot_first;
+    logic [1:0]        dp_slot_phase;
+    logic [31:0]       dp_slot_count;
+    logic [LINKS-1:0]  geared_live;
+    logic [LINKS-1:0][7:0][11:0] geared_sample;
+
+    always @(posedge clk_dp) rst_dp <= rst_link;
+
+    link_gearbox #(.FOLD(2), .WIDTH(LINKS * 97)) u_gearbox (
+      .clk_link, .rst_link, .slot_phase, .slot_count, .link_data({live, sample}),
+      .clk_dp, .rst_dp, .dp_slot_first, .dp_slot_phase, .dp_slot_count,
+      .dp_data({geared_live, geared_sample}));
+
+    // the sequencer's line start, in the slot whose samples are sample 0
+    assign line_start   = 1'b1;
+    assign check_line   = dp_slot_first && (dp_slot_count % LINE_SLOTS == 0);
+    assign check_clk    = clk_dp;
+    assign check_first  = dp_slot_first;
+    assign check_slots  = 1;
+
+    for (genvar k = 0; k < LINKS; k++) begin : g_join
+      link_join u_join (
+        .clk_dp, .rst_dp, .slot_first(dp_slot_first), .line_start(check_line),
+        .live_in(geared_live[k]), .sample_in(geared_sample[k]),
+        .live(check_live[k]), .sample(check_sample[k]));
+    end
+  end
 
   for (genvar k = 0; k < LINKS; k++) begin : g_link
     /* verilator lint_off PINCONNECTEMPTY */
@@ -110,7 +169,7 @@ module tb_link_pair;
 
   // Every slot, at the edge that ends its first cycle: a live link presents
   // the conversion of encode edge s - CONV_LATENCY - LINK_LATENCY_SLOTS on
-  // every channel, a blanked one zeros.
+  // every channel, a blanked one zeros. The datapath sees it a slot later.
   int live_slots [LINKS] = '{0, 0};
   int dark_slots [LINKS] = '{0, 0};
   int wrong [LINKS] = '{0, 0};
@@ -134,37 +193,39 @@ module tb_link_pair;
     in_run[k] <= state_code[k] == 4'd8;
   end
 
-  always @(posedge clk_link) if (!rst_link) begin
+  always @(posedge clk_link) if (!rst_link)
     for (int k = 0; k < LINKS; k++) begin
       if (clock_lost[k])   events[k][0]++;
       if (returned[k])     events[k][1]++;
       if (slip[k])         events[k][2]++;
       if (window_error[k]) events[k][3]++;
     end
-    if (slot_first) begin
-      int unsigned want = u_adc_a.conversion - 1 - 16 - LINK_LATENCY_SLOTS;
+
+  always @(posedge check_clk) if (!rst_link) begin
+    if (check_first) begin
+      int unsigned want = u_adc_a.conversion - 1 - 16 - LINK_LATENCY_SLOTS - check_slots;
       for (int k = 0; k < LINKS; k++) begin
-        if (live[k] && !live_seen[k]) begin
+        if (check_live[k] && !live_seen[k]) begin
           rise_time[k].push_back($time);
-          if (!line_start) rise_outside[k]++;
+          if (!check_line) rise_outside[k]++;
         end
-        if (!live[k] && live_seen[k]) fall_time[k].push_back($time);
-        if (live[k]) begin
+        if (!check_live[k] && live_seen[k]) fall_time[k].push_back($time);
+        if (check_live[k]) begin
           live_slots[k]++;
           for (int d = 0; d < 8; d++)
-            if (sample[k][d] != {3'(d), 9'(want)}) begin
+            if (check_sample[k][d] != {3'(d), 9'(want)}) begin
               wrong[k]++;
               if (wrong[k] < 4 && checking)
-                $display("%0t link %0d channel %0d sample %h, want %h", $time, k, d, sample[k][d], {3'(d), 9'(want)});
+                $display("%0t link %0d channel %0d sample %h, want %h", $time, k, d, check_sample[k][d], {3'(d), 9'(want)});
             end
         end else begin
           dark_slots[k]++;
-          if (sample[k] != '0) blank_wrong[k]++;
+          if (check_sample[k] != '0) blank_wrong[k]++;
         end
       end
-      live_seen <= live;
-    end else if (live != live_seen) begin
-      for (int k = 0; k < LINKS; k++) if (live[k] != live_seen[k]) mid_slot_change[k]++;
+      live_seen <= check_live;
+    end else if (check_live != live_seen) begin
+      for (int k = 0; k < LINKS; k++) if (check_live[k] != live_seen[k]) mid_slot_change[k]++;
     end
   end
 
@@ -174,7 +235,7 @@ module tb_link_pair;
 
   task automatic wait_live(input int k, input int limit_slots);
     int waited = 0;
-    while (!live[k] && waited < limit_slots) begin
+    while (!check_live[k] && waited < limit_slots) begin
       @(posedge clk_link iff slot_first);
       waited++;
     end
@@ -182,7 +243,7 @@ module tb_link_pair;
 
   task automatic report(input string step);
     $display("%0t %-14s live %b states %0d %0d, live slots %0d %0d, events A %0d %0d %0d %0d B %0d %0d %0d %0d",
-             $time, step, live, state_code[0], state_code[1], live_slots[0], live_slots[1],
+             $time, step, check_live, state_code[0], state_code[1], live_slots[0], live_slots[1],
              events[0][0], events[0][1], events[0][2], events[0][3],
              events[1][0], events[1][1], events[1][2], events[1][3]);
   endtask
@@ -211,12 +272,12 @@ module tb_link_pair;
     wait_live(0, 4000);
     wait_live(1, 4000);
     report("aligned");
-    ok("link A live after start", live[0]);
-    ok("link B live after start", live[1]);
+    ok("link A live after start", check_live[0]);
+    ok("link B live after start", check_live[1]);
     wait_slots(2 * LINE_SLOTS);
     checking = 1;
     wrong = '{0, 0};
-    ok("start: both links live", live == 2'b11);
+    ok("start: both links live", check_live == 2'b11);
   endtask
 
   task automatic run_drop_return();
@@ -231,7 +292,7 @@ module tb_link_pair;
     wait_slots(400);
     report("powered down");
     eq("clock loss on A once", events[0][0] - base_events[0][0], 1);
-    eq("A blanked", live[0], 0);
+    eq("A blanked", check_live[0], 0);
     eq("A samples while blanked", blank_wrong[0], 0);
     eq("B live in every slot", live_slots[1] - b_before, 400);
     expect_b_untouched("drop");
@@ -244,7 +305,7 @@ module tb_link_pair;
     wait_live(0, 4000);
     wait_slots(1);
     report("returned");
-    ok("A live again", live[0]);
+    ok("A live again", check_live[0]);
     eq("return reported once", events[0][1] - base_events[0][1], 1);
     ok("A rose after the clock returned",
        rise_time[0].size() != 0 && rise_time[0][rise_time[0].size() - 1] > return_time);
@@ -266,11 +327,11 @@ module tb_link_pair;
     report("slipped");
     eq("slip on A once", events[0][2] - base_events[0][2], 1);
     eq("no clock loss on A", events[0][0] - base_events[0][0], 0);
-    eq("A blanked after the slip", live[0], 0);
+    eq("A blanked after the slip", check_live[0], 0);
     wait_live(0, 4000);
     wait_slots(1);
     report("realigned");
-    ok("A live again", live[0]);
+    ok("A live again", check_live[0]);
     ok("A rejoined at the first line start after its realignment",
        rise_time[0].size() != 0 && rise_time[0][rise_time[0].size() - 1] - run_entry[0] <= (LINE_SLOTS + 2) * 25000);
     wait_slots(3 * LINE_SLOTS);
