@@ -184,6 +184,7 @@ From, to                            What                          Mechanism     
 ``clk_bridge``, ``clk_ctrl``        bad packet event              ``pulse_cdc``                       one destination period
 ``clk_ctrl``, ``clk_link``          train start                   ``pulse_cdc``                       one destination period
 ``clk_sram``, ``clk_ctrl``          frame and drop counts         ``cfg_cdc``                         one destination period
+``clk_link``, ``clk_ctrl``          link frame positions          ``cfg_cdc``                         one destination period
 ``clk_link``, ``clk_ctrl``          link levels, PLL lock         ``cdc_sync``, quasi-static          20 ns
 ``clk_dp``, ``clk_bridge``          scanning                      ``cdc_sync``, quasi-static          10 ns
 ``clk_sram``, ``clk_dp``            store frozen                  ``cdc_sync``, quasi-static          8.33 ns

@@ -319,7 +319,11 @@ Address  Name                   Access  Reset        Fields
 0x0020   LINK_ENABLE            RW      0xF          3:0, one bit a converter
 0x0021   LINK_TRAIN             W/R     0            write 1 to bit k to start training of link
                                                      k; reads train done 3:0
-0x0022   LINK_STATUS            RO                   3:0 live, 7:4 train done, 11:8 train error
+0x0022   LINK_STATUS            RO                   3:0 live, 7:4 train done, 11:8 train error,
+                                                     27:12 frame position of link k (0 to 11) in
+                                                     bits 15 + 4k to 12 + 4k
+0x0023   LINK_CUT               frame   38           0 to 83, cut of the links' slot grid in bits,
+                                                     taken at each link's next restart or training
 0x0024   LINK_COUNT_0 to _3     RO      0            15:0 clock losses, 31:16 slips of link k at
                                                      0x0024 + k, each saturating at 65,535
 0x0028   ADC_PDWN               RW      0            3:0, one bit a converter, drives
@@ -403,6 +407,9 @@ Where requests meet
    * - write to LINK_TRAIN while a link trains
      - the start pulse reaches the link receiver, which clears its train done
        and trains again
+   * - LINK_CUT written while the links run
+     - every link keeps the cut it aligned with until its next restart
+       (clock return, slip, window error, LINK_ENABLE) or training
    * - write of a frame-shaping register while scanning
      - refused, status 1, register unchanged
    * - table load while scanning

@@ -24,11 +24,11 @@ own reset ends, and the other side three of its own clock edges later.
 ``pulse_cdc`` resets its destination with its source, so a source reset alone
 makes no pulse. The testbench forces each domain's reset alone in mid-traffic.
 
-The link cut (``LINK_CUT_BITS``, a top-level parameter) depends on the phase
-of the link clock against the encode clock. With PLL A as above it is 38,
-which places the simulated converters' frame boundary (position 7) at window
-position 5. On a board it is set from the measured ``frame_position`` at
-bring-up.
+The link cut (register ``LINK_CUT``) depends on the phase of the link clock
+against the encode clock. With PLL A as above its reset value of 38 places
+the simulated converters' frame boundary (position 7) at window position 5.
+On a board the host sets it at bring-up from the frame positions that
+``LINK_STATUS`` shows (link chapter).
 
 Inside the datapath the large units (the four chains, the beamformer, the
 acquisition packer and the register hops between them) take their reset from

@@ -236,6 +236,7 @@ Input                               Source clock    Crossing
 ``link_window_error``               ``clk_link``    ``pulse_cdc``, flag and count
 ``bad_packet``                      ``clk_bridge``  ``pulse_cdc``, sets a flag
 ``frame_count``, ``dropped_count``  ``clk_sram``    ``cfg_cdc``, 32 bits each
+``link_frame_position``             ``clk_link``    ``cfg_cdc``, 16 bits
 ``train_start`` (output)            ``clk_ctrl``    ``pulse_cdc`` to ``clk_link``
 ==================================  ==============  =============================
 

@@ -71,6 +71,7 @@ Port                       Dir     Meaning
                                    held high at grade 7, see `Grade 7 gearbox`_
 ``enable``                 in      link enable (``cfg_t.link_enable[k]``), quasi-static
 ``train_start``            in      one-cycle pulse, starts training on the test pattern
+``cut_bits[6:0]``          in      cut C of the slot grid (``LINK_CUT``), quasi-static, see `Setting the cut`_
 ``sample[7:0][11:0]``      out     held for the slot, 0 while ``live`` is low
 ``live``                   out     held for the slot; rises only in a ``line_start`` cycle
 ``clock_lost``             out     pulse: the DCO stopped
@@ -96,7 +97,6 @@ Parameter           Default      Meaning
 ==================  ===========  ===================================================================
 ``INDEX``           0            converter number, for constraints only
 ``ECLK_INDEX``      0            edge clock of the bank (converters A and C use 0, B and D use 1)
-``CUT_BITS``        34           cut of the slot grid, `Acceptance window`_ (38 in ``rx_top``)
 ``WINDOW_GUARD``    3            positions excluded at each side of the cut
 ``TRAIN_PATTERN``   ``12'hB38``  converter test pattern, `Training`_
 ``RETURN_CYCLES``   4,096        cycles of a steady DCO before a restart
@@ -199,20 +199,20 @@ Acceptance window
 Count grid bits G from encode edge 0, 12 per slot. The frame of the
 conversion at encode edge e arrives at ``G = 12 (e + CONV_LATENCY) + A``,
 where A, the arrival offset, is the sum of the converter output delay, the
-board, the I/O and the FIFO crossing. The receiver assigns the frame to
-encode edge ``floor((G - CUT_BITS) / 12) - CONV_LATENCY``, which is right
-whenever ``CUT_BITS <= A < CUT_BITS + 12``.
+board, the I/O and the FIFO crossing. With a cut of C bits the receiver
+assigns the frame to encode edge ``floor((G - C) / 12) - CONV_LATENCY``,
+which is right whenever ``C <= A < C + 12``.
 
-With ``CUT_BITS = 12 Q + R``, the measured position p is turned into a
-window position ``w = (p - R) mod 12``. The link is accepted only for
+With ``C = 12 Q + R``, the measured position p is turned into a window
+position ``w = (p - R) mod 12``. The link is accepted only for
 ``WINDOW_GUARD <= w <= 11 - WINDOW_GUARD``, that is w = 3 to 8 (6 of 12
 positions). Accepted positions never straddle the cut, so every accepted
 alignment, at any power-up or return, assigns a frame to the same encode
 edge. The budget below makes sure that a board's positions fit into the
-window, and ``CUT_BITS`` is set from the measured ``frame_position`` at
-bring-up so that they sit in its middle. The top level passes
-``LINK_CUT_BITS`` = 38 (Q = 3, R = 2) to every link, which puts the frame
-boundary of the simulated converters, p = 7, at w = 5.
+window, and C is set from the measured positions at bring-up so that they
+sit in its middle (`Setting the cut`_). Its reset value, 38 (Q = 3,
+R = 2), puts the frame boundary of the simulated converters, p = 7, at
+w = 5.
 
 Two rules follow for a window of W positions and a spread S of A over
 parts, temperature and restarts. A board is always accepted only if
@@ -246,6 +246,34 @@ that it would cost a whole link cycle, so its routed skew is checked. The
 deskew term is the one-bit jump that training makes when a lane's first
 edge moves across tap 64. Drift after alignment does not move p at all: the
 FIFO absorbs it, because reading never pauses once started.
+
+Setting the cut
+^^^^^^^^^^^^^^^
+
+The cut is the register ``LINK_CUT``, one value for all four links, 38 after
+reset. It shapes the image, so it is refused while scanning, and values of
+84 and more are refused because with Q = 7 the ring distance below can
+never reach 2. ``cfg_cdc`` carries it into ``clk_link`` together with the
+link enables. Each link copies it into a register of its own while a restart
+runs (state 2) and while a training sweep runs (state 11), and uses the copy
+only in the config state. So a new cut changes nothing on a running link. It
+takes effect at that link's next restart or training, and the host applies
+it to all links at once by training them or by clearing and setting their
+``LINK_ENABLE`` bits.
+
+At bring-up the host reads the four frame positions p in ``LINK_STATUS``,
+which every alignment updates whether or not the window check passes. It
+then sets ``C = A - 5``, where A is the arrival offset, so that the
+positions sit at w = 5, and A follows p one for one. On the simulated board
+A is 43 bits and p = 7, so a board that measures p = 9 has A = 45 and takes
+C = 40. The four positions must fit into w = 3 to 8 together, or the board
+lies outside the budget above. The multiple of 12 in A cannot be seen in p.
+A cut 12 bits too small assigns every frame of all 32 channels to the next
+encode edge, which moves the image by one sample as a change of
+``CONV_LATENCY`` would, and a known echo shows it. The unit test
+``link_cut`` changes the cut from 38 to 26 on two running links, checks
+that neither changes, then restarts one and checks that it presents every
+conversion exactly one slot later while the other goes on as before.
 
 Placement
 ^^^^^^^^^

@@ -32,6 +32,11 @@ package rx_pkg;
   localparam int LAG_W    = 10;
   localparam int NSAMP_W  = 13;
   localparam int NTX_W    = 7;
+  localparam int CUT_W    = 7;
+
+  // Link cut at reset, in bits of the slot grid. It puts the simulated
+  // board's frame boundary (position 7) at window position 5.
+  localparam int LINK_CUT_RESET = 38;
 
   // table kinds, select = kind << 4 | beam
   localparam logic [3:0] TBL_DELAY = 4'h1;
@@ -62,6 +67,7 @@ package rx_pkg;
     logic [4:0]         avg_weight;
     logic [4:0]         conv_latency;
     logic [3:0]         link_enable;
+    logic [CUT_W-1:0]   link_cut;
   } cfg_t;
 
   localparam int CFG_W = $bits(cfg_t);

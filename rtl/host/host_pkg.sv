@@ -57,6 +57,7 @@ package host_pkg;
   localparam logic [15:0] REG_LINK_ENABLE         = 16'h0020;
   localparam logic [15:0] REG_LINK_TRAIN          = 16'h0021;
   localparam logic [15:0] REG_LINK_STATUS         = 16'h0022;
+  localparam logic [15:0] REG_LINK_CUT            = 16'h0023;
   localparam logic [15:0] REG_LINK_COUNT_0        = 16'h0024;
   localparam logic [15:0] REG_ADC_PDWN            = 16'h0028;
   localparam logic [15:0] REG_SPI_COMMAND         = 16'h0029;

@@ -4,6 +4,8 @@
 // domains arrives through synchronizers, and events set sticky flags or count.
 module regs
   import rx_pkg::cfg_t;
+  import rx_pkg::CUT_W;
+  import rx_pkg::LINK_CUT_RESET;
   import host_pkg::*;
 (
   input  logic       clk_ctrl,
@@ -33,6 +35,7 @@ module regs
   input  logic [3:0] link_live,
   input  logic [3:0] train_done,
   input  logic [3:0] train_error,
+  input  logic [3:0][3:0] link_frame_position,
   input  logic [3:0] link_clock_lost,
   input  logic [3:0] link_slip,
   input  logic [3:0] link_window_error,
@@ -68,6 +71,15 @@ module regs
   cdc_sync #(.WIDTH(12)) u_link_level (
     .clk(clk_ctrl), .rst(rst_ctrl), .d({link_live, train_done, train_error}),
     .q({live_s, trained_s, train_error_s}));
+
+  // frame positions, four bits a link, through the multi-bit crossing
+  logic [15:0] position_s;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  cfg_cdc #(.WIDTH(16)) u_position (
+    .src_clk(clk_link), .src_rst(rst_link), .src_data(link_frame_position),
+    .dst_clk(clk_ctrl), .dst_rst(rst_ctrl), .dst_data(position_s), .dst_valid());
+  /* verilator lint_on PINCONNECTEMPTY */
   cdc_sync #(.WIDTH(2)) u_lock (
     .clk(clk_ctrl), .rst(rst_ctrl), .d(pll_lock), .q(lock_s));
 
@@ -138,6 +150,7 @@ module regs
   logic [15:0]            log_scale;
   logic [4:0]             avg_weight;
   logic [3:0]             link_enable;
+  logic [CUT_W-1:0]       link_cut;
   logic [3:0]             pdwn;
   logic [27:0]            spi_command;
   logic [ERR_BITS-1:0]    error_flags;
@@ -184,6 +197,11 @@ module regs
       REG_CONV_LATENCY: begin
         shaping  = 1'b1;
         value_ok = (wdata < 32'd32);
+      end
+      // A cut of 84 or more leaves no ring distance a link can accept.
+      REG_LINK_CUT: begin
+        shaping  = 1'b1;
+        value_ok = (wdata < 32'd84);
       end
       REG_LOG_OFFSET: value_ok = (wdata < 32'd8192);
       REG_LOG_SCALE:  value_ok = (wdata < 32'd65536);
@@ -240,7 +258,8 @@ module regs
       REG_AVG_WEIGHT:          read_value = 32'(avg_weight);
       REG_LINK_ENABLE:         read_value = 32'(link_enable);
       REG_LINK_TRAIN:          read_value = 32'(trained_s);
-      REG_LINK_STATUS:         read_value = {20'h0, train_error_s, trained_s, live_s};
+      REG_LINK_STATUS:         read_value = {4'h0, position_s, train_error_s, trained_s, live_s};
+      REG_LINK_CUT:            read_value = 32'(link_cut);
       REG_LINK_COUNT_0:        read_value = {slip_count[0], drop_count[0]};
       REG_LINK_COUNT_0 + 16'd1: read_value = {slip_count[1], drop_count[1]};
       REG_LINK_COUNT_0 + 16'd2: read_value = {slip_count[2], drop_count[2]};
@@ -297,6 +316,7 @@ module regs
       log_scale           <= 16'd409;
       avg_weight          <= 5'd16;
       link_enable         <= 4'hF;
+      link_cut            <= CUT_W'(LINK_CUT_RESET);
       pdwn                <= 4'h0;
       spi_command         <= '0;
     end else if (do_write) begin
@@ -311,6 +331,7 @@ module regs
         REG_LOG_SCALE:           log_scale           <= wdata[15:0];
         REG_AVG_WEIGHT:          avg_weight          <= wdata[4:0];
         REG_LINK_ENABLE:         link_enable         <= wdata[3:0];
+        REG_LINK_CUT:            link_cut            <= wdata[CUT_W-1:0];
         REG_ADC_PDWN:            pdwn                <= wdata[3:0];
         REG_SPI_COMMAND:         spi_command         <= wdata[27:0];
         default: ;
@@ -373,6 +394,7 @@ module regs
   assign cfg = '{scan_enable: scan_enable, freeze: freeze, lag_d: lag_d,
                  samples_per_line: samples_per_line, transmits_per_frame: transmits_per_frame,
                  decim_phase: decim_phase, log_offset: log_offset, log_scale: log_scale,
-                 avg_weight: avg_weight, conv_latency: conv_latency, link_enable: link_enable};
+                 avg_weight: avg_weight, conv_latency: conv_latency, link_enable: link_enable,
+                 link_cut: link_cut};
 
 endmodule

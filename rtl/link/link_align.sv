@@ -5,11 +5,11 @@
 // offset. Each frame is written into a small ring at the slot in which it must
 // be presented, so the output latency is fixed by the slot grid and not by the
 // FIFO, and the link is accepted only when its frame boundary lies inside the
-// acceptance window.
+// acceptance window, which is set by the cut taken at each restart and
+// training.
 module link_align
   import rx_pkg::*;
 #(
-  parameter int          CUT_BITS      = 34,
   parameter int          WINDOW_GUARD  = 3,
   parameter logic [11:0] TRAIN_PATTERN = 12'hB38,
   parameter int          LOST_CYCLES   = 8,
@@ -23,6 +23,7 @@ module link_align
   input  logic                 line_start,
   input  logic                 enable,
   input  logic                 train_start,
+  input  logic [6:0]           cut_bits,
 
   // link FIFO and word domain
   input  logic [35:0]          fifo_data,
@@ -56,8 +57,6 @@ module link_align
 
   localparam int LANES       = 9;
   localparam int FCO         = 8;
-  localparam int CUT_SLOTS   = CUT_BITS / 12;
-  localparam int CUT_REST    = CUT_BITS % 12;
   localparam int FILL_SLACK  = 4;
   localparam int HALF_BIT    = 42;
   localparam int SETTLE_SLOTS = 4;
@@ -178,6 +177,20 @@ module link_align
       rise_moved    <= rise_next != position;
     end
 
+  // Cut of the slot grid, taken from the register only while a restart or a
+  // training sweep runs, so every alignment after them uses one value.
+  logic [2:0] cut_slots;
+  logic [3:0] cut_rest;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cut_slots <= 3'(LINK_CUT_RESET / 12);
+      cut_rest  <= 4'(LINK_CUT_RESET % 12);
+    end else if (state == S_RESTART || state == S_SWEEP) begin
+      cut_slots <= 3'(cut_bits / 7'd12);
+      cut_rest  <= 4'(cut_bits % 7'd12);
+    end
+
   // capture plan
   logic signed [LANES-1:0][3:0] offset;
   logic [LANES-1:0][1:0]        capture_phase;
@@ -193,7 +206,7 @@ module link_align
   // Derived from the boundary position p and the lane offsets r. A lane's
   // sample ends at bit q = p + r + 11 of the grid, the frame moves to the
   // ring one cycle after the last lane, and the ring slot follows from the
-  // cut at CUT_BITS. The plan is worked out over several cycles of S_CONFIG,
+  // cut. The plan is worked out over several cycles of S_CONFIG,
   // one lane per cycle, because its inputs stay still while it runs.
   logic [4:0] q_end [LANES];
   logic [4:0] q_pick;
@@ -213,8 +226,8 @@ module link_align
     else if (q_pick > q_last) q_last <= q_pick;
     transfer_cycle <= 3'(q_last >> 2) + 3'd1;
     transfer_slots <= (transfer_cycle >= 3'd6) ? 3'd2 : (transfer_cycle >= 3'd3) ? 3'd1 : 3'd0;
-    ring_distance  <= 5'(LINK_LATENCY_SLOTS - CUT_SLOTS) - 5'(transfer_slots)
-                    - ((position < 4'(CUT_REST)) ? 5'd1 : 5'd0);
+    ring_distance  <= 5'(LINK_LATENCY_SLOTS) - 5'(cut_slots) - 5'(transfer_slots)
+                    - ((position < cut_rest) ? 5'd1 : 5'd0);
   end
 
   function automatic logic [1:0] mod3(input logic [2:0] value);
@@ -229,8 +242,8 @@ module link_align
   logic [3:0] window_position;
   logic       in_window;
 
-  assign window_position = (position >= 4'(CUT_REST)) ? position - 4'(CUT_REST)
-                                                      : position + 4'(12 - CUT_REST);
+  assign window_position = (position >= cut_rest) ? position - cut_rest
+                                                : position + 4'd12 - cut_rest;
   assign in_window = window_position >= 4'(WINDOW_GUARD) && window_position <= 4'(11 - WINDOW_GUARD);
 
   // lane capture and transfer

@@ -13,7 +13,6 @@ module link_rx
   parameter int          INDEX         = 0,
   parameter int          ECLK_INDEX    = 0,
   /* verilator lint_on UNUSEDPARAM */
-  parameter int          CUT_BITS      = 34,
   parameter int          WINDOW_GUARD  = 3,
   parameter logic [11:0] TRAIN_PATTERN = 12'hB38,
   parameter int          RETURN_CYCLES = 4096,
@@ -34,6 +33,7 @@ module link_rx
   input  logic             line_start,
   input  logic             enable,
   input  logic             train_start,
+  input  logic [6:0]       cut_bits,
 
   // samples
   output logic [7:0][11:0] sample,
@@ -145,11 +145,11 @@ module link_rx
 
   // link clock side
   link_align #(
-    .CUT_BITS(CUT_BITS), .WINDOW_GUARD(WINDOW_GUARD), .TRAIN_PATTERN(TRAIN_PATTERN),
+    .WINDOW_GUARD(WINDOW_GUARD), .TRAIN_PATTERN(TRAIN_PATTERN),
     .RETURN_CYCLES(RETURN_CYCLES), .RETRY_CYCLES(RETRY_CYCLES)
   ) u_align (
     .clk(clk_link), .rst(rst_link),
-    .slot_first, .slot_phase, .line_start, .enable, .train_start,
+    .slot_first, .slot_phase, .line_start, .enable, .train_start, .cut_bits,
     .fifo_data, .fifo_valid, .fifo_read, .phase_safe, .word_toggle(toggle_link),
     .eclk_stop, .div_reset, .word_slip, .word_reset, .delay_loadn, .delay_move,
     .sample, .live, .train_done, .clock_lost, .returned, .slip, .window_error,

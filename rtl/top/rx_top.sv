@@ -6,11 +6,7 @@
 module rx_top
   import rx_pkg::*;
 #(
-  parameter int FOLD = 3,
-  // Cut of the link slot grid, set at bring-up from the measured frame
-  // positions so that they sit mid-window. 38 puts the simulated board's
-  // position 7 at window position 5 of 3 to 8.
-  parameter int LINK_CUT_BITS = 38
+  parameter int FOLD = 3
 ) (
   // encode clock and board reset
   input  logic        enc_clk,
@@ -64,14 +60,16 @@ module rx_top
 
   // configuration into each domain
   // The frame store takes its settings from the acquisition stream's frame
-  // markers, so only the link enables and the datapath need a copy.
+  // markers, so only the links and the datapath need a copy. The links take
+  // the cut with their enables, so no link aligns on a cut left from reset.
   cfg_t                 cfg_ctrl, cfg_dp;
   logic                 cfg_dp_valid;
   logic [NUM_LINKS-1:0] link_enable;
+  logic [CUT_W-1:0]     link_cut;
 
-  cfg_cdc #(.WIDTH(NUM_LINKS)) u_cfg_link (
-    .src_clk(clk_ctrl), .src_rst(rst_ctrl), .src_data(cfg_ctrl.link_enable),
-    .dst_clk(clk_link), .dst_rst(rst_link), .dst_data(link_enable), .dst_valid());
+  cfg_cdc #(.WIDTH(CUT_W + NUM_LINKS), .RESET_VALUE({CUT_W'(LINK_CUT_RESET), NUM_LINKS'(0)})) u_cfg_link (
+    .src_clk(clk_ctrl), .src_rst(rst_ctrl), .src_data({cfg_ctrl.link_cut, cfg_ctrl.link_enable}),
+    .dst_clk(clk_link), .dst_rst(rst_link), .dst_data({link_cut, link_enable}), .dst_valid());
   cfg_cdc #(.WIDTH(CFG_W)) u_cfg_dp (
     .src_clk(clk_ctrl), .src_rst(rst_ctrl), .src_data(cfg_ctrl),
     .dst_clk(clk_dp), .dst_rst(rst_dp), .dst_data(cfg_dp), .dst_valid(cfg_dp_valid));
@@ -149,20 +147,21 @@ module rx_top
   logic [NUM_LINKS-1:0][CH_PER_LINK-1:0][SAMPLE_W-1:0] link_sample;
   logic [NUM_LINKS-1:0] link_live, link_lost, link_returned, link_slip, link_window;
   logic [NUM_LINKS-1:0] train_start, train_done, train_error;
+  logic [NUM_LINKS-1:0][3:0] link_position;
   logic [NUM_LINKS-1:0] line_start_to_link;
   logic                 line_start_next;
   logic [NUM_LINKS-1:0] line_start_copy, live_copy;
 
   for (genvar k = 0; k < NUM_LINKS; k++) begin : g_link
-    link_rx #(.INDEX(k), .ECLK_INDEX(k % 2), .CUT_BITS(LINK_CUT_BITS)) u_link (
+    link_rx #(.INDEX(k), .ECLK_INDEX(k % 2)) u_link (
       .clk_link, .clk_link_q, .rst_link(rst_link_unit[k]),
       .dco(adc_dco[k]), .fco(adc_fco[k]), .data(adc_data[8*k +: 8]),
       .slot_first(copy_first[k]), .slot_phase(copy_phase[k]), .line_start(line_start_to_link[k]),
-      .enable(link_enable[k]), .train_start(train_start[k]),
+      .enable(link_enable[k]), .train_start(train_start[k]), .cut_bits(link_cut),
       .sample(link_sample[k]), .live(link_live[k]),
       .clock_lost(link_lost[k]), .returned(link_returned[k]),
       .slip(link_slip[k]), .window_error(link_window[k]),
-      .train_done(train_done[k]), .state_code(), .frame_position(),
+      .train_done(train_done[k]), .state_code(), .frame_position(link_position[k]),
       .word_slipped(), .trained(), .train_error(train_error[k]),
       .lane_tap(), .lane_offset());
   end
@@ -419,6 +418,7 @@ module rx_top
     .clk_dp, .rst_dp, .scanning, .early_line, .extra_line, .short_frame,
     .delay_clamp(clamp_event),
     .clk_link, .rst_link, .link_live(status_live), .train_done, .train_error,
+    .link_frame_position(link_position),
     .link_clock_lost(link_lost), .link_slip, .link_window_error(link_window),
     .train_start,
     .clk_sram, .rst_sram, .frozen(store_frozen), .frame_count, .dropped_count,

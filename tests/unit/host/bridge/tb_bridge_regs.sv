@@ -68,6 +68,7 @@ module tb_bridge_regs;
   logic [3:0] dp_events = 0;
   assign {delay_clamp, short_frame, extra_line, early_line} = dp_events;
   logic [3:0] link_live = 4'h5, train_done = 4'h9, train_error = 4'h2;
+  logic [3:0][3:0] link_frame_position = {4'd11, 4'd0, 4'd9, 4'd7};
   logic [3:0] link_clock_lost = 0, link_slip = 0, link_window_error = 0;
   logic frozen_in = 0;
   logic [31:0] frame_count = 32'd7, dropped_count = 32'd0;
@@ -77,7 +78,7 @@ module tb_bridge_regs;
     .clk_ctrl, .rst_ctrl, .req_valid(reg_req_valid), .req_ready(reg_req_ready), .req(reg_req),
     .rsp_valid(reg_rsp_valid), .rsp_ready(reg_rsp_ready), .rsp(reg_rsp), .cfg,
     .clk_dp, .rst_dp, .scanning, .early_line, .extra_line, .short_frame, .delay_clamp,
-    .clk_link, .rst_link, .link_live, .train_done, .train_error,
+    .clk_link, .rst_link, .link_live, .train_done, .train_error, .link_frame_position,
     .link_clock_lost, .link_slip, .link_window_error, .train_start,
     .clk_sram, .rst_sram, .frozen(frozen_in), .frame_count, .dropped_count,
     .clk_bridge(usb_clk), .rst_bridge, .bad_packet, .pll_lock,
@@ -96,6 +97,7 @@ module tb_bridge_regs;
     .rsp_valid(port_rsp_valid), .rsp_ready(port_rsp_ready), .rsp(port_rsp), .cfg(port_cfg),
     .clk_dp, .rst_dp, .scanning(1'b0), .early_line(1'b0), .extra_line(1'b0), .short_frame(1'b0),
     .delay_clamp(1'b0), .clk_link, .rst_link, .link_live(4'h0), .train_done(4'h0),
+    .link_frame_position(16'h0),
     .train_error(4'h0), .link_clock_lost(4'h0), .link_slip(4'h0), .link_window_error(4'h0),
     .train_start(), .clk_sram, .rst_sram, .frozen(1'b0), .frame_count(32'h0),
     .dropped_count(32'h0), .clk_bridge(usb_clk), .rst_bridge, .bad_packet(1'b0),
@@ -388,7 +390,7 @@ module tb_bridge_regs;
   // -------------------------------------------------------------------
   // scenarios
 
-  logic [15:0] unmapped [8] = '{16'h0005, 16'h000F, 16'h0015, 16'h001B, 16'h0023, 16'h002B,
+  logic [15:0] unmapped [8] = '{16'h0005, 16'h000F, 16'h0015, 16'h001B, 16'h001F, 16'h002B,
                                 16'h0032, 16'hFFFF};
   logic [15:0] read_only [9] = '{REG_ID, REG_VERSION, REG_STATUS, REG_LINK_STATUS, REG_LINK_COUNT_0,
                                  16'h0027, REG_SPI_READ, REG_FRAME_COUNT, REG_DROPPED_COUNT};
@@ -410,7 +412,8 @@ module tb_bridge_regs;
     read_expect("AVG_WEIGHT reset", REG_AVG_WEIGHT, 16);
     read_expect("LINK_ENABLE reset", REG_LINK_ENABLE, 32'hF);
     read_expect("LINK_TRAIN reads train done", REG_LINK_TRAIN, 32'h9);
-    read_expect("LINK_STATUS", REG_LINK_STATUS, 32'h295);
+    read_expect("LINK_STATUS", REG_LINK_STATUS, 32'h0B09_7295);
+    read_expect("LINK_CUT reset", REG_LINK_CUT, 38);
     for (int k = 0; k < 4; k++)
       read_expect($sformatf("LINK_COUNT_%0d reset", k), 16'(REG_LINK_COUNT_0 + k), 0);
     read_expect("ADC_PDWN reset", REG_ADC_PDWN, 0);
@@ -421,7 +424,7 @@ module tb_bridge_regs;
     eq("adc_pdwn pins reset", adc_pdwn, 0);
     ok("cfg reset", cfg == cfg_t'{scan_enable: 0, freeze: 0, lag_d: 512, samples_per_line: 4096,
                           transmits_per_frame: 64, decim_phase: 0, log_offset: 0, log_scale: 409,
-                          avg_weight: 16, conv_latency: 16, link_enable: 4'hF});
+                          avg_weight: 16, conv_latency: 16, link_enable: 4'hF, link_cut: 38});
 
     // unmapped addresses and read-only registers
     foreach (unmapped[i]) begin
@@ -460,6 +463,11 @@ module tb_bridge_regs;
     write_expect("LOG_SCALE 65535", REG_LOG_SCALE, 65535, ST_DONE, 65535);
     write_expect("AVG_WEIGHT 17", REG_AVG_WEIGHT, 17, ST_BAD_ADDR, 16);
     write_expect("AVG_WEIGHT 0", REG_AVG_WEIGHT, 0, ST_DONE, 0);
+    write_expect("LINK_CUT 84", REG_LINK_CUT, 84, ST_BAD_ADDR, 38);
+    write_expect("LINK_CUT high bits", REG_LINK_CUT, 32'h8000_0020, ST_BAD_ADDR, 38);
+    write_expect("LINK_CUT 83", REG_LINK_CUT, 83, ST_DONE, 83);
+    write_expect("LINK_CUT 0", REG_LINK_CUT, 0, ST_DONE, 0);
+    write_expect("LINK_CUT 44", REG_LINK_CUT, 44, ST_DONE, 44);
 
     // bit fields ignore undefined bits
     write_expect("CONTROL undefined bits", REG_CONTROL, 32'hFFFF_FFFC, ST_DONE, 0);
@@ -472,7 +480,8 @@ module tb_bridge_regs;
     eq("adc_pdwn pins", adc_pdwn, 4'hA);
     ok("cfg after writes", cfg == cfg_t'{scan_enable: 0, freeze: 0, lag_d: 0, samples_per_line: 384,
                                  transmits_per_frame: 64, decim_phase: 3, log_offset: 8191,
-                                 log_scale: 65535, avg_weight: 0, conv_latency: 0, link_enable: 4'h5});
+                                 log_scale: 65535, avg_weight: 0, conv_latency: 0, link_enable: 4'h5,
+                                 link_cut: 44});
 
     // link training pulses and status inputs
     write_expect("LINK_TRAIN start 1 and 3", REG_LINK_TRAIN, 32'hFFFF_FFFA, ST_DONE, 32'h9);
@@ -546,6 +555,7 @@ module tb_bridge_regs;
     write_expect("T while scan enabled", REG_TRANSMITS_PER_FRAME, 2, ST_SCANNING, 64);
     write_expect("DECIM while scan enabled", REG_DECIM_PHASE, 1, ST_SCANNING, 0);
     write_expect("CONV while scan enabled", REG_CONV_LATENCY, 3, ST_SCANNING, 16);
+    write_expect("LINK_CUT while scan enabled", REG_LINK_CUT, 40, ST_SCANNING, 38);
     write_expect("range after scanning check", REG_LAG_D, 5000, ST_SCANNING, 100);
     write_status("address before scanning check", 16'h0016, 1, ST_BAD_ADDR);
     write_status("read-only before scanning check", REG_FRAME_COUNT, 1, ST_BAD_ADDR);

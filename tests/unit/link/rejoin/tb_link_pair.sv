@@ -1,4 +1,4 @@
-// Two converter links on one slot timer: drop and return, and a slip, of link A alone.
+// Two converter links on one slot timer: drop and return, a slip and a cut change, of link A alone.
 // At FOLD 2 the links feed the gearbox and the rejoin gates of the 80 MHz
 // datapath, and every check is made there.
 `timescale 1ps/1ps
@@ -76,6 +76,7 @@ module tb_link_pair;
 
   // design
   logic        rst_link = 1'b1;
+  logic [6:0]  cut = 7'(CUT_BITS);
   logic [1:0]  slot_phase;
   logic        slot_first;
   logic [31:0] slot_count;
@@ -137,9 +138,9 @@ module tb_link_pair;
 
   for (genvar k = 0; k < LINKS; k++) begin : g_link
     /* verilator lint_off PINCONNECTEMPTY */
-    link_rx #(.INDEX(k), .ECLK_INDEX(k), .CUT_BITS(CUT_BITS)) u_link (
+    link_rx #(.INDEX(k), .ECLK_INDEX(k)) u_link (
       .clk_link, .clk_link_q, .rst_link, .dco(dco[k]), .fco(fco[k]), .data(lanes[k]),
-      .slot_first, .slot_phase, .line_start, .enable(1'b1), .train_start(1'b0),
+      .slot_first, .slot_phase, .line_start, .enable(1'b1), .train_start(1'b0), .cut_bits(cut),
       .sample(sample[k]), .live(live[k]), .clock_lost(clock_lost[k]), .returned(returned[k]),
       .slip(slip[k]), .window_error(window_error[k]), .train_done(train_done[k]),
       .state_code(state_code[k]), .frame_position(), .word_slipped(), .trained(), .train_error(),
@@ -170,6 +171,7 @@ module tb_link_pair;
   // Every slot, at the edge that ends its first cycle: a live link presents
   // the conversion of encode edge s - CONV_LATENCY - LINK_LATENCY_SLOTS on
   // every channel, a blanked one zeros. The datapath sees it a slot later.
+  int shift [LINKS] = '{0, 0};
   int live_slots [LINKS] = '{0, 0};
   int dark_slots [LINKS] = '{0, 0};
   int wrong [LINKS] = '{0, 0};
@@ -213,10 +215,10 @@ module tb_link_pair;
         if (check_live[k]) begin
           live_slots[k]++;
           for (int d = 0; d < 8; d++)
-            if (check_sample[k][d] != {3'(d), 9'(want)}) begin
+            if (check_sample[k][d] != {3'(d), 9'(want - shift[k])}) begin
               wrong[k]++;
               if (wrong[k] < 4 && checking)
-                $display("%0t link %0d channel %0d sample %h, want %h", $time, k, d, check_sample[k][d], {3'(d), 9'(want)});
+                $display("%0t link %0d channel %0d sample %h, want %h", $time, k, d, check_sample[k][d], {3'(d), 9'(want - shift[k])});
             end
         end else begin
           dark_slots[k]++;
@@ -339,12 +341,42 @@ module tb_link_pair;
     expect_b_untouched("slip");
   endtask
 
+  // A new cut leaves both running links alone. Link A, restarted by a
+  // power-down, aligns with it: 12 bits less assign every frame to the next
+  // encode edge, so A then presents each conversion one slot later.
+  task automatic run_cut();
+    bring_up();
+    mark();
+    cut = 7'(CUT_BITS - 12);
+    wait_slots(400);
+    report("cut changed");
+    eq("no events on A after the cut change", events[0][0] + events[0][1] + events[0][2] + events[0][3] -
+       base_events[0][0] - base_events[0][1] - base_events[0][2] - base_events[0][3], 0);
+    eq("A live after the cut change", dark_slots[0] - base_dark[0], 0);
+    eq("A samples after the cut change", wrong[0] - base_wrong[0], 0);
+    expect_b_untouched("cut change");
+
+    mark();
+    power_down[0] = 1'b1;
+    wait_slots(400);
+    shift[0] = 1;
+    power_down[0] = 1'b0;
+    wait_live(0, 4000);
+    wait_slots(3 * LINE_SLOTS);
+    report("restarted");
+    ok("A live with the new cut", check_live[0]);
+    eq("A one conversion later with the new cut", wrong[0] - base_wrong[0], 0);
+    eq("no window error on A", events[0][3] - base_events[0][3], 0);
+    expect_b_untouched("restart with the new cut");
+  endtask
+
   initial begin
     if (!$value$plusargs("flip=%s", flip)) flip = "";
     if (!$value$plusargs("test=%s", test)) test = "drop_return";
     case (test)
       "drop_return": run_drop_return();
       "slip":        run_slip();
+      "cut":         run_cut();
       default: begin
         failures++;
         $display("ERROR unknown test %s", test);

@@ -33,9 +33,14 @@ module link_timing_top (
   logic rst_link;
   reset_sync u_rst (.clk(clk_link), .arst(!pll_lock), .rst(rst_link));
 
-  // control from one pin: enable, train start and line start
+  // control from one pin: enable, train start, line start and the cut
   logic [2:0] control;
-  always_ff @(posedge clk_link) control <= {control[1:0], adc_sclk};
+  logic [6:0] cut;
+
+  always_ff @(posedge clk_link) begin
+    control <= {control[1:0], adc_sclk};
+    if (control == 3'b101) cut <= {cut[5:0], adc_sclk};
+  end
 
   logic [1:0]  slot_phase;
   logic        slot_first, phase_found, phase_error;
@@ -56,7 +61,7 @@ module link_timing_top (
     .clk_link, .clk_link_q, .rst_link,
     .dco(adc_dco), .fco(adc_fco), .data(adc_data),
     .slot_first, .slot_phase, .line_start(slot_first && control[2] && slot_count[7:0] == 8'd0),
-    .enable(control[1]), .train_start(control[0] && !control[1]),
+    .enable(control[1]), .train_start(control[0] && !control[1]), .cut_bits(cut),
     .sample, .live, .clock_lost, .returned, .slip, .window_error,
     .train_done, .state_code, .frame_position, .word_slipped, .trained, .train_error,
     .lane_tap, .lane_offset);

@@ -79,9 +79,9 @@ module tb_link;
     .clk_link, .rst_link, .enc_ref, .slot_phase, .slot_first, .slot_count,
     .phase_found, .phase_error);
 
-  link_rx #(.CUT_BITS(CUT_BITS), .RETURN_CYCLES(2048), .RETRY_CYCLES(4096)) u_link (
+  link_rx #(.RETURN_CYCLES(2048), .RETRY_CYCLES(4096)) u_link (
     .clk_link, .clk_link_q, .rst_link, .dco, .fco, .data(lanes),
-    .slot_first, .slot_phase, .line_start, .enable, .train_start,
+    .slot_first, .slot_phase, .line_start, .enable, .train_start, .cut_bits(7'(CUT_BITS)),
     .sample, .live, .clock_lost, .returned, .slip, .window_error,
     .train_done, .state_code, .frame_position, .word_slipped, .trained, .train_error,
     .lane_tap, .lane_offset);
