@@ -177,18 +177,23 @@ module link_align
       rise_moved    <= rise_next != position;
     end
 
-  // Cut of the slot grid, taken from the register only while a restart or a
-  // training sweep runs, so every alignment after them uses one value.
+  // Cut of the slot grid, taken from the register only when a restart or a
+  // training sweep step begins, so every alignment after them uses one value.
+  // It is split into whole slots and the rest by subtracting 12 once a cycle,
+  // six steps at most, because a divider by 12 took 8.8 ns.
   logic [2:0] cut_slots;
-  logic [3:0] cut_rest;
+  logic [6:0] cut_rest;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       cut_slots <= 3'(LINK_CUT_RESET / 12);
-      cut_rest  <= 4'(LINK_CUT_RESET % 12);
-    end else if (state == S_RESTART || state == S_SWEEP) begin
-      cut_slots <= 3'(cut_bits / 7'd12);
-      cut_rest  <= 4'(cut_bits % 7'd12);
+      cut_rest  <= 7'(LINK_CUT_RESET % 12);
+    end else if ((state == S_RESTART || state == S_SWEEP) && timer == '0) begin
+      cut_slots <= '0;
+      cut_rest  <= cut_bits;
+    end else if (cut_rest >= 7'd12) begin
+      cut_slots <= cut_slots + 1'b1;
+      cut_rest  <= cut_rest - 7'd12;
     end
 
   // capture plan
@@ -227,7 +232,7 @@ module link_align
     transfer_cycle <= 3'(q_last >> 2) + 3'd1;
     transfer_slots <= (transfer_cycle >= 3'd6) ? 3'd2 : (transfer_cycle >= 3'd3) ? 3'd1 : 3'd0;
     ring_distance  <= 5'(LINK_LATENCY_SLOTS) - 5'(cut_slots) - 5'(transfer_slots)
-                    - ((position < cut_rest) ? 5'd1 : 5'd0);
+                    - ((position < cut_rest[3:0]) ? 5'd1 : 5'd0);
   end
 
   function automatic logic [1:0] mod3(input logic [2:0] value);
@@ -242,8 +247,8 @@ module link_align
   logic [3:0] window_position;
   logic       in_window;
 
-  assign window_position = (position >= cut_rest) ? position - cut_rest
-                                                : position + 4'd12 - cut_rest;
+  assign window_position = (position >= cut_rest[3:0]) ? position - cut_rest[3:0]
+                                                     : position + 4'd12 - cut_rest[3:0];
   assign in_window = window_position >= 4'(WINDOW_GUARD) && window_position <= 4'(11 - WINDOW_GUARD);
 
   // lane capture and transfer
