@@ -254,9 +254,11 @@ The cut is the register ``LINK_CUT``, one value for all four links, 38 after
 reset. It shapes the image, so it is refused while scanning, and values of
 84 and more are refused because with Q = 7 the ring distance below can
 never reach 2. ``cfg_cdc`` carries it into ``clk_link`` together with the
-link enables. Each link copies it into a register of its own while a restart
-runs (state 2) and while a training sweep runs (state 11), and uses the copy
-only in the config state. So a new cut changes nothing on a running link. It
+link enables. Each link copies it into a register of its own in the first
+cycle of a restart (state 2) and of every step of a training sweep
+(state 11), splits it into Q and R by subtracting 12 once a cycle, and uses
+the copy only in the config state. So a new cut changes nothing on a running
+link. It
 takes effect at that link's next restart or training, and the host applies
 it to all links at once by training them or by clearing and setting their
 ``LINK_ENABLE`` bits.

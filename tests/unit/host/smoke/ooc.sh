@@ -35,6 +35,6 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static
   -l "$out/pnr-s$seed.log" -q || true
 echo "seed $seed: $(( $(date +%s) - start )) s"
 # every clock's last Fmax line is its routed result; none, or a FAIL, fails the run
-results=$(grep "Max frequency" "$out/pnr-s$seed.log" | tac | awk '!seen[$5]++' | tac || true)
+results=$(grep "Max frequency" "$out/pnr-s$seed.log" | tac | awk '!seen[$6]++' | tac || true)
 echo "${results:-no timing result in $out/pnr-s$seed.log}"
 [ -n "$results" ] && ! grep -q FAIL <<< "$results"
