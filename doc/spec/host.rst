@@ -437,17 +437,22 @@ test ``host_seq_dp_reset`` checks together with the markers above.
 Resources and timing
 ^^^^^^^^^^^^^^^^^^^^
 
-Out-of-context place and route at grade 8, from the run records. The bridge
-figures include its three handshake crossings and the pin engine, the
-register file figures its fourteen event crossings and two count crossings.
+Out-of-context place and route at grade 8, from the run records: the bridge
+from ``runs/ooc-host-4.md``, the others from ``runs/ooc-host-5.md`` (commit
+64a9bab, ``tests/unit/host/smoke/ooc.sh``). The bridge figures include its
+three handshake crossings and the pin engine, the register file figures its
+fourteen event crossings and three multi-bit crossings. LUT4 is nextpnr's
+count of logic cells (TRELLIS_COMB), which includes carry and RAM write
+cells.
 
 ==================  ======  =====  =======  ======  ==================================
 Unit                LUT4    FF     DPR16X4  DP16KD  Fmax, seeds 1 and 2 (target)
 ==================  ======  =====  =======  ======  ==================================
 ``bridge``          1,117   558    24       0       139.9, 134.2 MHz (133 MHz)
-``regs``            1,159   755    0        0       150.0, 151.9 MHz (67 MHz)
-``sequencer``       183     148    0        0       215.1, 217.7 MHz (160 MHz)
-``table_loader``    75      134    20       0       synthesized only
+``regs``            1,299   880    0        0       146.1, 154.4 MHz (67 MHz)
+``sequencer``       186     152    0        0       211.5, 218.3 MHz (160 MHz)
+``table_loader``    227     134    20       0       154.1 MHz ``clk_bridge``, 253.0 MHz
+                                                    ``clk_dp``, seed 1 (133, 160 MHz)
 ==================  ======  =====  =======  ======  ==================================
 
 The host units use no block RAM or multiplier, against the requirements'

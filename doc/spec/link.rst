@@ -340,21 +340,22 @@ Timing and resources
 ^^^^^^^^^^^^^^^^^^^^
 
 One ``link_rx`` with ``slot_timer`` and PLL A was placed and routed in a
-timing wrapper on converter A's pins (run records ``runs/ooc-link-*.md``).
-The 240 MHz edge clock and the IDDRX2F, DELAYF and CLKDIVF are fixed
-primitives. The link clock is derived from the PLL at 120 MHz, so the
-Fmax figure is the measure against the 160 MHz aim.
+timing wrapper on converter A's pins (run record ``runs/ooc-link-4.md``,
+commit 64a9bab). The 240 MHz edge clock and the IDDRX2F, DELAYF and CLKDIVF
+are fixed primitives. The link clock is derived from the PLL at 120 MHz, so
+the Fmax figure is the measure against the 160 MHz aim, which seed 1 misses
+by 2%. The worst path lies in the control state machine's timer compares.
 
 =============================  ===============  ===============
 Figure                         Seed 1           Seed 2
 =============================  ===============  ===============
-``clk_link`` Fmax              167.17 MHz       162.47 MHz
-``clk_word`` Fmax              237.14 MHz       216.59 MHz
-``clk_link_q`` Fmax            473.04 MHz       473.04 MHz
+``clk_link`` Fmax              156.49 MHz       160.33 MHz
+``clk_word`` Fmax              228.52 MHz       226.60 MHz
+``clk_link_q`` Fmax            409.50 MHz       368.46 MHz
 =============================  ===============  ===============
 
-The wrapper run used 1,317 LUT4, 207 CCU2C, 26 LUT-RAM blocks (the
-placement ring), 1,273 flip-flops, one DP16KD and no multiplier, of which
+The wrapper run used 1,347 LUT4, 211 CCU2C, 26 LUT-RAM blocks (the
+placement ring), 1,290 flip-flops, one DP16KD and no multiplier, of which
 the wrapper's output fold takes about 90 LUT4 and 257 flip-flops. That is
 about 1.6 times the estimate of 800 LUTs per link.
 

@@ -13,13 +13,15 @@ clock a third above its own: `clk_dp` and `clk_link` 160, `clk_ctrl` 66.67,
 | `table_loader` | `clk_bridge` | not run | not run | 154.13 MHz | not run |
 | `table_loader` | `clk_dp` | not run | not run | 253.04 MHz | not run |
 
-| Unit | LUT4 | CCU2C | FF | DPR16X4 |
-| --- | --- | --- | --- | --- |
-| `sequencer` 73e5568 | 149 | 10 | 149 | 0 |
-| `sequencer` 64a9bab | 152 | 10 | 152 | 0 |
-| `regs` 73e5568 | 749 | 159 | 818 | 0 |
-| `regs` 64a9bab | 811 | 203 | 880 | 0 |
-| `table_loader` 64a9bab | 75 | 9 | 134 | 20 |
+| Unit | LUT4 | CCU2C | TRELLIS_COMB | FF | DPR16X4 |
+| --- | --- | --- | --- | --- | --- |
+| `sequencer` 73e5568 | 149 | 10 | 183 | 149 | 0 |
+| `sequencer` 64a9bab | 152 | 10 | 186 | 152 | 0 |
+| `regs` 73e5568 | 749 | 159 | 1,137 | 818 | 0 |
+| `regs` 64a9bab | 811 | 203 | 1,299 | 880 | 0 |
+| `table_loader` 64a9bab | 75 | 9 | 227 | 134 | 20 |
+
+LUT4 and CCU2C are from synthesis, TRELLIS_COMB from nextpnr (seed 1).
 
 The sequencer gained `pipe_busy_q` and the two-bit wait after a reset. The
 register file gained `LINK_CUT` with its range compare and the 16-bit
