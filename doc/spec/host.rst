@@ -401,7 +401,7 @@ release after unfreeze, and cleared by ``frame_done``. A cut frame leaves it
 set. ``frame_first`` gives its value at ``frame_start``.
 
 Datapath reset
-""
+""""""""""""""
 
 ``rst_dp`` clears the sequencer but not the frame store, whose frozen state
 lives in ``clk_sram``. Outside a reset the store is frozen only while the
@@ -420,8 +420,8 @@ Reset while                                    Outcome
 frozen, FREEZE still set                       frozen again, no second freeze marker, line syncs
                                                ignored until FREEZE is cleared, then one
                                                unfreeze and a first frame at the next frame sync
-frozen, FREEZE cleared before or during the    one unfreeze once ``cfg_valid`` is high, then a
-reset                                          first frame at the next frame sync
+frozen, FREEZE cleared during the reset        one unfreeze once ``cfg_valid`` is high, then a
+                                               first frame at the next frame sync
 unfreeze sent, store still frozen by a         frozen again and the unfreeze is sent a second
 readback                                       time, and acquisition restarts once the store has
                                                thawed. The store takes the first unfreeze and

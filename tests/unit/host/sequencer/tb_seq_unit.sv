@@ -784,6 +784,26 @@ module tb_seq_unit;
     wait_slots(P + latency());
     expect_line("first frame after the held unfreeze", s, 0, 1, 1);
 
+    // reset with a freeze pending in a frame: the frame is lost and the
+    // freeze takes effect after the reset
+    line_after(0, P, s1);
+    wait_slots(latency() + 5);
+    freezes = n_freeze;
+    cfg.freeze = 1;
+    wait_slots(2);
+    eq("freeze pending in the frame", n_freeze - freezes, 0);
+    mark();
+    pulse_reset(5, 0);
+    wait_slots(10);
+    eq("pending freeze after the reset", n_freeze - freezes, 1);
+    eq("frozen after a pending freeze", frozen, 1);
+    expect_counts("frame lost with a pending freeze", 0, 0, 0, 0, 0, 0);
+    cfg.freeze = 0;
+    wait (store_frozen);
+    wait (!store_frozen);
+    wait_slots(4);
+    eq("released after a pending freeze", frozen, 0);
+
     eq("frame starts while the store is frozen", start_store_frozen, 0);
     wait_slots(P);
   endtask
