@@ -14,9 +14,10 @@ module tb_cfg_cdc;
   logic             dst_rst = 1'b0;
   logic [WIDTH-1:0] src_data = RESET_VALUE;
   logic [WIDTH-1:0] dst_data;
+  logic             dst_valid;
 
   cfg_cdc #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) dut (
-    .src_clk, .src_rst, .src_data, .dst_clk, .dst_rst, .dst_data);
+    .src_clk, .src_rst, .src_data, .dst_clk, .dst_rst, .dst_data, .dst_valid);
 
   // clocks
   int src_half = 4000;
@@ -63,6 +64,16 @@ module tb_cfg_cdc;
       fail($sformatf("dst_data %h in reset, expected the reset value", dst_data));
     if (dst_data !== last_out) updates++;
     last_out = dst_data;
+  end
+
+  // valid from the first value taken after a destination reset until the next one
+  bit valid_seen = 1'b0;
+
+  always @(posedge dst_clk) begin
+    if (dst_rst && dst_valid) fail("dst_valid in reset");
+    if (!dst_valid && dst_data !== RESET_VALUE) fail($sformatf("dst_data %h without dst_valid", dst_data));
+    if (valid_seen && !dst_valid && !dst_rst) fail("dst_valid fell without a reset");
+    valid_seen = dst_valid && !dst_rst;
   end
 
   // A torn capture is modelled by overwriting the first capture after each
@@ -130,6 +141,7 @@ module tb_cfg_cdc;
     if (corrupt && phase == 5) want = ~want;
     if (dst_data !== want) fail($sformatf("dst_data %h, source holds %h", dst_data, want));
     else converged++;
+    if (dst_valid !== 1'b1) fail("dst_valid low after the value settled");
   endtask
 
   initial begin
