@@ -69,7 +69,7 @@ module tb_store;
   assign pipe_busy = stand_busy || acq_busy;
 
   sequencer #(.FOLD(FOLD)) u_seq (
-    .clk_dp, .rst_dp, .line_sync, .frame_sync, .slot_phase, .cfg, .pipe_busy,
+    .clk_dp, .rst_dp, .line_sync, .frame_sync, .slot_phase, .cfg, .cfg_valid(1'b1), .pipe_busy,
     .live(4'hF), .delay_clamp(1'b0), .store_frozen, .rst_sram,
     .line_start, .line_tx, .frame_start, .frame_first, .frame_done,
     .frame_blanked, .frame_errors, .frame_cut, .freeze(seq_freeze), .unfreeze(seq_unfreeze),
