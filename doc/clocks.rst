@@ -186,6 +186,7 @@ From, to                            What                          Mechanism     
 ``clk_sram``, ``clk_ctrl``          frame and drop counts         ``cfg_cdc``                         one destination period
 ``clk_link``, ``clk_ctrl``          link frame positions          ``cfg_cdc``                         one destination period
 ``clk_link``, ``clk_ctrl``          link levels, PLL lock         ``cdc_sync``, quasi-static          20 ns
+``clk_dp``, ``clk_ctrl`` (grade 7)  link live after the gates     ``cdc_sync``, quasi-static          20 ns
 ``clk_dp``, ``clk_bridge``          scanning                      ``cdc_sync``, quasi-static          10 ns
 ``clk_sram``, ``clk_dp``            store frozen                  ``cdc_sync``, quasi-static          8.33 ns
 ``clk_bridge``, ``clk_sram``        bridge idle                   ``cdc_sync``, quasi-static          7.5 ns
