@@ -24,11 +24,11 @@ own reset ends, and the other side three of its own clock edges later.
 ``pulse_cdc`` resets its destination with its source, so a source reset alone
 makes no pulse. The testbench forces each domain's reset alone in mid-traffic.
 
-The link cut (``LINK_CUT_BITS``, a top-level parameter) depends on the phase
-of the link clock against the encode clock. With PLL A as above it is 38,
-which places the simulated converters' frame boundary (position 7) at window
-position 5. On a board it is set from the measured ``frame_position`` at
-bring-up.
+The link cut (register ``LINK_CUT``) depends on the phase of the link clock
+against the encode clock. With PLL A as above its reset value of 38 places
+the simulated converters' frame boundary (position 7) at window position 5.
+On a board the host sets it at bring-up from the frame positions that
+``LINK_STATUS`` shows (link chapter).
 
 Inside the datapath the large units (the four chains, the beamformer, the
 acquisition packer and the register hops between them) take their reset from
@@ -40,9 +40,10 @@ each link, the beamformer and the sequencer the same way, from a register of
 their own loaded with the phase that the slot timer will show in the next
 cycle, so each copy equals the timer's output in every cycle once the phase is
 found. Each link likewise takes its reset from two stages of its own. The line
-start reaches each link from a register beside it, loaded with the decision
+start reaches each link's rejoin gate (in the link at grade 8, after the
+gearbox at grade 7) from a register beside it, loaded with the decision
 that the sequencer's own ``line_start`` register takes, so both rise in the
 same cycle; each link's ``live`` returns to the sequencer through a register
-beside the link, one cycle late, and the sequencer counts blanking from the
+beside the gate, one cycle late, and the sequencer counts blanking from the
 cycle after the line start. The floorplan document lists every replicated
 register.

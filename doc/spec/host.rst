@@ -236,6 +236,7 @@ Input                               Source clock    Crossing
 ``link_window_error``               ``clk_link``    ``pulse_cdc``, flag and count
 ``bad_packet``                      ``clk_bridge``  ``pulse_cdc``, sets a flag
 ``frame_count``, ``dropped_count``  ``clk_sram``    ``cfg_cdc``, 32 bits each
+``link_frame_position``             ``clk_link``    ``cfg_cdc``, 16 bits
 ``train_start`` (output)            ``clk_ctrl``    ``pulse_cdc`` to ``clk_link``
 ==================================  ==============  =============================
 
@@ -268,6 +269,8 @@ Port                      Dir    Use
 ``frame_sync``            in     pin, I/O register
 ``slot_phase``            in     0 to FOLD - 1 from the slot timer
 ``cfg``                   in     ``scan_enable``, ``freeze``, ``transmits_per_frame``, ``conv_latency``
+``cfg_valid``             in     ``cfg`` holds the registers' value, low from ``rst_dp`` until ``cfg_cdc``
+                                 has delivered it
 ``pipe_busy``             in     OR of the datapath units' ``busy``
 ``live[3:0]``             in     link live levels
 ``delay_clamp``           in     beamformer clamp event
@@ -305,6 +308,8 @@ slot, which shifts at the end of every slot.
 
 Sample 0 of a line launched in slot s is presented by the links in slot
 s + L, with L = CONV_LATENCY + LINK_LATENCY_SLOTS (24 at the default of 16).
+At grade 7 the gearbox hands it to the datapath one slot later, so there L
+counts one slot more (25 at the default).
 The capture puts the event into tap 0 at the end of slot s, and ``line_start``
 is registered, so the decision reads tap L - 2 in the last cycle of slot
 s + L - 1. A copy of the tap taken one cycle earlier is used, since the taps
@@ -322,7 +327,8 @@ s + L - 1              2            decision
 s + L                  0            ``line_start`` (and ``frame_start``)
 =====================  ===========  ==================================================
 
-The delay line is 38 taps long, enough for CONV_LATENCY up to 31.
+The delay line is 38 taps long at grade 8 and 39 at grade 7, enough for
+CONV_LATENCY up to 31.
 
 Outcome of a line sync
 """"""""""""""""""""""
@@ -345,11 +351,22 @@ Order  Condition                                                              Ou
 
 The previous line counts as busy while ``pipe_busy`` is high and for 4 slots
 after every ``line_start``, which covers the units' delay in raising
-``busy``. When T transmits have started, the frame completes once the line
-is no longer busy: ``frame_done`` is then high for one cycle, with the
-blanked converters and the frame's error flags. A cut and the next frame's
-start can come from one decision. ``frame_cut`` and ``frame_start`` are then
-high in the same cycle, and the cut belongs to the earlier frame.
+``busy``. ``pipe_busy`` is the OR of the beamformer's, the chains' and the
+acquisition packer's ``busy``, which come from all over the die, so the
+sequencer registers it before any logic. When T transmits have started, the
+frame completes once the line is no longer busy: ``frame_done`` is then high
+for one cycle, with the blanked converters and the frame's error flags. A cut
+and the next frame's start can come from one decision. ``frame_cut`` and
+``frame_start`` are then high in the same cycle, and the cut belongs to the
+earlier frame.
+
+=========================================  =====================================
+From                                       To, ``clk_dp`` cycles
+=========================================  =====================================
+last unit's ``busy`` low                   ``frame_done`` or ``frame_cut`` after
+                                           2 to 3 (the register adds one)
+``line_start``                             busy for at least 4 slots (guard)
+=========================================  =====================================
 
 The error flags of a frame are: bit 0 an early line sync during the frame,
 bit 1 the frame began by cutting the previous one short, bit 2 a delay clamp
@@ -383,20 +400,59 @@ The first-frame flag is set by reset, by a rising ``scan_enable`` and by the
 release after unfreeze, and cleared by ``frame_done``. A cut frame leaves it
 set. ``frame_first`` gives its value at ``frame_start``.
 
+Datapath reset
+""""""""""""""
+
+``rst_dp`` clears the sequencer but not the frame store, whose frozen state
+lives in ``clk_sram``. Outside a reset the store is frozen only while the
+sequencer is, so the sequencer sets ``frozen`` whenever the synchronized
+``store_frozen`` is high and it is not. After a reset this takes the freeze
+back from the store within three cycles, and the two agree again. We wait
+for ``cfg_valid`` and those three cycles before acting on ``cfg.freeze``,
+because the configuration copy in ``clk_dp`` reads as zero until
+``cfg_cdc`` has carried the registers across again. Without that wait a
+reset value of ``freeze`` would unfreeze a store that the host still wants
+frozen.
+
+=============================================  =================================================
+Reset while                                    Outcome
+=============================================  =================================================
+frozen, FREEZE still set                       frozen again, no second freeze marker, line syncs
+                                               ignored until FREEZE is cleared, then one
+                                               unfreeze and a first frame at the next frame sync
+frozen, FREEZE cleared during the reset        one unfreeze once ``cfg_valid`` is high, then a
+                                               first frame at the next frame sync
+unfreeze sent, store still frozen by a         frozen again and the unfreeze is sent a second
+readback                                       time, and acquisition restarts once the store has
+                                               thawed. The store takes the first unfreeze and
+                                               ignores the second, which its rule 10 check
+                                               reports in simulation
+freeze pending in a frame                      the frame is lost; the freeze takes effect once
+                                               ``cfg_valid`` is high if FREEZE is still set
+=============================================  =================================================
+
+No frame start reaches a frozen store in any of these cases, which the unit
+test ``host_seq_dp_reset`` checks together with the markers above.
+
 Resources and timing
 ^^^^^^^^^^^^^^^^^^^^
 
-Out-of-context place and route at grade 8, from the run records. The bridge
-figures include its three handshake crossings and the pin engine, the
-register file figures its fourteen event crossings and two count crossings.
+Out-of-context place and route at grade 8, from the run records: the bridge
+from ``runs/ooc-host-4.md``, the others from ``runs/ooc-host-5.md`` (commit
+64a9bab, ``tests/unit/host/smoke/ooc.sh``). The bridge figures include its
+three handshake crossings and the pin engine, the register file figures its
+fourteen event crossings and three multi-bit crossings. LUT4 is nextpnr's
+count of logic cells (TRELLIS_COMB), which includes carry and RAM write
+cells.
 
 ==================  ======  =====  =======  ======  ==================================
 Unit                LUT4    FF     DPR16X4  DP16KD  Fmax, seeds 1 and 2 (target)
 ==================  ======  =====  =======  ======  ==================================
 ``bridge``          1,117   558    24       0       139.9, 134.2 MHz (133 MHz)
-``regs``            1,159   755    0        0       150.0, 151.9 MHz (67 MHz)
-``sequencer``       183     148    0        0       215.1, 217.7 MHz (160 MHz)
-``table_loader``    75      134    20       0       synthesized only
+``regs``            1,299   880    0        0       146.1, 154.4 MHz (67 MHz)
+``sequencer``       186     152    0        0       211.5, 218.3 MHz (160 MHz)
+``table_loader``    227     134    20       0       154.1 MHz ``clk_bridge``, 253.0 MHz
+                                                    ``clk_dp``, seed 1 (133, 160 MHz)
 ==================  ======  =====  =======  ======  ==================================
 
 The host units use no block RAM or multiplier, against the requirements'

@@ -67,9 +67,11 @@ Port                       Dir     Meaning
 ``data[7:0]``              in      converter lanes; lane d carries channel 8k + d
 ``slot_first``             in      from ``slot_timer``
 ``slot_phase[1:0]``        in      from ``slot_timer``
-``line_start``             in      high in the ``slot_first`` cycle of the slot that presents sample 0
+``line_start``             in      high in the ``slot_first`` cycle of the slot that presents sample 0;
+                                   held high at grade 7, see `Grade 7 gearbox`_
 ``enable``                 in      link enable (``cfg_t.link_enable[k]``), quasi-static
 ``train_start``            in      one-cycle pulse, starts training on the test pattern
+``cut_bits[6:0]``          in      cut C of the slot grid (``LINK_CUT``), quasi-static, see `Setting the cut`_
 ``sample[7:0][11:0]``      out     held for the slot, 0 while ``live`` is low
 ``live``                   out     held for the slot; rises only in a ``line_start`` cycle
 ``clock_lost``             out     pulse: the DCO stopped
@@ -95,7 +97,6 @@ Parameter           Default      Meaning
 ==================  ===========  ===================================================================
 ``INDEX``           0            converter number, for constraints only
 ``ECLK_INDEX``      0            edge clock of the bank (converters A and C use 0, B and D use 1)
-``CUT_BITS``        34           cut of the slot grid, `Acceptance window`_ (38 in ``rx_top``)
 ``WINDOW_GUARD``    3            positions excluded at each side of the cut
 ``TRAIN_PATTERN``   ``12'hB38``  converter test pattern, `Training`_
 ``RETURN_CYCLES``   4,096        cycles of a steady DCO before a restart
@@ -198,20 +199,20 @@ Acceptance window
 Count grid bits G from encode edge 0, 12 per slot. The frame of the
 conversion at encode edge e arrives at ``G = 12 (e + CONV_LATENCY) + A``,
 where A, the arrival offset, is the sum of the converter output delay, the
-board, the I/O and the FIFO crossing. The receiver assigns the frame to
-encode edge ``floor((G - CUT_BITS) / 12) - CONV_LATENCY``, which is right
-whenever ``CUT_BITS <= A < CUT_BITS + 12``.
+board, the I/O and the FIFO crossing. With a cut of C bits the receiver
+assigns the frame to encode edge ``floor((G - C) / 12) - CONV_LATENCY``,
+which is right whenever ``C <= A < C + 12``.
 
-With ``CUT_BITS = 12 Q + R``, the measured position p is turned into a
-window position ``w = (p - R) mod 12``. The link is accepted only for
+With ``C = 12 Q + R``, the measured position p is turned into a window
+position ``w = (p - R) mod 12``. The link is accepted only for
 ``WINDOW_GUARD <= w <= 11 - WINDOW_GUARD``, that is w = 3 to 8 (6 of 12
 positions). Accepted positions never straddle the cut, so every accepted
 alignment, at any power-up or return, assigns a frame to the same encode
 edge. The budget below makes sure that a board's positions fit into the
-window, and ``CUT_BITS`` is set from the measured ``frame_position`` at
-bring-up so that they sit in its middle. The top level passes
-``LINK_CUT_BITS`` = 38 (Q = 3, R = 2) to every link, which puts the frame
-boundary of the simulated converters, p = 7, at w = 5.
+window, and C is set from the measured positions at bring-up so that they
+sit in its middle (`Setting the cut`_). Its reset value, 38 (Q = 3,
+R = 2), puts the frame boundary of the simulated converters, p = 7, at
+w = 5.
 
 Two rules follow for a window of W positions and a spread S of A over
 parts, temperature and restarts. A board is always accepted only if
@@ -245,6 +246,36 @@ that it would cost a whole link cycle, so its routed skew is checked. The
 deskew term is the one-bit jump that training makes when a lane's first
 edge moves across tap 64. Drift after alignment does not move p at all: the
 FIFO absorbs it, because reading never pauses once started.
+
+Setting the cut
+^^^^^^^^^^^^^^^
+
+The cut is the register ``LINK_CUT``, one value for all four links, 38 after
+reset. It shapes the image, so it is refused while scanning, and values of
+84 and more are refused because with Q = 7 the ring distance below can
+never reach 2. ``cfg_cdc`` carries it into ``clk_link`` together with the
+link enables. Each link copies it into a register of its own in the first
+cycle of a restart (state 2) and of every step of a training sweep
+(state 11), splits it into Q and R by subtracting 12 once a cycle, and uses
+the copy only in the config state. So a new cut changes nothing on a running
+link. It
+takes effect at that link's next restart or training, and the host applies
+it to all links at once by training them or by clearing and setting their
+``LINK_ENABLE`` bits.
+
+At bring-up the host reads the four frame positions p in ``LINK_STATUS``,
+which every alignment updates whether or not the window check passes. It
+then sets ``C = A - 5``, where A is the arrival offset, so that the
+positions sit at w = 5, and A follows p one for one. On the simulated board
+A is 43 bits and p = 7, so a board that measures p = 9 has A = 45 and takes
+C = 40. The four positions must fit into w = 3 to 8 together, or the board
+lies outside the budget above. The multiple of 12 in A cannot be seen in p.
+A cut 12 bits too small assigns every frame of all 32 channels to the next
+encode edge, which moves the image by one sample as a change of
+``CONV_LATENCY`` would, and a known echo shows it. The unit test
+``link_cut`` changes the cut from 38 to 26 on two running links, checks
+that neither changes, then restarts one and checks that it presents every
+conversion exactly one slot later while the other goes on as before.
 
 Placement
 ^^^^^^^^^
@@ -309,21 +340,22 @@ Timing and resources
 ^^^^^^^^^^^^^^^^^^^^
 
 One ``link_rx`` with ``slot_timer`` and PLL A was placed and routed in a
-timing wrapper on converter A's pins (run records ``runs/ooc-link-*.md``).
-The 240 MHz edge clock and the IDDRX2F, DELAYF and CLKDIVF are fixed
-primitives. The link clock is derived from the PLL at 120 MHz, so the
-Fmax figure is the measure against the 160 MHz aim.
+timing wrapper on converter A's pins (run record ``runs/ooc-link-4.md``,
+commit 64a9bab). The 240 MHz edge clock and the IDDRX2F, DELAYF and CLKDIVF
+are fixed primitives. The link clock is derived from the PLL at 120 MHz, so
+the Fmax figure is the measure against the 160 MHz aim, which seed 1 misses
+by 2%. The worst path lies in the control state machine's timer compares.
 
 =============================  ===============  ===============
 Figure                         Seed 1           Seed 2
 =============================  ===============  ===============
-``clk_link`` Fmax              167.17 MHz       162.47 MHz
-``clk_word`` Fmax              237.14 MHz       216.59 MHz
-``clk_link_q`` Fmax            473.04 MHz       473.04 MHz
+``clk_link`` Fmax              156.49 MHz       160.33 MHz
+``clk_word`` Fmax              228.52 MHz       226.60 MHz
+``clk_link_q`` Fmax            409.50 MHz       368.46 MHz
 =============================  ===============  ===============
 
-The wrapper run used 1,317 LUT4, 207 CCU2C, 26 LUT-RAM blocks (the
-placement ring), 1,273 flip-flops, one DP16KD and no multiplier, of which
+The wrapper run used 1,347 LUT4, 211 CCU2C, 26 LUT-RAM blocks (the
+placement ring), 1,290 flip-flops, one DP16KD and no multiplier, of which
 the wrapper's output fold takes about 90 LUT4 and 257 flip-flops. That is
 about 1.6 times the estimate of 800 LUTs per link.
 
@@ -340,6 +372,34 @@ the payload and the slot count, which the link side has held from the end of
 the slot's first cycle, with 16.7 ns of setup and 8.3 ns of hold. The
 datapath therefore presents the samples of link slot s in its slot s + 1,
 with the slot count s, so the slot count moves with the samples and the line
-buffer addresses are the same at both grades. ``line_start`` for the links
-must be given in the link domain; at grade 7 it has to be made one slot
-early, or the sequencer's line start delayed by the gearbox's slot.
+buffer addresses are the same at both grades.
+
+The line start follows the samples. At grade 7 the sequencer reads its delay
+line one tap later, so its ``line_start`` falls in datapath slot s + L + 1,
+which holds link slot s + L and therefore sample 0 (host chapter). The links
+would need that line start in link slot s + L, a slot before the sequencer
+has decided it. So at grade 7 the rejoin rule is kept in ``clk_dp`` instead.
+Every link has its ``line_start`` held high and goes live as soon as it is
+aligned, and a ``link_join`` per link after the gearbox applies the rule of
+`Placement`_ to the geared ``live`` and samples, with a copy of the
+sequencer's ``line_start``. It sets its joined flag in a ``slot_first``
+cycle with the line start and the link live, clears it at the first slot in
+which the link is not live, and zeros the samples while not joined. No line
+start crosses back to the link clock, and ``LINK_STATUS`` shows the gated
+``live`` at both grades.
+
+For example, with the default latency a line sync launched in slot 1,000
+starts the line in datapath slot 1,025, which holds what the links presented
+in slot 1,024, the conversion of encode edge 1,000. A link that finished
+realigning in slot 1,010 has been live at its own output since then, but
+``link_join`` keeps its samples at zero until slot 1,025 and passes them from
+there, so the line holds that converter's samples from sample 0 on.
+
+The unit test in ``tests/unit/link/rejoin`` runs at both folds
+(``link_drop_return``, ``link_slip`` and their ``_f2`` forms). At FOLD 2 it
+checks the gated outputs in ``clk_dp``: the link that returns goes live only
+in a line start slot, its first sample there is the right conversion, and the
+other link stays live throughout. Wired as the grade 7 build was before, with
+the line start brought back to the link clock through ``pulse_cdc`` and no
+gate after the gearbox, the same test fails, because the links went live two
+slots after the line start.

@@ -6,11 +6,7 @@
 module rx_top
   import rx_pkg::*;
 #(
-  parameter int FOLD = 3,
-  // Cut of the link slot grid, set at bring-up from the measured frame
-  // positions so that they sit mid-window. 38 puts the simulated board's
-  // position 7 at window position 5 of 3 to 8.
-  parameter int LINK_CUT_BITS = 38
+  parameter int FOLD = 3
 ) (
   // encode clock and board reset
   input  logic        enc_clk,
@@ -64,16 +60,19 @@ module rx_top
 
   // configuration into each domain
   // The frame store takes its settings from the acquisition stream's frame
-  // markers, so only the link enables and the datapath need a copy.
+  // markers, so only the links and the datapath need a copy. The links take
+  // the cut with their enables, so no link aligns on a cut left from reset.
   cfg_t                 cfg_ctrl, cfg_dp;
+  logic                 cfg_dp_valid;
   logic [NUM_LINKS-1:0] link_enable;
+  logic [CUT_W-1:0]     link_cut;
 
-  cfg_cdc #(.WIDTH(NUM_LINKS)) u_cfg_link (
-    .src_clk(clk_ctrl), .src_rst(rst_ctrl), .src_data(cfg_ctrl.link_enable),
-    .dst_clk(clk_link), .dst_rst(rst_link), .dst_data(link_enable));
+  cfg_cdc #(.WIDTH(CUT_W + NUM_LINKS), .RESET_VALUE({CUT_W'(LINK_CUT_RESET), NUM_LINKS'(0)})) u_cfg_link (
+    .src_clk(clk_ctrl), .src_rst(rst_ctrl), .src_data({cfg_ctrl.link_cut, cfg_ctrl.link_enable}),
+    .dst_clk(clk_link), .dst_rst(rst_link), .dst_data({link_cut, link_enable}), .dst_valid());
   cfg_cdc #(.WIDTH(CFG_W)) u_cfg_dp (
     .src_clk(clk_ctrl), .src_rst(rst_ctrl), .src_data(cfg_ctrl),
-    .dst_clk(clk_dp), .dst_rst(rst_dp), .dst_data(cfg_dp));
+    .dst_clk(clk_dp), .dst_rst(rst_dp), .dst_data(cfg_dp), .dst_valid(cfg_dp_valid));
 
   // Datapath reset for the large units, from two kept register stages each,
   // so that no reset net spans the die: one register driving every reset in
@@ -148,20 +147,21 @@ module rx_top
   logic [NUM_LINKS-1:0][CH_PER_LINK-1:0][SAMPLE_W-1:0] link_sample;
   logic [NUM_LINKS-1:0] link_live, link_lost, link_returned, link_slip, link_window;
   logic [NUM_LINKS-1:0] train_start, train_done, train_error;
+  logic [NUM_LINKS-1:0][3:0] link_position;
   logic [NUM_LINKS-1:0] line_start_to_link;
   logic                 line_start_next;
   logic [NUM_LINKS-1:0] line_start_copy, live_copy;
 
   for (genvar k = 0; k < NUM_LINKS; k++) begin : g_link
-    link_rx #(.INDEX(k), .ECLK_INDEX(k % 2), .CUT_BITS(LINK_CUT_BITS)) u_link (
+    link_rx #(.INDEX(k), .ECLK_INDEX(k % 2)) u_link (
       .clk_link, .clk_link_q, .rst_link(rst_link_unit[k]),
       .dco(adc_dco[k]), .fco(adc_fco[k]), .data(adc_data[8*k +: 8]),
       .slot_first(copy_first[k]), .slot_phase(copy_phase[k]), .line_start(line_start_to_link[k]),
-      .enable(link_enable[k]), .train_start(train_start[k]),
+      .enable(link_enable[k]), .train_start(train_start[k]), .cut_bits(link_cut),
       .sample(link_sample[k]), .live(link_live[k]),
       .clock_lost(link_lost[k]), .returned(link_returned[k]),
       .slip(link_slip[k]), .window_error(link_window[k]),
-      .train_done(train_done[k]), .state_code(), .frame_position(),
+      .train_done(train_done[k]), .state_code(), .frame_position(link_position[k]),
       .word_slipped(), .trained(), .train_error(train_error[k]),
       .lane_tap(), .lane_offset());
   end
@@ -169,6 +169,7 @@ module rx_top
   // samples, slot timing and line start in the datapath clock
   logic [NUM_CH-1:0][SAMPLE_W-1:0] dp_sample;
   logic [NUM_LINKS-1:0] dp_live;
+  logic [NUM_LINKS-1:0] status_live;
   logic [1:0] dp_slot_phase;
   logic       dp_slot_first;
   logic       line_start;
@@ -179,27 +180,34 @@ module rx_top
     assign dp_slot_phase   = copy_phase[SLOT_BF];
     assign dp_slot_first   = copy_first[SLOT_BF];
     assign line_start_to_link = line_start_copy;
+    assign status_live     = link_live;
   end else begin : g_gearbox
     logic [NUM_CH*SAMPLE_W+NUM_LINKS-1:0] dp_data;
+    logic [NUM_CH-1:0][SAMPLE_W-1:0]      geared_sample;
+    logic [NUM_LINKS-1:0]                 geared_live;
 
-    // Line start returns to the link clock for the links' rejoin rule. It
-    // arrives a few link cycles into the slot, which the known-issues list
-    // records for the folded build.
     link_gearbox #(.FOLD(FOLD), .WIDTH(NUM_CH*SAMPLE_W+NUM_LINKS)) u_gearbox (
       .clk_link, .rst_link, .slot_phase, .slot_count,
       .link_data({link_live, link_sample}),
       .clk_dp, .rst_dp, .dp_slot_first, .dp_slot_phase, .dp_slot_count(),
       .dp_data);
 
-    assign {dp_live, dp_sample} = dp_data;
+    assign {geared_live, geared_sample} = dp_data;
 
-    logic line_start_link;
+    // The links present a slot's samples a slot before the datapath gets
+    // them, and the sequencer decides a line start only in the slot before
+    // the datapath's. So the links join as soon as they are aligned, and the
+    // rejoin rule is kept after the gearbox, where the line start is made.
+    assign line_start_to_link = '1;
 
-    pulse_cdc u_line_start (
-      .src_clk(clk_dp), .src_rst(rst_dp), .src_pulse(line_start),
-      .dst_clk(clk_link), .dst_rst(rst_link), .dst_pulse(line_start_link));
+    for (genvar k = 0; k < NUM_LINKS; k++) begin : g_join
+      link_join u_join (
+        .clk_dp, .rst_dp, .slot_first(dp_slot_first), .line_start(line_start_copy[k]),
+        .live_in(geared_live[k]), .sample_in(geared_sample[CH_PER_LINK*k +: CH_PER_LINK]),
+        .live(dp_live[k]), .sample(dp_sample[CH_PER_LINK*k +: CH_PER_LINK]));
+    end
 
-    assign line_start_to_link = {NUM_LINKS{line_start_link}};
+    assign status_live = dp_live;
   end
 
   // sequencer
@@ -215,9 +223,9 @@ module rx_top
 
   assign pipe_busy = bf_busy | (|chain_busy) | acq_busy;
 
-  // line start for each link and live back from it, through kept registers by
-  // the link: the rejoin gate sits in the link, so a line start from the
-  // sequencer and the live that it opens made a round trip across the die
+  // Line start for each rejoin gate and live back from it, through kept
+  // registers beside the gate: a line start from the sequencer and the live
+  // that it opens made a round trip across the die in one cycle.
 
   for (genvar k = 0; k < NUM_LINKS; k++) begin : g_link_line
     (* keep *)
@@ -233,8 +241,9 @@ module rx_top
 
   sequencer #(.FOLD(FOLD)) u_seq (
     .clk_dp, .rst_dp, .line_sync, .frame_sync,
-    .slot_phase((FOLD == 3) ? copy_phase[SLOT_SEQ] : dp_slot_phase), .cfg(cfg_dp), .pipe_busy,
-    .live((FOLD == 3) ? live_copy : dp_live), .delay_clamp(clamp_event),
+    .slot_phase((FOLD == 3) ? copy_phase[SLOT_SEQ] : dp_slot_phase), .cfg(cfg_dp),
+    .cfg_valid(cfg_dp_valid), .pipe_busy,
+    .live(live_copy), .delay_clamp(clamp_event),
     .store_frozen, .rst_sram,
     .line_start, .line_start_next, .line_tx, .frame_start, .frame_first, .frame_done,
     .frame_blanked, .frame_errors, .frame_cut,
@@ -408,7 +417,8 @@ module rx_top
     .cfg(cfg_ctrl),
     .clk_dp, .rst_dp, .scanning, .early_line, .extra_line, .short_frame,
     .delay_clamp(clamp_event),
-    .clk_link, .rst_link, .link_live, .train_done, .train_error,
+    .clk_link, .rst_link, .link_live(status_live), .train_done, .train_error,
+    .link_frame_position(link_position),
     .link_clock_lost(link_lost), .link_slip, .link_window_error(link_window),
     .train_start,
     .clk_sram, .rst_sram, .frozen(store_frozen), .frame_count, .dropped_count,
