@@ -3,6 +3,7 @@
 # No allow-fail or allow-unconstrained option is used, so a missed clock or
 # an unplaced port fails the run. PNR_EXPLORE=1 lets a run that misses timing
 # finish routing for its reports; such a run never counts as a pass.
+# FLOORPLAN=none places without the region constraints, for comparison.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 grade=$1
@@ -18,7 +19,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
   $( [ "${PNR_EXPLORE:-0}" = 1 ] && echo --timing-allow-fail ) \
   --textcfg "$out/rx_top.config" --report "$out/report.json" --write "$out/routed.json" \
   --detailed-timing-report -l "$out/pnr.log" --quiet \
-  $( [ -f constraints/floorplan.py ] && echo --pre-place constraints/floorplan.py )
+  $( [ "${FLOORPLAN:-constraints/floorplan.py}" != none ] && echo --pre-place "${FLOORPLAN:-constraints/floorplan.py}" )
 status=$?
 end=$(date +%s)
 echo "seed=$seed grade=$grade status=$status seconds=$((end - start)) explore=${PNR_EXPLORE:-0}" > "$out/summary.txt"
