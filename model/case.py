@@ -11,7 +11,7 @@ from .frame import FrameInput, Registers
 
 CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 FRAME_REGISTERS = {"LOG_OFFSET": "log_offset", "LOG_SCALE": "log_scale", "AVG_WEIGHT": "avg_weight"}
-CASE_KEYS = {"name", "description", "probe", "scan", "phantom", "registers", "features", "frames"}
+CASE_KEYS = {"name", "description", "probe", "scan", "phantom", "registers", "features", "frames", "link"}
 
 
 @dataclass

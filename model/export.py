@@ -168,6 +168,7 @@ def export(case_name, outdir):
         "table_loads": [{"select": select, "table": name, "entries": int(data.size)} for select, name, _, data in loads],
         "frames": frames,
         "readback_frame": None if last is None else last.index,
+        "link": acquisition.spec.get("link", {}),
         "files": writer.files,
         "seconds": {"synthesis": round(built - started, 2), "model": round(modelled - built, 2)},
     }

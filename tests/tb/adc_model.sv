@@ -22,9 +22,23 @@ module adc_model #(
   logic [11:0] source_memory [8][SOURCE_DEPTH];
 
   // run-time knobs
-  int lane_skew_ps [9];     // data lanes 0..7, FCO 8
-  int drift_ps = 0;         // moves every output, DCO included
-  int shift_ps = 0;         // data and FCO only
+  int out_delay_ps = OUT_DELAY_PS;  // moves every output
+  int lane_skew_ps [9];             // data lanes 0..7, FCO 8
+  int drift_ps = 0;                 // moves every output
+  int shift_ps = 0;                 // data and FCO only
+
+  // drift ramp, turning at +-drift_limit_ps
+  int     drift_slope_fs = 0;       // per encode cycle
+  int     drift_limit_ps = 0;
+  longint drift_fs = 0;
+
+  // DCO held low for the frames of conversions dco_stop_first to dco_stop_last
+  longint dco_stop_first = -1;
+  longint dco_stop_last  = -1;
+
+  // frames from conversion move_at on move by move_ps against the DCO
+  longint move_at = -1;
+  int     move_ps = 0;
 
   int unsigned conversion = 0;
   int unsigned awake      = 0;
@@ -70,10 +84,24 @@ module adc_model #(
     end
   endtask
 
+  // drift ramp
+  always @(posedge enc)
+    if (drift_slope_fs != 0) begin
+      drift_fs = drift_fs + drift_slope_fs;
+      if (drift_fs > 1000 * longint'(drift_limit_ps) || drift_fs < -1000 * longint'(drift_limit_ps)) begin
+        drift_slope_fs = -drift_slope_fs;
+        drift_fs       = drift_fs + 2 * drift_slope_fs;
+      end
+      drift_ps = int'(drift_fs / 1000);
+    end
+
   always @(posedge enc) begin
     logic [11:0] frame [8];
     int          start;
+    int          lanes;
     int unsigned index;
+    longint      frame_conversion;
+    bit          clocked;
 
     index = conversion;
     conversion++;
@@ -85,19 +113,23 @@ module adc_model #(
       // Frames leave one encode period early with a delay of one period more,
       // so negative drift, skew and slips never ask for a negative delay.
       if (awake >= LATENCY) begin
+        frame_conversion = longint'(index) + 1 - LATENCY;
         for (int c = 0; c < 8; c++) frame[c] = source(c, index + 1 - LATENCY);
-        start = 25000 + OUT_DELAY_PS + drift_ps;
+        if (frame_conversion == move_at) shift_ps = shift_ps + move_ps;
+        clocked = !(frame_conversion >= dco_stop_first && frame_conversion <= dco_stop_last);
+        start = 25000 + out_delay_ps + drift_ps;
+        lanes = start + shift_ps;
         fork
-          send_dco(start);
-          send_lane(0, frame[0], start + shift_ps + lane_skew_ps[0]);
-          send_lane(1, frame[1], start + shift_ps + lane_skew_ps[1]);
-          send_lane(2, frame[2], start + shift_ps + lane_skew_ps[2]);
-          send_lane(3, frame[3], start + shift_ps + lane_skew_ps[3]);
-          send_lane(4, frame[4], start + shift_ps + lane_skew_ps[4]);
-          send_lane(5, frame[5], start + shift_ps + lane_skew_ps[5]);
-          send_lane(6, frame[6], start + shift_ps + lane_skew_ps[6]);
-          send_lane(7, frame[7], start + shift_ps + lane_skew_ps[7]);
-          send_lane(8, 12'hFC0,  start + shift_ps + lane_skew_ps[8]);
+          if (clocked) send_dco(start);
+          send_lane(0, frame[0], lanes + lane_skew_ps[0]);
+          send_lane(1, frame[1], lanes + lane_skew_ps[1]);
+          send_lane(2, frame[2], lanes + lane_skew_ps[2]);
+          send_lane(3, frame[3], lanes + lane_skew_ps[3]);
+          send_lane(4, frame[4], lanes + lane_skew_ps[4]);
+          send_lane(5, frame[5], lanes + lane_skew_ps[5]);
+          send_lane(6, frame[6], lanes + lane_skew_ps[6]);
+          send_lane(7, frame[7], lanes + lane_skew_ps[7]);
+          send_lane(8, 12'hFC0,  lanes + lane_skew_ps[8]);
         join_none
       end
     end

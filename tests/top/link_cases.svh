@@ -1,3 +1,370 @@
 // Plan commands of the link suite, included in tb_top
-task automatic link_command(input string command, input int fd, inout bit handled);
-endtask
+
+  // converter knobs by index
+  task automatic adc_knob(input int k, input string knob, input longint value, input int lane = 0);
+    case (k)
+      0: case (knob)
+           "delay": u_adc0.out_delay_ps = int'(value);
+           "shift": u_adc0.shift_ps = int'(value);
+           "skew":  u_adc0.lane_skew_ps[lane] = int'(value);
+           "limit": u_adc0.drift_limit_ps = int'(value);
+           "slope": u_adc0.drift_slope_fs = int'(value);
+           "stop":  u_adc0.dco_stop_first = value;
+           "until": u_adc0.dco_stop_last = value;
+           "move":  u_adc0.move_ps = int'(value);
+           "at":    u_adc0.move_at = value;
+           default: $fatal(1, "adc_knob: %s", knob);
+         endcase
+      1: case (knob)
+           "delay": u_adc1.out_delay_ps = int'(value);
+           "shift": u_adc1.shift_ps = int'(value);
+           "skew":  u_adc1.lane_skew_ps[lane] = int'(value);
+           "limit": u_adc1.drift_limit_ps = int'(value);
+           "slope": u_adc1.drift_slope_fs = int'(value);
+           "stop":  u_adc1.dco_stop_first = value;
+           "until": u_adc1.dco_stop_last = value;
+           "move":  u_adc1.move_ps = int'(value);
+           "at":    u_adc1.move_at = value;
+           default: $fatal(1, "adc_knob: %s", knob);
+         endcase
+      2: case (knob)
+           "delay": u_adc2.out_delay_ps = int'(value);
+           "shift": u_adc2.shift_ps = int'(value);
+           "skew":  u_adc2.lane_skew_ps[lane] = int'(value);
+           "limit": u_adc2.drift_limit_ps = int'(value);
+           "slope": u_adc2.drift_slope_fs = int'(value);
+           "stop":  u_adc2.dco_stop_first = value;
+           "until": u_adc2.dco_stop_last = value;
+           "move":  u_adc2.move_ps = int'(value);
+           "at":    u_adc2.move_at = value;
+           default: $fatal(1, "adc_knob: %s", knob);
+         endcase
+      3: case (knob)
+           "delay": u_adc3.out_delay_ps = int'(value);
+           "shift": u_adc3.shift_ps = int'(value);
+           "skew":  u_adc3.lane_skew_ps[lane] = int'(value);
+           "limit": u_adc3.drift_limit_ps = int'(value);
+           "slope": u_adc3.drift_slope_fs = int'(value);
+           "stop":  u_adc3.dco_stop_first = value;
+           "until": u_adc3.dco_stop_last = value;
+           "move":  u_adc3.move_ps = int'(value);
+           "at":    u_adc3.move_at = value;
+           default: $fatal(1, "adc_knob: %s", knob);
+         endcase
+      default: $fatal(1, "adc_knob: converter %0d", k);
+    endcase
+  endtask
+
+  // lines as launched on the sync pins
+  typedef struct {
+    int     frame;
+    int     transmit;
+    longint launch;
+  } link_line_t;
+
+  link_line_t link_launched [$];
+  link_line_t link_seen [$];
+  int         link_frame_count = -1;
+  int         link_transmit    = 0;
+
+  always @(posedge line_sync) begin
+    link_line_t line;
+    // frame_sync is set in the same step as line_sync
+    #1;
+    if (frame_sync) begin
+      link_frame_count++;
+      link_transmit = 0;
+    end else begin
+      link_transmit++;
+    end
+    line.frame    = link_frame_count;
+    line.transmit = link_transmit;
+    line.launch   = enc_count - 1;
+    link_launched.push_back(line);
+  end
+
+  // launch of a line, once the transmit controller has sent it
+  task automatic wait_launch(input int frame, input int transmit, output longint launch);
+    forever begin
+      foreach (link_launched[i])
+        if (link_launched[i].frame == frame && link_launched[i].transmit == transmit) begin
+          launch = link_launched[i].launch;
+          return;
+        end
+      foreach (link_seen[i])
+        if (link_seen[i].frame == frame && link_seen[i].transmit == transmit) begin
+          launch = link_seen[i].launch;
+          return;
+        end
+      @(posedge line_sync);
+      #2;
+    end
+  endtask
+
+  // Link monitor. Every live sample on every channel must be the conversion
+  // that the slot grid assigns to it, and per line we note the first sample
+  // at which each converter is blanked. The slot of a conversion is taken
+  // from the first line start: sample 0 of a line is presented in that slot.
+  typedef struct {
+    int frame;
+    int transmit;
+    int first_blank [4];
+  } link_result_t;
+
+  typedef struct {
+    int frame;
+    int transmit;
+    int converter;
+    int first;
+  } link_expect_t;
+
+  link_result_t link_results [$];
+  link_expect_t link_expected [$];
+  bit           link_watching = 0;
+  int           link_line_length = 0;
+  int           link_lines_wanted = 0;
+  longint       link_offset = 0;
+  bit           link_calibrated = 0;
+  bit           link_in_line = 0;
+  longint       link_line_slot = 0;
+  link_result_t link_current;
+  bit [3:0]     link_was_live = '0;
+  longint       link_slots_compared = 0;
+  int           link_errors = 0;
+
+  task automatic link_fail(input string what);
+    link_errors++;
+    fail(what);
+  endtask
+
+  task automatic close_line();
+    if (link_in_line) link_results.push_back(link_current);
+    link_in_line = 0;
+  endtask
+
+  always @(posedge dut.clk_link) begin
+    longint slot, index;
+    link_line_t line;
+    #1;
+    if (link_watching) begin
+      slot = longint'(dut.slot_count);
+
+      if (dut.line_start && dut.dp_slot_first) begin
+        close_line();
+        if (link_launched.size() == 0) begin
+          link_fail($sformatf("link monitor: line start at slot %0d without a line sync", slot));
+        end else begin
+          line = link_launched.pop_front();
+          link_seen.push_back(line);
+          if (!link_calibrated) begin
+            link_offset     = slot - line.launch;
+            link_calibrated = 1;
+          end else if (slot - line.launch != link_offset) begin
+            link_fail($sformatf("link monitor: frame %0d transmit %0d starts %0d slots after its launch, not %0d",
+                                line.frame, line.transmit, slot - line.launch, link_offset));
+          end
+          link_in_line          = 1;
+          link_line_slot        = slot;
+          link_current.frame    = line.frame;
+          link_current.transmit = line.transmit;
+          foreach (link_current.first_blank[k]) link_current.first_blank[k] = -1;
+        end
+      end
+
+      for (int k = 0; k < 4; k++)
+        if (dut.copy_first[k] && link_calibrated) begin
+          index = slot - link_line_slot;
+
+          // live rises only at a line start
+          if (dut.link_live[k] && !link_was_live[k] && !(dut.line_start && index == 0))
+            link_fail($sformatf("link monitor: converter %0d went live at slot %0d, not at a line start", k, slot));
+          if (dut.link_live[k] != link_was_live[k])
+            $display("%t link: converter %0d %s in slot %0d, sample %0d of frame %0d transmit %0d", $time, k,
+                     dut.link_live[k] ? "live" : "blanked", slot, index, link_current.frame, link_current.transmit);
+          link_was_live[k] = dut.link_live[k];
+
+          if (dut.link_live[k]) begin
+            for (int d = 0; d < 8; d++)
+              if (dut.link_sample[k][d] !== get_sample(8 * k + d, slot - link_offset))
+                link_fail($sformatf("link monitor: channel %0d in slot %0d is %03h, conversion %0d is %03h",
+                                    8 * k + d, slot, dut.link_sample[k][d], slot - link_offset,
+                                    get_sample(8 * k + d, slot - link_offset)));
+            link_slots_compared++;
+          end
+
+          if (link_in_line && index < link_line_length) begin
+            if (!dut.link_live[k] && link_current.first_blank[k] < 0)
+              link_current.first_blank[k] = int'(index);
+            else if (dut.link_live[k] && link_current.first_blank[k] >= 0)
+              link_fail($sformatf("link monitor: converter %0d live again at sample %0d of frame %0d transmit %0d, blanked from %0d",
+                                  k, index, link_current.frame, link_current.transmit,
+                                  link_current.first_blank[k]));
+          end
+          if (link_in_line && k == 3 && index == link_line_length - 1) close_line();
+        end
+    end
+  end
+
+  // link states while watching
+  logic [3:0] link_state_seen [4];
+
+  always @(posedge dut.clk_link)
+    if (link_watching)
+      for (int k = 0; k < 4; k++) begin
+        logic [3:0] state;
+        case (k)
+          0: state = dut.g_link[0].u_link.state_code;
+          1: state = dut.g_link[1].u_link.state_code;
+          2: state = dut.g_link[2].u_link.state_code;
+          default: state = dut.g_link[3].u_link.state_code;
+        endcase
+        if (state != link_state_seen[k])
+          $display("%t link: converter %0d state %0d, slot %0d", $time, k, state, dut.slot_count);
+        link_state_seen[k] = state;
+      end
+
+  // blanking seen against blanking expected, line by line
+  task automatic link_check();
+    int want;
+    if (!link_watching) link_fail("link check without a link watch");
+    close_line();
+    if (link_results.size() != link_lines_wanted)
+      link_fail($sformatf("link monitor: %0d lines seen, expected %0d", link_results.size(), link_lines_wanted));
+    foreach (link_results[i])
+      for (int k = 0; k < 4; k++) begin
+        want = -1;
+        foreach (link_expected[j])
+          if (link_expected[j].frame == link_results[i].frame && link_expected[j].transmit == link_results[i].transmit &&
+              link_expected[j].converter == k)
+            want = link_expected[j].first;
+        if (link_results[i].first_blank[k] >= 0 || want >= 0)
+          $display("%t link: frame %0d transmit %0d converter %0d blanked from sample %0d, expected %0d",
+                   $time, link_results[i].frame, link_results[i].transmit, k,
+                   link_results[i].first_blank[k], want);
+        if (link_results[i].first_blank[k] != want)
+          link_fail($sformatf("link: frame %0d transmit %0d converter %0d blanked from sample %0d, expected %0d",
+                              link_results[i].frame, link_results[i].transmit, k,
+                              link_results[i].first_blank[k], want));
+      end
+    $display("%t link monitor: %0d lines, %0d converter slots compared, %0d errors",
+             $time, link_results.size(), link_slots_compared, link_errors);
+  endtask
+
+  task automatic link_report();
+    $display("%t link states %0d %0d %0d %0d, frame positions %0d %0d %0d %0d, word slipped %b%b%b%b",
+             $time, dut.g_link[0].u_link.state_code, dut.g_link[1].u_link.state_code,
+             dut.g_link[2].u_link.state_code, dut.g_link[3].u_link.state_code,
+             dut.g_link[0].u_link.frame_position, dut.g_link[1].u_link.frame_position,
+             dut.g_link[2].u_link.frame_position, dut.g_link[3].u_link.frame_position,
+             dut.g_link[3].u_link.word_slipped, dut.g_link[2].u_link.word_slipped,
+             dut.g_link[1].u_link.word_slipped, dut.g_link[0].u_link.word_slipped);
+  endtask
+
+  // Training of the links in a mask; the others are left as they are. A link
+  // in retry after a window error cannot train, so we stop waiting at once.
+  function automatic logic [3:0] link_states_in(input logic [3:0] state);
+    return {dut.g_link[3].u_link.state_code == state, dut.g_link[2].u_link.state_code == state,
+            dut.g_link[1].u_link.state_code == state, dut.g_link[0].u_link.state_code == state};
+  endfunction
+
+  task automatic link_train(input logic [3:0] mask);
+    logic [7:0]  status;
+    logic [31:0] value;
+    for (int waited = 0; waited < 16000; waited++) begin
+      if ((link_states_in(4'd8) & mask) == mask || (link_states_in(4'd10) & mask) != 0) break;
+      @(posedge enc_clk);
+    end
+    link_report();
+    if ((link_states_in(4'd8) & mask) != mask) begin
+      fail($sformatf("links %b not aligned for training", mask & ~link_states_in(4'd8)));
+      return;
+    end
+    test_mode = 1'b1;
+    repeat (200) @(posedge enc_clk);
+    u_host.reg_write(16'h0021, 32'(mask), status);
+    expect_status(status, 0, "link train");
+    for (int poll = 0; poll < 200; poll++) begin
+      u_host.reg_read(16'h0022, status, value);
+      if ((value[7:4] & mask) == mask) break;
+      repeat (100) @(posedge enc_clk);
+    end
+    if ((value[7:4] & mask) != mask || (value[11:8] & mask) != 0)
+      fail($sformatf("training of links %b did not finish cleanly, status %08h", mask, value));
+    test_mode = 1'b0;
+    $display("%t links %b trained, status %08h", $time, mask, value);
+    link_report();
+  endtask
+
+  // events armed against a line: the conversion at a sample of a transmit
+  task automatic link_stop(input int k, input int frame, input int transmit, input int sample, input int cycles);
+    longint launch;
+    wait_launch(frame, transmit, launch);
+    adc_knob(k, "stop", launch + sample);
+    adc_knob(k, "until", launch + sample + cycles - 1);
+    $display("%t link: converter %0d DCO stops for conversions %0d to %0d", $time, k,
+             launch + sample, launch + sample + cycles - 1);
+  endtask
+
+  task automatic link_move(input int k, input int frame, input int transmit, input int sample, input int ps);
+    longint launch;
+    wait_launch(frame, transmit, launch);
+    adc_knob(k, "move", ps);
+    adc_knob(k, "at", launch + sample);
+    $display("%t link: converter %0d frames move by %0d ps from conversion %0d", $time, k, ps, launch + sample);
+  endtask
+
+  task automatic link_command(input string command, input int fd, inout bit handled);
+    int a, b, c, d, e;
+    handled = 1'b1;
+    case (command)
+      "link_delay": begin
+        void'($fscanf(fd, "%d %d", a, b));
+        adc_knob(a, "delay", b);
+      end
+      "link_shift": begin
+        void'($fscanf(fd, "%d %d", a, b));
+        adc_knob(a, "shift", b);
+      end
+      "link_skew": begin
+        void'($fscanf(fd, "%d %d %d", a, b, c));
+        adc_knob(a, "skew", c, b);
+      end
+      "link_drift": begin
+        void'($fscanf(fd, "%d %d %d", a, b, c));
+        adc_knob(a, "limit", b);
+        adc_knob(a, "slope", c);
+      end
+      "link_train": begin
+        void'($fscanf(fd, "%h", a));
+        link_train(4'(a));
+      end
+      "link_watch": begin
+        void'($fscanf(fd, "%d %d", link_line_length, link_lines_wanted));
+        if (FOLD != 3) $fatal(1, "link_watch follows the fold 3 slot grid only");
+        link_watching = 1;
+      end
+      "link_blank": begin
+        link_expect_t expect_entry;
+        void'($fscanf(fd, "%d %d %d %d", expect_entry.frame, expect_entry.transmit, expect_entry.converter,
+                      expect_entry.first));
+        link_expected.push_back(expect_entry);
+      end
+      "link_stop": begin
+        void'($fscanf(fd, "%d %d %d %d %d", a, b, c, d, e));
+        fork
+          automatic int k = a, frame = b, transmit = c, sample = d, cycles = e;
+          link_stop(k, frame, transmit, sample, cycles);
+        join_none
+      end
+      "link_move": begin
+        void'($fscanf(fd, "%d %d %d %d %d", a, b, c, d, e));
+        fork
+          automatic int k = a, frame = b, transmit = c, sample = d, ps = e;
+          link_move(k, frame, transmit, sample, ps);
+        join_none
+      end
+      "link_report": link_report();
+      "link_check": link_check();
+      default: handled = 1'b0;
+    endcase
+  endtask

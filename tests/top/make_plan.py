@@ -13,6 +13,86 @@ TABLE_FILES = {"delay": "delay", "apodization": "apodization", "bandpass": "band
 PIPE_MARGIN = 200
 
 
+# link suite: converter settings, events on the converter pins and the
+# outcomes that the link monitor and the registers must show
+REG_ERROR_FLAGS, REG_ADC_PDWN = 0x04, 0x28
+CONVERTER_KNOBS = {"delay_ps": "link_delay", "shift_ps": "link_shift"}
+
+
+def add_link_options(parser):
+    parser.add_argument("--power-up", type=int,
+                        help="converter settings of power-up N from the case's link section")
+
+
+def link_setup(manifest, args):
+    link = manifest.get("link", {})
+    converters = link.get("converters", [])
+    if args.power_up is not None:
+        converters = link["power_ups"][args.power_up]
+    lines = []
+    for k, setting in enumerate(converters):
+        for knob, command in CONVERTER_KNOBS.items():
+            if knob in setting:
+                lines.append(f"{command} {k} {setting[knob]}")
+        for lane, skew in enumerate(setting.get("lane_skew_ps", [])):
+            lines.append(f"link_skew {k} {lane} {skew}")
+        if "drift_slope_fs" in setting:
+            lines.append(f"link_drift {k} {setting['drift_limit_ps']} {setting['drift_slope_fs']}")
+    return lines
+
+
+def link_train(manifest):
+    if "link" not in manifest or not manifest["link"]:
+        return "train"
+    return f"link_train {manifest['link'].get('train', 15):x}"
+
+
+def link_arming(manifest):
+    link = manifest.get("link")
+    if not link:
+        return []
+    lines = [f"link_watch {manifest['input_samples_per_line']} "
+             f"{sum(frame['transmits'] for frame in manifest['frames'])}"]
+    for number, frame in enumerate(manifest["frames"]):
+        for transmit, converter, first in frame["blank"]:
+            lines.append(f"link_blank {number} {transmit} {converter} {first}")
+    for event in link.get("events", []):
+        where = f"{event['converter']} {event['frame']} {event.get('transmit', 0)} {event.get('sample', 0)}"
+        if "stop_cycles" in event:
+            lines.append(f"link_stop {where} {event['stop_cycles']}")
+        elif "move_ps" in event:
+            lines.append(f"link_move {where} {event['move_ps']}")
+    return lines
+
+
+def link_before_frame(manifest, number):
+    lines = []
+    for event in manifest.get("link", {}).get("events", []):
+        if event["frame"] != number or "power_down_us" not in event:
+            continue
+        # between scans: stop scanning, power the converter down and up, and
+        # give its link the time to realign before the next scan
+        lines += ["wait_transmits", f"reg {REG_CONTROL:04x} 0 0", "wait_us 20",
+                  f"read {REG_STATUS:04x} 0 1",
+                  f"reg {REG_ADC_PDWN:04x} {1 << event['converter']:x} 0",
+                  f"wait_us {event['power_down_us']}", "link_report",
+                  f"reg {REG_ADC_PDWN:04x} 0 0",
+                  f"wait_us {event['settle_us']}", "link_report",
+                  f"reg {REG_CONTROL:04x} 1 0"]
+    return lines
+
+
+def link_closing(manifest):
+    link = manifest.get("link")
+    if not link:
+        return []
+    lines = ["wait_us 20", "link_report"]
+    for address, value, mask in link.get("registers", []):
+        lines.append(f"read {address:04x} {value:x} {mask:x}")
+    lines.append("link_check")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("vectors")
@@ -26,6 +106,7 @@ def main():
     parser.add_argument("--no-readback", action="store_true")
     parser.add_argument("--freeze-cut", action="store_true",
                         help="freeze during the last frame, then cut it with one more frame sync")
+    add_link_options(parser)
     args = parser.parse_args()
     vectors = pathlib.Path(args.vectors)
     manifest = json.loads((vectors / "manifest.json").read_text())
@@ -35,9 +116,10 @@ def main():
     put = lines.append
 
     put(f"geometry {n + d} {args.period or n + d + PIPE_MARGIN}")
+    lines += link_setup(manifest, args)
     put("wait_lock")
     put(f"reg {REG_LINK_ENABLE:04x} f 0")
-    put("train")
+    put(link_train(manifest))
     for name, value in manifest["registers"].items():
         put(f"reg {REGISTERS[name]:04x} {value:x} 0")
 
@@ -53,6 +135,7 @@ def main():
         else:
             put(f"table {select:02x} 0 {load['entries']} {file} 0")
 
+    lines += link_arming(manifest)
     put(f"reg {REG_CONTROL:04x} 1 0")
     expected = []
     previous = None
@@ -66,6 +149,7 @@ def main():
                 put(f"wait_frames_started {number}")
             for name, value in changed:
                 put(f"reg {REGISTERS[name]:04x} {value:x} 0")
+        lines += link_before_frame(manifest, number)
         put(f"frame {frame['transmits']} {frame['folder']}/samples.hex")
         if args.host_pause and args.host_pause[0] == number:
             put(f"wait_frames_started {number + 1}")
@@ -98,6 +182,7 @@ def main():
         put(f"read {REG_STATUS:04x} 2 2")
         for line in range(4 * manifest["transmits_per_frame"]):
             put(f"readback {line * 1024} {points} readback/iq_bridge.hex {2 * line * points} 0")
+    lines += link_closing(manifest)
     put("end")
     pathlib.Path(args.plan).write_text("\n".join(lines) + "\n")
 
