@@ -343,3 +343,168 @@ with the slot count s, so the slot count moves with the samples and the line
 buffer addresses are the same at both grades. ``line_start`` for the links
 must be given in the link domain; at grade 7 it has to be made one slot
 early, or the sequencer's line start delayed by the gearbox's slot.
+
+Outcomes on the real pins
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The rules above fix what the host sees when a converter link drops, slips or
+comes back, and the top-level testbench checks each of them on ``rx_top``'s
+pins against the model. This section gives the expected outcome of every such
+event for the simulated board, worked out from the rules of this chapter,
+with the numbers that the tests use.
+
+We count in slots of the link grid. Sample i of a line is the conversion at
+the encode edge that launched the line sync plus i, and the links present it
+i slots after ``line_start``. The conversion of encode edge e is presented in
+slot e + 24 (``CONV_LATENCY`` 16 plus ``LINK_LATENCY_SLOTS`` 8). The simulated
+converters send the first bit of a frame 2.1 to 2.9 ns after their encode
+edge, and after training every link aligns at p = 7, so a frame starts at grid
+position 7 of slot e + 19 and ends at position 6 of slot e + 20. The ring
+distance is 4 and the transfer phase is 2.
+
+A blanked converter delivers 0 on its eight channels from a slot boundary to
+the end of the line and is flagged in word 3 of the frame header. The model
+applies the same blanking from the case file, as (transmit, converter, first
+sample) entries, so the frame packets stay comparable word for word. The
+other 24 channels are never touched.
+
+Loss of the bit clock
+"""""""""""""""""""""
+
+Let the DCO carry no edges from the frame of conversion e on. With the trained
+taps the last rising DCO edge samples grid position 4 of slot e + 19 and forms
+the word of positions 0 to 3 of that slot, but the FIFO writes every word on
+the following word clock edge, so the last word written holds positions 8 to
+11 of slot e + 18. Reading never pauses, so the FIFO runs dry in the first
+cycle of slot e + 19, and the link blanks at the next slot boundary. Slot
+e + 20 presents conversion e - 4, so the first blanked sample lies four
+samples before the first frame sent without a DCO. Conversions e - 4 to
+e - 2 were received whole and are dropped with the rest, because the link
+blanks on the empty FIFO and not on the missing entry.
+
+The link reports ``clock_lost`` 16 cycles later, which adds one to the clock
+loss count of its LINK_COUNT register and sets LINK_DROP. When the DCO
+returns, the link waits ``RETURN_CYCLES`` (34.1 us) of steady toggles and
+runs the restart sequence, which takes another 6 to 7 us at the simulated
+phase, because the guard band always slips the word clock once there. It then
+rejoins at the first ``line_start`` after that, with sample 0 of that line.
+
+Power-down between scans
+""""""""""""""""""""""""
+
+Setting a bit of ADC_PDWN stops that converter's outputs, which the link sees
+as a loss of the bit clock. Between scans no line takes samples, so no frame
+is flagged, but LINK_COUNT counts the loss and LINK_DROP is set. After the
+bit is cleared the converter needs its own wake-up time (16 encode cycles in
+the converter model) and the link another 41 us or so. A scan that starts
+after that takes every converter from its first line. A scan that starts
+earlier takes the returning converter from the first line start after it
+has realigned, and flags it in that frame's header (no test runs this). The
+host cannot see the realignment in a register, because LINK_STATUS shows
+live only once a line has started, so it has to wait that time.
+
+Slip
+""""
+
+A frame that moves by one bit while the link is live fails its FCO check
+when it moves into the placement ring. For a move of conversion e to a bit
+later, the frame completes in slot e + 20 and is transferred in the first
+cycle of slot e + 21, one cycle of lane history after the read. The control
+sees the failed check one cycle later and blanks at the next slot boundary,
+slot e + 22, which presents conversion e - 2. The first blanked sample
+therefore lies two samples before the first moved frame. After 16 cycles
+the link reports ``slip`` (the slip count of LINK_COUNT and LINK_SLIP), runs
+the restart sequence without the return wait, aligns at p = 8 (window
+position 6) and rejoins at the next line start.
+
+A move by one deserializer word (4 bits) is found the same way and blanks
+from the same point, two samples before the moved frame. The realignment
+then finds p = 11, window position 9, and ends in ``window_error``: LINK_WINDOW
+is set, the link stays blank through the retry pause (``RETRY_CYCLES``,
+546 us) and tries again after it. Every later frame flags the converter in its
+header, and no sample of it is ever placed at another encode edge.
+
+Note that a move by a whole frame (12 bits) cannot be told from a converter
+whose latency changed. The link finds the gap as a slip, realigns at the same
+p and rejoins one encode edge late, and no rule of this chapter catches it.
+
+Alignment over power-ups
+""""""""""""""""""""""""
+
+Every power-up must give the same image whatever the converter output delays
+within the budget above. The budget's converter terms (1.6 ns part to part,
+0.4 ns board skew, +-0.5 ns drift) spread the simulated board's 2.5 ns over
+1.0 to 4.0 ns. We measured the first alignment, before training, with the
+converter output and its DCO moved together (``make link-sweep``, run record
+``runs/top-link-1.md``):
+
+=====================  ======  ===============
+Output delay           p       Window position
+=====================  ======  ===============
+-5.0 to -4.0 ns        2       0, error
+-3.0 to 1.0 ns         4       2, error
+1.05 to 5.0 ns         6       4
+5.5 to 9.0 ns          8       6
+9.5 to 13.5 ns         10      8
+13.75 to 14.0 ns       0       10, error
+=====================  ======  ===============
+
+The position moves in steps of two bits, because the guard band's ALIGNWD
+slip is taken at every restart at the simulated link clock phase, and the
+window accepts delays from about 1.03 to 13.6 ns. Training then adds one bit
+(p = 7 for 1.2 to 4.0 ns). The simulated converters (2.1 to 2.9 ns) therefore
+sit 1.1 to 1.9 ns inside the early end of the window and not in its middle,
+and a converter at the budget's 1.0 ns gets a window error at power-up. By
+the rule of this chapter a board within the budget is always accepted, so
+``top_link_powerup_0`` fails until ``LINK_CUT_BITS`` centres the simulated
+positions.
+
+A converter outside the window ends in ``window_error`` at every attempt and
+stays blank. It is never accepted at a position that straddles the cut.
+
+Drift
+"""""
+
+Drift after alignment does not move p, because the FIFO absorbs it. A drift
+of every converter output, DCO included, over +-0.5 ns at up to 1.5 ps per
+encode cycle keeps every frame bit-exact with no event.
+
+Tests
+"""""
+
+Each case file in ``tests/cases`` holds its events and the blanking and
+register values expected of them; ``tests/list.d/top_link.list`` runs them.
+
+=======================  ================================================  ==========================================
+Test                     Event                                             Expected outcome
+=======================  ================================================  ==========================================
+``top_link_power_down``  converter 2 powered down for 20 us between two    clock loss counted on link 2 only, LINK_DROP;
+                         scans, scan restarted 60 us after power-up        second scan bit-exact, no converter blanked
+``top_link_dco_stop``    converter 1's DCO stops at sample 300 of          converter 1 blank from sample 296 of that
+                         transmit 1 for 240 encode cycles (6 us)           line, blank in transmits 2 and 3, live from
+                                                                           transmit 4; one clock loss, LINK_DROP
+``top_link_slip``        converter 2's frame one bit later at sample 200   converter 2 blank from sample 198, live
+                         of frame 0; converter 3's frame four bits later   from the next line, one slip; converter 3
+                         at sample 250 of frame 1                          blank from sample 248 to the end, one
+                                                                           slip, LINK_SLIP and LINK_WINDOW
+``top_link_powerup_0``   four sets of delays from 1.0 to 4.0 ns, each      the case's one frame, bit-exact, every
+to ``_3``                converter at its own value, data moved against    link live
+                         the DCO by up to 0.4 ns
+``top_link_window``      converter 0 at 0.6 ns, converter 3 at 14.5 ns     both window errors, blank in every line,
+                                                                           LINK_WINDOW; converters 1 and 2 bit-exact
+``top_link_drift``       each converter drifts +-0.5 ns at 0.6 to 1.5 ps   three frames bit-exact, no event
+                         per encode cycle
+``top_link_fold2``       ``ci_short`` on the grade 7 build (FOLD 2)        bit-exact as at grade 8
+=======================  ================================================  ==========================================
+
+Besides the frame packets and registers, a link monitor in the testbench
+checks every live sample of every channel against the conversion that the
+slot grid assigns to it, checks that ``live`` rises only at a line start and
+never again within a line once it has fallen, and compares each line's first
+blanked sample per converter with the case. It follows the grade 8 slot grid
+only, so the folded build is checked through its frame packets alone.
+
+Two of the tests fail on the committed design (run record
+``runs/top-link-1.md``): ``top_link_powerup_0`` for the window position
+above, and ``top_link_fold2``, whose image is the model's image of samples
+one slot late.

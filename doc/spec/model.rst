@@ -158,6 +158,15 @@ an unfreeze, which sets the first-frame flag again. ``blank`` lists
 exported samples stay unblanked, since the testbench stops the converter
 instead. ``AVG_WEIGHT``, ``LOG_OFFSET`` and ``LOG_SCALE`` can change per frame.
 
+The entries are the outcomes that the link chapter derives for the case's
+link events ("Outcomes on the real pins"), because the model has no clocks to
+derive them itself. On the simulated board a bit clock that stops at sample i
+gives an entry from i - 4 in that line and from 0 in every line up to the line
+start at which the link rejoins, a frame that moves at sample i gives one from
+i - 2, and a link in window error gives one from 0 in every line. The test
+compares each line's blanking with these entries before it compares the
+frames.
+
 The frame header follows the bridge packet rules. The model fills in what it
 can know and takes the rest from the case:
 
@@ -177,6 +186,31 @@ Word   Field                           Source in the model
 Words are numbered as in the specification's frame header table. The layout
 is kept in one function (``model.frame.header_words``).
 
+Link events
+^^^^^^^^^^^
+
+A case's ``link`` section sets up the converters and their events for the
+top-level testbench. The model does not read it, and the export copies it
+into ``manifest.json``, where ``tests/top/make_plan.py`` turns it into plan
+commands.
+
+====================  ==========================================================================
+Key                   Contents
+====================  ==========================================================================
+``converters``        per converter: ``delay_ps`` (every output, DCO included), ``shift_ps`` (data
+                      and FCO against the DCO), ``lane_skew_ps`` (nine lanes, FCO last),
+                      ``drift_limit_ps`` and ``drift_slope_fs`` (a drift ramp per encode cycle
+                      that turns at the limit)
+``power_ups``         lists of converter settings, of which ``--power-up N`` takes one
+``train``             mask of the links to train, 15 by default
+``events``            ``frame``, ``transmit``, ``sample``, ``converter`` and one of
+                      ``stop_cycles`` (DCO off for that many conversions from the sample),
+                      ``move_ps`` (frames from the sample on move against the DCO) or
+                      ``power_down_us`` with ``settle_us`` (ADC_PDWN between scans, before
+                      the frame)
+``registers``         ``[address, value, mask]`` read at the end of the case
+====================  ==========================================================================
+
 Test cases
 ^^^^^^^^^^
 
@@ -193,7 +227,13 @@ Case                  N      T    D     Frames  Purpose
 ``clamp``             1,024  2    48    1       D below the geometry's 128 and five knots at 262,143,
                                                 with full apodization so clamped reads are weighted
 ``link_drop``         512    2    128   3       converter 2 blanked for a whole line, converter 0 from
-                                                sample 300
+                                                sample 300 (no top-level test runs it)
+``link_power_down``   512    2    128   2       converter powered down and up between two scans
+``link_dco_stop``     512    6    128   2       bit clock stops and returns within a frame
+``link_slip``         512    2    128   3       frame moves by one bit, then by one word
+``link_powerup``      512    2    128   1       four sets of converter delays over the link budget
+``link_window``       512    2    128   2       two converters outside the acceptance window
+``link_drift``        512    2    128   3       every converter's output drifts over +-0.5 ns
 ====================  =====  ===  ====  ======  ==========================================================
 
 Testbench files
