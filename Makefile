@@ -7,7 +7,7 @@ GRADE  ?= 8
 SEED   ?= 1
 FOLD   := $(if $(filter 7,$(GRADE)),2,3)
 
-.PHONY: test lint synth pack pnr pnr-seeds release model full-frame full-pause coverage fourstate crossings netlist-smoke rebuild-all clean
+.PHONY: test lint synth pack pnr pnr-seeds release model full-frame full-pause link-sweep coverage fourstate crossings netlist-smoke rebuild-all clean
 
 # CI entry: lint, unit and top-level tests, synthesis and pack
 test:
@@ -35,6 +35,10 @@ full-frame:
 # three product-size frames at 125 us a transmit with a 2 ms host pause
 full-pause:
 	tests/top/run_top.sh full_pause $(BUILD)/top-full-pause --period 5000 --host-pause 1 2000 --no-readback --limit-us 60000
+
+# first link alignment against converter output delay
+link-sweep:
+	tests/top/link_sweep.sh $(BUILD)/link-sweep
 
 # clock crossings of a routed run bounded by their routed delays
 crossings:

@@ -178,9 +178,12 @@
           // live rises only at a line start
           if (dut.link_live[k] && !link_was_live[k] && !(dut.line_start && index == 0))
             link_fail($sformatf("link monitor: converter %0d went live at slot %0d, not at a line start", k, slot));
-          if (dut.link_live[k] != link_was_live[k])
+          if (dut.link_live[k] != link_was_live[k] && index < link_line_length)
             $display("%t link: converter %0d %s in slot %0d, sample %0d of frame %0d transmit %0d", $time, k,
                      dut.link_live[k] ? "live" : "blanked", slot, index, link_current.frame, link_current.transmit);
+          else if (dut.link_live[k] != link_was_live[k])
+            $display("%t link: converter %0d %s in slot %0d, between lines", $time, k,
+                     dut.link_live[k] ? "live" : "blanked", slot);
           link_was_live[k] = dut.link_live[k];
 
           if (dut.link_live[k]) begin
@@ -251,13 +254,15 @@
   endtask
 
   task automatic link_report();
-    $display("%t link states %0d %0d %0d %0d, frame positions %0d %0d %0d %0d, word slipped %b%b%b%b",
+    $display("%t link states %0d %0d %0d %0d, frame positions %0d %0d %0d %0d, word slipped %b%b%b%b, FCO taps %0d %0d %0d %0d",
              $time, dut.g_link[0].u_link.state_code, dut.g_link[1].u_link.state_code,
              dut.g_link[2].u_link.state_code, dut.g_link[3].u_link.state_code,
              dut.g_link[0].u_link.frame_position, dut.g_link[1].u_link.frame_position,
              dut.g_link[2].u_link.frame_position, dut.g_link[3].u_link.frame_position,
              dut.g_link[3].u_link.word_slipped, dut.g_link[2].u_link.word_slipped,
-             dut.g_link[1].u_link.word_slipped, dut.g_link[0].u_link.word_slipped);
+             dut.g_link[1].u_link.word_slipped, dut.g_link[0].u_link.word_slipped,
+             dut.g_link[0].u_link.lane_tap[8], dut.g_link[1].u_link.lane_tap[8],
+             dut.g_link[2].u_link.lane_tap[8], dut.g_link[3].u_link.lane_tap[8]);
   endtask
 
   // Training of the links in a mask; the others are left as they are. A link

@@ -22,6 +22,16 @@ CONVERTER_KNOBS = {"delay_ps": "link_delay", "shift_ps": "link_shift"}
 def add_link_options(parser):
     parser.add_argument("--power-up", type=int,
                         help="converter settings of power-up N from the case's link section")
+    parser.add_argument("--align-only", metavar="D0,D1,D2,D3",
+                        help="only align the links with these converter output delays (ps) and report")
+
+
+def link_align_only(manifest, args):
+    delays = [int(value) for value in args.align_only.split(",")]
+    lines = [f"geometry {manifest['input_samples_per_line']} {manifest['input_samples_per_line'] + PIPE_MARGIN}"]
+    lines += [f"link_delay {k} {delay}" for k, delay in enumerate(delays)]
+    lines += ["wait_lock", f"reg {REG_LINK_ENABLE:04x} f 0", "wait_us 70", "link_report", "end"]
+    return lines
 
 
 def link_setup(manifest, args):
@@ -110,6 +120,9 @@ def main():
     args = parser.parse_args()
     vectors = pathlib.Path(args.vectors)
     manifest = json.loads((vectors / "manifest.json").read_text())
+    if args.align_only:
+        pathlib.Path(args.plan).write_text("\n".join(link_align_only(manifest, args)) + "\n")
+        return
     n = manifest["samples_per_line"]
     d = manifest["lag"]
     lines = []
