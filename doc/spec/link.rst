@@ -388,6 +388,9 @@ returns, the link waits ``RETURN_CYCLES`` (34.1 us) of steady toggles and
 runs the restart sequence, which takes another 6 to 7 us at the simulated
 phase, because the guard band always slips the word clock once there. It then
 rejoins at the first ``line_start`` after that, with sample 0 of that line.
+A clock that stops again while the link restarts, before reading has begun,
+is found by the toggle alone after 8 quiet cycles, and the link goes back to
+waiting for a steady DCO, so the rejoin moves to a later line start.
 
 Power-down between scans
 """"""""""""""""""""""""
@@ -482,7 +485,11 @@ Test                     Event                                             Expec
                          scans, scan restarted 60 us after power-up        second scan bit-exact, no converter blanked
 ``top_link_dco_stop``    converter 1's DCO stops at sample 300 of          converter 1 blank from sample 296 of that
                          transmit 1 for 240 encode cycles (6 us)           line, blank in transmits 2 and 3, live from
-                                                                           transmit 4; one clock loss, LINK_DROP
+                                                                           transmit 4
+                         in the next frame it stops at sample 100 of       blank from sample 96 of transmit 0, lost
+                         transmit 0 for 240 cycles and again while the     again in the phase measurement, live from
+                         link restarts, at sample 100 of transmit 2 for    transmit 5; three clock losses, LINK_DROP,
+                         370 cycles                                        third frame bit-exact
 ``top_link_slip``        converter 2's frame one bit later at sample 200   converter 2 blank from sample 198, live
                          of frame 0; converter 3's frame four bits later   from the next line, one slip; converter 3
                          at sample 250 of frame 1                          blank from sample 248 to the end, one
@@ -490,8 +497,9 @@ Test                     Event                                             Expec
 ``top_link_powerup_0``   four sets of delays from 1.0 to 4.0 ns, each      the case's one frame, bit-exact, every
 to ``_3``                converter at its own value, data moved against    link live
                          the DCO by up to 0.4 ns
-``top_link_window``      converter 0 at 0.6 ns, converter 3 at 14.5 ns     both window errors, blank in every line,
-                                                                           LINK_WINDOW; converters 1 and 2 bit-exact
+``top_link_window``      converter 0 at 0.6 ns, converter 3 at 14.5 ns,    both window errors, blank in every line,
+                         LINK_WINDOW cleared after the frames and          LINK_WINDOW set again by the retry;
+                         200 us of hold                                    converters 1 and 2 bit-exact
 ``top_link_drift``       each converter drifts +-0.5 ns at 0.6 to 1.5 ps   three frames bit-exact, no event
                          per encode cycle
 ``top_link_fold2``       ``ci_short`` on the grade 7 build (FOLD 2)        bit-exact as at grade 8

@@ -208,6 +208,8 @@ Key                   Contents
                       ``move_ps`` (frames from the sample on move against the DCO) or
                       ``power_down_us`` with ``settle_us`` (ADC_PDWN between scans, before
                       the frame)
+``clear_errors``      ERROR_FLAGS bits cleared once the frames are done
+``hold_us``           time the case then waits before the reads
 ``registers``         ``[address, value, mask]`` read at the end of the case
 ====================  ==========================================================================
 
@@ -229,7 +231,7 @@ Case                  N      T    D     Frames  Purpose
 ``link_drop``         512    2    128   3       converter 2 blanked for a whole line, converter 0 from
                                                 sample 300 (no top-level test runs it)
 ``link_power_down``   512    2    128   2       converter powered down and up between two scans
-``link_dco_stop``     512    6    128   2       bit clock stops and returns within a frame
+``link_dco_stop``     512    6    128   3       bit clock stops and returns within a frame, then twice
 ``link_slip``         512    2    128   3       frame moves by one bit, then by one word
 ``link_powerup``      512    2    128   1       four sets of converter delays over the link budget
 ``link_window``       512    2    128   2       two converters outside the acceptance window

@@ -96,7 +96,13 @@ def link_closing(manifest):
     link = manifest.get("link")
     if not link:
         return []
-    lines = ["wait_us 20", "link_report"]
+    lines = ["wait_us 20"]
+    # W1C, so a sticky flag seen afterwards was set again during the hold
+    if "clear_errors" in link:
+        lines.append(f"reg {REG_ERROR_FLAGS:04x} {link['clear_errors']:x} 0")
+    if "hold_us" in link:
+        lines.append(f"wait_us {link['hold_us']}")
+    lines.append("link_report")
     for address, value, mask in link.get("registers", []):
         lines.append(f"read {address:04x} {value:x} {mask:x}")
     lines.append("link_check")
