@@ -55,6 +55,7 @@ Full-size runs, outside CI, from a clean checkout:
 | `make pnr-seeds GRADE=8` | seeds 1 to 4 side by side |
 | `make full-frame` | one full-length frame (64 transmits, 4,096 samples, 32 channels) and its I/Q readback against the model |
 | `make model` | Murphi models of the frame-buffer ownership protocol (Debian's rumur) |
+| `make link-sweep` | first link alignment (frame position, state) against converter output delay, 28 delays |
 | `make rebuild-all` | every result above from committed files |
 
 `build/` may be a link to a folder under /var/cache; without it the targets
@@ -85,6 +86,13 @@ commit.
   2 ms host pause during a frame read, all delivered bit-exact with no frame
   dropped; the SRAM carried 49.2% of its peak on average
   (runs/top-full-pause-1.md).
+- Top-level link cases pass bit-exact against the model, with a monitor
+  that checks every live sample's conversion and each line's blanking: a
+  converter powered down and up between scans, a bit clock that stops and
+  returns within a frame (and again during the restart), one-bit and
+  one-word slips, three of four power-ups over the window budget,
+  converters outside the window, and drift of every converter over +-0.5
+  ns (`top_link_*`, runs/top-link-1.md).
 - Murphi models of the frame-buffer ownership protocol pass: 671,984 and
   28,601 states in 16 s and 1 s (runs/model-20261221.md).
 - RTL line coverage by the top-level testbench: 90.9% (runs/coverage-1.md).
@@ -137,8 +145,7 @@ where it is a failing test.
    the frame store ignores frame starts until the next freeze and unfreeze.
 3. At grade 7 the line start returns to the link clock through `pulse_cdc`,
    a few link cycles into the slot, so a link rejoining there can blank the
-   first sample of a line. The grade 7 build is not simulated at the top
-   level.
+   first sample of a line. No top-level case reaches a rejoin at grade 7.
 4. The link cut (`LINK_CUT_BITS` = 38) is a build parameter calibrated on the
    simulated board, not a register; a board needs it set at bring-up from the
    measured frame position.
@@ -153,6 +160,19 @@ where it is a failing test.
    reload tables after a datapath reset; the two documents differ.
 8. `pulse_cdc` merges events closer than three destination cycles, so the
    link event counters can undercount.
-9. Line coverage (90.9%) comes from three top-level cases; the converter
-    SPI, the link's loss, slip and window paths and the folded build are
-    covered by unit tests only or not at all.
+9. Line coverage (90.9%) comes from three top-level cases and does not
+    include the link cases; the converter SPI is covered by unit tests only.
+    `make coverage` does not build at present, because `scripts/coverage.sh`
+    lacks `-Itests/top` for the testbench's included case files
+    (runs/top-link-1.md).
+10. `top_link_powerup_0` (failing test): a converter at 1.0 ns output delay,
+    the early end of the link budget around the simulated 2.5 ns, gets a
+    window error at power-up. First alignments move in two-bit steps and
+    `LINK_CUT_BITS` = 38 accepts 1.03 to 13.6 ns only, so the simulated
+    converters sit at the early end of the window, against the link
+    chapter's rule that a board within the budget is always accepted
+    (runs/top-link-1.md).
+11. `top_link_fold2` (failing test): on the grade 7 build (FOLD 2) the image
+    is that of every channel's samples one slot late, because the gearbox
+    delays the samples by one slot and the sequencer's line start is not
+    delayed to match (runs/top-link-1.md).
