@@ -496,7 +496,8 @@ Test                     Event                                             Expec
                                                                            slip, LINK_SLIP and LINK_WINDOW
 ``top_link_powerup_0``   four sets of delays from 1.0 to 4.0 ns, each      the case's one frame, bit-exact, every
 to ``_3``                converter at its own value, data moved against    link live
-                         the DCO by up to 0.4 ns
+                         the DCO by up to 0.4 ns, lane skews up to 0.2 ns
+                         in power-up 2
 ``top_link_window``      converter 0 at 0.6 ns, converter 3 at 14.5 ns,    both window errors, blank in every line,
                          LINK_WINDOW cleared after the frames and          LINK_WINDOW set again by the retry;
                          200 us of hold                                    converters 1 and 2 bit-exact
