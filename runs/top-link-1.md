@@ -29,11 +29,11 @@ channels 0 to 7 and 24 to 31 no weight, so the image could not see converters
 | `top_link_fold2` | 546 us | not run at FOLD 2 | 2,378 errors of 2,576 | FAIL, listed |
 
 The six existing top cases passed in the same run. The whole group took
-4 min 25 s at three jobs. At commit c7067d8 power-up 2 gained lane skews of
-up to 0.2 ns on converters 0 and 2 and passed again (264 words, 11,596
-slots). A whole `make test` at four jobs passed 78 tests with the three
-listed failures in 23 min 16 s on the shared machine. The link tests took
-459 s of its 5,187 s of test time.
+4 min 25 s at three jobs. At commit e2f1039 a whole `make test` at four jobs
+passed 78 tests with the three listed failures in 23 min 16 s on the shared
+machine, and the link tests took 459 s of its 5,187 s of test time. At
+commit c7067d8 power-up 2 gained lane skews of up to 0.2 ns on converters 0
+and 2 and passed again (264 words, 11,596 slots).
 
 ```
 link: converter 1 blanked in slot 13392, sample 296 of frame 0 transmit 1
