@@ -11,7 +11,10 @@ from .frame import FrameInput, Registers
 
 CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 FRAME_REGISTERS = {"LOG_OFFSET": "log_offset", "LOG_SCALE": "log_scale", "AVG_WEIGHT": "avg_weight"}
-CASE_KEYS = {"name", "description", "probe", "scan", "phantom", "registers", "features", "frames"}
+CASE_KEYS = {"name", "description", "probe", "scan", "phantom", "registers", "features", "frames",
+             "reload", "control"}
+FRAME_KEYS = {"transmits", "restart", "registers", "blank", "dropped", "error_flags", "frame_number",
+              "frame_sync", "early_lines", "extra_lines", "missing_line", "lost", "store_reset"}
 
 
 @dataclass
@@ -24,6 +27,7 @@ class Acquisition:
     frames: list
     first_transmit: int
     full_scale: float
+    reload: object = None
 
 
 def case_path(name):
@@ -49,11 +53,37 @@ def seeded(seed, *stream):
     return np.random.default_rng([seed, *stream])
 
 
-def frame_registers(values):
+def frame_registers_of(values):
     unknown = set(values) - set(FRAME_REGISTERS)
     if unknown:
         raise ValueError(f"registers {sorted(unknown)} cannot change between frames")
     return {FRAME_REGISTERS[name]: value for name, value in values.items()}
+
+
+def probe_tables(probe, features, seed, samples, lag):
+    """Delay, apodization and filter tables of one probe, and the lag they need."""
+    knots = synth.delay_knots(probe)
+    if lag == "auto":
+        lag = synth.auto_lag(knots, samples)
+    if features.get("last_knots"):
+        knots = synth.perturb_last_knots(knots, lag, seeded(seed, 101), features["last_knots"])
+    if features.get("forced_knots"):
+        knots = synth.force_knots(knots, features["forced_knots"])
+    weights = synth.apodization(probe, features.get("apodization", "fnumber"), seeded(seed, 102))
+    tables = synth.build_tables(probe, knots, weights)
+    if features.get("distinct_beam_filters"):
+        distinct_beam_filters(tables, seeded(seed, 103))
+    return tables, lag
+
+
+def scene(probe, phantom_spec, seed, first_transmit, transmits, samples, lag):
+    centres = synth.transmit_x_mm(probe, np.array([first_transmit, first_transmit + transmits - 1]))
+    margin = synth.LATERAL_WINDOW_MM
+    depth = synth.sample_depth_mm(probe, samples + lag + 64)
+    return synth.make_phantom(
+        probe, phantom_spec.get("targets", []), phantom_spec.get("speckle_density", 0.0),
+        phantom_spec.get("speckle_amplitude", 0.0), (centres[0] - margin, centres[1] + margin),
+        depth, seeded(seed, 1))
 
 
 def build(spec):
@@ -70,21 +100,8 @@ def build(spec):
     if first_transmit + transmits > probe.elements // 2:
         raise ValueError("transmits run past the end of the array")
 
-    # delay tables and lag
-    knots = synth.delay_knots(probe)
-    lag = scan.get("lag", "auto")
-    if lag == "auto":
-        lag = synth.auto_lag(knots, samples)
-    if features.get("last_knots"):
-        knots = synth.perturb_last_knots(knots, lag, seeded(seed, 101), features["last_knots"])
-    if features.get("forced_knots"):
-        knots = synth.force_knots(knots, features["forced_knots"])
-
-    # apodization and filters
-    weights = synth.apodization(probe, features.get("apodization", "fnumber"), seeded(seed, 102))
-    tables = synth.build_tables(probe, knots, weights)
-    if features.get("distinct_beam_filters"):
-        distinct_beam_filters(tables, seeded(seed, 103))
+    # delay tables, lag, apodization and filters
+    tables, lag = probe_tables(probe, features, seed, samples, scan.get("lag", "auto"))
 
     # registers
     scale = register_spec.get("LOG_SCALE", {"dynamic_range_db": 60})
@@ -102,13 +119,9 @@ def build(spec):
     registers.check()
 
     # phantom covering every transmit beam and the whole receive window
-    centres = synth.transmit_x_mm(probe, np.array([first_transmit, first_transmit + transmits - 1]))
-    margin = synth.LATERAL_WINDOW_MM
-    depth = synth.sample_depth_mm(probe, samples + lag + 64)
-    phantom = synth.make_phantom(
-        probe, phantom_spec.get("targets", []), phantom_spec.get("speckle_density", 0.0),
-        phantom_spec.get("speckle_amplitude", 0.0), (centres[0] - margin, centres[1] + margin),
-        depth, seeded(seed, 1))
+    phantom = scene(probe, phantom_spec, seed, first_transmit, transmits, samples, lag)
+    reload = build_reload(spec, probe, phantom_spec, seed, first_transmit, transmits, samples, lag,
+                          target_level, scale)
 
     frame_specs = spec.get("frames", [{}])
     motion = phantom_spec.get("motion_mm", None)
@@ -117,29 +130,72 @@ def build(spec):
     still = {}
     frames = []
     for index, frame_spec in enumerate(frame_specs):
+        unknown = set(frame_spec) - FRAME_KEYS
+        if unknown:
+            raise ValueError(f"frame {index}: unknown keys {sorted(unknown)}")
+        reloaded = reload is not None and index > reload.after_frame
+        frame_probe = reload.probe if reloaded else probe
+        frame_phantom = reload.phantom if reloaded else phantom
         received = frame_spec.get("transmits", transmits)
-        moved = synth.moved(phantom, np.asarray(motion) * index) if motion else phantom
+        moved = synth.moved(frame_phantom, np.asarray(motion) * index) if motion else frame_phantom
         noise = seeded(seed, 2, index)
         data = np.empty((received, chain.CHANNELS, length), dtype=np.int64)
         for transmit in range(received):
             position = first_transmit + transmit
             if motion:
-                signals = synth.echoes(probe, moved, position, length)
+                signals = synth.echoes(frame_probe, moved, position, length)
             else:
-                if position not in still:
-                    still[position] = synth.echoes(probe, phantom, position, length)
-                signals = still[position]
+                key = (reloaded, position)
+                if key not in still:
+                    still[key] = synth.echoes(frame_probe, frame_phantom, position, length)
+                signals = still[key]
             data[transmit] = synth.quantize(signals, full_scale, phantom_spec.get("noise_lsb", 0.0), noise)
+        frame_registers = dict(reload.registers) if reloaded else {}
+        frame_registers.update(frame_spec.get("registers", {}))
         frames.append(FrameInput(
             samples=data, restart=frame_spec.get("restart", False),
-            registers=frame_registers(frame_spec.get("registers", {})),
+            registers=frame_registers_of(frame_registers),
             blank=[tuple(item) for item in frame_spec.get("blank", [])],
             dropped=frame_spec.get("dropped", 0), error_flags=frame_spec.get("error_flags", 0),
-            frame_number=frame_spec.get("frame_number")))
+            frame_number=frame_spec.get("frame_number"),
+            tables=reload.tables if reloaded else None,
+            acquired=frame_spec.get("frame_sync", True),
+            early_lines=list(frame_spec.get("early_lines", [])),
+            extra_lines=frame_spec.get("extra_lines", 0),
+            lost=frame_spec.get("lost", False), store_reset=frame_spec.get("store_reset", False)))
 
     return Acquisition(name=spec.get("name", "case"), spec=spec, probe=probe, tables=tables,
                        registers=registers, frames=frames, first_transmit=first_transmit,
-                       full_scale=full_scale)
+                       full_scale=full_scale, reload=reload)
+
+
+@dataclass
+class Reload:
+    after_frame: int
+    probe: synth.Probe
+    tables: object
+    phantom: object
+    registers: dict
+
+
+def build_reload(spec, probe, phantom_spec, seed, first_transmit, transmits, samples, lag, target_level, scale):
+    """A second probe's tables, loaded between two scans after frame after_frame."""
+    reload_spec = spec.get("reload")
+    if reload_spec is None:
+        return None
+    unknown = set(reload_spec) - {"after_frame", "probe", "features", "registers"}
+    if unknown:
+        raise ValueError(f"unknown reload keys {sorted(unknown)}")
+    second = synth.Probe.from_dict(reload_spec.get("probe", {}))
+    tables, needed = probe_tables(second, reload_spec.get("features", {}), seed + 1, samples, "auto")
+    if needed > lag:
+        raise ValueError(f"the second probe needs LAG_D {needed}, the scan has {lag}")
+    registers = dict(reload_spec.get("registers", {}))
+    if registers.get("LOG_OFFSET", "auto") == "auto":
+        registers["LOG_OFFSET"] = synth.log_offset(second, tables, samples, target_level, scale)
+    phantom = scene(second, phantom_spec, seed, first_transmit, transmits, samples, lag)
+    return Reload(after_frame=reload_spec["after_frame"], probe=second, tables=tables,
+                  phantom=phantom, registers=registers)
 
 
 def distinct_beam_filters(tables, rng, spread=64):

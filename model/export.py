@@ -97,6 +97,22 @@ def load_packets(loads):
     return np.concatenate(words)
 
 
+def write_tables(writer, folder, tables):
+    loads = table_loads(tables)
+    writer.hex(f"{folder}/load.hex", load_records(loads), 48, False,
+               "load record: select in bits 47:40, address in 39:24, data in 17:0, loads in listed order")
+    writer.hex(f"{folder}/packets.hex", load_packets(loads), 32, False,
+               "host table-load packets: header, select, start address 0, data")
+    for kind, name, width, signed, address in TABLE_KINDS:
+        for beam, data in enumerate(table_arrays(tables)[name]):
+            writer.hex(f"{folder}/{name}_b{beam}.hex", data, width, signed, f"address {address}")
+    return loads
+
+
+def load_list(loads):
+    return [{"select": select, "table": name, "entries": int(data.size)} for select, name, _, data in loads]
+
+
 def export(case_name, outdir):
     started = time.time()
     acquisition = build(load_case(case_name))
@@ -111,14 +127,7 @@ def export(case_name, outdir):
     # registers and tables
     writer.hex("registers.hex", registers.values(), 32, False, "LAG_D, SAMPLES_PER_LINE, TRANSMITS_PER_FRAME, "
                "DECIM_PHASE, CONV_LATENCY, LOG_OFFSET, LOG_SCALE, AVG_WEIGHT")
-    loads = table_loads(acquisition.tables)
-    writer.hex("tables/load.hex", load_records(loads), 48, False,
-               "load record: select in bits 47:40, address in 39:24, data in 17:0, loads in listed order")
-    writer.hex("tables/packets.hex", load_packets(loads), 32, False,
-               "host table-load packets: header, select, start address 0, data")
-    for kind, name, width, signed, address in TABLE_KINDS:
-        for beam, data in enumerate(table_arrays(acquisition.tables)[name]):
-            writer.hex(f"tables/{name}_b{beam}.hex", data, width, signed, f"address {address}")
+    loads = write_tables(writer, "tables", acquisition.tables)
     writer.hex("tables/log_table.hex", LOG_TABLE, 8, False, "f")
 
     offsets, clamp = frame.line_offsets(acquisition.tables, registers)
@@ -147,9 +156,15 @@ def export(case_name, outdir):
             "blanked": result.blanked, "clamp": bool(result.clamp.any()), "error_flags": result.error_flags,
             "registers": dict(zip(frame.Registers.NAMES, result.registers.values())),
         }
+        spec = acquisition.spec.get("frames", [{}])[result.index]
+        entry.update(acquired=result.acquired, lost=result.lost, store_reset=result.store_reset,
+                     early_lines=frame_input.early_lines, extra_lines=frame_input.extra_lines,
+                     missing_line=spec.get("missing_line"))
         if result.completed:
             writer.hex(f"{folder}/header.hex", result.header, 32, False, "frame header words 0..6")
             writer.hex(f"{folder}/packet.hex", result.packet, 32, False, "frame packet: header word, 7 header words, pixel words")
+            writer.hex(f"{folder}/iq_bridge.hex", chain.iq_bridge_words(result.stages["i"], result.stages["q"]),
+                       32, False, "(l*N/4 + m)*2 + word, I then Q sign-extended")
             entry["header"] = result.header
         frames.append(entry)
 
@@ -165,12 +180,20 @@ def export(case_name, outdir):
         "input_samples_per_line": n + lag, "channels": chain.CHANNELS, "beams": chain.BEAMS,
         "lines_per_frame": chain.BEAMS * registers.transmits_per_frame, "first_transmit": acquisition.first_transmit,
         "registers": dict(zip(frame.Registers.NAMES, registers.values())),
-        "table_loads": [{"select": select, "table": name, "entries": int(data.size)} for select, name, _, data in loads],
+        "table_loads": load_list(loads),
         "frames": frames,
         "readback_frame": None if last is None else last.index,
         "files": writer.files,
         "seconds": {"synthesis": round(built - started, 2), "model": round(modelled - built, 2)},
     }
+    if acquisition.reload is not None:
+        reload = acquisition.reload
+        manifest["reload"] = {"after_frame": reload.after_frame, "folder": "tables_reload",
+                              "table_loads": load_list(write_tables(writer, "tables_reload", reload.tables)),
+                              "registers": reload.registers}
+        manifest["files"] = writer.files
+    if "control" in acquisition.spec:
+        manifest["control"] = acquisition.spec["control"]
     manifest["seconds"]["export"] = round(time.time() - modelled, 2)
     with open(Path(outdir) / "manifest.json", "w") as handle:
         json.dump(manifest, handle, indent=1)

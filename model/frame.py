@@ -76,6 +76,12 @@ class FrameInput:
     dropped: int = 0
     error_flags: int = 0                    # line-timing flags the model cannot see (bits 0 and 3)
     frame_number: int = None
+    tables: object = None                   # a reloaded probe's tables, else the case's own
+    acquired: bool = True                   # False: line syncs without a frame sync, all extra
+    early_lines: list = field(default_factory=list)  # transmits followed by an early line sync
+    extra_lines: int = 0                    # line syncs after the last transmit, no frame sync
+    lost: bool = False                      # taken by the sequencer, then lost to a reset
+    store_reset: bool = False               # the frame store was reset before this frame
 
 
 @dataclass
@@ -94,6 +100,9 @@ class FrameResult:
     error_flags: int
     header: list = None
     packet: np.ndarray = None
+    acquired: bool = True
+    lost: bool = False
+    store_reset: bool = False
 
 
 def line_offsets(tables, registers):
@@ -161,16 +170,25 @@ def run_acquisition(frames, tables, registers):
     registers.check()
     n = registers.samples_per_line
     lines_per_frame = chain.BEAMS * registers.transmits_per_frame
-    offsets = line_offsets(tables, registers)
+    offsets = {id(tables): line_offsets(tables, registers)}
 
     average = np.zeros((lines_per_frame, n // 4), dtype=np.int64)
     first = True
     completed_count = 0
     cut_before = False
+    after_lost = False
+    pending_flags = 0
     results = []
 
     for index, frame in enumerate(frames):
+        frame_tables = frame.tables if frame.tables is not None else tables
+        if id(frame_tables) not in offsets:
+            frame_tables.check()
+            offsets[id(frame_tables)] = line_offsets(frame_tables, registers)
         frame_registers = replace(registers, **frame.registers)
+        if frame.store_reset:
+            first = True
+            completed_count = 0
         if frame.restart:
             first = True
         received = frame.samples.shape[0]
@@ -179,25 +197,46 @@ def run_acquisition(frames, tables, registers):
         completed = received == registers.transmits_per_frame
 
         samples, blanked = apply_blanking(frame.samples, frame.blank)
-        stages, clamp = run_lines(samples, tables, frame_registers, offsets)
+        stages, clamp = run_lines(samples, frame_tables, frame_registers, offsets[id(frame_tables)])
+
+        # Line syncs without a frame sync after a whole frame are extra lines:
+        # nothing is acquired, and the next frame carries the flag.
+        if not frame.acquired:
+            pending_flags |= EXTRA_LINE_FLAG
+            results.append(FrameResult(
+                index=index, received=received, completed=False, first=first,
+                registers=frame_registers, stages=stages, clamp=clamp,
+                average=average[:0].copy(), average_words=np.zeros(0, dtype=np.int64),
+                iq_words=chain.pack_iq(stages["i"], stages["q"]), blanked=blanked, error_flags=0,
+                acquired=False))
+            continue
+        if after_lost and not (frame.restart or frame.store_reset):
+            raise ValueError("the frame after a lost frame must be a first frame")
 
         # a frame sync that cut the previous frame short starts this one, unless scanning restarted
-        flags = frame.error_flags
+        flags = frame.error_flags | pending_flags
+        pending_flags = EXTRA_LINE_FLAG if frame.extra_lines else 0
+        if frame.early_lines:
+            flags |= EARLY_LINE_FLAG
         if cut_before and not frame.restart:
             flags |= CUT_PREVIOUS_FLAG
         if clamp.any():
             flags |= DELAY_CLAMP_FLAG
-        cut_before = not completed
+        cut_before = not completed and not frame.lost
+        after_lost = frame.lost
 
         rows = slice(0, chain.BEAMS * received)
-        average[rows] = chain.average(average[rows], stages["pix"], frame_registers.avg_weight, first)
+        updated = chain.average(average[rows], stages["pix"], frame_registers.avg_weight, first)
+        if not frame.lost:
+            average[rows] = updated
         result = FrameResult(
-            index=index, received=received, completed=completed, first=first,
+            index=index, received=received, completed=completed and not frame.lost, first=first,
             registers=frame_registers, stages=stages, clamp=clamp,
-            average=average[rows].copy(), average_words=chain.pack_pixels(average[rows]),
-            iq_words=chain.pack_iq(stages["i"], stages["q"]), blanked=blanked, error_flags=flags)
+            average=updated.copy(), average_words=chain.pack_pixels(updated),
+            iq_words=chain.pack_iq(stages["i"], stages["q"]), blanked=blanked, error_flags=flags,
+            lost=frame.lost, store_reset=frame.store_reset)
 
-        if completed:
+        if result.completed:
             completed_count += 1
             number = completed_count if frame.frame_number is None else frame.frame_number
             result.header = header_words(number, frame.dropped, blanked, flags, frame_registers, first)
@@ -211,6 +250,8 @@ def last_complete_iq(results):
     for result in reversed(results):
         if result.completed:
             return result
+        if result.store_reset:
+            return None
     return None
 
 

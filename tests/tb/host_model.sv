@@ -24,6 +24,10 @@ module host_model #(
   int errors           = 0;
   bit verbose          = 0;
 
+  // clock offset from nominal, and words held back from the image
+  real clock_ppm       = 0.0;
+  bit  hold_rx         = 0;
+
   // statistics
   longint words_sent;
   longint words_received;
@@ -42,13 +46,21 @@ module host_model #(
 
   assign usb_data = drive ? drive_data : 'z;
 
+  // Edges follow a real-valued time base, so an offset of a few ppm shows as
+  // an occasional picosecond step instead of being rounded away.
   initial begin
+    real edge_at;
     usb_clk   = 1'b0;
     usb_txe_n = 1'b1;
     usb_rxf_n = 1'b1;
     drive     = 1'b0;
     drive_data = '0;
-    forever #(HALF_PERIOD) usb_clk = ~usb_clk;
+    edge_at   = 0.0;
+    forever begin
+      edge_at = edge_at + HALF_PERIOD / (1.0 + clock_ppm * 1.0e-6);
+      #(longint'(edge_at) - longint'($time));
+      usb_clk = ~usb_clk;
+    end
   end
 
   // pins: transfers at the edge, outputs one clock-to-out later
@@ -94,7 +106,7 @@ module host_model #(
     drive      = oe;
     drive_data = (to_fpga.size() != 0) ? to_fpga[0] : $urandom();
     rx_gap     = ($urandom_range(99) < rx_gap_percent);
-    usb_rxf_n  = (to_fpga.size() == 0) || rx_gap;
+    usb_rxf_n  = (to_fpga.size() == 0) || rx_gap || hold_rx;
 
     if (stall_left > 0) stall_left--;
     else if ($urandom_range(999) < tx_pause_permille) stall_left = tx_pause_cycles;
@@ -257,6 +269,29 @@ module host_model #(
     end
     repeat (frame_lengths.pop_front()) words.push_back(frame_words.pop_front());
   endtask
+
+  // After a bridge reset the packet on the bus is cut off, and the host
+  // looks for the next header.
+  int packets_cut = 0;
+
+  function automatic void resync();
+    if (remaining >= 0) begin
+      packets_cut++;
+      $display("%t host_model: packet type %0d cut off after %0d words", $time, packet_type, packet.size());
+    end
+    from_fpga.delete();
+    packet.delete();
+    remaining = -1;
+  endfunction
+
+  // words of the frame packet being received
+  function automatic int frame_words_in();
+    return (remaining >= 0 && packet_type == 4'h1) ? packet.size() : 0;
+  endfunction
+
+  function automatic int replies_waiting();
+    return reply_lengths.size();
+  endfunction
 
   function automatic bit idle();
     return to_fpga.size() == 0 && from_fpga.size() == 0 && remaining < 0;

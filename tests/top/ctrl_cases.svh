@@ -1,3 +1,395 @@
-// Plan commands of the ctrl suite, included in tb_top
-task automatic ctrl_command(input string command, input int fd, inout bit handled);
-endtask
+// Plan commands of the control suite, included in tb_top
+
+  // converter SPI ports and the reset checks
+  spi_model u_spi_model (.sclk(adc_sclk), .sdio(adc_sdio), .csb_n(adc_csb_n));
+  reset_checks u_reset_checks ();
+
+  int ctrl_check_errors = 0;
+
+  always @(posedge enc_clk) begin
+    automatic int now = u_reset_checks.total_errors() + u_spi_model.errors;
+    if (now != ctrl_check_errors) begin
+      fail($sformatf("%0d new reset check or SPI model errors", now - ctrl_check_errors));
+      ctrl_check_errors = now;
+    end
+  end
+
+  // domain resets, forced at the asynchronous input of each reset synchronizer
+  task automatic ctrl_reset_force(input string domain, input bit on);
+    case (domain)
+      "dp":     if (on) force dut.u_clocks.u_rst_dp.arst = 1'b1;     else release dut.u_clocks.u_rst_dp.arst;
+      "link":   if (on) force dut.u_clocks.u_rst_link.arst = 1'b1;   else release dut.u_clocks.u_rst_link.arst;
+      "sram":   if (on) force dut.u_clocks.u_rst_sram.arst = 1'b1;   else release dut.u_clocks.u_rst_sram.arst;
+      "bridge": if (on) force dut.u_clocks.u_rst_bridge.arst = 1'b1; else release dut.u_clocks.u_rst_bridge.arst;
+      "ctrl":   if (on) force dut.u_clocks.u_rst_ctrl.arst = 1'b1;   else release dut.u_clocks.u_rst_ctrl.arst;
+      "word0":  if (on) force dut.g_link[0].u_link.u_rst_word.arst = 1'b1; else release dut.g_link[0].u_link.u_rst_word.arst;
+      "word1":  if (on) force dut.g_link[1].u_link.u_rst_word.arst = 1'b1; else release dut.g_link[1].u_link.u_rst_word.arst;
+      "word2":  if (on) force dut.g_link[2].u_link.u_rst_word.arst = 1'b1; else release dut.g_link[2].u_link.u_rst_word.arst;
+      "word3":  if (on) force dut.g_link[3].u_link.u_rst_word.arst = 1'b1; else release dut.g_link[3].u_link.u_rst_word.arst;
+      default:  $fatal(1, "ctrl: no reset domain %s", domain);
+    endcase
+    $display("%t ctrl: %s reset %s", $time, domain, on ? "forced" : "released");
+  endtask
+
+  // Waits go through an index, because a wait on a function of a string
+  // does not compile in this simulator.
+  wire [8:0] ctrl_reset_levels = {dut.g_link[3].u_link.rst_word, dut.g_link[2].u_link.rst_word,
+                                  dut.g_link[1].u_link.rst_word, dut.g_link[0].u_link.rst_word,
+                                  dut.rst_ctrl, dut.rst_bridge, dut.rst_sram, dut.rst_link, dut.rst_dp};
+
+  function automatic int ctrl_domain(input string domain);
+    case (domain)
+      "dp":     return 0;
+      "link":   return 1;
+      "sram":   return 2;
+      "bridge": return 3;
+      "ctrl":   return 4;
+      "word0":  return 5;
+      "word1":  return 6;
+      "word2":  return 7;
+      "word3":  return 8;
+      default:  $fatal(1, "ctrl: no reset domain %s", domain);
+    endcase
+    return 0;
+  endfunction
+
+  // wait conditions refer to module variables, never to a task's locals
+  int  ctrl_wait_for = 0;
+  time ctrl_dp_reset_fell = 0;
+
+  always @(negedge dut.rst_dp) ctrl_dp_reset_fell = $time;
+
+  // transmit controller with deviations: a frame without its frame sync, a
+  // missing line sync, early line syncs and extra line syncs after the frame
+  int ctrl_transmit = -1;
+
+  task automatic ctrl_line_pulse(input bit with_frame);
+    line_sync  = 1'b1;
+    frame_sync = with_frame;
+    repeat (2) @(posedge enc_clk);
+    #1000;
+    line_sync  = 1'b0;
+    frame_sync = 1'b0;
+  endtask
+
+  task automatic ctrl_run_frame(input int transmits, input string file, input string options [$]);
+    longint launch;
+    int     total;
+    int     gap = -1;
+    int     extra = 0;
+    bit     frame_sync_on = 1'b1;
+    bit     early [64];
+    string  release_domain = "";
+    time    sync_at;
+
+    foreach (early[t]) early[t] = 1'b0;
+    foreach (options[i]) begin
+      string option = options[i];
+      if (option == "nosync") frame_sync_on = 1'b0;
+      else if (option.substr(0, 3) == "gap:") gap = option.substr(4, option.len() - 1).atoi();
+      else if (option.substr(0, 5) == "early:") early[option.substr(6, option.len() - 1).atoi()] = 1'b1;
+      else if (option.substr(0, 5) == "extra:") extra = option.substr(6, option.len() - 1).atoi();
+      else if (option.substr(0, 7) == "release:") release_domain = option.substr(8, option.len() - 1);
+      else $fatal(1, "ctrl_frame: unknown option %s", option);
+    end
+
+    total = transmits * samples_in_line * 32;
+    $readmemh(file, tx_samples, 0, total - 1);
+    tx_busy = 1;
+    ctrl_transmit = -1;
+    for (int t = 0; t < transmits; t++) begin
+      // a period without its line sync
+      if (t == gap) repeat (line_period + 1) @(posedge enc_clk);
+
+      @(posedge enc_clk);
+      launch = enc_count + 64;
+      for (int i = 0; i < samples_in_line; i++)
+        for (int c = 0; c < 32; c++)
+          put_sample(c, launch + i, tx_samples[(t * samples_in_line + i) * 32 + c]);
+
+      // Released 16 ns before the launching encode edge, the reset ends at
+      // the clk_dp edge 4.17 ns after it, so the sequencer's first cycle out
+      // of reset sees the line sync and takes it at the slot's last phase.
+      if (t == 0 && release_domain != "") begin
+        wait (enc_count == launch);
+        #9000;
+        ctrl_reset_force(release_domain, 1'b0);
+      end
+
+      wait (enc_count == launch + 1);
+      if (first_launch < 0) first_launch = launch;
+      #1000;
+      sync_at = $time;
+      if (t == 0 && frame_sync_on) frames_started++;
+      ctrl_transmit = t;
+      ctrl_line_pulse(t == 0 && frame_sync_on);
+      if (t == 0 && release_domain == "dp") begin
+        if (ctrl_dp_reset_fell < sync_at - 8333 || ctrl_dp_reset_fell > sync_at + 8333)
+          fail($sformatf("rst_dp ended at %0t, not in the cycle of the line sync at %0t", ctrl_dp_reset_fell, sync_at));
+        else
+          $display("%t ctrl: rst_dp ended at %0t, line sync at %0t", $time, ctrl_dp_reset_fell, sync_at);
+      end
+
+      // an early line sync 2.5 us into the line, while it is busy
+      if (early[t]) begin
+        repeat (100) @(posedge enc_clk);
+        #1000;
+        ctrl_line_pulse(1'b0);
+      end
+      wait (enc_count == launch + 1 + line_period - 64);
+    end
+
+    if (gap >= transmits) repeat (line_period + 1) @(posedge enc_clk);
+
+    for (int e = 0; e < extra; e++) begin
+      @(posedge enc_clk);
+      launch = enc_count + 64;
+      wait (enc_count == launch + 1);
+      #1000;
+      ctrl_line_pulse(1'b0);
+      wait (enc_count == launch + 1 + line_period - 64);
+    end
+    tx_busy = 0;
+  endtask
+
+  // host side
+  task automatic ctrl_response(input logic [7:0] status, input logic [3:0] kind, input logic [15:0] address,
+                               input logic [31:0] data, input logic [31:0] mask);
+    logic [31:0] words [$];
+    u_host.get_reply(words);
+    if (words.size() != 3 || words[0] !== 32'hA520_0002) begin
+      fail($sformatf("expected a response, got %0d words, header %08h", words.size(),
+                     words.size() ? words[0] : 32'h0));
+      return;
+    end
+    if (words[1] !== {status, kind, 4'h0, address} || (words[2] & mask) !== data)
+      fail($sformatf("response %08h %08h, expected status %0d type %0d address %04h data %08h under %08h",
+                     words[1], words[2], status, kind, address, data, mask));
+    else
+      $display("%t ctrl: response status %0d type %0d address %04h data %08h", $time, status, kind, address,
+               words[2]);
+  endtask
+
+  task automatic ctrl_readback_reply(input string file, input int offset, input int count, input logic [7:0] status);
+    logic [31:0] words [$];
+    logic [31:0] data [$];
+    int          length;
+    u_host.get_reply(words);
+    length = (status == 0) ? 1 + 2 * count : 1;
+    if (words.size() != length + 1 || words[0] !== {8'hA5, 4'h3, 20'(length)} || words[1] !== 32'(status)) begin
+      fail($sformatf("readback reply of %0d words, header %08h status %08h, expected status %0d and %0d words",
+                     words.size(), words.size() ? words[0] : 32'h0, words.size() > 1 ? words[1] : 32'h0,
+                     status, length + 1));
+      return;
+    end
+    for (int i = 2; i < words.size(); i++) data.push_back(words[i]);
+    if (status == 0) compare_file(data, file, 2 * count, offset, file);
+    $display("%t ctrl: readback reply status %0d, %0d points", $time, status, status == 0 ? count : 0);
+  endtask
+
+  // A frame packet cut by a reset of clk_sram keeps its stated length: the
+  // words that left before the reset match, and every word after is zero.
+  task automatic ctrl_expect_padded(input string file, input int count);
+    logic [31:0] words [$];
+    int          matching;
+    u_host.get_frame(words);
+    $readmemh(file, want, 0, count - 1);
+    if (words.size() != count) begin
+      fail($sformatf("padded packet of %0d words, expected %0d", words.size(), count));
+      return;
+    end
+    matching = 0;
+    while (matching < count && words[matching] === want[matching]) matching++;
+    for (int i = matching; i < count; i++) begin
+      compared++;
+      if (words[i] !== 32'h0) begin
+        fail($sformatf("padded packet word %0d is %08h, neither %08h nor zero", i, words[i], want[i]));
+        break;
+      end
+    end
+    compared += matching;
+    if (matching < 1) fail("padded packet: header word differs");
+    $display("%t ctrl: padded packet %s, %0d words as sent, %0d zero words", $time, file, matching, count - matching);
+  endtask
+
+  task automatic ctrl_spi(input logic [3:0] select, input logic [15:0] instruction, input logic [7:0] data,
+                          input int bits);
+    for (int waited = 0; waited < 100 && u_spi_model.done.size() == 0; waited++) #1000000;
+    if (u_spi_model.done.size() == 0) begin
+      fail("no SPI transaction");
+      return;
+    end
+    begin
+      automatic int unsigned s = 0;
+      automatic logic [3:0]  got_select = u_spi_model.done[0].select;
+      automatic logic [15:0] got_instruction = u_spi_model.done[0].instruction;
+      automatic logic [7:0]  got_data = u_spi_model.done[0].data;
+      automatic int          got_bits = u_spi_model.done[0].bits;
+      void'(u_spi_model.done.pop_front());
+      if (got_select !== select || got_bits != bits ||
+          (bits == 24 && (got_instruction !== instruction || got_data !== data)))
+        fail($sformatf("SPI select %b instruction %04h data %02h, %0d bits, expected %b %04h %02h, %0d bits",
+                       got_select, got_instruction, got_data, got_bits, select, instruction, data, bits));
+      else
+        $display("%t ctrl: SPI select %b instruction %04h data %02h, %0d bits", $time, got_select,
+                 got_instruction, got_data, got_bits);
+    end
+  endtask
+
+  task automatic ctrl_command(input string command, input int fd, inout bit handled);
+    int          a, b, c, d, e;
+    string       text, file;
+    string       options [$];
+    logic [31:0] words [$];
+    logic [7:0]  status;
+    logic [31:0] value;
+
+    handled = 1'b1;
+    case (command)
+      "ctrl_frame": begin
+        void'($fscanf(fd, "%d %s %d", a, file, b));
+        for (int i = 0; i < b; i++) begin
+          void'($fscanf(fd, "%s", text));
+          options.push_back(text);
+        end
+        wait (!tx_busy);
+        fork
+          automatic int    transmits = a;
+          automatic string name = {vectors, "/", file};
+          automatic string frame_options [$] = options;
+          ctrl_run_frame(transmits, name, frame_options);
+        join_none
+        wait (tx_busy);
+      end
+      "ctrl_wait_transmit": begin
+        void'($fscanf(fd, "%d", ctrl_wait_for));
+        wait (ctrl_transmit >= ctrl_wait_for);
+      end
+      "ctrl_wait_ns": begin
+        void'($fscanf(fd, "%d", a));
+        #(a * 1000);
+      end
+      "ctrl_force": begin
+        void'($fscanf(fd, "%s %d", text, a));
+        ctrl_reset_force(text, a != 0);
+      end
+      "ctrl_wait_reset_end": begin
+        void'($fscanf(fd, "%s", text));
+        ctrl_wait_for = ctrl_domain(text);
+        wait (!ctrl_reset_levels[ctrl_wait_for]);
+        $display("%t ctrl: %s reset ended", $time, text);
+      end
+      // Reset a domain for a number of microseconds. With "host" the host
+      // holds its words back during the reset and offers them again in the
+      // first cycle after it ends.
+      "ctrl_pulse": begin
+        void'($fscanf(fd, "%s %d %s", text, a, file));
+        if (file == "host") u_host.hold_rx = 1'b1;
+        ctrl_reset_force(text, 1'b1);
+        #(a * 1000000);
+        ctrl_reset_force(text, 1'b0);
+        ctrl_wait_for = ctrl_domain(text);
+        wait (!ctrl_reset_levels[ctrl_wait_for]);
+        u_host.hold_rx = 1'b0;
+        $display("%t ctrl: %s reset ended", $time, text);
+      end
+      "ctrl_host": begin
+        void'($fscanf(fd, "%s %d", text, a));
+        case (text)
+          "stall":          u_host.tx_stall_percent  = a;
+          "stall_max":      u_host.tx_stall_max      = a;
+          "pause_permille": u_host.tx_pause_permille = a;
+          "pause_cycles":   u_host.tx_pause_cycles   = a;
+          "rx_gap":         u_host.rx_gap_percent    = a;
+          "ppm":            u_host.clock_ppm         = real'(a);
+          "hold":           u_host.hold_rx           = (a != 0);
+          "pause_us":       u_host.stall_left        = a * 100;
+          default: $fatal(1, "ctrl_host: unknown setting %s", text);
+        endcase
+        $display("%t ctrl: host %s %0d", $time, text, a);
+      end
+      "ctrl_host_resync": u_host.resync();
+      "ctrl_send_read": begin
+        void'($fscanf(fd, "%h", a));
+        u_host.send_reg_read(16'(a));
+      end
+      "ctrl_send_write": begin
+        void'($fscanf(fd, "%h %h", a, b));
+        u_host.send_reg_write(16'(a), 32'(b));
+      end
+      "ctrl_send_words": begin
+        void'($fscanf(fd, "%d", a));
+        for (int i = 0; i < a; i++) begin
+          void'($fscanf(fd, "%h", b));
+          words.push_back(32'(b));
+        end
+        u_host.send(words);
+      end
+      "ctrl_send_table": begin
+        void'($fscanf(fd, "%h %d %d %s %d", a, b, c, file, d));
+        $readmemh({vectors, "/", file}, image, 0, d + c - 1);
+        for (int i = 0; i < c; i++) words.push_back(image[d + i]);
+        u_host.send_table(8'(a), 32'(b), words);
+      end
+      "ctrl_send_readback": begin
+        void'($fscanf(fd, "%d %d", a, b));
+        u_host.send_readback(32'(a), 32'(b));
+      end
+      "ctrl_response": begin
+        void'($fscanf(fd, "%d %d %h %h %h", a, b, c, d, e));
+        ctrl_response(8'(a), 4'(b), 16'(c), 32'(d), 32'(e));
+      end
+      "ctrl_readback_reply": begin
+        void'($fscanf(fd, "%s %d %d %d", file, a, b, c));
+        ctrl_readback_reply({vectors, "/", file}, a, b, 8'(c));
+      end
+      "ctrl_no_reply": begin
+        void'($fscanf(fd, "%d", a));
+        #(a * 1000000);
+        if (u_host.replies_waiting() != 0) begin
+          u_host.get_reply(words);
+          fail($sformatf("unexpected reply of %0d words, header %08h", words.size(), words[0]));
+        end
+      end
+      "ctrl_wait_frame_words": begin
+        void'($fscanf(fd, "%d", ctrl_wait_for));
+        wait (u_host.frame_words_in() >= ctrl_wait_for);
+        $display("%t ctrl: %0d words of a frame packet received", $time, u_host.frame_words_in());
+      end
+      "ctrl_wait_request": begin
+        wait (dut.reg_req_valid);
+        $display("%t ctrl: register request at the register file", $time);
+      end
+      "ctrl_poll": begin
+        // register read until the value under the mask matches, at most a number of microseconds
+        void'($fscanf(fd, "%h %h %h %d", a, b, c, d));
+        for (int waited = 0; ; waited++) begin
+          u_host.reg_read(16'(a), status, value);
+          if ((value & 32'(c)) == 32'(b)) break;
+          if (waited >= d) begin
+            fail($sformatf("register %04h stayed %08h, expected %08h under %08h", a, value, b, c));
+            break;
+          end
+          #1000000;
+        end
+      end
+      "ctrl_expect_padded": begin
+        void'($fscanf(fd, "%s %d", file, a));
+        ctrl_expect_padded({vectors, "/", file}, a);
+      end
+      "ctrl_spi": begin
+        void'($fscanf(fd, "%h %h %h %d", a, b, c, d));
+        ctrl_spi(4'(a), 16'(b), 8'(c), d);
+      end
+      "ctrl_spi_none": begin
+        if (u_spi_model.done.size() != 0)
+          fail($sformatf("%0d SPI transactions not expected", u_spi_model.done.size()));
+      end
+      "ctrl_check_resets": begin
+        $display("%t ctrl: reset checks made %0d checks, %0d violations", $time,
+                 u_reset_checks.total_checked(), u_reset_checks.total_errors());
+        if (u_reset_checks.total_checked() == 0) fail("the reset checks never ran");
+      end
+      default: handled = 1'b0;
+    endcase
+  endtask

@@ -31,6 +31,9 @@ def main():
     manifest = json.loads((vectors / "manifest.json").read_text())
     n = manifest["samples_per_line"]
     d = manifest["lag"]
+    if "control" in manifest:
+        pathlib.Path(args.plan).write_text("\n".join(control_plan(manifest, args)) + "\n")
+        return
     lines = []
     put = lines.append
 
@@ -100,6 +103,103 @@ def main():
             put(f"readback {line * 1024} {points} readback/iq_bridge.hex {2 * line * points} 0")
     put("end")
     pathlib.Path(args.plan).write_text("\n".join(lines) + "\n")
+
+
+# Control suite: the case file lists the plan steps. Frame, expect and
+# readback steps name a frame of the export; register names stand for their
+# addresses; any other step goes to the testbench as written.
+CONTROL_REGISTERS = dict(REGISTERS, ID=0x00, VERSION=0x01, CONTROL=0x02, STATUS=0x03, ERROR_FLAGS=0x04,
+                         LINK_ENABLE=0x20, LINK_TRAIN=0x21, LINK_STATUS=0x22, LINK_COUNT_0=0x24,
+                         LINK_COUNT_1=0x25, LINK_COUNT_2=0x26, LINK_COUNT_3=0x27, ADC_PDWN=0x28,
+                         SPI_COMMAND=0x29, SPI_READ=0x2A, FRAME_COUNT=0x30, DROPPED_COUNT=0x31)
+LIVE_REGISTERS = ("LOG_OFFSET", "LOG_SCALE", "AVG_WEIGHT")
+
+
+def table_steps(loads, folder, n, tables):
+    knots_used = min(512, n // 8 + 1)
+    steps = []
+    for load in loads:
+        select = load["select"]
+        beam = select & 15
+        suffix = "b0" if beam == 15 else f"b{beam}"
+        file = f"{folder}/{TABLE_FILES[load['table']]}_{suffix}.hex"
+        if load["table"] == "delay" and tables == "used":
+            steps += [f"table {select:02x} {c * 512} {knots_used} {file} {c * 512}" for c in range(32)]
+        else:
+            steps.append(f"table {select:02x} 0 {load['entries']} {file} 0")
+    return steps
+
+
+def frame_options(frame, extra):
+    options = [] if frame["acquired"] else ["nosync"]
+    options += [f"early:{t}" for t in frame["early_lines"]]
+    if frame["extra_lines"]:
+        options.append(f"extra:{frame['extra_lines']}")
+    if frame["missing_line"] is not None:
+        options.append(f"gap:{frame['missing_line']}")
+    return options + extra
+
+
+def register_address(token):
+    return f"{CONTROL_REGISTERS[token]:04x}" if token in CONTROL_REGISTERS else token
+
+
+def control_plan(manifest, args):
+    n = manifest["samples_per_line"]
+    d = manifest["lag"]
+    frames = manifest["frames"]
+    written = {}
+    lines = []
+    put = lines.append
+
+    def write(name, value):
+        put(f"reg {register_address(name)} {value:x} 0")
+        written[name] = value
+
+    for step in manifest["control"]:
+        word, *rest = step.split()
+        if word == "setup":
+            put(f"geometry {n + d} {args.period or n + d + PIPE_MARGIN}")
+            put("wait_lock")
+            write("LINK_ENABLE", 0xF)
+            put("train")
+            for name, value in manifest["registers"].items():
+                write(name, value)
+            lines += table_steps(manifest["table_loads"], "tables", n, args.tables)
+        elif word == "tables":
+            reload = manifest["reload"]
+            lines += table_steps(reload["table_loads"], reload["folder"], n, args.tables)
+            for name, value in reload["registers"].items():
+                write(name, value)
+        elif word == "frame":
+            frame = frames[int(rest[0])]
+            stale = {name: (written.get(name), frame["registers"][name]) for name in LIVE_REGISTERS
+                     if written.get(name) != frame["registers"][name]}
+            if stale:
+                raise SystemExit(f"{step}: registers written and modelled differ: {stale}")
+            options = frame_options(frame, rest[1:])
+            put(f"ctrl_frame {frame['transmits']} {frame['folder']}/samples.hex {len(options)} {' '.join(options)}".rstrip())
+        elif word in ("expect", "expect_padded"):
+            frame = frames[int(rest[0])]
+            if not frame["completed"]:
+                raise SystemExit(f"{step}: frame {rest[0]} has no packet")
+            words = 8 + frame["lines"] * n // 16
+            command = "expect_frame" if word == "expect" else "ctrl_expect_padded"
+            put(f"{command} {frame['folder']}/packet.hex {words}")
+        elif word == "readback":
+            frame = frames[int(rest[0])]
+            points = n // 4
+            for line in range(frame["lines"]):
+                put(f"readback {line * 1024} {points} {frame['folder']}/iq_bridge.hex {2 * line * points} 0")
+        elif word == "reg":
+            name, value, status = rest
+            put(f"reg {register_address(name)} {value} {status}")
+            if status == "0" and name in CONTROL_REGISTERS:
+                written[name] = int(value, 16)
+        else:
+            put(" ".join([word] + [register_address(token) for token in rest]))
+    put("end")
+    return lines
 
 
 if __name__ == "__main__":

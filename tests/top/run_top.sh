@@ -32,7 +32,7 @@ $PYTHON tests/top/make_plan.py "$out/vectors" "$out/plan.txt" --tables "$tables"
 
 files=$(scripts/rtl_files.sh)
 waivers=$(find rtl -name lint.vlt | sort)
-tb_files="tests/tb/adc_model.sv tests/tb/sram_model.sv tests/tb/host_model.sv tests/top/tb_top.sv"
+tb_files="tests/tb/adc_model.sv tests/tb/sram_model.sv tests/tb/host_model.sv tests/tb/spi_model.sv tests/top/reset_checks.sv tests/top/tb_top.sv"
 
 # One simulator per fold and source content, shared by every case. A case
 # that finds it missing builds it under a lock while the others wait.
@@ -42,7 +42,7 @@ mkdir -p "$sim_dir"
 (
   flock 9
   if [ ! -x "$sim_dir/obj/simv" ]; then
-    verilator --binary --timing -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style \
+    verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style \
       --top-module tb_top -GFOLD=$fold -Mdir "$sim_dir/obj" -o simv \
       -Isim/primitives -Irtl/chain -Itests/top $waivers sim/primitives/*.v $files \
       $tb_files > "$sim_dir/build.log" 2>&1 || { tail -30 "$sim_dir/build.log"; rm -rf "$sim_dir/obj"; exit 1; }
