@@ -432,3 +432,223 @@ and compares the strobes, the bus drive and the words moved at every edge
 with the two tables of the interface document. The sequencer test checks
 the latency of 24 slots, each outcome of the table above, blanked
 converters, freeze with the store's markers, unfreeze and scan disable.
+
+Outcomes on the real pins
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The control cases run ``rx_top`` on its pins in the top-level testbench, with
+the models of the host, the converters and their SPI ports, the SRAM and the
+transmit controller, and compare every frame packet and readback word with the
+model. Below is the outcome each case expects. We took every outcome from the
+interface document and the clock and reset plan before writing the case, and
+where they leave a detail open we name the reading that the case checks. All
+cases use short frames (N = 512, T = 2, D from the tables), a line sync every
+840 encode cycles (21 us, of which the line's 640 input samples take 16 us)
+and load only the delay knots that such a line reads. The cases are in
+``tests/cases/ctrl_*.json`` and run in CI from ``tests/list.d/top_ctrl.list``.
+
+Normal operation
+""""""""""""""""
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Case
+     - Stimulus
+     - Outcome
+   * - ``ctrl_average_spi``
+     - AVG_WEIGHT 5 over five frames. SPI writes to all four converters and
+       to single ones, two writes sent back to back, reads from converters 2
+       and 3, a read while scanning, a mask of 0 and a read with two chip
+       selects.
+     - The first frame of the scan is written unmodified and the next four
+       are blended with w = 5, every packet bit-exact. Each transaction has
+       24 SCLK periods of 80 ns, lowers only the chip selects of its mask and
+       sends MSB first. SPI_READ holds the byte the converter sent. The second
+       of two back-to-back writes starts only after the first has ended. The
+       two bad commands get status 2 and make no transaction.
+   * - ``ctrl_bridge_clock``
+     - ``usb_clk`` 150 ppm fast through setup and two frames, then 150 ppm
+       slow. The host holds ``usb_txe_n`` high at 30% of edges for 1 to 6
+       edges and for 300 edges at 0.2% of edges, and leaves gaps in
+       ``usb_rxf_n`` at 20% of edges.
+     - Four frames and the I/Q readback bit-exact, no pin rule broken,
+       DROPPED_COUNT 0.
+   * - ``ctrl_probe_reload``
+     - Two frames with the tables of one probe, then SCAN_ENABLE cleared,
+       the delay knots, apodization, bandpass, cosine, sine and low-pass
+       tables and LOG_OFFSET of a second probe (7.5 MHz, 0.2 mm pitch,
+       f-number 1.5) loaded, and SCAN_ENABLE set again.
+     - STATUS.SCANNING falls once the datapath is idle, every load is
+       answered with status 0, and the two frames after the reload are
+       bit-exact with the second probe's tables, the first of them a first
+       frame.
+
+The testbench delays the image's bridge outputs by 1 ns on their way to the
+host model, for the pads and the board. Without it an edge of PLL C's output
+a picosecond ahead of ``usb_clk``, which the off-nominal clock gives in
+simulation, would show the host the next cycle's strobes.
+
+Errors
+""""""
+
+``ctrl_host_errors`` sends these malformed and truncated packets while not
+scanning. Each bad header gets one response of status 3 whose type field and
+data come from the offending word.
+
+=======================================================  ==========================================
+Words sent                                               Replies
+=======================================================  ==========================================
+``5B100002``, ``19``, ``12345``, a read of LOG_SCALE     status 3, type 1, data ``5B100002``; then
+                                                         the read
+``5A700001``, a read of LOG_OFFSET                       status 3, type 7; then the read
+``5A100003``, ``19``, ``1234``, a read of LOG_SCALE      status 3, type 1; then the read
+``5A700000``, ``5A900001``, a read of LOG_SCALE          one status 3 (type 7) for both, because the
+                                                         second comes while resynchronizing; then
+                                                         the read
+``5A300002``, a read of LOG_SCALE                        status 3, type 3; then the read
+``5A100002``, ``19``, then a read of LOG_SCALE           the read's header is the write's data,
+(truncated write)                                        out of range: status 2, LOG_SCALE kept;
+                                                         the read's ``19`` is a bad header: status
+                                                         3, type 0, data ``19``; then the next read
+=======================================================  ==========================================
+
+ERROR_FLAGS.BAD_PACKET is set after the first of them and clears when 1 is
+written to it. While the first frame of the scan is being acquired the same
+case sends the commands below.
+
+=========================================================  ====================================
+Command while scanning                                     Reply
+=========================================================  ====================================
+write LAG_D, TRANSMITS_PER_FRAME                           status 1, register unchanged
+write SAMPLES_PER_LINE 5,000 (also out of range)           status 1, scanning is checked first
+write to 0x0077, write to ID                               status 2, the address comes first
+write AVG_WEIGHT 17                                        status 2
+bandpass load carrying the low-pass coefficients           status 1, 0 entries written, later
+                                                           frames bit-exact with the old table
+load of table kind 7                                       status 1, scanning comes first
+readback of 128 points                                     status 4 from the frame store
+readback with first + count beyond 262,144                 status 2 from the bridge
+table load sent right behind the write that sets           status 1
+SCAN_ENABLE, after a stop
+=========================================================  ====================================
+
+Freeze during readback: after a frame the host sets FREEZE, waits for
+STATUS.FROZEN, asks for line 0 of the kept I/Q frame, stops reading for
+30 us, and sends a CONTROL write that clears FREEZE right behind the request.
+The readback returns the kept frame bit-exact, the write is answered after
+it, STATUS.FROZEN falls after the readback packet, and the next frame sync
+starts a first frame.
+
+``ctrl_sync_errors`` gives the sequencer's outcomes at the sync pins.
+
+=====  ====================================================  ===============================================
+Frame  Transmit controller                                   Outcome
+=====  ====================================================  ===============================================
+0      normal                                                packet, flags 0
+1      a second line sync 2.5 us after transmit 0's          ignored, EARLY_LINE, packet flags bit 0
+2      one more line sync a period after transmit 1, no      ignored, EXTRA_LINE
+       frame sync
+3      normal                                                packet flags bit 3
+4      no line sync for transmit 1                           cut by the next frame sync, SHORT_FRAME, no
+                                                             packet, no frame number
+5      normal                                                packet flags bit 1
+6      both line syncs without the frame sync                both ignored as extra lines, EXTRA_LINE, no
+                                                             frame
+7      normal                                                packet flags bit 3
+=====  ====================================================  ===============================================
+
+Each ERROR_FLAGS bit is read as set after its event and cleared by writing 1
+to it. At the end FRAME_COUNT is 6 and DROPPED_COUNT 0, and the I/Q readback
+returns frame 7.
+
+Domain resets
+"""""""""""""
+
+The top level has one reset pin, so a case resets one domain by forcing the
+asynchronous input of that domain's ``reset_sync`` in ``clock_reset`` (the
+word domain of link k: ``u_rst_word`` in the link) for 1 or 2 us. This is
+what a lost PLL lock does. Every transfer named under "first cycle" is on the
+pins in the first cycle of the domain's clock after its reset ends: a line
+and frame sync seen by the sequencer's first cycle out of reset, or a host
+word offered at the first ``usb_clk`` edge after the reset ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 58
+
+   * - Reset
+     - When
+     - Outcome and first cycle
+   * - ``rst_dp``
+     - 5 us into transmit 1 of frame 1, held until the first line sync of
+       frame 2 (``ctrl_reset_dp``)
+     - Frame 1 is lost, with no packet and no frame number. The sequencer
+       returns to not scanning and starts again as after a rising
+       SCAN_ENABLE once ``cfg_cdc`` has brought the configuration back, well
+       inside the 24-slot sync delay. The syncs of frame 2, on the pins in
+       the first cycle after the reset, start frame 2, which is a first frame
+       and bit-exact with the tables loaded before the reset (the clock and
+       reset plan keeps them). Frame numbers go on from frame 0.
+   * - ``rst_ctrl``
+     - after frame 3, with a read of LOG_OFFSET waiting at the register file
+       and an SPI write on the bus (``ctrl_reset_dp``)
+     - The waiting read is answered once, from the reset register file
+       (0). The SPI write stops with every chip select high before its
+       24th clock. Every register reads its reset value, so scanning stops.
+       A write of LOG_SCALE offered in the first cycle is answered after the
+       read. The host writes the registers again and sets SCAN_ENABLE, and
+       frame 4 is a first frame, bit-exact.
+   * - ``rst_sram``
+     - during transmit 1 of frame 2, while the host has stopped reading in
+       the middle of frame 1's packet (``ctrl_reset_store``)
+     - Frame 1's packet keeps its stated length, its words after the reset
+       are zero. Frame 2 is lost. A readback offered in the first cycle gets
+       status 4, since no I/Q frame has completed since the reset.
+       FRAME_COUNT and DROPPED_COUNT read 0, and frame 3 is a first frame
+       with frame number 1.
+   * - ``rst_bridge``
+     - 40 words into frame 4's packet, with SRAM reads of the packet still
+       to come and a read of LOG_SCALE waiting at the register file
+       (``ctrl_reset_store``)
+     - The packet is cut off and the host resynchronizes on the next header.
+       The waiting read gets no reply. A read of LOG_OFFSET offered in the
+       first cycle is answered with the value written before the reset.
+       Frame 4 is offered again and arrives whole and bit-exact, with its own
+       frame number.
+   * - ``rst_bridge``
+     - after the last SRAM read of frame 1's packet, the host having stopped
+       reading at the start of the packet (``ctrl_reset_bridge_tail``)
+     - As above: frame 1 returns to FULL and is offered again whole.
+   * - ``rst_dp``
+     - while frozen after frame 1 (``ctrl_reset_dp_frozen``)
+     - The freeze holds: a readback of the kept I/Q frame is bit-exact, and
+       the line syncs of frame 2, sent with FREEZE still set, make no frame.
+       After FREEZE is cleared, frame 3 is a first frame, bit-exact.
+   * - ``rst_word[k]``
+     - for k = 0 to 3, 18 us after a line sync, in the gap between two lines
+       (``ctrl_reset_link``)
+     - Converter k is blanked from sample 0 of the next line. The link sees
+       its FIFO run dry while the DCO keeps running, so it restarts as after
+       a slip, which takes about 37 us (34 us of steady DCO, the restart
+       sequence, 256 cycles of phase measurement and 17 slots on FCO), and
+       rejoins at the first line start after that. Two whole lines are
+       therefore zero in its eight channels, and the header's blanked field
+       has bit k. The other 24 channels stay bit-exact.
+   * - ``rst_link``
+     - after frame 4, 18 us after its last line sync (``ctrl_reset_link``)
+     - All 32 channels are blanked while the slot timer finds the encode
+       phase and every link aligns again. Frame 5, sent 60 us later, is
+       bit-exact with no converter blanked.
+
+In every case the testbench also checks at each clock edge that no port
+accepts a transfer while the logic behind it is in reset
+(``tests/top/reset_checks.sv``). The bridge strobes must be high at every
+``usb_clk`` edge in ``rst_bridge``, the SRAM deselected while the frame store
+is in reset, every chip select high in ``rst_ctrl``, no line start or table
+write in ``rst_dp``, and no link live in its own reset. No handshake crossing
+(register request and response, readback request) moves a transfer and no
+dual-clock FIFO (table, acquisition, frame packet, readback, the four link
+FIFOs) is written or read while the reset of either of its sides is
+asserted.
