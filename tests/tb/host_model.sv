@@ -78,10 +78,26 @@ module host_model #(
     rx_gap     = 1'b0;
   end
 
+  // The image's outputs reach the bridge a pad and board delay after its
+  // clock edge. Without the delay, a bridge clock edge that PLL C places a
+  // picosecond early, as it does with an off-nominal usb_clk, would show the
+  // bridge the next cycle's strobes.
+  localparam int IMAGE_TO_BRIDGE = 1000;
+
+  logic        rd_n_in = 1'b1;
+  logic        wr_n_in = 1'b1;
+  logic        oe_n_in = 1'b1;
+  logic [31:0] data_in;
+
+  always @(usb_rd_n) rd_n_in <= #(IMAGE_TO_BRIDGE) usb_rd_n;
+  always @(usb_wr_n) wr_n_in <= #(IMAGE_TO_BRIDGE) usb_wr_n;
+  always @(usb_oe_n) oe_n_in <= #(IMAGE_TO_BRIDGE) usb_oe_n;
+  always @(usb_data) data_in <= #(IMAGE_TO_BRIDGE) usb_data;
+
   always @(posedge usb_clk) begin
-    automatic logic rd = !usb_rd_n;
-    automatic logic wr = !usb_wr_n;
-    automatic logic oe = !usb_oe_n;
+    automatic logic rd = !rd_n_in;
+    automatic logic wr = !wr_n_in;
+    automatic logic oe = !oe_n_in;
 
     cycles++;
     if (rd && !usb_rxf_n) begin
@@ -89,7 +105,7 @@ module host_model #(
       words_sent++;
     end
     if (wr && !usb_txe_n) begin
-      from_fpga.push_back(usb_data);
+      from_fpga.push_back(data_in);
       words_received++;
     end
 
