@@ -14,7 +14,7 @@ FRAME_REGISTERS = {"LOG_OFFSET": "log_offset", "LOG_SCALE": "log_scale", "AVG_WE
 CASE_KEYS = {"name", "description", "probe", "scan", "phantom", "registers", "features", "frames",
              "reload", "control"}
 FRAME_KEYS = {"transmits", "restart", "registers", "blank", "dropped", "error_flags", "frame_number",
-              "frame_sync", "early_lines", "extra_lines", "missing_line", "lost", "store_reset"}
+              "frame_sync", "early_lines", "extra_lines", "missing_line", "lost", "store_reset", "ignored"}
 
 
 @dataclass
@@ -159,7 +159,8 @@ def build(spec):
             dropped=frame_spec.get("dropped", 0), error_flags=frame_spec.get("error_flags", 0),
             frame_number=frame_spec.get("frame_number"),
             tables=reload.tables if reloaded else None,
-            acquired=frame_spec.get("frame_sync", True),
+            acquired=frame_spec.get("frame_sync", True) and not frame_spec.get("ignored", False),
+            ignored=frame_spec.get("ignored", False),
             early_lines=list(frame_spec.get("early_lines", [])),
             extra_lines=frame_spec.get("extra_lines", 0),
             lost=frame_spec.get("lost", False), store_reset=frame_spec.get("store_reset", False)))

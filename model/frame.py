@@ -78,6 +78,7 @@ class FrameInput:
     frame_number: int = None
     tables: object = None                   # a reloaded probe's tables, else the case's own
     acquired: bool = True                   # False: line syncs without a frame sync, all extra
+    ignored: bool = False                   # line syncs ignored without a flag, as while frozen
     early_lines: list = field(default_factory=list)  # transmits followed by an early line sync
     extra_lines: int = 0                    # line syncs after the last transmit, no frame sync
     lost: bool = False                      # taken by the sequencer, then lost to a reset
@@ -200,9 +201,11 @@ def run_acquisition(frames, tables, registers):
         stages, clamp = run_lines(samples, frame_tables, frame_registers, offsets[id(frame_tables)])
 
         # Line syncs without a frame sync after a whole frame are extra lines:
-        # nothing is acquired, and the next frame carries the flag.
+        # nothing is acquired, and the next frame carries the flag. Syncs
+        # while frozen are ignored without a flag.
         if not frame.acquired:
-            pending_flags |= EXTRA_LINE_FLAG
+            if not frame.ignored:
+                pending_flags |= EXTRA_LINE_FLAG
             results.append(FrameResult(
                 index=index, received=received, completed=False, first=first,
                 registers=frame_registers, stages=stages, clamp=clamp,

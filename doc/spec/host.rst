@@ -622,25 +622,34 @@ word offered at the first ``usb_clk`` edge after the reset ends.
        reading at the start of the packet (``ctrl_reset_bridge_tail``)
      - As above: frame 1 returns to FULL and is offered again whole.
    * - ``rst_dp``
-     - while frozen after frame 1 (``ctrl_reset_dp_frozen``)
-     - The freeze holds: a readback of the kept I/Q frame is bit-exact, and
-       the line syncs of frame 2, sent with FREEZE still set, make no frame.
-       After FREEZE is cleared, frame 3 is a first frame, bit-exact.
+     - while frozen after frame 5 (``ctrl_reset_dp``)
+     - The freeze holds: STATUS.FROZEN stays set, a readback of the kept I/Q
+       frame is bit-exact, and the line syncs of frame 6, sent with FREEZE
+       still set, make no frame. After FREEZE is cleared, frame 7 is a first
+       frame, bit-exact.
+   * - ``rst_dp``
+     - while frozen after frame 1, with FREEZE cleared by the host while the
+       reset is still asserted (``ctrl_reset_dp_frozen``)
+     - A readback during the reset is bit-exact. After the reset the frame
+       store unfreezes (STATUS.FROZEN falls), and frame 2 is a first frame,
+       bit-exact.
    * - ``rst_word[k]``
-     - for k = 0 to 3, 18 us after a line sync, in the gap between two lines
-       (``ctrl_reset_link``)
-     - Converter k is blanked from sample 0 of the next line. The link sees
-       its FIFO run dry while the DCO keeps running, so it restarts as after
-       a slip, which takes about 37 us (34 us of steady DCO, the restart
-       sequence, 256 cycles of phase measurement and 17 slots on FCO), and
-       rejoins at the first line start after that. Two whole lines are
-       therefore zero in its eight channels, and the header's blanked field
-       has bit k. The other 24 channels stay bit-exact.
+     - for k = 0 to 3 in turn, 18 us after a line sync, in the gap between
+       two lines, each reset in a different gap (``ctrl_reset_link``)
+     - Converter k is blanked at once. The link sees its FIFO run dry while
+       the DCO keeps running, which is a slip, so it restarts without waiting
+       for the DCO (the DCO has been steady all along). The restart, phase
+       measurement and FCO alignment take a few microseconds, more than the
+       3.6 us left to the next line start, so the next line is zero in the
+       converter's eight channels and the link rejoins at the line start
+       after it. The header's blanked field has bit k in the frames of the
+       blanked lines, and the other 24 channels stay bit-exact.
    * - ``rst_link``
      - after frame 4, 18 us after its last line sync (``ctrl_reset_link``)
      - All 32 channels are blanked while the slot timer finds the encode
-       phase and every link aligns again. Frame 5, sent 60 us later, is
-       bit-exact with no converter blanked.
+       phase and every link aligns again, without new training. The links
+       go live at the first line start after that, which is that of frame 5,
+       sent 60 us later. Frame 5 is bit-exact with no converter blanked.
 
 In every case the testbench also checks at each clock edge that no port
 accepts a transfer while the logic behind it is in reset

@@ -28,7 +28,8 @@
       "word3":  if (on) force dut.g_link[3].u_link.u_rst_word.arst = 1'b1; else release dut.g_link[3].u_link.u_rst_word.arst;
       default:  $fatal(1, "ctrl: no reset domain %s", domain);
     endcase
-    $display("%t ctrl: %s reset %s", $time, domain, on ? "forced" : "released");
+    if (on) $display("%t ctrl: %s reset forced", $time, domain);
+    else    $display("%t ctrl: %s reset released", $time, domain);
   endtask
 
   // Waits go through an index, because a wait on a function of a string
@@ -52,6 +53,16 @@
     endcase
     return 0;
   endfunction
+
+  // live converters and line starts, for the log
+  int ctrl_line_starts = 0;
+
+  always @(posedge dut.clk_dp)
+    if (dut.line_start) ctrl_line_starts++;
+
+  always @(dut.link_live)
+    if (!$isunknown(dut.link_live))
+      $display("%t ctrl: converters live %b, %0d line starts so far", $time, dut.link_live, ctrl_line_starts);
 
   // wait conditions refer to module variables, never to a task's locals
   int  ctrl_wait_for = 0;
@@ -226,7 +237,8 @@
       automatic logic [7:0]  got_data = u_spi_model.done[0].data;
       automatic int          got_bits = u_spi_model.done[0].bits;
       void'(u_spi_model.done.pop_front());
-      if (got_select !== select || got_bits != bits ||
+      // 0 bits stands for a transaction stopped before its 24th clock
+      if (got_select !== select || (bits == 0 ? got_bits >= 24 : got_bits != bits) ||
           (bits == 24 && (got_instruction !== instruction || got_data !== data)))
         fail($sformatf("SPI select %b instruction %04h data %02h, %0d bits, expected %b %04h %02h, %0d bits",
                        got_select, got_instruction, got_data, got_bits, select, instruction, data, bits));
@@ -286,12 +298,26 @@
         void'($fscanf(fd, "%s %d %s", text, a, file));
         if (file == "host") u_host.hold_rx = 1'b1;
         ctrl_reset_force(text, 1'b1);
+        if (text == "bridge") u_host.resync();
         #(a * 1000000);
         ctrl_reset_force(text, 1'b0);
         ctrl_wait_for = ctrl_domain(text);
         wait (!ctrl_reset_levels[ctrl_wait_for]);
         u_host.hold_rx = 1'b0;
         $display("%t ctrl: %s reset ended", $time, text);
+      end
+      // the same without waiting, so the plan goes on during the reset
+      "ctrl_pulse_async": begin
+        void'($fscanf(fd, "%s %d", text, a));
+        fork
+          automatic string domain = text;
+          automatic int    length = a;
+          begin
+            ctrl_reset_force(domain, 1'b1);
+            #(length * 1000000);
+            ctrl_reset_force(domain, 1'b0);
+          end
+        join_none
       end
       "ctrl_host": begin
         void'($fscanf(fd, "%s %d", text, a));
@@ -351,6 +377,10 @@
           fail($sformatf("unexpected reply of %0d words, header %08h", words.size(), words[0]));
         end
       end
+      "ctrl_no_frame": begin
+        if (u_host.frame_lengths.size() != 0 || u_host.frame_words_in() != 0)
+          fail($sformatf("%0d frame packets not expected", u_host.frame_lengths.size()));
+      end
       "ctrl_wait_frame_words": begin
         void'($fscanf(fd, "%d", ctrl_wait_for));
         wait (u_host.frame_words_in() >= ctrl_wait_for);
@@ -372,6 +402,13 @@
           end
           #1000000;
         end
+      end
+      "ctrl_expect": begin
+        void'($fscanf(fd, "%s %d", file, a));
+        b = errors;
+        u_host.get_frame(words);
+        compare_file(words, {vectors, "/", file}, a, 0, file);
+        $display("%t ctrl: frame packet %s, %0d words, %0d errors", $time, file, words.size(), errors - b);
       end
       "ctrl_expect_padded": begin
         void'($fscanf(fd, "%s %d", file, a));

@@ -106,8 +106,9 @@ def main():
 
 
 # Control suite: the case file lists the plan steps. Frame, expect and
-# readback steps name a frame of the export; register names stand for their
-# addresses; any other step goes to the testbench as written.
+# readback steps name a frame of the export, register names stand for their
+# addresses and {NAME} for the value last written to a register. Any other
+# step goes to the testbench as written.
 CONTROL_REGISTERS = dict(REGISTERS, ID=0x00, VERSION=0x01, CONTROL=0x02, STATUS=0x03, ERROR_FLAGS=0x04,
                          LINK_ENABLE=0x20, LINK_TRAIN=0x21, LINK_STATUS=0x22, LINK_COUNT_0=0x24,
                          LINK_COUNT_1=0x25, LINK_COUNT_2=0x26, LINK_COUNT_3=0x27, ADC_PDWN=0x28,
@@ -166,6 +167,9 @@ def control_plan(manifest, args):
             for name, value in manifest["registers"].items():
                 write(name, value)
             lines += table_steps(manifest["table_loads"], "tables", n, args.tables)
+        elif word == "registers":
+            for name, value in manifest["registers"].items():
+                write(name, value)
         elif word == "tables":
             reload = manifest["reload"]
             lines += table_steps(reload["table_loads"], reload["folder"], n, args.tables)
@@ -184,7 +188,7 @@ def control_plan(manifest, args):
             if not frame["completed"]:
                 raise SystemExit(f"{step}: frame {rest[0]} has no packet")
             words = 8 + frame["lines"] * n // 16
-            command = "expect_frame" if word == "expect" else "ctrl_expect_padded"
+            command = "ctrl_expect" if word == "expect" else "ctrl_expect_padded"
             put(f"{command} {frame['folder']}/packet.hex {words}")
         elif word == "readback":
             frame = frames[int(rest[0])]
@@ -197,7 +201,8 @@ def control_plan(manifest, args):
             if status == "0" and name in CONTROL_REGISTERS:
                 written[name] = int(value, 16)
         else:
-            put(" ".join([word] + [register_address(token) for token in rest]))
+            tokens = [f"{written[t[1:-1]]:x}" if t.startswith("{") else register_address(t) for t in rest]
+            put(" ".join([word] + tokens))
     put("end")
     return lines
 
