@@ -470,9 +470,9 @@ Normal operation
        two bad commands get status 2 and make no transaction.
    * - ``ctrl_bridge_clock``
      - ``usb_clk`` 150 ppm fast through setup and two frames, then 150 ppm
-       slow. The host holds ``usb_txe_n`` high at 30% of edges for 1 to 6
-       edges and for 300 edges at 0.2% of edges, and leaves gaps in
-       ``usb_rxf_n`` at 20% of edges.
+       slow. After the table loads the host holds ``usb_txe_n`` high at 30%
+       of edges for 1 to 6 edges and for 300 edges at 0.2% of edges, and
+       leaves gaps in ``usb_rxf_n`` at 20% of edges.
      - Four frames and the I/Q readback bit-exact, no pin rule broken,
        DROPPED_COUNT 0.
    * - ``ctrl_probe_reload``

@@ -129,12 +129,15 @@ commit.
 Each entry here is also the reason of its line in tests/known_failures.txt
 where it is a failing test.
 
-1. `sram_bridge_reset_tail` (failing test): a bridge reset after the frame
-   store has issued the last SRAM read of a packet loses that frame, because
-   its buffer is already FREE (ownership rule 15), against the frame store
-   chapter's "returns to FULL and is offered again".
-2. After a datapath reset while frozen the sequencer forgets the freeze, and
-   the frame store ignores frame starts until the next freeze and unfreeze.
+1. `sram_bridge_reset_tail` and, on the real pins, `top_ctrl_reset_bridge_tail`
+   (failing tests): a bridge reset after the frame store has issued the last
+   SRAM read of a packet loses that frame, because its buffer is already FREE
+   (ownership rule 15), against the frame store chapter's "returns to FULL
+   and is offered again".
+2. `top_ctrl_reset_dp_frozen` (failing test): after a datapath reset while
+   frozen the sequencer forgets the freeze. With FREEZE cleared during the
+   reset it never sends the unfreeze marker, the frame store stays frozen and
+   ignores frame starts until the next freeze and unfreeze.
 3. At grade 7 the line start returns to the link clock through `pulse_cdc`,
    a few link cycles into the slot, so a link rejoining there can blank the
    first sample of a line. The grade 7 build is not simulated at the top
