@@ -567,12 +567,15 @@ Domain resets
 """""""""""""
 
 The top level has one reset pin, so a case resets one domain by forcing the
-asynchronous input of that domain's ``reset_sync`` in ``clock_reset`` (the
-word domain of link k: ``u_rst_word`` in the link) for 1 or 2 us. This is
-what a lost PLL lock does. Every transfer named under "first cycle" is on the
-pins in the first cycle of the domain's clock after its reset ends: a line
-and frame sync seen by the sequencer's first cycle out of reset, or a host
-word offered at the first ``usb_clk`` edge after the reset ends.
+asynchronous input of that domain's ``reset_sync`` in ``clock_reset`` (for
+the word domain of link k, ``u_rst_word`` in the link), mostly for 1 or 2 us.
+The synchronizer then asserts the reset at once and releases it in its own
+clock, as for the board reset. The lock of PLL A or PLL B would reset two
+domains at once (the link and datapath, or the SRAM and control domains), so
+the cases do not use it. Every transfer named under "first cycle" is on the pins
+in the first cycle of the domain's clock after its reset ends: a line and
+frame sync seen by the sequencer's first cycle out of reset, or a host word
+offered at the first ``usb_clk`` edge after the reset ends.
 
 .. list-table::
    :header-rows: 1
@@ -609,14 +612,21 @@ word offered at the first ``usb_clk`` edge after the reset ends.
        FRAME_COUNT and DROPPED_COUNT read 0, and frame 3 is a first frame
        with frame number 1.
    * - ``rst_bridge``
-     - 40 words into frame 4's packet, with SRAM reads of the packet still
-       to come and a read of LOG_SCALE waiting at the register file
+     - in the middle of frame 4's packet, with SRAM reads of the packet
+       still to come and a read of LOG_SCALE waiting at the register file
        (``ctrl_reset_store``)
      - The packet is cut off and the host resynchronizes on the next header.
        The waiting read gets no reply. A read of LOG_OFFSET offered in the
        first cycle is answered with the value written before the reset.
        Frame 4 is offered again and arrives whole and bit-exact, with its own
        frame number.
+   * - ``rst_sram``
+     - while frozen after frame 5, with the host stopped 40 words into a
+       readback packet (``ctrl_reset_store``)
+     - The readback packet keeps its stated length, status 0, with the
+       points read before the reset and zero words after them.
+       STATUS.FROZEN falls with the store's reset. Once the host clears
+       FREEZE, frame 6 is a first frame with frame number 1.
    * - ``rst_bridge``
      - after the last SRAM read of frame 1's packet, the host having stopped
        reading at the start of the packet (``ctrl_reset_bridge_tail``)

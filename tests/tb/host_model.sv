@@ -305,6 +305,11 @@ module host_model #(
     return (remaining >= 0 && packet_type == 4'h1) ? packet.size() : 0;
   endfunction
 
+  // words of the reply packet being received
+  function automatic int reply_words_in();
+    return (remaining >= 0 && packet_type != 4'h1) ? packet.size() : 0;
+  endfunction
+
   function automatic int replies_waiting();
     return reply_lengths.size();
   endfunction

@@ -223,6 +223,31 @@
     $display("%t ctrl: padded packet %s, %0d words as sent, %0d zero words", $time, file, matching, count - matching);
   endtask
 
+  // The same for a readback packet: status 0 and the stated length, then
+  // the points read before the reset and zero words after them.
+  task automatic ctrl_readback_padded(input string file, input int offset, input int count);
+    logic [31:0] words [$];
+    int          matching;
+    u_host.get_reply(words);
+    if (words.size() != 2 * count + 2 || words[0] !== {8'hA5, 4'h3, 20'(2 * count + 1)} || words[1] !== 32'h0) begin
+      fail($sformatf("padded readback of %0d words, header %08h status %08h, expected %0d words with status 0",
+                     words.size(), words.size() ? words[0] : 32'h0, words.size() > 1 ? words[1] : 32'h0,
+                     2 * count + 2));
+      return;
+    end
+    $readmemh(file, want, 0, offset + 2 * count - 1);
+    matching = 0;
+    while (matching < 2 * count && words[2 + matching] === want[offset + matching]) matching++;
+    for (int i = matching; i < 2 * count; i++)
+      if (words[2 + i] !== 32'h0) begin
+        fail($sformatf("padded readback word %0d is %08h, neither %08h nor zero", i, words[2 + i], want[offset + i]));
+        break;
+      end
+    compared += 2 * count;
+    $display("%t ctrl: padded readback %s, %0d words as read, %0d zero words", $time, file, matching,
+             2 * count - matching);
+  endtask
+
   task automatic ctrl_spi(input logic [3:0] select, input logic [15:0] instruction, input logic [7:0] data,
                           input int bits);
     for (int waited = 0; waited < 100 && u_spi_model.done.size() == 0; waited++) #1000000;
@@ -385,6 +410,15 @@
         void'($fscanf(fd, "%d", ctrl_wait_for));
         wait (u_host.frame_words_in() >= ctrl_wait_for);
         $display("%t ctrl: %0d words of a frame packet received", $time, u_host.frame_words_in());
+      end
+      "ctrl_readback_padded": begin
+        void'($fscanf(fd, "%s %d %d", file, a, b));
+        ctrl_readback_padded({vectors, "/", file}, a, b);
+      end
+      "ctrl_wait_reply_words": begin
+        void'($fscanf(fd, "%d", ctrl_wait_for));
+        wait (u_host.reply_words_in() >= ctrl_wait_for);
+        $display("%t ctrl: %0d words of a reply packet received", $time, u_host.reply_words_in());
       end
       "ctrl_wait_request": begin
         wait (dut.reg_req_valid);
