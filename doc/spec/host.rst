@@ -557,11 +557,14 @@ Frame  Transmit controller                                   Outcome
 6      both line syncs without the frame sync                both ignored as extra lines, EXTRA_LINE, no
                                                              frame
 7      normal                                                packet flags bit 3
+8      SCAN_ENABLE cleared 2 us into transmit 0              cut once its line is done, no SHORT_FRAME, no
+                                                             packet
+9      after SCAN_ENABLE is set again                        first frame, flags 0
 =====  ====================================================  ===============================================
 
 Each ERROR_FLAGS bit is read as set after its event and cleared by writing 1
-to it. At the end FRAME_COUNT is 6 and DROPPED_COUNT 0, and the I/Q readback
-returns frame 7.
+to it. At the end FRAME_COUNT is 7 and DROPPED_COUNT 0, and the I/Q readback
+returns frame 9.
 
 Domain resets
 """""""""""""

@@ -15,8 +15,9 @@ def sync_errors():
 def test_sync_error_flags(sync_errors):
     flags = {r.index: r.header[3] for r in sync_errors if r.completed}
     assert flags == {0: 0, 1: frame.EARLY_LINE_FLAG, 2: 0, 3: frame.EXTRA_LINE_FLAG,
-                     5: frame.CUT_PREVIOUS_FLAG, 7: frame.EXTRA_LINE_FLAG}
-    assert [r.header[0] for r in sync_errors if r.completed] == [1, 2, 3, 4, 5, 6]
+                     5: frame.CUT_PREVIOUS_FLAG, 7: frame.EXTRA_LINE_FLAG, 9: 0}
+    assert [r.header[0] for r in sync_errors if r.completed] == [1, 2, 3, 4, 5, 6, 7]
+    assert sync_errors[9].first
 
 
 def test_frame_without_sync_leaves_average(sync_errors):
@@ -25,14 +26,14 @@ def test_frame_without_sync_leaves_average(sync_errors):
     from model import chain
     blended = chain.average(before.average, last.stages["pix"], last.registers.avg_weight, False)
     assert np.array_equal(last.average, blended)
-    assert frame.last_complete_iq(sync_errors).index == 7
+    assert frame.last_complete_iq(sync_errors).index == 9
 
 
 def test_lost_frame_and_store_reset():
     acquisition = case.build(case.load_case("ctrl_reset_store"))
     results = frame.run_acquisition(acquisition.frames, acquisition.tables, acquisition.registers)
     assert not results[2].completed and results[2].packet is None
-    assert [r.header[0] for r in results if r.completed] == [1, 2, 1, 2, 3]
+    assert [r.header[0] for r in results if r.completed] == [1, 2, 1, 2, 3, 1]
     assert results[3].first and results[3].header[5] >> 8 == 1
     assert frame.last_complete_iq(results[:4]).index == 3
 

@@ -78,6 +78,14 @@ commit.
   and tables whose last knots differ at 4,096 samples (`top_review_weights`,
   `top_review_lastknots`), delays beyond D (`top_clamp`), and freeze during a
   frame that is then cut short (`top_freeze_cut`) (runs/top-short-1.md).
+- Control cases on the real pins pass bit-exact against the model
+  (`top_ctrl_*`, runs/top-ctrl-1.md): averaging at a weight of 5 over five
+  frames with converter SPI traffic, the bridge clock 150 ppm off nominal
+  with host stalls, malformed and refused commands, the sequencer's sync
+  errors, a reload of every table for a second probe, and each domain's
+  reset alone with a transfer in its first cycle, while the testbench checks
+  that no port accepts a transfer in reset. Two of the resets fail (known
+  issues 1 and 2).
 - One full-length frame (64 transmits, 4,096 samples, 32 channels) and its
   whole I/Q frame read back match the model bit for bit, 589,832 words
   (runs/top-full-1.md).
