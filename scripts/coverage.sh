@@ -14,7 +14,8 @@ waivers=$(find rtl -name lint.vlt | sort)
 verilator --binary --timing -O2 -j 8 --coverage-line -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_top -Mdir "$out/obj" -o simv \
   -Isim/primitives -Irtl/chain $waivers sim/primitives/*.v $files \
-  tests/tb/adc_model.sv tests/tb/sram_model.sv tests/tb/host_model.sv tests/top/tb_top.sv \
+  tests/tb/adc_model.sv tests/tb/sram_model.sv tests/tb/host_model.sv tests/tb/spi_model.sv \
+  tests/top/reset_checks.sv tests/top/tb_top.sv \
   > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
 dats=()
