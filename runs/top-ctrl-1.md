@@ -1,9 +1,10 @@
 # Control cases on the real pins: first runs
 
-Commit f96cb65 for the ten cases of `tests/list.d/top_ctrl.list`, run with
-`TEST_JOBS=3 python3 tests/runner.py --group top_ctrl_...`, and the
-`ctrl_reset_store` case again on the commit that adds its readback part.
-Verilator 5.046, FOLD 3, 14 to 17 us of simulated time per second.
+Commit 0d68327, `TEST_JOBS=3 python3 tests/runner.py --group top`, which runs
+the six earlier top-level cases (all pass) and the ten control cases of
+`tests/list.d/top_ctrl.list`. Verilator 5.046, FOLD 3, 13 to 17 us of
+simulated time per second with three runs side by side. The failed runs in
+the table below were made on the commits before it.
 
 The cases drive `rx_top` on its pins with short frames (N = 512, T = 2) and
 compare every frame packet and readback word with the model. Their expected
@@ -13,19 +14,20 @@ outcomes are in the host chapter, section "Outcomes on the real pins".
 
 | Case | Simulated | Simulator wall time | Result |
 | --- | --- | --- | --- |
-| `ctrl_average_spi` | 608 us | 40.7 s | pass, 3,368 words |
-| `ctrl_bridge_clock` | 703 us | 53.3 s | pass, 3,104 words |
-| `ctrl_host_errors` | 656 us | 40.2 s | pass, 1,840 words |
-| `ctrl_sync_errors` | 778 us | 49.8 s | pass, 3,632 words |
-| `ctrl_probe_reload` | 779 us | 49.0 s | pass, 3,104 words |
-| `ctrl_reset_dp` | 800 us | 52.9 s | pass, 3,632 words, 52,885 reset checks |
-| `ctrl_reset_store` | 820 us | 49.0 s | pass, 3,888 words, 47,214 reset checks |
-| `ctrl_reset_link` | 653 us | 48.9 s | pass, 1,584 words, 87,482 reset checks |
-| `ctrl_reset_bridge_tail` | 700 us (limit) | 47.0 s | known failure |
-| `ctrl_reset_dp_frozen` | 623 us | about 30 s | known failure |
+| `ctrl_average_spi` | 608 us | 40.4 s | pass, 3,368 words |
+| `ctrl_bridge_clock` | 703 us | 55.8 s | pass, 3,104 words |
+| `ctrl_host_errors` | 656 us | 50.6 s | pass, 1,840 words |
+| `ctrl_sync_errors` | 851 us | 58.5 s | pass, 3,896 words |
+| `ctrl_probe_reload` | 779 us | 53.7 s | pass, 3,104 words |
+| `ctrl_reset_dp` | 800 us | 51.3 s | pass, 3,632 words, 52,885 reset checks |
+| `ctrl_reset_store` | 820 us | 60.3 s | pass, 3,888 words, 47,214 reset checks |
+| `ctrl_reset_link` | 653 us | 44.2 s | pass, 1,584 words, 87,482 reset checks |
+| `ctrl_reset_bridge_tail` | 700 us (limit) | 46.7 s | known failure |
+| `ctrl_reset_dp_frozen` | 623 us | 44 s with export | known failure |
 
-The ten take about 8 CPU-minutes of simulation. No reset check fired in any
-case. The two known failures end as follows.
+The ten take 8.9 CPU-minutes in the runner, of which about 8.3 are
+simulation. No reset check fired in any case. The two known failures end as
+follows.
 
 ```
 ctrl_reset_bridge_tail:  425595000 ctrl: response status 0 type 2 address 0018 data 00000216
@@ -47,7 +49,8 @@ ctrl_reset_dp_frozen:    582415000 ERROR register 0003 stayed 0000000f, expected
 ## Checks seen to fail on bad inputs
 
 Each check was run once on a bad input or a wrong expectation, from edited
-plans or a temporary command that forced the fault (not committed).
+plans or a temporary command that forced the fault (not committed), on the
+simulators of commits f96cb65 and c97bc82.
 
 | Check | Bad input | Line |
 | --- | --- | --- |
