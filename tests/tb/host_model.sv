@@ -24,6 +24,10 @@ module host_model #(
   int errors           = 0;
   bit verbose          = 0;
 
+  // clock offset from nominal, and words held back from the image
+  real clock_ppm       = 0.0;
+  bit  hold_rx         = 0;
+
   // statistics
   longint words_sent;
   longint words_received;
@@ -42,13 +46,21 @@ module host_model #(
 
   assign usb_data = drive ? drive_data : 'z;
 
+  // Edges follow a real-valued time base, so an offset of a few ppm shows as
+  // an occasional picosecond step instead of being rounded away.
   initial begin
+    real edge_at;
     usb_clk   = 1'b0;
     usb_txe_n = 1'b1;
     usb_rxf_n = 1'b1;
     drive     = 1'b0;
     drive_data = '0;
-    forever #(HALF_PERIOD) usb_clk = ~usb_clk;
+    edge_at   = 0.0;
+    forever begin
+      edge_at = edge_at + HALF_PERIOD / (1.0 + clock_ppm * 1.0e-6);
+      #(longint'(edge_at) - longint'($time));
+      usb_clk = ~usb_clk;
+    end
   end
 
   // pins: transfers at the edge, outputs one clock-to-out later
@@ -66,10 +78,26 @@ module host_model #(
     rx_gap     = 1'b0;
   end
 
+  // The image's outputs reach the bridge a pad and board delay after its
+  // clock edge. Without the delay, a bridge clock edge that PLL C places a
+  // picosecond early, as it does with an off-nominal usb_clk, would show the
+  // bridge the next cycle's strobes.
+  localparam int IMAGE_TO_BRIDGE = 1000;
+
+  logic        rd_n_in = 1'b1;
+  logic        wr_n_in = 1'b1;
+  logic        oe_n_in = 1'b1;
+  logic [31:0] data_in;
+
+  always @(usb_rd_n) rd_n_in <= #(IMAGE_TO_BRIDGE) usb_rd_n;
+  always @(usb_wr_n) wr_n_in <= #(IMAGE_TO_BRIDGE) usb_wr_n;
+  always @(usb_oe_n) oe_n_in <= #(IMAGE_TO_BRIDGE) usb_oe_n;
+  always @(usb_data) data_in <= #(IMAGE_TO_BRIDGE) usb_data;
+
   always @(posedge usb_clk) begin
-    automatic logic rd = !usb_rd_n;
-    automatic logic wr = !usb_wr_n;
-    automatic logic oe = !usb_oe_n;
+    automatic logic rd = !rd_n_in;
+    automatic logic wr = !wr_n_in;
+    automatic logic oe = !oe_n_in;
 
     cycles++;
     if (rd && !usb_rxf_n) begin
@@ -77,7 +105,7 @@ module host_model #(
       words_sent++;
     end
     if (wr && !usb_txe_n) begin
-      from_fpga.push_back(usb_data);
+      from_fpga.push_back(data_in);
       words_received++;
     end
 
@@ -94,7 +122,7 @@ module host_model #(
     drive      = oe;
     drive_data = (to_fpga.size() != 0) ? to_fpga[0] : $urandom();
     rx_gap     = ($urandom_range(99) < rx_gap_percent);
-    usb_rxf_n  = (to_fpga.size() == 0) || rx_gap;
+    usb_rxf_n  = (to_fpga.size() == 0) || rx_gap || hold_rx;
 
     if (stall_left > 0) stall_left--;
     else if ($urandom_range(999) < tx_pause_permille) stall_left = tx_pause_cycles;
@@ -257,6 +285,34 @@ module host_model #(
     end
     repeat (frame_lengths.pop_front()) words.push_back(frame_words.pop_front());
   endtask
+
+  // After a bridge reset the packet on the bus is cut off, and the host
+  // looks for the next header.
+  int packets_cut = 0;
+
+  function automatic void resync();
+    if (remaining >= 0) begin
+      packets_cut++;
+      $display("%t host_model: packet type %0d cut off after %0d words", $time, packet_type, packet.size());
+    end
+    from_fpga.delete();
+    packet.delete();
+    remaining = -1;
+  endfunction
+
+  // words of the frame packet being received
+  function automatic int frame_words_in();
+    return (remaining >= 0 && packet_type == 4'h1) ? packet.size() : 0;
+  endfunction
+
+  // words of the reply packet being received
+  function automatic int reply_words_in();
+    return (remaining >= 0 && packet_type != 4'h1) ? packet.size() : 0;
+  endfunction
+
+  function automatic int replies_waiting();
+    return reply_lengths.size();
+  endfunction
 
   function automatic bit idle();
     return to_fpga.size() == 0 && from_fpga.size() == 0 && remaining < 0;

@@ -79,6 +79,14 @@ commit.
   and tables whose last knots differ at 4,096 samples (`top_review_weights`,
   `top_review_lastknots`), delays beyond D (`top_clamp`), and freeze during a
   frame that is then cut short (`top_freeze_cut`) (runs/top-short-1.md).
+- Control cases on the real pins pass bit-exact against the model
+  (`top_ctrl_*`, runs/top-ctrl-1.md): averaging at a weight of 5 over five
+  frames with converter SPI traffic, the bridge clock 150 ppm off nominal
+  with host stalls, malformed and refused commands, the sequencer's sync
+  errors, a reload of every table for a second probe, and each domain's
+  reset alone with a transfer in its first cycle, while the testbench checks
+  that no port accepts a transfer in reset. Two of the resets fail (known
+  issues 1 and 2).
 - One full-length frame (64 transmits, 4,096 samples, 32 channels) and its
   whole I/Q frame read back match the model bit for bit, 589,832 words
   (runs/top-full-1.md).
@@ -137,12 +145,15 @@ commit.
 Each entry here is also the reason of its line in tests/known_failures.txt
 where it is a failing test.
 
-1. `sram_bridge_reset_tail` (failing test): a bridge reset after the frame
-   store has issued the last SRAM read of a packet loses that frame, because
-   its buffer is already FREE (ownership rule 15), against the frame store
-   chapter's "returns to FULL and is offered again".
-2. After a datapath reset while frozen the sequencer forgets the freeze, and
-   the frame store ignores frame starts until the next freeze and unfreeze.
+1. `sram_bridge_reset_tail` and, on the real pins, `top_ctrl_reset_bridge_tail`
+   (failing tests): a bridge reset after the frame store has issued the last
+   SRAM read of a packet loses that frame, because its buffer is already FREE
+   (ownership rule 15), against the frame store chapter's "returns to FULL
+   and is offered again".
+2. `top_ctrl_reset_dp_frozen` (failing test): after a datapath reset while
+   frozen the sequencer forgets the freeze. With FREEZE cleared during the
+   reset it never sends the unfreeze marker, the frame store stays frozen and
+   ignores frame starts until the next freeze and unfreeze.
 3. At grade 7 the line start returns to the link clock through `pulse_cdc`,
    a few link cycles into the slot, so a link rejoining there can blank the
    first sample of a line. No top-level case reaches a rejoin at grade 7.
