@@ -322,7 +322,7 @@ Address  Name                   Access  Reset        Fields
 0x0022   LINK_STATUS            RO                   3:0 live, 7:4 train done, 11:8 train error,
                                                      27:12 frame position of link k (0 to 11) in
                                                      bits 15 + 4k to 12 + 4k
-0x0023   LINK_CUT               frame   38           0 to 83, cut of the links' slot grid in bits,
+0x0023   LINK_CUT               frame   37           0 to 83, cut of the links' slot grid in bits,
                                                      taken at each link's next restart or training
 0x0024   LINK_COUNT_0 to _3     RO      0            15:0 clock losses, 31:16 slips of link k at
                                                      0x0024 + k, each saturating at 65,535

@@ -25,8 +25,9 @@ own reset ends, and the other side three of its own clock edges later.
 makes no pulse. The testbench forces each domain's reset alone in mid-traffic.
 
 The link cut (register ``LINK_CUT``) depends on the phase of the link clock
-against the encode clock. With PLL A as above its reset value of 38 places
-the simulated converters' frame boundary (position 7) at window position 5.
+against the encode clock. With PLL A as above its reset value of 37 places
+the simulated converters' first alignment (position 6) at window position 5
+and their trained position (7) at window position 6.
 On a board the host sets it at bring-up from the frame positions that
 ``LINK_STATUS`` shows (link chapter).
 

@@ -210,9 +210,9 @@ positions). Accepted positions never straddle the cut, so every accepted
 alignment, at any power-up or return, assigns a frame to the same encode
 edge. The budget below makes sure that a board's positions fit into the
 window, and C is set from the measured positions at bring-up so that they
-sit in its middle (`Setting the cut`_). Its reset value, 38 (Q = 3,
-R = 2), puts the frame boundary of the simulated converters, p = 7, at
-w = 5.
+sit in its middle (`Setting the cut`_). Its reset value, 37 (Q = 3,
+R = 1), puts the simulated converters' first alignment (p = 6) at w = 5 and
+their trained position (p = 7) at w = 6, either side of the window's middle.
 
 Two rules follow for a window of W positions and a spread S of A over
 parts, temperature and restarts. A board is always accepted only if
@@ -250,7 +250,7 @@ FIFO absorbs it, because reading never pauses once started.
 Setting the cut
 ^^^^^^^^^^^^^^^
 
-The cut is the register ``LINK_CUT``, one value for all four links, 38 after
+The cut is the register ``LINK_CUT``, one value for all four links, 37 after
 reset. It shapes the image, so it is refused while scanning, and values of
 84 and more are refused because with Q = 7 the ring distance below can
 never reach 2. ``cfg_cdc`` carries it into ``clk_link`` together with the
@@ -265,10 +265,11 @@ it to all links at once by training them or by clearing and setting their
 
 At bring-up the host reads the four frame positions p in ``LINK_STATUS``,
 which every alignment updates whether or not the window check passes. It
-then sets ``C = A - 5``, where A is the arrival offset, so that the
-positions sit at w = 5, and A follows p one for one. On the simulated board
-A is 43 bits and p = 7, so a board that measures p = 9 has A = 45 and takes
-C = 40. The four positions must fit into w = 3 to 8 together, or the board
+then sets ``C = A - 6``, where A is the arrival offset, so that the
+trained positions sit at w = 6 and the first alignments, which come one bit
+earlier (`Alignment over power-ups`_), at w = 5. A follows p one for one. On
+the simulated board A is 43 bits and the trained p = 7, so a board that
+measures p = 9 has A = 45 and takes C = 39. The four positions must fit into w = 3 to 8 together, or the board
 lies outside the budget above. The multiple of 12 in A cannot be seen in p.
 A cut 12 bits too small assigns every frame of all 32 channels to the next
 encode edge, which moves the image by one sample as a change of
@@ -478,11 +479,11 @@ slot e + 22, which presents conversion e - 2. The first blanked sample
 therefore lies two samples before the first moved frame. After 16 cycles
 the link reports ``slip`` (the slip count of LINK_COUNT and LINK_SLIP), runs
 the restart sequence without the return wait, aligns at p = 8 (window
-position 6) and rejoins at the next line start.
+position 7) and rejoins at the next line start.
 
 A move by one deserializer word (4 bits) is found the same way and blanks
 from the same point, two samples before the moved frame. The realignment
-then finds p = 11, window position 9, and ends in ``window_error``: LINK_WINDOW
+then finds p = 11, window position 10, and ends in ``window_error``: LINK_WINDOW
 is set, the link stays blank through the retry pause (``RETRY_CYCLES``,
 546 us) and tries again after it. Every later frame flags the converter in its
 header, and no sample of it is ever placed at another encode edge.
@@ -504,23 +505,24 @@ converter output and its DCO moved together (``make link-sweep``, run record
 =====================  ======  ===============
 Output delay           p       Window position
 =====================  ======  ===============
--5.0 to -4.0 ns        2       0, error
--3.0 to 1.0 ns         4       2, error
-1.05 to 5.0 ns         6       4
-5.5 to 9.0 ns          8       6
-9.5 to 13.5 ns         10      8
-13.75 to 14.0 ns       0       10, error
+-5.0 to -4.0 ns        2       1, error
+-3.0 to 1.0 ns         4       3
+1.05 to 5.0 ns         6       5
+5.5 to 9.0 ns          8       7
+9.5 to 13.5 ns         10      9, error
+13.75 to 14.0 ns       0       11, error
 =====================  ======  ===============
 
 The position moves in steps of two bits, because the guard band's ALIGNWD
-slip is taken at every restart at the simulated link clock phase, and the
-window accepts delays from about 1.03 to 13.6 ns. Training then adds one bit
-(p = 7 for 1.2 to 4.0 ns). The simulated converters (2.1 to 2.9 ns) therefore
-sit 1.1 to 1.9 ns inside the early end of the window and not in its middle,
-and a converter at the budget's 1.0 ns gets a window error at power-up. By
-the rule of this chapter a board within the budget is always accepted, so
-``top_link_powerup_0`` fails until ``LINK_CUT_BITS`` centres the simulated
-positions.
+slip is taken at every restart at the simulated link clock phase, and
+training then adds one bit (p = 7 for 1.2 to 4.0 ns). With the reset cut of
+37 the window accepts first alignments from about -3.5 to 9.25 ns, and the
+simulated converters (2.1 to 2.9 ns) sit in its middle, with the budget's
+1.0 to 4.0 ns inside it by about 4.5 ns on the early side and 5 ns on the
+late side. The table above is the sweep at the reset cut
+(``make link-sweep``); with the earlier cut of 38 every position sat one
+window position lower and a converter at the budget's 1.0 ns got a window
+error.
 
 A converter outside the window ends in ``window_error`` at every attempt and
 stays blank. It is never accepted at a position that straddles the cut.
@@ -558,7 +560,7 @@ Test                     Event                                             Expec
 to ``_3``                converter at its own value, data moved against    link live
                          the DCO by up to 0.4 ns, lane skews up to 0.2 ns
                          in power-up 2
-``top_link_window``      converter 0 at 0.6 ns, converter 3 at 14.5 ns,    both window errors, blank in every line,
+``top_link_window``      converter 0 at -4.0 ns, converter 3 at 9.5 ns,    both window errors, blank in every line,
                          LINK_WINDOW cleared after the frames and          LINK_WINDOW set again by the retry;
                          200 us of hold                                    converters 1 and 2 bit-exact
 ``top_link_drift``       each converter drifts +-0.5 ns at 0.6 to 1.5 ps   three frames bit-exact, no event
@@ -573,7 +575,6 @@ never again within a line once it has fallen, and compares each line's first
 blanked sample per converter with the case. It follows the grade 8 slot grid
 only, so the folded build is checked through its frame packets alone.
 
-Two of the tests fail on the committed design (run record
-``runs/top-link-1.md``): ``top_link_powerup_0`` for the window position
-above, and ``top_link_fold2``, whose image is the model's image of samples
-one slot late.
+Every test passes on the committed design. ``top_link_window`` places its
+two converters just outside the acceptance window, at the first sweep points
+that give a window error on either side.

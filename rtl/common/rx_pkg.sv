@@ -36,7 +36,7 @@ package rx_pkg;
 
   // Link cut at reset, in bits of the slot grid. It puts the simulated
   // board's frame boundary (position 7) at window position 5.
-  localparam int LINK_CUT_RESET = 38;
+  localparam int LINK_CUT_RESET = 37;
 
   // table kinds, select = kind << 4 | beam
   localparam logic [3:0] TBL_DELAY = 4'h1;
