@@ -70,6 +70,7 @@ var
   reading_number: Num;
   delivered: Num;
   dropped_newest: Num;
+  aborted: Num;             -- frame returned to FULL by a bridge reset
 
   -- host readback commands
   host: HostState;
@@ -132,6 +133,7 @@ begin
   if !isundefined(reading_number) then Mark(used, reading_number); end;
   if !isundefined(delivered) then Mark(used, delivered); end;
   if !isundefined(dropped_newest) then Mark(used, dropped_newest); end;
+  if !isundefined(aborted) then Mark(used, aborted); end;
 
   next := 0;
   for n: Num do
@@ -153,6 +155,7 @@ begin
   if !isundefined(reading_number) then reading_number := rename[reading_number]; end;
   if !isundefined(delivered) then delivered := rename[delivered]; end;
   if !isundefined(dropped_newest) then dropped_newest := rename[dropped_newest]; end;
+  if !isundefined(aborted) then aborted := rename[aborted]; end;
 end;
 
 function Other(b: BufId): BufId;
@@ -172,6 +175,9 @@ begin
     dropped_newest := number[b];
   elsif number[b] > dropped_newest then
     dropped_newest := number[b];
+  end;
+  if !isundefined(aborted) then
+    if aborted = number[b] then undefine aborted; end;
   end;
   undefine number[b];
   undefine header_first[b];
@@ -369,7 +375,12 @@ begin
       pick := 1;
     end;
     if HasState(READING) then error "read grant while reading"; end;
-    assert isundefined(dropped_newest) | number[pick] > dropped_newest "older frame kept over a newer one";
+    -- a frame aborted by a bridge reset is offered again even if a newer
+    -- one was dropped meanwhile, because it was READING when the writer
+    -- needed a buffer
+    assert isundefined(dropped_newest) | number[pick] > dropped_newest
+      | (!isundefined(aborted) & number[pick] = aborted) "older frame kept over a newer one";
+    undefine aborted;
     state[pick] := READING;
     reply_kind := GRANT;
     reply_buffer := pick;
@@ -412,8 +423,6 @@ begin
     assert content[reading].complete "torn frame delivered";
     assert content[reading].frame = reading_number "frame number does not match its data";
     assert content[reading].first = reply_first "first-frame flag does not match";
-    assert isundefined(delivered) | reading_number > delivered "frames out of order";
-    delivered := reading_number;
     reader := R_READING;
   else
     reader := R_IDLE;
@@ -426,14 +435,48 @@ begin
   Normalize();
 end;
 
--- last pixel word read, the store is told by the next rule
+-- Rule 15: the bridge has taken the last word, the store is told by the
+-- read end rule. Only now is the frame delivered.
 rule "reader: last word"
   reader = R_READING & !isundefined(reading_number)
 ==>
 begin
   assert content[reading].complete & content[reading].frame = reading_number
     "frame overwritten while read";
+  assert isundefined(delivered) | reading_number > delivered "frames out of order";
+  delivered := reading_number;
   undefine reading_number;
+  Normalize();
+end;
+
+-- A bridge reset aborts a packet whose last word the bridge has not taken,
+-- or a grant still on its way. The store returns the buffer to FULL.
+rule "bridge reset while reading"
+  reader = R_READING & !isundefined(reading_number)
+==>
+begin
+  if state[reading] != READING then error "aborted frame is no longer held"; end;
+  state[reading] := FULL;
+  aborted := number[reading];
+  undefine reading;
+  undefine reading_number;
+  reader := R_IDLE;
+  Normalize();
+end;
+
+rule "bridge reset with a grant in flight"
+  reader = R_REQUEST & reply_valid & reply_kind = GRANT
+==>
+begin
+  if state[reply_buffer] != READING then error "aborted frame is no longer held"; end;
+  state[reply_buffer] := FULL;
+  aborted := number[reply_buffer];
+  reply_valid := false;
+  undefine reply_kind;
+  undefine reply_buffer;
+  undefine reply_number;
+  undefine reply_first;
+  reader := R_IDLE;
   Normalize();
 end;
 
@@ -544,6 +587,7 @@ begin
   undefine reading_number;
   undefine delivered;
   undefine dropped_newest;
+  undefine aborted;
 
   host := H_IDLE;
   readback_request := false;

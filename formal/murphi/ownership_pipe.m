@@ -9,6 +9,7 @@ const
   Rule12StartWaitsMarker: true;
   Rule13OneDecision: true;
   Rule14WordWaitsStart: true;
+  Rule15EndAfterTake: true;
 
 type
   BufId: 0..1;
@@ -35,7 +36,7 @@ type
   end;
 
   SourceState: enum { OUTSIDE, INSIDE };
-  ReaderState: enum { R_IDLE, R_WAIT, R_READING, R_ENDING };
+  ReaderState: enum { R_IDLE, R_WAIT, R_READING, R_ENDING, R_ABORT };
 
 var
   -- acquisition FIFO head and the legal stream behind it
@@ -68,6 +69,13 @@ var
   read_next: WordCount;
   delivered: Id;
   dropped_newest: Id;
+  aborted: Id;
+
+  -- bridge side of the packet: granted, last word in its FIFO, last word taken
+  bridge_busy: boolean;
+  bridge_id: Id;
+  tail_ready: boolean;
+  tail_taken: boolean;
 
   -- liveness witnesses
   frame_delivered: boolean;
@@ -122,6 +130,8 @@ begin
   if !isundefined(read_id) then used[read_id] := true; end;
   if !isundefined(delivered) then used[delivered] := true; end;
   if !isundefined(dropped_newest) then used[dropped_newest] := true; end;
+  if !isundefined(aborted) then used[aborted] := true; end;
+  if !isundefined(bridge_id) then used[bridge_id] := true; end;
 
   next := 0;
   for i: Id do
@@ -146,10 +156,15 @@ begin
   if !isundefined(read_id) then read_id := rename[read_id]; end;
   if !isundefined(delivered) then delivered := rename[delivered]; end;
   if !isundefined(dropped_newest) then dropped_newest := rename[dropped_newest]; end;
+  if !isundefined(aborted) then aborted := rename[aborted]; end;
+  if !isundefined(bridge_id) then bridge_id := rename[bridge_id]; end;
 end;
 
 procedure NoteDrop(id: Id);
 begin
+  if !isundefined(aborted) then
+    if aborted = id then undefine aborted; end;
+  end;
   if isundefined(dropped_newest) then
     dropped_newest := id;
   elsif id > dropped_newest then
@@ -197,7 +212,7 @@ begin
 end;
 
 rule "reader: request"
-  reader = R_IDLE
+  reader = R_IDLE & !bridge_busy
 ==>
 begin
   reader := R_WAIT;
@@ -249,10 +264,9 @@ begin
       words[land.buffer][land.word] := land.id;
     case C_READ:
       assert words[land.buffer][land.word] = land.id "read returned a word of another frame";
-      if land.word = Words - 1 then
-        assert isundefined(delivered) | land.id > delivered "frames out of order";
-        delivered := land.id;
-        frame_delivered := true;
+      -- the last word enters the packet FIFO, unless its packet was aborted
+      if land.word = Words - 1 & bridge_busy then
+        tail_ready := true;
       end;
     case C_END:
       assert state[land.buffer] = WRITING "frame end on a buffer not WRITING";
@@ -303,6 +317,11 @@ begin
       read_buffer := read_decision.buffer;
       read_id := read_decision.id;
       read_next := 0;
+      undefine aborted;
+      bridge_busy := true;
+      bridge_id := read_decision.id;
+      tail_ready := false;
+      tail_taken := false;
     else
       reader := R_IDLE;
     end;
@@ -330,8 +349,18 @@ begin
     undefine head;
   end;
 
-  -- read end, raised once the last read is commanded
-  if reader = R_ENDING & !end_decision.valid
+  -- an aborted packet waits for its reads in flight
+  if reader = R_ABORT
+     & (isundefined(stage1.kind) | stage1.kind != C_READ)
+     & (isundefined(stage2.kind) | stage2.kind != C_READ) then
+    reader := R_IDLE;
+    undefine read_buffer;
+    undefine read_id;
+    undefine read_next;
+  end;
+
+  -- read end, once the bridge has taken the last word (rule 15)
+  if reader = R_ENDING & !end_decision.valid & (tail_taken | !Rule15EndAfterTake)
      & !(Rule13OneDecision & (pending | decided)) then
     end_decision.valid := true;
     end_decision.buffer := read_buffer;
@@ -357,6 +386,7 @@ begin
     end;
     if read_decision.grant then
       assert isundefined(dropped_newest) | table_number[pick] > dropped_newest
+        | (!isundefined(aborted) & table_number[pick] = aborted)
         "older frame kept over a newer one";
       read_decision.buffer := pick;
       read_decision.id := table_number[pick];
@@ -417,6 +447,43 @@ end;
 end;
 
 --------------------------------------------------------------------------
+-- bridge
+
+rule "bridge: takes the last word"
+  bridge_busy & tail_ready
+==>
+begin
+  assert isundefined(delivered) | bridge_id > delivered "frames out of order";
+  delivered := bridge_id;
+  frame_delivered := true;
+  bridge_busy := false;
+  undefine bridge_id;
+  tail_ready := false;
+  tail_taken := true;
+  Normalize();
+end;
+
+-- A bridge reset aborts the packet in progress. The store must still hold
+-- its buffer, which returns to FULL and is offered again.
+rule "bridge: reset"
+  bridge_busy
+==>
+begin
+  if !((reader = R_READING | reader = R_ENDING) & !end_decision.valid) then
+    error "frame lost to a bridge reset";
+  end;
+  assert state[read_buffer] = READING "aborted buffer not READING";
+  state[read_buffer] := FULL;
+  number[read_buffer] := read_id;
+  aborted := read_id;
+  reader := R_ABORT;
+  bridge_busy := false;
+  undefine bridge_id;
+  tail_ready := false;
+  Normalize();
+end;
+
+--------------------------------------------------------------------------
 
 startstate
 begin
@@ -443,6 +510,11 @@ begin
   undefine read_next;
   undefine delivered;
   undefine dropped_newest;
+  undefine aborted;
+  bridge_busy := false;
+  undefine bridge_id;
+  tail_ready := false;
+  tail_taken := false;
   frame_delivered := false;
   frame_completed := false;
 end;

@@ -60,12 +60,13 @@ module bridge
   logic [31:0] rx_data;
   logic        tx_valid, tx_ready;
   logic [31:0] tx_data;
+  logic        tx_idle;
 
   bridge_phy #(.BURST(BURST)) u_phy (
     .clk(clk_bridge), .rst(rst_bridge),
     .usb_data, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .rx_valid, .rx_ready, .rx_data,
-    .tx_valid, .tx_ready, .tx_data);
+    .tx_valid, .tx_ready, .tx_data, .tx_idle);
 
   // crossings
   logic     creq_valid, creq_ready;
@@ -439,7 +440,7 @@ module bridge
 
   // output multiplexer
   typedef enum logic [2:0] {
-    M_IDLE, M_RESPONSE, M_LOCAL, M_RB_HEADER, M_RB_BODY, M_FRAME
+    M_IDLE, M_RESPONSE, M_LOCAL, M_RB_HEADER, M_RB_BODY, M_FRAME, M_FRAME_TAIL
   } mux_state_e;
 
   mux_state_e  mstate;
@@ -490,8 +491,16 @@ module bridge
   // unexpected reply words are dropped while no readback is outstanding
   assign rbk_ready = (mstate == M_RB_BODY) ? (tx_ready && !rb_lost) : !rb_busy;
   // Between packets an empty frame FIFO with pkt_ready high asks the frame
-  // store for the next frame.
-  assign pkt_ready = (mstate == M_FRAME) ? (tx_ready && !frame_lost) : (mstate == M_IDLE) && !pkt_valid;
+  // store for the next frame. The last word of a frame packet is copied to
+  // the pin engine but taken from the FIFO only once it has left the pins,
+  // because that take releases the frame's buffer in the store.
+  always_comb
+    unique case (mstate)
+      M_FRAME:      pkt_ready = tx_ready && !frame_lost && !pkt_last;
+      M_FRAME_TAIL: pkt_ready = tx_idle;
+      M_IDLE:       pkt_ready = !pkt_valid;
+      default:      pkt_ready = 1'b0;
+    endcase
 
   wire tx_take = tx_valid && tx_ready;
 
@@ -538,9 +547,12 @@ module bridge
           end
         M_FRAME:
           if (frame_lost ? (tx_take && frame_left == 20'd1) : (tx_take && pkt_last))
-            mstate <= M_IDLE;
+            mstate <= frame_lost ? M_IDLE : M_FRAME_TAIL;
           else if (frame_lost && !frame_sent)
             mstate <= M_IDLE;
+        // a frame store reset empties the FIFO, and the packet was sent whole
+        M_FRAME_TAIL:
+          if (tx_idle || !pkt_valid) mstate <= M_IDLE;
         default: mstate <= M_IDLE;
       endcase
     end

@@ -27,7 +27,8 @@ module bridge_phy #(
 
   input  logic        tx_valid,
   output logic        tx_ready,
-  input  logic [31:0] tx_data
+  input  logic [31:0] tx_data,
+  output logic        tx_idle      // every word handed over has left the pins
 );
 
   // Pin groups of the pin and bank plan: data 10:0 and the strobes on the
@@ -268,6 +269,10 @@ module bridge_phy #(
   assign next_load = tx_valid && !next_valid;
 
   wire have_word = (count != 0) || next_valid;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) tx_idle <= 1'b0;
+    else     tx_idle <= !have_word && !next_load;
 
   // receive FIFO
   localparam int RX_DEPTH = 16;

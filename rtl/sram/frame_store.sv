@@ -221,6 +221,8 @@ module frame_store
   logic [7:0]  read_word_before_last;
   logic        word_at_end, line_at_end, pkt_at_last;
   logic        read_done_issued;
+  logic        packet_sent;        // the bridge took the packet's last word
+  logic        tail_taken;
   logic [8:0]  pkt_inflight;
   logic [19:0] packet_length;
   logic        bridge_wants;
@@ -354,8 +356,8 @@ module frame_store
                    || (acq_valid && acq_word.kind != ACQ_IQ && acq_word.kind != ACQ_PIXEL
                        && !(acq_word.kind == ACQ_UNFREEZE && rb_active));
     drained         = rmw_empty_next && !write_granted && write_drain <= 3'd1;
-    read_end_want   = reader == R_DATA && !bridge_in_reset
-                   && (read_done_issued || (grant_pkt && pkt_at_last));
+    // rule 15: the buffer is released once the bridge holds the last word
+    read_end_want   = reader == R_DATA && !bridge_in_reset && tail_taken;
     read_start_want = reader == R_IDLE && full_exists && bridge_wants && !bridge_in_reset && pkt_empty;
     readback_want   = !rb_active && rb_request_valid && rbk_room_status && !bridge_in_reset;
     decide_free     = !decision_any && !marker_hold;
@@ -620,13 +622,20 @@ module frame_store
         if (grant_releases) state[!grant_buffer] <= FREE;
       end
 
-      // packet header done, or aborted by a bridge reset
+      // Packet header done, or aborted by a bridge reset. Before its last
+      // read the frame cannot have reached the bridge and is FULL again at
+      // once. After it, the report of the last word may still be crossing,
+      // so the buffer stays READING until the reset has ended.
       if (header_push && header_index == 3'd7) reader <= R_DATA;
-      if (bridge_in_reset && (reader == R_HEADER || reader == R_DATA)) begin
+      if (bridge_in_reset && (reader == R_HEADER || reader == R_DATA) && !decide_read_end) begin
         reader <= R_ABORT;
-        state[read_buffer] <= FULL;
+        if (!read_done_issued) state[read_buffer] <= FULL;
       end
-      if (reader == R_ABORT && pkt_inflight == '0 && !bridge_in_reset) reader <= R_IDLE;
+      if (reader == R_ABORT && pkt_inflight == '0 && !bridge_in_reset) begin
+        reader <= R_IDLE;
+        if (read_done_issued && state[read_buffer] == READING)
+          state[read_buffer] <= tail_taken ? FREE : FULL;
+      end
     end
 
   // frame parameters, from the start word
@@ -756,6 +765,7 @@ module frame_store
       read_line        <= '0;
       read_word        <= '0;
       read_done_issued <= 1'b0;
+      tail_taken       <= 1'b0;
       pkt_inflight     <= '0;
       tokens           <= '0;
       tokens_low_ok    <= 1'b0;
@@ -766,7 +776,9 @@ module frame_store
         read_line        <= '0;
         read_word        <= '0;
         read_done_issued <= 1'b0;
+        tail_taken       <= 1'b0;
       end
+      if (packet_sent) tail_taken <= 1'b1;
       if (header_push) header_index <= header_index + 1'b1;
       if (grant_pkt) begin
         if (pkt_at_last) read_done_issued <= 1'b1;
@@ -901,6 +913,26 @@ module frame_store
     else            bridge_idle <= pkt_ready && !pkt_valid;
 
   cdc_sync u_wants (.clk(clk_sram), .rst(rst_store), .d(bridge_idle), .q(bridge_wants));
+
+  // Last word of a frame packet taken by the bridge, as a toggle. It is
+  // cleared by the store's reset only, so a report made just before a bridge
+  // reset still arrives.
+  logic store_in_reset_bridge;
+  logic sent_toggle, sent_sync, sent_seen;
+
+  reset_sync u_store_rst (.clk(clk_bridge), .arst(rst_store), .rst(store_in_reset_bridge));
+
+  always_ff @(posedge clk_bridge or posedge store_in_reset_bridge)
+    if (store_in_reset_bridge)                 sent_toggle <= 1'b0;
+    else if (pkt_valid && pkt_ready && pkt_last) sent_toggle <= !sent_toggle;
+
+  cdc_sync u_sent (.clk(clk_sram), .rst(rst_store), .d(sent_toggle), .q(sent_sync));
+
+  always_ff @(posedge clk_sram or posedge rst_store)
+    if (rst_store) sent_seen <= 1'b0;
+    else           sent_seen <= sent_sync;
+
+  assign packet_sent = sent_sync != sent_seen;
 
   logic pkt_rd_valid;
   logic [32:0] pkt_rd_data;

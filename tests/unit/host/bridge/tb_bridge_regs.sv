@@ -865,13 +865,14 @@ module tb_bridge_regs;
       write_expect("CONTROL scan", REG_CONTROL, 1, ST_DONE, 1);
       write_expect("SPI transaction", REG_SPI_COMMAND, 32'h0100_1234, ST_DONE, 32'h0100_1234);
       for (int i = 0; i < 30; i++) u_host.send_reg_read(REG_LAG_D);
-      fork begin
-        #(2000000 + 700000 * trial);
-        kick_ctrl = 1;
-        #(150000);
-        kick_ctrl = 0;
-      end join_none
+      // the reset starts after a few answers, so it lands among the reads
+      // however long the frame packets between them take
       for (int i = 0; i < 30; i++) begin
+        if (i == 8 + 6 * trial) fork begin
+          kick_ctrl = 1;
+          #(150000);
+          kick_ctrl = 0;
+        end join_none
         u_host.get_response(status, value);
         if (status != 0 || !(value == 100 || value == 512) || (after > 0 && value == 100)) wrong++;
         if (value == 512) after++;

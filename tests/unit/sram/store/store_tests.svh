@@ -739,7 +739,11 @@ task automatic run_bridge_reset(input bit tail);
   reader_mode = 1;
   reader_gap = 7;
   @(posedge pkt_valid);
-  bridge_cycles(tail ? 300 : 3000);
+  if (tail) begin
+    // every SRAM read of the packet commanded, the reader still behind
+    while (bridge_reads < transmits * samples / 4) @(posedge clk_bridge);
+    bridge_cycles(20);
+  end else bridge_cycles(3000);
   ok("packet in progress", in_packet);
   if (tail) eq("frame read from the SRAM", bridge_reads, transmits * samples / 4);
   else ok("frame still being read from the SRAM", bridge_reads < transmits * samples / 4);
@@ -765,5 +769,41 @@ task automatic run_bridge_reset(input bit tail);
         if (p[8 + l * (samples / 16) + w] != word[31:0]) bad++;
       end
     eq("packet equals the buffer", bad, 0);
+  end
+  if (tail) run_bridge_reset_sent();
+endtask
+
+// clk_bridge reset just after the bridge took a packet's last word, swept over
+// the crossing of that report: the frame was delivered, so its buffer is FREE
+// and nothing is offered again
+
+task automatic run_bridge_reset_sent();
+  int delays [12] = '{100, 1100, 2100, 3100, 4100, 5100, 7100, 9100, 12000, 16000, 25000, 40000};
+  int b;
+  reader_gap = 0;
+  foreach (delays[i]) begin
+    int count_before = packet_count;
+    int number = frame_count + 1;
+    string tag = $sformatf("reset %0d ps after the last word", delays[i]);
+    drive_queue.push_back(word_start(1, transmits, samples, 16));
+    drive_queue.push_back(word_marker(ACQ_FRAME_DONE));
+    sram_cycles(50);
+    b = buffer_of(number);
+    ok({tag, ": buffer of the frame"}, b >= 0);
+    reader_mode = 1;
+    @(posedge clk_bridge iff (pkt_valid && pkt_ready && pkt_last));
+    #(delays[i]);
+    kick_bridge = 1;
+    bridge_cycles(4);
+    kick_bridge = 0;
+    @(negedge rst_bridge);
+    sram_cycles(20);
+    eq({tag, ": packet delivered"}, packet_count, count_before + 1);
+    if (b >= 0) eq({tag, ": buffer FREE"}, state_of(b), FREE);
+    reader_mode = 1;
+    sram_cycles(2000);
+    reader_mode = 0;
+    eq({tag, ": no packet offered again"}, packet_count, count_before + 1);
+    eq({tag, ": nothing dropped"}, dropped_count, 0);
   end
 endtask
