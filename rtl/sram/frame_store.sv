@@ -416,8 +416,8 @@ module frame_store
       write_drain <= '0;
     end else begin
       cmd_valid <= grant_wb || grant_acq || grant_pkt || grant_rbk;
-      // command register, three controller stages to DQ
-      if (write_granted)          write_drain <= 3'd4;
+      // command register, four controller stages to DQ
+      if (write_granted)          write_drain <= 3'd5;
       else if (write_drain != '0) write_drain <= write_drain - 1'b1;
     end
 

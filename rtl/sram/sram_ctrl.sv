@@ -1,9 +1,10 @@
 // Controller for the 1M x 36 pipelined no-bus-latency SRAM. It takes one
-// command a cycle, registers address and controls in the I/O registers on
-// clk_sram, sends write data two cycles later from I/O registers on
-// clk_sram_cap, and returns read data with its tag READ_LATENCY cycles after
-// the command. A reset request deselects the SRAM for two cycles before the
-// frame store is reset, and the pin registers are never reset.
+// command a cycle, passes address and controls through one fabric stage into
+// the I/O registers on clk_sram, sends write data two cycles after the
+// address from I/O registers on clk_sram_cap, and returns read data with its
+// tag READ_LATENCY cycles after the command. A reset request deselects the
+// SRAM for two cycles before the frame store is reset, and neither the pin
+// registers nor the stage before them are ever reset.
 module sram_ctrl #(
   parameter int TAG_W = 2,
   parameter bit PADS  = 1'b1    // ECP5 I/O register primitives, 0 for out-of-context runs
@@ -33,50 +34,59 @@ module sram_ctrl #(
   input  logic [35:0]      sram_dq_i
 );
 
-  // Command to read data valid, in clk_sram cycles. Address pins at c+1, SRAM
-  // output register at its edge c+2, capture on clk_sram_cap after c+4,
-  // moved to clk_sram at c+5.
-  localparam int READ_LATENCY = 5;
+  // Command to read data valid, in clk_sram cycles. Address stage at c+1,
+  // address pins at c+2, SRAM output register at its edge c+3, capture on
+  // clk_sram_cap after c+5, moved to clk_sram at c+6.
+  localparam int READ_LATENCY = 6;
 
   // reset request
   logic       reset_request;
-  logic [1:0] request_seen;
+  logic [2:0] request_seen;
 
   cdc_sync u_request (.clk(clk_sram), .rst(1'b0), .d(rst_sram), .q(reset_request));
 
   // The store reset follows two deselected edges and needs no asynchronous
   // assertion, because every pin register ignores it.
   always_ff @(posedge clk_sram) begin
-    request_seen <= {request_seen[0], reset_request};
-    rst_store    <= request_seen[1];
+    request_seen <= {request_seen[1:0], reset_request};
+    rst_store    <= request_seen[2];
   end
 
   logic accept;
-  assign accept = cmd_valid && !reset_request && request_seen == 2'b00 && !rst_store;
+  assign accept = cmd_valid && !reset_request && request_seen == 3'b000 && !rst_store;
 
-  // command stage, into the address and control I/O registers
-  logic        ce_n_d;
-  logic        we_n_d;
+  // Address and control stage. The address bits on bank 8 sit a die height
+  // away from the store, so every address and control bit takes one fabric
+  // register on its way to the pin, and the write data and read tags are one
+  // cycle longer to match. The stage starts deselected from configuration.
+  /* verilator lint_off PROCASSINIT */
+  logic        ce_n_d = 1'b1;
+  logic        we_n_d = 1'b1;
+  /* verilator lint_on PROCASSINIT */
   logic [19:0] addr_d;
 
-  assign ce_n_d = !accept;
-  assign we_n_d = !(accept && cmd_write);
-  assign addr_d = cmd_addr;
+  always_ff @(posedge clk_sram) begin
+    ce_n_d <= !accept;
+    we_n_d <= !(accept && cmd_write);
+    addr_d <= cmd_addr;
+  end
 
   // write data pipeline, no reset, so a write in flight is completed
-  logic        write_1;
-  logic [35:0] wdata_1, wdata_2, wdata_neg;
-  logic [35:0] write_2, release_neg;
+  logic        write_1, write_2;
+  logic [35:0] wdata_1, wdata_2, wdata_3, wdata_neg;
+  logic [35:0] write_3, release_neg;
 
   always_ff @(posedge clk_sram) begin
     write_1 <= accept && cmd_write;
+    write_2 <= write_1;
     wdata_1 <= cmd_wdata;
     wdata_2 <= wdata_1;
+    wdata_3 <= wdata_2;
   end
 
   // clk_sram_cap follows clk_sram by 0.47 ns, so the data crosses on the
   // falling edge to leave half a cycle each way.
-  always_ff @(negedge clk_sram) wdata_neg <= wdata_2;
+  always_ff @(negedge clk_sram) wdata_neg <= wdata_3;
 
   // Two bus-release registers per DQ pin, kept apart from each other so that
   // both can sit beside the pad: a single register fanning out to all 36
@@ -85,10 +95,10 @@ module sram_ctrl #(
   // route either. The long route is taken in the full cycle before.
   for (genvar i = 0; i < 36; i++) begin : g_release
     (* keep *)
-    always_ff @(posedge clk_sram) write_2[i] <= write_1;
+    always_ff @(posedge clk_sram) write_3[i] <= write_2;
 
     (* keep *)
-    always_ff @(negedge clk_sram) release_neg[i] <= !write_2[i];
+    always_ff @(negedge clk_sram) release_neg[i] <= !write_3[i];
   end
 
   // read tags

@@ -492,9 +492,9 @@ task automatic run_reset_drain(input bit timing);
     // the reset sequence of the frame store chapter, from the first edge with rst_sram
     eq("resets seen", store_reset_edges.size(), trial + 1);
     foreach (store_reset_edges[i]) begin
-      eq($sformatf("reset %0d: rst_store high from edge 4", i), store_reset_edges[i], 5);
-      ok($sformatf("reset %0d: deselected at edges 2 and 3", i),
-         deselect_3.size() > i && deselect_3[i] == 1 && deselect_4[i] == 1);
+      eq($sformatf("reset %0d: rst_store high from edge 5", i), store_reset_edges[i], 6);
+      ok($sformatf("reset %0d: deselected at edges 3 and 4", i),
+         deselect_first.size() > i && deselect_first[i] == 1 && deselect_second[i] == 1);
     end
     return;
   end

@@ -407,18 +407,18 @@ module tb_store;
   logic rst_store_seen = 0;
   longint request_edge = -1;
   longint store_reset_edges [$];
-  int deselect_3 [$];
-  int deselect_4 [$];
+  int deselect_first [$];
+  int deselect_second [$];
   logic rst_sram_seen = 0;
   always @(posedge clk_sram) begin
     rst_sram_seen <= rst_sram;
     if (rst_sram && !rst_sram_seen && !rst_store) begin
       request_edge = step;
-      deselect_3.push_back(0);
-      deselect_4.push_back(0);
+      deselect_first.push_back(0);
+      deselect_second.push_back(0);
     end
-    if (request_edge >= 0 && sram_ce_n && step - request_edge == 3) deselect_3[deselect_3.size() - 1] = 1;
-    if (request_edge >= 0 && sram_ce_n && step - request_edge == 4) deselect_4[deselect_4.size() - 1] = 1;
+    if (request_edge >= 0 && sram_ce_n && step - request_edge == 4) deselect_first[deselect_first.size() - 1] = 1;
+    if (request_edge >= 0 && sram_ce_n && step - request_edge == 5) deselect_second[deselect_second.size() - 1] = 1;
     if (rst_store && !rst_store_seen && request_edge >= 0) store_reset_edges.push_back(step - request_edge);
     if ($test$plusargs("trace_reset") && (rst_sram || rst_store || kick_sram))
       $display("%0t kick %b rst_sram %b rst_store %b ce_n %b we_n %b a %05h cmd_valid %b", $time, kick_sram,
