@@ -12,7 +12,7 @@ module frame_store
   parameter int RBK_DEPTH_LOG2 = 9,
   // bridge read cap: BRIDGE_TOKENS_IN per cycle, BRIDGE_TOKENS_READ per word
   parameter int BRIDGE_TOKENS_IN   = 3,
-  parameter int BRIDGE_TOKENS_READ = 20,
+  parameter int BRIDGE_TOKENS_READ = 25,
   parameter int BRIDGE_BURST       = 16
 ) (
   input  logic        clk_sram,
@@ -290,8 +290,8 @@ module frame_store
   localparam int TOKEN_MAX = BRIDGE_TOKENS_READ * BRIDGE_BURST;
   localparam int TOKEN_W   = $clog2(TOKEN_MAX + BRIDGE_TOKENS_IN + 1);
   logic [TOKEN_W-1:0] tokens, tokens_next;
-  logic               tokens_low_ok, tokens_high_ok;
-  logic               token_ok_next;
+  logic               tokens_low_ok, tokens_high_ok, tokens_full_ok;
+  logic               token_ok_next, bucket_full_next;
 
   always_comb
     if (grant_pkt)
@@ -304,17 +304,25 @@ module frame_store
   // tokens >= BRIDGE_TOKENS_READ in the next cycle, from flags of this one
   assign token_ok_next = grant_pkt ? tokens_high_ok : tokens_low_ok;
 
+  // A full bucket is one that no longer grows, above TOKEN_MAX - IN. It
+  // is next cycle's exactly when this one holds TOKENS_FULL and no read
+  // is granted, because a granted read costs more than one step of growth.
+  localparam int TOKENS_FULL = TOKEN_MAX - 2 * BRIDGE_TOKENS_IN + 1;
+  assign bucket_full_next = !grant_pkt && tokens_full_ok;
+
   // The flags' next values compare the current count, not tokens_next: the
   // next count reaches X exactly when this one reaches X + READ - IN after
   // a grant, or X - IN otherwise, the cap included.
   localparam int TOKENS_LOW  = BRIDGE_TOKENS_READ - BRIDGE_TOKENS_IN;
   localparam int TOKENS_HIGH = 2 * BRIDGE_TOKENS_READ - BRIDGE_TOKENS_IN;
-  logic tokens_low_next, tokens_high_next;
+  logic tokens_low_next, tokens_high_next, tokens_full_next;
 
   assign tokens_low_next  = grant_pkt ? 32'(tokens) >= TOKENS_LOW + TOKENS_LOW
                                       : 32'(tokens) >= TOKENS_LOW - BRIDGE_TOKENS_IN;
   assign tokens_high_next = grant_pkt ? 32'(tokens) >= TOKENS_HIGH + TOKENS_LOW
                                       : 32'(tokens) >= TOKENS_HIGH - BRIDGE_TOKENS_IN;
+  assign tokens_full_next = grant_pkt ? 32'(tokens) >= TOKENS_FULL + TOKENS_LOW
+                                           : 32'(tokens) >= TOKENS_FULL - BRIDGE_TOKENS_IN;
 
   // ---------------------------------------------------------------------
   // grant and decision logic
@@ -326,16 +334,18 @@ module frame_store
   // right after another one (rule 13), and no acquisition word is granted
   // right after a marker, whose update it must see (rule 14).
   logic write_ok;
-  logic write_granted;
+  logic write_granted, read_granted;
   logic [2:0] write_drain;
   logic full_exists;
   logic wb_want, acq_want, drop_want, pkt_want, rbk_want;
+  logic wb_go, acq_go, pkt_go, rbk_go;
   logic marker_ready, marker_hold, drained;
   logic read_end_want, read_start_want, readback_want;
   logic decide_free;
 
   assign write_ok      = writing && !frozen;
   assign write_granted = grant_wb || (grant_acq && head_iq);
+  assign read_granted  = grant_pkt || grant_rbk || (grant_acq && head_pixel);
   assign full_exists   = state[0] == FULL || state[1] == FULL;
 
   always_comb begin
@@ -361,6 +371,17 @@ module frame_store
     read_start_want = reader == R_IDLE && full_exists && bridge_wants && !bridge_in_reset && pkt_empty;
     readback_want   = !rb_active && rb_request_valid && rbk_room_status && !bridge_in_reset;
     decide_free     = !decision_any && !marker_hold;
+
+    // Bus turnaround: a read never follows a write in the next cycle, nor a
+    // write a read, because the SRAM's tCHZ and tCLZ would overlap our own
+    // drive. Each direction keeps the bus while it has work, so the fixed
+    // priority applies only after an idle cycle. The bridge starts a run of
+    // its own only with a full bucket, and otherwise joins a read run, so
+    // its reads add few turnarounds.
+    wb_go  = wb_want && !read_granted;
+    acq_go = acq_want && (next_iq ? !read_granted : !write_granted);
+    pkt_go = pkt_want && !write_granted && (read_granted || bucket_full_next);
+    rbk_go = rbk_want && !write_granted;
   end
 
   always_ff @(posedge clk_sram or posedge rst_store)
@@ -375,11 +396,11 @@ module frame_store
       decide_read_start <= 1'b0;
       decide_readback   <= 1'b0;
     end else begin
-      grant_wb          <= wb_want;
-      grant_acq         <= !wb_want && acq_want;
-      grant_pkt         <= !wb_want && !acq_want && pkt_want;
+      grant_wb          <= wb_go;
+      grant_acq         <= !wb_go && acq_go;
+      grant_pkt         <= !wb_go && !acq_go && pkt_go;
       // a readback runs only while frozen, when no data word is granted
-      grant_rbk         <= !wb_want && !pkt_want && rbk_want;
+      grant_rbk         <= !wb_go && !pkt_go && rbk_go;
       grant_drop        <= drop_want;
       decide_marker     <= !decision_any && marker_ready && drained;
       decide_read_end   <= decide_free && read_end_want;
@@ -770,6 +791,7 @@ module frame_store
       tokens           <= '0;
       tokens_low_ok    <= 1'b0;
       tokens_high_ok   <= 1'b0;
+      tokens_full_ok   <= 1'b0;
     end else begin
       if (decide_read_start) begin
         header_index     <= '0;
@@ -795,6 +817,7 @@ module frame_store
       tokens         <= tokens_next;
       tokens_low_ok  <= tokens_low_next;
       tokens_high_ok <= tokens_high_next;
+      tokens_full_ok <= tokens_full_next;
     end
 
   // ---------------------------------------------------------------------

@@ -5,6 +5,8 @@ FPGA figures come from the Trellis speed-grade data at run time; board, part and
 tree figures are the assumed ones listed in ASSUMED. Prints one table per interface and
 fails if a margin the plan relies on is negative. With --search it scans the PLL B
 phase grid for the forward and capture phases with the largest smallest margin.
+--turnaround sets the deselected cycles between a read and a write in either order
+(the controller's 1; 0 shows the overlap that it removes).
 """
 
 import argparse
@@ -87,7 +89,7 @@ def fpga(speed):
     return f
 
 
-def sram(f, fwd, cap, a=ASSUMED):
+def sram(f, fwd, cap, a=ASSUMED, turnaround=1):
     """Margins of the SRAM interface, times from the clk_sram edge at the I/O cells."""
     s, sb = a["skew_top"], a["skew_edges"]
     out_min = f["oreg"][0] + f["obuf33"][0] + a["flight_min"]
@@ -110,13 +112,17 @@ def sram(f, fwd, cap, a=ASSUMED):
     capture = 2 * PERIOD_SRAM + cap
     rows.append(("read capture setup", capture - s - valid_from - f["ireg"][0]))
     rows.append(("read capture hold", valid_to - (capture + s) - f["ireg"][1]))
-    # bus turnaround: negative is an overlap of the two drivers at the SRAM pins
+    # Bus turnaround: negative is an overlap of the two drivers at the SRAM pins.
+    # A read's data leave the bus tCHZ after the forwarded edge that ends them,
+    # and a write one cycle later drives from the next capture edge; each
+    # deselected cycle between them moves the second command a period later.
+    gap = turnaround * PERIOD_SRAM
     fpga_on = PERIOD_SRAM + cap + f["tsreg"][0] + f["tbuf33"][0] + a["flight_min"] - s
     sram_off = clk_max + s + a["sram_tchz"]
-    rows.append(("read to write, SRAM off before FPGA on", fpga_on - sram_off))
     fpga_off = PERIOD_SRAM + cap + f["tsreg"][1] + f["tbuf33"][1] + a["flight_max"] + s
     sram_on = clk_min - s + a["sram_tclz"]
-    rows.append(("write to read, FPGA off before SRAM on", sram_on - fpga_off))
+    rows.append(("read to write, SRAM off before FPGA on", fpga_on + gap - sram_off))
+    rows.append(("write to read, FPGA off before SRAM on", sram_on + gap - fpga_off))
     return rows
 
 
@@ -180,7 +186,7 @@ def search(f8, f7):
         for j in range(0, 48):
             fwd, cap = i * STEP, j * STEP
             m = [r[1] for f in (f8, f7) for r in sram(f, fwd, cap)[:8]]
-            ta = [r[1] for f in (f8, f7) for r in sram(f, fwd, cap)[8:]]
+            ta = [r[1] for f in (f8, f7) for r in sram(f, fwd, cap, turnaround=0)[8:]]
             # every margin at least 0.3 ns, then the smaller of the two bus overlaps
             score = (min(min(m), 0.3), min(ta), min(m))
             if best is None or score > best[0]:
@@ -193,6 +199,7 @@ def main():
     ap.add_argument("--search", action="store_true")
     ap.add_argument("--fwd", type=float, default=PHASE_FWD, help="forward phase, ns after clk_sram")
     ap.add_argument("--cap", type=float, default=PHASE_CAP, help="capture phase, ns after clk_sram")
+    ap.add_argument("--turnaround", type=int, default=1, help="deselected cycles at a change of bus direction")
     args = ap.parse_args()
     f8, f7 = fpga(8), fpga(7)
 
@@ -203,8 +210,9 @@ def main():
         return 0
 
     failures = []
-    for title, fn in (("SRAM, forward %.3f ns, capture %.3f ns" % (args.fwd, args.cap),
-                       lambda f: sram(f, args.fwd, args.cap)),
+    for title, fn in (("SRAM, forward %.3f ns, capture %.3f ns, %d turnaround cycle(s)"
+                       % (args.fwd, args.cap, args.turnaround),
+                       lambda f: sram(f, args.fwd, args.cap, turnaround=args.turnaround)),
                       ("Bridge, PLL C in zero-delay mode", bridge),
                       ("Converter lanes, 480 Mb/s", lvds),
                       ("Line and frame sync in clk_link", sync)):
@@ -212,8 +220,8 @@ def main():
         rows = [(a[0], a[1], b[1]) for a, b in zip(r8, r7)]
         print(table(title, rows))
         for name, m8, m7 in rows:
-            # bus overlaps are an open item of the plan; the other two show why training and PLL C exist
-            known = name.startswith(("write to read", "read to write", "eye if", "without PLL C"))
+            # these two show why training and PLL C exist
+            known = name.startswith(("eye if", "without PLL C"))
             if min(m8, m7) < 0 and not known:
                 failures.append(f"{title}: {name} {min(m8, m7):.2f} ns")
     for f in failures:

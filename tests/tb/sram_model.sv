@@ -2,7 +2,10 @@
 // 1M x 36 pipelined no-bus-latency synchronous SRAM with the interface budget's delays.
 // The command sampled at edge n owns the data bus between edges n+1 and n+2:
 // a write is sampled at edge n+2, a read is driven tCO after edge n+1 and held
-// tDOH after edge n+2. Byte writes, ADV/LD, OE and mode are strapped.
+// tDOH after edge n+2. Byte writes, ADV/LD, OE and mode are strapped. A read
+// and a write on adjacent edges are an error, because the budget needs one
+// deselected cycle at each change of bus direction. The model also measures
+// the load of each receive window, which it finds from the I/Q capture writes.
 module sram_model #(
   parameter int unsigned SEED = 1,
 
@@ -19,7 +22,11 @@ module sram_model #(
   parameter int T_FPGA_SETUP = 1290,  // DQ input register, at the pad
   parameter int T_FPGA_HOLD  = 300,
 
-  parameter bit VERBOSE = 0
+  parameter bit VERBOSE = 0,
+
+  // receive windows: I/Q writes of one transmit, at most WINDOW_GAP edges apart
+  parameter int WINDOW_GAP       = 64,
+  parameter int WINDOW_MIN_EDGES = 256
 ) (
   input  wire        clk,
   input  wire        ce_n,
@@ -107,6 +114,64 @@ module sram_model #(
     end
   end
 
+  // Window load. busy counts every read and write edge and one turnaround
+  // edge at each change of direction. A window runs from the first to the
+  // last I/Q write of one transmit (address bits 17:12) in one I/Q buffer,
+  // and windows shorter than WINDOW_MIN_EDGES are not counted.
+  longint edges = 0;
+  longint busy = 0;
+  longint turnarounds = 0;
+  longint last_command_edge = -1;
+  bit     last_command_read = 0;
+  bit     window_open = 0;
+  logic [7:0] window_id;
+  longint window_first, window_last, window_busy_before, window_busy_last;
+  int     windows = 0;
+  real    window_worst = 0.0;
+  longint window_worst_edge = 0;
+  longint span_first = -1, span_last = -1, span_busy_before = 0, span_busy_last = 0;
+
+  function automatic void close_window();
+    longint length = window_last - window_first + 1;
+    window_open = 0;
+    if (length < WINDOW_MIN_EDGES) return;
+    windows++;
+    if (real'(window_busy_last - window_busy_before) / real'(length) > window_worst) begin
+      window_worst = real'(window_busy_last - window_busy_before) / real'(length);
+      window_worst_edge = window_first;
+    end
+    if (span_first < 0) begin
+      span_first = window_first;
+      span_busy_before = window_busy_before;
+    end
+    span_last = window_last;
+    span_busy_last = window_busy_last;
+  endfunction
+
+  // A window opens with the busy count before its first write, so the
+  // turnaround ahead of that write stays outside.
+  function automatic void iq_write(input logic [19:0] a, input longint busy_before);
+    logic [7:0] id = {a[19:18], a[17:12]};
+    if (window_open && id != window_id) close_window();
+    if (!window_open) begin
+      window_open = 1;
+      window_id = id;
+      window_first = edges;
+      window_busy_before = busy_before;
+    end
+    window_last = edges;
+    window_busy_last = busy;
+  endfunction
+
+  // worst and average load in percent, and the number of windows counted
+  function automatic int window_load(output real worst, output real average);
+    if (window_open) close_window();
+    worst = 100.0 * window_worst;
+    average = span_last > span_first ? 100.0 * real'(span_busy_last - span_busy_before)
+                                       / real'(span_last - span_first + 1) : 0.0;
+    return windows;
+  endfunction
+
   // pipeline
   logic        stage1_read, stage1_write, stage2_read, stage2_write;
   logic [19:0] stage1_addr, stage2_addr;
@@ -190,6 +255,25 @@ module sram_model #(
       join_none
     end
 
+    // bus turnaround and window load
+    if (selected) begin
+      automatic bit read_now = we_n_at === 1'b1;
+      automatic bit turn = last_command_edge >= 0 && last_command_read != read_now;
+      automatic longint busy_before = busy;
+      if (turn && last_command_edge == edges - 1) begin
+        errors++;
+        if (read_now) $display("sram_model: %0t ps read on the edge after a write, no turnaround cycle", $time);
+        else          $display("sram_model: %0t ps write on the edge after a read, no turnaround cycle", $time);
+      end
+      if (turn) turnarounds++;
+      busy = busy + 1 + longint'(turn);
+      last_command_edge = edges;
+      last_command_read = read_now;
+      if (!read_now && (addr_at[19:18] == 2'b01 || addr_at[19:18] == 2'b10)) iq_write(addr_at, busy_before);
+    end
+    if (window_open && edges - window_last > WINDOW_GAP) close_window();
+    edges++;
+
     // advance
     stage2_read  = stage1_read;
     stage2_write = stage1_write;
@@ -197,6 +281,17 @@ module sram_model #(
     stage1_read  = selected && we_n_at === 1'b1;
     stage1_write = selected && we_n_at === 1'b0;
     stage1_addr  = addr_at;
+  end
+
+  final begin
+    real worst, average;
+    if (window_load(worst, average) == 0)
+      $display("sram window load: no receive window seen");
+    else begin
+      $display("sram window load: worst %0.1f%% average %0.1f%%", worst, average);
+      $display("sram model: %0d receive windows, %0d turnaround edges, worst window from edge %0d",
+               windows, turnarounds, window_worst_edge);
+    end
   end
 
   // back-door access for testbenches

@@ -504,15 +504,20 @@ task automatic run_reset_drain(input bit timing);
 endtask
 
 // ---------------------------------------------------------------------
-// bridge read cap (design review finding 10): a whole frame at full size
+// bridge read cap (design review finding 10): a whole frame at full size,
+// then the SRAM load of two receive windows at the product rate while the
+// bridge reads at its cap
 
 task automatic run_bridge_cap();
   time span;
   longint first_step, last_step;
   int worst = 0;
   int words;
-  real rate, frame_ms;
+  real rate, frame_ms, cap;
   localparam int WINDOW = 2000;
+  int tokens_in = u_store.BRIDGE_TOKENS_IN;
+  int tokens_read = u_store.BRIDGE_TOKENS_READ;
+  cap = 133.333 * tokens_in / tokens_read;
   direct = 1;
   // a quarter of the product frame unless +full, which reads the whole 65,536 words
   transmits = $test$plusargs("full") ? 64 : 16;
@@ -539,15 +544,16 @@ task automatic run_bridge_cap();
   frame_ms = 65544.0 / rate / 1.0e3;
   $display("cap: %0d words in %0d ns, %0.3f M words/s, a product frame of 65,544 words in %0.3f ms",
            words, span / 1000, rate, frame_ms);
-  ok($sformatf("product frame read in about 3.3 ms (%0.3f ms)", frame_ms), frame_ms <= 3.3 && frame_ms >= 3.2);
+  ok($sformatf("product frame read at the cap (%0.3f ms, %0.3f ms at %0.2f M words/s)", frame_ms,
+               65.544 / cap, cap), frame_ms <= 65.544 / cap * 1.01 && frame_ms >= 65.544 / cap);
   first_step = bridge_read_steps[0];
   last_step = bridge_read_steps[bridge_read_steps.size() - 1];
-  // 3 tokens a cycle, 20 a word: at most 0.15 words a cycle after a burst of 16
-  ok($sformatf("long-term read rate at most 20 M words/s (%0d reads in %0d cycles)", bridge_reads,
+  // IN tokens a cycle, READ a word: at most IN / READ words a cycle after a burst
+  ok($sformatf("long-term read rate at most the cap (%0d reads in %0d cycles)", bridge_reads,
                last_step - first_step + 1),
-     longint'(bridge_reads - 16) * 20 <= (last_step - first_step + 1) * 3);
-  ok("long-term read rate at least 19.8 M words/s",
-     longint'(bridge_reads) * 20 * 1000 >= (last_step - first_step + 1) * 3 * 990);
+     longint'(bridge_reads - 16) * tokens_read <= (last_step - first_step + 1) * tokens_in);
+  ok("long-term read rate at least 99% of the cap",
+     longint'(bridge_reads) * tokens_read * 1000 >= (last_step - first_step + 1) * tokens_in * 990);
   for (int i = 0, j = 0; i < bridge_read_steps.size(); i++) begin
     while (bridge_read_steps[i] - bridge_read_steps[j] >= WINDOW) j++;
     if (i - j + 1 > worst) worst = i - j + 1;
@@ -555,7 +561,39 @@ task automatic run_bridge_cap();
   $display("cap: at most %0d reads in any %0d cycles (%0.2f M words/s, %0.1f%% of the SRAM)", worst, WINDOW,
            real'(worst) * 133.333 / WINDOW, real'(worst) * 100.0 / WINDOW);
   ok($sformatf("reads in any %0d cycles within the cap plus one burst (%0d)", WINDOW, worst),
-     worst <= WINDOW * 3 / 20 + 16);
+     worst <= WINDOW * tokens_in / tokens_read + 16);
+  run_window_load();
+endtask
+
+// A FULL frame of two full-length lines is read during the next frame, whose
+// two lines arrive at the product rate of 125 us a transmit. The bridge reads
+// at its cap through the whole first receive window.
+task automatic run_window_load();
+  int windows;
+  real worst, average;
+  int reads_before;
+  transmits = 2;
+  samples = 4096;
+  drive_queue.push_back(word_start(1, transmits, samples, 16));
+  drive_queue.push_back(word_marker(ACQ_FRAME_DONE));
+  sram_cycles(50);
+  eq("window load: frame to read complete", frame_count, 2);
+  direct = 0;
+  configure();
+  cfg.scan_enable = 1;
+  line_period = 5000;
+  dp_slots(10);
+  reads_before = bridge_reads;
+  reader_mode = 1;
+  whole_frame();
+  reader_mode = 0;
+  eq("window load: frames complete", frame_count, 3);
+  eq("window load: packet read during the frame", packet_count, 2);
+  eq("window load: SRAM reads of the packet", bridge_reads - reads_before, transmits * samples / 4);
+  windows = u_sram.window_load(worst, average);
+  $display("window load: %0d windows, worst %0.2f%%, average %0.2f%%", windows, worst, average);
+  eq("window load: receive windows measured", windows, transmits);
+  ok($sformatf("window load: worst receive window under 70%% (%0.2f%%)", worst), worst < 70.0);
 endtask
 
 // ---------------------------------------------------------------------
