@@ -220,7 +220,11 @@ module bridge
   end
 
   wire        beam_ok   = (load_select[3:0] < 4'd4) || (load_select[3:0] == TBL_ALL_BEAMS);
-  wire [14:0] load_n    = 15'(plength - 20'd2);
+  // the word count is registered, since plength settles at the header
+  logic [14:0] load_n;
+
+  always_ff @(posedge clk_bridge) load_n <= 15'(plength - 20'd2);
+
   wire [32:0] load_end = 33'(load_start) + 33'(load_n);
 
   // readback range check on the count word
@@ -451,9 +455,19 @@ module bridge
   logic        frame_sent;
   logic        frame_lost;
 
-  wire [7:0] local_status = (rq_head.kind == Q_READBACK) ? ST_NOT_FROZEN : rq_head.status;
-  wire rb_status_ok = (rbk_data[7:0] == ST_DONE);
-  wire [19:0] rb_length = rb_status_ok ? 20'(1 + 2 * rq_head.data[17:0]) : 20'd1;
+  // The reply head and the readback length are registered while idle, so
+  // every word sent comes from a register, not from the queue's LUT RAM or
+  // the readback FIFO. The head does not change before its reply ends.
+  reply_t      head_q;
+  logic [19:0] rb_length;
+
+  always_ff @(posedge clk_bridge)
+    if (mstate == M_IDLE) begin
+      head_q    <= rq_head;
+      rb_length <= (rbk_data[7:0] == ST_DONE) ? 20'(1 + 2 * rq_head.data[17:0]) : 20'd1;
+    end
+
+  wire [7:0] local_status = (head_q.kind == Q_READBACK) ? ST_NOT_FROZEN : head_q.status;
 
   always_comb begin
     tx_valid = 1'b0;
@@ -463,8 +477,8 @@ module bridge
         tx_valid = 1'b1;
         unique case (mword)
           2'd0:    tx_data = {SYNC_IMAGE, PKT_RESPONSE, 20'd2};
-          2'd1:    tx_data = {rq_head.status, rq_head.kind_type, 4'h0, rq_head.addr};
-          default: tx_data = rq_head.data;
+          2'd1:    tx_data = {head_q.status, head_q.kind_type, 4'h0, head_q.addr};
+          default: tx_data = head_q.data;
         endcase
       end
       M_LOCAL: begin
@@ -584,7 +598,7 @@ module bridge
       rb_lost <= 1'b0;
     end else begin
       if (rbq_valid && rbq_ready) rb_busy <= 1'b1;
-      else if (rb_done || (rq_pop && mstate == M_LOCAL && rq_head.kind == Q_READBACK))
+      else if (rb_done || (rq_pop && mstate == M_LOCAL && head_q.kind == Q_READBACK))
         rb_busy <= 1'b0;
 
       if (sram_in_reset && rb_busy) rb_lost <= 1'b1;

@@ -246,7 +246,7 @@ module frame_store
   // output FIFOs, write side
 
   logic        pkt_push, pkt_push_q, pkt_push_q2;
-  logic        header_push, data_push;
+  logic        header_push, header_push_q, data_push;
   logic [32:0] pkt_push_word, pkt_push_word_q;
   logic [PKT_DEPTH_LOG2:0] pkt_level;
   logic        rbk_push, rbk_push_q, rbk_push_q2;
@@ -264,6 +264,7 @@ module frame_store
 
   always_ff @(posedge clk_sram or posedge rst_store)
     if (rst_store) begin
+      header_push_q   <= 1'b0;
       pkt_push_q      <= 1'b0;
       pkt_push_q2     <= 1'b0;
       rbk_push_q      <= 1'b0;
@@ -273,12 +274,14 @@ module frame_store
       rbk_room_status <= 1'b0;
       rbk_room_point  <= 1'b0;
     end else begin
+      header_push_q   <= header_push;
       pkt_push_q      <= pkt_push;
       pkt_push_q2     <= pkt_push_q;
       rbk_push_q      <= rbk_push;
       rbk_push_q2     <= rbk_push_q;
       pkt_room        <= 32'(pkt_level) + 32'(pkt_inflight) < (1 << PKT_DEPTH_LOG2) - PKT_MARGIN;
-      pkt_empty       <= pkt_level == '0 && pkt_inflight == '0 && !pkt_push && !pkt_push_q && !pkt_push_q2;
+      pkt_empty       <= pkt_level == '0 && pkt_inflight == '0 && !header_push && !pkt_push && !pkt_push_q
+                         && !pkt_push_q2;
       rbk_room_status <= 32'(rbk_level) < (1 << RBK_DEPTH_LOG2) - RBK_STATUS_MARGIN
                       && rbk_inflight == '0 && !rbk_push && !rbk_push_q && !rbk_push_q2;
       rbk_room_point  <= 32'(rbk_level) + 2 * 32'(rbk_inflight) < (1 << RBK_DEPTH_LOG2) - RBK_MARGIN;
@@ -744,26 +747,28 @@ module frame_store
 
   assign header_push = reader == R_HEADER && length_step == 3'd7;
   assign data_push   = rd_valid && (rd_tag == TAG_PKT || rd_tag == TAG_PKT_LAST) && reader != R_ABORT;
-  assign pkt_push    = header_push || data_push;
+  assign pkt_push    = header_push_q || data_push;
 
-  always_comb begin
-    pkt_push_word = '0;
-    // a packet starts on an empty FIFO, so the eight header words always fit
-    if (header_push) begin
-      case (header_index)
-        3'd0: pkt_push_word = {1'b0, 8'hA5, 4'h1, packet_length};
-        3'd1: pkt_push_word = {1'b0, number[read_buffer]};
-        3'd2: pkt_push_word = {1'b0, dropped_count};
-        3'd3: pkt_push_word = {1'b0, 28'h0, header_blanked[read_buffer]};
-        3'd4: pkt_push_word = {1'b0, header_errors[read_buffer]};
-        3'd5: pkt_push_word = {1'b0, 12'h0, pkt_transmits, pkt_samples};
-        3'd6: pkt_push_word = {1'b0, 23'h0, header_first[read_buffer], 3'b000, header_weight[read_buffer]};
-        default: pkt_push_word = '0;
-      endcase
-    end else begin
-      pkt_push_word = {rd_tag == TAG_PKT_LAST, rd_data[31:0]};
-    end
-  end
+  // Header words are chosen a cycle before their push, so the push word is
+  // only a two-way choice. A packet starts on an empty FIFO, so the eight
+  // header words always fit, and its first data word returns well after them.
+  logic [31:0] header_word, header_word_q;
+
+  always_comb
+    case (header_index)
+      3'd0:    header_word = {8'hA5, 4'h1, packet_length};
+      3'd1:    header_word = number[read_buffer];
+      3'd2:    header_word = dropped_count;
+      3'd3:    header_word = {28'h0, header_blanked[read_buffer]};
+      3'd4:    header_word = header_errors[read_buffer];
+      3'd5:    header_word = {12'h0, pkt_transmits, pkt_samples};
+      3'd6:    header_word = {23'h0, header_first[read_buffer], 3'b000, header_weight[read_buffer]};
+      default: header_word = '0;
+    endcase
+
+  always_ff @(posedge clk_sram) header_word_q <= header_word;
+
+  assign pkt_push_word = header_push_q ? {1'b0, header_word_q} : {rd_tag == TAG_PKT_LAST, rd_data[31:0]};
 
   // Read pointer with end flags kept one step ahead, so the last word of a
   // packet is known from registers in the cycle it is granted.
@@ -962,7 +967,7 @@ module frame_store
 
   // room comes from the levels, so the full flags are left open
   /* verilator lint_off PINCONNECTEMPTY */
-  store_fifo #(.WIDTH(33), .DEPTH_LOG2(PKT_DEPTH_LOG2)) u_pkt (
+  store_fifo #(.WIDTH(33), .DEPTH_LOG2(PKT_DEPTH_LOG2), .OUT_REG(1'b1)) u_pkt (
     .wr_clk(clk_sram), .wr_rst(rst_store), .wr_en(pkt_push_q), .wr_data(pkt_push_word_q),
     .wr_full(), .wr_level(pkt_level),
     .rd_clk(clk_bridge), .rd_rst(rst_bridge), .rd_en(pkt_ready),
@@ -975,7 +980,7 @@ module frame_store
   logic rbk_rd_valid;
   logic [32:0] rbk_rd_data;
 
-  store_fifo #(.WIDTH(33), .DEPTH_LOG2(RBK_DEPTH_LOG2)) u_rbk (
+  store_fifo #(.WIDTH(33), .DEPTH_LOG2(RBK_DEPTH_LOG2), .OUT_REG(1'b1)) u_rbk (
     .wr_clk(clk_sram), .wr_rst(rst_store), .wr_en(rbk_push_q), .wr_data(rbk_push_word_q),
     .wr_full(), .wr_level(rbk_level),
     .rd_clk(clk_bridge), .rd_rst(rst_bridge), .rd_en(rbk_ready),

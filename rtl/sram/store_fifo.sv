@@ -2,10 +2,13 @@
 // pointer decoded and the write level computed in registers, so the Gray
 // decode and the subtraction behind the pointer synchronizer end in
 // flip-flops instead of the write enable of the RAM. The level misses the
-// last cycle's write, so full is reported one word early.
+// last cycle's write, so full is reported one word early. With OUT_REG the
+// RAM's read register is followed by an output register, so a reader on the
+// far side of the die sees no block RAM clock-to-out.
 module store_fifo #(
   parameter int WIDTH      = 36,
-  parameter int DEPTH_LOG2 = 9
+  parameter int DEPTH_LOG2 = 9,
+  parameter bit OUT_REG    = 1'b0
 ) (
   input  logic                wr_clk,
   input  logic                wr_rst,
@@ -76,29 +79,48 @@ module store_fifo #(
     end
 
   // storage
-  logic fetch;
+  logic             fetch;
+  logic [WIDTH-1:0] ram_data;
 
   sdp_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_ram (
     .wr_clk(wr_clk), .wr_en(wr_accept), .wr_addr(wr_ptr[DEPTH_LOG2-1:0]), .wr_data(wr_data),
-    .rd_clk(rd_clk), .rd_en(fetch), .rd_addr(rd_ptr[DEPTH_LOG2-1:0]), .rd_data(rd_data));
+    .rd_clk(rd_clk), .rd_en(fetch), .rd_addr(rd_ptr[DEPTH_LOG2-1:0]), .rd_data(ram_data));
 
   // read side
+  logic ram_valid;
+  logic ram_taken;
+
   cdc_sync #(.WIDTH(DEPTH_LOG2+1)) u_wr_gray (
     .clk(rd_clk), .rst(rd_side_rst), .d(wr_gray), .q(wr_gray_sync));
 
-  assign fetch = !rd_side_rst && (rd_gray != wr_gray_sync) && (!rd_valid || rd_en);
+  assign fetch = !rd_side_rst && (rd_gray != wr_gray_sync) && (!ram_valid || ram_taken);
 
   always_ff @(posedge rd_clk or posedge rd_side_rst)
     if (rd_side_rst) begin
-      rd_ptr   <= '0;
-      rd_gray  <= '0;
-      rd_valid <= 1'b0;
+      rd_ptr    <= '0;
+      rd_gray   <= '0;
+      ram_valid <= 1'b0;
     end else begin
       if (fetch) begin
         rd_ptr  <= rd_ptr + 1'b1;
         rd_gray <= bin2gray(rd_ptr + 1'b1);
       end
-      rd_valid <= fetch || (rd_valid && !rd_en);
+      ram_valid <= fetch || (ram_valid && !ram_taken);
     end
+
+  if (OUT_REG) begin : g_out
+    assign ram_taken = ram_valid && (!rd_valid || rd_en);
+
+    always_ff @(posedge rd_clk or posedge rd_side_rst)
+      if (rd_side_rst) rd_valid <= 1'b0;
+      else             rd_valid <= ram_taken || (rd_valid && !rd_en);
+
+    always_ff @(posedge rd_clk)
+      if (ram_taken) rd_data <= ram_data;
+  end else begin : g_ram
+    assign ram_taken = rd_en;
+    assign rd_valid  = ram_valid;
+    assign rd_data   = ram_data;
+  end
 
 endmodule
