@@ -657,8 +657,8 @@ module frame_store
       end
       if (reader == R_ABORT && pkt_inflight == '0 && !bridge_in_reset) begin
         reader <= R_IDLE;
-        if (read_done_issued && state[read_buffer] == READING)
-          state[read_buffer] <= tail_taken ? FREE : FULL;
+        if (read_done_issued && state[read_buffer] == READING && tail_taken)  state[read_buffer] <= FREE;
+        if (read_done_issued && state[read_buffer] == READING && !tail_taken) state[read_buffer] <= FULL;
       end
     end
 
