@@ -591,9 +591,12 @@ task automatic run_window_load();
   eq("window load: packet read during the frame", packet_count, 2);
   eq("window load: SRAM reads of the packet", bridge_reads - reads_before, transmits * samples / 4);
   windows = u_sram.window_load(worst, average);
-  $display("window load: %0d windows, worst %0.2f%%, average %0.2f%%", windows, worst, average);
+  $display("window load: %0d windows, worst %0.2f%%, average %0.2f%%, acquisition FIFO level at most %0d",
+           windows, worst, average, acq_level_max);
   eq("window load: receive windows measured", windows, transmits);
   ok($sformatf("window load: worst receive window under 70%% (%0.2f%%)", worst), worst < 70.0);
+  ok($sformatf("window load: acquisition FIFO level within its bound of 18 (%0d)", acq_level_max),
+     acq_level_max <= 18);
 endtask
 
 // ---------------------------------------------------------------------

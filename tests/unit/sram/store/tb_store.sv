@@ -432,6 +432,10 @@ module tb_store;
     if (rst_store && !rst_store_seen && ce_hist[1:0] != 2'b11) reset_early++;
   end
 
+  // highest write-side level of the acquisition FIFO
+  int acq_level_max = 0;
+  always @(posedge clk_dp) if (!rst_dp && int'(u_acq.wr_level) > acq_level_max) acq_level_max = int'(u_acq.wr_level);
+
   // the store takes no acquisition word while it is in reset
   int acq_in_reset = 0;
   always @(posedge clk_sram) if (rst_store && acq_valid && acq_ready && !direct) acq_in_reset++;
