@@ -116,10 +116,15 @@ The SRAM address bits 19:16 share the flash data pins. During configuration
 the FPGA leaves them floating and the SRAM is deselected (the board pulls
 ``sram_ce_n`` high), so the flash sees no load it can notice. ``SYSCONFIG
 MASTER_SPI_PORT=DISABLE`` releases those pins to the design after
-configuration. Bank 8 is a die width away from the SRAM logic at the top. In
+configuration. Bank 8 is a die height away from the SRAM logic at the top. In
 the proof run a direct path from a top register to a bank 8 pin register took
-8.4 ns, so these bits need one register stage on the way, placed near the
-bottom edge, with the other address bits delayed to match.
+8.4 ns, so these bits need one register stage on the way. The SRAM controller
+passes every address and control bit through one fabric register before its
+I/O register, and delays the write data and the read tags by one cycle to
+match (frame store chapter). The stage is not tied to a region, so nextpnr
+places each of its registers between the store and the pad it feeds, and the
+two halves of the path are timed as ordinary ``clk_sram`` paths. The budget
+below starts at the I/O registers and is the same with or without the stage.
 
 The plan uses 194 pins, against the requirement's estimate of about 220 and
 the architecture's about 200. The difference from 220 is mainly the 19
@@ -137,7 +142,8 @@ Rules for the RTL
   cells.
 * An I/O cell has one clock for its input, output and tristate registers. The
   SRAM data pins therefore run entirely on ``clk_sram_cap``.
-* Bank 8 pins take a pipeline stage, as above.
+* Bank 8 pins take a pipeline stage, as above. The SRAM address and controls
+  all take it.
 * The instance order of the link receivers keeps A before B and C before D.
 
 Interface budgets
@@ -207,8 +213,8 @@ write data setup                              1.68        1.55
 write data hold                               1.67        1.48
 read capture setup                            1.35        0.84
 read capture hold                             1.75        1.97
-read to write, SRAM off before FPGA on       -1.29       -1.47
-write to read, FPGA off before SRAM on       -2.92       -3.09
+read to write, SRAM off before FPGA on        6.21        6.03
+write to read, FPGA off before SRAM on        4.58        4.41
 ======================================  ==========  ==========
 
 These are the defaults of ``clock_reset`` (``SRAM_FWD_CPHASE`` 9,
@@ -218,14 +224,22 @@ bits and the speed 7 figures would bring the smallest margins down to
 0.19 ns (address hold of bits 19:16) and 0.21 ns (read capture setup). The
 5.0 ns phase keeps at least 0.81 ns at both grades.
 
-The two last rows are negative at any phase. The FPGA drives a write for a
+The two last rows are the bus turnaround. The FPGA drives a write for a
 whole cycle plus the spread of its tristate path, while the SRAM leaves a gap
-of one cycle less tCHZ plus tCLZ between its own read data. With the assumed
-tCHZ and tCLZ the drivers overlap for about 1.3 ns before and 3 ns after a
-write that sits between reads. Only one deselected cycle at each change of
-bus direction removes the overlap. Otherwise the chosen part's tCHZ and tCLZ
-and the DQ drive strength must be checked on the board. This stays an open
-item of the plan.
+of one cycle less tCHZ plus tCLZ between its own read data. With a read and
+a write in adjacent SRAM cycles the drivers would overlap at any phase, by
+1.29 ns before and 2.92 ns after a write that sits between reads (1.47 and
+3.09 ns at grade 7). The frame store therefore never puts a read and a write
+in adjacent cycles, and the deselected cycle between them moves the second
+driver one period (7.5 ns) later. For a write after a read the SRAM's drive
+ends at most tCHZ (3.5 ns) after the forwarded edge that ends its data, and
+ours starts at the capture edge that launches the write data, which the
+turnaround moves a period later, so the two are at least 6.21 ns apart. For a
+read after a write our drive ends at the capture edge after the write data,
+and the SRAM's starts tCLZ after the forwarded edge that samples the write
+data, again a period later, at least 4.58 ns after ours ends.
+``budget.py --turnaround 0`` shows the overlaps without the cycle and fails
+on them.
 
 Bridge at 100 MHz
 -----------------

@@ -64,19 +64,21 @@ the 53.3 ``clk_sram`` cycles in 400 ns. Only the averaging write-back ranks
 above the acquisition stream, and it is part of those 28 commands.
 
 The worst burst is all eight held words of one slot, which enter the FIFO in
-eight ``clk_dp`` cycles (66.7 ns at F = 3, 100 ns at F = 2). They need 16
-commands, 120 ns, and the next four I/Q words come 4 slots (100 ns) later and
-need 4 more. The write side sees reads four ``clk_dp`` cycles late (two
+eight ``clk_dp`` cycles (66.7 ns at F = 3, 100 ns at F = 2). The head can be
+held off longer than before by a read run (see the schedule below). The
+longest one is the four averaging reads of a pixel burst followed by a bridge
+run on a full bucket, 22 reads and a turnaround cycle, 172.5 ns. In that time
+at most the eight words of the burst and the next four I/Q words arrive, 12
+words. The write side sees reads four ``clk_dp`` cycles late (two
 synchronizer stages, the decoded read pointer and the level register), at
-most five words. The level it sees therefore peaks at the eight words of the
-burst plus five, 13, and returns to zero before the next pixel burst 400 ns
-later. A marker stalls the head for at most six cycles (the rule 11 drain
-and the cycle after the decision), which adds at most one word, since markers
-come only between lines. A frozen store drops data words without a command,
-so freeze adds nothing. We use 32 words, more than twice the bound, in
-distributed RAM, which keeps block RAM for the grade 7 build. Full is
-reported at 31 words. The smoke test reports a maximum level of 5 at its line
-rate.
+most five words, so the level it sees peaks at 17. Once the run ends the
+store serves those words in about 20 cycles and the level returns to zero
+well before the next pixel burst 400 ns later. A marker stalls the head for
+at most seven cycles (the rule 11 drain and the cycle after the decision),
+which adds at most one word, since markers come only between lines. A frozen
+store drops data words without a command, so freeze adds nothing. We keep 32
+words in distributed RAM, which keeps block RAM for the grade 7 build. Full
+is reported at 31 words, 13 above the bound of 18.
 
 Frame store schedule
 ^^^^^^^^^^^^^^^^^^^^
@@ -86,7 +88,9 @@ looks only at registers and at the grants of the current cycle, and it loads
 a one-hot grant register. The cycle that holds a grant forms the command and
 updates the counters of its stream from flip-flops. A stream whose own state
 changes with its grant (write-back queue, RMW slots, token bucket, packet
-end) predicts that change for the next grant. The slot goes to the first of:
+end) predicts that change for the next grant. The slot goes to the first of
+the streams below whose command has the bus direction allowed next (see the
+turnaround rule after the list):
 
 1. Averaging write-back. Each finished pixel word gives two writes, the
    average at ``l * 256 + w`` and the ping-pong buffer at the same offset.
@@ -95,13 +99,33 @@ end) predicts that change for the next grant. The slot goes to the first of:
    side queue. At most 8 pixel words are between their read and their second
    write (``RMW_SLOTS``), and a pixel word waits for a free slot. With all
    slots taken, a slot freed in a cycle is seen one cycle later.
-3. Bridge read, when the reader is in a packet, the token bucket holds 20
+3. Bridge read, when the reader is in a packet, the token bucket holds 25
    tokens and the packet FIFO has room. The bucket gains 3 tokens a cycle, up
-   to 320, so the long-term rate is 133.33 x 3 / 20 = 20.0 M words/s with
-   bursts of at most 16 words.
+   to 400, so the long-term rate is 133.33 x 3 / 25 = 16.0 M words/s with
+   bursts of at most 16 words and the tokens gained during them.
 4. I/Q readback, one read every other cycle at most, because each point
    becomes two bridge words. A readback runs only while frozen, when no data
    word is granted, so it is not held off by the acquisition head.
+
+A read and a write are never granted in adjacent cycles. After a write only
+a write or nothing may follow, and after a read only a read or nothing, so
+every change of bus direction leaves one deselected SRAM cycle (the
+turnaround, see the SRAM interface budget). The fixed order above therefore
+applies only after an idle cycle, and otherwise the direction in use keeps
+the bus while it has work: a write run goes on through the write-back queue
+and I/Q words, a read run through averaging reads and bridge reads. The
+bridge starts a run of its own only with a full bucket. Otherwise it reads
+only right behind another read, which in the receive window is the run of
+four averaging reads of every pixel burst. This keeps the turnarounds to two
+per 400 ns in the receive window (one into and one out of that run) instead
+of two per bridge read. For example, at every pixel burst the pins
+see four I/Q writes, a turnaround, the four averaging reads and about six
+bridge reads, a turnaround, then the eight write-back writes and the next
+I/Q words.
+
+A read run is bounded by the bucket (16 words and the tokens gained during
+the run) and the RMW slots, and a write run by the write-back queue and the
+words in the FIFO, so neither direction waits for long.
 
 The acquisition FIFO's output is taken into a head register. The grant for
 the next cycle is computed for the word that will be in the head then, which
@@ -109,7 +133,7 @@ is the head itself or the FIFO output behind it, so the stream still moves
 one word a cycle. Data words that arrive while no frame is being written, or
 while frozen, are dropped without a command. A marker takes no command. It is
 executed when no averaging word is in flight, the write-back queue is empty
-and the last write command has passed the DQ stage (four cycles), which meets
+and the last write command has passed the DQ stage (five cycles), which meets
 rules 11 and 12. No acquisition word is granted in the cycle after a marker,
 so the word behind a start sees the new write buffer (rule 14).
 
@@ -117,13 +141,17 @@ so the word behind a start sees the new write buffer (rule 14).
 Path                                            Latency
 ==============================================  =================================
 ``iq_valid`` to FIFO write enable                at least 2 ``clk_dp`` cycles
-FIFO output to command register                 2 ``clk_sram`` cycles
-command to ``rd_valid``                         5 (``READ_LATENCY``)
+FIFO output to command register                 2 ``clk_sram`` cycles, more at a turnaround
+command to ``rd_valid``                         6 (``READ_LATENCY``)
 average data to write-back queue                3
-write-back push to first write grant            1
-last write grant to marker decision             5
+write-back push to first write grant            1, more behind a read run
+last write grant to marker decision             6
 marker decision to next acquisition grant       2
 read data to packet or readback FIFO write      1 (registered push)
+header push decision to packet FIFO write       2
+last word taken to buffer FREE                  4 from the first ``clk_sram`` edge that
+                                                samples the toggle, more while another
+                                                decision holds the slot
 readback request to its decision                at least 4
 ==============================================  =================================
 
@@ -164,7 +192,8 @@ Event                                       Action in the store
 ``ACQ_FREEZE``                              rule 6: ``frozen`` set
 read request (bridge waiting, packet        rule 3: newest FULL becomes READING, an older
 FIFO empty)                                 FULL one is released and counted as dropped
-last bridge read commanded                  rules 4 and 15: READING becomes FREE
+bridge took the packet's last word          rules 4 and 15: READING becomes FREE
+bridge reset before that                    READING returns to FULL (see Reset)
 readback request                            rule 8: status 0 only while frozen with a
                                             complete I/Q frame, else 4
 ``ACQ_UNFREEZE``, frozen, no readback       rules 7 and 9: ``frozen`` clears and the
@@ -176,7 +205,7 @@ command slots: a marker first, then read end, read start and readback. A
 decision commits at the end of its cycle, while the next one is being
 computed, so no decision is granted in the cycle after another (rule 13) and
 the table changes at most every other cycle. A marker in the head register or
-at the FIFO output holds off the other decisions, which costs at most six
+at the FIFO output holds off the other decisions, which costs at most seven
 cycles. An unfreeze marker that waits for a running readback holds off
 nothing, and nothing follows it in the FIFO, because the sequencer starts
 again only when ``frozen`` has fallen. The readback status is registered in
@@ -208,6 +237,14 @@ buffer at ``l * 256 + w``. The averaging word is ``{first << 8 | w}`` with w
 from 1 to 16. The dropped count is the one at the start of the packet.
 ``pkt_last`` marks the last pixel word.
 
+The buffer stays READING until the bridge takes the word with ``pkt_last``
+from the packet FIFO. The bridge copies that word to its pin engine but takes
+it from the FIFO only when every word of the packet has left the pins, so a
+take means the host has the whole frame. The take toggles a register in
+``clk_bridge`` that only the store's own reset clears. The toggle crosses to
+``clk_sram`` through a two-flop synchronizer, and the store then decides the
+read end (rule 15).
+
 A readback packet body is one status word (``pkt_last`` set when no point
 follows) and two words a point, I then Q, each sign-extended from 18 bits.
 Status 0 is done, 2 is a range beyond the 256K-point buffer
@@ -228,7 +265,8 @@ Port                      Dir     Width  Meaning
 ``rd_valid/tag/data``     in      38     read data, in command order
 ``pkt_valid/data/last``   out     34     frame packets, ``clk_bridge``, show-ahead
 ``pkt_ready``             in      1      ``clk_bridge``, high with the FIFO empty asks for the
-                                         next frame
+                                         next frame, the take of the ``pkt_last`` word
+                                         ends the packet
 ``rbq_valid/ready``       in/out  2      readback request, ``clk_bridge``
 ``rbq_first/count``       in      36     first point ``l * 1,024 + m``, point count
 ``rbk_valid/data/last``   out     34     readback words, ``clk_bridge``
@@ -251,24 +289,28 @@ and gives
 SRAM controller
 ^^^^^^^^^^^^^^^
 
-A command presented in cycle c is in the address and control I/O registers
-from edge c + 1, which we call SRAM cycle n. The SRAM samples it on the
-forwarded edge n. For a write, the data passes a ``clk_sram`` register at
-n + 1, a falling-edge register and the DQ I/O register on ``clk_sram_cap``
-after edge n + 2, so the SRAM samples it on its edge n + 2. For a read, the
-SRAM drives the data tCO after its edge n + 1 until tDOH after edge n + 2,
-the DQ input register captures it on ``clk_sram_cap`` after edge n + 3, and a
-``clk_sram`` register takes it at n + 4. ``rd_valid`` is therefore high in
-cycle c + 5 (``READ_LATENCY``), with the command's tag. Reads and writes
-follow each other in any order without a turnaround cycle.
+A command presented in cycle c passes one fabric register at edge c + 1 and
+is in the address and control I/O registers from edge c + 2, which we call
+SRAM cycle n. The SRAM samples it on the forwarded edge n. The fabric stage
+is there for the address bits 19:16 on bank 8, a die height from the frame
+store (pin and bank plan), and every address and control bit takes it so
+that the command stays whole. For a write, the data passes ``clk_sram``
+registers up to n + 1, a falling-edge register and the DQ I/O register on
+``clk_sram_cap`` after edge n + 2, so the SRAM samples it on its edge n + 2.
+For a read, the SRAM drives the data tCO after its edge n + 1 until tDOH
+after edge n + 2, the DQ input register captures it on ``clk_sram_cap``
+after edge n + 3, and a ``clk_sram`` register takes it at n + 4. ``rd_valid``
+is therefore high in cycle c + 6 (``READ_LATENCY``), with the command's tag.
+The store never puts a read and a write in adjacent cycles, and the
+controller passes its idle cycles on as deselected ones.
 
 =============  ==========================  ==============================================
 Pin            Register                    Clock
 =============  ==========================  ==============================================
 ``sram_clk``   ``ODDRX1F``, D0 = 1         ``clk_sram_fwd``
-``sram_ce_n``  ``OFS1P3BX``                ``clk_sram``, set at configuration
-``sram_we_n``  ``OFS1P3BX``                ``clk_sram``, set at configuration
-``sram_a``     ``OFS1P3DX``                ``clk_sram``
+``sram_ce_n``  stage, ``OFS1P3BX``         ``clk_sram``, both set at configuration
+``sram_we_n``  stage, ``OFS1P3BX``         ``clk_sram``, both set at configuration
+``sram_a``     stage, ``OFS1P3DX``         ``clk_sram``
 ``sram_dq``    ``OFS1P3DX``, ``OFS1P3BX``  ``clk_sram_cap`` for data, tristate and
                tristate, ``IFS1P3DX``      capture, since one I/O cell has one clock
 =============  ==========================  ==============================================
@@ -286,30 +328,42 @@ out-of-context run. The top level connects ``sram_dq_o``, ``sram_dq_t`` and
 Reset
 """""
 
-No pin register is reset, and ``sram_ce_n`` and ``sram_we_n`` come up high
-from configuration (design review finding 7). The controller synchronizes
-``rst_sram`` to a request. From the cycle the request is seen, the controller
-accepts no command, so the SRAM is deselected from the next edge. Two cycles
-later ``rst_store`` rises and resets the frame store and its FIFOs. A write
+Neither a pin register nor the stage before it is reset, and ``sram_ce_n``
+and ``sram_we_n`` come up high from configuration in both (design review
+finding 7). The controller synchronizes ``rst_sram`` to a request. From the
+cycle the request is seen, the controller accepts no command, so the SRAM is
+deselected from the second edge after it. Two deselected edges later
+``rst_store`` rises and resets the frame store and its FIFOs. A write
 commanded before the request still gets its data at n + 2, because the data
-and enable pipeline has no reset. ``rst_store`` falls together with the
-deselect when ``rst_sram`` has been low for two cycles.
+and enable pipeline has no reset. ``rst_store`` falls, and commands are
+accepted again, three cycles after the synchronized request falls.
 
 ======  =============================================================
 Cycle   Event (``rst_sram`` asserted before edge 0)
 ======  =============================================================
 1       request seen after two synchronizer stages, no command accepted
-2       first deselected edge at the pins
-3       second deselected edge, the last write's data on DQ
-4       ``rst_store`` high, frame store and FIFOs in reset
+2       address stage deselected
+3       first deselected edge at the pins
+4       second deselected edge, the last write's data on DQ
+5       ``rst_store`` high, frame store and FIFOs in reset
 ======  =============================================================
 
 A reset of ``clk_sram`` alone loses the frame in progress and every frame and
 readback packet not yet in the bridge FIFOs. The store restarts with both
 buffers FREE, the first-frame flag set, frame count 0 and no complete I/Q
-frame. A reset of ``clk_bridge`` alone aborts the packet being read; its
+frame. A reset of ``clk_bridge`` alone aborts the packet being read, and its
 buffer returns to FULL and is offered again. A readback in progress is
 dropped.
+
+The bridge reset reaches the store at once, but the report of a last word
+taken just before it may still be in the synchronizer. Before the packet's
+last SRAM read is commanded no such report can exist, and the buffer is FULL
+again at once. After it the buffer stays READING until the reset has ended,
+by which time any report has arrived, and then becomes FREE if the last word
+was taken and FULL if not. A reset in the three or four bridge cycles between
+the last word leaving the pins and its take from the FIFO makes the frame
+FULL although the host has it, so the host receives that frame a second time
+with the same frame number.
 
 SRAM interface budget
 ^^^^^^^^^^^^^^^^^^^^^
@@ -342,34 +396,60 @@ FPGA input setup, hold at the pad  1.29, 0.3 ns    checked at the capture regist
 Board flight                       0.5, 0.2 ns     slow and fast corner
 =================================  ==============  ======================================
 
-Bus turnaround leaves no margin at any phase with the assumed tCHZ and tCLZ
-(3.5 and 1.5 ns). A write between two reads overlaps the SRAM's own drive,
-and one deselected cycle at each change of bus direction would be needed to
-remove the overlap. The controller has no such cycle, and the board must
-check the chosen part's tCHZ and tCLZ and the DQ drive strength, as the pin
-and bank plan records.
+With the assumed tCHZ and tCLZ (3.5 and 1.5 ns) a read and a write in
+adjacent SRAM cycles would overlap the SRAM's drive with ours, by 1.29 ns
+when the write follows the read and by 2.92 ns when the read follows the
+write (grade 8). No PLL B phase removes both. The store therefore leaves one
+deselected cycle at each change of bus direction, which turns the overlaps
+into margins of 6.21 ns and 4.58 ns at grade 8 (6.03 ns and 4.41 ns at grade
+7), as the pin and bank plan derives. The SRAM model reports a read and a
+write on adjacent edges as an error.
 
 Bandwidth
 ^^^^^^^^^
 
 The peak is 133.33 M words/s and the limit 70% (93.3 M words/s). The receive
-window (102.4 us of 125 us) is the busy case.
+window (102.4 us of 125 us) is the busy case. A turnaround cycle carries no
+data but the SRAM cannot be used in it, so we count it as load.
 
 ================================================  ===============  ======================
 Stream                                            Average words/s  Receive window words/s
 ================================================  ===============  ======================
 Averaging read, averaging write, ping-pong write  24.6 M           30.0 M
-Bridge read, capped by the token bucket           8.2 M (demand)   20.0 M (cap)
 I/Q capture                                       32.8 M           40.0 M
-Total                                             65.6 M (49.2%)   90.0 M (67.5%)
+Turnaround cycles, two per 400 ns                 4.1 M            5.0 M
+Bridge read, capped by the token bucket           8.2 M (demand)   16.0 M (cap)
+Total                                             69.7 M (52.3%)   91.0 M (68.3%)
 ================================================  ===============  ======================
 
 The receive-window figures follow from 4 beams x 10 M points/s (40.0 M I/Q
-words), 10 M pixel words/s times three accesses (30.0 M) and the cap. The
-averages scale those by 102.4/125 and use the frame rate for the bridge
-(65,536 words x 125). Readback runs only while frozen, when no acquisition
-stream runs. Markers take no command, and the packet header takes no SRAM
-cycle.
+words), 10 M pixel words/s times three accesses (30.0 M), one run of four
+averaging reads every 400 ns with a turnaround on each side of it, and the
+cap. The averages scale those by 102.4/125 and use the frame rate for the
+bridge (65,536 words x 125). Readback runs only while frozen, when no
+acquisition stream runs. Markers take no command, and the packet header takes
+no SRAM cycle.
+
+The cap follows from the window. Acquisition and its turnarounds take
+75.0 M words/s of the 93.3 M allowed, so the bridge may take at most 18.3 M,
+and only if all its reads join the averaging runs. We set 16.0 M, which
+still reads a 65,544-word frame packet in 4.1 ms, so a host pause of up to
+3.9 ms in an 8 ms frame costs no frame. A bridge run on a full bucket adds
+its own two turnarounds per 16 to 18 reads, at most 1.8 M words/s at the
+cap. That happens only when the averaging runs did not use the tokens, and
+then the bridge has read less in that window.
+
+The SRAM model measures the load. It counts every read and write edge and
+one turnaround edge at each change of direction, and finds each receive
+window from the I/Q capture writes of one transmit, from the first to the
+last (windows shorter than 256 edges are left out). At the end of a run it
+prints the worst window and the average from the first window's start to the
+last one's end as ``sram window load: worst X% average Y%``.
+``sram_bridge_cap`` acquires two full-length lines at the product rate while
+the bridge reads a frame at its cap through the first receive window, and
+measures 68.22% in that window (57.34% over both windows and the gap between
+them, ``runs/ooc-sram-5.md``). The figure of a full-size run comes from
+``make full-pause``.
 
 FIFO sizes
 ^^^^^^^^^^
@@ -377,9 +457,9 @@ FIFO sizes
 =============  =========  ======  =========================  ======================================
 FIFO           Width      Words   Memory                     Reason
 =============  =========  ======  =========================  ======================================
-acquisition    57         32      distributed RAM            bound of 13 words derived above
-frame packet   33         512     1 DP16KD                   one block RAM at this width, 25 us of
-                                                             frame stream at the 20 M cap
+acquisition    57         32      distributed RAM            bound of 18 words derived above
+frame packet   33         512     1 DP16KD                   one block RAM at this width, 32 us of
+                                                             frame stream at the 16 M cap
 readback       33         512     1 DP16KD                   one block RAM at this width
 side queue     48         8       distributed RAM            ``RMW_SLOTS``
 write-back     48         8       distributed RAM            ``RMW_SLOTS``
@@ -389,7 +469,11 @@ The three FIFOs are ``store_fifo``, which is ``dc_fifo`` with the read pointer
 decoded and the write level computed in registers, so the level is one cycle
 old and full is reported one word early. We need it because the level and
 full logic of ``dc_fifo`` ends in the RAM's write enable and limits
-``clk_sram`` to about 143 MHz. The reader starts a packet only on an empty
+``clk_sram`` to about 143 MHz. The packet and readback FIFOs also register
+the block RAM's output (``OUT_REG``), because their reader is the bridge at
+the top edge and the block RAM's own clock-to-out is 4.1 ns. A word then
+waits in the RAM register and the output register, two words outside the
+level. The reader starts a packet only on an empty
 packet FIFO, so the header always fits. Every push passes a register, room
 flags are registered, and grants are decided a cycle ahead, so a room flag
 misses the words of up to five cycles. The store keeps 8 words of margin in
@@ -407,16 +491,20 @@ runs are recorded in ``runs/ooc-sram-*.md``, and the last one gives:
 ==============  ===========  ===========
 Clock           Seed 1       Seed 2
 ==============  ===========  ===========
-``clk_sram``    190.69 MHz   196.62 MHz
-``clk_dp``      189.65 MHz   198.73 MHz
-``clk_bridge``  240.73 MHz   237.47 MHz
+``clk_sram``    202.35 MHz   207.51 MHz
+``clk_dp``      193.54 MHz   189.32 MHz
+``clk_bridge``  188.89 MHz   183.49 MHz
 ==============  ===========  ===========
 
-It takes 1,433 LUT4, 323 CCU2C, 77 TRELLIS_DPR16X4, 2,211 flip-flops, 2 DP16KD
+It takes 1,497 LUT4, 330 CCU2C, 77 TRELLIS_DPR16X4, 2,505 flip-flops, 2 DP16KD
 and no multiplier. The paths between ``clk_sram`` and ``clk_sram_cap`` are
 not checked against their relation, because nextpnr treats the two clocks as
-unrelated out of context. Their routed delays (at most 1.9 ns) fit the
-4.22 ns and 7.03 ns windows given above.
+unrelated out of context. Their routed delays (at most 1.57 ns) fit the
+4.22 ns and 7.03 ns windows given above. The block RAMs of the packet and
+readback FIFOs end in their own output registers (5.45 ns at worst), so the
+bridge reads registers, and the packet header path into the push register,
+which limited ``clk_sram`` in the whole design, is no longer among the worst
+paths.
 
 Verification
 ^^^^^^^^^^^^
@@ -450,9 +538,39 @@ checks setup and hold of every input against the assumed figures, samples
 write data two edges later, drives read data tCO after the next edge and
 holds it tDOH after the one after, drives an unknown value (random in
 Verilator) outside that window, and starts from random contents set by its
-seed.
+seed. It flags a read and a write on adjacent edges and measures the window
+load described under Bandwidth.
 
-Not yet covered by a test: resets of ``clk_sram`` and ``clk_bridge`` in
-mid-traffic, the bridge reset abort, frame cut, the ``PADS`` = 1 path, which
-needs simulation models of the ECP5 I/O registers, and a run in Icarus, which
-does not accept the SRAM model's automatic variables.
+The unit tests in ``tests/unit/sram/store`` run the same three units, or the
+store alone at its acquisition port, on the SRAM model, and check every pin
+command against the ownership table. They run in CI:
+
+===============================  ==============================================================
+Test                             What it checks
+===============================  ==============================================================
+``sram_own_*``                   the ten counterexample scenarios of the ownership chapter
+``sram_reset_drain``             a ``clk_sram`` reset at each phase of a write burst changes no
+                                 other SRAM word, and a start in the first cycle after it is taken
+``sram_reset_timing``            the reset sequence above, edge by edge
+``sram_bridge_cap``              a frame read at the cap, no more than the cap plus one burst
+                                 in any 2,000 cycles, and the worst receive window under 70%
+                                 with the FIFO level within its bound
+``sram_iq_kept``                 readback refused while not frozen, the last complete I/Q frame
+                                 kept over a frame cut at the freeze
+``sram_slow_reader``             whole frames dropped, never torn, with a slow reader
+``sram_reset_mid_traffic``       a ``clk_sram`` reset with a frame, a packet and a readback
+                                 request in flight
+``sram_bridge_reset``            a ``clk_bridge`` reset in the middle of a packet's SRAM reads
+``sram_bridge_reset_tail``       a ``clk_bridge`` reset after the last SRAM read of a packet
+                                 (FULL, offered again), then resets from 0.1 to 40 ns after the
+                                 last word was taken (FREE, not offered again)
+===============================  ==============================================================
+
+The tail test fails when the abort decides FULL at once instead of waiting for
+the end of the reset, and the model's turnaround check fails
+``sram_bridge_cap`` when the turnaround rule is taken out of the grant logic
+(``runs/ooc-sram-5.md``).
+
+Not yet covered by a test: the ``PADS`` = 1 path, which needs simulation
+models of the ECP5 I/O registers, and a run in Icarus, which does not accept
+the SRAM model's automatic variables.
