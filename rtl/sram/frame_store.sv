@@ -369,7 +369,7 @@ module frame_store
                    || (acq_valid && acq_word.kind != ACQ_IQ && acq_word.kind != ACQ_PIXEL
                        && !(acq_word.kind == ACQ_UNFREEZE && rb_active));
     drained         = rmw_empty_next && !write_granted && write_drain <= 3'd1;
-    // rule 15: the buffer is released once the bridge holds the last word
+    // rule 15: the buffer is released once the bridge has taken the last word
     read_end_want   = reader == R_DATA && !bridge_in_reset && tail_taken;
     read_start_want = reader == R_IDLE && full_exists && bridge_wants && !bridge_in_reset && pkt_empty;
     readback_want   = !rb_active && rb_request_valid && rbk_room_status && !bridge_in_reset;
