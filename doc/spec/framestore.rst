@@ -448,8 +448,9 @@ last one's end as ``sram window load: worst X% average Y%``.
 ``sram_bridge_cap`` acquires two full-length lines at the product rate while
 the bridge reads a frame at its cap through the first receive window, and
 measures 68.22% in that window (57.34% over both windows and the gap between
-them, ``runs/ooc-sram-5.md``). The figure of a full-size run comes from
-``make full-pause``.
+them). ``make full-pause`` (three product-size frames with a host pause)
+measured a worst window of 68.3% over 192 windows, and 50.2% from the first
+window to the last (``runs/ooc-sram-5.md``).
 
 FIFO sizes
 ^^^^^^^^^^

@@ -90,6 +90,25 @@ behind the token and ownership flags:
 
 ## Load and turnaround checks on this series
 
+`make full-pause` on commit 9c60b48 (three product-size frames at 125 us a
+transmit, averaging off, a 2 ms host pause when the first frame's read
+begins), Verilator 5.046, 1,682 s of wall time:
+
+    frame packet frame_00/packet.hex compared, 65544 words
+    frame packet frame_01/packet.hex compared, 65544 words
+    frame packet frame_02/packet.hex compared, 65544 words
+    sram writes 1179648 reads 393216, host errors 0, sram errors 0
+    TOP PASS: 196632 words compared
+    sram window load: worst 68.3% average 50.2%
+    sram model: 192 receive windows, 98507 turnaround edges, worst window from edge 1462598
+
+All three frames are bit-exact with no frame dropped, no read and write met
+on adjacent edges, and the worst of the 192 receive windows carried 68.3% of
+the SRAM's peak against the 70% limit and the 68.3% derived in the frame
+store chapter. The average runs from the first window to the last one, in
+which the bridge read two of the three frames, so it is below the 52.3% of a
+steady stream of frames.
+
 `sram_bridge_cap` on commit 28df699 (RTL of e1e256c) acquires two
 full-length lines at 125 us a transmit while the bridge reads a frame at the
 16 M words/s cap through the first receive window:
