@@ -438,7 +438,7 @@ Resources and timing
 ^^^^^^^^^^^^^^^^^^^^
 
 Out-of-context place and route at grade 8, from the run records: the bridge
-from ``runs/ooc-host-4.md``, the others from ``runs/ooc-host-5.md`` (commit
+from ``runs/ooc-host-6.md`` (commit cbbf99a), the others from ``runs/ooc-host-5.md`` (commit
 64a9bab, ``tests/unit/host/smoke/ooc.sh``). The bridge figures include its
 three handshake crossings and the pin engine, the register file figures its
 fourteen event crossings and three multi-bit crossings. LUT4 is nextpnr's
@@ -448,7 +448,7 @@ cells.
 ==================  ======  =====  =======  ======  ==================================
 Unit                LUT4    FF     DPR16X4  DP16KD  Fmax, seeds 1 and 2 (target)
 ==================  ======  =====  =======  ======  ==================================
-``bridge``          1,117   558    24       0       139.9, 134.2 MHz (133 MHz)
+``bridge``          831     900    24       0       153.6, 166.1 MHz (133 MHz)
 ``regs``            1,299   880    0        0       146.1, 154.4 MHz (67 MHz)
 ``sequencer``       186     152    0        0       211.5, 218.3 MHz (160 MHz)
 ``table_loader``    227     134    20       0       154.1 MHz ``clk_bridge``, 253.0 MHz

@@ -60,12 +60,13 @@ module bridge
   logic [31:0] rx_data;
   logic        tx_valid, tx_ready;
   logic [31:0] tx_data;
+  logic        tx_idle;
 
   bridge_phy #(.BURST(BURST)) u_phy (
     .clk(clk_bridge), .rst(rst_bridge),
     .usb_data, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .rx_valid, .rx_ready, .rx_data,
-    .tx_valid, .tx_ready, .tx_data);
+    .tx_valid, .tx_ready, .tx_data, .tx_idle);
 
   // crossings
   logic     creq_valid, creq_ready;
@@ -219,7 +220,11 @@ module bridge
   end
 
   wire        beam_ok   = (load_select[3:0] < 4'd4) || (load_select[3:0] == TBL_ALL_BEAMS);
-  wire [14:0] load_n    = 15'(plength - 20'd2);
+  // the word count is registered, since plength settles at the header
+  logic [14:0] load_n;
+
+  always_ff @(posedge clk_bridge) load_n <= 15'(plength - 20'd2);
+
   wire [32:0] load_end = 33'(load_start) + 33'(load_n);
 
   // readback range check on the count word
@@ -439,7 +444,7 @@ module bridge
 
   // output multiplexer
   typedef enum logic [2:0] {
-    M_IDLE, M_RESPONSE, M_LOCAL, M_RB_HEADER, M_RB_BODY, M_FRAME
+    M_IDLE, M_RESPONSE, M_LOCAL, M_RB_HEADER, M_RB_BODY, M_FRAME, M_FRAME_TAIL
   } mux_state_e;
 
   mux_state_e  mstate;
@@ -450,9 +455,19 @@ module bridge
   logic        frame_sent;
   logic        frame_lost;
 
-  wire [7:0] local_status = (rq_head.kind == Q_READBACK) ? ST_NOT_FROZEN : rq_head.status;
-  wire rb_status_ok = (rbk_data[7:0] == ST_DONE);
-  wire [19:0] rb_length = rb_status_ok ? 20'(1 + 2 * rq_head.data[17:0]) : 20'd1;
+  // The reply head and the readback length are registered while idle, so
+  // every word sent comes from a register, not from the queue's LUT RAM or
+  // the readback FIFO. The head does not change before its reply ends.
+  reply_t      head_q;
+  logic [19:0] rb_length;
+
+  always_ff @(posedge clk_bridge)
+    if (mstate == M_IDLE) begin
+      head_q    <= rq_head;
+      rb_length <= (rbk_data[7:0] == ST_DONE) ? 20'(1 + 2 * rq_head.data[17:0]) : 20'd1;
+    end
+
+  wire [7:0] local_status = (head_q.kind == Q_READBACK) ? ST_NOT_FROZEN : head_q.status;
 
   always_comb begin
     tx_valid = 1'b0;
@@ -462,8 +477,8 @@ module bridge
         tx_valid = 1'b1;
         unique case (mword)
           2'd0:    tx_data = {SYNC_IMAGE, PKT_RESPONSE, 20'd2};
-          2'd1:    tx_data = {rq_head.status, rq_head.kind_type, 4'h0, rq_head.addr};
-          default: tx_data = rq_head.data;
+          2'd1:    tx_data = {head_q.status, head_q.kind_type, 4'h0, head_q.addr};
+          default: tx_data = head_q.data;
         endcase
       end
       M_LOCAL: begin
@@ -490,8 +505,16 @@ module bridge
   // unexpected reply words are dropped while no readback is outstanding
   assign rbk_ready = (mstate == M_RB_BODY) ? (tx_ready && !rb_lost) : !rb_busy;
   // Between packets an empty frame FIFO with pkt_ready high asks the frame
-  // store for the next frame.
-  assign pkt_ready = (mstate == M_FRAME) ? (tx_ready && !frame_lost) : (mstate == M_IDLE) && !pkt_valid;
+  // store for the next frame. The last word of a frame packet is copied to
+  // the pin engine but taken from the FIFO only once it has left the pins,
+  // because that take releases the frame's buffer in the store.
+  always_comb
+    unique case (mstate)
+      M_FRAME:      pkt_ready = tx_ready && !frame_lost && !pkt_last;
+      M_FRAME_TAIL: pkt_ready = tx_idle;
+      M_IDLE:       pkt_ready = !pkt_valid;
+      default:      pkt_ready = 1'b0;
+    endcase
 
   wire tx_take = tx_valid && tx_ready;
 
@@ -538,9 +561,12 @@ module bridge
           end
         M_FRAME:
           if (frame_lost ? (tx_take && frame_left == 20'd1) : (tx_take && pkt_last))
-            mstate <= M_IDLE;
+            mstate <= frame_lost ? M_IDLE : M_FRAME_TAIL;
           else if (frame_lost && !frame_sent)
             mstate <= M_IDLE;
+        // a frame store reset empties the FIFO, and the packet was sent whole
+        M_FRAME_TAIL:
+          if (tx_idle || !pkt_valid) mstate <= M_IDLE;
         default: mstate <= M_IDLE;
       endcase
     end
@@ -572,7 +598,7 @@ module bridge
       rb_lost <= 1'b0;
     end else begin
       if (rbq_valid && rbq_ready) rb_busy <= 1'b1;
-      else if (rb_done || (rq_pop && mstate == M_LOCAL && rq_head.kind == Q_READBACK))
+      else if (rb_done || (rq_pop && mstate == M_LOCAL && head_q.kind == Q_READBACK))
         rb_busy <= 1'b0;
 
       if (sram_in_reset && rb_busy) rb_lost <= 1'b1;

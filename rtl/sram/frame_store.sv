@@ -12,7 +12,7 @@ module frame_store
   parameter int RBK_DEPTH_LOG2 = 9,
   // bridge read cap: BRIDGE_TOKENS_IN per cycle, BRIDGE_TOKENS_READ per word
   parameter int BRIDGE_TOKENS_IN   = 3,
-  parameter int BRIDGE_TOKENS_READ = 20,
+  parameter int BRIDGE_TOKENS_READ = 25,
   parameter int BRIDGE_BURST       = 16
 ) (
   input  logic        clk_sram,
@@ -221,6 +221,8 @@ module frame_store
   logic [7:0]  read_word_before_last;
   logic        word_at_end, line_at_end, pkt_at_last;
   logic        read_done_issued;
+  logic        packet_sent;        // the bridge took the packet's last word
+  logic        tail_taken;
   logic [8:0]  pkt_inflight;
   logic [19:0] packet_length;
   logic        bridge_wants;
@@ -244,7 +246,7 @@ module frame_store
   // output FIFOs, write side
 
   logic        pkt_push, pkt_push_q, pkt_push_q2;
-  logic        header_push, data_push;
+  logic        header_push, header_push_q, data_push;
   logic [32:0] pkt_push_word, pkt_push_word_q;
   logic [PKT_DEPTH_LOG2:0] pkt_level;
   logic        rbk_push, rbk_push_q, rbk_push_q2;
@@ -262,6 +264,7 @@ module frame_store
 
   always_ff @(posedge clk_sram or posedge rst_store)
     if (rst_store) begin
+      header_push_q   <= 1'b0;
       pkt_push_q      <= 1'b0;
       pkt_push_q2     <= 1'b0;
       rbk_push_q      <= 1'b0;
@@ -271,12 +274,14 @@ module frame_store
       rbk_room_status <= 1'b0;
       rbk_room_point  <= 1'b0;
     end else begin
+      header_push_q   <= header_push;
       pkt_push_q      <= pkt_push;
       pkt_push_q2     <= pkt_push_q;
       rbk_push_q      <= rbk_push;
       rbk_push_q2     <= rbk_push_q;
       pkt_room        <= 32'(pkt_level) + 32'(pkt_inflight) < (1 << PKT_DEPTH_LOG2) - PKT_MARGIN;
-      pkt_empty       <= pkt_level == '0 && pkt_inflight == '0 && !pkt_push && !pkt_push_q && !pkt_push_q2;
+      pkt_empty       <= pkt_level == '0 && pkt_inflight == '0 && !header_push && !pkt_push && !pkt_push_q
+                         && !pkt_push_q2;
       rbk_room_status <= 32'(rbk_level) < (1 << RBK_DEPTH_LOG2) - RBK_STATUS_MARGIN
                       && rbk_inflight == '0 && !rbk_push && !rbk_push_q && !rbk_push_q2;
       rbk_room_point  <= 32'(rbk_level) + 2 * 32'(rbk_inflight) < (1 << RBK_DEPTH_LOG2) - RBK_MARGIN;
@@ -288,8 +293,8 @@ module frame_store
   localparam int TOKEN_MAX = BRIDGE_TOKENS_READ * BRIDGE_BURST;
   localparam int TOKEN_W   = $clog2(TOKEN_MAX + BRIDGE_TOKENS_IN + 1);
   logic [TOKEN_W-1:0] tokens, tokens_next;
-  logic               tokens_low_ok, tokens_high_ok;
-  logic               token_ok_next;
+  logic               tokens_low_ok, tokens_high_ok, tokens_full_ok;
+  logic               token_ok_next, bucket_full_next;
 
   always_comb
     if (grant_pkt)
@@ -302,17 +307,25 @@ module frame_store
   // tokens >= BRIDGE_TOKENS_READ in the next cycle, from flags of this one
   assign token_ok_next = grant_pkt ? tokens_high_ok : tokens_low_ok;
 
+  // A full bucket is one that no longer grows, above TOKEN_MAX - IN. It
+  // is next cycle's exactly when this one holds TOKENS_FULL and no read
+  // is granted, because a granted read costs more than one step of growth.
+  localparam int TOKENS_FULL = TOKEN_MAX - 2 * BRIDGE_TOKENS_IN + 1;
+  assign bucket_full_next = !grant_pkt && tokens_full_ok;
+
   // The flags' next values compare the current count, not tokens_next: the
   // next count reaches X exactly when this one reaches X + READ - IN after
   // a grant, or X - IN otherwise, the cap included.
   localparam int TOKENS_LOW  = BRIDGE_TOKENS_READ - BRIDGE_TOKENS_IN;
   localparam int TOKENS_HIGH = 2 * BRIDGE_TOKENS_READ - BRIDGE_TOKENS_IN;
-  logic tokens_low_next, tokens_high_next;
+  logic tokens_low_next, tokens_high_next, tokens_full_next;
 
   assign tokens_low_next  = grant_pkt ? 32'(tokens) >= TOKENS_LOW + TOKENS_LOW
                                       : 32'(tokens) >= TOKENS_LOW - BRIDGE_TOKENS_IN;
   assign tokens_high_next = grant_pkt ? 32'(tokens) >= TOKENS_HIGH + TOKENS_LOW
                                       : 32'(tokens) >= TOKENS_HIGH - BRIDGE_TOKENS_IN;
+  assign tokens_full_next = grant_pkt ? 32'(tokens) >= TOKENS_FULL + TOKENS_LOW
+                                           : 32'(tokens) >= TOKENS_FULL - BRIDGE_TOKENS_IN;
 
   // ---------------------------------------------------------------------
   // grant and decision logic
@@ -324,16 +337,18 @@ module frame_store
   // right after another one (rule 13), and no acquisition word is granted
   // right after a marker, whose update it must see (rule 14).
   logic write_ok;
-  logic write_granted;
+  logic write_granted, read_granted;
   logic [2:0] write_drain;
   logic full_exists;
   logic wb_want, acq_want, drop_want, pkt_want, rbk_want;
+  logic wb_go, acq_go, pkt_go, rbk_go;
   logic marker_ready, marker_hold, drained;
   logic read_end_want, read_start_want, readback_want;
   logic decide_free;
 
   assign write_ok      = writing && !frozen;
   assign write_granted = grant_wb || (grant_acq && head_iq);
+  assign read_granted  = grant_pkt || grant_rbk || (grant_acq && head_pixel);
   assign full_exists   = state[0] == FULL || state[1] == FULL;
 
   always_comb begin
@@ -354,11 +369,22 @@ module frame_store
                    || (acq_valid && acq_word.kind != ACQ_IQ && acq_word.kind != ACQ_PIXEL
                        && !(acq_word.kind == ACQ_UNFREEZE && rb_active));
     drained         = rmw_empty_next && !write_granted && write_drain <= 3'd1;
-    read_end_want   = reader == R_DATA && !bridge_in_reset
-                   && (read_done_issued || (grant_pkt && pkt_at_last));
+    // rule 15: the buffer is released once the bridge has taken the last word
+    read_end_want   = reader == R_DATA && !bridge_in_reset && tail_taken;
     read_start_want = reader == R_IDLE && full_exists && bridge_wants && !bridge_in_reset && pkt_empty;
     readback_want   = !rb_active && rb_request_valid && rbk_room_status && !bridge_in_reset;
     decide_free     = !decision_any && !marker_hold;
+
+    // Bus turnaround: a read never follows a write in the next cycle, nor a
+    // write a read, because the SRAM's tCHZ and tCLZ would overlap our own
+    // drive. Each direction keeps the bus while it has work, so the fixed
+    // priority applies only after an idle cycle. The bridge starts a run of
+    // its own only with a full bucket, and otherwise joins a read run, so
+    // its reads add few turnarounds.
+    wb_go  = wb_want && !read_granted;
+    acq_go = acq_want && (next_iq ? !read_granted : !write_granted);
+    pkt_go = pkt_want && !write_granted && (read_granted || bucket_full_next);
+    rbk_go = rbk_want && !write_granted;
   end
 
   always_ff @(posedge clk_sram or posedge rst_store)
@@ -373,11 +399,11 @@ module frame_store
       decide_read_start <= 1'b0;
       decide_readback   <= 1'b0;
     end else begin
-      grant_wb          <= wb_want;
-      grant_acq         <= !wb_want && acq_want;
-      grant_pkt         <= !wb_want && !acq_want && pkt_want;
+      grant_wb          <= wb_go;
+      grant_acq         <= !wb_go && acq_go;
+      grant_pkt         <= !wb_go && !acq_go && pkt_go;
       // a readback runs only while frozen, when no data word is granted
-      grant_rbk         <= !wb_want && !pkt_want && rbk_want;
+      grant_rbk         <= !wb_go && !pkt_go && rbk_go;
       grant_drop        <= drop_want;
       decide_marker     <= !decision_any && marker_ready && drained;
       decide_read_end   <= decide_free && read_end_want;
@@ -414,8 +440,8 @@ module frame_store
       write_drain <= '0;
     end else begin
       cmd_valid <= grant_wb || grant_acq || grant_pkt || grant_rbk;
-      // command register, three controller stages to DQ
-      if (write_granted)          write_drain <= 3'd4;
+      // command register, four controller stages to DQ
+      if (write_granted)          write_drain <= 3'd5;
       else if (write_drain != '0) write_drain <= write_drain - 1'b1;
     end
 
@@ -620,13 +646,20 @@ module frame_store
         if (grant_releases) state[!grant_buffer] <= FREE;
       end
 
-      // packet header done, or aborted by a bridge reset
+      // Packet header done, or aborted by a bridge reset. Before its last
+      // read the frame cannot have reached the bridge and is FULL again at
+      // once. After it, the report of the last word may still be crossing,
+      // so the buffer stays READING until the reset has ended.
       if (header_push && header_index == 3'd7) reader <= R_DATA;
-      if (bridge_in_reset && (reader == R_HEADER || reader == R_DATA)) begin
+      if (bridge_in_reset && (reader == R_HEADER || reader == R_DATA) && !decide_read_end) begin
         reader <= R_ABORT;
-        state[read_buffer] <= FULL;
+        if (!read_done_issued) state[read_buffer] <= FULL;
       end
-      if (reader == R_ABORT && pkt_inflight == '0 && !bridge_in_reset) reader <= R_IDLE;
+      if (reader == R_ABORT && pkt_inflight == '0 && !bridge_in_reset) begin
+        reader <= R_IDLE;
+        if (read_done_issued && state[read_buffer] == READING && tail_taken)  state[read_buffer] <= FREE;
+        if (read_done_issued && state[read_buffer] == READING && !tail_taken) state[read_buffer] <= FULL;
+      end
     end
 
   // frame parameters, from the start word
@@ -714,26 +747,28 @@ module frame_store
 
   assign header_push = reader == R_HEADER && length_step == 3'd7;
   assign data_push   = rd_valid && (rd_tag == TAG_PKT || rd_tag == TAG_PKT_LAST) && reader != R_ABORT;
-  assign pkt_push    = header_push || data_push;
+  assign pkt_push    = header_push_q || data_push;
 
-  always_comb begin
-    pkt_push_word = '0;
-    // a packet starts on an empty FIFO, so the eight header words always fit
-    if (header_push) begin
-      case (header_index)
-        3'd0: pkt_push_word = {1'b0, 8'hA5, 4'h1, packet_length};
-        3'd1: pkt_push_word = {1'b0, number[read_buffer]};
-        3'd2: pkt_push_word = {1'b0, dropped_count};
-        3'd3: pkt_push_word = {1'b0, 28'h0, header_blanked[read_buffer]};
-        3'd4: pkt_push_word = {1'b0, header_errors[read_buffer]};
-        3'd5: pkt_push_word = {1'b0, 12'h0, pkt_transmits, pkt_samples};
-        3'd6: pkt_push_word = {1'b0, 23'h0, header_first[read_buffer], 3'b000, header_weight[read_buffer]};
-        default: pkt_push_word = '0;
-      endcase
-    end else begin
-      pkt_push_word = {rd_tag == TAG_PKT_LAST, rd_data[31:0]};
-    end
-  end
+  // Header words are chosen a cycle before their push, so the push word is
+  // only a two-way choice. A packet starts on an empty FIFO, so the eight
+  // header words always fit, and its first data word returns well after them.
+  logic [31:0] header_word, header_word_q;
+
+  always_comb
+    case (header_index)
+      3'd0:    header_word = {8'hA5, 4'h1, packet_length};
+      3'd1:    header_word = number[read_buffer];
+      3'd2:    header_word = dropped_count;
+      3'd3:    header_word = {28'h0, header_blanked[read_buffer]};
+      3'd4:    header_word = header_errors[read_buffer];
+      3'd5:    header_word = {12'h0, pkt_transmits, pkt_samples};
+      3'd6:    header_word = {23'h0, header_first[read_buffer], 3'b000, header_weight[read_buffer]};
+      default: header_word = '0;
+    endcase
+
+  always_ff @(posedge clk_sram) header_word_q <= header_word;
+
+  assign pkt_push_word = header_push_q ? {1'b0, header_word_q} : {rd_tag == TAG_PKT_LAST, rd_data[31:0]};
 
   // Read pointer with end flags kept one step ahead, so the last word of a
   // packet is known from registers in the cycle it is granted.
@@ -756,17 +791,21 @@ module frame_store
       read_line        <= '0;
       read_word        <= '0;
       read_done_issued <= 1'b0;
+      tail_taken       <= 1'b0;
       pkt_inflight     <= '0;
       tokens           <= '0;
       tokens_low_ok    <= 1'b0;
       tokens_high_ok   <= 1'b0;
+      tokens_full_ok   <= 1'b0;
     end else begin
       if (decide_read_start) begin
         header_index     <= '0;
         read_line        <= '0;
         read_word        <= '0;
         read_done_issued <= 1'b0;
+        tail_taken       <= 1'b0;
       end
+      if (packet_sent) tail_taken <= 1'b1;
       if (header_push) header_index <= header_index + 1'b1;
       if (grant_pkt) begin
         if (pkt_at_last) read_done_issued <= 1'b1;
@@ -783,6 +822,7 @@ module frame_store
       tokens         <= tokens_next;
       tokens_low_ok  <= tokens_low_next;
       tokens_high_ok <= tokens_high_next;
+      tokens_full_ok <= tokens_full_next;
     end
 
   // ---------------------------------------------------------------------
@@ -902,12 +942,32 @@ module frame_store
 
   cdc_sync u_wants (.clk(clk_sram), .rst(rst_store), .d(bridge_idle), .q(bridge_wants));
 
+  // Last word of a frame packet taken by the bridge, as a toggle. It is
+  // cleared by the store's reset only, so a report made just before a bridge
+  // reset still arrives.
+  logic store_in_reset_bridge;
+  logic sent_toggle, sent_sync, sent_seen;
+
+  reset_sync u_store_rst (.clk(clk_bridge), .arst(rst_store), .rst(store_in_reset_bridge));
+
+  always_ff @(posedge clk_bridge or posedge store_in_reset_bridge)
+    if (store_in_reset_bridge)                 sent_toggle <= 1'b0;
+    else if (pkt_valid && pkt_ready && pkt_last) sent_toggle <= !sent_toggle;
+
+  cdc_sync u_sent (.clk(clk_sram), .rst(rst_store), .d(sent_toggle), .q(sent_sync));
+
+  always_ff @(posedge clk_sram or posedge rst_store)
+    if (rst_store) sent_seen <= 1'b0;
+    else           sent_seen <= sent_sync;
+
+  assign packet_sent = sent_sync != sent_seen;
+
   logic pkt_rd_valid;
   logic [32:0] pkt_rd_data;
 
   // room comes from the levels, so the full flags are left open
   /* verilator lint_off PINCONNECTEMPTY */
-  store_fifo #(.WIDTH(33), .DEPTH_LOG2(PKT_DEPTH_LOG2)) u_pkt (
+  store_fifo #(.WIDTH(33), .DEPTH_LOG2(PKT_DEPTH_LOG2), .OUT_REG(1'b1)) u_pkt (
     .wr_clk(clk_sram), .wr_rst(rst_store), .wr_en(pkt_push_q), .wr_data(pkt_push_word_q),
     .wr_full(), .wr_level(pkt_level),
     .rd_clk(clk_bridge), .rd_rst(rst_bridge), .rd_en(pkt_ready),
@@ -920,7 +980,7 @@ module frame_store
   logic rbk_rd_valid;
   logic [32:0] rbk_rd_data;
 
-  store_fifo #(.WIDTH(33), .DEPTH_LOG2(RBK_DEPTH_LOG2)) u_rbk (
+  store_fifo #(.WIDTH(33), .DEPTH_LOG2(RBK_DEPTH_LOG2), .OUT_REG(1'b1)) u_rbk (
     .wr_clk(clk_sram), .wr_rst(rst_store), .wr_en(rbk_push_q), .wr_data(rbk_push_word_q),
     .wr_full(), .wr_level(rbk_level),
     .rd_clk(clk_bridge), .rd_rst(rst_bridge), .rd_en(rbk_ready),
