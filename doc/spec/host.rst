@@ -457,11 +457,9 @@ Unit                LUT4    FF     DPR16X4  DP16KD  Fmax, seeds 1 and 2 (target)
 
 The host units use no block RAM or multiplier, against the requirements'
 estimate of 3,500 LUTs and 8 EBR for this group, because the frame and
-readback FIFOs belong to the frame store. The bridge row predates the pin
-engine with its I/O primitives, which the out-of-context flow cannot place.
-Synthesized alone with the ECP5 black boxes, the bridge now takes 835 LUT4,
-828 flops (101 of them pad registers) and 24 DPR16X4, against 652 LUT4 and
-611 flops for the previous pin engine in the same flow.
+readback FIFOs belong to the frame store. The bridge row includes the pin
+engine, with its pad registers as plain flip-flops, because the
+out-of-context flow cannot place the I/O primitives.
 
 In the whole design (grade 8, seed 2) the previous pin engine reached
 58.7 MHz on ``clk_bridge``, limited by a 17 ns path from the packet FIFO
