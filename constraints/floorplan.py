@@ -10,7 +10,17 @@ CHAIN_REGIONS = {
     3: (94, 1, 123, 30),
 }
 
+# beamformer: below the chain band, with multiplier rows 34 and 58 and block
+# RAM rows 46, 70 and 82; its registered multipliers must not take row 10
+BEAMFORMER_REGION = (0, 31, 125, 94)
+
 counts = {}
+ctx.createRectangularRegion("beamformer", *BEAMFORMER_REGION)
+for name, cell in ctx.cells:
+    if name.startswith("u_bf."):
+        ctx.constrainCellToRegion(name, "beamformer")
+        counts["beamformer"] = counts.get("beamformer", 0) + 1
+
 for beam, (x0, y0, x1, y1) in CHAIN_REGIONS.items():
     region = f"chain{beam}"
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
@@ -22,5 +32,5 @@ for beam, (x0, y0, x1, y1) in CHAIN_REGIONS.items():
 
 for region, count in sorted(counts.items()):
     print(f"floorplan: {count} cells in {region}")
-if len(counts) != len(CHAIN_REGIONS):
+if len(counts) != len(CHAIN_REGIONS) + 1:
     raise RuntimeError("floorplan: a region matched no cells")
