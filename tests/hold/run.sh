@@ -3,9 +3,9 @@
 # The output folder has the layout of scripts/pnr.sh, so the routed-run checks
 # read it as they read a release run.
 set -uo pipefail
-cd "$(dirname "$0")"
 design=$1
-out=$2
+out=$(realpath -m "$2")
+cd "$(dirname "$0")"
 mkdir -p "$out"
 
 yosys -q -l "$out/synth.log" -p "

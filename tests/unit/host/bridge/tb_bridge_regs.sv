@@ -413,7 +413,7 @@ module tb_bridge_regs;
     read_expect("LINK_ENABLE reset", REG_LINK_ENABLE, 32'hF);
     read_expect("LINK_TRAIN reads train done", REG_LINK_TRAIN, 32'h9);
     read_expect("LINK_STATUS", REG_LINK_STATUS, 32'h0B09_7295);
-    read_expect("LINK_CUT reset", REG_LINK_CUT, 38);
+    read_expect("LINK_CUT reset", REG_LINK_CUT, 37);
     for (int k = 0; k < 4; k++)
       read_expect($sformatf("LINK_COUNT_%0d reset", k), 16'(REG_LINK_COUNT_0 + k), 0);
     read_expect("ADC_PDWN reset", REG_ADC_PDWN, 0);
@@ -424,7 +424,7 @@ module tb_bridge_regs;
     eq("adc_pdwn pins reset", adc_pdwn, 0);
     ok("cfg reset", cfg == cfg_t'{scan_enable: 0, freeze: 0, lag_d: 512, samples_per_line: 4096,
                           transmits_per_frame: 64, decim_phase: 0, log_offset: 0, log_scale: 409,
-                          avg_weight: 16, conv_latency: 16, link_enable: 4'hF, link_cut: 38});
+                          avg_weight: 16, conv_latency: 16, link_enable: 4'hF, link_cut: 37});
 
     // unmapped addresses and read-only registers
     foreach (unmapped[i]) begin
@@ -463,8 +463,8 @@ module tb_bridge_regs;
     write_expect("LOG_SCALE 65535", REG_LOG_SCALE, 65535, ST_DONE, 65535);
     write_expect("AVG_WEIGHT 17", REG_AVG_WEIGHT, 17, ST_BAD_ADDR, 16);
     write_expect("AVG_WEIGHT 0", REG_AVG_WEIGHT, 0, ST_DONE, 0);
-    write_expect("LINK_CUT 84", REG_LINK_CUT, 84, ST_BAD_ADDR, 38);
-    write_expect("LINK_CUT high bits", REG_LINK_CUT, 32'h8000_0020, ST_BAD_ADDR, 38);
+    write_expect("LINK_CUT 84", REG_LINK_CUT, 84, ST_BAD_ADDR, 37);
+    write_expect("LINK_CUT high bits", REG_LINK_CUT, 32'h8000_0020, ST_BAD_ADDR, 37);
     write_expect("LINK_CUT 83", REG_LINK_CUT, 83, ST_DONE, 83);
     write_expect("LINK_CUT 0", REG_LINK_CUT, 0, ST_DONE, 0);
     write_expect("LINK_CUT 44", REG_LINK_CUT, 44, ST_DONE, 44);
@@ -555,7 +555,7 @@ module tb_bridge_regs;
     write_expect("T while scan enabled", REG_TRANSMITS_PER_FRAME, 2, ST_SCANNING, 64);
     write_expect("DECIM while scan enabled", REG_DECIM_PHASE, 1, ST_SCANNING, 0);
     write_expect("CONV while scan enabled", REG_CONV_LATENCY, 3, ST_SCANNING, 16);
-    write_expect("LINK_CUT while scan enabled", REG_LINK_CUT, 40, ST_SCANNING, 38);
+    write_expect("LINK_CUT while scan enabled", REG_LINK_CUT, 40, ST_SCANNING, 37);
     write_expect("range after scanning check", REG_LAG_D, 5000, ST_SCANNING, 100);
     write_status("address before scanning check", 16'h0016, 1, ST_BAD_ADDR);
     write_status("read-only before scanning check", REG_FRAME_COUNT, 1, ST_BAD_ADDR);
