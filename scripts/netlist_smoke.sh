@@ -33,7 +33,13 @@ module \$_TBUF_ (input A, input E, output Y);
 endmodule
 VERILOG
 
-verilator --binary --timing -O1 -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DNO_INCLUDES \
+# The model runs for 8 us, so the C++ is compiled without optimization and
+# in one file per class. At the default -Os one grouped file of the netlist
+# took 30 minutes of gcc alone.
+jobs=${NETLIST_JOBS:-4}
+verilator --binary --timing -O1 -j "$jobs" --output-groups 0 --output-split 20000 --output-split-cfuncs 2000 \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DNO_INCLUDES \
   --top-module tb_fourstate -Mdir "$out/obj" -o simv -I"$out/cells" \
   "$out/netlist.v" "$out/tbuf.v" "$out/cells/cells_sim.v" "$out/cells/cells_ff.vh" "$out/cells/cells_io.vh" \
   sim/primitives/EHXPLLL.v sim/primitives/IDDRX2F.v sim/primitives/ECLKSYNCB.v sim/primitives/CLKDIVF.v \
