@@ -38,12 +38,18 @@ tb_files="tests/tb/adc_model.sv tests/tb/sram_model.sv tests/tb/host_model.sv te
 # that finds it missing builds it under a lock while the others wait.
 key=$(cat $files $waivers sim/primitives/*.v $tb_files tests/top/*.svh "$0" | sha256sum | cut -c1-16)
 sim_dir=build/top-sim/f$fold-$key
+coverage=()
+if [ "${TOP_COVERAGE:-0}" = 1 ]; then
+  sim_dir=build/top-sim/f$fold-cov-$key
+  coverage=(--coverage-line)
+  sim_args+=(+verilator+coverage+file+"$out/coverage.dat")
+fi
 mkdir -p "$sim_dir"
 (
   flock 9
   if [ ! -x "$sim_dir/obj/simv" ]; then
     verilator --binary --timing -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style \
-      --top-module tb_top -GFOLD=$fold -Mdir "$sim_dir/obj" -o simv \
+      "${coverage[@]}" --top-module tb_top -GFOLD=$fold -Mdir "$sim_dir/obj" -o simv \
       -Isim/primitives -Irtl/chain -Itests/top $waivers sim/primitives/*.v $files \
       $tb_files > "$sim_dir/build.log" 2>&1 || { tail -30 "$sim_dir/build.log"; rm -rf "$sim_dir/obj"; exit 1; }
   fi
