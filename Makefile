@@ -5,9 +5,10 @@ export PYTHON
 BUILD  ?= build
 GRADE  ?= 8
 SEED   ?= 1
+UNIT   ?= beamformer
 FOLD   := $(if $(filter 7,$(GRADE)),2,3)
 
-.PHONY: test lint synth pack pnr pnr-seeds release model full-frame full-pause coverage fourstate crossings netlist-smoke rebuild-all clean
+.PHONY: test lint synth pack pnr pnr-seeds release ooc model full-frame full-pause coverage fourstate crossings netlist-smoke rebuild-all clean
 
 # CI entry: lint, unit and top-level tests, synthesis and pack
 test:
@@ -29,21 +30,25 @@ pnr: synth
 pnr-seeds: synth
 	for s in 1 2 3 4; do scripts/pnr.sh $(GRADE) $$s $(BUILD)/synth-g$(GRADE) $(BUILD)/pnr-g$(GRADE)-s$$s & done; wait
 
+# one unit placed alone, as its run records were made
+ooc:
+	scripts/ooc.sh $(UNIT) $(SEED) $(BUILD)/ooc-$(UNIT)-s$(SEED)
+
 full-frame:
-	tests/top/run_top.sh full_frame $(BUILD)/top-full --limit-us 40000
+	tests/top/run_top.sh full_frame $(BUILD)/top-full --fold $(FOLD) --limit-us 40000
 
 # three product-size frames at 125 us a transmit with a 2 ms host pause
 full-pause:
-	tests/top/run_top.sh full_pause $(BUILD)/top-full-pause --period 5000 --host-pause 1 2000 --no-readback --limit-us 60000
+	tests/top/run_top.sh full_pause $(BUILD)/top-full-pause --fold $(FOLD) --period 5000 --host-pause 1 2000 --no-readback --limit-us 60000
 
 # clock crossings of a routed run bounded by their routed delays
 crossings:
 	$(PYTHON) scripts/crossings.py $(BUILD)/pnr-g$(GRADE)-s$(SEED)/report.json
 	$(PYTHON) scripts/timing_report.py $(BUILD)/pnr-g$(GRADE)-s$(SEED)/report.json
 
-# line coverage of the RTL by the top-level testbench
+# line coverage of the RTL by every top-level case at the grade's fold
 coverage:
-	scripts/coverage.sh $(BUILD)/coverage ci_short freeze_cut clamp
+	scripts/coverage.sh $(BUILD)/coverage-f$(FOLD) --fold $(FOLD) --jobs 4 --min 90
 
 # the synthesized netlist through the reset and register-read testbench
 netlist-smoke: synth
@@ -51,10 +56,11 @@ netlist-smoke: synth
 
 # X propagation from power-up through reset and a register read (Icarus)
 fourstate:
-	scripts/fourstate.sh $(BUILD)/fourstate
+	scripts/fourstate.sh $(BUILD)/fourstate $(FOLD)
 
-release: pnr-seeds full-frame full-pause model coverage fourstate netlist-smoke
-	$(PYTHON) scripts/release_report.py $(BUILD) $(GRADE)
+# every release check in one run, summary in $(BUILD)/release-g$(GRADE)/summary.md
+release:
+	scripts/release.sh $(GRADE) $(BUILD)/release-g$(GRADE)
 
 rebuild-all:
 	$(MAKE) test

@@ -64,7 +64,7 @@ for name in $(cat "$out/run.txt"); do
     failed=$((failed + 1))
   fi
 done
-[ ${#dats[@]} -gt 0 ] || { echo "coverage: no passing case"; exit 1; }
+[ ${#dats[@]} -gt 0 ] || { echo "coverage: no case passed at FOLD $fold, $failed failed"; exit 1; }
 
 verilator_coverage --write "$out/merged.dat" "${dats[@]}" > /dev/null
 verilator_coverage --annotate "$out/annotated" --annotate-all --annotate-min 1 "$out/merged.dat" > "$out/annotate.log"

@@ -55,7 +55,23 @@ Full-size runs, outside CI, from a clean checkout:
 | `make pnr-seeds GRADE=8` | seeds 1 to 4 side by side |
 | `make full-frame` | one full-length frame (64 transmits, 4,096 samples, 32 channels) and its I/Q readback against the model |
 | `make model` | Murphi models of the frame-buffer ownership protocol (Debian's rumur) |
+| `make ooc UNIT=beamformer SEED=1` | one unit placed alone (beamformer, chain, link, framestore, bridge, regs, sequencer) |
+| `make release GRADE=8` | every release check of one grade, summary in `build/release-g8/summary.md` |
 | `make rebuild-all` | every result above from committed files |
+
+`make release GRADE=8` runs every release check of a grade as one command
+and prints one table, with a row per check, its result (PASS, FAIL or
+MISSING), its figure and its log. After synthesis, seeds 1 to 4 are placed
+and routed side by side, and each routed seed gets its bitstream, the
+crossing check, hold and I/O register placement. Beside them run the
+netlist smoke test, `make test`, both full-length runs, line coverage over
+every top-level case at both folds, the four-state run and the Murphi
+models, on at most six cores besides the seeds. The seeds run without the
+allow-fail option, so nextpnr reports a missed clock as an error but still
+finishes, and the table lists every clock of every seed. The release passes
+when the committed seed (1, or `RELEASE_SEED`) and one other seed meet every
+clock and every other row passes. A check that cannot run, times out or
+prints no line that the report can read is a failure.
 
 `build/` may be a link to a folder under /var/cache; without it the targets
 create a plain folder. `PNR_EXPLORE=1` lets a place and route that misses
