@@ -55,7 +55,7 @@ class Report:
         log = self.relative(self.log(name))
         status = self.status(name)
         if status is None:
-            return self.add(check, "MISSING", "not run", log)
+            return self.add(check, "MISSING", "no result (not run or not finished)", log)
         code, seconds, limit = status
         if code == "timeout":
             return self.add(check, "FAIL", f"timed out after {seconds} s", log)
@@ -112,7 +112,7 @@ def place_and_route(report, grade, committed):
         status = report.status(name)
         clean[seed] = False
         if status is None:
-            report.add(label, "MISSING", "not run", log)
+            report.add(label, "MISSING", "no result (not run or not finished)", log)
             continue
         code, seconds, _ = status
         text = (run / "pnr.log").read_text(errors="replace") if (run / "pnr.log").exists() else ""
@@ -206,7 +206,7 @@ def full_length(report, grade):
             if readback:
                 shown += f" ({words:,} I/Q readback words)"
             if wall:
-                shown += f", {minutes(float(wall.group(1)))} of simulation"
+                shown += f", simulated in {minutes(float(wall.group(1)))}"
             return shown
 
         def problems(match, text):
@@ -262,7 +262,7 @@ def full_length(report, grade):
     text = report.text("full-pause")
     load = re.search(r"^sram window load: worst ([\d.]+)% average ([\d.]+)%", text, re.M)
     if report.status("full-pause") is None:
-        report.add("SRAM receive-window load", "MISSING", "full-pause not run", log)
+        report.add("SRAM receive-window load", "MISSING", "no full-pause result", log)
     elif not load:
         report.add("SRAM receive-window load", "MISSING", "no 'sram window load' line", log)
     else:
