@@ -62,10 +62,9 @@ fourstate:
 release:
 	scripts/release.sh $(GRADE) $(BUILD)/release-g$(GRADE)
 
+# each release also runs the test suite, and grade 7 runs even if grade 8 fails
 rebuild-all:
-	$(MAKE) test
-	$(MAKE) release GRADE=8
-	$(MAKE) release GRADE=7
+	$(MAKE) release GRADE=8; status=$$?; $(MAKE) release GRADE=7 && exit $$status
 
 include mk/model.mk
 

@@ -71,7 +71,8 @@ allow-fail option, so nextpnr reports a missed clock as an error but still
 finishes, and the table lists every clock of every seed. The release passes
 when the committed seed (1, or `RELEASE_SEED`) and one other seed meet every
 clock and every other row passes. A check that cannot run, times out or
-prints no line that the report can read is a failure.
+prints no line that the report can read is a failure. The first full run
+took 75.9 minutes on a loaded machine (runs/release-g8-1.md).
 
 `build/` may be a link to a folder under /var/cache; without it the targets
 create a plain folder. `PNR_EXPLORE=1` lets a place and route that misses
