@@ -5,9 +5,10 @@ export PYTHON
 BUILD  ?= build
 GRADE  ?= 8
 SEED   ?= 1
+UNIT   ?= beamformer
 FOLD   := $(if $(filter 7,$(GRADE)),2,3)
 
-.PHONY: test lint synth pack pnr pnr-seeds release model full-frame full-pause link-sweep coverage fourstate crossings netlist-smoke rebuild-all clean
+.PHONY: test lint synth pack pnr pnr-seeds release ooc model full-frame full-pause link-sweep coverage fourstate crossings netlist-smoke rebuild-all clean
 
 # CI entry: lint, unit and top-level tests, synthesis and pack
 test:
@@ -29,12 +30,16 @@ pnr: synth
 pnr-seeds: synth
 	for s in 1 2 3 4; do scripts/pnr.sh $(GRADE) $$s $(BUILD)/synth-g$(GRADE) $(BUILD)/pnr-g$(GRADE)-s$$s & done; wait
 
+# one unit placed alone, as its run records were made
+ooc:
+	scripts/ooc.sh $(UNIT) $(SEED) $(BUILD)/ooc-$(UNIT)-s$(SEED)
+
 full-frame:
-	tests/top/run_top.sh full_frame $(BUILD)/top-full --limit-us 40000
+	tests/top/run_top.sh full_frame $(BUILD)/top-full --fold $(FOLD) --limit-us 40000
 
 # three product-size frames at 125 us a transmit with a 2 ms host pause
 full-pause:
-	tests/top/run_top.sh full_pause $(BUILD)/top-full-pause --period 5000 --host-pause 1 2000 --no-readback --limit-us 60000
+	tests/top/run_top.sh full_pause $(BUILD)/top-full-pause --fold $(FOLD) --period 5000 --host-pause 1 2000 --no-readback --limit-us 60000
 
 # first link alignment against converter output delay
 link-sweep:
@@ -45,9 +50,9 @@ crossings:
 	$(PYTHON) scripts/crossings.py $(BUILD)/pnr-g$(GRADE)-s$(SEED)/report.json
 	$(PYTHON) scripts/timing_report.py $(BUILD)/pnr-g$(GRADE)-s$(SEED)/report.json
 
-# line coverage of the RTL by the top-level testbench
+# line coverage of the RTL by every top-level case at the grade's fold
 coverage:
-	scripts/coverage.sh $(BUILD)/coverage ci_short freeze_cut clamp
+	scripts/coverage.sh $(BUILD)/coverage-f$(FOLD) --fold $(FOLD) --jobs 4 --min 90
 
 # the synthesized netlist through the reset and register-read testbench
 netlist-smoke: synth
@@ -55,15 +60,15 @@ netlist-smoke: synth
 
 # X propagation from power-up through reset and a register read (Icarus)
 fourstate:
-	scripts/fourstate.sh $(BUILD)/fourstate
+	scripts/fourstate.sh $(BUILD)/fourstate $(FOLD)
 
-release: pnr-seeds full-frame full-pause model coverage fourstate netlist-smoke
-	$(PYTHON) scripts/release_report.py $(BUILD) $(GRADE)
+# every release check in one run, summary in $(BUILD)/release-g$(GRADE)/summary.md
+release:
+	scripts/release.sh $(GRADE) $(BUILD)/release-g$(GRADE)
 
+# each release also runs the test suite, and grade 7 runs even if grade 8 fails
 rebuild-all:
-	$(MAKE) test
-	$(MAKE) release GRADE=8
-	$(MAKE) release GRADE=7
+	$(MAKE) release GRADE=8; status=$$?; $(MAKE) release GRADE=7 && exit $$status
 
 include mk/model.mk
 
