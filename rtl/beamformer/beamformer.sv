@@ -36,7 +36,7 @@ module beamformer
 
   localparam int GPL            = groups_per_link(FOLD);
   localparam int NG             = num_groups(FOLD);
-  localparam int SAMPLE_STAGES  = 2 + HOPS_OUT;
+  localparam int PHASE_LAG      = 2 + HOPS_OUT;
   localparam int TAG_STAGES     = 3 + HOPS_OUT + HOPS_BACK;
   localparam int MAX_OFFSET     = FOLD - 2;
   localparam int START_BASE     = k_start(FOLD) * FOLD - 2;
@@ -252,7 +252,7 @@ module beamformer
     bf_pipe #(.WIDTH(1 + ADDR_W + POS_W), .STAGES(HOPS_OUT)) u_write_hops (
       .clk(clk_dp), .d({wr_valid, wr_index, phase_q2}), .q({edge_wr_valid, edge_wr_index, edge_phase}));
 
-    bf_linebuf #(.FOLD(FOLD), .SAMPLE_STAGES(SAMPLE_STAGES)) u_linebuf (
+    bf_linebuf #(.FOLD(FOLD), .PHASE_LAG(PHASE_LAG)) u_linebuf (
       .clk(clk_dp),
       .sample(sample[k * CH_PER_LINK +: CH_PER_LINK]), .phase(edge_phase),
       .wr_valid(edge_wr_valid), .wr_addr(edge_wr_index),

@@ -8,7 +8,7 @@ module bf_linebuf
   import bf_pkg::*;
 #(
   parameter  int FOLD          = 3,
-  parameter  int SAMPLE_STAGES = 5,
+  parameter  int PHASE_LAG     = 5,
   localparam int GPL           = groups_per_link(FOLD)
 ) (
   input  logic                                       clk,
@@ -24,11 +24,21 @@ module bf_linebuf
 
   localparam int COPIES = buffer_copies(FOLD);
 
-  // samples held until the write cycle
-  logic [CH_PER_LINK-1:0][SAMPLE_W-1:0] held;
+  localparam int HOLD_STAGES = PHASE_LAG / FOLD + 1;
 
-  bf_pipe #(.WIDTH(CH_PER_LINK * SAMPLE_W), .STAGES(SAMPLE_STAGES)) u_sample_hops (
-    .clk, .d(sample), .q(held));
+  // Samples are held for their slot and phase lags the slot by PHASE_LAG
+  // cycles, so registers loaded once a slot at phase 0 keep sample i over the
+  // write cycles of all eight channels without a delay line per cycle.
+  logic [HOLD_STAGES-1:0][CH_PER_LINK-1:0][SAMPLE_W-1:0] hold;
+  logic                                                  take;
+
+  always_ff @(posedge clk) begin
+    take <= phase == POS_W'(FOLD - 1);
+    if (take) begin
+      hold[0] <= sample;
+      for (int s = 1; s < HOLD_STAGES; s++) hold[s] <= hold[s-1];
+    end
+  end
 
   // captured read data, per copy and port
   logic [SAMPLE_W-1:0] captured [COPIES][2][CH_PER_LINK];
@@ -40,7 +50,7 @@ module bf_linebuf
 
       logic [ADDR_W-1:0]   a_addr, b_addr;
       logic                a_we;
-      logic [SAMPLE_W-1:0] a_wdata, a_rdata, b_rdata, a_out, b_out;
+      logic [SAMPLE_W-1:0] a_rdata, b_rdata, a_out, b_out;
       logic [FOLD-2:0][ADDR_W-1:0] a_read, b_read;
       logic [FOLD-2:0]     a_used, b_used;
 
@@ -57,9 +67,8 @@ module bf_linebuf
       // port schedule: write in cycle 0, reads in cycles 1 .. FOLD-1
       always_ff @(posedge clk) begin
         if (phase == POS_W'(POS)) begin
-          a_addr  <= wr_addr;
-          a_we    <= wr_valid;
-          a_wdata <= held[lane];
+          a_addr <= wr_addr;
+          a_we   <= wr_valid;
         end
         for (int o = 0; o < FOLD - 1; o++) begin
           if (phase == POS_W'((POS + 1 + o) % FOLD)) begin
@@ -71,7 +80,7 @@ module bf_linebuf
       end
 
       bf_ram #(.WIDTH(SAMPLE_W), .DEPTH(RING_DEPTH)) u_ring (
-        .clk, .a_we, .a_addr, .a_wdata, .a_rdata, .b_addr, .b_rdata);
+        .clk, .a_we, .a_addr, .a_wdata(hold[HOLD_STAGES-1][lane]), .a_rdata, .b_addr, .b_rdata);
 
       // The EBR output takes 4 ns, so its first register has no other
       // neighbour and can sit beside it; the second feeds the group buses.
