@@ -119,27 +119,19 @@ module bf_sum
   assign wb_raddr = {tag.bank, tag.pos};
 
   for (genvar g = 0; g < NG; g++) begin : g_group
-    logic [APOD_W-1:0]   weights [16];
-    logic signed [17:0]  sample_op, weight_op;
+    logic [APOD_W-1:0]  weights [16];
     // 12 x 17 bits fit 28, so the upper product bits are sign copies
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [35:0]  full;
+    logic signed [35:0] full;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic signed [PROD_W-1:0] full_q;
 
     always_ff @(posedge clk)
       if (wb_we[g]) weights[wb_addr] <= wb_data;
 
-    // The product is registered twice, so that the first register has the
-    // multiplier as its only neighbour and can be placed beside it.
-    always_ff @(posedge clk) begin
-      sample_op <= 18'(signed'(data[g]));
-      weight_op <= {2'b00, weights[wb_raddr]};
-      full      <= sample_op * weight_op;
-      full_q    <= full[PROD_W-1:0];
-    end
+    bf_mult u_mult (
+      .clk, .a(18'(signed'(data[g]))), .b({2'b00, weights[wb_raddr]}), .p(full));
 
-    assign product[g] = full_q;
+    assign product[g] = full[PROD_W-1:0];
   end
 
   // adder tree, slot sum and rounding

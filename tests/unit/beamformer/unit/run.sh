@@ -11,7 +11,8 @@ done
 folds=${folds:-3}
 variant=$(echo "${plusargs[*]:-}" | tr -cs 'a-z0-9' '_')
 sources="rtl/common/rx_pkg.sv rtl/beamformer/bf_pkg.sv rtl/beamformer/bf_ram.sv rtl/beamformer/bf_pipe.sv
-  rtl/beamformer/bf_tag_pipe.sv rtl/beamformer/bf_adder_tree.sv rtl/beamformer/bf_linebuf.sv
+  rtl/beamformer/bf_tag_pipe.sv rtl/beamformer/bf_adder_tree.sv rtl/beamformer/bf_mult.sv
+  rtl/beamformer/bf_linebuf.sv
   rtl/beamformer/bf_delay.sv rtl/beamformer/bf_sum.sv rtl/beamformer/beamformer.sv"
 
 failed=0
