@@ -70,7 +70,7 @@ module bf_delay
   logic signed [K_W-1:0] knot;
   logic [8:0]            knot_lo, knot_hi;
   logic                  knot_pre;
-  logic [6:0]            fetch_step;
+  logic [5:0]            fetch_step;
   logic [ADDR_W-1:0]     fetch_addr_ahead;
 
   assign knot_next = (k_ahead >>> 3) + K_W'(1);
@@ -81,7 +81,7 @@ module bf_delay
 
   always_ff @(posedge clk or posedge rst)
     if (rst) fetch_step <= '0;
-    else     fetch_step <= {fetch_step[5:0], fire};
+    else     fetch_step <= {fetch_step[4:0], fire};
 
   always_ff @(posedge clk) begin
     if (fire) knot <= knot_next;
@@ -117,7 +117,7 @@ module bf_delay
   logic [POS_W-1:0]  phase_0;
   logic [ADDR_W-1:0] k_0, kd_0, kd_c1;
   logic              ring_set;
-  logic              k0_load, k0_clear, even_load, odd_load, step_load;
+  logic              k0_load, k0_clear, even_load, step_load;
   logic [ADDR_W-1:0] fetch_addr;
   logic              head_valid, head_first, head_last, head_fill;
   logic [4:0]        head_zone;
@@ -134,8 +134,7 @@ module bf_delay
     k0_load    <= fetch_step[2] | fetch_step[4];
     k0_clear   <= knot_pre && (fetch_step[2] | fetch_step[4]);
     even_load  <= fetch_step[3];
-    odd_load   <= fetch_step[5];
-    step_load  <= fetch_step[6];
+    step_load  <= fetch_step[5];
 
     head_first <= first_1;
     head_last  <= last_1;
@@ -175,7 +174,9 @@ module bf_delay
     end
   end
 
-  // knot tables, two channels each, and their differences
+  // Knot tables, two channels each, and their differences. The even
+  // channel's difference is held, and the odd one's goes from the subtractor
+  // straight into the step registers in the cycle of step_load.
   logic signed [DIFF_W-1:0] diff_even [TABLES];
   logic signed [DIFF_W-1:0] diff_odd  [TABLES];
 
@@ -189,14 +190,14 @@ module bf_delay
       .b_addr(fetch_addr), .b_rdata(knot_rd));
     /* verilator lint_on PINCONNECTEMPTY */
 
-    assign diff = $signed({1'b0, knot_q}) - $signed({1'b0, knot_first});
+    assign diff        = $signed({1'b0, knot_q}) - $signed({1'b0, knot_first});
+    assign diff_odd[e] = diff;
 
     always_ff @(posedge clk) begin
       knot_q <= knot_rd;
       if (k0_clear)     knot_first <= '0;
       else if (k0_load) knot_first <= knot_q;
       if (even_load) diff_even[e] <= diff;
-      if (odd_load)  diff_odd[e]  <= diff;
     end
   end
 

@@ -104,7 +104,7 @@ package bf_pkg;
   endfunction
 
   function automatic int fetch_phase(input int fold);
-    return (fold - 8 % fold) % fold;
+    return (fold - 8 % fold) % fold + 1;
   endfunction
 
   // first generator slot: three slots ahead of k = -8 at FOLD = 3
