@@ -133,6 +133,16 @@ because the EBR output alone takes about 4 ns. A group's read-data bus of
 beam b carries, in every cycle, the second register of the channel whose
 read of beam b was three cycles earlier, and zero for an unused position.
 
+The write data need no delay line, because ``sample`` is held for its slot.
+Each link has a short chain of registers, loaded once a slot in the cycle in
+which the line buffer's copy of the slot phase (2 + HOPS_OUT cycles behind
+``slot_phase``) is 0. Its last stage holds sample i from cycle
+t0 + F*i + 3 + HOPS_OUT to cycle t0 + F*i + 2 + HOPS_OUT + F, which covers
+the write cycles of all F positions. The chain has
+floor((2 + HOPS_OUT)/F) + 1 stages, two at F = 3 and three at F = 2,
+where a delay line would need 2 + HOPS_OUT stages and a write data register
+per channel.
+
 Delay generation
 ^^^^^^^^^^^^^^^^
 
@@ -155,13 +165,17 @@ cycle of the slot.
 
 The knots stay in the table layout: table e of a beam (16 per beam) holds
 channels 2e and 2e + 1 at address (c mod 2)*512 + j. Once every eight slots
-the 16 tables of a beam read K[j], K[j+1] of the even channel and then of the
-odd channel on port B, four reads in four cycles, and one subtractor per
+the 16 tables of a beam read K[j], K[j+1] of the even channel and then of
+the odd channel on port B, four reads in four cycles, and one subtractor per
 table forms both differences. All 32 channels load their new difference in
 the same cycle, cycle F - 2 of the slot with m = 7, which is the only cycle
 that lies after the last use of the old difference and before the first use
-of the new one for every position. The generator runs from k = -11 at F = 3
-(-12 at F = 2) so that the first differences are loaded in time.
+of the new one for every position. The even channel's difference is formed
+two cycles ahead and held. The odd channel's difference is formed in the
+load cycle itself and goes from the subtractor straight into the step
+registers, so it needs no register of its own. The generator runs from
+k = -11 at F = 3 (-12 at F = 2) so that the first differences are loaded in
+time.
 
 From the accumulator we take r, compare it with D, form k + r and k + D
 modulo 1,024 in parallel and choose one, in two register stages. Each beam
@@ -172,11 +186,18 @@ then goes out through ``HOPS_OUT`` hops to the group's line buffers.
 Apodization and sum
 ^^^^^^^^^^^^^^^^^^^
 
-Each group multiplier (one MULT18X18D) takes one channel a cycle: the sample,
-sign-extended to 18 bits, times the weight, zero-extended to 18 bits. Its
-weight comes from a 16 x 16 LUT RAM beside it, addressed by bank and
-position. Bank 0 holds the zone 0 weights of the group's channels, banks 1
-and 2 alternate for zones 1 to 31 (zone z uses bank 1 + (z mod 2)).
+Each group multiplier (one MULT18X18D) takes one channel a cycle: the
+sample, sign-extended to 18 bits, times the weight, zero-extended to 18
+bits. Its weight comes from a 16 x 16 LUT RAM beside it, addressed by bank
+and position. The operand, product and second product registers are the
+DSP's own input, pipeline and output registers, three cycles from operands
+to product. Synthesis maps ``*`` to a MULT18X18D without them, which leaves
+the 3.07 ns of the multiplier between two fabric registers that the placer
+rarely keeps beside the DSP, so ``bf_mult`` instantiates the primitive for
+synthesis and models the three registers for simulation.
+
+Bank 0 holds the zone 0 weights of the group's channels, banks 1 and 2
+alternate for zones 1 to 31 (zone z uses bank 1 + (z mod 2)).
 
 One fill engine per beam copies 32 weights from the apodization table (one
 EBR, address z*32 + c) into the banks, one per cycle:
@@ -196,11 +217,12 @@ the reset). Since tables load only while scanning is stopped, the first line
 always sees them.
 
 The 12 products of a cycle (16 at F = 2) go through a pipelined adder tree,
-one register per level, 32 bits wide. An accumulator adds the F tree sums of
-a slot into the 33-bit acc, and the output stage computes
-beam = ((acc >>> 16) + 1) >>> 1, which equals rnd_17(acc). Beams 1 and 3 run
-one cycle behind beams 0 and 2 at F = 3 (they read in port cycle 2), so the
-others wait one cycle before the common output register.
+one register per level, 32 bits wide, with the cycle's tag beside it in LUT
+RAM (``u_sum_tags``). An accumulator adds the F tree sums of a slot into the
+33-bit acc, and the output stage computes beam = ((acc >>> 16) + 1) >>> 1,
+which equals rnd_17(acc). Beams 1 and 3 run one cycle behind beams 0 and 2
+at F = 3 (they read in port cycle 2), so the others wait one cycle before
+the common output register.
 
 Tables
 ^^^^^^
@@ -266,8 +288,15 @@ Instance                               Direction               Bits        Regio
 Bits are per link at F = 3 (beams x groups x width). Per cycle that is
 480 address bits out and 576 read-data bits back, of which 512 carry
 samples. Links 0 and 1 are on the left and 2 and 3 on the right. The
-samples enter ``g_link[k].u_linebuf.u_sample_hops`` (2 + HOPS_OUT stages) at
-the edge.
+samples enter the hold registers of ``g_link[k].u_linebuf`` at the edge.
+
+The tags that go with a beam's addresses and read data
+(``g_beam[b].u_tag_hops``, 3 + HOPS_OUT + HOPS_BACK stages) stay
+mid-device, because the generators and the sums both sit there. That
+delay line, and every other tag line of five stages or more, is a LUT RAM
+of 16 entries read STAGES - 1 cycles behind a free-running write counter
+into an output register. Only the valid bits stay in flip-flops, because a
+reset and a line restart clear them.
 
 Resources
 ^^^^^^^^^
@@ -276,29 +305,63 @@ The line buffers take 32 EBR per copy, the knot tables 64 (16 per beam, 2
 channels x 512 knots each) and the apodization tables 4, so 100 EBR at F = 3
 and 132 at F = 2. The multipliers are one per group, 48 at F = 3 and 64 at
 F = 2, and the weight banks 4 DPR16X4 per group. Synthesis at F = 3
-(``synth_ecp5 -nowidelut``, LUTs counting both halves of every CCU2C):
+(``synth_ecp5 -nowidelut``, commit 702ecba) gives the figures below. LUT
+counts LUT4 cells and both halves of every CCU2C, and LUT RAM counts DPR16X4
+cells (192 weight banks and 19 for the tag lines).
 
-==========================================  ==========  ========  ======  =====
-Part                                        LUT         FF        EBR     MULT
-==========================================  ==========  ========  ======  =====
-Line buffers and edge multiplexers, x32     1,925       5,059     32      0
-Register hops, both directions              2           2,631     0       0
-Delay tables and address generation, x4     6,710       13,202    64      0
-Apodization, multipliers and sums, x4       1,842       6,485     4       48
-Weight banks (LUT RAM), x4                  384         0         0       0
-Line control and table decode               233         324       0       0
-Total                                       11,096      27,701    100     48
-==========================================  ==========  ========  ======  =====
+==========================================  ======  ======  =======  ===  ====
+Part                                        LUT     FF      LUT RAM  EBR  MULT
+==========================================  ======  ======  =======  ===  ====
+Line buffers and edge multiplexers, x32     1,948   3,536   0        32   0
+Register hops, both directions              0       2,744   0        0    0
+Delay tables and address generation, x4     6,719   13,789  0        64   0
+Apodization, multipliers, sums, tags, x4    1,877   2,280   211      4    48
+Line control and table decode               244     338     0        0    0
+Total                                       10,788  22,687  211      100  48
+==========================================  ======  ======  =======  ===  ====
 
 The requirements estimate 1,500, 7,200 and 8,800 LUTs for the line
 buffers, the delay tables and the apodization and sums. The edge
 multiplexers that put four beams of reads on the group buses are counted
 with the line buffers here, which is why that part is above its estimate
-while the sums are well below theirs. Most of the registers are the ring
-accumulators and knot differences (about 2,500 per beam) and the register
-hops. At F = 2 synthesis gave 11,412 LUTs, 512 LUT RAM LUTs, 32,094 FF,
-132 EBR and 64 multipliers before the second line buffer output register,
-which adds 768 FF per copy and removes one read-data hop.
+while the sums are well below theirs.
+
+Most of the registers are state of the delay generators, about 3,450 per
+beam: the ring accumulators (792), the current differences and the selected
+one (836), the knot reads and the held even differences (880), the table
+write copies (464) and the address stages (240). The register hops take
+2,744 more. The operands and products of the multipliers sit in the DSP
+registers, the samples wait in two registers per lane rather than a delay
+line, and the long tag lines are in LUT RAM, which together took the unit
+from 29,831 to 22,687 flip-flops (runs/ooc-beamformer-10.md to
+runs/ooc-beamformer-12.md). At F = 2 the same commit synthesizes to 11,460
+LUTs, 26,925 FF, 275 DPR16X4, 132 EBR and 64 multipliers (35,029 FF at
+commit 73e5568).
+
+Timing
+^^^^^^
+
+Out of context the unit is placed and routed on its own by
+``tests/unit/beamformer/smoke/ooc.sh NAME FOLD SEED MHZ`` (``synth_ecp5
+-nowidelut``, ``nextpnr-ecp5 --out-of-context --placer static``, grade 8),
+asking for 160 MHz, a third above ``clk_dp``:
+
+==============================  =======  ==========  ==========  ==========  ==========
+Run record                      Commit   Seed 1      Seed 2      Seed 3      Seed 4
+==============================  =======  ==========  ==========  ==========  ==========
+runs/ooc-beamformer-10.md       73e5568  167.22 MHz  156.99 MHz
+runs/ooc-beamformer-11.md       9d07c09  172.68 MHz  171.53 MHz  181.13 MHz  172.03 MHz
+runs/ooc-beamformer-12.md       702ecba  181.55 MHz  167.79 MHz  175.99 MHz  181.72 MHz
+==============================  =======  ==========  ==========  ==========  ==========
+
+The first row is the design before the flip-flop changes, whose worst paths
+were the group multipliers. Since the multipliers use their DSP registers,
+seven of the eight seeds end on a block RAM read. The DP16KD is inferred
+without its output register and needs 4.26 ns from the clock, so the route
+to the first register (1.3 to 1.7 ns) decides the margin. The eighth ends on
+the route from a DSP output register to its beam's adder tree. At F = 2 and grade 7 the unit
+was last placed in runs/ooc-beamformer-6.md (125.25 MHz against 107 MHz),
+before the changes of runs 7 to 12.
 
 Smoke testbench
 ^^^^^^^^^^^^^^^
