@@ -57,3 +57,6 @@ endmodule
 module IFS1P3BX #(parameter GSR = "ENABLED")
   (input D, input SP, input SCLK, input PD, output Q);
 endmodule
+(* blackbox *)
+module DCCA (input CLKI, input CE, output CLKO);
+endmodule

@@ -37,7 +37,7 @@ module clock_reset #(
 );
 
   logic clk_80;
-  logic pll_a_op, pll_b_fb, pll_c_fb;
+  logic pll_a_op, pll_b_fb, pll_c_op, pll_c_fb;
   logic pll_c_lock;
 
   // PLL A: 40 MHz in, VCO 480 MHz, fed back from the 40 MHz reference so the
@@ -45,7 +45,9 @@ module clock_reset #(
   // two VCO periods (4.17 ns) ahead of each reference edge, the 80 MHz output
   // rises with the link edge that starts each slot, and clk_link_q trails clk_link by one
   // VCO period for the word clock phase detector.
-  (* FREQUENCY_PIN_CLKI = "40" *)
+  // Sites are fixed: nextpnr otherwise swaps A and B, and PLL A then takes
+  // enc_clk over 4 ns of fabric instead of its dedicated input.
+  (* FREQUENCY_PIN_CLKI = "40", BEL = "X1/Y4/EHXPLL_UL" *)
   EHXPLLL #(
     .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"),
     .STDBY_ENABLE("DISABLED"), .DPHASE_SOURCE("DISABLED"),
@@ -71,7 +73,7 @@ module clock_reset #(
 
   // PLL B: 40 MHz in, PFD 13.33 MHz, VCO 800 MHz, 133.33 MHz SRAM clock with
   // forward and capture phases, 50 MHz control
-  (* FREQUENCY_PIN_CLKI = "40" *)
+  (* FREQUENCY_PIN_CLKI = "40", BEL = "X2/Y94/EHXPLL_LL" *)
   EHXPLLL #(
     .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"),
     .STDBY_ENABLE("DISABLED"), .DPHASE_SOURCE("DISABLED"),
@@ -96,28 +98,34 @@ module clock_reset #(
 
   assign clk_sram = pll_b_fb;
 
-  // PLL C: the bridge clock from its top-bank PCLK pin, fed back from the
-  // clock tree so the edge at the bridge's I/O registers lines up with the
-  // edge at the pin
-  (* FREQUENCY_PIN_CLKI = "100" *)
+  // PLL C: the bridge clock from its top-bank PCLK pin. CLKOP goes round the
+  // primary clock tree and back into CLKFB, so the loop cancels the tree
+  // delay. The loop lines the tree up with CLKI, which trails the usb_clk pin
+  // by about 1.2 ns of input buffer and route, so the whole bridge domain
+  // runs on CLKOS, 1.25 ns (CPHASE 4, FPHASE 2 at VCO 600 MHz) ahead of CLKOP.
+  // CLKOP itself clocks nothing.
+  (* FREQUENCY_PIN_CLKI = "100", BEL = "X125/Y4/EHXPLL_UR" *)
   EHXPLLL #(
     .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"),
     .STDBY_ENABLE("DISABLED"), .DPHASE_SOURCE("DISABLED"),
     .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
     .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
     .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOP"),
-    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0)
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(4), .CLKOS_FPHASE(2)
   ) u_pll_c (
     .CLKI(usb_clk), .CLKFB(pll_c_fb),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
     .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(pll_c_fb), .CLKOS(), .CLKOS2(), .CLKOS3(),
+    .CLKOP(pll_c_op), .CLKOS(clk_bridge), .CLKOS2(), .CLKOS3(),
     .LOCK(pll_c_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
-  assign clk_bridge = pll_c_fb;
+  // A direct CLKOP to CLKFB wire is routed beside the PLL and compensates
+  // nothing, so the feedback takes a primary clock buffer of its own.
+  DCCA u_bridge_feedback (.CLKI(pll_c_op), .CE(1'b1), .CLKO(pll_c_fb));
 
   // domain resets
   logic board_rst;
