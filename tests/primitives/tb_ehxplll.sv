@@ -57,22 +57,23 @@ module tb_ehxplll;
     .LOCK(lock_b), .INTLOCK(), .REFCLK()
   );
 
-  // PLL C: bridge clock in zero-delay mode
-  logic bridge, lock_c;
+  // PLL C: fed back from CLKOP, the bridge clock on CLKOS 1.25 ns ahead
+  logic bridge_fb, bridge, lock_c;
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOP"),
-    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0)
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(4), .CLKOS_FPHASE(2)
   ) u_pll_c (
-    .CLKI(usb), .CLKFB(bridge), .CLKINTFB(),
+    .CLKI(usb), .CLKFB(bridge_fb), .CLKINTFB(),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(bridge), .CLKOS(), .CLKOS2(), .CLKOS3(),
+    .CLKOP(bridge_fb), .CLKOS(bridge), .CLKOS2(), .CLKOS3(),
     .LOCK(lock_c), .INTLOCK(), .REFCLK()
   );
 
   // last rising edge of each clock
-  time t_enc, t_usb, t_link, t_ref, t_dp80, t_link_q, t_sram, t_fwd, t_cap, t_ctrl, t_bridge;
+  time t_enc, t_usb, t_link, t_ref, t_dp80, t_link_q, t_sram, t_fwd, t_cap, t_ctrl, t_bridge, t_bridge_fb;
   always @(posedge enc)     t_enc    = $time;
   always @(posedge usb)     t_usb    = $time;
   always @(posedge link)    t_link   = $time;
@@ -84,6 +85,7 @@ module tb_ehxplll;
   always @(posedge cap)     t_cap    = $time;
   always @(posedge ctrl)    t_ctrl   = $time;
   always @(posedge bridge)  t_bridge = $time;
+  always @(posedge bridge_fb) t_bridge_fb = $time;
 
   task automatic expect_near(input string what, input longint got, input longint want, input int tol);
     if (got < want - tol || got > want + tol) begin
@@ -102,10 +104,11 @@ module tb_ehxplll;
   period_check #(.NUM(7500),  .DEN(1), .NAME("clk_sram"))   u_p_sram   (.clk(sram),    .measure, .errors());
   period_check #(.NUM(20000), .DEN(1), .NAME("clk_ctrl"))   u_p_ctrl   (.clk(ctrl),    .measure, .errors());
   period_check #(.NUM(10000), .DEN(1), .NAME("clk_bridge")) u_p_bridge (.clk(bridge),  .measure, .errors());
+  period_check #(.NUM(10000), .DEN(1), .NAME("PLL C CLKOP")) u_p_bridge_fb (.clk(bridge_fb), .measure, .errors());
   period_check #(.NUM(12500), .DEN(1), .NAME("clk_dp80"))   u_p_dp80   (.clk(dp80),    .measure, .errors());
 
   assign period_errors = u_p_link.errors + u_p_ref.errors + u_p_sram.errors + u_p_ctrl.errors +
-                         u_p_bridge.errors + u_p_dp80.errors;
+                         u_p_bridge.errors + u_p_bridge_fb.errors + u_p_dp80.errors;
 
   initial begin
     #1;
@@ -149,7 +152,10 @@ module tb_ehxplll;
         expect_near("capture after clk_sram", t_cap - t_sram, 469, 1);
         @(posedge usb);
         #1;
-        expect_near("clk_bridge after usb_clk", t_bridge - t_usb, 0, 0);
+        expect_near("PLL C CLKOP after usb_clk", t_bridge_fb - t_usb, 0, 0);
+        @(posedge bridge);
+        #1;
+        expect_near("clk_bridge before the next usb_clk edge", t_usb + 10000 - t_bridge, 1250, 1);
       end
       @(posedge dp80);
       #1;

@@ -4,6 +4,7 @@
 module host_model #(
   parameter int  HALF_PERIOD = 5000,
   parameter int  CLOCK_TO_OUT = 1500,
+  parameter int  FPGA_TO_HOST = 3000,
   parameter int  TIMEOUT = 2000000
 ) (
   output logic        usb_clk,
@@ -51,6 +52,18 @@ module host_model #(
     forever #(HALF_PERIOD) usb_clk = ~usb_clk;
   end
 
+  // Our outputs reach the host FPGA_TO_HOST after our clock edge (output
+  // register, buffer and trace). The model PLL has no input buffer delay, so
+  // the bridge clock leads usb_clk by the full 1.25 ns of PLL C's phase, and
+  // without this delay the host would take each output one edge early.
+  wire [31:0] data_at_host;
+  wire        wr_n_at_host, rd_n_at_host, oe_n_at_host;
+
+  assign #(FPGA_TO_HOST) data_at_host = usb_data;
+  assign #(FPGA_TO_HOST) wr_n_at_host = usb_wr_n;
+  assign #(FPGA_TO_HOST) rd_n_at_host = usb_rd_n;
+  assign #(FPGA_TO_HOST) oe_n_at_host = usb_oe_n;
+
   // pins: transfers at the edge, outputs one clock-to-out later
   logic       oe_seen;
   logic       wr_seen;
@@ -67,9 +80,9 @@ module host_model #(
   end
 
   always @(posedge usb_clk) begin
-    automatic logic rd = !usb_rd_n;
-    automatic logic wr = !usb_wr_n;
-    automatic logic oe = !usb_oe_n;
+    automatic logic rd = !rd_n_at_host;
+    automatic logic wr = !wr_n_at_host;
+    automatic logic oe = !oe_n_at_host;
 
     cycles++;
     if (rd && !usb_rxf_n) begin
@@ -77,7 +90,7 @@ module host_model #(
       words_sent++;
     end
     if (wr && !usb_txe_n) begin
-      from_fpga.push_back(usb_data);
+      from_fpga.push_back(data_at_host);
       words_received++;
     end
 
