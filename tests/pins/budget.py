@@ -57,11 +57,11 @@ PHASE_FWD = 5.0
 PHASE_CAP = 0.46875
 
 # PLL C: usb_clk pin to CLKI on the dedicated route (routed figure of the I/O plan
-# proof build), the output phase of clock_reset against the fed-back clock, and the
-# phase step at VCO 600 MHz
+# proof build), the phase of clk_bridge (CLKOS) against the fed-back CLKOP as
+# clock_reset sets it, and the phase step at VCO 600 MHz
 PLL_C_INPUT = 0.25
-PHASE_BRIDGE = 0.0
 STEP_BRIDGE = 1000.0 / 600.0 / 8
+PHASE_BRIDGE = -6 * STEP_BRIDGE
 
 
 def fpga(speed):
@@ -154,7 +154,10 @@ def bridge_clock(f, phase, a=ASSUMED):
     early = f["ibuf33"][0] + PLL_C_INPUT + phase
     late = f["ibuf33"][1] + PLL_C_INPUT + phase
     top = a["pll_c_error"]
-    bottom = a["pll_c_error"] + a["skew_edges"]
+    # an output other than the fed-back one runs on a clock tree of its own
+    if phase != 0.0:
+        top += a["skew_top"]
+    bottom = top + a["skew_edges"]
     return {"top": (early - top, late + top), "bottom": (early - bottom, late + bottom)}
 
 
@@ -253,7 +256,6 @@ def main():
         return 0
 
     failures = []
-    opened = []
     for title, fn in (("SRAM, forward %.3f ns, capture %.3f ns" % (args.fwd, args.cap),
                        lambda f: sram(f, args.fwd, args.cap)),
                       ("Bridge, PLL C output %.3f ns from its fed-back clock" % args.bridge_phase,
@@ -266,19 +268,11 @@ def main():
         for name, m8, m7 in rows:
             # bus overlaps are an open item of the plan; the other two show why training and PLL C exist
             known = name.startswith(("write to read", "read to write", "eye if", "without PLL C"))
-            # The bridge input hold stays negative until PLL C clocks the pins from an output
-            # ahead of its fed-back one; an open item of the plan, and io_placement.py fails a
-            # routed run on it.
-            open_item = title.startswith("Bridge") and name.startswith("input hold")
-            if min(m8, m7) < 0 and open_item:
-                opened.append(f"{title}: {name} {min(m8, m7):.2f} ns")
-            elif min(m8, m7) < 0 and not known:
+            if min(m8, m7) < 0 and not known:
                 failures.append(f"{title}: {name} {min(m8, m7):.2f} ns")
-    for f in opened:
-        print(f"budget: open item, {f}")
     for f in failures:
         print(f"budget: negative margin, {f}")
-    print(f"budget: {'FAIL' if failures else 'ok'}" + (f", {len(opened)} open items" if opened else ""))
+    print(f"budget: {'FAIL' if failures else 'ok'}")
     return 1 if failures else 0
 
 

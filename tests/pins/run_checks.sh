@@ -30,6 +30,8 @@ expect pass proof_top python3 tests/pins/check_pins.py tests/pins/io_top.sv $lpf
 
 expect pass budget python3 tests/pins/budget.py
 expect fail bad_budget_phase python3 tests/pins/budget.py --fwd 0 --cap 2.5
+# bridge pins on the fed-back PLL C output itself: the input hold fails
+expect fail bad_budget_bridge_phase python3 tests/pins/budget.py --bridge-phase 0
 
 # bad inputs, one per check
 mutate() {
