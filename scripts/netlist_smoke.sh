@@ -37,7 +37,8 @@ verilator --binary --timing -O1 -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTID
   --top-module tb_fourstate -Mdir "$out/obj" -o simv -I"$out/cells" \
   "$out/netlist.v" "$out/tbuf.v" "$out/cells/cells_sim.v" "$out/cells/cells_ff.vh" "$out/cells/cells_io.vh" \
   sim/primitives/EHXPLLL.v sim/primitives/IDDRX2F.v sim/primitives/ECLKSYNCB.v sim/primitives/CLKDIVF.v \
-  sim/primitives/DELAYF.v sim/primitives/ODDRX1F.v sim/primitives/MULT18X18D.v tests/fourstate/tb_fourstate.sv \
+  sim/primitives/DELAYF.v sim/primitives/ODDRX1F.v sim/primitives/MULT18X18D.v sim/primitives/DCCA.v \
+  tests/fourstate/tb_fourstate.sv \
   > "$out/build.log" 2>&1 || { grep -m 20 "%Error" "$out/build.log"; exit 1; }
 "$out/obj/simv" | tee "$out/run.log"
 grep -q "^FOURSTATE PASS" "$out/run.log"

@@ -54,14 +54,25 @@ module tb_fourstate;
     command[1] = 32'h00000000;
   end
 
+  // Our outputs reach the bridge 3 ns after our clock edge, which leads
+  // usb_clk by 1.25 ns here; without the delay the bridge would take each
+  // of them one edge early.
+  wire        wr_n_at_bridge, rd_n_at_bridge, oe_n_at_bridge;
+  wire [31:0] data_at_bridge;
+
+  assign #3000 wr_n_at_bridge = usb_wr_n;
+  assign #3000 rd_n_at_bridge = usb_rd_n;
+  assign #3000 oe_n_at_bridge = usb_oe_n;
+  assign #3000 data_at_bridge = usb_data;
+
   always @(posedge usb_clk) begin
-    if (!usb_rd_n && !usb_rxf_n) sent = sent + 1;
-    if (!usb_wr_n && !usb_txe_n && taken < 3) begin
-      response[taken] = usb_data;
+    if (!rd_n_at_bridge && !usb_rxf_n) sent = sent + 1;
+    if (!wr_n_at_bridge && !usb_txe_n && taken < 3) begin
+      response[taken] = data_at_bridge;
       taken = taken + 1;
     end
     #1500;
-    host_drive = !usb_oe_n;
+    host_drive = !oe_n_at_bridge;
     host_data  = (sent < 2) ? command[sent] : 32'h0;
     usb_rxf_n  = !(host_ready && sent < 2);
     usb_txe_n  = !host_ready;
