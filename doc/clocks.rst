@@ -7,7 +7,8 @@ locks to the 40 MHz encode clock and makes the link and datapath clock, the
 encode phase reference and the grade 7 datapath clock. PLL B locks to the same
 encode clock and makes the SRAM clock with its forward and capture phases and
 the control clock. PLL C locks to the bridge's clock and gives it back to the
-bridge pins without the delay of the clock tree. Each converter's bit clock
+bridge pins with the edge of the ``usb_clk`` pin, taking out the clock tree
+and the input buffer. Each converter's bit clock
 drives an edge clock of its own bank and a divider that makes its word clock.
 
 Clocks
@@ -27,11 +28,13 @@ Clock              Frequency    Source                                      Logi
 ``clk_sram_fwd``   133.33 MHz   PLL B CLKOS, 5.0 ns after ``clk_sram``      ``sram_clk`` ODDRX1F only
 ``clk_sram_cap``   133.33 MHz   PLL B CLKOS2, 0.47 ns after ``clk_sram``    SRAM data pin registers
 ``clk_ctrl``       50 MHz       PLL B CLKOS3                                registers, converter SPI, LEDs
-``clk_bridge``     100 MHz      ``usb_clk`` through PLL C CLKOP             bridge pins and packets
+``clk_bridge``     100 MHz      ``usb_clk`` through PLL C CLKOS, 1.25 ns    bridge pins and packets
+                                before PLL C CLKOP
 =================  ===========  ==========================================  ===============================
 
-That is 12 primary clocks at grade 8 (the four word clocks, three from PLL A,
-four from PLL B and the bridge clock) and 13 at grade 7, of the device's 16.
+That is 13 primary clocks at grade 8 (the four word clocks, three from PLL A,
+four from PLL B, the bridge clock and PLL C's feedback) and 14 at grade 7, of
+the device's 16.
 The proof build of the pin plan routes 10 of them.
 
 PLL settings
@@ -43,6 +46,12 @@ detector at f_in / CLKI_DIV at or above 3.125 MHz. An output's phase counts
 from CPHASE = DIV - 1, FPHASE = 0, the setting Lattice's tools use for zero
 degrees. One CPHASE step is one VCO period and one FPHASE step an eighth of
 one. The simulation model in ``sim/primitives`` follows the same convention.
+
+``clock_reset`` fixes each PLL to its site with a ``BEL`` attribute. Left to
+itself, nextpnr put PLL A on the lower-left site in both seeds of run j
+(``runs/hold-check-1.md``), where ``enc_clk`` reached it over 3.9 to 4.3 ns of
+fabric instead of its dedicated input, and ``enc_ref`` then arrived at its
+synchronizer after the link edge on seed 3.
 
 PLL A (upper left, ``EHXPLL_UL``)
 ---------------------------------
@@ -110,16 +119,35 @@ PLL C (upper right, ``EHXPLL_UR``)
 Parameter              Value       Result
 =====================  ==========  =======================================================
 CLKI_DIV               1           phase detector at 100 MHz
-FEEDBK_PATH            CLKOP       fed back from the ``clk_bridge`` clock tree
-CLKFB_DIV              1           VCO 100 x 1 x 6 = 600 MHz
-CLKOP_DIV, CPHASE      6, 5        ``clk_bridge`` 100 MHz, zero phase
+FEEDBK_PATH            CLKOP       through the DCCA ``u_bridge_feedback`` and back to CLKFB
+CLKFB_DIV              1           VCO 100 x 1 x 6 = 600 MHz, period 1.667 ns
+CLKOP_DIV, CPHASE      6, 5        zero phase, clocks nothing but the feedback
+CLKOS_DIV, CPHASE      6, 4        ``clk_bridge``, one VCO period before CLKOP
+CLKOS_FPHASE           2           back by 2/8 VCO period, 1.25 ns before CLKOP in all
 =====================  ==========  =======================================================
 
 ``usb_clk`` enters on ``E13`` (``PCLKT1_1``), which reaches this PLL directly.
-With the feedback taken from the clock tree the PLL lines up the clock at the
-bridge's I/O registers with the edge at the pin. The bridge budget in the pin
-and bank plan shows that the clock tree alone moves the capture edge further
-than the bridge's data stay valid. ``clk_bridge`` is PLL C's CLKOP, and
+The phase detector compares CLKI with CLKFB, so the loop puts CLKOP's edge at
+the end of its clock tree on the edge at CLKI. That is why CLKOP goes through
+a primary clock buffer of its own before it comes back. A plain CLKOP to CLKFB
+connection is routed over general wires beside the PLL and compensates no
+tree at all (run j, 0.59 to 0.70 ns).
+
+The edge at CLKI trails the ``usb_clk`` pin by the input buffer (0.92 to
+0.97 ns at grade 8) and the 0.25 ns route, and the bridge budget in the pin
+and bank plan has no room for that. ``clk_bridge`` is therefore CLKOS, 1.25 ns
+ahead of CLKOP, which puts the edge at our I/O cells within a few tens of
+picoseconds of the pin edge, before the PLL error and tree skew. The phase
+comes from ``budget.py --search-bridge``.
+
+The whole bridge domain runs on CLKOS, not only the pin registers. With the
+fabric on CLKOP, an input register would launch 1.25 ns before the next
+fabric edge. The path to the first fabric register is about that long, so it
+would either have to meet setup in 1.25 ns or be guaranteed to miss that
+edge, and neither can be built. With one clock for the domain there is no
+crossing between the two outputs at all, and the paths into the output
+registers keep the full 10 ns.
+
 ``rst_bridge`` is held while PLL C is out of lock. PLL C's lock is not
 reported in STATUS, which shows PLL A and PLL B only.
 
@@ -199,6 +227,10 @@ The bound on ``enc_ref`` is a term of the alignment window in the
 specification. Half a link cycle (4.17 ns) separates the sampling edge from
 the reference edge, and 2.0 ns of routed skew leaves the rest for the
 register's setup and hold and the PLL's jitter.
+
+PLL C's two outputs make no crossing, because CLKOP clocks no register. The
+crossing check fails a path between two clocks that fits none of the
+mechanisms above, so a register put on CLKOP later would show up there.
 
 Resets
 ======

@@ -233,33 +233,36 @@ Bridge at 100 MHz
 The bridge launches its outputs on its clock and samples ours on the same
 edge. All 37 signal pins are registered in their I/O cells, the tristate
 enables of the 32 data pins included. PLL C's phase detector compares its
-CLKI input with the fed-back clock, so the loop lines the edge at our I/O
-cells up with the edge at CLKI, not with the ``usb_clk`` pin. That edge trails
-the pin by the input buffer (0.92 to 0.97 ns at speed 8) and the dedicated
-route to the PLL (0.25 ns), and the loop holds it there within the assumed
-0.5 ns of PLL error and tree skew, provided the feedback runs through the
-clock tree of the I/O cells. The bottom-edge pins add the top-to-bottom skew.
-
-With the I/O cells on the fed-back output itself, as ``clock_reset`` has it
-today, the capture edge comes after the bridge's earliest output change and
-the input hold fails.
-A second PLL C output 1.25 ns ahead of the fed-back one (6 steps of 0.208 ns
-at the 600 MHz VCO, the result of ``budget.py --search-bridge``) centres the
-window. Margins in ns at grades 8 and 7:
+CLKI input with the fed-back clock, so the loop lines the end of the fed-back
+clock tree up with the edge at CLKI, not with the ``usb_clk`` pin. That edge
+trails the pin by the input buffer (0.92 to 0.97 ns at speed 8) and the
+dedicated route to the PLL (0.25 ns). ``clock_reset`` therefore feeds CLKOP
+back through a DCCA of its own and clocks the bridge from CLKOS, 1.25 ns
+ahead of CLKOP (6 steps of 0.208 ns at the 600 MHz VCO, the result of
+``budget.py --search-bridge``). The I/O cells then see the pin edge within
+the assumed 0.5 ns of PLL error and tree skew, plus 0.2 ns because CLKOS runs
+on a clock tree of its own. The bottom-edge pins add the top-to-bottom skew.
+Margins in ns at grades 8 and 7, with the pins on the fed-back output itself
+for comparison:
 
 ========================================  ===========  ===========  ===========  ===========
-Margin                                    as built, 8  as built, 7     ahead, 8     ahead, 7
+Margin                                       CLKOS, 8     CLKOS, 7     CLKOP, 8     CLKOP, 7
 ========================================  ===========  ===========  ===========  ===========
-input setup, top                                 2.08         1.97         0.83         0.72
-input hold, top                                 -0.36        -0.43         0.89         0.82
-output setup, top                                3.07         2.65         4.32         3.90
-output hold, top                                 3.91         4.12         2.66         2.87
-input setup, bottom                              1.68         1.57         0.43         0.32
-input hold, bottom                              -0.76        -0.83         0.49         0.42
-output setup, bottom                             2.67         2.25         3.92         3.50
-output hold, bottom                              3.51         3.72         2.26         2.47
+input setup, top                                 0.63         0.52         2.08         1.97
+input hold, top                                  0.69         0.62        -0.36        -0.43
+output setup, top                                4.12         3.70         3.07         2.65
+output hold, top                                 2.46         2.67         3.91         4.12
+input setup, bottom                              0.23         0.12         1.68         1.57
+input hold, bottom                               0.29         0.22        -0.76        -0.83
+output setup, bottom                             3.72         3.30         2.67         2.25
+output hold, bottom                              2.06         2.27         3.51         3.72
 without PLL C: window less tree spread          -0.82        -0.96        -0.82        -0.96
 ========================================  ===========  ===========  ===========  ===========
+
+On CLKOP the capture edge comes after the bridge's earliest output change and
+the input hold fails, which ``budget.py --bridge-phase 0`` reports. On CLKOS
+the thinnest margin is the input setup of the bottom-edge pins, 0.12 ns at
+grade 7. It rests on the assumed bridge output delay of 7.0 ns at most.
 
 The last row is the reason for PLL C. On the primary clock tree alone the
 capture edge moves by the assumed 3.2 ns spread of the tree plus the
@@ -269,18 +272,7 @@ valid at our registers, so no fixed input delay could centre it.
 ``scripts/io_placement.py`` recomputes these margins for every bridge pin of
 a routed run, from the routed wire into CLKI, the routed delay of the
 feedback, the clock delay of each I/O cell and the wires between pad and I/O
-cell. In run j (``runs/hold-check-1.md``) CLKFB is wired to CLKOP, and
-nextpnr routes it over 0.59 to 0.70 ns of general routing beside the PLL. The
-loop then compensates none of the tree to the bridge pins, and with the
-assumed tree delay from a PCLK pin the input hold misses by 4.65 ns and the
-output setup by 1.37 ns on the top edge. The I/O plan proof top with the
-feedback through a DCCA of its own and the pins on CLKOS, 1.25 ns ahead
-(``tests/hold/run_io.sh bridge``), meets every margin, the smallest being
-0.18 ns (input setup, bottom edge, with 0.2 ns added for the two outputs on
-separate trees). ``clock_reset`` needs both changes: the feedback through the
-clock tree and the bridge pins on the earlier output. Until then the two input
-hold rows are an open item of the plan, which ``budget.py`` prints without
-failing and ``io_placement.py`` fails on.
+cell. ROUTED_RESULT
 
 Converter lanes at 480 Mb/s
 ---------------------------

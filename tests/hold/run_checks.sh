@@ -30,13 +30,13 @@ expect() {
 for design in hold_clean hold_skew hold_pll; do
   tests/hold/run.sh $design "$out/$design" > "$out/build_$design.log" 2>&1 &
 done
-tests/hold/run_io.sh bridge "$out/io_bridge" > "$out/build_io_bridge.log" 2>&1 &
+tests/hold/run_io.sh proof "$out/io_proof" > "$out/build_io_proof.log" 2>&1 &
 wait
-for variant in proof fabric; do
+for variant in local fabric; do
   tests/hold/run_io.sh $variant "$out/io_$variant" > "$out/build_io_$variant.log" 2>&1 &
 done
 wait
-for design in hold_clean hold_skew hold_pll io_bridge io_proof io_fabric; do
+for design in hold_clean hold_skew hold_pll io_proof io_local io_fabric; do
   [ -s "$out/$design/routed.json" ] || { echo "FAILED  build of $design"; failed=$((failed + 1)); }
 done
 
@@ -49,21 +49,21 @@ expect pass hold_clean 'hold_report: ok' python3 scripts/hold_report.py "$out/ho
 expect pass hold_pll 'clk_op +clk_os +one PLL' python3 scripts/hold_report.py "$out/hold_pll"
 expect fail hold_skew 'launch_TRELLIS_FF_Q -> capture_TRELLIS_FF_Q/M .* VIOLATED' python3 scripts/hold_report.py "$out/hold_skew"
 # one flip-flop on PLL A's 80 MHz output is left on fabric clock routing, 5 ns late
-expect fail hold_io_fabric_clock 'clk_link +clk_dp80 +one PLL .* VIOLATED' python3 scripts/hold_report.py "$out/io_bridge"
+expect fail hold_io_fabric_clock 'clk_link +clk_dp80 +one PLL .* VIOLATED' python3 scripts/hold_report.py "$out/io_proof"
 
-expect pass io_bridge 'io_placement: ok' python3 scripts/io_placement.py "$out/io_bridge"
-expect fail io_proof 'general routing, no clock tree.*|NOT MET' python3 scripts/io_placement.py "$out/io_proof"
+expect pass io_proof 'io_placement: ok' python3 scripts/io_placement.py "$out/io_proof"
+expect fail io_local 'general routing, no clock tree.*|NOT MET' python3 scripts/io_placement.py "$out/io_local"
 expect fail io_fabric 'usb_wr_n: output register in the fabric' python3 scripts/io_placement.py "$out/io_fabric"
 
-# the bridge budget at the phase the fixed variant uses, and at a phase that breaks it
+# the bridge budget at the phase of clock_reset, and at a phase that breaks it
 expect pass bridge_budget_ahead 'budget: ok$' python3 tests/pins/budget.py --bridge-phase -1.25
 expect fail bridge_budget_late 'negative margin, Bridge.*output setup' python3 tests/pins/budget.py --bridge-phase 3
 
 # bad inputs: an edited routed netlist, a damaged SDF, a folder without a run
 rm -rf "$out/bad_mode" "$out/bad_sdf" "$out/empty"
 mkdir -p "$out/bad_mode" "$out/bad_sdf" "$out/empty"
-cp "$out/io_bridge/"{pnr.log,report.json,summary.txt} "$out/bad_mode/"
-sed '0,/"MODE": "IREG_OREG"/s//"MODE": "IREG_XREG"/' "$out/io_bridge/routed.json" > "$out/bad_mode/routed.json"
+cp "$out/io_proof/"{pnr.log,report.json,summary.txt} "$out/bad_mode/"
+sed '0,/"MODE": "IREG_OREG"/s//"MODE": "IREG_XREG"/' "$out/io_proof/routed.json" > "$out/bad_mode/routed.json"
 expect fail io_bad_mode 'unparsed I/O logic mode' python3 scripts/io_placement.py "$out/bad_mode"
 cp "$out/hold_clean/"{pnr.log,report.json,summary.txt,routed.json,routed.sdf} "$out/bad_sdf/"
 sed -i 's/(IOPATH CLK Q/(IOPATH CLK Q Q/' "$out/bad_sdf/routed.sdf"

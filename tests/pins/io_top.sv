@@ -66,20 +66,23 @@ module rx_top (
     .LOCK(lock_b), .INTLOCK(), .REFCLK()
   );
 
-  // PLL C: bridge clock in zero-delay mode, fed from the bank 1 PCLK pin, fed back through the
-  // global tree so that the I/O registers see the pin's edge
-  logic clk_bridge, lock_c;
+  // PLL C: bridge clock in zero-delay mode, fed from the bank 1 PCLK pin, CLKOP fed back through
+  // a primary clock buffer of its own, the bridge on CLKOS 1.25 ns ahead of it
+  logic clk_bridge, lock_c, pll_c_op, clk_bridge_fb;
+
+  DCCA u_fb_tree (.CLKI(pll_c_op), .CE(1'b1), .CLKO(clk_bridge_fb));
 
   (* BEL = "X125/Y4/EHXPLL_UR" *)
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOP"),
-    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0)
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(4), .CLKOS_FPHASE(2)
   ) u_pll_c (
-    .CLKI(usb_clk), .CLKFB(clk_bridge), .CLKINTFB(),
+    .CLKI(usb_clk), .CLKFB(clk_bridge_fb), .CLKINTFB(),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
-    .ENCLKOP(1'b1), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(clk_bridge), .CLKOS(), .CLKOS2(), .CLKOS3(),
+    .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(pll_c_op), .CLKOS(clk_bridge), .CLKOS2(), .CLKOS3(),
     .LOCK(lock_c), .INTLOCK(), .REFCLK()
   );
 
