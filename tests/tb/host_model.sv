@@ -4,6 +4,7 @@
 module host_model #(
   parameter int  HALF_PERIOD = 5000,
   parameter int  CLOCK_TO_OUT = 1500,
+  parameter int  FPGA_TO_HOST = 3000,
   parameter int  TIMEOUT = 2000000
 ) (
   output logic        usb_clk,
@@ -63,6 +64,18 @@ module host_model #(
     end
   end
 
+  // Our outputs reach the host FPGA_TO_HOST after our clock edge (output
+  // register, buffer and trace). The model PLL has no input buffer delay, so
+  // the bridge clock leads usb_clk by the full 1.25 ns of PLL C's phase, and
+  // without this delay the host would take each output one edge early.
+  wire [31:0] data_at_host;
+  wire        wr_n_at_host, rd_n_at_host, oe_n_at_host;
+
+  assign #(FPGA_TO_HOST) data_at_host = usb_data;
+  assign #(FPGA_TO_HOST) wr_n_at_host = usb_wr_n;
+  assign #(FPGA_TO_HOST) rd_n_at_host = usb_rd_n;
+  assign #(FPGA_TO_HOST) oe_n_at_host = usb_oe_n;
+
   // pins: transfers at the edge, outputs one clock-to-out later
   logic       oe_seen;
   logic       wr_seen;
@@ -78,26 +91,10 @@ module host_model #(
     rx_gap     = 1'b0;
   end
 
-  // The image's outputs reach the bridge a pad and board delay after its
-  // clock edge. Without the delay, a bridge clock edge that PLL C places a
-  // picosecond early, as it does with an off-nominal usb_clk, would show the
-  // bridge the next cycle's strobes.
-  localparam int IMAGE_TO_BRIDGE = 1000;
-
-  logic        rd_n_in = 1'b1;
-  logic        wr_n_in = 1'b1;
-  logic        oe_n_in = 1'b1;
-  logic [31:0] data_in;
-
-  always @(usb_rd_n) rd_n_in <= #(IMAGE_TO_BRIDGE) usb_rd_n;
-  always @(usb_wr_n) wr_n_in <= #(IMAGE_TO_BRIDGE) usb_wr_n;
-  always @(usb_oe_n) oe_n_in <= #(IMAGE_TO_BRIDGE) usb_oe_n;
-  always @(usb_data) data_in <= #(IMAGE_TO_BRIDGE) usb_data;
-
   always @(posedge usb_clk) begin
-    automatic logic rd = !rd_n_in;
-    automatic logic wr = !wr_n_in;
-    automatic logic oe = !oe_n_in;
+    automatic logic rd = !rd_n_at_host;
+    automatic logic wr = !wr_n_at_host;
+    automatic logic oe = !oe_n_at_host;
 
     cycles++;
     if (rd && !usb_rxf_n) begin
@@ -105,7 +102,7 @@ module host_model #(
       words_sent++;
     end
     if (wr && !usb_txe_n) begin
-      from_fpga.push_back(data_in);
+      from_fpga.push_back(data_at_host);
       words_received++;
     end
 
