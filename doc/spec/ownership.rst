@@ -18,7 +18,8 @@ holds the last complete I/Q frame.
 In normal operation with the host keeping up, the buffers alternate. Frame 1
 is written into buffer 0, which becomes FULL when frame 1 completes. Frame 2
 goes into buffer 1 while the reader takes buffer 0 (READING) and sends it.
-When the packet ends, buffer 0 is FREE again and is taken by frame 3.
+Once the bridge has put the packet's last word on its pins, buffer 0 is FREE
+again and is taken by frame 3.
 
 The rules below were decided where the specification's "Frame buffer
 ownership" section is silent, and checked with two Murphi models. The RTL and
@@ -70,10 +71,14 @@ Protocol rules
 Pipeline rules
 ^^^^^^^^^^^^^^
 
-The frame store is pipelined. A write commanded in cycle n drives DQ in cycle
-n + 2, and a table decision (frame start, read start, read end) samples the
-table in cycle n and commits at the end of cycle n + 1. The specification
-states no stall or bypass for this pipeline, so we decided the following.
+The frame store is pipelined. A write reaches DQ some cycles after it is
+commanded, and a table decision (frame start, read start, read end) samples
+the table in cycle n and commits at the end of cycle n + 1. The models use
+the shortest such pipeline, in which a write commanded in cycle n drives DQ
+in cycle n + 2. The RTL's is longer (frame store chapter), but the rules
+below are stated against pipeline events, not cycle counts, so they carry
+over. The specification states no stall or bypass for this pipeline, so we
+decided the following.
 
 11. End and cut markers take a command slot and travel the SRAM command
     pipeline behind the frame's last write. The table update is made in the
@@ -87,16 +92,29 @@ states no stall or bypass for this pipeline, so we decided the following.
     cycles.
 14. The first pixel word of a frame is not commanded until the frame start
     has committed and loaded the write buffer register.
-15. A read end may be raised in the cycle after the last read of the packet
-    is commanded, before its data returns. Commands reach the SRAM array in
-    order, so a write to the freed buffer always lands after that read.
+15. A read end is raised only once the bridge has taken the packet's last
+    word from the packet FIFO. The bridge takes it only when every word of
+    the packet has left its pins, so the host has the whole frame when the
+    buffer is freed. A bridge reset before the take returns the buffer to
+    FULL, and the frame is offered again, even if a newer frame was dropped
+    while it was READING. The take is reported to the store across clocks,
+    so once the packet's last SRAM read has been commanded, the store keeps
+    the buffer READING until the bridge reset has ended and then makes it
+    FREE or FULL from the report. All reads of the packet have been
+    commanded long before, so no write can reach the freed buffer ahead of
+    them. A bridge reset in the few cycles between the last word leaving
+    the pins and its take sends the frame to the host a second time, with
+    the same frame number.
 16. The reader's decision sees a frame-complete update from the cycle after
     the marker reaches DQ. A request that misses it by a cycle gets "no frame"
     (or the older FULL frame) and the next request finds the new one.
 
-Rules 11 to 14 stall the write stream for at most five cycles at a frame
-boundary, against the 22.6 us of each transmit period outside the receive
-window.
+In the RTL a marker is decided six cycles after the last write command
+(rule 11), a second marker two cycles after the first (rule 13), and the
+first word of a frame two cycles after its start (rule 14). A cut followed
+at once by the next frame's start therefore holds the acquisition stream for
+at most nine cycles, 67.5 ns, against the 22.6 us of each transmit period
+outside the receive window.
 
 Models
 ^^^^^^
@@ -104,10 +122,14 @@ Models
 Both models are in ``formal/murphi`` and run with ``make model`` (rumur, two
 threads). The message model has every message of the protocol and lets them
 interleave freely: the acquisition FIFO is three markers deep, the reader and
-the host each have one request outstanding. The swap pipeline model has the
-frame store cycle by cycle with the two-stage command pipeline, the three
-decisions, the table and two words per frame, and an arbiter that may give
-the SRAM slot to either stream whenever both want it.
+the host each have one request outstanding. A bridge reset may strike while a
+grant is on its way to the reader or while the reader is in a packet, up to
+the take of its last word. The swap pipeline model has the frame store cycle
+by cycle with the two-stage command pipeline, the three decisions, the table
+and two words per frame, and an arbiter that may give the SRAM slot to either
+stream whenever both want it. Its bridge takes the packet's last word at any
+time after that word has entered the packet FIFO, and a bridge reset may
+strike at any time before the take.
 
 Frame numbers are kept finite by renaming the live numbers to 0, 1, 2 and so
 on after every step, keeping their order. Only order and equality are
@@ -122,10 +144,13 @@ Ownership                     at most one WRITING and one READING buffer, the wr
                               reader registers match the table, the writer never writes
                               the buffer being read
 Data                          a delivered frame holds exactly the frame number in its
-                              header and is complete when granted and when its last word
-                              is read
+                              header and is complete when granted and when the bridge
+                              takes its last word
 Order                         delivered frame numbers increase, and no frame older than a
-                              dropped one is granted
+                              dropped one is granted, unless a bridge reset returned it
+                              to FULL
+Bridge reset                  the buffer of an aborted packet is still held, so the frame
+                              is never lost
 Pipeline                      no write lands in, or is in flight to, a FULL or READING
                               buffer (pipeline model)
 Freeze and readback           a readback returns the last complete I/Q frame, the capture
@@ -141,9 +166,12 @@ Deadlock freedom              from every state a frame can still be written, be 
 ============================  ============  ============  ========
 Model                         States        Rules fired   Time
 ============================  ============  ============  ========
-Message (ownership_msg.m)     671,984       2,403,480     16 s
-Pipeline (ownership_pipe.m)   28,601        81,964        1 s
+Message (ownership_msg.m)     877,964       3,274,552     22 s
+Pipeline (ownership_pipe.m)   61,218        184,290       2 s
 ============================  ============  ============  ========
+
+The figures are from ``runs/model-2.md``. Both models ran well inside the
+five-minute limit, so neither was cut down.
 
 Counterexamples
 ^^^^^^^^^^^^^^^
@@ -180,17 +208,35 @@ pipe_first_word_waits_start      the first pixel word is commanded before the wr
 The single I/Q buffer case confirms the specification's two I/Q buffers
 rather than a new rule.
 
+Rule 15 was first stated as a read end raised right after the packet's last
+SRAM read, and a bridge reset between that read and the host's receipt of the
+last word then lost the frame. The store unit test ``sram_bridge_reset_tail``
+and the top-level case ``top_ctrl_reset_bridge_tail`` are that
+counterexample, since the scenario format has no bridge reset. The pipeline
+model with the rule cleared (``Rule15EndAfterTake``) fails on it with "frame
+lost to a bridge reset" after 205 states.
+
 What the models leave out
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The message model leaves out scan enable and disable, domain resets, the
-averaging read-modify-write (kept as one flag for a fresh average), the
-readback point range, and the dropped count beyond 2 (it saturates in the
-model). The crossings between domains are modelled as arbitrary delays
-between a request and its handling.
+The message model leaves out scan enable and disable, every domain reset but
+the bridge's, the averaging read-modify-write (kept as one flag for a fresh
+average), the readback point range, and the dropped count beyond 2 (it
+saturates in the model). The crossings between domains are modelled as
+arbitrary delays between a request and its handling.
+
+Both models take the bridge's take of the last word as the delivery of the
+frame and let the store learn of it without delay. A bridge reset after the
+take is therefore not modelled, and neither is the store's wait for the end
+of the reset while the report may still be crossing. The unit test
+``sram_bridge_reset_tail`` sweeps a bridge reset over that crossing instead.
+The second delivery of a frame whose last word left the pins just before a
+reset is outside the models, because they do not see the pins.
 
 The pipeline model leaves out freeze, unfreeze and the I/Q buffers, which the
 message model covers, and the averaging and I/Q capture streams, which only
 compete for the command slot like the pixel write stream. A frame is two
-words and a packet reads them one at a time. The two-cycle deselect before an
-SRAM-domain reset is not modelled.
+words and a packet reads them one at a time. The command pipeline has two
+stages instead of the RTL's five from grant to DQ, and the bus turnaround
+cycle and the bridge's token bucket are not modelled. The two-cycle deselect
+before an SRAM-domain reset is not modelled either.
