@@ -296,20 +296,33 @@ SRAM bandwidth
 
 The SRAM's peak is 133.33 M words/s and the limit is 70%, 93.3 M words/s. The
 receive window is the busy case, because every stream but the bridge read runs
-only then (102.4 us of each 125 us).
+only then (102.4 us of each 125 us). A read and a write never take adjacent
+SRAM cycles. Each change of bus direction leaves one deselected cycle, because
+the SRAM's assumed tCHZ and tCLZ would otherwise overlap our own drive (SRAM
+interface budget in the frame store chapter). The store groups its reads into
+one run per pixel burst, which makes two turnarounds every 400 ns, and we
+count those cycles as load.
 
 ================================================  ===============  ======================
 Stream                                            Average words/s  Receive window words/s
 ================================================  ===============  ======================
 Averaging read, averaging write, ping-pong write  24.6 M           30.0 M
-Bridge read, capped                               8.2 M (demand)   20.0 M (cap)
 I/Q capture                                       32.8 M           40.0 M
-Total                                             65.6 M (49.2%)   90.0 M (67.5%)
+Turnaround cycles, two per 400 ns                 4.1 M            5.0 M
+Bridge read, capped                               8.2 M (demand)   16.0 M (cap)
+Total                                             69.7 M (52.3%)   91.0 M (68.3%)
 ================================================  ===============  ======================
 
-The bridge read cap is 20 M words/s, not the 8.2 M average demand, so that a
-frame can be read in 3.3 ms and a 2 ms host pause is absorbed by the ping-pong
-buffers without a dropped frame.
+The bridge read cap is 16 M words/s, not the 8.2 M average demand, so that a
+65,544-word frame packet is read in 4.1 ms. The ping-pong buffers then absorb
+a host pause of up to about 3.9 ms in each 8 ms frame without a dropped
+frame. Acquisition and its turnarounds leave at most 18.3 M words/s of the
+limit to the bridge, and the cap keeps below that (frame store chapter). At
+full size ``make full-pause`` measured a worst receive window of 68.3% over
+192 windows and 50.2% on average, with no frame dropped
+(``runs/ooc-sram-5.md``). That average is below the table's 52.3% because
+the bridge read only two of the three frames between the first window and
+the last.
 
 Frame buffer ownership
 ======================
@@ -321,8 +334,10 @@ Murphi models check (see the frame store chapter):
   FREE one. If only a FULL one is left, that unread frame is dropped and the
   dropped-frame count increments.
 * A completed frame makes its buffer FULL. A frame cut short makes it FREE.
-* The reader takes the newest FULL buffer when it starts a frame packet and
-  makes it FREE at the packet's end.
+* The reader takes the newest FULL buffer when it starts a frame packet. The
+  buffer becomes FREE once the bridge has put the packet's last word on its
+  pins. A bridge reset before that returns it to FULL, and the frame is
+  offered again.
 * Freeze takes effect at the next frame boundary. Acquisition stops, the last
   complete I/Q buffer is kept, FULL frames stay readable and I/Q readback is
   allowed. Unfreeze restarts acquisition at the next frame sync, and that
