@@ -153,7 +153,7 @@ Throughput
 Writes move at most 50 M words/s (200 MB/s), one word every second edge
 while ``usb_txe_n`` stays low. A frame packet is 8 + 65,536 = 65,544 words
 at the product setting, so 125 frames/s need 8.2 M words/s, and the frame
-store's read cap of 20 M words/s uses 40% of what the bridge can take. A
+store's read cap of 16 M words/s uses 32% of what the bridge can take. A
 readback of a whole I/Q frame (262,144 points, 524,288 words) takes at least
 10.5 ms. Reads take one word per edge while a burst lasts.
 
@@ -431,18 +431,23 @@ Where requests meet
    * - readback behind another readback
      - waits until the first readback packet has left
    * - response ready while a frame packet is being sent
-     - the response leaves right after the frame packet's last word, before any
-       other frame packet
+     - the response follows the frame packet, before any other frame packet.
+       Its first word is offered a few edges after the packet's last word has
+       been taken, because the image waits for that take before it releases
+       the frame
    * - readback whose status word has not arrived
      - frame packets may go first, later replies wait
    * - host words and image words both waiting
      - the bus alternates in bursts of up to 128 words
    * - frame store SRAM clients
-     - one command a cycle, in the order averaging write-back, acquisition,
-       bridge read (capped at 20 M words/s), I/Q readback (frame store chapter)
+     - one command a cycle, with one deselected cycle between a read and a
+       write in either order. After an idle cycle the order is averaging
+       write-back, acquisition, bridge read (capped at 16 M words/s), I/Q
+       readback, otherwise the direction in use keeps the bus while it has
+       work (frame store chapter)
    * - frame store buffer decisions
-     - one a cycle, frame start before read end before read start (ownership
-       rule 13)
+     - at most one every other cycle, a frame marker before read end before
+       read start before readback (ownership rule 13)
 
 Resets
 ------
@@ -455,8 +460,10 @@ reset.
 Reset              Effect seen from outside
 =================  ===========================================================================
 ``rst_bridge``     the strobes go high at once and ``usb_data`` is released at the next
-                   ``usb_clk`` edge. Commands not yet answered get no reply, and a packet being sent is cut off, so the host must
-                   resynchronize on the next header. Register values are kept.
+                   ``usb_clk`` edge. Commands not yet answered get no reply, and a packet
+                   being sent is cut off, so the host must resynchronize on the next
+                   header. A frame whose last word had not been taken is sent again
+                   whole, with its own frame number. Register values are kept.
 ``rst_ctrl``       every register returns to its reset value, which disables scanning. A
                    register command in flight is sent again after the reset and answered
                    from the reset register file.
