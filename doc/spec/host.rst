@@ -109,6 +109,25 @@ reply stream follow. If the head is a readback still waiting for its status
 word, or the queue is empty, the next frame packet is sent, word by word until
 ``pkt_last``. Frame packets are forwarded unchanged.
 
+The last word of a frame packet is handed to the pin engine like the others
+but stays at the head of the packet FIFO. The multiplexer then waits in a
+tail state until the engine's ``tx_idle`` shows that every word handed over
+has left the pins, and only then takes the word from the FIFO. That take
+tells the frame store that the host has the whole frame, and the store frees
+the frame's buffer (ownership rule 15). A bridge reset before the take leaves
+the word in the FIFO, so the store offers the frame again. If a frame store
+reset empties the FIFO during the wait, the multiplexer leaves the tail state
+at once, because the packet has already been sent whole.
+
+The wait delays a reply queued behind a frame packet. ``tx_idle`` rises three
+edges after the edge that moves the packet's last word, the take and the
+return to idle follow one edge later, and a response chosen then reaches the
+pins six edges after the take. Without host stalls the response header
+therefore moves ten edges after the packet's last word, where it would
+follow two edges behind it without the wait. We derived these edges from the
+RTL and saw the same ten edges in the bridge smoke testbench with the host's
+stalls turned off; no committed test times them.
+
 Between packets, while the frame FIFO is empty, the multiplexer holds
 ``pkt_ready`` high, which the frame store takes as the request for its next
 frame packet. A header word waiting in the FIFO is never read before the
@@ -130,6 +149,20 @@ are sent as zeros, so the packet keeps its stated length.
 
 Pin engine
 """"""""""
+
+``bridge_phy`` moves words between the pins and two streams in
+``clk_bridge``.
+
+==============================  ====  ======================================================
+Port                            Dir   Use
+==============================  ====  ======================================================
+``rx_valid``, ``rx_data``       out   word read from the host, from the 16-word receive FIFO
+``rx_ready``                    in
+``tx_valid``, ``tx_data``       in    word to send to the host
+``tx_ready``                    out   high while the staging register is empty
+``tx_idle``                     out   every word handed over has left the pins, registered,
+                                      low in reset
+==============================  ====  ======================================================
 
 The pins are spread over the top edge (strobes and ``usb_data[10:0]``), the
 right of the bottom edge (``usb_data[24:11]``) and its left
