@@ -75,7 +75,8 @@ most five words, so the level it sees peaks at 17. Once the run ends the
 store serves those words in about 20 cycles and the level returns to zero
 well before the next pixel burst 400 ns later. A marker stalls the head for
 at most seven cycles (the rule 11 drain and the cycle after the decision),
-which adds at most one word, since markers come only between lines. A frozen
+and a cut followed by the next start for nine (ownership chapter). That adds
+at most one word, since markers come only between lines. A frozen
 store drops data words without a command, so freeze adds nothing. We keep 32
 words in distributed RAM, which keeps block RAM for the grade 7 build. Full
 is reported at 31 words, 13 above the bound of 18.
@@ -572,6 +573,7 @@ the end of the reset, and the model's turnaround check fails
 ``sram_bridge_cap`` when the turnaround rule is taken out of the grant logic
 (``runs/ooc-sram-5.md``).
 
-Not yet covered by a test: the ``PADS`` = 1 path, which needs simulation
-models of the ECP5 I/O registers, and a run in Icarus, which does not accept
-the SRAM model's automatic variables.
+The ``PADS`` = 1 path is simulated only in the top-level testbench, where
+``rx_top`` uses the I/O register models of ``sim/primitives``. The unit
+tests do not run in Icarus, which does not accept the SRAM model's automatic
+variables.
