@@ -190,6 +190,10 @@ From, to                            What                          Mechanism     
 ``clk_dp``, ``clk_bridge``          scanning                      ``cdc_sync``, quasi-static          10 ns
 ``clk_sram``, ``clk_dp``            store frozen                  ``cdc_sync``, quasi-static          8.33 ns
 ``clk_bridge``, ``clk_sram``        bridge idle                   ``cdc_sync``, quasi-static          7.5 ns
+``clk_bridge``, ``clk_sram``        packet's last word taken      ``cdc_sync`` on a toggle            7.5 ns
+                                    (frame store)
+``clk_sram``, ``clk_bridge``        store reset of that toggle    ``reset_sync`` in ``clk_bridge``    asserted asynchronously, release
+                                                                                                      within one destination period
 ``clk_sram``, ``clk_sram_cap``      write data and enables        falling-edge register, fixed phase  4.22 ns path less setup
 ``clk_sram_cap``, ``clk_sram``      read data                     fixed phase                         7.03 ns path less setup
 any, any                            domain resets                 ``reset_sync``                      release within one destination
@@ -231,9 +235,12 @@ Reset             Asserted by                            A reset of this domain 
 ``rst_sram``      ``rst_n``, PLL B lock                  The SRAM is deselected for two cycles first,
                                                          then the frame store resets and the frame in
                                                          progress is lost (frame store chapter).
-``rst_bridge``    ``rst_n``, PLL C lock                  The packet on the bus is aborted. A frame being
-                                                         read returns to FULL and is offered again
-                                                         (frame store chapter).
+``rst_bridge``    ``rst_n``, PLL C lock                  The packet on the bus is aborted. A frame whose
+                                                         last word the bridge has not taken returns to
+                                                         FULL and is offered again. Once its last SRAM
+                                                         read has been commanded, the store decides this
+                                                         only after the reset has ended (frame store
+                                                         chapter).
 ``rst_ctrl``      ``rst_n``, PLL B lock                  Registers return to their reset values, which
                                                          ``cfg_cdc`` carries into the other domains. A
                                                          register request in flight is sent again by the
@@ -253,6 +260,13 @@ three of its clock edges after the reset ends. For example, after
 ``rst_bridge`` alone the table loader takes a write in the first
 ``clk_bridge`` cycle, and the ``clk_dp`` side delivers it once its copy of the
 reset has gone.
+
+One register in ``clk_bridge`` is not cleared by ``rst_bridge``. The toggle
+that reports the take of a frame packet's last word to the frame store is
+cleared only by the store's own reset, which a ``reset_sync`` brings into
+``clk_bridge``. A take just before a bridge reset therefore still reaches the
+store, which waits for the end of that reset before it frees or returns the
+frame's buffer.
 
 ``pulse_cdc`` resets its destination with its source, because a source reset
 clears the toggle and the destination would take that for a pulse. After

@@ -7,7 +7,8 @@ sorted into one of the crossing mechanisms of the clock and reset plan by the
 driver's name, and its routed delay is held against that mechanism's bound.
 Paths between phases of one PLL (the SRAM clock and its capture phase) are
 timed against the phase difference. Any crossing that fits no mechanism, or
-that misses its bound, fails the check."""
+that misses its bound, fails the check, and so does a report without the
+frame store's packet-sent toggle and its reset, which are looked for by name."""
 import json
 import re
 import sys
@@ -22,10 +23,15 @@ RELATED = {("negedge clk_sram", "posedge clk_sram_cap"): 7.5 / 2 + 0.469,
 CLOCK_TO_Q_AND_SETUP = 0.6
 
 # Mechanisms, matched on the driver and endpoint names with the suffixes that
-# synthesis adds removed. Bound in destination periods, None for an
-# asynchronous reset or an asynchronous primitive input.
+# synthesis adds removed ("path" matches driver>endpoint). Bound in
+# destination periods, None for an asynchronous reset or an asynchronous
+# primitive input.
 SYNC_INPUT = re.compile(r"\.meta$|(quarter|three_quarter)_sample$")
+SENT_TOGGLE = "packet-sent toggle into its synchronizer"
+SENT_RESET = "store reset of the packet-sent toggle"
 MECHANISMS = [
+    (SENT_TOGGLE, "path", re.compile(r"^u_store\.sent_toggle>u_store\.u_sent\.meta$"), 1.0),
+    (SENT_RESET, "path", re.compile(r"rst_store>u_store\.u_store_rst\.chain$"), None),
     ("reset, asserted asynchronously", "driver", re.compile(r"(^|\.)rst_\w+$|\.arst$|_rst$|rst_store$|\.chain$"), None),
     ("delay and divider control", "driver", re.compile(r"u_align\.(delay_loadn|delay_move|div_reset|eclk_stop|word_slip)$"), None),
     ("into a two-flop synchronizer", "endpoint", SYNC_INPUT, 1.0),
@@ -84,6 +90,8 @@ def main():
                 for name, side, pattern, periods in MECHANISMS:
                     if side == "pair":
                         subject = f"{base(source)}>{base(target)}"
+                    elif side == "path":
+                        subject = f"{strip(net['driver'])}>{strip(end['cell'])}"
                     else:
                         subject = strip(net["driver"] if side == "driver" else end["cell"])
                     if pattern.search(subject):
@@ -105,6 +113,12 @@ def main():
     for driver, cell, source, target, delay in unknown[:40]:
         print(f"UNKNOWN crossing {source} -> {target} {delay:.2f} ns: {driver} -> {cell}")
     failed += len(unknown)
+    # these crossings must exist, so a netlist that lost one fails
+    found = {name for name, _, _ in worst}
+    for name in (SENT_TOGGLE, SENT_RESET):
+        if name not in found:
+            print(f"MISSING crossing group: {name}")
+            failed += 1
     print(f"{len(worst)} crossing groups bounded, {len(unknown)} unknown, {failed} failed")
     return 1 if failed else 0
 
