@@ -8,11 +8,15 @@ module tb_cfg_cdc;
   localparam int WIDTH = 32;
   localparam logic [WIDTH-1:0] RESET_VALUE = 32'h0000_5A5A;
 
+  // The source is a register with a reset value of its own, as a register
+  // file is, and it differs from the destination's placeholder.
+  localparam logic [WIDTH-1:0] SOURCE_RESET = 32'h0000_00F0;
+
   logic             src_clk = 1'b0;
   logic             dst_clk = 1'b0;
   logic             src_rst = 1'b0;
   logic             dst_rst = 1'b0;
-  logic [WIDTH-1:0] src_data = RESET_VALUE;
+  logic [WIDTH-1:0] src_data;
   logic [WIDTH-1:0] dst_data;
   logic             dst_valid;
 
@@ -45,21 +49,39 @@ module tb_cfg_cdc;
     if (errors <= 20) $display("ERROR %0t ps: %s", $time, what);
   endtask
 
-  always @(posedge src_clk)
-    if (!src_rst && (written.size() == 0 || written[$] !== src_data)) written.push_back(src_data);
+  // source register, written only out of reset
+  logic             write_pending = 1'b0;
+  logic [WIDTH-1:0] write_value;
+
+  always_ff @(posedge src_clk or posedge src_rst)
+    if (src_rst)            src_data <= SOURCE_RESET;
+    else if (write_pending) src_data <= write_value;
+
+  always @(posedge src_clk) write_pending <= 1'b0;
+
+  always @(src_data)
+    if (written.size() == 0 || written[$] !== src_data) written.push_back(src_data);
+
+  // source resets that find a request on its way to the destination
+  int src_resets, src_resets_in_flight;
+
+  always @(posedge src_rst) begin
+    src_resets++;
+    if (dut.src_req != dut.dst_ack) src_resets_in_flight++;
+  end
 
   function automatic bit was_written(input logic [WIDTH-1:0] value);
     foreach (written[i]) if (written[i] === value) return 1'b1;
     return 1'b0;
   endfunction
 
-  // output is the reset value or a value that was written
+  // once valid, the output is a value that the source held
   logic [WIDTH-1:0] last_out = RESET_VALUE;
 
   always @(posedge dst_clk) begin
     checks++;
-    if (dst_data !== last_out && dst_data !== RESET_VALUE && !was_written(dst_data))
-      fail($sformatf("dst_data %h was never written", dst_data));
+    if (dst_valid && !was_written(dst_data))
+      fail($sformatf("dst_data %h was never held by the source", dst_data));
     if (dst_rst && dst_data !== RESET_VALUE)
       fail($sformatf("dst_data %h in reset, expected the reset value", dst_data));
     if (dst_data !== last_out) updates++;
@@ -128,12 +150,14 @@ module tb_cfg_cdc;
   // value changes in the first source cycle after a reset, too
   task automatic new_value();
     @(posedge src_clk);
-    src_data <= $urandom;
+    write_value   <= $urandom;
+    write_pending <= 1'b1;
   endtask
 
   // a value held long enough must arrive
   task automatic settle(input int phase);
     logic [WIDTH-1:0] want;
+    @(posedge src_clk);
     #1;
     want = src_data;
     #(32 * (src_half + dst_half + 400));
@@ -172,7 +196,9 @@ module tb_cfg_cdc;
 
     $display("cfg_cdc: %0d checks, %0d output changes, %0d settled values, %0d torn captures injected, %0d values written",
              checks, updates, converged, torn, written.size());
+    $display("cfg_cdc: %0d source resets, %0d with a request in flight", src_resets, src_resets_in_flight);
     if (converged != 2 * PHASES || torn < PHASES) fail("too few settled values or torn captures");
+    if (src_resets_in_flight < PHASES / 8) fail("too few source resets with a request in flight");
     if (errors == 0) $display("PASS tb_cfg_cdc");
     else             $display("FAIL tb_cfg_cdc: %0d errors", errors);
     $finish;
