@@ -3,6 +3,9 @@
 // successive captures agree, so a capture torn by a reset of either side never
 // reaches the output. dst_valid rises with the first value taken after a
 // destination reset, for a user that must not act on the reset value.
+// The held value is not cleared by a source reset: a request in flight at
+// that reset is captured twice from it, and the placeholder must never be
+// what two captures agree on.
 module cfg_cdc #(
   parameter int WIDTH = 8,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
@@ -28,13 +31,11 @@ module cfg_cdc #(
   cdc_sync u_ack (.clk(src_clk), .rst(src_rst), .d(dst_ack), .q(src_ack_sync));
 
   always_ff @(posedge src_clk or posedge src_rst)
-    if (src_rst) begin
-      src_req <= 1'b0;
-      hold    <= RESET_VALUE;
-    end else if (src_ack_sync == src_req) begin
-      hold    <= src_data;
-      src_req <= ~src_req;
-    end
+    if (src_rst)                      src_req <= 1'b0;
+    else if (src_ack_sync == src_req) src_req <= ~src_req;
+
+  always_ff @(posedge src_clk)
+    if (!src_rst && src_ack_sync == src_req) hold <= src_data;
 
   // destination side
   cdc_sync u_req (.clk(dst_clk), .rst(dst_rst), .d(src_req), .q(dst_req_sync));

@@ -50,14 +50,7 @@ module tb_cfg_cdc;
   endtask
 
   // source register, written only out of reset
-  logic             write_pending = 1'b0;
-  logic [WIDTH-1:0] write_value;
-
-  always_ff @(posedge src_clk or posedge src_rst)
-    if (src_rst)            src_data <= SOURCE_RESET;
-    else if (write_pending) src_data <= write_value;
-
-  always @(posedge src_clk) write_pending <= 1'b0;
+  always @(posedge src_rst) src_data = SOURCE_RESET;
 
   always @(src_data)
     if (written.size() == 0 || written[$] !== src_data) written.push_back(src_data);
@@ -150,8 +143,8 @@ module tb_cfg_cdc;
   // value changes in the first source cycle after a reset, too
   task automatic new_value();
     @(posedge src_clk);
-    write_value   <= $urandom;
-    write_pending <= 1'b1;
+    #1;
+    if (!src_rst) src_data = $urandom;
   endtask
 
   // a value held long enough must arrive
