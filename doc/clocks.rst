@@ -304,11 +304,10 @@ frame's buffer.
 clears the toggle and the destination would take that for a pulse. After
 either reset the destination waits three cycles before it reports pulses, so
 an event in that time is lost. ``cfg_cdc`` resets each side with its own
-reset only, and its source reset clears the request toggle but not the held
-value. A request in flight at a source reset is then captured twice from the
-value the registers held before it, never from the destination's
-placeholder, so a control-domain reset leaves the links enabled
-(``top_ctrl_reset_dp``). The link FIFO (``link_fifo``) feeds each reset into the
+reset only. Its held value has no reset and follows the registers while
+they are in reset, so a request in flight at a source reset is captured from
+values the registers held, never from the destination's placeholder, and a
+control-domain reset leaves the links enabled (``top_ctrl_reset_dp``). The link FIFO (``link_fifo``) feeds each reset into the
 ``reset_sync`` of both of its sides, so each side stays closed for three
 cycles of its own clock after either reset ends.
 

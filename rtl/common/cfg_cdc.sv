@@ -3,9 +3,9 @@
 // successive captures agree, so a capture torn by a reset of either side never
 // reaches the output. dst_valid rises with the first value taken after a
 // destination reset, for a user that must not act on the reset value.
-// The held value is not cleared by a source reset: a request in flight at
-// that reset is captured twice from it, and the placeholder must never be
-// what two captures agree on.
+// The held value has no reset and follows the source in its reset, so a
+// request in flight at a source reset is captured from values the source
+// held, never from the destination's placeholder.
 module cfg_cdc #(
   parameter int WIDTH = 8,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
@@ -35,7 +35,7 @@ module cfg_cdc #(
     else if (src_ack_sync == src_req) src_req <= ~src_req;
 
   always_ff @(posedge src_clk)
-    if (!src_rst && src_ack_sync == src_req) hold <= src_data;
+    if (src_ack_sync == src_req) hold <= src_data;
 
   // destination side
   cdc_sync u_req (.clk(dst_clk), .rst(dst_rst), .d(src_req), .q(dst_req_sync));
