@@ -14,23 +14,67 @@ CHAIN_REGIONS = {
 # RAM rows 46, 70 and 82; its registered multipliers must not take row 10
 BEAMFORMER_REGION = (0, 31, 125, 94)
 
-counts = {}
-ctx.createRectangularRegion("beamformer", *BEAMFORMER_REGION)
-for name, cell in ctx.cells:
-    if name.startswith("u_bf."):
-        ctx.constrainCellToRegion(name, "beamformer")
-        counts["beamformer"] = counts.get("beamformer", 0) + 1
+# unit prefix and region
+units = [("u_bf.", "beamformer", BEAMFORMER_REGION)]
+units += [(f"g_chain[{beam}].u_chain.", f"chain{beam}", box) for beam, box in CHAIN_REGIONS.items()]
 
-for beam, (x0, y0, x1, y1) in CHAIN_REGIONS.items():
-    region = f"chain{beam}"
-    ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    prefix = f"g_chain[{beam}].u_chain."
+region_of = {}
+for prefix, region, box in units:
+    ctx.createRectangularRegion(region, *box)
     for name, cell in ctx.cells:
         if name.startswith(prefix):
-            ctx.constrainCellToRegion(name, region)
-            counts[region] = counts.get(region, 0) + 1
+            region_of[name] = region
+
+# The packer adds carry cells of its own ($nextpnr_CCU2C_*) at the ends of a
+# split chain. They join the chain's cluster but match no prefix, and a
+# cluster with one member outside the region never legalises (the static
+# placer searches forever), so they take the region of their carry peers.
+CARRY_PORTS = ("FCI", "FCO")
+
+
+def carry_peers(cell):
+    for port_name, port in cell.ports:
+        net = port.net
+        if port_name not in CARRY_PORTS or net is None:
+            continue
+        if net.driver.cell is not None:
+            yield net.driver.cell.name
+        for user in net.users:
+            yield user.cell.name
+
+
+# ctx.cells gives a one-pass iterator, which a comprehension cannot take
+cells = {}
+for name, cell in ctx.cells:
+    cells[name] = cell
+added = 0
+changed = True
+while changed:
+    changed = False
+    for name, cell in cells.items():
+        if name in region_of or not name.startswith("$nextpnr_CCU2C"):
+            continue
+        regions = {region_of[peer] for peer in carry_peers(cell) if peer in region_of}
+        if len(regions) > 1:
+            raise RuntimeError(f"floorplan: carry cell {name} joins regions {sorted(regions)}")
+        if regions:
+            region_of[name] = regions.pop()
+            added += 1
+            changed = True
+
+# every carry link stays inside one region or outside all of them
+for name, cell in cells.items():
+    for peer in carry_peers(cell):
+        if region_of.get(peer) != region_of.get(name):
+            raise RuntimeError(f"floorplan: carry link {name} -> {peer} leaves its region")
+
+counts = {}
+for name, region in region_of.items():
+    ctx.constrainCellToRegion(name, region)
+    counts[region] = counts.get(region, 0) + 1
 
 for region, count in sorted(counts.items()):
     print(f"floorplan: {count} cells in {region}")
-if len(counts) != len(CHAIN_REGIONS) + 1:
+print(f"floorplan: {added} packer carry cells follow their chains")
+if len(counts) != len(units):
     raise RuntimeError("floorplan: a region matched no cells")
