@@ -5,21 +5,31 @@ Design review table
 The architecture was reviewed before design work by working concrete cases
 through it: rates, buffer depths, clock crossings, resources and pins. The
 table keeps every fault that was shown with its failing case, the fix that is
-now in the design and the test or run that covers it. Rows 1 to 9 come from
-the review of the architecture, rows 10 and 11 from a second review of the
-plan, and rows from 12 on were found by the team while writing the
-specification and the RTL. The "Status" column says whether the covering test
-exists and passes at the commit named in the README.
+now in the design or the reason for none, and the tests or runs that cover
+it. Rows 1 to 9 come from the review of the architecture, and rows 10 and
+11, the two frame store cases, from a second review of the plan. Rows 12 to
+24 were found by the team while writing the specification and the RTL, and
+rows from 25 on after the RTL was written, most of them by the top-level
+testbench.
+
+The fifth column names unit tests, builds and runs. The last column names
+the top-level tests of ``tests/list.d`` (``30-top.list``, ``top_ctrl.list``
+and ``top_link.list``) whose case drives the failing case or the logic of
+the fix, and says "no top-level case" where none does. Every top-level test
+also runs the SRAM model with the budget's delays and its setup, hold and bus
+checks, trains all four links and compares every frame packet and readback
+word with the model, so a row names only the cases that aim at its finding.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 7 30 25
+   :widths: 4 28 7 25 18 18
 
    * - No.
      - Failing case
      - Severity
      - Fix or reason for none
-     - Covered by
+     - Unit tests and runs
+     - Top-level tests
    * - 1
      - Grade 7 link FIFO overflow. The link FIFO is written 36 bits at 120 MHz,
        but read at the 80 MHz grade 7 datapath clock it gains 40 M words/s and
@@ -28,8 +38,12 @@ exists and passes at the commit named in the README.
      - The FIFO read side, alignment and tagging run on the 120 MHz link
        clock at both grades. At grade 7 a synchronous 3:2 gearbox moves
        tagged samples to the 80 MHz datapath.
-     - ``link_gearbox`` smoke test (outside CI); grade 7 place and route
-       not run yet (open)
+     - ``link_gearbox`` smoke test (outside CI); ``link_drop_return_f2``
+       and ``link_slip_f2`` run two link FIFOs and the gearbox at FOLD 2;
+       grade 7 place and route not run yet (open)
+     - ``top_link_fold2``: three short frames on the FOLD 2 build, every
+       link read at 120 MHz and geared to 80 MHz. No top-level case sweeps
+       the link phase at FOLD 2.
    * - 2
      - The bank table could not be built. Banks 4 and 8 hold 26 usable pins
        and no PCLK pin, but the bridge needs 38 pins and a clock.
@@ -39,6 +53,8 @@ exists and passes at the commit named in the README.
        SRAM and bridge signal in an I/O register.
      - pin and bank plan; ``pins_checks``; bridge budget in the pin plan;
        pack of the whole design with the real pins (``synth_pack_g8``)
+     - no top-level case, because the testbench drives the ports of
+       ``rx_top`` and knows no pin sites or banks
    * - 3
      - SRAM read path at 133.33 MHz. With the clock forwarded in phase,
        2.28 ns remain for the SRAM clock-to-output and two flights, less than
@@ -46,10 +62,13 @@ exists and passes at the commit named in the README.
      - medium
      - SRAM clock forwarded from its own PLL B phase, read data captured on a
        later PLL B phase, both from the SRAM timing budget.
-     - SRAM budget in the pin plan; every top-level test runs the SRAM
-       model with the budget's delays and setup, hold and bus checks;
-       clk_sram met in place and route; the routed I/O paths against the
-       budget are not checked yet (open)
+     - SRAM budget in the pin plan; clk_sram meets on one of the two seeds
+       of each of the last two runs (``runs/pnr-g8-6.md``,
+       ``runs/pnr-g8-7.md``); every SRAM register sits in its I/O cell
+       (``runs/hold-check-1.md``); the SRAM margins are not recomputed
+       from a routed run (open)
+     - every top-level test, through the SRAM model at the budget's assumed
+       figures; no case varies them
    * - 4
      - Coefficients could not be read fast enough. 12 multipliers per beam use
        32 weights per slot, but one apodization EBR gives 6 reads per slot.
@@ -57,56 +76,80 @@ exists and passes at the commit named in the README.
      - A 32-weight register bank with a shadow copy per beam, refilled during
        each 128-sample zone and switched at the zone boundary. Filter
        coefficients in registers beside each multiplier.
-     - ``beamformer_zones``; ``top_review_weights``
+     - ``beamformer_zones``
+     - ``top_review_weights``: a weight of its own in every beam, zone and
+       channel over all 32 zones, and filters that differ per beam;
+       ``top_ctrl_probe_reload``: every table reloaded between two scans
    * - 5
      - Encode phase sampled on its own edge. PLL A's 40 and 120 MHz outputs
        are edge-aligned, so the slot phase depends on routing.
      - medium
      - The 40 MHz reference is 4.17 ns (two VCO cycles) late, so every sample
        falls mid-level. Its skew is a term of the window budget.
-     - link smoke test; every top-level test aligns all four links; the
-       crossing report of the routed design is not written yet (open)
+     - link smoke test; the hold check times ``enc_ref`` to its
+       synchronizer on routed runs and failed it on one of two seeds
+       (``runs/hold-check-1.md``)
+     - ``top_link_powerup_0``, ``top_link_powerup_1``,
+       ``top_link_powerup_2``, ``top_link_powerup_3``: four power-ups with
+       their own converter delays, each compared with the same frame. The
+       simulated PLL sets the 4.17 ns, and no routing skew is simulated.
    * - 6
      - Missing last delay knot. Samples 4,089 to 4,095 would interpolate
        towards a knot 512 that does not exist.
      - medium
      - Knot 511 is held for the last eight samples, in the specification,
        the model and the RTL.
-     - ``model_tests``; ``beamformer_lastknots``; ``top_review_lastknots``
-       at 4,096 samples
+     - ``model_tests``; ``beamformer_lastknots``
+     - ``top_review_lastknots``: the last four knots random in every beam and
+       channel, at 4,096 samples
    * - 7
      - Asynchronous SRAM-domain reset in mid-write floats DQ or writes to a
        half-changed address.
      - medium
      - Registers that drive the SRAM pins are outside the asynchronous reset
        and a reset request deselects the SRAM for two cycles first.
-     - ``sram_reset_drain`` unit test
+     - ``sram_reset_drain``: a reset at each phase of a write burst
+     - ``top_ctrl_reset_store``: two clk_sram resets under the SRAM model's
+       checks, the first between two write bursts of an acquisition and the
+       second during a readback. A reset inside a burst is left to the unit
+       test.
    * - 8
      - Stale running average after power-up, start or unfreeze.
      - medium
      - The first frame is written into the average unmodified, and it stays
        first until a frame completes.
-     - ``model_tests``; every top-level test starts from random SRAM
-       contents and checks the first frames (``top_short``, ``top_first``)
+     - ``model_tests``
+     - after power-up over random SRAM contents ``top_short``,
+       ``top_first`` and ``top_ctrl_average_spi``; after a new scan enable
+       ``top_ctrl_probe_reload`` and ``top_ctrl_sync_errors``; after
+       unfreeze ``top_ctrl_host_errors``, ``top_ctrl_reset_dp`` and
+       ``top_ctrl_reset_dp_frozen``
    * - 9
      - The I/Q bandwidth row used 4.5 bytes a word and would not fit its region.
      - low
      - An I/Q point is one 36-bit word.
-     - bandwidth table in the specification; ``sram_bridge_cap`` measures
-       the bridge share; ``make full-pause`` counted 524,288 SRAM accesses
-       per 8 ms frame, 49.2% of the peak on average; the receive-window
-       peak is not measured separately
+     - bandwidth table in the specification; ``sram_bridge_cap`` (worst
+       receive window 68.22% with the bridge at its cap) and ``make
+       full-pause`` on commit 9c60b48 (worst receive window 68.3% of the
+       peak over 192 windows, 50.2% on average), both in
+       ``runs/ooc-sram-5.md``
+     - no top-level case; ``make full-pause`` runs the top-level testbench
+       at full size outside CI
    * - 10
      - Bridge reads capped at the average frame rate (8.2 M words/s) need the
        whole 8 ms frame period to read a frame, so a 2 ms host pause drops a
        frame although the bridge could move it in 0.66 ms.
      - medium
-     - The bridge read cap is 20 M words/s. The receive-window total becomes
-       90.0 M words/s, 67.5% of the peak, under the 70% limit, and a frame is
-       read in 3.3 ms.
+     - The bridge read cap is 16 M words/s. With the SRAM turnaround cycles
+       the receive-window total is 91.0 M words/s, 68.3% of the peak, under
+       the 70% limit, and a frame is read in 4.1 ms, so a host pause of up
+       to about 3.9 ms drops no frame. The cap was 20 M words/s until the
+       turnaround cycles took 5.0 M words/s of the window.
      - ``sram_bridge_cap``; ``make full-pause``: three product-size frames
        at 125 us a transmit with a 2 ms host pause, none dropped (outside
-       CI)
+       CI, ``runs/ooc-sram-5.md``)
+     - no top-level case; the short frames of the top-level cases never
+       reach the cap
    * - 11
      - One I/Q buffer cannot keep the last complete frame. A frame cut short
        by an early frame sync after freeze was requested leaves half of the
@@ -116,7 +159,9 @@ exists and passes at the commit named in the README.
        frame completes. The memory map uses 704K of 1M words and the
        bandwidth does not change.
      - Murphi message model; ``sram_own_*`` scenario replays;
-       ``sram_iq_kept``; ``top_freeze_cut``
+       ``sram_iq_kept``
+     - ``top_freeze_cut``: freeze during a frame that one more frame sync
+       cuts short, then every line read back
    * - 12
      - The symmetric bandpass pre-adds two beam samples. An 18-bit beam would
        need a 19-bit pre-add, which does not fit the 18-bit multiplier input.
@@ -124,13 +169,20 @@ exists and passes at the commit named in the README.
      - The beam is rounded to 17 bits, which holds the full range of 32
        weighted 12-bit samples, so the pre-add fits 18 bits exactly.
      - ``model_tests``; ``chain_*`` unit tests
+     - no top-level case. Every case runs the bandpass bit-exact, but its
+       echoes peak at half of the converter's full scale, so no beam comes
+       near the full range.
    * - 13
      - I/Q words are 36 bits but the bridge is 32 bits wide, so readback
        cannot send one word per point.
      - low
      - Readback sends each point as two sign-extended words, I then Q.
        Readback is a service path, so the doubled traffic does not matter.
-     - ``top_short``, ``top_freeze_cut`` readback checks
+     - ``model_tests``; ``host_reply_order`` and
+       ``host_sram_reset_readback`` readback checks
+     - ``top_short`` and ``top_freeze_cut``; ``top_ctrl_bridge_clock``
+       under host stalls; ``top_ctrl_reset_store``, a readback cut by an
+       SRAM-domain reset and padded
    * - 14
      - A reset of one side of a dual-clock FIFO alone leaves the other side's
        pointer pointing into stale data.
@@ -138,12 +190,22 @@ exists and passes at the commit named in the README.
      - A reset on either side resets both sides of every FIFO and handshake,
        and each side reports full or empty while in reset.
      - ``common_cdc``
+     - ``top_ctrl_reset_dp``, ``top_ctrl_reset_store``,
+       ``top_ctrl_reset_link``, ``top_ctrl_reset_bridge_tail`` and
+       ``top_ctrl_reset_dp_frozen``: one domain reset alone while the
+       testbench's reset checks watch both sides of every FIFO and
+       handshake, and the frames after it are compared
    * - 15
      - A multi-bit configuration bus taken across clocks while a reset
        releases one side could be captured half-changed.
      - low
      - ``cfg_cdc`` takes a value only when two successive captures agree.
      - ``common_cdc`` unit test
+     - ``top_ctrl_reset_dp``: a clk_ctrl reset, the source of every
+       configuration crossing, with the frames after it compared;
+       ``top_ctrl_reset_dp_frozen``: FREEZE acted on only once ``cfg_cdc``
+       has delivered it after a clk_dp reset. A capture torn between two
+       values cannot occur in RTL simulation.
    * - 16
      - ``pulse_cdc`` had no reset bridge. A reset of the source alone cleared
        a high toggle and the destination reported an event that never
@@ -151,6 +213,11 @@ exists and passes at the commit named in the README.
      - medium
      - The destination resets and primes again with the source's reset.
      - ``common_pulse_cdc_src_reset``
+     - ``top_ctrl_reset_dp``: a clk_ctrl reset while the train start
+       toggle is high after training. Without the fix the links take a
+       false train start on live data and blank. No case reads
+       ERROR_FLAGS after a datapath or link reset alone, so a false event
+       flag would pass unseen.
    * - 17
      - A frame store reset in the middle of a frame packet emptied the packet
        FIFO, and the bridge waited forever for the rest of the packet, so no
@@ -159,20 +226,31 @@ exists and passes at the commit named in the README.
      - The bridge pads the packet to the length its header announced once
        the header has left, and drops it otherwise.
      - ``host_sram_reset_frame``
+     - ``top_ctrl_reset_store``: a clk_sram reset while a frame packet is
+       half sent. The packet must arrive padded to its stated length, and
+       the readback offered in the reset's first cycle and the next frame
+       must be answered.
    * - 18
      - The sequencer sampled the links' ``live`` in the cycle it decided a
        frame start, one cycle before the links rejoin at ``line_start``, so
        the first frame after scan enable was flagged as blanked.
      - low
      - Blanking counts only while a line takes samples.
-     - ``top_first``
+     - no unit test
+     - ``top_first`` and ``top_ctrl_average_spi``: the first frame after
+       scan enable completes and its header is compared;
+       ``top_link_power_down``: the same for a converter that realigned
+       between two scans
    * - 19
      - The table write bus went from one register to every coefficient and
        table register of the four chains and the beamformer, 13.75 ns of
        routing at 120 MHz.
      - medium
      - Each destination takes two register stages of its own.
-     - runs/pnr-g8-2.md (the table bus left the worst paths)
+     - ``runs/pnr-g8-2.md`` (the table bus left the worst paths)
+     - every case loads its tables through the new stages, and
+       ``top_ctrl_probe_reload`` reloads every table between two scans;
+       the routing delay is a place and route matter
    * - 20
      - PLL A's 80 MHz output at CPHASE 7 rose on the link edge that starts
        slot phase 1, where the grade 7 gearbox's mid-slot mark changes, so
@@ -181,6 +259,8 @@ exists and passes at the commit named in the README.
      - CPHASE 9, on the slot-start edge.
      - simulation of the clock unit, slot timer and gearbox at FOLD 2
        (outside CI)
+     - ``top_link_fold2``, with PLL A's phases from the PLL model at
+       FOLD 2
    * - 21
      - The bridge pins are spread over the whole width of the top and
        bottom edges, and every pad register's input was a combinational
@@ -188,7 +268,9 @@ exists and passes at the commit named in the README.
      - medium
      - A register stage between the state machine and the pads, and after
        the input pads, with per-group copies.
-     - runs/pnr-g8-4.md: clk_bridge 112.5 MHz in run f; host unit tests
+     - ``runs/pnr-g8-4.md``: clk_bridge 112.5 MHz in run f; host unit tests
+     - ``top_ctrl_bridge_clock``: random host stalls and pauses with the
+       bridge clock 150 ppm off, through the added register stages
    * - 22
      - Synthesis merges registers that hold equal values in different
        places: the slot phase copies of the beamformer and a link, the
@@ -198,7 +280,8 @@ exists and passes at the commit named in the README.
      - medium
      - Such copies are kept on purpose, one process per copy with the keep
        attribute (floorplan document).
-     - runs/pnr-g8-2.md to runs/pnr-g8-4.md; netlist counts in run f
+     - ``runs/pnr-g8-2.md`` to ``runs/pnr-g8-4.md``; netlist counts in run f
+     - no top-level case, because the merging happens in synthesis
    * - 23
      - One SRAM bus-release register fed the tristate control of all 36 DQ
        pads: 7.12 ns from the falling edge of clk_sram to clk_sram_cap, which
@@ -207,9 +290,92 @@ exists and passes at the commit named in the README.
      - high
      - Two kept registers per DQ pin, the first taking the long route in a
        full cycle; ``scripts/crossings.py`` times the phases.
-     - ``make crossings`` on every run since (runs/pnr-g8-3.md)
+     - ``make crossings`` on every run since (``runs/pnr-g8-3.md``)
+     - no top-level case for the path delay; every top-level test turns the
+       DQ bus through the new registers under the SRAM model's bus checks
    * - 24
      - One register drove every reset of the datapath, 10.8 ns across the die.
      - medium
      - The large units take their reset from two kept register stages each.
-     - runs/pnr-g8-4.md and the runs after it
+     - ``runs/pnr-g8-4.md`` and the runs after it
+     - ``top_ctrl_reset_dp``: a clk_dp reset released so that the next
+       frame's syncs arrive in its first cycle, which the testbench asserts,
+       and that frame compared
+   * - 25
+     - A bridge reset after the frame store had commanded the last SRAM read
+       of a frame packet lost that frame. Its buffer was already FREE, so the
+       frame was never offered again.
+     - medium
+     - The buffer stays READING until the bridge has taken the packet's last
+       word, which the store learns through a toggle that only its own
+       reset clears (ownership rule 15). A bridge reset before that returns
+       the buffer to FULL, and the frame is offered again.
+     - ``sram_bridge_reset_tail``; both Murphi models with the bridge reset
+       (``runs/model-2.md``)
+     - ``top_ctrl_reset_bridge_tail``: a bridge reset with the packet's SRAM
+       reads done and the host stopped at its start, then the same frame
+       compared
+   * - 26
+     - After a datapath reset while frozen, with FREEZE cleared during the
+       reset, the sequencer had forgotten the freeze and never sent the
+       unfreeze marker. The frame store stayed frozen and ignored frame
+       starts until the next freeze and unfreeze.
+     - medium
+     - After a datapath reset the sequencer takes the freeze back from the
+       frame store's frozen level, and it acts on FREEZE only once
+       ``cfg_cdc`` has delivered the registers again (``dst_valid``).
+     - ``host_seq_dp_reset``
+     - ``top_ctrl_reset_dp_frozen``; ``top_ctrl_reset_dp`` for a reset while
+       frozen with FREEZE kept set
+   * - 27
+     - On the grade 7 build the gearbox delays the samples by one slot, but
+       the sequencer's line start was not delayed to match, so the image
+       held every channel's samples one slot late (2,378 of 2,576 words of
+       ``ci_short`` wrong at FOLD 2, ``runs/top-link-1.md``).
+     - high (grade 7)
+     - At grade 7 the sequencer reads its delay line one tap later, so its
+       line start falls in the datapath slot that holds sample 0.
+     - ``host_seq_latency_f2``
+     - ``top_link_fold2``
+   * - 28
+     - At grade 7 the line start went back to the link clock through
+       ``pulse_cdc`` and arrived a few link cycles into the slot, so a link
+       that rejoined there went live late and could blank the first sample
+       of a line.
+     - medium (grade 7)
+     - The links' own line start is held high at grade 7, and a rejoin gate
+       per link (``link_join``) after the gearbox in clk_dp lets a link go
+       live only in the slot that holds sample 0. No line start crosses back
+       to the link clock.
+     - ``link_drop_return_f2``, ``link_slip_f2``
+     - ``top_link_fold2`` joins every link through ``link_join`` at the
+       first line start of the scan, in a frame that is cut short and not
+       compared. No top-level case compares a rejoin at FOLD 2, because the
+       link monitor follows the grade 8 slot grid only.
+   * - 29
+     - The link cut was a build parameter (``LINK_CUT_BITS``) calibrated on
+       the simulated board, so a board whose frame positions sat elsewhere
+       needed a new bitstream.
+     - medium
+     - The cut is the register LINK_CUT (0x0023, 0 to 83, refused while
+       scanning). It reaches the links with their enables through
+       ``cfg_cdc``, each link takes it at its next restart or training, and
+       LINK_STATUS shows the four frame positions to set it from.
+     - ``link_cut``; ``host_regs_map`` and ``host_regs_scanning``
+     - ``top_link_window``, at the reset value carried through the register
+       path. No top-level case writes LINK_CUT or reads the frame
+       positions.
+   * - 30
+     - With the cut at 38 the simulated converters' first alignment sat at
+       the early end of the window, and a converter at 1.0 ns, the early end
+       of the link budget, got a window error at power-up.
+     - medium
+     - LINK_CUT resets to 37. The simulated converters' first alignment
+       (p = 6) and trained position (p = 7) sit at window positions 5 and 6,
+       so every power-up within the link budget is accepted (link chapter,
+       alignment over power-ups).
+     - ``host_regs_map`` reads the reset value
+     - ``top_link_powerup_0`` (converter 0 at 1.0 ns),
+       ``top_link_powerup_1``, ``top_link_powerup_2``,
+       ``top_link_powerup_3``; ``top_link_window``: the first delays
+       outside the window on either side, -4.0 and 9.5 ns
