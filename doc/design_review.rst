@@ -205,7 +205,8 @@ word with the model, so a row names only the cases that aim at its finding.
        configuration crossing, with the frames after it compared;
        ``top_ctrl_reset_dp_frozen``: FREEZE acted on only once ``cfg_cdc``
        has delivered it after a clk_dp reset. A capture torn between two
-       values cannot occur in RTL simulation.
+       values cannot occur in RTL simulation. Row 31 is a related fault that
+       ``top_ctrl_reset_dp`` shows.
    * - 16
      - ``pulse_cdc`` had no reset bridge. A reset of the source alone cleared
        a high toggle and the destination reported an event that never
@@ -215,9 +216,10 @@ word with the model, so a row names only the cases that aim at its finding.
      - ``common_pulse_cdc_src_reset``
      - ``top_ctrl_reset_dp``: a clk_ctrl reset while the train start
        toggle is high after training. Without the fix the links take a
-       false train start on live data and blank. No case reads
-       ERROR_FLAGS after a datapath or link reset alone, so a false event
-       flag would pass unseen.
+       false train start on live data and blank, but at present row 31
+       fails the same frames first. No case reads ERROR_FLAGS after a
+       datapath or link reset alone, so a false event flag would pass
+       unseen.
    * - 17
      - A frame store reset in the middle of a frame packet emptied the packet
        FIFO, and the bridge waited forever for the rest of the packet, so no
@@ -379,3 +381,16 @@ word with the model, so a row names only the cases that aim at its finding.
        ``top_link_powerup_1``, ``top_link_powerup_2``,
        ``top_link_powerup_3``; ``top_link_window``: the first delays
        outside the window on either side, -4.0 and 9.5 ns
+   * - 31
+     - A clk_ctrl reset while ``cfg_cdc`` has a request in flight makes the
+       destination capture the crossing's reset value twice and take it.
+       The link crossing's reset value has every link enable low, while
+       LINK_ENABLE resets to 0xF, so all four links restart and stay blank
+       until they have realigned. A frame in that time comes out blanked on
+       every converter, and the frame averaged with it is wrong too.
+     - medium
+     - none yet (open)
+     - no unit test
+     - ``top_ctrl_reset_dp``, which fails on it from commit 3de56df on,
+       whose bridge and frame store changes moved the time of its control
+       reset onto a request in flight
