@@ -205,8 +205,8 @@ word with the model, so a row names only the cases that aim at its finding.
        configuration crossing, with the frames after it compared;
        ``top_ctrl_reset_dp_frozen``: FREEZE acted on only once ``cfg_cdc``
        has delivered it after a clk_dp reset. A capture torn between two
-       values cannot occur in RTL simulation. Row 31 is a related fault that
-       ``top_ctrl_reset_dp`` shows.
+       values cannot occur in RTL simulation. Row 31 is a related fault,
+       found by ``top_ctrl_reset_dp``.
    * - 16
      - ``pulse_cdc`` had no reset bridge. A reset of the source alone cleared
        a high toggle and the destination reported an event that never
@@ -216,8 +216,7 @@ word with the model, so a row names only the cases that aim at its finding.
      - ``common_pulse_cdc_src_reset``
      - ``top_ctrl_reset_dp``: a clk_ctrl reset while the train start
        toggle is high after training. Without the fix the links take a
-       false train start on live data and blank, but at present row 31
-       fails the same frames first. No case reads ERROR_FLAGS after a
+       false train start on live data and blank. No case reads ERROR_FLAGS after a
        datapath or link reset alone, so a false event flag would pass
        unseen.
    * - 17
@@ -389,8 +388,12 @@ word with the model, so a row names only the cases that aim at its finding.
        until they have realigned. A frame in that time comes out blanked on
        every converter, and the frame averaged with it is wrong too.
      - medium
-     - none yet (open)
-     - no unit test
-     - ``top_ctrl_reset_dp``, which fails on it from commit 3de56df on,
+     - The held value of ``cfg_cdc`` has no reset and follows the source
+       while it is in reset, so both captures of a request in flight read
+       values that the registers held.
+     - ``common_cdc``: the source register resets to a value of its own
+       and 11 of 21 source resets find a request in flight; the old code
+       fails it with 153 errors
+     - ``top_ctrl_reset_dp``, which failed on it from commit 3de56df on,
        whose bridge and frame store changes moved the time of its control
        reset onto a request in flight
