@@ -203,8 +203,8 @@ list names the checks that have not been repeated since.
 - Timing closure at grade 8 (known issue 1). No run has met clk_dp in the
   whole design. In release run 1 (commit 9195a9d) no seed met clk_dp (81.83
   to 92.50 MHz against 120 MHz), clk_sram missed on seed 3 and clk_bridge
-  on seed 2 (runs/release-g8-1.md). The best clk_dp so far is 99.93 MHz, with the
-  chains in the top band (runs/pnr-g8-7.md). No whole-design place and
+  on seed 2 (runs/release-g8-1.md). The best clk_dp so far is 99.93 MHz,
+  with the chains in the top band (runs/pnr-g8-7.md). No whole-design place and
   route is on record since the changes that those runs led to: the
   sequencer's registered busy flag, the frame store's FIFO output registers
   and header word, the bridge's registered reply head and word count, the
