@@ -10,19 +10,24 @@ CHAIN_REGIONS = {
     3: (94, 1, 123, 30),
 }
 
-# beamformer: below the chain band, with multiplier rows 34 and 58 and block
-# RAM rows 46, 70 and 82; its registered multipliers must not take row 10
+# Beamformer multipliers and block RAM: below the chain band, with multiplier
+# rows 34 and 58 and block RAM rows 46, 70 and 82, so its registered
+# multipliers leave row 10 to the chains. Its logic stays free: with all
+# 36,000 of its cells in the region, the static placer's strict legalisation
+# ran for over 25 minutes without an end, because its random search starts
+# from a solver position that ignores regions.
 BEAMFORMER_REGION = (0, 31, 125, 94)
+BEAMFORMER_BLOCKS = ("MULT18X18D", "DP16KD")
 
-# unit prefix and region
-units = [("u_bf.", "beamformer", BEAMFORMER_REGION)]
-units += [(f"g_chain[{beam}].u_chain.", f"chain{beam}", box) for beam, box in CHAIN_REGIONS.items()]
+# unit prefix, region, cell types (None for all)
+units = [("u_bf.", "beamformer", BEAMFORMER_REGION, BEAMFORMER_BLOCKS)]
+units += [(f"g_chain[{beam}].u_chain.", f"chain{beam}", box, None) for beam, box in CHAIN_REGIONS.items()]
 
 region_of = {}
-for prefix, region, box in units:
+for prefix, region, box, types in units:
     ctx.createRectangularRegion(region, *box)
     for name, cell in ctx.cells:
-        if name.startswith(prefix):
+        if name.startswith(prefix) and (types is None or cell.type in types):
             region_of[name] = region
 
 # The packer adds carry cells of its own ($nextpnr_CCU2C_*) at the ends of a
