@@ -12,16 +12,19 @@ CHAIN_REGIONS = {
 
 # Beamformer multipliers and block RAM: below the chain band, with multiplier
 # rows 34 and 58 and block RAM rows 46, 70 and 82, so its registered
-# multipliers leave row 10 to the chains. Its logic stays free: with all
-# 36,000 of its cells in the region, the static placer's strict legalisation
-# ran for over 25 minutes without an end, because its random search starts
-# from a solver position that ignores regions.
+# multipliers leave row 10 to the chains.
 BEAMFORMER_REGION = (0, 31, 125, 94)
-BEAMFORMER_BLOCKS = ("MULT18X18D", "DP16KD")
+
+# Only multipliers and block RAM are held in regions, and the logic follows
+# them. With the logic held too (5,760 cells a chain, 36,000 in the
+# beamformer) the static placer's strict legalisation took from 6 to over 27
+# minutes, because its random search starts from a solver position that
+# ignores regions (runs/pnr-g8-8.md).
+BLOCKS = ("MULT18X18D", "DP16KD")
 
 # unit prefix, region, cell types (None for all)
-units = [("u_bf.", "beamformer", BEAMFORMER_REGION, BEAMFORMER_BLOCKS)]
-units += [(f"g_chain[{beam}].u_chain.", f"chain{beam}", box, None) for beam, box in CHAIN_REGIONS.items()]
+units = [("u_bf.", "beamformer", BEAMFORMER_REGION, BLOCKS)]
+units += [(f"g_chain[{beam}].u_chain.", f"chain{beam}", box, BLOCKS) for beam, box in CHAIN_REGIONS.items()]
 
 region_of = {}
 for prefix, region, box, types in units:

@@ -15,7 +15,7 @@ mkdir -p "$out"
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
   --json "$synth/rx_top.json" --lpf constraints/rx_top.lpf \
-  --placer ${PLACER:-static} --router router2 --seed "$seed" \
+  --placer ${PLACER:-static} ${PNR_EXTRA:-} --router router2 --seed "$seed" \
   $( [ "${PNR_EXPLORE:-0}" = 1 ] && echo --timing-allow-fail ) \
   --textcfg "$out/rx_top.config" --report "$out/report.json" --write "$out/routed.json" \
   --detailed-timing-report -l "$out/pnr.log" --quiet \
