@@ -8,7 +8,7 @@ SEED   ?= 1
 UNIT   ?= beamformer
 FOLD   := $(if $(filter 7,$(GRADE)),2,3)
 
-.PHONY: test lint synth pack pnr pnr-seeds release ooc model full-frame full-pause link-sweep coverage fourstate crossings netlist-smoke rebuild-all clean
+.PHONY: test lint synth pack pnr pnr-seeds release ooc model full-frame full-pause link-sweep coverage fourstate crossings setup-paths netlist-smoke rebuild-all clean
 
 # CI entry: lint, unit and top-level tests, synthesis and pack
 test:
@@ -49,6 +49,10 @@ link-sweep:
 crossings:
 	$(PYTHON) scripts/crossings.py $(BUILD)/pnr-g$(GRADE)-s$(SEED)/report.json
 	$(PYTHON) scripts/timing_report.py $(BUILD)/pnr-g$(GRADE)-s$(SEED)/report.json
+
+# every register input that misses setup in a routed run, by unit
+setup-paths:
+	$(PYTHON) scripts/setup_paths.py $(BUILD)/pnr-g$(GRADE)-s$(SEED)
 
 # line coverage of the RTL by every top-level case at the grade's fold
 coverage:

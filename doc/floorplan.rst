@@ -5,8 +5,9 @@ Floorplan
 The pins fix the frame of the floorplan. The four converters enter on the
 left (banks 7 and 6) and right (banks 2 and 3) edges, the SRAM occupies most
 of the top edge (banks 0 and 1) with four address bits on bank 8 at the
-bottom, and the bridge bus is split over the top and bottom edges. The
-placements so far are the tool's own: no region constraints are applied yet.
+bottom, and the bridge bus is split over the top and bottom edges. Inside
+that frame we hold the multipliers and block RAM of each receive chain and of
+the beamformer in regions, and the logic of each unit gathers around them.
 The run records in ``runs/pnr-g8-*.md`` each carry a picture of the placement.
 
 What the placer does with that frame, over the runs so far:
@@ -57,7 +58,42 @@ Region constraints
 
 nextpnr's Python interface takes rectangular regions before placement
 (``createRectangularRegion``, ``constrainCellToRegion``), and
-``scripts/pnr.sh`` runs ``constraints/floorplan.py`` when it exists. No such
-file is committed, because no run so far has shown a path that a region
-would fix and the replicas did not. The grade 7 build adds a second copy of
-the line buffers, which fills the remaining EBR rows near the edges.
+``scripts/pnr.sh`` runs ``constraints/floorplan.py`` with ``--pre-place``.
+The grid of the LFE5U-85F runs from X 0 to 125 and from Y 0 (top edge) to
+94. It has multiplier rows at Y 10, 34 and 58 (52 sites each) and block RAM
+rows at Y 22, 46, 70 and 82 (52 each).
+
+==========  ==============  =========================  ==============================
+Region      X, Y            Cells held                 Sites in the region
+==========  ==============  =========================  ==============================
+chain0      2-31, 1-30      9 MULT18X18D, 2 DP16KD     13 multipliers, 13 block RAM
+chain1      32-62, 1-30     9 MULT18X18D, 2 DP16KD     14 multipliers, 14 block RAM
+chain2      63-93, 1-30     9 MULT18X18D, 2 DP16KD     13 multipliers, 13 block RAM
+chain3      94-123, 1-30    9 MULT18X18D, 2 DP16KD     12 multipliers, 12 block RAM
+beamformer  0-125, 31-94    48 MULT18X18D, 100 DP16KD  104 multipliers, 156 block RAM
+==========  ==============  =========================  ==============================
+
+The chains take the top band, one column band each, with multiplier row 10
+and block RAM row 22. Run j showed why: left free, a chain's first-sample
+enable reached its filter history registers 60 columns away. The beamformer's
+multipliers and block RAM go below the band. Its registered multipliers would
+otherwise take sites in row 10, which the chains need.
+
+Only the multipliers and block RAM are held. With the logic held as well
+(5,760 cells a chain, 36,000 in the beamformer) nextpnr's static placer
+spent from 6 to over 27 minutes in strict legalisation, or never ended. Its
+solver ignores regions, and the legaliser searches random sites around the
+solver's position with a radius that grows slowly, so a cell whose region
+lies far away needs tens of thousands of tries (runs/pnr-g8-8.md). Held by
+their blocks, the units' logic gathers around them anyway, and clk_dp
+reached 110.07 MHz, the best of any run so far. The script still gives
+nextpnr's own carry cells (``$nextpnr_CCU2C_*``) the region of their carry
+peers and fails on a carry link that leaves its region, because a cluster
+split over two regions never legalises.
+
+With this floorplan the placer puts each link receiver against its edge
+between Y 35 and 70, the frame store, acquisition packer and bridge in the
+top band between chains 1 and 2, and the beamformer's logic over the middle
+and lower die around its block RAM rows (picture in runs/pnr-g8-8.md). The
+grade 7 build adds a second copy of the line buffers, which fills the
+remaining EBR rows near the edges.
