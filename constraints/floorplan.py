@@ -22,9 +22,16 @@ BEAMFORMER_REGION = (0, 31, 125, 94)
 # ignores regions (runs/pnr-g8-8.md).
 BLOCKS = ("MULT18X18D", "DP16KD")
 
+# The encode phase reference (PLL A's CLKOS) is sampled as data by a
+# synchronizer in clk_link half a link cycle after its edge. Left free, the
+# synchronizer sat mid-die and the route from PLL A took 3.8 to 4.2 ns of the
+# 4.17 ns, so it sits beside PLL A (X 1, Y 4).
+ENC_REF_REGION = (2, 1, 6, 8)
+
 # unit prefix, region, cell types (None for all)
 units = [("u_bf.", "beamformer", BEAMFORMER_REGION, BLOCKS)]
 units += [(f"g_chain[{beam}].u_chain.", f"chain{beam}", box, BLOCKS) for beam, box in CHAIN_REGIONS.items()]
+units += [("u_slot.u_ref.", "enc_ref_sync", ENC_REF_REGION, None)]
 
 region_of = {}
 for prefix, region, box, types in units:

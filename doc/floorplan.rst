@@ -71,6 +71,8 @@ chain1      32-62, 1-30     9 MULT18X18D, 2 DP16KD     14 multipliers, 14 block 
 chain2      63-93, 1-30     9 MULT18X18D, 2 DP16KD     13 multipliers, 13 block RAM
 chain3      94-123, 1-30    9 MULT18X18D, 2 DP16KD     12 multipliers, 12 block RAM
 beamformer  0-125, 31-94    48 MULT18X18D, 100 DP16KD  104 multipliers, 156 block RAM
+enc_ref     2-6, 1-8        the ``enc_ref``             beside PLL A (X 1, Y 4)
+                            synchronizer
 ==========  ==============  =========================  ==============================
 
 The chains take the top band, one column band each, with multiplier row 10
@@ -79,7 +81,13 @@ enable reached its filter history registers 60 columns away. The beamformer's
 multipliers and block RAM go below the band. Its registered multipliers would
 otherwise take sites in row 10, which the chains need.
 
-Only the multipliers and block RAM are held. With the logic held as well
+The ``enc_ref`` synchronizer in ``slot_timer`` samples PLL A's CLKOS as data
+half a link cycle (4.17 ns) after its edge. Left free it sat mid-die, and on
+run b-blocks-s1 the route from PLL A took 3.79 to 4.23 ns, so the hold check's
+setup bound on the sampled clock failed by 0.31 ns. Its region puts it beside
+PLL A.
+
+Only the multipliers and block RAM of the chains and the beamformer are held. With the logic held as well
 (5,760 cells a chain, 36,000 in the beamformer) nextpnr's static placer
 spent from 6 to over 27 minutes in strict legalisation, or never ended. Its
 solver ignores regions, and the legaliser searches random sites around the

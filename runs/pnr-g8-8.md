@@ -82,7 +82,24 @@ sequencer's slot end, the line buffer clears, the weight write address and
 the coefficient write enables get local registered copies; `cfg_cdc`'s
 capture compare is registered.
 
+## Hold and I/O placement, b-blocks-s1
+
+`scripts/hold_report.py` finds every hold slack positive (0.159 ns at
+least within one clock, 0.004 ns into the `cfg_cdc` crossings of the
+registers) but fails the run on the encode phase reference: PLL A's CLKOS
+reaches the `enc_ref` synchronizer in 3.79 to 4.23 ns, and its setup to the
+clk_link edge 4.17 ns later misses by 0.31 ns.
+
+```
+PLL output sampled as data: enc_ref reaches u_slot.u_ref.meta_TRELLIS_FF_Q/M in 3.789 to 4.229 ns, setup slack to its capture edge -0.312 ns  VIOLATED
+```
+
+The synchronizer sat mid-die. The floorplan now puts it beside PLL A.
+`scripts/io_placement.py` passes: every bridge, SRAM and converter pin
+register is in its I/O cell, and the bridge's thinnest margin is the bottom
+edge's input setup, 0.18 ns.
+
 ## Not checked
 
-Hold and I/O placement were run on b-blocks-s1 only (below). Seeds 3 and 4
-of the adopted floorplan were not run on this netlist.
+Hold and I/O placement were run on b-blocks-s1 only. Seeds 3 and 4 of the
+adopted floorplan were not run on this netlist.
