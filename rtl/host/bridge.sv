@@ -225,21 +225,49 @@ module bridge
 
   always_ff @(posedge clk_bridge) load_n <= 15'(plength - 20'd2);
 
-  wire [32:0] load_end = 33'(load_start) + 33'(load_n);
-
-  // readback range check on the count word
-  wire [32:0] rb_end = 33'(rb_first) + 33'(pdata);
-
-  // Both range checks are registered and read one cycle after their inputs
-  // settle, which the wait states provide.
-  logic range_ok, rb_range;
+  // Each range check takes two registered stages. The end address add and
+  // the start or count compare run while the parser takes the last range
+  // word, straight from the input register, and the end compare runs in the
+  // wait state. The check state reads the result, so every stage sees inputs
+  // that are held from the word's pop onwards.
+  logic [32:0] load_end;
+  logic        start_ok;
+  logic [32:0] rb_end;
+  logic        count_ok;
+  logic        range_ok, rb_range;
 
   always_ff @(posedge clk_bridge) begin
-    range_ok <= beam_ok && (table_size != 0) && (load_start < 32'(table_size))
-                && (load_end <= 33'(table_size));
-    rb_range <= !rb_first_bad && (pdata != 0) && (pdata < 32'(IQ_POINTS))
-                && (rb_end <= 33'(IQ_POINTS));
+    if (pstate == P_START) begin
+      load_end <= 33'(in_data) + 33'(load_n);
+      start_ok <= (in_data < 32'(table_size));
+    end
+    if (pstate == P_COUNT) begin
+      rb_end   <= 33'(rb_first) + 33'(in_data);
+      count_ok <= (in_data != 0) && (in_data < 32'(IQ_POINTS));
+    end
   end
+
+  always_ff @(posedge clk_bridge) begin
+    range_ok <= beam_ok && (table_size != 0) && start_ok && (load_end <= 33'(table_size));
+    rb_range <= !rb_first_bad && count_ok && (rb_end <= 33'(IQ_POINTS));
+  end
+
+`ifndef SYNTHESIS
+  // check states against the one-stage checks of the held words
+  always @(posedge clk_bridge or posedge rst_bridge)
+    if (!rst_bridge) begin
+      if (pstate == P_LOAD_CHECK &&
+          range_ok != (beam_ok && (table_size != 0) && (load_start < 32'(table_size))
+                       && (33'(load_start) + 33'(load_n) <= 33'(table_size))))
+        $error("bridge: range_ok %0b read for start %0h, count %0d, select %02h",
+               range_ok, load_start, load_n, load_select);
+      if (pstate == P_RB_CHECK &&
+          rb_range != (!rb_first_bad && (pdata != 0) && (pdata < 32'(IQ_POINTS))
+                       && (33'(rb_first) + 33'(pdata) <= 33'(IQ_POINTS))))
+        $error("bridge: rb_range %0b read for first %0d, count %0d",
+               rb_range, rb_first, pdata);
+    end
+`endif
 
   always_comb begin
     unique case (pstate)
@@ -357,14 +385,17 @@ module bridge
             end
           end
 
+        // These states take every word, so in_valid stands for pop here. It
+        // keeps the table FIFO's full flag, which reaches pop through take,
+        // out of the enables of the parser registers.
         P_ADDR:
-          if (pop) begin
+          if (in_valid) begin
             paddr  <= in_data[15:0];
             pstate <= (ptype == CMD_REG_WRITE) ? P_DATA : P_REG_SEND;
           end
 
         P_DATA:
-          if (pop) begin
+          if (in_valid) begin
             pdata  <= in_data;
             pstate <= P_REG_SEND;
           end
@@ -382,13 +413,13 @@ module bridge
           end
 
         P_SELECT:
-          if (pop) begin
+          if (in_valid) begin
             load_select <= in_data[7:0];
             pstate      <= P_START;
           end
 
         P_START:
-          if (pop) begin
+          if (in_valid) begin
             load_start <= in_data;
             pstate     <= P_LOAD_WAIT;
           end
@@ -417,14 +448,14 @@ module bridge
           if (tw_empty_q) pstate <= P_HEADER;
 
         P_FIRST:
-          if (pop) begin
+          if (in_valid) begin
             rb_first     <= in_data[17:0];
             rb_first_bad <= (in_data >= 32'(IQ_POINTS));
             pstate       <= P_COUNT;
           end
 
         P_COUNT:
-          if (pop) begin
+          if (in_valid) begin
             pdata  <= in_data;
             pstate <= P_RB_WAIT;
           end
