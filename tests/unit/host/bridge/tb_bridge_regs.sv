@@ -770,6 +770,16 @@ module tb_bridge_regs;
     end
     rb_status_delay = 0;
 
+    // readback range edges
+    expect_readback("last two points", 262142, 2, ST_DONE);
+    expect_readback("end one beyond", 262143, 2, ST_BAD_ADDR);
+    expect_readback("first beyond", 262144, 1, ST_BAD_ADDR);
+    expect_readback("first far beyond", 32'h8000_0000, 1, ST_BAD_ADDR);
+    expect_readback("no points", 10, 0, ST_BAD_ADDR);
+    expect_readback("count 262143 from 2", 2, 262143, ST_BAD_ADDR);
+    expect_readback("count 262144", 0, 262144, ST_BAD_ADDR);
+    expect_readback("count with a high bit", 0, 32'h8000_0001, ST_BAD_ADDR);
+
     frames_to_send = 0;
     usb_cycles(5000);
     drain_frames();
