@@ -175,6 +175,11 @@ module bridge
 
   wire pop = in_valid && take;
 
+  // Only the load state's take depends on the table FIFO, so the other
+  // states use their own pop and keep its full flag out of the parser
+  // register enables.
+  wire header_pop = in_valid && rq_space;
+
   assign rx_ready = !in_valid || pop;
 
   always_ff @(posedge clk_bridge or posedge rst_bridge)
@@ -329,7 +334,7 @@ module bridge
 
   always_comb begin
     unique case (pstate)
-      P_HEADER:   rq_push = pop && !header_ok && !resync;
+      P_HEADER:   rq_push = header_pop && !header_ok && !resync;
       P_REG_WAIT: rq_push = crsp_valid && !ctrl_in_reset;
       // a refused load takes every word, so tw_ready stays out of the push
       P_LOAD:     rq_push = in_valid && load_left == 15'd1 && load_status != ST_DONE;
@@ -363,7 +368,7 @@ module bridge
 
       unique case (pstate)
         P_HEADER:
-          if (pop) begin
+          if (header_pop) begin
             ptype   <= h_type;
             plength <= h_length;
             paddr   <= '0;
@@ -385,9 +390,7 @@ module bridge
             end
           end
 
-        // These states take every word, so in_valid stands for pop here. It
-        // keeps the table FIFO's full flag, which reaches pop through take,
-        // out of the enables of the parser registers.
+        // these states take every word
         P_ADDR:
           if (in_valid) begin
             paddr  <= in_data[15:0];
