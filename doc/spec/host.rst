@@ -74,19 +74,29 @@ header          waits for a free reply queue place, takes the header. A bad head
 address, data   take the register address and data words
 reg send/wait   hand the request to ``hs_cdc`` and wait for the response, then queue it
                 and copy its scan enable into the scan shadow
-select, start   take the table select and start address
-load wait       one cycle for the registered range check
+select, start   take the table select and start address. The start word also enters the
+                first range check stage (end address add and start compare)
+load wait       second range check stage (end compare)
 load check      sets the load status: 1 if refused at the header, 2 if the select or
                 range is bad, else 0
 load            takes n words. With status 0 each is written to the table FIFO with
                 address start + i, otherwise it is discarded. A refused load queues its
                 response after its last word.
 drain           waits for ``tw_empty``, then queues the status 0 response
-first, count    take the readback range words, then one wait cycle for the range check
+first, count    take the readback range words. The count word also enters the first range
+                check stage (end address add and count compare)
+rb wait         second range check stage (end compare)
 rb check        a bad range queues a local status 2 readback entry
 rb send         waits until no readback is outstanding, sends the request and queues a
                 readback entry
 ==============  ==========================================================================
+
+Both range checks take two registered stages, so neither has a 33-bit add and
+a compare in one cycle. The first stage is loaded from the input register in
+every cycle of the start or count state, and the last load is the word taken.
+The wait state always lasts one cycle, so the check state reads the end
+compare of exactly that word. In simulation the bridge compares each result
+read with the one-stage check of the held words and stops on a difference.
 
 A register command crosses two two-flop synchronizers each way and spends
 three ``clk_ctrl`` cycles in the register file. A table load moves one entry per
@@ -471,7 +481,7 @@ Resources and timing
 ^^^^^^^^^^^^^^^^^^^^
 
 Out-of-context place and route at grade 8, from the run records: the bridge
-from ``runs/ooc-host-6.md`` (commit cbbf99a), the others from ``runs/ooc-host-5.md`` (commit
+from ``runs/ooc-bridge-1.md`` (commit 2205962), the others from ``runs/ooc-host-5.md`` (commit
 64a9bab, ``tests/unit/host/smoke/ooc.sh``). The bridge figures include its
 three handshake crossings and the pin engine, the register file figures its
 fourteen event crossings and three multi-bit crossings. LUT4 is nextpnr's
@@ -481,7 +491,7 @@ cells.
 ==================  ======  =====  =======  ======  ==================================
 Unit                LUT4    FF     DPR16X4  DP16KD  Fmax, seeds 1 and 2 (target)
 ==================  ======  =====  =======  ======  ==================================
-``bridge``          831     900    24       0       153.6, 166.1 MHz (133 MHz)
+``bridge``          1,360   985    24       0       154.9, 161.5 MHz (133 MHz)
 ``regs``            1,299   880    0        0       146.1, 154.4 MHz (67 MHz)
 ``sequencer``       186     152    0        0       211.5, 218.3 MHz (160 MHz)
 ``table_loader``    227     134    20       0       154.1 MHz ``clk_bridge``, 253.0 MHz

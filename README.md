@@ -192,7 +192,7 @@ list names the checks that have not been repeated since.
 | frame store | clk_sram | 178 | 202.35, 207.51 | runs/ooc-sram-5.md, e1e256c |
 | frame store | clk_dp | 160 | 193.54, 189.32 | runs/ooc-sram-5.md, e1e256c |
 | frame store | clk_bridge | 133 | 188.89, 183.49 | runs/ooc-sram-5.md, e1e256c |
-| bridge | clk_bridge | 133 | 153.61, 166.11 | runs/ooc-host-6.md, cbbf99a |
+| bridge | clk_bridge | 133 | 154.92, 161.47 | runs/ooc-bridge-1.md, 2205962 |
 | registers | clk_ctrl | 67 | 146.09, 154.42 | runs/ooc-host-5.md, 64a9bab |
 | sequencer | clk_dp | 160 | 211.51, 218.34 | runs/ooc-host-5.md, 64a9bab |
 
