@@ -231,10 +231,10 @@ module bridge
   always_ff @(posedge clk_bridge) load_n <= 15'(plength - 20'd2);
 
   // Each range check takes two registered stages. The end address add and
-  // the start or count compare run while the parser takes the last range
-  // word, straight from the input register, and the end compare runs in the
-  // wait state. The check state reads the result, so every stage sees inputs
-  // that are held from the word's pop onwards.
+  // the start or count compare are loaded from the input register in every
+  // cycle of the start or count state, so the last load is the word taken.
+  // The end compare runs in the one-cycle wait state, and the check state
+  // reads its result.
   logic [32:0] load_end;
   logic        start_ok;
   logic [32:0] rb_end;
