@@ -81,6 +81,10 @@ readback range edges (first + count of 262,144 and 262,145, first point
 262,144 and 2^31, counts 0, 262,144 and 2^31 + 1). Made to accept an end of
 exactly 262,144 as bad, the bridge failed that test on the first edge.
 
+`make test PYTHON=/usr/bin/python3 TEST_JOBS=3` on the r2 sources passed all
+95 listed tests, with no known failures listed. Commit a597178 after it
+changed only a comment in the bridge.
+
 ## Unchecked
 
 The table FIFO is not in the unit, so the enable paths from its pointer
