@@ -74,6 +74,62 @@ module link_align
   logic [3:0]  position;
   logic        clock_quiet;
 
+  // Timer compares, worked out a cycle ahead from timer + 1 so that no carry
+  // chain sits in front of the state decisions. The timer only counts up or
+  // clears, so a nonzero timer always matches the marks taken from timer + 1,
+  // and a zero timer takes the marks of zero. The marks never depend on the
+  // clear, which would put the whole state decision in front of them.
+  typedef struct packed {
+    logic zero;
+    logic below_2;
+    logic below_4;
+    logic fill_done;
+    logic from_4;
+    logic at_6;
+    logic from_8;
+    logic below_12;
+    logic below_16;
+    logic at_16;
+    logic from_16;
+    logic at_24;
+    logic from_24;
+    logic at_31;
+    logic from_64;
+    logic at_200;
+    logic at_319;
+  } timer_mark_t;
+
+  function automatic timer_mark_t timer_marks(input logic [8:0] value);
+    timer_mark_t mark;
+    mark.zero      = value == 9'd0;
+    mark.below_2   = value < 9'd2;
+    mark.below_4   = value < 9'd4;
+    mark.fill_done = value == 9'(FILL_SLACK);
+    mark.from_4    = value >= 9'd4;
+    mark.at_6      = value == 9'd6;
+    mark.from_8    = value >= 9'd8;
+    mark.below_12  = value < 9'd12;
+    mark.below_16  = value < 9'd16;
+    mark.at_16     = value == 9'd16;
+    mark.from_16   = value >= 9'd16;
+    mark.at_24     = value == 9'd24;
+    mark.from_24   = value >= 9'd24;
+    mark.at_31     = value == 9'd31;
+    mark.from_64   = value >= 9'd64;
+    mark.at_200    = value == 9'd200;
+    mark.at_319    = value == 9'd319;
+    return mark;
+  endfunction
+
+  timer_mark_t at;
+  timer_mark_t at_next;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) at_next <= timer_marks(9'd1);
+    else     at_next <= timer_marks(timer + 1'b1);
+
+  assign at = (timer != '0) ? at_next : timer_marks(9'd0);
+
   // quasi-static controls, registered to keep them off the state paths
   logic enabled;
   logic train_request;
@@ -188,7 +244,7 @@ module link_align
     if (rst) begin
       cut_slots <= 3'(LINK_CUT_RESET / 12);
       cut_rest  <= 7'(LINK_CUT_RESET % 12);
-    end else if ((state == S_RESTART || state == S_SWEEP) && timer == '0) begin
+    end else if ((state == S_RESTART || state == S_SWEEP) && at.zero) begin
       cut_slots <= '0;
       cut_rest  <= cut_bits;
     end else if (cut_rest >= 7'd12) begin
@@ -404,7 +460,11 @@ module link_align
       slip           <= 1'b0;
       window_error   <= 1'b0;
       frame_position <= '0;
-    end else begin
+    end else begin : control
+      logic clear_timer;
+
+      clear_timer = 1'b0;
+
       clock_lost   <= 1'b0;
       returned     <= 1'b0;
       slip         <= 1'b0;
@@ -412,7 +472,6 @@ module link_align
       word_slip    <= 1'b0;
       delay_loadn  <= 1'b1;
       delay_move   <= '0;
-      timer        <= timer + 1'b1;
 
       if (train_request) begin
         train_pending <= 1'b1;
@@ -426,7 +485,7 @@ module link_align
           word_reset <= 1'b1;
           if (enabled) begin
             state <= S_WAIT_CLOCK;
-            timer <= '0;
+            clear_timer = 1'b1;
           end
         end
 
@@ -439,19 +498,19 @@ module link_align
             returned  <= lost_seen;
             lost_seen <= 1'b0;
             state     <= S_RESTART;
-            timer    <= '0;
+            clear_timer = 1'b1;
           end
         end
 
         // stop ECLK, reset the divider, restart ECLK, then release the word side
         S_RESTART: begin
-          eclk_stop    <= timer < 9'd16;
-          div_reset    <= timer >= 9'd4 && timer < 9'd12;
+          eclk_stop    <= at.below_16;
+          div_reset    <= at.from_4 && at.below_12;
           word_reset   <= 1'b1;
           word_slipped <= 1'b0;
-          if (timer == 9'd24) begin
+          if (at.at_24) begin
             state <= S_PHASE;
-            timer <= '0;
+            clear_timer = 1'b1;
             count <= '0;
           end
         end
@@ -459,9 +518,9 @@ module link_align
         // guard band: is the word clock edge in the middle half of the link cycle
         S_PHASE: begin
           word_reset <= 1'b1;
-          if (timer >= 9'd64 && phase_safe) count <= count + 1'b1;
-          if (timer == 9'd319) begin
-            timer <= '0;
+          if (at.from_64 && phase_safe) count <= count + 1'b1;
+          if (at.at_319) begin
+            clear_timer = 1'b1;
             if (count >= 9'd128 || word_slipped) state <= S_FILL;
             else                                 state <= S_SLIP;
           end
@@ -469,11 +528,11 @@ module link_align
 
         S_SLIP: begin
           word_reset   <= 1'b1;
-          word_slip    <= timer < 9'd4;
+          word_slip    <= at.below_4;
           word_slipped <= 1'b1;
-          if (timer == 9'd31) begin
+          if (at.at_31) begin
             state <= S_PHASE;
-            timer <= '0;
+            clear_timer = 1'b1;
             count <= '0;
           end
         end
@@ -481,11 +540,11 @@ module link_align
         // start reading a fixed number of words after the first one arrives
         S_FILL: begin
           word_reset <= 1'b0;
-          if (!fifo_valid) timer <= '0;
-          else if (timer == 9'(FILL_SLACK)) begin
+          if (!fifo_valid) clear_timer = 1'b1;
+          else if (at.fill_done) begin
             reading <= 1'b1;
             state   <= S_ALIGN;
-            timer   <= '0;
+            clear_timer = 1'b1;
             count   <= '0;
           end
         end
@@ -494,31 +553,31 @@ module link_align
         S_ALIGN: begin
           if (underflow) begin
             state <= S_CHECK;
-            timer <= '0;
-          end else if (timer >= 9'd24 && rise_seen) begin
+            clear_timer = 1'b1;
+          end else if (at.from_24 && rise_seen) begin
             if (count == 9'd0) position <= rise_position;
             else if (rise_moved) begin
               window_error <= 1'b1;
               state        <= S_RETRY;
-              timer        <= '0;
+              clear_timer = 1'b1;
             end
             count <= count + 1'b1;
             if (count == 9'd16) begin
               state <= training ? S_OFFSETS : S_CONFIG;
-              timer <= '0;
+              clear_timer = 1'b1;
               count <= '0;
             end
-          end else if (timer == 9'd200) begin
+          end else if (at.at_200) begin
             window_error <= 1'b1;
             state        <= S_RETRY;
-            timer        <= '0;
+            clear_timer = 1'b1;
           end
         end
 
         S_CONFIG: begin
           plan_ok        <= 1'b0;
           frame_position <= position;
-          if (timer == 9'd16) begin
+          if (at.at_16) begin
             for (int l = 0; l < LANES; l++) begin
               capture_phase[l] <= mod3(3'(q_end[l] >> 2));
               capture_bit[l]   <= q_end[l][1:0];
@@ -531,21 +590,21 @@ module link_align
               window_error <= 1'b1;
               state        <= S_RETRY;
             end
-            timer <= '0;
+            clear_timer = 1'b1;
           end
         end
 
         // The held lane samples follow the new plan after one slot, so the
         // ring and the FCO check start two slots after the plan is set.
         S_RUN: begin
-          if (timer == 9'd6) begin
+          if (at.at_6) begin
             plan_ok <= 1'b1;
             blank   <= 1'b0;
           end
           if (underflow || frame_moved) begin
             blank <= 1'b1;
             state <= S_CHECK;
-            timer <= '0;
+            clear_timer = 1'b1;
           end else if (train_pending) begin
             train_pending <= 1'b0;
             training      <= 1'b1;
@@ -556,7 +615,7 @@ module link_align
             edge_found    <= '0;
             moved         <= '0;
             state         <= S_SWEEP;
-            timer         <= '0;
+            clear_timer = 1'b1;
             count         <= '0;
           end
         end
@@ -565,10 +624,10 @@ module link_align
         S_CHECK: begin
           blank   <= 1'b1;
           plan_ok <= 1'b0;
-          if (timer == 9'd16) begin
+          if (at.at_16) begin
             reading  <= 1'b0;
             training <= 1'b0;
-            timer    <= '0;
+            clear_timer = 1'b1;
             if (clock_quiet) begin
               clock_lost <= 1'b1;
               lost_seen  <= 1'b1;
@@ -586,7 +645,7 @@ module link_align
           reading <= 1'b0;
           if (retry_done) begin
             state <= S_RESTART;
-            timer <= '0;
+            clear_timer = 1'b1;
           end
         end
 
@@ -595,7 +654,7 @@ module link_align
         S_SWEEP: begin
           if (underflow) begin
             state <= S_CHECK;
-            timer <= '0;
+            clear_timer = 1'b1;
           end else if (slot_end) begin
             count <= count + 1'b1;
             if (count == 9'(SETTLE_SLOTS) && tap == '0)
@@ -610,18 +669,18 @@ module link_align
                   edge_tap[l]   <= tap;
                 end
               count <= '0;
-              timer <= '0;
+              clear_timer = 1'b1;
               if (tap == 7'd127) state <= S_CENTER;
               else               tap   <= tap + 1'b1;
             end
           end
           // one MOVE pulse right after each step
-          if (count == '0 && tap != '0 && timer < 9'd2) delay_move <= '1;
+          if (count == '0 && tap != '0 && at.below_2) delay_move <= '1;
         end
 
         // half a bit from the edge, towards the middle of the delay range
         S_CENTER: begin
-          if (timer == 9'd0 && count == '0) begin
+          if (at.zero && count == '0) begin
             delay_loadn <= 1'b0;
             count       <= '0;
             if (edge_found != '1) begin
@@ -633,12 +692,12 @@ module link_align
                 lane_tap[l] <= (edge_tap[l] < 7'd64) ? edge_tap[l] + 7'(HALF_BIT)
                                                      : edge_tap[l] - 7'(HALF_BIT);
             end
-          end else if (timer[1:0] == 2'd0 && (timer >= 9'd8 || count != '0)) begin
+          end else if (timer[1:0] == 2'd0 && (at.from_8 || count != '0)) begin
             for (int l = 0; l < LANES; l++) delay_move[l] <= count < {2'b00, lane_tap[l]};
             count <= count + 1'b1;
             if (count == 9'd128) begin
               state <= S_ALIGN;
-              timer <= '0;
+              clear_timer = 1'b1;
               count <= '0;
             end
           end
@@ -648,8 +707,8 @@ module link_align
         S_OFFSETS: begin
           if (underflow) begin
             state <= S_CHECK;
-            timer <= '0;
-          end else if (timer == 9'd0) begin
+            clear_timer = 1'b1;
+          end else if (at.zero) begin
             try_offset   <= -4'sd4;
             offset_found <= '0;
             count        <= '0;
@@ -670,7 +729,7 @@ module link_align
                 training    <= 1'b0;
                 train_done  <= 1'b1;
                 state       <= S_CONFIG;
-                timer       <= '0;
+                clear_timer = 1'b1;
                 count       <= '0;
               end
             end
@@ -681,7 +740,7 @@ module link_align
       endcase
 
       // lost clock in any running state
-      if (clock_quiet && ((state == S_PHASE && timer[8:4] != '0) || state == S_FILL ||
+      if (clock_quiet && ((state == S_PHASE && at.from_16) || state == S_FILL ||
                           state == S_ALIGN || state == S_CONFIG || state == S_RUN ||
                           state == S_SWEEP || state == S_CENTER || state == S_OFFSETS)) begin
         blank      <= 1'b1;
@@ -691,7 +750,7 @@ module link_align
         clock_lost <= 1'b1;
         lost_seen  <= 1'b1;
         state      <= S_WAIT_CLOCK;
-        timer      <= '0;
+        clear_timer = 1'b1;
       end
 
       if (!enabled) begin
@@ -701,6 +760,9 @@ module link_align
         training <= 1'b0;
         state    <= S_OFF;
       end
+
+      // one clear for every branch
+      timer <= clear_timer ? '0 : timer + 1'b1;
     end
 
   assign state_code = state;
