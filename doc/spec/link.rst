@@ -340,23 +340,37 @@ and clock returns; only FCO alignment is redone.
 Timing and resources
 ^^^^^^^^^^^^^^^^^^^^
 
-One ``link_rx`` with ``slot_timer`` and PLL A was placed and routed in a
-timing wrapper on converter A's pins (run record ``runs/ooc-link-4.md``,
-commit 64a9bab). The 240 MHz edge clock and the IDDRX2F, DELAYF and CLKDIVF
-are fixed primitives. The link clock is derived from the PLL at 120 MHz, so
-the Fmax figure is the measure against the 160 MHz aim, which seed 1 misses
-by 2%. The worst path lies in the control state machine's timer compares.
+One ``link_rx`` with ``slot_timer`` and PLL A is placed and routed in a
+timing wrapper on converter A's pins (``make ooc UNIT=link``). The 240 MHz
+edge clock and the IDDRX2F, DELAYF and CLKDIVF are fixed primitives. The link
+clock is derived from the PLL at 120 MHz, so the Fmax figure is the measure
+against the 160 MHz aim.
 
-=============================  ===============  ===============
-Figure                         Seed 1           Seed 2
-=============================  ===============  ===============
-``clk_link`` Fmax              156.49 MHz       160.33 MHz
-``clk_word`` Fmax              228.52 MHz       226.60 MHz
-``clk_link_q`` Fmax            409.50 MHz       368.46 MHz
-=============================  ===============  ===============
+The control's timer compares are registered a cycle ahead. Every compare
+(``timer == 24``, ``timer >= 64`` and so on) is worked out from
+``timer + 1`` into a mark register, and the control reads the mark while the
+timer is nonzero and the marks of zero otherwise. That is exact because the
+timer only counts up or clears, and the marks do not depend on the clear
+decision. No carry chain is left in front of the state decisions, and the
+worst paths now run from the state register through the decision logic
+(five to seven LUT levels) into the state, the sweep and offset registers and
+``live``.
 
-The wrapper run used 1,347 LUT4, 211 CCU2C, 26 LUT-RAM blocks (the
-placement ring), 1,290 flip-flops, one DP16KD and no multiplier, of which
+Over twelve placement seeds the clock varies by about 10%, so we give the
+spread rather than one seed (run record ``runs/ooc-link-5.md``, commit
+92fe230):
+
+=============================  ===============  ===============  ===============
+``clk_link`` Fmax, seeds 1-12  Mean             Lowest           Seed 1
+=============================  ===============  ===============  ===============
+Before (commit 2a6171c)        154.3 MHz        146.7 MHz        156.5 MHz
+After (commit 92fe230)         160.2 MHz        151.8 MHz        151.8 MHz
+=============================  ===============  ===============  ===============
+
+Seven of the twelve seeds reach the 160 MHz aim, against three before.
+
+The wrapper run used 1,341 LUT4, 211 CCU2C, 26 LUT-RAM blocks (the
+placement ring), 1,307 flip-flops, one DP16KD and no multiplier, of which
 the wrapper's output fold takes about 90 LUT4 and 257 flip-flops. That is
 about 1.6 times the estimate of 800 LUTs per link.
 

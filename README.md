@@ -240,10 +240,12 @@ No test is listed at present.
    sequencer now registers the busy flag, but no whole-design run since is
    on record.
 2. Grade 7 has not been placed and routed.
-3. The link unit reaches 156.49 MHz out of context on seed 1, below its aim
-   of 160 MHz, a third above 120 MHz (runs/ooc-link-4.md). The worst path is
-   a compare on the control state machine's timer. Run 3 of the same unit
-   had 167.17 MHz, and the change that cost the difference was not traced.
+3. The link unit misses its aim of 160 MHz out of context (a third above
+   120 MHz) on five of twelve placement seeds, lowest 151.84 MHz on seed 1,
+   mean 160.2 MHz (runs/ooc-link-5.md). Its timer compares are registered
+   now, and the worst paths run from the state register through five to
+   seven LUT levels of the control's decisions. No whole-design run since
+   that change is on record.
 4. The SRAM load margin is thin. The worst receive window carries 68.3% of
    the peak against the 70% limit (runs/ooc-sram-5.md), which leaves 1.7
    points for any SRAM traffic added later.
