@@ -1,8 +1,9 @@
 # link_rx timing, run 5: registered timer compares
 
-Commit 92fe230 against its parent 2a6171c, `make ooc UNIT=link SEED=n
-BUILD=build` for seeds 1 to 12 of each. The RTL of the runs marked "after"
-was the tree of 92fe230 before its one comment label was added.
+Commit 92fe230 against its parent 2a6171c, `scripts/ooc.sh link SEED OUT`
+(what `make ooc UNIT=link` runs) for seeds 1 to 12 of each, the parent from
+an export of its tree. The RTL placed for 92fe230 was its tree before one
+comment label was added, so the netlist is the same.
 
 In the routed whole design (run b-hard-s1) the link control missed setup in
 links 0, 1 and 2 by up to 0.62 ns. `scripts/setup_paths.py` names those
