@@ -7,6 +7,7 @@ import argparse
 import collections
 import json
 import pathlib
+import re
 import sys
 
 import hold_report as routed
@@ -15,6 +16,14 @@ import hold_report as routed
 def unit_of(instance, depth):
     parts = instance.split(".")
     return ".".join(parts[:depth]) if len(parts) > depth else ".".join(parts[:-1]) or instance
+
+
+def source_of(netlist, instance):
+    """First RTL file and line of a cell, since yosys names cells after nearby nets."""
+    cell = netlist.cells.get(instance)
+    text = cell.get("attributes", {}).get("src", "") if cell else ""
+    match = re.search(r"(rtl/[^:|]+):(\d+)", text)
+    return f"{match.group(1)}:{match.group(2)}" if match else "?"
 
 
 def main():
@@ -120,6 +129,7 @@ def main():
         print(f"{name} {unit}:")
         for slack, start, end, value in sorted(entries)[:args.paths]:
             print(f"  {slack:7.3f} ns  {routed.unescape(start)} -> {end} (arrival {value:.3f})")
+            print(f"             {source_of(netlist, start)} -> {source_of(netlist, end.rsplit('/', 1)[0])}")
     return 0
 
 
