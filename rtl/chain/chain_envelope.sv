@@ -2,9 +2,11 @@
 // 21-bit registers with floor shifts. Iteration 0 always sees y >= 0, so it is
 // a fixed add and subtract ahead of the loop. Iterations 1 to 11 run on a ring
 // of UNITS iteration units, each a shift stage and an add stage, so two (or
-// four) points circulate in turn and the barrel shifters stay out of the adder
-// paths. A new point waits up to MAX_WAIT cycles for a free place in the ring,
-// and its result is held for the rest of that time, so the latency is fixed.
+// four) points circulate in turn. The add stage also registers whether the
+// next amount is finished or live, so the shifters and the ring entry work
+// from registers only. A new point waits up to MAX_WAIT cycles for a free
+// place in the ring, and its result is held for the rest of that time, so the
+// latency is fixed.
 module chain_envelope
   import rx_pkg::IQ_W, rx_pkg::ENV_W;
 #(
@@ -102,6 +104,8 @@ module chain_envelope
   logic signed [WORK_W-1:0] add_x        [UNITS];
   logic signed [WORK_W-1:0] add_y        [UNITS];
   thread_t                  add_thread   [UNITS];
+  logic                     add_live     [UNITS];
+  logic                     add_finished [UNITS];
 
   // ring return and entry
   thread_t                  ring_thread;
@@ -111,8 +115,7 @@ module chain_envelope
   logic signed [WORK_W-1:0] entry_y;
 
   assign ring_thread = add_thread[UNITS-1];
-  assign finished    = ring_thread.valid &&
-                       ring_thread.amount >= AMOUNT_W'(ITERATIONS);
+  assign finished    = add_finished[UNITS-1];
   assign inject      = pending && (!ring_thread.valid || finished);
 
   always_comb begin
@@ -131,37 +134,51 @@ module chain_envelope
   end
 
   for (genvar u = 0; u < UNITS; u++) begin : unit
+    localparam int PREVIOUS = (u + UNITS - 1) % UNITS;
+
     thread_t                  from_thread;
     logic signed [WORK_W-1:0] from_x;
     logic signed [WORK_W-1:0] from_y;
 
+    // Shift stage. An iteration past 11 gets zero steps, which pass x and y
+    // through the add stage unchanged whatever the sign.
+    logic                     neg;
+    logic signed [WORK_W-1:0] ring_shift_x;
+    logic signed [WORK_W-1:0] ring_shift_y;
+    logic signed [WORK_W-1:0] ring_step_x;
+    logic signed [WORK_W-1:0] ring_step_y;
+    logic signed [WORK_W-1:0] step_x;
+    logic signed [WORK_W-1:0] step_y;
+
+    assign ring_shift_x = add_y[PREVIOUS] >>> add_thread[PREVIOUS].amount;
+    assign ring_shift_y = add_x[PREVIOUS] >>> add_thread[PREVIOUS].amount;
+    assign ring_step_x  = add_live[PREVIOUS] ? ring_shift_x : '0;
+    assign ring_step_y  = add_live[PREVIOUS] ? ring_shift_y : '0;
+
+    // A new point always takes amount 1, so it is shifted by wiring and
+    // chosen after the ring's shifters. A finished point that is not replaced
+    // leaves an empty place, whose data is never read.
     if (u == 0) begin : head
       assign from_thread = entry_thread;
       assign from_x      = entry_x;
       assign from_y      = entry_y;
+      assign step_x      = inject ? first_y >>> 1 : ring_step_x;
+      assign step_y      = inject ? first_x >>> 1 : ring_step_y;
     end else begin : chained
-      assign from_thread = add_thread[u-1];
-      assign from_y      = add_y[u-1];
-      assign from_x      = add_x[u-1];
+      assign from_thread = add_thread[PREVIOUS];
+      assign from_x      = add_x[PREVIOUS];
+      assign from_y      = add_y[PREVIOUS];
+      assign step_x      = ring_step_x;
+      assign step_y      = ring_step_y;
     end
 
-    // Shift stage. An iteration past 11 gets zero steps, which pass x and y
-    // through the add stage unchanged whatever the sign.
-    logic                     live;
-    logic                     neg;
-    logic signed [WORK_W-1:0] step_x;
-    logic signed [WORK_W-1:0] step_y;
-
-    assign live   = from_thread.amount < AMOUNT_W'(ITERATIONS);
-    assign neg    = from_y[WORK_W-1];
-    assign step_x = from_y >>> from_thread.amount;
-    assign step_y = from_x >>> from_thread.amount;
+    assign neg = from_y[WORK_W-1];
 
     always_ff @(posedge clk) begin
       shift_x[u]  <= from_x;
       shift_y[u]  <= from_y;
-      delta_x[u]  <= (live ? step_x : '0) ^ {WORK_W{neg}};
-      delta_y[u]  <= (live ? step_y : '0) ^ {WORK_W{!neg}};
+      delta_x[u]  <= step_x ^ {WORK_W{neg}};
+      delta_y[u]  <= step_y ^ {WORK_W{!neg}};
       negative[u] <= neg;
     end
 
@@ -181,9 +198,13 @@ module chain_envelope
       if (rst) begin
         shift_thread[u] <= '0;
         add_thread[u]   <= '0;
+        add_live[u]     <= 1'b1;
+        add_finished[u] <= 1'b0;
       end else begin
         shift_thread[u] <= from_thread;
         add_thread[u]   <= advanced;
+        add_live[u]     <= advanced.amount < AMOUNT_W'(ITERATIONS);
+        add_finished[u] <= advanced.valid && advanced.amount >= AMOUNT_W'(ITERATIONS);
       end
   end
 
