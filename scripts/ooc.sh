@@ -1,6 +1,6 @@
 #!/bin/bash
 # Place and route of one unit alone at grade 8: ooc.sh UNIT SEED OUTDIR
-# Units: beamformer, chain, link, framestore, bridge, regs, sequencer.
+# Units: beamformer, chain, envelope, link, framestore, bridge, regs, sequencer.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 unit=$1
@@ -26,6 +26,10 @@ case "$unit" in
     top=rx_chain
     files="rtl/common/rx_pkg.sv rtl/common/sdp_ram.sv $(ls rtl/chain/*.sv)"
     place+=(--freq 160) ;;
+  envelope)
+    top=chain_envelope
+    files="rtl/common/rx_pkg.sv rtl/chain/chain_envelope.sv"
+    place+=(--freq 160) ;;
   link)
     # DELAYF and IDDRX2F must sit at their pads, so the link is placed on
     # converter A's pins with PLL A instead of out of context.
@@ -46,7 +50,7 @@ case "$unit" in
     finish="setattr -unset syn_useioff;"
     place+=(--pre-pack scripts/ooc/$unit.py) ;;
   *)
-    echo "ooc: unknown unit $unit (beamformer, chain, link, framestore, bridge, regs, sequencer)"
+    echo "ooc: unknown unit $unit (beamformer, chain, envelope, link, framestore, bridge, regs, sequencer)"
     exit 2 ;;
 esac
 

@@ -71,7 +71,7 @@ Full-size runs, outside CI, from a clean checkout:
 | `make fourstate` | unknown values from power-up through reset and a register read (Icarus) |
 | `make model` | Murphi models of the frame-buffer ownership protocol (Debian's rumur) |
 | `make link-sweep` | first link alignment (frame position, state) against converter output delay, 28 delays |
-| `make ooc UNIT=beamformer SEED=1` | one unit placed alone (beamformer, chain, link, framestore, bridge, regs, sequencer) |
+| `make ooc UNIT=beamformer SEED=1` | one unit placed alone (beamformer, chain, envelope, link, framestore, bridge, regs, sequencer) |
 | `make release GRADE=8` | every release check of one grade, summary in `build/release-g8/summary.md` |
 | `make rebuild-all` | the releases of both grades from committed files |
 
