@@ -153,9 +153,13 @@ UNITS such units (one at F = 3, two at F = 2) form a ring of 2 x UNITS
 places. Each point in the ring carries its next shift amount. In the shift
 stage the operands are shifted, zeroed once the amount passes 11, and
 inverted when the step subtracts, so the add stage is a plain add with carry
-in. A point needs 11 iterations, 22 cycles at F = 3 and 6 turns of 4 cycles
-at F = 2, and points come at least 4F cycles apart, so the ring never holds
-more points than places.
+in. The add stage also registers whether the amount it passes on is live
+(below 12) and whether its point is finished, so the shifters and the entry
+select see registers only. A new point enters with amount 1, so we shift it
+by wiring and choose between it and the ring's shifted data after the barrel
+shifters. A point needs 11 iterations, 22 cycles at F = 3 and 6 turns of 4
+cycles at F = 2, and points come at least 4F cycles apart, so the ring never
+holds more points than places.
 
 A new point enters the ring when the place passing the entry is empty or
 holds a finished point. It can wait up to MAX_WAIT = 2 x UNITS - 1 cycles for
