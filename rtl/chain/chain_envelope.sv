@@ -2,11 +2,9 @@
 // 21-bit registers with floor shifts. Iteration 0 always sees y >= 0, so it is
 // a fixed add and subtract ahead of the loop. Iterations 1 to 11 run on a ring
 // of UNITS iteration units, each a shift stage and an add stage, so two (or
-// four) points circulate in turn. The add stage also registers whether the
-// next amount is finished or live, so the shifters and the ring entry work
-// from registers only. A new point waits up to MAX_WAIT cycles for a free
-// place in the ring, and its result is held for the rest of that time, so the
-// latency is fixed.
+// four) points circulate in turn and the barrel shifters stay out of the adder
+// paths. A new point waits up to MAX_WAIT cycles for a free place in the ring,
+// and its result is held for the rest of that time, so the latency is fixed.
 module chain_envelope
   import rx_pkg::IQ_W, rx_pkg::ENV_W;
 #(
@@ -150,6 +148,8 @@ module chain_envelope
     logic signed [WORK_W-1:0] step_x;
     logic signed [WORK_W-1:0] step_y;
 
+    // Keep each shift in a signal of its own. A '0 in the same conditional
+    // would make the operands unsigned and turn >>> into a zero fill.
     assign ring_shift_x = add_y[PREVIOUS] >>> add_thread[PREVIOUS].amount;
     assign ring_shift_y = add_x[PREVIOUS] >>> add_thread[PREVIOUS].amount;
     assign ring_step_x  = add_live[PREVIOUS] ? ring_shift_x : '0;
@@ -203,6 +203,8 @@ module chain_envelope
       end else begin
         shift_thread[u] <= from_thread;
         add_thread[u]   <= advanced;
+
+        // next amount decided here, off the shifter select path
         add_live[u]     <= advanced.amount < AMOUNT_W'(ITERATIONS);
         add_finished[u] <= advanced.valid && advanced.amount >= AMOUNT_W'(ITERATIONS);
       end
