@@ -118,6 +118,9 @@ def main():
         if slack < args.margin:
             units[(name, unit_of(instance, args.depth))].append((slack, start, f"{instance}/{data_pin}", value))
 
+    if checked == 0:
+        print("setup_paths: FAIL, no register input with a known clock period")
+        return 1
     print(f"{checked} register inputs checked, {sum(len(v) for v in units.values())} below "
           f"{args.margin:.2f} ns slack")
     print(f"{'clock':12s} {'unit':48s} {'inputs':>7s} {'worst':>7s}")
