@@ -26,6 +26,19 @@ module bf_linebuf
 
   localparam int HOLD_STAGES = PHASE_LAG / FOLD + 1;
 
+  if (PHASE_LAG % FOLD == 0) begin : g_lag_check
+    $error("bf_linebuf needs a PHASE_LAG that is not a multiple of FOLD");
+  end
+
+  // The link gates its samples with live, and that gate used to clear every
+  // hold register of the link. We take the samples into a register stage
+  // first, which the placer can put beside the gate. It runs one cycle
+  // behind, which changes nothing because take never falls in the first
+  // cycle of a slot, so the sample is the same in both cycles.
+  logic [CH_PER_LINK-1:0][SAMPLE_W-1:0] sample_q;
+
+  always_ff @(posedge clk) sample_q <= sample;
+
   // Samples are held for their slot and phase lags the slot by PHASE_LAG
   // cycles, so registers loaded once a slot at phase 0 keep sample i over the
   // write cycles of all eight channels without a delay line per cycle.
@@ -35,7 +48,7 @@ module bf_linebuf
   always_ff @(posedge clk) begin
     take <= phase == POS_W'(FOLD - 1);
     if (take) begin
-      hold[0] <= sample;
+      hold[0] <= sample_q;
       for (int s = 1; s < HOLD_STAGES; s++) hold[s] <= hold[s-1];
     end
   end

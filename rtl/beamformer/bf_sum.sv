@@ -47,7 +47,10 @@ module bf_sum
   end
 
   // Zone fill: 32 weights in 32 cycles. In a line it starts at k = 128z + 4
-  // and loads zone z + 1, and between lines it loops over zone 0.
+  // and loads zone z + 1, and between lines it loops over zone 0 with no gap
+  // between passes. The gap would add a cycle to the time a table write
+  // takes to reach bank 0, which the group copies of the bank write already
+  // lengthen by one.
   logic       fill_run;
   logic [4:0] fill_ch, fill_zone;
   logic [1:0] fill_bank;
@@ -65,7 +68,11 @@ module bf_sum
       fill_bank <= tag.zone[0] ? 2'd1 : 2'd2;
     end else if (fill_run) begin
       fill_ch <= fill_ch + 5'd1;
-      if (fill_ch == 5'd31) fill_run <= 1'b0;
+      if (fill_ch == 5'd31) begin
+        fill_run  <= idle;
+        fill_zone <= '0;
+        fill_bank <= '0;
+      end
     end else if (idle) begin
       fill_run  <= 1'b1;
       fill_ch   <= '0;
@@ -120,13 +127,25 @@ module bf_sum
 
   for (genvar g = 0; g < NG; g++) begin : g_group
     logic [APOD_W-1:0]  weights [16];
+    logic               bank_we;
+    logic [3:0]         bank_addr;
+    logic [APOD_W-1:0]  bank_data;
     // 12 x 17 bits fit 28, so the upper product bits are sign copies
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [35:0] full;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // Each group takes its own copy of the bank write, kept so the copies
+    // are not merged back into one register that reaches every LUT RAM.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank_we   <= wb_we[g];
+      bank_addr <= wb_addr;
+      bank_data <= wb_data;
+    end
+
     always_ff @(posedge clk)
-      if (wb_we[g]) weights[wb_addr] <= wb_data;
+      if (bank_we) weights[bank_addr] <= bank_data;
 
     bf_mult u_mult (
       .clk, .a(18'(signed'(data[g]))), .b({2'b00, weights[wb_raddr]}), .p(full));
