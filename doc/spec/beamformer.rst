@@ -143,6 +143,15 @@ floor((2 + HOPS_OUT)/F) + 1 stages, two at F = 3 and three at F = 2,
 where a delay line would need 2 + HOPS_OUT stages and a write data register
 per channel.
 
+The link gates ``sample`` with its live flag, and a gate that cleared the
+hold registers directly would drive about 100 of them across the line
+buffer from one logic output. So each link's samples first pass one register
+stage at the edge, which the placer can put beside the gate, and the chain
+loads from it. That stage is one cycle behind ``sample``, but the chain loads
+in slot phase 2 + HOPS_OUT (mod F), which is never the first cycle of a slot
+when 2 + HOPS_OUT is not a multiple of F, so it loads the same value as
+before. The line buffer refuses to elaborate otherwise.
+
 Delay generation
 ^^^^^^^^^^^^^^^^
 
@@ -207,14 +216,21 @@ EBR, address z*32 + c) into the banks, one per cycle:
   slots later, far ahead of k = 128(z + 1). Zone 32 does not exist, and the
   fill at the last zone writes only a spare bank.
 * Whenever no line runs, it fills zone 0 into bank 0, over and over, one pass
-  every 33 cycles.
+  every 32 cycles with no gap between passes.
+
+Every group takes the bank write (address, data and enable) from its own
+register beside its LUT RAM, because one register for all 12 groups of a
+beam could not reach them all in a cycle. A weight therefore reaches its
+bank four cycles after its table read.
 
 Bank 0 is never written during a line, so zone 0 is in place for k = 0 of
 the next line at any D, including a line that starts in the cycle after
 ``busy`` falls. A weight written to the apodization table, or the whole bank
 after a reset, is in bank 0 at most 40 cycles after the write (or the end of
-the reset). Since tables load only while scanning is stopped, the first line
-always sees them.
+the reset). The bound is the 32-cycle pass plus the register stages from
+``tbl_we`` to the table and from the table read to the bank. Since tables
+load only while scanning is stopped, the first line always sees them.
+
 
 The 12 products of a cycle (16 at F = 2) go through a pipelined adder tree,
 one register per level, 32 bits wide, with the cycle's tag beside it in LUT
@@ -288,7 +304,8 @@ Instance                               Direction               Bits        Regio
 Bits are per link at F = 3 (beams x groups x width). Per cycle that is
 480 address bits out and 576 read-data bits back, of which 512 carry
 samples. Links 0 and 1 are on the left and 2 and 3 on the right. The
-samples enter the hold registers of ``g_link[k].u_linebuf`` at the edge.
+samples enter the input stage and hold registers of ``g_link[k].u_linebuf``
+at the edge.
 
 The tags that go with a beam's addresses and read data
 (``g_beam[b].u_tag_hops``, 3 + HOPS_OUT + HOPS_BACK stages) stay
@@ -338,6 +355,11 @@ runs/ooc-beamformer-12.md). At F = 2 the same commit synthesizes to 11,460
 LUTs, 26,925 FF, 275 DPR16X4, 132 EBR and 64 multipliers (35,029 FF at
 commit 73e5568).
 
+The line buffer input stages (96 flip-flops per link) and the group copies
+of the bank write (21 per group) came later and add 1,392 flip-flops at
+F = 3, which gives 10,778 LUTs and 24,079 FF in all
+(runs/ooc-beamformer-13.md). The table above is of commit 702ecba.
+
 Timing
 ^^^^^^
 
@@ -377,3 +399,12 @@ first cycle after the reset, table changes 40 cycles before a line (zone 0
 and zone 3 weights, beam 15 writes, knots) and table changes during a line
 that is then not checked, followed by a checked line.
 
+Bank refill test
+^^^^^^^^^^^^^^^^
+
+``tests/unit/beamformer/bank/run.sh [FOLD ...]`` writes one zone 0 weight
+to all beams 70 times, 101 cycles apart so that the writes meet every cycle
+of the fill pass, and times each write from its ``tbl_we`` cycle to the cycle in which bank 0 of beams
+0 and 3 holds it. At F = 3 and 2 this takes 9 to 40 cycles. With the gap
+cycle between passes put back, the worst case is 41 cycles and the test
+fails.

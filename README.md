@@ -37,7 +37,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the 95 tests of `tests/list.d/*.list` six at a time:
+It runs the 96 tests of `tests/list.d/*.list` six at a time:
 
 - Verilator and yosys `read_slang` lint at both folds, and a parse of every
   document
