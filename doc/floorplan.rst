@@ -48,6 +48,7 @@ table writes               two stages per chain and for the beamformer, then
                            one per beam and one per knot table
 beam hops                  two stages per beam from the sums to the chain
 beamformer hops            per link, towards and from the line buffers
+weight bank writes         one per group of every beam, beside its LUT RAM
 SRAM bus release           two registers per DQ pin
 bridge pad pipeline        per pad group (top and bottom)
 =========================  ===============================================
