@@ -374,6 +374,7 @@ Run record                      Commit   Seed 1      Seed 2      Seed 3      See
 runs/ooc-beamformer-10.md       73e5568  167.22 MHz  156.99 MHz
 runs/ooc-beamformer-11.md       9d07c09  172.68 MHz  171.53 MHz  181.13 MHz  172.03 MHz
 runs/ooc-beamformer-12.md       702ecba  181.55 MHz  167.79 MHz  175.99 MHz  181.72 MHz
+runs/ooc-beamformer-13.md       8988526  180.18 MHz  186.85 MHz
 ==============================  =======  ==========  ==========  ==========  ==========
 
 The first row is the design before the flip-flop changes, whose worst paths
@@ -381,7 +382,10 @@ were the group multipliers. Since the multipliers use their DSP registers,
 seven of the eight seeds end on a block RAM read. The DP16KD is inferred
 without its output register and needs 4.26 ns from the clock, so the route
 to the first register (1.3 to 1.7 ns) decides the margin. The eighth ends on
-the route from a DSP output register to its beam's adder tree. At F = 2 and grade 7 the unit
+the route from a DSP output register to its beam's adder tree. In run 13
+seed 1 ends on a knot table read and seed 2 on the fetch logic of a
+generator (``phase_ahead`` through ``fire`` to the enable of
+``fetch_addr_ahead``). At F = 2 and grade 7 the unit
 was last placed in runs/ooc-beamformer-6.md (125.25 MHz against 107 MHz),
 before the changes of runs 7 to 12.
 
