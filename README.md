@@ -185,7 +185,7 @@ list names the checks that have not been repeated since.
 
 | Unit | Clock | Aim (MHz) | Seeds (MHz) | Record, commit |
 | --- | --- | --- | --- | --- |
-| beamformer | clk_dp | 160 | 181.55, 167.79, 175.99, 181.72 | runs/ooc-beamformer-12.md, 702ecba |
+| beamformer | clk_dp | 160 | 180.18, 186.85 | runs/ooc-beamformer-13.md, 8988526 |
 | chain | clk_dp | 160 | 169.41, 166.09 | runs/ooc-units-1.md, 5fa3924 (before the filter enables of 3e386ce) |
 | link | clk_link | 160 | 156.49, 160.33 | runs/ooc-link-4.md, 64a9bab |
 | link | clk_word | 160 | 228.52, 226.60 | runs/ooc-link-4.md, 64a9bab |
