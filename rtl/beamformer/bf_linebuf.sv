@@ -30,11 +30,11 @@ module bf_linebuf
     $error("bf_linebuf needs a PHASE_LAG that is not a multiple of FOLD");
   end
 
-  // The link gates its samples with live, and that gate used to clear every
-  // hold register of the link. We take the samples into a register stage
-  // first, which the placer can put beside the gate. It runs one cycle
-  // behind, which changes nothing because take never falls in the first
-  // cycle of a slot, so the sample is the same in both cycles.
+  // The link gates its samples with live, and loaded straight into the hold
+  // chain that gate becomes one net clearing about 100 hold bits. So the
+  // samples pass a register stage that can sit beside the gate. It is one
+  // cycle behind, which is harmless because take never falls in the first
+  // cycle of a slot and the sample is the same in both cycles.
   logic [CH_PER_LINK-1:0][SAMPLE_W-1:0] sample_q;
 
   always_ff @(posedge clk) sample_q <= sample;

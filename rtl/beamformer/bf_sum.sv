@@ -47,10 +47,9 @@ module bf_sum
   end
 
   // Zone fill: 32 weights in 32 cycles. In a line it starts at k = 128z + 4
-  // and loads zone z + 1, and between lines it loops over zone 0 with no gap
-  // between passes. The gap would add a cycle to the time a table write
-  // takes to reach bank 0, which the group copies of the bank write already
-  // lengthen by one.
+  // and loads zone z + 1, and between lines it loops over zone 0. Passes
+  // follow each other with no gap cycle, which takes back the cycle that the
+  // group copies of the bank write add to a table write's way into bank 0.
   logic       fill_run;
   logic [4:0] fill_ch, fill_zone;
   logic [1:0] fill_bank;
