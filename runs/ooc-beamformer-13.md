@@ -85,6 +85,10 @@ new `beamformer_bank_fill` passes at FOLD 3 and 2 with 9 to 40 cycles from
 `link_slip` (792), `link_power_down` (528) and `link_dco_stop` (2,328) pass
 bit-exact against the model. Verilator and slang lint are clean.
 
+The whole `make test PYTHON=/usr/bin/python3 TEST_JOBS=3` then passed all
+96 tests (0 known failures), started on commit 789f7d5. Commit 68940c6
+changed only RTL comments while it ran.
+
 Seen to fail on purpose, each in a copy of the tree:
 
 | Change | Test | Result |
