@@ -26,6 +26,19 @@ module bf_linebuf
 
   localparam int HOLD_STAGES = PHASE_LAG / FOLD + 1;
 
+  if (PHASE_LAG % FOLD == 0) begin : g_lag_check
+    $error("bf_linebuf needs a PHASE_LAG that is not a multiple of FOLD");
+  end
+
+  // The link gates its samples with live, and loaded straight into the hold
+  // chain that gate becomes one net clearing about 100 hold bits. So the
+  // samples pass a register stage that can sit beside the gate. It is one
+  // cycle behind, which is harmless because take never falls in the first
+  // cycle of a slot and the sample is the same in both cycles.
+  logic [CH_PER_LINK-1:0][SAMPLE_W-1:0] sample_q;
+
+  always_ff @(posedge clk) sample_q <= sample;
+
   // Samples are held for their slot and phase lags the slot by PHASE_LAG
   // cycles, so registers loaded once a slot at phase 0 keep sample i over the
   // write cycles of all eight channels without a delay line per cycle.
@@ -35,7 +48,7 @@ module bf_linebuf
   always_ff @(posedge clk) begin
     take <= phase == POS_W'(FOLD - 1);
     if (take) begin
-      hold[0] <= sample;
+      hold[0] <= sample_q;
       for (int s = 1; s < HOLD_STAGES; s++) hold[s] <= hold[s-1];
     end
   end
