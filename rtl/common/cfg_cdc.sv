@@ -25,6 +25,7 @@ module cfg_cdc #(
   logic             dst_ack;
   logic             dst_req_sync;
   logic [WIDTH-1:0] capture;
+  logic [WIDTH-1:0] previous;
   logic             captured;
 
   // source side
@@ -40,19 +41,40 @@ module cfg_cdc #(
   // destination side
   cdc_sync u_req (.clk(dst_clk), .rst(dst_rst), .d(src_req), .q(dst_req_sync));
 
+  wire arrive = dst_req_sync != dst_ack;
+
   always_ff @(posedge dst_clk or posedge dst_rst)
     if (dst_rst) begin
       dst_ack  <= 1'b0;
       capture  <= RESET_VALUE;
+      previous <= RESET_VALUE;
       captured <= 1'b0;
-      dst_data <= RESET_VALUE;
-      dst_valid <= 1'b0;
-    end else if (dst_req_sync != dst_ack) begin
+    end else if (arrive) begin
       dst_ack  <= dst_req_sync;
       capture  <= hold;
+      previous <= capture;
       captured <= 1'b1;
-      if (captured && capture == hold) begin
-        dst_data  <= hold;
+    end
+
+  // The two captures are compared in the cycle after the second one and the
+  // value is taken in the cycle after that, so the full-width compare drives
+  // one flip-flop and the output enable comes straight from a register. The
+  // next capture is at least three cycles away, so capture is still the
+  // compared value when it is taken.
+  logic compare;
+  logic agree;
+
+  always_ff @(posedge dst_clk or posedge dst_rst)
+    if (dst_rst) begin
+      compare   <= 1'b0;
+      agree     <= 1'b0;
+      dst_data  <= RESET_VALUE;
+      dst_valid <= 1'b0;
+    end else begin
+      compare <= arrive && captured;
+      agree   <= compare && capture == previous;
+      if (agree) begin
+        dst_data  <= capture;
         dst_valid <= 1'b1;
       end
     end
