@@ -44,9 +44,6 @@ module rx_chain
   logic         write_q;
   table_write_t write_data;
   logic         beam_hit;
-  logic         write_bpf;
-  logic         write_trig;
-  logic         write_lpf;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) write_q <= 1'b0;
@@ -54,12 +51,29 @@ module rx_chain
 
   always_ff @(posedge clk_dp) write_data <= tbl_write;
 
-  assign beam_hit   = write_q && (write_data.select[3:0] == 4'(BEAM) ||
-                                  write_data.select[3:0] == TBL_ALL_BEAMS);
-  assign write_bpf  = beam_hit && write_data.select[7:4] == TBL_BPF && write_data.addr < 14'd12;
-  assign write_trig = beam_hit && (write_data.select[7:4] == TBL_COS ||
-                                   write_data.select[7:4] == TBL_SIN) && write_data.addr < 14'd512;
-  assign write_lpf  = beam_hit && write_data.select[7:4] == TBL_LPF && write_data.addr < 14'd24;
+  assign beam_hit = write_q && (write_data.select[3:0] == 4'(BEAM) ||
+                                write_data.select[3:0] == TBL_ALL_BEAMS);
+
+  // The decoded enables are registered, with the entry beside them, because
+  // the decode fed every coefficient's clock enable and missed clk_dp.
+  logic         write_bpf;
+  logic         write_trig;
+  logic         write_lpf;
+  table_write_t write_entry;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      write_bpf  <= 1'b0;
+      write_trig <= 1'b0;
+      write_lpf  <= 1'b0;
+    end else begin
+      write_bpf  <= beam_hit && write_data.select[7:4] == TBL_BPF && write_data.addr < 14'd12;
+      write_trig <= beam_hit && (write_data.select[7:4] == TBL_COS ||
+                                 write_data.select[7:4] == TBL_SIN) && write_data.addr < 14'd512;
+      write_lpf  <= beam_hit && write_data.select[7:4] == TBL_LPF && write_data.addr < 14'd24;
+    end
+
+  always_ff @(posedge clk_dp) write_entry <= write_data;
 
   // line registers and input gate
   logic             accept;
@@ -93,7 +107,7 @@ module rx_chain
 
   chain_bandpass #(.FOLD(FOLD)) u_bandpass (
     .clk(clk_dp), .rst(rst_dp),
-    .coef_we(write_bpf), .coef_addr(write_data.addr[3:0]), .coef_data(write_data.data),
+    .coef_we(write_bpf), .coef_addr(write_entry.addr[3:0]), .coef_data(write_entry.data),
     .in_valid(accept), .in_first(in_first), .in_last(in_last), .in_data(in_data),
     .out_valid(bp_valid), .out_first(bp_first), .out_last(bp_last), .out_data(bp_data));
 
@@ -106,8 +120,8 @@ module rx_chain
 
   chain_demod #(.FOLD(FOLD)) u_demod (
     .clk(clk_dp), .rst(rst_dp),
-    .table_we(write_trig), .table_sine(write_data.select[7:4] == TBL_SIN),
-    .table_addr(write_data.addr[8:0]), .table_data(write_data.data),
+    .table_we(write_trig), .table_sine(write_entry.select[7:4] == TBL_SIN),
+    .table_addr(write_entry.addr[8:0]), .table_data(write_entry.data),
     .in_valid(bp_valid), .in_first(bp_first), .in_last(bp_last), .in_data(bp_data),
     .out_valid(mix_valid), .out_first(mix_first), .out_last(mix_last),
     .out_i(mix_i), .out_q(mix_q));
@@ -117,7 +131,7 @@ module rx_chain
 
   chain_lowpass #(.FOLD(FOLD)) u_lowpass (
     .clk(clk_dp), .rst(rst_dp),
-    .coef_we(write_lpf), .coef_addr(write_data.addr[4:0]), .coef_data(write_data.data),
+    .coef_we(write_lpf), .coef_addr(write_entry.addr[4:0]), .coef_data(write_entry.data),
     .decim_phase(line_phase),
     .in_valid(mix_valid), .in_first(mix_first), .in_last(mix_last),
     .in_i(mix_i), .in_q(mix_q),
