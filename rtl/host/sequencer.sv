@@ -94,22 +94,6 @@ module sequencer
     if (rst_dp) tap <= '0;
     else        tap <= 6'(cfg.conv_latency) + 6'(LINK_LATENCY_SLOTS + GEARBOX_SLOTS - 2);
 
-  // The taps only move at the end of a slot, so a copy taken one cycle
-  // early is still current when the decision is made.
-  logic tap_line, tap_frame;
-
-  always_ff @(posedge clk_dp or posedge rst_dp)
-    if (rst_dp) begin
-      tap_line  <= 1'b0;
-      tap_frame <= 1'b0;
-    end else begin
-      tap_line  <= line_delay[tap];
-      tap_frame <= frame_delay[tap];
-    end
-
-  wire sync_line  = slot_end && tap_line;
-  wire sync_frame = tap_frame;
-
   // state
   logic       enabled;
   logic       in_frame;
@@ -155,38 +139,112 @@ module sequencer
   wire freeze_request = known && cfg.freeze;
   wire thaw_request   = known && !cfg.freeze;
 
-  wire line_busy = pipe_busy_q || (guard != '0);
-  wire all_sent  = (tx_next == cfg.transmits_per_frame);
-
-  // outcome of a line sync
+  logic guard_live;
   logic early, start, cut, next, extra;
 
-  // the decision that line_start registers, for copies placed by the links
-  assign line_start_next = start || next;
+  wire line_busy = pipe_busy_q || guard_live;
+  wire all_sent  = (tx_next == cfg.transmits_per_frame);
+
+  // The outcome of a line sync is decided a cycle ahead from the state that
+  // the registers will hold in the slot's last cycle, and only the slot end
+  // and the datapath's busy level are left for that cycle. The decision fed
+  // every link's line start copy and our own enables across the die. The
+  // prediction assumes no line decision in the cycle before a slot end,
+  // which holds because slot ends are at least FOLD cycles apart.
+  logic ahead_gated, ahead_line, ahead_start, ahead_cut, ahead_next, ahead_extra;
+
+  wire finish      = done_pending && !line_busy;
+  wire abort       = cut_pending && !line_busy;
+  wire release_now = unfreeze_sent && !unfreeze && !store_frozen_s;
+
+  wire enabled_ahead  = scan_request;
+  wire in_frame_ahead = in_frame && !finish && !abort;
+  wire frozen_ahead   = !release_now && (frozen || (freeze_pending && !in_frame) || store_frozen_s);
+  wire wait_ahead     = wait_frame || (scan_request && !enabled) || release_now || abort;
+  wire pending_ahead  = !(freeze_pending && !in_frame) && (freeze_pending || (freeze_request && !frozen));
+  wire cut_ahead      = !abort && (cut_pending || (!scan_request && enabled && in_frame && !all_sent));
+  wire line_ahead     = line_delay[tap];
+  wire frame_ahead    = frame_delay[tap];
+  wire gated_ahead    = line_ahead && enabled_ahead && !frozen_ahead && !(wait_ahead && !frame_ahead);
+  wire ok_ahead       = gated_ahead && !(guard > 5'd1);
+  wire more_ahead     = in_frame_ahead && !all_sent;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      guard_live  <= 1'b0;
+      ahead_gated <= 1'b0;
+      ahead_line  <= 1'b0;
+      ahead_start <= 1'b0;
+      ahead_cut   <= 1'b0;
+      ahead_next  <= 1'b0;
+      ahead_extra <= 1'b0;
+    end else begin
+      guard_live  <= start || next || guard > 5'd1;
+      ahead_gated <= gated_ahead;
+      ahead_line  <= ok_ahead && (frame_ahead ? !pending_ahead : more_ahead);
+      ahead_start <= ok_ahead && frame_ahead && !pending_ahead;
+      ahead_cut   <= ok_ahead && frame_ahead && more_ahead && !cut_ahead;
+      ahead_next  <= ok_ahead && !frame_ahead && more_ahead;
+      ahead_extra <= ok_ahead && !frame_ahead && !more_ahead;
+    end
+
+  // outcome of a line sync, and the decision that line_start registers for
+  // the copies placed by the links
+  assign line_start_next = slot_end && !pipe_busy_q && ahead_line;
 
   always_comb begin
-    early  = 1'b0;
-    start  = 1'b0;
-    cut    = 1'b0;
-    next   = 1'b0;
-    extra  = 1'b0;
+    early = slot_end && ahead_gated && line_busy;
+    start = slot_end && !pipe_busy_q && ahead_start;
+    cut   = slot_end && !pipe_busy_q && ahead_cut;
+    next  = slot_end && !pipe_busy_q && ahead_next;
+    extra = slot_end && !pipe_busy_q && ahead_extra;
+  end
+
+`ifndef SYNTHESIS
+  // The decision a cycle ahead must match the one made in the cycle itself.
+  // A change of transmits_per_frame in the cycle before a slot end is not
+  // foreseen, and it is refused while scanning.
+  logic tap_line, tap_frame;
+
+  always_ff @(posedge clk_dp) begin
+    tap_line  <= line_delay[tap];
+    tap_frame <= frame_delay[tap];
+  end
+
+  wire sync_line  = slot_end && tap_line;
+  wire sync_frame = tap_frame;
+
+  logic early_ref, start_ref, cut_ref, next_ref, extra_ref;
+  logic [6:0] transmits_last;
+
+  always_ff @(posedge clk_dp) transmits_last <= cfg.transmits_per_frame;
+
+  always_comb begin
+    early_ref = 1'b0;
+    start_ref = 1'b0;
+    cut_ref   = 1'b0;
+    next_ref  = 1'b0;
+    extra_ref = 1'b0;
     if (sync_line) begin
-      // ignored without a flag
       if (!enabled || frozen || (wait_frame && !sync_frame)) ;
-      else if (line_busy)
-        early = 1'b1;
+      else if (pipe_busy_q || guard != '0)
+        early_ref = 1'b1;
       else if (sync_frame) begin
-        cut   = in_frame && !all_sent && !cut_pending;
-        start = !freeze_pending;
+        cut_ref   = in_frame && !all_sent && !cut_pending;
+        start_ref = !freeze_pending;
       end else if (in_frame && !all_sent)
-        next = 1'b1;
+        next_ref = 1'b1;
       else
-        extra = 1'b1;
+        extra_ref = 1'b1;
     end
   end
 
-  wire finish = done_pending && !line_busy;
-  wire abort  = cut_pending && !line_busy;
+  always_ff @(posedge clk_dp)
+    if (!rst_dp && transmits_last == cfg.transmits_per_frame &&
+        {early, start, cut, next, extra} != {early_ref, start_ref, cut_ref, next_ref, extra_ref})
+      $fatal(1, "sequencer: line decision ahead %b, in the cycle %b", {early, start, cut, next, extra},
+             {early_ref, start_ref, cut_ref, next_ref, extra_ref});
+`endif
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
