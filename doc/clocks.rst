@@ -303,8 +303,14 @@ frame's buffer.
 ``pulse_cdc`` resets its destination with its source, because a source reset
 clears the toggle and the destination would take that for a pulse. After
 either reset the destination waits three cycles before it reports pulses, so
-an event in that time is lost. ``cfg_cdc`` resets each side with its own
-reset only. Its held value has no reset and follows the registers while
+an event in that time is lost.
+
+``cfg_cdc`` compares two successive captures in the cycle after the second
+one and takes the value in the cycle after that, so the full-width compare
+drives one register and the output's clock enable comes from a register. The
+next capture is at least three destination cycles later, so the value taken
+is still the one compared. ``cfg_cdc`` resets each side with its own reset
+only. Its held value has no reset and follows the registers while
 they are in reset, so a request in flight at a source reset is captured from
 values the registers held, never from the destination's placeholder, and a
 control-domain reset leaves the links enabled (``top_ctrl_reset_dp``). The link FIFO (``link_fifo``) feeds each reset into the

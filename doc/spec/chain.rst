@@ -59,9 +59,12 @@ line registers are latched from their inputs in the cycle of the accepted
 first sample, so a change in the middle of a line takes effect at the next
 line.
 
-Table writes are registered once and then decoded. A write is taken when
-select bits 3:0 equal ``BEAM`` or 15, and bits 7:4 and the address fall in
-one of these rows. Any other write is ignored, including an address past the
+Table writes are registered once and decoded, and the decoded write enables
+are registered again together with the entry, so a write reaches its table
+two cycles after ``tbl_we``. The second register keeps the decode away from
+the coefficients' clock enables and the LUT RAMs' write enables. A write is
+taken when select bits 3:0 equal ``BEAM`` or 15, and bits 7:4 and the address
+fall in one of these rows. Any other write is ignored, including an address past the
 end of its table.
 
 ========  ================  ===========  ==================================

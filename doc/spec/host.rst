@@ -345,8 +345,16 @@ At grade 7 the gearbox hands it to the datapath one slot later, so there L
 counts one slot more (25 at the default).
 The capture puts the event into tap 0 at the end of slot s, and ``line_start``
 is registered, so the decision reads tap L - 2 in the last cycle of slot
-s + L - 1. A copy of the tap taken one cycle earlier is used, since the taps
-move only at the end of a slot.
+s + L - 1. The decision reaches every link's line start copy and the
+sequencer's own enables, and the links sit at the edges of the die, so most
+of it is made one cycle early. In phase 1 we read the tap and work out the
+state that the sequencer's registers will hold in phase 2, which is exact
+because no line decision falls in phase 1. The outcomes are registered with
+everything but the slot end and the registered ``pipe_busy``, which are
+combined with them in phase 2 by one LUT. A simulation check compares each
+outcome with the one made from the phase 2 state and stops the simulation
+on a difference. It skips the cycle after a change of TRANSMITS_PER_FRAME,
+which is refused while scanning.
 
 =====================  ===========  ==================================================
 Slot                   Phase        What happens
@@ -355,8 +363,8 @@ s                      0            controller launches ``LINE_SYNC``
 s                      2            pad flop holds the level of the edge starting phase
                                     2, delay line shifts at the end of the cycle
 s + 1 to s + L - 1                  event moves one tap per slot
-s + L - 1              1            tap L - 2 copied
-s + L - 1              2            decision
+s + L - 1              1            tap L - 2 read, outcome registered without busy
+s + L - 1              2            decision with slot end and ``pipe_busy``
 s + L                  0            ``line_start`` (and ``frame_start``)
 =====================  ===========  ==================================================
 
