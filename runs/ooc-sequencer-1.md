@@ -17,8 +17,7 @@ simulation check beside the logic compares every outcome with the one made
 from the phase 2 state and stops the simulation on a difference. With the
 tap read one slot too far (`line_delay[tap + 1]`) the `outcomes` unit test
 stopped with a difference (a frame start from the phase 2 state, none from
-the prediction), which shows
-that the check runs.
+the prediction), which shows that the check runs.
 
 Commands, from this checkout, seeds 1 and 2 side by side:
 
