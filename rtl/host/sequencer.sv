@@ -94,6 +94,28 @@ module sequencer
     if (rst_dp) tap <= '0;
     else        tap <= 6'(cfg.conv_latency) + 6'(LINK_LATENCY_SLOTS + GEARBOX_SLOTS - 2);
 
+  // The taps as they will read in the next cycle, so the decision a cycle
+  // ahead starts from registers. At a slot end the delay line shifts, and the
+  // next value of tap j is the present value of tap j - 1.
+  logic [5:0] tap_before;
+  logic       line_tap, frame_tap;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) tap_before <= '0;
+    else        tap_before <= 6'(cfg.conv_latency) + 6'(LINK_LATENCY_SLOTS + GEARBOX_SLOTS - 3);
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      line_tap  <= 1'b0;
+      frame_tap <= 1'b0;
+    end else if (slot_end) begin
+      line_tap  <= line_delay[tap_before];
+      frame_tap <= frame_delay[tap_before];
+    end else begin
+      line_tap  <= line_delay[tap];
+      frame_tap <= frame_delay[tap];
+    end
+
   // state
   logic       enabled;
   logic       in_frame;
@@ -139,7 +161,7 @@ module sequencer
   wire freeze_request = known && cfg.freeze;
   wire thaw_request   = known && !cfg.freeze;
 
-  logic guard_live;
+  logic guard_live, guard_more;
   logic early, start, cut, next, extra;
 
   wire line_busy = pipe_busy_q || guard_live;
@@ -150,7 +172,9 @@ module sequencer
   // and the datapath's busy level are left for that cycle. The decision fed
   // every link's line start copy and our own enables across the die. The
   // prediction assumes no line decision in the cycle before a slot end,
-  // which holds because slot ends are at least FOLD cycles apart.
+  // which holds while the slot phase runs, because slot ends are then FOLD
+  // cycles apart. The tap index is taken to be the same in both cycles,
+  // since CONV_LATENCY is refused while scanning.
   logic ahead_gated, ahead_line, ahead_start, ahead_cut, ahead_next, ahead_extra;
 
   wire finish      = done_pending && !line_busy;
@@ -163,15 +187,14 @@ module sequencer
   wire wait_ahead     = wait_frame || (scan_request && !enabled) || release_now || abort;
   wire pending_ahead  = !(freeze_pending && !in_frame) && (freeze_pending || (freeze_request && !frozen));
   wire cut_ahead      = !abort && (cut_pending || (!scan_request && enabled && in_frame && !all_sent));
-  wire line_ahead     = line_delay[tap];
-  wire frame_ahead    = frame_delay[tap];
-  wire gated_ahead    = line_ahead && enabled_ahead && !frozen_ahead && !(wait_ahead && !frame_ahead);
-  wire ok_ahead       = gated_ahead && !(guard > 5'd1);
+  wire gated_ahead    = line_tap && enabled_ahead && !frozen_ahead && !(wait_ahead && !frame_tap);
+  wire ok_ahead       = gated_ahead && !guard_more;
   wire more_ahead     = in_frame_ahead && !all_sent;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
       guard_live  <= 1'b0;
+      guard_more  <= 1'b0;
       ahead_gated <= 1'b0;
       ahead_line  <= 1'b0;
       ahead_start <= 1'b0;
@@ -180,12 +203,13 @@ module sequencer
       ahead_extra <= 1'b0;
     end else begin
       guard_live  <= start || next || guard > 5'd1;
+      guard_more  <= start || next || guard > 5'd2;
       ahead_gated <= gated_ahead;
-      ahead_line  <= ok_ahead && (frame_ahead ? !pending_ahead : more_ahead);
-      ahead_start <= ok_ahead && frame_ahead && !pending_ahead;
-      ahead_cut   <= ok_ahead && frame_ahead && more_ahead && !cut_ahead;
-      ahead_next  <= ok_ahead && !frame_ahead && more_ahead;
-      ahead_extra <= ok_ahead && !frame_ahead && !more_ahead;
+      ahead_line  <= ok_ahead && (frame_tap ? !pending_ahead : more_ahead);
+      ahead_start <= ok_ahead && frame_tap && !pending_ahead;
+      ahead_cut   <= ok_ahead && frame_tap && more_ahead && !cut_ahead;
+      ahead_next  <= ok_ahead && !frame_tap && more_ahead;
+      ahead_extra <= ok_ahead && !frame_tap && !more_ahead;
     end
 
   // outcome of a line sync, and the decision that line_start registers for
