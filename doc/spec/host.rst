@@ -349,7 +349,9 @@ s + L - 1. The decision reaches every link's line start copy and the
 sequencer's own enables, and the links sit at the edges of the die, so most
 of it is made one cycle early. In phase 1 we read the tap and work out the
 state that the sequencer's registers will hold in phase 2, which is exact
-because no line decision falls in phase 1. The outcomes are registered with
+because no line decision falls in phase 1. The tap is read from a register
+loaded in the cycle before, which takes tap L - 3 at a slot end because the
+line shifts there. The outcomes are registered with
 everything but the slot end and the registered ``pipe_busy``, which are
 combined with them in phase 2 by one LUT. A simulation check compares each
 outcome with the one made from the phase 2 state and stops the simulation
