@@ -286,7 +286,8 @@ valid at our registers, so no fixed input delay could centre it.
 ``scripts/io_placement.py`` recomputes these margins for every bridge pin of
 a routed run, from the routed wire into CLKI, the routed delay of the
 feedback, the clock delay of each I/O cell and the wires between pad and I/O
-cell. ROUTED_RESULT
+cell. On run b-blocks-s1 it passes, with the bottom edge's input setup of
+0.18 ns as the thinnest bridge margin (runs/pnr-g8-8.md).
 
 Converter lanes at 480 Mb/s
 ---------------------------
