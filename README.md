@@ -304,3 +304,41 @@ No test is listed at present.
     window error during alignment, or a lane edge beyond tap 64. The link
     monitor follows the grade 8 slot grid only, so the grade 7 case is
     checked through its frame packets (runs/top-link-1.md).
+17. The sequencer decides each line sync a cycle before the slot end. The
+    decision is exact only while slot ends are at least two cycles apart,
+    which fails at grade 7 while the gearbox shows phase 1 every cycle with
+    the link side in reset (no line starts then mean anything). It also
+    assumes TRANSMITS_PER_FRAME and CONV_LATENCY do not change in the cycle
+    before a slot end; both are refused while scanning, and the simulation
+    check that compares the two decisions skips the cycles after a
+    TRANSMITS_PER_FRAME change but not after a CONV_LATENCY change.
+18. Some latencies are not pinned by any test: the configuration reaches
+    each domain two destination cycles after `cfg_cdc` has two agreeing
+    captures, and a chain's table write lands two cycles after `tbl_we`.
+    Only `beamformer_bank_fill` checks the beamformer chapter's 40-cycle rule
+    for a write to reach weight bank 0, and only the FOLD 2 runs of the
+    beamformer tests can tell a line-buffer input one cycle late. The line
+    buffer relies on `sample` changing only at `slot_first`, which the port
+    table states but no assertion checks.
+19. Top-level gaps: no case reads ERROR_FLAGS after a datapath or link reset
+    alone, so a false event flag would pass unseen; no case writes LINK_CUT
+    or reads the frame positions in LINK_STATUS on the pins; every case's
+    echoes peak at half of full scale, so the bandpass pre-add width is
+    tested only in unit tests; an SRAM reset inside a write burst is tested
+    only in the frame store's unit test; the bridge cap and the SRAM load are
+    measured only by `make full-pause`, outside CI; and no case compares a
+    link rejoin or sweeps the link phase at FOLD 2.
+20. `tests/unit/host/lib/vtest.sh` exits 1 without printing its
+    `RESULT FAIL` line when the simulator aborts on an assertion, because
+    its `grep | head` runs under `pipefail`. The test still fails.
+21. The resource tables of the host and beamformer chapters mix yosys LUT4
+    counts with nextpnr TRELLIS_COMB counts, and the beamformer's per-part
+    table is that of commit 702ecba (the chapter gives newer totals in the
+    text).
+22. `scripts/ooc.sh` synthesizes at FOLD 3 only, so out-of-context figures
+    at FOLD 2 come from hand-run commands, and `scripts/crossings.py`
+    bounds paths with the grade 8 clock periods, which would be too tight at
+    grade 7.
+23. The link FIFO's read data comes straight off its DP16KD output (4.26 ns
+    clock to out), so any logic added after `fifo_data` in `link_align`
+    becomes the link's critical path.
