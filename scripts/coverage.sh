@@ -24,7 +24,9 @@ mkdir -p "$out"
 # cases from the test lists
 grep -h "run_top.sh" tests/list.d/*.list | grep -v "^ *#" | sed 's/ *| */|/g' > "$out/cases.txt" || true
 [ -s "$out/cases.txt" ] || { echo "coverage: no top-level cases in tests/list.d"; exit 1; }
-known=$(grep -v '^#' tests/known_failures.txt | cut -d'|' -f1 | tr -d ' ')
+# an empty list is no failure, a missing one is
+[ -f tests/known_failures.txt ] || { echo "coverage: tests/known_failures.txt missing"; exit 1; }
+known=$( (grep -v '^#' tests/known_failures.txt || true) | cut -d'|' -f1 | tr -d ' ')
 
 run_case() {
   local name=$1 limit=$2 command=$3
