@@ -64,6 +64,7 @@ Full-size runs, outside CI, from a clean checkout:
 | `make pnr GRADE=8 SEED=1` | place and route of the whole design, bitstream |
 | `make pnr-seeds GRADE=8` | seeds 1 to 4 side by side |
 | `make crossings GRADE=8 SEED=1` | clock crossings of a routed run against their bounds |
+| `make setup-paths GRADE=8 SEED=1` | every register input of a routed run that misses setup, by unit, with the RTL line of each end |
 | `make full-frame` | one full-length frame (64 transmits, 4,096 samples, 32 channels) and its I/Q readback against the model |
 | `make full-pause` | three full-size frames at 125 us a transmit with a 2 ms host pause, and the SRAM load of each receive window |
 | `make coverage` | line coverage of the RTL by every top-level case at the grade's fold |
@@ -93,6 +94,8 @@ took 75.9 minutes on a loaded machine (runs/release-g8-1.md).
 `build/` may be a link to a folder under /var/cache. Without it the targets
 create a plain folder. `PNR_EXPLORE=1` lets a place and route that misses
 timing finish for its reports, and such a run never counts as a pass.
+`FLOORPLAN=none` places without the region constraints and `PLACER=heap`
+with nextpnr's other placer, for comparison runs only.
 
 ## Status
 
