@@ -408,7 +408,11 @@
       end
       "ctrl_wait_frame_words": begin
         void'($fscanf(fd, "%d", ctrl_wait_for));
-        wait (u_host.frame_words_in() >= ctrl_wait_for);
+        // a wait on a function call breaks the line coverage build
+        while (u_host.frame_words_in() < ctrl_wait_for) begin
+          @(u_host.words_received);
+          #1;
+        end
         $display("%t ctrl: %0d words of a frame packet received", $time, u_host.frame_words_in());
       end
       "ctrl_readback_padded": begin
@@ -417,7 +421,10 @@
       end
       "ctrl_wait_reply_words": begin
         void'($fscanf(fd, "%d", ctrl_wait_for));
-        wait (u_host.reply_words_in() >= ctrl_wait_for);
+        while (u_host.reply_words_in() < ctrl_wait_for) begin
+          @(u_host.words_received);
+          #1;
+        end
         $display("%t ctrl: %0d words of a reply packet received", $time, u_host.reply_words_in());
       end
       "ctrl_wait_request": begin
