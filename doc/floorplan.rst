@@ -50,6 +50,8 @@ table writes               two stages per chain and for the beamformer, then
 beam hops                  two stages per beam from the sums to the chain
 beamformer hops            per link, towards and from the line buffers
 weight bank writes         one per group of every beam, beside its LUT RAM
+filter compute cycle       active and phase, one per bandpass multiplier
+                           and one per lowpass multiplier pair in every chain
 SRAM bus release           two registers per DQ pin
 bridge pad pipeline        per pad group (top and bottom)
 =========================  ===============================================

@@ -93,6 +93,9 @@ go through a pipelined adder tree into a 40-bit accumulator that restarts in
 phase 0. Rounding by 17 bits and saturation to 18 take two more register
 stages. The stage registers its input once, and each group of four taps
 takes its own copy of the shift and clear, so no enable net spans the chain.
+Every multiplier also takes its own copy of the compute-cycle registers
+(active and phase) for its operand selects, and a simulation check compares
+every copy with the stage's own pair in every cycle.
 The bandpass output for sample n is valid F + 6 + ceil(log2(12/F)) cycles
 after the sample, which is 11 cycles at both folds.
 
@@ -141,7 +144,9 @@ closes point N/4 - 1. This assumes N is a multiple of 4, as the product
 setting N = 4,096 is. As in the bandpass, the input is registered once and
 each pair of taps takes its own copy of the history's load and clear, which
 are registered from their next-cycle values (a simulation check compares
-every copy with the stage's own enable in every cycle). Point m is valid
+every copy with the stage's own enable in every cycle). Each multiplier pair
+selects its operands and coefficient with its own copy of active and phase,
+checked in the same way. Point m is valid
 F + 6 + ceil(log2(6/F)) = 10 cycles (both folds) after the sample or empty
 slot that closes it.
 

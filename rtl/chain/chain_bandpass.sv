@@ -118,6 +118,34 @@ module chain_bandpass
       phase  <= phase + 1'b1;
     end
 
+  // Each multiplier selects its operands with its own kept copy of active and
+  // phase. A single pair drove every select and pre-add of the filter and
+  // missed clk_dp.
+  logic               active_copy [MULTS];
+  logic [PHASE_W-1:0] phase_copy  [MULTS];
+
+  for (genvar j = 0; j < MULTS; j++) begin : g_phase_copy
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        active_copy[j] <= 1'b0;
+        phase_copy[j]  <= '0;
+      end else if (valid_q) begin
+        active_copy[j] <= 1'b1;
+        phase_copy[j]  <= '0;
+      end else if (active_copy[j]) begin
+        active_copy[j] <= phase_copy[j] != PHASE_W'(FOLD - 1);
+        phase_copy[j]  <= phase_copy[j] + 1'b1;
+      end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    for (int j = 0; j < MULTS; j++)
+      if (active_copy[j] != active || phase_copy[j] != phase)
+        $error("chain_bandpass: compute-cycle copy %0d differs from phase", j);
+`endif
+
   // pre-add and operand registers
   logic signed [BEAM_W-1:0] front [MULTS];
   logic signed [BEAM_W-1:0] back  [MULTS];
@@ -131,7 +159,7 @@ module chain_bandpass
       back[j]  = hist[TAPS - j*FOLD - FOLD];
       tap[j]   = coef[j*FOLD + FOLD - 1];
       for (int p = FOLD - 2; p >= 0; p--)
-        if (phase == PHASE_W'(p)) begin
+        if (phase_copy[j] == PHASE_W'(p)) begin
           front[j] = hist[j*FOLD + p];
           back[j]  = hist[TAPS - 1 - j*FOLD - p];
           tap[j]   = coef[j*FOLD + p];

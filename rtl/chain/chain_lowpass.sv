@@ -188,6 +188,34 @@ module chain_lowpass
       phase  <= phase + 1'b1;
     end
 
+  // Each multiplier pair selects its operands and coefficient with its own
+  // kept copy of active and phase. The registers above then drive only the
+  // tags and the slot logic.
+  logic               active_copy [MULTS];
+  logic [PHASE_W-1:0] phase_copy  [MULTS];
+
+  for (genvar q = 0; q < MULTS; q++) begin : g_phase_copy
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        active_copy[q] <= 1'b0;
+        phase_copy[q]  <= '0;
+      end else if (arrive) begin
+        active_copy[q] <= 1'b1;
+        phase_copy[q]  <= '0;
+      end else if (active_copy[q]) begin
+        active_copy[q] <= phase_copy[q] != PHASE_W'(FOLD - 1);
+        phase_copy[q]  <= phase_copy[q] + 1'b1;
+      end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    for (int q = 0; q < MULTS; q++)
+      if (active_copy[q] != active || phase_copy[q] != phase)
+        $error("chain_lowpass: compute-cycle copy %0d differs from phase", q);
+`endif
+
   // Coefficients, one LUT RAM per multiplier pair. Tap i sits at position
   // 4*(q*FOLD + p) + 3 in slot s = 3 - (i mod 4), so its address is {s, p}.
   logic [2:0] group;
@@ -218,7 +246,7 @@ module chain_lowpass
       sel_i = hist_i[4*(q*FOLD + FOLD - 1) + 3];
       sel_q = hist_q[4*(q*FOLD + FOLD - 1) + 3];
       for (int p = FOLD - 2; p >= 0; p--)
-        if (phase == PHASE_W'(p)) begin
+        if (phase_copy[q] == PHASE_W'(p)) begin
           sel_i = hist_i[4*(q*FOLD + p) + 3];
           sel_q = hist_q[4*(q*FOLD + p) + 3];
         end
@@ -227,7 +255,7 @@ module chain_lowpass
     always_ff @(posedge clk) begin
       take_i[q] <= sel_i;
       take_q[q] <= sel_q;
-      weight[q] <= table_mem[{slot, phase}];
+      weight[q] <= table_mem[{slot, phase_copy[q]}];
     end
   end
 
