@@ -35,6 +35,7 @@ module sequencer
 
   output logic       line_start,
   output logic       line_start_next,
+  output logic       line_armed,
   output logic [5:0] line_tx,
   output logic       frame_start,
   output logic       frame_first,
@@ -214,7 +215,8 @@ module sequencer
 
   // outcome of a line sync, and the decision that line_start registers for
   // the copies placed by the links
-  assign line_start_next = slot_end && !pipe_busy_q && ahead_line;
+  assign line_armed      = !pipe_busy_q && ahead_line;
+  assign line_start_next = slot_end && line_armed;
 
   always_comb begin
     early = slot_end && ahead_gated && line_busy;

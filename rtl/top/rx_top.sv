@@ -117,6 +117,25 @@ module rx_top
 
   assign phase_next = (slot_phase == 2'd2) ? 2'd0 : slot_phase + 2'd1;
 
+  // The copies take the phase from a register one cycle ahead of them, so
+  // the route across the die starts at a flip-flop. The slot timer sits by
+  // PLL A with its enc_ref synchronizer. Once the phase is locked the copies
+  // equal slot_phase; a resync before lock reaches them a cycle later.
+  logic [1:0] phase_ahead;
+  logic       first_ahead;
+  logic [1:0] phase_after;
+
+  assign phase_after = (phase_next == 2'd2) ? 2'd0 : phase_next + 2'd1;
+
+  always_ff @(posedge clk_link or posedge rst_link)
+    if (rst_link) begin
+      phase_ahead <= 2'd1;
+      first_ahead <= 1'b0;
+    end else begin
+      phase_ahead <= phase_after;
+      first_ahead <= (phase_after == 2'd0);
+    end
+
   for (genvar u = 0; u < SLOT_USERS; u++) begin : g_slot_copy
     (* keep *)
     always_ff @(posedge clk_link or posedge rst_link)
@@ -124,8 +143,8 @@ module rx_top
         copy_phase[u] <= 2'd0;
         copy_first[u] <= 1'b0;
       end else begin
-        copy_phase[u] <= phase_next;
-        copy_first[u] <= (phase_next == 2'd0);
+        copy_phase[u] <= phase_ahead;
+        copy_first[u] <= first_ahead;
       end
   end
 
@@ -149,7 +168,6 @@ module rx_top
   logic [NUM_LINKS-1:0] train_start, train_done, train_error;
   logic [NUM_LINKS-1:0][3:0] link_position;
   logic [NUM_LINKS-1:0] line_start_to_link;
-  logic                 line_start_next;
   logic [NUM_LINKS-1:0] line_start_copy, live_copy;
 
   for (genvar k = 0; k < NUM_LINKS; k++) begin : g_link
@@ -227,14 +245,23 @@ module rx_top
   // registers beside the gate: a line start from the sequencer and the live
   // that it opens made a round trip across the die in one cycle.
 
+  // Each copy repeats the sequencer's last step, the slot end from the
+  // link's own slot phase copy and the armed line start, so the route from
+  // the sequencer starts at its registers and ends in one LUT.
+  logic line_armed;
+
   for (genvar k = 0; k < NUM_LINKS; k++) begin : g_link_line
+    logic [1:0] local_phase;
+
+    assign local_phase = (FOLD == 3) ? copy_phase[k] : dp_slot_phase;
+
     (* keep *)
     always_ff @(posedge clk_dp or posedge rst_dp)
       if (rst_dp) begin
         line_start_copy[k] <= 1'b0;
         live_copy[k]       <= 1'b0;
       end else begin
-        line_start_copy[k] <= line_start_next;
+        line_start_copy[k] <= (local_phase == 2'(FOLD - 1)) && line_armed;
         live_copy[k]       <= dp_live[k];
       end
   end
@@ -245,7 +272,7 @@ module rx_top
     .cfg_valid(cfg_dp_valid), .pipe_busy,
     .live(live_copy), .delay_clamp(clamp_event),
     .store_frozen, .rst_sram,
-    .line_start, .line_start_next, .line_tx, .frame_start, .frame_first, .frame_done,
+    .line_start, .line_start_next(), .line_armed, .line_tx, .frame_start, .frame_first, .frame_done,
     .frame_blanked, .frame_errors, .frame_cut,
     .freeze(seq_freeze), .unfreeze(seq_unfreeze),
     .scanning, .frozen(seq_frozen),
