@@ -38,7 +38,7 @@ module tb_seq_unit;
   logic store_frozen = 0;
   logic rst_sram = 0;
 
-  logic       line_start, line_start_next, frame_start, frame_first, frame_done, frame_cut;
+  logic       line_start, line_start_next, line_armed, frame_start, frame_first, frame_done, frame_cut;
   logic [5:0] line_tx;
   logic [3:0]  frame_blanked;
   logic [31:0] frame_errors;
