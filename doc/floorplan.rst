@@ -39,12 +39,16 @@ is still reduced to one flip-flop):
 =========================  ===============================================
 Copies                     Purpose
 =========================  ===============================================
-slot phase and first       one register per link, beamformer and sequencer
+slot phase and first       one register per link, beamformer and sequencer,
+                           all loaded from one register a cycle ahead at
+                           the slot timer
 datapath reset             two stages per chain, beamformer, acquisition
                            and hops
 link reset                 two stages per link
 line start and live        one register per link each way, so the rejoin
-                           gate in the link makes no round trip
+                           gate in the link makes no round trip; each line
+                           start copy ends the sequencer's decision from
+                           its link's slot phase copy
 table writes               two stages per chain and for the beamformer, then
                            one per beam and one per knot table
 beam hops                  two stages per beam from the sums to the chain

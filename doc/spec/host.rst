@@ -363,7 +363,11 @@ because no line decision falls in phase 1. The tap is read from a register
 loaded in the cycle before, which takes tap L - 3 at a slot end because the
 line shifts there. The outcomes are registered with
 everything but the slot end and the registered ``pipe_busy``, which are
-combined with them in phase 2 by one LUT. A simulation check compares each
+combined with them in phase 2 by one LUT. For the line start that LUT is
+repeated at each link's line start copy: the sequencer sends
+``line_armed`` (the registered outcome and not ``pipe_busy``), and each copy
+ANDs it with the slot end of its own link's slot phase copy, which holds the
+same value as the sequencer's. A simulation check compares each
 outcome with the one made from the phase 2 state and stops the simulation
 on a difference. It skips the cycle after a change of TRANSMITS_PER_FRAME,
 which is refused while scanning.
