@@ -88,8 +88,8 @@ allow-fail option, so nextpnr reports a missed clock as an error but still
 finishes, and the table lists every clock of every seed. The release passes
 when the committed seed (1, or `RELEASE_SEED`) and one other seed meet every
 clock and every other row passes. A check that cannot run, times out or
-prints no line that the report can read is a failure. The first full run
-took 75.9 minutes on a loaded machine (runs/release-g8-1.md).
+prints no line that the report can read is a failure. Release run 2 took
+25.6 minutes on 15 cores (runs/release-g8-2.md).
 
 `build/` may be a link to a folder under /var/cache. Without it the targets
 create a plain folder. `PNR_EXPLORE=1` lets a place and route that misses
@@ -99,163 +99,140 @@ with nextpnr's other placer, for comparison runs only.
 
 ## Status
 
-Each item names the run record its figures come from, and each record names
-its commit. Many records predate later changes to the design, and the Open
-list names the checks that have not been repeated since.
+Release 1.0 candidate, grade 8, commit 86bfae6. `make release GRADE=8` ran
+on that commit from a fresh clone with an empty `build/` folder and failed
+on timing closure alone, apart from one coverage row that the grade 7
+testbench cannot fill (runs/release-g8-2.md). clk_dp does not reach 120 MHz
+on any seed, so this is not yet release 1.0. Figures below name their run
+record, and each record names its commit. Later commits change documents and
+records only.
 
-### Met
+### Met at commit 86bfae6 (runs/release-g8-2.md)
 
-<!-- release figures -->
+| Check | Figure |
+| --- | --- |
+| clk_sram, clk_bridge, clk_ctrl, clk_link_q and the four word clocks, seeds 1 to 4 | met on every seed; lowest clk_sram 157.36 MHz, clk_bridge 110.73 MHz, word clock 150.85 MHz |
+| hold, seeds 1 to 4 (`scripts/hold_report.py`) | 99,772 register inputs in 17 clock pairs, none negative |
+| routed clock crossings, seeds 1 to 4 | 38 groups bounded, none unknown |
+| I/O register placement and routed bridge and converter budgets | every seed; thinnest bridge margin 0.18 ns (bottom-edge input setup) |
+| bitstream | packs on every seed |
+| full-length frame with its I/Q readback | 589,832 words bit-exact |
+| three full-size frames at 125 us, 2 ms host pause, averaging at weight 8 | 196,632 words bit-exact, no frame dropped |
+| SRAM receive-window load, full size | worst 68.3%, average 50.2%, limit 70% |
+| line coverage of the top-level testbench, FOLD 3 | 98.3% over 26 cases |
+| netlist smoke test and four-state run | 201 checks each, no unknown control output |
+| Murphi models of frame-buffer ownership | 877,964 and 61,218 states |
+| `make test` | 96 passed, 0 failed, no known failures |
 
-- The whole design elaborates and lints clean at both folds, and it
-  synthesizes at full size (32 channels, 4 beams, 4,096 samples a line, 64
-  transmits a frame) into 19,589 LUT4, 5,640 CCU2C, 114 DP16KD and 84
-  MULT18X18D. It packs onto the LFE5U-85F CABGA554 with every port on its
-  pin and I/O standard. The grade 7 build (FOLD 2) synthesizes and packs
-  with 116 multipliers and 146 block RAMs, as the fold chapter derives
-  (runs/test-suite-1.md).
-- The last whole `make test` passed 94 of 95 tests on commit 68d3c1c. The
-  one failure was Verilator's lint of `cfg_cdc`, which commit 840c820 fixes,
-  and on that commit both linters are clean and the `cfg_cdc` testbench
-  passes (runs/test-suite-1.md).
-- Top-level short frames pass bit-exact against the model on the real pins:
-  a frame cut short, averaging and I/Q readback after freeze (`top_short`,
-  `top_first`), weights that differ per channel and per zone and tables
-  whose last knots differ at 4,096 samples (`top_review_weights`,
-  `top_review_lastknots`), delays beyond D (`top_clamp`), and freeze during
-  a frame that is then cut short (`top_freeze_cut`) (runs/top-short-1.md,
-  and on commit 68d3c1c in runs/test-suite-1.md).
-- The ten control cases pass bit-exact (`top_ctrl_*`, runs/top-ctrl-1.md):
-  averaging at a weight of 5 with converter SPI traffic, the bridge clock
-  150 ppm off nominal with host stalls, malformed and refused commands, the
-  sequencer's sync errors, a table reload for a second probe, and each
-  domain's reset alone with a transfer in its first cycle, while the
-  testbench checks that no port accepts a transfer in reset. The three
-  reset cases that failed on earlier commits pass since the buffer is freed
-  at the bridge's take of the last word (`top_ctrl_reset_bridge_tail`, rule
-  15 of the ownership chapter), since the sequencer recovers a freeze after
-  a datapath reset (`top_ctrl_reset_dp_frozen`), and since `cfg_cdc` keeps
-  the registers' values through a control-domain reset (`top_ctrl_reset_dp`)
-  (runs/test-suite-1.md).
-- The ten link cases pass bit-exact, with a monitor that checks every live
-  sample's conversion and each line's blanking (`top_link_*`,
-  runs/top-link-1.md): a converter powered down and up between scans, a bit
-  clock that stops and returns within a frame and again during the restart,
-  one-bit and one-word slips, four power-ups over the window budget,
-  converters outside the window and drift of every converter over +-0.5 ns.
-  `top_link_powerup_0` passes with the LINK_CUT reset value of 37, and
-  `top_link_fold2` (the short case on the grade 7 build) passes since the
-  sequencer's line start meets sample 0 after the gearbox and each link's
-  rejoin gate sits after the gearbox (runs/test-suite-1.md).
-- The link cut is the register LINK_CUT (0x0023, reset value 37, 0 to 83,
-  refused while scanning) instead of a build parameter, so a board is
-  calibrated at bring-up from the frame positions in LINK_STATUS without a
-  new bitstream (`link_cut`, `host_regs_map`, runs/test-suite-1.md).
-- One full-length frame (64 transmits, 4,096 samples, 32 channels) and its
-  whole I/Q frame read back match the model bit for bit, 589,832 words
-  (runs/top-full-1.md, and again in runs/release-g8-1.md).
-- SRAM load at full size: three frames at the product rate of 125 us a
-  transmit, with a 2 ms host pause during a frame read, arrive bit-exact
-  with no frame dropped. The worst of 192 receive windows carries 68.3% of
-  the SRAM's peak against the 70% limit, and the average is 50.2%
-  (runs/ooc-sram-5.md). This includes one turnaround cycle between a read
-  and a write and the bridge's read cap of 16 M words/s. The same case with
-  averaging at a weight of 8 was bit-exact on the older commit of release
-  run 1, which did not measure the load (runs/release-g8-1.md).
-- SRAM interface: a deselected cycle between a read and a write in either
-  order leaves 6.21 and 4.58 ns between the two drivers at grade 8 with the
-  assumed tCHZ and tCLZ, and the address and controls pass a fabric
-  register stage before their I/O registers, as the pin plan's budget for
-  the bank 8 address bits assumes (runs/ooc-sram-5.md).
-- Clocks: each PLL is fixed to its site as in the clock and reset plan, and
-  PLL C feeds CLKOP back through a DCCA and clocks the bridge from CLKOS,
-  1.25 ns ahead. The pin plan's proof top places and routes that way
-  (runs/hold-check-1.md).
-- The Murphi models of the frame-buffer ownership protocol, with a bridge
-  reset, pass: 877,964 and 61,218 states in 22 s and 2 s. With rule 15
-  taken out, the pipeline model fails after 205 states (runs/model-2.md).
-- Four-state run in Icarus: no unknown control output after reset, 201
-  checks, also with the registered multipliers (runs/fourstate-1.md,
-  runs/test-suite-1.md).
+What these rest on:
+
+- The whole design synthesizes at full size (32 channels, 4 beams, 4,096
+  samples a line, 64 transmits a frame) into 19,923 LUT4, 5,654 CCU2C,
+  47,564 FF, 114 DP16KD and 84 MULT18X18D and packs onto the LFE5U-85F
+  CABGA554 with every port on its pin. The grade 7 build (FOLD 2) keeps 116
+  multipliers and 146 block RAMs, as the fold chapter derives, and
+  synthesizes and packs in CI.
+- Every top-level case runs on the real pins and compares every frame
+  packet and I/Q word with the model: short frames, review cases, clamp and
+  freeze during a cut frame (`top_*`, runs/top-short-1.md); ten control
+  cases with averaging and converter SPI, the bridge clock 150 ppm off
+  nominal with host stalls, malformed and refused commands, sync errors, a
+  per-probe table reload and each domain's reset alone with a transfer in
+  its first cycle and the reset checks (`top_ctrl_*`, runs/top-ctrl-1.md);
+  ten link cases with power-down, a bit clock that stops and returns, bit
+  and word slips, four power-ups over the window budget, the window error
+  outside it and drift (`top_link_*`, runs/top-link-1.md); and the short
+  case on the grade 7 build (`top_link_fold2`).
+- The three faults of the earlier known-issues list are fixed with their
+  tests passing: a bridge reset after the last SRAM read of a packet
+  (`sram_bridge_reset_tail`, `top_ctrl_reset_bridge_tail`), a datapath reset
+  while frozen (`top_ctrl_reset_dp_frozen`) and the grade 7 line start
+  (`top_link_fold2`). So is a fourth found since: a control-domain reset
+  with a configuration transfer in flight disabled every link
+  (`top_ctrl_reset_dp`, `common_cdc`).
+- The link cut is the register LINK_CUT (0x0023, reset value 37, refused
+  while scanning), so a board is calibrated at bring-up without a new
+  bitstream (`link_cut`, `host_regs_map`).
+- The SRAM interface has a deselected cycle between a read and a write and a
+  fabric register stage before the bank 8 address pins, as the pin plan's
+  budget assumes (runs/ooc-sram-5.md). PLL C feeds CLKOP back through a DCCA
+  and clocks the bridge from CLKOS 1.25 ns ahead, and every PLL is fixed to
+  its site (clock and reset plan).
+- The floorplan holds each chain's and the beamformer's multipliers and
+  block RAM in regions and puts the `enc_ref` synchronizer beside PLL A
+  (floorplan chapter, runs/pnr-g8-8.md).
 - Planted faults: every drawn fault that is not equivalent is caught
-  (tests/mutations.tsv, runs/test-suite-1.md).
-- The routed crossing check bounds 35 groups with none unknown on every
-  seed of release run 1 (runs/release-g8-1.md) and on both seeds of run k
-  (runs/pnr-g8-7.md).
-- Out of context, the units reach these figures at grade 8 against an aim
-  of a third above their clock. The link misses its aim on seed 1 (known
-  issue 3), and several units have changed since their runs.
+  (tests/mutations.tsv).
+
+Out of context the units reach these figures at grade 8, against an aim of
+a third above their clock:
 
 | Unit | Clock | Aim (MHz) | Seeds (MHz) | Record, commit |
 | --- | --- | --- | --- | --- |
 | beamformer | clk_dp | 160 | 180.18, 186.85 | runs/ooc-beamformer-13.md, 8988526 |
-| chain | clk_dp | 160 | 169.41, 166.09 | runs/ooc-units-1.md, 5fa3924 (before the filter enables of 3e386ce) |
-| link | clk_link | 160 | 156.49, 160.33 | runs/ooc-link-4.md, 64a9bab |
+| chain | clk_dp | 160 | 165.76, 164.85 | runs/ooc-chain-7.md, 625fc35 |
+| envelope | clk_dp | 160 | 210.22, 218.25 | runs/ooc-chain-6.md, 52d47a5 |
+| link | clk_link | 160 | 151.84, 165.13 (mean 160.2 over 12 seeds) | runs/ooc-link-5.md, 92fe230 |
 | link | clk_word | 160 | 228.52, 226.60 | runs/ooc-link-4.md, 64a9bab |
 | frame store | clk_sram | 178 | 202.35, 207.51 | runs/ooc-sram-5.md, e1e256c |
 | frame store | clk_dp | 160 | 193.54, 189.32 | runs/ooc-sram-5.md, e1e256c |
 | frame store | clk_bridge | 133 | 188.89, 183.49 | runs/ooc-sram-5.md, e1e256c |
 | bridge | clk_bridge | 133 | 154.92, 161.47 | runs/ooc-bridge-1.md, 2205962 |
 | registers | clk_ctrl | 67 | 146.09, 154.42 | runs/ooc-host-5.md, 64a9bab |
-| sequencer | clk_dp | 160 | 211.51, 218.34 | runs/ooc-host-5.md, 64a9bab |
+| sequencer | clk_dp | 160 | 206.19, 212.04 | runs/ooc-sequencer-1.md, a3b4a18 |
 
 ### Open
 
-<!-- release figures -->
-
-- Timing closure at grade 8 (known issue 1). No run has met clk_dp in the
-  whole design. In release run 1 (commit 9195a9d) no seed met clk_dp (81.83
-  to 92.50 MHz against 120 MHz), clk_sram missed on seed 3 and clk_bridge
-  on seed 2 (runs/release-g8-1.md). The best clk_dp so far is 99.93 MHz,
-  with the chains in the top band (runs/pnr-g8-7.md). No whole-design place and
-  route is on record since the changes that those runs led to: the
-  sequencer's registered busy flag, the frame store's FIFO output registers
-  and header word, the bridge's registered reply head and word count, the
-  beamformer's registered multipliers and LUT RAM tag lines, and the fixed
-  PLL sites with PLL C's new feedback.
-- Hold and I/O register placement of the committed design. On run j
-  (commit 79dff51) hold was met on seeds 2 and 3, the `enc_ref` setup
-  missed on seed 3 by 0.86 ns, and the bridge budget failed on both seeds
-  with PLL C fed back locally (runs/hold-check-1.md). The feedback has been
-  changed since, but no routed run of the whole design has been checked.
-- Line coverage over every top-level case at both folds. Release run 1 gave
-  93.6% at FOLD 3 over six cases and failed at FOLD 2, where no case passed
-  then (runs/release-g8-1.md). The control and link cases and the grade 7
-  line start fix came later.
-- The netlist smoke test last passed on the netlist of commit 9195a9d
-  (runs/release-g8-1.md). It has not been run on a netlist with the
-  beamformer's registered multipliers, whose simulation model gained its
-  CLK0 registers in commit 6bc118c.
-- The whole `make test` was not repeated on commit 840c820
-  (runs/test-suite-1.md).
+- clk_dp at 120 MHz (known issue 1). Release run 2 reaches 115.83, 109.81,
+  110.75 and 109.33 MHz on seeds 1 to 4, and so the release's closure row
+  fails. On the committed seed five register inputs miss, by 0.30 ns at
+  most, all in the links' alignment control (runs/release-g8-2.md). Over the
+  runs of this work clk_dp rose from 92.50 MHz (run j) through the floorplan
+  of blocks (110.07 MHz, runs/pnr-g8-8.md), the envelope, bridge, sequencer,
+  fanout and copy fixes (runs/pnr-g8-9.md to runs/pnr-g8-11.md).
+- Line coverage at FOLD 2: 97.2% over the 16 cases that run on the grade 7
+  build; the link monitor and one control case's reset timing follow the
+  grade 8 slot grid, so ten cases stop there (known issue 16).
+- The link unit misses its out-of-context aim on some seeds (known issue 3).
 - Grade 7 has not been placed and routed, and none of its release checks
-  has run (known issue 2). It synthesizes and packs in CI.
+  has run (known issue 2).
 
 ## Known issues
 
 A test listed in tests/known_failures.txt also stands here with its reason.
 No test is listed at present.
 
-1. Timing at grade 8 is not closed. clk_dp has missed 120 MHz in every
-   whole-design run, at best 99.93 MHz on run k, whose worst path ran from
-   the acquisition packer's busy logic through the sequencer into a link's
-   rejoin copy, 19 steps with 8.17 ns of routing (runs/pnr-g8-7.md). The
-   sequencer now registers the busy flag, but no whole-design run since is
-   on record.
+1. clk_dp does not reach 120 MHz in the whole design. Its best is 115.83
+   MHz, on the committed seed of release run 2, where five register inputs
+   of the links' alignment control miss by up to 0.30 ns. The path runs from
+   the control's `count` through its compares and the state's multiplexers
+   back into `count`, nine LUT levels with up to 1.04 ns between LUTs at the
+   left edge among the line buffers (runs/release-g8-2.md). The other seeds
+   reach 109.33 to 110.75 MHz, led by the same control and, by seed, a chain
+   low-pass load enable, the table FIFO read and a beam sum. A second pass
+   that read every count, tap and window decision of the link's control
+   from registers, proven equal cycle for cycle, gained nothing on four
+   seeds and is not in the design (runs/pnr-g8-10.md). What remains is the
+   state decode itself. On run f seed 2 a datapath reset copy placed far
+   from the beamformer registers it clears missed by 2.48 ns; the beamformer
+   needs reset copies of its own (runs/pnr-g8-11.md). No seed of release
+   run 2 shows it.
 2. Grade 7 has not been placed and routed.
 3. The link unit misses its aim of 160 MHz out of context (a third above
    120 MHz) on five of twelve placement seeds, lowest 151.84 MHz on seed 1,
-   mean 160.2 MHz (runs/ooc-link-5.md). Its timer compares are registered
-   now, and the worst paths run from the state register through five to
-   seven LUT levels of the control's decisions. No whole-design run since
-   that change is on record.
+   mean 160.2 MHz (runs/ooc-link-5.md). The worst paths run from the state
+   register through five to seven LUT levels of the control's decisions,
+   and in the whole design it is the last unit to miss clk_dp (known
+   issue 1).
 4. The SRAM load margin is thin. The worst receive window carries 68.3% of
-   the peak against the 70% limit (runs/ooc-sram-5.md), which leaves 1.7
-   points for any SRAM traffic added later.
-5. The bridge's input setup margin on the bottom-edge pins is 0.23 ns at
-   grade 8 and 0.12 ns at grade 7 (pin and bank plan). It rests on the
-   assumed bridge output delay of at most 7.0 ns and has not been
-   recomputed from a routed run with PLL C's present feedback.
+   the peak against the 70% limit (runs/ooc-sram-5.md, and again in
+   runs/release-g8-2.md), which leaves 1.7 points for any SRAM traffic added
+   later.
+5. The bridge's input setup margin on the bottom-edge pins is thin: 0.23 ns
+   at grade 8 and 0.12 ns at grade 7 in the pin and bank plan, and 0.18 ns
+   from the routed I/O cells of release run 2 at grade 8
+   (runs/release-g8-2.md). It rests on the assumed bridge output delay of at
+   most 7.0 ns.
 6. A bridge reset in the three or four bridge cycles between the last word
    of a frame packet leaving the pins and its take from the packet FIFO
    makes the buffer FULL again although the host has the frame, so the host
@@ -286,8 +263,9 @@ No test is listed at present.
     zero clock tree delay and no I/O path. `scripts/hold_report.py` bounds
     hold from the routed minimum delays instead, with assumed clock tree
     skews of 0.2 ns on one clock and 0.4 ns between two PLL outputs, so its
-    thinnest result on run j (2 ps into `cfg_cdc` from clk_sram to
-    clk_ctrl) rests on that assumption (runs/hold-check-1.md).
+    thinnest results (2 ps on run j, 6 ps on release run 2, both into a
+    `cfg_cdc` capture from clk_sram to clk_ctrl) rest on that assumption
+    (runs/hold-check-1.md, runs/release-g8-2.md).
 13. The crossing check (`scripts/crossings.py`) has no entry for the grade 7
     gearbox from clk_link to clk_dp, so a routed grade 7 run would report
     those paths as unknown crossings and fail.
@@ -306,7 +284,12 @@ No test is listed at present.
     converter has realigned, a loss during training, an empty FIFO or a
     window error during alignment, or a lane edge beyond tap 64. The link
     monitor follows the grade 8 slot grid only, so the grade 7 case is
-    checked through its frame packets (runs/top-link-1.md).
+    checked through its frame packets (runs/top-link-1.md). For the same
+    reason the nine link cases stop at once on the grade 7 build, and
+    `top_ctrl_reset_dp`, whose datapath reset release is timed for the
+    grade 8 clock, fails there; the FOLD 2 coverage row of the release
+    therefore fails, with 97.2% over the 16 cases that run
+    (runs/release-g8-2.md).
 17. The sequencer decides each line sync a cycle before the slot end. The
     decision is exact only while slot ends are at least two cycles apart,
     which fails at grade 7 while the gearbox shows phase 1 every cycle with
