@@ -101,14 +101,17 @@ solver ignores regions, and the legaliser searches random sites around the
 solver's position with a radius that grows slowly, so a cell whose region
 lies far away needs tens of thousands of tries (runs/pnr-g8-8.md). Held by
 their blocks, the units' logic gathers around them anyway, and clk_dp
-reached 110.07 MHz, the best of any run so far. The script still gives
+reached 110.07 MHz on that run and 115.83 MHz on the committed seed of
+release run 2 (runs/release-g8-2.md). The script still gives
 nextpnr's own carry cells (``$nextpnr_CCU2C_*``) the region of their carry
 peers and fails on a carry link that leaves its region, because a cluster
 split over two regions never legalises.
 
-With this floorplan the placer puts each link receiver against its edge
-between Y 35 and 70, the frame store, acquisition packer and bridge in the
-top band between chains 1 and 2, and the beamformer's logic over the middle
-and lower die around its block RAM rows (picture in runs/pnr-g8-8.md). The
+With this floorplan the placer puts the chains across the top 25 rows, the
+frame store, acquisition packer and bridge below their middle between Y 12
+and 35, each link receiver against its edge between Y 35 and 75, and the
+beamformer's logic over the rest of the middle and lower die around its
+block RAM rows. The picture of release run 2's committed seed is in
+runs/release-g8-2.md. The
 grade 7 build adds a second copy of the line buffers, which fills the
 remaining EBR rows near the edges.
