@@ -212,8 +212,11 @@ No test is listed at present.
    low-pass load enable, the table FIFO read and a beam sum. A second pass
    that read every count, tap and window decision of the link's control
    from registers, proven equal cycle for cycle, gained nothing on four
-   seeds and is not in the design (runs/pnr-g8-10.md). What remains is the
-   state decode itself. On run f seed 2 a datapath reset copy placed far
+   seeds of run d's RTL and made the release RTL slower (103.06 to 109.58
+   MHz), so it is not in the design (runs/pnr-g8-10.md, runs/pnr-g8-12.md).
+   What remains is the state decode itself, which a control split over two
+   cycles would shorten at the cost of moving event times in the link
+   chapter and the model. On run f seed 2 a datapath reset copy placed far
    from the beamformer registers it clears missed by 2.48 ns; the beamformer
    needs reset copies of its own (runs/pnr-g8-11.md). No seed of release
    run 2 shows it.
