@@ -37,7 +37,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the 96 tests of `tests/list.d/*.list` six at a time:
+It runs the 99 tests of `tests/list.d/*.list` six at a time:
 
 - Verilator and yosys `read_slang` lint at both folds, and a parse of every
   document
@@ -104,8 +104,9 @@ on that commit from a fresh clone with an empty `build/` folder and failed
 on timing closure alone, apart from one coverage row that the grade 7
 testbench cannot fill (runs/release-g8-2.md). clk_dp does not reach 120 MHz
 on any seed, so this is not yet release 1.0. Figures below name their run
-record, and each record names its commit. Later commits change documents and
-records only.
+record, and each record names its commit. Later commits change documents,
+records and the testbench (the link cases on the grade 7 build), not the
+RTL.
 
 ### Met at commit 86bfae6 (runs/release-g8-2.md)
 
@@ -190,9 +191,11 @@ a third above their clock:
   runs of this work clk_dp rose from 92.50 MHz (run j) through the floorplan
   of blocks (110.07 MHz, runs/pnr-g8-8.md), the envelope, bridge, sequencer,
   fanout and copy fixes (runs/pnr-g8-9.md to runs/pnr-g8-11.md).
-- Line coverage at FOLD 2: 97.2% over the 16 cases that run on the grade 7
-  build; the link monitor and one control case's reset timing follow the
-  grade 8 slot grid, so ten cases stop there (known issue 16).
+- Line coverage at FOLD 2. In release run 2 it was 97.2% over the 16 cases
+  that ran on the grade 7 build. With the link cases running there since,
+  27 of 28 cases pass and cover 98.2% (runs/coverage-2.md, commit 3f78c60),
+  but `top_ctrl_reset_dp` fails at FOLD 2 (known issue 24), so the row
+  still fails.
 - The link unit misses its out-of-context aim on some seeds (known issue 3).
 - Grade 7 has not been placed and routed, and none of its release checks
   has run (known issue 2).
@@ -286,12 +289,12 @@ No test is listed at present.
 16. The link cases do not reach a scan that starts before a powered-up
     converter has realigned, a loss during training, an empty FIFO or a
     window error during alignment, or a lane edge beyond tap 64. The link
-    monitor follows the grade 8 slot grid only, so the grade 7 case is
-    checked through its frame packets (runs/top-link-1.md). For the same
-    reason the nine link cases stop at once on the grade 7 build, and
-    `top_ctrl_reset_dp`, whose datapath reset release is timed for the
-    grade 8 clock, fails there; the FOLD 2 coverage row of the release
-    therefore fails, with 97.2% over the 16 cases that run
+    monitor follows the grade 8 slot grid only. On the grade 7 build the
+    link cases therefore compare their frame packets with the model and
+    leave the monitor off, which their log says; all nine pass there, and
+    the slip, clock-stop and window cases run at FOLD 2 in CI
+    (runs/coverage-2.md). The FOLD 2 coverage row of release run 2 predates
+    this and failed with 97.2% over the 16 cases that ran
     (runs/release-g8-2.md).
 17. The sequencer decides each line sync a cycle before the slot end. The
     decision is exact only while slot ends are at least two cycles apart,
@@ -331,3 +334,10 @@ No test is listed at present.
 23. The link FIFO's read data comes straight off its DP16KD output (4.26 ns
     clock to out), so any logic added after `fifo_data` in `link_align`
     becomes the link's critical path.
+24. On the grade 7 build `top_ctrl_reset_dp` fails. Its datapath reset is
+    released at a time worked out for the grade 8 clock, so rst_dp ends
+    one clk_dp cycle after the line sync and one word of frame 2 differs.
+    With the release moved 12.5 ns earlier, rst_dp ends in the sync's cycle
+    and frame 2 differs in many words. This was seen by hand and not
+    analysed: a datapath reset released at a line sync on the grade 7 build
+    may give a wrong frame. The case runs at FOLD 3 only in CI.
