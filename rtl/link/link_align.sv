@@ -68,9 +68,9 @@ module link_align
     S_CONFIG, S_RUN, S_CHECK, S_RETRY, S_SWEEP, S_CENTER, S_OFFSETS
   } state_e;
 
-  state_e      state;
+  (* fsm_encoding = "none" *) state_e state;
   logic [8:0]  timer;
-  logic [8:0]  count;
+  logic        timer_zero;
   logic [3:0]  position;
   logic        clock_quiet;
 
@@ -78,7 +78,9 @@ module link_align
   // chain sits in front of the state decisions. The timer only counts up or
   // clears, so a nonzero timer always matches the marks taken from timer + 1,
   // and a zero timer takes the marks of zero. The marks never depend on the
-  // clear, which would put the whole state decision in front of them.
+  // clear, which would put the whole state decision in front of them. A zero
+  // timer is flagged by a register loaded with the clear (or the wrap), so the
+  // choice costs no OR over the nine timer bits.
   typedef struct packed {
     logic zero;
     logic below_2;
@@ -128,7 +130,7 @@ module link_align
     if (rst) at_next <= timer_marks(9'd1);
     else     at_next <= timer_marks(timer + 1'b1);
 
-  assign at = (timer != '0) ? at_next : timer_marks(9'd0);
+  assign at = timer_zero ? timer_marks(9'd0) : at_next;
 
   // quasi-static controls, registered to keep them off the state paths
   logic enabled;
@@ -299,13 +301,16 @@ module link_align
     return (value >> amount) | (value << (4'd12 - amount));
   endfunction
 
-  // window position measured from the cut
+  // Window position measured from the cut, registered in two steps. Both
+  // inputs stand still for more than 16 cycles before S_CONFIG reads it.
   logic [3:0] window_position;
   logic       in_window;
 
-  assign window_position = (position >= cut_rest[3:0]) ? position - cut_rest[3:0]
-                                                     : position + 4'd12 - cut_rest[3:0];
-  assign in_window = window_position >= 4'(WINDOW_GUARD) && window_position <= 4'(11 - WINDOW_GUARD);
+  always_ff @(posedge clk) begin
+    window_position <= (position >= cut_rest[3:0]) ? position - cut_rest[3:0]
+                                                   : position + 4'd12 - cut_rest[3:0];
+    in_window       <= window_position >= 4'(WINDOW_GUARD) && window_position <= 4'(11 - WINDOW_GUARD);
+  end
 
   // lane capture and transfer
   logic [LANES-1:0][11:0] held;
@@ -418,12 +423,105 @@ module link_align
 
   assign underflow = reading && !fifo_valid;
 
+  // Step counters, one for each state that counts. Each is cleared outside
+  // its state, as every entry into that state did before, so its next value
+  // needs none of the other states' decisions.
+  logic [8:0] phase_count;
+  logic [4:0] align_count;
+  logic [4:0] sweep_count;
+  logic [7:0] center_count;
+  logic [1:0] offset_count;
+  logic       align_step;
+  logic       align_first;
+  logic       align_last;
+
+  // S_ALIGN takes a step on every frame boundary, which may come on
+  // consecutive cycles, so its compares are loaded with the step.
+  assign align_step = state == S_ALIGN && !underflow && at.from_24 && rise_seen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      align_first  <= 1'b1;
+      align_last   <= 1'b0;
+    end else if (state != S_ALIGN) begin
+      align_first  <= 1'b1;
+      align_last   <= 1'b0;
+    end else if (align_step) begin
+      align_first  <= align_count == 5'd31;
+      align_last   <= align_count == 5'd15;
+    end
+
+  // S_CENTER steps every fourth cycle at most, so its compares may be a
+  // cycle old: the count and the taps stand still for three cycles first.
+  logic                   center_started;
+  logic                   center_end;
+  logic [LANES-1:0]       center_below;
+
+  always_ff @(posedge clk) begin
+    center_started <= center_count != '0;
+    center_end     <= center_count == 8'd128;
+    for (int l = 0; l < LANES; l++) center_below[l] <= center_count < {1'b0, lane_tap[l]};
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      phase_count  <= '0;
+      align_count  <= '0;
+      sweep_count  <= '0;
+      center_count <= '0;
+      offset_count <= '0;
+    end else begin
+      if (state != S_PHASE)                 phase_count <= '0;
+      else if (at.from_64 && phase_safe)    phase_count <= phase_count + 1'b1;
+
+      if (state != S_ALIGN) align_count <= '0;
+      else if (align_step)  align_count <= align_count + 1'b1;
+
+      if (state != S_SWEEP)                 sweep_count <= '0;
+      else if (!underflow && slot_end)
+        sweep_count <= (sweep_count == 5'(SETTLE_SLOTS + COMPARE_SLOTS)) ? '0 : sweep_count + 1'b1;
+
+      if (state != S_CENTER) center_count <= '0;
+      else if (timer[1:0] == 2'd0 && (at.from_8 || center_started))
+        center_count <= center_count + 1'b1;
+
+      if (state != S_OFFSETS || at.zero)    offset_count <= '0;
+      else if (!underflow && slot_end)      offset_count <= offset_count + 1'b1;
+    end
+
+  // ring distance check, registered; it settles by cycle 13 of S_CONFIG
+  logic distance_ok;
+
+  always_ff @(posedge clk)
+    distance_ok <= ring_distance >= 5'd2 && ring_distance <= 5'd7;
+
+  // Lane compares of the training steps. At a slot end the upper eight bits
+  // of each lane are the lower eight of the cycle before, and the reference
+  // and expected words stand still for more than a slot before a compare,
+  // so the upper halves are compared a cycle early.
+  logic [LANES-1:0] upper_moved;
+  logic [7:0]       upper_match;
+  logic [LANES-1:0] lane_moved;
+  logic [7:0]       lane_match;
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES; l++) begin
+      upper_moved[l] <= hist[l][7:0] != reference[l][11:4];
+      if (l < 8) upper_match[l] <= hist[l][7:0] == expected[11:4];
+    end
+
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      lane_moved[l] = upper_moved[l] || hist[l][3:0] != reference[l][3:0];
+      if (l < 8) lane_match[l] = upper_match[l] && hist[l][3:0] == expected[3:0];
+    end
+
   // control
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state          <= S_OFF;
       timer          <= '0;
-      count          <= '0;
+      timer_zero     <= 1'b1;
       eclk_stop      <= 1'b1;
       div_reset      <= 1'b1;
       word_slip      <= 1'b0;
@@ -511,17 +609,15 @@ module link_align
           if (at.at_24) begin
             state <= S_PHASE;
             clear_timer = 1'b1;
-            count <= '0;
           end
         end
 
         // guard band: is the word clock edge in the middle half of the link cycle
         S_PHASE: begin
           word_reset <= 1'b1;
-          if (at.from_64 && phase_safe) count <= count + 1'b1;
           if (at.at_319) begin
             clear_timer = 1'b1;
-            if (count >= 9'd128 || word_slipped) state <= S_FILL;
+            if (phase_count >= 9'd128 || word_slipped) state <= S_FILL;
             else                                 state <= S_SLIP;
           end
         end
@@ -533,7 +629,6 @@ module link_align
           if (at.at_31) begin
             state <= S_PHASE;
             clear_timer = 1'b1;
-            count <= '0;
           end
         end
 
@@ -545,7 +640,6 @@ module link_align
             reading <= 1'b1;
             state   <= S_ALIGN;
             clear_timer = 1'b1;
-            count   <= '0;
           end
         end
 
@@ -555,17 +649,15 @@ module link_align
             state <= S_CHECK;
             clear_timer = 1'b1;
           end else if (at.from_24 && rise_seen) begin
-            if (count == 9'd0) position <= rise_position;
+            if (align_first) position <= rise_position;
             else if (rise_moved) begin
               window_error <= 1'b1;
               state        <= S_RETRY;
               clear_timer = 1'b1;
             end
-            count <= count + 1'b1;
-            if (count == 9'd16) begin
+            if (align_last) begin
               state <= training ? S_OFFSETS : S_CONFIG;
               clear_timer = 1'b1;
-              count <= '0;
             end
           end else if (at.at_200) begin
             window_error <= 1'b1;
@@ -584,7 +676,7 @@ module link_align
             end
             transfer_phase <= mod3(transfer_cycle);
             write_offset   <= ring_distance[3:0];
-            if (in_window && ring_distance >= 5'd2 && ring_distance <= 5'd7) begin
+            if (in_window && distance_ok) begin
               state <= S_RUN;
             end else begin
               window_error <= 1'b1;
@@ -616,7 +708,6 @@ module link_align
             moved         <= '0;
             state         <= S_SWEEP;
             clear_timer = 1'b1;
-            count         <= '0;
           end
         end
 
@@ -656,33 +747,30 @@ module link_align
             state <= S_CHECK;
             clear_timer = 1'b1;
           end else if (slot_end) begin
-            count <= count + 1'b1;
-            if (count == 9'(SETTLE_SLOTS) && tap == '0)
+            if (sweep_count == 5'(SETTLE_SLOTS) && tap == '0)
               for (int l = 0; l < LANES; l++) reference[l] <= hist[l][11:0];
-            if (count > 9'(SETTLE_SLOTS))
+            if (sweep_count > 5'(SETTLE_SLOTS))
               for (int l = 0; l < LANES; l++)
-                if (hist[l][11:0] != reference[l]) moved[l] <= 1'b1;
-            if (count == 9'(SETTLE_SLOTS + COMPARE_SLOTS)) begin
+                if (lane_moved[l]) moved[l] <= 1'b1;
+            if (sweep_count == 5'(SETTLE_SLOTS + COMPARE_SLOTS)) begin
               for (int l = 0; l < LANES; l++)
                 if (moved[l] && !edge_found[l]) begin
                   edge_found[l] <= 1'b1;
                   edge_tap[l]   <= tap;
                 end
-              count <= '0;
               clear_timer = 1'b1;
               if (tap == 7'd127) state <= S_CENTER;
               else               tap   <= tap + 1'b1;
             end
           end
           // one MOVE pulse right after each step
-          if (count == '0 && tap != '0 && at.below_2) delay_move <= '1;
+          if (sweep_count == '0 && tap != '0 && at.below_2) delay_move <= '1;
         end
 
         // half a bit from the edge, towards the middle of the delay range
         S_CENTER: begin
-          if (at.zero && count == '0) begin
+          if (at.zero && !center_started) begin
             delay_loadn <= 1'b0;
-            count       <= '0;
             if (edge_found != '1) begin
               sweep_failed <= 1'b1;
               lane_tap     <= '0;
@@ -692,13 +780,11 @@ module link_align
                 lane_tap[l] <= (edge_tap[l] < 7'd64) ? edge_tap[l] + 7'(HALF_BIT)
                                                      : edge_tap[l] - 7'(HALF_BIT);
             end
-          end else if (timer[1:0] == 2'd0 && (at.from_8 || count != '0)) begin
-            for (int l = 0; l < LANES; l++) delay_move[l] <= count < {2'b00, lane_tap[l]};
-            count <= count + 1'b1;
-            if (count == 9'd128) begin
+          end else if (timer[1:0] == 2'd0 && (at.from_8 || center_started)) begin
+            delay_move <= center_below;
+            if (center_end) begin
               state <= S_ALIGN;
               clear_timer = 1'b1;
-              count <= '0;
             end
           end
         end
@@ -711,13 +797,11 @@ module link_align
           end else if (at.zero) begin
             try_offset   <= -4'sd4;
             offset_found <= '0;
-            count        <= '0;
           end else if (slot_end) begin
-            count <= count + 1'b1;
-            if (count[1:0] == 2'd3) begin
+            if (offset_count == 2'd3) begin
               if (try_offset != 4'sd5) begin
                 for (int d = 0; d < 8; d++)
-                  if (hist[d][11:0] == expected && !offset_found[d]) begin
+                  if (lane_match[d] && !offset_found[d]) begin
                     offset_found[d] <= 1'b1;
                     lane_offset[d]  <= try_offset;
                   end
@@ -730,7 +814,6 @@ module link_align
                 train_done  <= 1'b1;
                 state       <= S_CONFIG;
                 clear_timer = 1'b1;
-                count       <= '0;
               end
             end
           end
@@ -762,7 +845,8 @@ module link_align
       end
 
       // one clear for every branch
-      timer <= clear_timer ? '0 : timer + 1'b1;
+      timer      <= clear_timer ? '0 : timer + 1'b1;
+      timer_zero <= clear_timer || timer == '1;
     end
 
   assign state_code = state;

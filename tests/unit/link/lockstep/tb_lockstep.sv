@@ -1,0 +1,230 @@
+// Link control against its reference copy, both on the same random stimulus, every output every cycle.
+`timescale 1ns/1ps
+
+module tb_lockstep;
+  import rx_pkg::*;
+
+  parameter int RETURN_CYCLES = 64;
+  parameter int RETRY_CYCLES  = 200;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #4 clk = !clk;
+
+  // stimulus
+  logic        slot_first;
+  logic [1:0]  slot_phase;
+  logic        line_start;
+  logic        enable;
+  logic        train_start;
+  logic [6:0]  cut_bits;
+  logic [35:0] fifo_data;
+  logic        fifo_valid;
+  logic        phase_safe;
+  logic        word_toggle;
+
+  // outputs of both copies
+  typedef struct packed {
+    logic             fifo_read;
+    logic             eclk_stop;
+    logic             div_reset;
+    logic             word_slip;
+    logic             word_reset;
+    logic             delay_loadn;
+    logic [8:0]       delay_move;
+    logic [7:0][11:0] sample;
+    logic             live;
+    logic             train_done;
+    logic             clock_lost;
+    logic             returned;
+    logic             slip;
+    logic             window_error;
+    logic [3:0]       state_code;
+    logic [3:0]       frame_position;
+    logic             word_slipped;
+    logic             trained;
+    logic             train_error;
+    logic [8:0][6:0]  lane_tap;
+    logic [7:0][3:0]  lane_offset;
+  } outputs_t;
+
+  outputs_t got;
+  outputs_t want;
+
+  link_align #(.RETURN_CYCLES(RETURN_CYCLES), .RETRY_CYCLES(RETRY_CYCLES)) u_new (
+    .clk, .rst, .slot_first, .slot_phase, .line_start, .enable, .train_start, .cut_bits,
+    .fifo_data, .fifo_valid, .fifo_read(got.fifo_read), .phase_safe, .word_toggle,
+    .eclk_stop(got.eclk_stop), .div_reset(got.div_reset), .word_slip(got.word_slip),
+    .word_reset(got.word_reset), .delay_loadn(got.delay_loadn), .delay_move(got.delay_move),
+    .sample(got.sample), .live(got.live), .train_done(got.train_done), .clock_lost(got.clock_lost),
+    .returned(got.returned), .slip(got.slip), .window_error(got.window_error),
+    .state_code(got.state_code), .frame_position(got.frame_position),
+    .word_slipped(got.word_slipped), .trained(got.trained), .train_error(got.train_error),
+    .lane_tap(got.lane_tap), .lane_offset(got.lane_offset));
+
+  link_align_ref #(.RETURN_CYCLES(RETURN_CYCLES), .RETRY_CYCLES(RETRY_CYCLES)) u_ref (
+    .clk, .rst, .slot_first, .slot_phase, .line_start, .enable, .train_start, .cut_bits,
+    .fifo_data, .fifo_valid, .fifo_read(want.fifo_read), .phase_safe, .word_toggle,
+    .eclk_stop(want.eclk_stop), .div_reset(want.div_reset), .word_slip(want.word_slip),
+    .word_reset(want.word_reset), .delay_loadn(want.delay_loadn), .delay_move(want.delay_move),
+    .sample(want.sample), .live(want.live), .train_done(want.train_done), .clock_lost(want.clock_lost),
+    .returned(want.returned), .slip(want.slip), .window_error(want.window_error),
+    .state_code(want.state_code), .frame_position(want.frame_position),
+    .word_slipped(want.word_slipped), .trained(want.trained), .train_error(want.train_error),
+    .lane_tap(want.lane_tap), .lane_offset(want.lane_offset));
+
+  // Episodes of random length, each with its own gap, clock, FCO and data
+  // behaviour. Most are clean and long, so training and the run state are
+  // reached between the disturbances.
+  int unsigned seed;
+  longint      cycles;
+  longint      cycle = 0;
+  longint      checks = 0;
+  int          failures = 0;
+  int          episode_left = 0;
+  int          gap_per_mille;
+  int          outage_per_mille;
+  int          fco_move_per_mille;
+  int          noise_per_mille;
+  int          safe_per_mille;
+  bit          fco_dead;
+  int          quiet_left = 0;
+  int          fco_shift = 0;
+  int          lane_shift [8];
+  longint      bit_count = 0;
+  int          slot_count = 0;
+  longint      visits [16];
+  longint      live_cycles = 0;
+  longint      trained_cycles = 0;
+  longint      train_errors = 0;
+
+  function automatic bit chance(int per_mille);
+    return int'($urandom_range(999)) < per_mille;
+  endfunction
+
+  function automatic bit stream_bit(int lane, longint position);
+    int phase;
+    if (lane == 8) begin
+      if (fco_dead) return 1'b0;
+      phase = int'((position + fco_shift) % 12);
+      return phase < 6;
+    end
+    phase = int'((position + lane_shift[lane]) % 12);
+    return 12'hB38 >> (11 - phase);
+  endfunction
+
+  task automatic new_episode();
+    bit clean;
+    clean = chance(700);
+    episode_left       = clean ? int'($urandom_range(60000, 15000)) : int'($urandom_range(8000, 200));
+    gap_per_mille      = clean ? 0 : (chance(500) ? int'($urandom_range(40)) : 0);
+    outage_per_mille   = clean ? 0 : (chance(400) ? int'($urandom_range(5)) : 0);
+    fco_move_per_mille = clean ? 0 : (chance(400) ? int'($urandom_range(3)) : 0);
+    noise_per_mille    = clean ? int'($urandom_range(20)) : int'($urandom_range(300));
+    safe_per_mille     = chance(800) ? 1000 : int'($urandom_range(1000));
+    fco_dead           = !clean && chance(100);
+    if (chance(300)) fco_shift = int'($urandom_range(11));
+    if (chance(300))
+      for (int l = 0; l < 8; l++) lane_shift[l] = int'($urandom_range(8)) - 4 + 12;
+    if (chance(300)) cut_bits = 7'($urandom_range(95));
+  endtask
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 1000000;
+    void'($urandom(seed));
+    slot_first  = 1'b0;
+    slot_phase  = 2'd0;
+    line_start  = 1'b0;
+    enable      = 1'b0;
+    train_start = 1'b0;
+    cut_bits    = 7'(LINK_CUT_RESET);
+    fifo_data   = '0;
+    fifo_valid  = 1'b0;
+    phase_safe  = 1'b1;
+    word_toggle = 1'b0;
+    for (int l = 0; l < 8; l++) lane_shift[l] = 12;
+    for (int s = 0; s < 16; s++) visits[s] = 0;
+    repeat (3) @(posedge clk);
+    rst <= 1'b0;
+  end
+
+  // drive on the falling edge, so both copies see settled inputs
+  always @(negedge clk) if (!rst) begin
+    if (episode_left == 0) new_episode();
+    episode_left--;
+
+    slot_phase = (slot_phase == 2'd2) ? 2'd0 : slot_phase + 2'd1;
+    if (slot_phase == 2'd0) slot_count = (slot_count + 1) % 96;
+    slot_first = slot_phase == 2'd0 && slot_count == 0;
+    line_start = slot_first && chance(700);
+
+    if (enable && chance(1) && chance(20)) enable = 1'b0;
+    if (!enable && chance(50)) enable = 1'b1;
+    train_start = chance(1) && chance(100);
+    phase_safe  = chance(safe_per_mille);
+
+    if (quiet_left > 0) quiet_left--;
+    else if (chance(outage_per_mille)) quiet_left = int'($urandom_range(40, 2));
+    if (quiet_left == 0) word_toggle = !word_toggle;
+
+    if (chance(fco_move_per_mille)) fco_shift = int'($urandom_range(11));
+    fifo_valid = !chance(gap_per_mille);
+  end
+
+  // words advance only when read
+  always @(posedge clk) if (!rst) begin
+    if (want.fifo_read) bit_count <= bit_count + 4;
+  end
+
+  always_comb
+    for (int l = 0; l < 9; l++)
+      for (int b = 0; b < 4; b++)
+        fifo_data[4*l + 3 - b] = stream_bit(l, bit_count + b) ^ (l < 8 && noise_bit(l, b));
+
+  // noise flips taken from a hash, so both copies and every sample agree
+  function automatic bit noise_bit(int lane, int b);
+    int unsigned h;
+    h = seed * 32'h9E3779B1 ^ 32'(bit_count) * 32'h85EBCA6B ^ 32'(lane * 4 + b) * 32'hC2B2AE35;
+    h = h ^ (h >> 15);
+    h = h * 32'h2C1B3C6D;
+    h = h ^ (h >> 12);
+    return (h % 1000) < 32'(noise_per_mille);
+  endfunction
+
+  // compare
+  always @(posedge clk) if (!rst) begin
+    cycle <= cycle + 1;
+    checks <= checks + 1;
+    visits[got.state_code] <= visits[got.state_code] + 1;
+    live_cycles    <= live_cycles + longint'(want.live);
+    trained_cycles <= trained_cycles + longint'(want.trained);
+    train_errors   <= train_errors + longint'(want.train_done && want.train_error && want.state_code == 4'd7);
+    if (got !== want) begin
+      failures <= failures + 1;
+      if (failures < 10)
+        $display("CHECK FAIL cycle %0d state %0d/%0d: got %h want %h", cycle, got.state_code,
+                 want.state_code, got, want);
+    end
+    if (cycle == cycles) begin
+      int missing;
+      missing = 0;
+      for (int s = 0; s < 14; s++) begin
+        $display("state %0d visited %0d cycles", s, visits[s]);
+        if (visits[s] == 0) missing++;
+      end
+      $display("live %0d cycles, trained %0d cycles, failed training %0d cycles", live_cycles,
+               trained_cycles, train_errors);
+      if (missing != 0) $display("CHECK FAIL %0d states never visited", missing);
+      if (live_cycles == 0 || trained_cycles == 0) begin
+        $display("CHECK FAIL no live output or no successful training");
+        missing++;
+      end
+      if (failures == 0 && missing == 0) $display("RESULT PASS checks=%0d", checks);
+      else                               $display("RESULT FAIL checks=%0d failures=%0d", checks, failures);
+      $finish;
+    end
+  end
+
+endmodule
