@@ -39,9 +39,9 @@ is still reduced to one flip-flop):
 =========================  ===============================================
 Copies                     Purpose
 =========================  ===============================================
-slot phase and first       one register per link, beamformer and sequencer,
-                           all loaded from one register a cycle ahead at
-                           the slot timer
+slot phase and first       two stages per link, beamformer and sequencer,
+                           loaded from the slot timer's phase of the cycle
+                           before, so each route has a whole cycle
 datapath reset             two stages per chain, beamformer, acquisition
                            and hops
 link reset                 two stages per link

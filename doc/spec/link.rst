@@ -351,10 +351,38 @@ The control's timer compares are registered a cycle ahead. Every compare
 ``timer + 1`` into a mark register, and the control reads the mark while the
 timer is nonzero and the marks of zero otherwise. That is exact because the
 timer only counts up or clears, and the marks do not depend on the clear
-decision. No carry chain is left in front of the state decisions, and the
-worst paths now run from the state register through the decision logic
-(five to seven LUT levels) into the state, the sweep and offset registers and
-``live``.
+decision. Whether the timer is zero is itself a register, loaded with the
+clear or the wrap, so no OR over the timer bits stands in front of a mark.
+
+The rest of the control's depth is kept down the same way, each step exact
+cycle for cycle:
+
+* The state stays binary (``fsm_encoding`` "none"). Yosys would otherwise
+  recode it one-hot, and every ``state == S`` and ``state != S`` became an OR
+  over the fourteen state bits, which gave the nine LUT levels of the whole
+  design's worst path.
+* Each counting state has its own counter (``phase_count``, ``align_count``,
+  ``sweep_count``, ``center_count``, ``offset_count``), cleared outside its
+  state. Every entry into those states cleared the shared count before, so
+  the values read are the same, and no counter waits for another state's
+  decisions.
+* Compares of slow counters are registered. In S_ALIGN a step can follow a
+  step in the next cycle, so its first and last step marks are loaded with
+  the step. In S_CENTER the count moves at most every fourth cycle, so its
+  compares may be a cycle old.
+* The window position and the ring distance check are registered. Their
+  inputs stand still for more than 16 cycles before S_CONFIG reads them.
+* The training lane compares take their upper eight bits from the cycle
+  before, when they were the lane's lower eight bits, because the reference
+  and the expected pattern stand still for more than a slot before each
+  compare.
+
+A lockstep testbench (``tests/unit/link/lockstep``) runs the control beside
+its copy from before these steps on random stimulus with clock outages, FIFO
+gaps, FCO moves, bit noise, enable drops and training requests, and compares
+every output in every cycle. It must also see every state, live output and a
+successful training, and a planted fault in the copy (the alignment ending a
+step early) must make it fail.
 
 Over twelve placement seeds the clock varies by about 10%, so we give the
 spread rather than one seed (run record ``runs/ooc-link-5.md``, commit

@@ -103,48 +103,49 @@ module rx_top
     .slot_phase, .slot_first(), .slot_count, .phase_found, .phase_error);
 
   // Slot signals for each link-clock unit, from a register of its own so that
-  // no net crosses the die. A copy registers the phase that the slot timer
-  // will show in the next cycle, so it equals the timer's outputs in every
-  // cycle once the phase is found. The keep attribute stops synthesis from
-  // merging the copies back into one register.
+  // no net crosses the die. The keep attribute stops synthesis from merging
+  // the copies back into one register.
   localparam int SLOT_USERS = NUM_LINKS + 2;   // links, beamformer, sequencer
   localparam int SLOT_BF    = NUM_LINKS;
   localparam int SLOT_SEQ   = NUM_LINKS + 1;
 
-  logic [1:0] phase_next;
   logic [SLOT_USERS-1:0][1:0] copy_phase;
   logic [SLOT_USERS-1:0]      copy_first;
 
-  assign phase_next = (slot_phase == 2'd2) ? 2'd0 : slot_phase + 2'd1;
-
-  // The copies take the phase from a register one cycle ahead of them, so
-  // the route across the die starts at a flip-flop. The slot timer sits by
-  // PLL A with its enc_ref synchronizer. Once the phase is locked the copies
-  // equal slot_phase; a resync before lock reaches them a cycle later.
-  logic [1:0] phase_ahead;
-  logic       first_ahead;
-  logic [1:0] phase_after;
-
-  assign phase_after = (phase_next == 2'd2) ? 2'd0 : phase_next + 2'd1;
+  // Two register stages per unit. The slot timer's phase of the cycle before
+  // is two cycles ahead of the copies; each unit has a stage one cycle ahead
+  // that can sit halfway, so no route from the slot timer by PLL A to a unit
+  // at the far edge gets less than a cycle. Once the phase is locked the
+  // copies equal slot_phase; a resync before lock reaches them two cycles
+  // later.
+  logic [1:0] phase_early;
 
   always_ff @(posedge clk_link or posedge rst_link)
-    if (rst_link) begin
-      phase_ahead <= 2'd1;
-      first_ahead <= 1'b0;
-    end else begin
-      phase_ahead <= phase_after;
-      first_ahead <= (phase_after == 2'd0);
-    end
+    if (rst_link) phase_early <= 2'd0;
+    else          phase_early <= slot_phase;
 
   for (genvar u = 0; u < SLOT_USERS; u++) begin : g_slot_copy
+    logic [1:0] ahead_phase;
+    logic       ahead_first;
+
+    (* keep *)
+    always_ff @(posedge clk_link or posedge rst_link)
+      if (rst_link) begin
+        ahead_phase <= 2'd1;
+        ahead_first <= 1'b0;
+      end else begin
+        ahead_phase <= phase_early;
+        ahead_first <= phase_early == 2'd0;
+      end
+
     (* keep *)
     always_ff @(posedge clk_link or posedge rst_link)
       if (rst_link) begin
         copy_phase[u] <= 2'd0;
         copy_first[u] <= 1'b0;
       end else begin
-        copy_phase[u] <= phase_ahead;
-        copy_first[u] <= first_ahead;
+        copy_phase[u] <= ahead_phase;
+        copy_first[u] <= ahead_first;
       end
   end
 
