@@ -385,17 +385,20 @@ successful training, and a planted fault in the copy (the alignment ending a
 step early) must make it fail.
 
 Over twelve placement seeds the clock varies by about 10%, so we give the
-spread rather than one seed (run record ``runs/ooc-link-5.md``, commit
-92fe230):
+spread rather than one seed (run records ``runs/ooc-link-5.md`` and
+``runs/ooc-link-6.md``):
 
 =============================  ===============  ===============  ===============
 ``clk_link`` Fmax, seeds 1-12  Mean             Lowest           Seed 1
 =============================  ===============  ===============  ===============
-Before (commit 2a6171c)        154.3 MHz        146.7 MHz        156.5 MHz
-After (commit 92fe230)         160.2 MHz        151.8 MHz        151.8 MHz
+Commit 2a6171c                 154.3 MHz        146.7 MHz        156.5 MHz
+Commit 92fe230 (timer marks)   160.2 MHz        151.8 MHz        151.8 MHz
+Commit 27e7100 (binary state)  160.6 MHz        148.5 MHz        167.5 MHz
 =============================  ===============  ===============  ===============
 
-Seven of the twelve seeds reach the 160 MHz aim, against three before.
+Seven of the twelve seeds reach the 160 MHz aim. The wrapper brings
+``state_code`` out, so yosys never recoded the state there, and the binary
+state shows its gain only in the whole design (``runs/pnr-g8-13.md``).
 
 The wrapper run used 1,341 LUT4, 211 CCU2C, 26 LUT-RAM blocks (the
 placement ring), 1,307 flip-flops, one DP16KD and no multiplier, of which
