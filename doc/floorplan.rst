@@ -39,9 +39,9 @@ is still reduced to one flip-flop):
 =========================  ===============================================
 Copies                     Purpose
 =========================  ===============================================
-slot phase and first       two stages per link, beamformer and sequencer,
-                           loaded from the slot timer's phase of the cycle
-                           before, so each route has a whole cycle
+slot phase and first       three stages per link, beamformer and sequencer,
+                           loaded from one register by the slot timer, so
+                           the route from PLL A's corner is split in three
 datapath reset             two stages per chain, beamformer, acquisition
                            and hops
 link reset                 two stages per link

@@ -112,30 +112,46 @@ module rx_top
   logic [SLOT_USERS-1:0][1:0] copy_phase;
   logic [SLOT_USERS-1:0]      copy_first;
 
-  // Two register stages per unit. The slot timer's phase of the cycle before
-  // is two cycles ahead of the copies; each unit has a stage one cycle ahead
-  // that can sit halfway, so no route from the slot timer by PLL A to a unit
-  // at the far edge gets less than a cycle. Once the phase is locked the
-  // copies equal slot_phase; a resync before lock reaches them two cycles
-  // later.
+  // Three register stages per unit, loaded from one register by the slot
+  // timer that holds the phase one ahead, so the copies, four cycles on,
+  // equal slot_phase. Each stage is a plain register, and the placer can
+  // spread the stages along the route from PLL A's corner to a unit at the
+  // far edge, which took 8.1 ns as a single route. A resync before the
+  // phase is locked reaches the copies four cycles later.
   logic [1:0] phase_early;
+  logic       first_early;
 
   always_ff @(posedge clk_link or posedge rst_link)
-    if (rst_link) phase_early <= 2'd0;
-    else          phase_early <= slot_phase;
+    if (rst_link) begin
+      phase_early <= 2'd0;
+      first_early <= 1'b0;
+    end else begin
+      phase_early <= (slot_phase == 2'd2) ? 2'd0 : slot_phase + 2'd1;
+      first_early <= slot_phase == 2'd2;
+    end
 
   for (genvar u = 0; u < SLOT_USERS; u++) begin : g_slot_copy
-    logic [1:0] ahead_phase;
-    logic       ahead_first;
+    logic [1:0][1:0] stage_phase;
+    logic [1:0]      stage_first;
 
     (* keep *)
     always_ff @(posedge clk_link or posedge rst_link)
       if (rst_link) begin
-        ahead_phase <= 2'd1;
-        ahead_first <= 1'b0;
+        stage_phase[0] <= 2'd0;
+        stage_first[0] <= 1'b0;
       end else begin
-        ahead_phase <= phase_early;
-        ahead_first <= phase_early == 2'd0;
+        stage_phase[0] <= phase_early;
+        stage_first[0] <= first_early;
+      end
+
+    (* keep *)
+    always_ff @(posedge clk_link or posedge rst_link)
+      if (rst_link) begin
+        stage_phase[1] <= 2'd0;
+        stage_first[1] <= 1'b0;
+      end else begin
+        stage_phase[1] <= stage_phase[0];
+        stage_first[1] <= stage_first[0];
       end
 
     (* keep *)
@@ -144,8 +160,8 @@ module rx_top
         copy_phase[u] <= 2'd0;
         copy_first[u] <= 1'b0;
       end else begin
-        copy_phase[u] <= ahead_phase;
-        copy_first[u] <= ahead_first;
+        copy_phase[u] <= stage_phase[1];
+        copy_first[u] <= stage_first[1];
       end
   end
 
