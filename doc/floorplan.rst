@@ -39,9 +39,9 @@ is still reduced to one flip-flop):
 =========================  ===============================================
 Copies                     Purpose
 =========================  ===============================================
-slot phase and first       one register per link, beamformer and sequencer,
-                           all loaded from one register a cycle ahead at
-                           the slot timer
+slot phase and first       three stages per link, beamformer and sequencer,
+                           loaded from one register by the slot timer, so
+                           the route from PLL A's corner is split in three
 datapath reset             two stages per chain, beamformer, acquisition
                            and hops
 link reset                 two stages per link

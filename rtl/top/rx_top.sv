@@ -103,48 +103,65 @@ module rx_top
     .slot_phase, .slot_first(), .slot_count, .phase_found, .phase_error);
 
   // Slot signals for each link-clock unit, from a register of its own so that
-  // no net crosses the die. A copy registers the phase that the slot timer
-  // will show in the next cycle, so it equals the timer's outputs in every
-  // cycle once the phase is found. The keep attribute stops synthesis from
-  // merging the copies back into one register.
+  // no net crosses the die. The keep attribute stops synthesis from merging
+  // the copies back into one register.
   localparam int SLOT_USERS = NUM_LINKS + 2;   // links, beamformer, sequencer
   localparam int SLOT_BF    = NUM_LINKS;
   localparam int SLOT_SEQ   = NUM_LINKS + 1;
 
-  logic [1:0] phase_next;
   logic [SLOT_USERS-1:0][1:0] copy_phase;
   logic [SLOT_USERS-1:0]      copy_first;
 
-  assign phase_next = (slot_phase == 2'd2) ? 2'd0 : slot_phase + 2'd1;
-
-  // The copies take the phase from a register one cycle ahead of them, so
-  // the route across the die starts at a flip-flop. The slot timer sits by
-  // PLL A with its enc_ref synchronizer. Once the phase is locked the copies
-  // equal slot_phase; a resync before lock reaches them a cycle later.
-  logic [1:0] phase_ahead;
-  logic       first_ahead;
-  logic [1:0] phase_after;
-
-  assign phase_after = (phase_next == 2'd2) ? 2'd0 : phase_next + 2'd1;
+  // Three register stages per unit, loaded from one register by the slot
+  // timer that holds the phase one ahead, so the copies, four cycles on,
+  // equal slot_phase. Each stage is a plain register, and the placer can
+  // spread the stages along the route from PLL A's corner to a unit at the
+  // far edge, which took 8.1 ns as a single route. A resync before the
+  // phase is locked reaches the copies four cycles later.
+  logic [1:0] phase_early;
+  logic       first_early;
 
   always_ff @(posedge clk_link or posedge rst_link)
     if (rst_link) begin
-      phase_ahead <= 2'd1;
-      first_ahead <= 1'b0;
+      phase_early <= 2'd0;
+      first_early <= 1'b0;
     end else begin
-      phase_ahead <= phase_after;
-      first_ahead <= (phase_after == 2'd0);
+      phase_early <= (slot_phase == 2'd2) ? 2'd0 : slot_phase + 2'd1;
+      first_early <= slot_phase == 2'd2;
     end
 
   for (genvar u = 0; u < SLOT_USERS; u++) begin : g_slot_copy
+    logic [1:0][1:0] stage_phase;
+    logic [1:0]      stage_first;
+
+    (* keep *)
+    always_ff @(posedge clk_link or posedge rst_link)
+      if (rst_link) begin
+        stage_phase[0] <= 2'd0;
+        stage_first[0] <= 1'b0;
+      end else begin
+        stage_phase[0] <= phase_early;
+        stage_first[0] <= first_early;
+      end
+
+    (* keep *)
+    always_ff @(posedge clk_link or posedge rst_link)
+      if (rst_link) begin
+        stage_phase[1] <= 2'd0;
+        stage_first[1] <= 1'b0;
+      end else begin
+        stage_phase[1] <= stage_phase[0];
+        stage_first[1] <= stage_first[0];
+      end
+
     (* keep *)
     always_ff @(posedge clk_link or posedge rst_link)
       if (rst_link) begin
         copy_phase[u] <= 2'd0;
         copy_first[u] <= 1'b0;
       end else begin
-        copy_phase[u] <= phase_ahead;
-        copy_first[u] <= first_ahead;
+        copy_phase[u] <= stage_phase[1];
+        copy_first[u] <= stage_first[1];
       end
   end
 
