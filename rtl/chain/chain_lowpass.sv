@@ -45,7 +45,9 @@ module chain_lowpass
 
   // Input stage. The history's load enable and clear drive over 800
   // flip-flops, so each group of taps gets its own kept copy, registered
-  // from the next-cycle values of arrive and of the line clear.
+  // from the next-cycle values of arrive and of the line clear. The flush
+  // part of the next arrive is itself registered a cycle ahead (flush_due),
+  // so a copy's input is one gate on two registers.
   localparam int GROUP  = 2;
   localparam int GROUPS = TAPS / GROUP;
 
@@ -87,6 +89,7 @@ module chain_lowpass
   logic [GAP_W-1:0]   gap;
   logic [GAP_W-1:0]   gap_next;
   logic               arrive_next;
+  logic               flush_due;
 
   assign flush_tick = !valid_q && flush_left != '0 && gap == GAP_W'(FOLD - 1);
   assign arrive     = valid_q || flush_tick;
@@ -102,7 +105,7 @@ module chain_lowpass
     else if (gap != GAP_W'(FOLD - 1))    gap_next = gap + 1'b1;
     else                                 gap_next = gap;
 
-    arrive_next = in_valid || (flush_left_next != '0 && gap_next == GAP_W'(FOLD - 1));
+    arrive_next = in_valid || flush_due;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -113,9 +116,13 @@ module chain_lowpass
       fresh      <= 1'b0;
       flush_left <= '0;
       gap        <= '0;
+      flush_due  <= 1'b0;
     end else begin
       flush_left <= flush_left_next;
       gap        <= gap_next;
+      // With no sample the gap counts up by one, so the next cycle's flush
+      // slot follows a cycle whose gap is one short of FOLD - 1.
+      flush_due  <= !in_valid && flush_left_next != '0 && gap_next == GAP_W'(FOLD - 2);
       if (arrive) slot <= next_slot;
 
       // With a non-zero phase the first samples of a line end an output
