@@ -78,7 +78,15 @@ module dc_fifo #(
   cdc_sync #(.WIDTH(DEPTH_LOG2+1)) u_wr_gray (
     .clk(rd_clk), .rst(rd_side_rst), .d(wr_gray), .q(wr_gray_sync));
 
-  assign fetch = !rd_side_rst && (rd_gray != wr_gray_sync) && (!rd_valid || rd_en);
+  // The read side's reset is not a term here. It clears both gray pointers
+  // asynchronously, so the FIFO reads as empty throughout the reset anyway,
+  // and the reset net is kept off the read data enables.
+  assign fetch = (rd_gray != wr_gray_sync) && (!rd_valid || rd_en);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge rd_clk)
+    if (rd_side_rst && fetch) $error("dc_fifo: read fetch during reset");
+`endif
 
   always_ff @(posedge rd_clk or posedge rd_side_rst)
     if (rd_side_rst) begin
