@@ -48,6 +48,10 @@ module beamformer
     $error("beamformer supports FOLD 2 to 4");
   end
 
+  if (HOPS_OUT < 1) begin : g_hops_check
+    $error("beamformer needs at least one hop out");
+  end
+
   // inputs
   logic               first_q;
   logic [1:0]         phase_q, phase_q2;
@@ -220,13 +224,14 @@ module beamformer
       .tbl_we(beam_delay_we), .tbl_addr(beam_tw_addr), .tbl_data(beam_tw_data),
       .addr(gen_addr[b]), .tag(gen_tag));
 
-    bf_tag_pipe #(.STAGES(TAG_STAGES)) u_tag_hops (
+    // one tag stage less here, the last one is in u_sum
+    bf_tag_pipe #(.STAGES(TAG_STAGES - 1)) u_tag_hops (
       .clk(clk_dp), .rst(rst_dp), .flush(go), .d(gen_tag), .q(sum_tag));
 
     bf_sum #(.FOLD(FOLD)) u_sum (
       .clk(clk_dp), .rst(rst_dp), .idle(!busy), .flush(go),
       .tbl_we(beam_apod_we), .tbl_addr(beam_tw_addr[9:0]), .tbl_data(beam_tw_data[APOD_W-1:0]),
-      .data(sum_data[b]), .tag(sum_tag),
+      .data(sum_data[b]), .tag_ahead(sum_tag),
       .out_valid(beam_done[b]), .out_first(beam_head[b]), .out_last(beam_tail[b]),
       .out_clamp(beam_clamp[b]), .out_beam(beam_sum[b]));
   end
@@ -235,7 +240,7 @@ module beamformer
   for (genvar k = 0; k < NUM_LINKS; k++) begin : g_link
     logic [NUM_BEAMS-1:0][GPL-1:0][ADDR_W-1:0]   mid_addr, edge_addr;
     logic [NUM_BEAMS-1:0][GPL-1:0][SAMPLE_W-1:0] edge_data, mid_data;
-    logic [POS_W-1:0]                            edge_phase;
+    logic [POS_W-1:0]                            edge_phase_ahead;
     logic                                        edge_wr_valid;
     logic [ADDR_W-1:0]                           edge_wr_index;
 
@@ -249,12 +254,16 @@ module beamformer
     bf_pipe #(.WIDTH(NUM_BEAMS * GPL * ADDR_W), .STAGES(HOPS_OUT)) u_addr_hops (
       .clk(clk_dp), .d(mid_addr), .q(edge_addr));
 
-    bf_pipe #(.WIDTH(1 + ADDR_W + POS_W), .STAGES(HOPS_OUT)) u_write_hops (
-      .clk(clk_dp), .d({wr_valid, wr_index, phase_q2}), .q({edge_wr_valid, edge_wr_index, edge_phase}));
+    bf_pipe #(.WIDTH(1 + ADDR_W), .STAGES(HOPS_OUT)) u_write_hops (
+      .clk(clk_dp), .d({wr_valid, wr_index}), .q({edge_wr_valid, edge_wr_index}));
+
+    // the last phase hop is in the line buffer, one copy per port group
+    bf_pipe #(.WIDTH(POS_W), .STAGES(HOPS_OUT - 1)) u_phase_hops (
+      .clk(clk_dp), .d(phase_q2), .q(edge_phase_ahead));
 
     bf_linebuf #(.FOLD(FOLD), .PHASE_LAG(PHASE_LAG)) u_linebuf (
       .clk(clk_dp),
-      .sample(sample[k * CH_PER_LINK +: CH_PER_LINK]), .phase(edge_phase),
+      .sample(sample[k * CH_PER_LINK +: CH_PER_LINK]), .phase_ahead(edge_phase_ahead),
       .wr_valid(edge_wr_valid), .wr_addr(edge_wr_index),
       .rd_addr(edge_addr), .rd_data(edge_data));
 

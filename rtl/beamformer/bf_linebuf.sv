@@ -2,7 +2,9 @@
 // 1,024 samples in one true dual-port EBR per copy, written once and read
 // 2 * (FOLD - 1) times a slot. The schedule of a channel is rotated by its
 // position in the group, so the group's address bus from mid-device carries
-// one channel a cycle and the read data go back the same way.
+// one channel a cycle and the read data go back the same way. The slot phase
+// comes in a cycle early, and every port and bus group registers its own copy,
+// because one phase register cannot sit beside all the EBRs it steers.
 module bf_linebuf
   import rx_pkg::*;
   import bf_pkg::*;
@@ -14,7 +16,7 @@ module bf_linebuf
   input  logic                                       clk,
 
   input  logic [CH_PER_LINK-1:0][SAMPLE_W-1:0]       sample,
-  input  logic [POS_W-1:0]                           phase,
+  input  logic [POS_W-1:0]                           phase_ahead,
   input  logic                                       wr_valid,
   input  logic [ADDR_W-1:0]                          wr_addr,
 
@@ -44,6 +46,9 @@ module bf_linebuf
   // write cycles of all eight channels without a delay line per cycle.
   logic [HOLD_STAGES-1:0][CH_PER_LINK-1:0][SAMPLE_W-1:0] hold;
   logic                                                  take;
+  logic [POS_W-1:0]                                      phase;
+
+  always_ff @(posedge clk) phase <= phase_ahead;
 
   always_ff @(posedge clk) begin
     take <= phase == POS_W'(FOLD - 1);
@@ -66,6 +71,10 @@ module bf_linebuf
       logic [SAMPLE_W-1:0] a_rdata, b_rdata, a_out, b_out;
       logic [FOLD-2:0][ADDR_W-1:0] a_read, b_read;
       logic [FOLD-2:0]     a_used, b_used;
+      logic [POS_W-1:0]    port_phase;
+
+      (* keep *)
+      always_ff @(posedge clk) port_phase <= phase_ahead;
 
       for (genvar o = 0; o < FOLD - 1; o++) begin : g_read
         localparam int BEAM_A = port_beam(FOLD, copy, 0, o);
@@ -79,12 +88,12 @@ module bf_linebuf
 
       // port schedule: write in cycle 0, reads in cycles 1 .. FOLD-1
       always_ff @(posedge clk) begin
-        if (phase == POS_W'(POS)) begin
+        if (port_phase == POS_W'(POS)) begin
           a_addr <= wr_addr;
           a_we   <= wr_valid;
         end
         for (int o = 0; o < FOLD - 1; o++) begin
-          if (phase == POS_W'((POS + 1 + o) % FOLD)) begin
+          if (port_phase == POS_W'((POS + 1 + o) % FOLD)) begin
             a_we <= 1'b0;
             if (a_used[o]) a_addr <= a_read[o];
             if (b_used[o]) b_addr <= b_read[o];
@@ -115,11 +124,15 @@ module bf_linebuf
 
     for (genvar g = 0; g < GPL; g++) begin : g_group
       logic [SAMPLE_W-1:0] bus;
+      logic [POS_W-1:0]    bus_phase;
+
+      (* keep *)
+      always_ff @(posedge clk) bus_phase <= phase_ahead;
 
       always_ff @(posedge clk) begin
         bus <= '0;
         for (int p = 0; p < FOLD; p++)
-          if (phase == POS_W'((p + 5 + OFFSET) % FOLD) && FOLD * g + p < CH_PER_LINK)
+          if (bus_phase == POS_W'((p + 5 + OFFSET) % FOLD) && FOLD * g + p < CH_PER_LINK)
             bus <= captured[COPY][PORT][(FOLD * g + p) % CH_PER_LINK];
       end
 

@@ -3,7 +3,8 @@
 // and is refilled from the apodization table whenever no line runs. Banks 1
 // and 2 alternate for zones 1 to 31, and the next zone is filled early in the
 // current one. The products go through a pipelined adder tree, are summed over
-// the slot and rounded by 17 bits.
+// the slot and rounded by 17 bits. The tag comes in a cycle early, so each
+// group registers its own copy of the bank read address beside its bank.
 module bf_sum
   import rx_pkg::*;
   import bf_pkg::*;
@@ -21,7 +22,7 @@ module bf_sum
   input  logic [APOD_W-1:0]           tbl_data,
 
   input  logic [NG-1:0][SAMPLE_W-1:0] data,
-  input  bf_tag_t                     tag,
+  input  bf_tag_t                     tag_ahead,
 
   output logic                        out_valid,
   output logic                        out_first,
@@ -32,6 +33,17 @@ module bf_sum
 
   localparam int LEVELS = $clog2(NG);
   localparam int TREE_W = PROD_W + LEVELS;
+
+  // last tag stage, cleared like the tag pipe before it
+  bf_tag_t tag;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)        tag.valid <= 1'b0;
+    else if (flush) tag.valid <= 1'b0;
+    else            tag.valid <= tag_ahead.valid;
+
+  always_ff @(posedge clk)
+    tag[$bits(bf_tag_t)-2:0] <= tag_ahead[$bits(bf_tag_t)-2:0];
 
   // apodization table
   logic [9:0]        twaddr_q;
@@ -119,16 +131,14 @@ module bf_sum
   end
 
   // multipliers
-  logic [3:0]                  wb_raddr;
   logic signed [PROD_W-1:0]    product [NG];
-
-  assign wb_raddr = {tag.bank, tag.pos};
 
   for (genvar g = 0; g < NG; g++) begin : g_group
     logic [APOD_W-1:0]  weights [16];
     logic               bank_we;
     logic [3:0]         bank_addr;
     logic [APOD_W-1:0]  bank_data;
+    logic [3:0]         bank_raddr;
     // 12 x 17 bits fit 28, so the upper product bits are sign copies
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [35:0] full;
@@ -138,16 +148,17 @@ module bf_sum
     // are not merged back into one register that reaches every LUT RAM.
     (* keep *)
     always_ff @(posedge clk) begin
-      bank_we   <= wb_we[g];
-      bank_addr <= wb_addr;
-      bank_data <= wb_data;
+      bank_we    <= wb_we[g];
+      bank_addr  <= wb_addr;
+      bank_data  <= wb_data;
+      bank_raddr <= {tag_ahead.bank, tag_ahead.pos};
     end
 
     always_ff @(posedge clk)
       if (bank_we) weights[bank_addr] <= bank_data;
 
     bf_mult u_mult (
-      .clk, .a(18'(signed'(data[g]))), .b({2'b00, weights[wb_raddr]}), .p(full));
+      .clk, .a(18'(signed'(data[g]))), .b({2'b00, weights[bank_raddr]}), .p(full));
 
     assign product[g] = full[PROD_W-1:0];
   end
