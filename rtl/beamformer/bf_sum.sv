@@ -35,15 +35,20 @@ module bf_sum
   localparam int TREE_W = PROD_W + LEVELS;
 
   // last tag stage, cleared like the tag pipe before it
-  bf_tag_t tag;
+  localparam int TAG_DATA_W = $bits(bf_tag_t) - 1;
+
+  bf_tag_t               tag;
+  logic                  tag_live;
+  logic [TAG_DATA_W-1:0] tag_data;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)        tag.valid <= 1'b0;
-    else if (flush) tag.valid <= 1'b0;
-    else            tag.valid <= tag_ahead.valid;
+    if (rst)        tag_live <= 1'b0;
+    else if (flush) tag_live <= 1'b0;
+    else            tag_live <= tag_ahead.valid;
 
-  always_ff @(posedge clk)
-    tag[$bits(bf_tag_t)-2:0] <= tag_ahead[$bits(bf_tag_t)-2:0];
+  always_ff @(posedge clk) tag_data <= tag_ahead[TAG_DATA_W-1:0];
+
+  assign tag = {tag_live, tag_data};
 
   // apodization table
   logic [9:0]        twaddr_q;

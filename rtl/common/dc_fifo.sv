@@ -84,8 +84,10 @@ module dc_fifo #(
   assign fetch = (rd_gray != wr_gray_sync) && (!rd_valid || rd_en);
 
 `ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge rd_clk)
     if (rd_side_rst && fetch) $error("dc_fifo: read fetch during reset");
+  /* verilator lint_on SYNCASYNCNET */
 `endif
 
   always_ff @(posedge rd_clk or posedge rd_side_rst)
