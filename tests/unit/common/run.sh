@@ -41,7 +41,8 @@ for spec in "$@"; do
     echo "vvp exited with an error"
   fi
   grep -v '\$finish called' "$out/sim.log" || true
-  if grep -q "^PASS tb_$bench" "$out/sim.log"; then
+  # an $error in the RTL prints ERROR and lets Icarus run on
+  if grep -q "^PASS tb_$bench" "$out/sim.log" && ! grep -q "^ERROR" "$out/sim.log"; then
     echo "$spec: PASS"
   else
     echo "$spec: FAIL (log $out/sim.log)"
