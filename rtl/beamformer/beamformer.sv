@@ -14,6 +14,7 @@ module beamformer
 ) (
   input  logic                             clk_dp,
   input  logic                             rst_dp,
+  input  logic [NUM_BEAMS-1:0]             rst_beam,
 
   input  logic                             slot_first,
   input  logic [1:0]                       slot_phase,
@@ -209,8 +210,8 @@ module beamformer
       beam_tw_data <= tw_data;
     end
 
-    always_ff @(posedge clk_dp or posedge rst_dp)
-      if (rst_dp) begin
+    always_ff @(posedge clk_dp or posedge rst_beam[b])
+      if (rst_beam[b]) begin
         beam_delay_we <= 1'b0;
         beam_apod_we  <= 1'b0;
       end else begin
@@ -219,17 +220,17 @@ module beamformer
       end
 
     bf_delay #(.FOLD(FOLD)) u_delay (
-      .clk(clk_dp), .rst(rst_dp),
+      .clk(clk_dp), .rst(rst_beam[b]),
       .start(start_line[OFFSET]), .flush(go), .lag(lag_l), .nsamp(nsamp_l),
       .tbl_we(beam_delay_we), .tbl_addr(beam_tw_addr), .tbl_data(beam_tw_data),
       .addr(gen_addr[b]), .tag(gen_tag));
 
     // one tag stage less here, the last one is in u_sum
     bf_tag_pipe #(.STAGES(TAG_STAGES - 1)) u_tag_hops (
-      .clk(clk_dp), .rst(rst_dp), .flush(go), .d(gen_tag), .q(sum_tag));
+      .clk(clk_dp), .rst(rst_beam[b]), .flush(go), .d(gen_tag), .q(sum_tag));
 
     bf_sum #(.FOLD(FOLD)) u_sum (
-      .clk(clk_dp), .rst(rst_dp), .idle(!busy), .flush(go),
+      .clk(clk_dp), .rst(rst_beam[b]), .idle(!busy), .flush(go),
       .tbl_we(beam_apod_we), .tbl_addr(beam_tw_addr[9:0]), .tbl_data(beam_tw_data[APOD_W-1:0]),
       .data(sum_data[b]), .tag_ahead(sum_tag),
       .out_valid(beam_done[b]), .out_first(beam_head[b]), .out_last(beam_tail[b]),

@@ -78,12 +78,11 @@ module rx_top
   // so that no reset net spans the die: one register driving every reset in
   // the datapath took 10.8 ns. These units enter reset two cycles after
   // rst_dp and leave it two cycles after it.
-  localparam int RST_BF   = NUM_BEAMS;
-  localparam int RST_ACQ  = NUM_BEAMS + 1;
-  localparam int RST_HOPS = NUM_BEAMS + 2;
-  logic [NUM_BEAMS+2:0] rst_unit;
+  localparam int RST_ACQ  = NUM_BEAMS;
+  localparam int RST_HOPS = NUM_BEAMS + 1;
+  logic [NUM_BEAMS+1:0] rst_unit;
 
-  for (genvar u = 0; u <= NUM_BEAMS + 2; u++) begin : g_rst_unit
+  for (genvar u = 0; u <= NUM_BEAMS + 1; u++) begin : g_rst_unit
     logic stage;
 
     (* keep *)
@@ -91,6 +90,24 @@ module rx_top
       stage       <= rst_dp;
       rst_unit[u] <= stage;
     end
+  end
+
+  // The beamformer's second stage is a copy for its control and one per
+  // beam, because one copy cannot sit beside registers spread over most of
+  // the die.
+  logic                 rst_bf_stage;
+  logic                 rst_bf;
+  logic [NUM_BEAMS-1:0] rst_bf_beam;
+
+  (* keep *)
+  always_ff @(posedge clk_dp) begin
+    rst_bf_stage <= rst_dp;
+    rst_bf       <= rst_bf_stage;
+  end
+
+  for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_rst_bf_beam
+    (* keep *)
+    always_ff @(posedge clk_dp) rst_bf_beam[b] <= rst_bf_stage;
   end
 
   // slot timing
@@ -294,7 +311,7 @@ module rx_top
   logic [NUM_BEAMS-1:0][BEAM_W-1:0] beam;
 
   beamformer #(.FOLD(FOLD)) u_bf (
-    .clk_dp, .rst_dp(rst_unit[RST_BF]),
+    .clk_dp, .rst_dp(rst_bf), .rst_beam(rst_bf_beam),
     .slot_first(dp_slot_first), .slot_phase(dp_slot_phase),
     .sample(dp_sample), .line_start,
     .lag_d(cfg_dp.lag_d), .samples_per_line(cfg_dp.samples_per_line),

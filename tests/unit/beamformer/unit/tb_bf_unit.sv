@@ -40,7 +40,7 @@ module tb_bf_unit;
   logic [NUM_BEAMS-1:0][BEAM_W-1:0] beam;
 
   beamformer #(.FOLD(FOLD)) dut (
-    .clk_dp(clk), .rst_dp(rst),
+    .clk_dp(clk), .rst_dp(rst), .rst_beam({NUM_BEAMS{rst}}),
     .slot_first, .slot_phase(phase), .sample, .line_start,
     .lag_d, .samples_per_line, .tbl_we, .tbl_write,
     .beam_valid, .beam_first, .beam_last, .beam, .clamp_event, .busy);
