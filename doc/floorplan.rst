@@ -42,8 +42,9 @@ Copies                     Purpose
 slot phase and first       one register per link, beamformer and sequencer,
                            all loaded from one register a cycle ahead at
                            the slot timer
-datapath reset             two stages per chain, beamformer, acquisition
-                           and hops
+datapath reset             two stages per chain, acquisition and hops; for
+                           the beamformer one first stage, then one
+                           register for its control and one per beam
 link reset                 two stages per link
 line start and live        one register per link each way, so the rejoin
                            gate in the link makes no round trip; each line
@@ -54,8 +55,14 @@ table writes               two stages per chain and for the beamformer, then
 beam hops                  two stages per beam from the sums to the chain
 beamformer hops            per link, towards and from the line buffers
 weight bank writes         one per group of every beam, beside its LUT RAM
+weight bank read address   one per group of every beam, from the tag a
+                           cycle early
+line buffer slot phase     last hop, one per EBR port and per read-data bus
+                           of every link
 filter compute cycle       active and phase, one per bandpass multiplier
                            and one per lowpass multiplier pair in every chain
+lowpass history enables    load and clear, one per pair of taps, with the
+                           empty-slot part registered a cycle ahead
 SRAM bus release           two registers per DQ pin
 bridge pad pipeline        per pad group (top and bottom)
 =========================  ===============================================

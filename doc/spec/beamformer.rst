@@ -26,7 +26,8 @@ Ports
 Port                          Dir    Use
 ============================  =====  =========================================================
 ``clk_dp``                    in     datapath clock
-``rst_dp``                    in     datapath reset
+``rst_dp``                    in     datapath reset of the control
+``rst_beam[3:0]``             in     datapath reset of beam b's generator, tag line and sum
 ``slot_first``                in     high in cycle 0 of every slot
 ``slot_phase[1:0]``           in     cycle of the slot, 0 to F - 1
 ``sample[31:0][11:0]``        in     channel samples, held for the slot, changed with ``slot_first``
@@ -45,8 +46,10 @@ Port                          Dir    Use
 
 Parameters are ``FOLD`` (2 or 3; the code elaborates for 2 to 4),
 ``HOPS_OUT`` and ``HOPS_BACK`` (register hops from mid-device to the edges
-and back, 3 and 2 by default). Output data are defined only in the cycle of
-``beam_valid``.
+and back, 3 and 2 by default, with at least one hop out). Output data are
+defined only in the cycle of ``beam_valid``. The five resets are copies of
+one reset, each from a register of its own, so that each can sit by the
+registers it clears. A testbench drives them all from one signal.
 
 Operation
 ^^^^^^^^^
@@ -132,6 +135,12 @@ port output goes through two registers, the first placed beside the EBR
 because the EBR output alone takes about 4 ns. A group's read-data bus of
 beam b carries, in every cycle, the second register of the channel whose
 read of beam b was three cycles earlier, and zero for an unused position.
+
+The slot phase reaches the line buffers through HOPS_OUT - 1 shared hops.
+The last hop is a register per port and per read-data bus, because a single
+phase register steering all 16 EBR ports and 12 buses of a link (24 ports at
+F = 2) could not sit beside them. Every copy carries the same value as the
+shared hop would.
 
 The write data need no delay line, because ``sample`` is held for its slot.
 Each link has a short chain of registers, loaded once a slot in the cycle in
@@ -221,7 +230,11 @@ EBR, address z*32 + c) into the banks, one per cycle:
 Every group takes the bank write (address, data and enable) from its own
 register beside its LUT RAM, because one register for all 12 groups of a
 beam could not reach them all in a cycle. A weight therefore reaches its
-bank four cycles after its table read.
+bank four cycles after its table read. The bank read address (bank and
+position of the cycle's tag) is registered per group in the same way. The
+tag line of a beam ends one stage short in front of ``bf_sum``, which holds
+the last stage and the group copies, so the tag reaches the multipliers in
+the same cycle as before.
 
 Bank 0 is never written during a line, so zone 0 is in place for k = 0 of
 the next line at any D, including a line that starts in the cycle after

@@ -144,7 +144,11 @@ closes point N/4 - 1. This assumes N is a multiple of 4, as the product
 setting N = 4,096 is. As in the bandpass, the input is registered once and
 each pair of taps takes its own copy of the history's load and clear, which
 are registered from their next-cycle values (a simulation check compares
-every copy with the stage's own enable in every cycle). Each multiplier pair
+every copy with the stage's own enable in every cycle). The empty-slot part
+of the next load is itself registered a cycle ahead (``flush_due``): with no
+sample the gap counter only counts up, so an empty slot is due in the cycle
+after the one whose gap is F - 2. A copy's input is then one gate on the
+input valid and ``flush_due``, both registers. Each multiplier pair
 selects its operands and coefficient with its own copy of active and phase,
 checked in the same way. Point m is valid
 F + 6 + ceil(log2(6/F)) = 10 cycles (both folds) after the sample or empty

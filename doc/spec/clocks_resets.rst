@@ -35,7 +35,9 @@ Inside the datapath the large units (the four chains, the beamformer, the
 acquisition packer and the register hops between them) take their reset from
 two register stages of their own that follow ``rst_dp``. They enter reset two
 cycles after ``rst_dp`` rises and leave it two cycles after it falls, so a
-single reset register no longer spans the die. The sequencer, the table
+single reset register no longer spans the die. The beamformer's second stage
+is itself five registers, one for its control and one per beam, because its
+registers cover most of the die. The sequencer, the table
 loader and the crossing blocks take ``rst_dp`` itself. The slot signals reach
 each link, the beamformer and the sequencer the same way, from a register of
 their own loaded with the phase that the slot timer will show in the next
