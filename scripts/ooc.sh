@@ -20,11 +20,11 @@ finish=""
 case "$unit" in
   beamformer)
     top=beamformer
-    files=$(cat tests/unit/beamformer/smoke/sources.txt)
+    files="syn/ecp5_blackbox.sv $(cat tests/unit/beamformer/smoke/sources.txt)"
     place+=(--freq 160) ;;
   chain)
     top=rx_chain
-    files="rtl/common/rx_pkg.sv rtl/common/sdp_ram.sv $(ls rtl/chain/*.sv)"
+    files="syn/ecp5_blackbox.sv rtl/common/rx_pkg.sv rtl/common/sdp_ram.sv $(ls rtl/chain/*.sv)"
     place+=(--freq 160) ;;
   envelope)
     top=chain_envelope

@@ -146,12 +146,10 @@ module chain_bandpass
         $error("chain_bandpass: compute-cycle copy %0d differs from phase", j);
 `endif
 
-  // pre-add and operand registers
+  // pre-add and operand select
   logic signed [BEAM_W-1:0] front [MULTS];
   logic signed [BEAM_W-1:0] back  [MULTS];
   logic signed [COEF_W-1:0] tap   [MULTS];
-  logic signed [FILT_W-1:0] pair  [MULTS];
-  logic signed [COEF_W-1:0] weight [MULTS];
 
   always_comb
     for (int j = 0; j < MULTS; j++) begin
@@ -166,17 +164,19 @@ module chain_bandpass
         end
     end
 
-  always_ff @(posedge clk)
-    for (int j = 0; j < MULTS; j++) begin
-      pair[j]   <= FILT_W'(front[j]) + FILT_W'(back[j]);
-      weight[j] <= tap[j];
-    end
-
-  // multipliers
+  // multipliers, operand registers in the DSPs
   logic signed [PROD_W-1:0] product [MULTS];
 
-  always_ff @(posedge clk)
-    for (int j = 0; j < MULTS; j++) product[j] <= pair[j] * weight[j];
+  for (genvar j = 0; j < MULTS; j++) begin : g_mult
+    logic signed [FILT_W-1:0] pair;
+    logic signed [35:0]       full;
+
+    assign pair = FILT_W'(front[j]) + FILT_W'(back[j]);
+
+    chain_mult u_mult (.clk, .a(pair), .b(tap[j]), .p(full));
+
+    always_ff @(posedge clk) product[j] <= full;
+  end
 
   // adder tree
   logic signed [ACC_W-1:0] total;

@@ -235,14 +235,16 @@ module chain_lowpass
   assign write_phase = 2'(group % 3'(FOLD));
   assign write_addr  = {~coef_addr[1:0], write_phase};
 
-  logic signed [COEF_W-1:0] weight [MULTS];
-  logic signed [FILT_W-1:0] take_i [MULTS];
-  logic signed [FILT_W-1:0] take_q [MULTS];
+  logic signed [PROD_W-1:0] product_i [MULTS];
+  logic signed [PROD_W-1:0] product_q [MULTS];
 
   for (genvar q = 0; q < MULTS; q++) begin : pair
     logic signed [COEF_W-1:0] table_mem [16];
     logic signed [FILT_W-1:0] sel_i;
     logic signed [FILT_W-1:0] sel_q;
+    logic signed [COEF_W-1:0] sel_weight;
+    logic signed [35:0]       full_i;
+    logic signed [35:0]       full_q;
 
     always_ff @(posedge clk)
       if (coef_we && coef_addr < 5'(TAPS) && write_pair == 2'(q))
@@ -259,22 +261,17 @@ module chain_lowpass
         end
     end
 
+    assign sel_weight = table_mem[{slot, phase_copy[q]}];
+
+    // operand registers in the DSPs, product registers in the fabric
+    chain_mult u_mult_i (.clk, .a(sel_i), .b(sel_weight), .p(full_i));
+    chain_mult u_mult_q (.clk, .a(sel_q), .b(sel_weight), .p(full_q));
+
     always_ff @(posedge clk) begin
-      take_i[q] <= sel_i;
-      take_q[q] <= sel_q;
-      weight[q] <= table_mem[{slot, phase_copy[q]}];
+      product_i[q] <= full_i;
+      product_q[q] <= full_q;
     end
   end
-
-  // multipliers
-  logic signed [PROD_W-1:0] product_i [MULTS];
-  logic signed [PROD_W-1:0] product_q [MULTS];
-
-  always_ff @(posedge clk)
-    for (int q = 0; q < MULTS; q++) begin
-      product_i[q] <= take_i[q] * weight[q];
-      product_q[q] <= take_q[q] * weight[q];
-    end
 
   // adder trees
   logic signed [ACC_W-1:0] total_i;

@@ -12,7 +12,7 @@ mkdir -p "$out"
 files=$(tr "\n" " " < tests/unit/beamformer/smoke/sources.txt)
 
 if [ ! -f "$out/beamformer.json" ]; then
-  yosys -l "$out/synth.log" -q -p "read_slang $files --top beamformer -G FOLD=$fold; synth_ecp5 -nowidelut -top beamformer -json $out/beamformer.json"
+  yosys -l "$out/synth.log" -q -p "read_slang --empty-blackboxes syn/ecp5_blackbox.sv $files --top beamformer -G FOLD=$fold; synth_ecp5 -nowidelut -top beamformer -json $out/beamformer.json"
 fi
 
 start=$(date +%s)

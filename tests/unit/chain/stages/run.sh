@@ -21,7 +21,7 @@ for fold in $folds; do
     -Irtl/chain -GFOLD="$fold" -GSTAGE="$number" --top-module tb_chain_stage \
     --Mdir "$obj" -o tb \
     rtl/common/rx_pkg.sv rtl/common/sdp_ram.sv rtl/chain/chain_round.sv rtl/chain/chain_add_tree.sv \
-    rtl/chain/chain_$stage.sv tests/unit/chain/stages/tb_chain_stage.sv > "$out/build-f$fold.log" 2>&1 \
+    rtl/chain/chain_mult.sv rtl/chain/chain_$stage.sv tests/unit/chain/stages/tb_chain_stage.sv > "$out/build-f$fold.log" 2>&1 \
     || { tail -30 "$out/build-f$fold.log"; echo "FAIL: FOLD $fold does not build"; exit 1; }
   "$obj/tb" +dir="$out" ${CORRUPT:+"+corrupt=$CORRUPT"} > "$out/sim-f$fold.log" 2>&1 || true
   grep -v '^- ' "$out/sim-f$fold.log" | tail -25
