@@ -57,8 +57,8 @@ beamformer hops            per link, towards and from the line buffers
 weight bank writes         one per group of every beam, beside its LUT RAM
 weight bank read address   one per group of every beam, from the tag a
                            cycle early
-line buffer slot phase     last hop, one per EBR port and per read-data bus
-                           of every link
+line buffer slot phase     last hop, one per EBR and per read-data bus of
+                           every link
 filter compute cycle       active and phase, one per bandpass multiplier
                            and one per lowpass multiplier pair in every chain
 lowpass history enables    load and clear, one per pair of taps, with the

@@ -137,10 +137,10 @@ beam b carries, in every cycle, the second register of the channel whose
 read of beam b was three cycles earlier, and zero for an unused position.
 
 The slot phase reaches the line buffers through HOPS_OUT - 1 shared hops.
-The last hop is a register per port and per read-data bus, because a single
-phase register steering all 16 EBR ports and 12 buses of a link (24 ports at
-F = 2) could not sit beside them. Every copy carries the same value as the
-shared hop would.
+The last hop is a register per EBR and per read-data bus, because a single
+phase register steering the 8 EBRs and 12 buses of a link (16 EBRs and 16
+buses at F = 2) could not sit beside them. Every copy carries the same value
+as the shared hop would.
 
 The write data need no delay line, because ``sample`` is held for its slot.
 Each link has a short chain of registers, loaded once a slot in the cycle in
@@ -371,7 +371,9 @@ commit 73e5568).
 The line buffer input stages (96 flip-flops per link) and the group copies
 of the bank write (21 per group) came later and add 1,392 flip-flops at
 F = 3, which gives 10,778 LUTs and 24,079 FF in all
-(runs/ooc-beamformer-13.md). The table above is of commit 702ecba.
+(runs/ooc-beamformer-13.md). The group copies of the bank read address and
+the line buffer phase copies add 394 more, 24,473 FF at commit 8e04322
+(runs/ooc-beamformer-14.md). The table above is of commit 702ecba.
 
 Timing
 ^^^^^^
@@ -388,6 +390,7 @@ runs/ooc-beamformer-10.md       73e5568  167.22 MHz  156.99 MHz
 runs/ooc-beamformer-11.md       9d07c09  172.68 MHz  171.53 MHz  181.13 MHz  172.03 MHz
 runs/ooc-beamformer-12.md       702ecba  181.55 MHz  167.79 MHz  175.99 MHz  181.72 MHz
 runs/ooc-beamformer-13.md       8988526  180.18 MHz  186.85 MHz
+runs/ooc-beamformer-14.md       8e04322  186.50 MHz  165.23 MHz
 ==============================  =======  ==========  ==========  ==========  ==========
 
 The first row is the design before the flip-flop changes, whose worst paths
@@ -398,7 +401,9 @@ to the first register (1.3 to 1.7 ns) decides the margin. The eighth ends on
 the route from a DSP output register to its beam's adder tree. In run 13
 seed 1 ends on a knot table read and seed 2 on the fetch logic of a
 generator (``phase_ahead`` through ``fire`` to the enable of
-``fetch_addr_ahead``). At F = 2 and grade 7 the unit
+``fetch_addr_ahead``). In run 14 seed 1 ends on a knot table read and
+seed 2 on the line control, ``nsamp_zero`` through ``go`` into a write
+counter enable with 5.12 ns of route. At F = 2 and grade 7 the unit
 was last placed in runs/ooc-beamformer-6.md (125.25 MHz against 107 MHz),
 before the changes of runs 7 to 12.
 
