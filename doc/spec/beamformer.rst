@@ -390,7 +390,7 @@ runs/ooc-beamformer-10.md       73e5568  167.22 MHz  156.99 MHz
 runs/ooc-beamformer-11.md       9d07c09  172.68 MHz  171.53 MHz  181.13 MHz  172.03 MHz
 runs/ooc-beamformer-12.md       702ecba  181.55 MHz  167.79 MHz  175.99 MHz  181.72 MHz
 runs/ooc-beamformer-13.md       8988526  180.18 MHz  186.85 MHz
-runs/ooc-beamformer-14.md       8e04322  186.50 MHz  165.23 MHz
+runs/ooc-beamformer-14.md       8e04322  186.50 MHz  165.23 MHz  155.64 MHz
 ==============================  =======  ==========  ==========  ==========  ==========
 
 The first row is the design before the flip-flop changes, whose worst paths
@@ -403,7 +403,9 @@ seed 1 ends on a knot table read and seed 2 on the fetch logic of a
 generator (``phase_ahead`` through ``fire`` to the enable of
 ``fetch_addr_ahead``). In run 14 seed 1 ends on a knot table read and
 seed 2 on the line control, ``nsamp_zero`` through ``go`` into a write
-counter enable with 5.12 ns of route. At F = 2 and grade 7 the unit
+counter enable with 5.12 ns of route. Seed 3 (commit 37e5712, the same
+beamformer) misses the aim on a multiplier output routed 4.32 ns to its
+beam's adder tree across the region. At F = 2 and grade 7 the unit
 was last placed in runs/ooc-beamformer-6.md (125.25 MHz against 107 MHz),
 before the changes of runs 7 to 12.
 

@@ -170,7 +170,7 @@ a third above their clock:
 
 | Unit | Clock | Aim (MHz) | Seeds (MHz) | Record, commit |
 | --- | --- | --- | --- | --- |
-| beamformer | clk_dp | 160 | 186.50, 165.23 | runs/ooc-beamformer-14.md, 8e04322 |
+| beamformer | clk_dp | 160 | 186.50, 165.23 (seed 3 155.64, below the aim) | runs/ooc-beamformer-14.md, 8e04322 |
 | chain | clk_dp | 160 | 165.23, 168.89 | runs/ooc-chain-8.md, 21c07f5 |
 | envelope | clk_dp | 160 | 210.22, 218.25 | runs/ooc-chain-6.md, 52d47a5 |
 | link | clk_link | 160 | 151.84, 165.13 (mean 160.2 over 12 seeds) | runs/ooc-link-5.md, 92fe230 |

@@ -1,14 +1,18 @@
 # Beamformer out-of-context run 14: bank read address copies, line buffer phase copies, reset copies
 
 Commit 8e04322 against 5498c8e, FOLD = 3, grade 8, seeds 1 and 2 side by
-side with `make ooc UNIT=beamformer SEED=n BUILD=build`. Both meet 160 MHz
-before and after.
+side with `make ooc UNIT=beamformer SEED=n BUILD=build`, and seed 3 on
+commit 37e5712, whose beamformer differs from 8e04322 only in where the
+MULT18X18D declaration sits. The unit is slower after the change on two of
+the three seeds, and seed 3 misses the 160 MHz aim.
 
 ```
 5498c8e seed 1: clk_dp 160.00 180.18 met
 5498c8e seed 2: clk_dp 160.00 186.85 met
+5498c8e seed 3: clk_dp 160.00 179.60 met
 8e04322 seed 1: clk_dp 160.00 186.50 met
 8e04322 seed 2: clk_dp 160.00 165.23 met
+37e5712 seed 3: clk_dp 160.00 155.64 MISSED
 ```
 
 ## Cause
@@ -49,6 +53,7 @@ changes. Bank 0 still holds an apodization write 9 to 40 cycles after its
 | TRELLIS_COMB | 13,226 | 13,301 |
 | Seed 1 | 180.18 MHz | 186.50 MHz |
 | Seed 2 | 186.85 MHz | 165.23 MHz |
+| Seed 3 | 179.60 MHz | 155.64 MHz (37e5712) |
 
 Seed 1 ends on a knot table read (4.26 ns EBR clock-to-output and 1.10 ns of
 route), as most earlier runs did. Seed 2 ends on the line control, which
@@ -57,8 +62,24 @@ the clock enable of a write counter register, 0.94 ns of logic and 5.12 ns
 of route over three long hops. That path shows only in this placement and
 stays 0.20 ns inside the 160 MHz aim. It was not in the whole-design lists,
 but `go` fans out to every beam's flush and is a candidate should it appear
-there. Seeds 3 and 4 were not run.
+there.
+
+Seed 3 ends on the route from a multiplier's output register to its beam's
+adder tree: beam 2, group 7 placed at X 27 and the first tree level at
+X 113, 4.32 ns of route, 6.42 ns in all. Before the change the one tag
+register of a beam addressed all 12 weight LUT RAMs, and through them held
+the beam's multipliers together. With a read address copy per group nothing
+in the unit pulls a beam's groups together any more, so a group can land
+across the region from its tree. The path still has 1.9 ns of slack at
+120 MHz, but it is the kind that the whole design can lose. If the next
+release run shows it, the multipliers of a beam should be held in a
+narrower region of their own. Seed 4 was not run.
 
 `beamformer_line`, `beamformer_zones`, `beamformer_lastknots`,
 `beamformer_clamp`, `beamformer_tables_midline` and `beamformer_bank_fill`
 pass on 8e04322 at both folds.
+
+`make test PYTHON=/usr/bin/python3 TEST_JOBS=3` on commit 21c07f5 (the RTL
+of every later commit of this record) gave 99 passed, 0 failed, with the
+synthesis and pack at both grades, the planted faults and every top-level
+case among them. No whole-design place and route was run for these changes.

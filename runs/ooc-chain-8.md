@@ -58,3 +58,8 @@ the whole design is for the next release run.
 
 `chain_bandpass`, `chain_demod`, `chain_lowpass`, `chain_envelope`,
 `chain_log`, `chain_full_f3` and `chain_full_f2` pass on 21c07f5.
+
+`make test PYTHON=/usr/bin/python3 TEST_JOBS=3` on commit 21c07f5 (the RTL
+of every later commit of this record) gave 99 passed, 0 failed, with the
+synthesis and pack at both grades, the planted faults and every top-level
+case among them. No whole-design place and route was run for these changes.
