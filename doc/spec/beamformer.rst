@@ -26,7 +26,8 @@ Ports
 Port                          Dir    Use
 ============================  =====  =========================================================
 ``clk_dp``                    in     datapath clock
-``rst_dp``                    in     datapath reset
+``rst_dp``                    in     datapath reset of the control
+``rst_beam[3:0]``             in     datapath reset of beam b's generator, tag line and sum
 ``slot_first``                in     high in cycle 0 of every slot
 ``slot_phase[1:0]``           in     cycle of the slot, 0 to F - 1
 ``sample[31:0][11:0]``        in     channel samples, held for the slot, changed with ``slot_first``
@@ -45,8 +46,10 @@ Port                          Dir    Use
 
 Parameters are ``FOLD`` (2 or 3; the code elaborates for 2 to 4),
 ``HOPS_OUT`` and ``HOPS_BACK`` (register hops from mid-device to the edges
-and back, 3 and 2 by default). Output data are defined only in the cycle of
-``beam_valid``.
+and back, 3 and 2 by default, with at least one hop out). Output data are
+defined only in the cycle of ``beam_valid``. The five resets are copies of
+one reset, each from a register of its own, so that each can sit by the
+registers it clears. A testbench drives them all from one signal.
 
 Operation
 ^^^^^^^^^
@@ -132,6 +135,12 @@ port output goes through two registers, the first placed beside the EBR
 because the EBR output alone takes about 4 ns. A group's read-data bus of
 beam b carries, in every cycle, the second register of the channel whose
 read of beam b was three cycles earlier, and zero for an unused position.
+
+The slot phase reaches the line buffers through HOPS_OUT - 1 shared hops.
+The last hop is a register per EBR and per read-data bus, because a single
+phase register steering the 8 EBRs and 12 buses of a link (16 EBRs and 16
+buses at F = 2) could not sit beside them. Every copy carries the same value
+as the shared hop would.
 
 The write data need no delay line, because ``sample`` is held for its slot.
 Each link has a short chain of registers, loaded once a slot in the cycle in
@@ -221,7 +230,11 @@ EBR, address z*32 + c) into the banks, one per cycle:
 Every group takes the bank write (address, data and enable) from its own
 register beside its LUT RAM, because one register for all 12 groups of a
 beam could not reach them all in a cycle. A weight therefore reaches its
-bank four cycles after its table read.
+bank four cycles after its table read. The bank read address (bank and
+position of the cycle's tag) is registered per group in the same way. The
+tag line of a beam ends one stage short in front of ``bf_sum``, which holds
+the last stage and the group copies, so the tag reaches the multipliers in
+the same cycle as before.
 
 Bank 0 is never written during a line, so zone 0 is in place for k = 0 of
 the next line at any D, including a line that starts in the cycle after
@@ -358,7 +371,9 @@ commit 73e5568).
 The line buffer input stages (96 flip-flops per link) and the group copies
 of the bank write (21 per group) came later and add 1,392 flip-flops at
 F = 3, which gives 10,778 LUTs and 24,079 FF in all
-(runs/ooc-beamformer-13.md). The table above is of commit 702ecba.
+(runs/ooc-beamformer-13.md). The group copies of the bank read address and
+the line buffer phase copies add 394 more, 24,473 FF at commit 8e04322
+(runs/ooc-beamformer-14.md). The table above is of commit 702ecba.
 
 Timing
 ^^^^^^
@@ -375,6 +390,7 @@ runs/ooc-beamformer-10.md       73e5568  167.22 MHz  156.99 MHz
 runs/ooc-beamformer-11.md       9d07c09  172.68 MHz  171.53 MHz  181.13 MHz  172.03 MHz
 runs/ooc-beamformer-12.md       702ecba  181.55 MHz  167.79 MHz  175.99 MHz  181.72 MHz
 runs/ooc-beamformer-13.md       8988526  180.18 MHz  186.85 MHz
+runs/ooc-beamformer-14.md       8e04322  186.50 MHz  165.23 MHz  155.64 MHz
 ==============================  =======  ==========  ==========  ==========  ==========
 
 The first row is the design before the flip-flop changes, whose worst paths
@@ -385,7 +401,11 @@ to the first register (1.3 to 1.7 ns) decides the margin. The eighth ends on
 the route from a DSP output register to its beam's adder tree. In run 13
 seed 1 ends on a knot table read and seed 2 on the fetch logic of a
 generator (``phase_ahead`` through ``fire`` to the enable of
-``fetch_addr_ahead``). At F = 2 and grade 7 the unit
+``fetch_addr_ahead``). In run 14 seed 1 ends on a knot table read and
+seed 2 on the line control, ``nsamp_zero`` through ``go`` into a write
+counter enable with 5.12 ns of route. Seed 3 (commit 37e5712, the same
+beamformer) misses the aim on a multiplier output routed 4.32 ns to its
+beam's adder tree across the region. At F = 2 and grade 7 the unit
 was last placed in runs/ooc-beamformer-6.md (125.25 MHz against 107 MHz),
 before the changes of runs 7 to 12.
 

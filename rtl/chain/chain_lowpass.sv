@@ -45,7 +45,9 @@ module chain_lowpass
 
   // Input stage. The history's load enable and clear drive over 800
   // flip-flops, so each group of taps gets its own kept copy, registered
-  // from the next-cycle values of arrive and of the line clear.
+  // from the next-cycle values of arrive and of the line clear. The flush
+  // part of the next arrive is itself registered a cycle ahead (flush_due),
+  // so a copy's input is one gate on two registers.
   localparam int GROUP  = 2;
   localparam int GROUPS = TAPS / GROUP;
 
@@ -87,6 +89,7 @@ module chain_lowpass
   logic [GAP_W-1:0]   gap;
   logic [GAP_W-1:0]   gap_next;
   logic               arrive_next;
+  logic               flush_due;
 
   assign flush_tick = !valid_q && flush_left != '0 && gap == GAP_W'(FOLD - 1);
   assign arrive     = valid_q || flush_tick;
@@ -102,7 +105,7 @@ module chain_lowpass
     else if (gap != GAP_W'(FOLD - 1))    gap_next = gap + 1'b1;
     else                                 gap_next = gap;
 
-    arrive_next = in_valid || (flush_left_next != '0 && gap_next == GAP_W'(FOLD - 1));
+    arrive_next = in_valid || flush_due;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -113,9 +116,13 @@ module chain_lowpass
       fresh      <= 1'b0;
       flush_left <= '0;
       gap        <= '0;
+      flush_due  <= 1'b0;
     end else begin
       flush_left <= flush_left_next;
       gap        <= gap_next;
+      // With no sample the gap counts up by one, so the next cycle's flush
+      // slot follows a cycle whose gap is one short of FOLD - 1.
+      flush_due  <= !in_valid && flush_left_next != '0 && gap_next == GAP_W'(FOLD - 2);
       if (arrive) slot <= next_slot;
 
       // With a non-zero phase the first samples of a line end an output
@@ -228,14 +235,16 @@ module chain_lowpass
   assign write_phase = 2'(group % 3'(FOLD));
   assign write_addr  = {~coef_addr[1:0], write_phase};
 
-  logic signed [COEF_W-1:0] weight [MULTS];
-  logic signed [FILT_W-1:0] take_i [MULTS];
-  logic signed [FILT_W-1:0] take_q [MULTS];
+  logic signed [PROD_W-1:0] product_i [MULTS];
+  logic signed [PROD_W-1:0] product_q [MULTS];
 
   for (genvar q = 0; q < MULTS; q++) begin : pair
     logic signed [COEF_W-1:0] table_mem [16];
     logic signed [FILT_W-1:0] sel_i;
     logic signed [FILT_W-1:0] sel_q;
+    logic signed [COEF_W-1:0] sel_weight;
+    logic signed [35:0]       full_i;
+    logic signed [35:0]       full_q;
 
     always_ff @(posedge clk)
       if (coef_we && coef_addr < 5'(TAPS) && write_pair == 2'(q))
@@ -252,22 +261,17 @@ module chain_lowpass
         end
     end
 
+    assign sel_weight = table_mem[{slot, phase_copy[q]}];
+
+    // operand registers in the DSPs, product registers in the fabric
+    chain_mult u_mult_i (.clk, .a(sel_i), .b(sel_weight), .p(full_i));
+    chain_mult u_mult_q (.clk, .a(sel_q), .b(sel_weight), .p(full_q));
+
     always_ff @(posedge clk) begin
-      take_i[q] <= sel_i;
-      take_q[q] <= sel_q;
-      weight[q] <= table_mem[{slot, phase_copy[q]}];
+      product_i[q] <= full_i;
+      product_q[q] <= full_q;
     end
   end
-
-  // multipliers
-  logic signed [PROD_W-1:0] product_i [MULTS];
-  logic signed [PROD_W-1:0] product_q [MULTS];
-
-  always_ff @(posedge clk)
-    for (int q = 0; q < MULTS; q++) begin
-      product_i[q] <= take_i[q] * weight[q];
-      product_q[q] <= take_q[q] * weight[q];
-    end
 
   // adder trees
   logic signed [ACC_W-1:0] total_i;
