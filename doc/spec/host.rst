@@ -699,8 +699,11 @@ offered at the first ``usb_clk`` edge after the reset ends.
      - When
      - Outcome and first cycle
    * - ``rst_dp``
-     - 5 us into transmit 1 of frame 1, held until the first line sync of
-       frame 2 (``ctrl_reset_dp``)
+     - 5 us into transmit 1 of frame 1, held until the first ``clk_dp`` edge
+       after the encode edge that launches frame 2's syncs, 4.17 ns after it
+       at grade 8 and 8.33 ns at grade 7 (``ctrl_reset_dp``). The
+       sequencer's first slot end after the reset is then the one of the
+       syncs' own slot, at both grades.
      - Frame 1 is lost, with no packet and no frame number. The sequencer
        returns to not scanning and starts again as after a rising
        SCAN_ENABLE once ``cfg_cdc`` has brought the configuration back, well

@@ -92,6 +92,7 @@
     bit     early [64];
     string  release_domain = "";
     time    sync_at;
+    time    launch_at, dp_edge, dp_period, dp_reset_end;
 
     foreach (early[t]) early[t] = 1'b0;
     foreach (options[i]) begin
@@ -118,16 +119,25 @@
         for (int c = 0; c < 32; c++)
           put_sample(c, launch + i, tx_samples[(t * samples_in_line + i) * 32 + c]);
 
-      // Released 16 ns before the launching encode edge, the reset ends at
-      // the clk_dp edge 4.17 ns after it, so the sequencer's first cycle out
-      // of reset sees the line sync and takes it at the slot's last phase.
+      // The datapath reset ends at the first clk_dp edge after the encode
+      // edge that launches the syncs (4.17 ns after it at FOLD 3, 8.33 ns at
+      // FOLD 2), so the sequencer's first cycle out of reset has them in its
+      // pad flops and its first slot end takes them in their own slot.
+      // rst_dp falls at the third clk_dp edge after the release, so we release
+      // halfway between the edges three and two periods before that one. Both
+      // clocks repeat every slot, so the edges are measured three slots ahead.
       if (t == 0 && release_domain != "") begin
-        wait (enc_count == launch);
-        #9000;
+        if (release_domain != "dp") $fatal(1, "ctrl_frame: release is timed for rst_dp only");
+        wait (enc_count == launch - 2);
+        @(posedge dut.clk_dp) dp_edge = $time;
+        @(posedge dut.clk_dp) dp_period = $time - dp_edge;
+        dp_reset_end = dp_edge + 6 * ENC_HALF;
+        #(dp_reset_end - 5 * dp_period / 2 - $time);
         ctrl_reset_force(release_domain, 1'b0);
       end
 
       wait (enc_count == launch + 1);
+      launch_at = $time;
       if (first_launch < 0) first_launch = launch;
       #1000;
       sync_at = $time;
@@ -135,10 +145,12 @@
       ctrl_transmit = t;
       ctrl_line_pulse(t == 0 && frame_sync_on);
       if (t == 0 && release_domain == "dp") begin
-        if (ctrl_dp_reset_fell < sync_at - 8333 || ctrl_dp_reset_fell > sync_at + 8333)
-          fail($sformatf("rst_dp ended at %0t, not in the cycle of the line sync at %0t", ctrl_dp_reset_fell, sync_at));
+        if (ctrl_dp_reset_fell <= launch_at || ctrl_dp_reset_fell > launch_at + dp_period)
+          fail($sformatf("rst_dp ended at %0t, not at the first clk_dp edge after the launch at %0t",
+                         ctrl_dp_reset_fell, launch_at));
         else
-          $display("%t ctrl: rst_dp ended at %0t, line sync at %0t", $time, ctrl_dp_reset_fell, sync_at);
+          $display("%t ctrl: rst_dp ended at %0t, line sync at %0t, clk_dp period %0t", $time,
+                   ctrl_dp_reset_fell, sync_at, dp_period);
       end
 
       // an early line sync 2.5 us into the line, while it is busy
