@@ -40,9 +40,17 @@ loader and the crossing blocks take ``rst_dp`` itself. The slot signals reach
 each link, the beamformer and the sequencer the same way, from a register of
 their own loaded with the phase that the slot timer will show in the next
 cycle, so each copy equals the timer's output in every cycle once the phase is
-found. Each link likewise takes its reset from two stages of its own. The line
-start reaches each link's rejoin gate (in the link at grade 8, after the
-gearbox at grade 7) from a register beside it, loaded with the decision
+found. At grade 7 the datapath takes its slot signals from the gearbox
+instead, and the gearbox's datapath side is reset with the link domain,
+through a ``reset_sync`` in ``clk_dp``, never by ``rst_dp``. The slot phase
+therefore runs on through a datapath reset at both grades, and the
+sequencer's first slot end after the reset is a real one. Reset by
+``rst_dp``, the gearbox showed the last phase for one or two extra cycles
+after the reset, and a line sync taken in the slot where the reset ended
+moved one slot early in the delay line, so the frame it started was wrong in
+many words. Each link likewise takes its reset from two stages of its own.
+The line start reaches each link's rejoin gate (in the link at grade 8, after
+the gearbox at grade 7) from a register beside it, loaded with the decision
 that the sequencer's own ``line_start`` register takes, so both rise in the
 same cycle; each link's ``live`` returns to the sequencer through a register
 beside the gate, one cycle late, and the sequencer counts blanking from the

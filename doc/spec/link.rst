@@ -387,7 +387,10 @@ the payload and the slot count, which the link side has held from the end of
 the slot's first cycle, with 16.7 ns of setup and 8.3 ns of hold. The
 datapath therefore presents the samples of link slot s in its slot s + 1,
 with the slot count s, so the slot count moves with the samples and the line
-buffer addresses are the same at both grades.
+buffer addresses are the same at both grades. The datapath side is reset
+with the link domain through a ``reset_sync`` in ``clk_dp`` and not by
+``rst_dp``, so the slot phase it hands on runs through a datapath reset
+(clocks and resets chapter).
 
 The line start follows the samples. At grade 7 the sequencer reads its delay
 line one tap later, so its ``line_start`` falls in datapath slot s + L + 1,

@@ -203,11 +203,18 @@ module rx_top
     logic [NUM_CH*SAMPLE_W+NUM_LINKS-1:0] dp_data;
     logic [NUM_CH-1:0][SAMPLE_W-1:0]      geared_sample;
     logic [NUM_LINKS-1:0]                 geared_live;
+    logic                                 rst_gearbox;
+
+    // The gearbox's datapath side carries the slot phase, so it is reset
+    // with the link domain and never by rst_dp. Reset by rst_dp it showed
+    // the last phase for one or two extra cycles after the reset ends, and
+    // a line sync taken at the reset's end moved a slot.
+    reset_sync u_rst_gearbox (.clk(clk_dp), .arst(rst_link), .rst(rst_gearbox));
 
     link_gearbox #(.FOLD(FOLD), .WIDTH(NUM_CH*SAMPLE_W+NUM_LINKS)) u_gearbox (
       .clk_link, .rst_link, .slot_phase, .slot_count,
       .link_data({link_live, link_sample}),
-      .clk_dp, .rst_dp, .dp_slot_first, .dp_slot_phase, .dp_slot_count(),
+      .clk_dp, .rst_dp(rst_gearbox), .dp_slot_first, .dp_slot_phase, .dp_slot_count(),
       .dp_data);
 
     assign {geared_live, geared_sample} = dp_data;
