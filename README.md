@@ -173,7 +173,7 @@ a third above their clock:
 | beamformer | clk_dp | 160 | 186.50, 165.23 (seed 3 155.64, below the aim) | runs/ooc-beamformer-14.md, 8e04322 |
 | chain | clk_dp | 160 | 165.23, 168.89 | runs/ooc-chain-8.md, 21c07f5 |
 | envelope | clk_dp | 160 | 210.22, 218.25 | runs/ooc-chain-6.md, 52d47a5 |
-| link | clk_link | 160 | 151.84, 165.13 (mean 160.2 over 12 seeds) | runs/ooc-link-5.md, 92fe230 |
+| link | clk_link | 160 | 167.48, 165.45 (mean 160.6 over 12 seeds, lowest 148.54) | runs/ooc-link-6.md, 27e7100 |
 | link | clk_word | 160 | 228.52, 226.60 | runs/ooc-link-4.md, 64a9bab |
 | frame store | clk_sram | 178 | 202.35, 207.51 | runs/ooc-sram-5.md, e1e256c |
 | frame store | clk_dp | 160 | 193.54, 189.32 | runs/ooc-sram-5.md, e1e256c |
@@ -225,11 +225,10 @@ No test is listed at present.
    run 2 shows it.
 2. Grade 7 has not been placed and routed.
 3. The link unit misses its aim of 160 MHz out of context (a third above
-   120 MHz) on five of twelve placement seeds, lowest 151.84 MHz on seed 1,
-   mean 160.2 MHz (runs/ooc-link-5.md). The worst paths run from the state
-   register through five to seven LUT levels of the control's decisions,
-   and in the whole design it is the last unit to miss clk_dp (known
-   issue 1).
+   120 MHz) on five of twelve placement seeds, lowest 148.54 MHz on seed
+   11, mean 160.6 MHz (runs/ooc-link-6.md, commit 27e7100). The worst paths
+   run from the state register through five to seven LUT levels of the
+   control's decisions.
 4. The SRAM load margin is thin. The worst receive window carries 68.3% of
    the peak against the 70% limit (runs/ooc-sram-5.md, and again in
    runs/release-g8-2.md), which leaves 1.7 points for any SRAM traffic added
@@ -273,17 +272,20 @@ No test is listed at present.
     `cfg_cdc` capture from clk_sram to clk_ctrl) rest on that assumption
     (runs/hold-check-1.md, runs/release-g8-2.md).
 13. The crossing check (`scripts/crossings.py`) has no entry for the grade 7
-    gearbox from clk_link to clk_dp, so a routed grade 7 run would report
-    those paths as unknown crossings and fail.
+    gearbox from clk_link to clk_dp, nor for the grade 7 `reset_sync` from
+    `rst_link` into clk_dp that resets the gearbox's datapath side, so a
+    routed grade 7 run would report those paths as unknown crossings and
+    fail.
 14. With the f-number apodization, a 512-sample line gives channels 0 to 7
     and 24 to 31 no weight. The short cases that use it (`top_short`,
     `top_first`, `top_freeze_cut`, the ten control cases and
     `top_link_fold2`) therefore cannot see converters 0 and 3 in the image.
     The link cases use random apodization for this reason
     (runs/top-link-1.md).
-15. The control cases run at FOLD 3 only, and their resets are forced at the
-    synchronizer inputs, never through a PLL's loss of lock. Word-domain
-    resets fall only between lines. Whether such a reset counts as a slip in
+15. The control cases run at FOLD 3 in CI, and `ctrl_reset_dp` also at FOLD
+    2; the other nine passed once at FOLD 2 by hand (runs/top-ctrl-2.md).
+    Their resets are forced at the synchronizer inputs, never through a
+    PLL's loss of lock. Word-domain resets fall only between lines. Whether such a reset counts as a slip in
     LINK_COUNT is not specified, so the counters are not checked after it
     (runs/top-ctrl-1.md).
 16. The link cases do not reach a scan that starts before a powered-up
@@ -299,7 +301,9 @@ No test is listed at present.
 17. The sequencer decides each line sync a cycle before the slot end. The
     decision is exact only while slot ends are at least two cycles apart,
     which fails at grade 7 while the gearbox shows phase 1 every cycle with
-    the link side in reset (no line starts then mean anything). It also
+    the link side in reset, and for the three clk_dp cycles after
+    `rst_link` ends while the gearbox's own reset synchronizer still holds
+    it (no line starts then mean anything). It also
     assumes TRANSMITS_PER_FRAME and CONV_LATENCY do not change in the cycle
     before a slot end; both are refused while scanning, and the simulation
     check that compares the two decisions skips the cycles after a
@@ -334,10 +338,34 @@ No test is listed at present.
 23. The link FIFO's read data comes straight off its DP16KD output (4.26 ns
     clock to out), so any logic added after `fifo_data` in `link_align`
     becomes the link's critical path.
-24. On the grade 7 build `top_ctrl_reset_dp` fails. Its datapath reset is
-    released at a time worked out for the grade 8 clock, so rst_dp ends
-    one clk_dp cycle after the line sync and one word of frame 2 differs.
-    With the release moved 12.5 ns earlier, rst_dp ends in the sync's cycle
-    and frame 2 differs in many words. This was seen by hand and not
-    analysed: a datapath reset released at a line sync on the grade 7 build
-    may give a wrong frame. The case runs at FOLD 3 only in CI.
+24. A datapath reset that ends after the end of the slot in which a line
+    sync was launched, while the sync is still high on the pin, makes the
+    sequencer take that sync as a rising edge one slot later, so the frame
+    starts one conversion late and is wrong. The pad flops are not reset and
+    `line_level` resets to 0, and no document says what a reset ending
+    inside a sync pulse must give. On the grade 7 build a reset ending
+    20.83 ns after the launch gave frame 2 with 124 of 264 words wrong. At
+    grade 8 a reset ending 12.5 ns after the launch still takes the sync in
+    its own slot, and a later end was not run (runs/top-ctrl-2.md).
+    `top_ctrl_reset_dp` ends the reset at the first clk_dp edge after the
+    launch at both grades and passes at FOLD 2 and FOLD 3.
+25. The beamformer misses its out-of-context aim of 160 MHz on seed 3
+    (155.64 MHz, a multiplier of beam 2 routed across the region to its
+    adder tree), since each weight bank registers its own read address
+    and nothing holds a beam's multipliers together (runs/ooc-beamformer-14.md).
+26. `scripts/setup_paths.py` cannot read out-of-context run folders, so the
+    out-of-context flow reports one path per clock only.
+27. The beamformer's `go` net fans out to every beam's flush and shows as a
+    long control path in placement, and the demodulator multiplier is still
+    inferred without its DSP input registers; it is the chain's worst path
+    out of context (runs/ooc-chain-8.md).
+28. The beamformer unit testbench releases reset and starts a line in the
+    same cycle, so an extra reset stage inside the unit would break it. The
+    beamformer chapter does not state this requirement. The apodization
+    bank fill has no cycle to spare against its 40-cycle bound.
+29. Out-of-context runs use synth_ecp5's own LUT mapping, while the whole
+    design gives abc9 a delay target (scripts/synth.sh), so unit figures
+    and whole-design depth differ. The link's out-of-context wrapper brings
+    the control state to its pins, which kept yosys from recoding it there,
+    so the out-of-context link never showed the one-hot recoding that made
+    the whole design's worst path (runs/pnr-g8-13.md).
