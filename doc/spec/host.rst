@@ -232,7 +232,10 @@ register. Every entry the FIFO delivers appears for one cycle on ``tbl_we``
 with ``tbl_write``, one per ``clk_dp`` cycle at most. The loader decodes
 nothing. Each table owner decodes the select, and beam 15 means all four
 beams. The latency from ``tw_valid`` to ``tbl_we`` is about 5 ``clk_dp``
-cycles (Gray pointer synchronizer, RAM read and output register).
+cycles (Gray pointer synchronizer, RAM read and output register). On the
+write side the decoded read pointer is registered after its synchronizer,
+so the bridge sees room freed by a read about three ``clk_bridge`` cycles
+later, and the Gray decode stays off the bridge's input enable.
 
 ==============  =====  ==============  ============================================
 Port            Dir    Clock           Use

@@ -37,10 +37,10 @@ module dc_fifo #(
     return b ^ (b >> 1);
   endfunction
 
+  // each bit as its own reduction, so synthesis builds trees, not a chain
   function automatic logic [DEPTH_LOG2:0] gray2bin(input logic [DEPTH_LOG2:0] g);
     logic [DEPTH_LOG2:0] b;
-    b[DEPTH_LOG2] = g[DEPTH_LOG2];
-    for (int i = DEPTH_LOG2 - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    for (int i = 0; i <= DEPTH_LOG2; i++) b[i] = ^(g >> i);
     return b;
   endfunction
 
@@ -53,7 +53,12 @@ module dc_fifo #(
   cdc_sync #(.WIDTH(DEPTH_LOG2+1)) u_rd_gray (
     .clk(wr_clk), .rst(wr_side_rst), .d(rd_gray), .q(rd_gray_sync));
 
-  assign rd_ptr_in_wr = gray2bin(rd_gray_sync);
+  // The decoded read pointer is registered, so the full flag sees reads a
+  // cycle later and the Gray decode stays off the writer's accept path.
+  always_ff @(posedge wr_clk or posedge wr_side_rst)
+    if (wr_side_rst) rd_ptr_in_wr <= '0;
+    else             rd_ptr_in_wr <= gray2bin(rd_gray_sync);
+
   assign wr_level     = wr_ptr - rd_ptr_in_wr;
   assign wr_full      = wr_side_rst || (wr_level == DEPTH[DEPTH_LOG2:0]);
   assign wr_accept    = wr_en && !wr_full;
