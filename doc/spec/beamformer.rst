@@ -31,6 +31,7 @@ Port                          Dir    Use
 ``slot_first``                in     high in cycle 0 of every slot
 ``slot_phase[1:0]``           in     cycle of the slot, 0 to F - 1
 ``sample[31:0][11:0]``        in     channel samples, held for the slot, changed with ``slot_first``
+``live[3:0]``                 in     link k's samples are valid; the line buffer zeroes them otherwise
 ``line_start``                in     high in the ``slot_first`` cycle of the slot with sample 0
 ``lag_d[9:0]``                in     D, stable from 4 cycles before ``line_start``
 ``samples_per_line[12:0]``    in     N, stable from 4 cycles before ``line_start``
@@ -152,14 +153,16 @@ floor((2 + HOPS_OUT)/F) + 1 stages, two at F = 3 and three at F = 2,
 where a delay line would need 2 + HOPS_OUT stages and a write data register
 per channel.
 
-The link gates ``sample`` with its live flag, and a gate that cleared the
-hold registers directly would drive about 100 of them across the line
-buffer from one logic output. So each link's samples first pass one register
-stage at the edge, which the placer can put beside the gate, and the chain
-loads from it. That stage is one cycle behind ``sample``, but the chain loads
-in slot phase 2 + HOPS_OUT (mod F), which is never the first cycle of a slot
-when 2 + HOPS_OUT is not a multiple of F, so it loads the same value as
-before. The line buffer refuses to elaborate otherwise.
+The line buffer gates the samples with each link's ``live`` itself. A gate
+in the link, on the samples it presents, became one net clearing about 100
+registers across the line buffer, so at FOLD 3 the link's ungated samples
+(``sample_raw``) and ``live`` go to the line buffer, which registers both
+and keeps one ``live`` copy per channel beside that channel's bits. At FOLD
+2 the samples come through the gearbox already gated, and gating them again
+changes nothing. That register stage is one cycle behind ``sample``, but the
+chain loads in slot phase 2 + HOPS_OUT (mod F), which is never the first
+cycle of a slot when 2 + HOPS_OUT is not a multiple of F, so it loads the
+same value as before. The line buffer refuses to elaborate otherwise.
 
 Delay generation
 ^^^^^^^^^^^^^^^^

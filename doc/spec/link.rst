@@ -73,6 +73,7 @@ Port                       Dir     Meaning
 ``train_start``            in      one-cycle pulse, starts training on the test pattern
 ``cut_bits[6:0]``          in      cut C of the slot grid (``LINK_CUT``), quasi-static, see `Setting the cut`_
 ``sample[7:0][11:0]``      out     held for the slot, 0 while ``live`` is low
+``sample_raw[7:0][11:0]``  out     ``sample`` before the ``live`` gate, for the line buffers
 ``live``                   out     held for the slot; rises only in a ``line_start`` cycle
 ``clock_lost``             out     pulse: the DCO stopped
 ``returned``               out     pulse: the DCO is back after a loss, realignment starts

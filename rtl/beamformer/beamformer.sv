@@ -19,6 +19,7 @@ module beamformer
   input  logic                             slot_first,
   input  logic [1:0]                       slot_phase,
   input  logic [NUM_CH-1:0][SAMPLE_W-1:0]  sample,
+  input  logic [NUM_LINKS-1:0]             live,
   input  logic                             line_start,
 
   input  logic [LAG_W-1:0]                 lag_d,
@@ -264,7 +265,7 @@ module beamformer
 
     bf_linebuf #(.FOLD(FOLD), .PHASE_LAG(PHASE_LAG)) u_linebuf (
       .clk(clk_dp),
-      .sample(sample[k * CH_PER_LINK +: CH_PER_LINK]), .phase_ahead(edge_phase_ahead),
+      .sample(sample[k * CH_PER_LINK +: CH_PER_LINK]), .live(live[k]), .phase_ahead(edge_phase_ahead),
       .wr_valid(edge_wr_valid), .wr_addr(edge_wr_index),
       .rd_addr(edge_addr), .rd_data(edge_data));
 

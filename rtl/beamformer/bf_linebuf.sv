@@ -16,6 +16,7 @@ module bf_linebuf
   input  logic                                       clk,
 
   input  logic [CH_PER_LINK-1:0][SAMPLE_W-1:0]       sample,
+  input  logic                                       live,
   input  logic [POS_W-1:0]                           phase_ahead,
   input  logic                                       wr_valid,
   input  logic [ADDR_W-1:0]                          wr_addr,
@@ -32,14 +33,23 @@ module bf_linebuf
     $error("bf_linebuf needs a PHASE_LAG that is not a multiple of FOLD");
   end
 
-  // The link gates its samples with live, and loaded straight into the hold
-  // chain that gate becomes one net clearing about 100 hold bits. So the
-  // samples pass a register stage that can sit beside the gate. It is one
-  // cycle behind, which is harmless because take never falls in the first
-  // cycle of a slot and the sample is the same in both cycles.
+  // Samples are gated with live here, one live copy per channel, because a
+  // gate on the link's live became one net clearing about 100 registers
+  // across the line buffer. Samples and live pass a register stage first.
+  // It is one cycle behind, which is harmless because take never falls in
+  // the first cycle of a slot and the sample is the same in both cycles.
   logic [CH_PER_LINK-1:0][SAMPLE_W-1:0] sample_q;
+  logic [CH_PER_LINK-1:0]               live_q;
+  logic [CH_PER_LINK-1:0][SAMPLE_W-1:0] gated;
 
   always_ff @(posedge clk) sample_q <= sample;
+
+  for (genvar lane = 0; lane < CH_PER_LINK; lane++) begin : g_live
+    (* keep *)
+    always_ff @(posedge clk) live_q[lane] <= live;
+
+    assign gated[lane] = live_q[lane] ? sample_q[lane] : '0;
+  end
 
   // Samples are held for their slot and phase lags the slot by PHASE_LAG
   // cycles, so registers loaded once a slot at phase 0 keep sample i over the
@@ -53,7 +63,7 @@ module bf_linebuf
   always_ff @(posedge clk) begin
     take <= phase == POS_W'(FOLD - 1);
     if (take) begin
-      hold[0] <= sample_q;
+      hold[0] <= gated;
       for (int s = 1; s < HOLD_STAGES; s++) hold[s] <= hold[s-1];
     end
   end

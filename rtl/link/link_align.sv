@@ -40,6 +40,7 @@ module link_align
 
   // samples and status
   output logic [7:0][11:0]     sample,
+  output logic [7:0][11:0]     sample_raw,
   output logic                 live,
   output logic                 train_done,
   output logic                 clock_lost,
@@ -386,7 +387,8 @@ module link_align
   // reaches the outputs through gates here.
   assign join_now = candidate && !joined && slot_first && line_start && state == S_RUN && !blank;
   assign live     = candidate && (joined || join_now);
-  assign sample   = live ? sample_held : '0;
+  assign sample     = live ? sample_held : '0;
+  assign sample_raw = sample_held;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)                          joined <= 1'b0;

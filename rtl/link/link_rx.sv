@@ -37,6 +37,7 @@ module link_rx
 
   // samples
   output logic [7:0][11:0] sample,
+  output logic [7:0][11:0] sample_raw,
   output logic             live,
 
   // events
@@ -152,7 +153,7 @@ module link_rx
     .slot_first, .slot_phase, .line_start, .enable, .train_start, .cut_bits,
     .fifo_data, .fifo_valid, .fifo_read, .phase_safe, .word_toggle(toggle_link),
     .eclk_stop, .div_reset, .word_slip, .word_reset, .delay_loadn, .delay_move,
-    .sample, .live, .train_done, .clock_lost, .returned, .slip, .window_error,
+    .sample, .sample_raw, .live, .train_done, .clock_lost, .returned, .slip, .window_error,
     .state_code, .frame_position, .word_slipped, .trained, .train_error,
     .lane_tap, .lane_offset);
 

@@ -21,3 +21,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rx_top.sv" -match "*'copy_first'*"
 // the datapath reset also feeds the synchronous reset copies of the large units
 lint_off -rule SYNCASYNCNET -file "*rtl/top/rx_top.sv" -match "*rst_dp*"
 lint_off -rule SYNCASYNCNET -file "*rtl/top/rx_top.sv" -match "*rst_link*"
+// gated link samples feed the gearbox only in the folded build
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rx_top.sv" -match "*'link_sample'*"
+// ungated link samples feed the line buffers only in the unfolded build
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rx_top.sv" -match "*'link_sample_raw'*"

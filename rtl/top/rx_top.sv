@@ -197,7 +197,7 @@ module rx_top
   end
 
   // converter links
-  logic [NUM_LINKS-1:0][CH_PER_LINK-1:0][SAMPLE_W-1:0] link_sample;
+  logic [NUM_LINKS-1:0][CH_PER_LINK-1:0][SAMPLE_W-1:0] link_sample, link_sample_raw;
   logic [NUM_LINKS-1:0] link_live, link_lost, link_returned, link_slip, link_window;
   logic [NUM_LINKS-1:0] train_start, train_done, train_error;
   logic [NUM_LINKS-1:0][3:0] link_position;
@@ -210,7 +210,7 @@ module rx_top
       .dco(adc_dco[k]), .fco(adc_fco[k]), .data(adc_data[8*k +: 8]),
       .slot_first(copy_first[k]), .slot_phase(copy_phase[k]), .line_start(line_start_to_link[k]),
       .enable(link_enable[k]), .train_start(train_start[k]), .cut_bits(link_cut),
-      .sample(link_sample[k]), .live(link_live[k]),
+      .sample(link_sample[k]), .sample_raw(link_sample_raw[k]), .live(link_live[k]),
       .clock_lost(link_lost[k]), .returned(link_returned[k]),
       .slip(link_slip[k]), .window_error(link_window[k]),
       .train_done(train_done[k]), .state_code(), .frame_position(link_position[k]),
@@ -226,8 +226,10 @@ module rx_top
   logic       dp_slot_first;
   logic       line_start;
 
+  // At FOLD 3 the line buffers gate the samples with live themselves, one
+  // live copy per channel, so they take the samples ungated.
   if (FOLD == 3) begin : g_same_clock
-    assign dp_sample       = link_sample;
+    assign dp_sample       = link_sample_raw;
     assign dp_live         = link_live;
     assign dp_slot_phase   = copy_phase[SLOT_BF];
     assign dp_slot_first   = copy_first[SLOT_BF];
@@ -337,7 +339,7 @@ module rx_top
   beamformer #(.FOLD(FOLD)) u_bf (
     .clk_dp, .rst_dp(rst_bf), .rst_beam(rst_bf_beam),
     .slot_first(dp_slot_first), .slot_phase(dp_slot_phase),
-    .sample(dp_sample), .line_start,
+    .sample(dp_sample), .live(dp_live), .line_start,
     .lag_d(cfg_dp.lag_d), .samples_per_line(cfg_dp.samples_per_line),
     .tbl_we(bf_tbl_we), .tbl_write(bf_tbl_write),
     .beam_valid, .beam_first, .beam_last, .beam,

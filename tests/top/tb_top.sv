@@ -210,6 +210,7 @@ module tb_top #(
     ideal_sample = '0;
     if (ideal_links) begin
       force dut.link_sample = ideal_sample;
+      force dut.link_sample_raw = ideal_sample;
       force dut.link_live = 4'hF;
     end
   end

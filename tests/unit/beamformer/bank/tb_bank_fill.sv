@@ -26,7 +26,7 @@ module tb_bank_fill;
 
   beamformer #(.FOLD(FOLD)) dut (
     .clk_dp(clk), .rst_dp(rst), .rst_beam({NUM_BEAMS{rst}}),
-    .slot_first(phase == 2'd0), .slot_phase(phase), .sample('0), .line_start(1'b0),
+    .slot_first(phase == 2'd0), .slot_phase(phase), .sample('0), .live('1), .line_start(1'b0),
     .lag_d('0), .samples_per_line('0), .tbl_we, .tbl_write,
     .beam_valid, .beam_first, .beam_last, .beam, .clamp_event, .busy);
 

@@ -34,7 +34,7 @@ module tb_beamformer;
 
   beamformer #(.FOLD(FOLD)) dut (
     .clk_dp(clk), .rst_dp(rst), .rst_beam({NUM_BEAMS{rst}}),
-    .slot_first, .slot_phase(phase), .sample, .line_start,
+    .slot_first, .slot_phase(phase), .sample, .live({NUM_LINKS{1'b1}}), .line_start,
     .lag_d, .samples_per_line, .tbl_we, .tbl_write,
     .beam_valid, .beam_first, .beam_last, .beam, .clamp_event, .busy);
 
