@@ -96,11 +96,16 @@ takes its own copy of the shift and clear, so no enable net spans the chain.
 Every multiplier also takes its own copy of the compute-cycle registers
 (active and phase) for its operand selects, and a simulation check compares
 every copy with the stage's own pair in every cycle.
-The pair sum and the coefficient are registered inside the MULT18X18D, as
-its A and B input registers (``chain_mult``), and the product register is
-in the fabric. Synthesis maps ``*`` to the DSP without registers, which left
-the route in, the 3.07 ns of the multiplier and the route out in one cycle.
-The low-pass does the same with its operand and coefficient registers.
+The pair sum and the coefficient are registered in the fabric beside the
+pre-add, and the product register is the MULT18X18D's output register
+(``chain_mult`` with REGS "OUTPUT", 2.64 ns of A setup at grade 8).
+Synthesis maps ``*`` to the DSP without registers, which left the route in,
+the 3.07 ns of the multiplier and the route out in one cycle, and with the
+DSP's input registers instead the pre-add's carry chain and the route to
+the DSP missed by up to 0.73 ns (runs/pnr-g8-15.md). The low-pass keeps its
+operand and coefficient registers in the DSP (REGS "INPUT"). Its operands
+are a select and a LUT RAM read with no adder in front, and no run has
+shown them late.
 The bandpass output for sample n is valid F + 6 + ceil(log2(12/F)) cycles
 after the sample, which is 11 cycles at both folds.
 
@@ -271,8 +276,9 @@ Whole chain, placed    2,420      3,268     2      9      10 x 16x4
 =====================  =========  ========  =====  =====  ============
 
 With the operand registers of the bandpass and low-pass inside their
-multipliers the chain takes 3,165 FF at F = 3 instead of 3,416
-(runs/ooc-chain-8.md, commit 21c07f5); the table above is from before.
+multipliers the chain took 3,165 FF at F = 3 instead of 3,416
+(runs/ooc-chain-8.md, commit 21c07f5); the table above is from before, and
+the bandpass's operand registers are back in the fabric since.
 
 At F = 2 the placed chain takes 2,743 LUTs, 3,960 FF, 2 EBR, 13 multipliers
 and 15 LUT RAMs. Four chains at F = 3 take about 9,700 LUTs, 8 EBR and 36

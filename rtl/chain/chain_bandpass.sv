@@ -164,18 +164,24 @@ module chain_bandpass
         end
     end
 
-  // multipliers, operand registers in the DSPs
+  // Operand registers in the fabric beside the pre-add, product registers in
+  // the DSPs. With the operand registers in the DSPs the pre-add's carry
+  // chain and the route to the DSP fell in one cycle (up to 0.73 ns late).
   logic signed [PROD_W-1:0] product [MULTS];
 
   for (genvar j = 0; j < MULTS; j++) begin : g_mult
     logic signed [FILT_W-1:0] pair;
+    logic signed [COEF_W-1:0] weight;
     logic signed [35:0]       full;
 
-    assign pair = FILT_W'(front[j]) + FILT_W'(back[j]);
+    always_ff @(posedge clk) begin
+      pair   <= FILT_W'(front[j]) + FILT_W'(back[j]);
+      weight <= tap[j];
+    end
 
-    chain_mult u_mult (.clk, .a(pair), .b(tap[j]), .p(full));
+    chain_mult #(.REGS("OUTPUT")) u_mult (.clk, .a(pair), .b(weight), .p(full));
 
-    always_ff @(posedge clk) product[j] <= full;
+    assign product[j] = PROD_W'(full);
   end
 
   // adder tree

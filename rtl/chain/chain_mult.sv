@@ -1,18 +1,28 @@
-// Chain multiplier with both operand registers in the DSP
-module chain_mult (
+// Chain multiplier with its registers in the DSP: the operand registers
+// (REGS "INPUT") or the product register (REGS "OUTPUT")
+module chain_mult #(
+  parameter string REGS = "INPUT"
+) (
   input  logic               clk,
   input  logic signed [17:0] a,
   input  logic signed [17:0] b,
   output logic signed [35:0] p
 );
 
+  if (REGS != "INPUT" && REGS != "OUTPUT") begin : g_regs_check
+    $error("chain_mult: REGS must be INPUT or OUTPUT");
+  end
+
 `ifdef SYNTHESIS
   // Instantiated, because yosys maps * to a MULT18X18D without its registers
   // and the product then runs from a fabric register through the route, the
-  // 3.07 ns of the multiplier and another route. With the operand registers
-  // inside, only the DSP output crosses the fabric.
+  // 3.07 ns of the multiplier and another route. With one register side
+  // inside, only one route stands beside the multiplier.
+  localparam string INPUT_CLK  = (REGS == "INPUT") ? "CLK0" : "NONE";
+  localparam string OUTPUT_CLK = (REGS == "OUTPUT") ? "CLK0" : "NONE";
+
   MULT18X18D #(
-    .REG_INPUTA_CLK("CLK0"), .REG_INPUTB_CLK("CLK0"),
+    .REG_INPUTA_CLK(INPUT_CLK), .REG_INPUTB_CLK(INPUT_CLK), .REG_OUTPUT_CLK(OUTPUT_CLK),
     .GSR("DISABLED")
   ) u_dsp (
     .A0(a[0]), .A1(a[1]), .A2(a[2]), .A3(a[3]), .A4(a[4]), .A5(a[5]), .A6(a[6]), .A7(a[7]), .A8(a[8]),
@@ -29,14 +39,18 @@ module chain_mult (
     .P25(p[25]), .P26(p[26]), .P27(p[27]), .P28(p[28]), .P29(p[29]), .P30(p[30]), .P31(p[31]), .P32(p[32]),
     .P33(p[33]), .P34(p[34]), .P35(p[35]));
 `else
-  logic signed [17:0] a_q, b_q;
+  if (REGS == "INPUT") begin : g_input
+    logic signed [17:0] a_q, b_q;
 
-  always_ff @(posedge clk) begin
-    a_q <= a;
-    b_q <= b;
+    always_ff @(posedge clk) begin
+      a_q <= a;
+      b_q <= b;
+    end
+
+    assign p = a_q * b_q;
+  end else begin : g_output
+    always_ff @(posedge clk) p <= a * b;
   end
-
-  assign p = a_q * b_q;
 `endif
 
 endmodule

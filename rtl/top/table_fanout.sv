@@ -1,7 +1,8 @@
 // Table writes from the loader to the beamformer and the four receive chains.
 // Tables load only while scanning is stopped, so each destination takes its
-// own two register stages, which filter by kind and beam so that synthesis
-// keeps the copies apart and each one can be placed near its destination.
+// own two register stages, which filter by kind and beam (the chains' entry
+// copies are kept apart by attribute) so that each one can be placed near
+// its destination.
 // The two cycles are far shorter than the configuration crossing that has to
 // pass before a scan can start.
 module table_fanout
@@ -58,8 +59,13 @@ module table_fanout
         chain_we[b] <= we_q;
       end
 
+    // The entry is taken in every cycle, because the chain reads it only
+    // with its write enable. Filtered by take, its clock enable ran from the
+    // loader's valid through the decode to 40 registers at the chain (0.70 ns
+    // late). The keep attribute holds the four copies apart.
+    (* keep *)
     always_ff @(posedge clk) begin
-      if (take) write_q <= in_write;
+      write_q        <= in_write;
       chain_write[b] <= write_q;
     end
   end
