@@ -10,6 +10,16 @@ CHAIN_REGIONS = {
     3: (94, 1, 123, 30),
 }
 
+# Row 10 holds 52 multipliers, 13, 14, 13 and 12 in the bands above. At FOLD
+# 2 a chain takes 13, so the grade 7 build splits the row 13 to a band. The
+# static placer's strict legalisation never ended with chain 3 one short.
+CHAIN_REGIONS_FOLD2 = {
+    0: (2, 1, 31, 30),
+    1: (32, 1, 60, 30),
+    2: (61, 1, 91, 30),
+    3: (92, 1, 123, 30),
+}
+
 # Beamformer multipliers and block RAM: below the chain band, with multiplier
 # rows 34 and 58 and block RAM rows 46, 70 and 82, so its registered
 # multipliers leave row 10 to the chains.
@@ -28,15 +38,26 @@ BLOCKS = ("MULT18X18D", "DP16KD")
 # 4.17 ns, so it sits beside PLL A (X 1, Y 4).
 ENC_REF_REGION = (2, 1, 6, 8)
 
+# ctx.cells gives a one-pass iterator, which a comprehension cannot take
+cells = {}
+for name, cell in ctx.cells:
+    cells[name] = cell
+
+chain_multipliers = 0
+for name, cell in cells.items():
+    if name.startswith("g_chain[0].u_chain.") and cell.type == "MULT18X18D":
+        chain_multipliers += 1
+chain_regions = CHAIN_REGIONS_FOLD2 if chain_multipliers > 12 else CHAIN_REGIONS
+
 # unit prefix, region, cell types (None for all)
 units = [("u_bf.", "beamformer", BEAMFORMER_REGION, BLOCKS)]
-units += [(f"g_chain[{beam}].u_chain.", f"chain{beam}", box, BLOCKS) for beam, box in CHAIN_REGIONS.items()]
+units += [(f"g_chain[{beam}].u_chain.", f"chain{beam}", box, BLOCKS) for beam, box in chain_regions.items()]
 units += [("u_slot.u_ref.", "enc_ref_sync", ENC_REF_REGION, None)]
 
 region_of = {}
 for prefix, region, box, types in units:
     ctx.createRectangularRegion(region, *box)
-    for name, cell in ctx.cells:
+    for name, cell in cells.items():
         if name.startswith(prefix) and (types is None or cell.type in types):
             region_of[name] = region
 
@@ -58,10 +79,6 @@ def carry_peers(cell):
             yield user.cell.name
 
 
-# ctx.cells gives a one-pass iterator, which a comprehension cannot take
-cells = {}
-for name, cell in ctx.cells:
-    cells[name] = cell
 added = 0
 changed = True
 while changed:

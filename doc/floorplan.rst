@@ -95,6 +95,13 @@ enable reached its filter history registers 60 columns away. The beamformer's
 multipliers and block RAM go below the band. Its registered multipliers would
 otherwise take sites in row 10, which the chains need.
 
+At FOLD 2 a chain takes 13 multipliers and 2 block RAM, and chain 3's band
+holds only 12 multipliers. The static placer's strict legalisation then
+never ends (a grade 7 run on the grade 8 bands stood in it for over 17
+minutes). So ``constraints/floorplan.py`` counts the chain's multipliers and,
+above 12, splits row 10 into four bands of exactly 13: X 2-31, 32-60, 61-91
+and 92-123.
+
 The ``enc_ref`` synchronizer in ``slot_timer`` samples PLL A's CLKOS as data
 half a link cycle (4.17 ns) after its edge. Left free it sat mid-die, and on
 run b-blocks-s1 the route from PLL A took 3.79 to 4.23 ns, so the hold check's
