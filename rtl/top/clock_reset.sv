@@ -29,6 +29,7 @@ module clock_reset #(
 
   output logic rst_link,
   output logic rst_dp,
+  output logic rst_dp_seq,
   output logic rst_sram,
   output logic rst_bridge,
   output logic rst_ctrl,
@@ -132,7 +133,10 @@ module clock_reset #(
   assign board_rst = !rst_n;
 
   reset_sync u_rst_link   (.clk(clk_link),   .arst(board_rst | !pll_a_lock), .rst(rst_link));
-  reset_sync u_rst_dp     (.clk(clk_dp),     .arst(board_rst | !pll_a_lock), .rst(rst_dp));
+  // The sequencer takes a copy of rst_dp's last stage, placed beside it,
+  // because one register reaching it and the rest of the datapath's direct
+  // users missed clk_dp by 0.91 ns. Both release in the same cycle.
+  reset_sync #(.COPIES(2)) u_rst_dp (.clk(clk_dp), .arst(board_rst | !pll_a_lock), .rst({rst_dp_seq, rst_dp}));
   reset_sync u_rst_sram   (.clk(clk_sram),   .arst(board_rst | !pll_b_lock), .rst(rst_sram));
   reset_sync u_rst_bridge (.clk(clk_bridge), .arst(board_rst | !pll_c_lock), .rst(rst_bridge));
   reset_sync u_rst_ctrl   (.clk(clk_ctrl),   .arst(board_rst | !pll_b_lock), .rst(rst_ctrl));

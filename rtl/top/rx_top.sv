@@ -47,14 +47,14 @@ module rx_top
   // clocks and resets
   logic clk_link, clk_link_q, clk_dp, enc_ref;
   logic clk_sram, clk_sram_fwd, clk_sram_cap, clk_bridge, clk_ctrl;
-  logic rst_link, rst_dp, rst_sram, rst_bridge, rst_ctrl;
+  logic rst_link, rst_dp, rst_dp_seq, rst_sram, rst_bridge, rst_ctrl;
   logic pll_a_lock, pll_b_lock;
 
   clock_reset #(.FOLD(FOLD)) u_clocks (
     .enc_clk, .usb_clk, .rst_n,
     .clk_link, .clk_link_q, .clk_dp, .enc_ref,
     .clk_sram, .clk_sram_fwd, .clk_sram_cap, .clk_bridge, .clk_ctrl,
-    .rst_link, .rst_dp, .rst_sram, .rst_bridge, .rst_ctrl,
+    .rst_link, .rst_dp, .rst_dp_seq, .rst_sram, .rst_bridge, .rst_ctrl,
     .pll_a_lock, .pll_b_lock
   );
 
@@ -310,7 +310,7 @@ module rx_top
   end
 
   sequencer #(.FOLD(FOLD)) u_seq (
-    .clk_dp, .rst_dp, .line_sync, .frame_sync,
+    .clk_dp, .rst_dp(rst_dp_seq), .line_sync, .frame_sync,
     .slot_phase((FOLD == 3) ? copy_phase[SLOT_SEQ] : dp_slot_phase), .cfg(cfg_dp),
     .cfg_valid(cfg_dp_valid), .pipe_busy,
     .live(live_copy), .delay_clamp(clamp_event),
