@@ -436,6 +436,13 @@ module link_align
   logic       align_step;
   logic       align_first;
   logic       align_last;
+  logic       sweep_step;
+  logic       sweep_zero;
+  logic       sweep_settle;
+  logic       sweep_compare;
+  logic       sweep_last;
+  logic       tap_zero;
+  logic       tap_last;
 
   // S_ALIGN takes a step on every frame boundary, which may come on
   // consecutive cycles, so its compares are loaded with the step.
@@ -451,6 +458,27 @@ module link_align
     end else if (align_step) begin
       align_first  <= align_count == 5'd31;
       align_last   <= align_count == 5'd15;
+    end
+
+  // S_SWEEP's compares are loaded with its step in the same way
+  assign sweep_step = state == S_SWEEP && !underflow && slot_end;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sweep_zero    <= 1'b1;
+      sweep_settle  <= 1'b0;
+      sweep_compare <= 1'b0;
+      sweep_last    <= 1'b0;
+    end else if (state != S_SWEEP) begin
+      sweep_zero    <= 1'b1;
+      sweep_settle  <= 1'b0;
+      sweep_compare <= 1'b0;
+      sweep_last    <= 1'b0;
+    end else if (sweep_step) begin
+      sweep_zero    <= sweep_count == 5'(SETTLE_SLOTS + COMPARE_SLOTS);
+      sweep_settle  <= sweep_count == 5'(SETTLE_SLOTS - 1);
+      sweep_compare <= sweep_count >= 5'(SETTLE_SLOTS) && sweep_count != 5'(SETTLE_SLOTS + COMPARE_SLOTS);
+      sweep_last    <= sweep_count == 5'(SETTLE_SLOTS + COMPARE_SLOTS - 1);
     end
 
   // S_CENTER steps every fourth cycle at most, so its compares may be a
@@ -479,9 +507,8 @@ module link_align
       if (state != S_ALIGN) align_count <= '0;
       else if (align_step)  align_count <= align_count + 1'b1;
 
-      if (state != S_SWEEP)                 sweep_count <= '0;
-      else if (!underflow && slot_end)
-        sweep_count <= (sweep_count == 5'(SETTLE_SLOTS + COMPARE_SLOTS)) ? '0 : sweep_count + 1'b1;
+      if (state != S_SWEEP) sweep_count <= '0;
+      else if (sweep_step)  sweep_count <= sweep_last ? '0 : sweep_count + 1'b1;
 
       if (state != S_CENTER) center_count <= '0;
       else if (timer[1:0] == 2'd0 && (at.from_8 || center_started))
@@ -553,6 +580,8 @@ module link_align
       edge_found     <= '0;
       edge_tap       <= '0;
       tap            <= '0;
+      tap_zero       <= 1'b1;
+      tap_last       <= 1'b0;
       offset_found   <= '0;
       try_offset     <= '0;
       clock_lost     <= 1'b0;
@@ -706,6 +735,8 @@ module link_align
             plan_ok       <= 1'b0;
             delay_loadn   <= 1'b0;
             tap           <= '0;
+            tap_zero      <= 1'b1;
+            tap_last      <= 1'b0;
             edge_found    <= '0;
             moved         <= '0;
             state         <= S_SWEEP;
@@ -749,24 +780,28 @@ module link_align
             state <= S_CHECK;
             clear_timer = 1'b1;
           end else if (slot_end) begin
-            if (sweep_count == 5'(SETTLE_SLOTS) && tap == '0)
+            if (sweep_settle && tap_zero)
               for (int l = 0; l < LANES; l++) reference[l] <= hist[l][11:0];
-            if (sweep_count > 5'(SETTLE_SLOTS))
+            if (sweep_compare)
               for (int l = 0; l < LANES; l++)
                 if (lane_moved[l]) moved[l] <= 1'b1;
-            if (sweep_count == 5'(SETTLE_SLOTS + COMPARE_SLOTS)) begin
+            if (sweep_last) begin
               for (int l = 0; l < LANES; l++)
                 if (moved[l] && !edge_found[l]) begin
                   edge_found[l] <= 1'b1;
                   edge_tap[l]   <= tap;
                 end
               clear_timer = 1'b1;
-              if (tap == 7'd127) state <= S_CENTER;
-              else               tap   <= tap + 1'b1;
+              if (tap_last) state <= S_CENTER;
+              else begin
+                tap      <= tap + 1'b1;
+                tap_zero <= 1'b0;
+                tap_last <= tap == 7'd126;
+              end
             end
           end
           // one MOVE pulse right after each step
-          if (sweep_count == '0 && tap != '0 && at.below_2) delay_move <= '1;
+          if (sweep_zero && !tap_zero && at.below_2) delay_move <= '1;
         end
 
         // half a bit from the edge, towards the middle of the delay range
