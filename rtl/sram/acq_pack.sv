@@ -74,49 +74,67 @@ module acq_pack
 
   assign data_held = |iq_held || |pix_held;
 
+  // One-hot select in stream order, then an AND-OR of the held words. The
+  // priority loop that this replaces came out at eight LUT levels from the
+  // held flags to the FIFO's input register.
+  logic [NUM_BEAMS-1:0] iq_lower, pix_lower;
+  logic                 cut_sel, done_sel, freeze_sel, unfreeze_sel, start_sel;
+  acq_word_t            cut_word, done_word, freeze_word, unfreeze_word, start_word;
+
   always_comb begin
-    take_iq = '0;
-    take_pix = '0;
-    {take_cut, take_done, take_freeze, take_unfreeze, take_start} = '0;
-    take_valid = 1'b1;
-    take_word  = '0;
-    if (|iq_held) begin
-      for (int b = NUM_BEAMS - 1; b >= 0; b--)
-        if (iq_held[b]) begin
-          take_iq = '0;
-          take_iq[b] = 1'b1;
-          take_word = iq_word[b];
-        end
-    end else if (|pix_held) begin
-      for (int b = NUM_BEAMS - 1; b >= 0; b--)
-        if (pix_held[b]) begin
-          take_pix = '0;
-          take_pix[b] = 1'b1;
-          take_word = pix_word[b];
-        end
-    end else if (cut_held) begin
-      // the restart cut waits for the end of the FIFO's reset
-      take_cut = !(restart_held && wr_full);
-      take_valid = take_cut;
-      take_word.kind = ACQ_FRAME_CUT;
-      take_word.data = {35'h0, restart_held};
-    end else if (done_held) begin
-      take_done = 1'b1;
-      take_word.kind = ACQ_FRAME_DONE;
-      take_word.data = done_data;
-    end else if (freeze_held) begin
-      take_freeze = 1'b1;
-      take_word.kind = ACQ_FREEZE;
-    end else if (unfreeze_held) begin
-      take_unfreeze = 1'b1;
-      take_word.kind = ACQ_UNFREEZE;
-    end else if (start_held) begin
-      take_start = 1'b1;
-      take_word.kind = ACQ_FRAME_START;
-      take_word.data = start_data;
-    end else begin
-      take_valid = 1'b0;
+    iq_lower  = '0;
+    pix_lower = '0;
+    for (int b = 1; b < NUM_BEAMS; b++) begin
+      iq_lower[b]  = iq_lower[b-1] || iq_held[b-1];
+      pix_lower[b] = pix_lower[b-1] || pix_held[b-1];
     end
+    take_iq  = iq_held & ~iq_lower;
+    take_pix = (|iq_held) ? '0 : pix_held & ~pix_lower;
+  end
+
+  assign cut_sel      = !data_held && cut_held;
+  assign done_sel     = !data_held && !cut_held && done_held;
+  assign freeze_sel   = !data_held && !cut_held && !done_held && freeze_held;
+  assign unfreeze_sel = !data_held && !cut_held && !done_held && !freeze_held && unfreeze_held;
+  assign start_sel    = !data_held && !cut_held && !done_held && !freeze_held && !unfreeze_held
+                     && start_held;
+
+  // the restart cut waits for the end of the FIFO's reset
+  assign take_cut      = cut_sel && !(restart_held && wr_full);
+  assign take_done     = done_sel;
+  assign take_freeze   = freeze_sel;
+  assign take_unfreeze = unfreeze_sel;
+  assign take_start    = start_sel;
+  assign take_valid    = data_held || take_cut || done_sel || freeze_sel || unfreeze_sel || start_sel;
+
+  always_comb begin
+    cut_word      = '0;
+    cut_word.kind = ACQ_FRAME_CUT;
+    cut_word.data = {35'h0, restart_held};
+    done_word      = '0;
+    done_word.kind = ACQ_FRAME_DONE;
+    done_word.data = done_data;
+    freeze_word      = '0;
+    freeze_word.kind = ACQ_FREEZE;
+    unfreeze_word      = '0;
+    unfreeze_word.kind = ACQ_UNFREEZE;
+    start_word      = '0;
+    start_word.kind = ACQ_FRAME_START;
+    start_word.data = start_data;
+  end
+
+  always_comb begin
+    take_word = '0;
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      take_word = take_word | ({$bits(acq_word_t){take_iq[b]}} & iq_word[b]);
+      take_word = take_word | ({$bits(acq_word_t){take_pix[b]}} & pix_word[b]);
+    end
+    take_word = take_word
+              | ({$bits(acq_word_t){cut_sel}} & cut_word)
+              | ({$bits(acq_word_t){done_sel}} & done_word)
+              | ({$bits(acq_word_t){freeze_sel}} & freeze_word)
+              | ({$bits(acq_word_t){unfreeze_sel}} & unfreeze_word)
+              | ({$bits(acq_word_t){start_sel}} & start_word);
   end
 
   // A word is taken whether or not the FIFO accepts it. A full FIFO is an
