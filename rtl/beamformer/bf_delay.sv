@@ -214,6 +214,11 @@ module bf_delay
     logic [12:0]              offset;
     logic                     over_1, live_1;
     logic [ADDR_W-1:0]        read_1;
+    logic [POS_W-1:0]         group_phase_1;
+
+    // own phase copy for the step multiplexer
+    (* keep *)
+    always_ff @(posedge clk) group_phase_1 <= phase_ahead;
 
     for (genvar p = 0; p < FOLD; p++) begin : g_pos
       localparam int CH = group_channel(FOLD, g, p);
@@ -228,7 +233,7 @@ module bf_delay
     always_comb begin
       step_pick = '0;
       for (int p = 0; p < FOLD; p++)
-        if (phase_1 == POS_W'(p)) step_pick = step[p];
+        if (group_phase_1 == POS_W'(p)) step_pick = step[p];
     end
 
     always_ff @(posedge clk) begin
