@@ -38,6 +38,13 @@ BLOCKS = ("MULT18X18D", "DP16KD")
 # 4.17 ns, so it sits beside PLL A (X 1, Y 4).
 ENC_REF_REGION = (2, 1, 6, 8)
 
+# Middle stage of the slot phase copies for the units away from PLL A's
+# corner: links 2 and 3 on the right edge, the beamformer and the sequencer.
+# Left free, the placer put all three stages at the unit, and the first hop
+# from the slot timer crossed the die in 8.4 ns (runs/pnr-g8-17.md).
+SLOT_MID_REGION = (56, 24, 84, 44)
+SLOT_MID_UNITS = (2, 3, 4, 5)
+
 # ctx.cells gives a one-pass iterator, which a comprehension cannot take
 cells = {}
 for name, cell in ctx.cells:
@@ -55,6 +62,23 @@ units += [(f"g_chain[{beam}].u_chain.", f"chain{beam}", box, BLOCKS) for beam, b
 units += [("u_slot.u_ref.", "enc_ref_sync", ENC_REF_REGION, None)]
 
 region_of = {}
+
+
+def drives(cell, prefix):
+    """Flip-flop whose Q net is named with prefix, since cell names can come from the D net."""
+    if cell.type != "TRELLIS_FF":
+        return False
+    for port_name, port in cell.ports:
+        if port_name == "Q" and port.net is not None and port.net.name.startswith(prefix):
+            return True
+    return False
+
+
+ctx.createRectangularRegion("slot_mid", *SLOT_MID_REGION)
+for name, cell in cells.items():
+    if any(drives(cell, f"g_slot_copy[{unit}].mid_") for unit in SLOT_MID_UNITS):
+        region_of[name] = "slot_mid"
+
 for prefix, region, box, types in units:
     ctx.createRectangularRegion(region, *box)
     for name, cell in cells.items():
@@ -108,5 +132,7 @@ for name, region in region_of.items():
 for region, count in sorted(counts.items()):
     print(f"floorplan: {count} cells in {region}")
 print(f"floorplan: {added} packer carry cells follow their chains")
-if len(counts) != len(units):
+if counts.get("slot_mid") != 3 * len(SLOT_MID_UNITS):
+    raise RuntimeError(f"floorplan: {counts.get('slot_mid')} slot copy middle stages, not {3 * len(SLOT_MID_UNITS)}")
+if len(counts) != len(units) + 1:
     raise RuntimeError("floorplan: a region matched no cells")

@@ -131,10 +131,11 @@ module rx_top
 
   // Three register stages per unit, loaded from one register by the slot
   // timer that holds the phase one ahead, so the copies, four cycles on,
-  // equal slot_phase. Each stage is a plain register, and the placer can
-  // spread the stages along the route from PLL A's corner to a unit at the
-  // far edge, which took 8.1 ns as a single route. A resync before the
-  // phase is locked reaches the copies four cycles later.
+  // equal slot_phase. Each stage is a plain register. The middle stage of
+  // the units away from PLL A's corner is held mid-die by the floorplan,
+  // because the placer otherwise put all three stages at the unit and left
+  // the first hop across the die (8.4 ns, runs/pnr-g8-17.md). A resync
+  // before the phase is locked reaches the copies four cycles later.
   logic [1:0] phase_early;
   logic       first_early;
 
@@ -148,27 +149,27 @@ module rx_top
     end
 
   for (genvar u = 0; u < SLOT_USERS; u++) begin : g_slot_copy
-    logic [1:0][1:0] stage_phase;
-    logic [1:0]      stage_first;
+    logic [1:0] near_phase, mid_phase;
+    logic       near_first, mid_first;
 
     (* keep *)
     always_ff @(posedge clk_link or posedge rst_link)
       if (rst_link) begin
-        stage_phase[0] <= 2'd0;
-        stage_first[0] <= 1'b0;
+        near_phase <= 2'd0;
+        near_first <= 1'b0;
       end else begin
-        stage_phase[0] <= phase_early;
-        stage_first[0] <= first_early;
+        near_phase <= phase_early;
+        near_first <= first_early;
       end
 
     (* keep *)
     always_ff @(posedge clk_link or posedge rst_link)
       if (rst_link) begin
-        stage_phase[1] <= 2'd0;
-        stage_first[1] <= 1'b0;
+        mid_phase <= 2'd0;
+        mid_first <= 1'b0;
       end else begin
-        stage_phase[1] <= stage_phase[0];
-        stage_first[1] <= stage_first[0];
+        mid_phase <= near_phase;
+        mid_first <= near_first;
       end
 
     (* keep *)
@@ -177,8 +178,8 @@ module rx_top
         copy_phase[u] <= 2'd0;
         copy_first[u] <= 1'b0;
       end else begin
-        copy_phase[u] <= stage_phase[1];
-        copy_first[u] <= stage_first[1];
+        copy_phase[u] <= mid_phase;
+        copy_first[u] <= mid_first;
       end
   end
 
