@@ -64,19 +64,27 @@ units += [("u_slot.u_ref.", "enc_ref_sync", ENC_REF_REGION, None)]
 region_of = {}
 
 
-def drives(cell, prefix):
-    """Flip-flop whose Q net is named with prefix, since cell names can come from the D net."""
+def drives(cell, base):
+    """Flip-flop whose Q net is the named register, since cell names can come
+    from the D net and yosys names other nets after this one."""
     if cell.type != "TRELLIS_FF":
         return False
     for port_name, port in cell.ports:
-        if port_name == "Q" and port.net is not None and port.net.name.startswith(prefix):
-            return True
+        if port_name == "Q" and port.net is not None:
+            net = port.net.name
+            return net == base or net.startswith(base + "[")
     return False
 
 
+# The sequencer's copy carries the phase only.
 ctx.createRectangularRegion("slot_mid", *SLOT_MID_REGION)
-for name, cell in cells.items():
-    if any(drives(cell, f"g_slot_copy[{unit}].mid_") for unit in SLOT_MID_UNITS):
+for unit in SLOT_MID_UNITS:
+    held = [name for name, cell in cells.items()
+            if drives(cell, f"g_slot_copy[{unit}].mid_phase") or drives(cell, f"g_slot_copy[{unit}].g_first.mid_first")]
+    expected = 2 if unit == 5 else 3
+    if len(held) != expected:
+        raise RuntimeError(f"floorplan: slot copy {unit} has {len(held)} middle stage registers, not {expected}")
+    for name in held:
         region_of[name] = "slot_mid"
 
 for prefix, region, box, types in units:
@@ -132,7 +140,5 @@ for name, region in region_of.items():
 for region, count in sorted(counts.items()):
     print(f"floorplan: {count} cells in {region}")
 print(f"floorplan: {added} packer carry cells follow their chains")
-if counts.get("slot_mid") != 3 * len(SLOT_MID_UNITS):
-    raise RuntimeError(f"floorplan: {counts.get('slot_mid')} slot copy middle stages, not {3 * len(SLOT_MID_UNITS)}")
 if len(counts) != len(units) + 1:
     raise RuntimeError("floorplan: a region matched no cells")

@@ -150,37 +150,43 @@ module rx_top
 
   for (genvar u = 0; u < SLOT_USERS; u++) begin : g_slot_copy
     logic [1:0] near_phase, mid_phase;
-    logic       near_first, mid_first;
 
     (* keep *)
     always_ff @(posedge clk_link or posedge rst_link)
-      if (rst_link) begin
-        near_phase <= 2'd0;
-        near_first <= 1'b0;
-      end else begin
-        near_phase <= phase_early;
-        near_first <= first_early;
-      end
+      if (rst_link) near_phase <= 2'd0;
+      else          near_phase <= phase_early;
 
     (* keep *)
     always_ff @(posedge clk_link or posedge rst_link)
-      if (rst_link) begin
-        mid_phase <= 2'd0;
-        mid_first <= 1'b0;
-      end else begin
-        mid_phase <= near_phase;
-        mid_first <= near_first;
-      end
+      if (rst_link) mid_phase <= 2'd0;
+      else          mid_phase <= near_phase;
 
     (* keep *)
     always_ff @(posedge clk_link or posedge rst_link)
-      if (rst_link) begin
-        copy_phase[u] <= 2'd0;
-        copy_first[u] <= 1'b0;
-      end else begin
-        copy_phase[u] <= mid_phase;
-        copy_first[u] <= mid_first;
-      end
+      if (rst_link) copy_phase[u] <= 2'd0;
+      else          copy_phase[u] <= mid_phase;
+
+    // the sequencer takes the phase only
+    if (u == SLOT_SEQ) begin : g_no_first
+      assign copy_first[u] = 1'b0;
+    end else begin : g_first
+      logic near_first, mid_first;
+
+      (* keep *)
+      always_ff @(posedge clk_link or posedge rst_link)
+        if (rst_link) near_first <= 1'b0;
+        else          near_first <= first_early;
+
+      (* keep *)
+      always_ff @(posedge clk_link or posedge rst_link)
+        if (rst_link) mid_first <= 1'b0;
+        else          mid_first <= near_first;
+
+      (* keep *)
+      always_ff @(posedge clk_link or posedge rst_link)
+        if (rst_link) copy_first[u] <= 1'b0;
+        else          copy_first[u] <= mid_first;
+    end
   end
 
   // Link reset, two kept register stages per link, because the links sit at
