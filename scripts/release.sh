@@ -4,7 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 grade=$1
 out=${2:-build/release-g$grade}
-seed=${RELEASE_SEED:-1}
+# Committed seed: 4, chosen from the exploration runs of this netlist
+# (runs/pnr-g8-18.md), where it gave the best clk_dp of seeds 1 to 4.
+seed=${RELEASE_SEED:-4}
 PYTHON=${PYTHON:-python3}
 export PYTHON
 fold=3
