@@ -87,6 +87,10 @@ chain3      94-123, 1-30    9 MULT18X18D, 2 DP16KD     12 multipliers, 12 block 
 beamformer  0-125, 31-94    48 MULT18X18D, 100 DP16KD  104 multipliers, 156 block RAM
 enc_ref     2-6, 1-8        the ``enc_ref``             beside PLL A (X 1, Y 4)
                             synchronizer
+slot_mid    56-84, 24-44    middle stage of the slot   mid-die, between the slot
+                            phase copies of links 2    timer and the right edge
+                            and 3, the beamformer and
+                            the sequencer (11 FF)
 ==========  ==============  =========================  ==============================
 
 The chains take the top band, one column band each, with multiplier row 10
@@ -108,6 +112,17 @@ run b-blocks-s1 the route from PLL A took 3.79 to 4.23 ns, so the hold check's
 setup bound on the sampled clock failed by 0.31 ns. Its region puts it beside
 PLL A.
 
+Each unit in the link clock takes the slot phase through three register
+stages of its own (``g_slot_copy`` in ``rx_top``). Left free, the placer put
+all three stages of the sequencer's copy at the sequencer (X 102, Y 31), so
+the first hop from the slot timer beside PLL A crossed the die in 8.4 ns and
+missed clk_dp on two seeds of run m5 (runs/pnr-g8-17.md). The middle stage
+of every copy whose unit lies away from PLL A's corner is therefore held
+mid-die, which splits the route into hops of at most about 80 tiles. The
+script picks these registers by the exact name of their Q net, because
+yosys names other nets after them, and stops when a copy has not exactly
+its three (two for the sequencer, which takes the phase only).
+
 Only the multipliers and block RAM of the chains and the beamformer are held. With the logic held as well
 (5,760 cells a chain, 36,000 in the beamformer) nextpnr's static placer
 spent from 6 to over 27 minutes in strict legalisation, or never ended. Its
@@ -115,8 +130,8 @@ solver ignores regions, and the legaliser searches random sites around the
 solver's position with a radius that grows slowly, so a cell whose region
 lies far away needs tens of thousands of tries (runs/pnr-g8-8.md). Held by
 their blocks, the units' logic gathers around them anyway, and clk_dp
-reached 110.07 MHz on that run and 115.83 MHz on the committed seed of
-release run 2 (runs/release-g8-2.md). The script still gives
+reached 110.07 MHz on that run and 127.81 MHz on the committed seed of
+release run 3 (runs/release-g8-3.md). The script still gives
 nextpnr's own carry cells (``$nextpnr_CCU2C_*``) the region of their carry
 peers and fails on a carry link that leaves its region, because a cluster
 split over two regions never legalises.
@@ -125,7 +140,7 @@ With this floorplan the placer puts the chains across the top 25 rows, the
 frame store, acquisition packer and bridge below their middle between Y 12
 and 35, each link receiver against its edge between Y 35 and 75, and the
 beamformer's logic over the rest of the middle and lower die around its
-block RAM rows. The picture of release run 2's committed seed is in
-runs/release-g8-2.md. The
+block RAM rows. The picture of release run 3's committed seed (seed 4) is
+in runs/release-g8-3.md. The
 grade 7 build adds a second copy of the line buffers, which fills the
 remaining EBR rows near the edges.

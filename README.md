@@ -37,7 +37,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the 99 tests of `tests/list.d/*.list` six at a time:
+It runs the 103 tests of `tests/list.d/*.list` six at a time:
 
 - Verilator and yosys `read_slang` lint at both folds, and a parse of every
   document
@@ -89,7 +89,8 @@ finishes, and the table lists every clock of every seed. The release passes
 when the committed seed (4, or `RELEASE_SEED`) and one other seed meet every
 clock and every other row passes. A check that cannot run, times out or
 prints no line that the report can read is a failure. Release run 2 took
-25.6 minutes on 15 cores (runs/release-g8-2.md).
+25.6 minutes on 15 cores with the machine to itself (runs/release-g8-2.md),
+release run 3 47.6 minutes beside other runs (runs/release-g8-3.md).
 
 `build/` may be a link to a folder under /var/cache. Without it the targets
 create a plain folder. `PNR_EXPLORE=1` lets a place and route that misses
@@ -99,40 +100,48 @@ with nextpnr's other placer, for comparison runs only.
 
 ## Status
 
-Release 1.0 candidate, grade 8, commit 86bfae6. `make release GRADE=8` ran
-on that commit from a fresh clone with an empty `build/` folder and failed
-on timing closure alone, apart from one coverage row that the grade 7
-testbench cannot fill (runs/release-g8-2.md). clk_dp does not reach 120 MHz
-on any seed, so this is not yet release 1.0. Figures below name their run
-record, and each record names its commit. Later commits change documents,
-records and the testbench (the link cases on the grade 7 build), not the
-RTL.
+Release 1.0, grade 8, commit 953144b. `make release GRADE=8` ran on that
+commit from a fresh clone with no `build/` folder and passed, with every
+clock met on the committed seed 4 and on seed 3, and every other row passed
+(runs/release-g8-3.md). Figures below name their run record, and each
+record names its commit. Later commits add run records and documents.
 
-### Met at commit 86bfae6 (runs/release-g8-2.md)
+### Met at commit 953144b (runs/release-g8-3.md)
 
 | Check | Figure |
 | --- | --- |
-| clk_sram, clk_bridge, clk_ctrl, clk_link_q and the four word clocks, seeds 1 to 4 | met on every seed; lowest clk_sram 157.36 MHz, clk_bridge 110.73 MHz, word clock 150.85 MHz |
-| hold, seeds 1 to 4 (`scripts/hold_report.py`) | 99,772 register inputs in 17 clock pairs, none negative |
+| every clock, committed seed 4 and seed 3 | clk_dp 127.81 and 121.55 MHz (120), clk_sram 146.65 and 154.68 MHz (133.33), clk_bridge 114.57 and 132.91 MHz (100), clk_ctrl 93.21 and 93.39 MHz (50), word clocks 210.17 and 215.89 MHz lowest (120.02), clk_link_q 307.69 and 323.42 MHz (120) |
+| clk_sram, clk_bridge, clk_ctrl, clk_link_q and the four word clocks, seeds 1 to 4 | met on every seed; lowest clk_sram 146.65 MHz, clk_bridge 114.57 MHz, word clock 191.24 MHz |
+| hold, seeds 1 to 4 (`scripts/hold_report.py`) | 100,815 register inputs in 17 clock pairs, none negative |
 | routed clock crossings, seeds 1 to 4 | 38 groups bounded, none unknown |
 | I/O register placement and routed bridge and converter budgets | every seed; thinnest bridge margin 0.18 ns (bottom-edge input setup) |
 | bitstream | packs on every seed |
 | full-length frame with its I/Q readback | 589,832 words bit-exact |
 | three full-size frames at 125 us, 2 ms host pause, averaging at weight 8 | 196,632 words bit-exact, no frame dropped |
 | SRAM receive-window load, full size | worst 68.3%, average 50.2%, limit 70% |
-| line coverage of the top-level testbench, FOLD 3 | 98.3% over 26 cases |
+| line coverage of the top-level testbench | 98.3% at FOLD 3 and 98.3% at FOLD 2, 30 cases each |
 | netlist smoke test and four-state run | 201 checks each, no unknown control output |
 | Murphi models of frame-buffer ownership | 877,964 and 61,218 states |
-| `make test` | 96 passed, 0 failed, no known failures |
+| `make test` | 103 passed, 0 failed, no known failures |
 
 What these rest on:
 
 - The whole design synthesizes at full size (32 channels, 4 beams, 4,096
-  samples a line, 64 transmits a frame) into 19,923 LUT4, 5,654 CCU2C,
-  47,564 FF, 114 DP16KD and 84 MULT18X18D and packs onto the LFE5U-85F
+  samples a line, 64 transmits a frame) into 19,993 LUT4, 5,678 CCU2C,
+  47,331 FF, 114 DP16KD and 84 MULT18X18D and packs onto the LFE5U-85F
   CABGA554 with every port on its pin. The grade 7 build (FOLD 2) keeps 116
   multipliers and 146 block RAMs, as the fold chapter derives, and
   synthesizes and packs in CI.
+- clk_dp closed through the floorplan of blocks (92.50 to 110.07 MHz,
+  runs/pnr-g8-8.md), then by removing the long paths that each run's
+  report named: the envelope ring, bridge range checks, sequencer line sync,
+  fanout and copy fixes (runs/pnr-g8-9.md to runs/pnr-g8-11.md), the link
+  control's counters and compares (runs/pnr-g8-13.md, runs/pnr-g8-14.md),
+  the table FIFO's decoded pointer, the line buffers' live copies and the
+  bandpass product registers (runs/pnr-g8-15.md, runs/pnr-g8-16.md), the
+  sequencer's reset copy, the acquisition take and the slot copies' middle
+  stages held mid-die (runs/pnr-g8-17.md, runs/pnr-g8-18.md). Four of the
+  eight seeds of run m6 meet every clock.
 - Every top-level case runs on the real pins and compares every frame
   packet and I/Q word with the model: short frames, review cases, clamp and
   freeze during a cut frame (`top_*`, runs/top-short-1.md); ten control
@@ -184,46 +193,36 @@ a third above their clock:
 
 ### Open
 
-- clk_dp at 120 MHz (known issue 1). Release run 2 reaches 115.83, 109.81,
-  110.75 and 109.33 MHz on seeds 1 to 4, and so the release's closure row
-  fails. On the committed seed five register inputs miss, by 0.30 ns at
-  most, all in the links' alignment control (runs/release-g8-2.md). Over the
-  runs of this work clk_dp rose from 92.50 MHz (run j) through the floorplan
-  of blocks (110.07 MHz, runs/pnr-g8-8.md), the envelope, bridge, sequencer,
-  fanout and copy fixes (runs/pnr-g8-9.md to runs/pnr-g8-11.md).
-- Line coverage at FOLD 2. In release run 2 it was 97.2% over the 16 cases
-  that ran on the grade 7 build. With the link cases running there since,
-  27 of 28 cases pass and cover 98.2% (runs/coverage-2.md, commit 3f78c60),
-  but `top_ctrl_reset_dp` fails at FOLD 2 (known issue 24), so the row
-  still fails.
-- The link unit misses its out-of-context aim on some seeds (known issue 3).
-- Grade 7 has not been placed and routed, and none of its release checks
-  has run (known issue 2).
+- clk_dp meets on the committed seed and on seed 3 but not on seeds 1 and 2
+  (105.78 and 113.12 MHz), whose misses all lie in the links' alignment
+  control (known issue 1).
+- The link unit misses its out-of-context aim on some seeds at this commit
+  (known issue 3).
+- Grade 7 places and routes but does not close clk_link, and none of its
+  release checks has run (known issue 2).
 
 ## Known issues
 
 A test listed in tests/known_failures.txt also stands here with its reason.
 No test is listed at present.
 
-1. clk_dp does not reach 120 MHz in the whole design. Its best is 115.83
-   MHz, on the committed seed of release run 2, where five register inputs
-   of the links' alignment control miss by up to 0.30 ns. The path runs from
-   the control's `count` through its compares and the state's multiplexers
-   back into `count`, nine LUT levels with up to 1.04 ns between LUTs at the
-   left edge among the line buffers (runs/release-g8-2.md). The other seeds
-   reach 109.33 to 110.75 MHz, led by the same control and, by seed, a chain
-   low-pass load enable, the table FIFO read and a beam sum. A second pass
-   that read every count, tap and window decision of the link's control
-   from registers, proven equal cycle for cycle, gained nothing on four
-   seeds of run d's RTL and made the release RTL slower (103.06 to 109.58
-   MHz), so it is not in the design (runs/pnr-g8-10.md, runs/pnr-g8-12.md).
-   What remains is the state decode itself, which a control split over two
-   cycles would shorten at the cost of moving event times in the link
-   chapter and the model. On run f seed 2 a datapath reset copy placed far
-   from the beamformer registers it clears missed by 2.48 ns; the beamformer
-   needs reset copies of its own (runs/pnr-g8-11.md). No seed of release
-   run 2 shows it.
-2. Grade 7 has not been placed and routed.
+1. clk_dp meets 120 MHz on some placement seeds only. In release run 3 the
+   committed seed 4 reaches 127.81 MHz and seed 3 121.55 MHz, while seeds 1
+   and 2 reach 105.78 and 113.12 MHz; of the eight seeds of run m6, which
+   routed the same netlist, seeds 3 to 6 meet (runs/release-g8-3.md,
+   runs/pnr-g8-18.md). Every input that misses on seeds 1, 2, 7 and 8, but
+   one of 0.02 ns in the acquisition take, lies in the links' alignment
+   control: the binary state's clock enable and the timer behind it, eight
+   LUT levels within a few tiles of the die edge among the line buffers,
+   with up to 1.2 ns a hop. A pass that read every decision of the control
+   from registers gained nothing (runs/pnr-g8-10.md, runs/pnr-g8-12.md).
+2. Grade 7 places and routes but does not close. On run m5 (commit 2f59de2,
+   runs/pnr-g7-1.md) clk_dp at 80 MHz and clk_bridge meet on all three
+   seeds, clk_sram misses on one (128.39 MHz), and clk_link reaches only
+   67.23 to 72.52 MHz of 120 MHz. Its worst 479 inputs are the gearbox's
+   held payload, loaded by one decode of the slot phase that crosses the
+   die (-5.46 ns), and the link control misses by up to 2.0 ns on the
+   slower fabric. None of the grade 7 release checks has run.
 3. The link unit misses its aim of 160 MHz out of context (a third above
    120 MHz) on five of twelve placement seeds, lowest 148.54 MHz on seed
    11, mean 160.6 MHz (runs/ooc-link-6.md, commit 27e7100). The worst paths
@@ -268,9 +267,9 @@ No test is listed at present.
     zero clock tree delay and no I/O path. `scripts/hold_report.py` bounds
     hold from the routed minimum delays instead, with assumed clock tree
     skews of 0.2 ns on one clock and 0.4 ns between two PLL outputs, so its
-    thinnest results (2 ps on run j, 6 ps on release run 2, both into a
-    `cfg_cdc` capture from clk_sram to clk_ctrl) rest on that assumption
-    (runs/hold-check-1.md, runs/release-g8-2.md).
+    thinnest results (2 ps on run j, 2 to 4 ps on release run 3, all into
+    a `cfg_cdc` capture between clk_sram and clk_ctrl) rest on that
+    assumption (runs/hold-check-1.md, runs/release-g8-3.md).
 13. The crossing check (`scripts/crossings.py`) has no entry for the grade 7
     gearbox from clk_link to clk_dp, nor for the grade 7 `reset_sync` from
     `rst_link` into clk_dp that resets the gearbox's datapath side, so a
@@ -295,9 +294,8 @@ No test is listed at present.
     link cases therefore compare their frame packets with the model and
     leave the monitor off, which their log says; all nine pass there, and
     the slip, clock-stop and window cases run at FOLD 2 in CI
-    (runs/coverage-2.md). The FOLD 2 coverage row of release run 2 predates
-    this and failed with 97.2% over the 16 cases that ran
-    (runs/release-g8-2.md).
+    (runs/coverage-2.md). Release run 3 covers 98.3% at FOLD 2 over all 30
+    cases (runs/release-g8-3.md).
 17. The sequencer decides each line sync a cycle before the slot end. The
     decision is exact only while slot ends are at least two cycles apart,
     which fails at grade 7 while the gearbox shows phase 1 every cycle with
