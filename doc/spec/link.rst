@@ -358,10 +358,16 @@ clear or the wrap, so no OR over the timer bits stands in front of a mark.
 The rest of the control's depth is kept down the same way, each step exact
 cycle for cycle:
 
-* The state stays binary (``fsm_encoding`` "none"). Yosys would otherwise
-  recode it one-hot, and every ``state == S`` and ``state != S`` became an OR
-  over the fourteen state bits, which gave the nine LUT levels of the whole
-  design's worst path.
+* The state is one-hot by hand (``in_state``, marked ``fsm_encoding``
+  "none" so that yosys keeps it), and ``state_code`` is encoded from it.
+  Every state test reads one bit, and each bit's next value is a small sum
+  of the branches that enter or keep that state. The disable and the lost
+  clock still take precedence, folded into each bit, so a state entered
+  only from running states needs ``clock_quiet`` and not the whole lost
+  clock decode. Yosys's own one-hot recoding had made every ``state == S``
+  an OR over the fourteen bits. The binary state that replaced it gave all
+  four bits one clock enable, set on any transition, with eight LUT levels
+  in front of it.
 * Each counting state has its own counter (``phase_count``, ``align_count``,
   ``sweep_count``, ``center_count``, ``offset_count``), cleared outside its
   state. Every entry into those states cleared the shared count before, so

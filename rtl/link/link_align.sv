@@ -69,7 +69,19 @@ module link_align
     S_CONFIG, S_RUN, S_CHECK, S_RETRY, S_SWEEP, S_CENTER, S_OFFSETS
   } state_e;
 
-  (* fsm_encoding = "none" *) state_e state;
+  // The state is kept one-hot by hand, so every state test reads one register
+  // bit and each bit's next value is a small sum of its own. The binary state
+  // put eight LUT levels in front of its own clock enable. S_OFF's bit is
+  // held inverted, so the all-zero register that a simulator starts from
+  // before the first reset is S_OFF, as it was for the binary state.
+  localparam int                STATES   = int'(S_OFFSETS) + 1;
+  localparam logic [STATES-1:0] OFF_FLIP = STATES'(1) << S_OFF;
+
+  (* fsm_encoding = "none" *) logic [STATES-1:0] state_held;
+  logic [STATES-1:0] in_state;
+
+  assign in_state = state_held ^ OFF_FLIP;
+
   logic [8:0]  timer;
   logic        timer_zero;
   logic [3:0]  position;
@@ -157,12 +169,12 @@ module link_align
       return_done <= 1'b0;
       retry_done  <= 1'b0;
     end else begin
-      if ((state != S_WAIT_CLOCK && state != S_RETRY) || (state == S_WAIT_CLOCK && clock_quiet))
+      if ((!in_state[S_WAIT_CLOCK] && !in_state[S_RETRY]) || (in_state[S_WAIT_CLOCK] && clock_quiet))
         long_count <= '0;
       else
         long_count <= long_count + 1'b1;
-      return_done <= state == S_WAIT_CLOCK && long_count == 17'(RETURN_CYCLES);
-      retry_done  <= state == S_RETRY && long_count == 17'(RETRY_CYCLES);
+      return_done <= in_state[S_WAIT_CLOCK] && long_count == 17'(RETURN_CYCLES);
+      retry_done  <= in_state[S_RETRY] && long_count == 17'(RETRY_CYCLES);
     end
 
   // slot number, constant through the slot
@@ -247,7 +259,7 @@ module link_align
     if (rst) begin
       cut_slots <= 3'(LINK_CUT_RESET / 12);
       cut_rest  <= 7'(LINK_CUT_RESET % 12);
-    end else if ((state == S_RESTART || state == S_SWEEP) && at.zero) begin
+    end else if ((in_state[S_RESTART] || in_state[S_SWEEP]) && at.zero) begin
       cut_slots <= '0;
       cut_rest  <= cut_bits;
     end else if (cut_rest >= 7'd12) begin
@@ -283,7 +295,7 @@ module link_align
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++)
       q_end[l] <= 5'(position) + 5'(signed'(offset[l])) + 5'd11;
-    if (state != S_CONFIG)             plan_lane <= '0;
+    if (!in_state[S_CONFIG])            plan_lane <= '0;
     else if (plan_lane != 4'(LANES + 1)) plan_lane <= plan_lane + 1'b1;
     q_pick    <= (plan_lane < 4'(LANES)) ? q_end[plan_lane] : '0;
     if (plan_lane == '0)      q_last <= '0;
@@ -385,7 +397,7 @@ module link_align
 
   // Live rises only in the slot_first cycle of a line start, so line_start
   // reaches the outputs through gates here.
-  assign join_now = candidate && !joined && slot_first && line_start && state == S_RUN && !blank;
+  assign join_now = candidate && !joined && slot_first && line_start && in_state[S_RUN] && !blank;
   assign live     = candidate && (joined || join_now);
   assign sample     = live ? sample_held : '0;
   assign sample_raw = sample_held;
@@ -446,13 +458,13 @@ module link_align
 
   // S_ALIGN takes a step on every frame boundary, which may come on
   // consecutive cycles, so its compares are loaded with the step.
-  assign align_step = state == S_ALIGN && !underflow && at.from_24 && rise_seen;
+  assign align_step = in_state[S_ALIGN] && !underflow && at.from_24 && rise_seen;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       align_first  <= 1'b1;
       align_last   <= 1'b0;
-    end else if (state != S_ALIGN) begin
+    end else if (!in_state[S_ALIGN]) begin
       align_first  <= 1'b1;
       align_last   <= 1'b0;
     end else if (align_step) begin
@@ -461,7 +473,7 @@ module link_align
     end
 
   // S_SWEEP's compares are loaded with its step in the same way
-  assign sweep_step = state == S_SWEEP && !underflow && slot_end;
+  assign sweep_step = in_state[S_SWEEP] && !underflow && slot_end;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -469,7 +481,7 @@ module link_align
       sweep_settle  <= 1'b0;
       sweep_compare <= 1'b0;
       sweep_last    <= 1'b0;
-    end else if (state != S_SWEEP) begin
+    end else if (!in_state[S_SWEEP]) begin
       sweep_zero    <= 1'b1;
       sweep_settle  <= 1'b0;
       sweep_compare <= 1'b0;
@@ -501,20 +513,20 @@ module link_align
       center_count <= '0;
       offset_count <= '0;
     end else begin
-      if (state != S_PHASE)                 phase_count <= '0;
+      if (!in_state[S_PHASE])               phase_count <= '0;
       else if (at.from_64 && phase_safe)    phase_count <= phase_count + 1'b1;
 
-      if (state != S_ALIGN) align_count <= '0;
-      else if (align_step)  align_count <= align_count + 1'b1;
+      if (!in_state[S_ALIGN]) align_count <= '0;
+      else if (align_step)    align_count <= align_count + 1'b1;
 
-      if (state != S_SWEEP) sweep_count <= '0;
-      else if (sweep_step)  sweep_count <= sweep_last ? '0 : sweep_count + 1'b1;
+      if (!in_state[S_SWEEP]) sweep_count <= '0;
+      else if (sweep_step)    sweep_count <= sweep_last ? '0 : sweep_count + 1'b1;
 
-      if (state != S_CENTER) center_count <= '0;
+      if (!in_state[S_CENTER]) center_count <= '0;
       else if (timer[1:0] == 2'd0 && (at.from_8 || center_started))
         center_count <= center_count + 1'b1;
 
-      if (state != S_OFFSETS || at.zero)    offset_count <= '0;
+      if (!in_state[S_OFFSETS] || at.zero)  offset_count <= '0;
       else if (!underflow && slot_end)      offset_count <= offset_count + 1'b1;
     end
 
@@ -545,10 +557,118 @@ module link_align
       if (l < 8) lane_match[l] = upper_match[l] && hist[l][3:0] == expected[3:0];
     end
 
+  // branch decisions
+  logic phase_pass;
+  logic fill_go;
+  logic align_seen;
+  logic align_done;
+  logic align_retry;
+  logic config_pass;
+  logic run_check;
+  logic sweep_end;
+  logic center_move;
+  logic center_go;
+  logic offsets_done;
+  logic lost;
+
+  assign phase_pass   = phase_count >= 9'd128 || word_slipped;
+  assign fill_go      = fifo_valid && at.fill_done;
+  assign align_seen   = at.from_24 && rise_seen;
+  assign align_done   = !underflow && align_seen && align_last;
+  assign align_retry  = !underflow && (align_seen ? !align_last && !align_first && rise_moved : at.at_200);
+  assign config_pass  = in_window && distance_ok;
+  assign run_check    = underflow || frame_moved;
+  assign sweep_end    = !underflow && slot_end && sweep_last;
+  assign center_move  = timer[1:0] == 2'd0 && (at.from_8 || center_started);
+  assign center_go    = center_move && center_end;
+  assign offsets_done = !underflow && !at.zero && slot_end && offset_count == 2'd3 && try_offset == 4'sd5;
+
+  // lost clock in any running state
+  assign lost = clock_quiet && ((in_state[S_PHASE] && at.from_16) || in_state[S_FILL] ||
+                                in_state[S_ALIGN] || in_state[S_CONFIG] || in_state[S_RUN] ||
+                                in_state[S_SWEEP] || in_state[S_CENTER] || in_state[S_OFFSETS]);
+
+  // Next state, one bit at a time. The disable and the lost clock override
+  // the branch as before, but are folded into each bit, so a bit entered only
+  // from running states needs clock_quiet alone and not the whole of lost.
+  logic              steady;
+  logic [STATES-1:0] state_next;
+
+  assign steady = enabled && !clock_quiet;
+
+  always_comb begin
+    state_next[S_OFF] = !enabled;
+
+    state_next[S_WAIT_CLOCK] = enabled && (in_state[S_OFF] || lost ||
+                                           (in_state[S_WAIT_CLOCK] && !return_done) ||
+                                           (in_state[S_CHECK] && at.at_16 && clock_quiet));
+
+    state_next[S_RESTART] = enabled && ((in_state[S_WAIT_CLOCK] && return_done) ||
+                                        (in_state[S_RESTART] && !at.at_24) ||
+                                        (in_state[S_CHECK] && at.at_16 && !clock_quiet) ||
+                                        (in_state[S_RETRY] && retry_done));
+
+    state_next[S_PHASE] = enabled && ((in_state[S_RESTART] && at.at_24) || (in_state[S_SLIP] && at.at_31) ||
+                                      (in_state[S_PHASE] && !at.at_319 && !(clock_quiet && at.from_16)));
+
+    state_next[S_SLIP] = enabled && ((in_state[S_PHASE] && at.at_319 && !phase_pass && !clock_quiet) ||
+                                     (in_state[S_SLIP] && !at.at_31));
+
+    state_next[S_FILL] = steady && ((in_state[S_PHASE] && at.at_319 && phase_pass) ||
+                                    (in_state[S_FILL] && !fill_go));
+
+    state_next[S_ALIGN] = steady && ((in_state[S_FILL] && fill_go) || (in_state[S_CENTER] && center_go) ||
+                                     (in_state[S_ALIGN] && !underflow && !align_done && !align_retry));
+
+    state_next[S_CONFIG] = steady && ((in_state[S_ALIGN] && align_done && !training) ||
+                                      (in_state[S_CONFIG] && !at.at_16) ||
+                                      (in_state[S_OFFSETS] && offsets_done));
+
+    state_next[S_RUN] = steady && ((in_state[S_CONFIG] && at.at_16 && config_pass) ||
+                                   (in_state[S_RUN] && !run_check && !train_pending));
+
+    state_next[S_CHECK] = (enabled && in_state[S_CHECK] && !at.at_16) ||
+                          (steady && (in_state[S_ALIGN] || in_state[S_SWEEP] || in_state[S_OFFSETS]) &&
+                           underflow) ||
+                          (steady && in_state[S_RUN] && run_check);
+
+    state_next[S_RETRY] = (enabled && in_state[S_RETRY] && !retry_done) ||
+                          (steady && in_state[S_ALIGN] && align_retry) ||
+                          (steady && in_state[S_CONFIG] && at.at_16 && !config_pass);
+
+    state_next[S_SWEEP] = steady && ((in_state[S_RUN] && !run_check && train_pending) ||
+                                     (in_state[S_SWEEP] && !underflow && !(sweep_end && tap_last)));
+
+    state_next[S_CENTER] = steady && ((in_state[S_SWEEP] && sweep_end && tap_last) ||
+                                      (in_state[S_CENTER] && !center_go));
+
+    state_next[S_OFFSETS] = steady && ((in_state[S_ALIGN] && align_done && training) ||
+                                       (in_state[S_OFFSETS] && !underflow && !offsets_done));
+  end
+
+  // One timer clear for every branch that moves or restarts its wait. A lost
+  // clock clears it too, so each running state adds clock_quiet.
+  logic clear_timer;
+
+  assign clear_timer = (in_state[S_OFF] && enabled) ||
+                       (in_state[S_WAIT_CLOCK] && return_done) ||
+                       (in_state[S_RESTART] && at.at_24) ||
+                       (in_state[S_PHASE] && (at.at_319 || (clock_quiet && at.from_16))) ||
+                       (in_state[S_SLIP] && at.at_31) ||
+                       (in_state[S_FILL] && (!fifo_valid || at.fill_done || clock_quiet)) ||
+                       (in_state[S_ALIGN] && (underflow || align_done || align_retry || clock_quiet)) ||
+                       (in_state[S_CONFIG] && (at.at_16 || clock_quiet)) ||
+                       (in_state[S_RUN] && (run_check || train_pending || clock_quiet)) ||
+                       (in_state[S_CHECK] && at.at_16) ||
+                       (in_state[S_RETRY] && retry_done) ||
+                       (in_state[S_SWEEP] && (underflow || sweep_end || clock_quiet)) ||
+                       (in_state[S_CENTER] && (center_go || clock_quiet)) ||
+                       (in_state[S_OFFSETS] && (underflow || offsets_done || clock_quiet));
+
   // control
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state          <= S_OFF;
+      state_held     <= '0;
       timer          <= '0;
       timer_zero     <= 1'b1;
       eclk_stop      <= 1'b1;
@@ -589,10 +709,10 @@ module link_align
       slip           <= 1'b0;
       window_error   <= 1'b0;
       frame_position <= '0;
-    end else begin : control
-      logic clear_timer;
-
-      clear_timer = 1'b0;
+    end else begin
+      state_held <= state_next ^ OFF_FLIP;
+      timer      <= clear_timer ? '0 : timer + 1'b1;
+      timer_zero <= clear_timer || timer == '1;
 
       clock_lost   <= 1'b0;
       returned     <= 1'b0;
@@ -607,97 +727,55 @@ module link_align
         train_done    <= 1'b0;
       end
 
-      case (state)
-        S_OFF: begin
+      unique case (1'b1)
+        in_state[S_OFF]: begin
           eclk_stop  <= 1'b1;
           div_reset  <= 1'b1;
           word_reset <= 1'b1;
-          if (enabled) begin
-            state <= S_WAIT_CLOCK;
-            clear_timer = 1'b1;
-          end
         end
 
         // divider running, wait for a steady word clock
-        S_WAIT_CLOCK: begin
+        in_state[S_WAIT_CLOCK]: begin
           eclk_stop  <= 1'b0;
           div_reset  <= 1'b0;
           word_reset <= 1'b1;
           if (return_done) begin
             returned  <= lost_seen;
             lost_seen <= 1'b0;
-            state     <= S_RESTART;
-            clear_timer = 1'b1;
           end
         end
 
         // stop ECLK, reset the divider, restart ECLK, then release the word side
-        S_RESTART: begin
+        in_state[S_RESTART]: begin
           eclk_stop    <= at.below_16;
           div_reset    <= at.from_4 && at.below_12;
           word_reset   <= 1'b1;
           word_slipped <= 1'b0;
-          if (at.at_24) begin
-            state <= S_PHASE;
-            clear_timer = 1'b1;
-          end
         end
 
         // guard band: is the word clock edge in the middle half of the link cycle
-        S_PHASE: begin
-          word_reset <= 1'b1;
-          if (at.at_319) begin
-            clear_timer = 1'b1;
-            if (phase_count >= 9'd128 || word_slipped) state <= S_FILL;
-            else                                 state <= S_SLIP;
-          end
-        end
+        in_state[S_PHASE]: word_reset <= 1'b1;
 
-        S_SLIP: begin
+        in_state[S_SLIP]: begin
           word_reset   <= 1'b1;
           word_slip    <= at.below_4;
           word_slipped <= 1'b1;
-          if (at.at_31) begin
-            state <= S_PHASE;
-            clear_timer = 1'b1;
-          end
         end
 
         // start reading a fixed number of words after the first one arrives
-        S_FILL: begin
+        in_state[S_FILL]: begin
           word_reset <= 1'b0;
-          if (!fifo_valid) clear_timer = 1'b1;
-          else if (at.fill_done) begin
-            reading <= 1'b1;
-            state   <= S_ALIGN;
-            clear_timer = 1'b1;
-          end
+          if (fill_go) reading <= 1'b1;
         end
 
         // frame boundary from FCO, steady for 16 slots
-        S_ALIGN: begin
-          if (underflow) begin
-            state <= S_CHECK;
-            clear_timer = 1'b1;
-          end else if (at.from_24 && rise_seen) begin
-            if (align_first) position <= rise_position;
-            else if (rise_moved) begin
-              window_error <= 1'b1;
-              state        <= S_RETRY;
-              clear_timer = 1'b1;
-            end
-            if (align_last) begin
-              state <= training ? S_OFFSETS : S_CONFIG;
-              clear_timer = 1'b1;
-            end
-          end else if (at.at_200) begin
-            window_error <= 1'b1;
-            state        <= S_RETRY;
-            clear_timer = 1'b1;
-          end
-        end
+        in_state[S_ALIGN]:
+          if (!underflow && align_seen) begin
+            if (align_first)     position     <= rise_position;
+            else if (rise_moved) window_error <= 1'b1;
+          end else if (!underflow && at.at_200) window_error <= 1'b1;
 
-        S_CONFIG: begin
+        in_state[S_CONFIG]: begin
           plan_ok        <= 1'b0;
           frame_position <= position;
           if (at.at_16) begin
@@ -707,28 +785,19 @@ module link_align
             end
             transfer_phase <= mod3(transfer_cycle);
             write_offset   <= ring_distance[3:0];
-            if (in_window && distance_ok) begin
-              state <= S_RUN;
-            end else begin
-              window_error <= 1'b1;
-              state        <= S_RETRY;
-            end
-            clear_timer = 1'b1;
+            if (!config_pass) window_error <= 1'b1;
           end
         end
 
         // The held lane samples follow the new plan after one slot, so the
         // ring and the FCO check start two slots after the plan is set.
-        S_RUN: begin
+        in_state[S_RUN]: begin
           if (at.at_6) begin
             plan_ok <= 1'b1;
             blank   <= 1'b0;
           end
-          if (underflow || frame_moved) begin
-            blank <= 1'b1;
-            state <= S_CHECK;
-            clear_timer = 1'b1;
-          end else if (train_pending) begin
+          if (run_check) blank <= 1'b1;
+          else if (train_pending) begin
             train_pending <= 1'b0;
             training      <= 1'b1;
             blank         <= 1'b1;
@@ -739,47 +808,33 @@ module link_align
             tap_last      <= 1'b0;
             edge_found    <= '0;
             moved         <= '0;
-            state         <= S_SWEEP;
-            clear_timer = 1'b1;
           end
         end
 
         // blank, then tell a lost clock from a slip
-        S_CHECK: begin
+        in_state[S_CHECK]: begin
           blank   <= 1'b1;
           plan_ok <= 1'b0;
           if (at.at_16) begin
             reading  <= 1'b0;
             training <= 1'b0;
-            clear_timer = 1'b1;
             if (clock_quiet) begin
               clock_lost <= 1'b1;
               lost_seen  <= 1'b1;
-              state      <= S_WAIT_CLOCK;
-            end else begin
-              slip  <= 1'b1;
-              state <= S_RESTART;
-            end
+            end else slip <= 1'b1;
           end
         end
 
-        S_RETRY: begin
+        in_state[S_RETRY]: begin
           blank   <= 1'b1;
           plan_ok <= 1'b0;
           reading <= 1'b0;
-          if (retry_done) begin
-            state <= S_RESTART;
-            clear_timer = 1'b1;
-          end
         end
 
         // Sweep every lane delay over all taps and note the first tap at which
         // the lane's slot-aligned bits change, which is a bit edge.
-        S_SWEEP: begin
-          if (underflow) begin
-            state <= S_CHECK;
-            clear_timer = 1'b1;
-          end else if (slot_end) begin
+        in_state[S_SWEEP]: begin
+          if (!underflow && slot_end) begin
             if (sweep_settle && tap_zero)
               for (int l = 0; l < LANES; l++) reference[l] <= hist[l][11:0];
             if (sweep_compare)
@@ -791,9 +846,7 @@ module link_align
                   edge_found[l] <= 1'b1;
                   edge_tap[l]   <= tap;
                 end
-              clear_timer = 1'b1;
-              if (tap_last) state <= S_CENTER;
-              else begin
+              if (!tap_last) begin
                 tap      <= tap + 1'b1;
                 tap_zero <= 1'b0;
                 tap_last <= tap == 7'd126;
@@ -805,7 +858,7 @@ module link_align
         end
 
         // half a bit from the edge, towards the middle of the delay range
-        S_CENTER: begin
+        in_state[S_CENTER]:
           if (at.zero && !center_started) begin
             delay_loadn <= 1'b0;
             if (edge_found != '1) begin
@@ -817,25 +870,15 @@ module link_align
                 lane_tap[l] <= (edge_tap[l] < 7'd64) ? edge_tap[l] + 7'(HALF_BIT)
                                                      : edge_tap[l] - 7'(HALF_BIT);
             end
-          end else if (timer[1:0] == 2'd0 && (at.from_8 || center_started)) begin
-            delay_move <= center_below;
-            if (center_end) begin
-              state <= S_ALIGN;
-              clear_timer = 1'b1;
-            end
-          end
-        end
+          end else if (center_move) delay_move <= center_below;
 
         // each data lane's bit offset against the FCO boundary
-        S_OFFSETS: begin
-          if (underflow) begin
-            state <= S_CHECK;
-            clear_timer = 1'b1;
-          end else if (at.zero) begin
-            try_offset   <= -4'sd4;
-            offset_found <= '0;
-          end else if (slot_end) begin
-            if (offset_count == 2'd3) begin
+        in_state[S_OFFSETS]:
+          if (!underflow) begin
+            if (at.zero) begin
+              try_offset   <= -4'sd4;
+              offset_found <= '0;
+            end else if (slot_end && offset_count == 2'd3) begin
               if (try_offset != 4'sd5) begin
                 for (int d = 0; d < 8; d++)
                   if (lane_match[d] && !offset_found[d]) begin
@@ -849,28 +892,19 @@ module link_align
                 trained     <= !(sweep_failed || offset_found != '1);
                 training    <= 1'b0;
                 train_done  <= 1'b1;
-                state       <= S_CONFIG;
-                clear_timer = 1'b1;
               end
             end
           end
-        end
 
-        default: state <= S_OFF;
       endcase
 
-      // lost clock in any running state
-      if (clock_quiet && ((state == S_PHASE && at.from_16) || state == S_FILL ||
-                          state == S_ALIGN || state == S_CONFIG || state == S_RUN ||
-                          state == S_SWEEP || state == S_CENTER || state == S_OFFSETS)) begin
+      if (lost) begin
         blank      <= 1'b1;
         plan_ok    <= 1'b0;
         reading    <= 1'b0;
         training   <= 1'b0;
         clock_lost <= 1'b1;
         lost_seen  <= 1'b1;
-        state      <= S_WAIT_CLOCK;
-        clear_timer = 1'b1;
       end
 
       if (!enabled) begin
@@ -878,14 +912,14 @@ module link_align
         plan_ok  <= 1'b0;
         reading  <= 1'b0;
         training <= 1'b0;
-        state    <= S_OFF;
       end
-
-      // one clear for every branch
-      timer      <= clear_timer ? '0 : timer + 1'b1;
-      timer_zero <= clear_timer || timer == '1;
     end
 
-  assign state_code = state;
+  // binary code of the one-hot state
+  always_comb begin
+    state_code = '0;
+    for (int s = 0; s < STATES; s++)
+      if (in_state[s]) state_code = state_code | 4'(s);
+  end
 
 endmodule
