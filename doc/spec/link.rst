@@ -358,13 +358,16 @@ clear or the wrap, so no OR over the timer bits stands in front of a mark.
 The rest of the control's depth is kept down the same way, each step exact
 cycle for cycle:
 
-* The state is one-hot by hand (``in_state``, marked ``fsm_encoding``
-  "none" so that yosys keeps it), and ``state_code`` is encoded from it.
+* The state is one-hot by hand (``in_state``, held in ``state_held``,
+  which is marked ``fsm_encoding`` "none" so that yosys keeps it), and
+  ``state_code`` is encoded from it.
   Every state test reads one bit, and each bit's next value is a small sum
   of the branches that enter or keep that state. The disable and the lost
   clock still take precedence, folded into each bit, so a state entered
   only from running states needs ``clock_quiet`` and not the whole lost
-  clock decode. Yosys's own one-hot recoding had made every ``state == S``
+  clock decode. S_OFF's bit is held inverted, so the all-zero register that
+  a simulator starts from before the first reset is S_OFF, as it was with
+  the binary state. Yosys's own one-hot recoding had made every ``state == S``
   an OR over the fourteen bits. The binary state that replaced it gave all
   four bits one clock enable, set on any transition, with eight LUT levels
   in front of it.
@@ -392,8 +395,8 @@ successful training, and a planted fault in the copy (the alignment ending a
 step early) must make it fail.
 
 Over twelve placement seeds the clock varies by about 10%, so we give the
-spread rather than one seed (run records ``runs/ooc-link-5.md`` and
-``runs/ooc-link-6.md``):
+spread rather than one seed (run records ``runs/ooc-link-5.md`` to
+``runs/ooc-link-7.md``):
 
 =============================  ===============  ===============  ===============
 ``clk_link`` Fmax, seeds 1-12  Mean             Lowest           Seed 1
@@ -401,11 +404,15 @@ spread rather than one seed (run records ``runs/ooc-link-5.md`` and
 Commit 2a6171c                 154.3 MHz        146.7 MHz        156.5 MHz
 Commit 92fe230 (timer marks)   160.2 MHz        151.8 MHz        151.8 MHz
 Commit 27e7100 (binary state)  160.6 MHz        148.5 MHz        167.5 MHz
+Commit 2f59de2                 162.1 MHz        149.4 MHz        163.0 MHz
+Commit 6316a70 (one-hot)       171.6 MHz        162.1 MHz        171.7 MHz
 =============================  ===============  ===============  ===============
 
-Seven of the twelve seeds reach the 160 MHz aim. The wrapper brings
-``state_code`` out, so yosys never recoded the state there, and the binary
-state shows its gain only in the whole design (``runs/pnr-g8-13.md``).
+The wrapper brings ``state_code`` out, so yosys never recoded the state
+there, and the binary state showed its gain only in the whole design
+(``runs/pnr-g8-13.md``). With the one-hot state every seed reaches the
+160 MHz aim, and the worst paths mostly run from the slot timer through the
+wrapper's line start into ``live`` rather than through the control.
 
 The wrapper run used 1,341 LUT4, 211 CCU2C, 26 LUT-RAM blocks (the
 placement ring), 1,307 flip-flops, one DP16KD and no multiplier, of which

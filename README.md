@@ -173,7 +173,7 @@ a third above their clock:
 | beamformer | clk_dp | 160 | 186.50, 165.23 (seed 3 155.64, below the aim) | runs/ooc-beamformer-14.md, 8e04322 |
 | chain | clk_dp | 160 | 165.23, 168.89 | runs/ooc-chain-8.md, 21c07f5 |
 | envelope | clk_dp | 160 | 210.22, 218.25 | runs/ooc-chain-6.md, 52d47a5 |
-| link | clk_link | 160 | 167.48, 165.45 (mean 160.6 over 12 seeds, lowest 148.54) | runs/ooc-link-6.md, 27e7100 |
+| link | clk_link | 160 | 171.67, 170.97 (mean 171.6 over 12 seeds, lowest 162.10) | runs/ooc-link-7.md, 6316a70 |
 | link | clk_word | 160 | 228.52, 226.60 | runs/ooc-link-4.md, 64a9bab |
 | frame store | clk_sram | 178 | 202.35, 207.51 | runs/ooc-sram-5.md, e1e256c |
 | frame store | clk_dp | 160 | 193.54, 189.32 | runs/ooc-sram-5.md, e1e256c |
@@ -196,7 +196,6 @@ a third above their clock:
   27 of 28 cases pass and cover 98.2% (runs/coverage-2.md, commit 3f78c60),
   but `top_ctrl_reset_dp` fails at FOLD 2 (known issue 24), so the row
   still fails.
-- The link unit misses its out-of-context aim on some seeds (known issue 3).
 - Grade 7 has not been placed and routed, and none of its release checks
   has run (known issue 2).
 
@@ -224,11 +223,11 @@ No test is listed at present.
    needs reset copies of its own (runs/pnr-g8-11.md). No seed of release
    run 2 shows it.
 2. Grade 7 has not been placed and routed.
-3. The link unit misses its aim of 160 MHz out of context (a third above
-   120 MHz) on five of twelve placement seeds, lowest 148.54 MHz on seed
-   11, mean 160.6 MHz (runs/ooc-link-6.md, commit 27e7100). The worst paths
-   run from the state register through five to seven LUT levels of the
-   control's decisions.
+3. The link unit now meets its aim of 160 MHz out of context (a third
+   above 120 MHz) on all twelve placement seeds, lowest 162.10 MHz, mean
+   171.6 MHz (runs/ooc-link-7.md, commit 6316a70), where commit 27e7100
+   missed it on five. Its control state is one-hot since then, and the
+   whole design has not been placed and routed with it (known issue 1).
 4. The SRAM load margin is thin. The worst receive window carries 68.3% of
    the peak against the 70% limit (runs/ooc-sram-5.md, and again in
    runs/release-g8-2.md), which leaves 1.7 points for any SRAM traffic added
