@@ -158,7 +158,7 @@ in the link, on the samples it presents, became one net clearing about 100
 registers across the line buffer, so at FOLD 3 the link's ungated samples
 (``sample_raw``) and ``live`` go to the line buffer, which registers both
 and keeps one ``live`` copy per channel beside that channel's bits. At FOLD
-2 the samples come through the gearbox already gated, and gating them again
+2 the samples come from ``link_join`` already gated, and gating them again
 changes nothing. That register stage is one cycle behind ``sample``, but the
 chain loads in slot phase 2 + HOPS_OUT (mod F), which is never the first
 cycle of a slot when 2 + HOPS_OUT is not a multiple of F, so it loads the

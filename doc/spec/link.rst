@@ -48,6 +48,7 @@ Port                  Dir    Meaning
 ``enc_ref``           in     40 MHz, PLL A CLKOS, 4.17 ns after CLKOP
 ``slot_phase[1:0]``   out    0, 1, 2, with 0 in the cycle whose middle holds an encode edge
 ``slot_first``        out    high when ``slot_phase`` is 0
+``phase_zero_next``   out    combinational, high when ``slot_phase`` is 0 in the next cycle (0 at FOLD 3)
 ``slot_count[31:0]``  out    free-running, one per encode edge, steps in the
                              ``slot_first`` cycle
 ``phase_found``       out    status: 17 rises in a row in the expected cycle
@@ -423,6 +424,19 @@ buffer addresses are the same at both grades. The datapath side is reset
 with the link domain through a ``reset_sync`` in ``clk_dp`` and not by
 ``rst_dp``, so the slot phase it hands on runs through a datapath reset
 (clocks and resets chapter).
+
+The held registers do not decode ``slot_phase`` themselves, because that one
+decode reached all 388 payload registers at both edges of the die from the
+slot timer beside PLL A. Each link's share of the payload, the slot count
+and the middle mark have a load enable register of their own, kept apart in
+synthesis. Every one is loaded from the slot timer's ``phase_zero_next``,
+which says that the phase will be 0 in the next cycle and includes a resync
+on an early reference rise, and is set by ``rst_link`` while the phase is
+cleared. The enables are therefore high in exactly the cycles in which
+``slot_phase`` is 0. The payload crosses ungated (``sample_raw`` with
+``live``), and ``link_join`` zeros the samples of a link that is not live.
+Gated in the link, the live term became a synchronous reset on every held
+register beside the load enable.
 
 The line start follows the samples. At grade 7 the sequencer reads its delay
 line one tap later, so its ``line_start`` falls in datapath slot s + L + 1,

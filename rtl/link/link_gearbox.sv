@@ -8,11 +8,12 @@
 // count moves with the payload.
 module link_gearbox #(
   parameter int FOLD  = 2,
+  parameter int LINKS = 4,
   parameter int WIDTH = 388
 ) (
   input  logic             clk_link,
   input  logic             rst_link,
-  input  logic [1:0]       slot_phase,
+  input  logic             phase_zero_next,
   input  logic [31:0]      slot_count,
   input  logic [WIDTH-1:0] link_data,
 
@@ -28,20 +29,54 @@ module link_gearbox #(
     $error("link_gearbox: only the FOLD = 2 build crosses to a slower datapath");
   end
 
+  if (WIDTH % LINKS != 0) begin : g_width_check
+    $error("link_gearbox: WIDTH must split into LINKS equal slices");
+  end
+
   // link side
+  localparam int SLICE = WIDTH / LINKS;
+
+  logic             load_middle;
+  logic             load_count;
+  logic [LINKS-1:0] load_data;
   logic             middle;
   logic [WIDTH-1:0] held_data;
   logic [31:0]      held_count;
 
+  // Load enables, one register per group of loads, each high exactly when
+  // the slot timer's phase is 0. A single decode of the phase reached the
+  // held registers at both edges of the die. They are set by rst_link
+  // because the slot timer clears its phase then, and the keep attribute
+  // stops synthesis from merging them into one register.
+  (* keep *)
+  always_ff @(posedge clk_link or posedge rst_link)
+    if (rst_link) load_middle <= 1'b1;
+    else          load_middle <= phase_zero_next;
+
+  (* keep *)
+  always_ff @(posedge clk_link or posedge rst_link)
+    if (rst_link) load_count <= 1'b1;
+    else          load_count <= phase_zero_next;
+
+  for (genvar k = 0; k < LINKS; k++) begin : g_load
+    (* keep *)
+    always_ff @(posedge clk_link or posedge rst_link)
+      if (rst_link) load_data[k] <= 1'b1;
+      else          load_data[k] <= phase_zero_next;
+  end
+
   always_ff @(posedge clk_link or posedge rst_link)
     if (rst_link) middle <= 1'b0;
-    else          middle <= slot_phase == 2'd0;
+    else          middle <= load_middle;
 
   always_ff @(posedge clk_link)
-    if (slot_phase == 2'd0) begin
-      held_data  <= link_data;
-      held_count <= slot_count;
-    end
+    if (load_count) held_count <= slot_count;
+
+  // held payload, one slice per link
+  for (genvar k = 0; k < LINKS; k++) begin : g_held
+    always_ff @(posedge clk_link)
+      if (load_data[k]) held_data[SLICE*k +: SLICE] <= link_data[SLICE*k +: SLICE];
+  end
 
   // Datapath side. Paths from middle, held_data and held_count are related
   // PLL clocks with the margins above, not asynchronous crossings.

@@ -13,6 +13,7 @@ module slot_timer #(
   input  logic        enc_ref,
   output logic [1:0]  slot_phase,
   output logic        slot_first,
+  output logic        phase_zero_next,
   output logic [31:0] slot_count,
   output logic        phase_found,
   output logic        phase_error
@@ -36,6 +37,16 @@ module slot_timer #(
   // The rise is seen two cycles after the enc_ref edge, in the last cycle
   // of the slot that starts at the encode edge.
   assign ref_rise = ref_sync && !ref_prev;
+
+  // Phase 0 in the next cycle, resync included. A register loaded from it
+  // equals slot_phase == 0 when it is set by rst_link, as slot_phase is
+  // cleared. Only the gearbox uses it, so the FOLD = 3 build ties it off
+  // and synthesizes exactly as without it.
+  if (FOLD == 2) begin : g_phase_zero_next
+    assign phase_zero_next = ref_rise || slot_phase == 2'(LAST_PHASE);
+  end else begin : g_phase_zero_tied
+    assign phase_zero_next = 1'b0;
+  end
 
   always_ff @(posedge clk_link or posedge rst_link)
     if (rst_link) begin

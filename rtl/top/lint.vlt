@@ -1,8 +1,9 @@
 `verilator_config
 // unused outputs of primitives and status ports left open at the top
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/*.sv"
-// slot_count feeds the gearbox only in the folded build
+// slot_count and phase_zero_next feed the gearbox only in the folded build
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rx_top.sv" -match "*'slot_count'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rx_top.sv" -match "*'phase_zero_next'*"
 // status kept for probing in simulation, not mapped to registers
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rx_top.sv" -match "*'phase_found'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rx_top.sv" -match "*'phase_error'*"
@@ -21,7 +22,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rx_top.sv" -match "*'copy_first'*"
 // the datapath reset also feeds the synchronous reset copies of the large units
 lint_off -rule SYNCASYNCNET -file "*rtl/top/rx_top.sv" -match "*rst_dp*"
 lint_off -rule SYNCASYNCNET -file "*rtl/top/rx_top.sv" -match "*rst_link*"
-// gated link samples feed the gearbox only in the folded build
+// gated link samples go to the testbench's link monitor only
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rx_top.sv" -match "*'link_sample'*"
-// ungated link samples feed the line buffers only in the unfolded build
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rx_top.sv" -match "*'link_sample_raw'*"

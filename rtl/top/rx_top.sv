@@ -112,12 +112,13 @@ module rx_top
 
   // slot timing
   logic [1:0]  slot_phase;
+  logic        phase_zero_next;
   logic [31:0] slot_count;
   logic        phase_found, phase_error;
 
-  slot_timer #(.FOLD(3)) u_slot (
+  slot_timer #(.FOLD(FOLD)) u_slot (
     .clk_link, .rst_link, .enc_ref,
-    .slot_phase, .slot_first(), .slot_count, .phase_found, .phase_error);
+    .slot_phase, .slot_first(), .phase_zero_next, .slot_count, .phase_found, .phase_error);
 
   // Slot signals for each link-clock unit, from a register of its own so that
   // no net crosses the die. The keep attribute stops synthesis from merging
@@ -237,10 +238,10 @@ module rx_top
     assign line_start_to_link = line_start_copy;
     assign status_live     = link_live;
   end else begin : g_gearbox
-    logic [NUM_CH*SAMPLE_W+NUM_LINKS-1:0] dp_data;
-    logic [NUM_CH-1:0][SAMPLE_W-1:0]      geared_sample;
-    logic [NUM_LINKS-1:0]                 geared_live;
-    logic                                 rst_gearbox;
+    logic [NUM_LINKS-1:0][CH_PER_LINK*SAMPLE_W:0] link_word, geared_word;
+    logic [NUM_CH-1:0][SAMPLE_W-1:0]              geared_sample;
+    logic [NUM_LINKS-1:0]                         geared_live;
+    logic                                         rst_gearbox;
 
     // The gearbox's datapath side carries the slot phase, so it is reset
     // with the link domain and never by rst_dp. Reset by rst_dp it showed
@@ -248,13 +249,18 @@ module rx_top
     // a line sync taken at the reset's end moved a slot.
     reset_sync u_rst_gearbox (.clk(clk_dp), .arst(rst_link), .rst(rst_gearbox));
 
-    link_gearbox #(.FOLD(FOLD), .WIDTH(NUM_CH*SAMPLE_W+NUM_LINKS)) u_gearbox (
-      .clk_link, .rst_link, .slot_phase, .slot_count,
-      .link_data({link_live, link_sample}),
-      .clk_dp, .rst_dp(rst_gearbox), .dp_slot_first, .dp_slot_phase, .dp_slot_count(),
-      .dp_data);
+    // The ungated samples cross, and link_join gates them with the live
+    // that crosses beside them. Gated in the link, the live term became a
+    // synchronous reset on every held register, next to the load enable.
+    for (genvar k = 0; k < NUM_LINKS; k++) begin : g_word
+      assign link_word[k] = {link_live[k], link_sample_raw[k]};
+      assign {geared_live[k], geared_sample[CH_PER_LINK*k +: CH_PER_LINK]} = geared_word[k];
+    end
 
-    assign {geared_live, geared_sample} = dp_data;
+    link_gearbox #(.FOLD(FOLD), .LINKS(NUM_LINKS), .WIDTH(NUM_LINKS*(CH_PER_LINK*SAMPLE_W+1))) u_gearbox (
+      .clk_link, .rst_link, .phase_zero_next, .slot_count, .link_data(link_word),
+      .clk_dp, .rst_dp(rst_gearbox), .dp_slot_first, .dp_slot_phase, .dp_slot_count(),
+      .dp_data(geared_word));
 
     // The links present a slot's samples a slot before the datapath gets
     // them, and the sequencer decides a line start only in the slot before

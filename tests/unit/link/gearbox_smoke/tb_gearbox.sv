@@ -27,10 +27,15 @@ module tb_gearbox;
   logic [1:0]       slot_phase = 2'd2;
   logic [31:0]      slot_count = '0;
   logic [WIDTH-1:0] link_data = '0;
+  logic             phase_zero_next;
+
+  // Phase 0 starts at the edge that releases rst_link, where the gearbox's
+  // load enables leave their reset value of 1.
+  assign phase_zero_next = slot_phase == 2'd2;
 
   always @(posedge clk_link) begin
-    slot_phase <= (slot_phase == 2'd2) ? 2'd0 : slot_phase + 1'b1;
-    if (slot_phase == 2'd2) begin
+    slot_phase <= phase_zero_next ? 2'd0 : slot_phase + 1'b1;
+    if (phase_zero_next) begin
       slot_count <= slot_count + 1;
       link_data  <= {WIDTH/32 + 1{slot_count + 32'd1 ^ 32'h5A5A_0F0F}};
     end
@@ -42,7 +47,7 @@ module tb_gearbox;
   logic [WIDTH-1:0] dp_data;
 
   link_gearbox #(.FOLD(2), .WIDTH(WIDTH)) u_gearbox (
-    .clk_link, .rst_link, .slot_phase, .slot_count, .link_data,
+    .clk_link, .rst_link, .phase_zero_next, .slot_count, .link_data,
     .clk_dp, .rst_dp, .dp_slot_first, .dp_slot_phase, .dp_slot_count, .dp_data);
 
   int errors = 0;

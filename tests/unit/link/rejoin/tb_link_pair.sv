@@ -79,14 +79,16 @@ module tb_link_pair;
   logic [6:0]  cut = 7'(CUT_BITS);
   logic [1:0]  slot_phase;
   logic        slot_first;
+  logic        phase_zero_next;
   logic [31:0] slot_count;
   logic        phase_found, phase_error;
   logic        line_start;
 
-  slot_timer u_slot (
-    .clk_link, .rst_link, .enc_ref, .slot_phase, .slot_first, .slot_count, .phase_found, .phase_error);
+  slot_timer #(.FOLD(FOLD)) u_slot (
+    .clk_link, .rst_link, .enc_ref, .slot_phase, .slot_first, .phase_zero_next, .slot_count, .phase_found,
+    .phase_error);
 
-  logic [LINKS-1:0][7:0][11:0] sample;
+  logic [LINKS-1:0][7:0][11:0] sample, sample_raw;
   logic [LINKS-1:0] live, clock_lost, returned, slip, window_error, train_done;
   logic [LINKS-1:0][3:0] state_code;
 
@@ -116,10 +118,18 @@ module tb_link_pair;
 
     always @(posedge clk_dp) rst_dp <= rst_link;
 
-    link_gearbox #(.FOLD(2), .WIDTH(LINKS * 97)) u_gearbox (
-      .clk_link, .rst_link, .slot_phase, .slot_count, .link_data({live, sample}),
+    logic [LINKS-1:0][96:0] link_word, geared_word;
+
+    // ungated samples, gated again by link_join, as in rx_top
+    for (genvar k = 0; k < LINKS; k++) begin : g_word
+      assign link_word[k] = {live[k], sample_raw[k]};
+      assign {geared_live[k], geared_sample[k]} = geared_word[k];
+    end
+
+    link_gearbox #(.FOLD(2), .LINKS(LINKS), .WIDTH(LINKS * 97)) u_gearbox (
+      .clk_link, .rst_link, .phase_zero_next, .slot_count, .link_data(link_word),
       .clk_dp, .rst_dp, .dp_slot_first, .dp_slot_phase, .dp_slot_count,
-      .dp_data({geared_live, geared_sample}));
+      .dp_data(geared_word));
 
     // the sequencer's line start, in the slot whose samples are sample 0
     assign line_start   = 1'b1;
@@ -141,7 +151,8 @@ module tb_link_pair;
     link_rx #(.INDEX(k), .ECLK_INDEX(k)) u_link (
       .clk_link, .clk_link_q, .rst_link, .dco(dco[k]), .fco(fco[k]), .data(lanes[k]),
       .slot_first, .slot_phase, .line_start, .enable(1'b1), .train_start(1'b0), .cut_bits(cut),
-      .sample(sample[k]), .live(live[k]), .clock_lost(clock_lost[k]), .returned(returned[k]),
+      .sample(sample[k]), .sample_raw(sample_raw[k]), .live(live[k]), .clock_lost(clock_lost[k]),
+      .returned(returned[k]),
       .slip(slip[k]), .window_error(window_error[k]), .train_done(train_done[k]),
       .state_code(state_code[k]), .frame_position(), .word_slipped(), .trained(), .train_error(),
       .lane_tap(), .lane_offset());
