@@ -45,6 +45,10 @@ ENC_REF_REGION = (2, 1, 6, 8)
 SLOT_MID_REGION = (56, 24, 84, 44)
 SLOT_MID_UNITS = (2, 3, 4, 5)
 
+# At FOLD 2 the beamformer and sequencer take the gearbox's phase, and their
+# copies are removed in synthesis.
+SLOT_MID_UNITS_FOLD2 = (2, 3)
+
 # ctx.cells gives a one-pass iterator, which a comprehension cannot take
 cells = {}
 for name, cell in ctx.cells:
@@ -78,7 +82,7 @@ def drives(cell, base):
 
 # The sequencer's copy carries the phase only.
 ctx.createRectangularRegion("slot_mid", *SLOT_MID_REGION)
-for unit in SLOT_MID_UNITS:
+for unit in SLOT_MID_UNITS_FOLD2 if chain_multipliers > 12 else SLOT_MID_UNITS:
     held = [name for name, cell in cells.items()
             if drives(cell, f"g_slot_copy[{unit}].mid_phase") or drives(cell, f"g_slot_copy[{unit}].g_first.mid_first")]
     expected = 2 if unit == 5 else 3
