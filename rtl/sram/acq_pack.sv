@@ -60,7 +60,7 @@ module acq_pack
   logic        restart_held;
   logic [35:0] done_data, start_data;
 
-  // one word a cycle, through a register into the FIFO
+  // one word a cycle, through two registers into the FIFO
   logic        take_valid;
   acq_word_t   take_word;
   logic        wr_en;
@@ -74,9 +74,10 @@ module acq_pack
 
   assign data_held = |iq_held || |pix_held;
 
-  // One-hot select in stream order, then an AND-OR of the held words. The
-  // priority loop that this replaces came out at eight LUT levels from the
-  // held flags to the FIFO's input register.
+  // One-hot select in stream order, then an AND-OR of the held words in two
+  // steps: within each group (I/Q, pixels, events) into a register, then
+  // across the groups into the FIFO's input register. A single AND-OR came
+  // out at six LUT levels with long hops in the chain band.
   logic [NUM_BEAMS-1:0] iq_lower, pix_lower;
   logic                 cut_sel, done_sel, freeze_sel, unfreeze_sel, start_sel;
   acq_word_t            cut_word, done_word, freeze_word, unfreeze_word, start_word;
@@ -123,19 +124,31 @@ module acq_pack
     start_word.data = start_data;
   end
 
+  acq_word_t iq_pick, pix_pick, event_pick;
+  acq_word_t iq_stage, pix_stage, event_stage;
+  logic      stage_valid;
+
   always_comb begin
-    take_word = '0;
+    iq_pick  = '0;
+    pix_pick = '0;
     for (int b = 0; b < NUM_BEAMS; b++) begin
-      take_word = take_word | ({$bits(acq_word_t){take_iq[b]}} & iq_word[b]);
-      take_word = take_word | ({$bits(acq_word_t){take_pix[b]}} & pix_word[b]);
+      iq_pick  = iq_pick  | ({$bits(acq_word_t){take_iq[b]}}  & iq_word[b]);
+      pix_pick = pix_pick | ({$bits(acq_word_t){take_pix[b]}} & pix_word[b]);
     end
-    take_word = take_word
-              | ({$bits(acq_word_t){cut_sel}} & cut_word)
-              | ({$bits(acq_word_t){done_sel}} & done_word)
-              | ({$bits(acq_word_t){freeze_sel}} & freeze_word)
-              | ({$bits(acq_word_t){unfreeze_sel}} & unfreeze_word)
-              | ({$bits(acq_word_t){start_sel}} & start_word);
+    event_pick = ({$bits(acq_word_t){cut_sel}} & cut_word)
+               | ({$bits(acq_word_t){done_sel}} & done_word)
+               | ({$bits(acq_word_t){freeze_sel}} & freeze_word)
+               | ({$bits(acq_word_t){unfreeze_sel}} & unfreeze_word)
+               | ({$bits(acq_word_t){start_sel}} & start_word);
   end
+
+  always_ff @(posedge clk_dp) begin
+    iq_stage    <= iq_pick;
+    pix_stage   <= pix_pick;
+    event_stage <= event_pick;
+  end
+
+  assign take_word = iq_stage | pix_stage | event_stage;
 
   // A word is taken whether or not the FIFO accepts it. A full FIFO is an
   // overflow, which the sizing rules out and testbenches assert against.
@@ -208,8 +221,13 @@ module acq_pack
     end
 
   always_ff @(posedge clk_dp or posedge rst_dp)
-    if (rst_dp) wr_en <= 1'b0;
-    else        wr_en <= take_valid;
+    if (rst_dp) begin
+      stage_valid <= 1'b0;
+      wr_en       <= 1'b0;
+    end else begin
+      stage_valid <= take_valid;
+      wr_en       <= stage_valid;
+    end
 
   always_ff @(posedge clk_dp) wr_word <= take_word;
 
@@ -245,6 +263,6 @@ module acq_pack
   // Busy until the FIFO has handed every word to clk_sram. The level misses
   // the last cycle's write, which wrote covers.
   assign busy = data_held || cut_held || done_held || freeze_held || unfreeze_held
-             || start_held || wr_en || wrote || wr_level != '0;
+             || start_held || stage_valid || wr_en || wrote || wr_level != '0;
 
 endmodule
