@@ -49,6 +49,8 @@ module dc_fifo #(
   // write side
   logic [DEPTH_LOG2:0] wr_ptr, wr_gray, rd_gray_sync, rd_ptr_in_wr;
   logic                wr_accept;
+  logic [DEPTH_LOG2:0] wr_ptr_next, rd_ptr_in_wr_next;
+  logic                full_level;
 
   cdc_sync #(.WIDTH(DEPTH_LOG2+1)) u_rd_gray (
     .clk(wr_clk), .rst(wr_side_rst), .d(rd_gray), .q(rd_gray_sync));
@@ -57,11 +59,19 @@ module dc_fifo #(
   // cycle later and the Gray decode stays off the writer's accept path.
   always_ff @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst) rd_ptr_in_wr <= '0;
-    else             rd_ptr_in_wr <= gray2bin(rd_gray_sync);
+    else             rd_ptr_in_wr <= rd_ptr_in_wr_next;
 
-  assign wr_level     = wr_ptr - rd_ptr_in_wr;
-  assign wr_full      = wr_side_rst || (wr_level == DEPTH[DEPTH_LOG2:0]);
-  assign wr_accept    = wr_en && !wr_full;
+  // Full is registered from the pointers' next values, so the writer's
+  // accept path sees a register and not the level's subtract and compare.
+  assign wr_level          = wr_ptr - rd_ptr_in_wr;
+  assign wr_ptr_next       = wr_ptr + (DEPTH_LOG2+1)'(wr_accept);
+  assign rd_ptr_in_wr_next = gray2bin(rd_gray_sync);
+  assign wr_full           = wr_side_rst || full_level;
+  assign wr_accept         = wr_en && !wr_full;
+
+  always_ff @(posedge wr_clk or posedge wr_side_rst)
+    if (wr_side_rst) full_level <= 1'b0;
+    else             full_level <= wr_ptr_next - rd_ptr_in_wr_next == DEPTH[DEPTH_LOG2:0];
 
   always_ff @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst) begin
