@@ -28,6 +28,7 @@ module clock_reset #(
   output logic clk_ctrl,
 
   output logic rst_link,
+  output logic rst_link_slot,
   output logic rst_dp,
   output logic rst_dp_seq,
   output logic rst_sram,
@@ -132,7 +133,10 @@ module clock_reset #(
   logic board_rst;
   assign board_rst = !rst_n;
 
-  reset_sync u_rst_link   (.clk(clk_link),   .arst(board_rst | !pll_a_lock), .rst(rst_link));
+  // The slot timer and the first stages of the slot copies beside PLL A take
+  // a copy of rst_link's last stage, because one register reaching them and
+  // every other link-clock user missed by 0.69 ns. Both release together.
+  reset_sync #(.COPIES(2)) u_rst_link (.clk(clk_link), .arst(board_rst | !pll_a_lock), .rst({rst_link_slot, rst_link}));
   // The sequencer takes a copy of rst_dp's last stage, placed beside it,
   // because one register reaching it and the rest of the datapath's direct
   // users missed clk_dp by 0.91 ns. Both release in the same cycle.

@@ -47,14 +47,14 @@ module rx_top
   // clocks and resets
   logic clk_link, clk_link_q, clk_dp, enc_ref;
   logic clk_sram, clk_sram_fwd, clk_sram_cap, clk_bridge, clk_ctrl;
-  logic rst_link, rst_dp, rst_dp_seq, rst_sram, rst_bridge, rst_ctrl;
+  logic rst_link, rst_link_slot, rst_dp, rst_dp_seq, rst_sram, rst_bridge, rst_ctrl;
   logic pll_a_lock, pll_b_lock;
 
   clock_reset #(.FOLD(FOLD)) u_clocks (
     .enc_clk, .usb_clk, .rst_n,
     .clk_link, .clk_link_q, .clk_dp, .enc_ref,
     .clk_sram, .clk_sram_fwd, .clk_sram_cap, .clk_bridge, .clk_ctrl,
-    .rst_link, .rst_dp, .rst_dp_seq, .rst_sram, .rst_bridge, .rst_ctrl,
+    .rst_link, .rst_link_slot, .rst_dp, .rst_dp_seq, .rst_sram, .rst_bridge, .rst_ctrl,
     .pll_a_lock, .pll_b_lock
   );
 
@@ -117,7 +117,7 @@ module rx_top
   logic        phase_found, phase_error;
 
   slot_timer #(.FOLD(FOLD)) u_slot (
-    .clk_link, .rst_link, .enc_ref,
+    .clk_link, .rst_link(rst_link_slot), .enc_ref,
     .slot_phase, .slot_first(), .phase_zero_next, .slot_count, .phase_found, .phase_error);
 
   // Slot signals for each link-clock unit, from a register of its own so that
@@ -140,8 +140,8 @@ module rx_top
   logic [1:0] phase_early;
   logic       first_early;
 
-  always_ff @(posedge clk_link or posedge rst_link)
-    if (rst_link) begin
+  always_ff @(posedge clk_link or posedge rst_link_slot)
+    if (rst_link_slot) begin
       phase_early <= 2'd0;
       first_early <= 1'b0;
     end else begin
@@ -153,8 +153,8 @@ module rx_top
     logic [1:0] near_phase, mid_phase;
 
     (* keep *)
-    always_ff @(posedge clk_link or posedge rst_link)
-      if (rst_link) near_phase <= 2'd0;
+    always_ff @(posedge clk_link or posedge rst_link_slot)
+      if (rst_link_slot) near_phase <= 2'd0;
       else          near_phase <= phase_early;
 
     (* keep *)
@@ -174,8 +174,8 @@ module rx_top
       logic near_first, mid_first;
 
       (* keep *)
-      always_ff @(posedge clk_link or posedge rst_link)
-        if (rst_link) near_first <= 1'b0;
+      always_ff @(posedge clk_link or posedge rst_link_slot)
+        if (rst_link_slot) near_first <= 1'b0;
         else          near_first <= first_early;
 
       (* keep *)
