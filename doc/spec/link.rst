@@ -48,6 +48,7 @@ Port                  Dir    Meaning
 ``enc_ref``           in     40 MHz, PLL A CLKOS, 4.17 ns after CLKOP
 ``slot_phase[1:0]``   out    0, 1, 2, with 0 in the cycle whose middle holds an encode edge
 ``slot_first``        out    high when ``slot_phase`` is 0
+``phase_zero_next``   out    combinational, high when ``slot_phase`` is 0 in the next cycle (0 at FOLD 3)
 ``slot_count[31:0]``  out    free-running, one per encode edge, steps in the
                              ``slot_first`` cycle
 ``phase_found``       out    status: 17 rises in a row in the expected cycle
@@ -358,10 +359,19 @@ clear or the wrap, so no OR over the timer bits stands in front of a mark.
 The rest of the control's depth is kept down the same way, each step exact
 cycle for cycle:
 
-* The state stays binary (``fsm_encoding`` "none"). Yosys would otherwise
-  recode it one-hot, and every ``state == S`` and ``state != S`` became an OR
-  over the fourteen state bits, which gave the nine LUT levels of the whole
-  design's worst path.
+* The state is one-hot by hand (``in_state``, held in ``state_held``,
+  which is marked ``fsm_encoding`` "none" so that yosys keeps it), and
+  ``state_code`` is encoded from it.
+  Every state test reads one bit, and each bit's next value is a small sum
+  of the branches that enter or keep that state. The disable and the lost
+  clock still take precedence, folded into each bit, so a state entered
+  only from running states needs ``clock_quiet`` and not the whole lost
+  clock decode. S_OFF's bit is held inverted, so the all-zero register that
+  a simulator starts from before the first reset is S_OFF, as it was with
+  the binary state. Yosys's own one-hot recoding had made every ``state == S``
+  an OR over the fourteen bits. The binary state that replaced it gave all
+  four bits one clock enable, set on any transition, with eight LUT levels
+  in front of it.
 * Each counting state has its own counter (``phase_count``, ``align_count``,
   ``sweep_count``, ``center_count``, ``offset_count``), cleared outside its
   state. Every entry into those states cleared the shared count before, so
@@ -386,8 +396,8 @@ successful training, and a planted fault in the copy (the alignment ending a
 step early) must make it fail.
 
 Over twelve placement seeds the clock varies by about 10%, so we give the
-spread rather than one seed (run records ``runs/ooc-link-5.md`` and
-``runs/ooc-link-6.md``):
+spread rather than one seed (run records ``runs/ooc-link-5.md`` to
+``runs/ooc-link-7.md``):
 
 =============================  ===============  ===============  ===============
 ``clk_link`` Fmax, seeds 1-12  Mean             Lowest           Seed 1
@@ -395,11 +405,15 @@ spread rather than one seed (run records ``runs/ooc-link-5.md`` and
 Commit 2a6171c                 154.3 MHz        146.7 MHz        156.5 MHz
 Commit 92fe230 (timer marks)   160.2 MHz        151.8 MHz        151.8 MHz
 Commit 27e7100 (binary state)  160.6 MHz        148.5 MHz        167.5 MHz
+Commit 2f59de2                 162.1 MHz        149.4 MHz        163.0 MHz
+Commit 6316a70 (one-hot)       171.6 MHz        162.1 MHz        171.7 MHz
 =============================  ===============  ===============  ===============
 
-Seven of the twelve seeds reach the 160 MHz aim. The wrapper brings
-``state_code`` out, so yosys never recoded the state there, and the binary
-state shows its gain only in the whole design (``runs/pnr-g8-13.md``).
+The wrapper brings ``state_code`` out, so yosys never recoded the state
+there, and the binary state showed its gain only in the whole design
+(``runs/pnr-g8-13.md``). With the one-hot state every seed reaches the
+160 MHz aim, and the worst paths mostly run from the slot timer through the
+wrapper's line start into ``live`` rather than through the control.
 
 The wrapper run used 1,341 LUT4, 211 CCU2C, 26 LUT-RAM blocks (the
 placement ring), 1,307 flip-flops, one DP16KD and no multiplier, of which
@@ -423,6 +437,19 @@ buffer addresses are the same at both grades. The datapath side is reset
 with the link domain through a ``reset_sync`` in ``clk_dp`` and not by
 ``rst_dp``, so the slot phase it hands on runs through a datapath reset
 (clocks and resets chapter).
+
+The held registers do not decode ``slot_phase`` themselves, because that one
+decode reached all 388 payload registers at both edges of the die from the
+slot timer beside PLL A. Each link's share of the payload, the slot count
+and the middle mark have a load enable register of their own, kept apart in
+synthesis. Every one is loaded from the slot timer's ``phase_zero_next``,
+which says that the phase will be 0 in the next cycle and includes a resync
+on an early reference rise, and is set by ``rst_link`` while the phase is
+cleared. The enables are therefore high in exactly the cycles in which
+``slot_phase`` is 0. The payload crosses ungated (``sample_raw`` with
+``live``), and ``link_join`` zeros the samples of a link that is not live.
+Gated in the link, the live term became a synchronous reset on every held
+register beside the load enable.
 
 The line start follows the samples. At grade 7 the sequencer reads its delay
 line one tap later, so its ``line_start`` falls in datapath slot s + L + 1,

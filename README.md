@@ -104,7 +104,11 @@ Release 1.0, grade 8, commit 953144b. `make release GRADE=8` ran on that
 commit from a fresh clone with no `build/` folder and passed, with every
 clock met on the committed seed 4 and on seed 3, and every other row passed
 (runs/release-g8-3.md). Figures below name their run record, and each
-record names its commit. Later commits add run records and documents.
+record names its commit. Commits after the release change the RTL: the
+link control's one-hot state, the grade 7 gearbox's load enables, the
+acquisition take in two register steps, the dual-clock FIFO's registered
+full flag and a reset copy for the slot timer (runs/pnr-g8-19.md). Their
+place-and-route figures are exploration runs, not release figures.
 
 ### Met at commit 953144b (runs/release-g8-3.md)
 
@@ -182,7 +186,7 @@ a third above their clock:
 | beamformer | clk_dp | 160 | 186.50, 165.23 (seed 3 155.64, below the aim) | runs/ooc-beamformer-14.md, 8e04322 |
 | chain | clk_dp | 160 | 165.23, 168.89 | runs/ooc-chain-8.md, 21c07f5 |
 | envelope | clk_dp | 160 | 210.22, 218.25 | runs/ooc-chain-6.md, 52d47a5 |
-| link | clk_link | 160 | 167.48, 165.45 (mean 160.6 over 12 seeds, lowest 148.54) | runs/ooc-link-6.md, 27e7100 |
+| link | clk_link | 160 | 171.67, 170.97 (mean 171.6 over 12 seeds, lowest 162.10) | runs/ooc-link-7.md, 6316a70 |
 | link | clk_word | 160 | 228.52, 226.60 | runs/ooc-link-4.md, 64a9bab |
 | frame store | clk_sram | 178 | 202.35, 207.51 | runs/ooc-sram-5.md, e1e256c |
 | frame store | clk_dp | 160 | 193.54, 189.32 | runs/ooc-sram-5.md, e1e256c |
@@ -195,9 +199,8 @@ a third above their clock:
 
 - clk_dp meets on the committed seed and on seed 3 but not on seeds 1 and 2
   (105.78 and 113.12 MHz), whose misses all lie in the links' alignment
-  control (known issue 1).
-- The link unit misses its out-of-context aim on some seeds at this commit
-  (known issue 3).
+  control (known issue 1). The commits after the release put that control
+  on a one-hot state and work on the paths that run m7 named next.
 - Grade 7 places and routes but does not close clk_link, and none of its
   release checks has run (known issue 2).
 
@@ -223,11 +226,11 @@ No test is listed at present.
    held payload, loaded by one decode of the slot phase that crosses the
    die (-5.46 ns), and the link control misses by up to 2.0 ns on the
    slower fabric. None of the grade 7 release checks has run.
-3. The link unit misses its aim of 160 MHz out of context (a third above
-   120 MHz) on five of twelve placement seeds, lowest 148.54 MHz on seed
-   11, mean 160.6 MHz (runs/ooc-link-6.md, commit 27e7100). The worst paths
-   run from the state register through five to seven LUT levels of the
-   control's decisions.
+3. At the release commit the link unit misses its aim of 160 MHz out of
+   context (a third above 120 MHz) on five of twelve placement seeds,
+   lowest 148.54 MHz (runs/ooc-link-6.md, commit 27e7100). With the one-hot
+   control state after the release it meets the aim on all twelve, lowest
+   162.10 MHz, mean 171.6 MHz (runs/ooc-link-7.md, commit 6316a70).
 4. The SRAM load margin is thin. The worst receive window carries 68.3% of
    the peak against the 70% limit (runs/ooc-sram-5.md, and again in
    runs/release-g8-2.md), which leaves 1.7 points for any SRAM traffic added
