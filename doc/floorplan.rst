@@ -121,7 +121,9 @@ of every copy whose unit lies away from PLL A's corner is therefore held
 mid-die, which splits the route into hops of at most about 80 tiles. The
 script picks these registers by the exact name of their Q net, because
 yosys names other nets after them, and stops when a copy has not exactly
-its three (two for the sequencer, which takes the phase only).
+its three (two for the sequencer, which takes the phase only). At FOLD 2
+the beamformer and the sequencer take the gearbox's phase, their copies are
+removed in synthesis, and the region holds the stages of links 2 and 3.
 
 Only the multipliers and block RAM of the chains and the beamformer are held. With the logic held as well
 (5,760 cells a chain, 36,000 in the beamformer) nextpnr's static placer

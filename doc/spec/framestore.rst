@@ -17,8 +17,10 @@ Every beam has a holding register for its I/Q point and one for its pixel
 word. A pixel word is complete when the pixel with ``pix_index[1:0]`` = 3
 arrives, and it holds ``p0 | p1 << 8 | p2 << 16 | p3 << 24`` with ``p0`` at
 ``pix_index`` = 4w. One held word a cycle is taken, I/Q points of beams 0 to 3
-first, then pixel words of beams 0 to 3, then markers, and it is written into
-the FIFO from a register in the next cycle. A marker waits until no data word
+first, then pixel words of beams 0 to 3, then markers. The taken word passes
+two registers, one that picks it within its group (I/Q points, pixel words,
+markers) and one that merges the groups, and is written into the FIFO two
+cycles after it is taken. A marker waits until no data word
 is held, and markers leave in the order cut or done, freeze, unfreeze, start.
 The line of a word is ``4 * line_tx + b``.
 
@@ -45,7 +47,8 @@ geometry of a frame are the ones the sequencer saw at its frame start, not
 whatever ``cfg_cdc`` delivers to ``clk_sram`` at some later time.
 
 ``busy`` is high while a data word or marker is held, while a word waits in
-the FIFO's input register or was written in the previous cycle, and while the
+one of the two registers before the FIFO or was written in the previous
+cycle, and while the
 FIFO's write level is not 0. The level is registered and misses the last
 write, which the second term covers. The sequencer issues ``frame_done``
 only when every unit's ``busy`` is low. ``overflow`` is a one-cycle pulse for

@@ -13,8 +13,8 @@ and the restart sequence. The four links share one ``slot_timer``.
 
 We keep the word clock domain down to the IDDRX2F outputs, the FIFO write
 side and one free-running toggle. The FIFO is ``link_fifo``, a copy of the
-shared ``dc_fifo`` whose full flag is registered, because the combinational
-full path of ``dc_fifo`` reaches only 95 MHz on the word clock (see
+shared ``dc_fifo`` whose full flag is registered, because a combinational
+full path reached only 95 MHz on the word clock (see
 `Timing and resources`_).
 
 Slot timer
