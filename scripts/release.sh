@@ -4,9 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 grade=$1
 out=${2:-build/release-g$grade}
-# Committed seed: 4, chosen from the exploration runs of this netlist
-# (runs/pnr-g8-18.md), where it gave the best clk_dp of seeds 1 to 4.
-seed=${RELEASE_SEED:-4}
+# Committed seed: 1, chosen from the exploration runs of this netlist
+# (runs/pnr-g8-20.md), where it gave the best clk_dp of seeds 1 to 4.
+seed=${RELEASE_SEED:-1}
 PYTHON=${PYTHON:-python3}
 export PYTHON
 fold=3

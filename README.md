@@ -86,7 +86,7 @@ every top-level case at both folds, the four-state run and the Murphi
 models, on at most six cores besides the seeds. The seeds run without the
 allow-fail option, so nextpnr reports a missed clock as an error but still
 finishes, and the table lists every clock of every seed. The release passes
-when the committed seed (4, or `RELEASE_SEED`) and one other seed meet every
+when the committed seed (1, or `RELEASE_SEED`) and one other seed meet every
 clock and every other row passes. A check that cannot run, times out or
 prints no line that the report can read is a failure. Release run 2 took
 25.6 minutes on 15 cores with the machine to itself (runs/release-g8-2.md),
