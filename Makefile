@@ -47,7 +47,7 @@ link-sweep:
 
 # clock crossings of a routed run bounded by their routed delays
 crossings:
-	$(PYTHON) scripts/crossings.py $(BUILD)/pnr-g$(GRADE)-s$(SEED)/report.json
+	$(PYTHON) scripts/crossings.py --grade $(GRADE) $(BUILD)/pnr-g$(GRADE)-s$(SEED)/report.json
 	$(PYTHON) scripts/timing_report.py $(BUILD)/pnr-g$(GRADE)-s$(SEED)/report.json
 
 # every register input that misses setup in a routed run, by unit

@@ -197,7 +197,13 @@ From, to                            What                          Mechanism     
                                     with ``clk_link_q``
 ``enc_ref``, ``clk_link``           encode phase reference        ``cdc_sync``, sampled mid-level     enc_ref at its first register
                                                                                                       within 2.0 ns of ``clk_link``
-``clk_link``, ``clk_dp`` (grade 7)  aligned samples and live      synchronous 3:2 gearbox, one PLL    4.17 ns path between nearest edges
+``clk_link``, ``clk_dp`` (grade 7)  mid-slot mark (``middle``)    3:2 gearbox, one PLL, sampled at    4.17 ns path less setup
+                                                                  the mid-slot edge
+``clk_link``, ``clk_dp`` (grade 7)  aligned samples, live and     3:2 gearbox, one PLL, held from     8.33 ns path less setup
+                                    slot count (``held_data``,    the slot's second link cycle and
+                                    ``held_count``)               taken at the next slot boundary
+``clk_link``, ``clk_dp`` (grade 7)  gearbox datapath side reset   ``reset_sync`` in ``clk_dp``        asserted asynchronously, release
+                                    (``rst_link``)                (``u_rst_gearbox``)                 within one destination period
 ``clk_ctrl``, link, dp, SRAM        configuration                 ``cfg_cdc``, quasi-static           one destination period
 ``clk_bridge``, ``clk_dp``          table writes                  ``dc_fifo`` (table loader)          pointer bit spread below 8.33 ns
 ``clk_dp``, ``clk_sram``            acquisition words             ``store_fifo`` (``acq_pack``)       pointer bit spread below 7.5 ns
@@ -227,6 +233,39 @@ From, to                            What                          Mechanism     
 any, any                            domain resets                 ``reset_sync``                      release within one destination
                                                                                                       period
 ==================================  ============================  ==================================  ==================================
+
+Bounds counted in destination periods take the periods of the build's
+grade. At grade 7 ``clk_dp`` runs at 12.5 ns, so a synchronizer into it has
+12.5 ns and a handshake 25 ns where the table shows the grade 8 figures,
+while ``clk_link`` keeps 8.33 ns. The check tells the grade from the report,
+where only grade 7 has a ``clk_link`` net of its own, refuses a ``--grade``
+that disagrees, and fails any clock whose frequency in the report differs
+from that grade's.
+
+The grade 7 gearbox has two windows. The 80 MHz clock rises with the
+``clk_link`` edge that starts each slot. ``middle`` rises at the end of the
+slot's first link cycle, and ``clk_dp`` samples it at its mid-slot edge
+4.17 ns later, with another 4.17 ns before ``middle`` falls. The payload and
+the slot count are loaded at that same link edge and held for a whole slot,
+and ``clk_dp`` takes them at the next slot boundary. That gives them 16.67 ns
+of setup and 8.33 ns of hold, and we bound the routed delay by the smaller
+figure, which is the margin the gearbox itself promises. As for the PLL B
+phases, the check takes 0.6 ns of clock to out and setup off each window,
+which leaves 3.57 ns for ``middle`` and 7.73 ns for the payload. The load
+enables (``load_middle``, ``load_count``, ``load_data``) are ``clk_link``
+registers feeding ``clk_link`` registers and make no crossing. A path from one
+of them, or from any other link register outside the rows above, into
+``clk_dp`` fails the check as an unknown crossing, and a grade 7 report
+without the mark, the payload or the reset fails as well.
+
+``tests/crossings/run_checks.sh`` runs the check in CI on a small grade 7
+report (``tests/cases/crossings_g7.json``), whose names and delays come from a
+routed grade 7 run, and on edited copies of it. The clean report passes, and
+so do a payload 7.72 ns late and a synchronizer into ``clk_dp`` 12.40 ns late.
+A payload at 7.80 ns, a mark at 3.60 ns, a synchronizer at 12.60 ns, a lost
+mark, a load enable moved into ``clk_dp``, a ``clk_dp`` of 120 MHz and a
+``--grade 8`` must each fail. The same report turned into a grade 8 build
+passes, and fails with the 12.40 ns synchronizer, whose bound is then 8.33 ns.
 
 The bound on ``enc_ref`` is a term of the alignment window in the
 specification. Half a link cycle (4.17 ns) separates the sampling edge from

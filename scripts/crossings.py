@@ -5,22 +5,42 @@ nextpnr does not time paths between clocks it cannot relate, so this check
 does. Every net whose driver and endpoint sit in different clock domains is
 sorted into one of the crossing mechanisms of the clock and reset plan by the
 driver's name, and its routed delay is held against that mechanism's bound.
-Paths between phases of one PLL (the SRAM clock and its capture phase) are
-timed against the phase difference. Any crossing that fits no mechanism, or
-that misses its bound, fails the check, and so does a report without the
-frame store's packet-sent toggle and its reset, which are looked for by name."""
+Paths between phases of one PLL (the SRAM clock and its capture phase, and
+at grade 7 the gearbox from clk_link to the 80 MHz clk_dp) are timed against
+the phase difference. Any crossing that fits no mechanism, or that misses its
+bound, fails the check, and so does a report without the frame store's
+packet-sent toggle and its reset, or at grade 7 without the gearbox, which
+are looked for by name. The grade is taken from the report (a clk_link net of
+its own) and must match --grade when that is given."""
+import argparse
 import json
 import re
 import sys
 
-PERIOD = {"clk_dp": 8.333, "clk_link": 8.333, "clk_link_q": 8.333, "clk_sram": 7.5,
-          "clk_sram_cap": 7.5, "clk_sram_fwd": 7.5, "clk_bridge": 10.0, "clk_ctrl": 20.0,
-          "clk_word": 8.333}
+PERIODS = {8: {"clk_dp": 8.333, "clk_link": 8.333, "clk_link_q": 8.333, "clk_sram": 7.5,
+               "clk_sram_cap": 7.5, "clk_sram_fwd": 7.5, "clk_bridge": 10.0, "clk_ctrl": 20.0,
+               "clk_word": 8.333}}
+PERIODS[7] = dict(PERIODS[8], clk_dp=12.5)
 # launch-to-capture window between phases of PLL B (falling edge of clk_sram
 # to the next clk_sram_cap edge, and clk_sram_cap to the next clk_sram edge)
 RELATED = {("negedge clk_sram", "posedge clk_sram_cap"): 7.5 / 2 + 0.469,
            ("posedge clk_sram_cap", "posedge clk_sram"): 7.5 - 0.469}
 CLOCK_TO_Q_AND_SETUP = 0.6
+
+# Grade 7 gearbox, matched on "source>target driver>endpoint". The 80 MHz edge
+# meets the clk_link edge that starts each slot. middle rises at the end of
+# the slot's first link cycle and clk_dp samples it at the mid-slot edge
+# 4.17 ns later. The payload is loaded at that same link edge and taken at the
+# next slot boundary 16.67 ns later, but the gearbox only promises 8.33 ns
+# (its hold side), so that is the window we hold it to.
+GEARBOX_MIDDLE = "gearbox slot mark, sampled mid-slot"
+GEARBOX_PAYLOAD = "gearbox payload, taken at the slot boundary"
+GEARBOX_RESET = "gearbox datapath reset from rst_link"
+GEARBOX = [
+    (GEARBOX_MIDDLE, re.compile(r"^clk_link>clk_dp g_gearbox\.u_gearbox\.middle>"), 12.5 - 8.333),
+    (GEARBOX_PAYLOAD, re.compile(r"^clk_link>clk_dp g_gearbox\.u_gearbox\.held_(data|count)>"), 8.333),
+    (GEARBOX_RESET, re.compile(r"^clk_link>clk_dp .*>g_gearbox\.(rst_gearbox|u_rst_gearbox\.chain)$"), None),
+]
 
 # Mechanisms, matched on the driver and endpoint names with the suffixes that
 # synthesis adds removed ("path" matches driver>endpoint). Bound in
@@ -65,11 +85,42 @@ def base(clock):
     return clock.split(" ", 1)[1] if clock and " " in clock else clock
 
 
+def gearbox(source, target, driver, cell):
+    subject = f"{base(source)}>{base(target)} {strip(driver)}>{strip(cell)}"
+    for name, pattern, window in GEARBOX:
+        if pattern.search(subject):
+            return name, None if window is None else window - CLOCK_TO_Q_AND_SETUP
+    return None
+
+
+def clock_errors(report, grade):
+    """Clocks whose frequency in the report differs from the grade's table."""
+    errors = []
+    for net, figures in sorted(report.get("fmax", {}).items()):
+        clock = base(domain(f"posedge {net}"))
+        period = PERIODS[grade].get(clock)
+        if period and abs(1000.0 / figures["constraint"] - period) > 0.01 * period:
+            errors.append(f"CLOCK {clock}: {figures['constraint']:.2f} MHz in the report, "
+                          f"{1000.0 / period:.2f} MHz at grade {grade}")
+    return errors
+
+
 def main():
-    report = json.load(open(sys.argv[1]))
+    parser = argparse.ArgumentParser(description="Clock crossings of a routed run against their bounds")
+    parser.add_argument("report", help="nextpnr report.json with --detailed-timing-report")
+    parser.add_argument("--grade", type=int, choices=sorted(PERIODS), help="speed grade of the build")
+    args = parser.parse_args()
+    report = json.load(open(args.report))
     nets = report.get("detailed_net_timings")
     if not nets:
         sys.exit("crossings: no detailed_net_timings (run nextpnr with --detailed-timing-report)")
+
+    # grade 7 is the FOLD 2 build, where clk_dp is its own 80 MHz net
+    grade = 7 if any(base(domain(net.get("event"))) == "clk_link" for net in nets) else 8
+    if args.grade is not None and args.grade != grade:
+        sys.exit(f"crossings: --grade {args.grade}, but {args.report} is a grade {grade} build")
+    period = PERIODS[grade]
+
     worst = {}
     unknown = []
     for net in nets:
@@ -84,8 +135,11 @@ def main():
                 continue
             delay = end["delay"][1]
             pair = (source, target)
+            geared = gearbox(source, target, net["driver"], end["cell"]) if grade == 7 else None
             if pair in RELATED:
                 name, bound = "PLL B phases", RELATED[pair] - CLOCK_TO_Q_AND_SETUP
+            elif geared:
+                name, bound = geared
             else:
                 for name, side, pattern, periods in MECHANISMS:
                     if side == "pair":
@@ -99,7 +153,7 @@ def main():
                 else:
                     unknown.append((net["driver"], end["cell"], source, target, delay))
                     continue
-                bound = None if periods is None else periods * PERIOD.get(base(target), 8.333)
+                bound = None if periods is None else periods * period.get(base(target), 8.333)
             key = (name, base(source), base(target))
             if key not in worst or delay > worst[key][0]:
                 worst[key] = (delay, bound, net["driver"], end["cell"])
@@ -113,9 +167,16 @@ def main():
     for driver, cell, source, target, delay in unknown[:40]:
         print(f"UNKNOWN crossing {source} -> {target} {delay:.2f} ns: {driver} -> {cell}")
     failed += len(unknown)
+    errors = clock_errors(report, grade)
+    for error in errors:
+        print(error)
+    failed += len(errors)
     # these crossings must exist, so a netlist that lost one fails
     found = {name for name, _, _ in worst}
-    for name in (SENT_TOGGLE, SENT_RESET):
+    required = [SENT_TOGGLE, SENT_RESET]
+    if grade == 7:
+        required += [GEARBOX_MIDDLE, GEARBOX_PAYLOAD, GEARBOX_RESET]
+    for name in required:
         if name not in found:
             print(f"MISSING crossing group: {name}")
             failed += 1

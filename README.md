@@ -273,11 +273,15 @@ No test is listed at present.
     thinnest results (2 ps on run j, 2 to 4 ps on release run 3, all into
     a `cfg_cdc` capture between clk_sram and clk_ctrl) rest on that
     assumption (runs/hold-check-1.md, runs/release-g8-3.md).
-13. The crossing check (`scripts/crossings.py`) has no entry for the grade 7
-    gearbox from clk_link to clk_dp, nor for the grade 7 `reset_sync` from
-    `rst_link` into clk_dp that resets the gearbox's datapath side, so a
-    routed grade 7 run would report those paths as unknown crossings and
-    fail.
+13. The crossing check (`scripts/crossings.py`) now bounds the grade 7
+    gearbox by its own windows (the mid-slot mark within 3.57 ns, the held
+    payload and slot count within 7.73 ns) and takes the `reset_sync` from
+    `rst_link` into clk_dp as a reset. It has run on the routed grade 7 runs
+    of commit 2f59de2 only (run m5, seeds 1 to 3: 45 groups bounded, none
+    unknown or failed, runs/pnr-g7-1.md), whose gearbox predates the
+    registered load enables.
+    Like the PLL B phase bounds, the gearbox windows leave out the clock
+    tree skew between the two PLL A outputs.
 14. With the f-number apodization, a 512-sample line gives channels 0 to 7
     and 24 to 31 no weight. The short cases that use it (`top_short`,
     `top_first`, `top_freeze_cut`, the ten control cases and
@@ -333,9 +337,8 @@ No test is listed at present.
     table is that of commit 702ecba (the chapter gives newer totals in the
     text).
 22. `scripts/ooc.sh` synthesizes at FOLD 3 only, so out-of-context figures
-    at FOLD 2 come from hand-run commands, and `scripts/crossings.py`
-    bounds paths with the grade 8 clock periods, which would be too tight at
-    grade 7.
+    at FOLD 2 come from hand-run commands. `scripts/crossings.py` takes the
+    clock periods of the build's grade (clk_dp 12.5 ns at grade 7).
 23. The link FIFO's read data comes straight off its DP16KD output (4.26 ns
     clock to out), so any logic added after `fifo_data` in `link_align`
     becomes the link's critical path.
