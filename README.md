@@ -276,12 +276,10 @@ No test is listed at present.
 13. The crossing check (`scripts/crossings.py`) now bounds the grade 7
     gearbox by its own windows (the mid-slot mark within 3.57 ns, the held
     payload and slot count within 7.73 ns) and takes the `reset_sync` from
-    `rst_link` into clk_dp as a reset. It has run on the routed grade 7 runs
-    of commit 2f59de2 only (run m5, seeds 1 to 3: 45 groups bounded, none
-    unknown or failed, runs/pnr-g7-1.md), whose gearbox predates the
-    registered load enables.
-    Like the PLL B phase bounds, the gearbox windows leave out the clock
-    tree skew between the two PLL A outputs.
+    `rst_link` into clk_dp as a reset. Runs m5 and m8 pass it on all three
+    grade 7 seeds each, with the mark 1.46 ns inside its window at worst
+    (runs/crossings-g7-1.md). Like the PLL B phase bounds, the gearbox
+    windows leave out the clock tree skew between the two PLL A outputs.
 14. With the f-number apodization, a 512-sample line gives channels 0 to 7
     and 24 to 31 no weight. The short cases that use it (`top_short`,
     `top_first`, `top_freeze_cut`, the ten control cases and

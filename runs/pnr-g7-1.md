@@ -35,26 +35,3 @@ per link, loaded a cycle ahead, as the slot copies are. The link control
 misses by up to 2.0 ns, which the grade 8 work on its state depth also
 serves. The routed crossing, hold and I/O checks were not run on these
 seeds.
-
-## Crossings, checked later
-
-Once the crossing check knew the gearbox and took clk_dp at 12.5 ns, we ran
-it on the three routed reports (`scripts/crossings.py --grade 7`). Every
-seed gives 45 groups bounded, none unknown and none failed. Before, the same
-reports gave 389 unknown crossings each, the 388 held payload bits and the
-mid-slot mark.
-
-| Seed | mark (bound 3.57) | payload (bound 7.73) | gearbox reset | least margin of any group |
-| --- | --- | --- | --- | --- |
-| 1 | 1.09 | 3.03 | 3.18, async | 1.91 ns, clk_sram to clk_sram_cap |
-| 2 | 1.08 | 3.01 | 2.69, async | 1.96 ns, clk_sram to clk_sram_cap |
-| 3 | 1.06 | 2.50 | 1.97, async | 1.92 ns, clk_sram to clk_sram_cap |
-
-A copy of the seed 1 report with one payload bit raised to 7.80 ns fails:
-
-```
-gearbox payload, taken at the slot boundary  clk_link      clk_dp           7.80   7.73 MISSED g_gearbox.u_gearbox.held_data_TRELLIS_FF_Q_229 -> g_gearbox.u_gearbox.dp_data_TRELLIS_FF_Q_100
-45 crossing groups bounded, 0 unknown, 1 failed
-```
-
-Hold and I/O placement were still not run on these seeds.
