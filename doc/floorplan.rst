@@ -132,8 +132,8 @@ solver ignores regions, and the legaliser searches random sites around the
 solver's position with a radius that grows slowly, so a cell whose region
 lies far away needs tens of thousands of tries (runs/pnr-g8-8.md). Held by
 their blocks, the units' logic gathers around them anyway, and clk_dp
-reached 110.07 MHz on that run and 127.81 MHz on the committed seed of
-release run 3 (runs/release-g8-3.md). The script still gives
+reached 110.07 MHz on that run and 132.14 MHz on the committed seed of
+release run 4 (runs/release-g8-4.md). The script still gives
 nextpnr's own carry cells (``$nextpnr_CCU2C_*``) the region of their carry
 peers and fails on a carry link that leaves its region, because a cluster
 split over two regions never legalises.
@@ -142,7 +142,7 @@ With this floorplan the placer puts the chains across the top 25 rows, the
 frame store, acquisition packer and bridge below their middle between Y 12
 and 35, each link receiver against its edge between Y 35 and 75, and the
 beamformer's logic over the rest of the middle and lower die around its
-block RAM rows. The picture of release run 3's committed seed (seed 4) is
-in runs/release-g8-3.md. The
+block RAM rows. The picture of release run 4's committed seed (seed 1) is
+in runs/release-g8-4.md. The
 grade 7 build adds a second copy of the line buffers, which fills the
 remaining EBR rows near the edges.

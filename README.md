@@ -37,12 +37,13 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the 103 tests of `tests/list.d/*.list` six at a time:
+It runs the 104 tests of `tests/list.d/*.list` six at a time:
 
 - Verilator and yosys `read_slang` lint at both folds, and a parse of every
   document
 - the model tests
-- the pin, primitive and hold checks, each also run on a small bad input
+- the pin, primitive, hold and crossing checks, each also run on a small
+  bad input
 - the unit tests
 - the top-level cases on the real pins against the model: short frames,
   control cases and link cases, one of them on the grade 7 build
@@ -90,7 +91,7 @@ when the committed seed (1, or `RELEASE_SEED`) and one other seed meet every
 clock and every other row passes. A check that cannot run, times out or
 prints no line that the report can read is a failure. Release run 2 took
 25.6 minutes on 15 cores with the machine to itself (runs/release-g8-2.md),
-release run 3 47.6 minutes beside other runs (runs/release-g8-3.md).
+release run 4 46.2 minutes beside other runs (runs/release-g8-4.md).
 
 `build/` may be a link to a folder under /var/cache. Without it the targets
 create a plain folder. `PNR_EXPLORE=1` lets a place and route that misses
@@ -100,30 +101,29 @@ with nextpnr's other placer, for comparison runs only.
 
 ## Status
 
-Release 1.0, grade 8, commit 953144b. `make release GRADE=8` ran on that
+Release 1.0, grade 8, commit 4cc7a64. `make release GRADE=8` ran on that
 commit from a fresh clone with no `build/` folder and passed, with every
-clock met on the committed seed 4 and on seed 3, and every other row passed
-(runs/release-g8-3.md). Figures below name their run record, and each
-record names its commit. Commits after the release change the RTL: the
-link control's one-hot state, the grade 7 gearbox's load enables, the
-acquisition take in two register steps, the dual-clock FIFO's registered
-full flag and a reset copy for the slot timer (runs/pnr-g8-19.md). Their
-place-and-route figures are exploration runs, not release figures.
+clock met on the committed seed 1 and on seeds 2 and 4, and every other row
+passed (runs/release-g8-4.md). Figures below name their run record, and
+each record names its commit. Later commits add run records, documents and
+the grade 7 crossing check (`scripts/crossings.py --grade 7`), whose grade
+8 output is unchanged. An earlier release run on commit 953144b also passed
+with two seeds (runs/release-g8-3.md).
 
-### Met at commit 953144b (runs/release-g8-3.md)
+### Met at commit 4cc7a64 (runs/release-g8-4.md)
 
 | Check | Figure |
 | --- | --- |
-| every clock, committed seed 4 and seed 3 | clk_dp 127.81 and 121.55 MHz (120), clk_sram 146.65 and 154.68 MHz (133.33), clk_bridge 114.57 and 132.91 MHz (100), clk_ctrl 93.21 and 93.39 MHz (50), word clocks 210.17 and 215.89 MHz lowest (120.02), clk_link_q 307.69 and 323.42 MHz (120) |
-| clk_sram, clk_bridge, clk_ctrl, clk_link_q and the four word clocks, seeds 1 to 4 | met on every seed; lowest clk_sram 146.65 MHz, clk_bridge 114.57 MHz, word clock 191.24 MHz |
-| hold, seeds 1 to 4 (`scripts/hold_report.py`) | 100,815 register inputs in 17 clock pairs, none negative |
+| every clock, committed seed 1 and seeds 2 and 4 | clk_dp 132.14, 128.07 and 129.89 MHz (120); clk_sram 158.25, 149.05 and 151.06 MHz (133.33); clk_bridge 124.91, 108.67 and 127.84 MHz (100); clk_ctrl 78.57, 95.68 and 101.33 MHz (50); word clocks 205.55, 202.59 and 181.72 MHz lowest (120.02); clk_link_q 312.89, 322.79 and 322.79 MHz (120) |
+| clk_sram, clk_bridge, clk_ctrl, clk_link_q and the four word clocks, seeds 1 to 4 | met on every seed; lowest clk_sram 149.05 MHz, clk_bridge 108.67 MHz, word clock 181.72 MHz |
+| hold, seeds 1 to 4 (`scripts/hold_report.py`) | 101,019 register inputs in 17 clock pairs, none negative |
 | routed clock crossings, seeds 1 to 4 | 38 groups bounded, none unknown |
 | I/O register placement and routed bridge and converter budgets | every seed; thinnest bridge margin 0.18 ns (bottom-edge input setup) |
 | bitstream | packs on every seed |
 | full-length frame with its I/Q readback | 589,832 words bit-exact |
 | three full-size frames at 125 us, 2 ms host pause, averaging at weight 8 | 196,632 words bit-exact, no frame dropped |
 | SRAM receive-window load, full size | worst 68.3%, average 50.2%, limit 70% |
-| line coverage of the top-level testbench | 98.3% at FOLD 3 and 98.3% at FOLD 2, 30 cases each |
+| line coverage of the top-level testbench | 98.8% at FOLD 3 and 98.9% at FOLD 2, 30 cases each |
 | netlist smoke test and four-state run | 201 checks each, no unknown control output |
 | Murphi models of frame-buffer ownership | 877,964 and 61,218 states |
 | `make test` | 103 passed, 0 failed, no known failures |
@@ -131,8 +131,8 @@ place-and-route figures are exploration runs, not release figures.
 What these rest on:
 
 - The whole design synthesizes at full size (32 channels, 4 beams, 4,096
-  samples a line, 64 transmits a frame) into 19,993 LUT4, 5,678 CCU2C,
-  47,331 FF, 114 DP16KD and 84 MULT18X18D and packs onto the LFE5U-85F
+  samples a line, 64 transmits a frame) into 19,908 LUT4, 5,665 CCU2C,
+  47,509 FF, 114 DP16KD and 84 MULT18X18D and packs onto the LFE5U-85F
   CABGA554 with every port on its pin. The grade 7 build (FOLD 2) keeps 116
   multipliers and 146 block RAMs, as the fold chapter derives, and
   synthesizes and packs in CI.
@@ -144,8 +144,11 @@ What these rest on:
   the table FIFO's decoded pointer, the line buffers' live copies and the
   bandpass product registers (runs/pnr-g8-15.md, runs/pnr-g8-16.md), the
   sequencer's reset copy, the acquisition take and the slot copies' middle
-  stages held mid-die (runs/pnr-g8-17.md, runs/pnr-g8-18.md). Four of the
-  eight seeds of run m6 meet every clock.
+  stages held mid-die (runs/pnr-g8-17.md, runs/pnr-g8-18.md), the link
+  control's one-hot state (runs/pnr-g8-19.md), the acquisition take in two
+  register steps, the dual-clock FIFO's registered full flag and a reset
+  copy for the slot timer (runs/pnr-g8-20.md). Seven of the eight seeds of
+  run m8 meet every clock.
 - Every top-level case runs on the real pins and compares every frame
   packet and I/Q word with the model: short frames, review cases, clamp and
   freeze during a cut frame (`top_*`, runs/top-short-1.md); ten control
@@ -197,48 +200,46 @@ a third above their clock:
 
 ### Open
 
-- clk_dp meets on the committed seed and on seed 3 but not on seeds 1 and 2
-  (105.78 and 113.12 MHz), whose misses all lie in the links' alignment
-  control (known issue 1). The commits after the release put that control
-  on a one-hot state and work on the paths that run m7 named next.
-- Grade 7 places and routes but does not close clk_link, and none of its
-  release checks has run (known issue 2).
+- clk_dp misses on seed 3 of the release (111.43 MHz) and on one of the
+  eight seeds of run m8, in one link's training compare (known issue 1).
+- Grade 7 places and routes but does not close clk_link, clk_sram and on
+  one seed clk_bridge, and none of its release checks has run (known
+  issue 2).
 
 ## Known issues
 
 A test listed in tests/known_failures.txt also stands here with its reason.
 No test is listed at present.
 
-1. clk_dp meets 120 MHz on some placement seeds only. In release run 3 the
-   committed seed 4 reaches 127.81 MHz and seed 3 121.55 MHz, while seeds 1
-   and 2 reach 105.78 and 113.12 MHz; of the eight seeds of run m6, which
-   routed the same netlist, seeds 3 to 6 meet (runs/release-g8-3.md,
-   runs/pnr-g8-18.md). Every input that misses on seeds 1, 2, 7 and 8, but
-   one of 0.02 ns in the acquisition take, lies in the links' alignment
-   control: the binary state's clock enable and the timer behind it, eight
-   LUT levels within a few tiles of the die edge among the line buffers,
-   with up to 1.2 ns a hop. A pass that read every decision of the control
-   from registers gained nothing (runs/pnr-g8-10.md, runs/pnr-g8-12.md).
-2. Grade 7 places and routes but does not close. On run m5 (commit 2f59de2,
-   runs/pnr-g7-1.md) clk_dp at 80 MHz and clk_bridge meet on all three
-   seeds, clk_sram misses on one (128.39 MHz), and clk_link reaches only
-   67.23 to 72.52 MHz of 120 MHz. Its worst 479 inputs are the gearbox's
-   held payload, loaded by one decode of the slot phase that crosses the
-   die (-5.46 ns), and the link control misses by up to 2.0 ns on the
-   slower fabric. None of the grade 7 release checks has run.
-3. At the release commit the link unit misses its aim of 160 MHz out of
-   context (a third above 120 MHz) on five of twelve placement seeds,
-   lowest 148.54 MHz (runs/ooc-link-6.md, commit 27e7100). With the one-hot
-   control state after the release it meets the aim on all twelve, lowest
-   162.10 MHz, mean 171.6 MHz (runs/ooc-link-7.md, commit 6316a70).
+1. clk_dp misses on some placement seeds. Release run 4 meets every clock
+   on seeds 1, 2 and 4 and misses clk_dp on seed 3 (111.43 MHz); of the
+   eight seeds of run m8, which routed the same netlist, seven meet
+   (runs/release-g8-4.md, runs/pnr-g8-20.md). Seed 3's four missing inputs
+   lie in one link's training compare, from the lane history through its
+   compares to the control's enables (-0.64 ns). On the seeds that meet,
+   clk_dp reaches 126.15 to 135.54 MHz, 5 to 13% above its clock, less than
+   the third that each unit keeps out of context.
+2. Grade 7 places and routes but does not close. On run m8 (commit
+   329b1c9, runs/pnr-g7-2.md) clk_dp at 80 MHz meets on all three seeds,
+   while clk_link reaches 103.34 to 107.86 MHz of 120 MHz, clk_sram 120.24
+   to 124.12 MHz of 133.33 MHz, and clk_bridge misses on one seed (88.04
+   MHz). The misses are the link control on the slower fabric, reset nets
+   into the frame store and the bridge's data paths, and on one seed a
+   gearbox load enable driving its 97 enables across the edge. The routed
+   crossing check passes on all three seeds (runs/crossings-g7-1.md). None
+   of the grade 7 release checks has run.
+3. The link unit's out-of-context margin is small: with the one-hot control
+   state it meets its aim of 160 MHz on all twelve seeds, lowest 162.10 MHz,
+   mean 171.6 MHz (runs/ooc-link-7.md, commit 6316a70), and its worst paths
+   now run from the slot timer through the test wrapper's line start.
 4. The SRAM load margin is thin. The worst receive window carries 68.3% of
    the peak against the 70% limit (runs/ooc-sram-5.md, and again in
-   runs/release-g8-2.md), which leaves 1.7 points for any SRAM traffic added
+   runs/release-g8-4.md), which leaves 1.7 points for any SRAM traffic added
    later.
 5. The bridge's input setup margin on the bottom-edge pins is thin: 0.23 ns
    at grade 8 and 0.12 ns at grade 7 in the pin and bank plan, and 0.18 ns
-   from the routed I/O cells of release run 2 at grade 8
-   (runs/release-g8-2.md). It rests on the assumed bridge output delay of at
+   from the routed I/O cells of release run 4 at grade 8
+   (runs/release-g8-4.md). It rests on the assumed bridge output delay of at
    most 7.0 ns.
 6. A bridge reset in the three or four bridge cycles between the last word
    of a frame packet leaving the pins and its take from the packet FIFO
@@ -270,9 +271,9 @@ No test is listed at present.
     zero clock tree delay and no I/O path. `scripts/hold_report.py` bounds
     hold from the routed minimum delays instead, with assumed clock tree
     skews of 0.2 ns on one clock and 0.4 ns between two PLL outputs, so its
-    thinnest results (2 ps on run j, 2 to 4 ps on release run 3, all into
+    thinnest results (2 ps on run j, 6 to 9 ps on release run 4, all into
     a `cfg_cdc` capture between clk_sram and clk_ctrl) rest on that
-    assumption (runs/hold-check-1.md, runs/release-g8-3.md).
+    assumption (runs/hold-check-1.md, runs/release-g8-4.md).
 13. The crossing check (`scripts/crossings.py`) now bounds the grade 7
     gearbox by its own windows (the mid-slot mark within 3.57 ns, the held
     payload and slot count within 7.73 ns) and takes the `reset_sync` from
@@ -299,8 +300,8 @@ No test is listed at present.
     link cases therefore compare their frame packets with the model and
     leave the monitor off, which their log says; all nine pass there, and
     the slip, clock-stop and window cases run at FOLD 2 in CI
-    (runs/coverage-2.md). Release run 3 covers 98.3% at FOLD 2 over all 30
-    cases (runs/release-g8-3.md).
+    (runs/coverage-2.md). Release run 4 covers 98.9% at FOLD 2 over all 30
+    cases (runs/release-g8-4.md).
 17. The sequencer decides each line sync a cycle before the slot end. The
     decision is exact only while slot ends are at least two cycles apart,
     which fails at grade 7 while the gearbox shows phase 1 every cycle with
