@@ -259,7 +259,7 @@ of them, or from any other link register outside the rows above, into
 without the mark, the payload or the reset fails as well.
 
 ``tests/crossings/run_checks.sh`` runs the check in CI on a small grade 7
-report (``tests/cases/crossings_g7.json``), whose names and delays come from a
+report (``tests/cases/reports/crossings_g7.json``), whose names and delays come from a
 routed grade 7 run, and on edited copies of it. The clean report passes, and
 so do a payload 7.72 ns late and a synchronizer into ``clk_dp`` 12.40 ns late.
 A payload at 7.80 ns, a mark at 3.60 ns, a synchronizer at 12.60 ns, a lost

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/../.."
 out=${BUILD_DIR:-build}/crossings
 mkdir -p "$out"
-case=tests/cases/crossings_g7.json
+case=tests/cases/reports/crossings_g7.json
 PYTHON=${PYTHON:-python3}
 passed=0
 failed=0
