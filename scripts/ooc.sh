@@ -1,5 +1,5 @@
 #!/bin/bash
-# Place and route of one unit alone at grade 8: ooc.sh UNIT SEED OUTDIR
+# Place and route of one unit alone: ooc.sh UNIT SEED OUTDIR (OOC_GRADE=7 for grade 7, default 8)
 # Units: beamformer, chain, envelope, link, framestore, bridge, regs, sequencer.
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -65,7 +65,7 @@ yosys -q -l "$out/synth.log" -p "
 
 start=$(date +%s)
 status=0
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --seed "$seed" "${place[@]}" \
+nextpnr-ecp5 --85k --package CABGA554 --speed "${OOC_GRADE:-8}" --placer static --seed "$seed" "${place[@]}" \
   --json "$out/$top.json" --report "$out/report.json" --detailed-timing-report -l "$out/pnr.log" -q || status=$?
 echo "ooc: $unit seed $seed, nextpnr exit $status, $(( $(date +%s) - start )) s"
 $PYTHON scripts/timing_report.py "$out/report.json" > "$out/timing.txt" || true

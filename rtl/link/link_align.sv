@@ -28,6 +28,7 @@ module link_align
   // link FIFO and word domain
   input  logic [35:0]          fifo_data,
   input  logic                 fifo_valid,
+  input  logic                 fifo_valid_next,
   output logic                 fifo_read,
   input  logic                 phase_safe,
   input  logic                 word_toggle,
@@ -206,11 +207,32 @@ module link_align
   logic [3:0]             h_slot;
   logic                   h_valid;
   logic                   reading;
+  logic                   reading_next;
+  logic                   valid_copy;
+  logic                   taking;
+  logic                   underflow;
+  logic                   slot_end;
 
+  // The control reads its own copy of the FIFO's valid flag, loaded from the
+  // FIFO's next value, because the FIFO's flag sits by its block RAM. The
+  // FIFO's flag also clears asynchronously in a word-side reset, which the
+  // copy would see a cycle late, but the control asserts that reset only
+  // while it is not reading.
   assign fifo_read = reading && fifo_valid;
+  assign taking    = reading && valid_copy;
+  assign underflow = reading && !valid_copy;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      valid_copy <= 1'b0;
+      slot_end   <= 1'b0;
+    end else begin
+      valid_copy <= fifo_valid_next;
+      slot_end   <= taking && slot_phase == 2'd2;
+    end
 
   always_ff @(posedge clk) begin
-    if (fifo_read)
+    if (taking)
       for (int l = 0; l < LANES; l++) hist[l] <= {hist[l][10:0], fifo_data[4*l +: 4]};
     h_phase <= slot_phase;
     h_slot  <= slot_number;
@@ -218,7 +240,7 @@ module link_align
 
   always_ff @(posedge clk or posedge rst)
     if (rst) h_valid <= 1'b0;
-    else     h_valid <= fifo_read;
+    else     h_valid <= taking;
 
   // frame boundary in the newest four FCO bits, registered
   logic [3:0] rise_at;
@@ -376,8 +398,13 @@ module link_align
     else if (!plan_ok) ring_valid <= '0;
     else if (transfer) ring_valid[write_slot[2:0]] <= 1'b1;
 
-  assign next_slot = slot_number + 1'b1;
-  assign entry     = ring[next_slot[2:0]];
+  // The ring is read in the last cycle of each slot, and the slot number
+  // holds through the slot, so the read address is registered a cycle ahead.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) next_slot <= 4'd1;
+    else     next_slot <= slot_number + 1'b1;
+
+  assign entry = ring[next_slot[2:0]];
 
   // output, loaded in the last cycle of the previous slot
   logic [7:0][11:0] sample_held;
@@ -416,12 +443,10 @@ module link_align
   logic [7:0]             offset_found;
   logic signed [3:0]      try_offset;
   logic [11:0]            expected;
-  logic                   slot_end;
   logic                   train_pending;
   logic                   training;
   logic                   sweep_failed;
   logic                   lost_seen;
-  logic                   underflow;
 
   // p + r for r in -4..4, taken modulo 12
   function automatic logic [3:0] position_mod12(input logic [4:0] value);
@@ -430,12 +455,10 @@ module link_align
     return value[3:0];
   endfunction
 
-  assign slot_end  = h_valid && h_phase == 2'd2;
   // registered; try_offset holds for four slots before each compare
   always_ff @(posedge clk)
     expected <= rotate_right(TRAIN_PATTERN, position_mod12(5'(position) + 5'(signed'(try_offset))));
 
-  assign underflow = reading && !fifo_valid;
 
   // Step counters, one for each state that counts. Each is cleared outside
   // its state, as every entry into that state did before, so its next value
@@ -572,7 +595,7 @@ module link_align
   logic lost;
 
   assign phase_pass   = phase_count >= 9'd128 || word_slipped;
-  assign fill_go      = fifo_valid && at.fill_done;
+  assign fill_go      = valid_copy && at.fill_done;
   assign align_seen   = at.from_24 && rise_seen;
   assign align_done   = !underflow && align_seen && align_last;
   assign align_retry  = !underflow && (align_seen ? !align_last && !align_first && rise_moved : at.at_200);
@@ -655,7 +678,7 @@ module link_align
                        (in_state[S_RESTART] && at.at_24) ||
                        (in_state[S_PHASE] && (at.at_319 || (clock_quiet && at.from_16))) ||
                        (in_state[S_SLIP] && at.at_31) ||
-                       (in_state[S_FILL] && (!fifo_valid || at.fill_done || clock_quiet)) ||
+                       (in_state[S_FILL] && (!valid_copy || at.fill_done || clock_quiet)) ||
                        (in_state[S_ALIGN] && (underflow || align_done || align_retry || clock_quiet)) ||
                        (in_state[S_CONFIG] && (at.at_16 || clock_quiet)) ||
                        (in_state[S_RUN] && (run_check || train_pending || clock_quiet)) ||
@@ -664,6 +687,14 @@ module link_align
                        (in_state[S_SWEEP] && (underflow || sweep_end || clock_quiet)) ||
                        (in_state[S_CENTER] && (center_go || clock_quiet)) ||
                        (in_state[S_OFFSETS] && (underflow || offsets_done || clock_quiet));
+
+  // FIFO reading, starts in S_FILL, ends in S_CHECK, S_RETRY, a lost clock or a disable
+  assign reading_next = enabled && !lost && !in_state[S_RETRY] && !(in_state[S_CHECK] && at.at_16) &&
+                        (reading || (in_state[S_FILL] && fill_go));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) reading <= 1'b0;
+    else     reading <= reading_next;
 
   // control
   always_ff @(posedge clk or posedge rst)
@@ -675,7 +706,6 @@ module link_align
       div_reset      <= 1'b1;
       word_slip      <= 1'b0;
       word_reset     <= 1'b1;
-      reading        <= 1'b0;
       delay_loadn    <= 1'b1;
       delay_move     <= '0;
       blank          <= 1'b1;
@@ -763,10 +793,7 @@ module link_align
         end
 
         // start reading a fixed number of words after the first one arrives
-        in_state[S_FILL]: begin
-          word_reset <= 1'b0;
-          if (fill_go) reading <= 1'b1;
-        end
+        in_state[S_FILL]: word_reset <= 1'b0;
 
         // frame boundary from FCO, steady for 16 slots
         in_state[S_ALIGN]:
@@ -816,7 +843,6 @@ module link_align
           blank   <= 1'b1;
           plan_ok <= 1'b0;
           if (at.at_16) begin
-            reading  <= 1'b0;
             training <= 1'b0;
             if (clock_quiet) begin
               clock_lost <= 1'b1;
@@ -828,7 +854,6 @@ module link_align
         in_state[S_RETRY]: begin
           blank   <= 1'b1;
           plan_ok <= 1'b0;
-          reading <= 1'b0;
         end
 
         // Sweep every lane delay over all taps and note the first tap at which
@@ -901,7 +926,6 @@ module link_align
       if (lost) begin
         blank      <= 1'b1;
         plan_ok    <= 1'b0;
-        reading    <= 1'b0;
         training   <= 1'b0;
         clock_lost <= 1'b1;
         lost_seen  <= 1'b1;
@@ -910,7 +934,6 @@ module link_align
       if (!enabled) begin
         blank    <= 1'b1;
         plan_ok  <= 1'b0;
-        reading  <= 1'b0;
         training <= 1'b0;
       end
     end

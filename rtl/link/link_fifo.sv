@@ -16,7 +16,8 @@ module link_fifo #(
   input  logic                rd_rst,
   input  logic                rd_en,
   output logic [WIDTH-1:0]    rd_data,
-  output logic                rd_valid
+  output logic                rd_valid,
+  output logic                rd_valid_next
 );
 
   localparam int DEPTH    = 1 << DEPTH_LOG2;
@@ -80,7 +81,8 @@ module link_fifo #(
   cdc_sync #(.WIDTH(DEPTH_LOG2+1)) u_wr_gray (
     .clk(rd_clk), .rst(rd_side_rst), .d(wr_gray), .q(wr_gray_sync));
 
-  assign fetch = !rd_side_rst && (rd_gray != wr_gray_sync) && (!rd_valid || rd_en);
+  assign fetch         = !rd_side_rst && (rd_gray != wr_gray_sync) && (!rd_valid || rd_en);
+  assign rd_valid_next = fetch || (rd_valid && !rd_en);
 
   always_ff @(posedge rd_clk or posedge rd_side_rst)
     if (rd_side_rst) begin
@@ -92,7 +94,7 @@ module link_fifo #(
         rd_ptr  <= rd_ptr + 1'b1;
         rd_gray <= bin2gray(rd_ptr + 1'b1);
       end
-      rd_valid <= fetch || (rd_valid && !rd_en);
+      rd_valid <= rd_valid_next;
     end
 
 endmodule

@@ -34,20 +34,24 @@ module link_gearbox #(
   end
 
   // link side
-  localparam int SLICE = WIDTH / LINKS;
+  localparam int SLICE  = WIDTH / LINKS;
+  localparam int SPLIT  = 4;
+  localparam int GROUPS = SPLIT * LINKS;
+  localparam int GROUP  = (SLICE + SPLIT - 1) / SPLIT;
 
-  logic             load_middle;
-  logic             load_count;
-  logic [LINKS-1:0] load_data;
-  logic             middle;
-  logic [WIDTH-1:0] held_data;
-  logic [31:0]      held_count;
+  logic              load_middle;
+  logic              load_count;
+  logic [GROUPS-1:0] load_data;
+  logic              middle;
+  logic [WIDTH-1:0]  held_data;
+  logic [31:0]       held_count;
 
-  // Load enables, one register per group of loads, each high exactly when
-  // the slot timer's phase is 0. A single decode of the phase reached the
-  // held registers at both edges of the die. They are set by rst_link
-  // because the slot timer clears its phase then, and the keep attribute
-  // stops synthesis from merging them into one register.
+  // Load enables, one register per group of about 25 held bits, each high
+  // exactly when the slot timer's phase is 0. A single decode of the phase
+  // reached the held registers at both edges of the die, and one register
+  // per link still drove 97 enables across the edge. They are set by
+  // rst_link because the slot timer clears its phase then, and the keep
+  // attribute stops synthesis from merging them into one register.
   (* keep *)
   always_ff @(posedge clk_link or posedge rst_link)
     if (rst_link) load_middle <= 1'b1;
@@ -58,7 +62,7 @@ module link_gearbox #(
     if (rst_link) load_count <= 1'b1;
     else          load_count <= phase_zero_next;
 
-  for (genvar k = 0; k < LINKS; k++) begin : g_load
+  for (genvar k = 0; k < GROUPS; k++) begin : g_load
     (* keep *)
     always_ff @(posedge clk_link or posedge rst_link)
       if (rst_link) load_data[k] <= 1'b1;
@@ -72,10 +76,10 @@ module link_gearbox #(
   always_ff @(posedge clk_link)
     if (load_count) held_count <= slot_count;
 
-  // held payload, one slice per link
-  for (genvar k = 0; k < LINKS; k++) begin : g_held
+  // held payload, four load groups in each link's slice
+  for (genvar b = 0; b < WIDTH; b++) begin : g_held
     always_ff @(posedge clk_link)
-      if (load_data[k]) held_data[SLICE*k +: SLICE] <= link_data[SLICE*k +: SLICE];
+      if (load_data[SPLIT * (b / SLICE) + (b % SLICE) / GROUP]) held_data[b] <= link_data[b];
   end
 
   // Datapath side. Paths from middle, held_data and held_count are related

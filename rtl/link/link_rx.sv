@@ -117,12 +117,13 @@ module link_rx
 
   logic [35:0] fifo_data;
   logic        fifo_valid;
+  logic        fifo_valid_next;
   logic        fifo_read;
 
   link_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) u_fifo (
     .wr_clk(clk_word), .wr_rst(rst_word), .wr_en(1'b1), .wr_data(word), .wr_full(fifo_full),
     .rd_clk(clk_link), .rd_rst(rst_link), .rd_en(fifo_read),
-    .rd_data(fifo_data), .rd_valid(fifo_valid));
+    .rd_data(fifo_data), .rd_valid(fifo_valid), .rd_valid_next(fifo_valid_next));
 
   // Word clock phase against the link clock. The toggle is sampled a quarter
   // and three quarters into the link cycle; the two samples differ when the
@@ -151,7 +152,7 @@ module link_rx
   ) u_align (
     .clk(clk_link), .rst(rst_link),
     .slot_first, .slot_phase, .line_start, .enable, .train_start, .cut_bits,
-    .fifo_data, .fifo_valid, .fifo_read, .phase_safe, .word_toggle(toggle_link),
+    .fifo_data, .fifo_valid, .fifo_valid_next, .fifo_read, .phase_safe, .word_toggle(toggle_link),
     .eclk_stop, .div_reset, .word_slip, .word_reset, .delay_loadn, .delay_move,
     .sample, .sample_raw, .live, .train_done, .clock_lost, .returned, .slip, .window_error,
     .state_code, .frame_position, .word_slipped, .trained, .train_error,

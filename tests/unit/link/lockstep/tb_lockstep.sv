@@ -21,6 +21,7 @@ module tb_lockstep;
   logic [6:0]  cut_bits;
   logic [35:0] fifo_data;
   logic        fifo_valid;
+  logic        fifo_valid_next;
   logic        phase_safe;
   logic        word_toggle;
 
@@ -54,7 +55,7 @@ module tb_lockstep;
 
   link_align #(.RETURN_CYCLES(RETURN_CYCLES), .RETRY_CYCLES(RETRY_CYCLES)) u_new (
     .clk, .rst, .slot_first, .slot_phase, .line_start, .enable, .train_start, .cut_bits,
-    .fifo_data, .fifo_valid, .fifo_read(got.fifo_read), .phase_safe, .word_toggle,
+    .fifo_data, .fifo_valid, .fifo_valid_next, .fifo_read(got.fifo_read), .phase_safe, .word_toggle,
     .eclk_stop(got.eclk_stop), .div_reset(got.div_reset), .word_slip(got.word_slip),
     .word_reset(got.word_reset), .delay_loadn(got.delay_loadn), .delay_move(got.delay_move),
     .sample(got.sample), .live(got.live), .train_done(got.train_done), .clock_lost(got.clock_lost),
@@ -141,7 +142,7 @@ module tb_lockstep;
     train_start = 1'b0;
     cut_bits    = 7'(LINK_CUT_RESET);
     fifo_data   = '0;
-    fifo_valid  = 1'b0;
+    fifo_valid_next = 1'b0;
     phase_safe  = 1'b1;
     word_toggle = 1'b0;
     for (int l = 0; l < 8; l++) lane_shift[l] = 12;
@@ -170,8 +171,13 @@ module tb_lockstep;
     if (quiet_left == 0) word_toggle = !word_toggle;
 
     if (chance(fco_move_per_mille)) fco_shift = int'($urandom_range(11));
-    fifo_valid = !chance(gap_per_mille);
+    fifo_valid_next = !chance(gap_per_mille);
   end
+
+  // valid is a register, as in the FIFO, whose next value the control takes too
+  always @(posedge clk or posedge rst)
+    if (rst) fifo_valid <= 1'b0;
+    else     fifo_valid <= fifo_valid_next;
 
   // words advance only when read
   always @(posedge clk) if (!rst) begin
