@@ -246,13 +246,14 @@ The grade 7 gearbox has two windows. The 80 MHz clock rises with the
 ``clk_link`` edge that starts each slot. ``middle`` rises at the end of the
 slot's first link cycle, and ``clk_dp`` samples it at its mid-slot edge
 4.17 ns later, with another 4.17 ns before ``middle`` falls. The payload and
-the slot count are loaded at that same link edge and held for a whole slot,
-and ``clk_dp`` takes them at the next slot boundary. That gives them 16.67 ns
-of setup and 8.33 ns of hold, and we bound the routed delay by the smaller
-figure, which is the margin the gearbox itself promises. As for the PLL B
+the slot count are loaded one link edge later, at the end of the slot's
+second link cycle, and held for a whole slot, and ``clk_dp`` takes them at
+the next slot boundary. That gives them 8.33 ns of setup and 16.67 ns of
+hold, and we bound the routed delay by the setup figure. As for the PLL B
 phases, the check takes 0.6 ns of clock to out and setup off each window,
 which leaves 3.57 ns for ``middle`` and 7.73 ns for the payload. The load
-enables (``load_middle``, ``load_count``, ``load_data``) are ``clk_link``
+enables (``load_middle``, ``zero_count``, ``load_count``, ``zero_data``,
+``load_data``) are ``clk_link``
 registers feeding ``clk_link`` registers and make no crossing. A path from one
 of them, or from any other link register outside the rows above, into
 ``clk_dp`` fails the check as an unknown crossing, and a grade 7 report

@@ -387,6 +387,17 @@ cycle for cycle:
   before, when they were the lane's lower eight bits, because the reference
   and the expected pattern stand still for more than a slot before each
   compare.
+* The control keeps its own copy of the FIFO's valid flag, loaded from the
+  FIFO's next value (``fifo_valid_next``), and registers the slot end from
+  the same terms. The FIFO's flag sits beside its block RAM, and on the
+  grade 7 build it reached the training enables through five LUTs and
+  7.6 ns of routing. The FIFO's flag also clears asynchronously in a
+  word-side reset, which the copy sees a cycle later, but the control
+  asserts that reset only while it is not reading.
+* The placement ring is read in the last cycle of each slot at the next
+  slot number, which holds through the slot, so the read address is a
+  register loaded a cycle ahead and not an adder in front of the 101-bit
+  LUT-RAM read.
 
 A lockstep testbench (``tests/unit/link/lockstep``) runs the control beside
 its copy from before these steps on random stimulus with clock outages, FIFO
@@ -430,7 +441,7 @@ into it. The link side raises a mark for the middle link cycle of each slot
 (8.33 to 16.67 ns), which the datapath samples at its mid-slot edge with
 4.17 ns on either side. At the following slot boundary the datapath takes
 the payload and the slot count, which the link side has held from the end of
-the slot's first cycle, with 16.7 ns of setup and 8.3 ns of hold. The
+the slot's second cycle, with 8.3 ns of setup and 16.7 ns of hold. The
 datapath therefore presents the samples of link slot s in its slot s + 1,
 with the slot count s, so the slot count moves with the samples and the line
 buffer addresses are the same at both grades. The datapath side is reset
@@ -440,9 +451,16 @@ with the link domain through a ``reset_sync`` in ``clk_dp`` and not by
 
 The held registers do not decode ``slot_phase`` themselves, because that one
 decode reached all 388 payload registers at both edges of the die from the
-slot timer beside PLL A. Each link's share of the payload, the slot count
-and the middle mark have a load enable register of their own, kept apart in
-synthesis. Every one is loaded from the slot timer's ``phase_zero_next``,
+slot timer beside PLL A. The middle mark has a load enable register of its
+own, high in phase 0. The payload and the slot count stand still through the
+slot (``live`` included, because a link that joins in phase 0 has
+``joined`` set in phase 1), so they are loaded in phase 1 through two
+register steps: one register per link, then one per quarter of the link's
+share (25 bits at most). With a single step per link, the enables of the
+right-hand links sat 9 ns of routing from the slot timer, and each drove 97
+enables across the die edge. On the datapath side each link's share and the
+slot count take the mark through a capture of their own. All these
+registers are kept apart in synthesis. Every one is loaded from the slot timer's ``phase_zero_next``,
 which says that the phase will be 0 in the next cycle and includes a resync
 on an early reference rise, and is set by ``rst_link`` while the phase is
 cleared. The enables are therefore high in exactly the cycles in which

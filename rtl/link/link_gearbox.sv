@@ -3,7 +3,7 @@
 // The link side marks the middle link cycle of each slot, which the datapath
 // samples at its mid-slot edge with 4.17 ns on either side. At the next slot
 // boundary the datapath takes the payload and slot count, which the link
-// side has held since the end of the slot's first cycle, so every transfer
+// side has held since the end of the slot's second cycle, so every transfer
 // has at least 8.33 ns of setup and hold. Latency is one slot, and the slot
 // count moves with the payload.
 module link_gearbox #(
@@ -40,18 +40,22 @@ module link_gearbox #(
   localparam int GROUP  = (SLICE + SPLIT - 1) / SPLIT;
 
   logic              load_middle;
+  logic              zero_count;
   logic              load_count;
+  logic [LINKS-1:0]  zero_data;
   logic [GROUPS-1:0] load_data;
   logic              middle;
   logic [WIDTH-1:0]  held_data;
   logic [31:0]       held_count;
 
-  // Load enables, one register per group of about 25 held bits, each high
-  // exactly when the slot timer's phase is 0. A single decode of the phase
-  // reached the held registers at both edges of the die, and one register
-  // per link still drove 97 enables across the edge. They are set by
-  // rst_link because the slot timer clears its phase then, and the keep
-  // attribute stops synthesis from merging them into one register.
+  // The middle mark's load enable is high exactly when the slot timer's
+  // phase is 0, loaded from its phase_zero_next. The payload and slot count
+  // stand still through the slot, so they are loaded a cycle later, in phase
+  // 1, through two register steps: one per link from phase_zero_next, then
+  // one per group of about 25 held bits. A single step from the slot timer
+  // beside PLL A took 9 ns to reach the right edge of the die at grade 7.
+  // Registers that rst_link sets follow a phase cleared to 0. The keep
+  // attribute stops synthesis from merging the copies.
   (* keep *)
   always_ff @(posedge clk_link or posedge rst_link)
     if (rst_link) load_middle <= 1'b1;
@@ -59,14 +63,26 @@ module link_gearbox #(
 
   (* keep *)
   always_ff @(posedge clk_link or posedge rst_link)
-    if (rst_link) load_count <= 1'b1;
-    else          load_count <= phase_zero_next;
+    if (rst_link) begin
+      zero_count <= 1'b1;
+      load_count <= 1'b0;
+    end else begin
+      zero_count <= phase_zero_next;
+      load_count <= zero_count;
+    end
 
-  for (genvar k = 0; k < GROUPS; k++) begin : g_load
+  for (genvar k = 0; k < LINKS; k++) begin : g_zero
     (* keep *)
     always_ff @(posedge clk_link or posedge rst_link)
-      if (rst_link) load_data[k] <= 1'b1;
-      else          load_data[k] <= phase_zero_next;
+      if (rst_link) zero_data[k] <= 1'b1;
+      else          zero_data[k] <= phase_zero_next;
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_load
+    (* keep *)
+    always_ff @(posedge clk_link or posedge rst_link)
+      if (rst_link) load_data[g] <= 1'b0;
+      else          load_data[g] <= zero_data[g / SPLIT];
   end
 
   always_ff @(posedge clk_link or posedge rst_link)
@@ -83,8 +99,12 @@ module link_gearbox #(
   end
 
   // Datapath side. Paths from middle, held_data and held_count are related
-  // PLL clocks with the margins above, not asynchronous crossings.
-  logic middle_seen;
+  // PLL clocks with the margins above, not asynchronous crossings. Each link's
+  // slice and the slot count take the mark through a capture of their own,
+  // because one capture drove 420 enables.
+  logic             middle_seen;
+  logic [LINKS-1:0] middle_data;
+  logic             middle_count;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
@@ -97,10 +117,22 @@ module link_gearbox #(
       dp_slot_phase <= middle_seen ? 2'd0 : 2'd1;
     end
 
+  (* keep *)
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) middle_count <= 1'b0;
+    else        middle_count <= middle;
+
+  for (genvar k = 0; k < LINKS; k++) begin : g_middle
+    (* keep *)
+    always_ff @(posedge clk_dp or posedge rst_dp)
+      if (rst_dp) middle_data[k] <= 1'b0;
+      else        middle_data[k] <= middle;
+
+    always_ff @(posedge clk_dp)
+      if (middle_data[k]) dp_data[SLICE*k +: SLICE] <= held_data[SLICE*k +: SLICE];
+  end
+
   always_ff @(posedge clk_dp)
-    if (middle_seen) begin
-      dp_data       <= held_data;
-      dp_slot_count <= held_count;
-    end
+    if (middle_count) dp_slot_count <= held_count;
 
 endmodule
