@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--margin", type=float, default=0.0, help="list inputs with slack below this (ns)")
     parser.add_argument("--depth", type=int, default=3, help="name levels that make a unit")
     parser.add_argument("--paths", type=int, default=3, help="worst paths shown per unit")
+    parser.add_argument("--trace", action="store_true", help="show every pin of the worst path of each unit")
     args = parser.parse_args()
     run = pathlib.Path(args.run)
 
@@ -80,6 +81,7 @@ def main():
     for source, sink, low, high in timing.comb_arcs:
         successors[source].append((sink, high))
         indegree[sink] += 1
+    before = {}
     ready = [node for node in range(len(timing.nodes)) if indegree[node] == 0]
     while ready:
         node = ready.pop()
@@ -91,6 +93,7 @@ def main():
                     old = target.get(root)
                     if old is None or value + delay > old[0]:
                         target[root] = (value + delay, start)
+                        before[(sink, root)] = node
             indegree[sink] -= 1
             if indegree[sink] == 0:
                 ready.append(sink)
@@ -116,7 +119,8 @@ def main():
         value, start = entry
         slack = float(clocks[root]["period"]) - value - setup
         if slack < args.margin:
-            units[(name, unit_of(instance, args.depth))].append((slack, start, f"{instance}/{data_pin}", value))
+            units[(name, unit_of(instance, args.depth))].append(
+                (slack, start, f"{instance}/{data_pin}", value, timing.node(instance, data_pin), root))
 
     if checked == 0:
         print("setup_paths: FAIL, no register input with a known clock period")
@@ -130,9 +134,18 @@ def main():
     print()
     for (name, unit), entries in order:
         print(f"{name} {unit}:")
-        for slack, start, end, value in sorted(entries)[:args.paths]:
+        ranked = sorted(entries, key=lambda entry: entry[0])
+        for slack, start, end, value, node, root in ranked[:args.paths]:
             print(f"  {slack:7.3f} ns  {routed.unescape(start)} -> {end} (arrival {value:.3f})")
             print(f"             {source_of(netlist, start)} -> {source_of(netlist, end.rsplit('/', 1)[0])}")
+        if args.trace and ranked:
+            _, _, _, _, node, root = ranked[0]
+            chain = []
+            while node is not None:
+                chain.append(node)
+                node = before.get((node, root))
+            for node in reversed(chain):
+                print(f"      {arrival[node][root][0]:7.3f}  {timing.nodes[node]}")
     return 0
 
 
