@@ -319,6 +319,30 @@ Reset             Asserted by                            A reset of this domain 
                                                          with every chip select high.
 ================  =====================================  =================================================
 
+Where one reset register would have to reach loads far apart, the last
+stage is copied. A copy is a register of its own with the same input as the
+last stage and the ``keep`` attribute (``reset_sync`` parameter ``COPIES``),
+so every copy asserts and releases in the same cycle as the reset it copies
+and the placer can put it beside its loads. A reset that is used as data, in
+a full flag or an accept, is taken from a copy beside that logic.
+
+=====================  ==============  ==================================================
+Copy                   Copy of         Loads
+=====================  ==============  ==================================================
+``rst_link_slot``      ``rst_link``    slot timer, first stages of the slot phase copies
+``rst_dp_seq``         ``rst_dp``      sequencer
+``rst_sram_acq``       ``rst_sram``    read side of the acquisition FIFO
+``rst_bridge_tables``  ``rst_bridge``  write side of the table loader's FIFO
+``rst_store_pkt``,     ``rst_store``   write sides of the frame store's packet and
+``rst_store_rbk``                      readback FIFOs
+accept copy in         ``rst_store``   the SRAM controller's command accept
+``sram_ctrl``
+=====================  ==============  ==================================================
+
+At grade 7 the single SRAM and bridge registers sat up to 4.5 ns of routing
+from the FIFOs and missed ``clk_sram`` by up to 1.0 ns and ``clk_bridge`` by
+1.48 ns. The last four rows are the copies made for that.
+
 A port never accepts a transfer while the logic behind it is in reset.
 ``dc_fifo``, ``store_fifo`` and ``hs_cdc`` take each side's reset into the
 other side through a ``reset_sync`` in the other side's clock. A reset of

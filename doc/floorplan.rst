@@ -64,6 +64,10 @@ filter compute cycle       active and phase, one per bandpass multiplier
 lowpass history enables    load and clear, one per pair of taps, with the
                            empty-slot part registered a cycle ahead
 SRAM bus release           two registers per DQ pin
+SRAM, bridge, store reset  last stage copied for the acquisition FIFO, the
+                           table loader, the packet and readback FIFOs and
+                           the SRAM command accept (clock and reset plan)
+blend weight               one per byte lane of the frame store's averaging
 bridge pad pipeline        per pad group (top and bottom)
 =========================  ===============================================
 

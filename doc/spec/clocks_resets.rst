@@ -22,7 +22,11 @@ done, and hold the source side not ready and the destination side not valid
 while either reset is asserted. A side is open in the first cycle after its
 own reset ends, and the other side three of its own clock edges later.
 ``pulse_cdc`` resets its destination with its source, so a source reset alone
-makes no pulse. The testbench forces each domain's reset alone in mid-traffic.
+makes no pulse. Some resets reach their units through copies of their last
+register, which assert and release in the same cycle as the original. The
+acquisition FIFO's read side, the table loader's write side and the frame
+store's two output FIFOs take such copies of ``rst_sram``, ``rst_bridge`` and
+``rst_store``, and the clock and reset plan lists them all. The testbench forces each domain's reset alone in mid-traffic.
 
 The link cut (register ``LINK_CUT``) depends on the phase of the link clock
 against the encode clock. With PLL A as above its reset value of 37 places

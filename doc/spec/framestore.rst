@@ -89,7 +89,10 @@ Frame store schedule
 
 One command slot is granted each cycle, one cycle ahead. The grant logic
 looks only at registers and at the grants of the current cycle, and it loads
-a one-hot grant register. The cycle that holds a grant forms the command and
+a one-hot grant register. Beside the grants it registers, from the same
+terms, the bus direction of the granted command and whether a pixel word
+enters the RMW slots, so the next decision does not decode them from the
+grants and the head's kind. The cycle that holds a grant forms the command and
 updates the counters of its stream from flip-flops. A stream whose own state
 changes with its grant (write-back queue, RMW slots, token bucket, packet
 end) predicts that change for the next grant. The slot goes to the first of
@@ -169,7 +172,8 @@ For every byte lane the store computes
 which equals the specification's ``(a_old * (16 - w) + p * w + 8) >> 4``.
 The weight w is ``AVG_WEIGHT`` of the start word, with 0 read as 16. The
 product is built from shifts and adds in three pipeline stages, so the unit
-takes no multiplier. In a first frame (rule 7) the read still takes place but
+takes no multiplier. Each of the four byte lanes reads its own copy of w,
+loaded with the frame's weight at the start marker. In a first frame (rule 7) the read still takes place but
 its value is ignored and ``a_new = p``, so the random contents of a fresh
 SRAM and a stale average never reach the image. Consecutive frames write an
 average word at least 8 ms apart, so the read-modify-write needs no bypass.
@@ -264,6 +268,8 @@ Ports
 Port                      Dir     Width  Meaning
 ========================  ======  =====  =======================================================
 ``rst_store``             in      1      from ``sram_ctrl``, follows the deselect
+``rst_store_pkt/rbk``     in      2      copies of ``rst_store`` for the packet and
+                                         readback FIFOs, equal in every cycle
 ``acq_valid/word/ready``  in      57     acquisition stream, show-ahead
 ``cmd_*``                 out            one command a cycle, registered
 ``rd_valid/tag/data``     in      38     read data, in command order
@@ -305,6 +311,8 @@ For a read, the SRAM drives the data tCO after its edge n + 1 until tDOH
 after edge n + 2, the DQ input register captures it on ``clk_sram_cap``
 after edge n + 3, and a ``clk_sram`` register takes it at n + 4. ``rd_valid``
 is therefore high in cycle c + 6 (``READ_LATENCY``), with the command's tag.
+It comes straight from a register, which takes the fifth stage of the read
+pipeline gated by the value that ``rst_store`` will have in the next cycle.
 The store never puts a read and a write in adjacent cycles, and the
 controller passes its idle cycles on as deselected ones.
 
@@ -341,6 +349,15 @@ deselected from the second edge after it. Two deselected edges later
 commanded before the request still gets its data at n + 2, because the data
 and enable pipeline has no reset. ``rst_store`` falls, and commands are
 accepted again, three cycles after the synchronized request falls.
+
+``rst_store`` is four registers with the same input, so all of them rise and
+fall in the same cycle. The frame store takes ``rst_store`` itself, the write
+sides of the packet and readback FIFOs take ``rst_store_pkt`` and
+``rst_store_rbk``, and the controller's command accept takes one of its own.
+Each copy can then sit beside its loads. The FIFOs use the reset as data in
+their full flag and RAM write enable, and the accept uses it as data too. At
+grade 7 a single register for all of them, with ``rst_store`` as a term of
+``rd_valid``, missed ``clk_sram`` by up to 1.0 ns.
 
 ======  =============================================================
 Cycle   Event (``rst_sram`` asserted before edge 0)
@@ -474,7 +491,10 @@ The three FIFOs are ``store_fifo``, which is ``dc_fifo`` with the read pointer
 decoded and the write level computed in registers, so the level is one cycle
 old and full is reported one word early. We need it because the level and
 full logic of ``dc_fifo`` ends in the RAM's write enable and limits
-``clk_sram`` to about 143 MHz. The packet and readback FIFOs also register
+``clk_sram`` to about 143 MHz. As in ``dc_fifo``, the read side's reset is no
+term of the RAM's read enable, because it clears both Gray pointers and the
+FIFO reads as empty throughout it. The packet and readback FIFOs take their
+write side's reset from copies of ``rst_store`` (see Reset below). The packet and readback FIFOs also register
 the block RAM's output (``OUT_REG``), because their reader is the bridge at
 the top edge and the block RAM's own clock-to-out is 4.1 ns. A word then
 waits in the RAM register and the output register, two words outside the

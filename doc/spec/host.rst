@@ -235,7 +235,22 @@ beams. The latency from ``tw_valid`` to ``tbl_we`` is about 5 ``clk_dp``
 cycles (Gray pointer synchronizer, RAM read and output register). On the
 write side the decoded read pointer is registered after its synchronizer,
 so the bridge sees room freed by a read about three ``clk_bridge`` cycles
-later, and the Gray decode stays off the bridge's input enable.
+later, and the Gray decode stays off the bridge's input enable. The full
+flag is a register too. Its next value compares the distance between the
+write pointer and the next read pointer with 32 and with 31, and the write
+accept of the cycle only picks one of the two compares, so the accept does
+not pass the subtract. The proof that this equals the earlier form, in which
+the accept was added to the write pointer first, is
+``formal/fifo/equiv.sh`` (yosys ``equiv_simple`` and ``equiv_induct``, test
+``formal_fifo_equiv``). It covers ``dc_fifo`` and ``store_fifo`` against
+reference copies of their earlier forms.
+
+The loader's write side takes its reset from ``rst_bridge_tables``, a copy of
+``rst_bridge`` that releases in the same cycle (clock and reset plan). The
+reset is a term of ``in_ready``, which the parser's load state and through it
+the bridge's receive FIFO depend on. From the single ``rst_bridge`` register
+that path took 4.5 ns of routing and missed ``clk_bridge`` by 1.48 ns at
+grade 7.
 
 ==============  =====  ==============  ============================================
 Port            Dir    Clock           Use

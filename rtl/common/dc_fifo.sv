@@ -49,7 +49,7 @@ module dc_fifo #(
   // write side
   logic [DEPTH_LOG2:0] wr_ptr, wr_gray, rd_gray_sync, rd_ptr_in_wr;
   logic                wr_accept;
-  logic [DEPTH_LOG2:0] wr_ptr_next, rd_ptr_in_wr_next;
+  logic [DEPTH_LOG2:0] rd_ptr_in_wr_next, wr_distance;
   logic                full_level;
 
   cdc_sync #(.WIDTH(DEPTH_LOG2+1)) u_rd_gray (
@@ -63,15 +63,18 @@ module dc_fifo #(
 
   // Full is registered from the pointers' next values, so the writer's
   // accept path sees a register and not the level's subtract and compare.
+  // The accept only picks one of two compares at the end, so the reset and
+  // full terms of wr_accept stay out of the subtract.
   assign wr_level          = wr_ptr - rd_ptr_in_wr;
-  assign wr_ptr_next       = wr_ptr + (DEPTH_LOG2+1)'(wr_accept);
   assign rd_ptr_in_wr_next = gray2bin(rd_gray_sync);
+  assign wr_distance       = wr_ptr - rd_ptr_in_wr_next;
   assign wr_full           = wr_side_rst || full_level;
   assign wr_accept         = wr_en && !wr_full;
 
   always_ff @(posedge wr_clk or posedge wr_side_rst)
-    if (wr_side_rst) full_level <= 1'b0;
-    else             full_level <= wr_ptr_next - rd_ptr_in_wr_next == DEPTH[DEPTH_LOG2:0];
+    if (wr_side_rst)    full_level <= 1'b0;
+    else if (wr_accept) full_level <= wr_distance == (DEPTH_LOG2+1)'(DEPTH - 1);
+    else                full_level <= wr_distance == DEPTH[DEPTH_LOG2:0];
 
   always_ff @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst) begin

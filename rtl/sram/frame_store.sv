@@ -17,6 +17,8 @@ module frame_store
 ) (
   input  logic        clk_sram,
   input  logic        rst_store,
+  input  logic        rst_store_pkt,     // copies of rst_store for the output FIFOs
+  input  logic        rst_store_rbk,
 
   // acquisition stream
   input  logic        acq_valid,
@@ -202,7 +204,6 @@ module frame_store
   logic        rmw_is0, rmw_is1, rmw_two_free, rmw_one_free;
   logic        rmw_room_next, rmw_empty_next;
 
-  assign rmw_enter      = grant_acq && head_pixel;
   assign rmw_count_next = rmw_count + 4'(rmw_enter) - 4'(wb_retire);
   assign rmw_room_next  = rmw_two_free || (rmw_one_free && !rmw_enter);
   assign rmw_empty_next = (rmw_is0 && !rmw_enter) || (rmw_is1 && wb_retire && !rmw_enter);
@@ -346,10 +347,8 @@ module frame_store
   logic read_end_want, read_start_want, readback_want;
   logic decide_free;
 
-  assign write_ok      = writing && !frozen;
-  assign write_granted = grant_wb || (grant_acq && head_iq);
-  assign read_granted  = grant_pkt || grant_rbk || (grant_acq && head_pixel);
-  assign full_exists   = state[0] == FULL || state[1] == FULL;
+  assign write_ok    = writing && !frozen;
+  assign full_exists = state[0] == FULL || state[1] == FULL;
 
   always_comb begin
     wb_want   = wb_push || wb_count > 4'd1 || (wb_count == 4'd1 && !wb_retire);
@@ -387,6 +386,18 @@ module frame_store
     rbk_go = rbk_want && !write_granted;
   end
 
+  // The bus direction of the granted command and a pixel word entering the
+  // RMW slots are registered beside the grants, from the same terms, instead
+  // of being decoded from the grants and the head's kind. A granted word was
+  // next_valid, so the head then holds its kind and the flags are exact.
+  // At grade 7 the decode from head_iq missed clk_sram by 0.79 ns.
+  logic write_granted_next, read_granted_next, rmw_enter_next;
+
+  assign write_granted_next = wb_go || (acq_go && next_iq);
+  assign rmw_enter_next     = !wb_go && acq_go && next_pixel;
+  assign read_granted_next  = (!wb_go && !acq_go && pkt_go) || (!wb_go && !pkt_go && rbk_go)
+                           || rmw_enter_next;
+
   always_ff @(posedge clk_sram or posedge rst_store)
     if (rst_store) begin
       grant_wb          <= 1'b0;
@@ -398,6 +409,9 @@ module frame_store
       decide_read_end   <= 1'b0;
       decide_read_start <= 1'b0;
       decide_readback   <= 1'b0;
+      write_granted     <= 1'b0;
+      read_granted      <= 1'b0;
+      rmw_enter         <= 1'b0;
     end else begin
       grant_wb          <= wb_go;
       grant_acq         <= !wb_go && acq_go;
@@ -409,6 +423,9 @@ module frame_store
       decide_read_end   <= decide_free && read_end_want;
       decide_read_start <= decide_free && !read_end_want && read_start_want;
       decide_readback   <= decide_free && !read_end_want && !read_start_want && readback_want;
+      write_granted     <= write_granted_next;
+      read_granted      <= read_granted_next;
+      rmw_enter         <= rmw_enter_next;
     end
 
   // ---------------------------------------------------------------------
@@ -466,6 +483,7 @@ module frame_store
   logic signed [13:0] part_sum [4];
   logic signed [13:0] part_base_2 [4];
   logic        blend_first;
+  logic [3:0][4:0] lane_weight;
 
   // (a * (16 - w) + p * w + 8) >> 4 as (16a + 8 + (p - a) w) >> 4, with the
   // product built from shifts so that no multiplier block is taken
@@ -481,9 +499,12 @@ module frame_store
     blend_valid[1]  <= blend_valid[0];
     blend_offset[1] <= blend_offset[0];
     for (int k = 0; k < 4; k++) begin
-      part_low[k]  <= (weight[0] ? blend_diff[k] : 14'sd0) + (weight[1] ? blend_diff[k] <<< 1 : 14'sd0);
-      part_high[k] <= (weight[2] ? blend_diff[k] <<< 2 : 14'sd0) + (weight[3] ? blend_diff[k] <<< 3 : 14'sd0);
-      part_base[k] <= (weight[4] ? blend_diff[k] <<< 4 : 14'sd0) + signed'({2'b00, blend_old[k], 4'b1000});
+      part_low[k]  <= (lane_weight[k][0] ? blend_diff[k] : 14'sd0)
+                    + (lane_weight[k][1] ? blend_diff[k] <<< 1 : 14'sd0);
+      part_high[k] <= (lane_weight[k][2] ? blend_diff[k] <<< 2 : 14'sd0)
+                    + (lane_weight[k][3] ? blend_diff[k] <<< 3 : 14'sd0);
+      part_base[k] <= (lane_weight[k][4] ? blend_diff[k] <<< 4 : 14'sd0)
+                    + signed'({2'b00, blend_old[k], 4'b1000});
       if (blend_first) part_base[k] <= signed'({2'b00, blend_new[k], 4'b0000});
     end
 
@@ -670,6 +691,19 @@ module frame_store
       frame_transmits <= head_data[35:29];
     end
 
+  // Each pixel lane of the blend takes its own copy of the weight, placed by
+  // its adders. One register for all four lanes missed clk_sram by 0.52 ns
+  // at grade 7.
+  for (genvar k = 0; k < 4; k++) begin : g_lane_weight
+    logic [4:0] copy;
+
+    (* keep *)
+    always_ff @(posedge clk_sram)
+      if (marker_start && !frozen) copy <= head_data[8:4] == '0 ? 5'd16 : head_data[8:4];
+
+    assign lane_weight[k] = copy;
+  end
+
   // header fields, kept with the buffer
   always_ff @(posedge clk_sram)
     if (marker_done && writing) begin
@@ -707,6 +741,10 @@ module frame_store
         $error("frame_store: unfreeze while not frozen (rule 10)");
       if (decide_read_end && state[read_buffer] != READING)
         $error("frame_store: read end for buffer %0d, which is not READING (rule 10)", read_buffer);
+      if (write_granted != (grant_wb || (grant_acq && head_iq))
+          || read_granted != (grant_pkt || grant_rbk || (grant_acq && head_pixel))
+          || rmw_enter != (grant_acq && head_pixel))
+        $error("frame_store: registered grant flags differ from the grants");
     end
 `endif
 
@@ -968,7 +1006,7 @@ module frame_store
   // room comes from the levels, so the full flags are left open
   /* verilator lint_off PINCONNECTEMPTY */
   store_fifo #(.WIDTH(33), .DEPTH_LOG2(PKT_DEPTH_LOG2), .OUT_REG(1'b1)) u_pkt (
-    .wr_clk(clk_sram), .wr_rst(rst_store), .wr_en(pkt_push_q), .wr_data(pkt_push_word_q),
+    .wr_clk(clk_sram), .wr_rst(rst_store_pkt), .wr_en(pkt_push_q), .wr_data(pkt_push_word_q),
     .wr_full(), .wr_level(pkt_level),
     .rd_clk(clk_bridge), .rd_rst(rst_bridge), .rd_en(pkt_ready),
     .rd_data(pkt_rd_data), .rd_valid(pkt_rd_valid));
@@ -981,7 +1019,7 @@ module frame_store
   logic [32:0] rbk_rd_data;
 
   store_fifo #(.WIDTH(33), .DEPTH_LOG2(RBK_DEPTH_LOG2), .OUT_REG(1'b1)) u_rbk (
-    .wr_clk(clk_sram), .wr_rst(rst_store), .wr_en(rbk_push_q), .wr_data(rbk_push_word_q),
+    .wr_clk(clk_sram), .wr_rst(rst_store_rbk), .wr_en(rbk_push_q), .wr_data(rbk_push_word_q),
     .wr_full(), .wr_level(rbk_level),
     .rd_clk(clk_bridge), .rd_rst(rst_bridge), .rd_en(rbk_ready),
     .rd_data(rbk_rd_data), .rd_valid(rbk_rd_valid));

@@ -59,7 +59,7 @@ module framestore_ooc
   input  logic [35:0] sram_dq_i
 );
 
-  logic        rst_store;
+  logic        rst_store, rst_store_pkt, rst_store_rbk;
   logic        acq_valid, acq_ready;
   acq_word_t   acq_word;
   logic        cmd_valid, cmd_write, rd_valid;

@@ -14,6 +14,8 @@ module sram_ctrl #(
   input  logic             clk_sram_cap,
   input  logic             rst_sram,
   output logic             rst_store,
+  output logic             rst_store_pkt,
+  output logic             rst_store_rbk,
 
   input  logic             cmd_valid,
   input  logic             cmd_write,
@@ -47,13 +49,30 @@ module sram_ctrl #(
 
   // The store reset follows two deselected edges and needs no asynchronous
   // assertion, because every pin register ignores it.
-  always_ff @(posedge clk_sram) begin
-    request_seen <= {request_seen[1:0], reset_request};
-    rst_store    <= request_seen[2];
-  end
+  always_ff @(posedge clk_sram) request_seen <= {request_seen[1:0], reset_request};
+
+  // Copies of rst_store for the frame store's two output FIFOs and for the
+  // command accept here, each placed by its loads. Both FIFOs use the reset
+  // in their full flags and the accept uses it as data, and at grade 7 one
+  // register for all of them missed clk_sram by up to 0.65 ns. rst_store
+  // itself is kept as well, because synthesis otherwise merges it into a
+  // copy and the copy's loads move back onto the store's reset net.
+  logic rst_store_accept;
+
+  (* keep *)
+  always_ff @(posedge clk_sram) rst_store <= request_seen[2];
+
+  (* keep *)
+  always_ff @(posedge clk_sram) rst_store_pkt <= request_seen[2];
+
+  (* keep *)
+  always_ff @(posedge clk_sram) rst_store_rbk <= request_seen[2];
+
+  (* keep *)
+  always_ff @(posedge clk_sram) rst_store_accept <= request_seen[2];
 
   logic accept;
-  assign accept = cmd_valid && !reset_request && request_seen == 3'b000 && !rst_store;
+  assign accept = cmd_valid && !reset_request && request_seen == 3'b000 && !rst_store_accept;
 
   // Address and control stage. The address bits on bank 8 sit a die height
   // away from the store, so every address and control bit takes one fabric
@@ -102,11 +121,16 @@ module sram_ctrl #(
   end
 
   // read tags
-  logic [READ_LATENCY-1:0] read_pipe;
+  logic [READ_LATENCY-2:0] read_pipe;
   logic [TAG_W-1:0]        tag_pipe [READ_LATENCY];
 
+  // rd_valid is the last stage of the read pipe, gated by the store reset of
+  // the same cycle, which is request_seen[2] a cycle earlier. The store takes
+  // it straight from a register, because a rst_store term here reached the
+  // readback counters across the store.
   always_ff @(posedge clk_sram) begin
-    read_pipe   <= {read_pipe[READ_LATENCY-2:0], accept && !cmd_write};
+    read_pipe   <= {read_pipe[READ_LATENCY-3:0], accept && !cmd_write};
+    rd_valid    <= read_pipe[READ_LATENCY-2] && !request_seen[2];
     tag_pipe[0] <= cmd_tag;
     for (int i = 1; i < READ_LATENCY; i++) tag_pipe[i] <= tag_pipe[i-1];
   end
@@ -116,8 +140,7 @@ module sram_ctrl #(
 
   always_ff @(posedge clk_sram) rd_data <= capture;
 
-  assign rd_valid = read_pipe[READ_LATENCY-1] && !rst_store;
-  assign rd_tag   = tag_pipe[READ_LATENCY-1];
+  assign rd_tag = tag_pipe[READ_LATENCY-1];
 
   // pin registers
   generate

@@ -93,7 +93,10 @@ module store_fifo #(
   cdc_sync #(.WIDTH(DEPTH_LOG2+1)) u_wr_gray (
     .clk(rd_clk), .rst(rd_side_rst), .d(wr_gray), .q(wr_gray_sync));
 
-  assign fetch = !rd_side_rst && (rd_gray != wr_gray_sync) && (!ram_valid || ram_taken);
+  // No reset term, as in dc_fifo: the reset clears both Gray pointers, so
+  // the FIFO reads as empty throughout it and the reset net stays off the
+  // RAM's read enable.
+  assign fetch = (rd_gray != wr_gray_sync) && (!ram_valid || ram_taken);
 
   always_ff @(posedge rd_clk or posedge rd_side_rst)
     if (rd_side_rst) begin

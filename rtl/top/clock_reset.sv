@@ -32,7 +32,9 @@ module clock_reset #(
   output logic rst_dp,
   output logic rst_dp_seq,
   output logic rst_sram,
+  output logic rst_sram_acq,
   output logic rst_bridge,
+  output logic rst_bridge_tables,
   output logic rst_ctrl,
   output logic pll_a_lock,
   output logic pll_b_lock
@@ -141,8 +143,13 @@ module clock_reset #(
   // because one register reaching it and the rest of the datapath's direct
   // users missed clk_dp by 0.91 ns. Both release in the same cycle.
   reset_sync #(.COPIES(2)) u_rst_dp (.clk(clk_dp), .arst(board_rst | !pll_a_lock), .rst({rst_dp_seq, rst_dp}));
-  reset_sync u_rst_sram   (.clk(clk_sram),   .arst(board_rst | !pll_b_lock), .rst(rst_sram));
-  reset_sync u_rst_bridge (.clk(clk_bridge), .arst(board_rst | !pll_c_lock), .rst(rst_bridge));
+  // The acquisition FIFO's read side and the table FIFO's write side take
+  // copies of their domain's reset, placed beside them. At grade 7 the single
+  // registers sat up to 4.5 ns of routing away, and paths through the FIFOs'
+  // reset terms missed clk_sram by 0.41 ns and clk_bridge by 1.48 ns. Each
+  // pair releases in the same cycle.
+  reset_sync #(.COPIES(2)) u_rst_sram   (.clk(clk_sram),   .arst(board_rst | !pll_b_lock), .rst({rst_sram_acq, rst_sram}));
+  reset_sync #(.COPIES(2)) u_rst_bridge (.clk(clk_bridge), .arst(board_rst | !pll_c_lock), .rst({rst_bridge_tables, rst_bridge}));
   reset_sync u_rst_ctrl   (.clk(clk_ctrl),   .arst(board_rst | !pll_b_lock), .rst(rst_ctrl));
 
 endmodule

@@ -47,14 +47,16 @@ module rx_top
   // clocks and resets
   logic clk_link, clk_link_q, clk_dp, enc_ref;
   logic clk_sram, clk_sram_fwd, clk_sram_cap, clk_bridge, clk_ctrl;
-  logic rst_link, rst_link_slot, rst_dp, rst_dp_seq, rst_sram, rst_bridge, rst_ctrl;
+  logic rst_link, rst_link_slot, rst_dp, rst_dp_seq, rst_sram, rst_sram_acq, rst_bridge, rst_bridge_tables;
+  logic rst_ctrl;
   logic pll_a_lock, pll_b_lock;
 
   clock_reset #(.FOLD(FOLD)) u_clocks (
     .enc_clk, .usb_clk, .rst_n,
     .clk_link, .clk_link_q, .clk_dp, .enc_ref,
     .clk_sram, .clk_sram_fwd, .clk_sram_cap, .clk_bridge, .clk_ctrl,
-    .rst_link, .rst_link_slot, .rst_dp, .rst_dp_seq, .rst_sram, .rst_bridge, .rst_ctrl,
+    .rst_link, .rst_link_slot, .rst_dp, .rst_dp_seq, .rst_sram, .rst_sram_acq, .rst_bridge,
+    .rst_bridge_tables, .rst_ctrl,
     .pll_a_lock, .pll_b_lock
   );
 
@@ -422,10 +424,10 @@ module rx_top
     .frame_start, .frame_first, .frame_done, .frame_blanked, .frame_errors,
     .frame_cut, .freeze(seq_freeze), .unfreeze(seq_unfreeze),
     .busy(acq_busy), .overflow(acq_overflow),
-    .clk_sram, .rst_sram, .acq_valid, .acq_word, .acq_ready);
+    .clk_sram, .rst_sram(rst_sram_acq), .acq_valid, .acq_word, .acq_ready);
 
   // frame store and SRAM
-  logic        rst_store;
+  logic        rst_store, rst_store_pkt, rst_store_rbk;
   logic        cmd_valid, cmd_write;
   logic [19:0] cmd_addr;
   logic [35:0] cmd_wdata;
@@ -441,7 +443,7 @@ module rx_top
   logic [31:0] frame_count, dropped_count;
 
   frame_store u_store (
-    .clk_sram, .rst_store,
+    .clk_sram, .rst_store, .rst_store_pkt, .rst_store_rbk,
     .acq_valid, .acq_word, .acq_ready,
     .cmd_valid, .cmd_write, .cmd_addr, .cmd_wdata, .cmd_tag,
     .rd_valid, .rd_tag, .rd_data,
@@ -455,7 +457,7 @@ module rx_top
   logic [35:0] sram_dq_o, sram_dq_t, sram_dq_i;
 
   sram_ctrl u_sram (
-    .clk_sram, .clk_sram_fwd, .clk_sram_cap, .rst_sram, .rst_store,
+    .clk_sram, .clk_sram_fwd, .clk_sram_cap, .rst_sram, .rst_store, .rst_store_pkt, .rst_store_rbk,
     .cmd_valid, .cmd_write, .cmd_addr, .cmd_wdata, .cmd_tag,
     .rd_valid, .rd_tag, .rd_data,
     .sram_clk, .sram_ce_n, .sram_we_n, .sram_a,
@@ -489,7 +491,7 @@ module rx_top
     .bad_packet);
 
   table_loader u_tables (
-    .clk_bridge, .rst_bridge,
+    .clk_bridge, .rst_bridge(rst_bridge_tables),
     .in_valid(tw_valid), .in_ready(tw_ready), .in_data(tw_data), .in_empty(tw_empty),
     .clk_dp, .rst_dp, .tbl_we, .tbl_write);
 

@@ -52,7 +52,7 @@ module tb_framestore;
   acq_word_t acq_word;
 
   // controller and pins
-  logic rst_store;
+  logic rst_store, rst_store_pkt, rst_store_rbk;
   logic cmd_valid, cmd_write, rd_valid;
   logic [19:0] cmd_addr;
   logic [35:0] cmd_wdata, rd_data;
@@ -86,7 +86,7 @@ module tb_framestore;
     .clk_sram, .rst_sram, .acq_valid, .acq_word, .acq_ready);
 
   frame_store u_store (
-    .clk_sram, .rst_store, .acq_valid, .acq_word, .acq_ready,
+    .clk_sram, .rst_store, .rst_store_pkt, .rst_store_rbk, .acq_valid, .acq_word, .acq_ready,
     .cmd_valid, .cmd_write, .cmd_addr, .cmd_wdata, .cmd_tag, .rd_valid, .rd_tag, .rd_data,
     .clk_bridge, .rst_bridge, .pkt_valid, .pkt_data, .pkt_last, .pkt_ready,
     .rbq_valid, .rbq_ready, .rbq_first, .rbq_count, .rbk_valid, .rbk_data, .rbk_last, .rbk_ready,
@@ -94,7 +94,7 @@ module tb_framestore;
     .readback_active);
 
   sram_ctrl #(.PADS(0)) u_ctrl (
-    .clk_sram, .clk_sram_fwd, .clk_sram_cap, .rst_sram, .rst_store,
+    .clk_sram, .clk_sram_fwd, .clk_sram_cap, .rst_sram, .rst_store, .rst_store_pkt, .rst_store_rbk,
     .cmd_valid, .cmd_write, .cmd_addr, .cmd_wdata, .cmd_tag, .rd_valid, .rd_tag, .rd_data,
     .sram_clk, .sram_ce_n, .sram_we_n, .sram_a, .sram_dq_o, .sram_dq_t, .sram_dq_i);
 
