@@ -32,7 +32,7 @@ pnr-seeds: synth
 
 # one unit placed alone, as its run records were made
 ooc:
-	scripts/ooc.sh $(UNIT) $(SEED) $(BUILD)/ooc-$(UNIT)-s$(SEED)
+	scripts/ooc.sh $(UNIT) $(SEED) $(BUILD)/ooc-$(UNIT)$(if $(OOC_GRADE),-g$(OOC_GRADE))-s$(SEED)
 
 full-frame:
 	tests/top/run_top.sh full_frame $(BUILD)/top-full --fold $(FOLD) --limit-us 40000

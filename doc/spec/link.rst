@@ -393,7 +393,11 @@ cycle for cycle:
   grade 7 build it reached the training enables through five LUTs and
   7.6 ns of routing. The FIFO's flag also clears asynchronously in a
   word-side reset, which the copy sees a cycle later, but the control
-  asserts that reset only while it is not reading.
+  asserts that reset only while it is not reading. A simulation check in
+  ``link_rx`` compares the copy with the FIFO's flag in every cycle in which
+  the control reads, so every link and top-level test watches this. With
+  the copy loaded a cycle late on purpose, ``link_drop_return`` stopped on
+  it.
 * The placement ring is read in the last cycle of each slot at the next
   slot number, which holds through the slot, so the read address is a
   register loaded a cycle ahead and not an adder in front of the 101-bit

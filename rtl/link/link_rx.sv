@@ -125,6 +125,14 @@ module link_rx
     .rd_clk(clk_link), .rd_rst(rst_link), .rd_en(fifo_read),
     .rd_data(fifo_data), .rd_valid(fifo_valid), .rd_valid_next(fifo_valid_next));
 
+`ifndef SYNTHESIS
+  // The control's valid copy follows the FIFO's flag a cycle late only after
+  // an asynchronous word-side reset, which must not come while it reads.
+  always @(posedge clk_link)
+    if (!rst_link && u_align.reading && u_align.valid_copy != fifo_valid)
+      $error("link_rx: FIFO valid copy differs from the FIFO while reading");
+`endif
+
   // Word clock phase against the link clock. The toggle is sampled a quarter
   // and three quarters into the link cycle; the two samples differ when the
   // word clock edge lies in the middle half, away from the link edge at which
