@@ -49,6 +49,11 @@ SLOT_MID_UNITS = (2, 3, 4, 5)
 # copies are removed in synthesis.
 SLOT_MID_UNITS_FOLD2 = (2, 3)
 
+# The grade 7 gearbox's first load step for the right-hand links' payload.
+# Left free, the placer put it beside its load enables at the right edge,
+# 8.4 ns of routing from the slot timer (runs/pnr-g7-5.md).
+GEARBOX_MID_LINKS = (2, 3)
+
 # ctx.cells gives a one-pass iterator, which a comprehension cannot take
 cells = {}
 for name, cell in ctx.cells:
@@ -90,6 +95,13 @@ for unit in SLOT_MID_UNITS_FOLD2 if chain_multipliers > 12 else SLOT_MID_UNITS:
         raise RuntimeError(f"floorplan: slot copy {unit} has {len(held)} middle stage registers, not {expected}")
     for name in held:
         region_of[name] = "slot_mid"
+
+if chain_multipliers > 12:
+    for link in GEARBOX_MID_LINKS:
+        held = [name for name, cell in cells.items() if drives(cell, f"g_gearbox.u_gearbox.zero_data[{link}]")]
+        if len(held) != 1:
+            raise RuntimeError(f"floorplan: gearbox load step of link {link} has {len(held)} registers, not 1")
+        region_of[held[0]] = "slot_mid"
 
 for prefix, region, box, types in units:
     ctx.createRectangularRegion(region, *box)
