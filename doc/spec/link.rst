@@ -392,10 +392,15 @@ cycle for cycle:
   the same terms. The FIFO's flag sits beside its block RAM, and on the
   grade 7 build it reached the training enables through five LUTs and
   7.6 ns of routing. The FIFO's flag also clears asynchronously in a
-  word-side reset, which the copy sees a cycle later, but the control
-  asserts that reset only while it is not reading. A simulation check in
-  ``link_rx`` compares the copy with the FIFO's flag in every cycle in which
-  the control reads, so every link and top-level test watches this. With
+  word-side reset, which the copy sees a cycle later. In operation the
+  control asserts that reset only while it is not reading, and ``rst_link``
+  resets the control as well. A word-side reset forced alone while the
+  link runs, as ``top_ctrl_reset_link`` does at the synchronizer, lets the
+  control take one more word before it sees the underflow. It then checks,
+  blanks and realigns as before, and the case compares every frame with the
+  model. A simulation check in ``link_rx`` compares the copy with the
+  FIFO's flag in every cycle in which the control reads and the FIFO's read
+  side is out of reset, so every link and top-level test watches this. With
   the copy loaded a cycle late on purpose, ``link_drop_return`` stopped on
   it.
 * The placement ring is read in the last cycle of each slot at the next

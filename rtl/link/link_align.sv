@@ -216,8 +216,8 @@ module link_align
   // The control reads its own copy of the FIFO's valid flag, loaded from the
   // FIFO's next value, because the FIFO's flag sits by its block RAM. The
   // FIFO's flag also clears asynchronously in a word-side reset, which the
-  // copy would see a cycle late, but the control asserts that reset only
-  // while it is not reading.
+  // copy sees a cycle late. The control asserts that reset only while it is
+  // not reading, and rst_link resets the control too.
   assign fifo_read = reading && fifo_valid;
   assign taking    = reading && valid_copy;
   assign underflow = reading && !valid_copy;

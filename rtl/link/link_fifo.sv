@@ -24,7 +24,10 @@ module link_fifo #(
   localparam int HEADROOM = 4;
 
   logic wr_side_rst;
+  // also read by a simulation check in link_rx
+  /* verilator lint_off SYNCASYNCNET */
   logic rd_side_rst;
+  /* verilator lint_on SYNCASYNCNET */
   logic rd_rst_in_wr;
   logic wr_rst_in_rd;
 

@@ -126,10 +126,10 @@ module link_rx
     .rd_data(fifo_data), .rd_valid(fifo_valid), .rd_valid_next(fifo_valid_next));
 
 `ifndef SYNTHESIS
-  // The control's valid copy follows the FIFO's flag a cycle late only after
-  // an asynchronous word-side reset, which must not come while it reads.
+  // The control's valid copy follows the FIFO's flag a cycle late only at an
+  // asynchronous read-side reset of the FIFO, which clears the flag at once.
   always @(posedge clk_link)
-    if (!rst_link && u_align.reading && u_align.valid_copy != fifo_valid)
+    if (!rst_link && !u_fifo.rd_side_rst && u_align.reading && u_align.valid_copy != fifo_valid)
       $error("link_rx: FIFO valid copy differs from the FIFO while reading");
 `endif
 

@@ -232,7 +232,9 @@ No test is listed at present.
 3. The link unit's out-of-context margin is small: with the one-hot control
    state it meets its aim of 160 MHz on all twelve seeds, lowest 162.10 MHz,
    mean 171.6 MHz (runs/ooc-link-7.md, commit 6316a70), and its worst paths
-   now run from the slot timer through the test wrapper's line start.
+   now run from the slot timer through the test wrapper's line start. The
+   control's valid copy and the ring's registered read address came later,
+   and the grade 8 out-of-context run was not repeated on them.
 4. The SRAM load margin is thin. The worst receive window carries 68.3% of
    the peak against the 70% limit (runs/ooc-sram-5.md, and again in
    runs/release-g8-4.md), which leaves 1.7 points for any SRAM traffic added
@@ -337,8 +339,10 @@ No test is listed at present.
     table is that of commit 702ecba (the chapter gives newer totals in the
     text).
 22. `scripts/ooc.sh` synthesizes at FOLD 3 only, so out-of-context figures
-    at FOLD 2 come from hand-run commands. `scripts/crossings.py` takes the
-    clock periods of the build's grade (clk_dp 12.5 ns at grade 7).
+    at FOLD 2 come from hand-run commands. It places at grade 7 with
+    `OOC_GRADE=7`, but every unit's aim in the table above is a grade 8
+    figure. `scripts/crossings.py` takes the clock periods of the build's
+    grade (clk_dp 12.5 ns at grade 7).
 23. The link FIFO's read data comes straight off its DP16KD output (4.26 ns
     clock to out), so any logic added after `fifo_data` in `link_align`
     becomes the link's critical path.
@@ -373,3 +377,15 @@ No test is listed at present.
     the control state to its pins, which kept yosys from recoding it there,
     so the out-of-context link never showed the one-hot recoding that made
     the whole design's worst path (runs/pnr-g8-13.md).
+30. The link lockstep test's stimulus changed when the FIFO valid flag became
+    a register with a next value, and seed 1 reached no successful training
+    in 4M cycles (no output differed). It now runs 16M cycles, where it
+    trains for 181,059 cycles; seed 2 still runs 4M.
+31. The frame store's registered grant flags (`write_granted`,
+    `read_granted`, `rmw_enter`) are checked against the old decode by a
+    simulation check in every frame store and top-level test, not by a
+    proof. The FIFO changes of the same step are proven equal by
+    `formal_fifo_equiv`.
+32. The frame store's smoke testbench (`tests/unit/sram/smoke`) is in no test
+    list, so CI does not run it. It passed when run by hand on the reset
+    copy change.
