@@ -69,6 +69,8 @@ SRAM, bridge, store reset  last stage copied for the acquisition FIFO, the
                            the SRAM command accept (clock and reset plan)
 blend weight               one per byte lane of the frame store's averaging
 bridge pad pipeline        per pad group (top and bottom)
+grade 7 gearbox loads      one per link, then one per quarter of its share;
+                           in clk_dp one mark capture per link share
 =========================  ===============================================
 
 Region constraints
@@ -94,7 +96,10 @@ enc_ref     2-6, 1-8        the ``enc_ref``             beside PLL A (X 1, Y 4)
 slot_mid    56-84, 24-44    middle stage of the slot   mid-die, between the slot
                             phase copies of links 2    timer and the right edge
                             and 3, the beamformer and
-                            the sequencer (11 FF)
+                            the sequencer (11 FF); at
+                            FOLD 2 also the gearbox's
+                            first load step for links
+                            2 and 3 (8 FF in all)
 ==========  ==============  =========================  ==============================
 
 The chains take the top band, one column band each, with multiplier row 10
@@ -128,6 +133,14 @@ yosys names other nets after them, and stops when a copy has not exactly
 its three (two for the sequencer, which takes the phase only). At FOLD 2
 the beamformer and the sequencer take the gearbox's phase, their copies are
 removed in synthesis, and the region holds the stages of links 2 and 3.
+
+At FOLD 2 the region also holds the grade 7 gearbox's first load step for
+links 2 and 3 (``zero_data``), which takes ``phase_zero_next`` from the slot
+timer and drives the second step beside the held payload. Left free, the
+placer put it at the right edge, 8.4 ns of routing from the slot timer
+(run g7e, runs/pnr-g7-5.md), and held mid-die the gearbox left the lists
+on every seed of run g7f (runs/pnr-g7-6.md). The script stops unless it
+finds exactly one register for each.
 
 Only the multipliers and block RAM of the chains and the beamformer are held. With the logic held as well
 (5,760 cells a chain, 36,000 in the beamformer) nextpnr's static placer
