@@ -92,7 +92,8 @@ when the committed seed (1, or `RELEASE_SEED`) and one other seed meet every
 clock and every other row passes. A check that cannot run, times out or
 prints no line that the report can read is a failure. Release run 2 took
 25.6 minutes on 15 cores with the machine to itself (runs/release-g8-2.md),
-release run 4 46.2 minutes beside other runs (runs/release-g8-4.md).
+release run 4 46.2 minutes beside other runs (runs/release-g8-4.md) and
+release run 6 29.5 minutes (runs/release-g8-6.md).
 
 `build/` may be a link to a folder under /var/cache. Without it the targets
 create a plain folder. `PNR_EXPLORE=1` lets a place and route that misses
@@ -102,38 +103,41 @@ with nextpnr's other placer, for comparison runs only.
 
 ## Status
 
-Release 1.0, grade 8, commit 4cc7a64. `make release GRADE=8` ran on that
+Release 1.0, grade 8, commit 6c0cbe4. `make release GRADE=8` ran on that
 commit from a fresh clone with no `build/` folder and passed, with every
 clock met on the committed seed 1 and on seeds 2 and 4, and every other row
-passed (runs/release-g8-4.md). Figures below name their run record, and
-each record names its commit. Later commits add run records, documents and
-the grade 7 crossing check (`scripts/crossings.py --grade 7`), whose grade
-8 output is unchanged. An earlier release run on commit 953144b also passed
-with two seeds (runs/release-g8-3.md).
+passed (runs/release-g8-6.md). The first release 1.0 run, on commit
+4cc7a64, also passed (runs/release-g8-4.md). The commits between them
+carry the grade 7 port so far: the link control's own copy of the FIFO
+valid flag, the grade 7 gearbox's load in two register steps, reset copies
+and exact restructures on the clk_sram and clk_bridge paths with their FIFO
+proofs, and a floorplan region for the gearbox. Grade 7 does not close yet
+(known issue 2). Figures below name their run record, and each record names
+its commit. Later commits add only documents and run records.
 
-### Met at commit 4cc7a64 (runs/release-g8-4.md)
+### Met at commit 6c0cbe4 (runs/release-g8-6.md)
 
 | Check | Figure |
 | --- | --- |
-| every clock, committed seed 1 and seeds 2 and 4 | clk_dp 132.14, 128.07 and 129.89 MHz (120); clk_sram 158.25, 149.05 and 151.06 MHz (133.33); clk_bridge 124.91, 108.67 and 127.84 MHz (100); clk_ctrl 78.57, 95.68 and 101.33 MHz (50); word clocks 205.55, 202.59 and 181.72 MHz lowest (120.02); clk_link_q 312.89, 322.79 and 322.79 MHz (120) |
-| clk_sram, clk_bridge, clk_ctrl, clk_link_q and the four word clocks, seeds 1 to 4 | met on every seed; lowest clk_sram 149.05 MHz, clk_bridge 108.67 MHz, word clock 181.72 MHz |
-| hold, seeds 1 to 4 (`scripts/hold_report.py`) | 101,019 register inputs in 17 clock pairs, none negative |
+| every clock, committed seed 1 and seeds 2 and 4 | clk_dp 128.70, 131.65 and 123.58 MHz (120); clk_sram 167.08, 153.63 and 157.38 MHz (133.33); clk_bridge 118.37, 140.15 and 127.10 MHz (100); clk_ctrl 94.19, 90.51 and 97.48 MHz (50); word clocks 200.28, 212.18 and 224.16 MHz lowest (120.02); clk_link_q 346.98, 320.72 and 321.75 MHz (120) |
+| clk_sram, clk_bridge, clk_ctrl, clk_link_q and the four word clocks, seeds 1 to 4 | met on every seed; lowest clk_sram 144.36 MHz, clk_bridge 118.37 MHz, word clock 193.39 MHz |
+| hold, seeds 1 to 4 (`scripts/hold_report.py`) | 101,101 register inputs in 17 clock pairs, none negative |
 | routed clock crossings, seeds 1 to 4 | 38 groups bounded, none unknown |
 | I/O register placement and routed bridge and converter budgets | every seed; thinnest bridge margin 0.18 ns (bottom-edge input setup) |
 | bitstream | packs on every seed |
 | full-length frame with its I/Q readback | 589,832 words bit-exact |
 | three full-size frames at 125 us, 2 ms host pause, averaging at weight 8 | 196,632 words bit-exact, no frame dropped |
 | SRAM receive-window load, full size | worst 68.3%, average 50.2%, limit 70% |
-| line coverage of the top-level testbench | 98.8% at FOLD 3 and 98.9% at FOLD 2, 30 cases each |
+| line coverage of the top-level testbench | 98.9% at FOLD 3 and 98.9% at FOLD 2, 30 cases each |
 | netlist smoke test and four-state run | 201 checks each, no unknown control output |
 | Murphi models of frame-buffer ownership | 877,964 and 61,218 states |
-| `make test` | 103 passed, 0 failed, no known failures |
+| `make test` | 105 passed, 0 failed, no known failures |
 
 What these rest on:
 
 - The whole design synthesizes at full size (32 channels, 4 beams, 4,096
-  samples a line, 64 transmits a frame) into 19,908 LUT4, 5,665 CCU2C,
-  47,509 FF, 114 DP16KD and 84 MULT18X18D and packs onto the LFE5U-85F
+  samples a line, 64 transmits a frame) into 19,963 LUT4, 5,665 CCU2C,
+  47,557 FF, 114 DP16KD and 84 MULT18X18D and packs onto the LFE5U-85F
   CABGA554 with every port on its pin. The grade 7 build (FOLD 2) keeps 116
   multipliers and 146 block RAMs, as the fold chapter derives, and
   synthesizes and packs in CI.
@@ -148,8 +152,11 @@ What these rest on:
   stages held mid-die (runs/pnr-g8-17.md, runs/pnr-g8-18.md), the link
   control's one-hot state (runs/pnr-g8-19.md), the acquisition take in two
   register steps, the dual-clock FIFO's registered full flag and a reset
-  copy for the slot timer (runs/pnr-g8-20.md). Seven of the eight seeds of
-  run m8 meet every clock.
+  copy for the slot timer (runs/pnr-g8-20.md), then the link control's own
+  copy of the FIFO valid flag, which took the training compare off the
+  list (runs/pnr-g8-21.md), and the reset copies of the clk_sram and
+  clk_bridge paths (runs/pnr-g8-22.md). Seven of the eight seeds of run m8
+  and three of the four of run g8e meet every clock.
 - Every top-level case runs on the real pins and compares every frame
   packet and I/Q word with the model: short frames, review cases, clamp and
   freeze during a cut frame (`top_*`, runs/top-short-1.md); ten control
@@ -201,34 +208,41 @@ a third above their clock:
 
 ### Open
 
-- clk_dp misses on seed 3 of the release (111.43 MHz) and on one of the
-  eight seeds of run m8, in one link's training compare (known issue 1).
-- Grade 7 places and routes but does not close clk_link, clk_sram and on
-  one seed clk_bridge, and none of its release checks has run (known
-  issue 2).
+- clk_dp misses on seed 3 of release run 6 (108.32 MHz), on one chain's
+  reset copy (known issue 1).
+- Grade 7 places and routes with clk_dp met on all nine seeds of run g7f,
+  clk_bridge on eight and clk_sram on five, but clk_link misses on every
+  seed (best 114.71 MHz of 120), and none of its release checks has run
+  (known issue 2).
 
 ## Known issues
 
 A test listed in tests/known_failures.txt also stands here with its reason.
 No test is listed at present.
 
-1. clk_dp misses on some placement seeds. Release run 4 meets every clock
-   on seeds 1, 2 and 4 and misses clk_dp on seed 3 (111.43 MHz); of the
-   eight seeds of run m8, which routed the same netlist, seven meet
-   (runs/release-g8-4.md, runs/pnr-g8-20.md). Seed 3's four missing inputs
-   lie in one link's training compare, from the lane history through its
-   compares to the control's enables (-0.64 ns). On the seeds that meet,
-   clk_dp reaches 126.15 to 135.54 MHz, 5 to 13% above its clock, less than
-   the third that each unit keeps out of context.
-2. Grade 7 places and routes but does not close. On run m8 (commit
-   329b1c9, runs/pnr-g7-2.md) clk_dp at 80 MHz meets on all three seeds,
-   while clk_link reaches 103.34 to 107.86 MHz of 120 MHz, clk_sram 120.24
-   to 124.12 MHz of 133.33 MHz, and clk_bridge misses on one seed (88.04
-   MHz). The misses are the link control on the slower fabric, reset nets
-   into the frame store and the bridge's data paths, and on one seed a
-   gearbox load enable driving its 97 enables across the edge. The routed
-   crossing check passes on all three seeds (runs/crossings-g7-1.md). None
-   of the grade 7 release checks has run.
+1. clk_dp misses on some placement seeds. Release run 6 meets every clock
+   on seeds 1, 2 and 4 and misses clk_dp on seed 3 (108.32 MHz), on 15
+   inputs from one chain's datapath reset copy to its low-pass registers,
+   which the placer left 8.5 ns of routing away (runs/release-g8-6.md,
+   runs/pnr-g8-22.md). Release run 4 on commit 4cc7a64 missed seed 3 in one
+   link's training compare instead (111.43 MHz), which the link control's
+   own valid copy took out of the lists (runs/pnr-g8-21.md). On the seeds
+   that meet, clk_dp reaches 123.58 to 131.65 MHz, 3 to 10% above its clock,
+   less than the third that each unit keeps out of context.
+2. Grade 7 does not close clk_link. On run g7f (netlist of commit d3a63a4,
+   floorplan of c51464d, nine seeds, runs/pnr-g7-6.md) clk_dp at 80 MHz
+   meets on every seed, clk_bridge on eight and clk_sram on five, and
+   clk_link reaches 97.30 to 114.71 MHz of 120 MHz; seeds 2 and 5 miss only
+   clk_link, by 0.39 and 0.44 ns. The link control's decisions take four
+   to seven LUT levels between registers, and a hop inside a link's area
+   costs 0.9 to 2.2 ns at grade 7 (runs/pnr-g7-4.md), so closing needs those
+   decisions split over two cycles, which moves the control's event times
+   and the model with them. clk_sram misses on some seeds in the frame
+   store (-1.20 ns at worst), and on one seed clk_bridge misses because
+   the placer puts the window logic of data 31:25 mid-die, far from its
+   pads on the bottom edge. The routed crossing check passed on run m8's
+   grade 7 seeds (runs/crossings-g7-1.md) and was not run on the later
+   netlists. None of the grade 7 release checks has run.
 3. The link unit's out-of-context margin is small: with the one-hot control
    state it meets its aim of 160 MHz on all twelve seeds, lowest 162.10 MHz,
    mean 171.6 MHz (runs/ooc-link-7.md, commit 6316a70), and its worst paths
@@ -274,9 +288,10 @@ No test is listed at present.
     zero clock tree delay and no I/O path. `scripts/hold_report.py` bounds
     hold from the routed minimum delays instead, with assumed clock tree
     skews of 0.2 ns on one clock and 0.4 ns between two PLL outputs, so its
-    thinnest results (2 ps on run j, 6 to 9 ps on release run 4, all into
-    a `cfg_cdc` capture between clk_sram and clk_ctrl) rest on that
-    assumption (runs/hold-check-1.md, runs/release-g8-4.md).
+    thinnest results (2 ps on run j, 6 to 9 ps on release run 4, 2 ps on
+    seed 1 of release run 6, all into a `cfg_cdc` capture between clk_sram
+    and clk_ctrl) rest on that assumption (runs/hold-check-1.md,
+    runs/release-g8-4.md, runs/release-g8-6.md).
 13. The crossing check (`scripts/crossings.py`) now bounds the grade 7
     gearbox by its own windows (the mid-slot mark within 3.57 ns, the held
     payload and slot count within 7.73 ns) and takes the `reset_sync` from
