@@ -56,8 +56,9 @@ It runs the 105 tests of `tests/list.d/*.list` six at a time:
 It prints one line per test and closes with `N passed, N failed`. Tests
 listed in `tests/known_failures.txt` must fail and are reported as `XFAIL`.
 One that passes fails the run until the list is updated. The list is empty
-at present. Through `.ci/run` on a fresh clone the suite took 15 minutes on
-15 cores, most of it the two synthesis builds (runs/test-suite-2.md).
+at present. Through `.ci/run` on a fresh clone the suite took 7.6 minutes on
+15 cores, most of it the two synthesis builds (runs/test-suite-3.md), and
+15 minutes on an earlier, slower machine (runs/test-suite-2.md).
 
 Full-size runs, outside CI, from a clean checkout:
 
