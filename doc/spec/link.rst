@@ -145,7 +145,59 @@ link is reset by it.
 A DCO that stops shows as a toggle that no longer changes. After 8 link
 cycles without a change the link blanks at the next slot boundary, emits
 ``clock_lost`` and waits at step 1. If the FIFO runs dry first, the link
-blanks and waits 16 cycles to tell a lost clock from a slip.
+blanks and waits 17 cycles (the move into S_CHECK and 16 cycles in it) to
+tell a lost clock from a slip. The step times above count from the entry
+into each state. Every branch between states takes one more cycle
+(`Decisions in two cycles`_).
+
+Decisions in two cycles
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Every change of state is decided in one cycle and made at the end of the
+next. In cycle n the control works out, from its registers only, which
+branch the present state takes, and loads one flag per target state (the
+branch flags). In cycle n + 1 it moves to the flagged state, clears its
+timer and sets a flag that marks the new state's first cycle. Branch flags
+loaded in that first cycle belong to the state just left and are ignored.
+So a state is left one cycle later than the branch condition was met, and
+the cycle in between (the move cycle) is part of the old state. The timer
+and the step counters run through it. We do this because at grade 7 a
+branch decision and its use took four to seven LUT levels between
+registers, and a hop inside a link's area costs 0.9 to 2.2 ns there
+(run records ``runs/pnr-g7-4.md`` and ``runs/pnr-g7-6.md``), so a decision
+and its use no longer fit into one 8.33 ns cycle.
+
+The rules of the move cycle:
+
+* The control takes no action in it: no output pulse, no capture, no step
+  counter load and no training step. Its outputs hold their values. A
+  level that caused the branch (an empty FIFO, a quiet DCO) therefore gives
+  one event, not two.
+* Everything outside the control runs on: the lane history, the held
+  samples, the transfer into the placement ring, the ring read, ``live``
+  and the output. An event input that arrives in the move cycle (a frame
+  boundary, a slot end) is dropped, which is safe because the state is
+  being left.
+* A disable (``enable`` low) is not decided in two cycles. It moves the
+  control to S_OFF at once, as before, and overrides a pending branch.
+* Reading of the FIFO starts in the cycle in which S_FILL decides its branch
+  to S_ALIGN, as before, so reading still starts four cycles after the
+  first word is visible. Reading stops at the end of the move cycle of a
+  branch into S_WAIT_CLOCK or S_RESTART, one cycle later than before, and
+  in the first cycle of S_RETRY, as before.
+* Actions that the old control took in the cycle of a branch condition are
+  still taken in that cycle: blanking (``blank``), the events
+  ``window_error``, ``slip`` and ``clock_lost``, the captures of the frame
+  position and of the training results. So the slot boundary at which a
+  link blanks after a slip, an empty FIFO or a moved frame does not change.
+
+Every state with a timed wait is therefore one cycle longer than its
+compare: the restart sequence of the old control's 25 cycles of S_RESTART
+now takes 26, S_SLIP 33, S_PHASE 321, S_CONFIG 18 and S_CHECK 18. A whole
+restart, without the return wait, takes six more cycles than before (one
+per branch), about 50 ns. Event pulses that come from a timed state are one
+cycle later for each branch before them: ``slip`` and ``clock_lost`` come
+18 cycles after the empty FIFO or moved frame that led to S_CHECK, not 17.
 
 Link states
 ^^^^^^^^^^^
@@ -546,7 +598,7 @@ samples before the first frame sent without a DCO. Conversions e - 4 to
 e - 2 were received whole and are dropped with the rest, because the link
 blanks on the empty FIFO and not on the missing entry.
 
-The link reports ``clock_lost`` 16 cycles later, which adds one to the clock
+The link reports ``clock_lost`` 17 cycles later, which adds one to the clock
 loss count of its LINK_COUNT register and sets LINK_DROP. When the DCO
 returns, the link waits ``RETURN_CYCLES`` (34.1 us) of steady toggles and
 runs the restart sequence, which takes another 6 to 7 us at the simulated
@@ -579,7 +631,7 @@ later, the frame completes in slot e + 20 and is transferred in the first
 cycle of slot e + 21, one cycle of lane history after the read. The control
 sees the failed check one cycle later and blanks at the next slot boundary,
 slot e + 22, which presents conversion e - 2. The first blanked sample
-therefore lies two samples before the first moved frame. After 16 cycles
+therefore lies two samples before the first moved frame. After 17 cycles
 the link reports ``slip`` (the slip count of LINK_COUNT and LINK_SLIP), runs
 the restart sequence without the return wait, aligns at p = 8 (window
 position 7) and rejoins at the next line start.
