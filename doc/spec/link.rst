@@ -140,7 +140,11 @@ link is reset by it.
 5. Find p on FCO. The boundary must sit at the same p in 17 consecutive
    slots, or the attempt ends with ``window_error``.
 6. Work out the capture plan (`Placement`_) and check the window. On success
-   the link waits, blanked, for the next ``line_start``.
+   the link waits, blanked, for the next ``line_start`` at which its ring
+   holds the entry of that slot. The plan is set in cycle 6 of the run
+   state, the held samples follow it one slot later and the ring distance
+   is at most 7, so that is the first line start from 10 slots after the
+   run state is entered.
 
 A DCO that stops shows as a toggle that no longer changes. After 8 link
 cycles without a change the link blanks at the next slot boundary, emits
@@ -169,10 +173,11 @@ and its use no longer fit into one 8.33 ns cycle.
 
 The rules of the move cycle:
 
-* The control takes no action in it: no output pulse, no capture, no step
-  counter load and no training step. Its outputs hold their values. A
-  level that caused the branch (an empty FIFO, a quiet DCO) therefore gives
-  one event, not two.
+* The control takes no action in it: no output pulse, no capture and no
+  training step. Its outputs hold their values. A level that caused the
+  branch (an empty FIFO, a quiet DCO) therefore gives one event, not two.
+  The step counters may still count in it, but no output reads them
+  before they are cleared in the next state.
 * Everything outside the control runs on: the lane history, the held
   samples, the transfer into the placement ring, the ring read, ``live``
   and the output. An event input that arrives in the move cycle (a frame

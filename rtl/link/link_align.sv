@@ -611,95 +611,194 @@ module link_align
                                 in_state[S_ALIGN] || in_state[S_CONFIG] || in_state[S_RUN] ||
                                 in_state[S_SWEEP] || in_state[S_CENTER] || in_state[S_OFFSETS]);
 
-  // Next state, one bit at a time. The disable and the lost clock override
-  // the branch as before, but are folded into each bit, so a bit entered only
-  // from running states needs clock_quiet alone and not the whole of lost.
+  // Branches in two cycles. In cycle n every branch that the present state
+  // takes is worked out from registers and loaded into its target's flag; in
+  // cycle n + 1 (the move cycle) the control moves there and clears its
+  // timer. Flags loaded in the first cycle of a state belong to the state
+  // just left and are ignored. At grade 7 a decision and its use took up to
+  // seven LUT levels in one cycle. A disable still moves to S_OFF at once.
   logic              steady;
-  logic [STATES-1:0] state_next;
+  logic [STATES-1:0] branch;
+  logic              entered;
+  logic              moving;
 
   assign steady = enabled && !clock_quiet;
 
-  always_comb begin
-    state_next[S_OFF] = !enabled;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) branch <= '0;
+    else begin
+      branch[S_OFF] <= 1'b0;
 
-    state_next[S_WAIT_CLOCK] = enabled && (in_state[S_OFF] || lost ||
-                                           (in_state[S_WAIT_CLOCK] && !return_done) ||
-                                           (in_state[S_CHECK] && at.at_16 && clock_quiet));
+      branch[S_WAIT_CLOCK] <= enabled && ((in_state[S_OFF]) || lost ||
+                                          (in_state[S_CHECK] && at.at_16 && clock_quiet));
 
-    state_next[S_RESTART] = enabled && ((in_state[S_WAIT_CLOCK] && return_done) ||
-                                        (in_state[S_RESTART] && !at.at_24) ||
-                                        (in_state[S_CHECK] && at.at_16 && !clock_quiet) ||
-                                        (in_state[S_RETRY] && retry_done));
+      branch[S_RESTART] <= enabled && ((in_state[S_WAIT_CLOCK] && return_done) ||
+                                       (in_state[S_CHECK] && at.at_16 && !clock_quiet) ||
+                                       (in_state[S_RETRY] && retry_done));
 
-    state_next[S_PHASE] = enabled && ((in_state[S_RESTART] && at.at_24) || (in_state[S_SLIP] && at.at_31) ||
-                                      (in_state[S_PHASE] && !at.at_319 && !(clock_quiet && at.from_16)));
+      branch[S_PHASE] <= enabled && ((in_state[S_RESTART] && at.at_24) || (in_state[S_SLIP] && at.at_31));
 
-    state_next[S_SLIP] = enabled && ((in_state[S_PHASE] && at.at_319 && !phase_pass && !clock_quiet) ||
-                                     (in_state[S_SLIP] && !at.at_31));
+      branch[S_SLIP] <= enabled && in_state[S_PHASE] && at.at_319 && !phase_pass && !clock_quiet;
 
-    state_next[S_FILL] = steady && ((in_state[S_PHASE] && at.at_319 && phase_pass) ||
-                                    (in_state[S_FILL] && !fill_go));
+      branch[S_FILL] <= steady && in_state[S_PHASE] && at.at_319 && phase_pass;
 
-    state_next[S_ALIGN] = steady && ((in_state[S_FILL] && fill_go) || (in_state[S_CENTER] && center_go) ||
-                                     (in_state[S_ALIGN] && !underflow && !align_done && !align_retry));
+      branch[S_ALIGN] <= steady && ((in_state[S_FILL] && fill_go) || (in_state[S_CENTER] && center_go));
 
-    state_next[S_CONFIG] = steady && ((in_state[S_ALIGN] && align_done && !training) ||
-                                      (in_state[S_CONFIG] && !at.at_16) ||
-                                      (in_state[S_OFFSETS] && offsets_done));
+      branch[S_CONFIG] <= steady && ((in_state[S_ALIGN] && align_done && !training) ||
+                                     (in_state[S_OFFSETS] && offsets_done));
 
-    state_next[S_RUN] = steady && ((in_state[S_CONFIG] && at.at_16 && config_pass) ||
-                                   (in_state[S_RUN] && !run_check && !train_pending));
+      branch[S_RUN] <= steady && in_state[S_CONFIG] && at.at_16 && config_pass;
 
-    state_next[S_CHECK] = (enabled && in_state[S_CHECK] && !at.at_16) ||
-                          (steady && (in_state[S_ALIGN] || in_state[S_SWEEP] || in_state[S_OFFSETS]) &&
-                           underflow) ||
-                          (steady && in_state[S_RUN] && run_check);
+      branch[S_CHECK] <= steady && (((in_state[S_ALIGN] || in_state[S_SWEEP] || in_state[S_OFFSETS]) && underflow) ||
+                                    (in_state[S_RUN] && run_check));
 
-    state_next[S_RETRY] = (enabled && in_state[S_RETRY] && !retry_done) ||
-                          (steady && in_state[S_ALIGN] && align_retry) ||
-                          (steady && in_state[S_CONFIG] && at.at_16 && !config_pass);
+      branch[S_RETRY] <= steady && ((in_state[S_ALIGN] && align_retry) ||
+                                    (in_state[S_CONFIG] && at.at_16 && !config_pass));
 
-    state_next[S_SWEEP] = steady && ((in_state[S_RUN] && !run_check && train_pending) ||
-                                     (in_state[S_SWEEP] && !underflow && !(sweep_end && tap_last)));
+      branch[S_SWEEP] <= steady && in_state[S_RUN] && !run_check && train_pending;
 
-    state_next[S_CENTER] = steady && ((in_state[S_SWEEP] && sweep_end && tap_last) ||
-                                      (in_state[S_CENTER] && !center_go));
+      branch[S_CENTER] <= steady && in_state[S_SWEEP] && sweep_end && tap_last;
 
-    state_next[S_OFFSETS] = steady && ((in_state[S_ALIGN] && align_done && training) ||
-                                       (in_state[S_OFFSETS] && !underflow && !offsets_done));
-  end
+      branch[S_OFFSETS] <= steady && in_state[S_ALIGN] && align_done && training;
+    end
 
-  // One timer clear for every branch that moves or restarts its wait. A lost
-  // clock clears it too, so each running state adds clock_quiet.
+  assign moving = !entered && branch != '0;
+
+  // Move-cycle holds of the states whose actions could fire again in it,
+  // each from its own targets' flags only. The other states' actions either
+  // cannot fire in a move cycle or load the values already held.
+  logic hold_align;
+  logic hold_run;
+  logic hold_sweep;
+  logic hold_offsets;
+  logic hold_lost;
+
+  assign hold_align   = !entered && (branch[S_CONFIG] || branch[S_OFFSETS] || branch[S_RETRY] ||
+                                     branch[S_CHECK] || branch[S_WAIT_CLOCK]);
+  assign hold_run     = !entered && (branch[S_CHECK] || branch[S_SWEEP] || branch[S_WAIT_CLOCK]);
+  assign hold_sweep   = !entered && (branch[S_CENTER] || branch[S_CHECK] || branch[S_WAIT_CLOCK]);
+  assign hold_offsets = !entered && (branch[S_CONFIG] || branch[S_CHECK] || branch[S_WAIT_CLOCK]);
+  assign hold_lost    = !entered && branch[S_WAIT_CLOCK];
+
+  // The timer clears on every move. S_FILL also restarts its count while
+  // the FIFO shows no word, and S_SWEEP at every tap step, which times the
+  // DELAYF MOVE pulse after it.
   logic clear_timer;
 
-  assign clear_timer = (in_state[S_OFF] && enabled) ||
-                       (in_state[S_WAIT_CLOCK] && return_done) ||
-                       (in_state[S_RESTART] && at.at_24) ||
-                       (in_state[S_PHASE] && (at.at_319 || (clock_quiet && at.from_16))) ||
-                       (in_state[S_SLIP] && at.at_31) ||
-                       (in_state[S_FILL] && (!valid_copy || at.fill_done || clock_quiet)) ||
-                       (in_state[S_ALIGN] && (underflow || align_done || align_retry || clock_quiet)) ||
-                       (in_state[S_CONFIG] && (at.at_16 || clock_quiet)) ||
-                       (in_state[S_RUN] && (run_check || train_pending || clock_quiet)) ||
-                       (in_state[S_CHECK] && at.at_16) ||
-                       (in_state[S_RETRY] && retry_done) ||
-                       (in_state[S_SWEEP] && (underflow || sweep_end || clock_quiet)) ||
-                       (in_state[S_CENTER] && (center_go || clock_quiet)) ||
-                       (in_state[S_OFFSETS] && (underflow || offsets_done || clock_quiet));
+  assign clear_timer = moving || (in_state[S_FILL] && !valid_copy) || (in_state[S_SWEEP] && sweep_end);
 
-  // FIFO reading, starts in S_FILL, ends in S_CHECK, S_RETRY, a lost clock or a disable
-  assign reading_next = enabled && !lost && !in_state[S_RETRY] && !(in_state[S_CHECK] && at.at_16) &&
-                        (reading || (in_state[S_FILL] && fill_go));
+  // FIFO reading: starts with S_FILL's branch, ends with the move into
+  // S_WAIT_CLOCK or S_RESTART, in S_RETRY or on a disable
+  logic reading_start;
+  logic reading_stop;
+
+  assign reading_start = in_state[S_FILL] && fill_go && !clock_quiet && !moving;
+  assign reading_stop  = moving && (branch[S_WAIT_CLOCK] || branch[S_RESTART]);
+  assign reading_next  = enabled && !in_state[S_RETRY] && !reading_stop && (reading || reading_start);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) reading <= 1'b0;
     else     reading <= reading_next;
 
+  // Training steps, each register with its own enable. A training begins
+  // when S_RUN takes the request, sweeps at S_SWEEP's slot ends, centres in
+  // S_CENTER's first cycle and finds the offsets at S_OFFSETS's slot ends.
+  logic train_begin;
+  logic sweep_tick;
+  logic center_load;
+  logic offsets_init;
+  logic offsets_tick;
+  logic offsets_last;
+
+  assign train_begin  = in_state[S_RUN] && !hold_run && !run_check && train_pending;
+  assign sweep_tick   = in_state[S_SWEEP] && !underflow && slot_end;
+  assign center_load  = in_state[S_CENTER] && at.zero && !center_started;
+  assign offsets_init = in_state[S_OFFSETS] && !underflow && !hold_offsets && at.zero;
+  assign offsets_tick = in_state[S_OFFSETS] && !underflow && !hold_offsets && !at.zero && slot_end &&
+                        offset_count == 2'd3;
+  assign offsets_last = offsets_tick && try_offset == 4'sd5;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      tap        <= '0;
+      tap_zero   <= 1'b1;
+      tap_last   <= 1'b0;
+      edge_found <= '0;
+      edge_tap   <= '0;
+      moved      <= '0;
+      reference  <= '0;
+    end else if (train_begin) begin
+      tap        <= '0;
+      tap_zero   <= 1'b1;
+      tap_last   <= 1'b0;
+      edge_found <= '0;
+      moved      <= '0;
+    end else if (sweep_tick) begin
+      if (sweep_settle && tap_zero)
+        for (int l = 0; l < LANES; l++) reference[l] <= hist[l][11:0];
+      if (sweep_compare)
+        for (int l = 0; l < LANES; l++)
+          if (lane_moved[l]) moved[l] <= 1'b1;
+      if (sweep_last) begin
+        for (int l = 0; l < LANES; l++)
+          if (moved[l] && !edge_found[l]) begin
+            edge_found[l] <= 1'b1;
+            edge_tap[l]   <= tap;
+          end
+        if (!tap_last) begin
+          tap      <= tap + 1'b1;
+          tap_zero <= 1'b0;
+          tap_last <= tap == 7'd126;
+        end
+      end
+    end
+
+  // half a bit from the edge, towards the middle of the delay range
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sweep_failed <= 1'b0;
+      lane_tap     <= '0;
+    end else if (center_load) begin
+      if (edge_found != '1) begin
+        sweep_failed <= 1'b1;
+        lane_tap     <= '0;
+      end else begin
+        sweep_failed <= 1'b0;
+        for (int l = 0; l < LANES; l++)
+          lane_tap[l] <= (edge_tap[l] < 7'd64) ? edge_tap[l] + 7'(HALF_BIT)
+                                               : edge_tap[l] - 7'(HALF_BIT);
+      end
+    end
+
+  // each data lane's bit offset against the FCO boundary
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      try_offset   <= '0;
+      offset_found <= '0;
+      lane_offset  <= '0;
+      trained      <= 1'b0;
+      train_error  <= 1'b0;
+    end else if (offsets_init) begin
+      try_offset   <= -4'sd4;
+      offset_found <= '0;
+    end else if (offsets_last) begin
+      if (sweep_failed || offset_found != '1) lane_offset <= '0;
+      train_error <= sweep_failed || offset_found != '1;
+      trained     <= !(sweep_failed || offset_found != '1);
+    end else if (offsets_tick) begin
+      for (int d = 0; d < 8; d++)
+        if (lane_match[d] && !offset_found[d]) begin
+          offset_found[d] <= 1'b1;
+          lane_offset[d]  <= try_offset;
+        end
+      try_offset <= try_offset + 4'sd1;
+    end
+
   // control
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state_held     <= '0;
+      entered        <= 1'b0;
       timer          <= '0;
       timer_zero     <= 1'b1;
       eclk_stop      <= 1'b1;
@@ -716,31 +815,19 @@ module link_align
       transfer_phase <= '0;
       write_offset   <= '0;
       word_slipped   <= 1'b0;
-      trained        <= 1'b0;
-      train_error    <= 1'b0;
       train_done     <= 1'b0;
       train_pending  <= 1'b0;
       training       <= 1'b0;
-      sweep_failed   <= 1'b0;
       lost_seen      <= 1'b0;
-      lane_tap       <= '0;
-      lane_offset    <= '0;
-      reference      <= '0;
-      moved          <= '0;
-      edge_found     <= '0;
-      edge_tap       <= '0;
-      tap            <= '0;
-      tap_zero       <= 1'b1;
-      tap_last       <= 1'b0;
-      offset_found   <= '0;
-      try_offset     <= '0;
       clock_lost     <= 1'b0;
       returned       <= 1'b0;
       slip           <= 1'b0;
       window_error   <= 1'b0;
       frame_position <= '0;
     end else begin
-      state_held <= state_next ^ OFF_FLIP;
+      if (!enabled)    state_held <= '0;  // S_OFF, held inverted
+      else if (moving) state_held <= branch ^ OFF_FLIP;
+      entered    <= moving || (!enabled && !in_state[S_OFF]);
       timer      <= clear_timer ? '0 : timer + 1'b1;
       timer_zero <= clear_timer || timer == '1;
 
@@ -797,7 +884,8 @@ module link_align
 
         // frame boundary from FCO, steady for 16 slots
         in_state[S_ALIGN]:
-          if (!underflow && align_seen) begin
+          if (hold_align) ;
+          else if (!underflow && align_seen) begin
             if (align_first)     position     <= rise_position;
             else if (rise_moved) window_error <= 1'b1;
           end else if (!underflow && at.at_200) window_error <= 1'b1;
@@ -818,7 +906,7 @@ module link_align
 
         // The held lane samples follow the new plan after one slot, so the
         // ring and the FCO check start two slots after the plan is set.
-        in_state[S_RUN]: begin
+        in_state[S_RUN]: if (!hold_run) begin
           if (at.at_6) begin
             plan_ok <= 1'b1;
             blank   <= 1'b0;
@@ -830,11 +918,6 @@ module link_align
             blank         <= 1'b1;
             plan_ok       <= 1'b0;
             delay_loadn   <= 1'b0;
-            tap           <= '0;
-            tap_zero      <= 1'b1;
-            tap_last      <= 1'b0;
-            edge_found    <= '0;
-            moved         <= '0;
           end
         end
 
@@ -858,72 +941,25 @@ module link_align
 
         // Sweep every lane delay over all taps and note the first tap at which
         // the lane's slot-aligned bits change, which is a bit edge.
-        in_state[S_SWEEP]: begin
-          if (!underflow && slot_end) begin
-            if (sweep_settle && tap_zero)
-              for (int l = 0; l < LANES; l++) reference[l] <= hist[l][11:0];
-            if (sweep_compare)
-              for (int l = 0; l < LANES; l++)
-                if (lane_moved[l]) moved[l] <= 1'b1;
-            if (sweep_last) begin
-              for (int l = 0; l < LANES; l++)
-                if (moved[l] && !edge_found[l]) begin
-                  edge_found[l] <= 1'b1;
-                  edge_tap[l]   <= tap;
-                end
-              if (!tap_last) begin
-                tap      <= tap + 1'b1;
-                tap_zero <= 1'b0;
-                tap_last <= tap == 7'd126;
-              end
-            end
-          end
-          // one MOVE pulse right after each step
-          if (sweep_zero && !tap_zero && at.below_2) delay_move <= '1;
-        end
+        // one MOVE pulse right after each step
+        in_state[S_SWEEP]:
+          if (!hold_sweep && sweep_zero && !tap_zero && at.below_2) delay_move <= '1;
 
         // half a bit from the edge, towards the middle of the delay range
         in_state[S_CENTER]:
-          if (at.zero && !center_started) begin
-            delay_loadn <= 1'b0;
-            if (edge_found != '1) begin
-              sweep_failed <= 1'b1;
-              lane_tap     <= '0;
-            end else begin
-              sweep_failed <= 1'b0;
-              for (int l = 0; l < LANES; l++)
-                lane_tap[l] <= (edge_tap[l] < 7'd64) ? edge_tap[l] + 7'(HALF_BIT)
-                                                     : edge_tap[l] - 7'(HALF_BIT);
-            end
-          end else if (center_move) delay_move <= center_below;
+          if (at.zero && !center_started) delay_loadn <= 1'b0;
+          else if (center_move)          delay_move  <= center_below;
 
         // each data lane's bit offset against the FCO boundary
         in_state[S_OFFSETS]:
-          if (!underflow) begin
-            if (at.zero) begin
-              try_offset   <= -4'sd4;
-              offset_found <= '0;
-            end else if (slot_end && offset_count == 2'd3) begin
-              if (try_offset != 4'sd5) begin
-                for (int d = 0; d < 8; d++)
-                  if (lane_match[d] && !offset_found[d]) begin
-                    offset_found[d] <= 1'b1;
-                    lane_offset[d]  <= try_offset;
-                  end
-                try_offset <= try_offset + 4'sd1;
-              end else begin
-                if (sweep_failed || offset_found != '1) lane_offset <= '0;
-                train_error <= sweep_failed || offset_found != '1;
-                trained     <= !(sweep_failed || offset_found != '1);
-                training    <= 1'b0;
-                train_done  <= 1'b1;
-              end
-            end
+          if (offsets_last) begin
+            training   <= 1'b0;
+            train_done <= 1'b1;
           end
 
       endcase
 
-      if (lost) begin
+      if (lost && !hold_lost) begin
         blank      <= 1'b1;
         plan_ok    <= 1'b0;
         training   <= 1'b0;

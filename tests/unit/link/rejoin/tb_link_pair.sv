@@ -10,6 +10,9 @@ module tb_link_pair;
   parameter int FOLD = 3;
 
   localparam int LINE_SLOTS = 96;
+  // run state to first presentable ring entry: plan at cycle 6, held
+  // samples one slot later, ring distance at most 7
+  localparam int RING_FILL_SLOTS = 10;
   localparam int LINKS = 2;
 
   // Clocks from one 25 ns encode period. The link clock leads every encode
@@ -323,7 +326,7 @@ module tb_link_pair;
     ok("A rose after the clock returned",
        rise_time[0].size() != 0 && rise_time[0][rise_time[0].size() - 1] > return_time);
     ok("A rejoined at the first line start after its realignment",
-       rise_time[0].size() != 0 && rise_time[0][rise_time[0].size() - 1] - run_entry[0] <= (LINE_SLOTS + 2) * 25000);
+       rise_time[0].size() != 0 && rise_time[0][rise_time[0].size() - 1] - run_entry[0] <= (LINE_SLOTS + RING_FILL_SLOTS) * 25000);
     wait_slots(3 * LINE_SLOTS);
     eq("A samples after the return", wrong[0] - base_wrong[0], 0);
     expect_b_untouched("return");
@@ -346,7 +349,7 @@ module tb_link_pair;
     report("realigned");
     ok("A live again", check_live[0]);
     ok("A rejoined at the first line start after its realignment",
-       rise_time[0].size() != 0 && rise_time[0][rise_time[0].size() - 1] - run_entry[0] <= (LINE_SLOTS + 2) * 25000);
+       rise_time[0].size() != 0 && rise_time[0][rise_time[0].size() - 1] - run_entry[0] <= (LINE_SLOTS + RING_FILL_SLOTS) * 25000);
     wait_slots(3 * LINE_SLOTS);
     eq("A samples after realignment", wrong[0] - base_wrong[0], 0);
     expect_b_untouched("slip");
