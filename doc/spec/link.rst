@@ -149,60 +149,75 @@ link is reset by it.
 A DCO that stops shows as a toggle that no longer changes. After 8 link
 cycles without a change the link blanks at the next slot boundary, emits
 ``clock_lost`` and waits at step 1. If the FIFO runs dry first, the link
-blanks and waits 17 cycles (the move into S_CHECK and 16 cycles in it) to
-tell a lost clock from a slip. The step times above count from the entry
-into each state. Every branch between states takes one more cycle
+blanks and waits in S_CHECK to tell a lost clock from a slip, and the event
+comes 19 cycles after the gap. The step times above count from the entry
+into each state, and every branch between states takes one more cycle
 (`Decisions in two cycles`_).
 
 Decisions in two cycles
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 Every change of state is decided in one cycle and made at the end of the
-next. In cycle n the control works out, from its registers only, which
-branch the present state takes, and loads one flag per target state (the
-branch flags). In cycle n + 1 it moves to the flagged state, clears its
-timer and sets a flag that marks the new state's first cycle. Branch flags
-loaded in that first cycle belong to the state just left and are ignored.
-So a state is left one cycle later than the branch condition was met, and
-the cycle in between (the move cycle) is part of the old state. The timer
-and the step counters run through it. We do this because at grade 7 a
-branch decision and its use took four to seven LUT levels between
-registers, and a hop inside a link's area costs 0.9 to 2.2 ns there
-(run records ``runs/pnr-g7-4.md`` and ``runs/pnr-g7-6.md``), so a decision
-and its use no longer fit into one 8.33 ns cycle.
+next. In cycle n (the decision cycle) the control works out, from its
+registers only, which branch the present state takes, and loads one flag
+per target state (the branch flags). In cycle n + 1 (the move cycle) it
+moves to the flagged state and clears its timer, and the new state starts
+in cycle n + 2. The flags worked out in the move cycle still belong to the
+state being left and are ignored, so a condition met in the first cycle of
+a state is decided there. A state is therefore left one cycle later than
+the branch condition was met, and the move cycle is still part of the old
+state (``state_code`` shows it). We do this because at grade 7 a branch
+decision and its use took four to seven LUT levels between registers, and a
+hop inside a link's area costs 0.9 to 2.2 ns there (run records
+``runs/pnr-g7-4.md`` and ``runs/pnr-g7-6.md``), so a decision and its use no
+longer fit into one 8.33 ns cycle.
 
 The rules of the move cycle:
 
-* The control takes no action in it: no output pulse, no capture and no
-  training step. Its outputs hold their values. A level that caused the
-  branch (an empty FIFO, a quiet DCO) therefore gives one event, not two.
-  The step counters may still count in it, but no output reads them
-  before they are cleared in the next state.
-* Everything outside the control runs on: the lane history, the held
-  samples, the transfer into the placement ring, the ring read, ``live``
-  and the output. An event input that arrives in the move cycle (a frame
-  boundary, a slot end) is dropped, which is safe because the state is
-  being left.
-* A disable (``enable`` low) is not decided in two cycles. It moves the
-  control to S_OFF at once, as before, and overrides a pending branch.
-* Reading of the FIFO starts in the cycle in which S_FILL decides its branch
-  to S_ALIGN, as before, so reading still starts four cycles after the
-  first word is visible. Reading stops at the end of the move cycle of a
-  branch into S_WAIT_CLOCK or S_RESTART, one cycle later than before, and
-  in the first cycle of S_RETRY, as before.
-* Actions that the old control took in the cycle of a branch condition are
-  still taken in that cycle: blanking (``blank``), the events
-  ``window_error``, ``slip`` and ``clock_lost``, the captures of the frame
-  position and of the training results. So the slot boundary at which a
-  link blanks after a slip, an empty FIFO or a moved frame does not change.
+* Every action that the old control took with a branch is still taken in
+  the decision cycle: blanking, the events ``window_error``, ``slip``,
+  ``clock_lost`` and ``returned``, the start and end of training, the
+  capture plan of S_CONFIG and the captures of the frame position and of the
+  training results, and the start of FIFO reading in S_FILL. So the slot
+  boundary at which a link blanks after a slip, an empty FIFO or a moved
+  frame does not change.
+* The control takes no action in the move cycle. Pulse outputs
+  (``clock_lost``, ``returned``, ``slip``, ``window_error``, ``word_slip``,
+  ``delay_loadn``, ``delay_move``) return to idle, and level outputs hold. A
+  level that caused the branch (an empty FIFO, a quiet DCO) therefore gives
+  one event, not two. The step counters may still count, but no output reads
+  them before they are cleared in the next state.
+* A FIFO gap (a read cycle without a word) in the move cycle is carried
+  into the first cycle of the new state and counts there as a gap, where
+  the old control would have seen it. Every other event input that arrives
+  in the move cycle (a frame boundary, a moved frame, a slot end) is
+  dropped with the state. A quiet DCO is a level and is seen again in the
+  new state.
+* ``train_start`` is latched in every cycle, the move cycle included,
+  because it is an input of the link and not a step of a state.
+* A disable (``enable`` low) is not decided in two cycles. In any cycle it
+  moves the control to S_OFF at once, clears ``blank``, ``plan_ok``,
+  ``training`` and FIFO reading, and cancels a pending branch. ``rst_link``
+  clears the branch flags with the rest of the control.
+* Only changes of state wait for a move cycle. The timer restarts that keep
+  the state (S_FILL while the FIFO shows no word, every tap step of
+  S_SWEEP but the last) take effect at once.
+* FIFO reading stops at the end of the move cycle of a branch into
+  S_WAIT_CLOCK or S_RESTART, one cycle later than before, in the first cycle
+  of S_RETRY as before, and at once on a disable.
+* When a lost clock and a window error meet in one cycle, only
+  ``clock_lost`` is given.
 
 Every state with a timed wait is therefore one cycle longer than its
-compare: the restart sequence of the old control's 25 cycles of S_RESTART
-now takes 26, S_SLIP 33, S_PHASE 321, S_CONFIG 18 and S_CHECK 18. A whole
-restart, without the return wait, takes six more cycles than before (one
-per branch), about 50 ns. Event pulses that come from a timed state are one
-cycle later for each branch before them: ``slip`` and ``clock_lost`` come
-18 cycles after the empty FIFO or moved frame that led to S_CHECK, not 17.
+compare: S_RESTART takes 26 cycles, S_SLIP 33, S_PHASE 321, S_CONFIG 18 and
+S_CHECK 18. A restart without the return wait passes six branches to
+S_RUN (S_RESTART, S_PHASE, S_FILL, S_ALIGN, S_CONFIG, S_RUN), or eight with
+the guard band's slip (S_PHASE, S_SLIP, S_PHASE), which the simulated board
+takes at every restart, so it takes six or eight cycles (50 or 67 ns) more
+than before. An empty FIFO or a moved frame seen in cycle n in S_ALIGN,
+S_RUN, S_SWEEP or S_OFFSETS gives S_CHECK from cycle n + 2 to n + 19, and
+``slip`` or ``clock_lost`` is high in cycle n + 19, one cycle later than
+before.
 
 Link states
 ^^^^^^^^^^^
@@ -603,7 +618,7 @@ samples before the first frame sent without a DCO. Conversions e - 4 to
 e - 2 were received whole and are dropped with the rest, because the link
 blanks on the empty FIFO and not on the missing entry.
 
-The link reports ``clock_lost`` 17 cycles later, which adds one to the clock
+The link reports ``clock_lost`` 19 cycles after the gap, which adds one to the clock
 loss count of its LINK_COUNT register and sets LINK_DROP. When the DCO
 returns, the link waits ``RETURN_CYCLES`` (34.1 us) of steady toggles and
 runs the restart sequence, which takes another 6 to 7 us at the simulated
@@ -636,7 +651,7 @@ later, the frame completes in slot e + 20 and is transferred in the first
 cycle of slot e + 21, one cycle of lane history after the read. The control
 sees the failed check one cycle later and blanks at the next slot boundary,
 slot e + 22, which presents conversion e - 2. The first blanked sample
-therefore lies two samples before the first moved frame. After 17 cycles
+therefore lies two samples before the first moved frame. After 19 cycles
 the link reports ``slip`` (the slip count of LINK_COUNT and LINK_SLIP), runs
 the restart sequence without the return wait, aligns at p = 8 (window
 position 7) and rejoins at the next line start.

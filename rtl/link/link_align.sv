@@ -218,9 +218,14 @@ module link_align
   // FIFO's flag also clears asynchronously in a word-side reset, which the
   // copy sees a cycle late. The control asserts that reset only while it is
   // not reading, and rst_link resets the control too.
+  // A FIFO gap in a move cycle is carried into the new state's first
+  // cycle, where the old control would have seen it. Dropped, a gap just
+  // before S_OFFSETS shifted every lane by a word and trained wrong offsets.
+  logic gap_carried;
+
   assign fifo_read = reading && fifo_valid;
   assign taking    = reading && valid_copy;
-  assign underflow = reading && !valid_copy;
+  assign underflow = (reading && !valid_copy) || gap_carried;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -664,6 +669,10 @@ module link_align
 
   assign moving = !entered && branch != '0;
 
+  always_ff @(posedge clk or posedge rst)
+    if (rst) gap_carried <= 1'b0;
+    else     gap_carried <= moving && reading && !valid_copy;
+
   // Move-cycle holds of the states whose actions could fire again in it,
   // each from its own targets' flags only. The other states' actions either
   // cannot fire in a move cycle or load the values already held.
@@ -685,7 +694,7 @@ module link_align
   // DELAYF MOVE pulse after it.
   logic clear_timer;
 
-  assign clear_timer = moving || (in_state[S_FILL] && !valid_copy) || (in_state[S_SWEEP] && sweep_end);
+  assign clear_timer = moving || (in_state[S_FILL] && !valid_copy) || (in_state[S_SWEEP] && sweep_end && !tap_last);
 
   // FIFO reading: starts with S_FILL's branch, ends with the move into
   // S_WAIT_CLOCK or S_RESTART, in S_RETRY or on a disable
@@ -960,11 +969,12 @@ module link_align
       endcase
 
       if (lost && !hold_lost) begin
-        blank      <= 1'b1;
-        plan_ok    <= 1'b0;
-        training   <= 1'b0;
-        clock_lost <= 1'b1;
-        lost_seen  <= 1'b1;
+        blank        <= 1'b1;
+        plan_ok      <= 1'b0;
+        training     <= 1'b0;
+        clock_lost   <= 1'b1;
+        lost_seen    <= 1'b1;
+        window_error <= 1'b0;  // the loss wins, one event per cycle
       end
 
       if (!enabled) begin
