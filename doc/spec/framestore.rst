@@ -553,10 +553,13 @@ test runs these steps:
 #. a ``clk_dp`` reset in the middle of a frame, after which both buffers must
    be FREE, then a first frame
 
-It passes at the slow and the fast corner (``-GFAST=1``). With the capture
-phase moved to 3.0 ns it fails at both corners, as it must, on the readback
-and packet data. With ``-GBAD_MESSAGE=1`` it ends with a frame end that has no
-frame, and the rule 10 check stops the simulation.
+It passes at the slow and the fast corner (``sram_smoke`` and
+``sram_smoke_fast``). With the capture phase moved to 3.0 ns it fails at both
+corners, as it must, on the readback and packet data, and with
+``BAD_MESSAGE`` set it ends with a frame end that has no frame, which the
+rule 10 check stops. ``sram_smoke_late_capture`` and
+``sram_smoke_bad_message`` run these two at the slow corner and pass only when
+the failure is seen.
 
 The SRAM model samples address and controls on the delayed forwarded clock,
 checks setup and hold of every input against the assumed figures, samples
