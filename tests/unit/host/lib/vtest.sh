@@ -58,9 +58,12 @@ vrun() {
   mkdir -p "$(dirname "$log")"
   local rc=0
   "$VBIN" "$@" > "$log" 2>&1 || rc=$?
-  grep -E "^(CHECK FAIL|FAIL|ERROR|RESULT)" "$log" | head -40
+
+  # The callers run under pipefail, and grep finds nothing in the log of a
+  # simulator that aborted, so each pipeline ends in || true to reach the verdict.
+  grep -E "^(CHECK FAIL|FAIL|ERROR|RESULT|(\[[0-9]+\] )?%(Error|Fatal))" "$log" | head -40 || true
   local result
-  result=$(grep -E "^RESULT " "$log" | tail -1)
+  result=$(grep -E "^RESULT " "$log" | tail -1 || true)
   [ $rc -eq 0 ] || vtest_fail "simulator exit $rc, log $log"
   [[ $result =~ ^RESULT\ PASS\ checks=([0-9]+) ]] || vtest_fail "no pass verdict, log $log"
   [ "${BASH_REMATCH[1]}" -gt 0 ] || vtest_fail "nothing was checked, log $log"
