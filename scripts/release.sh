@@ -38,9 +38,15 @@ check() {
 
 git rev-parse HEAD > "$out/commit.txt" 2>/dev/null || echo unknown > "$out/commit.txt"
 git status --porcelain --untracked-files=no > "$out/dirty.txt" 2>/dev/null
-for tool in yosys nextpnr-ecp5 ecppack verilator verilator_coverage iverilog vvp rumur cc timeout flock; do
-  echo "$tool $(command -v $tool || echo MISSING)"
-done > "$out/tools.txt"
+
+# A missing program or Python module stops the release here, before hours of
+# runs end in a test row that cannot start.
+if ! scripts/prerequisites.sh --list "$out/tools.txt"; then
+  echo "release: no check was started"
+  command -v "$PYTHON" > /dev/null || PYTHON=python3
+  $PYTHON scripts/release_report.py "$out" "$grade" --seed "$seed"
+  exit 1
+fi
 
 # Implementation: synthesis, then the four seeds side by side with their
 # routed checks, and the netlist smoke test beside them. Each seed takes one

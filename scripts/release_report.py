@@ -14,6 +14,11 @@ CLOCKS = {
     "7": ["clk_dp", "clk_link", "clk_link_q", "clk_sram", "clk_bridge", "clk_ctrl"]
          + [f"g_link[{k}].u_link.clk_word" for k in range(4)],
 }
+# each must have a line in tools.txt, as release.sh writes it
+PREREQUISITES = ["program yosys", "program nextpnr-ecp5", "program ecppack", "program verilator ",
+                 "program verilator_coverage", "program iverilog", "program vvp", "program rumur",
+                 "yosys read_slang", "Trellis database", "module numpy of", "module pytest of", "module docutils of",
+                 "module numpy of python3 "]
 WINDOW_LOAD_LIMIT = 70.0
 COVERAGE_MINIMUM = 90.0
 
@@ -78,6 +83,22 @@ def last_line(text):
 
 def minutes(seconds):
     return f"{seconds / 60:.1f} min"
+
+
+def prerequisites(report):
+    path = report.out / "tools.txt"
+    log = report.relative(path)
+    label = "programs, Trellis database and Python modules"
+    if not path.exists():
+        return report.add(label, "FAIL", "no tools.txt", log)
+    lines = [line.strip() for line in path.read_text().splitlines() if line.strip()]
+    missing = [line[:-len(" MISSING")] for line in lines if line.endswith(" MISSING")]
+    unlisted = [need for need in PREREQUISITES if not any(line.startswith(need) for line in lines)]
+    if unlisted:
+        return report.add(label, "FAIL", f"not looked up: {', '.join(need.strip() for need in unlisted)}", log)
+    if missing:
+        return report.add(label, "FAIL", f"missing: {', '.join(missing)}; no other check was started", log)
+    return report.add(label, "PASS", f"{len(lines)} found", log)
 
 
 def synthesis(report):
@@ -336,11 +357,7 @@ def main():
         sys.exit(f"release_report: no logs in {out}")
     report = Report(out)
 
-    tools = (out / "tools.txt").read_text().splitlines() if (out / "tools.txt").exists() else []
-    missing = [line.split()[0] for line in tools if line.endswith("MISSING")]
-    report.add("tools on PATH", "FAIL" if missing or not tools else "PASS",
-               f"missing: {', '.join(missing)}" if missing else f"{len(tools)} found" if tools else "no tools.txt",
-               report.relative(out / "tools.txt"))
+    prerequisites(report)
     synthesis(report)
     place_and_route(report, args.grade, args.seed)
     routed_checks(report)

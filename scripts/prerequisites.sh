@@ -1,0 +1,47 @@
+#!/bin/bash
+# Programs, Trellis database and Python modules of the make targets: prerequisites.sh [--list FILE] [PROGRAM...]
+# Without program names it looks up those of every target, release included.
+# Most scripts take $PYTHON, and the vector generators call python3 from PATH.
+set -u
+list=
+if [ "${1:-}" = --list ]; then
+  list=$2
+  shift 2
+fi
+programs=("$@")
+if [ ${#programs[@]} -eq 0 ]; then
+  programs=(make git cc c++ perl timeout flock yosys nextpnr-ecp5 ecppack verilator
+            verilator_coverage iverilog vvp rumur)
+fi
+python=${PYTHON:-python3}
+trellis=${TRELLIS_DB:-/usr/local/share/trellis/database}
+
+found=$(
+  for tool in "${programs[@]}"; do
+    echo "program $tool $(command -v "$tool" || echo MISSING)"
+  done
+  if yosys -q -p "help read_slang" > /dev/null 2>&1; then
+    echo "yosys read_slang found"
+  else
+    echo "yosys read_slang MISSING"
+  fi
+  if [ -f "$trellis/ECP5/LFE5U-85F/iodb.json" ]; then
+    echo "Trellis database $trellis"
+  else
+    echo "Trellis database $trellis MISSING"
+  fi
+  for module in numpy pytest docutils; do
+    echo "module $module of $python $($python -c "import $module; print($module.__file__)" 2> /dev/null || echo MISSING)"
+  done
+  echo "module numpy of python3 $(python3 -c "import numpy; print(numpy.__file__)" 2> /dev/null || echo MISSING)"
+)
+if [ -n "$list" ]; then
+  echo "$found" > "$list"
+else
+  echo "$found"
+fi
+
+if grep -q " MISSING$" <<< "$found"; then
+  grep " MISSING$" <<< "$found" | sed "s/^/prerequisites: missing /; s/ MISSING$//" >&2
+  exit 1
+fi
