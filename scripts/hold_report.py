@@ -434,6 +434,7 @@ def analyse(grade, netlist, timing, report):
 
     # hold at every register input
     groups = {}
+    inputs = []
     skipped = collections.Counter()
     seen = set()
     for instance, data_pin, clock_pin, edge, hold, setup in timing.checks:
@@ -474,6 +475,8 @@ def analyse(grade, netlist, timing, report):
             slack = float(offset) + value - (capture_high + hold) - skew
             if launch_root == capture_root and capture_high > capture_low:
                 slack += timing.common_pessimism(timing.node(*start), timing.node(instance, clock_pin))
+            inputs.append((slack, skew, kind, launch["name"], launch_edge, capture["name"], edge,
+                           start[0], f"{instance}/{data_pin}", value))
             group_key = (launch["name"], launch_edge, capture["name"], edge, kind)
             entry = groups.setdefault(group_key, {"kind": kind, "offset": float(offset), "count": 0,
                                                   "slack": None, "path": None})
@@ -508,7 +511,7 @@ def analyse(grade, netlist, timing, report):
         window = phase + cycles * period - launch["phase"]
         slack = float(window) + capture_low - (high + entry[5]) - SKEW_TWO_OUTPUTS
         sampled.append((launch["name"], "/".join(timing.nodes[sink]), low, high, slack))
-    return groups, skipped, fabric_clocks, clocks, sampled
+    return groups, skipped, fabric_clocks, clocks, sampled, inputs
 
 
 def crossing_block(start, end):
@@ -605,10 +608,14 @@ def run_grade(run, netlist):
 def main():
     parser = argparse.ArgumentParser(description="Hold check of a routed run")
     parser.add_argument("run", help="place and route output folder (pnr.log, routed.json, report.json)")
+    parser.add_argument("--skew-list", default="", metavar="NS,NS",
+                        help="also list the inputs that would fail at these skews within one clock "
+                             "(for information, the verdict keeps the assumed figures)")
     args = parser.parse_args()
     run = pathlib.Path(args.run)
 
     try:
+        skews = skew_list(args.skew_list)
         reported, engine_paths = engine_check(run / "pnr.log")
         print(f"nextpnr hold check: {reported} violations reported")
         for path in engine_paths[:10]:
@@ -624,7 +631,7 @@ def main():
         sdf = write_sdf(run, grade)
         timing = Timing(sdf)
         compared = routing_agrees(report, timing)
-        groups, skipped, fabric_clocks, clocks, sampled = analyse(grade, netlist, timing, report)
+        groups, skipped, fabric_clocks, clocks, sampled, inputs = analyse(grade, netlist, timing, report)
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"hold_report: FAIL, {error}")
         return 1
@@ -669,6 +676,10 @@ def main():
         failed += bad
         print(f"PLL output sampled as data: {name} reaches {pin} in {low:.3f} to {high:.3f} ns, "
               f"setup slack to its capture edge {slack:.3f} ns{'  VIOLATED' if bad else ''}")
+    for one_clock in skews:
+        print()
+        print_skew_table(inputs, one_clock)
+    print()
     total = failed + (1 if reported else 0)
     if reported:
         print("hold_report: FAIL, nextpnr reports hold violations")
@@ -678,6 +689,43 @@ def main():
         print(f"hold_report: ok, {sum(e['count'] for e in groups.values())} register inputs in "
               f"{len(groups)} clock pairs")
     return 1 if total else 0
+
+
+def skew_list(text):
+    try:
+        values = [float(item) for item in text.split(",") if item.strip()]
+    except ValueError:
+        raise CheckError(f"--skew-list '{text}' is not a list of skews in ns")
+    if any(value < 0 or value > 5 for value in values):
+        raise CheckError(f"--skew-list '{text}': skews must lie between 0 and 5 ns")
+    return values
+
+
+def print_skew_table(inputs, one_clock):
+    """Inputs below zero with one_clock in place of the assumed skew within one clock."""
+    two_outputs = one_clock + SKEW_PLL_OUTPUTS
+    shifted = []
+    for slack, skew, kind, launch, launch_edge, capture, capture_edge, start, end, value in inputs:
+        new_skew = one_clock if kind == "one clock" else two_outputs
+        shifted.append((slack + skew - new_skew, kind, launch, launch_edge, capture, capture_edge,
+                        start, end, value))
+    failing = sorted(entry for entry in shifted if entry[0] < 0 and entry[1] != "crossing")
+    crossing = sum(1 for entry in shifted if entry[0] < 0 and entry[1] == "crossing")
+    pairs = collections.Counter((edge_mark(entry[3]) + entry[2], edge_mark(entry[5]) + entry[4], entry[1])
+                                for entry in failing)
+    pair_count = f"{len(pairs)} clock pair" + ("" if len(pairs) == 1 else "s")
+    worst = f", worst {failing[0][0]:.3f} ns" if failing else ""
+    print(f"skew {one_clock:.3f} ns within one clock, {two_outputs:.3f} ns between two outputs of one PLL "
+          f"(for information, not the verdict): {len(failing)} register inputs below zero in "
+          f"{pair_count}{worst}, {crossing} more into synchronizers or handshake registers")
+    if not failing:
+        return
+    print(f"  {'launch':26s} {'capture':26s} {'kind':9s} {'inputs':>7s}")
+    for (launch, capture, kind), count in sorted(pairs.items(), key=lambda item: -item[1]):
+        print(f"  {launch:26.26s} {capture:26.26s} {kind:9s} {count:7d}")
+    print(f"  {'slack':>7s} {'data':>6s}  launch register -> capture input")
+    for slack, kind, launch, launch_edge, capture, capture_edge, start, end, value in failing:
+        print(f"  {slack:7.3f} {value:6.3f}  {start} -> {end}")
 
 
 def edge_mark(edge):

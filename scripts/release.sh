@@ -59,7 +59,7 @@ fi
       check pnr-s$s 7200 scripts/pnr.sh "$grade" "$s" "$out/synth" "$run"
       check bitstream-s$s 900 ecppack --compress "$run/rx_top.config" "$run/rx_top.bit"
       check crossings-s$s 1800 $PYTHON scripts/crossings.py --grade "$grade" "$run/report.json"
-      check hold-s$s 1800 $PYTHON scripts/hold_report.py "$run"
+      check hold-s$s 1800 $PYTHON scripts/hold_report.py "$run" --skew-list 0.3,0.4
       check io-s$s 1800 $PYTHON scripts/io_placement.py "$run"
     ) &
   done

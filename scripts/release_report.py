@@ -203,6 +203,16 @@ def routed_checks(report):
                       lambda m, t, s: f"{m.group(1)} groups bounded, {m.group(2)} unknown, {m.group(3)} failed",
                       lambda m, t: None if m.group(2) == m.group(3) == "0" else "unknown or failed crossings")
 
+        # hold at larger tree skews, for information
+        skews = re.findall(r"^skew ([\d.]+) ns within one clock, ([\d.]+) ns between two outputs of one PLL "
+                           r"\(for information, not the verdict\): (\d+) register inputs below zero in "
+                           r"(\d+ clock pairs?)(?:, worst (-[\d.]+) ns)?", report.text(f"hold-s{seed}"), re.M)
+        shown = "; ".join(f"{float(one):.1f} ns: {int(count):,} inputs in {pairs}"
+                          + (f", worst {worst} ns" if worst else "")
+                          for one, two, count, pairs, worst in skews)
+        report.add(f"hold at larger clock tree skews, seed {seed}", "INFO",
+                   shown or "no skew table in the hold log", report.relative(report.log(f"hold-s{seed}")), False)
+
         for name, script, label in (("hold", "hold_report.py", "hold"),
                                     ("io", "io_placement.py", "I/O register placement")):
             check = f"{label}, seed {seed}"
@@ -377,11 +387,14 @@ def main():
     lines += ["", "| Check | Result | Figure | Source log |", "| --- | --- | --- | --- |"]
     for check, result, figure, log, gating in report.rows:
         shown = result if gating or result == "PASS" else f"{result} (counted in the closure row)"
+        if result == "INFO":
+            shown = "INFO (not gating)"
         figure = figure.replace("|", "/")
         lines.append(f"| {check} | {shown} | {figure} | {log} |")
-    counts = {result: sum(1 for row in report.rows if row[1] == result) for result in ("PASS", "FAIL", "MISSING")}
+    counts = {result: sum(1 for row in report.rows if row[1] == result)
+              for result in ("PASS", "FAIL", "MISSING", "INFO")}
     lines += ["", f"{len(report.rows)} rows: {counts['PASS']} PASS, {counts['FAIL']} FAIL, "
-              f"{counts['MISSING']} MISSING. Release {'FAILED' if failed else 'PASSED'}: "
+              f"{counts['MISSING']} MISSING, {counts['INFO']} INFO. Release {'FAILED' if failed else 'PASSED'}: "
               f"{len(failed)} gating rows not passed."]
     text = "\n".join(lines) + "\n"
     (out / "summary.md").write_text(text)

@@ -47,6 +47,10 @@ expect fail engine_pll_silent '' grep -q "Hold/min time" "$out/hold_pll/pnr.log"
 
 expect pass hold_clean 'hold_report: ok' python3 scripts/hold_report.py "$out/hold_clean"
 expect pass hold_pll 'clk_op +clk_os +one PLL' python3 scripts/hold_report.py "$out/hold_pll"
+# the skew table is for information: it lists inputs at a large skew but keeps the verdict
+expect pass hold_clean_skew_small 'skew 0.100 ns .*: 0 register inputs below zero' python3 scripts/hold_report.py "$out/hold_clean" --skew-list 0.1
+expect pass hold_clean_skew_large 'skew 0.300 ns .*: 3 register inputs below zero in 1 clock pair, worst -0.058 ns' python3 scripts/hold_report.py "$out/hold_clean" --skew-list 0.1,0.3
+expect fail hold_bad_skew_list 'not a list of skews' python3 scripts/hold_report.py "$out/hold_clean" --skew-list 0.3,x
 expect fail hold_skew 'launch_TRELLIS_FF_Q -> capture_TRELLIS_FF_Q/M .* VIOLATED' python3 scripts/hold_report.py "$out/hold_skew"
 # one flip-flop on PLL A's 80 MHz output is left on fabric clock routing, 5 ns late
 expect fail hold_io_fabric_clock 'clk_link +clk_dp80 +one PLL .* VIOLATED' python3 scripts/hold_report.py "$out/io_proof"
