@@ -449,7 +449,15 @@ falling ``clk_link_q``, ``clk_link_q``   4.167       half a period
 nextpnr models no clock tree delay, so the skew is assumed: 0.2 ns between
 two sinks of one primary clock (the figure of the pin and bank plan for I/O
 cells of one edge) and 0.4 ns between sinks of two outputs of one PLL, which
-adds 0.2 ns between the outputs. A path from one PLL output into a
+adds 0.2 ns between the outputs. Nothing on this machine confirms these
+figures. In the routed SDF a PLL output reaches its DCCA in 0.150 ns, and the
+DCCA reaches every one of its clock pins in 0 ns (44,977 pins on
+``clk_dp``). The Trellis timing database times general routing and the
+slice, block RAM and I/O cells, and has no entry for the global clock
+network, the DCCA or the PLL. The figures can only be confirmed on the board.
+``hold_report.py --skew-list 0.3,0.4`` lists the inputs that would fail with
+a larger skew within one clock (0.2 ns more between PLL outputs), for
+information, and the release runs it on every seed. A path from one PLL output into a
 synchronizer or handshake register of another, recognized by the names of
 the crossing check, is reported but does not fail, because missing hold
 there costs at most one synchronizer cycle.
@@ -477,3 +485,13 @@ edge, so the slot grid comes out one link cycle later than on seed 2, where
 it takes 3.03 to 3.31 ns. Both seeds put PLL A on the lower-left PLL site, where
 ``enc_clk`` comes over 3.9 to 4.3 ns of fabric, and PLL B on the upper-left
 one, the other way round from the PLL settings above.
+
+On the committed seeds (``runs/hold-check-2.md``) hold is met at the assumed
+figures, and the thinnest input within one clock has 0.063 ns at grade 8.
+At 0.3 ns within one clock, 8 inputs fail at grade 8 and 23 at grade 7.
+Most are the write address of a beamformer weight bank, whose register the
+placer puts in the LUT RAM's own write slice. At grade 7, 7 gearbox payload
+bits are among them, although the gearbox holds them for 8.33 ns. At 0.4 ns
+3,166 inputs fail at grade 8 and 1,039 at grade 7, nearly all between
+registers of one tile with no logic between them, where the skew is a small
+part of the tree skew across the die.
