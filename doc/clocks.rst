@@ -493,5 +493,6 @@ Most are the write address of a beamformer weight bank, whose register the
 placer puts in the LUT RAM's own write slice. At grade 7, 7 gearbox payload
 bits are among them, although the gearbox holds them for 8.33 ns. At 0.4 ns
 3,166 inputs fail at grade 8 and 1,039 at grade 7, nearly all between
-registers of one tile with no logic between them, where the skew is a small
-part of the tree skew across the die.
+registers of one tile with no logic between them. The skew between such
+registers should be a small part of the tree skew across the die, but
+nothing here measures it.
