@@ -25,6 +25,13 @@ found=$(
   else
     echo "yosys read_slang MISSING"
   fi
+  # the I/O proof builds read the cell library from this path
+  cells=/usr/local/share/yosys/ecp5/cells_bb.v
+  if [ -f $cells ]; then
+    echo "yosys ECP5 cells $cells"
+  else
+    echo "yosys ECP5 cells $cells MISSING"
+  fi
   if [ -f "$trellis/ECP5/LFE5U-85F/iodb.json" ]; then
     echo "Trellis database $trellis"
   else

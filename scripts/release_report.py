@@ -17,7 +17,7 @@ CLOCKS = {
 # each must have a line in tools.txt, as release.sh writes it
 PREREQUISITES = ["program yosys", "program nextpnr-ecp5", "program ecppack", "program verilator ",
                  "program verilator_coverage", "program iverilog", "program vvp", "program rumur",
-                 "yosys read_slang", "Trellis database", "module numpy of", "module pytest of", "module docutils of",
+                 "yosys read_slang", "yosys ECP5 cells", "Trellis database", "module numpy of", "module pytest of", "module docutils of",
                  "module numpy of python3 "]
 WINDOW_LOAD_LIMIT = 70.0
 COVERAGE_MINIMUM = 90.0
