@@ -38,9 +38,15 @@ check() {
 
 git rev-parse HEAD > "$out/commit.txt" 2>/dev/null || echo unknown > "$out/commit.txt"
 git status --porcelain --untracked-files=no > "$out/dirty.txt" 2>/dev/null
-for tool in yosys nextpnr-ecp5 ecppack verilator verilator_coverage iverilog vvp rumur cc timeout flock; do
-  echo "$tool $(command -v $tool || echo MISSING)"
-done > "$out/tools.txt"
+
+# A missing program or Python module stops the release here, before hours of
+# runs end in a test row that cannot start.
+if ! scripts/prerequisites.sh --list "$out/tools.txt"; then
+  echo "release: no check was started"
+  command -v "$PYTHON" > /dev/null || PYTHON=python3
+  $PYTHON scripts/release_report.py "$out" "$grade" --seed "$seed"
+  exit 1
+fi
 
 # Implementation: synthesis, then the four seeds side by side with their
 # routed checks, and the netlist smoke test beside them. Each seed takes one
@@ -53,7 +59,7 @@ done > "$out/tools.txt"
       check pnr-s$s 7200 scripts/pnr.sh "$grade" "$s" "$out/synth" "$run"
       check bitstream-s$s 900 ecppack --compress "$run/rx_top.config" "$run/rx_top.bit"
       check crossings-s$s 1800 $PYTHON scripts/crossings.py --grade "$grade" "$run/report.json"
-      check hold-s$s 1800 $PYTHON scripts/hold_report.py "$run"
+      check hold-s$s 1800 $PYTHON scripts/hold_report.py "$run" --skew-list 0.3,0.4
       check io-s$s 1800 $PYTHON scripts/io_placement.py "$run"
     ) &
   done

@@ -14,6 +14,11 @@ CLOCKS = {
     "7": ["clk_dp", "clk_link", "clk_link_q", "clk_sram", "clk_bridge", "clk_ctrl"]
          + [f"g_link[{k}].u_link.clk_word" for k in range(4)],
 }
+# each must have a line in tools.txt, as release.sh writes it
+PREREQUISITES = ["program yosys", "program nextpnr-ecp5", "program ecppack", "program verilator ",
+                 "program verilator_coverage", "program iverilog", "program vvp", "program rumur",
+                 "yosys read_slang", "yosys ECP5 cells", "Trellis database", "module numpy of", "module pytest of", "module docutils of",
+                 "module numpy of python3 "]
 WINDOW_LOAD_LIMIT = 70.0
 COVERAGE_MINIMUM = 90.0
 
@@ -78,6 +83,22 @@ def last_line(text):
 
 def minutes(seconds):
     return f"{seconds / 60:.1f} min"
+
+
+def prerequisites(report):
+    path = report.out / "tools.txt"
+    log = report.relative(path)
+    label = "programs, Trellis database and Python modules"
+    if not path.exists():
+        return report.add(label, "FAIL", "no tools.txt", log)
+    lines = [line.strip() for line in path.read_text().splitlines() if line.strip()]
+    missing = [line[:-len(" MISSING")] for line in lines if line.endswith(" MISSING")]
+    unlisted = [need for need in PREREQUISITES if not any(line.startswith(need) for line in lines)]
+    if unlisted:
+        return report.add(label, "FAIL", f"not looked up: {', '.join(need.strip() for need in unlisted)}", log)
+    if missing:
+        return report.add(label, "FAIL", f"missing: {', '.join(missing)}; no other check was started", log)
+    return report.add(label, "PASS", f"{len(lines)} found", log)
 
 
 def synthesis(report):
@@ -181,6 +202,16 @@ def routed_checks(report):
                       r"^(\d+) crossing groups bounded, (\d+) unknown, (\d+) failed$",
                       lambda m, t, s: f"{m.group(1)} groups bounded, {m.group(2)} unknown, {m.group(3)} failed",
                       lambda m, t: None if m.group(2) == m.group(3) == "0" else "unknown or failed crossings")
+
+        # hold at larger tree skews, for information
+        skews = re.findall(r"^skew ([\d.]+) ns within one clock, ([\d.]+) ns between two outputs of one PLL "
+                           r"\(for information, not the verdict\): (\d+) register inputs below zero in "
+                           r"(\d+ clock pairs?)(?:, worst (-[\d.]+) ns)?", report.text(f"hold-s{seed}"), re.M)
+        shown = "; ".join(f"{float(one):.1f} ns: {int(count):,} inputs in {pairs}"
+                          + (f", worst {worst} ns" if worst else "")
+                          for one, two, count, pairs, worst in skews)
+        report.add(f"hold at larger clock tree skews, seed {seed}", "INFO",
+                   shown or "no skew table in the hold log", report.relative(report.log(f"hold-s{seed}")), False)
 
         for name, script, label in (("hold", "hold_report.py", "hold"),
                                     ("io", "io_placement.py", "I/O register placement")):
@@ -336,11 +367,7 @@ def main():
         sys.exit(f"release_report: no logs in {out}")
     report = Report(out)
 
-    tools = (out / "tools.txt").read_text().splitlines() if (out / "tools.txt").exists() else []
-    missing = [line.split()[0] for line in tools if line.endswith("MISSING")]
-    report.add("tools on PATH", "FAIL" if missing or not tools else "PASS",
-               f"missing: {', '.join(missing)}" if missing else f"{len(tools)} found" if tools else "no tools.txt",
-               report.relative(out / "tools.txt"))
+    prerequisites(report)
     synthesis(report)
     place_and_route(report, args.grade, args.seed)
     routed_checks(report)
@@ -360,11 +387,14 @@ def main():
     lines += ["", "| Check | Result | Figure | Source log |", "| --- | --- | --- | --- |"]
     for check, result, figure, log, gating in report.rows:
         shown = result if gating or result == "PASS" else f"{result} (counted in the closure row)"
+        if result == "INFO":
+            shown = "INFO (not gating)"
         figure = figure.replace("|", "/")
         lines.append(f"| {check} | {shown} | {figure} | {log} |")
-    counts = {result: sum(1 for row in report.rows if row[1] == result) for result in ("PASS", "FAIL", "MISSING")}
+    counts = {result: sum(1 for row in report.rows if row[1] == result)
+              for result in ("PASS", "FAIL", "MISSING", "INFO")}
     lines += ["", f"{len(report.rows)} rows: {counts['PASS']} PASS, {counts['FAIL']} FAIL, "
-              f"{counts['MISSING']} MISSING. Release {'FAILED' if failed else 'PASSED'}: "
+              f"{counts['MISSING']} MISSING, {counts['INFO']} INFO. Release {'FAILED' if failed else 'PASSED'}: "
               f"{len(failed)} gating rows not passed."]
     text = "\n".join(lines) + "\n"
     (out / "summary.md").write_text(text)
