@@ -448,6 +448,14 @@ Where requests meet
    * - frame store buffer decisions
      - at most one every other cycle, a frame marker before read end before
        read start before readback (ownership rule 13)
+   * - datapath reset ending while a line and frame sync pulse is high
+     - the syncs start their frame only if ``rst_dp`` has ended by the
+       ``clk_dp`` edge at which the sequencer keeps its sample of their
+       launch slot, 12.5 ns after the launching encode edge at grade 8 and
+       8.33 ns at grade 7, before the clock tree delay. Otherwise the pulse
+       is ignored, never taken a slot late. That frame is then lost without
+       a flag or packet, and the next frame sync starts a first frame
+       (specification, host chapter, Datapath reset)
 
 Resets
 ------
@@ -474,4 +482,11 @@ Reset              Effect seen from outside
 ``rst_dp``         table entries still in the table FIFO are lost, the sequencer returns to
                    not scanning, and the host must reload the tables. A freeze survives: the
                    image stays frozen while FREEZE is set and unfreezes once it is clear.
+                   Outside a freeze a frame in progress is lost, and the next frame sync
+                   starts a first frame.
 =================  ===========================================================================
+
+A reset of ``clk_dp`` or ``clk_link`` alone neither sets nor clears a bit of
+ERROR_FLAGS. Their event crossings make no pulse out of a reset, and a frame
+or a sync lost to the reset raises no flag. DROPPED_COUNT and FRAME_COUNT
+are kept too, and only frames that complete are counted.

@@ -42,7 +42,11 @@ cycles after ``rst_dp`` rises and leave it two cycles after it falls, so a
 single reset register no longer spans the die. The beamformer's second stage
 is itself five registers, one for its control and one per beam, because its
 registers cover most of the die. The sequencer, the table
-loader and the crossing blocks take ``rst_dp`` itself. The slot signals reach
+loader and the crossing blocks take ``rst_dp`` itself. The sequencer's sync
+pad flops and its register of the previous slot's line sync sample have no
+reset and keep sampling through ``rst_dp``, so a reset that ends while a sync
+is high on the pin cannot turn it into a rising edge a slot late (host
+chapter, Datapath reset). The slot signals reach
 each link, the beamformer and the sequencer the same way, from a register of
 their own loaded with the phase that the slot timer will show in the next
 cycle, so each copy equals the timer's output in every cycle once the phase is

@@ -365,7 +365,9 @@ the next one. The pin and bank plan adds the clock tree delay to this in its
 sync budget. A line
 sync is a rising edge of these per-slot samples, and the frame sync sampled in
 the same slot goes with it. The event enters a delay line of one bit per
-slot, which shifts at the end of every slot.
+slot, which shifts at the end of every slot. The previous slot's sample
+(``line_level``) has no reset, so an edge is found against the real level of
+the pin even in the first slot after a datapath reset (see below).
 
 Sample 0 of a line launched in slot s is presented by the links in slot
 s + L, with L = CONV_LATENCY + LINK_LATENCY_SLOTS (24 at the default of 16).
@@ -508,6 +510,40 @@ freeze pending in a frame                      the frame is lost; the freeze tak
 
 No frame start reaches a frozen store in any of these cases, which the unit
 test ``host_seq_dp_reset`` checks together with the markers above.
+
+A reset can also end while the syncs are high on the pins. ``line_level``
+goes on taking the pad sample at every slot end during the reset, because
+the slot phase runs on through it, and the pad flops are not reset either.
+The first slot end after the reset therefore sees a rising edge only if the
+sample of the slot before was low. A pulse is taken in its own slot if the
+reset has ended by the clk_dp edge that starts the last phase of its launch
+slot, the edge whose pad sample we keep. If that edge falls inside the
+reset, the pulse is ignored without a flag, and no later slot takes it for
+an edge. The sequencer waits for a frame sync after every reset, so the
+other line syncs of that frame are ignored as well. The frame is lost, with
+no packet and no frame number, and the next frame sync starts a first frame.
+Had ``line_level`` been reset to 0, a pulse still high after the reset would
+read as a rising edge one slot after its launch, and the frame would start a
+conversion late and be wrong in many words.
+
+The table gives the outcome for each clk_dp edge at which the reset can end,
+counted from the encode edge that launches the syncs, for a pulse held for
+two encode periods (the testbench's pulse is high from 1 to 51 ns).
+
+=========================================  =========  =========  =================================
+``rst_dp`` ends at the clk_dp edge         FOLD 3     FOLD 2     Outcome
+=========================================  =========  =========  =================================
+last one before the launch                 -4.17 ns   -4.17 ns   frame starts, a first frame
+first one after the launch                 4.17 ns    8.33 ns    frame starts, a first frame
+starting the launch slot's last phase      12.50 ns   8.33 ns    frame starts, a first frame
+next one                                   20.83 ns   20.83 ns   frame lost, no flag
+starting the next slot's last phase        37.50 ns   33.33 ns   frame lost, no flag
+last one before the pulse falls            45.83 ns   45.83 ns   frame lost, no flag
+first one after the pulse falls            54.17 ns   58.33 ns   frame lost, no flag
+=========================================  =========  =========  =================================
+
+The top-level case ``ctrl_reset_sync`` ends a datapath reset at each of these
+edges, at both folds.
 
 Resources and timing
 ^^^^^^^^^^^^^^^^^^^^
@@ -795,6 +831,19 @@ offered at the first ``usb_clk`` edge after the reset ends.
        phase and every link aligns again, without new training. The links
        go live at the first line start after that, which is that of frame 5,
        sent 60 us later. Frame 5 is bit-exact with no converter blanked.
+   * - ``rst_dp``
+     - between frames, ending at each of the seven clk_dp edges of the table
+       under Datapath reset in turn (``ctrl_reset_sync``, at both folds)
+     - The first three start the frame of the syncs, a first frame and
+       bit-exact. After the other four that frame leaves no packet, and the
+       next one is a first frame, bit-exact. ERROR_FLAGS, cleared once
+       before the first reset, reads 0 after each of them.
+   * - ``rst_link``
+     - between frames, after the last of the resets above
+       (``ctrl_reset_sync``)
+     - The next frame, sent 60 us after the reset, is bit-exact with no
+       converter blanked. ERROR_FLAGS still reads 0, and at the end
+       FRAME_COUNT is 9 and DROPPED_COUNT 0.
 
 In every case the testbench also checks at each clock edge that no port
 accepts a transfer while the logic behind it is in reset
