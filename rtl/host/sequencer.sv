@@ -77,13 +77,17 @@ module sequencer
   logic [DELAY_DEPTH-1:0] frame_delay;
   logic [5:0]             tap;
 
+  // The last slot's level is kept out of the reset and sampled through it,
+  // since the slot phase runs on. A sync whose own slot sample fell inside a
+  // reset is then ignored, where a level reset to 0 would take it a slot late.
+  always_ff @(posedge clk_dp)
+    if (slot_end) line_level <= line_pad;
+
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
-      line_level  <= 1'b0;
       line_delay  <= '0;
       frame_delay <= '0;
     end else if (slot_end) begin
-      line_level  <= line_pad;
       line_delay  <= {line_delay[DELAY_DEPTH-2:0], line_pad && !line_level};
       frame_delay <= {frame_delay[DELAY_DEPTH-2:0], frame_pad};
     end
