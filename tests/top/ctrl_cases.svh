@@ -66,9 +66,6 @@
 
   // wait conditions refer to module variables, never to a task's locals
   int  ctrl_wait_for = 0;
-  time ctrl_dp_reset_fell = 0;
-
-  always @(negedge dut.rst_dp) ctrl_dp_reset_fell = $time;
 
   // transmit controller with deviations: a frame without its frame sync, a
   // missing line sync, early line syncs and extra line syncs after the frame
@@ -91,8 +88,10 @@
     bit     frame_sync_on = 1'b1;
     bit     early [64];
     string  release_domain = "";
-    time    sync_at;
-    time    launch_at, dp_edge, dp_period, dp_reset_end;
+    string  release_point = "launch";
+    time    enc_edge, dp_edge, dp_period;
+    longint first_edge, pulse_end, dp_reset_end;
+    int     edge_index;
 
     foreach (early[t]) early[t] = 1'b0;
     foreach (options[i]) begin
@@ -101,7 +100,13 @@
       else if (option.substr(0, 3) == "gap:") gap = option.substr(4, option.len() - 1).atoi();
       else if (option.substr(0, 5) == "early:") early[option.substr(6, option.len() - 1).atoi()] = 1'b1;
       else if (option.substr(0, 5) == "extra:") extra = option.substr(6, option.len() - 1).atoi();
-      else if (option.substr(0, 7) == "release:") release_domain = option.substr(8, option.len() - 1);
+      else if (option.substr(0, 7) == "release:") begin
+        release_domain = option.substr(8, option.len() - 1);
+        if (release_domain.len() > 3 && release_domain.substr(0, 2) == "dp:") begin
+          release_point  = release_domain.substr(3, release_domain.len() - 1);
+          release_domain = "dp";
+        end
+      end
       else $fatal(1, "ctrl_frame: unknown option %s", option);
     end
 
@@ -119,39 +124,59 @@
         for (int c = 0; c < 32; c++)
           put_sample(c, launch + i, tx_samples[(t * samples_in_line + i) * 32 + c]);
 
-      // The datapath reset ends at the first clk_dp edge after the encode
-      // edge that launches the syncs (4.17 ns after it at FOLD 3, 8.33 ns at
-      // FOLD 2), so the sequencer's first cycle out of reset has them in its
-      // pad flops and its first slot end takes them in their own slot.
-      // rst_dp falls at the third clk_dp edge after the release, so we release
-      // halfway between the edges three and two periods before that one. Both
+      // The datapath reset ends at a chosen clk_dp edge around the syncs of
+      // transmit 0. Edge 0 is the first one after the encode edge that
+      // launches them (4.17 ns after it at FOLD 3, 8.33 ns at FOLD 2), and
+      // the sequencer keeps the pad sample of edge FOLD - 2. rst_dp falls at
+      // the third clk_dp edge after the release, so we release halfway
+      // between the edges three and two periods before the chosen one. Both
       // clocks repeat every slot, so the edges are measured three slots ahead.
       if (t == 0 && release_domain != "") begin
         if (release_domain != "dp") $fatal(1, "ctrl_frame: release is timed for rst_dp only");
         wait (enc_count == launch - 2);
+        enc_edge = $time;
         @(posedge dut.clk_dp) dp_edge = $time;
         @(posedge dut.clk_dp) dp_period = $time - dp_edge;
-        dp_reset_end = dp_edge + 6 * ENC_HALF;
-        #(dp_reset_end - 5 * dp_period / 2 - $time);
-        ctrl_reset_force(release_domain, 1'b0);
+        // the syncs are high from 1 ns to 51 ns after the launch
+        first_edge = longint'(dp_edge) + 6 * ENC_HALF;
+        pulse_end  = longint'(enc_edge) + 6 * ENC_HALF + 1000 + 4 * ENC_HALF;
+        case (release_point)
+          "before": edge_index = -1;
+          "launch": edge_index = 0;
+          "sample": edge_index = FOLD - 2;
+          "next":   edge_index = FOLD - 1;
+          "second": edge_index = 2 * FOLD - 2;
+          "fall":   edge_index = int'((pulse_end - first_edge - 1) / longint'(dp_period));
+          "after":  edge_index = int'((pulse_end - first_edge - 1) / longint'(dp_period)) + 1;
+          default:  $fatal(1, "ctrl_frame: no release point %s", release_point);
+        endcase
+        dp_reset_end = first_edge + longint'(edge_index) * longint'(dp_period);
+        fork
+          automatic longint reset_end = dp_reset_end;
+          automatic longint launched  = longint'(enc_edge) + 6 * ENC_HALF;
+          automatic longint period    = longint'(dp_period);
+          automatic string  point     = release_point;
+          begin
+            if (reset_end - 5 * period / 2 < longint'($time))
+              $fatal(1, "ctrl_frame: release for the clk_dp edge %s is already past", point);
+            #(reset_end - 5 * period / 2 - longint'($time));
+            ctrl_reset_force("dp", 1'b0);
+            @(negedge dut.rst_dp);
+            if (longint'($time) + period / 2 < reset_end || longint'($time) > reset_end + period / 2)
+              fail($sformatf("rst_dp ended at %0t, not at the clk_dp edge %s at %0d", $time, point, reset_end));
+            else
+              $display("%t ctrl: rst_dp ended %0d ps after the launching encode edge (%s), clk_dp period %0d",
+                       $time, longint'($time) - launched, point, period);
+          end
+        join_none
       end
 
       wait (enc_count == launch + 1);
-      launch_at = $time;
       if (first_launch < 0) first_launch = launch;
       #1000;
-      sync_at = $time;
       if (t == 0 && frame_sync_on) frames_started++;
       ctrl_transmit = t;
       ctrl_line_pulse(t == 0 && frame_sync_on);
-      if (t == 0 && release_domain == "dp") begin
-        if (ctrl_dp_reset_fell <= launch_at || ctrl_dp_reset_fell > launch_at + dp_period)
-          fail($sformatf("rst_dp ended at %0t, not at the first clk_dp edge after the launch at %0t",
-                         ctrl_dp_reset_fell, launch_at));
-        else
-          $display("%t ctrl: rst_dp ended at %0t, line sync at %0t, clk_dp period %0t", $time,
-                   ctrl_dp_reset_fell, sync_at, dp_period);
-      end
 
       // an early line sync 2.5 us into the line, while it is busy
       if (early[t]) begin

@@ -236,7 +236,11 @@ def table_steps(loads, folder, n, tables):
 
 
 def frame_options(frame, extra):
-    options = [] if frame["acquired"] else ["nosync"]
+    # A frame that is not acquired is sent without its frame sync, unless the
+    # step asks for the sync ("sync"), as for syncs that a reset hides.
+    send_sync = "sync" in extra
+    extra = [option for option in extra if option != "sync"]
+    options = [] if frame["acquired"] or send_sync else ["nosync"]
     options += [f"early:{t}" for t in frame["early_lines"]]
     if frame["extra_lines"]:
         options.append(f"extra:{frame['extra_lines']}")
