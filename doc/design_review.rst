@@ -216,9 +216,12 @@ word with the model, so a row names only the cases that aim at its finding.
      - ``common_pulse_cdc_src_reset``
      - ``top_ctrl_reset_dp``: a clk_ctrl reset while the train start
        toggle is high after training. Without the fix the links take a
-       false train start on live data and blank. No case reads ERROR_FLAGS after a
-       datapath or link reset alone, so a false event flag would pass
-       unseen.
+       false train start on live data and blank. ``top_ctrl_reset_sync``
+       and ``top_ctrl_reset_sync_f2``: an early line sync leaves the
+       early-line toggle high, and ERROR_FLAGS must read 0 after each of the
+       datapath resets that follow and after a link reset. Without the fix
+       the FOLD 3 case reads EARLY_LINE set. No case raises a link event
+       before the link reset.
    * - 17
      - A frame store reset in the middle of a frame packet emptied the packet
        FIFO, and the bridge waited forever for the rest of the packet, so no
@@ -397,3 +400,21 @@ word with the model, so a row names only the cases that aim at its finding.
      - ``top_ctrl_reset_dp``, which failed on it from commit 3de56df on,
        whose bridge and frame store changes moved the time of its control
        reset onto a request in flight
+   * - 32
+     - A datapath reset that ends after the launch slot's sync sample while
+       the syncs are still high. The sequencer's slot level was reset to 0,
+       so it took the pulse for a rising edge one slot late and the frame
+       started a conversion late. At FOLD 2 a reset ending 20.83 ns after the
+       launching encode edge gave 124 of 264 words wrong in that frame.
+     - medium
+     - The slot level has no reset and samples through the reset, because
+       the slot phase runs on. A pulse is taken in its own slot if the reset
+       has ended by the edge whose sample the sequencer keeps, and is
+       otherwise ignored without a flag. That frame is lost and the next
+       frame sync starts a first frame (host chapter, Datapath reset).
+     - no unit test ends a reset inside a sync pulse;
+       ``runs/top-ctrl-3.md``
+     - ``top_ctrl_reset_sync`` and ``top_ctrl_reset_sync_f2``: rst_dp ends
+       at seven clk_dp edges from before the pulse to after its fall. The old
+       sequencer fails both with 448 word errors, at the edge after the
+       launch slot's sample and at the next slot's sample
