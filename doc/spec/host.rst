@@ -833,11 +833,13 @@ offered at the first ``usb_clk`` edge after the reset ends.
        sent 60 us later. Frame 5 is bit-exact with no converter blanked.
    * - ``rst_dp``
      - between frames, ending at each of the seven clk_dp edges of the table
-       under Datapath reset in turn (``ctrl_reset_sync``, at both folds)
+       under Datapath reset in turn, after a frame 0 with an early line sync
+       (``ctrl_reset_sync``, at both folds)
      - The first three start the frame of the syncs, a first frame and
        bit-exact. After the other four that frame leaves no packet, and the
-       next one is a first frame, bit-exact. ERROR_FLAGS, cleared once
-       before the first reset, reads 0 after each of them.
+       next one is a first frame, bit-exact. ERROR_FLAGS reads EARLY_LINE
+       after frame 0 and, once cleared, 0 after each reset, although the
+       early-line crossing's toggle is high when the first reset clears it.
    * - ``rst_link``
      - between frames, after the last of the resets above
        (``ctrl_reset_sync``)
