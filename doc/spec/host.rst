@@ -765,6 +765,7 @@ offered at the first ``usb_clk`` edge after the reset ends.
        the first cycle after the reset, start frame 2, which is a first frame
        and bit-exact with the tables loaded before the reset (the clock and
        reset plan keeps them). Frame numbers go on from frame 0.
+       ERROR_FLAGS, cleared during frame 1, reads 0 after frame 2.
    * - ``rst_ctrl``
      - after frame 3, with a read of LOG_OFFSET waiting at the register file
        and an SPI write on the bus (``ctrl_reset_dp``)
