@@ -303,7 +303,9 @@ Reset             Asserted by                            A reset of this domain 
                                                          from them. Tables and weight banks keep their
                                                          contents (beamformer and chain chapters). The
                                                          sequencer takes a freeze back from the frame
-                                                         store (host chapter).
+                                                         store, and a sync still high when the reset
+                                                         ends starts its frame in its own slot or not
+                                                         at all (host chapter).
 ``rst_sram``      ``rst_n``, PLL B lock                  The SRAM is deselected for two cycles first,
                                                          then the frame store resets and the frame in
                                                          progress is lost (frame store chapter).
