@@ -100,3 +100,12 @@ sample are left to the pin and bank plan. The line sync of a later transmit
 is not swept, because the sequencer ignores every line sync without a frame
 sync after a reset. No unit test of the sequencer ends a reset inside a
 pulse.
+
+## Test suite
+
+`make test PYTHON=/usr/bin/python3 TEST_JOBS=3` on commit 7d4c9a3, 20.7
+minutes on three jobs beside other place and route runs on the same machine:
+`107 passed, 0 failed`, no known failures. `top_ctrl_reset_sync` took 52 s
+and `top_ctrl_reset_sync_f2` 57 s; the syntheses and packs of both grades,
+the four-state run and the planted faults pass. The commits after it change
+documents only.
