@@ -1,4 +1,4 @@
-// Link control as of release run 2, the reference for the lockstep test.
+// Link control as of release run 2 with branches made a cycle after their decision, the lockstep reference.
 // Link clock side of one converter link: FIFO start, frame alignment, lane
 // deskew training, slot placement and the restart sequence. Raw 4-bit lane
 // words come from the link FIFO, the FCO lane gives the frame boundary in the
@@ -70,6 +70,8 @@ module link_align_ref
   } state_e;
 
   state_e      state;
+  state_e      move_to;
+  logic        moving;
   logic [8:0]  timer;
   logic [8:0]  count;
   logic [3:0]  position;
@@ -245,7 +247,7 @@ module link_align_ref
     if (rst) begin
       cut_slots <= 3'(LINK_CUT_RESET / 12);
       cut_rest  <= 7'(LINK_CUT_RESET % 12);
-    end else if ((state == S_RESTART || state == S_SWEEP) && at.zero) begin
+    end else if ((state == S_RESTART || state == S_SWEEP) && at.zero && !moving) begin
       cut_slots <= '0;
       cut_rest  <= cut_bits;
     end else if (cut_rest >= 7'd12) begin
@@ -423,6 +425,8 @@ module link_align_ref
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state          <= S_OFF;
+      move_to        <= S_OFF;
+      moving         <= 1'b0;
       timer          <= '0;
       count          <= '0;
       eclk_stop      <= 1'b1;
@@ -462,9 +466,11 @@ module link_align_ref
       window_error   <= 1'b0;
       frame_position <= '0;
     end else begin : control
-      logic clear_timer;
+      logic   clear_timer;
+      state_e next;
 
       clear_timer = 1'b0;
+      next        = state;
 
       clock_lost   <= 1'b0;
       returned     <= 1'b0;
@@ -479,295 +485,310 @@ module link_align_ref
         train_done    <= 1'b0;
       end
 
-      case (state)
-        S_OFF: begin
-          eclk_stop  <= 1'b1;
-          div_reset  <= 1'b1;
-          word_reset <= 1'b1;
-          if (enabled) begin
-            state <= S_WAIT_CLOCK;
-            clear_timer = 1'b1;
-          end
-        end
-
-        // divider running, wait for a steady word clock
-        S_WAIT_CLOCK: begin
-          eclk_stop  <= 1'b0;
-          div_reset  <= 1'b0;
-          word_reset <= 1'b1;
-          if (return_done) begin
-            returned  <= lost_seen;
-            lost_seen <= 1'b0;
-            state     <= S_RESTART;
-            clear_timer = 1'b1;
-          end
-        end
-
-        // stop ECLK, reset the divider, restart ECLK, then release the word side
-        S_RESTART: begin
-          eclk_stop    <= at.below_16;
-          div_reset    <= at.from_4 && at.below_12;
-          word_reset   <= 1'b1;
-          word_slipped <= 1'b0;
-          if (at.at_24) begin
-            state <= S_PHASE;
-            clear_timer = 1'b1;
-            count <= '0;
-          end
-        end
-
-        // guard band: is the word clock edge in the middle half of the link cycle
-        S_PHASE: begin
-          word_reset <= 1'b1;
-          if (at.from_64 && phase_safe) count <= count + 1'b1;
-          if (at.at_319) begin
-            clear_timer = 1'b1;
-            if (count >= 9'd128 || word_slipped) state <= S_FILL;
-            else                                 state <= S_SLIP;
-          end
-        end
-
-        S_SLIP: begin
-          word_reset   <= 1'b1;
-          word_slip    <= at.below_4;
-          word_slipped <= 1'b1;
-          if (at.at_31) begin
-            state <= S_PHASE;
-            clear_timer = 1'b1;
-            count <= '0;
-          end
-        end
-
-        // start reading a fixed number of words after the first one arrives
-        S_FILL: begin
-          word_reset <= 1'b0;
-          if (!fifo_valid) clear_timer = 1'b1;
-          else if (at.fill_done) begin
-            reading <= 1'b1;
-            state   <= S_ALIGN;
-            clear_timer = 1'b1;
-            count   <= '0;
-          end
-        end
-
-        // frame boundary from FCO, steady for 16 slots
-        S_ALIGN: begin
-          if (underflow) begin
-            state <= S_CHECK;
-            clear_timer = 1'b1;
-          end else if (at.from_24 && rise_seen) begin
-            if (count == 9'd0) position <= rise_position;
-            else if (rise_moved) begin
-              window_error <= 1'b1;
-              state        <= S_RETRY;
+      // decisions and actions, none in a move cycle
+      if (!moving) begin
+        case (state)
+          S_OFF: begin
+            eclk_stop  <= 1'b1;
+            div_reset  <= 1'b1;
+            word_reset <= 1'b1;
+            if (enabled) begin
+              next  = S_WAIT_CLOCK;
               clear_timer = 1'b1;
             end
-            count <= count + 1'b1;
-`ifdef LOCKSTEP_FAULT
-            if (count == 9'd15) begin
-`else
-            if (count == 9'd16) begin
-`endif
-              state <= training ? S_OFFSETS : S_CONFIG;
+          end
+
+          // divider running, wait for a steady word clock
+          S_WAIT_CLOCK: begin
+            eclk_stop  <= 1'b0;
+            div_reset  <= 1'b0;
+            word_reset <= 1'b1;
+            if (return_done) begin
+              returned  <= lost_seen;
+              lost_seen <= 1'b0;
+              next      = S_RESTART;
               clear_timer = 1'b1;
-              count <= '0;
-            end
-          end else if (at.at_200) begin
-            window_error <= 1'b1;
-            state        <= S_RETRY;
-            clear_timer = 1'b1;
-          end
-        end
-
-        S_CONFIG: begin
-          plan_ok        <= 1'b0;
-          frame_position <= position;
-          if (at.at_16) begin
-            for (int l = 0; l < LANES; l++) begin
-              capture_phase[l] <= mod3(3'(q_end[l] >> 2));
-              capture_bit[l]   <= q_end[l][1:0];
-            end
-            transfer_phase <= mod3(transfer_cycle);
-            write_offset   <= ring_distance[3:0];
-            if (in_window && ring_distance >= 5'd2 && ring_distance <= 5'd7) begin
-              state <= S_RUN;
-            end else begin
-              window_error <= 1'b1;
-              state        <= S_RETRY;
-            end
-            clear_timer = 1'b1;
-          end
-        end
-
-        // The held lane samples follow the new plan after one slot, so the
-        // ring and the FCO check start two slots after the plan is set.
-        S_RUN: begin
-          if (at.at_6) begin
-            plan_ok <= 1'b1;
-            blank   <= 1'b0;
-          end
-          if (underflow || frame_moved) begin
-            blank <= 1'b1;
-            state <= S_CHECK;
-            clear_timer = 1'b1;
-          end else if (train_pending) begin
-            train_pending <= 1'b0;
-            training      <= 1'b1;
-            blank         <= 1'b1;
-            plan_ok       <= 1'b0;
-            delay_loadn   <= 1'b0;
-            tap           <= '0;
-            edge_found    <= '0;
-            moved         <= '0;
-            state         <= S_SWEEP;
-            clear_timer = 1'b1;
-            count         <= '0;
-          end
-        end
-
-        // blank, then tell a lost clock from a slip
-        S_CHECK: begin
-          blank   <= 1'b1;
-          plan_ok <= 1'b0;
-          if (at.at_16) begin
-            reading  <= 1'b0;
-            training <= 1'b0;
-            clear_timer = 1'b1;
-            if (clock_quiet) begin
-              clock_lost <= 1'b1;
-              lost_seen  <= 1'b1;
-              state      <= S_WAIT_CLOCK;
-            end else begin
-              slip  <= 1'b1;
-              state <= S_RESTART;
             end
           end
-        end
 
-        S_RETRY: begin
-          blank   <= 1'b1;
-          plan_ok <= 1'b0;
-          reading <= 1'b0;
-          if (retry_done) begin
-            state <= S_RESTART;
-            clear_timer = 1'b1;
-          end
-        end
-
-        // Sweep every lane delay over all taps and note the first tap at which
-        // the lane's slot-aligned bits change, which is a bit edge.
-        S_SWEEP: begin
-          if (underflow) begin
-            state <= S_CHECK;
-            clear_timer = 1'b1;
-          end else if (slot_end) begin
-            count <= count + 1'b1;
-            if (count == 9'(SETTLE_SLOTS) && tap == '0)
-              for (int l = 0; l < LANES; l++) reference[l] <= hist[l][11:0];
-            if (count > 9'(SETTLE_SLOTS))
-              for (int l = 0; l < LANES; l++)
-                if (hist[l][11:0] != reference[l]) moved[l] <= 1'b1;
-            if (count == 9'(SETTLE_SLOTS + COMPARE_SLOTS)) begin
-              for (int l = 0; l < LANES; l++)
-                if (moved[l] && !edge_found[l]) begin
-                  edge_found[l] <= 1'b1;
-                  edge_tap[l]   <= tap;
-                end
-              count <= '0;
-              clear_timer = 1'b1;
-              if (tap == 7'd127) state <= S_CENTER;
-              else               tap   <= tap + 1'b1;
-            end
-          end
-          // one MOVE pulse right after each step
-          if (count == '0 && tap != '0 && at.below_2) delay_move <= '1;
-        end
-
-        // half a bit from the edge, towards the middle of the delay range
-        S_CENTER: begin
-          if (at.zero && count == '0) begin
-            delay_loadn <= 1'b0;
-            count       <= '0;
-            if (edge_found != '1) begin
-              sweep_failed <= 1'b1;
-              lane_tap     <= '0;
-            end else begin
-              sweep_failed <= 1'b0;
-              for (int l = 0; l < LANES; l++)
-                lane_tap[l] <= (edge_tap[l] < 7'd64) ? edge_tap[l] + 7'(HALF_BIT)
-                                                     : edge_tap[l] - 7'(HALF_BIT);
-            end
-          end else if (timer[1:0] == 2'd0 && (at.from_8 || count != '0)) begin
-            for (int l = 0; l < LANES; l++) delay_move[l] <= count < {2'b00, lane_tap[l]};
-            count <= count + 1'b1;
-            if (count == 9'd128) begin
-              state <= S_ALIGN;
+          // stop ECLK, reset the divider, restart ECLK, then release the word side
+          S_RESTART: begin
+            eclk_stop    <= at.below_16;
+            div_reset    <= at.from_4 && at.below_12;
+            word_reset   <= 1'b1;
+            word_slipped <= 1'b0;
+            if (at.at_24) begin
+              next  = S_PHASE;
               clear_timer = 1'b1;
               count <= '0;
             end
           end
-        end
 
-        // each data lane's bit offset against the FCO boundary
-        S_OFFSETS: begin
-          if (underflow) begin
-            state <= S_CHECK;
-            clear_timer = 1'b1;
-          end else if (at.zero) begin
-            try_offset   <= -4'sd4;
-            offset_found <= '0;
-            count        <= '0;
-          end else if (slot_end) begin
-            count <= count + 1'b1;
-            if (count[1:0] == 2'd3) begin
-              if (try_offset != 4'sd5) begin
-                for (int d = 0; d < 8; d++)
-                  if (hist[d][11:0] == expected && !offset_found[d]) begin
-                    offset_found[d] <= 1'b1;
-                    lane_offset[d]  <= try_offset;
-                  end
-                try_offset <= try_offset + 4'sd1;
-              end else begin
-                if (sweep_failed || offset_found != '1) lane_offset <= '0;
-                train_error <= sweep_failed || offset_found != '1;
-                trained     <= !(sweep_failed || offset_found != '1);
-                training    <= 1'b0;
-                train_done  <= 1'b1;
-                state       <= S_CONFIG;
+          // guard band: is the word clock edge in the middle half of the link cycle
+          S_PHASE: begin
+            word_reset <= 1'b1;
+            if (at.from_64 && phase_safe) count <= count + 1'b1;
+            if (at.at_319) begin
+              clear_timer = 1'b1;
+              if (count >= 9'd128 || word_slipped) next  = S_FILL;
+              else                                 next  = S_SLIP;
+            end
+          end
+
+          S_SLIP: begin
+            word_reset   <= 1'b1;
+            word_slip    <= at.below_4;
+            word_slipped <= 1'b1;
+            if (at.at_31) begin
+              next  = S_PHASE;
+              clear_timer = 1'b1;
+              count <= '0;
+            end
+          end
+
+          // start reading a fixed number of words after the first one arrives
+          S_FILL: begin
+            word_reset <= 1'b0;
+            if (!fifo_valid) clear_timer = 1'b1;
+            else if (at.fill_done) begin
+              reading <= 1'b1;
+              next    = S_ALIGN;
+              clear_timer = 1'b1;
+              count   <= '0;
+            end
+          end
+
+          // frame boundary from FCO, steady for 16 slots
+          S_ALIGN: begin
+            if (underflow) begin
+              next  = S_CHECK;
+              clear_timer = 1'b1;
+            end else if (at.from_24 && rise_seen) begin
+              if (count == 9'd0) position <= rise_position;
+              else if (rise_moved) begin
+                window_error <= 1'b1;
+                next         = S_RETRY;
                 clear_timer = 1'b1;
-                count       <= '0;
+              end
+              count <= count + 1'b1;
+  `ifdef LOCKSTEP_FAULT
+              if (count == 9'd15) begin
+  `else
+              if (count == 9'd16) begin
+  `endif
+                next  = training ? S_OFFSETS : S_CONFIG;
+                clear_timer = 1'b1;
+                count <= '0;
+              end
+            end else if (at.at_200) begin
+              window_error <= 1'b1;
+              next         = S_RETRY;
+              clear_timer = 1'b1;
+            end
+          end
+
+          S_CONFIG: begin
+            plan_ok        <= 1'b0;
+            frame_position <= position;
+            if (at.at_16) begin
+              for (int l = 0; l < LANES; l++) begin
+                capture_phase[l] <= mod3(3'(q_end[l] >> 2));
+                capture_bit[l]   <= q_end[l][1:0];
+              end
+              transfer_phase <= mod3(transfer_cycle);
+              write_offset   <= ring_distance[3:0];
+              if (in_window && ring_distance >= 5'd2 && ring_distance <= 5'd7) begin
+                next  = S_RUN;
+              end else begin
+                window_error <= 1'b1;
+                next         = S_RETRY;
+              end
+              clear_timer = 1'b1;
+            end
+          end
+
+          // The held lane samples follow the new plan after one slot, so the
+          // ring and the FCO check start two slots after the plan is set.
+          S_RUN: begin
+            if (at.at_6) begin
+              plan_ok <= 1'b1;
+              blank   <= 1'b0;
+            end
+            if (underflow || frame_moved) begin
+              blank <= 1'b1;
+              next  = S_CHECK;
+              clear_timer = 1'b1;
+            end else if (train_pending) begin
+              train_pending <= 1'b0;
+              training      <= 1'b1;
+              blank         <= 1'b1;
+              plan_ok       <= 1'b0;
+              delay_loadn   <= 1'b0;
+              tap           <= '0;
+              edge_found    <= '0;
+              moved         <= '0;
+              next          = S_SWEEP;
+              clear_timer = 1'b1;
+              count         <= '0;
+            end
+          end
+
+          // blank, then tell a lost clock from a slip
+          S_CHECK: begin
+            blank   <= 1'b1;
+            plan_ok <= 1'b0;
+            if (at.at_16) begin
+              training <= 1'b0;
+              clear_timer = 1'b1;
+              if (clock_quiet) begin
+                clock_lost <= 1'b1;
+                lost_seen  <= 1'b1;
+                next       = S_WAIT_CLOCK;
+              end else begin
+                slip  <= 1'b1;
+                next  = S_RESTART;
               end
             end
           end
+
+          S_RETRY: begin
+            blank   <= 1'b1;
+            plan_ok <= 1'b0;
+            reading <= 1'b0;
+            if (retry_done) begin
+              next  = S_RESTART;
+              clear_timer = 1'b1;
+            end
+          end
+
+          // Sweep every lane delay over all taps and note the first tap at which
+          // the lane's slot-aligned bits change, which is a bit edge.
+          S_SWEEP: begin
+            if (underflow) begin
+              next  = S_CHECK;
+              clear_timer = 1'b1;
+            end else if (slot_end) begin
+              count <= count + 1'b1;
+              if (count == 9'(SETTLE_SLOTS) && tap == '0)
+                for (int l = 0; l < LANES; l++) reference[l] <= hist[l][11:0];
+              if (count > 9'(SETTLE_SLOTS))
+                for (int l = 0; l < LANES; l++)
+                  if (hist[l][11:0] != reference[l]) moved[l] <= 1'b1;
+              if (count == 9'(SETTLE_SLOTS + COMPARE_SLOTS)) begin
+                for (int l = 0; l < LANES; l++)
+                  if (moved[l] && !edge_found[l]) begin
+                    edge_found[l] <= 1'b1;
+                    edge_tap[l]   <= tap;
+                  end
+                count <= '0;
+                clear_timer = 1'b1;
+                if (tap == 7'd127) next  = S_CENTER;
+                else               tap   <= tap + 1'b1;
+              end
+            end
+            // one MOVE pulse right after each step
+            if (count == '0 && tap != '0 && at.below_2) delay_move <= '1;
+          end
+
+          // half a bit from the edge, towards the middle of the delay range
+          S_CENTER: begin
+            if (at.zero && count == '0) begin
+              delay_loadn <= 1'b0;
+              count       <= '0;
+              if (edge_found != '1) begin
+                sweep_failed <= 1'b1;
+                lane_tap     <= '0;
+              end else begin
+                sweep_failed <= 1'b0;
+                for (int l = 0; l < LANES; l++)
+                  lane_tap[l] <= (edge_tap[l] < 7'd64) ? edge_tap[l] + 7'(HALF_BIT)
+                                                       : edge_tap[l] - 7'(HALF_BIT);
+              end
+            end else if (timer[1:0] == 2'd0 && (at.from_8 || count != '0)) begin
+              for (int l = 0; l < LANES; l++) delay_move[l] <= count < {2'b00, lane_tap[l]};
+              count <= count + 1'b1;
+              if (count == 9'd128) begin
+                next  = S_ALIGN;
+                clear_timer = 1'b1;
+                count <= '0;
+              end
+            end
+          end
+
+          // each data lane's bit offset against the FCO boundary
+          S_OFFSETS: begin
+            if (underflow) begin
+              next  = S_CHECK;
+              clear_timer = 1'b1;
+            end else if (at.zero) begin
+              try_offset   <= -4'sd4;
+              offset_found <= '0;
+              count        <= '0;
+            end else if (slot_end) begin
+              count <= count + 1'b1;
+              if (count[1:0] == 2'd3) begin
+                if (try_offset != 4'sd5) begin
+                  for (int d = 0; d < 8; d++)
+                    if (hist[d][11:0] == expected && !offset_found[d]) begin
+                      offset_found[d] <= 1'b1;
+                      lane_offset[d]  <= try_offset;
+                    end
+                  try_offset <= try_offset + 4'sd1;
+                end else begin
+                  if (sweep_failed || offset_found != '1) lane_offset <= '0;
+                  train_error <= sweep_failed || offset_found != '1;
+                  trained     <= !(sweep_failed || offset_found != '1);
+                  training    <= 1'b0;
+                  train_done  <= 1'b1;
+                  next        = S_CONFIG;
+                  clear_timer = 1'b1;
+                  count       <= '0;
+                end
+              end
+            end
+          end
+
+          default: next  = S_OFF;
+        endcase
+
+        // lost clock in any running state
+        if (clock_quiet && ((state == S_PHASE && at.from_16) || state == S_FILL ||
+                            state == S_ALIGN || state == S_CONFIG || state == S_RUN ||
+                            state == S_SWEEP || state == S_CENTER || state == S_OFFSETS)) begin
+          blank      <= 1'b1;
+          plan_ok    <= 1'b0;
+          training   <= 1'b0;
+          clock_lost <= 1'b1;
+          lost_seen  <= 1'b1;
+          next       = S_WAIT_CLOCK;
+          clear_timer = 1'b1;
         end
-
-        default: state <= S_OFF;
-      endcase
-
-      // lost clock in any running state
-      if (clock_quiet && ((state == S_PHASE && at.from_16) || state == S_FILL ||
-                          state == S_ALIGN || state == S_CONFIG || state == S_RUN ||
-                          state == S_SWEEP || state == S_CENTER || state == S_OFFSETS)) begin
-        blank      <= 1'b1;
-        plan_ok    <= 1'b0;
-        reading    <= 1'b0;
-        training   <= 1'b0;
-        clock_lost <= 1'b1;
-        lost_seen  <= 1'b1;
-        state      <= S_WAIT_CLOCK;
-        clear_timer = 1'b1;
       end
 
+      // A change of state is made at the end of the move cycle, the cycle
+      // after its decision. Clears that keep the state act at once.
+      if (moving) begin
+        state  <= move_to;
+        moving <= 1'b0;
+        timer  <= '0;
+        if (move_to == S_WAIT_CLOCK || move_to == S_RESTART) reading <= 1'b0;
+      end else if (next != state) begin
+        move_to <= next;
+        moving  <= 1'b1;
+        timer   <= timer + 1'b1;
+      end else begin
+        timer <= clear_timer ? '0 : timer + 1'b1;
+      end
+
+      // a disable acts at once, in a move cycle too
       if (!enabled) begin
         blank    <= 1'b1;
         plan_ok  <= 1'b0;
         reading  <= 1'b0;
         training <= 1'b0;
         state    <= S_OFF;
+        moving   <= 1'b0;
       end
-
-      // one clear for every branch
-      timer <= clear_timer ? '0 : timer + 1'b1;
     end
 
   assign state_code = state;

@@ -99,6 +99,11 @@ module tb_lockstep;
   longint      live_cycles = 0;
   longint      trained_cycles = 0;
   longint      train_errors = 0;
+  longint      move_cycles = 0;
+  longint      move_gaps = 0;
+  longint      move_quiet = 0;
+  longint      move_requests = 0;
+  longint      move_disables = 0;
 
   function automatic bit chance(int per_mille);
     return int'($urandom_range(999)) < per_mille;
@@ -207,6 +212,16 @@ module tb_lockstep;
     live_cycles    <= live_cycles + longint'(want.live);
     trained_cycles <= trained_cycles + longint'(want.trained);
     train_errors   <= train_errors + longint'(want.train_done && want.train_error && want.state_code == 4'd7);
+
+    // what meets the reference in its move cycles
+    if (u_ref.moving) begin
+      move_cycles   <= move_cycles + 1;
+      move_gaps     <= move_gaps + longint'(u_ref.underflow);
+      move_quiet    <= move_quiet + longint'(u_ref.clock_quiet);
+      move_requests <= move_requests + longint'(u_ref.train_request);
+      move_disables <= move_disables + longint'(!u_ref.enabled);
+    end
+
     if (got !== want) begin
       failures <= failures + 1;
       if (failures < 10)
@@ -222,6 +237,8 @@ module tb_lockstep;
       end
       $display("live %0d cycles, trained %0d cycles, failed training %0d cycles", live_cycles,
                trained_cycles, train_errors);
+      $display("move cycles %0d, with a FIFO gap %0d, a quiet DCO %0d, a training request %0d, a disable %0d",
+               move_cycles, move_gaps, move_quiet, move_requests, move_disables);
       if (missing != 0) $display("CHECK FAIL %0d states never visited", missing);
       if (live_cycles == 0 || trained_cycles == 0) begin
         $display("CHECK FAIL no live output or no successful training");
