@@ -760,6 +760,7 @@ module link_align_ref
           training   <= 1'b0;
           clock_lost <= 1'b1;
           lost_seen  <= 1'b1;
+          if (state == S_FILL) reading <= 1'b0;
           next       = S_WAIT_CLOCK;
           clear_timer = 1'b1;
         end

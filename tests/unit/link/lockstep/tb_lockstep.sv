@@ -91,6 +91,7 @@ module tb_lockstep;
   int          safe_per_mille;
   bit          fco_dead;
   int          quiet_left = 0;
+  bit          enable_blip = 1'b0;
   int          fco_shift = 0;
   int          lane_shift [8];
   longint      bit_count = 0;
@@ -118,6 +119,18 @@ module tb_lockstep;
     end
     phase = int'((position + lane_shift[lane]) % 12);
     return 12'hB38 >> (11 - phase);
+  endfunction
+
+  // the reference decides a timed branch in this cycle
+  function automatic bit timed_decision();
+    if (u_ref.moving) return 1'b0;
+    case (u_ref.state)
+      4'd2:       return u_ref.timer == 9'd24;
+      4'd3:       return u_ref.timer == 9'd319;
+      4'd4:       return u_ref.timer == 9'd31;
+      4'd7, 4'd9: return u_ref.timer == 9'd16;
+      default:    return 1'b0;
+    endcase
   endfunction
 
   task automatic new_episode();
@@ -169,6 +182,19 @@ module tb_lockstep;
     if (enable && chance(1) && chance(20)) enable = 1'b0;
     if (!enable && chance(50)) enable = 1'b1;
     train_start = chance(1) && chance(100);
+
+    // Now and then a one-cycle disable or a training request meets the
+    // move cycle of a timed branch, which random timing almost never does.
+    // The draw comes from a hash, so the episodes stay those of the seed.
+    if (enable_blip) begin
+      enable      = 1'b1;
+      enable_blip = 1'b0;
+    end else if (timed_decision() && hashed_chance(30, 1)) begin
+      if (hashed_chance(500, 2)) begin
+        enable      = 1'b0;
+        enable_blip = 1'b1;
+      end else train_start = 1'b1;
+    end
     phase_safe  = chance(safe_per_mille);
 
     if (quiet_left > 0) quiet_left--;
@@ -193,6 +219,15 @@ module tb_lockstep;
     for (int l = 0; l < 9; l++)
       for (int b = 0; b < 4; b++)
         fifo_data[4*l + 3 - b] = stream_bit(l, bit_count + b) ^ (l < 8 && noise_bit(l, b));
+
+  function automatic bit hashed_chance(int per_mille, int salt);
+    int unsigned h;
+    h = seed * 32'h85EBCA6B ^ 32'(cycle) * 32'h9E3779B1 ^ 32'(salt) * 32'hC2B2AE35;
+    h = h ^ (h >> 15);
+    h = h * 32'h2C1B3C6D;
+    h = h ^ (h >> 12);
+    return (h % 1000) < 32'(per_mille);
+  endfunction
 
   // noise flips taken from a hash, so both copies and every sample agree
   function automatic bit noise_bit(int lane, int b);
@@ -242,6 +277,10 @@ module tb_lockstep;
       if (missing != 0) $display("CHECK FAIL %0d states never visited", missing);
       if (live_cycles == 0 || trained_cycles == 0) begin
         $display("CHECK FAIL no live output or no successful training");
+        missing++;
+      end
+      if (move_gaps == 0 || move_requests == 0 || move_disables == 0) begin
+        $display("CHECK FAIL no FIFO gap, training request or disable met in a move cycle");
         missing++;
       end
       if (failures == 0 && missing == 0) $display("RESULT PASS checks=%0d", checks);
