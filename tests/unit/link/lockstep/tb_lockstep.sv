@@ -92,6 +92,7 @@ module tb_lockstep;
   bit          fco_dead;
   int          quiet_left = 0;
   bit          enable_blip = 1'b0;
+  int          forced_quiet = 0;
   int          fco_shift = 0;
   int          lane_shift [8];
   longint      bit_count = 0;
@@ -182,6 +183,7 @@ module tb_lockstep;
     if (enable && chance(1) && chance(20)) enable = 1'b0;
     if (!enable && chance(50)) enable = 1'b1;
     train_start = chance(1) && chance(100);
+    phase_safe  = chance(safe_per_mille);
 
     // Now and then a one-cycle disable or a training request meets the
     // move cycle of a timed branch, which random timing almost never does.
@@ -195,11 +197,21 @@ module tb_lockstep;
         enable_blip = 1'b1;
       end else train_start = 1'b1;
     end
-    phase_safe  = chance(safe_per_mille);
+
+    // The DCO also stops now and then early in S_CONFIG and in S_CENTER, so
+    // that the loss is decided near their timed steps. In S_CENTER only a
+    // training that has already failed is cut short. This outage has its
+    // own count, which leaves the seed's own draws as they were.
+    if (forced_quiet > 0) forced_quiet--;
+    else if (!u_ref.moving &&
+             ((u_ref.state == 4'd7 && u_ref.timer <= 9'd8 && hashed_chance(2, 3)) ||
+              (u_ref.state == 4'd12 && u_ref.sweep_failed && u_ref.timer >= 9'd100 && u_ref.timer <= 9'd103 &&
+               hashed_chance(30, 4))))
+      forced_quiet = 40;
 
     if (quiet_left > 0) quiet_left--;
     else if (chance(outage_per_mille)) quiet_left = int'($urandom_range(40, 2));
-    if (quiet_left == 0) word_toggle = !word_toggle;
+    if (quiet_left == 0 && forced_quiet == 0) word_toggle = !word_toggle;
 
     if (chance(fco_move_per_mille)) fco_shift = int'($urandom_range(11));
     fifo_valid_next = !chance(gap_per_mille);
