@@ -419,7 +419,14 @@ module link_align_ref
   always_ff @(posedge clk)
     expected <= rotate_right(TRAIN_PATTERN, position_mod12(5'(position) + 5'(signed'(try_offset))));
 
-  assign underflow = reading && !fifo_valid;
+  // a gap in a move cycle counts in the first cycle of the next state
+  logic gap_carried;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) gap_carried <= 1'b0;
+    else     gap_carried <= moving && reading && !fifo_valid;
+
+  assign underflow = (reading && !fifo_valid) || gap_carried;
 
   // control
   always_ff @(posedge clk or posedge rst)
@@ -755,13 +762,14 @@ module link_align_ref
         if (clock_quiet && ((state == S_PHASE && at.from_16) || state == S_FILL ||
                             state == S_ALIGN || state == S_CONFIG || state == S_RUN ||
                             state == S_SWEEP || state == S_CENTER || state == S_OFFSETS)) begin
-          blank      <= 1'b1;
-          plan_ok    <= 1'b0;
-          training   <= 1'b0;
-          clock_lost <= 1'b1;
-          lost_seen  <= 1'b1;
+          blank        <= 1'b1;
+          plan_ok      <= 1'b0;
+          training     <= 1'b0;
+          clock_lost   <= 1'b1;
+          window_error <= 1'b0;
+          lost_seen    <= 1'b1;
           if (state == S_FILL) reading <= 1'b0;
-          next       = S_WAIT_CLOCK;
+          next         = S_WAIT_CLOCK;
           clear_timer = 1'b1;
         end
       end
