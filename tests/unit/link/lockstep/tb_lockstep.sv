@@ -91,6 +91,8 @@ module tb_lockstep;
   int          safe_per_mille;
   bit          fco_dead;
   int          quiet_left = 0;
+  bit          enable_blip = 1'b0;
+  int          forced_quiet = 0;
   int          fco_shift = 0;
   int          lane_shift [8];
   longint      bit_count = 0;
@@ -99,6 +101,11 @@ module tb_lockstep;
   longint      live_cycles = 0;
   longint      trained_cycles = 0;
   longint      train_errors = 0;
+  longint      move_cycles = 0;
+  longint      move_gaps = 0;
+  longint      move_quiet = 0;
+  longint      move_requests = 0;
+  longint      move_disables = 0;
 
   function automatic bit chance(int per_mille);
     return int'($urandom_range(999)) < per_mille;
@@ -113,6 +120,18 @@ module tb_lockstep;
     end
     phase = int'((position + lane_shift[lane]) % 12);
     return 12'hB38 >> (11 - phase);
+  endfunction
+
+  // the reference decides a timed branch in this cycle
+  function automatic bit timed_decision();
+    if (u_ref.moving) return 1'b0;
+    case (u_ref.state)
+      4'd2:       return u_ref.timer == 9'd24;
+      4'd3:       return u_ref.timer == 9'd319;
+      4'd4:       return u_ref.timer == 9'd31;
+      4'd7, 4'd9: return u_ref.timer == 9'd16;
+      default:    return 1'b0;
+    endcase
   endfunction
 
   task automatic new_episode();
@@ -166,9 +185,33 @@ module tb_lockstep;
     train_start = chance(1) && chance(100);
     phase_safe  = chance(safe_per_mille);
 
+    // Now and then a one-cycle disable or a training request meets the
+    // move cycle of a timed branch, which random timing almost never does.
+    // The draw comes from a hash, so the episodes stay those of the seed.
+    if (enable_blip) begin
+      enable      = 1'b1;
+      enable_blip = 1'b0;
+    end else if (timed_decision() && hashed_chance(30, 1)) begin
+      if (hashed_chance(500, 2)) begin
+        enable      = 1'b0;
+        enable_blip = 1'b1;
+      end else train_start = 1'b1;
+    end
+
+    // The DCO also stops now and then early in S_CONFIG and in S_CENTER, so
+    // that the loss is decided near their timed steps. In S_CENTER only a
+    // training that has already failed is cut short. This outage has its
+    // own count, which leaves the seed's own draws as they were.
+    if (forced_quiet > 0) forced_quiet--;
+    else if (!u_ref.moving &&
+             ((u_ref.state == 4'd7 && u_ref.timer <= 9'd8 && hashed_chance(2, 3)) ||
+              (u_ref.state == 4'd12 && u_ref.sweep_failed && u_ref.timer >= 9'd100 && u_ref.timer <= 9'd103 &&
+               hashed_chance(30, 4))))
+      forced_quiet = 40;
+
     if (quiet_left > 0) quiet_left--;
     else if (chance(outage_per_mille)) quiet_left = int'($urandom_range(40, 2));
-    if (quiet_left == 0) word_toggle = !word_toggle;
+    if (quiet_left == 0 && forced_quiet == 0) word_toggle = !word_toggle;
 
     if (chance(fco_move_per_mille)) fco_shift = int'($urandom_range(11));
     fifo_valid_next = !chance(gap_per_mille);
@@ -189,6 +232,15 @@ module tb_lockstep;
       for (int b = 0; b < 4; b++)
         fifo_data[4*l + 3 - b] = stream_bit(l, bit_count + b) ^ (l < 8 && noise_bit(l, b));
 
+  function automatic bit hashed_chance(int per_mille, int salt);
+    int unsigned h;
+    h = seed * 32'h85EBCA6B ^ 32'(cycle) * 32'h9E3779B1 ^ 32'(salt) * 32'hC2B2AE35;
+    h = h ^ (h >> 15);
+    h = h * 32'h2C1B3C6D;
+    h = h ^ (h >> 12);
+    return (h % 1000) < 32'(per_mille);
+  endfunction
+
   // noise flips taken from a hash, so both copies and every sample agree
   function automatic bit noise_bit(int lane, int b);
     int unsigned h;
@@ -207,6 +259,16 @@ module tb_lockstep;
     live_cycles    <= live_cycles + longint'(want.live);
     trained_cycles <= trained_cycles + longint'(want.trained);
     train_errors   <= train_errors + longint'(want.train_done && want.train_error && want.state_code == 4'd7);
+
+    // what meets the reference in its move cycles
+    if (u_ref.moving) begin
+      move_cycles   <= move_cycles + 1;
+      move_gaps     <= move_gaps + longint'(u_ref.underflow);
+      move_quiet    <= move_quiet + longint'(u_ref.clock_quiet);
+      move_requests <= move_requests + longint'(u_ref.train_request);
+      move_disables <= move_disables + longint'(!u_ref.enabled);
+    end
+
     if (got !== want) begin
       failures <= failures + 1;
       if (failures < 10)
@@ -222,9 +284,15 @@ module tb_lockstep;
       end
       $display("live %0d cycles, trained %0d cycles, failed training %0d cycles", live_cycles,
                trained_cycles, train_errors);
+      $display("move cycles %0d, with a FIFO gap %0d, a quiet DCO %0d, a training request %0d, a disable %0d",
+               move_cycles, move_gaps, move_quiet, move_requests, move_disables);
       if (missing != 0) $display("CHECK FAIL %0d states never visited", missing);
       if (live_cycles == 0 || trained_cycles == 0) begin
         $display("CHECK FAIL no live output or no successful training");
+        missing++;
+      end
+      if (move_gaps == 0 || move_requests == 0 || move_disables == 0) begin
+        $display("CHECK FAIL no FIFO gap, training request or disable met in a move cycle");
         missing++;
       end
       if (failures == 0 && missing == 0) $display("RESULT PASS checks=%0d", checks);
