@@ -687,7 +687,7 @@ module link_align
   assign hold_run     = !entered && (branch[S_CHECK] || branch[S_SWEEP] || branch[S_WAIT_CLOCK]);
   assign hold_sweep   = !entered && (branch[S_CENTER] || branch[S_CHECK] || branch[S_WAIT_CLOCK]);
   assign hold_offsets = !entered && (branch[S_CONFIG] || branch[S_CHECK] || branch[S_WAIT_CLOCK]);
-  assign hold_lost    = !entered && branch[S_WAIT_CLOCK];
+  assign hold_lost    = moving;
 
   // The timer clears on every move. S_FILL also restarts its count while
   // the FIFO shows no word, and S_SWEEP at every tap step, which times the
@@ -727,38 +727,45 @@ module link_align
                         offset_count == 2'd3;
   assign offsets_last = offsets_tick && try_offset == 4'sd5;
 
+  // The sweep registers are split by enable, so the 108 reference bits and
+  // the edge taps load on the sweep tick alone and not behind the start.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      tap        <= '0;
-      tap_zero   <= 1'b1;
-      tap_last   <= 1'b0;
-      edge_found <= '0;
-      edge_tap   <= '0;
-      moved      <= '0;
-      reference  <= '0;
+      tap      <= '0;
+      tap_zero <= 1'b1;
+      tap_last <= 1'b0;
     end else if (train_begin) begin
-      tap        <= '0;
-      tap_zero   <= 1'b1;
-      tap_last   <= 1'b0;
+      tap      <= '0;
+      tap_zero <= 1'b1;
+      tap_last <= 1'b0;
+    end else if (sweep_tick && sweep_last && !tap_last) begin
+      tap      <= tap + 1'b1;
+      tap_zero <= 1'b0;
+      tap_last <= tap == 7'd126;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      edge_found <= '0;
+      moved      <= '0;
+    end else if (train_begin) begin
       edge_found <= '0;
       moved      <= '0;
     end else if (sweep_tick) begin
-      if (sweep_settle && tap_zero)
-        for (int l = 0; l < LANES; l++) reference[l] <= hist[l][11:0];
-      if (sweep_compare)
-        for (int l = 0; l < LANES; l++)
-          if (lane_moved[l]) moved[l] <= 1'b1;
-      if (sweep_last) begin
-        for (int l = 0; l < LANES; l++)
-          if (moved[l] && !edge_found[l]) begin
-            edge_found[l] <= 1'b1;
-            edge_tap[l]   <= tap;
-          end
-        if (!tap_last) begin
-          tap      <= tap + 1'b1;
-          tap_zero <= 1'b0;
-          tap_last <= tap == 7'd126;
-        end
+      for (int l = 0; l < LANES; l++) begin
+        if (sweep_compare && lane_moved[l])        moved[l]      <= 1'b1;
+        if (sweep_last && moved[l] && !edge_found[l]) edge_found[l] <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      edge_tap  <= '0;
+      reference <= '0;
+    end else if (sweep_tick) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (sweep_settle && tap_zero)                 reference[l] <= hist[l][11:0];
+        if (sweep_last && moved[l] && !edge_found[l]) edge_tap[l]  <= tap;
       end
     end
 
@@ -899,7 +906,7 @@ module link_align
             else if (rise_moved) window_error <= 1'b1;
           end else if (!underflow && at.at_200) window_error <= 1'b1;
 
-        in_state[S_CONFIG]: begin
+        in_state[S_CONFIG]: if (!moving) begin
           plan_ok        <= 1'b0;
           frame_position <= position;
           if (at.at_16) begin
@@ -956,7 +963,8 @@ module link_align
 
         // half a bit from the edge, towards the middle of the delay range
         in_state[S_CENTER]:
-          if (at.zero && !center_started) delay_loadn <= 1'b0;
+          if (moving) ;
+          else if (at.zero && !center_started) delay_loadn <= 1'b0;
           else if (center_move)          delay_move  <= center_below;
 
         // each data lane's bit offset against the FCO boundary

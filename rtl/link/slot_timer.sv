@@ -61,7 +61,12 @@ module slot_timer #(
       ref_prev    <= ref_sync;
       phase_error <= 1'b0;
 
-      if (ref_rise || slot_phase == 2'(LAST_PHASE)) begin
+      // The counter wraps on its top bit, which differs from phase_zero_next
+      // in the unused phase 3, so synthesis keeps the two functions apart.
+      // Shared, the LUT sat between the slot timer and the gearbox's far
+      // loads, and the counter's own loop took two long hops (-3.15 ns at
+      // grade 7, run g7g).
+      if (ref_rise || slot_phase[1]) begin
         slot_phase <= '0;
         slot_first <= 1'b1;
         slot_count <= slot_count + 1'b1;
