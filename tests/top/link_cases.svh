@@ -105,6 +105,30 @@
   // that the slot grid assigns to it, and per line we note the first sample
   // at which each converter is blanked. The slot of a conversion is taken
   // from the first line start: sample 0 of a line is presented in that slot.
+  // At FOLD 3 we watch the link outputs in clk_link at each link's own slot
+  // copy. At FOLD 2 we watch the rejoin gates after the gearbox in clk_dp,
+  // where the rejoin rule is kept, with the slot count that crossed beside
+  // the samples.
+  wire                   monitor_clock;
+  wire [31:0]            monitor_slot;
+  wire [3:0]             monitor_first;
+  wire [3:0]             monitor_live;
+  wire [3:0][7:0][11:0]  monitor_sample;
+
+  if (FOLD == 3) begin : g_monitor_link
+    assign monitor_clock  = dut.clk_link;
+    assign monitor_slot   = dut.slot_count;
+    assign monitor_first  = dut.copy_first[3:0];
+    assign monitor_live   = dut.link_live;
+    assign monitor_sample = dut.link_sample;
+  end else begin : g_monitor_geared
+    assign monitor_clock  = dut.clk_dp;
+    assign monitor_slot   = dut.g_gearbox.u_gearbox.dp_slot_count;
+    assign monitor_first  = {4{dut.dp_slot_first}};
+    assign monitor_live   = dut.dp_live;
+    assign monitor_sample = dut.dp_sample;
+  end
+
   typedef struct {
     int frame;
     int transmit;
@@ -142,12 +166,12 @@
     link_in_line = 0;
   endtask
 
-  always @(posedge dut.clk_link) begin
+  always @(posedge monitor_clock) begin
     longint slot, index;
     link_line_t line;
     #1;
     if (link_watching) begin
-      slot = longint'(dut.slot_count);
+      slot = longint'(monitor_slot);
 
       if (dut.line_start && dut.dp_slot_first) begin
         close_line();
@@ -172,33 +196,33 @@
       end
 
       for (int k = 0; k < 4; k++)
-        if (dut.copy_first[k] && link_calibrated) begin
+        if (monitor_first[k] && link_calibrated) begin
           index = slot - link_line_slot;
 
           // live rises only at a line start
-          if (dut.link_live[k] && !link_was_live[k] && !(dut.line_start && index == 0))
+          if (monitor_live[k] && !link_was_live[k] && !(dut.line_start && index == 0))
             link_fail($sformatf("link monitor: converter %0d went live at slot %0d, not at a line start", k, slot));
-          if (dut.link_live[k] != link_was_live[k] && index < link_line_length)
+          if (monitor_live[k] != link_was_live[k] && index < link_line_length)
             $display("%t link: converter %0d %s in slot %0d, sample %0d of frame %0d transmit %0d", $time, k,
-                     dut.link_live[k] ? "live" : "blanked", slot, index, link_current.frame, link_current.transmit);
-          else if (dut.link_live[k] != link_was_live[k])
+                     monitor_live[k] ? "live" : "blanked", slot, index, link_current.frame, link_current.transmit);
+          else if (monitor_live[k] != link_was_live[k])
             $display("%t link: converter %0d %s in slot %0d, between lines", $time, k,
-                     dut.link_live[k] ? "live" : "blanked", slot);
-          link_was_live[k] = dut.link_live[k];
+                     monitor_live[k] ? "live" : "blanked", slot);
+          link_was_live[k] = monitor_live[k];
 
-          if (dut.link_live[k]) begin
+          if (monitor_live[k]) begin
             for (int d = 0; d < 8; d++)
-              if (dut.link_sample[k][d] !== get_sample(8 * k + d, slot - link_offset))
+              if (monitor_sample[k][d] !== get_sample(8 * k + d, slot - link_offset))
                 link_fail($sformatf("link monitor: channel %0d in slot %0d is %03h, conversion %0d is %03h",
-                                    8 * k + d, slot, dut.link_sample[k][d], slot - link_offset,
+                                    8 * k + d, slot, monitor_sample[k][d], slot - link_offset,
                                     get_sample(8 * k + d, slot - link_offset)));
             link_slots_compared++;
           end
 
           if (link_in_line && index < link_line_length) begin
-            if (!dut.link_live[k] && link_current.first_blank[k] < 0)
+            if (!monitor_live[k] && link_current.first_blank[k] < 0)
               link_current.first_blank[k] = int'(index);
-            else if (dut.link_live[k] && link_current.first_blank[k] >= 0)
+            else if (monitor_live[k] && link_current.first_blank[k] >= 0)
               link_fail($sformatf("link monitor: converter %0d live again at sample %0d of frame %0d transmit %0d, blanked from %0d",
                                   k, index, link_current.frame, link_current.transmit,
                                   link_current.first_blank[k]));
@@ -229,7 +253,6 @@
   // blanking seen against blanking expected, line by line
   task automatic link_check();
     int want;
-    if (FOLD != 3) return;
     if (!link_watching) link_fail("link check without a link watch");
     close_line();
     if (link_results.size() != link_lines_wanted)
@@ -346,10 +369,7 @@
       end
       "link_watch": begin
         void'($fscanf(fd, "%d %d", link_line_length, link_lines_wanted));
-        // the monitor follows the grade 8 slot grid; at FOLD 2 only the
-        // frame packets are compared
-        if (FOLD == 3) link_watching = 1;
-        else $display("%t link: monitor off at FOLD %0d, frame packets only", $time, FOLD);
+        link_watching = 1;
       end
       "link_blank": begin
         link_expect_t expect_entry;
