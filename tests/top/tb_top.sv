@@ -228,6 +228,65 @@ module tb_top #(
 `include "link_cases.svh"
 `include "ctrl_cases.svh"
 
+  // SRAM-domain reset inside an acquisition write burst. We count the writes
+  // in a row at the pins and force the reset in the middle of a clk_sram
+  // cycle once a burst has reached the given length. Every rising rst_sram
+  // is checked against the reset sequence of the frame store chapter. We
+  // sample before each edge's own updates, so each step of its table shows
+  // here one edge later: deselected at edges 4 and 5, rst_store from edge 6.
+  int     sram_write_run = 0;
+  longint sram_step = 0;
+  longint sram_request_step = -1;
+  bit     sram_reset_seen = 0;
+  bit     sram_store_seen = 0;
+  int     sram_sequences = 0;
+  int     sram_writes_after = 0;
+
+  always @(posedge dut.clk_sram) begin
+    sram_step++;
+    if (!sram_ce_n && !sram_we_n) sram_write_run++;
+    else begin
+      if (sram_request_step >= 0 && sram_write_run > 0)
+        $display("%t sram reset: write burst of %0d ends at edge %0d", $time, sram_write_run,
+                 sram_step - sram_request_step);
+      sram_write_run = 0;
+    end
+
+    if (dut.rst_sram && !sram_reset_seen && !dut.rst_store) begin
+      sram_request_step = sram_step;
+      sram_writes_after = 0;
+    end
+    if (sram_request_step >= 0) begin
+      if (sram_step - sram_request_step < 4 && !sram_ce_n && !sram_we_n) sram_writes_after++;
+      if ((sram_step - sram_request_step == 4 || sram_step - sram_request_step == 5) && sram_ce_n !== 1'b1)
+        fail($sformatf("SRAM selected at edge %0d of an SRAM-domain reset", sram_step - sram_request_step));
+      if (dut.rst_store && !sram_store_seen) begin
+        if (sram_step - sram_request_step != 6)
+          fail($sformatf("rst_store seen at edge %0d of an SRAM-domain reset, not 6", sram_step - sram_request_step));
+        $display("%t sram reset: %0d writes at the pins in edges 0 to 3, rst_store from edge %0d", $time,
+                 sram_writes_after, sram_step - sram_request_step);
+        sram_sequences++;
+        sram_request_step = -1;
+      end
+    end
+    sram_reset_seen = dut.rst_sram;
+    sram_store_seen = dut.rst_store;
+  end
+
+  task automatic sram_reset_in_burst(input int writes, input int length_us);
+    int sequences = sram_sequences;
+    wait (sram_write_run >= writes);
+    #3000;
+    if (sram_write_run < writes) fail("SRAM-domain reset not inside a write burst");
+    $display("%t sram reset: forced after %0d writes in a row at the pins", $time, sram_write_run);
+    ctrl_reset_force("sram", 1'b1);
+    #(length_us * 1000000);
+    ctrl_reset_force("sram", 1'b0);
+    wait (!dut.rst_sram);
+    repeat (10) @(posedge dut.clk_sram);
+    if (sram_sequences != sequences + 1) fail("SRAM-domain reset sequence not seen");
+  endtask
+
 `ifdef PROBE_TRAIN
 `include "probe_train.svh"
 `endif
@@ -314,6 +373,10 @@ module tb_top #(
           #5000000;
         end
         "wait_transmits": wait (!tx_busy);
+        "sram_reset_in_burst": begin
+          void'($fscanf(fd, "%d %d", a, b));
+          sram_reset_in_burst(a, b);
+        end
         "host_pause": begin
           // the host stops taking words (TXE_N high) for a number of microseconds
           void'($fscanf(fd, "%d", a));
