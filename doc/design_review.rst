@@ -42,8 +42,10 @@ word with the model, so a row names only the cases that aim at its finding.
        and ``link_slip_f2`` run two link FIFOs and the gearbox at FOLD 2;
        grade 7 place and route not run yet (open)
      - ``top_link_fold2``: three short frames on the FOLD 2 build, every
-       link read at 120 MHz and geared to 80 MHz. No top-level case sweeps
-       the link phase at FOLD 2.
+       link read at 120 MHz and geared to 80 MHz; ``top_link_slip_f2``,
+       ``top_link_dco_stop_f2`` and ``top_link_window_f2``, whose link
+       monitor checks every live sample after the gearbox against its
+       conversion. No top-level case sweeps the link phase at FOLD 2.
    * - 2
      - The bank table could not be built. Banks 4 and 8 hold 26 usable pins
        and no PCLK pin, but the bridge needs 38 pins and a clock.
@@ -111,8 +113,10 @@ word with the model, so a row names only the cases that aim at its finding.
      - ``sram_reset_drain``: a reset at each phase of a write burst
      - ``top_ctrl_reset_store``: two clk_sram resets under the SRAM model's
        checks, the first between two write bursts of an acquisition and the
-       second during a readback. A reset inside a burst is left to the unit
-       test.
+       second during a readback; ``top_ctrl_reset_store_burst``: a clk_sram
+       reset after the sixth write of an acquisition burst, with the reset
+       sequence checked on the pins and the next two frames compared. Only
+       the unit test checks that no other SRAM word changes.
    * - 8
      - Stale running average after power-up, start or unfreeze.
      - medium
@@ -169,9 +173,12 @@ word with the model, so a row names only the cases that aim at its finding.
      - The beam is rounded to 17 bits, which holds the full range of 32
        weighted 12-bit samples, so the pre-add fits 18 bits exactly.
      - ``model_tests``; ``chain_*`` unit tests
-     - no top-level case. Every case runs the bandpass bit-exact, but its
-       echoes peak at half of the converter's full scale, so no beam comes
-       near the full range.
+     - ``top_full_scale``: echoes into the converter rails on every
+       channel with every weight at its maximum, so the beam reaches 98.7%
+       and the pre-added pairs 98.0% of the largest magnitude that 32
+       full-scale samples can give (a 16-bit pre-add fails it). That
+       magnitude needs 17 of the pre-add's 18 bits, so no input reaches
+       the top bit.
    * - 13
      - I/Q words are 36 bits but the bridge is 32 bits wide, so readback
        cannot send one word per point.
@@ -349,10 +356,11 @@ word with the model, so a row names only the cases that aim at its finding.
        live only in the slot that holds sample 0. No line start crosses back
        to the link clock.
      - ``link_drop_return_f2``, ``link_slip_f2``
-     - ``top_link_fold2`` joins every link through ``link_join`` at the
-       first line start of the scan, in a frame that is cut short and not
-       compared. No top-level case compares a rejoin at FOLD 2, because the
-       link monitor follows the grade 8 slot grid only.
+     - ``top_link_slip_f2`` and ``top_link_dco_stop_f2``: links that
+       rejoin at FOLD 2, with the link monitor checking that ``live`` rises
+       only at a line start and that the first sample after it is the
+       right conversion; ``top_link_fold2`` joins every link at the first
+       line start of the scan.
    * - 29
      - The link cut was a build parameter (``LINK_CUT_BITS``) calibrated on
        the simulated board, so a board whose frame positions sat elsewhere

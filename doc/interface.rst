@@ -470,7 +470,9 @@ Reset              Effect seen from outside
 ``rst_sram``       a readback not yet started is answered with status 4. A readback packet
                    already started is padded with zero words to its stated length. A
                    frame packet whose header has left is padded the same way; one
-                   whose header has not left is dropped.
+                   whose header has not left is dropped. The frame being acquired is
+                   lost without a packet, and the next frame starts a new average with
+                   frame number 1.
 ``rst_dp``         table entries still in the table FIFO are lost, the sequencer returns to
                    not scanning, and the host must reload the tables. A freeze survives: the
                    image stays frozen while FREEZE is set and unfreezes once it is clear.

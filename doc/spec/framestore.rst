@@ -372,7 +372,15 @@ Cycle   Event (``rst_sram`` asserted before edge 0)
 A reset of ``clk_sram`` alone loses the frame in progress and every frame and
 readback packet not yet in the bridge FIFOs. The store restarts with both
 buffers FREE, the first-frame flag set, frame count 0 and no complete I/Q
-frame. A reset of ``clk_bridge`` alone aborts the packet being read, and its
+frame.
+
+A reset inside an acquisition write burst cuts the burst at the first
+deselected edge of the table. The writes accepted before the request is seen
+still reach the SRAM with their data, and no other word changes. The frame
+being written sends no packet, FRAME_COUNT reads 0, and the next frame is a
+first frame with frame number 1, which the frame after it averages as usual.
+For example, with the reset forced after the sixth write of a burst, four
+more writes reach the pins and the burst ends there after ten. A reset of ``clk_bridge`` alone aborts the packet being read, and its
 buffer returns to FULL and is offered again. A readback in progress is
 dropped.
 

@@ -675,8 +675,13 @@ Besides the frame packets and registers, a link monitor in the testbench
 checks every live sample of every channel against the conversion that the
 slot grid assigns to it, checks that ``live`` rises only at a line start and
 never again within a line once it has fallen, and compares each line's first
-blanked sample per converter with the case. It follows the grade 8 slot grid
-only, so the folded build is checked through its frame packets alone.
+blanked sample per converter with the case. At FOLD 3 it watches each
+link's outputs in clk_link at the link's own slot copy. At FOLD 2 it watches
+the outputs of the ``link_join`` gates in clk_dp at the gearbox's
+``dp_slot_first``, with the slot count that crossed beside the samples, so
+the same checks hold after the gearbox and the rejoin rule. CI runs the
+slip, clock-stop and window cases at both folds, and the coverage run at
+FOLD 2 runs all of them there.
 
 Every test passes on the committed design. ``top_link_window`` places its
 two converters just outside the acceptance window, at the first sweep points
