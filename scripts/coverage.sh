@@ -1,13 +1,14 @@
 #!/bin/bash
 # Line coverage of the RTL by the top-level testbench: coverage.sh OUTDIR [--fold N] [--jobs N] [--min PERCENT] [CASE...]
 # Without CASE it runs every top-level case of tests/list.d with its own options.
+# It fails if any case fails or the total is below --min (90 unless given).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 out=$1
 shift
 fold=3
 jobs=2
-minimum=0
+minimum=90
 selected=()
 while [ $# -gt 0 ]; do
   case "$1" in
