@@ -1,8 +1,9 @@
 # Coverage 3: every top-level case at both folds, link monitor on at FOLD 2
 
-Commit 0cc068a with the coverage floor of the next commit,
-`scripts/coverage.sh build/coverage-f2 --fold 2 --jobs 3 --min 90`, then the
-same at FOLD 3 (about 16 and 15 minutes on three cores). Every top-level case
+`scripts/coverage.sh build/coverage-f2 --fold 2 --jobs 3 --min 90` on commit
+29d93ec, then the same at FOLD 3 on commit 0cc068a (documents only since
+29d93ec) with the 90% default of the next commit, about 16 and 15 minutes on
+three cores. Every top-level case
 of the test lists ran, among them the new `top_full_scale` and
 `top_ctrl_reset_store_burst`, and all nine link cases now run the link
 monitor on the grade 7 build.
@@ -16,8 +17,8 @@ RTL line coverage: 98.9% (2840 of 2873 points)
 
 At FOLD 2 the monitor watches the `link_join` outputs in clk_dp at the
 gearbox's `dp_slot_first`, with the slot count that crossed beside the
-samples. Each of the twelve runs of a link case (the nine, plus the three
-`_f2` rows) ends with its monitor line, for example from `top_link_slip_f2`:
+samples. In the FOLD 2 run each of the twelve link rows (the nine cases and
+their three `_f2` rows) ends with its monitor line, for example from `top_link_slip_f2`:
 
 ```
 link: frame 0 transmit 0 converter 2 blanked from sample 198, expected 198
