@@ -9,7 +9,7 @@ out=$3
 PYTHON=${PYTHON:-python3}
 mkdir -p "$out"
 
-common="rtl/common/rx_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/pulse_cdc.sv
+common="rtl/common/rx_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/pulse_cdc.sv rtl/common/count_cdc.sv
   rtl/common/cfg_cdc.sv rtl/common/dc_fifo.sv rtl/common/hs_cdc.sv rtl/common/sdp_ram.sv"
 host="rtl/host/host_pkg.sv $(ls rtl/host/*.sv | grep -v _pkg.sv)"
 link="rtl/common/rx_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/sdp_ram.sv

@@ -1,7 +1,8 @@
 // Register file in clk_ctrl. It serves one bridge request at a time: the
 // write is checked and applied in one cycle, the register is read back in the
 // next, and the response is held until the bridge takes it. Status from other
-// domains arrives through synchronizers, and events set sticky flags or count.
+// domains arrives through synchronizers and events set sticky flags. The link
+// counts are kept in clk_link and read across as Gray counts.
 module regs
   import rx_pkg::cfg_t;
   import rx_pkg::CUT_W;
@@ -154,8 +155,8 @@ module regs
   logic [3:0]             pdwn;
   logic [27:0]            spi_command;
   logic [ERR_BITS-1:0]    error_flags;
-  logic [15:0]            drop_count [4];
-  logic [15:0]            slip_count [4];
+  logic [3:0][15:0]       drop_count;
+  logic [3:0][15:0]       slip_count;
 
   logic       spi_start, spi_busy;
   logic [7:0] spi_read;
@@ -365,18 +366,12 @@ module regs
     else          error_flags <= (error_flags & ~clear) | events;
 
   // link counters
-  always_ff @(posedge clk_ctrl or posedge rst_ctrl)
-    if (rst_ctrl) begin
-      for (int k = 0; k < 4; k++) begin
-        drop_count[k] <= '0;
-        slip_count[k] <= '0;
-      end
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (ev_drop[k] && drop_count[k] != 16'hFFFF) drop_count[k] <= drop_count[k] + 1'b1;
-        if (ev_slip[k] && slip_count[k] != 16'hFFFF) slip_count[k] <= slip_count[k] + 1'b1;
-      end
-    end
+  for (genvar k = 0; k < 4; k++) begin : g_count
+    count_cdc u_drop_count (.src_clk(clk_link), .src_pulse(link_clock_lost[k]),
+                            .dst_clk(clk_ctrl), .dst_rst(rst_ctrl), .dst_count(drop_count[k]));
+    count_cdc u_slip_count (.src_clk(clk_link), .src_pulse(link_slip[k]),
+                            .dst_clk(clk_ctrl), .dst_rst(rst_ctrl), .dst_count(slip_count[k]));
+  end
 
   // converter control
   adc_spi u_spi (

@@ -19,7 +19,7 @@ END
 # Out of context there are no pads, so the pin flops lose syn_useioff and the
 # SPI data tristate becomes logic; they are timed as ordinary flops.
 files="rtl/common/rx_pkg.sv rtl/host/host_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv
-  rtl/common/pulse_cdc.sv rtl/common/cfg_cdc.sv rtl/common/sdp_ram.sv rtl/common/dc_fifo.sv
+  rtl/common/pulse_cdc.sv rtl/common/count_cdc.sv rtl/common/cfg_cdc.sv rtl/common/sdp_ram.sv rtl/common/dc_fifo.sv
   rtl/host/adc_spi.sv rtl/host/$unit.sv"
 yosys -q -l "$out/synth.log" -p "
   read_slang --allow-use-before-declare --top $unit $(echo $files);

@@ -5,7 +5,7 @@ ROOT=$(cd "$(dirname "$0")/../../../.." && pwd)
 OUT=${OUT:-$ROOT/build/host/smoke}
 mkdir -p "$OUT"
 COMMON="$ROOT/rtl/common/rx_pkg.sv $ROOT/rtl/host/host_pkg.sv $ROOT/rtl/common/cdc_sync.sv
-  $ROOT/rtl/common/reset_sync.sv $ROOT/rtl/common/pulse_cdc.sv $ROOT/rtl/common/hs_cdc.sv
+  $ROOT/rtl/common/reset_sync.sv $ROOT/rtl/common/pulse_cdc.sv $ROOT/rtl/common/count_cdc.sv $ROOT/rtl/common/hs_cdc.sv
   $ROOT/rtl/common/cfg_cdc.sv $ROOT/rtl/common/dc_fifo.sv $ROOT/rtl/common/sdp_ram.sv"
 HOST_RTL=${HOST_RTL:-$ROOT/rtl/host}
 HOST="$ROOT/sim/primitives/BB.v $ROOT/sim/primitives/IFS1P3BX.v $ROOT/sim/primitives/IFS1P3DX.v $ROOT/sim/primitives/OFS1P3BX.v $ROOT/sim/primitives/OFS1P3DX.v $HOST_RTL/bridge_phy.sv $HOST_RTL/bridge.sv $HOST_RTL/table_loader.sv
