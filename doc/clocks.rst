@@ -215,6 +215,8 @@ From, to                            What                          Mechanism     
 ``clk_dp``, ``clk_ctrl``            events (early, extra, short,  ``pulse_cdc``                       one destination period
                                     clamp)
 ``clk_link``, ``clk_ctrl``          events (drop, window, slip)   ``pulse_cdc``                       one destination period
+``clk_link``, ``clk_ctrl``          drop and slip counts          ``count_cdc``, Gray count stepped   one destination period
+                                    (LINK_COUNT)                  at most every 8 source cycles
 ``clk_bridge``, ``clk_ctrl``        bad packet event              ``pulse_cdc``                       one destination period
 ``clk_ctrl``, ``clk_link``          train start                   ``pulse_cdc``                       one destination period
 ``clk_sram``, ``clk_ctrl``          frame and drop counts         ``cfg_cdc``                         one destination period
@@ -228,6 +230,8 @@ From, to                            What                          Mechanism     
                                     (frame store)
 ``clk_sram``, ``clk_bridge``        store reset of that toggle    ``reset_sync`` in ``clk_bridge``    asserted asynchronously, release
                                                                                                       within one destination period
+``clk_ctrl``, ``clk_link``          control reset of              ``reset_sync`` in ``clk_link``      asserted asynchronously, release
+                                    ``count_cdc`` (LINK_COUNT)                                        within one destination period
 ``clk_sram``, ``clk_sram_cap``      write data and enables        falling-edge register, fixed phase  4.22 ns path less setup
 ``clk_sram_cap``, ``clk_sram``      read data                     fixed phase                         7.03 ns path less setup
 any, any                            domain resets                 ``reset_sync``                      release within one destination
@@ -301,9 +305,10 @@ Reset             Asserted by                            A reset of this domain 
                                                          found the encode phase and aligned again.
 ``rst_dp``        ``rst_n``, PLL A lock                  Lines in flight are dropped and no output comes
                                                          from them. Tables and weight banks keep their
-                                                         contents (beamformer and chain chapters). The
-                                                         sequencer takes a freeze back from the frame
-                                                         store (host chapter).
+                                                         contents (beamformer and chain chapters), so no
+                                                         reload is needed. Table writes still on their
+                                                         way are lost. The sequencer takes a freeze
+                                                         back from the frame store (host chapter).
 ``rst_sram``      ``rst_n``, PLL B lock                  The SRAM is deselected for two cycles first,
                                                          then the frame store resets and the frame in
                                                          progress is lost (frame store chapter).
@@ -317,7 +322,8 @@ Reset             Asserted by                            A reset of this domain 
                                                          ``cfg_cdc`` carries into the other domains. A
                                                          register request in flight is sent again by the
                                                          parser (host chapter). An SPI transfer stops
-                                                         with every chip select high.
+                                                         with every chip select high. LINK_COUNT is
+                                                         cleared, and only by this reset.
 ================  =====================================  =================================================
 
 Where one reset register would have to reach loads far apart, the last
@@ -371,13 +377,47 @@ an event in that time is lost.
 
 ``cfg_cdc`` compares two successive captures in the cycle after the second
 one and takes the value in the cycle after that, so the full-width compare
-drives one register and the output's clock enable comes from a register. The
-next capture is at least three destination cycles later, so the value taken
-is still the one compared. ``cfg_cdc`` resets each side with its own reset
-only. Its held value has no reset and follows the registers while
-they are in reset, so a request in flight at a source reset is captured from
-values the registers held, never from the destination's placeholder, and a
-control-domain reset leaves the links enabled (``top_ctrl_reset_dp``). The link FIFO (``link_fifo``) feeds each reset into the
+drives one register and the output's clock enable comes from a register. A
+value is taken only if no capture has replaced it since the compare.
+``cfg_cdc`` resets each side with its own reset only. Its held value has no
+reset and follows the registers while they are in reset, so a request in
+flight at a source reset is captured from values the registers held, never
+from the destination's placeholder, and a control-domain reset leaves the
+links enabled (``top_ctrl_reset_dp``).
+
+The rule on replaced captures came from simulating a source reset around a
+load. A source reset clears the request toggle at once, so with a request in
+flight the destination sees the toggle change twice within two cycles and
+captures twice in a row, the second time while the held value changes to
+the reset value. The design took that second capture, which had never been
+compared. The unit test ``common_cfg_cdc_reset`` asserts the source reset at
+20 phases in each of 8 cycles after a load, at four clock ratios (the
+control clock into the datapath and link clocks, and the link and SRAM
+clocks into the control clock). Each bit of a capture takes the held value
+as it was up to two destination periods before the edge, the routed bound of
+that crossing, and a reset in the setup window of a load edge leaves each
+bit of the held value old or reset at random. The old code put a value that
+the source never held on the output in 82 checks. With the rule, 128 such
+mixes are made and 8 of them captured, and none reaches the output, because
+the next capture never agrees with it. The test runs in Icarus without
+timing, so the setup window (300 ps) and the capture delays are modelled,
+not measured. Two captures in successive cycles that one change of the held
+value tears in exactly the same bits would still agree. The random delays of
+the test make that unlikely, and it was not seen.
+
+``count_cdc`` counts events in the source clock and shows the count in Gray
+code, stepping at most once every eight source cycles, so its bits change
+one at a time and never twice within a destination period plus the routed
+bound. The destination's synchronizer therefore always holds a count that
+the source showed, and LINK_COUNT is exact for any spacing of the events. A
+burst is shown at one step per 67 ns. The count is cleared by the
+destination's reset, which the source takes through a ``reset_sync``, and
+the source domain's own reset does not touch it. ``common_count_cdc``
+samples each synchronizer bit up to one destination period late and fails
+with a count that runs ahead or goes back when the steps are not spaced
+(``GAP`` = 1).
+
+The link FIFO (``link_fifo``) feeds each reset into the
 ``reset_sync`` of both of its sides, so each side stays closed for three
 cycles of its own clock after either reset ends.
 

@@ -200,7 +200,7 @@ word with the model, so a row names only the cases that aim at its finding.
        releases one side could be captured half-changed.
      - low
      - ``cfg_cdc`` takes a value only when two successive captures agree.
-     - ``common_cdc`` unit test
+     - ``common_cdc`` unit test; ``common_cfg_cdc_reset`` (row 33)
      - ``top_ctrl_reset_dp``: a clk_ctrl reset, the source of every
        configuration crossing, with the frames after it compared;
        ``top_ctrl_reset_dp_frozen``: FREEZE acted on only once ``cfg_cdc``
@@ -397,3 +397,55 @@ word with the model, so a row names only the cases that aim at its finding.
      - ``top_ctrl_reset_dp``, which failed on it from commit 3de56df on,
        whose bridge and frame store changes moved the time of its control
        reset onto a request in flight
+   * - 32
+     - LINK_COUNT counted pulses that ``pulse_cdc`` had carried into
+       ``clk_ctrl``, and two events closer than three ``clk_ctrl`` cycles
+       merge there, so a host could read fewer clock losses or slips than
+       the link reported.
+     - low
+     - The counts are kept in ``clk_link`` by ``count_cdc`` and read across
+       as a Gray count that steps at most once every eight link cycles, so
+       every read is a count the link held, whatever the spacing of the
+       events.
+     - ``common_count_cdc``: bursts of events in every source cycle,
+       destination resets in mid-traffic with an event in the first cycle
+       after them, saturation at a 5-bit width, and each synchronizer bit
+       sampled up to one destination period late. With the steps not
+       spaced (``GAP`` = 1) it fails with a count that runs ahead and goes
+       back
+     - ``top_link_dco_stop``, ``top_link_slip``, ``top_link_power_down`` and
+       their FOLD 2 runs read every LINK_COUNT register after their events
+   * - 33
+     - A source reset of ``cfg_cdc`` with a request in flight clears the
+       request toggle at once. The destination sees the toggle change twice
+       in two cycles and captures twice in a row, the second time while the
+       held value changes to the reset value in the same cycle, and it took
+       that second capture, which was never compared. A source reset in the
+       setup window of a load also leaves the held value with some bits old
+       and some reset.
+     - medium
+     - A value is taken only if no capture has replaced it since the
+       compare. A mixed held value is captured at most by one of two
+       successive captures, so it does not agree and is not taken.
+     - ``common_cfg_cdc_reset``: the source reset at 20 phases in each of 8
+       cycles after a load at four clock ratios, with the setup-window mix
+       and a per-bit capture delay of up to two destination periods. The
+       old code fails it in 82 checks
+     - ``top_ctrl_reset_dp`` and ``top_ctrl_reset_dp_f2`` (control reset
+       with configuration requests in flight, frames after it compared)
+   * - 34
+     - The interface document asked the host to reload the tables after a
+       datapath reset, while the beamformer chapter kept the tables and
+       weight banks through it.
+     - low
+     - The RTL keeps every table through ``rst_dp`` and the weight banks are
+       refilled from the apodization table, so no reload is needed. Only
+       writes still on their way are lost, and the host repeats a load that
+       the reset may have overlapped. The interface document, the
+       beamformer chapter and the clock and reset plan now say so, and the
+       model keeps the tables across the reset.
+     - none; a table load cut by a datapath reset is not simulated
+     - ``top_ctrl_reset_dp`` and ``top_ctrl_reset_dp_f2``: two datapath
+       resets with no reload after either, random apodization so that
+       every channel of every beam has a weight, and the frames after both
+       resets bit-exact at FOLD 3 and FOLD 2

@@ -339,6 +339,13 @@ Error flags
 ^^^^^^^^^^^
 
 Each flag is set by its event and stays set until the host writes 1 to it.
+LINK_COUNT counts every clock loss and every slip, however close together.
+The counts are kept in the link clock and read across as Gray counts, so a
+read returns a count that the link held at most 0.11 us earlier, plus 67 ns
+for each event of a burst still waiting to be shown. Only ``rst_ctrl`` clears
+them. A link-domain reset leaves them as they are, and an event during a
+control reset or in the first three link clock cycles after it is not
+counted.
 
 ===  ==============  ===========================================================
 Bit  Flag            Event
@@ -471,7 +478,9 @@ Reset              Effect seen from outside
                    already started is padded with zero words to its stated length. A
                    frame packet whose header has left is padded the same way; one
                    whose header has not left is dropped.
-``rst_dp``         table entries still in the table FIFO are lost, the sequencer returns to
-                   not scanning, and the host must reload the tables. A freeze survives: the
-                   image stays frozen while FREEZE is set and unfreezes once it is clear.
+``rst_dp``         the sequencer returns to not scanning. Every table keeps its contents, so
+                   the host need not reload them and may scan again at once. Table writes
+                   still on their way to their table are lost, so a load that the reset may
+                   have overlapped must be repeated whole. A freeze survives: the image
+                   stays frozen while FREEZE is set and unfreezes once it is clear.
 =================  ===========================================================================

@@ -158,6 +158,7 @@ def build(spec):
             blank=[tuple(item) for item in frame_spec.get("blank", [])],
             dropped=frame_spec.get("dropped", 0), error_flags=frame_spec.get("error_flags", 0),
             frame_number=frame_spec.get("frame_number"),
+            # a datapath reset keeps every table, so only a reload changes them
             tables=reload.tables if reloaded else None,
             acquired=frame_spec.get("frame_sync", True) and not frame_spec.get("ignored", False),
             ignored=frame_spec.get("ignored", False),

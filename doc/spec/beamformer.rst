@@ -296,7 +296,11 @@ its own k = 0 and the old one never gives ``beam_last``. ``busy`` stays high.
 
 ``rst_dp`` clears the line control, the tag pipelines and the outputs, so
 no ``beam_valid`` comes out of a line cut by a reset. The tables and the
-weight banks keep their contents. The first ``line_start`` may come in the
+weight banks keep their contents, so no reload is needed after a reset. A
+table write still in the table FIFO or the write registers is lost, and
+one in the cycle that the reset asserts can leave its entry with a mix of
+old and new bits, so the host repeats a load that the reset may have
+overlapped (interface document, Resets). The first ``line_start`` may come in the
 first cycle after the reset, and zone 0 is complete 40 cycles after it.
 
 Register stages

@@ -22,11 +22,21 @@ done, and hold the source side not ready and the destination side not valid
 while either reset is asserted. A side is open in the first cycle after its
 own reset ends, and the other side three of its own clock edges later.
 ``pulse_cdc`` resets its destination with its source, so a source reset alone
-makes no pulse. Some resets reach their units through copies of their last
-register, which assert and release in the same cycle as the original. The
-acquisition FIFO's read side, the table loader's write side and the frame
-store's two output FIFOs take such copies of ``rst_sram``, ``rst_bridge`` and
-``rst_store``, and the clock and reset plan lists them all. The testbench forces each domain's reset alone in mid-traffic.
+makes no pulse. ``count_cdc`` (LINK_COUNT) is cleared by its destination's
+reset, which its source side takes through a ``reset_sync``, and a source
+reset leaves the count as it is. ``cfg_cdc`` resets each side with its own
+reset. A source reset can make its destination capture twice in successive
+cycles, the second time while the held value changes, so a value is taken only
+if no capture has replaced it since the compare. A source reset in the setup
+window of a load can leave the held value with some bits old and some reset,
+and the next capture does not agree with such a mix, so it is not taken.
+``common_cfg_cdc_reset`` simulates both with a modelled setup window at every
+phase around a load (clock and reset plan). Some resets reach their units
+through copies of their last register, which assert and release in the same
+cycle as the original. The acquisition FIFO's read side, the table loader's
+write side and the frame store's two output FIFOs take such copies of
+``rst_sram``, ``rst_bridge`` and ``rst_store``, and the clock and reset plan
+lists them all. The testbench forces each domain's reset alone in mid-traffic.
 
 The link cut (register ``LINK_CUT``) depends on the phase of the link clock
 against the encode clock. With PLL A as above its reset value of 37 places

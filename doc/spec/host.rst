@@ -292,9 +292,9 @@ Input                               Source clock    Crossing
 ``extra_line``                      ``clk_dp``      ``pulse_cdc``, sets a flag
 ``short_frame``                     ``clk_dp``      ``pulse_cdc``, sets a flag
 ``delay_clamp``                     ``clk_dp``      ``pulse_cdc``, sets a flag
-``link_clock_lost``                 ``clk_link``    ``pulse_cdc``, flag and count
-``link_slip``                       ``clk_link``    ``pulse_cdc``, flag and count
-``link_window_error``               ``clk_link``    ``pulse_cdc``, flag and count
+``link_clock_lost``                 ``clk_link``    ``pulse_cdc`` flag, ``count_cdc`` count
+``link_slip``                       ``clk_link``    ``pulse_cdc`` flag, ``count_cdc`` count
+``link_window_error``               ``clk_link``    ``pulse_cdc``, sets a flag
 ``bad_packet``                      ``clk_bridge``  ``pulse_cdc``, sets a flag
 ``frame_count``, ``dropped_count``  ``clk_sram``    ``cfg_cdc``, 32 bits each
 ``link_frame_position``             ``clk_link``    ``cfg_cdc``, 16 bits
@@ -302,7 +302,10 @@ Input                               Source clock    Crossing
 ==================================  ==============  =============================
 
 Events closer than three ``clk_ctrl`` cycles merge in ``pulse_cdc``, which
-is harmless for sticky flags but makes the link counters a lower bound.
+is harmless for sticky flags. Counts must be exact, so none is made from
+pulses. FRAME_COUNT and DROPPED_COUNT are the frame store's own counters
+carried by ``cfg_cdc``, and the link counts of LINK_COUNT are counted in
+``clk_link`` by ``count_cdc``, one per link and kind, and read as they arrive.
 FRAME_DROPPED is set whenever the synchronized dropped count changes.
 
 Converter SPI

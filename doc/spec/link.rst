@@ -91,7 +91,9 @@ Port                       Dir     Meaning
 =========================  ======  =====================================================================
 
 The events are single-cycle pulses in ``clk_link``, at most one per 16
-cycles. All status outputs are quasi-static and may be read through
+cycles. The register file counts clock losses and slips in ``clk_link``
+itself (``count_cdc``, host chapter), so LINK_COUNT is exact whatever their
+spacing. All status outputs are quasi-static and may be read through
 ``cdc_sync`` or ``cfg_cdc``.
 
 ==================  ===========  ===================================================================

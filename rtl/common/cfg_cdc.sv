@@ -1,17 +1,17 @@
 // Multi-bit configuration across clocks. The source resends its current value
 // in a toggle handshake loop, and the destination takes a value only after two
-// successive captures agree, so a capture torn by a reset never reaches the
-// output. dst_valid rises with the first value taken after a destination
-// reset, for a user that must not act on the reset value.
-// Only the destination's reset restarts the handshake, and the source takes
-// it through a reset synchronizer. A reset of the source domain alone changes
-// src_data and nothing else here, so the loop carries the reset values like
-// any other change and never breaks off in the middle of a request.
+// successive captures agree, so a capture torn by a reset of either side never
+// reaches the output. dst_valid rises with the first value taken after a
+// destination reset, for a user that must not act on the reset value.
+// The held value has no reset and follows the source in its reset, so a
+// request in flight at a source reset is captured from values the source
+// held, never from the destination's placeholder.
 module cfg_cdc #(
   parameter int WIDTH = 8,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             src_clk,
+  input  logic             src_rst,
   input  logic [WIDTH-1:0] src_data,
   input  logic             dst_clk,
   input  logic             dst_rst,
@@ -29,14 +29,10 @@ module cfg_cdc #(
   logic             captured;
 
   // source side
-  logic src_side_rst;
+  cdc_sync u_ack (.clk(src_clk), .rst(src_rst), .d(dst_ack), .q(src_ack_sync));
 
-  reset_sync u_dst_rst (.clk(src_clk), .arst(dst_rst), .rst(src_side_rst));
-
-  cdc_sync u_ack (.clk(src_clk), .rst(src_side_rst), .d(dst_ack), .q(src_ack_sync));
-
-  always_ff @(posedge src_clk or posedge src_side_rst)
-    if (src_side_rst)                 src_req <= 1'b0;
+  always_ff @(posedge src_clk or posedge src_rst)
+    if (src_rst)                      src_req <= 1'b0;
     else if (src_ack_sync == src_req) src_req <= ~src_req;
 
   always_ff @(posedge src_clk)
@@ -62,9 +58,11 @@ module cfg_cdc #(
 
   // The two captures are compared in the cycle after the second one and the
   // value is taken in the cycle after that, so the full-width compare drives
-  // one flip-flop and the output enable comes straight from a register. The
-  // next capture is at least three cycles away, so capture is still the
-  // compared value when it is taken.
+  // one flip-flop and the output enable comes straight from a register.
+  // A source reset clears the request toggle at once, so a capture can follow
+  // in the very next cycle, while the held value changes in the reset. The
+  // value is therefore taken only if no capture has replaced it since the
+  // compare.
   logic compare;
   logic agree;
 
@@ -76,7 +74,7 @@ module cfg_cdc #(
       dst_valid <= 1'b0;
     end else begin
       compare <= arrive && captured;
-      agree   <= compare && capture == previous;
+      agree   <= compare && !arrive && capture == previous;
       if (agree) begin
         dst_data  <= capture;
         dst_valid <= 1'b1;

@@ -44,6 +44,7 @@ module regs
 
   // frame store
   input  logic        clk_sram,
+  input  logic        rst_sram,
   input  logic        frozen,
   input  logic [31:0] frame_count,
   input  logic [31:0] dropped_count,
@@ -77,7 +78,7 @@ module regs
 
   /* verilator lint_off PINCONNECTEMPTY */
   cfg_cdc #(.WIDTH(16)) u_position (
-    .src_clk(clk_link), .src_data(link_frame_position),
+    .src_clk(clk_link), .src_rst(rst_link), .src_data(link_frame_position),
     .dst_clk(clk_ctrl), .dst_rst(rst_ctrl), .dst_data(position_s), .dst_valid());
   /* verilator lint_on PINCONNECTEMPTY */
   cdc_sync #(.WIDTH(2)) u_lock (
@@ -103,10 +104,10 @@ module regs
 
   /* verilator lint_off PINCONNECTEMPTY */
   cfg_cdc #(.WIDTH(32)) u_frames (
-    .src_clk(clk_sram), .src_data(frame_count),
+    .src_clk(clk_sram), .src_rst(rst_sram), .src_data(frame_count),
     .dst_clk(clk_ctrl), .dst_rst(rst_ctrl), .dst_data(frames_s), .dst_valid());
   cfg_cdc #(.WIDTH(32)) u_dropped (
-    .src_clk(clk_sram), .src_data(dropped_count),
+    .src_clk(clk_sram), .src_rst(rst_sram), .src_data(dropped_count),
     .dst_clk(clk_ctrl), .dst_rst(rst_ctrl), .dst_data(dropped_s), .dst_valid());
   /* verilator lint_on PINCONNECTEMPTY */
 

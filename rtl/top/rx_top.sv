@@ -70,10 +70,10 @@ module rx_top
   logic [CUT_W-1:0]     link_cut;
 
   cfg_cdc #(.WIDTH(CUT_W + NUM_LINKS), .RESET_VALUE({CUT_W'(LINK_CUT_RESET), NUM_LINKS'(0)})) u_cfg_link (
-    .src_clk(clk_ctrl), .src_data({cfg_ctrl.link_cut, cfg_ctrl.link_enable}),
+    .src_clk(clk_ctrl), .src_rst(rst_ctrl), .src_data({cfg_ctrl.link_cut, cfg_ctrl.link_enable}),
     .dst_clk(clk_link), .dst_rst(rst_link), .dst_data({link_cut, link_enable}), .dst_valid());
   cfg_cdc #(.WIDTH(CFG_W)) u_cfg_dp (
-    .src_clk(clk_ctrl), .src_data(cfg_ctrl),
+    .src_clk(clk_ctrl), .src_rst(rst_ctrl), .src_data(cfg_ctrl),
     .dst_clk(clk_dp), .dst_rst(rst_dp), .dst_data(cfg_dp), .dst_valid(cfg_dp_valid));
 
   // Datapath reset for the large units, from two kept register stages each,
@@ -506,7 +506,7 @@ module rx_top
     .link_frame_position(link_position),
     .link_clock_lost(link_lost), .link_slip, .link_window_error(link_window),
     .train_start,
-    .clk_sram, .frozen(store_frozen), .frame_count, .dropped_count,
+    .clk_sram, .rst_sram, .frozen(store_frozen), .frame_count, .dropped_count,
     .clk_bridge, .rst_bridge, .bad_packet,
     .pll_lock({pll_b_lock, pll_a_lock}),
     .adc_pdwn, .adc_sclk, .adc_sdio, .adc_csb_n);

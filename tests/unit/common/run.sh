@@ -10,8 +10,8 @@ done
 declare -A rtl=(
   [dc_fifo]="rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/sdp_ram.sv rtl/common/dc_fifo.sv"
   [hs_cdc]="rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/hs_cdc.sv"
-  [cfg_cdc]="rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/cfg_cdc.sv"
-  [cfg_cdc_reset]="rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/cfg_cdc.sv"
+  [cfg_cdc]="rtl/common/cdc_sync.sv rtl/common/cfg_cdc.sv"
+  [cfg_cdc_reset]="rtl/common/cdc_sync.sv rtl/common/cfg_cdc.sv"
   [pulse_cdc]="rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/pulse_cdc.sv"
   [count_cdc]="rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/count_cdc.sv"
 )

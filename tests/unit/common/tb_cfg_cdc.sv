@@ -21,7 +21,7 @@ module tb_cfg_cdc;
   logic             dst_valid;
 
   cfg_cdc #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) dut (
-    .src_clk, .src_data, .dst_clk, .dst_rst, .dst_data, .dst_valid);
+    .src_clk, .src_rst, .src_data, .dst_clk, .dst_rst, .dst_data, .dst_valid);
 
   // clocks
   int src_half = 4000;

@@ -80,7 +80,7 @@ module tb_bridge_regs;
     .clk_dp, .rst_dp, .scanning, .early_line, .extra_line, .short_frame, .delay_clamp,
     .clk_link, .rst_link, .link_live, .train_done, .train_error, .link_frame_position,
     .link_clock_lost, .link_slip, .link_window_error, .train_start,
-    .clk_sram, .frozen(frozen_in), .frame_count, .dropped_count,
+    .clk_sram, .rst_sram, .frozen(frozen_in), .frame_count, .dropped_count,
     .clk_bridge(usb_clk), .rst_bridge, .bad_packet, .pll_lock,
     .adc_pdwn, .adc_sclk, .adc_sdio, .adc_csb_n);
 
@@ -99,7 +99,7 @@ module tb_bridge_regs;
     .delay_clamp(1'b0), .clk_link, .rst_link, .link_live(4'h0), .train_done(4'h0),
     .link_frame_position(16'h0),
     .train_error(4'h0), .link_clock_lost(4'h0), .link_slip(4'h0), .link_window_error(4'h0),
-    .train_start(), .clk_sram, .frozen(1'b0), .frame_count(32'h0),
+    .train_start(), .clk_sram, .rst_sram, .frozen(1'b0), .frame_count(32'h0),
     .dropped_count(32'h0), .clk_bridge(usb_clk), .rst_bridge, .bad_packet(1'b0),
     .pll_lock(2'b11), .adc_pdwn(), .adc_sclk(), .adc_sdio(), .adc_csb_n());
   /* verilator lint_on PINCONNECTEMPTY */

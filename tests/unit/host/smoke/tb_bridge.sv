@@ -74,7 +74,7 @@ module tb_bridge;
     .clk_link(clk_dp), .rst_link(rst_dp), .link_live(4'hF), .train_done(4'h0),
     .train_error(4'h0), .link_clock_lost(4'h0), .link_slip(4'h0), .link_window_error(4'h0),
     .train_start,
-    .clk_sram, .frozen(1'b0), .frame_count(32'd7), .dropped_count(32'd0),
+    .clk_sram, .rst_sram, .frozen(1'b0), .frame_count(32'd7), .dropped_count(32'd0),
     .clk_bridge(usb_clk), .rst_bridge, .bad_packet, .pll_lock(2'b11),
     .adc_pdwn, .adc_sclk, .adc_sdio, .adc_csb_n);
 
