@@ -58,9 +58,11 @@ module cfg_cdc #(
 
   // The two captures are compared in the cycle after the second one and the
   // value is taken in the cycle after that, so the full-width compare drives
-  // one flip-flop and the output enable comes straight from a register. The
-  // next capture is at least three cycles away, so capture is still the
-  // compared value when it is taken.
+  // one flip-flop and the output enable comes straight from a register.
+  // A source reset clears the request toggle at once, so a capture can follow
+  // in the very next cycle, while the held value changes in the reset. The
+  // value is therefore taken only if no capture has replaced it since the
+  // compare.
   logic compare;
   logic agree;
 
@@ -72,7 +74,7 @@ module cfg_cdc #(
       dst_valid <= 1'b0;
     end else begin
       compare <= arrive && captured;
-      agree   <= compare && capture == previous;
+      agree   <= compare && !arrive && capture == previous;
       if (agree) begin
         dst_data  <= capture;
         dst_valid <= 1'b1;
