@@ -33,6 +33,7 @@ module regs
   input  logic       clk_link,
   input  logic       rst_link,
   input  logic [3:0] link_live,
+  input  logic [3:0] link_ready,
   input  logic [3:0] train_done,
   input  logic [3:0] train_error,
   input  logic [3:0][3:0] link_frame_position,
@@ -63,14 +64,14 @@ module regs
 
   // status synchronizers
   logic       scanning_s, frozen_s;
-  logic [3:0] live_s, trained_s, train_error_s;
+  logic [3:0] live_s, ready_s, trained_s, train_error_s;
   logic [1:0] lock_s;
 
   cdc_sync #(.WIDTH(2)) u_level (
     .clk(clk_ctrl), .rst(rst_ctrl), .d({scanning, frozen}), .q({scanning_s, frozen_s}));
-  cdc_sync #(.WIDTH(12)) u_link_level (
-    .clk(clk_ctrl), .rst(rst_ctrl), .d({link_live, train_done, train_error}),
-    .q({live_s, trained_s, train_error_s}));
+  cdc_sync #(.WIDTH(16)) u_link_level (
+    .clk(clk_ctrl), .rst(rst_ctrl), .d({link_ready, link_live, train_done, train_error}),
+    .q({ready_s, live_s, trained_s, train_error_s}));
 
   // frame positions, four bits a link, through the multi-bit crossing
   logic [15:0] position_s;
@@ -258,7 +259,7 @@ module regs
       REG_AVG_WEIGHT:          read_value = 32'(avg_weight);
       REG_LINK_ENABLE:         read_value = 32'(link_enable);
       REG_LINK_TRAIN:          read_value = 32'(trained_s);
-      REG_LINK_STATUS:         read_value = {4'h0, position_s, train_error_s, trained_s, live_s};
+      REG_LINK_STATUS:         read_value = {ready_s, position_s, train_error_s, trained_s, live_s};
       REG_LINK_CUT:            read_value = 32'(link_cut);
       REG_LINK_COUNT_0:        read_value = {slip_count[0], drop_count[0]};
       REG_LINK_COUNT_0 + 16'd1: read_value = {slip_count[1], drop_count[1]};

@@ -213,6 +213,11 @@ module rx_top
   logic [NUM_LINKS-1:0][3:0] link_position;
   logic [NUM_LINKS-1:0] line_start_to_link;
   logic [NUM_LINKS-1:0] line_start_copy, live_copy;
+  logic [NUM_LINKS-1:0][3:0] link_state;
+  logic [NUM_LINKS-1:0] link_ready;
+
+  // state code of the link's run state (link chapter, Link states)
+  localparam logic [3:0] LINK_RUN = 4'd8;
 
   for (genvar k = 0; k < NUM_LINKS; k++) begin : g_link
     link_rx #(.INDEX(k), .ECLK_INDEX(k % 2)) u_link (
@@ -223,9 +228,20 @@ module rx_top
       .sample(link_sample[k]), .sample_raw(link_sample_raw[k]), .live(link_live[k]),
       .clock_lost(link_lost[k]), .returned(link_returned[k]),
       .slip(link_slip[k]), .window_error(link_window[k]),
-      .train_done(train_done[k]), .state_code(), .frame_position(link_position[k]),
+      .train_done(train_done[k]), .state_code(link_state[k]), .frame_position(link_position[k]),
       .word_slipped(), .trained(), .train_error(train_error[k]),
       .lane_tap(), .lane_offset());
+
+    // Ready: aligned, waiting for a line start or in a line. It is registered
+    // here because state_code is a decode of the one-hot state and the
+    // status synchronizer must see a flop.
+    logic ready;
+
+    always_ff @(posedge clk_link or posedge rst_link_unit[k])
+      if (rst_link_unit[k]) ready <= 1'b0;
+      else                  ready <= link_state[k] == LINK_RUN;
+
+    assign link_ready[k] = ready;
   end
 
   // samples, slot timing and line start in the datapath clock
@@ -502,7 +518,7 @@ module rx_top
     .cfg(cfg_ctrl),
     .clk_dp, .rst_dp, .scanning, .early_line, .extra_line, .short_frame,
     .delay_clamp(clamp_event),
-    .clk_link, .rst_link, .link_live(status_live), .train_done, .train_error,
+    .clk_link, .rst_link, .link_live(status_live), .link_ready, .train_done, .train_error,
     .link_frame_position(link_position),
     .link_clock_lost(link_lost), .link_slip, .link_window_error(link_window),
     .train_start,

@@ -319,6 +319,54 @@
     $display("%t link: converter %0d frames move by %0d ps from conversion %0d", $time, k, ps, launch + sample);
   endtask
 
+  // Register poll: read until the masked value is the wanted one, at most
+  // within_us, half a microsecond apart so that a scan can follow at once.
+  task automatic poll_register(input logic [15:0] address, input logic [31:0] want, input logic [31:0] mask,
+                               input int within_us);
+    logic [7:0]  status;
+    logic [31:0] value;
+    longint      start;
+    start = $time;
+    forever begin
+      u_host.reg_read(address, status, value);
+      expect_status(status, 0, $sformatf("poll %04h", address));
+      if ((value & mask) == want) break;
+      if ($time - start > longint'(within_us) * 1000000) begin
+        fail($sformatf("register %04h is %08h, not %08h under mask %08h within %0d us",
+                       address, value, want, mask, within_us));
+        return;
+      end
+      repeat (20) @(posedge enc_clk);
+    end
+    $display("%t poll: register %04h is %08h after %0d ns", $time, address, value, ($time - start) / 1000);
+  endtask
+
+  // DCO stop that starts a number of microseconds from now
+  task automatic link_stop_in(input int k, input int after_us, input int cycles);
+    longint first;
+    first = enc_count + 40 * after_us;
+    adc_knob(k, "stop", first);
+    adc_knob(k, "until", first + cycles - 1);
+    $display("%t link: converter %0d DCO stops for conversions %0d to %0d", $time, k, first, first + cycles - 1);
+  endtask
+
+  // Frame move while the link looks for its frame boundary. A converter
+  // sends conversion c after encode edge c + 15, so the frames sent from 12
+  // edges after the link enters the align state on move, and they reach it
+  // in the middle of its 17 boundary checks.
+  task automatic link_align_move(input int k, input int ps);
+    logic [3:0] aligning;
+    forever begin
+      @(posedge dut.clk_link);
+      aligning = link_states_in(4'd6);
+      if (aligning[k]) break;
+    end
+    adc_knob(k, "move", ps);
+    adc_knob(k, "at", enc_count - 3);
+    $display("%t link: converter %0d aligning, frames move by %0d ps from conversion %0d", $time, k, ps,
+             enc_count - 3);
+  endtask
+
   task automatic link_command(input string command, input int fd, inout bit handled);
     int a, b, c, d, e;
     handled = 1'b1;
@@ -373,6 +421,25 @@
       end
       "link_report": link_report();
       "link_check": link_check();
+      "poll": begin
+        void'($fscanf(fd, "%h %h %h %d", a, b, c, d));
+        poll_register(16'(a), 32'(b), 32'(c), d);
+      end
+      "link_test_mode": begin
+        void'($fscanf(fd, "%d", a));
+        test_mode = a[0];
+      end
+      "link_stop_in": begin
+        void'($fscanf(fd, "%d %d %d", a, b, c));
+        link_stop_in(a, b, c);
+      end
+      "link_align_move": begin
+        void'($fscanf(fd, "%d %d", a, b));
+        fork
+          automatic int k = a, ps = b;
+          link_align_move(k, ps);
+        join_none
+      end
       default: handled = 1'b0;
     endcase
   endtask

@@ -16,7 +16,13 @@ PIPE_MARGIN = 200
 # link suite: converter settings, events on the converter pins and the
 # outcomes that the link monitor and the registers must show
 REG_ERROR_FLAGS, REG_ADC_PDWN = 0x04, 0x28
+REG_LINK_TRAIN, REG_LINK_STATUS, REG_LINK_CUT = 0x21, 0x22, 0x23
+ERR_LINK_WINDOW = 1 << 9
 CONVERTER_KNOBS = {"delay_ps": "link_delay", "shift_ps": "link_shift"}
+
+
+def ready_bit(converter):
+    return 1 << (28 + converter)
 
 
 def add_link_options(parser):
@@ -52,9 +58,32 @@ def link_setup(manifest, args):
 
 
 def link_train(manifest):
-    if "link" not in manifest or not manifest["link"]:
-        return "train"
-    return f"link_train {manifest['link'].get('train', 15):x}"
+    link = manifest.get("link")
+    if not link:
+        return ["train"]
+    lines = []
+    if "cut" in link:
+        lines.append(f"reg {REG_LINK_CUT:04x} {link['cut']:x} 0")
+    mask = link.get("train", 15)
+    loss = link.get("train_loss")
+    if loss is None:
+        return lines + [f"link_train {mask:x}"]
+
+    # The bit clock of one converter stops while every link trains. The
+    # others finish, that link ends neither done nor in error, realigns once
+    # its clock is back and is trained again on its own.
+    k = loss["converter"]
+    others = mask & ~(1 << k)
+    lines += [f"poll {REG_LINK_STATUS:04x} {mask << 28:x} {mask << 28:x} 200",
+              "link_test_mode 1", "wait_us 5",
+              f"reg {REG_LINK_TRAIN:04x} {mask:x} 0",
+              f"link_stop_in {k} {loss['after_us']} {loss['stop_cycles']}",
+              f"poll {REG_LINK_STATUS:04x} {others << 4:x} {others << 4:x} 300",
+              f"read {REG_LINK_STATUS:04x} {others << 4:x} ff0",
+              "link_report",
+              f"poll {REG_LINK_STATUS:04x} {ready_bit(k):x} {ready_bit(k):x} 200",
+              f"link_train {1 << k:x}"]
+    return lines
 
 
 def link_arming(manifest):
@@ -78,17 +107,31 @@ def link_arming(manifest):
 def link_before_frame(manifest, number):
     lines = []
     for event in manifest.get("link", {}).get("events", []):
-        if event["frame"] != number or "power_down_us" not in event:
+        if event["frame"] != number or not ("settle_us" in event or "until" in event):
             continue
         # between scans: stop scanning, power the converter down and up, and
-        # give its link the time to realign before the next scan
+        # wait a fixed time, or poll for the link's ready bit or for a window
+        # error, before the next scan
+        k = event["converter"]
         lines += ["wait_transmits", f"reg {REG_CONTROL:04x} 0 0", "wait_us 20",
-                  f"read {REG_STATUS:04x} 0 1",
-                  f"reg {REG_ADC_PDWN:04x} {1 << event['converter']:x} 0",
-                  f"wait_us {event['power_down_us']}", "link_report",
-                  f"reg {REG_ADC_PDWN:04x} 0 0",
-                  f"wait_us {event['settle_us']}", "link_report",
-                  f"reg {REG_CONTROL:04x} 1 0"]
+                  f"read {REG_STATUS:04x} 0 1"]
+        if "power_down_us" in event:
+            lines += [f"reg {REG_ADC_PDWN:04x} {1 << k:x} 0",
+                      f"wait_us {event['power_down_us']}", "link_report",
+                      f"read {REG_LINK_STATUS:04x} 0 {ready_bit(k):x}"]
+            if "align_move_ps" in event:
+                lines.append(f"link_align_move {k} {event['align_move_ps']}")
+            lines.append(f"reg {REG_ADC_PDWN:04x} 0 0")
+        until = event.get("until")
+        if until == "ready":
+            lines.append(f"poll {REG_LINK_STATUS:04x} {ready_bit(k):x} {ready_bit(k):x} {event['within_us']}")
+        elif until == "window":
+            lines.append(f"poll {REG_ERROR_FLAGS:04x} {ERR_LINK_WINDOW:x} {ERR_LINK_WINDOW:x} {event['within_us']}")
+        else:
+            lines.append(f"wait_us {event['settle_us']}")
+        if "ready" in event:
+            lines.append(f"read {REG_LINK_STATUS:04x} {ready_bit(k) if event['ready'] else 0:x} {ready_bit(k):x}")
+        lines += ["link_report", f"reg {REG_CONTROL:04x} 1 0"]
     return lines
 
 
@@ -141,7 +184,7 @@ def main():
     lines += link_setup(manifest, args)
     put("wait_lock")
     put(f"reg {REG_LINK_ENABLE:04x} f 0")
-    put(link_train(manifest))
+    lines += link_train(manifest)
     for name, value in manifest["registers"].items():
         put(f"reg {REGISTERS[name]:04x} {value:x} 0")
 

@@ -67,7 +67,7 @@ module tb_bridge_regs;
   logic early_line, extra_line, short_frame, delay_clamp;
   logic [3:0] dp_events = 0;
   assign {delay_clamp, short_frame, extra_line, early_line} = dp_events;
-  logic [3:0] link_live = 4'h5, train_done = 4'h9, train_error = 4'h2;
+  logic [3:0] link_live = 4'h5, link_ready = 4'hA, train_done = 4'h9, train_error = 4'h2;
   logic [3:0][3:0] link_frame_position = {4'd11, 4'd0, 4'd9, 4'd7};
   logic [3:0] link_clock_lost = 0, link_slip = 0, link_window_error = 0;
   logic frozen_in = 0;
@@ -78,7 +78,7 @@ module tb_bridge_regs;
     .clk_ctrl, .rst_ctrl, .req_valid(reg_req_valid), .req_ready(reg_req_ready), .req(reg_req),
     .rsp_valid(reg_rsp_valid), .rsp_ready(reg_rsp_ready), .rsp(reg_rsp), .cfg,
     .clk_dp, .rst_dp, .scanning, .early_line, .extra_line, .short_frame, .delay_clamp,
-    .clk_link, .rst_link, .link_live, .train_done, .train_error, .link_frame_position,
+    .clk_link, .rst_link, .link_live, .link_ready, .train_done, .train_error, .link_frame_position,
     .link_clock_lost, .link_slip, .link_window_error, .train_start,
     .clk_sram, .rst_sram, .frozen(frozen_in), .frame_count, .dropped_count,
     .clk_bridge(usb_clk), .rst_bridge, .bad_packet, .pll_lock,
@@ -96,7 +96,7 @@ module tb_bridge_regs;
     .clk_ctrl, .rst_ctrl, .req_valid(port_req_valid), .req_ready(port_req_ready), .req(port_req),
     .rsp_valid(port_rsp_valid), .rsp_ready(port_rsp_ready), .rsp(port_rsp), .cfg(port_cfg),
     .clk_dp, .rst_dp, .scanning(1'b0), .early_line(1'b0), .extra_line(1'b0), .short_frame(1'b0),
-    .delay_clamp(1'b0), .clk_link, .rst_link, .link_live(4'h0), .train_done(4'h0),
+    .delay_clamp(1'b0), .clk_link, .rst_link, .link_live(4'h0), .link_ready(4'h0), .train_done(4'h0),
     .link_frame_position(16'h0),
     .train_error(4'h0), .link_clock_lost(4'h0), .link_slip(4'h0), .link_window_error(4'h0),
     .train_start(), .clk_sram, .rst_sram, .frozen(1'b0), .frame_count(32'h0),
@@ -412,7 +412,7 @@ module tb_bridge_regs;
     read_expect("AVG_WEIGHT reset", REG_AVG_WEIGHT, 16);
     read_expect("LINK_ENABLE reset", REG_LINK_ENABLE, 32'hF);
     read_expect("LINK_TRAIN reads train done", REG_LINK_TRAIN, 32'h9);
-    read_expect("LINK_STATUS", REG_LINK_STATUS, 32'h0B09_7295);
+    read_expect("LINK_STATUS", REG_LINK_STATUS, 32'hAB09_7295);
     read_expect("LINK_CUT reset", REG_LINK_CUT, 37);
     for (int k = 0; k < 4; k++)
       read_expect($sformatf("LINK_COUNT_%0d reset", k), 16'(REG_LINK_COUNT_0 + k), 0);

@@ -71,7 +71,7 @@ module tb_bridge;
     .rsp_valid(reg_rsp_valid), .rsp_ready(reg_rsp_ready), .rsp(reg_rsp), .cfg,
     .clk_dp, .rst_dp, .scanning, .early_line(1'b0), .extra_line(1'b0),
     .short_frame(1'b0), .delay_clamp(1'b0),
-    .clk_link(clk_dp), .rst_link(rst_dp), .link_live(4'hF), .train_done(4'h0),
+    .clk_link(clk_dp), .rst_link(rst_dp), .link_live(4'hF), .link_ready(4'h0), .train_done(4'h0),
     .train_error(4'h0), .link_clock_lost(4'h0), .link_slip(4'h0), .link_window_error(4'h0),
     .train_start,
     .clk_sram, .rst_sram, .frozen(1'b0), .frame_count(32'd7), .dropped_count(32'd0),
