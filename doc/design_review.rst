@@ -241,7 +241,8 @@ word with the model, so a row names only the cases that aim at its finding.
      - ``top_first`` and ``top_ctrl_average_spi``: the first frame after
        scan enable completes and its header is compared;
        ``top_link_power_down``: the same for a converter that realigned
-       between two scans
+       between two scans; ``top_link_power_early``: a converter that joins
+       at transmit 2 of a frame is flagged in that frame's header only
    * - 19
      - The table write bus went from one register to every coefficient and
        table register of the four chains and the beamformer, 13.75 ns of
@@ -351,8 +352,10 @@ word with the model, so a row names only the cases that aim at its finding.
      - ``link_drop_return_f2``, ``link_slip_f2``
      - ``top_link_fold2`` joins every link through ``link_join`` at the
        first line start of the scan, in a frame that is cut short and not
-       compared. No top-level case compares a rejoin at FOLD 2, because the
-       link monitor follows the grade 8 slot grid only.
+       compared. ``top_link_power_early_f2`` compares a rejoin at FOLD 2 in
+       the frame packets: converter 3 joins at the line start of transmit 2
+       with sample 0. The link monitor follows the grade 8 slot grid only,
+       so it checks this rejoin slot by slot only at FOLD 3.
    * - 29
      - The link cut was a build parameter (``LINK_CUT_BITS``) calibrated on
        the simulated board, so a board whose frame positions sat elsewhere
@@ -364,8 +367,10 @@ word with the model, so a row names only the cases that aim at its finding.
        LINK_STATUS shows the four frame positions to set it from.
      - ``link_cut``; ``host_regs_map`` and ``host_regs_scanning``
      - ``top_link_window``, at the reset value carried through the register
-       path. No top-level case writes LINK_CUT or reads the frame
-       positions.
+       path; ``top_link_cut`` and ``top_link_cut_f2``: LINK_CUT 25 written
+       before training with CONV_LATENCY 17, both frames bit-exact, LINK_CUT
+       read back and every frame position read as 7 on the pins;
+       ``top_link_align_window``: a frame position of 8 after a realignment
    * - 30
      - With the cut at 38 the simulated converters' first alignment sat at
        the early end of the window, and a converter at 1.0 ns, the early end
@@ -397,3 +402,21 @@ word with the model, so a row names only the cases that aim at its finding.
      - ``top_ctrl_reset_dp``, which failed on it from commit 3de56df on,
        whose bridge and frame store changes moved the time of its control
        reset onto a request in flight
+   * - 32
+     - After a converter power-up the host could not see in any register
+       that the link had realigned, because the live bits of LINK_STATUS
+       rise only at a line start. A handheld that powers converters down
+       between scans had to wait a guessed 41 us before each scan.
+     - medium
+     - LINK_STATUS bits 31:28 show each link ready (aligned, waiting for a
+       line start or in a line), from its run state through the link status
+       synchronizer. The host polls the bit and starts the scan at once.
+     - ``host_regs_map`` reads the ready bits from the register file's port
+     - ``top_link_power_ready`` and ``_f2``: the bit is clear while the
+       converter is down, the scan starts as soon as it is set and its
+       first frame is bit-exact on all 32 channels;
+       ``top_link_power_early`` and ``_f2``: the bit is still clear when
+       the scan starts and the converter joins at transmit 2;
+       ``top_link_train_lost`` and ``_f2``: a clock loss during training;
+       ``top_link_align_window`` and ``_f2``: the bit stays clear through
+       the retry pause after a window error during alignment

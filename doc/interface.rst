@@ -321,7 +321,7 @@ Address  Name                   Access  Reset        Fields
                                                      k; reads train done 3:0
 0x0022   LINK_STATUS            RO                   3:0 live, 7:4 train done, 11:8 train error,
                                                      27:12 frame position of link k (0 to 11) in
-                                                     bits 15 + 4k to 12 + 4k
+                                                     bits 15 + 4k to 12 + 4k, 31:28 ready
 0x0023   LINK_CUT               frame   37           0 to 83, cut of the links' slot grid in bits,
                                                      taken at each link's next restart or training
 0x0024   LINK_COUNT_0 to _3     RO      0            15:0 clock losses, 31:16 slips of link k at
@@ -370,6 +370,61 @@ A write to SPI_COMMAND while a transaction runs is held, and its response
 leaves when the new transaction has started. A read of SPI_READ is held until
 the running transaction has ended, so a write of a read command followed by a
 read of SPI_READ always returns that command's byte.
+
+Converter links
+^^^^^^^^^^^^^^^
+
+LINK_STATUS shows two levels for each link. The ready bit (28 + k) is set
+while the link is aligned, both while it waits for a line start and while it
+takes samples. The live bit (k) is set from the line start at which the link
+joins the image until the link is blanked, so it rises only at a line start.
+After training, a link reset or a converter power-up, live therefore reads 0
+until the first line of a scan has started, while ready is set as soon as
+the link has aligned. Neither bit is set while the link waits for its bit
+clock, restarts, aligns, trains or pauses after a window error. The frame
+position of a link is the one found at its last alignment, whether or not
+the window check passed. A write to LINK_TRAIN clears the link's train done
+bit, which is set again when the training ends.
+
+A converter that is powered down through ADC_PDWN stops its bit clock, so its
+link counts a clock loss in LINK_COUNT, sets LINK_DROP and clears its ready
+bit. When the ADC_PDWN bit is cleared the link realigns by itself and sets
+its ready bit again, about 41 us later with the simulated converters (the
+link chapter of the specification gives the sequence). A scan started by a
+CONTROL write that the host sends after it has read the ready bit set takes
+that converter from the first line. The host therefore polls LINK_STATUS
+instead of waiting a fixed time. The outcomes of the link events that a
+power-down can bring are listed below, with the simulated board's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Outcome
+   * - converter powered down between scans, scan started as soon as its
+       ready bit is read set
+     - the ready bit is clear while the converter is down. The scan's first
+       frame has no converter blanked, and LINK_COUNT shows one clock loss
+       for that link
+   * - scan started while a powered-up converter's ready bit is still clear
+     - the converter's eight channels are 0 in every line whose line start
+       comes before its link is ready, from sample 0, and the frame header
+       flags it. It joins at the first line start after that, with sample 0
+   * - bit clock lost while the links train
+     - the other links finish training. That link counts a clock loss and
+       ends neither done nor in error, realigns once its clock is back and
+       sets its ready bit. The host must train it again
+   * - frame boundary moves while a link aligns
+     - LINK_WINDOW is set and the ready bit stays clear through the retry
+       pause (546 us). A scan in that time has the converter blanked in
+       every line and flagged. After the pause the link restarts, aligns at
+       the new boundary, which its frame position shows, and sets ready
+   * - LINK_CUT written before training
+     - the links align with the new cut in the training. A cut 12 bits lower
+       presents every conversion one slot later, so CONV_LATENCY one higher
+       keeps every line on the same conversions. LINK_CUT reads back the
+       value written
 
 Scanning as seen by commands
 ----------------------------

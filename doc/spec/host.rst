@@ -285,6 +285,7 @@ Input                               Source clock    Crossing
 ``scanning``                        ``clk_dp``      ``cdc_sync``
 ``frozen``                          ``clk_sram``    ``cdc_sync``
 ``link_live``                       ``clk_link``    ``cdc_sync``
+``link_ready``                      ``clk_link``    ``cdc_sync``
 ``train_done``                      ``clk_link``    ``cdc_sync``
 ``train_error``                     ``clk_link``    ``cdc_sync``
 ``pll_lock[1:0]`` (A, B)            asynchronous    ``cdc_sync``
@@ -304,6 +305,9 @@ Input                               Source clock    Crossing
 Events closer than three ``clk_ctrl`` cycles merge in ``pulse_cdc``, which
 is harmless for sticky flags but makes the link counters a lower bound.
 FRAME_DROPPED is set whenever the synchronized dropped count changes.
+``link_ready`` is a register per link in ``rx_top``, set while the link's
+``state_code`` is 8 (run), and reads as LINK_STATUS bits 31:28. Each bit is
+a level of its own link, so the four need no common capture.
 
 Converter SPI
 """""""""""""

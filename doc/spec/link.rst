@@ -92,7 +92,9 @@ Port                       Dir     Meaning
 
 The events are single-cycle pulses in ``clk_link``, at most one per 16
 cycles. All status outputs are quasi-static and may be read through
-``cdc_sync`` or ``cfg_cdc``.
+``cdc_sync`` or ``cfg_cdc``. The top level registers ``state_code == 8``
+(run) of each link as its ready level, which reaches the ready bits of
+LINK_STATUS through the ``cdc_sync`` of the other link levels.
 
 ==================  ===========  ===================================================================
 Parameter           Default      Meaning
@@ -161,7 +163,7 @@ Code  State             Meaning
 5     fill              FIFO released, waiting for the first words
 6     align             finding p on FCO
 7     config            working out the capture plan, window check
-8     run               aligned; live after the next ``line_start``
+8     run               aligned and ready; live after the next ``line_start``
 9     check             blanked, telling a lost clock from a slip
 10    retry             blanked after a window error, then restart
 11    sweep             training: DELAYF sweep
@@ -275,7 +277,11 @@ measures p = 9 has A = 45 and takes C = 39. The four positions must fit into w =
 lies outside the budget above. The multiple of 12 in A cannot be seen in p.
 A cut 12 bits too small assigns every frame of all 32 channels to the next
 encode edge, which moves the image by one sample as a change of
-``CONV_LATENCY`` would, and a known echo shows it. The unit test
+``CONV_LATENCY`` would, and a known echo shows it. Conversely, a cut of 25
+written before training, with ``CONV_LATENCY`` 17, keeps the image exactly
+as at the reset cut and latency: Q falls from 3 to 2 and R stays 1, so every
+window position is unchanged and the ring distance grows from 4 to 5, and
+each conversion is presented in slot e + 25 instead of e + 24. The unit test
 ``link_cut`` changes the cut from 38 to 26 on two running links, checks
 that neither changes, then restarts one and checks that it presents every
 conversion exactly one slot later while the other goes on as before.
@@ -563,12 +569,58 @@ Setting a bit of ADC_PDWN stops that converter's outputs, which the link sees
 as a loss of the bit clock. Between scans no line takes samples, so no frame
 is flagged, but LINK_COUNT counts the loss and LINK_DROP is set. After the
 bit is cleared the converter needs its own wake-up time (16 encode cycles in
-the converter model) and the link another 41 us or so. A scan that starts
-after that takes every converter from its first line. A scan that starts
-earlier takes the returning converter from the first line start after it
-has realigned, and flags it in that frame's header (no test runs this). The
-host cannot see the realignment in a register, because LINK_STATUS shows
-live only once a line has started, so it has to wait that time.
+the converter model) and the link another 41 us or so. The link's ready bit
+in LINK_STATUS is clear from the loss until the link enters the run state
+again, so the host polls it and starts the next scan as soon as it reads it
+set. Such a scan takes every converter from its first line. The link can
+present its first frame about eight slots (0.2 us) after it enters the run
+state, because the ring opens six cycles into that state and the ring
+distance is four slots. The read that sees the bit and the CONTROL write
+after it take about 0.36 us each through the bridge in the testbench, and
+the line start follows its line sync by at least ``LINK_LATENCY_SLOTS``
+slots, so the first line start of the scan always finds the link ready to
+join.
+
+A scan that starts earlier takes the returning converter from the first line
+start after it has realigned, and flags it in that frame's header. For
+example, with the scan started 5 us after the power-up and a line every
+21 us, the line syncs of transmits 0 and 1 come about 7 and 28 us after the
+power-up, before the link is ready at about 41 us. The converter's channels
+are 0 from sample 0 in both lines, and it joins at the line start of
+transmit 2, about 49 us after the power-up.
+
+Loss of the bit clock during training
+"""""""""""""""""""""""""""""""""""""
+
+Training takes the link out of the run state, so its ready bit is clear
+while it trains. A DCO that stops during training is a loss like any other:
+the link reports ``clock_lost``, ends the training without setting
+``train_done`` or ``train_error``, and waits for the clock. When the clock
+returns it restarts and aligns with the lane offsets of its last completed
+training (0 before the first), sets its ready bit and waits for a line
+start. The DELAYF taps stay where the sweep left them, and ``lane_tap`` keeps
+the values of the last completed training, so the host must train the link
+again, which loads tap 0 first. For a stop 10 us into the training of all
+four links, the other three finish normally (about 80 us), the link counts
+one clock loss and sets LINK_DROP, is ready again about 41 us after its clock
+returns, and is trained again on its own. The image is then bit-exact on
+all 32 channels.
+
+Window error during alignment
+"""""""""""""""""""""""""""""
+
+In the align state the link takes the frame boundary from its first rise,
+about eight slots after it enters the state, and the boundary must stay at
+that position for the next 16 slots. A converter whose frames move by a bit
+in that time ends the attempt with ``window_error``: LINK_WINDOW is set, no
+slip is counted, and the link stays blank through the retry pause
+(``RETRY_CYCLES``, 546 us) with its ready bit clear. A scan in that time has
+the converter blanked from sample 0 in every line and flagged in every
+header. After the pause the link restarts without the return wait, finds
+the moved boundary (p = 8 for a move of one bit from the trained p = 7,
+window position 7, which LINK_STATUS shows), and sets its ready bit about
+553 us after the window error. The next scan is bit-exact on all 32
+channels.
 
 Slip
 """"
@@ -643,33 +695,54 @@ Tests
 Each case file in ``tests/cases`` holds its events and the blanking and
 register values expected of them; ``tests/list.d/top_link.list`` runs them.
 
-=======================  ================================================  ==========================================
-Test                     Event                                             Expected outcome
-=======================  ================================================  ==========================================
-``top_link_power_down``  converter 2 powered down for 20 us between two    clock loss counted on link 2 only, LINK_DROP;
-                         scans, scan restarted 60 us after power-up        second scan bit-exact, no converter blanked
-``top_link_dco_stop``    converter 1's DCO stops at sample 300 of          converter 1 blank from sample 296 of that
-                         transmit 1 for 240 encode cycles (6 us)           line, blank in transmits 2 and 3, live from
-                                                                           transmit 4
-                         in the next frame it stops at sample 100 of       blank from sample 96 of transmit 0, lost
-                         transmit 0 for 240 cycles and again while the     again in the phase measurement, live from
-                         link restarts, at sample 100 of transmit 2 for    transmit 5; three clock losses, LINK_DROP,
-                         370 cycles                                        third frame bit-exact
-``top_link_slip``        converter 2's frame one bit later at sample 200   converter 2 blank from sample 198, live
-                         of frame 0; converter 3's frame four bits later   from the next line, one slip; converter 3
-                         at sample 250 of frame 1                          blank from sample 248 to the end, one
-                                                                           slip, LINK_SLIP and LINK_WINDOW
-``top_link_powerup_0``   four sets of delays from 1.0 to 4.0 ns, each      the case's one frame, bit-exact, every
-to ``_3``                converter at its own value, data moved against    link live
-                         the DCO by up to 0.4 ns, lane skews up to 0.2 ns
-                         in power-up 2
-``top_link_window``      converter 0 at -4.0 ns, converter 3 at 9.5 ns,    both window errors, blank in every line,
-                         LINK_WINDOW cleared after the frames and          LINK_WINDOW set again by the retry;
-                         200 us of hold                                    converters 1 and 2 bit-exact
-``top_link_drift``       each converter drifts +-0.5 ns at 0.6 to 1.5 ps   three frames bit-exact, no event
-                         per encode cycle
-``top_link_fold2``       ``ci_short`` on the grade 7 build (FOLD 2)        bit-exact as at grade 8
-=======================  ================================================  ==========================================
+=========================  ================================================  ==========================================
+Test                       Event                                             Expected outcome
+=========================  ================================================  ==========================================
+``top_link_power_down``    converter 2 powered down for 20 us between two    clock loss counted on link 2 only, LINK_DROP;
+                           scans, scan restarted 60 us after power-up        second scan bit-exact, no converter blanked
+``top_link_dco_stop``      converter 1's DCO stops at sample 300 of          converter 1 blank from sample 296 of that
+                           transmit 1 for 240 encode cycles (6 us)           line, blank in transmits 2 and 3, live from
+                                                                             transmit 4
+                           in the next frame it stops at sample 100 of       blank from sample 96 of transmit 0, lost
+                           transmit 0 for 240 cycles and again while the     again in the phase measurement, live from
+                           link restarts, at sample 100 of transmit 2 for    transmit 5; three clock losses, LINK_DROP,
+                           370 cycles                                        third frame bit-exact
+``top_link_slip``          converter 2's frame one bit later at sample 200   converter 2 blank from sample 198, live
+                           of frame 0; converter 3's frame four bits later   from the next line, one slip; converter 3
+                           at sample 250 of frame 1                          blank from sample 248 to the end, one
+                                                                             slip, LINK_SLIP and LINK_WINDOW
+``top_link_powerup_0``     four sets of delays from 1.0 to 4.0 ns, each      the case's one frame, bit-exact, every
+to ``_3``                  converter at its own value, data moved against    link live
+                           the DCO by up to 0.4 ns, lane skews up to 0.2 ns
+                           in power-up 2
+``top_link_window``        converter 0 at -4.0 ns, converter 3 at 9.5 ns,    both window errors, blank in every line,
+                           LINK_WINDOW cleared after the frames and          LINK_WINDOW set again by the retry;
+                           200 us of hold                                    converters 1 and 2 bit-exact
+``top_link_drift``         each converter drifts +-0.5 ns at 0.6 to 1.5 ps   three frames bit-exact, no event
+                           per encode cycle
+``top_link_fold2``         ``ci_short`` on the grade 7 build (FOLD 2)        bit-exact as at grade 8
+``top_link_power_ready``   converter 1 powered down for 20 us between two    ready bit 1 clear while down; second scan
+                           scans, scan started as soon as the host reads     bit-exact, no converter blanked, one clock
+                           its ready bit set                                 loss on link 1, LINK_DROP, every link
+                                                                             ready and live at p = 7
+``top_link_power_early``   converter 3 powered down for 20 us, next scan     ready bit 3 clear at the scan start;
+                           started 5 us after the power-up                   converter 3 blank from sample 0 in
+                                                                             transmits 0 and 1, live from transmit 2;
+                                                                             one clock loss on link 3, LINK_DROP
+``top_link_train_lost``    converter 0's DCO stops for 240 encode cycles 10  links 1 to 3 trained; link 0 neither done
+                           us after the host starts training all links       nor in error, ready again, trained again
+                                                                             alone; one clock loss, LINK_DROP; both
+                                                                             frames bit-exact
+``top_link_align_window``  converter 1 powered down for 20 us; its frames    LINK_WINDOW, no slip; converter 1 blank in
+                           move one bit later while its link aligns          every line of the scan started then; ready
+                                                                             after the retry pause at p = 8; the scan
+                                                                             after it bit-exact
+``top_link_cut``           LINK_CUT 25 written before training,              both frames bit-exact, LINK_CUT reads 25,
+                           CONV_LATENCY 17                                   every link at p = 7
+=========================  ================================================  ==========================================
+
+The five cases above also run at FOLD 2 (``_f2``), where they compare the
+frame packets and registers.
 
 Besides the frame packets and registers, a link monitor in the testbench
 checks every live sample of every channel against the conversion that the
