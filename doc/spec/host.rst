@@ -295,7 +295,7 @@ Input                               Source clock    Crossing
 ``delay_clamp``                     ``clk_dp``      ``pulse_cdc``, sets a flag
 ``link_clock_lost``                 ``clk_link``    ``pulse_cdc``, flag and count
 ``link_slip``                       ``clk_link``    ``pulse_cdc``, flag and count
-``link_window_error``               ``clk_link``    ``pulse_cdc``, flag and count
+``link_window_error``               ``clk_link``    ``pulse_cdc``, sets a flag
 ``bad_packet``                      ``clk_bridge``  ``pulse_cdc``, sets a flag
 ``frame_count``, ``dropped_count``  ``clk_sram``    ``cfg_cdc``, 32 bits each
 ``link_frame_position``             ``clk_link``    ``cfg_cdc``, 16 bits
