@@ -62,6 +62,7 @@ project, and one scratch copy of the RTL):
 
 ## Not run
 
-Grade 7 and grade 8 builds were not placed and routed with the new register
-and synchronizer bits. The link control's state split was not merged when
-these ran.
+Both grades were synthesized and packed in the suite (`synth_pack_g8`,
+`synth_pack_g7`), but neither was placed and routed with the new registers
+and synchronizer bits, and the routed crossing check was not run on them.
+The link control's state split was not merged when these ran.
