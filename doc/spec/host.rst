@@ -285,6 +285,7 @@ Input                               Source clock    Crossing
 ``scanning``                        ``clk_dp``      ``cdc_sync``
 ``frozen``                          ``clk_sram``    ``cdc_sync``
 ``link_live``                       ``clk_link``    ``cdc_sync``
+``link_ready``                      ``clk_link``    ``cdc_sync``
 ``train_done``                      ``clk_link``    ``cdc_sync``
 ``train_error``                     ``clk_link``    ``cdc_sync``
 ``pll_lock[1:0]`` (A, B)            asynchronous    ``cdc_sync``
@@ -307,6 +308,9 @@ pulses. FRAME_COUNT and DROPPED_COUNT are the frame store's own counters
 carried by ``cfg_cdc``, and the link counts of LINK_COUNT are counted in
 ``clk_link`` by ``count_cdc``, one per link and kind, and read as they arrive.
 FRAME_DROPPED is set whenever the synchronized dropped count changes.
+``link_ready`` is a register per link in ``rx_top``, set while the link's
+``state_code`` is 8 (run), and reads as LINK_STATUS bits 31:28. Each bit is
+a level of its own link, so the four need no common capture.
 
 Converter SPI
 """""""""""""
