@@ -489,11 +489,19 @@ cycle for cycle:
   LUT-RAM read.
 
 A lockstep testbench (``tests/unit/link/lockstep``) runs the control beside
-its copy from before these steps on random stimulus with clock outages, FIFO
-gaps, FCO moves, bit noise, enable drops and training requests, and compares
-every output in every cycle. It must also see every state, live output and a
-successful training, and a planted fault in the copy (the alignment ending a
-step early) must make it fail.
+a reference copy on random stimulus with clock outages, FIFO gaps, FCO moves,
+bit noise, enable drops and training requests, and compares every output in
+every cycle. The reference is the one-cycle control from before these steps
+with the rules of `Decisions in two cycles`_ added in its own way: a move
+register that holds each change of state for a cycle, mutes every action in
+the move cycle and carries a FIFO gap, written from this chapter and not
+from the RTL. The stimulus also puts one-cycle disables, training requests
+and clock stops into the move cycles of timed branches, and the run must
+meet a FIFO gap, a request and a disable in move cycles. It must also see
+every state, live output and a successful training, and a planted fault in
+the copy (the alignment ending a step early) must make it fail. Seed 1 runs
+16M cycles and seed 2 8M, because seed 2 reaches no successful training
+within 4M.
 
 Over twelve placement seeds the clock varies by about 10%, so we give the
 spread rather than one seed (run records ``runs/ooc-link-5.md`` to
