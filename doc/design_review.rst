@@ -9,8 +9,11 @@ now in the design or the reason for none, and the tests or runs that cover
 it. Rows 1 to 9 come from the review of the architecture, and rows 10 and
 11, the two frame store cases, from a second review of the plan. Rows 12 to
 24 were found by the team while writing the specification and the RTL, and
-rows from 25 on after the RTL was written, most of them by the top-level
-testbench.
+rows 25 to 36 after the RTL was written, most of them by the top-level
+testbench. Rows from 37 on come from a review of the link control's
+two-cycle decisions (link chapter), made on the chapter before its RTL was
+written, and from the lockstep runs of the RTL against a reference written
+from the chapter.
 
 The fifth column names unit tests, builds and runs. The last column names
 the top-level tests of ``tests/list.d`` (``30-top.list``, ``top_ctrl.list``
@@ -501,3 +504,119 @@ word with the model, so a row names only the cases that aim at its finding.
        ``top_link_train_lost`` and ``_f2``: a clock loss during training;
        ``top_link_align_window`` and ``_f2``: the bit stays clear through
        the retry pause after a window error during alignment
+   * - 37
+     - A FIFO gap in the move cycle from S_ALIGN to S_OFFSETS was dropped.
+       Every lane then reads 4 bits later, lanes with offset 0 match at r =
+       +4, and training ends with every offset 4, kept through restarts, so
+       every sample of that converter is wrong.
+     - high
+     - A gap in a move cycle is carried into the first cycle of the new
+       state and counts there (``gap_carried``).
+     - ``link_lockstep``, ``link_lockstep_s2`` (the run must meet a FIFO
+       gap in a move cycle); no directed test puts one before S_OFFSETS
+     - no top-level case
+   * - 38
+     - A gap in the move cycle of S_RUN to S_SWEEP or S_FILL to S_ALIGN was
+       not counted as a slip.
+     - low
+     - The same carry.
+     - ``link_lockstep``, ``link_lockstep_s2``
+     - no top-level case
+   * - 39
+     - Held outputs in the move cycle would stretch an event pulse over two
+       cycles and count it twice.
+     - medium
+     - Pulse outputs return to idle in the move cycle and level outputs
+       hold.
+     - ``link_lockstep``, ``link_lockstep_s2``
+     - ``top_link_slip``, ``top_link_dco_stop`` read LINK_COUNT
+   * - 40
+     - A ``train_start`` in a move cycle, read literally as a dropped
+       event, was lost and ``train_done`` stayed set from the last
+       training.
+     - medium
+     - ``train_start`` is latched in every cycle.
+     - ``link_lockstep``, ``link_lockstep_s2`` (requests placed in move
+       cycles)
+     - ``top_link_train_lost``
+   * - 41
+     - A disable in a move cycle might leave ``training`` set, or a branch
+       flag loaded with the disable might be followed after it.
+     - low
+     - A disable acts at once in any cycle and cancels a pending branch.
+     - ``link_lockstep``, ``link_lockstep_s2`` (one-cycle disables in move
+       cycles)
+     - no top-level case
+   * - 42
+     - The chapter did not say that ``rst_link`` clears the branch flags.
+     - low
+     - Stated; the flags and the first-cycle mark are in the reset.
+     - ``link_drop_return``, ``link_slip``
+     - ``top_ctrl_reset_link``
+   * - 43
+     - The rule on flags loaded in a state's first cycle could be read as
+       dropping a condition met in that cycle.
+     - medium
+     - Only the flags worked out in the move cycle are ignored.
+     - ``link_lockstep``, ``link_lockstep_s2``
+     - no top-level case
+   * - 44
+     - The slip and loss report times were given as 17 and 18 cycles in
+       three places.
+     - low
+     - Given once: an event seen in cycle n gives ``slip`` or
+       ``clock_lost`` in cycle n + 19.
+     - none
+     - no top-level case
+   * - 45
+     - A restart takes eight more cycles, not six, with the guard band's
+       slip that the simulated board takes at every restart.
+     - low
+     - Both stated (50 or 67 ns).
+     - ``link_slip`` (rejoin bound counts the ring's fill)
+     - ``top_link_slip``
+   * - 46
+     - The chapter did not say which timer restarts wait for a move.
+     - low
+     - Only changes of state wait. The fill restart and every tap step but
+       the last clear at once.
+     - ``link_lockstep``, ``link_lockstep_s2``
+     - no top-level case
+   * - 47
+     - The list of decision-cycle actions left out ``returned`` and the
+       start of training.
+     - low
+     - Every action of the decision cycle is named as staying there.
+     - ``link_lockstep``, ``link_lockstep_s2``
+     - no top-level case
+   * - 48
+     - ``window_error`` and ``clock_lost`` could fire in the same cycle
+       (also in the one-cycle control).
+     - low
+     - A lost clock wins and only ``clock_lost`` is given.
+     - ``link_lockstep``, ``link_lockstep_s2``
+     - no top-level case
+   * - 49
+     - Lockstep against the RTL: a lost clock in the move cycle of a branch
+       to a state other than S_WAIT_CLOCK raised a second ``clock_lost``,
+       sometimes in the next cycle, and later a false ``returned``.
+     - medium
+     - The lost-clock actions are held in every move cycle.
+     - ``link_lockstep``, ``link_lockstep_s2`` (failed on seeds 1 to 3
+       before the fix)
+     - no top-level case
+   * - 50
+     - Lockstep against the RTL: S_CENTER sent a DELAYF MOVE pulse in its
+       move cycle.
+     - low
+     - S_CENTER's actions are held in its move cycle.
+     - ``link_lockstep``, ``link_lockstep_s2``
+     - no top-level case
+   * - 51
+     - Lockstep against the RTL: S_CONFIG's actions at timer 16 ran in the
+       move cycle of a loss decided at timer 15, so ``window_error``
+       followed ``clock_lost``.
+     - medium
+     - S_CONFIG's actions are held in its move cycle.
+     - ``link_lockstep``, ``link_lockstep_s2`` (failed before the fix)
+     - no top-level case
