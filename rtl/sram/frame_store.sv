@@ -157,22 +157,12 @@ module frame_store
       head_freeze   <= acq_word.kind == ACQ_FREEZE;
     end
 
-  logic next_valid, next_iq, next_pixel, next_marker, next_unfreeze;
+  logic fifo_iq, fifo_pixel, fifo_marker, fifo_unfreeze;
 
-  always_comb begin
-    next_valid = keep || acq_valid;
-    if (keep) begin
-      next_iq       = head_iq;
-      next_pixel    = head_pixel;
-      next_marker   = head_marker;
-      next_unfreeze = head_unfreeze;
-    end else begin
-      next_iq       = acq_word.kind == ACQ_IQ;
-      next_pixel    = acq_word.kind == ACQ_PIXEL;
-      next_marker   = acq_word.kind != ACQ_IQ && acq_word.kind != ACQ_PIXEL;
-      next_unfreeze = acq_word.kind == ACQ_UNFREEZE;
-    end
-  end
+  assign fifo_iq       = acq_word.kind == ACQ_IQ;
+  assign fifo_pixel    = acq_word.kind == ACQ_PIXEL;
+  assign fifo_marker   = !fifo_iq && !fifo_pixel;
+  assign fifo_unfreeze = acq_word.kind == ACQ_UNFREEZE;
 
   // ---------------------------------------------------------------------
   // averaging write-back queue, two writes an entry
@@ -225,6 +215,7 @@ module frame_store
   logic        packet_sent;        // the bridge took the packet's last word
   logic        tail_taken;
   logic [8:0]  pkt_inflight;
+  logic        pkt_none;
   logic [19:0] packet_length;
   logic        bridge_wants;
   logic        bridge_in_reset;
@@ -281,7 +272,7 @@ module frame_store
       rbk_push_q      <= rbk_push;
       rbk_push_q2     <= rbk_push_q;
       pkt_room        <= 32'(pkt_level) + 32'(pkt_inflight) < (1 << PKT_DEPTH_LOG2) - PKT_MARGIN;
-      pkt_empty       <= pkt_level == '0 && pkt_inflight == '0 && !header_push && !pkt_push && !pkt_push_q
+      pkt_empty       <= pkt_level == '0 && pkt_none && !header_push && !pkt_push && !pkt_push_q
                          && !pkt_push_q2;
       rbk_room_status <= 32'(rbk_level) < (1 << RBK_DEPTH_LOG2) - RBK_STATUS_MARGIN
                       && rbk_inflight == '0 && !rbk_push && !rbk_push_q && !rbk_push_q2;
@@ -341,8 +332,11 @@ module frame_store
   logic write_granted, read_granted;
   logic [2:0] write_drain;
   logic full_exists;
-  logic wb_want, acq_want, drop_want, pkt_want, rbk_want;
-  logic wb_go, acq_go, pkt_go, rbk_go;
+  logic wb_want, drop_want, pkt_want, rbk_want;
+  logic wb_go, acq_go, iq_go, pixel_go, pkt_go, rbk_go;
+  logic acq_open;
+  logic head_iq_go, head_pixel_go, head_marker_ready;
+  logic fifo_iq_go, fifo_pixel_go, fifo_marker_ready;
   logic marker_ready, marker_hold, drained;
   logic read_end_want, read_start_want, readback_want;
   logic decide_free;
@@ -350,11 +344,27 @@ module frame_store
   assign write_ok    = writing && !frozen;
   assign full_exists = state[0] == FULL || state[1] == FULL;
 
+  // The next head is the kept head or the FIFO word behind it. Each of its
+  // terms is built for both and chosen by keep at the end, because keep
+  // comes from this cycle's grants. Chosen at the start, it put six LUT
+  // levels behind the grant registers and missed clk_sram by 1.20 ns at
+  // grade 7.
   always_comb begin
+    head_iq_go        = head_iq && !read_granted;
+    head_pixel_go     = head_pixel && rmw_room_next && !write_granted;
+    head_marker_ready = head_marker && !(head_unfreeze && rb_active);
+    fifo_iq_go        = acq_valid && fifo_iq && !read_granted;
+    fifo_pixel_go     = acq_valid && fifo_pixel && rmw_room_next && !write_granted;
+    fifo_marker_ready = acq_valid && fifo_marker && !(fifo_unfreeze && rb_active);
+
+    acq_open  = !decide_marker && write_ok;
+    iq_go     = acq_open && (keep ? head_iq_go : fifo_iq_go);
+    pixel_go  = acq_open && (keep ? head_pixel_go : fifo_pixel_go);
+    acq_go    = iq_go || pixel_go;
+    drop_want = !decide_marker && !write_ok
+             && (keep ? head_iq || head_pixel : acq_valid && (fifo_iq || fifo_pixel));
+
     wb_want   = wb_push || wb_count > 4'd1 || (wb_count == 4'd1 && !wb_retire);
-    acq_want  = next_valid && !decide_marker && write_ok
-             && (next_iq || (next_pixel && rmw_room_next));
-    drop_want = next_valid && !decide_marker && !write_ok && (next_iq || next_pixel);
     pkt_want  = reader == R_DATA && !bridge_in_reset && !read_done_issued
              && !(grant_pkt && pkt_at_last) && token_ok_next && pkt_room;
     rbk_want  = rb_active && rb_left != '0 && !grant_rbk && rbk_room_point;
@@ -362,11 +372,9 @@ module frame_store
     // Rules 11 and 12: a marker waits until every write ahead of it has
     // passed the DQ stage and no averaging word is in flight. Rule 9: an
     // unfreeze waits for a running readback and meanwhile holds off nothing.
-    marker_ready    = next_valid && next_marker && !decide_marker && !(next_unfreeze && rb_active);
+    marker_ready    = !decide_marker && (keep ? head_marker_ready : fifo_marker_ready);
     // a marker in the head or at the FIFO output holds off the other decisions
-    marker_hold     = (head_valid && head_marker && !(head_unfreeze && rb_active))
-                   || (acq_valid && acq_word.kind != ACQ_IQ && acq_word.kind != ACQ_PIXEL
-                       && !(acq_word.kind == ACQ_UNFREEZE && rb_active));
+    marker_hold     = (head_valid && head_marker_ready) || fifo_marker_ready;
     drained         = rmw_empty_next && !write_granted && write_drain <= 3'd1;
     // rule 15: the buffer is released once the bridge has taken the last word
     read_end_want   = reader == R_DATA && !bridge_in_reset && tail_taken;
@@ -381,20 +389,19 @@ module frame_store
     // its own only with a full bucket, and otherwise joins a read run, so
     // its reads add few turnarounds.
     wb_go  = wb_want && !read_granted;
-    acq_go = acq_want && (next_iq ? !read_granted : !write_granted);
     pkt_go = pkt_want && !write_granted && (read_granted || bucket_full_next);
     rbk_go = rbk_want && !write_granted;
   end
 
   // The bus direction of the granted command and a pixel word entering the
   // RMW slots are registered beside the grants, from the same terms, instead
-  // of being decoded from the grants and the head's kind. A granted word was
-  // next_valid, so the head then holds its kind and the flags are exact.
+  // of being decoded from the grants and the head's kind. A granted word is
+  // the next head, so the head then holds its kind and the flags are exact.
   // At grade 7 the decode from head_iq missed clk_sram by 0.79 ns.
   logic write_granted_next, read_granted_next, rmw_enter_next;
 
-  assign write_granted_next = wb_go || (acq_go && next_iq);
-  assign rmw_enter_next     = !wb_go && acq_go && next_pixel;
+  assign write_granted_next = wb_go || iq_go;
+  assign rmw_enter_next     = !wb_go && pixel_go;
   assign read_granted_next  = (!wb_go && !acq_go && pkt_go) || (!wb_go && !pkt_go && rbk_go)
                            || rmw_enter_next;
 
@@ -676,7 +683,7 @@ module frame_store
         reader <= R_ABORT;
         if (!read_done_issued) state[read_buffer] <= FULL;
       end
-      if (reader == R_ABORT && pkt_inflight == '0 && !bridge_in_reset) begin
+      if (reader == R_ABORT && pkt_none && !bridge_in_reset) begin
         reader <= R_IDLE;
         if (read_done_issued && state[read_buffer] == READING && tail_taken)  state[read_buffer] <= FREE;
         if (read_done_issued && state[read_buffer] == READING && !tail_taken) state[read_buffer] <= FULL;
@@ -723,9 +730,13 @@ module frame_store
 `ifndef SYNTHESIS
   logic resynchronizing;
 
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_sram or posedge rst_store)
     if (rst_store)         resynchronizing <= 1'b1;
     else if (marker_start) resynchronizing <= 1'b0;
+
+  always @(posedge clk_sram) if (rst_store) reset_seen <= 1'b1;
 
   always @(posedge clk_sram)
     if (!rst_store) begin
@@ -745,6 +756,8 @@ module frame_store
           || read_granted != (grant_pkt || grant_rbk || (grant_acq && head_pixel))
           || rmw_enter != (grant_acq && head_pixel))
         $error("frame_store: registered grant flags differ from the grants");
+      if (reset_seen && pkt_none != (pkt_inflight == '0))
+        $error("frame_store: pkt_none differs from the count of reads in flight");
     end
 `endif
 
@@ -823,30 +836,15 @@ module frame_store
       end
     end
 
-  always_ff @(posedge clk_sram or posedge rst_store)
-    if (rst_store) begin
-      header_index     <= '0;
-      read_line        <= '0;
-      read_word        <= '0;
-      read_done_issued <= 1'b0;
-      tail_taken       <= 1'b0;
-      pkt_inflight     <= '0;
-      tokens           <= '0;
-      tokens_low_ok    <= 1'b0;
-      tokens_high_ok   <= 1'b0;
-      tokens_full_ok   <= 1'b0;
+  // header and read pointers, loaded at every read start
+  always_ff @(posedge clk_sram)
+    if (decide_read_start) begin
+      header_index <= '0;
+      read_line    <= '0;
+      read_word    <= '0;
     end else begin
-      if (decide_read_start) begin
-        header_index     <= '0;
-        read_line        <= '0;
-        read_word        <= '0;
-        read_done_issued <= 1'b0;
-        tail_taken       <= 1'b0;
-      end
-      if (packet_sent) tail_taken <= 1'b1;
       if (header_push) header_index <= header_index + 1'b1;
       if (grant_pkt) begin
-        if (pkt_at_last) read_done_issued <= 1'b1;
         if (word_at_end) begin
           read_word <= '0;
           read_line <= read_line + 1'b1;
@@ -854,8 +852,35 @@ module frame_store
           read_word <= read_word + 1'b1;
         end
       end
-      pkt_inflight <= pkt_inflight + 9'(grant_pkt)
-                    - 9'(rd_valid && (rd_tag == TAG_PKT || rd_tag == TAG_PKT_LAST));
+    end
+
+  // Reads in flight, with a registered zero flag from the next count. The
+  // abort's exit compared the count with zero in front of the ownership
+  // table and missed clk_sram by up to 0.55 ns at grade 7.
+  logic [8:0] pkt_inflight_next;
+
+  assign pkt_inflight_next = pkt_inflight + 9'(grant_pkt)
+                           - 9'(rd_valid && (rd_tag == TAG_PKT || rd_tag == TAG_PKT_LAST));
+
+  always_ff @(posedge clk_sram or posedge rst_store)
+    if (rst_store) begin
+      read_done_issued <= 1'b0;
+      tail_taken       <= 1'b0;
+      pkt_inflight     <= '0;
+      pkt_none         <= 1'b1;
+      tokens           <= '0;
+      tokens_low_ok    <= 1'b0;
+      tokens_high_ok   <= 1'b0;
+      tokens_full_ok   <= 1'b0;
+    end else begin
+      if (decide_read_start) begin
+        read_done_issued <= 1'b0;
+        tail_taken       <= 1'b0;
+      end
+      if (packet_sent) tail_taken <= 1'b1;
+      if (grant_pkt && pkt_at_last) read_done_issued <= 1'b1;
+      pkt_inflight <= pkt_inflight_next;
+      pkt_none     <= pkt_inflight_next == '0;
 
       tokens         <= tokens_next;
       tokens_low_ok  <= tokens_low_next;
@@ -937,28 +962,30 @@ module frame_store
 
   always_ff @(posedge clk_sram or posedge rst_store)
     if (rst_store) begin
-      rb_active       <= 1'b0;
-      rb_left         <= '0;
-      rb_returns_left <= '0;
-      rbk_inflight    <= '0;
-      rb_hold_valid   <= 1'b0;
+      rb_active     <= 1'b0;
+      rbk_inflight  <= '0;
+      rb_hold_valid <= 1'b0;
     end else begin
-      if (decide_readback && rb_accept) begin
-        rb_active       <= 1'b1;
-        rb_left         <= rb_request[17:0];
-        rb_returns_left <= rb_request[17:0];
-      end
-      if (grant_rbk) rb_left <= rb_left - 1'b1;
+      if (decide_readback && rb_accept) rb_active <= 1'b1;
       rb_hold_valid <= rb_return;
-      if (rb_return) rb_returns_left <= rb_returns_left - 1'b1;
       rbk_inflight <= rbk_inflight + 9'(grant_rbk) - 9'(rb_return);
       if (rb_active && rb_hold_valid && rb_hold_last) rb_active <= 1'b0;
       if (bridge_in_reset && rb_active && rbk_inflight == '0 && rb_left != '0) rb_active <= 1'b0;
     end
 
+  // readback counters, loaded at the accept and read only while active
   always_ff @(posedge clk_sram) begin
-    if (decide_readback && rb_accept) rb_point <= rb_request[35:18];
-    else if (grant_rbk)               rb_point <= rb_point + 1'b1;
+    if (decide_readback && rb_accept) begin
+      rb_point        <= rb_request[35:18];
+      rb_left         <= rb_request[17:0];
+      rb_returns_left <= rb_request[17:0];
+    end else begin
+      if (grant_rbk) begin
+        rb_point <= rb_point + 1'b1;
+        rb_left  <= rb_left - 1'b1;
+      end
+      if (rb_return) rb_returns_left <= rb_returns_left - 1'b1;
+    end
     if (rb_return) begin
       rb_hold_q    <= rd_data[35:18];
       rb_hold_last <= rb_returns_left == 18'd1;
