@@ -854,13 +854,14 @@ module frame_store
       end
     end
 
-  // Reads in flight, with a registered zero flag from the next count. The
-  // abort's exit compared the count with zero in front of the ownership
-  // table and missed clk_sram by up to 0.55 ns at grade 7.
-  logic [8:0] pkt_inflight_next;
+  // Reads in flight, with a registered zero flag. The abort's exit compared
+  // the count with zero in front of the ownership table and missed clk_sram
+  // by up to 0.55 ns at grade 7. The flag is decoded from the present count
+  // and this cycle's changes, because a compare of the next count put the
+  // adder's carry chain in front of it (-0.44 ns at grade 7).
+  logic pkt_return;
 
-  assign pkt_inflight_next = pkt_inflight + 9'(grant_pkt)
-                           - 9'(rd_valid && (rd_tag == TAG_PKT || rd_tag == TAG_PKT_LAST));
+  assign pkt_return = rd_valid && (rd_tag == TAG_PKT || rd_tag == TAG_PKT_LAST);
 
   always_ff @(posedge clk_sram or posedge rst_store)
     if (rst_store) begin
@@ -879,8 +880,9 @@ module frame_store
       end
       if (packet_sent) tail_taken <= 1'b1;
       if (grant_pkt && pkt_at_last) read_done_issued <= 1'b1;
-      pkt_inflight <= pkt_inflight_next;
-      pkt_none     <= pkt_inflight_next == '0;
+      pkt_inflight <= pkt_inflight + 9'(grant_pkt) - 9'(pkt_return);
+      pkt_none     <= (pkt_inflight == 9'd0 && grant_pkt == pkt_return)
+                   || (pkt_inflight == 9'd1 && pkt_return && !grant_pkt);
 
       tokens         <= tokens_next;
       tokens_low_ok  <= tokens_low_next;
