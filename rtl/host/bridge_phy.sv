@@ -75,15 +75,16 @@ module bridge_phy #(
   // per-group window and schedule
   // The copies have equal inputs, so each process carries keep to stop
   // synthesis from merging them into one flop that cannot sit near every
-  // group.
+  // group. The registers carry keep as well, so that their nets keep their
+  // names and the floorplan can hold each group beside its pads.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic       release_q;
-    logic       txe_n_seen;
-    logic       wr_seen;
-    logic       next_valid_copy;
-    logic       offer_seen;
-    logic [1:0] count;
-    logic [1:0] place [3];
+    (* keep *) logic       release_q;
+    (* keep *) logic       txe_n_seen;
+    (* keep *) logic       wr_seen;
+    (* keep *) logic       next_valid_copy;
+    (* keep *) logic       offer_seen;
+    (* keep *) logic [1:0] count;
+    (* keep *) logic [1:0] place [3];
 
     // Word taken four edges back, and the words the last three edges could
     // have taken if the bridge kept TXE_N low. The guess is made only while
@@ -136,7 +137,7 @@ module bridge_phy #(
 
     // the top group also numbers the word it puts on the pins
     if (g == 0) begin : g_top
-      logic [1:0] base;
+      (* keep *) logic [1:0] base;
 
       (* keep *)
       always_ff @(posedge clk or posedge rst)
@@ -175,12 +176,12 @@ module bridge_phy #(
   end
 
   // write strobe at the pads
-  logic       tag_valid;
-  logic [1:0] tag;
-  logic       due_q;
-  logic       wr_sent_2;
-  logic [1:0] sent_count;
-  logic       txe_n_top;
+  (* keep *) logic       tag_valid;
+  (* keep *) logic [1:0] tag;
+  (* keep *) logic       due_q;
+  (* keep *) logic       wr_sent_2;
+  (* keep *) logic [1:0] sent_count;
+  (* keep *) logic       txe_n_top;
 
   // WR_N of the coming edge, and TXE_N of the edge before the last
   wire        wr_sent_0 = due_q && !txe_n_top;
