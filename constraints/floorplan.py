@@ -1,6 +1,7 @@
 # Region constraints, run by nextpnr-ecp5 with --pre-place (scripts/pnr.sh).
 # Grid of the LFE5U-85F: X 0 to 125, Y 0 (top edge) to 94. Multiplier rows
 # are at Y 10, 34 and 58, block RAM rows at Y 22, 46, 70 and 82.
+import re
 
 # receive chains: the top band, one column band each, multiplier row 10
 CHAIN_REGIONS = {
@@ -54,6 +55,63 @@ SLOT_MID_UNITS_FOLD2 = (2, 3)
 # 8.4 ns of routing from the slot timer (runs/pnr-g7-5.md).
 GEARBOX_MID_LINKS = (2, 3)
 
+# Pin-side logic of the bridge, the SRAM data pins and the converter links,
+# each held beside its own pads. Every box lies inside the bounding box of
+# its pads grown by PAD_REACH tiles (floorplan chapter). On run g7f the
+# window logic of bridge data 31:25 sat at X 82 to 87, a die height from its
+# pads, and missed clk_bridge by 1.70 ns (runs/pnr-g7-6.md).
+PAD_REACH = 8
+
+# A bridge group's first stage (release_q, txe_n_seen, wr_seen,
+# next_valid_copy, offer_seen) takes the engine's decisions across the die
+# and stays free. Held at the pads as well, the engine's LUTs that feed all
+# three groups were pulled into one corner, and clk_bridge fell to 33 MHz on
+# run g7p1 (runs/pnr-g7-pin-1.md).
+BRIDGE_GROUP_REGS = ("count", "place")
+BRIDGE_PAD_REGS = ("window", "word_bit", "in_bit")
+BRIDGE_STROBE_REGS = ("g_group[0].g_top.base", "tag_valid", "tag", "due_q", "wr_sent_1", "wr_sent_2",
+                      "sent_count", "txe_n_top", "rd_n_pre", "oe_n_pre")
+SRAM_PIN_REGS = ("wdata_3", "wdata_neg", "write_3", "release_neg")
+LINK_WORD_REGS = ("word_toggle", "quarter_sample", "three_quarter_sample", "u_fifo.wr_ptr", "u_fifo.wr_gray",
+                  "u_fifo.u_rd_gray.meta")
+
+
+def bridge_group(group, bits, strobes=False):
+    pads = [f"usb_data[{bit}]" for bit in bits]
+    regs = [f"u_bridge.u_phy.g_group[{group}].{reg}" for reg in BRIDGE_GROUP_REGS]
+    regs += [f"u_bridge.u_phy.g_pad[{bit}].{reg}" for bit in bits for reg in BRIDGE_PAD_REGS]
+    if strobes:
+        pads += ["usb_clk", "usb_txe_n", "usb_rxf_n", "usb_wr_n", "usb_rd_n", "usb_oe_n"]
+        regs += [f"u_bridge.u_phy.{reg}" for reg in BRIDGE_STROBE_REGS]
+    return pads, regs
+
+
+def sram_data(bits):
+    return [f"sram_dq[{bit}]" for bit in bits], [f"u_sram.{reg}[{bit}]" for bit in bits for reg in SRAM_PIN_REGS]
+
+
+def link_word(link):
+    pads = [f"adc_dco[{link}]", f"adc_fco[{link}]"] + [f"adc_data[{8 * link + lane}]" for lane in range(8)]
+    return pads, [f"g_link[{link}].u_link.{reg}" for reg in LINK_WORD_REGS]
+
+
+# region: (box, (pads, registers))
+PIN_REGIONS = {
+    "bridge_top":   ((66, 1, 99, 8), bridge_group(0, range(0, 11), strobes=True)),
+    "bridge_right": ((104, 87, 124, 94), bridge_group(1, range(11, 25))),
+    "bridge_left":  ((2, 87, 18, 94), bridge_group(2, range(25, 32))),
+    "sram_dq_left": ((2, 1, 23, 6), sram_data(range(0, 16))),
+    "sram_dq_mid":  ((46, 1, 68, 6), sram_data(range(16, 32))),
+    "sram_dq_right": ((114, 1, 124, 6), sram_data(range(32, 36))),
+    "link0_word":   ((1, 18, 8, 49), link_word(0)),
+    "link1_word":   ((1, 45, 8, 76), link_word(1)),
+    "link2_word":   ((118, 18, 125, 49), link_word(2)),
+    "link3_word":   ((118, 45, 125, 76), link_word(3)),
+}
+
+# logic tiles of the grid; the I/O ring lies outside
+GRID = (1, 1, 125, 94)
+
 # ctx.cells gives a one-pass iterator, which a comprehension cannot take
 cells = {}
 for name, cell in ctx.cells:
@@ -102,6 +160,66 @@ if chain_multipliers > 12:
         if len(held) != 1:
             raise RuntimeError(f"floorplan: gearbox load step of link {link} has {len(held)} registers, not 1")
         region_of[held[0]] = "slot_mid"
+
+
+
+def held_by_name(cell, base):
+    """Register named base, by its Q net or, where synthesis gave the net
+    another name as well, by the cell name that yosys took from it."""
+    return drives(cell, base) or (cell.type == "TRELLIS_FF"
+                                  and re.fullmatch(re.escape(base) + r"_TRELLIS_FF_Q(_\d+)?", cell.name) is not None)
+
+
+def pad_tiles():
+    """Tile of every constrained pad, from the BEL that the LPF gave its I/O
+    buffer, keyed by the top-level port on the buffer's pad pin."""
+    tiles = {}
+    for name, cell in cells.items():
+        if cell.type != "TRELLIS_IO":
+            continue
+        bel = None
+        for key, value in cell.attrs:
+            if key == "BEL":
+                bel = value.as_string() if hasattr(value, "as_string") else str(value)
+        match = re.match(r"X(\d+)/Y(\d+)/", bel or "")
+        if not match:
+            continue
+        for port_name, port in cell.ports:
+            if port_name == "B" and port.net is not None:
+                tiles[port.net.name] = (int(match.group(1)), int(match.group(2)))
+    return tiles
+
+
+def check_pin_region(region, box, pads, tiles, held):
+    """A pin-side region must lie in the logic grid and inside the bounding
+    box of its pads grown by PAD_REACH, and leave every second flip-flop
+    site of its tiles free."""
+    x0, y0, x1, y1 = box
+    if not (GRID[0] <= x0 <= x1 <= GRID[2] and GRID[1] <= y0 <= y1 <= GRID[3]):
+        raise RuntimeError(f"floorplan: region {region} {box} leaves the logic grid {GRID}")
+    missing = [pad for pad in pads if pad not in tiles]
+    if missing:
+        raise RuntimeError(f"floorplan: region {region} has no placed pad for {', '.join(missing)}")
+    xs = [tiles[pad][0] for pad in pads]
+    ys = [tiles[pad][1] for pad in pads]
+    reach = (min(xs) - PAD_REACH, min(ys) - PAD_REACH, max(xs) + PAD_REACH, max(ys) + PAD_REACH)
+    if x0 < reach[0] or y0 < reach[1] or x1 > reach[2] or y1 > reach[3]:
+        raise RuntimeError(f"floorplan: region {region} {box} lies outside its pads' reach {reach}")
+    sites = (x1 - x0 + 1) * (y1 - y0 + 1) * 8
+    if held * 2 > sites:
+        raise RuntimeError(f"floorplan: region {region} {box} is too small for {held} registers")
+
+
+tiles = pad_tiles()
+for region, (box, (pads, bases)) in PIN_REGIONS.items():
+    held = [name for name, cell in cells.items() if any(held_by_name(cell, base) for base in bases)]
+    named = {base for base in bases for name in held if held_by_name(cells[name], base)}
+    if named != set(bases):
+        raise RuntimeError(f"floorplan: region {region} finds no register for {sorted(set(bases) - named)[:4]}")
+    check_pin_region(region, box, pads, tiles, len(held))
+    ctx.createRectangularRegion(region, *box)
+    for name in held:
+        region_of[name] = region
 
 for prefix, region, box, types in units:
     ctx.createRectangularRegion(region, *box)
@@ -156,5 +274,5 @@ for name, region in region_of.items():
 for region, count in sorted(counts.items()):
     print(f"floorplan: {count} cells in {region}")
 print(f"floorplan: {added} packer carry cells follow their chains")
-if len(counts) != len(units) + 1:
+if len(counts) != len(units) + 1 + len(PIN_REGIONS):
     raise RuntimeError("floorplan: a region matched no cells")

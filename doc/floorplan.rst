@@ -142,7 +142,76 @@ placer put it at the right edge, 8.4 ns of routing from the slot timer
 on every seed of run g7f (runs/pnr-g7-6.md). The script stops unless it
 finds exactly one register for each.
 
-Only the multipliers and block RAM of the chains and the beamformer are held. With the logic held as well
+Pin-side regions
+----------------
+
+The logic right behind the SRAM data pins, the bridge pins and the
+converter inputs is held beside its own pads as well. Left free, the placer
+put the window and schedule of bridge data 31:25 at X 82 to 87 on seed 3 of
+run g7f, while its pads sit at X 4 to 15 on the bottom edge. The route from
+the window select to the pad's output stage then took 6.2 ns and missed
+clk_bridge by 1.70 ns (runs/pnr-g7-6.md). The held cells are registers only,
+picked by the name of their Q net, and their LUTs follow them:
+
+* a bridge group is the count and places of its window schedule
+  (``g_group[g]``, 8 registers) and the window, output and input registers
+  of each of its data pins (five a pin). The top group also holds the write
+  strobe logic and the RD_N and OE_N stages, because WR_N is gated straight
+  from the TXE_N pad register.
+* an SRAM data pin has its write data and bus release stages on both edges
+  of ``clk_sram`` (``wdata_3``, ``wdata_neg``, ``write_3``,
+  ``release_neg``), since the falling-edge half cycle and the 4.2 ns to
+  ``clk_sram_cap`` allow no long route. The address stage stays free,
+  because for bits 19:16 it must sit between the store and bank 8.
+* a link holds its word-clock side of the FIFO (write pointer, its Gray
+  copy, the read pointer synchronizer) and the word toggle with its two
+  samples (32 registers).
+
+Each box is derived from the tiles of its pads, which ``scripts/gen_pins.py``
+reads from the Trellis database (the PIO row and column in the ball list of
+the pin and bank plan). We take the bounding box of the group's pads, grow it
+by ``PAD_REACH`` (8 tiles) and clip it to the logic grid (X 1 to 125, Y 1 to
+94). The box is then narrowed to a band of 6 to 8 rows along the pad edge,
+or 8 columns for the converters. For example the left bridge group has its
+pads at X 4 to 15 on row 95, so its reach is X -4 to 23 and Y 87 to 103,
+and the box is X 2 to 18, Y 87 to 94.
+
+=============  =====================  ==============================  =============
+Region         Pads (X, Y)            Box X, Y                        Registers
+=============  =====================  ==============================  =============
+bridge_top     69-96, 0               66-99, 1-8                      76
+bridge_right   107-121, 95            104-124, 87-94                  78
+bridge_left    4-15, 95               2-18, 87-94                     43
+sram_dq_left   4-20, 0 (DQ 15:0)      2-23, 1-6                       64
+sram_dq_mid    49-65, 0 (DQ 31:16)    46-68, 1-6                      64
+sram_dq_right  119-121, 0 (DQ 35:32)  114-124, 1-6                    16
+link0_word     0, 20-47               1-8, 18-49                      32
+link1_word     0, 47-74               1-8, 45-76                      32
+link2_word     126, 20-47             118-125, 18-49                  32
+link3_word     126, 47-74             118-125, 45-76                  32
+=============  =====================  ==============================  =============
+
+The script checks every pin-side region before it holds anything. It reads
+the tile of each pad from the BEL that the LPF gave its I/O buffer, and
+stops when the box leaves the logic grid, lies outside its pads' reach, has
+fewer than two flip-flop sites for every held register, or when a listed
+register is missing from the netlist. A box moved mid-die, where seed 3 had
+put the left group, fails the reach check (runs/pnr-g7-pin-2.md).
+
+The first stage of each bridge group (``release_q``, ``txe_n_seen``,
+``wr_seen``, ``next_valid_copy`` and ``offer_seen``) is not held. It takes
+the engine's decisions, which are LUTs behind the engine's state, and the
+same LUTs feed all three groups. On run g7p1 the whole group was held, and
+the placer put some of those LUTs in the bottom left corner beside group 2,
+so the path to the top group crossed the die twice (30.4 ns, clk_bridge
+32.95 MHz, runs/pnr-g7-pin-1.md). Left free, the first stage can sit
+anywhere between the engine and its pads.
+
+The bridge registers carry ``keep`` on their declarations. Without it yosys
+gave their nets the names of the logic around them, and the script could
+not find them.
+
+Apart from the pin-side registers, only the multipliers and block RAM of the chains and the beamformer are held. With the logic held as well
 (5,760 cells a chain, 36,000 in the beamformer) nextpnr's static placer
 spent from 6 to over 27 minutes in strict legalisation, or never ended. Its
 solver ignores regions, and the legaliser searches random sites around the
