@@ -730,7 +730,9 @@ module frame_store
 `ifndef SYNTHESIS
   logic resynchronizing;
 
+  /* verilator lint_off PROCASSINIT */
   logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_sram or posedge rst_store)
     if (rst_store)         resynchronizing <= 1'b1;
