@@ -205,7 +205,10 @@ same LUTs feed all three groups. On run g7p1 the whole group was held, and
 the placer put some of those LUTs in the bottom left corner beside group 2,
 so the path to the top group crossed the die twice (30.4 ns, clk_bridge
 32.95 MHz, runs/pnr-g7-pin-1.md). Left free, the first stage can sit
-anywhere between the engine and its pads.
+anywhere between the engine and its pads. Note that it does not always sit
+halfway. On seed 4 of run g7p2 the bottom groups' ``next_valid_copy`` sat
+at the pads, behind the LUTs of the transmit valid, and missed clk_bridge by
+1.10 ns (runs/pnr-g7-pin-2.md).
 
 The bridge registers carry ``keep`` on their declarations. Without it yosys
 gave their nets the names of the logic around them, and the script could
