@@ -59,28 +59,23 @@ module chain_bandpass
   logic [GROUPS-1:0]        clear_copy;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      valid_q <= 1'b0;
-      first_q <= 1'b0;
-      last_q  <= 1'b0;
-    end else begin
-      valid_q <= in_valid;
-      first_q <= in_first;
-      last_q  <= in_last;
-    end
+    if (rst) valid_q <= 1'b0;
+    else     valid_q <= in_valid;
 
-  always_ff @(posedge clk) data_q <= in_data;
+  always_ff @(posedge clk) begin
+    first_q <= in_first;
+    last_q  <= in_last;
+    data_q  <= in_data;
+  end
 
+  // The copies have no reset. They move only the history, which the first
+  // sample of a line clears, and they follow in_valid from the first edge.
   for (genvar g = 0; g < GROUPS; g++) begin : g_hist_ctl
     (* keep *)
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        shift_copy[g] <= 1'b0;
-        clear_copy[g] <= 1'b0;
-      end else begin
-        shift_copy[g] <= in_valid;
-        clear_copy[g] <= in_valid && in_first;
-      end
+    always_ff @(posedge clk) begin
+      shift_copy[g] <= in_valid;
+      clear_copy[g] <= in_valid && in_first;
+    end
   end
 
   // sample history
@@ -104,18 +99,20 @@ module chain_bandpass
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      active     <= 1'b0;
-      phase      <= '0;
-      slot_first <= 1'b0;
-      slot_last  <= 1'b0;
+      active <= 1'b0;
+      phase  <= '0;
     end else if (valid_q) begin
-      active     <= 1'b1;
-      phase      <= '0;
-      slot_first <= first_q;
-      slot_last  <= last_q;
+      active <= 1'b1;
+      phase  <= '0;
     end else if (active) begin
       active <= phase != PHASE_W'(FOLD - 1);
       phase  <= phase + 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (valid_q) begin
+      slot_first <= first_q;
+      slot_last  <= last_q;
     end
 
   // Each multiplier selects its operands with its own kept copy of active and
@@ -213,15 +210,22 @@ module chain_bandpass
     tag_in.last  = slot_last;
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      for (int d = 0; d < DELAY; d++) tag[d] <= '0;
-    end else begin
-      tag[0] <= tag_in;
-      for (int d = 1; d < DELAY; d++) tag[d] <= tag[d-1];
-    end
+  // only the valid bits are reset, the other fields are read with them
+  logic [DELAY-1:0] tag_valid;
 
-  assign tag_out = tag[DELAY-1];
+  always_ff @(posedge clk or posedge rst)
+    if (rst) tag_valid <= '0;
+    else     tag_valid <= {tag_valid[DELAY-2:0], tag_in.valid};
+
+  always_ff @(posedge clk) begin
+    tag[0] <= tag_in;
+    for (int d = 1; d < DELAY; d++) tag[d] <= tag[d-1];
+  end
+
+  always_comb begin
+    tag_out       = tag[DELAY-1];
+    tag_out.valid = tag_valid[DELAY-1];
+  end
 
   // accumulate over the slot
   logic signed [ACC_W-1:0] acc;
@@ -233,15 +237,13 @@ module chain_bandpass
     if (tag_out.valid) acc <= tag_out.open ? total : acc + total;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      acc_done  <= 1'b0;
-      acc_first <= 1'b0;
-      acc_last  <= 1'b0;
-    end else begin
-      acc_done  <= tag_out.valid && tag_out.close;
-      acc_first <= tag_out.first;
-      acc_last  <= tag_out.last;
-    end
+    if (rst) acc_done <= 1'b0;
+    else     acc_done <= tag_out.valid && tag_out.close;
+
+  always_ff @(posedge clk) begin
+    acc_first <= tag_out.first;
+    acc_last  <= tag_out.last;
+  end
 
   // round by 17, saturate to 18
   logic [1:0] mark_1;
@@ -251,14 +253,10 @@ module chain_bandpass
     .clk(clk), .rst(rst), .in_valid(acc_done), .in_data(acc),
     .out_valid(out_valid), .out_data(out_data));
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      mark_1 <= '0;
-      mark_2 <= '0;
-    end else begin
-      mark_1 <= {acc_last, acc_first};
-      mark_2 <= mark_1;
-    end
+  always_ff @(posedge clk) begin
+    mark_1 <= {acc_last, acc_first};
+    mark_2 <= mark_1;
+  end
 
   assign out_first = out_valid && mark_2[0];
   assign out_last  = out_valid && mark_2[1];

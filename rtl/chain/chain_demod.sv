@@ -75,18 +75,16 @@ module chain_demod
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      for (int s = 0; s < 6; s++) begin
-        stage_valid[s] <= 1'b0;
-        stage_mark[s]  <= '0;
-      end
+      for (int s = 0; s < 6; s++) stage_valid[s] <= 1'b0;
     end else begin
       stage_valid[0] <= in_valid;
-      stage_mark[0]  <= {in_last, in_first};
-      for (int s = 1; s < 6; s++) begin
-        stage_valid[s] <= stage_valid[s-1];
-        stage_mark[s]  <= stage_mark[s-1];
-      end
+      for (int s = 1; s < 6; s++) stage_valid[s] <= stage_valid[s-1];
     end
+
+  always_ff @(posedge clk) begin
+    stage_mark[0] <= {in_last, in_first};
+    for (int s = 1; s < 6; s++) stage_mark[s] <= stage_mark[s-1];
+  end
 
   // round by 17, saturate to 18, cosine result first
   logic signed [FILT_W-1:0] rounded;

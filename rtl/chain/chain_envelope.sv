@@ -55,13 +55,10 @@ module chain_envelope
     end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      mag_valid <= 1'b0;
-      mag_mark  <= '0;
-    end else begin
-      mag_valid <= in_valid;
-      mag_mark  <= {in_last, in_first};
-    end
+    if (rst) mag_valid <= 1'b0;
+    else     mag_valid <= in_valid;
+
+  always_ff @(posedge clk) mag_mark <= {in_last, in_first};
 
   // iteration 0, held until the ring takes the point
   logic signed [WORK_W-1:0] first_x;
@@ -78,17 +75,16 @@ module chain_envelope
     end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      pending      <= 1'b0;
-      pending_mark <= '0;
-      pending_wait <= '0;
-    end else if (mag_valid) begin
-      pending      <= 1'b1;
+    if (rst)            pending <= 1'b0;
+    else if (mag_valid) pending <= 1'b1;
+    else if (inject)    pending <= 1'b0;
+
+  // mark and wait are read only while the point is pending
+  always_ff @(posedge clk)
+    if (mag_valid) begin
       pending_mark <= mag_mark;
       pending_wait <= '0;
-    end else if (inject) begin
-      pending <= 1'b0;
-    end else if (pending) begin
+    end else if (pending && !inject) begin
       pending_wait <= pending_wait + 1'b1;
     end
 
@@ -220,16 +216,16 @@ module chain_envelope
     if (finished) out_data <= ENV_W'(add_x[UNITS-1]);
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      held      <= 1'b0;
-      hold_left <= '0;
-      hold_mark <= '0;
-    end else if (finished) begin
-      held      <= 1'b1;
+    if (rst)           held <= 1'b0;
+    else if (finished) held <= 1'b1;
+    else if (held)     held <= hold_left != '0;
+
+  // count and mark are read only while held
+  always_ff @(posedge clk)
+    if (finished) begin
       hold_left <= 2'(MAX_WAIT) - ring_thread.wait_cycles;
       hold_mark <= ring_thread.mark;
     end else if (held) begin
-      held      <= hold_left != '0;
       hold_left <= hold_left - 1'b1;
     end
 

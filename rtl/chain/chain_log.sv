@@ -45,18 +45,16 @@ module chain_log
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      for (int s = 0; s < STAGES; s++) begin
-        stage_valid[s] <= 1'b0;
-        stage_mark[s]  <= '0;
-      end
+      for (int s = 0; s < STAGES; s++) stage_valid[s] <= 1'b0;
     end else begin
       stage_valid[0] <= in_valid;
-      stage_mark[0]  <= {in_last, in_first};
-      for (int s = 1; s < STAGES; s++) begin
-        stage_valid[s] <= stage_valid[s-1];
-        stage_mark[s]  <= stage_mark[s-1];
-      end
+      for (int s = 1; s < STAGES; s++) stage_valid[s] <= stage_valid[s-1];
     end
+
+  always_ff @(posedge clk) begin
+    stage_mark[0] <= {in_last, in_first};
+    for (int s = 1; s < STAGES; s++) stage_mark[s] <= stage_mark[s-1];
+  end
 
   // leading one
   logic [ENV_W-1:0]  env;
@@ -144,17 +142,18 @@ module chain_log
     end
   end
 
+  always_ff @(posedge clk)
+    if (start) point_mark <= stage_mark[STAGES-1];
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      count      <= '0;
-      running    <= 1'b0;
-      done       <= 1'b0;
-      point_mark <= '0;
+      count   <= '0;
+      running <= 1'b0;
+      done    <= 1'b0;
     end else if (start) begin
-      count      <= 3'd1;
-      running    <= 1'b1;
-      done       <= 1'b0;
-      point_mark <= stage_mark[STAGES-1];
+      count   <= 3'd1;
+      running <= 1'b1;
+      done    <= 1'b0;
     end else begin
       done <= running && count == 3'(DIGITS - 1);
       if (running) begin

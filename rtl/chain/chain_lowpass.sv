@@ -58,19 +58,14 @@ module chain_lowpass
   logic signed [FILT_W-1:0] q_q;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      valid_q <= 1'b0;
-      first_q <= 1'b0;
-      last_q  <= 1'b0;
-    end else begin
-      valid_q <= in_valid;
-      first_q <= in_first;
-      last_q  <= in_last;
-    end
+    if (rst) valid_q <= 1'b0;
+    else     valid_q <= in_valid;
 
   always_ff @(posedge clk) begin
-    i_q <= in_i;
-    q_q <= in_q;
+    first_q <= in_first;
+    last_q  <= in_last;
+    i_q     <= in_i;
+    q_q     <= in_q;
   end
 
   // slot pacing and end-of-line flush
@@ -138,25 +133,31 @@ module chain_lowpass
       else if (flush_tick)    final_slot <= flush_left == 2'd1;
     end
 
-  // history load and clear, one kept copy per group
+  // History load and clear, one kept copy per group. The copies have no
+  // reset, because they move only the history, which the first sample of a
+  // line clears. The reset that reached them from the chain's reset register
+  // was the longest route of clk_dp on one placement (8.5 ns).
   logic [GROUPS-1:0] load_copy;
   logic [GROUPS-1:0] clear_copy;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_hist_ctl
     (* keep *)
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        load_copy[g]  <= 1'b0;
-        clear_copy[g] <= 1'b0;
-      end else begin
-        load_copy[g]  <= arrive_next;
-        clear_copy[g] <= in_valid && in_first;
-      end
+    always_ff @(posedge clk) begin
+      load_copy[g]  <= arrive_next;
+      clear_copy[g] <= in_valid && in_first;
+    end
   end
 
 `ifndef SYNTHESIS
+  // In the first edge of a reset the copies still hold the cycle before it.
+  logic settled;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) settled <= 1'b0;
+    else     settled <= 1'b1;
+
   always_ff @(posedge clk)
-    if (load_copy != {GROUPS{arrive}} || clear_copy != {GROUPS{valid_q && first_q}})
+    if (settled && (load_copy != {GROUPS{arrive}} || clear_copy != {GROUPS{valid_q && first_q}}))
       $error("chain_lowpass: history enable copy differs from arrive");
 `endif
 
@@ -306,15 +307,22 @@ module chain_lowpass
     tag_in.last  = final_slot;
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      for (int d = 0; d < DELAY; d++) tag[d] <= '0;
-    end else begin
-      tag[0] <= tag_in;
-      for (int d = 1; d < DELAY; d++) tag[d] <= tag[d-1];
-    end
+  // only the valid bits are reset, the other fields are read with them
+  logic [DELAY-1:0] tag_valid;
 
-  assign tag_out = tag[DELAY-1];
+  always_ff @(posedge clk or posedge rst)
+    if (rst) tag_valid <= '0;
+    else     tag_valid <= {tag_valid[DELAY-2:0], tag_in.valid};
+
+  always_ff @(posedge clk) begin
+    tag[0] <= tag_in;
+    for (int d = 1; d < DELAY; d++) tag[d] <= tag[d-1];
+  end
+
+  always_comb begin
+    tag_out       = tag[DELAY-1];
+    tag_out.valid = tag_valid[DELAY-1];
+  end
 
   // accumulate over four slots
   logic signed [ACC_W-1:0] acc_i;
@@ -330,15 +338,13 @@ module chain_lowpass
     end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      acc_done  <= 1'b0;
-      acc_first <= 1'b0;
-      acc_last  <= 1'b0;
-    end else begin
-      acc_done  <= tag_out.valid && tag_out.emit;
-      acc_first <= tag_out.first;
-      acc_last  <= tag_out.last;
-    end
+    if (rst) acc_done <= 1'b0;
+    else     acc_done <= tag_out.valid && tag_out.emit;
+
+  always_ff @(posedge clk) begin
+    acc_first <= tag_out.first;
+    acc_last  <= tag_out.last;
+  end
 
   // round by 17, saturate to 18
   logic [1:0] mark_1;
@@ -354,14 +360,10 @@ module chain_lowpass
     .out_valid(), .out_data(out_q));
   /* verilator lint_on PINCONNECTEMPTY */
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      mark_1 <= '0;
-      mark_2 <= '0;
-    end else begin
-      mark_1 <= {acc_last, acc_first};
-      mark_2 <= mark_1;
-    end
+  always_ff @(posedge clk) begin
+    mark_1 <= {acc_last, acc_first};
+    mark_2 <= mark_1;
+  end
 
   assign out_first = out_valid && mark_2[0];
   assign out_last  = out_valid && mark_2[1];

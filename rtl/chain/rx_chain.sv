@@ -85,18 +85,15 @@ module rx_chain
   assign accept = in_valid && (in_first || in_line);
 
   always_ff @(posedge clk_dp or posedge rst_dp)
-    if (rst_dp) begin
-      in_line     <= 1'b0;
-      line_phase  <= '0;
-      line_offset <= '0;
-      line_scale  <= '0;
-    end else if (accept) begin
-      in_line <= !in_last;
-      if (in_first) begin
-        line_phase  <= decim_phase;
-        line_offset <= log_offset;
-        line_scale  <= log_scale;
-      end
+    if (rst_dp)      in_line <= 1'b0;
+    else if (accept) in_line <= !in_last;
+
+  // a line's first sample always loads these before any unit reads them
+  always_ff @(posedge clk_dp)
+    if (accept && in_first) begin
+      line_phase  <= decim_phase;
+      line_offset <= log_offset;
+      line_scale  <= log_scale;
     end
 
   // bandpass
