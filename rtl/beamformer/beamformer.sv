@@ -135,17 +135,18 @@ module beamformer
   logic [COUNT_W-1:0] count, target;
   logic [MAX_OFFSET:0] start_line;
 
+  always_ff @(posedge clk_dp)
+    if (go) target <= target_next;
+
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
       waiting    <= 1'b0;
       count      <= '0;
-      target     <= '0;
       start_line <= '0;
     end else begin
       if (go) begin
         waiting <= 1'b1;
         count   <= COUNT_W'(3);
-        target  <= target_next;
       end else if (waiting) begin
         count <= count + 1'b1;
         if (count == target) waiting <= 1'b0;
@@ -312,17 +313,18 @@ module beamformer
     assign align_done = done_line[MAX_OFFSET-1];
   end
 
-  // outputs
+  // Outputs. beam_first is read only with beam_valid, and beam_last keeps
+  // its reset because it also ends busy.
+  always_ff @(posedge clk_dp) beam_first <= align_done && !go && align_head;
+
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
       beam_valid  <= 1'b0;
-      beam_first  <= 1'b0;
       beam_last   <= 1'b0;
       clamp_event <= 1'b0;
       busy        <= 1'b0;
     end else begin
       beam_valid  <= align_done && !go;
-      beam_first  <= align_done && !go && align_head;
       beam_last   <= align_done && !go && align_tail;
       clamp_event <= align_done && !go && |align_clamp;
       if (line_start && !nsamp_zero)    busy <= 1'b1;

@@ -251,18 +251,16 @@ module bf_delay
     assign offset = ring[0][ACC_W-1:9];
 
     always_ff @(posedge clk) begin
-      over_1  <= offset > 13'(lag_beam);
-      read_1  <= k_0 + offset[ADDR_W-1:0];
-      live_1  <= head_tag.valid && USED[phase_0];
-      addr[g] <= over_1 ? kd_c1 : read_1;
+      over_1     <= offset > 13'(lag_beam);
+      read_1     <= k_0 + offset[ADDR_W-1:0];
+      live_1     <= head_tag.valid && USED[phase_0];
+      addr[g]    <= over_1 ? kd_c1 : read_1;
+      clamp_2[g] <= over_1 && live_1;
     end
-
-    always_ff @(posedge clk or posedge rst)
-      if (rst) clamp_2[g] <= 1'b0;
-      else     clamp_2[g] <= over_1 && live_1;
   end
 
-  // clamp flags of all groups, then the tag four cycles after the head
+  // Clamp flags of all groups, then the tag four cycles after the head. The
+  // flags travel in the tag and are read only with its valid bit.
   logic [4*CHUNKS-1:0] clamp_pad;
   logic [CHUNKS-1:0]   clamp_3;
   logic                clamp_4;
@@ -273,14 +271,10 @@ module bf_delay
 
   assign clamp_pad = (4*CHUNKS)'(clamp_2);
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      clamp_3 <= '0;
-      clamp_4 <= 1'b0;
-    end else begin
-      for (int i = 0; i < CHUNKS; i++) clamp_3[i] <= |clamp_pad[4*i +: 4];
-      clamp_4 <= |clamp_3;
-    end
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CHUNKS; i++) clamp_3[i] <= |clamp_pad[4*i +: 4];
+    clamp_4 <= |clamp_3;
+  end
 
   bf_tag_pipe #(.STAGES(4)) u_head_tags (.clk, .rst, .flush, .d(head_tag), .q(tag_4));
 
