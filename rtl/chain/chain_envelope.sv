@@ -190,20 +190,35 @@ module chain_envelope
       add_y[u] <= shift_y[u] + delta_y[u] + WORK_W'(!negative[u]);
     end
 
+    // Only the valid bits and the finish flag are reset. The rest of an
+    // empty place steers data that is never read, and a new point brings
+    // its own amount, wait and mark.
+    logic                       shift_valid;
+    logic                       add_valid;
+    logic [$bits(thread_t)-2:0] shift_rest;
+    logic [$bits(thread_t)-2:0] add_rest;
+
+    assign shift_thread[u] = {shift_valid, shift_rest};
+    assign add_thread[u]   = {add_valid, add_rest};
+
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        shift_thread[u] <= '0;
-        add_thread[u]   <= '0;
-        add_live[u]     <= 1'b1;
+        shift_valid     <= 1'b0;
+        add_valid       <= 1'b0;
         add_finished[u] <= 1'b0;
       end else begin
-        shift_thread[u] <= from_thread;
-        add_thread[u]   <= advanced;
-
-        // next amount decided here, off the shifter select path
-        add_live[u]     <= advanced.amount < AMOUNT_W'(ITERATIONS);
+        shift_valid     <= from_thread.valid;
+        add_valid       <= advanced.valid;
         add_finished[u] <= advanced.valid && advanced.amount >= AMOUNT_W'(ITERATIONS);
       end
+
+    always_ff @(posedge clk) begin
+      shift_rest <= from_thread[$bits(thread_t)-2:0];
+      add_rest   <= advanced[$bits(thread_t)-2:0];
+
+      // next amount decided here, off the shifter select path
+      add_live[u] <= advanced.amount < AMOUNT_W'(ITERATIONS);
+    end
   end
 
   // Result, held for MAX_WAIT minus the cycles the point waited. x never
