@@ -345,43 +345,25 @@ module bridge
     endcase
   end
 
+  // parser state
   always_ff @(posedge clk_bridge or posedge rst_bridge)
     if (rst_bridge) begin
-      pstate       <= P_HEADER;
-      ptype        <= '0;
-      plength      <= '0;
-      paddr        <= '0;
-      pdata        <= '0;
-      resync       <= 1'b0;
-      scan_shadow  <= 1'b0;
-      load_refused <= 1'b0;
-      load_select  <= '0;
-      load_start   <= '0;
-      load_status  <= ST_DONE;
-      load_addr    <= '0;
-      load_left    <= '0;
-      rb_first     <= '0;
-      rb_first_bad <= 1'b0;
-      bad_packet   <= 1'b0;
+      pstate      <= P_HEADER;
+      resync      <= 1'b0;
+      scan_shadow <= 1'b0;
+      bad_packet  <= 1'b0;
     end else begin
       bad_packet <= 1'b0;
 
       unique case (pstate)
         P_HEADER:
           if (header_pop) begin
-            ptype   <= h_type;
-            plength <= h_length;
-            paddr   <= '0;
-            pdata   <= '0;
             if (header_ok) begin
               resync <= 1'b0;
               unique case (h_type)
                 CMD_REG_WRITE,
                 CMD_REG_READ: pstate <= P_ADDR;
-                CMD_TABLE: begin
-                  load_refused <= scanning_sync || scan_shadow;
-                  pstate       <= P_SELECT;
-                end
+                CMD_TABLE:    pstate <= P_SELECT;
                 default:      pstate <= P_FIRST;
               endcase
             end else begin
@@ -392,16 +374,10 @@ module bridge
 
         // these states take every word
         P_ADDR:
-          if (in_valid) begin
-            paddr  <= in_data[15:0];
-            pstate <= (ptype == CMD_REG_WRITE) ? P_DATA : P_REG_SEND;
-          end
+          if (in_valid) pstate <= (ptype == CMD_REG_WRITE) ? P_DATA : P_REG_SEND;
 
         P_DATA:
-          if (in_valid) begin
-            pdata  <= in_data;
-            pstate <= P_REG_SEND;
-          end
+          if (in_valid) pstate <= P_REG_SEND;
 
         P_REG_SEND:
           if (creq_ready) pstate <= P_REG_WAIT;
@@ -416,52 +392,29 @@ module bridge
           end
 
         P_SELECT:
-          if (in_valid) begin
-            load_select <= in_data[7:0];
-            pstate      <= P_START;
-          end
+          if (in_valid) pstate <= P_START;
 
         P_START:
-          if (in_valid) begin
-            load_start <= in_data;
-            pstate     <= P_LOAD_WAIT;
-          end
+          if (in_valid) pstate <= P_LOAD_WAIT;
 
         P_LOAD_WAIT:
           pstate <= P_LOAD_CHECK;
 
-        P_LOAD_CHECK: begin
-          load_addr <= load_start[13:0];
-          load_left <= load_n;
-          if (load_refused)   load_status <= ST_SCANNING;
-          else if (!range_ok) load_status <= ST_BAD_ADDR;
-          else                load_status <= ST_DONE;
+        P_LOAD_CHECK:
           pstate <= P_LOAD;
-        end
 
         P_LOAD:
-          if (pop) begin
-            load_addr <= load_addr + 1'b1;
-            load_left <= load_left - 1'b1;
-            if (load_left == 15'd1)
-              pstate <= (load_status == ST_DONE) ? P_DRAIN : P_HEADER;
-          end
+          if (pop && load_left == 15'd1)
+            pstate <= (load_status == ST_DONE) ? P_DRAIN : P_HEADER;
 
         P_DRAIN:
           if (tw_empty_q) pstate <= P_HEADER;
 
         P_FIRST:
-          if (in_valid) begin
-            rb_first     <= in_data[17:0];
-            rb_first_bad <= (in_data >= 32'(IQ_POINTS));
-            pstate       <= P_COUNT;
-          end
+          if (in_valid) pstate <= P_COUNT;
 
         P_COUNT:
-          if (in_valid) begin
-            pdata  <= in_data;
-            pstate <= P_RB_WAIT;
-          end
+          if (in_valid) pstate <= P_RB_WAIT;
 
         P_RB_WAIT:
           pstate <= P_RB_CHECK;
@@ -475,6 +428,55 @@ module bridge
         default: pstate <= P_HEADER;
       endcase
     end
+
+  // Packet fields, without reset. The state that takes a word loads its
+  // field, and only later states read it.
+  always_ff @(posedge clk_bridge)
+    unique case (pstate)
+      P_HEADER:
+        if (header_pop) begin
+          ptype   <= h_type;
+          plength <= h_length;
+          paddr   <= '0;
+          pdata   <= '0;
+          if (header_ok && h_type == CMD_TABLE)
+            load_refused <= scanning_sync || scan_shadow;
+        end
+
+      P_ADDR:
+        if (in_valid) paddr <= in_data[15:0];
+
+      P_DATA, P_COUNT:
+        if (in_valid) pdata <= in_data;
+
+      P_SELECT:
+        if (in_valid) load_select <= in_data[7:0];
+
+      P_START:
+        if (in_valid) load_start <= in_data;
+
+      P_LOAD_CHECK: begin
+        load_addr <= load_start[13:0];
+        load_left <= load_n;
+        if (load_refused)   load_status <= ST_SCANNING;
+        else if (!range_ok) load_status <= ST_BAD_ADDR;
+        else                load_status <= ST_DONE;
+      end
+
+      P_LOAD:
+        if (pop) begin
+          load_addr <= load_addr + 1'b1;
+          load_left <= load_left - 1'b1;
+        end
+
+      P_FIRST:
+        if (in_valid) begin
+          rb_first     <= in_data[17:0];
+          rb_first_bad <= (in_data >= 32'(IQ_POINTS));
+        end
+
+      default: ;
+    endcase
 
   // output multiplexer
   typedef enum logic [2:0] {
@@ -560,9 +562,8 @@ module bridge
 
   always_ff @(posedge clk_bridge or posedge rst_bridge)
     if (rst_bridge) begin
-      mstate  <= M_IDLE;
-      mword   <= '0;
-      rb_left <= '0;
+      mstate <= M_IDLE;
+      mword  <= '0;
     end else begin
       unique case (mstate)
         M_IDLE: begin
@@ -584,15 +585,9 @@ module bridge
             if (mword == 2'd1) mstate <= M_IDLE;
           end
         M_RB_HEADER:
-          if (tx_take) begin
-            rb_left <= rb_length;
-            mstate  <= M_RB_BODY;
-          end
+          if (tx_take) mstate <= M_RB_BODY;
         M_RB_BODY:
-          if (tx_take) begin
-            rb_left <= rb_left - 1'b1;
-            if (rb_left == 20'd1) mstate <= M_IDLE;
-          end
+          if (tx_take && rb_left == 20'd1) mstate <= M_IDLE;
         M_FRAME:
           if (frame_lost ? (tx_take && frame_left == 20'd1) : (tx_take && pkt_last))
             mstate <= frame_lost ? M_IDLE : M_FRAME_TAIL;
@@ -605,24 +600,31 @@ module bridge
       endcase
     end
 
+  // readback words left, loaded as the header leaves
+  always_ff @(posedge clk_bridge)
+    if (mstate == M_RB_HEADER && tx_take)   rb_left <= rb_length;
+    else if (mstate == M_RB_BODY && tx_take) rb_left <= rb_left - 1'b1;
+
   // A frame store reset empties the packet FIFO in mid-packet. Once the
   // header has left, the packet is padded with zeros to the length it
   // announced, so the host stays in step; before that it is simply dropped.
   always_ff @(posedge clk_bridge or posedge rst_bridge)
     if (rst_bridge) begin
-      frame_left <= '0;
       frame_sent <= 1'b0;
       frame_lost <= 1'b0;
     end else if (mstate != M_FRAME) begin
       frame_sent <= 1'b0;
       frame_lost <= 1'b0;
     end else begin
-      if (tx_take) begin
-        frame_left <= frame_sent ? frame_left - 1'b1 : tx_data[19:0];
-        frame_sent <= 1'b1;
-      end
+      if (tx_take)       frame_sent <= 1'b1;
       if (sram_in_reset) frame_lost <= 1'b1;
     end
+
+  // Words left of the frame packet, loaded from its header. Its value
+  // decides nothing before frame_sent is set, so it has no reset.
+  always_ff @(posedge clk_bridge)
+    if (mstate == M_FRAME && tx_take)
+      frame_left <= frame_sent ? frame_left - 1'b1 : tx_data[19:0];
 
   // One readback is outstanding at a time. A frame store reset loses it, so
   // the reply is answered locally, or padded with zeros once its header left.

@@ -189,11 +189,13 @@ module bridge_phy #(
   wire  [1:0] due_word  = sent_count + 2'(taken_top) + 2'(wr_sent_1);
   wire        due       = tag_valid && !wr_sent_0 && (tag == due_word);
 
+  // the tag is read only with tag_valid
+  always_ff @(posedge clk) tag <= tag_next;
+
   (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       tag_valid  <= 1'b0;
-      tag        <= '0;
       due_q      <= 1'b0;
       wr_sent_1  <= 1'b0;
       wr_sent_2  <= 1'b0;
@@ -201,7 +203,6 @@ module bridge_phy #(
       txe_n_top  <= 1'b1;
     end else begin
       tag_valid  <= tag_valid_next;
-      tag        <= tag_next;
       due_q      <= due;
       wr_sent_1  <= wr_sent_0;
       wr_sent_2  <= wr_sent_1;
