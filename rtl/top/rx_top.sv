@@ -382,19 +382,19 @@ module rx_top
 
   // Kept apart per beam, one process per beam and stage, so each chain's copy
   // can sit by the chain: equal bits of one register are merged otherwise.
+  // The chain reads the marks only with valid, which alone is reset.
   for (genvar h = 1; h <= BEAM_HOPS; h++) begin : g_beam_hop
     for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_beam
       (* keep *)
       always_ff @(posedge clk_dp or posedge rst_unit[RST_HOPS])
-        if (rst_unit[RST_HOPS]) begin
-          hop_valid[h][b] <= 1'b0;
-          hop_first[h][b] <= 1'b0;
-          hop_last[h][b]  <= 1'b0;
-        end else begin
-          hop_valid[h][b] <= hop_valid[h-1][b];
-          hop_first[h][b] <= hop_first[h-1][b];
-          hop_last[h][b]  <= hop_last[h-1][b];
-        end
+        if (rst_unit[RST_HOPS]) hop_valid[h][b] <= 1'b0;
+        else                    hop_valid[h][b] <= hop_valid[h-1][b];
+
+      (* keep *)
+      always_ff @(posedge clk_dp) begin
+        hop_first[h][b] <= hop_first[h-1][b];
+        hop_last[h][b]  <= hop_last[h-1][b];
+      end
 
       always_ff @(posedge clk_dp) hop_beam[h][b] <= hop_beam[h-1][b];
     end
