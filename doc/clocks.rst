@@ -384,6 +384,28 @@ cycles of its own clock after either reset ends.
 The SRAM pin registers are never reset, so a write in flight completes
 (design review finding 7).
 
+Only registers whose value after a reset is seen outside their unit, or
+decides what the unit does next, take the reset. These are the valid flags,
+counters, state machines, event and status flags, and the write enables of
+tables that keep their contents through a reset. Data registers, products
+and sums have no reset, and neither have the first and last marks and other
+fields that travel beside a valid flag, the line registers that a line's
+first sample loads, or copies that are loaded from reset registers in every
+cycle. The low-pass filter's history load copies are an example. In the
+first edge of a reset they still hold the cycle before it, and after that
+they follow ``arrive``, which the reset clears. They move only the history,
+which the first sample of a line clears anyway.
+
+Each of these registers is written before it is read. The four-state run
+shows them unknown after reset while every control output is known, and
+the top-level cases compare every word bit for bit with the model, so a
+data register read before its first write would show as a difference.
+Registers without reset also pack into any slice, while registers with an
+asynchronous reset share a slice's one LSR net only with registers on the
+same reset. ``scripts/reset_fanout.py`` counts the flip-flops on each reset
+net of a synthesized netlist, and ``runs/reset-fanout-1.md`` compares the
+counts before and after the resets were taken off.
+
 The pin plan puts ``rst_n`` on ``AD3``, which has no I/O register. It needs
 none, because ``reset_sync`` takes it asynchronously.
 

@@ -62,7 +62,8 @@ line buffer slot phase     last hop, one per EBR and per read-data bus of
 filter compute cycle       active and phase, one per bandpass multiplier
                            and one per lowpass multiplier pair in every chain
 lowpass history enables    load and clear, one per pair of taps, with the
-                           empty-slot part registered a cycle ahead
+                           empty-slot part registered a cycle ahead, and
+                           no reset (clock and reset plan)
 SRAM bus release           two registers per DQ pin
 SRAM, bridge, store reset  last stage copied for the acquisition FIFO, the
                            table loader, the packet and readback FIFOs and

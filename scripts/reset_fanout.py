@@ -33,6 +33,7 @@ def bit_names(module):
 
 
 GENERATED = re.compile(r"_(LUT4|TRELLIS_FF|PFUMX|CCU2C)_|\$")
+GENERATED_TAIL = re.compile(r"_(LUT4|TRELLIS_FF|PFUMX|CCU2C)_.*$")
 
 
 def best_name(candidates):
@@ -95,8 +96,20 @@ def fanout(module):
                     row["other"] += 1
             else:
                 row["other"] += 1
-        if row["async"] + row["sync"] + row["logic"]:
-            rows[label] = row
+        if not row["async"] + row["sync"] + row["logic"]:
+            continue
+        # A net with only a name made up by synthesis, such as the output of a
+        # crossing's reset_sync named after the gate it feeds, gets that
+        # name's stable part, and nets that share it are added up.
+        if GENERATED.search(label):
+            label = GENERATED_TAIL.sub("", label) + " (unnamed)"
+            row["net"] = label
+            if label in rows:
+                for key in ("async", "sync", "logic", "other"):
+                    rows[label][key] += row[key]
+                rows[label]["files"].update(row["files"])
+                continue
+        rows[label] = row
     return rows
 
 

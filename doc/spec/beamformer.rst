@@ -294,8 +294,10 @@ high restarts the unit: outputs of the old line may still appear in the
 ``line_start`` cycle and the cycle after it, then the new line follows with
 its own k = 0 and the old one never gives ``beam_last``. ``busy`` stays high.
 
-``rst_dp`` clears the line control, the tag pipelines and the outputs, so
-no ``beam_valid`` comes out of a line cut by a reset. The tables and the
+``rst_dp`` clears the line control, the valid bits of the tag pipelines and
+the output flags, so no ``beam_valid`` comes out of a line cut by a reset.
+The tag fields, the clamp flags that travel in the tag and ``beam_first``
+are read only with a valid bit and have no reset. The tables and the
 weight banks keep their contents. The first ``line_start`` may come in the
 first cycle after the reset, and zone 0 is complete 40 cycles after it.
 

@@ -154,7 +154,8 @@ closes point N/4 - 1. This assumes N is a multiple of 4, as the product
 setting N = 4,096 is. As in the bandpass, the input is registered once and
 each pair of taps takes its own copy of the history's load and clear, which
 are registered from their next-cycle values (a simulation check compares
-every copy with the stage's own enable in every cycle). The empty-slot part
+every copy with the stage's own enable in every cycle but the first edges of
+a reset, in which the copies, having no reset, still hold the cycle before). The empty-slot part
 of the next load is itself registered a cycle ahead (``flush_due``): with no
 sample the gap counter only counts up, so an empty slot is due in the cycle
 after the one whose gap is F - 2. A copy's input is then one gate on the
@@ -231,7 +232,10 @@ Reset
 
 ``rst_dp`` clears every valid, count and line flag and drops a line in
 flight. No output comes from that line after the reset, and the chain waits
-for the next first sample. The history registers and tables are not reset.
+for the next first sample. The history registers and their load copies, the
+line registers (decimation phase, log offset and scale), the first and last
+marks and the tables are not reset, because each is written before it is
+read.
 
 Stage modules
 ^^^^^^^^^^^^^

@@ -26,7 +26,9 @@ makes no pulse. Some resets reach their units through copies of their last
 register, which assert and release in the same cycle as the original. The
 acquisition FIFO's read side, the table loader's write side and the frame
 store's two output FIFOs take such copies of ``rst_sram``, ``rst_bridge`` and
-``rst_store``, and the clock and reset plan lists them all. The testbench forces each domain's reset alone in mid-traffic.
+``rst_store``, and the clock and reset plan lists them all. Data registers,
+and marks and fields that are read only with a valid flag, have no reset
+(clock and reset plan). The testbench forces each domain's reset alone in mid-traffic.
 
 The link cut (register ``LINK_CUT``) depends on the phase of the link clock
 against the encode clock. With PLL A as above its reset value of 37 places

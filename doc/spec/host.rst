@@ -98,6 +98,12 @@ The wait state always lasts one cycle, so the check state reads the end
 compare of exactly that word. In simulation the bridge compares each result
 read with the one-stage check of the held words and stops on a difference.
 
+Only the parser state, the resynchronization flag, the scan shadow and the
+bad-packet pulse are reset. The fields that the states take (type, length,
+address, data, table select and start, load status, address and count, and
+the readback range) have no reset, because each is read only in states after
+the one that loads it.
+
 A register command crosses two two-flop synchronizers each way and spends
 three ``clk_ctrl`` cycles in the register file. A table load moves one entry per
 ``clk_bridge`` cycle while the receive FIFO has words.
