@@ -54,12 +54,8 @@ module link_gearbox #(
   // 1, through two register steps: one per link from phase_zero_next, then
   // one per group of about 25 held bits. A single step from the slot timer
   // beside PLL A took 9 ns to reach the right edge of the die at grade 7.
-  // Registers that rst_link sets follow a phase cleared to 0. The load
-  // enables of the held registers have no reset: in reset they follow
-  // zero_data and load every cycle, and the datapath side, held in reset
-  // until three of its edges after rst_link ends, captures nothing before
-  // the first load after it. The keep attribute stops synthesis from merging
-  // the copies.
+  // Registers that rst_link sets follow a phase cleared to 0. The keep
+  // attribute stops synthesis from merging the copies.
   (* keep *)
   always_ff @(posedge clk_link or posedge rst_link)
     if (rst_link) load_middle <= 1'b1;
@@ -67,11 +63,13 @@ module link_gearbox #(
 
   (* keep *)
   always_ff @(posedge clk_link or posedge rst_link)
-    if (rst_link) zero_count <= 1'b1;
-    else          zero_count <= phase_zero_next;
-
-  (* keep *)
-  always_ff @(posedge clk_link) load_count <= zero_count;
+    if (rst_link) begin
+      zero_count <= 1'b1;
+      load_count <= 1'b0;
+    end else begin
+      zero_count <= phase_zero_next;
+      load_count <= zero_count;
+    end
 
   for (genvar k = 0; k < LINKS; k++) begin : g_zero
     (* keep *)
@@ -82,7 +80,9 @@ module link_gearbox #(
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_load
     (* keep *)
-    always_ff @(posedge clk_link) load_data[g] <= zero_data[g / SPLIT];
+    always_ff @(posedge clk_link or posedge rst_link)
+      if (rst_link) load_data[g] <= 1'b0;
+      else          load_data[g] <= zero_data[g / SPLIT];
   end
 
   always_ff @(posedge clk_link or posedge rst_link)
