@@ -11,8 +11,11 @@ RESET_NAME = re.compile(r"(^|[._\[])(rst|reset)", re.IGNORECASE)
 
 
 def load(path):
-    with open(path) as handle:
-        design = json.load(handle)
+    try:
+        with open(path) as handle:
+            design = json.load(handle)
+    except (OSError, ValueError) as error:
+        sys.exit(f"reset_fanout: cannot read {path}: {error}")
     modules = design.get("modules", {})
     tops = [name for name, module in modules.items()
             if module.get("attributes", {}).get("top")]
