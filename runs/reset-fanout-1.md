@@ -67,13 +67,15 @@ ring's change (d3c00f2), and seed 3 was run again on commit 7900a31.
 | grade 8 seed 1 | d40958f without d3c00f2 | 122.10 | | 153.78 | 115.25 | 99.54 |
 | grade 8 seed 3, release run 6 | 803c2f3 | 108.32 | | 144.36 | 132.26 | 79.56 |
 | grade 8 seed 3 | d40958f without d3c00f2 | 130.63 | | 151.95 | 113.25 | 104.81 |
-| grade 8 seed 3 | 7900a31 | G8S3_DP | | G8S3_SRAM | G8S3_BRIDGE | G8S3_CTRL |
+| grade 8 seed 3 | 7900a31 | 128.07 | | 165.37 | 128.21 | 90.99 |
 | grade 7 seed 2, run g7f | d3a63a4 | 106.01 | 114.71 | 145.12 | 103.40 | 86.96 |
 | grade 7 seed 2, gearbox enables without reset | d40958f without d3c00f2 | 99.50 | 88.96 | 138.16 | 105.54 | 73.72 |
 | grade 7 seed 2, gearbox enables with reset | 9cc739e | 105.13 | 113.31 | 144.45 | 117.50 | 82.43 |
 
-Both grade 8 seeds meet every clock. Seed 3 no longer misses, and the
-low-pass copies are off the list. Seed 1 meets with less margin than in
+Both grade 8 seeds meet every clock, and on 7900a31 seed 3 has no register
+input below zero slack in `scripts/setup_paths.py` (99,998 checked, word
+clocks 207.38 MHz at the lowest). Seed 3 no longer misses, and the low-pass
+copies are off the list. Seed 1 meets with less margin than in
 release run 6, so the change does not raise clk_dp on every seed.
 
 At grade 7 the gearbox change made things worse. Without a reset on the
