@@ -55,13 +55,10 @@ module chain_envelope
     end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      mag_valid <= 1'b0;
-      mag_mark  <= '0;
-    end else begin
-      mag_valid <= in_valid;
-      mag_mark  <= {in_last, in_first};
-    end
+    if (rst) mag_valid <= 1'b0;
+    else     mag_valid <= in_valid;
+
+  always_ff @(posedge clk) mag_mark <= {in_last, in_first};
 
   // iteration 0, held until the ring takes the point
   logic signed [WORK_W-1:0] first_x;
@@ -78,17 +75,16 @@ module chain_envelope
     end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      pending      <= 1'b0;
-      pending_mark <= '0;
-      pending_wait <= '0;
-    end else if (mag_valid) begin
-      pending      <= 1'b1;
+    if (rst)            pending <= 1'b0;
+    else if (mag_valid) pending <= 1'b1;
+    else if (inject)    pending <= 1'b0;
+
+  // mark and wait are read only while the point is pending
+  always_ff @(posedge clk)
+    if (mag_valid) begin
       pending_mark <= mag_mark;
       pending_wait <= '0;
-    end else if (inject) begin
-      pending <= 1'b0;
-    end else if (pending) begin
+    end else if (pending && !inject) begin
       pending_wait <= pending_wait + 1'b1;
     end
 
@@ -194,20 +190,35 @@ module chain_envelope
       add_y[u] <= shift_y[u] + delta_y[u] + WORK_W'(!negative[u]);
     end
 
+    // Only the valid bits and the finish flag are reset. The rest of an
+    // empty place steers data that is never read, and a new point brings
+    // its own amount, wait and mark.
+    logic                       shift_valid;
+    logic                       add_valid;
+    logic [$bits(thread_t)-2:0] shift_rest;
+    logic [$bits(thread_t)-2:0] add_rest;
+
+    assign shift_thread[u] = {shift_valid, shift_rest};
+    assign add_thread[u]   = {add_valid, add_rest};
+
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        shift_thread[u] <= '0;
-        add_thread[u]   <= '0;
-        add_live[u]     <= 1'b1;
+        shift_valid     <= 1'b0;
+        add_valid       <= 1'b0;
         add_finished[u] <= 1'b0;
       end else begin
-        shift_thread[u] <= from_thread;
-        add_thread[u]   <= advanced;
-
-        // next amount decided here, off the shifter select path
-        add_live[u]     <= advanced.amount < AMOUNT_W'(ITERATIONS);
+        shift_valid     <= from_thread.valid;
+        add_valid       <= advanced.valid;
         add_finished[u] <= advanced.valid && advanced.amount >= AMOUNT_W'(ITERATIONS);
       end
+
+    always_ff @(posedge clk) begin
+      shift_rest <= from_thread[$bits(thread_t)-2:0];
+      add_rest   <= advanced[$bits(thread_t)-2:0];
+
+      // next amount decided here, off the shifter select path
+      add_live[u] <= advanced.amount < AMOUNT_W'(ITERATIONS);
+    end
   end
 
   // Result, held for MAX_WAIT minus the cycles the point waited. x never
@@ -220,16 +231,16 @@ module chain_envelope
     if (finished) out_data <= ENV_W'(add_x[UNITS-1]);
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      held      <= 1'b0;
-      hold_left <= '0;
-      hold_mark <= '0;
-    end else if (finished) begin
-      held      <= 1'b1;
+    if (rst)           held <= 1'b0;
+    else if (finished) held <= 1'b1;
+    else if (held)     held <= hold_left != '0;
+
+  // count and mark are read only while held
+  always_ff @(posedge clk)
+    if (finished) begin
       hold_left <= 2'(MAX_WAIT) - ring_thread.wait_cycles;
       hold_mark <= ring_thread.mark;
     end else if (held) begin
-      held      <= hold_left != '0;
       hold_left <= hold_left - 1'b1;
     end
 
