@@ -236,3 +236,81 @@ block RAM rows. The picture of release run 4's committed seed (seed 1) is
 in runs/release-g8-4.md. The
 grade 7 build adds a second copy of the line buffers, which fills the
 remaining EBR rows near the edges.
+
+Units out of context
+--------------------
+
+Each unit is placed alone with ``make ooc`` (``scripts/ooc.sh``) against an aim
+a third above its clock, which the whole device takes back. These are the
+grade 8 figures of each unit's latest run, with the record and commit that
+made them. The frame store's grade 7 figures and the link's grade 7 runs are
+in ``runs/ooc-sram-6.md`` and ``runs/pnr-g7-7.md``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Aim (MHz)
+     - Seeds (MHz)
+     - Record, commit
+   * - ---
+     - ---
+     - ---
+     - ---
+     - ---
+   * - beamformer
+     - clk_dp
+     - 160
+     - 186.50, 165.23 (seed 3 155.64, below the aim)
+     - runs/ooc-beamformer-14.md, 8e04322
+   * - chain
+     - clk_dp
+     - 160
+     - 165.23, 168.89
+     - runs/ooc-chain-8.md, 21c07f5
+   * - envelope
+     - clk_dp
+     - 160
+     - 210.22, 218.25
+     - runs/ooc-chain-6.md, 52d47a5
+   * - link
+     - clk_link
+     - 160
+     - 171.67, 170.97 (mean 171.6 over 12 seeds, lowest 162.10)
+     - runs/ooc-link-7.md, 6316a70
+   * - link
+     - clk_word
+     - 160
+     - 228.52, 226.60
+     - runs/ooc-link-4.md, 64a9bab
+   * - frame store
+     - clk_sram
+     - 178
+     - 221.34, 199.08
+     - runs/ooc-sram-6.md, 23f5658
+   * - frame store
+     - clk_dp
+     - 160
+     - 195.96, 184.33
+     - runs/ooc-sram-6.md, 23f5658
+   * - frame store
+     - clk_bridge
+     - 133
+     - 187.44, 187.37
+     - runs/ooc-sram-6.md, 23f5658
+   * - bridge
+     - clk_bridge
+     - 133
+     - 176.77, 168.12
+     - runs/ooc-sram-6.md, ab4ed84
+   * - registers
+     - clk_ctrl
+     - 67
+     - 146.09, 154.42
+     - runs/ooc-host-5.md, 64a9bab
+   * - sequencer
+     - clk_dp
+     - 160
+     - 206.19, 212.04
+     - runs/ooc-sequencer-1.md, a3b4a18
