@@ -712,6 +712,9 @@ module link_align
   // Training steps, each register with its own enable. A training begins
   // when S_RUN takes the request, sweeps at S_SWEEP's slot ends, centres in
   // S_CENTER's first cycle and finds the offsets at S_OFFSETS's slot ends.
+  // A sweep step does not wait for the FIFO: a gap in its cycle still sends
+  // the link to S_CHECK, which ends the training, and the next training
+  // clears every sweep register that a step loads before reading it.
   logic train_begin;
   logic sweep_tick;
   logic center_load;
@@ -720,7 +723,7 @@ module link_align
   logic offsets_last;
 
   assign train_begin  = in_state[S_RUN] && !hold_run && !run_check && train_pending;
-  assign sweep_tick   = in_state[S_SWEEP] && !underflow && slot_end;
+  assign sweep_tick   = in_state[S_SWEEP] && slot_end;
   assign center_load  = in_state[S_CENTER] && at.zero && !center_started;
   assign offsets_init = in_state[S_OFFSETS] && !underflow && !hold_offsets && at.zero;
   assign offsets_tick = in_state[S_OFFSETS] && !underflow && !hold_offsets && !at.zero && slot_end &&
