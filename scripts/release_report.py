@@ -305,23 +305,21 @@ def full_length(report, grade):
 def coverage(report, grade):
     fold = "2" if grade == "7" else "3"
     for this in ("3", "2") if fold == "3" else ("2", "3"):
-        required = this == fold
 
-        def figure(match, text, seconds, required=required):
+        def figure(match, text, seconds):
             cases = re.search(r"^FOLD \d, (\d+) cases merged, (\d+) failed", text, re.M)
             left = len(re.findall(r"is a known failure, left out", text))
             shown = f"{match.group(1)}% ({match.group(2)} of {match.group(3)} points), "
             shown += f"{cases.group(1)} cases" if cases else "case count not found"
             if left:
                 shown += f", {left} known failures left out"
-            if not required:
-                shown += ", recorded without a minimum"
             return shown
 
-        def problems(match, text, required=required):
+        # both folds must reach the minimum
+        def problems(match, text):
             if not re.search(r"^FOLD \d, (\d+) cases merged, 0 failed", text, re.M):
                 return "case count line missing or a case failed"
-            if required and float(match.group(1)) < COVERAGE_MINIMUM:
+            if float(match.group(1)) < COVERAGE_MINIMUM:
                 return f"{match.group(1)}% is below {COVERAGE_MINIMUM:.0f}%"
             return None
 
