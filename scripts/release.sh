@@ -53,10 +53,13 @@ fi
 # core and is not counted in the six cores of the other lanes.
 (
   check synth 3600 scripts/synth.sh "$grade" "$out/synth"
+  # A place and route takes 10 to 22 minutes at either grade. The static
+  # placer's final legalisation has stood for over 30 minutes on tight
+  # regions, so a seed is stopped after 45 and counts as failed.
   for s in 1 2 3 4; do
     (
       run=$out/pnr-s$s
-      check pnr-s$s 7200 scripts/pnr.sh "$grade" "$s" "$out/synth" "$run"
+      check pnr-s$s 2700 scripts/pnr.sh "$grade" "$s" "$out/synth" "$run"
       check bitstream-s$s 900 ecppack --compress "$run/rx_top.config" "$run/rx_top.bit"
       check crossings-s$s 1800 $PYTHON scripts/crossings.py --grade "$grade" "$run/report.json"
       check hold-s$s 1800 $PYTHON scripts/hold_report.py "$run" --skew-list 0.3,0.4
