@@ -143,13 +143,13 @@ placer put it at the right edge, 8.4 ns of routing from the slot timer
 on every seed of run g7f (runs/pnr-g7-6.md). The script stops unless it
 finds exactly one register for each.
 
-The LUT that makes ``phase_zero_next`` is held beside PLL A with the
-``enc_ref`` synchronizer. It is one LUT of slot timer registers, and its
-loads are the gearbox's load marks, two of them mid-die. Left free, it sat
-between the slot timer and those marks, so the path took two long hops and
-missed by up to 1.34 ns on run g7h (runs/pnr-g7-8.md); held, the path takes
-one. The script finds it by its output net and stops unless there is
-exactly one.
+The LUT that makes ``phase_zero_next`` is left free. It is one LUT of slot
+timer registers, and its loads are the gearbox's load marks, two of them
+mid-die, so the placer puts it between them and the path can take two long
+hops (up to -1.34 ns on run g7h, runs/pnr-g7-8.md). Held beside PLL A with
+the ``enc_ref`` synchronizer, two of four seeds of run g7j stood in the
+placer's final legalisation for over 30 minutes, so the hold was dropped
+(runs/pnr-g7-9.md).
 
 Pin-side regions
 ----------------

@@ -30,7 +30,8 @@ g7h s4  link 0 control: lane history -> sweep compare                          -
 
 The `phase_zero_next` LUT again sat between the slot timer and the load
 marks, of which two are held mid-die, so the path took two long hops. The
-floorplan now holds that LUT beside the slot timer (commit 160d7d6). This
+floorplan then held that LUT beside the slot timer (commit 160d7d6), which
+run g7j dropped again (runs/pnr-g7-9.md). This
 run predates the frame store and pin-side region changes
 (runs/pnr-g7-pin-2.md) and the reset removal, so its clk_sram and
 clk_bridge figures are not theirs. Hold, I/O and crossings were not run.
