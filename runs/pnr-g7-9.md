@@ -44,3 +44,10 @@ the `enc_ref` synchronizer (5 by 8 tiles), so that hold was dropped
 (commit b56f88f), and the release now stops a place and route after 45
 minutes. Hold, I/O and crossings were not run here; the release that
 followed runs them.
+
+Run g7l placed the same netlist with the floorplan of commit b56f88f
+(without the LUT hold), seeds 1 and 4. Seed 1 routed with clk_link 113.83,
+clk_dp 107.27, clk_sram 150.99 and clk_bridge 94.41 MHz, exactly as seed 1
+of the release that followed (runs/release-g7-1.md). Seed 4 stood in the
+same final legalisation for over 10 minutes and was stopped, so the LUT
+hold was not the cause, and the pin-side regions remain the common factor.
