@@ -715,15 +715,26 @@ module link_align
   // A sweep step does not wait for the FIFO: a gap in its cycle still sends
   // the link to S_CHECK, which ends the training, and the next training
   // clears every sweep register that a step loads before reading it.
-  logic train_begin;
   logic sweep_tick;
   logic center_load;
   logic offsets_init;
   logic offsets_tick;
   logic offsets_last;
 
-  assign train_begin  = in_state[S_RUN] && !hold_run && !run_check && train_pending;
   assign sweep_tick   = in_state[S_SWEEP] && slot_end;
+
+  // Sweep clear, a cycle after S_RUN holds a pending training. S_RUN takes
+  // the training two cycles before S_SWEEP is entered at the earliest, so
+  // the clear still lands first. An extra clear while the training waits is
+  // harmless, since only S_SWEEP and S_CENTER read these registers. It keeps
+  // the FIFO check and the branch holds off their enables
+  // (runs/release-g7-1.md, seed 2).
+  logic train_clear;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) train_clear <= 1'b0;
+    else     train_clear <= in_state[S_RUN] && train_pending;
+
   assign center_load  = in_state[S_CENTER] && at.zero && !center_started;
   assign offsets_init = in_state[S_OFFSETS] && !underflow && !hold_offsets && at.zero;
   assign offsets_tick = in_state[S_OFFSETS] && !underflow && !hold_offsets && !at.zero && slot_end &&
@@ -737,7 +748,7 @@ module link_align
       tap      <= '0;
       tap_zero <= 1'b1;
       tap_last <= 1'b0;
-    end else if (train_begin) begin
+    end else if (train_clear) begin
       tap      <= '0;
       tap_zero <= 1'b1;
       tap_last <= 1'b0;
@@ -751,7 +762,7 @@ module link_align
     if (rst) begin
       edge_found <= '0;
       moved      <= '0;
-    end else if (train_begin) begin
+    end else if (train_clear) begin
       edge_found <= '0;
       moved      <= '0;
     end else if (sweep_tick) begin
