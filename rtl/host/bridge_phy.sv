@@ -54,13 +54,22 @@ module bridge_phy #(
   logic        oe_n_next;
   logic        drive_next;
 
-  // transmit staging word, loaded from the stream
+  // Transmit stage, then the staging word. The stage takes the stream's
+  // handshake, so the staging word and its copies in the groups load from
+  // registers alone; the stream's valid took three LUT levels and then a die
+  // crossing to the groups at grade 7 (runs/release-g7-1.md, seed 1).
+  logic [31:0] stage_word;
+  logic        stage_valid;
+  logic        stage_load;
   logic [31:0] next_word;
   logic        next_valid;
   logic        next_load;
 
   always_ff @(posedge clk)
-    if (next_load) next_word <= tx_data;
+    if (stage_load) stage_word <= tx_data;
+
+  always_ff @(posedge clk)
+    if (next_load) next_word <= stage_word;
 
   // write strobe history from the pad logic
   logic        wr_sent_1;
@@ -113,7 +122,7 @@ module bridge_phy #(
         release_q       <= !drive_next;
         txe_n_seen      <= txe_n_q;
         wr_seen         <= wr_sent_1;
-        next_valid_copy <= next_load || (next_valid_copy && !move);
+        next_valid_copy <= (stage_valid && !next_valid_copy) || (next_valid_copy && !move);
         offer_seen      <= offer;
       end
 
@@ -252,29 +261,32 @@ module bridge_phy #(
   (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      txe_n_seen <= 1'b1;
-      rxf_n_seen <= 1'b1;
-      wr_seen    <= 1'b0;
-      rd_n_back  <= '1;
-      count      <= '0;
-      next_valid <= 1'b0;
+      txe_n_seen  <= 1'b1;
+      rxf_n_seen  <= 1'b1;
+      wr_seen     <= 1'b0;
+      rd_n_back   <= '1;
+      count       <= '0;
+      next_valid  <= 1'b0;
+      stage_valid <= 1'b0;
     end else begin
-      txe_n_seen <= txe_n_q;
-      rxf_n_seen <= rxf_n_q;
-      wr_seen    <= wr_sent_1;
-      rd_n_back  <= {rd_n_back[2:0], rd_n_next};
-      count      <= count_left + 2'(move);
-      next_valid <= next_load || (next_valid && !move);
+      txe_n_seen  <= txe_n_q;
+      rxf_n_seen  <= rxf_n_q;
+      wr_seen     <= wr_sent_1;
+      rd_n_back   <= {rd_n_back[2:0], rd_n_next};
+      count       <= count_left + 2'(move);
+      next_valid  <= next_load || (next_valid && !move);
+      stage_valid <= stage_load || (stage_valid && !next_load);
     end
 
-  assign tx_ready  = !next_valid;
-  assign next_load = tx_valid && !next_valid;
+  assign tx_ready   = !stage_valid || !next_valid;
+  assign stage_load = tx_valid && tx_ready;
+  assign next_load  = stage_valid && !next_valid;
 
-  wire have_word = (count != 0) || next_valid;
+  wire have_word = (count != 0) || next_valid || stage_valid;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) tx_idle <= 1'b0;
-    else     tx_idle <= !have_word && !next_load;
+    else     tx_idle <= !have_word && !stage_load;
 
   // receive FIFO
   localparam int RX_DEPTH = 16;
@@ -313,8 +325,7 @@ module bridge_phy #(
   bus_state_e state, state_next;
   logic       prefer_write;
   logic [7:0] burst;
-
-  wire burst_spent = (burst >= 8'(BURST - 1));
+  logic       burst_spent;  // burst >= BURST - 1, kept with the count
 
   wire leave_write = (state == WRITE) &&
                      (!have_word || (!rxf_n_seen && (txe_n_seen || burst_spent)));
@@ -346,10 +357,16 @@ module bridge_phy #(
       state        <= IDLE;
       prefer_write <= 1'b0;
       burst        <= '0;
+      burst_spent  <= BURST <= 1;
     end else begin
       state <= state_next;
-      if (state_next != state) burst <= '0;
-      else if (word_in || word_taken) burst <= burst + 1'b1;
+      if (state_next != state) begin
+        burst       <= '0;
+        burst_spent <= BURST <= 1;
+      end else if (word_in || word_taken) begin
+        burst       <= burst + 1'b1;
+        burst_spent <= burst >= 8'(BURST - 2);
+      end
       if (state == READ && state_next == TURN) prefer_write <= 1'b1;
       if (state == WRITE && state_next == TURN) prefer_write <= 1'b0;
     end
