@@ -64,16 +64,30 @@ PAD_REACH = 8
 
 # A bridge group's first stage (release_q, txe_n_seen, wr_seen,
 # next_valid_copy, offer_seen) takes the engine's decisions across the die
-# and stays free. Held at the pads as well, the engine's LUTs that feed all
+# and is not held at the pads. Held there, the engine's LUTs that feed all
 # three groups were pulled into one corner, and clk_bridge fell to 33 MHz on
 # run g7p1 (runs/pnr-g7-pin-1.md).
 BRIDGE_GROUP_REGS = ("count", "place")
+BRIDGE_FIRST_REGS = ("release_q", "txe_n_seen", "wr_seen", "next_valid_copy", "offer_seen")
+
+# Left free, the bottom groups' first stage sat at the engine or at the pads,
+# and the other hop of the die crossing missed clk_bridge: 7.0 ns from
+# offer_seen to group 2 on seed 1 of release run g7-1 (runs/release-g7-1.md),
+# and next_valid_copy at the pads on run g7p2. It is held halfway between the
+# engine, which sits below the top pads, and the bottom pads.
+BRIDGE_MID_REGIONS = {
+    1: (94, 50, 110, 62),
+    2: (40, 50, 56, 62),
+}
 BRIDGE_PAD_REGS = ("window", "word_bit", "in_bit")
 BRIDGE_STROBE_REGS = ("g_group[0].g_top.base", "tag_valid", "tag", "due_q", "wr_sent_1", "wr_sent_2",
                       "sent_count", "txe_n_top", "rd_n_pre", "oe_n_pre")
 SRAM_PIN_REGS = ("wdata_3", "wdata_neg", "write_3", "release_neg")
-LINK_WORD_REGS = ("word_toggle", "quarter_sample", "three_quarter_sample", "u_fifo.wr_ptr", "u_fifo.wr_gray",
-                  "u_fifo.u_rd_gray.meta")
+# The two samples of the word toggle (clk_link_q, one on each edge) are not
+# held. Held as well, the static placer's strict legalisation did not end on
+# two of two seeds, and with the samples alone on one of two, while every
+# other subset ended in 15 to 31 s (runs/legalise-g7-1.md). Why was not found.
+LINK_WORD_REGS = ("word_toggle", "u_fifo.wr_ptr", "u_fifo.wr_gray", "u_fifo.u_rd_gray.meta")
 
 
 def bridge_group(group, bits, strobes=False):
@@ -162,14 +176,6 @@ if chain_multipliers > 12:
         region_of[held[0]] = "slot_mid"
 
 
-
-def held_by_name(cell, base):
-    """Register named base, by its Q net or, where synthesis gave the net
-    another name as well, by the cell name that yosys took from it."""
-    return drives(cell, base) or (cell.type == "TRELLIS_FF"
-                                  and re.fullmatch(re.escape(base) + r"_TRELLIS_FF_Q(_\d+)?", cell.name) is not None)
-
-
 def pad_tiles():
     """Tile of every constrained pad, from the BEL that the LPF gave its I/O
     buffer, keyed by the top-level port on the buffer's pad pin."""
@@ -210,10 +216,38 @@ def check_pin_region(region, box, pads, tiles, held):
         raise RuntimeError(f"floorplan: region {region} {box} is too small for {held} registers")
 
 
+# Flip-flops by register name: the Q net, the Q net up to each index, and
+# the register that yosys named the cell after. One pass over the netlist,
+# since a pass for every listed register took minutes.
+ff_by_base = {}
+for name, cell in cells.items():
+    if cell.type != "TRELLIS_FF":
+        continue
+    keys = set()
+    for port_name, port in cell.ports:
+        if port_name == "Q" and port.net is not None:
+            net = port.net.name
+            keys.add(net)
+            keys.update(net[:i] for i, ch in enumerate(net) if ch == "[")
+    match = re.fullmatch(r"(.*)_TRELLIS_FF_Q(_\d+)?", name)
+    if match:
+        keys.add(match.group(1))
+    for key in keys:
+        ff_by_base.setdefault(key, set()).add(name)
+
 tiles = pad_tiles()
+for group, box in BRIDGE_MID_REGIONS.items():
+    region = f"bridge_mid{group}"
+    bases = [f"u_bridge.u_phy.g_group[{group}].{reg}" for reg in BRIDGE_FIRST_REGS]
+    held = sorted({name for base in bases for name in ff_by_base.get(base, ())})
+    if len(held) != len(bases):
+        raise RuntimeError(f"floorplan: bridge group {group} has {len(held)} first stage registers, not {len(bases)}")
+    ctx.createRectangularRegion(region, *box)
+    for name in held:
+        region_of[name] = region
 for region, (box, (pads, bases)) in PIN_REGIONS.items():
-    held = [name for name, cell in cells.items() if any(held_by_name(cell, base) for base in bases)]
-    named = {base for base in bases for name in held if held_by_name(cells[name], base)}
+    held = sorted({name for base in bases for name in ff_by_base.get(base, ())})
+    named = {base for base in bases if base in ff_by_base}
     if named != set(bases):
         raise RuntimeError(f"floorplan: region {region} finds no register for {sorted(set(bases) - named)[:4]}")
     check_pin_region(region, box, pads, tiles, len(held))
@@ -274,5 +308,5 @@ for name, region in region_of.items():
 for region, count in sorted(counts.items()):
     print(f"floorplan: {count} cells in {region}")
 print(f"floorplan: {added} packer carry cells follow their chains")
-if len(counts) != len(units) + 1 + len(PIN_REGIONS):
+if len(counts) != len(units) + 1 + len(PIN_REGIONS) + len(BRIDGE_MID_REGIONS):
     raise RuntimeError("floorplan: a region matched no cells")
