@@ -13,7 +13,8 @@ rows 25 to 36 after the RTL was written, most of them by the top-level
 testbench. Rows from 37 on come from a review of the link control's
 two-cycle decisions (link chapter), made on the chapter before its RTL was
 written, and from the lockstep runs of the RTL against a reference written
-from the chapter.
+from the chapter. Row 52 came from the top-level suite after the grade 7
+timing changes.
 
 The fifth column names unit tests, builds and runs. The last column names
 the top-level tests of ``tests/list.d`` (``30-top.list``, ``top_ctrl.list``
@@ -620,3 +621,16 @@ word with the model, so a row names only the cases that aim at its finding.
      - S_CONFIG's actions are held in its move cycle.
      - ``link_lockstep``, ``link_lockstep_s2`` (failed before the fix)
      - no top-level case
+   * - 52
+     - The converter SPI model called an SDIO change in the instant that a
+       control reset raised the chip selects a hold violation. With the
+       bridge's transmit stage the control reset of ``top_ctrl_reset_dp``
+       moved by one ``clk_bridge`` cycle and landed on an SCLK rise, and the
+       case failed at both folds. The converter drops a transfer cut short,
+       and the model already counted it as stopped.
+     - low
+     - The model judges such a change after the instant, and flags it only
+       while a chip select is still low.
+     - ``host_spi_model_hold`` (fails on the old model); the SDIO setup
+       check fails on planted fault m008
+     - ``top_ctrl_reset_dp``, ``top_ctrl_reset_dp_f2``

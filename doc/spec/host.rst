@@ -175,7 +175,8 @@ Port                            Dir   Use
 ``rx_valid``, ``rx_data``       out   word read from the host, from the 16-word receive FIFO
 ``rx_ready``                    in
 ``tx_valid``, ``tx_data``       in    word to send to the host
-``tx_ready``                    out   high while the staging register is empty
+``tx_ready``                    out   high while the transmit stage or the staging register
+                                      is empty
 ``tx_idle``                     out   every word handed over has left the pins, registered,
                                       low in reset
 ==============================  ====  ======================================================
@@ -199,8 +200,12 @@ still in flight fit in them) or after 128 words with a reply waiting. Words
 arrive into the FIFO one cycle after the plain input register, whenever the
 delayed copy of ``usb_rd_n`` and the seen ``usb_rxf_n`` are both low.
 
-Writes go through a staging register and a window of three words beside
-every pad group. Every cycle each group picks the window word for the edge
+Writes go through a transmit stage, a staging register and a window of
+three words beside every pad group. The stage takes the stream's handshake,
+so the staging register and each group's copy of its valid flag load from
+registers alone: at grade 7 the stream's valid took three LUT levels and then
+the die crossing to the bottom groups (runs/release-g7-1.md). The stage adds
+one edge before the first word of a burst and does not lower the rate. Every cycle each group picks the window word for the edge
 three ahead. The pick is the oldest word not known to be taken, plus the
 offers of the last three edges that the bridge would have taken had it kept
 ``usb_txe_n`` low. The group guesses so only while the last ``usb_txe_n``

@@ -185,6 +185,14 @@ The rules of the move cycle:
   training results, and the start of FIFO reading in S_FILL. So the slot
   boundary at which a link blanks after a slip, an empty FIFO or a moved
   frame does not change.
+* The sweep's own registers (tap count, move and edge flags) are cleared
+  one cycle after the decision that starts a training, from a register
+  loaded in every cycle in which S_RUN holds a pending training. Only
+  S_SWEEP and S_CENTER read them, two cycles after that decision at the
+  earliest, so the extra clears while a training waits change nothing.
+  Cleared with the decision, they put the FIFO check and the branch holds
+  in front of 27 register enables, which missed at grade 7
+  (runs/release-g7-1.md).
 * The control takes no action in the move cycle. Pulse outputs
   (``clock_lost``, ``returned``, ``slip``, ``window_error``, ``word_slip``,
   ``delay_loadn``, ``delay_move``) return to idle, and level outputs hold. A

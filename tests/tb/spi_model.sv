@@ -108,11 +108,16 @@ module spi_model #(
       driven = read_byte[23 - rises];
     end
 
-  // the image lets go of SDIO after the 16th rising edge of a read
+  // The image lets go of SDIO after the 16th rising edge of a read. A change
+  // in the instant that the chip selects rise (a control reset) ends a
+  // transfer that the converter drops, so it is judged after that instant.
   always @(sdio) begin
-    if (!drive && active != '0 && rises > 0 && !(rises == 16 && instruction[15]) && $time - last_rise < MARGIN_PS)
-      error($sformatf("SDIO changed %0d ps after SCLK rose", $time - last_rise));
+    automatic time since = $time - last_rise;
     last_change = $time;
+    if (!drive && active != '0 && rises > 0 && !(rises == 16 && instruction[15]) && since < MARGIN_PS) begin
+      #1;
+      if (active != '0) error($sformatf("SDIO changed %0d ps after SCLK rose", since));
+    end
   end
 
 endmodule
