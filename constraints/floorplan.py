@@ -66,19 +66,11 @@ PAD_REACH = 8
 # next_valid_copy, offer_seen) takes the engine's decisions across the die
 # and is not held at the pads. Held there, the engine's LUTs that feed all
 # three groups were pulled into one corner, and clk_bridge fell to 33 MHz on
-# run g7p1 (runs/pnr-g7-pin-1.md).
+# run g7p1 (runs/pnr-g7-pin-1.md). Held halfway between the engine and the
+# bottom pads, it pulled the engine's decision LUTs there, and clk_bridge
+# fell to 66 to 82 MHz at grade 7 and 79 to 93 MHz at grade 8 (run g7m,
+# runs/pnr-g7-10.md).
 BRIDGE_GROUP_REGS = ("count", "place")
-BRIDGE_FIRST_REGS = ("release_q", "txe_n_seen", "wr_seen", "next_valid_copy", "offer_seen")
-
-# Left free, the bottom groups' first stage sat at the engine or at the pads,
-# and the other hop of the die crossing missed clk_bridge: 7.0 ns from
-# offer_seen to group 2 on seed 1 of release run g7-1 (runs/release-g7-1.md),
-# and next_valid_copy at the pads on run g7p2. It is held halfway between the
-# engine, which sits below the top pads, and the bottom pads.
-BRIDGE_MID_REGIONS = {
-    1: (94, 50, 110, 62),
-    2: (40, 50, 56, 62),
-}
 BRIDGE_PAD_REGS = ("window", "word_bit", "in_bit")
 BRIDGE_STROBE_REGS = ("g_group[0].g_top.base", "tag_valid", "tag", "due_q", "wr_sent_1", "wr_sent_2",
                       "sent_count", "txe_n_top", "rd_n_pre", "oe_n_pre")
@@ -236,15 +228,6 @@ for name, cell in cells.items():
         ff_by_base.setdefault(key, set()).add(name)
 
 tiles = pad_tiles()
-for group, box in BRIDGE_MID_REGIONS.items():
-    region = f"bridge_mid{group}"
-    bases = [f"u_bridge.u_phy.g_group[{group}].{reg}" for reg in BRIDGE_FIRST_REGS]
-    held = sorted({name for base in bases for name in ff_by_base.get(base, ())})
-    if len(held) != len(bases):
-        raise RuntimeError(f"floorplan: bridge group {group} has {len(held)} first stage registers, not {len(bases)}")
-    ctx.createRectangularRegion(region, *box)
-    for name in held:
-        region_of[name] = region
 for region, (box, (pads, bases)) in PIN_REGIONS.items():
     held = sorted({name for base in bases for name in ff_by_base.get(base, ())})
     named = {base for base in bases if base in ff_by_base}
@@ -308,5 +291,5 @@ for name, region in region_of.items():
 for region, count in sorted(counts.items()):
     print(f"floorplan: {count} cells in {region}")
 print(f"floorplan: {added} packer carry cells follow their chains")
-if len(counts) != len(units) + 1 + len(PIN_REGIONS) + len(BRIDGE_MID_REGIONS):
+if len(counts) != len(units) + 1 + len(PIN_REGIONS):
     raise RuntimeError("floorplan: a region matched no cells")

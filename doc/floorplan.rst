@@ -101,6 +101,10 @@ slot_mid    56-84, 24-44    middle stage of the slot   mid-die, between the slot
                             FOLD 2 also the gearbox's
                             first load step for links
                             2 and 3 (8 FF in all)
+bridge_mid1 94-110, 50-62   first stage of bridge      halfway between the engine
+                            group 1 (5 FF)             and the bottom right pads
+bridge_mid2 40-56, 50-62    first stage of bridge      halfway between the engine
+                            group 2 (5 FF)             and the bottom left pads
 ==========  ==============  =========================  ==============================
 
 The chains take the top band, one column band each, with multiplier row 10
@@ -173,8 +177,12 @@ picked by the name of their Q net, and their LUTs follow them:
   ``clk_sram_cap`` allow no long route. The address stage stays free,
   because for bits 19:16 it must sit between the store and bank 8.
 * a link holds its word-clock side of the FIFO (write pointer, its Gray
-  copy, the read pointer synchronizer) and the word toggle with its two
-  samples (32 registers).
+  copy, the read pointer synchronizer) and the word toggle (30 registers).
+  The toggle's two samples in ``clk_link_q`` are not held: with them held,
+  the static placer's final legalisation did not end on seeds 3 and 4 of
+  release run g7-1, and on one of two seeds with the samples alone held,
+  while every other group of pin-side registers legalised in 15 to 31 s
+  (runs/legalise-g7-1.md). We did not find why.
 
 Each box is derived from the tiles of its pads, which ``scripts/gen_pins.py``
 reads from the Trellis database (the PIO row and column in the ball list of
@@ -194,10 +202,10 @@ bridge_left    4-15, 95               2-18, 87-94                     43
 sram_dq_left   4-20, 0 (DQ 15:0)      2-23, 1-6                       64
 sram_dq_mid    49-65, 0 (DQ 31:16)    46-68, 1-6                      64
 sram_dq_right  119-121, 0 (DQ 35:32)  114-124, 1-6                    16
-link0_word     0, 20-47               1-8, 18-49                      32
-link1_word     0, 47-74               1-8, 45-76                      32
-link2_word     126, 20-47             118-125, 18-49                  32
-link3_word     126, 47-74             118-125, 45-76                  32
+link0_word     0, 20-47               1-8, 18-49                      30
+link1_word     0, 47-74               1-8, 45-76                      30
+link2_word     126, 20-47             118-125, 18-49                  30
+link3_word     126, 47-74             118-125, 45-76                  30
 =============  =====================  ==============================  =============
 
 The script checks every pin-side region before it holds anything. It reads
@@ -208,7 +216,8 @@ register is missing from the netlist. A box moved mid-die, where seed 3 had
 put the left group, fails the reach check (runs/pnr-g7-pin-2.md).
 
 The first stage of each bridge group (``release_q``, ``txe_n_seen``,
-``wr_seen``, ``next_valid_copy`` and ``offer_seen``) is not held. It takes
+``wr_seen``, ``next_valid_copy`` and ``offer_seen``) is not held at the
+pads. It takes
 the engine's decisions, which are LUTs behind the engine's state, and the
 same LUTs feed all three groups. On run g7p1 the whole group was held, and
 the placer put some of those LUTs in the bottom left corner beside group 2,
@@ -217,7 +226,13 @@ so the path to the top group crossed the die twice (30.4 ns, clk_bridge
 anywhere between the engine and its pads. Note that it does not always sit
 halfway. On seed 4 of run g7p2 the bottom groups' ``next_valid_copy`` sat
 at the pads, behind the LUTs of the transmit valid, and missed clk_bridge by
-1.10 ns (runs/pnr-g7-pin-2.md).
+1.10 ns (runs/pnr-g7-pin-2.md). On seed 1 of release run g7-1 group 2's
+``offer_seen`` sat beside the engine, and the route from it to the group's
+first LUT took 7.0 ns of the 10 ns (runs/release-g7-1.md). So the bottom
+groups' first stage is now held halfway between the engine, which sits
+below the top pads (X 85 to 90, Y 21 to 28 on both routed seeds of that
+run), and their pads (``bridge_mid1``, ``bridge_mid2``), and the engine's
+transmit stage gives the groups a registered valid (host chapter).
 
 The bridge registers carry ``keep`` on their declarations. Without it yosys
 gave their nets the names of the logic around them, and the script could

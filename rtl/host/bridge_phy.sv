@@ -282,11 +282,15 @@ module bridge_phy #(
   assign stage_load = tx_valid && tx_ready;
   assign next_load  = stage_valid && !next_valid;
 
-  wire have_word = (count != 0) || next_valid || stage_valid;
+  // The bus engine sees the window and the staging word only. The stage's
+  // flag sits by the stream, away from the top pads; with it in the state
+  // logic (run g7m, runs/pnr-g7-10.md) the engine left the top pads. A staged
+  // word reaches the staging word a cycle later.
+  wire have_word = (count != 0) || next_valid;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) tx_idle <= 1'b0;
-    else     tx_idle <= !have_word && !stage_load;
+    else     tx_idle <= !have_word && !stage_valid && !stage_load;
 
   // receive FIFO
   localparam int RX_DEPTH = 16;
