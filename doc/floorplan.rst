@@ -101,10 +101,6 @@ slot_mid    56-84, 24-44    middle stage of the slot   mid-die, between the slot
                             FOLD 2 also the gearbox's
                             first load step for links
                             2 and 3 (8 FF in all)
-bridge_mid1 94-110, 50-62   first stage of bridge      halfway between the engine
-                            group 1 (5 FF)             and the bottom right pads
-bridge_mid2 40-56, 50-62    first stage of bridge      halfway between the engine
-                            group 2 (5 FF)             and the bottom left pads
 ==========  ==============  =========================  ==============================
 
 The chains take the top band, one column band each, with multiplier row 10
@@ -228,11 +224,14 @@ halfway. On seed 4 of run g7p2 the bottom groups' ``next_valid_copy`` sat
 at the pads, behind the LUTs of the transmit valid, and missed clk_bridge by
 1.10 ns (runs/pnr-g7-pin-2.md). On seed 1 of release run g7-1 group 2's
 ``offer_seen`` sat beside the engine, and the route from it to the group's
-first LUT took 7.0 ns of the 10 ns (runs/release-g7-1.md). So the bottom
-groups' first stage is now held halfway between the engine, which sits
-below the top pads (X 85 to 90, Y 21 to 28 on both routed seeds of that
-run), and their pads (``bridge_mid1``, ``bridge_mid2``), and the engine's
-transmit stage gives the groups a registered valid (host chapter).
+first LUT took 7.0 ns of the 10 ns (runs/release-g7-1.md). Held halfway
+between the engine, which sat below the top pads (X 85 to 90, Y 21 to 28 on
+both routed seeds of that run), and the bottom pads, the first stage pulled
+the engine's decision LUTs with it: on run g7m the engine sat at Y 28 to 45,
+the ``offer`` LUT beside group 2's first stage, and clk_bridge fell to 66 to
+82 MHz at grade 7 and 79 to 93 MHz at grade 8 (runs/pnr-g7-10.md). So the
+first stage stays free, and the engine's transmit stage now gives the
+groups a registered valid (host chapter).
 
 The bridge registers carry ``keep`` on their declarations. Without it yosys
 gave their nets the names of the logic around them, and the script could
