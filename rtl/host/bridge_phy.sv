@@ -249,7 +249,7 @@ module bridge_phy #(
   logic       txe_n_seen;
   logic       rxf_n_seen;
   logic       wr_seen;
-  logic [3:0] rd_n_back;
+  logic [3:1] rd_n_back;  // RD_N of the last edges, from the pad-side stage
   logic [1:0] count;
 
   wire word_in    = !rd_n_back[3] && !rxf_n_seen;
@@ -272,7 +272,7 @@ module bridge_phy #(
       txe_n_seen  <= txe_n_q;
       rxf_n_seen  <= rxf_n_q;
       wr_seen     <= wr_sent_1;
-      rd_n_back   <= {rd_n_back[2:0], rd_n_next};
+      rd_n_back   <= {rd_n_back[2:1], rd_n_pre};
       count       <= count_left + 2'(move);
       next_valid  <= next_load || (next_valid && !move);
       stage_valid <= stage_load || (stage_valid && !next_load);
