@@ -149,6 +149,16 @@ def drives(cell, base):
     return False
 
 
+def drives_lut(cell, net_names):
+    """LUT whose output is one of the named nets."""
+    if cell.type not in ("TRELLIS_COMB", "LUT4"):
+        return False
+    for port_name, port in cell.ports:
+        if port_name in ("F", "Z") and port.net is not None and port.net.name in net_names:
+            return True
+    return False
+
+
 # The sequencer's copy carries the phase only.
 ctx.createRectangularRegion("slot_mid", *SLOT_MID_REGION)
 for unit in SLOT_MID_UNITS_FOLD2 if chain_multipliers > 12 else SLOT_MID_UNITS:
@@ -166,6 +176,16 @@ if chain_multipliers > 12:
         if len(held) != 1:
             raise RuntimeError(f"floorplan: gearbox load step of link {link} has {len(held)} registers, not 1")
         region_of[held[0]] = "slot_mid"
+
+    # The gearbox's load marks take phase_zero_next, one LUT of slot timer
+    # registers. Left free, the LUT sat between the slot timer and the far
+    # marks and the path took two long hops (run g7n, runs/pnr-g7-11.md), so
+    # it is held beside the slot timer and the path takes one
+    # (runs/pnr-g7-12.md).
+    held = [name for name, cell in cells.items() if drives_lut(cell, ("phase_zero_next", "g_gearbox.u_gearbox.phase_zero_next"))]
+    if len(held) != 1:
+        raise RuntimeError(f"floorplan: phase_zero_next has {len(held)} driving LUTs, not 1")
+    region_of[held[0]] = "enc_ref_sync"
 
 
 def pad_tiles():

@@ -143,13 +143,19 @@ placer put it at the right edge, 8.4 ns of routing from the slot timer
 on every seed of run g7f (runs/pnr-g7-6.md). The script stops unless it
 finds exactly one register for each.
 
-The LUT that makes ``phase_zero_next`` is left free. It is one LUT of slot
-timer registers, and its loads are the gearbox's load marks, two of them
-mid-die, so the placer puts it between them and the path can take two long
-hops (up to -1.34 ns on run g7h, runs/pnr-g7-8.md). Held beside PLL A with
-the ``enc_ref`` synchronizer, two of four seeds of run g7j stood in the
-placer's final legalisation for over 30 minutes, so the hold was dropped
-(runs/pnr-g7-9.md).
+At FOLD 2 the LUT that makes ``phase_zero_next`` is held beside PLL A with
+the ``enc_ref`` synchronizer. It is one LUT of slot timer registers, and
+its loads are the gearbox's load marks, two of them mid-die, so left free
+the placer put it between them and the path took two long hops (up to
+-1.34 ns on run g7h, runs/pnr-g7-8.md; -0.85 ns on run g7n,
+runs/pnr-g7-11.md). The hold was tried on run g7j and dropped, because two
+of four seeds then stood in the placer's final legalisation
+(runs/pnr-g7-9.md). Those runs also held the word toggle's two samples,
+which we later found to stop the legaliser on their own
+(runs/legalise-g7-1.md), and release run g7-1 stood there without the
+LUT hold. Without the samples, the hold legalised on twelve of twelve seeds
+of run g7q and lifted clk_link from 103.31 to 118.86 MHz on run g7p's six
+seeds to 108.70 to 123.26 MHz (runs/pnr-g7-12.md).
 
 Pin-side regions
 ----------------

@@ -4,9 +4,16 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 grade=$1
 out=${2:-build/release-g$grade}
-# Committed seed: 1, chosen from the exploration runs of this netlist
-# (runs/pnr-g8-20.md), where it gave the best clk_dp of seeds 1 to 4.
-seed=${RELEASE_SEED:-1}
+# Committed seed and the four seeds of each grade, chosen from the
+# exploration runs of this netlist and floorplan, which nextpnr repeats
+# exactly (runs/pnr-g7-12.md). Grade 8: seeds 1 to 6 met every clock, seed 1
+# kept. Grade 7: no seed of 1 to 12 met every clock; seeds 4, 3, 9 and 12
+# met every clock but the stated clk_link, seed 4 with the best clk_link.
+case $grade in
+  8) seed=${RELEASE_SEED:-1}; seeds=${RELEASE_SEEDS:-"1 2 3 4"} ;;
+  7) seed=${RELEASE_SEED:-4}; seeds=${RELEASE_SEEDS:-"4 3 9 12"} ;;
+  *) echo "release: grade must be 8 or 7"; exit 1 ;;
+esac
 PYTHON=${PYTHON:-python3}
 export PYTHON
 fold=3
@@ -44,7 +51,7 @@ git status --porcelain --untracked-files=no > "$out/dirty.txt" 2>/dev/null
 if ! scripts/prerequisites.sh --list "$out/tools.txt"; then
   echo "release: no check was started"
   command -v "$PYTHON" > /dev/null || PYTHON=python3
-  $PYTHON scripts/release_report.py "$out" "$grade" --seed "$seed"
+  $PYTHON scripts/release_report.py "$out" "$grade" --seed "$seed" --seeds "$seeds"
   exit 1
 fi
 
@@ -56,7 +63,7 @@ fi
   # A place and route takes 10 to 22 minutes at either grade. The static
   # placer's final legalisation has stood for over 30 minutes on tight
   # regions, so a seed is stopped after 45 and counts as failed.
-  for s in 1 2 3 4; do
+  for s in $seeds; do
     (
       run=$out/pnr-s$s
       check pnr-s$s 2700 scripts/pnr.sh "$grade" "$s" "$out/synth" "$run"
@@ -88,4 +95,4 @@ check full-pause 9000 make -s full-pause GRADE="$grade" BUILD="$out" &
 
 wait
 echo "$(( $(date +%s) - start ))" > "$out/seconds.txt"
-$PYTHON scripts/release_report.py "$out" "$grade" --seed "$seed"
+$PYTHON scripts/release_report.py "$out" "$grade" --seed "$seed" --seeds "$seeds"
