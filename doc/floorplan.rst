@@ -155,7 +155,7 @@ which we later found to stop the legaliser on their own
 (runs/legalise-g7-1.md), and release run g7-1 stood there without the
 LUT hold. Without the samples, the hold legalised on twelve of twelve seeds
 of run g7q and lifted clk_link from 103.31 to 118.86 MHz on run g7p's six
-seeds to 108.70 to 123.26 MHz (runs/pnr-g7-12.md).
+seeds to 106.42 to 123.26 MHz (runs/pnr-g7-12.md).
 
 Pin-side regions
 ----------------
