@@ -13,7 +13,7 @@ The script synthesizes the unit at FOLD 3 (README known issue 19).
 | 4 | 153.56 MHz | +28.0% |
 
 The unit aim is 160 MHz, a third above 120 MHz; every seed stays below it.
-Run 7 of the same script on the two-cycle control before the sweep clear
+The same script on the two-cycle control before the sweep clear (run g7g)
 gave 142.6 to 155.0 MHz (runs/pnr-g7-7.md), so the change is not seen out
 of context. The worst path of seed 3 runs from the centre step's end
 through the slip and train-start terms into the lost-clock LUTs, six LUT
