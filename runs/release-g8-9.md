@@ -36,7 +36,7 @@ and every clock figure repeats it exactly. 28.8 minutes.
 Against release run 8 (commit b56f88f, runs/release-g8-8.md) the link
 control clears its sweep registers from a register, the bridge engine has a
 transmit stage and takes its read history from the pad-side RD_N stage, and
-the floorplan no longer holds the word toggle's samples. clk_dp gained 1.5
-to 15 MHz on the four seeds (5 to 14% above its clock) and clk_bridge 8 to
-20 MHz. The four INFO rows are the hold tables at larger skews (clock and
+the floorplan no longer holds the word toggle's samples. clk_dp gained 1.7
+to 15.3 MHz on the four seeds (5 to 14% above its clock), and clk_bridge
+reaches 113.20 to 125.36 MHz (105.35 to 119.69 before). The four INFO rows are the hold tables at larger skews (clock and
 reset plan, Hold).
