@@ -61,7 +61,8 @@ against the model at FOLD 3 and some at FOLD 2, the four-state run,
 synthesis and pack at both grades, and the planted faults. It closes with
 `N passed, N failed`. Tests listed in `tests/known_failures.txt` must fail;
 the list is empty. Through `.ci/run` on a fresh clone with an empty HOME
-the suite took 11.4 minutes on 15 cores beside a release run
+the suite took about 6 minutes with the machine to itself
+(runs/test-suite-5.md) and 11.4 minutes on 15 cores beside a release run
 (runs/test-suite-4.md, 126 tests then).
 
 Full-size runs, outside CI, from a clean checkout:
