@@ -1,13 +1,19 @@
 #!/bin/bash
-# Programs, Trellis database and Python modules of the make targets: prerequisites.sh [--list FILE] [PROGRAM...]
+# Programs, Trellis database, Python modules and disk space of the make targets:
+# prerequisites.sh [--list FILE] [--space GB] [PROGRAM...]
 # Without program names it looks up those of every target, release included.
+# --space GB wants that much free where build/ writes.
 # Most scripts take $PYTHON, and the vector generators call python3 from PATH.
 set -u
 list=
-if [ "${1:-}" = --list ]; then
-  list=$2
-  shift 2
-fi
+space=
+while [ $# -gt 0 ]; do
+  case $1 in
+    --list) list=$2; shift 2 ;;
+    --space) space=$2; shift 2 ;;
+    *) break ;;
+  esac
+done
 programs=("$@")
 if [ ${#programs[@]} -eq 0 ]; then
   programs=(make git cc c++ perl timeout flock yosys nextpnr-ecp5 ecppack verilator
@@ -41,6 +47,17 @@ found=$(
     echo "module $module of $python $($python -c "import $module; print($module.__file__)" 2> /dev/null || echo MISSING)"
   done
   echo "module numpy of python3 $(python3 -c "import numpy; print(numpy.__file__)" 2> /dev/null || echo MISSING)"
+  # a full disk fails tests at random
+  if [ -n "$space" ]; then
+    where=build
+    [ -e "$where" ] || where=.
+    free_kb=$(df -Pk "$where/" 2> /dev/null | awk 'NR == 2 { print $4 }')
+    if [ -n "$free_kb" ] && [ "$free_kb" -ge $(( space * 1024 * 1024 )) ]; then
+      echo "disk $(( free_kb / 1024 / 1024 )) GB free under $where, $space GB wanted"
+    else
+      echo "disk ${free_kb:-unknown} kB free under $where, $space GB wanted MISSING"
+    fi
+  fi
 )
 if [ -n "$list" ]; then
   echo "$found" > "$list"

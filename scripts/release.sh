@@ -48,7 +48,8 @@ git status --porcelain --untracked-files=no > "$out/dirty.txt" 2>/dev/null
 
 # A missing program or Python module stops the release here, before hours of
 # runs end in a test row that cannot start.
-if ! scripts/prerequisites.sh --list "$out/tools.txt"; then
+# both grades wrote 8.9 GB under build/ (runs/test-suite-6.md)
+if ! scripts/prerequisites.sh --list "$out/tools.txt" --space 10; then
   echo "release: no check was started"
   command -v "$PYTHON" > /dev/null || PYTHON=python3
   $PYTHON scripts/release_report.py "$out" "$grade" --seed "$seed" --seeds "$seeds"

@@ -18,7 +18,7 @@ CLOCKS = {
 PREREQUISITES = ["program yosys", "program nextpnr-ecp5", "program ecppack", "program verilator ",
                  "program verilator_coverage", "program iverilog", "program vvp", "program rumur",
                  "yosys read_slang", "yosys ECP5 cells", "Trellis database", "module numpy of", "module pytest of", "module docutils of",
-                 "module numpy of python3 "]
+                 "module numpy of python3 ", "disk "]
 # A clock that still missed at a grade after three well-founded attempts,
 # each with its run record, is released with its best figure and cause in
 # the README, as the grade 7 port allows. Its rows read MISS, stated, and
@@ -96,7 +96,7 @@ def minutes(seconds):
 def prerequisites(report):
     path = report.out / "tools.txt"
     log = report.relative(path)
-    label = "programs, Trellis database and Python modules"
+    label = "programs, Trellis database, Python modules and disk space"
     if not path.exists():
         return report.add(label, "FAIL", "no tools.txt", log)
     lines = [line.strip() for line in path.read_text().splitlines() if line.strip()]
