@@ -61,9 +61,12 @@ against the model at FOLD 3 and some at FOLD 2, the four-state run,
 synthesis and pack at both grades, and the planted faults. It closes with
 `N passed, N failed`. Tests listed in `tests/known_failures.txt` must fail;
 the list is empty. Through `.ci/run` on a fresh clone with an empty HOME
-the suite took about 6 minutes with the machine to itself
-(runs/test-suite-5.md) and 11.4 minutes on 15 cores beside a release run
-(runs/test-suite-4.md, 126 tests then).
+the whole of `.ci/run` took 8.2 minutes with the machine to itself and
+wrote 3.2 GB under `build/` (runs/test-suite-6.md, commit 7ca8717), and the
+suite took 11.4 minutes on 15 cores beside a release run
+(runs/test-suite-4.md, 126 tests then). `.ci/run` first asks for 8 GB free
+and `make release` for 10 GB (`scripts/prerequisites.sh --space`), because
+a full disk once failed CI at random tests (runs/test-suite-6.md).
 
 Full-size runs, outside CI, from a clean checkout:
 
@@ -104,8 +107,9 @@ Release 2.0 at commit 82c5966: both grades pass their release from one
 clean checkout, grade 7 with clk_link released as a stated miss after the
 attempts that known issue 1 lists. `make rebuild-all` ran on that commit
 from a fresh clone with no `build/` folder and an empty HOME. Figures name
-their run record, and each record names its commit. Later commits add only
-documents and run records.
+their run record, and each record names its commit. Later commits add
+documents and run records, and a disk space check (commit 7ca8717) in
+`.ci/run` and as the release's first step and report row.
 
 | Build | Multipliers | Block RAM | LUT4, CCU2C, FF |
 | --- | --- | --- | --- |

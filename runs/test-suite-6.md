@@ -30,3 +30,20 @@ report's first row now reads "programs, Trellis database, Python modules and
 disk space". Seen to fail with `--space 100000` (exit 1, "missing: disk
 85200508 kB free under build, 100000 GB wanted"), and the report row to
 fail on a tools.txt without a disk line and on one with 90000 GB wanted.
+
+## After the fix
+
+`.ci/run` on a fresh clone of commit 7ca8717, `env -i` with an empty HOME
+and no `build/` folder, with the machine to itself:
+
+```
+disk 84 GB free under ., 8 GB wanted
+0 known failures (listed in tests/known_failures.txt)
+127 passed, 0 failed
+real	8m12.999s
+```
+
+It wrote 3.2 GB under `build/`. The 8.2 minutes against about 6 in
+runs/test-suite-5.md are from `time` over the whole of `.ci/run`, the
+package installation included, where the earlier figure was read from the
+log.
