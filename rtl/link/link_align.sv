@@ -611,11 +611,6 @@ module link_align
   assign center_go    = center_move && center_end;
   assign offsets_done = !underflow && !at.zero && slot_end && offset_count == 2'd3 && try_offset == 4'sd5;
 
-  // lost clock in any running state
-  assign lost = clock_quiet && ((in_state[S_PHASE] && at.from_16) || in_state[S_FILL] ||
-                                in_state[S_ALIGN] || in_state[S_CONFIG] || in_state[S_RUN] ||
-                                in_state[S_SWEEP] || in_state[S_CENTER] || in_state[S_OFFSETS]);
-
   // Branches in two cycles. In cycle n every branch that the present state
   // takes is worked out from registers and loaded into its target's flag; in
   // cycle n + 1 (the move cycle) the control moves there and clears its
@@ -623,51 +618,76 @@ module link_align
   // just left and are ignored. At grade 7 a decision and its use took up to
   // seven LUT levels in one cycle. A disable still moves to S_OFF at once.
   logic              steady;
+  logic [STATES-1:0] branch_next;
   logic [STATES-1:0] branch;
+  logic              branch_any;
   logic              entered;
   logic              moving;
 
   assign steady = enabled && !clock_quiet;
 
+  always_comb begin
+    branch_next[S_OFF] = 1'b0;
+
+    branch_next[S_WAIT_CLOCK] = enabled && ((in_state[S_OFF]) || lost ||
+                                            (in_state[S_CHECK] && at.at_16 && clock_quiet));
+
+    branch_next[S_RESTART] = enabled && ((in_state[S_WAIT_CLOCK] && return_done) ||
+                                         (in_state[S_CHECK] && at.at_16 && !clock_quiet) ||
+                                         (in_state[S_RETRY] && retry_done));
+
+    branch_next[S_PHASE] = enabled && ((in_state[S_RESTART] && at.at_24) || (in_state[S_SLIP] && at.at_31));
+
+    branch_next[S_SLIP] = enabled && in_state[S_PHASE] && at.at_319 && !phase_pass && !clock_quiet;
+
+    branch_next[S_FILL] = steady && in_state[S_PHASE] && at.at_319 && phase_pass;
+
+    branch_next[S_ALIGN] = steady && ((in_state[S_FILL] && fill_go) || (in_state[S_CENTER] && center_go));
+
+    branch_next[S_CONFIG] = steady && ((in_state[S_ALIGN] && align_done && !training) ||
+                                       (in_state[S_OFFSETS] && offsets_done));
+
+    branch_next[S_RUN] = steady && in_state[S_CONFIG] && at.at_16 && config_pass;
+
+    branch_next[S_CHECK] = steady && (((in_state[S_ALIGN] || in_state[S_SWEEP] || in_state[S_OFFSETS]) && underflow) ||
+                                      (in_state[S_RUN] && run_check));
+
+    branch_next[S_RETRY] = steady && ((in_state[S_ALIGN] && align_retry) ||
+                                      (in_state[S_CONFIG] && at.at_16 && !config_pass));
+
+    branch_next[S_SWEEP] = steady && in_state[S_RUN] && !run_check && train_pending;
+
+    branch_next[S_CENTER] = steady && in_state[S_SWEEP] && sweep_end && tap_last;
+
+    branch_next[S_OFFSETS] = steady && in_state[S_ALIGN] && align_done && training;
+  end
+
+  // The flag OR is a register of its own, so a move is one LUT level from
+  // registers.
   always_ff @(posedge clk or posedge rst)
-    if (rst) branch <= '0;
-    else begin
-      branch[S_OFF] <= 1'b0;
-
-      branch[S_WAIT_CLOCK] <= enabled && ((in_state[S_OFF]) || lost ||
-                                          (in_state[S_CHECK] && at.at_16 && clock_quiet));
-
-      branch[S_RESTART] <= enabled && ((in_state[S_WAIT_CLOCK] && return_done) ||
-                                       (in_state[S_CHECK] && at.at_16 && !clock_quiet) ||
-                                       (in_state[S_RETRY] && retry_done));
-
-      branch[S_PHASE] <= enabled && ((in_state[S_RESTART] && at.at_24) || (in_state[S_SLIP] && at.at_31));
-
-      branch[S_SLIP] <= enabled && in_state[S_PHASE] && at.at_319 && !phase_pass && !clock_quiet;
-
-      branch[S_FILL] <= steady && in_state[S_PHASE] && at.at_319 && phase_pass;
-
-      branch[S_ALIGN] <= steady && ((in_state[S_FILL] && fill_go) || (in_state[S_CENTER] && center_go));
-
-      branch[S_CONFIG] <= steady && ((in_state[S_ALIGN] && align_done && !training) ||
-                                     (in_state[S_OFFSETS] && offsets_done));
-
-      branch[S_RUN] <= steady && in_state[S_CONFIG] && at.at_16 && config_pass;
-
-      branch[S_CHECK] <= steady && (((in_state[S_ALIGN] || in_state[S_SWEEP] || in_state[S_OFFSETS]) && underflow) ||
-                                    (in_state[S_RUN] && run_check));
-
-      branch[S_RETRY] <= steady && ((in_state[S_ALIGN] && align_retry) ||
-                                    (in_state[S_CONFIG] && at.at_16 && !config_pass));
-
-      branch[S_SWEEP] <= steady && in_state[S_RUN] && !run_check && train_pending;
-
-      branch[S_CENTER] <= steady && in_state[S_SWEEP] && sweep_end && tap_last;
-
-      branch[S_OFFSETS] <= steady && in_state[S_ALIGN] && align_done && training;
+    if (rst) begin
+      branch     <= '0;
+      branch_any <= 1'b0;
+    end else begin
+      branch     <= branch_next;
+      branch_any <= branch_next != '0;
     end
 
-  assign moving = !entered && branch != '0;
+  assign moving = !entered && branch_any;
+
+  // Lost clock in any running state, loaded with the next cycle's terms: the
+  // clock check, the state after this cycle's move or disable, and S_PHASE's
+  // timer mark (timer + 1 from 16, no clear). It keeps the state OR out of
+  // the branch and the control's enables.
+  localparam logic [STATES-1:0] RUNNING =
+    (STATES'(1) << S_FILL) | (STATES'(1) << S_ALIGN) | (STATES'(1) << S_CONFIG) | (STATES'(1) << S_RUN) |
+    (STATES'(1) << S_SWEEP) | (STATES'(1) << S_CENTER) | (STATES'(1) << S_OFFSETS);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) lost <= 1'b0;
+    else     lost <= quiet >= 4'(LOST_CYCLES) && enabled &&
+                     (((moving ? branch : in_state) & RUNNING) != '0 ||
+                      (!moving && in_state[S_PHASE] && timer >= 9'd15 && timer != '1));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) gap_carried <= 1'b0;
@@ -735,7 +755,7 @@ module link_align
     if (rst) train_clear <= 1'b0;
     else     train_clear <= in_state[S_RUN] && train_pending;
 
-  assign center_load  = in_state[S_CENTER] && at.zero && !center_started;
+  assign center_load  = in_state[S_CENTER] && entered;
   assign offsets_init = in_state[S_OFFSETS] && !underflow && !hold_offsets && at.zero;
   assign offsets_tick = in_state[S_OFFSETS] && !underflow && !hold_offsets && !at.zero && slot_end &&
                         offset_count == 2'd3;
@@ -783,21 +803,26 @@ module link_align
       end
     end
 
-  // half a bit from the edge, towards the middle of the delay range
+  // Half a bit from the edge, towards the middle of the delay range. The
+  // centre taps and the all-found flag follow the edges a cycle late; the
+  // edges stand still from the last sweep step, two cycles before S_CENTER.
+  logic [LANES-1:0][6:0] center_tap;
+  logic                  all_found;
+
+  always_ff @(posedge clk) begin
+    all_found <= edge_found == '1;
+    for (int l = 0; l < LANES; l++)
+      center_tap[l] <= (edge_tap[l] < 7'd64) ? edge_tap[l] + 7'(HALF_BIT)
+                                             : edge_tap[l] - 7'(HALF_BIT);
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       sweep_failed <= 1'b0;
       lane_tap     <= '0;
     end else if (center_load) begin
-      if (edge_found != '1) begin
-        sweep_failed <= 1'b1;
-        lane_tap     <= '0;
-      end else begin
-        sweep_failed <= 1'b0;
-        for (int l = 0; l < LANES; l++)
-          lane_tap[l] <= (edge_tap[l] < 7'd64) ? edge_tap[l] + 7'(HALF_BIT)
-                                               : edge_tap[l] - 7'(HALF_BIT);
-      end
+      sweep_failed <= !all_found;
+      lane_tap     <= all_found ? center_tap : '0;
     end
 
   // each data lane's bit offset against the FCO boundary
@@ -978,7 +1003,7 @@ module link_align
         // half a bit from the edge, towards the middle of the delay range
         in_state[S_CENTER]:
           if (moving) ;
-          else if (at.zero && !center_started) delay_loadn <= 1'b0;
+          else if (entered)              delay_loadn <= 1'b0;
           else if (center_move)          delay_move  <= center_below;
 
         // each data lane's bit offset against the FCO boundary
@@ -1005,6 +1030,27 @@ module link_align
         training <= 1'b0;
       end
     end
+
+`ifndef SYNTHESIS
+  // registered move, loss and centring terms against their one-cycle forms
+  logic [LANES-1:0][6:0] center_tap_now;
+
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      center_tap_now[l] = (edge_tap[l] < 7'd64) ? edge_tap[l] + 7'(HALF_BIT) : edge_tap[l] - 7'(HALF_BIT);
+
+  always @(posedge clk or posedge rst)
+    if (!rst) begin
+      if (moving != (!entered && branch != '0))
+        $error("link_align: move differs from the branch flags");
+      if (lost != (clock_quiet && ((in_state[S_PHASE] && at.from_16) || (in_state & RUNNING) != '0)))
+        $error("link_align: lost differs from the clock check of the running states");
+      if (center_load != (in_state[S_CENTER] && at.zero && !center_started))
+        $error("link_align: centring load differs from the first cycle of S_CENTER");
+      if (center_load && (all_found != (edge_found == '1) || center_tap != center_tap_now))
+        $error("link_align: centre taps differ from the edge taps");
+    end
+`endif
 
   // binary code of the one-hot state
   always_comb begin
