@@ -491,6 +491,20 @@ cycle for cycle:
   side is out of reset, so every link and top-level test watches this. With
   the copy loaded a cycle late on purpose, ``link_drop_return`` stopped on
   it.
+* Four more terms are registers loaded with their next cycle's value, so
+  the control reads them with no logic in front. The OR of the branch flags
+  is loaded with the flags, so a move is one LUT level from registers. The
+  lost clock is loaded from the ``quiet`` compare, the state after the
+  cycle's move or disable, and S_PHASE's mark taken from the timer. The
+  centring load is S_CENTER's first cycle (``entered``), in which the timer
+  is zero and the step count has not started. The centre taps and their
+  all-found flag follow the edge taps a cycle late, and the edge taps stand
+  still from the last sweep step, two cycles before S_CENTER. In the twelve
+  placements of the grade 7 release netlist (run g7q) these terms stood in
+  front of about half of the 105 clk_link inputs within 0.4 ns of their
+  setup limit. A simulation check in ``link_align``
+  compares each with its one-cycle form in every cycle. Each check stopped
+  ``link_lockstep`` when its register was altered on purpose.
 * The placement ring is read in the last cycle of each slot at the next
   slot number, which holds through the slot, so the read address is a
   register loaded a cycle ahead and not an adder in front of the 101-bit
