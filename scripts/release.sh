@@ -6,12 +6,12 @@ grade=$1
 out=${2:-build/release-g$grade}
 # Committed seed and the four seeds of each grade, chosen from the
 # exploration runs of this netlist and floorplan, which nextpnr repeats
-# exactly (runs/pnr-g7-12.md). Grade 8: seeds 1 to 6 met every clock, seed 1
-# kept. Grade 7: no seed of 1 to 12 met every clock; seeds 4, 3, 9 and 12
-# met every clock but the stated clk_link, seed 4 with the best clk_link.
+# exactly (runs/pnr-g7-13.md). Grade 8: seeds 3, 5, 7 and 9 to 12 of 1 to 12
+# met every clock, seed 7 kept. Grade 7: seeds 1, 13 and 18 of 1 to 18 met
+# every clock, seed 1 kept; seed 7 met every clock but clk_bridge.
 case $grade in
-  8) seed=${RELEASE_SEED:-1}; seeds=${RELEASE_SEEDS:-"1 2 3 4"} ;;
-  7) seed=${RELEASE_SEED:-4}; seeds=${RELEASE_SEEDS:-"4 3 9 12"} ;;
+  8) seed=${RELEASE_SEED:-7}; seeds=${RELEASE_SEEDS:-"7 9 10 11"} ;;
+  7) seed=${RELEASE_SEED:-1}; seeds=${RELEASE_SEEDS:-"1 13 18 7"} ;;
   *) echo "release: grade must be 8 or 7"; exit 1 ;;
 esac
 PYTHON=${PYTHON:-python3}

@@ -23,10 +23,9 @@ PREREQUISITES = ["program yosys", "program nextpnr-ecp5", "program ecppack", "pr
 # each with its run record, is released with its best figure and cause in
 # the README, as the grade 7 port allows. Its rows read MISS, stated, and
 # name the known issue; the closure row then asks every other clock to meet
-# on the committed seed and one other.
-STATED_MISSES = {
-    "7": {"clk_link": "README known issue 1"},
-}
+# on the committed seed and one other. None is stated since grade 7's
+# clk_link met (runs/pnr-g7-13.md).
+STATED_MISSES = {}
 WINDOW_LOAD_LIMIT = 70.0
 COVERAGE_MINIMUM = 90.0
 
