@@ -271,8 +271,10 @@ Units out of context
 Each unit is placed alone with ``make ooc`` (``scripts/ooc.sh``) against an aim
 a third above its clock, which the whole device takes back. These are the
 grade 8 figures of each unit's latest run, with the record and commit that
-made them. The frame store's grade 7 figures and the link's grade 7 runs are
-in ``runs/ooc-sram-6.md`` and ``runs/pnr-g7-7.md``.
+made them. The frame store's grade 7 figures are in ``runs/ooc-sram-6.md``.
+The link at grade 7 reaches 149.77 to 160.64 MHz over four seeds with the
+registered control terms of the link chapter (``runs/ooc-link-9.md``,
+bb4c084), against 136.13 to 153.56 MHz before (``runs/ooc-link-8.md``).
 
 .. list-table::
    :header-rows: 1
