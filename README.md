@@ -61,8 +61,9 @@ against the model at FOLD 3 and some at FOLD 2, the four-state run,
 synthesis and pack at both grades, and the planted faults. It closes with
 `N passed, N failed`. Tests listed in `tests/known_failures.txt` must fail;
 the list is empty. Through `.ci/run` on a fresh clone with an empty HOME
-the whole of `.ci/run` took 8.2 minutes with the machine to itself and
-wrote 3.2 GB under `build/` (runs/test-suite-6.md, commit 7ca8717), and the
+the whole of `.ci/run` took 9.6 minutes with the machine to itself
+(runs/test-suite-7.md, commit c7c9a49) and wrote 3.2 GB under `build/`
+(runs/test-suite-6.md, commit 7ca8717), and the
 suite took 11.4 minutes on 15 cores beside a release run
 (runs/test-suite-4.md, 126 tests then). `.ci/run` first asks for 8 GB free
 and `make release` for 10 GB (`scripts/prerequisites.sh --space`), because
