@@ -220,6 +220,40 @@ The rules of the move cycle:
 * When a lost clock and a window error meet in one cycle, only
   ``clock_lost`` is given.
 
+The offsets step of training (step 3 of `Training`_) is split in the
+same way. At a slot end of S_OFFSETS that completes four slots (the compare
+cycle) the control loads the lane compares and the step's conditions into
+registers: the step itself, whether it is the last one (``try_offset`` = 5)
+and the eight lane matches. It takes the step in the next cycle (the step
+cycle) from those registers alone:
+
+* A step that is not the last stores ``try_offset`` as the offset of every
+  data lane that matches and has no offset yet, and moves ``try_offset``
+  on.
+* The last step sets ``trained`` or ``train_error``, clears the offsets of
+  a failed training, ends training and sets ``train_done``, and decides the
+  branch to S_CONFIG. S_CONFIG therefore starts three cycles after the slot
+  end, one cycle later than before, and every later event of the link after
+  a training moves by one cycle.
+* The compare cycle qualifies the step exactly as before: a FIFO gap in it,
+  or a move in progress (a branch decided in the cycle before), cancels the
+  step.
+* The step cycle carries out what the compare cycle decided, whatever
+  happens in it. A move that starts in it (a lost clock decided in the
+  compare cycle), a disable, a FIFO gap, a lost clock or a training request
+  in the step cycle do not cancel it. The only action that the step cycle
+  of a move therefore takes is the step.
+* A training request in the step cycle clears ``train_done`` after the last
+  step sets it, and a request in the compare cycle is latched before it, so
+  ``train_done`` ends as it did when the old control stepped at the slot
+  end.
+* A FIFO gap in the step cycle of a step that is not the last sends the
+  link to S_CHECK, as in any cycle of S_OFFSETS. In the step cycle of the
+  last step the branch to S_CONFIG takes precedence and the gap is not
+  counted, as the old control dropped a gap in its move cycle into
+  S_CONFIG. A word lost in that gap moves the frame, which the frame check
+  of S_RUN sees.
+
 Every state with a timed wait is therefore one cycle longer than its
 compare: S_RESTART takes 26 cycles, S_SLIP 33, S_PHASE 321, S_CONFIG 18 and
 S_CHECK 18. A restart without the return wait passes six branches to
@@ -229,7 +263,8 @@ takes at every restart, so it takes six or eight cycles (50 or 67 ns) more
 than before. An empty FIFO or a moved frame seen in cycle n in S_ALIGN,
 S_RUN, S_SWEEP or S_OFFSETS gives S_CHECK from cycle n + 2 to n + 19, and
 ``slip`` or ``clock_lost`` is high in cycle n + 19, one cycle later than
-before.
+before. The last offsets step at a slot end in cycle n gives ``train_done``
+in cycle n + 2 and S_CONFIG from cycle n + 3.
 
 Link states
 ^^^^^^^^^^^
@@ -505,6 +540,21 @@ cycle for cycle:
   setup limit. A simulation check in ``link_align``
   compares each with its one-cycle form in every cycle. Each check stopped
   ``link_lockstep`` when its register was altered on purpose.
+* The offsets step is taken a cycle after its compare (`Decisions in two
+  cycles`_), so the 46 registers that it loads have register-only enables.
+  Over twelve placements of the grade 7 release netlist (run g7s,
+  ``runs/pnr-g7-13.md``) the
+  offsets registers took 59 of the 131 clk_link inputs within 0.4 ns of
+  setup, reached through the FIFO check, the branch holds, the timer marks
+  and the lane compares.
+* The expected training pattern is worked out in two registered steps, the
+  rotation ``(p + r) mod 12`` and then the rotated pattern, which is a
+  12-entry table. ``try_offset`` holds for four slots before each compare,
+  and ``p`` holds through training. In one placement the single step took
+  9.5 ns at grade 7.
+* The branch flags read their own copy of the registered ``enable``, because
+  the one copy also drives the control and FIFO reading, and it missed by
+  up to 1.3 ns on four of eighteen grade 7 placements.
 * The placement ring is read in the last cycle of each slot at the next
   slot number, which holds through the slot, so the read address is a
   register loaded a cycle ahead and not an adder in front of the 101-bit
