@@ -1,4 +1,5 @@
-// Link control as of release run 2 with branches made a cycle after their decision, the lockstep reference.
+// Link control as of release run 2 with branches made a cycle after their decision and the offsets
+// step a cycle after its compare, the lockstep reference.
 // Link clock side of one converter link: FIFO start, frame alignment, lane
 // deskew training, slot placement and the restart sequence. Raw 4-bit lane
 // words come from the link FIFO, the FCO lane gives the frame boundary in the
@@ -407,6 +408,11 @@ module link_align_ref
   logic                   lost_seen;
   logic                   underflow;
 
+  // offsets step loaded at its compare, taken in the next cycle
+  logic                   offsets_step;
+  logic                   offsets_step_last;
+  logic [7:0]             offsets_step_match;
+
   // p + r for r in -4..4, taken modulo 12
   function automatic logic [3:0] position_mod12(input logic [4:0] value);
     if (value > 5'd27)  return 4'(value + 5'd12);
@@ -467,6 +473,9 @@ module link_align_ref
       tap            <= '0;
       offset_found   <= '0;
       try_offset     <= '0;
+      offsets_step   <= 1'b0;
+      offsets_step_last  <= 1'b0;
+      offsets_step_match <= '0;
       clock_lost     <= 1'b0;
       returned       <= 1'b0;
       slip           <= 1'b0;
@@ -486,6 +495,27 @@ module link_align_ref
       word_slip    <= 1'b0;
       delay_loadn  <= 1'b1;
       delay_move   <= '0;
+      offsets_step <= 1'b0;
+
+      // The step cycle carries out what its compare loaded, in a move cycle
+      // or on a disable too. A request in this cycle still clears train_done
+      // after the last step has set it, so the request comes second.
+      if (offsets_step) begin
+        if (!offsets_step_last) begin
+          for (int d = 0; d < 8; d++)
+            if (offsets_step_match[d] && !offset_found[d]) begin
+              offset_found[d] <= 1'b1;
+              lane_offset[d]  <= try_offset;
+            end
+          try_offset <= try_offset + 4'sd1;
+        end else begin
+          if (sweep_failed || offset_found != '1) lane_offset <= '0;
+          train_error <= sweep_failed || offset_found != '1;
+          trained     <= !(sweep_failed || offset_found != '1);
+          training    <= 1'b0;
+          train_done  <= 1'b1;
+        end
+      end
 
       if (train_request) begin
         train_pending <= 1'b1;
@@ -722,9 +752,16 @@ module link_align_ref
             end
           end
 
-          // each data lane's bit offset against the FCO boundary
+          // Each data lane's bit offset against the FCO boundary. The compare
+          // at every fourth slot end only loads the step. The last step
+          // branches in its own cycle, ahead of a FIFO gap there, which is
+          // not counted.
           S_OFFSETS: begin
-            if (underflow) begin
+            if (offsets_step && offsets_step_last) begin
+              next  = S_CONFIG;
+              clear_timer = 1'b1;
+              count <= '0;
+            end else if (underflow) begin
               next  = S_CHECK;
               clear_timer = 1'b1;
             end else if (at.zero) begin
@@ -734,23 +771,9 @@ module link_align_ref
             end else if (slot_end) begin
               count <= count + 1'b1;
               if (count[1:0] == 2'd3) begin
-                if (try_offset != 4'sd5) begin
-                  for (int d = 0; d < 8; d++)
-                    if (hist[d][11:0] == expected && !offset_found[d]) begin
-                      offset_found[d] <= 1'b1;
-                      lane_offset[d]  <= try_offset;
-                    end
-                  try_offset <= try_offset + 4'sd1;
-                end else begin
-                  if (sweep_failed || offset_found != '1) lane_offset <= '0;
-                  train_error <= sweep_failed || offset_found != '1;
-                  trained     <= !(sweep_failed || offset_found != '1);
-                  training    <= 1'b0;
-                  train_done  <= 1'b1;
-                  next        = S_CONFIG;
-                  clear_timer = 1'b1;
-                  count       <= '0;
-                end
+                offsets_step      <= 1'b1;
+                offsets_step_last <= try_offset == 4'sd5;
+                for (int d = 0; d < 8; d++) offsets_step_match[d] <= hist[d][11:0] == expected;
               end
             end
           end

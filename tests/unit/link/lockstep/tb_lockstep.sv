@@ -106,6 +106,10 @@ module tb_lockstep;
   longint      move_quiet = 0;
   longint      move_requests = 0;
   longint      move_disables = 0;
+  longint      step_cycles = 0;
+  longint      step_moves = 0;
+  longint      step_requests = 0;
+  longint      last_step_gaps = 0;
 
   function automatic bit chance(int per_mille);
     return int'($urandom_range(999)) < per_mille;
@@ -132,6 +136,19 @@ module tb_lockstep;
       4'd7, 4'd9: return u_ref.timer == 9'd16;
       default:    return 1'b0;
     endcase
+  endfunction
+
+  // the reference compares for an offsets step in this cycle, the last one if asked
+  function automatic bit offsets_compare(bit last);
+    return u_ref.state == 4'd13 && !u_ref.moving && !u_ref.underflow && u_ref.timer != '0 &&
+           u_ref.slot_end && u_ref.count[1:0] == 2'd3 && !(u_ref.offsets_step && u_ref.offsets_step_last) &&
+           (!last || u_ref.try_offset == 4'sd5);
+  endfunction
+
+  // nine cycles before the last compare, on a clean stream
+  function automatic bit offsets_last_ahead();
+    return u_ref.state == 4'd13 && !u_ref.moving && !u_ref.underflow && u_ref.timer != '0 &&
+           u_ref.slot_end && u_ref.count[1:0] == 2'd0 && u_ref.try_offset == 4'sd5;
   endfunction
 
   task automatic new_episode();
@@ -198,15 +215,21 @@ module tb_lockstep;
       end else train_start = 1'b1;
     end
 
+    // A training request now and then in the step cycle of an offsets step.
+    if (offsets_compare(1'b0) && hashed_chance(50, 5)) train_start = 1'b1;
+
     // The DCO also stops now and then early in S_CONFIG and in S_CENTER, so
     // that the loss is decided near their timed steps. In S_CENTER only a
-    // training that has already failed is cut short. This outage has its
-    // own count, which leaves the seed's own draws as they were.
+    // training that has already failed is cut short. A stop nine cycles
+    // before the last offsets compare is decided in that compare on a clean
+    // stream. This outage has its own count, which leaves the seed's own
+    // draws as they were.
     if (forced_quiet > 0) forced_quiet--;
     else if (!u_ref.moving &&
              ((u_ref.state == 4'd7 && u_ref.timer <= 9'd8 && hashed_chance(2, 3)) ||
               (u_ref.state == 4'd12 && u_ref.sweep_failed && u_ref.timer >= 9'd100 && u_ref.timer <= 9'd103 &&
-               hashed_chance(30, 4))))
+               hashed_chance(30, 4)) ||
+              (offsets_last_ahead() && hashed_chance(150, 6))))
       forced_quiet = 40;
 
     if (quiet_left > 0) quiet_left--;
@@ -215,6 +238,9 @@ module tb_lockstep;
 
     if (chance(fco_move_per_mille)) fco_shift = int'($urandom_range(11));
     fifo_valid_next = !chance(gap_per_mille);
+
+    // and a FIFO gap in the step cycle of the last step
+    if (offsets_compare(1'b1) && hashed_chance(150, 7)) fifo_valid_next = 1'b0;
   end
 
   // valid is a register, as in the FIFO, whose next value the control takes too
@@ -269,6 +295,14 @@ module tb_lockstep;
       move_disables <= move_disables + longint'(!u_ref.enabled);
     end
 
+    // and in the step cycles of the offsets steps
+    if (u_ref.offsets_step) begin
+      step_cycles    <= step_cycles + 1;
+      step_moves     <= step_moves + longint'(u_ref.moving && u_ref.move_to == 4'd1);
+      step_requests  <= step_requests + longint'(u_ref.train_request);
+      last_step_gaps <= last_step_gaps + longint'(u_ref.offsets_step_last && u_ref.underflow);
+    end
+
     if (got !== want) begin
       failures <= failures + 1;
       if (failures < 10)
@@ -286,6 +320,8 @@ module tb_lockstep;
                trained_cycles, train_errors);
       $display("move cycles %0d, with a FIFO gap %0d, a quiet DCO %0d, a training request %0d, a disable %0d",
                move_cycles, move_gaps, move_quiet, move_requests, move_disables);
+      $display("offsets step cycles %0d, in a move to wait clock %0d, with a training request %0d, last step with a FIFO gap %0d",
+               step_cycles, step_moves, step_requests, last_step_gaps);
       if (missing != 0) $display("CHECK FAIL %0d states never visited", missing);
       if (live_cycles == 0 || trained_cycles == 0) begin
         $display("CHECK FAIL no live output or no successful training");
@@ -293,6 +329,10 @@ module tb_lockstep;
       end
       if (move_gaps == 0 || move_requests == 0 || move_disables == 0) begin
         $display("CHECK FAIL no FIFO gap, training request or disable met in a move cycle");
+        missing++;
+      end
+      if (step_moves == 0 || step_requests == 0 || last_step_gaps == 0) begin
+        $display("CHECK FAIL no offsets step cycle in a lost clock's move, with a training request, or with a gap at the last step");
         missing++;
       end
       if (failures == 0 && missing == 0) $display("RESULT PASS checks=%0d", checks);
