@@ -407,7 +407,7 @@ module tb_offsets_cases;
 
   // the outcome of a successful training whose last compare is in cycle n
   task automatic expect_training(int entry, int n, string label, int hold);
-    expect_state(entry, "entry", -1, -1, S_ALIGN);
+    expect_state(entry, "E", -1, -1, S_ALIGN);
     expect_state(n, label, entry - n, 2, S_OFFSETS);
     expect_state(n, label, 3, 20, S_CONFIG);
     expect_state(n, label, 21, 21 + hold, S_RUN);
