@@ -14,7 +14,9 @@ testbench. Rows from 37 on come from a review of the link control's
 two-cycle decisions (link chapter), made on the chapter before its RTL was
 written, and from the lockstep runs of the RTL against a reference written
 from the chapter. Row 52 came from the top-level suite after the grade 7
-timing changes.
+timing changes. Rows from 53 on come from a review of the offsets step,
+which is now taken a cycle after its compare, made on the chapter before
+its RTL.
 
 The fifth column names unit tests, builds and runs. The last column names
 the top-level tests of ``tests/list.d`` (``30-top.list``, ``top_ctrl.list``
@@ -634,3 +636,97 @@ word with the model, so a row names only the cases that aim at its finding.
      - ``host_spi_model_hold`` (fails on the old model); the SDIO setup
        check fails on planted fault m008
      - ``top_ctrl_reset_dp``, ``top_ctrl_reset_dp_f2``
+   * - 53
+     - A training request in the cycle before the compare cycle of the last
+       offsets step, or in that compare cycle (or anywhere earlier in the
+       training), was held for a new training, and the last step then set
+       ``train_done`` for the old one. The host reads done for the training
+       it asked for, turns the test pattern off, and the held training runs
+       on live data, ends in ``train_error`` with every offset 0, and the
+       converter's samples are wrong until it trains again. The chapter
+       only said that ``train_done`` ends "as it did" with the old control,
+       which it never gave.
+     - medium
+     - The last step sets ``train_done`` only if no request is pending, and
+       a request in the step cycle clears it. ``train_done`` reads 0 from
+       the cycle after every request until the training that it starts has
+       ended.
+     - ``offsets_cases`` scenario ``train_request_last_step``, a request in
+       each cycle from the one before the compare cycle to the first cycle
+       of S_CONFIG (to be written); ``link_lockstep``,
+       ``link_lockstep_s2`` once the reference takes the rule
+     - no top-level case
+   * - 54
+     - A disable in the compare cycle of the last offsets step did not
+       cancel the step, so the step was taken in S_OFF. It set
+       ``train_done`` for a training that the disable had ended, and its
+       branch to S_CONFIG, left standing after a one-cycle disable, would
+       take the link from S_OFF into S_CONFIG and S_RUN without a restart
+       and with FIFO reading off. In the step cycle the rule that the step
+       is not cancelled met the rule that a disable cancels a branch.
+     - medium
+     - A disable in the compare cycle cancels the step. A disable in the
+       step cycle keeps the step's loads and cancels its branch. The step
+       registers are cleared by ``rst_link`` and loaded only in S_OFFSETS.
+     - ``offsets_cases`` scenario ``disable_last_step``, one-cycle and held
+       disables in each cycle from the one before the compare cycle to the
+       first cycle of S_CONFIG (to be written); ``link_lockstep``,
+       ``link_lockstep_s2`` once the reference takes the rule
+     - no top-level case
+   * - 55
+     - A lost clock decided in the compare or step cycle of the last
+       offsets step leaves ``train_done`` and ``trained`` set, although the
+       chapter said that a loss during training sets neither. A loss first
+       seen in the step cycle gives ``clock_lost`` there, a cycle earlier
+       than the old control and without S_CONFIG, although the chapter said
+       that every later event moves a cycle later.
+     - low
+     - Both outcomes stated. The training is done because its last compare
+       saw valid words, and the link realigns with its new offsets.
+     - ``offsets_cases`` scenario ``loss_last_step``, a lost clock decided
+       in the compare cycle, in the step cycle and first seen in the move
+       cycle into S_CONFIG (to be written); ``link_lockstep``,
+       ``link_lockstep_s2``
+     - no top-level case
+   * - 56
+     - The chapter did not say what a slip does to a training. A FIFO gap
+       in the move cycle into S_OFFSETS, in its first cycle or in a compare
+       or step cycle sends the link to S_CHECK, and the link could either
+       end the training, leaving the host waiting for ``train_done``, or
+       come back through S_ALIGN into a training half done.
+     - medium
+     - A branch to S_CHECK ends the training in its decision cycle without
+       ``train_done`` or ``train_error``, whether S_CHECK reports a slip or
+       a lost clock, and the host trains again.
+     - ``offsets_cases`` scenario ``slip_in_training``, gaps in the move
+       cycle into S_OFFSETS, in its first cycle and in the compare and step
+       cycles of a middle step (to be written); ``link_lockstep``,
+       ``link_lockstep_s2`` (gaps in training)
+     - no top-level case
+   * - 57
+     - After a lost clock during training the chapter had the link align
+       with the offsets of its last completed training, but every offsets
+       step but the last stores the offsets of its matching lanes at once.
+       A loss after such a step leaves new offsets on some lanes.
+     - low
+     - The outcome is stated: matched lanes carry their new offsets, the
+       others those of the last completed training. The taps have moved
+       as well, so the host trains again in either case.
+     - ``offsets_cases`` scenario ``loss_middle_step`` (to be written)
+     - ``top_link_train_lost`` stops the clock in the sweep, before any
+       offsets step
+   * - 58
+     - The expected pattern was said to be safe because ``try_offset`` holds
+       four slots before each compare and ``p`` holds through training.
+       Neither holds for the first compare: ``p`` is found again in S_ALIGN
+       just before S_OFFSETS, and the chapter did not say how the slots of
+       S_OFFSETS are counted from its entry, so the cycle of ``train_done``
+       could not be worked out.
+     - low
+     - S_OFFSETS counts slot ends from its first cycle, that cycle
+       included. ``try_offset`` and ``p`` stand still for at least eleven
+       cycles before every compare, and the pattern needs three.
+     - ``offsets_cases`` scenario ``first_compare``, S_OFFSETS entered in
+       each slot phase (to be written); ``link_lockstep``,
+       ``link_lockstep_s2``
+     - no top-level case

@@ -225,7 +225,9 @@ same way. At a slot end of S_OFFSETS that completes four slots (the compare
 cycle) the control loads the lane compares and the step's conditions into
 registers: the step itself, whether it is the last one (``try_offset`` = 5)
 and the eight lane matches. It takes the step in the next cycle (the step
-cycle) from those registers alone:
+cycle) from those registers alone. S_OFFSETS counts the slot ends from its
+first cycle on, that cycle included, and every fourth is a compare cycle.
+The step registers are cleared by ``rst_link`` and loaded only in S_OFFSETS.
 
 * A step that is not the last stores ``try_offset`` as the offset of every
   data lane that matches and has no offset yet, and moves ``try_offset``
@@ -234,19 +236,36 @@ cycle) from those registers alone:
   a failed training, ends training and sets ``train_done``, and decides the
   branch to S_CONFIG. S_CONFIG therefore starts three cycles after the slot
   end, one cycle later than before, and every later event of the link after
-  a training moves by one cycle.
-* The compare cycle qualifies the step exactly as before: a FIFO gap in it,
-  or a move in progress (a branch decided in the cycle before), cancels the
-  step.
+  a training moves by one cycle, except a lost clock first seen in the step
+  cycle (below).
+* The compare cycle qualifies the step as before: a FIFO gap in it, or a
+  move in progress (a branch decided in the cycle before), cancels the
+  step. A disable in the compare cycle cancels it as well, so no step is
+  taken in S_OFF.
 * The step cycle carries out what the compare cycle decided, whatever
   happens in it. A move that starts in it (a lost clock decided in the
   compare cycle), a disable, a FIFO gap, a lost clock or a training request
   in the step cycle do not cancel it. The only action that the step cycle
   of a move therefore takes is the step.
-* A training request in the step cycle clears ``train_done`` after the last
-  step sets it, and a request in the compare cycle is latched before it, so
-  ``train_done`` ends as it did when the old control stepped at the slot
-  end.
+* A disable in the step cycle of the last step keeps the step's loads
+  (offsets, ``trained`` or ``train_error``, ``train_done``) and cancels its
+  branch to S_CONFIG, as it cancels every branch loaded with it. The link
+  ends in S_OFF with the training done, as it did after a disable in the
+  move cycle into S_CONFIG.
+* A lost clock is decided in the step cycle of the last step together with
+  the branch to S_CONFIG, and the lost clock wins. ``clock_lost`` then comes
+  in the step cycle and the link moves to S_WAIT_CLOCK without entering
+  S_CONFIG, while the old control held the loss in its move cycle and gave
+  it in the first cycle of S_CONFIG. A lost clock decided in the compare or
+  step cycle of the last step leaves the training done, because the step
+  is still taken.
+* The last step sets ``train_done`` only if no training request is pending,
+  and a request in the step cycle clears it in the same cycle. A request
+  in the move cycle into S_CONFIG or later clears the ``train_done`` of
+  the training that has just ended. So ``train_done`` reads 0 from the
+  cycle after every ``train_start`` until the training that the request
+  starts has ended, whichever cycle of the last step the request meets. A
+  request during a training is held and starts a new training from S_RUN.
 * A FIFO gap in the step cycle of a step that is not the last sends the
   link to S_CHECK, as in any cycle of S_OFFSETS. In the step cycle of the
   last step the branch to S_CONFIG takes precedence and the gap is not
@@ -462,6 +481,17 @@ A lane without an edge or without a match sets ``train_error``, and all
 offsets fall back to 0. Taps and offsets are kept through later restarts
 and clock returns; only FCO alignment is redone.
 
+A training ends without ``train_done`` or ``train_error`` when its last
+offsets step is not taken. That is the case for a lost clock decided before
+the compare cycle of the last step, and for a disable, an empty FIFO or a
+moved frame up to and including that compare cycle. A link sent to S_CHECK
+ends its training in the decision cycle of that branch, whether S_CHECK
+then reports a slip or a lost clock. The link then restarts with the taps
+where the training left them and with the offsets as its steps left them.
+A lane that a step of S_OFFSETS has already matched carries its new offset,
+and every other lane the offset of the last completed training (0 before
+the first). The host must train the link again.
+
 Timing and resources
 ^^^^^^^^^^^^^^^^^^^^
 
@@ -549,9 +579,13 @@ cycle for cycle:
   and the lane compares.
 * The expected training pattern is worked out in two registered steps, the
   rotation ``(p + r) mod 12`` and then the rotated pattern, which is a
-  12-entry table. ``try_offset`` holds for four slots before each compare,
-  and ``p`` holds through training. In one placement the single step took
-  9.5 ns at grade 7.
+  12-entry table, and the lane compares need it one cycle before the
+  compare. ``try_offset`` is -4 when S_OFFSETS is entered and moves only in
+  a step cycle, eleven cycles before the next compare. ``p`` is found again
+  in S_ALIGN during training and is loaded last in its decision cycle,
+  eleven cycles or more before the first compare of S_OFFSETS, and a moved
+  frame in S_OFFSETS sends the link to S_CHECK. In one placement the single
+  step took 9.5 ns at grade 7.
 * The branch flags read their own copy of the registered ``enable``, because
   the one copy also drives the control and FIFO reading, and it missed by
   up to 1.3 ns on four of eighteen grade 7 placements.
@@ -750,10 +784,12 @@ Training takes the link out of the run state, so its ready bit is clear
 while it trains. A DCO that stops during training is a loss like any other:
 the link reports ``clock_lost``, ends the training without setting
 ``train_done`` or ``train_error``, and waits for the clock. When the clock
-returns it restarts and aligns with the lane offsets of its last completed
-training (0 before the first), sets its ready bit and waits for a line
-start. The DELAYF taps stay where the sweep left them, and ``lane_tap`` keeps
-the values of the last completed training, so the host must train the link
+returns it restarts and aligns with the lane offsets as the training left
+them (`Training`_), sets its ready bit and waits for a line start. A loss
+decided in the compare or step cycle of the last offsets step does not stop
+that step, so the training is done and ``train_done`` is set. Otherwise
+the DELAYF taps stay where the sweep left them, and ``lane_tap`` keeps the
+values of the last completed training, so the host must train the link
 again, which loads tap 0 first. For a stop 10 us into the training of all
 four links, the other three finish normally (about 80 us), the link counts
 one clock loss and sets LINK_DROP, is ready again about 41 us after its clock
