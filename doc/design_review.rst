@@ -723,8 +723,8 @@ word with the model, so a row names only the cases that aim at its finding.
        S_OFFSETS are counted from its entry, so the cycle of ``train_done``
        could not be worked out.
      - low
-     - S_OFFSETS counts slot ends from its first cycle, that cycle
-       included. ``try_offset`` and ``p`` stand still for at least eleven
+     - S_OFFSETS counts slot ends after its first cycle, as before the
+       change (a slot end in that cycle is not counted). ``try_offset`` and ``p`` stand still for at least eleven
        cycles before every compare, and the pattern needs three.
      - ``offsets_cases`` scenario ``first_compare``, S_OFFSETS entered in
        each slot phase (to be written); ``link_lockstep``,

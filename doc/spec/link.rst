@@ -225,8 +225,9 @@ same way. At a slot end of S_OFFSETS that completes four slots (the compare
 cycle) the control loads the lane compares and the step's conditions into
 registers: the step itself, whether it is the last one (``try_offset`` = 5)
 and the eight lane matches. It takes the step in the next cycle (the step
-cycle) from those registers alone. S_OFFSETS counts the slot ends from its
-first cycle on, that cycle included, and every fourth is a compare cycle.
+cycle) from those registers alone. S_OFFSETS counts the slot ends after its
+first cycle (a slot end in the first cycle is not counted), and every
+fourth is a compare cycle.
 The step registers are cleared by ``rst_link`` and loaded only in S_OFFSETS.
 
 * A step that is not the last stores ``try_offset`` as the offset of every
@@ -481,12 +482,12 @@ A lane without an edge or without a match sets ``train_error``, and all
 offsets fall back to 0. Taps and offsets are kept through later restarts
 and clock returns; only FCO alignment is redone.
 
-A training ends without ``train_done`` or ``train_error`` when its last
+A training ends without setting ``train_done`` or ``train_error`` when its last
 offsets step is not taken. That is the case for a lost clock decided before
 the compare cycle of the last step, and for a disable, an empty FIFO or a
 moved frame up to and including that compare cycle. A link sent to S_CHECK
-ends its training in the decision cycle of that branch, whether S_CHECK
-then reports a slip or a lost clock. The link then restarts with the taps
+ends its training in S_CHECK, whether it then reports a slip or a lost
+clock. The link then restarts with the taps
 where the training left them and with the offsets as its steps left them.
 A lane that a step of S_OFFSETS has already matched carries its new offset,
 and every other lane the offset of the last completed training (0 before

@@ -150,13 +150,19 @@ module link_align
   logic enabled;
   logic train_request;
 
+  // The branch flags take their own copy, because the one register also
+  // drives the control and FIFO reading and its fanout cost up to 1.3 ns.
+  (* keep *) logic enabled_branch;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      enabled       <= 1'b0;
-      train_request <= 1'b0;
+      enabled        <= 1'b0;
+      enabled_branch <= 1'b0;
+      train_request  <= 1'b0;
     end else begin
-      enabled       <= enable;
-      train_request <= train_start;
+      enabled        <= enable;
+      enabled_branch <= enable;
+      train_request  <= train_start;
     end
 
   // long waits: DCO steady before a restart, pause before a retry
@@ -460,9 +466,15 @@ module link_align
     return value[3:0];
   endfunction
 
-  // registered; try_offset holds for four slots before each compare
-  always_ff @(posedge clk)
-    expected <= rotate_right(TRAIN_PATTERN, position_mod12(5'(position) + 5'(signed'(try_offset))));
+  // Rotation, then the rotated pattern, in two registered steps.
+  // try_offset holds for four slots before each compare and p through
+  // training, so the two cycles are never seen.
+  logic [3:0] expected_rotation;
+
+  always_ff @(posedge clk) begin
+    expected_rotation <= position_mod12(5'(position) + 5'(signed'(try_offset)));
+    expected          <= rotate_right(TRAIN_PATTERN, expected_rotation);
+  end
 
 
   // Step counters, one for each state that counts. Each is cleared outside
@@ -596,8 +608,10 @@ module link_align
   logic sweep_end;
   logic center_move;
   logic center_go;
-  logic offsets_done;
   logic lost;
+  logic offsets_step;
+  logic offsets_final;
+  logic [7:0] offsets_match;
 
   assign phase_pass   = phase_count >= 9'd128 || word_slipped;
   assign fill_go      = valid_copy && at.fill_done;
@@ -609,7 +623,6 @@ module link_align
   assign sweep_end    = !underflow && slot_end && sweep_last;
   assign center_move  = timer[1:0] == 2'd0 && (at.from_8 || center_started);
   assign center_go    = center_move && center_end;
-  assign offsets_done = !underflow && !at.zero && slot_end && offset_count == 2'd3 && try_offset == 4'sd5;
 
   // Branches in two cycles. In cycle n every branch that the present state
   // takes is worked out from registers and loaded into its target's flag; in
@@ -624,32 +637,33 @@ module link_align
   logic              entered;
   logic              moving;
 
-  assign steady = enabled && !clock_quiet;
+  assign steady = enabled_branch && !clock_quiet;
 
   always_comb begin
     branch_next[S_OFF] = 1'b0;
 
-    branch_next[S_WAIT_CLOCK] = enabled && ((in_state[S_OFF]) || lost ||
-                                            (in_state[S_CHECK] && at.at_16 && clock_quiet));
+    branch_next[S_WAIT_CLOCK] = enabled_branch && ((in_state[S_OFF]) || lost ||
+                                                   (in_state[S_CHECK] && at.at_16 && clock_quiet));
 
-    branch_next[S_RESTART] = enabled && ((in_state[S_WAIT_CLOCK] && return_done) ||
-                                         (in_state[S_CHECK] && at.at_16 && !clock_quiet) ||
-                                         (in_state[S_RETRY] && retry_done));
+    branch_next[S_RESTART] = enabled_branch && ((in_state[S_WAIT_CLOCK] && return_done) ||
+                                                (in_state[S_CHECK] && at.at_16 && !clock_quiet) ||
+                                                (in_state[S_RETRY] && retry_done));
 
-    branch_next[S_PHASE] = enabled && ((in_state[S_RESTART] && at.at_24) || (in_state[S_SLIP] && at.at_31));
+    branch_next[S_PHASE] = enabled_branch && ((in_state[S_RESTART] && at.at_24) || (in_state[S_SLIP] && at.at_31));
 
-    branch_next[S_SLIP] = enabled && in_state[S_PHASE] && at.at_319 && !phase_pass && !clock_quiet;
+    branch_next[S_SLIP] = enabled_branch && in_state[S_PHASE] && at.at_319 && !phase_pass && !clock_quiet;
 
     branch_next[S_FILL] = steady && in_state[S_PHASE] && at.at_319 && phase_pass;
 
     branch_next[S_ALIGN] = steady && ((in_state[S_FILL] && fill_go) || (in_state[S_CENTER] && center_go));
 
     branch_next[S_CONFIG] = steady && ((in_state[S_ALIGN] && align_done && !training) ||
-                                       (in_state[S_OFFSETS] && offsets_done));
+                                       (in_state[S_OFFSETS] && offsets_final));
 
     branch_next[S_RUN] = steady && in_state[S_CONFIG] && at.at_16 && config_pass;
 
-    branch_next[S_CHECK] = steady && (((in_state[S_ALIGN] || in_state[S_SWEEP] || in_state[S_OFFSETS]) && underflow) ||
+    branch_next[S_CHECK] = steady && (((in_state[S_ALIGN] || in_state[S_SWEEP]) && underflow) ||
+                                      (in_state[S_OFFSETS] && underflow && !offsets_final) ||
                                       (in_state[S_RUN] && run_check));
 
     branch_next[S_RETRY] = steady && ((in_state[S_ALIGN] && align_retry) ||
@@ -739,7 +753,6 @@ module link_align
   logic center_load;
   logic offsets_init;
   logic offsets_tick;
-  logic offsets_last;
 
   assign sweep_tick   = in_state[S_SWEEP] && slot_end;
 
@@ -757,9 +770,21 @@ module link_align
 
   assign center_load  = in_state[S_CENTER] && entered;
   assign offsets_init = in_state[S_OFFSETS] && !underflow && !hold_offsets && at.zero;
-  assign offsets_tick = in_state[S_OFFSETS] && !underflow && !hold_offsets && !at.zero && slot_end &&
-                        offset_count == 2'd3;
-  assign offsets_last = offsets_tick && try_offset == 4'sd5;
+  assign offsets_tick = in_state[S_OFFSETS] && enabled && !underflow && !hold_offsets && !at.zero &&
+                        slot_end && offset_count == 2'd3;
+
+  // The offsets step is taken in the cycle after its compare, from these
+  // registers alone, and nothing in that cycle cancels it.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      offsets_step  <= 1'b0;
+      offsets_final <= 1'b0;
+    end else begin
+      offsets_step  <= offsets_tick;
+      offsets_final <= offsets_tick && try_offset == 4'sd5;
+    end
+
+  always_ff @(posedge clk) offsets_match <= lane_match;
 
   // The sweep registers are split by enable, so the 108 reference bits and
   // the edge taps load on the sweep tick alone and not behind the start.
@@ -836,13 +861,13 @@ module link_align
     end else if (offsets_init) begin
       try_offset   <= -4'sd4;
       offset_found <= '0;
-    end else if (offsets_last) begin
+    end else if (offsets_final) begin
       if (sweep_failed || offset_found != '1) lane_offset <= '0;
       train_error <= sweep_failed || offset_found != '1;
       trained     <= !(sweep_failed || offset_found != '1);
-    end else if (offsets_tick) begin
+    end else if (offsets_step) begin
       for (int d = 0; d < 8; d++)
-        if (lane_match[d] && !offset_found[d]) begin
+        if (offsets_match[d] && !offset_found[d]) begin
           offset_found[d] <= 1'b1;
           lane_offset[d]  <= try_offset;
         end
@@ -893,6 +918,13 @@ module link_align
       word_slip    <= 1'b0;
       delay_loadn  <= 1'b1;
       delay_move   <= '0;
+
+      // Last offsets step, before a request of the same cycle. A request
+      // held during the training keeps train_done low for the next one.
+      if (offsets_final) begin
+        training   <= 1'b0;
+        train_done <= !train_pending;
+      end
 
       if (train_request) begin
         train_pending <= 1'b1;
@@ -1006,12 +1038,8 @@ module link_align
           else if (entered)              delay_loadn <= 1'b0;
           else if (center_move)          delay_move  <= center_below;
 
-        // each data lane's bit offset against the FCO boundary
-        in_state[S_OFFSETS]:
-          if (offsets_last) begin
-            training   <= 1'b0;
-            train_done <= 1'b1;
-          end
+        // lane bit offsets, stepped outside the case
+        in_state[S_OFFSETS]: ;
 
       endcase
 
