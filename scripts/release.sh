@@ -4,16 +4,22 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 grade=$1
 out=${2:-build/release-g$grade}
-# Committed seed and the four seeds of each grade, chosen from the
-# exploration runs of this netlist and floorplan, which nextpnr repeats
-# exactly (runs/pnr-g7-13.md). Grade 8: seeds 3, 5, 7 and 9 to 12 of 1 to 12
-# met every clock, seed 7 kept. Grade 7: seeds 1, 13 and 18 of 1 to 18 met
-# every clock, seed 1 kept; seed 7 met every clock but clk_bridge.
+# The committed seed of each grade comes from the exploration of seeds 1 to
+# 12 on this netlist (runs/pnr-spread-g8-1.md, runs/pnr-spread-g7-1.md). The
+# other three seeds are fixed here, the first three of 1 to 4 that are not
+# the committed seed, and are never chosen from results. Neither can be set
+# from outside.
 case $grade in
-  8) seed=${RELEASE_SEED:-7}; seeds=${RELEASE_SEEDS:-"7 9 10 11"} ;;
-  7) seed=${RELEASE_SEED:-1}; seeds=${RELEASE_SEEDS:-"1 13 18 7"} ;;
+  8) seed=7 ;;
+  7) seed=1 ;;
   *) echo "release: grade must be 8 or 7"; exit 1 ;;
 esac
+seeds=$seed
+for s in 1 2 3 4; do
+  if [ "$s" != "$seed" ] && [ "$(wc -w <<< "$seeds")" -lt 4 ]; then
+    seeds="$seeds $s"
+  fi
+done
 PYTHON=${PYTHON:-python3}
 export PYTHON
 fold=3
