@@ -631,6 +631,9 @@ word with the model, so a row names only the cases that aim at its finding.
      - low
      - The model judges such a change after the instant, and flags it only
        while a chip select is still low.
-     - ``host_spi_model_hold`` (fails on the old model); the SDIO setup
-       check fails on planted fault m008
+     - ``host_spi_model_hold`` (fails on the old model);
+       ``host_spi_model_sdio`` passes with SDIO launched on the SCLK fall,
+       and the SDIO hold and setup checks flag it launched 1 ns after or
+       before the rise (``host_spi_model_sdio_rise``,
+       ``host_spi_model_sdio_early``)
      - ``top_ctrl_reset_dp``, ``top_ctrl_reset_dp_f2``

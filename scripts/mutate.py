@@ -3,8 +3,12 @@
 test groups named in each row catch the fault in a copy of the project.
 
 Rows are only ever added. A row follows its original line text if the line
-moves, and is reported (not dropped) if that text is gone."""
+moves, and is reported (not dropped) if that text is gone. Lines of the table
+that start with # are notes. A draw appends its rows, records its seed in
+each, and numbers them after the highest id the table has ever named, notes
+included, so a retired id is never given to another fault."""
 import argparse
+import os
 import pathlib
 import random
 import re
@@ -14,7 +18,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "mutations.tsv"
-HEADER = "id\tfile\tline\toperator\tgroups\toriginal\tmutated\tnote"
+HEADER = "id\tfile\tline\toperator\tgroups\toriginal\tmutated\tnote\tseed"
 
 # fixed operator list: name, regex, replacement
 RTL_OPERATORS = [
@@ -40,11 +44,26 @@ LPF_OPERATORS = [
 def read_table():
     if not TABLE.exists():
         return []
+    lines = TABLE.read_text().splitlines()
+    header = [line for line in lines if line.strip() and not line.startswith("#")][:1]
+    if header != [HEADER]:
+        sys.exit(f"mutate: {TABLE} does not start with the header {HEADER!r}")
     rows = []
-    for line in TABLE.read_text().splitlines()[1:]:
-        if line.strip():
-            rows.append(dict(zip(HEADER.split("\t"), line.split("\t"))))
+    for line in lines:
+        if line.strip() and not line.startswith("#") and line != HEADER:
+            fields = line.split("\t")
+            if len(fields) != len(HEADER.split("\t")):
+                sys.exit(f"mutate: {len(fields)} fields in row {fields[0]}")
+            rows.append(dict(zip(HEADER.split("\t"), fields)))
     return rows
+
+
+def next_number():
+    used = [row["id"][1:] for row in read_table()]
+    for line in TABLE.read_text().splitlines():
+        if line.startswith("#"):
+            used += re.findall(r"\bm(\d{3,})\b", line)
+    return max((int(n) for n in used), default=0) + 1
 
 
 def apply_operator(name, pattern, replacement, text):
@@ -63,7 +82,10 @@ def apply_operator(name, pattern, replacement, text):
 
 
 def draw(args):
-    rows = read_table()
+    if not TABLE.exists():
+        TABLE.write_text(HEADER + "\n")
+    number_next = next_number()
+    drawn = []
     rng = random.Random(args.seed)
     files = [p for p in args.files]
     added = 0
@@ -84,14 +106,13 @@ def draw(args):
         mutated = apply_operator(name, pattern, replacement, text)
         if mutated is None or mutated == text:
             continue
-        rows.append({"id": f"m{len(rows) + 1:03d}", "file": path, "line": str(number + 1),
-                     "operator": name, "groups": args.groups, "original": text,
-                     "mutated": mutated, "note": ""})
+        drawn.append({"id": f"m{number_next + added:03d}", "file": path, "line": str(number + 1),
+                      "operator": name, "groups": args.groups, "original": text,
+                      "mutated": mutated, "note": "", "seed": str(args.seed)})
         added += 1
-    with open(TABLE, "w") as out:
-        out.write(HEADER + "\n")
-        for row in rows:
-            out.write("\t".join(row.get(k, "") for k in HEADER.split("\t")) + "\n")
+    with open(TABLE, "a") as out:
+        for row in drawn:
+            out.write("\t".join(row[k] for k in HEADER.split("\t")) + "\n")
     print(f"drew {added} rows into {TABLE}")
 
 
@@ -110,8 +131,13 @@ def check(args):
         rows = [r for r in rows if r["id"] in args.ids]
     if not rows:
         sys.exit("mutate: no rows to check")
+    operators = {name for name, _, _ in RTL_OPERATORS + LPF_OPERATORS}
     caught = survived = 0
     for row in rows:
+        if row["operator"] not in operators:
+            print(f"{row['id']} FAIL: operator {row['operator']} is not in the fixed list")
+            survived += 1
+            continue
         if row["note"].startswith("equivalent"):
             print(f"{row['id']} listed as equivalent: {row['note']}")
             continue
@@ -135,7 +161,8 @@ def check(args):
         lines[index] = row["mutated"]
         target.write_text("\n".join(lines) + "\n")
         groups = sum((["--group", g] for g in row["groups"].split(",")), [])
-        result = subprocess.run([sys.executable, "tests/runner.py", *groups, "--jobs", "4"],
+        result = subprocess.run([sys.executable, "tests/runner.py", *groups,
+                                 "--jobs", os.environ.get("TEST_JOBS", "4")],
                                 cwd=work, capture_output=True, text=True)
         if result.returncode != 0:
             caught += 1
