@@ -8,7 +8,7 @@ SEED   ?= 1
 UNIT   ?= beamformer
 FOLD   := $(if $(filter 7,$(GRADE)),2,3)
 
-.PHONY: test lint synth pack pnr pnr-seeds release ooc model full-frame full-pause link-sweep coverage fourstate crossings setup-paths netlist-smoke rebuild-all clean
+.PHONY: test lint synth pack pnr pnr-seeds release ooc model full-frame full-pause link-sweep coverage fourstate crossings setup-paths netlist-smoke spread rebuild-all clean
 
 # CI entry: lint, unit and top-level tests, synthesis and pack
 test:
@@ -70,9 +70,19 @@ fourstate:
 release:
 	scripts/release.sh $(GRADE) $(BUILD)/release-g$(GRADE)
 
-# each release also runs the test suite, and grade 7 runs even if grade 8 fails
+# timing spread of seeds 1 to 12, table in $(BUILD)/spread-g$(GRADE)/spread.md
+spread:
+	scripts/spread.sh $(GRADE) $(BUILD)/spread-g$(GRADE)
+
+# Both releases, then both spreads. Each step runs even if one before it
+# fails, and the target fails if any did.
 rebuild-all:
-	$(MAKE) release GRADE=8; status=$$?; $(MAKE) release GRADE=7 && exit $$status
+	status=0; \
+	$(MAKE) release GRADE=8 || status=1; \
+	$(MAKE) release GRADE=7 || status=1; \
+	$(MAKE) spread GRADE=8 || status=1; \
+	$(MAKE) spread GRADE=7 || status=1; \
+	exit $$status
 
 include mk/model.mk
 
