@@ -498,8 +498,9 @@ module link_align_ref
       offsets_step <= 1'b0;
 
       // The step cycle carries out what its compare loaded, in a move cycle
-      // or on a disable too. A request in this cycle still clears train_done
-      // after the last step has set it, so the request comes second.
+      // or on a disable too. The last step leaves train_done low under a
+      // pending request, and a request in this cycle clears it after the
+      // step, so the request comes second.
       if (offsets_step) begin
         if (!offsets_step_last) begin
           for (int d = 0; d < 8; d++)
@@ -513,7 +514,7 @@ module link_align_ref
           train_error <= sweep_failed || offset_found != '1;
           trained     <= !(sweep_failed || offset_found != '1);
           training    <= 1'b0;
-          train_done  <= 1'b1;
+          if (!train_pending) train_done <= 1'b1;
         end
       end
 
@@ -753,9 +754,9 @@ module link_align_ref
           end
 
           // Each data lane's bit offset against the FCO boundary. The compare
-          // at every fourth slot end only loads the step. The last step
-          // branches in its own cycle, ahead of a FIFO gap there, which is
-          // not counted.
+          // at every fourth slot end only loads the step, unless a disable
+          // meets it. The last step branches in its own cycle, ahead of a
+          // FIFO gap there, which is not counted.
           S_OFFSETS: begin
             if (offsets_step && offsets_step_last) begin
               next  = S_CONFIG;
@@ -770,7 +771,7 @@ module link_align_ref
               count        <= '0;
             end else if (slot_end) begin
               count <= count + 1'b1;
-              if (count[1:0] == 2'd3) begin
+              if (count[1:0] == 2'd3 && enabled) begin
                 offsets_step      <= 1'b1;
                 offsets_step_last <= try_offset == 4'sd5;
                 for (int d = 0; d < 8; d++) offsets_step_match[d] <= hist[d][11:0] == expected;

@@ -595,9 +595,9 @@ module tb_offsets_cases;
   endtask
 
   // A train_start pulse in cycle n + j reaches the control as a request in
-  // n + j + 1. Requests up to the compare cycle are latched before the last
-  // step sets train_done, one in the step cycle clears it after, and later
-  // ones clear it in the cycle after their own.
+  // n + j + 1. The last step leaves train_done low under a request latched
+  // up to the compare cycle, a request in the step cycle clears it after
+  // the step, and later ones clear it in the cycle after their own.
   task automatic case_requests();
     int n;
     n = nominal_last;
@@ -615,8 +615,7 @@ module tb_offsets_cases;
       expect_level(n, "n", "train_error", 2, 40, 1'b0);
       expect_steps(n, "n", nominal_entry - n, 40, 9);
       expect_level(n, "n", "train_done", nominal_entry - n, 1, 1'b0);
-      if (request <= 0)      expect_level(n, "n", "train_done", 2, 40, 1'b1);
-      else if (request == 1) expect_level(n, "n", "train_done", 2, 40, 1'b0);
+      if (request <= 1) expect_level(n, "n", "train_done", 2, 40, 1'b0);
       else begin
         expect_level(n, "n", "train_done", 2, request, 1'b1);
         expect_level(n, "n", "train_done", request + 1, 40, 1'b0);
