@@ -110,6 +110,8 @@ module tb_lockstep;
   longint      step_moves = 0;
   longint      step_requests = 0;
   longint      last_step_gaps = 0;
+  longint      last_compare_disables = 0;
+  longint      last_step_disables = 0;
 
   function automatic bit chance(int per_mille);
     return int'($urandom_range(999)) < per_mille;
@@ -143,6 +145,12 @@ module tb_lockstep;
     return u_ref.state == 4'd13 && !u_ref.moving && !u_ref.underflow && u_ref.timer != '0 &&
            u_ref.slot_end && u_ref.count[1:0] == 2'd3 && !(u_ref.offsets_step && u_ref.offsets_step_last) &&
            (!last || u_ref.try_offset == 4'sd5);
+  endfunction
+
+  // the last compare comes in the next cycle, unless a gap or a branch meets it
+  function automatic bit offsets_last_next();
+    return u_ref.state == 4'd13 && !u_ref.moving && !u_ref.underflow && u_ref.count[1:0] == 2'd3 &&
+           u_ref.try_offset == 4'sd5 && want.fifo_read && slot_phase == 2'd2;
   endfunction
 
   // nine cycles before the last compare, on a clean stream
@@ -203,11 +211,16 @@ module tb_lockstep;
     phase_safe  = chance(safe_per_mille);
 
     // Now and then a one-cycle disable or a training request meets the
-    // move cycle of a timed branch, which random timing almost never does.
+    // move cycle of a timed branch, which random timing almost never does,
+    // and a one-cycle disable the compare or step cycle of the last
+    // offsets step.
     // The draw comes from a hash, so the episodes stay those of the seed.
     if (enable_blip) begin
       enable      = 1'b1;
       enable_blip = 1'b0;
+    end else if ((offsets_last_next() || offsets_compare(1'b1)) && hashed_chance(100, 8)) begin
+      enable      = 1'b0;
+      enable_blip = 1'b1;
     end else if (timed_decision() && hashed_chance(30, 1)) begin
       if (hashed_chance(500, 2)) begin
         enable      = 1'b0;
@@ -301,7 +314,11 @@ module tb_lockstep;
       step_moves     <= step_moves + longint'(u_ref.moving && u_ref.move_to == 4'd1);
       step_requests  <= step_requests + longint'(u_ref.train_request);
       last_step_gaps <= last_step_gaps + longint'(u_ref.offsets_step_last && u_ref.underflow);
+      last_step_disables <= last_step_disables + longint'(u_ref.offsets_step_last && !u_ref.enabled);
     end
+    if (u_ref.state == 4'd13 && !u_ref.moving && !u_ref.underflow && u_ref.timer != '0 && u_ref.slot_end &&
+        u_ref.count[1:0] == 2'd3 && u_ref.try_offset == 4'sd5 && !u_ref.enabled)
+      last_compare_disables <= last_compare_disables + 1;
 
     if (got !== want) begin
       failures <= failures + 1;
@@ -322,6 +339,8 @@ module tb_lockstep;
                move_cycles, move_gaps, move_quiet, move_requests, move_disables);
       $display("offsets step cycles %0d, in a move to wait clock %0d, with a training request %0d, last step with a FIFO gap %0d",
                step_cycles, step_moves, step_requests, last_step_gaps);
+      $display("last offsets compare with a disable %0d, last step with a disable %0d", last_compare_disables,
+               last_step_disables);
       if (missing != 0) $display("CHECK FAIL %0d states never visited", missing);
       if (live_cycles == 0 || trained_cycles == 0) begin
         $display("CHECK FAIL no live output or no successful training");
@@ -333,6 +352,10 @@ module tb_lockstep;
       end
       if (step_moves == 0 || step_requests == 0 || last_step_gaps == 0) begin
         $display("CHECK FAIL no offsets step cycle in a lost clock's move, with a training request, or with a gap at the last step");
+        missing++;
+      end
+      if (last_compare_disables == 0 || last_step_disables == 0) begin
+        $display("CHECK FAIL no disable in the compare or step cycle of a last offsets step");
         missing++;
       end
       if (failures == 0 && missing == 0) $display("RESULT PASS checks=%0d", checks);
