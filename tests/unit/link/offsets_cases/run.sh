@@ -1,7 +1,9 @@
 #!/bin/bash
 # Offsets step cases of link training: run.sh CASE [fault]
-# CASE is nominal, align_gap, lost_last, gaps, requests or all. With "fault"
-# the nominal case also expects S_CONFIG a cycle early and must fail.
+# CASE is nominal, slip_in_training, gaps_last_step, loss_last_step,
+# loss_middle_step, train_request_last_step, disable_last_step,
+# first_compare or all. With "fault" the nominal case also expects S_CONFIG
+# a cycle early and must fail.
 set -euo pipefail
 cd "$(dirname "$0")/../../../.."
 source tests/unit/host/lib/vtest.sh

@@ -7,7 +7,7 @@ module tb_offsets_cases;
   localparam int RETURN_CYCLES = 64;
   localparam int RETRY_CYCLES  = 200;
   localparam int MAX_CYCLES    = 40000;
-  localparam int FRAME_START   = -1;
+  localparam int FRAME_START   = -1;  // trained p = 7, as on the simulated board
   localparam logic [11:0] PATTERN = 12'hB38;
 
   localparam int S_WAIT_CLOCK = 1;
@@ -69,6 +69,8 @@ module tb_offsets_cases;
   link_align #(.RETURN_CYCLES(RETURN_CYCLES), .RETRY_CYCLES(RETRY_CYCLES)) u_link (.*);
 
   // converter, FIFO and DELAYF models
+  int       frame_start = FRAME_START;
+  int       cut = LINK_CUT_RESET;
   longint   bit_count;
   int       tap [9];
   logic [8:0] move_seen;
@@ -80,10 +82,10 @@ module tb_offsets_cases;
   function automatic bit stream_bit(int lane, longint position);
     int phase;
     if (lane == 8) begin
-      phase = int'((position - FRAME_START - lane_shift(8) + 1200) % 12);
+      phase = int'((position - frame_start - lane_shift(8) + 1200) % 12);
       return phase < 6;
     end
-    phase = int'((position - FRAME_START - BASE_OFFSET[lane] - lane_shift(lane) + 1200) % 12);
+    phase = int'((position - frame_start - BASE_OFFSET[lane] - lane_shift(lane) + 1200) % 12);
     return PATTERN[11 - phase];
   endfunction
 
@@ -105,8 +107,8 @@ module tb_offsets_cases;
 
   // Cycle k runs from one rising edge to the next. Outputs are sampled and
   // inputs driven at the falling edge inside it, so a FIFO gap in cycle k is
-  // set up in cycle k - 1, and a train_start pulse in cycle k reaches the
-  // control as a request in cycle k + 1.
+  // set up in cycle k - 1, and a train_start pulse or a low enable in cycle
+  // k reaches the control as a request or a disable in cycle k + 1.
   typedef struct packed {
     logic [3:0]      state;
     logic            train_done;
@@ -134,6 +136,8 @@ module tb_offsets_cases;
   int request_cycle;
   int quiet_from;
   int quiet_to;
+  int disable_from;
+  int disable_to;
   int starts_left;
 
   // what the run has seen
@@ -154,7 +158,7 @@ module tb_offsets_cases;
       line_start      = 1'b0;
       enable          = 1'b0;
       train_start     = 1'b0;
-      cut_bits        = 7'(LINK_CUT_RESET);
+      cut_bits        = 7'(cut);
       fifo_valid_next = 1'b1;
       phase_safe      = 1'b1;
       word_toggle     = 1'b0;
@@ -202,7 +206,7 @@ module tb_offsets_cases;
       slot_phase  = 2'(cycle % 3);
       slot_first  = slot_phase == 2'd0;
       line_start  = slot_first && (cycle / 3) % 8 == 0;
-      enable      = 1'b1;
+      enable      = !(cycle + 1 >= disable_from && cycle + 1 < disable_to);
       train_start = cycle == request_cycle;
       if (starts_left > 0 && state_code == 4'(S_RUN) && cycle == run_entry + 30) begin
         train_start = 1'b1;
@@ -334,7 +338,9 @@ module tb_offsets_cases;
   endtask
 
   // run control
-  task automatic start_run(string name, int gap, int request, int quiet, int starts);
+  task automatic start_run(string name, int gap, int request, int quiet, int starts,
+                           int disable_at = NONE, int disable_cycles = 1, int frame = FRAME_START,
+                           int cut_at = LINK_CUT_RESET);
     case_name     = name;
     case_failures = 0;
     @(posedge clk);
@@ -344,6 +350,10 @@ module tb_offsets_cases;
     request_cycle      = request;
     quiet_from         = quiet;
     quiet_to           = (quiet == NONE) ? NONE : quiet + 40;
+    disable_from       = disable_at;
+    disable_to         = disable_at + disable_cycles;
+    frame_start        = frame;
+    cut                = cut_at;
     starts_left        = starts;
     run_entry          = -1;
     first_run          = -1;
@@ -391,8 +401,6 @@ module tb_offsets_cases;
     for (int k = 0; k <= 10; k++) nominal_compare[k] = compare_at[k];
     nominal_last     = compare_at[10];
     nominal_position = first_position;
-    if (trace[nominal_entry].slot_end)
-      fail("the first cycle of S_OFFSETS is a slot end, which the cases do not cover");
 
     // a clock stop in S_RUN gives the delay from the stopped toggle to the decision
     while (!(state_code == 4'(S_RUN) && cycle > nominal_last + 40) && cycle < nominal_last + 400) @(posedge clk);
@@ -441,6 +449,27 @@ module tb_offsets_cases;
     expect_pulse(origin, label, event_name, seen - 2, seen + 24, seen + 19);
   endtask
 
+  // After a loss the clock returns, and the link realigns with the offsets
+  // as the training left them.
+  task automatic expect_return(int origin, string label, int from, bit done, logic [7:0][3:0] offsets);
+    int returns;
+    while (!(state_code == 4'(S_RUN) && cycle > origin) && cycle < origin + 3000) @(posedge clk);
+    run_to(cycle + 5);
+    checks++;
+    if (state_code != 4'(S_RUN)) fail("no return to S_RUN after the clock came back");
+    returns = 0;
+    for (int k = origin; k < cycle; k++) returns += int'(trace[k].returned);
+    checks++;
+    if (returns != 1) fail($sformatf("%0d returned pulses after the loss, expected 1", returns));
+    expect_level(origin, label, "train_done", from, cycle - origin, done);
+    expect_level(origin, label, "trained", from, cycle - origin, done);
+    expect_level(origin, label, "train_error", from, cycle - origin, 1'b0);
+    expect_offsets(origin, label, from, cycle - origin, offsets);
+    checks++;
+    if (frame_position != nominal_position)
+      fail($sformatf("frame_position %0d after the return, expected %0d", frame_position, nominal_position));
+  endtask
+
   // cases
   task automatic case_nominal();
     int n;
@@ -457,12 +486,18 @@ module tb_offsets_cases;
     end_case(n, "n", -4, 24);
   endtask
 
-  // FIFO gap in the move cycle from S_ALIGN to S_OFFSETS, then a new training
-  task automatic case_align_gap();
+  // FIFO gaps that send a training to S_CHECK: in the move cycle from
+  // S_ALIGN to S_OFFSETS, in the first cycle of S_OFFSETS, and in the
+  // compare and step cycles of step 6 (try_offset 1)
+  task automatic case_slip_in_training();
     int e;
+    int c;
     int n;
     e = nominal_entry;
-    start_run("align_gap", e - 1, NONE, NONE, 2);
+    c = nominal_compare[6];
+
+    // the gap is carried into S_OFFSETS, and the link trains again after it
+    start_run("gap_before_offsets", e - 1, NONE, NONE, 2);
     run_to(e + 40);
     expect_state(e, "E", -3, -1, S_ALIGN);
     expect_state(e, "E", 0, 1, S_OFFSETS);
@@ -473,8 +508,6 @@ module tb_offsets_cases;
     expect_level(e, "E", "train_error", -3, 40, 1'b0);
     expect_offsets(e, "E", -3, 40, '0);
     show_trace(e, "E", -4, 22);
-
-    // the link realigns and trains again at the next request
     run_until_compared(1);
     n = compare_at[10];
     run_to(n + 60);
@@ -482,73 +515,46 @@ module tb_offsets_cases;
     expect_training(offsets_entry, n, "n", 39);
     no_events(n, "n", offsets_entry - n, 60);
     end_case(n, "n", -4, 24);
-  endtask
 
-  // lost clock decided in the compare cycle of the last step
-  task automatic case_lost_last();
-    int n;
-    n = nominal_last;
-    start_run("lost_last", NONE, NONE, n - lost_delay, 1);
-    run_to(n + 40);
-    if (compare_at[10] != n) fail($sformatf("last compare in cycle %0d, located in %0d", compare_at[10], n));
-    expect_state(n, "n", nominal_entry - n, 1, S_OFFSETS);
-    expect_state(n, "n", 2, 40, S_WAIT_CLOCK);
-    expect_pulse(n, "n", "clock_lost", nominal_entry - n, 40, 1);
-    expect_pulse(n, "n", "slip", nominal_entry - n, 40, NONE);
-    expect_level(n, "n", "train_done", nominal_entry - n, 1, 1'b0);
-    expect_level(n, "n", "train_done", 2, 40, 1'b1);
-    expect_level(n, "n", "trained", 2, 40, 1'b1);
-    expect_level(n, "n", "train_error", 2, 40, 1'b0);
-    expect_steps(n, "n", nominal_entry - n, 40, 9);
-
-    // the clock returns, and the link realigns with the trained offsets
-    while (!(state_code == 4'(S_RUN) && cycle > n) && cycle < n + 3000) @(posedge clk);
-    run_to(cycle + 5);
-    if (state_code != 4'(S_RUN)) fail("no return to S_RUN after the clock came back");
-    begin
-      int returns;
-      returns = 0;
-      for (int k = n; k < cycle; k++) returns += int'(trace[k].returned);
-      checks++;
-      if (returns != 1) fail($sformatf("%0d returned pulses after the loss, expected 1", returns));
-    end
-    expect_level(n, "n", "train_done", 2, cycle - n, 1'b1);
-    expect_level(n, "n", "trained", 2, cycle - n, 1'b1);
-    expect_offsets(n, "n", 2, cycle - n, offsets_through(4));
-    checks++;
-    if (frame_position != nominal_position)
-      fail($sformatf("frame_position %0d after the return, expected %0d", frame_position, nominal_position));
-    end_case(n, "n", -12, 24);
-  endtask
-
-  // FIFO gaps in the compare and step cycles of step 6 (try_offset 1) and of the last step
-  task automatic case_gaps();
-    int c;
-    int n;
-    c = nominal_compare[6];
-    n = nominal_last;
+    start_run("gap_first_cycle", e, NONE, NONE, 1);
+    run_to(e + 40);
+    expect_state(e, "E", -3, -1, S_ALIGN);
+    expect_state(e, "E", 0, 1, S_OFFSETS);
+    expect_check(e, "E", 0, "slip");
+    expect_pulse(e, "E", "clock_lost", -3, 40, NONE);
+    expect_level(e, "E", "train_done", -3, 40, 1'b0);
+    expect_level(e, "E", "trained", -3, 40, 1'b0);
+    expect_level(e, "E", "train_error", -3, 40, 1'b0);
+    expect_offsets(e, "E", -3, 40, '0);
+    end_case(e, "E", -4, 22);
 
     start_run("gap_middle_compare", c, NONE, NONE, 1);
     run_to(c + 40);
-    expect_state(c, "c6", nominal_entry - c, 1, S_OFFSETS);
+    expect_state(c, "c6", e - c, 1, S_OFFSETS);
     expect_check(c, "c6", 0, "slip");
-    expect_pulse(c, "c6", "clock_lost", nominal_entry - c, 40, NONE);
-    expect_steps(c, "c6", nominal_entry - c, 40, 5);
-    expect_level(c, "c6", "train_done", nominal_entry - c, 40, 1'b0);
-    expect_level(c, "c6", "trained", nominal_entry - c, 40, 1'b0);
-    expect_level(c, "c6", "train_error", nominal_entry - c, 40, 1'b0);
+    expect_pulse(c, "c6", "clock_lost", e - c, 40, NONE);
+    expect_steps(c, "c6", e - c, 40, 5);
+    expect_level(c, "c6", "train_done", e - c, 40, 1'b0);
+    expect_level(c, "c6", "trained", e - c, 40, 1'b0);
+    expect_level(c, "c6", "train_error", e - c, 40, 1'b0);
     end_case(c, "c6", -4, 22);
 
     start_run("gap_middle_step", c + 1, NONE, NONE, 1);
     run_to(c + 40);
-    expect_state(c, "c6", nominal_entry - c, 2, S_OFFSETS);
+    expect_state(c, "c6", e - c, 2, S_OFFSETS);
     expect_check(c, "c6", 1, "slip");
-    expect_pulse(c, "c6", "clock_lost", nominal_entry - c, 40, NONE);
-    expect_steps(c, "c6", nominal_entry - c, 40, 6);
-    expect_level(c, "c6", "train_done", nominal_entry - c, 40, 1'b0);
-    expect_level(c, "c6", "trained", nominal_entry - c, 40, 1'b0);
-    expect_level(c, "c6", "train_error", nominal_entry - c, 40, 1'b0);
+    expect_pulse(c, "c6", "clock_lost", e - c, 40, NONE);
+    expect_steps(c, "c6", e - c, 40, 6);
+    expect_level(c, "c6", "train_done", e - c, 40, 1'b0);
+    expect_level(c, "c6", "trained", e - c, 40, 1'b0);
+    expect_level(c, "c6", "train_error", e - c, 40, 1'b0);
     end_case(c, "c6", -4, 23);
+  endtask
+
+  // FIFO gaps in the compare and the step cycle of the last step
+  task automatic case_gaps_last_step();
+    int n;
+    n = nominal_last;
 
     start_run("gap_last_compare", n, NONE, NONE, 1);
     run_to(n + 40);
@@ -594,11 +600,100 @@ module tb_offsets_cases;
     end_case(n, "n", -4, 36);
   endtask
 
+  // Lost clock decided in the compare cycle of the last step, in its step
+  // cycle, and first seen in the move cycle into S_CONFIG. The step is
+  // taken in each, so the training is done.
+  task automatic case_loss_last_step();
+    int n;
+    n = nominal_last;
+
+    start_run("loss_compare", NONE, NONE, n - lost_delay, 1);
+    run_to(n + 40);
+    if (compare_at[10] != n) fail($sformatf("last compare in cycle %0d, located in %0d", compare_at[10], n));
+    expect_state(n, "n", nominal_entry - n, 1, S_OFFSETS);
+    expect_state(n, "n", 2, 40, S_WAIT_CLOCK);
+    expect_pulse(n, "n", "clock_lost", nominal_entry - n, 40, 1);
+    expect_pulse(n, "n", "slip", nominal_entry - n, 40, NONE);
+    expect_level(n, "n", "train_done", nominal_entry - n, 1, 1'b0);
+    expect_level(n, "n", "train_done", 2, 40, 1'b1);
+    expect_level(n, "n", "trained", 2, 40, 1'b1);
+    expect_level(n, "n", "train_error", 2, 40, 1'b0);
+    expect_steps(n, "n", nominal_entry - n, 40, 9);
+    show_trace(n, "n", -12, 6);
+    expect_return(n, "n", 2, 1'b1, offsets_through(4));
+    end_case(n, "n", -4, 24);
+
+    // the loss wins over the branch to S_CONFIG decided with it
+    start_run("loss_step", NONE, NONE, n + 1 - lost_delay, 1);
+    run_to(n + 40);
+    expect_state(n, "n", nominal_entry - n, 2, S_OFFSETS);
+    expect_state(n, "n", 3, 40, S_WAIT_CLOCK);
+    expect_pulse(n, "n", "clock_lost", nominal_entry - n, 40, 2);
+    expect_pulse(n, "n", "slip", nominal_entry - n, 40, NONE);
+    expect_level(n, "n", "train_done", nominal_entry - n, 1, 1'b0);
+    expect_level(n, "n", "train_done", 2, 40, 1'b1);
+    expect_level(n, "n", "trained", 2, 40, 1'b1);
+    expect_level(n, "n", "train_error", 2, 40, 1'b0);
+    expect_steps(n, "n", nominal_entry - n, 40, 9);
+    show_trace(n, "n", -12, 6);
+    expect_return(n, "n", 2, 1'b1, offsets_through(4));
+    end_case(n, "n", -4, 24);
+
+    // a quiet DCO in the move cycle is seen again in S_CONFIG
+    start_run("loss_config_move", NONE, NONE, n + 2 - lost_delay, 1);
+    run_to(n + 40);
+    expect_state(n, "n", nominal_entry - n, 2, S_OFFSETS);
+    expect_state(n, "n", 3, 4, S_CONFIG);
+    expect_state(n, "n", 5, 40, S_WAIT_CLOCK);
+    expect_pulse(n, "n", "clock_lost", nominal_entry - n, 40, 4);
+    expect_pulse(n, "n", "slip", nominal_entry - n, 40, NONE);
+    expect_level(n, "n", "train_done", nominal_entry - n, 1, 1'b0);
+    expect_level(n, "n", "train_done", 2, 40, 1'b1);
+    expect_level(n, "n", "trained", 2, 40, 1'b1);
+    expect_level(n, "n", "train_error", 2, 40, 1'b0);
+    expect_steps(n, "n", nominal_entry - n, 40, 9);
+    show_trace(n, "n", -12, 6);
+    expect_return(n, "n", 2, 1'b1, offsets_through(4));
+    end_case(n, "n", -4, 24);
+  endtask
+
+  // Lost clock decided in the compare cycle of step 6, whose step is still
+  // taken, and in the cycle before, whose move cancels it. The link realigns
+  // with the offsets the steps stored and 0 on the other lanes.
+  task automatic case_loss_middle_step();
+    int c;
+    int e;
+    c = nominal_compare[6];
+    e = nominal_entry;
+
+    start_run("loss_middle_compare", NONE, NONE, c - lost_delay, 1);
+    run_to(c + 40);
+    expect_state(c, "c6", e - c, 1, S_OFFSETS);
+    expect_state(c, "c6", 2, 40, S_WAIT_CLOCK);
+    expect_pulse(c, "c6", "clock_lost", e - c, 40, 1);
+    expect_steps(c, "c6", e - c, 40, 6);
+    expect_level(c, "c6", "train_done", e - c, 40, 1'b0);
+    show_trace(c, "c6", -12, 6);
+    expect_return(c, "c6", 2, 1'b0, offsets_through(1));
+    end_case(c, "c6", -4, 12);
+
+    start_run("loss_middle_before", NONE, NONE, c - 1 - lost_delay, 1);
+    run_to(c + 40);
+    expect_state(c, "c6", e - c, 0, S_OFFSETS);
+    expect_state(c, "c6", 1, 40, S_WAIT_CLOCK);
+    expect_pulse(c, "c6", "clock_lost", e - c, 40, 0);
+    expect_steps(c, "c6", e - c, 40, 5);
+    expect_level(c, "c6", "train_done", e - c, 40, 1'b0);
+    show_trace(c, "c6", -12, 6);
+    expect_return(c, "c6", 2, 1'b0, offsets_through(0));
+    end_case(c, "c6", -4, 12);
+  endtask
+
   // A train_start pulse in cycle n + j reaches the control as a request in
   // n + j + 1. The last step leaves train_done low under a request latched
   // up to the compare cycle, a request in the step cycle clears it after
   // the step, and later ones clear it in the cycle after their own.
-  task automatic case_requests();
+  task automatic case_train_request_last_step();
     int n;
     n = nominal_last;
     for (int j = -2; j <= 3; j++) begin
@@ -625,6 +720,67 @@ module tb_offsets_cases;
     end
   endtask
 
+  // A disable in cycle m, one cycle or 30 long, from the cycle before the
+  // last compare to the first cycle of S_CONFIG. It moves the link to S_OFF
+  // at once, and S_OFF takes the branch to S_WAIT_CLOCK once the enable is
+  // back. A disable up to the compare cycle cancels the last step, one in
+  // the step cycle keeps its loads and cancels its branch to S_CONFIG.
+  task automatic case_disable_last_step();
+    int n;
+    n = nominal_last;
+    for (int length = 1; length <= 30; length += 29)
+      for (int m = -1; m <= 3; m++) begin
+        bit done;
+        done = m >= 1;
+        start_run($sformatf("disable_%s_for_%0d", at("n", m), length), NONE, NONE, NONE, 1, n + m, length);
+        run_to(n + m + length + 40);
+        if (m <= 2) expect_state(n, "n", nominal_entry - n, m, S_OFFSETS);
+        else begin
+          expect_state(n, "n", nominal_entry - n, 2, S_OFFSETS);
+          expect_state(n, "n", 3, m, S_CONFIG);
+        end
+        expect_state(n, "n", m + 1, m + length + 1, 0);
+        expect_state(n, "n", m + length + 2, m + length + 10, S_WAIT_CLOCK);
+        expect_steps(n, "n", nominal_entry - n, m + length + 10, 9);
+        expect_level(n, "n", "train_done", nominal_entry - n, 1, 1'b0);
+        expect_level(n, "n", "train_done", 2, m + length + 10, done);
+        expect_level(n, "n", "trained", 2, m + length + 10, done);
+        expect_level(n, "n", "train_error", nominal_entry - n, m + length + 10, 1'b0);
+        no_events(n, "n", nominal_entry - n, m + length + 10);
+        end_case(n, "n", -4, m + length + 4);
+      end
+  endtask
+
+  // S_OFFSETS entered in each slot phase, the frame moved bit by bit and
+  // the cut moved with it for p = 2 and 3 (w = 6 and 7). A slot end in the
+  // first cycle of S_OFFSETS is not counted.
+  task automatic case_first_compare();
+    int       positions [4] = '{2, 3, 6, 8};
+    bit [2:0] phases;
+    phases = '0;
+    foreach (positions[i]) begin
+      int n;
+      int p;
+      p = positions[i];
+      start_run($sformatf("first_compare_p%0d", p), NONE, NONE, NONE, 1, NONE, 1, p - 8,
+                (p < 4) ? 44 : LINK_CUT_RESET);
+      run_until_compared(1);
+      n = compare_at[10];
+      run_to(n + 60);
+      $display("%s: S_OFFSETS entered in slot phase %0d, slot end in that cycle %0d, first compare in %s",
+               case_name, trace[offsets_entry].phase, trace[offsets_entry].slot_end,
+               at("E", compare_at[1] - offsets_entry));
+      phases[trace[offsets_entry].phase] = 1'b1;
+      checks++;
+      if (frame_position != 4'(p)) fail($sformatf("frame_position %0d, expected %0d", frame_position, p));
+      expect_training(offsets_entry, n, "n", 39);
+      no_events(n, "n", offsets_entry - n, 60);
+      end_case(offsets_entry, "E", -2, 14);
+    end
+    checks++;
+    if (phases != 3'b111) fail($sformatf("S_OFFSETS entered only in slot phases %b", phases));
+  endtask
+
   string which;
 
   initial begin
@@ -634,11 +790,14 @@ module tb_offsets_cases;
       $display("RESULT FAIL checks=%0d failures=%0d, the cases could not be located", checks, failures);
       $finish;
     end
-    if (which == "nominal" || which == "all")   case_nominal();
-    if (which == "align_gap" || which == "all") case_align_gap();
-    if (which == "lost_last" || which == "all") case_lost_last();
-    if (which == "gaps" || which == "all")      case_gaps();
-    if (which == "requests" || which == "all")  case_requests();
+    if (which == "nominal" || which == "all")                 case_nominal();
+    if (which == "slip_in_training" || which == "all")        case_slip_in_training();
+    if (which == "gaps_last_step" || which == "all")          case_gaps_last_step();
+    if (which == "loss_last_step" || which == "all")          case_loss_last_step();
+    if (which == "loss_middle_step" || which == "all")        case_loss_middle_step();
+    if (which == "train_request_last_step" || which == "all") case_train_request_last_step();
+    if (which == "disable_last_step" || which == "all")       case_disable_last_step();
+    if (which == "first_compare" || which == "all")           case_first_compare();
     if (checks == 0) $display("RESULT FAIL no case named %s", which);
     else if (failures == 0) $display("RESULT PASS checks=%0d", checks);
     else                    $display("RESULT FAIL checks=%0d failures=%0d", checks, failures);
