@@ -652,12 +652,12 @@ word with the model, so a row names only the cases that aim at its finding.
      - medium
      - The last step sets ``train_done`` only if no request is pending, and
        a request in the step cycle clears it. ``train_done`` reads 0 from
-       the cycle after every request until the training that it starts has
-       ended.
-     - ``offsets_cases`` scenario ``train_request_last_step``, a request in
+       the second cycle after every ``train_start`` pulse until the training
+       that it starts has ended.
+     - ``link_offsets_train_request_last_step``, a request in
        each cycle from the one before the compare cycle to the first cycle
-       of S_CONFIG (to be written); ``link_lockstep``,
-       ``link_lockstep_s2`` once the reference takes the rule
+       of S_CONFIG; ``link_lockstep``,
+       ``link_lockstep_s2`` (the run must meet it)
      - no top-level case
    * - 54
      - A disable in the compare cycle of the last offsets step did not
@@ -670,25 +670,26 @@ word with the model, so a row names only the cases that aim at its finding.
      - medium
      - A disable in the compare cycle cancels the step. A disable in the
        step cycle keeps the step's loads and cancels its branch. The step
-       registers are cleared by ``rst_link`` and loaded only in S_OFFSETS.
-     - ``offsets_cases`` scenario ``disable_last_step``, one-cycle and held
+       flags are cleared by ``rst_link`` and loaded only in S_OFFSETS.
+     - ``link_offsets_disable_last_step``, one-cycle and held
        disables in each cycle from the one before the compare cycle to the
-       first cycle of S_CONFIG (to be written); ``link_lockstep``,
-       ``link_lockstep_s2`` once the reference takes the rule
+       first cycle of S_CONFIG; ``link_lockstep``,
+       ``link_lockstep_s2`` (the run must meet it)
      - no top-level case
    * - 55
      - A lost clock decided in the compare or step cycle of the last
        offsets step leaves ``train_done`` and ``trained`` set, although the
        chapter said that a loss during training sets neither. A loss first
-       seen in the step cycle gives ``clock_lost`` there, a cycle earlier
-       than the old control and without S_CONFIG, although the chapter said
+       seen in the step cycle is decided there and gives ``clock_lost`` in
+       the next cycle, a cycle earlier than the old control and without
+       S_CONFIG, although the chapter said
        that every later event moves a cycle later.
      - low
      - Both outcomes stated. The training is done because its last compare
        saw valid words, and the link realigns with its new offsets.
-     - ``offsets_cases`` scenario ``loss_last_step``, a lost clock decided
+     - ``link_offsets_loss_last_step``, a lost clock decided
        in the compare cycle, in the step cycle and first seen in the move
-       cycle into S_CONFIG (to be written); ``link_lockstep``,
+       cycle into S_CONFIG; ``link_lockstep``,
        ``link_lockstep_s2``
      - no top-level case
    * - 56
@@ -698,12 +699,12 @@ word with the model, so a row names only the cases that aim at its finding.
        end the training, leaving the host waiting for ``train_done``, or
        come back through S_ALIGN into a training half done.
      - medium
-     - A branch to S_CHECK ends the training in its decision cycle without
+     - A branch to S_CHECK ends the training in S_CHECK without setting
        ``train_done`` or ``train_error``, whether S_CHECK reports a slip or
        a lost clock, and the host trains again.
-     - ``offsets_cases`` scenario ``slip_in_training``, gaps in the move
+     - ``link_offsets_slip_in_training``, gaps in the move
        cycle into S_OFFSETS, in its first cycle and in the compare and step
-       cycles of a middle step (to be written); ``link_lockstep``,
+       cycles of a middle step; ``link_lockstep``,
        ``link_lockstep_s2`` (gaps in training)
      - no top-level case
    * - 57
@@ -715,7 +716,7 @@ word with the model, so a row names only the cases that aim at its finding.
      - The outcome is stated: matched lanes carry their new offsets, the
        others those of the last completed training. The taps have moved
        as well, so the host trains again in either case.
-     - ``offsets_cases`` scenario ``loss_middle_step`` (to be written)
+     - ``link_offsets_loss_middle_step``
      - ``top_link_train_lost`` stops the clock in the sweep, before any
        offsets step
    * - 58
@@ -727,9 +728,10 @@ word with the model, so a row names only the cases that aim at its finding.
        could not be worked out.
      - low
      - S_OFFSETS counts slot ends after its first cycle, as before the
-       change (a slot end in that cycle is not counted). ``try_offset`` and ``p`` stand still for at least eleven
-       cycles before every compare, and the pattern needs three.
-     - ``offsets_cases`` scenario ``first_compare``, S_OFFSETS entered in
-       each slot phase (to be written); ``link_lockstep``,
+       change (a slot end in that cycle is not counted).
+       ``try_offset`` and ``p`` stand still for at least nine cycles before
+       every compare, and the pattern needs three.
+     - ``link_offsets_first_compare``, S_OFFSETS entered in
+       each slot phase; ``link_lockstep``,
        ``link_lockstep_s2``
      - no top-level case

@@ -228,7 +228,9 @@ and the eight lane matches. It takes the step in the next cycle (the step
 cycle) from those registers alone. S_OFFSETS counts the slot ends after its
 first cycle (a slot end in the first cycle is not counted), and every
 fourth is a compare cycle.
-The step registers are cleared by ``rst_link`` and loaded only in S_OFFSETS.
+The step and last-step flags are cleared by ``rst_link`` and loaded only
+in S_OFFSETS. The lane matches load in every cycle and are read only with
+the step flag.
 
 * A step that is not the last stores ``try_offset`` as the offset of every
   data lane that matches and has no offset yet, and moves ``try_offset``
@@ -254,9 +256,9 @@ The step registers are cleared by ``rst_link`` and loaded only in S_OFFSETS.
   ends in S_OFF with the training done, as it did after a disable in the
   move cycle into S_CONFIG.
 * A lost clock is decided in the step cycle of the last step together with
-  the branch to S_CONFIG, and the lost clock wins. ``clock_lost`` then comes
-  in the step cycle and the link moves to S_WAIT_CLOCK without entering
-  S_CONFIG, while the old control held the loss in its move cycle and gave
+  the branch to S_CONFIG, and the lost clock wins. The loss is decided in
+  the step cycle, ``clock_lost`` comes in the next cycle, and the link
+  moves to S_WAIT_CLOCK without entering S_CONFIG, while the old control held the loss in its move cycle and gave
   it in the first cycle of S_CONFIG. A lost clock decided in the compare or
   step cycle of the last step leaves the training done, because the step
   is still taken.
@@ -264,8 +266,8 @@ The step registers are cleared by ``rst_link`` and loaded only in S_OFFSETS.
   and a request in the step cycle clears it in the same cycle. A request
   in the move cycle into S_CONFIG or later clears the ``train_done`` of
   the training that has just ended. So ``train_done`` reads 0 from the
-  cycle after every ``train_start`` until the training that the request
-  starts has ended, whichever cycle of the last step the request meets. A
+  second cycle after every ``train_start`` pulse until the training that
+  the request starts has ended, whichever cycle of the last step the request meets. A
   request during a training is held and starts a new training from S_RUN.
 * A FIFO gap in the step cycle of a step that is not the last sends the
   link to S_CHECK, as in any cycle of S_OFFSETS. In the step cycle of the
@@ -581,8 +583,9 @@ cycle for cycle:
 * The expected training pattern is worked out in two registered steps, the
   rotation ``(p + r) mod 12`` and then the rotated pattern, which is a
   12-entry table, and the lane compares need it one cycle before the
-  compare. ``try_offset`` is -4 when S_OFFSETS is entered and moves only in
-  a step cycle, eleven cycles before the next compare. ``p`` is found again
+  compare. ``try_offset`` is -4 from the second cycle of S_OFFSETS, nine
+  cycles or more before the first compare, and moves only in a step cycle,
+  eleven cycles before the next compare. ``p`` is found again
   in S_ALIGN during training and is loaded last in its decision cycle,
   eleven cycles or more before the first compare of S_OFFSETS, and a moved
   frame in S_OFFSETS sends the link to S_CHECK. In one placement the single
@@ -609,6 +612,12 @@ every state, live output and a successful training, and a planted fault in
 the copy (the alignment ending a step early) must make it fail. Seed 1 runs
 16M cycles and seed 2 8M, because seed 2 reaches no successful training
 within 4M.
+The run must also meet, in the step cycles of the offsets step, a lost
+clock's move, a training request, a FIFO gap at the last step and disables
+in the last compare and step cycles. The directed cases ``link_offsets_*``
+(``tests/unit/link/offsets_cases``) check the rules of the offsets step
+cycle by cycle on one stimulus, with the frame boundary at p = 2, 3, 6 and
+8, and each cycle is found from ``state_code`` and the slot phase.
 
 Over twelve placement seeds the clock varies by about 10%, so we give the
 spread rather than one seed (run records ``runs/ooc-link-5.md`` to
