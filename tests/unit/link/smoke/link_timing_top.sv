@@ -57,10 +57,17 @@ module link_timing_top (
   logic live, clock_lost, returned, slip, window_error, train_done;
   logic word_slipped, trained, train_error;
 
+  // Line start from a register, high in the slot_first cycle of slot 0, as
+  // rx_top drives each link from a register copy of its own.
+  logic line_start;
+
+  always_ff @(posedge clk_link)
+    line_start <= control[2] && slot_phase == 2'd2 && slot_count[7:0] == 8'hFF;
+
   link_rx u_link (
     .clk_link, .clk_link_q, .rst_link,
     .dco(adc_dco), .fco(adc_fco), .data(adc_data),
-    .slot_first, .slot_phase, .line_start(slot_first && control[2] && slot_count[7:0] == 8'd0),
+    .slot_first, .slot_phase, .line_start,
     .enable(control[1]), .train_start(control[0] && !control[1]), .cut_bits(cut),
     .sample, .live, .clock_lost, .returned, .slip, .window_error,
     .train_done, .state_code, .frame_position, .word_slipped, .trained, .train_error,
