@@ -59,8 +59,8 @@ module beamformer
   logic [1:0]         phase_q, phase_q2;
   logic [LAG_W-1:0]   lag_q;
   logic [NSAMP_W-1:0] nsamp_q;
-  logic               start_q;
   logic               go;
+  logic [NUM_BEAMS-1:0] go_beam;
 
   always_ff @(posedge clk_dp) begin
     first_q  <= slot_first;
@@ -69,10 +69,6 @@ module beamformer
     lag_q    <= lag_d;
     nsamp_q  <= samples_per_line;
   end
-
-  always_ff @(posedge clk_dp or posedge rst_dp)
-    if (rst_dp) start_q <= 1'b0;
-    else        start_q <= line_start;
 
   // Line figures are derived from the configuration continuously, two
   // register stages deep, because it is stable long before a line starts.
@@ -97,8 +93,18 @@ module beamformer
   end
 
   // A line with N = 0 is ignored. A line start while busy restarts the unit
-  // and the line in progress is dropped.
-  assign go = start_q && !nsamp_zero;
+  // and the line in progress is dropped. go is registered from the line start
+  // and the N it sees, and every beam takes its own kept copy for its flush.
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) go <= 1'b0;
+    else        go <= line_start && nsamp_q != '0;
+
+  for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_go
+    (* keep *)
+    always_ff @(posedge clk_dp or posedge rst_beam[b])
+      if (rst_beam[b]) go_beam[b] <= 1'b0;
+      else             go_beam[b] <= line_start && nsamp_q != '0;
+  end
 
   // line configuration
   logic [LAG_W-1:0]   lag_l;
@@ -223,16 +229,16 @@ module beamformer
 
     bf_delay #(.FOLD(FOLD)) u_delay (
       .clk(clk_dp), .rst(rst_beam[b]),
-      .start(start_line[OFFSET]), .flush(go), .lag(lag_l), .nsamp(nsamp_l),
+      .start(start_line[OFFSET]), .flush(go_beam[b]), .lag(lag_l), .nsamp(nsamp_l),
       .tbl_we(beam_delay_we), .tbl_addr(beam_tw_addr), .tbl_data(beam_tw_data),
       .addr(gen_addr[b]), .tag(gen_tag));
 
     // one tag stage less here, the last one is in u_sum
     bf_tag_pipe #(.STAGES(TAG_STAGES - 1)) u_tag_hops (
-      .clk(clk_dp), .rst(rst_beam[b]), .flush(go), .d(gen_tag), .q(sum_tag));
+      .clk(clk_dp), .rst(rst_beam[b]), .flush(go_beam[b]), .d(gen_tag), .q(sum_tag));
 
     bf_sum #(.FOLD(FOLD)) u_sum (
-      .clk(clk_dp), .rst(rst_beam[b]), .idle(!busy), .flush(go),
+      .clk(clk_dp), .rst(rst_beam[b]), .idle(!busy), .flush(go_beam[b]),
       .tbl_we(beam_apod_we), .tbl_addr(beam_tw_addr[9:0]), .tbl_data(beam_tw_data[APOD_W-1:0]),
       .data(sum_data[b]), .tag_ahead(sum_tag),
       .out_valid(beam_done[b]), .out_first(beam_head[b]), .out_last(beam_tail[b]),

@@ -156,8 +156,15 @@ module bf_sum
       bank_we    <= wb_we[g];
       bank_addr  <= wb_addr;
       bank_data  <= wb_data;
-      bank_raddr <= {tag_ahead.bank, tag_ahead.pos};
     end
+
+    // The read address copy has a reset only so that synthesis keeps it.
+    // Without one, memory_dff takes the register into the read port, and the
+    // address registers rebuilt from it are merged into one for all groups.
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst) bank_raddr <= '0;
+      else     bank_raddr <= {tag_ahead.bank, tag_ahead.pos};
 
     always_ff @(posedge clk)
       if (bank_we) weights[bank_addr] <= bank_data;

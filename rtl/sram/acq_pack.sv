@@ -69,10 +69,8 @@ module acq_pack
   logic        wrote;
   logic [DEPTH_LOG2:0] wr_level;
   logic [NUM_BEAMS-1:0] take_iq, take_pix;
-  logic        data_held;
+  logic        iq_any, data_held;
   logic        take_cut, take_done, take_freeze, take_unfreeze, take_start;
-
-  assign data_held = |iq_held || |pix_held;
 
   // One-hot select in stream order, then an AND-OR of the held words in two
   // steps: within each group (I/Q, pixels, events) into a register, then
@@ -90,7 +88,7 @@ module acq_pack
       pix_lower[b] = pix_lower[b-1] || pix_held[b-1];
     end
     take_iq  = iq_held & ~iq_lower;
-    take_pix = (|iq_held) ? '0 : pix_held & ~pix_lower;
+    take_pix = iq_any ? '0 : pix_held & ~pix_lower;
   end
 
   assign cut_sel      = !data_held && cut_held;
@@ -155,10 +153,14 @@ module acq_pack
   logic [NUM_BEAMS-1:0] hold_overrun;
 
   // holding registers and word assembly, per beam
+  logic [NUM_BEAMS-1:0] iq_held_next, pix_held_next;
+
   for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_beam
     logic pix_complete;
 
-    assign pix_complete = pix_valid[b] && pix_index[b][1:0] == 2'd3;
+    assign pix_complete     = pix_valid[b] && pix_index[b][1:0] == 2'd3;
+    assign iq_held_next[b]  = iq_valid[b] || (iq_held[b] && !take_iq[b]);
+    assign pix_held_next[b] = pix_complete || (pix_held[b] && !take_pix[b]);
 
     always_ff @(posedge clk_dp or posedge rst_dp)
       if (rst_dp) begin
@@ -168,10 +170,8 @@ module acq_pack
       end else begin
         hold_overrun[b] <= (iq_valid[b] && iq_held[b] && !take_iq[b])
                         || (pix_complete && pix_held[b] && !take_pix[b]);
-        if (iq_valid[b])      iq_held[b] <= 1'b1;
-        else if (take_iq[b])  iq_held[b] <= 1'b0;
-        if (pix_complete)     pix_held[b] <= 1'b1;
-        else if (take_pix[b]) pix_held[b] <= 1'b0;
+        iq_held[b]      <= iq_held_next[b];
+        pix_held[b]     <= pix_held_next[b];
       end
 
     always_ff @(posedge clk_dp) begin
@@ -196,6 +196,24 @@ module acq_pack
       end
     end
   end
+
+  // Any-held flags, registered from the next hold state. As the OR of the
+  // held flags they took four LUT levels and long routes across the packer
+  // before the marker selects and missed clk_dp (runs/dp-margin-1.md).
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      iq_any    <= 1'b0;
+      data_held <= 1'b0;
+    end else begin
+      iq_any    <= |iq_held_next;
+      data_held <= |iq_held_next || |pix_held_next;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_dp)
+    if (!rst_dp && (iq_any != |iq_held || data_held != (|iq_held || |pix_held)))
+      $error("acq_pack: registered any-held flag differs from the held flags");
+`endif
 
   // frame events
   always_ff @(posedge clk_dp or posedge rst_dp)
