@@ -58,21 +58,23 @@ module chain_demod
     .wr_clk(clk), .wr_en(table_we), .wr_addr({table_sine, table_addr}), .wr_data(table_data),
     .rd_clk(clk), .rd_en(1'b1), .rd_addr(rd_addr), .rd_data(rd_data));
 
-  // Operands and multiplier. The sample register changes only after an
-  // input, so the DSP's operand register follows it a cycle later with no
-  // load enable and still holds the sample for both products.
+  // Operands in the fabric, product register in the DSP. The table read
+  // (4.26 ns from the block RAM's clock) cannot also reach the DSP's operand
+  // registers in a cycle.
   logic signed [FILT_W-1:0] sample;
-  logic signed [35:0]       full;
+  logic signed [FILT_W-1:0] operand;
+  logic signed [COEF_W-1:0] coef;
   logic signed [PROD_W-1:0] product;
   logic                     stage_valid [6];
   logic [1:0]               stage_mark  [6];
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (in_valid) sample <= in_data;
+    if (stage_valid[0]) operand <= sample;
+    coef <= rd_data;
+  end
 
-  chain_mult u_mult (.clk, .a(sample), .b(rd_data), .p(full));
-
-  always_ff @(posedge clk) product <= PROD_W'(full);
+  chain_mult #(.REGS("OUTPUT")) u_mult (.clk, .a(operand), .b(coef), .p(product));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
