@@ -100,11 +100,21 @@ module beamformer
     else        go <= line_start && nsamp_q != '0;
 
   for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_go
+    logic go_copy;
+
     (* keep *)
     always_ff @(posedge clk_dp or posedge rst_beam[b])
-      if (rst_beam[b]) go_beam[b] <= 1'b0;
-      else             go_beam[b] <= line_start && nsamp_q != '0;
+      if (rst_beam[b]) go_copy <= 1'b0;
+      else             go_copy <= line_start && nsamp_q != '0;
+
+    assign go_beam[b] = go_copy;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_dp)
+    if (!rst_dp && go_beam != {NUM_BEAMS{go}})
+      $error("beamformer: a beam's go copy differs from go");
+`endif
 
   // line configuration
   logic [LAG_W-1:0]   lag_l;
