@@ -292,13 +292,13 @@ bb4c084), against 136.13 to 153.56 MHz before (``runs/ooc-link-8.md``).
    * - beamformer
      - clk_dp
      - 160
-     - 186.50, 165.23 (seed 3 155.64, below the aim)
-     - runs/ooc-beamformer-14.md, 8e04322
+     - 186.22, 174.61
+     - runs/dp-margin-1.md, ac223bd
    * - chain
      - clk_dp
      - 160
-     - 165.23, 168.89
-     - runs/ooc-chain-8.md, 21c07f5
+     - 183.35, 180.77
+     - runs/dp-margin-1.md, ac223bd
    * - envelope
      - clk_dp
      - 160
@@ -322,8 +322,8 @@ bb4c084), against 136.13 to 153.56 MHz before (``runs/ooc-link-8.md``).
    * - frame store
      - clk_dp
      - 160
-     - 195.96, 184.33
-     - runs/ooc-sram-6.md, 23f5658
+     - 214.32, 198.29
+     - runs/dp-margin-1.md, ac223bd
    * - frame store
      - clk_bridge
      - 133

@@ -237,7 +237,11 @@ bank four cycles after its table read. The bank read address (bank and
 position of the cycle's tag) is registered per group in the same way. The
 tag line of a beam ends one stage short in front of ``bf_sum``, which holds
 the last stage and the group copies, so the tag reaches the multipliers in
-the same cycle as before.
+the same cycle as before. The read address copies are cleared by the beam's
+reset, which they do not need for function. Without a reset, synthesis takes
+the register into the LUT RAM's read port and then merges the address
+registers that it rebuilds, so one register of each beam addressed all 12
+banks and the other 11 copies were left without loads (runs/dp-margin-1.md).
 
 Bank 0 is never written during a line, so zone 0 is in place for k = 0 of
 the next line at any D, including a line that starts in the cycle after
@@ -293,6 +297,9 @@ A ``line_start`` with N = 0 is ignored. A ``line_start`` while ``busy`` is
 high restarts the unit: outputs of the old line may still appear in the
 ``line_start`` cycle and the cycle after it, then the new line follows with
 its own k = 0 and the old one never gives ``beam_last``. ``busy`` stays high.
+The restart (``go``) is registered from ``line_start`` and N != 0, and each
+beam takes its own kept copy to clear its generator, tag line and sum, so no
+gate drives the flush of all four beams.
 
 ``rst_dp`` clears the line control, the valid bits of the tag pipelines and
 the output flags, so no ``beam_valid`` comes out of a line cut by a reset.
@@ -382,7 +389,9 @@ of the bank write (21 per group) came later and add 1,392 flip-flops at
 F = 3, which gives 10,778 LUTs and 24,079 FF in all
 (runs/ooc-beamformer-13.md). The group copies of the bank read address and
 the line buffer phase copies add 394 more, 24,473 FF at commit 8e04322
-(runs/ooc-beamformer-14.md). The table above is of commit 702ecba.
+(runs/ooc-beamformer-14.md). The ``go`` copies take the unit to 24,609 FF
+placed at commit ac223bd (runs/dp-margin-1.md). The table above is of
+commit 702ecba.
 
 Timing
 ^^^^^^
@@ -400,6 +409,8 @@ runs/ooc-beamformer-11.md       9d07c09  172.68 MHz  171.53 MHz  181.13 MHz  172
 runs/ooc-beamformer-12.md       702ecba  181.55 MHz  167.79 MHz  175.99 MHz  181.72 MHz
 runs/ooc-beamformer-13.md       8988526  180.18 MHz  186.85 MHz
 runs/ooc-beamformer-14.md       8e04322  186.50 MHz  165.23 MHz  155.64 MHz
+runs/dp-margin-1.md             5860b22  174.40 MHz  176.65 MHz
+runs/dp-margin-1.md             ac223bd  186.22 MHz  174.61 MHz
 ==============================  =======  ==========  ==========  ==========  ==========
 
 The first row is the design before the flip-flop changes, whose worst paths
@@ -414,7 +425,11 @@ generator (``phase_ahead`` through ``fire`` to the enable of
 seed 2 on the line control, ``nsamp_zero`` through ``go`` into a write
 counter enable with 5.12 ns of route. Seed 3 (commit 37e5712, the same
 beamformer) misses the aim on a multiplier output routed 4.32 ns to its
-beam's adder tree across the region. At F = 2 and grade 7 the unit
+beam's adder tree across the region. The two rows of runs/dp-margin-1.md
+are before and after the registered ``go`` with its beam copies and the
+separate bank read address copies. All four end on a block RAM read (a
+knot table or an apodization table), so the difference between them is
+placement. At F = 2 and grade 7 the unit
 was last placed in runs/ooc-beamformer-6.md (125.25 MHz against 107 MHz),
 before the changes of runs 7 to 12.
 

@@ -119,6 +119,13 @@ arrives and the sine in the next, and the one multiplier forms both products
 in consecutive cycles. Both go through the same two-stage rounding. I and Q
 leave together, 6 cycles after the sample.
 
+The sample and coefficient registers sit in the fabric and the product
+register is the MULT18X18D's output register (``chain_mult`` with REGS
+"OUTPUT"). The coefficient comes straight from the block RAM, 4.26 ns after
+the clock, so with the DSP's input registers in its place the table read was
+the chain's worst path and reached only 140.63 and 146.91 MHz out of context
+(runs/dp-margin-1.md).
+
 Low-pass filter and decimation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

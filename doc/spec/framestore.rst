@@ -22,6 +22,10 @@ two registers, one that picks it within its group (I/Q points, pixel words,
 markers) and one that merges the groups, and is written into the FIFO two
 cycles after it is taken. A marker waits until no data word
 is held, and markers leave in the order cut or done, freeze, unfreeze, start.
+Whether any I/Q point or any word at all is held is kept in two registers
+loaded from the next state of the holding registers, so the marker selects
+start from registers (runs/dp-margin-1.md). A simulation check compares both
+with the holding registers in every cycle.
 The line of a word is ``4 * line_tx + b``.
 
 After a reset of ``clk_dp`` the first word is a cut with ``data[0]`` set, the

@@ -197,9 +197,9 @@ module acq_pack
     end
   end
 
-  // Any-held flags, registered from the next hold state. As the OR of the
-  // held flags they took four LUT levels and long routes across the packer
-  // before the marker selects and missed clk_dp (runs/dp-margin-1.md).
+  // Any-held flags, registered from the next hold state. Taken as the OR of
+  // the held flags, they put five LUT levels and long routes in front of the
+  // marker selects, which missed clk_dp (runs/dp-margin-1.md).
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
       iq_any    <= 1'b0;
