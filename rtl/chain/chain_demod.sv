@@ -58,7 +58,9 @@ module chain_demod
     .wr_clk(clk), .wr_en(table_we), .wr_addr({table_sine, table_addr}), .wr_data(table_data),
     .rd_clk(clk), .rd_en(1'b1), .rd_addr(rd_addr), .rd_data(rd_data));
 
-  // operands and multiplier
+  // Operands in the fabric, product register in the DSP. The table read
+  // (4.26 ns from the block RAM's clock) cannot also reach the DSP's operand
+  // registers in a cycle.
   logic signed [FILT_W-1:0] sample;
   logic signed [FILT_W-1:0] operand;
   logic signed [COEF_W-1:0] coef;
@@ -69,9 +71,10 @@ module chain_demod
   always_ff @(posedge clk) begin
     if (in_valid) sample <= in_data;
     if (stage_valid[0]) operand <= sample;
-    coef    <= rd_data;
-    product <= operand * coef;
+    coef <= rd_data;
   end
+
+  chain_mult #(.REGS("OUTPUT")) u_mult (.clk, .a(operand), .b(coef), .p(product));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
