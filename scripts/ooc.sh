@@ -54,11 +54,18 @@ case "$unit" in
     exit 2 ;;
 esac
 
+# LUT mapping with the whole design's delay target (scripts/synth.sh), so a
+# unit's depth is the depth it gets in the device. synth_ecp5's own mapping
+# put up to nine LUT levels in front of the link's branch flags.
 files=$(echo $files)
 yosys -q -l "$out/synth.log" -p "
   read_slang --allow-use-before-declare --empty-blackboxes -G FOLD=3 -Irtl/chain --top $top $files;
   $prepare
-  synth_ecp5 -nowidelut -top $top;
+  synth_ecp5 -nowidelut -top $top -run :map_luts;
+  techmap -map +/lattice/latches_map.v;
+  abc9 -W 300 -D 2500;
+  clean;
+  synth_ecp5 -nowidelut -top $top -run map_cells:;
   $finish
   write_json $out/$top.json;
   tee -q -o $out/stat.txt stat"
