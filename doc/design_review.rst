@@ -23,6 +23,9 @@ the fix, and says "no top-level case" where none does. Every top-level test
 also runs the SRAM model with the budget's delays and its setup, hold and bus
 checks, trains all four links and compares every frame packet and readback
 word with the model, so a row names only the cases that aim at its finding.
+Every top-level case runs in CI at FOLD 3 and at FOLD 2, the FOLD 2 row
+under the same name with ``_f2`` added, and a row names the ``_f2`` form
+only where the finding is about the grade 7 build.
 
 .. list-table::
    :header-rows: 1

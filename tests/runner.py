@@ -4,6 +4,7 @@ import argparse
 import concurrent.futures as cf
 import os
 import pathlib
+import shlex
 import subprocess
 import sys
 import time
@@ -36,6 +37,47 @@ def load_known(path):
     return known
 
 
+def check_lists(tests):
+    """Every output folder has one test, and every top-level case runs at FOLD 3 and FOLD 2."""
+    errors = []
+    owners = {}
+    for name, _, _, command in tests:
+        for token in set(shlex.split(command)):
+            if token.startswith("build/"):
+                owners.setdefault(token.rstrip("/"), []).append(name)
+    for folder, names in sorted(owners.items()):
+        if len(names) > 1:
+            errors.append(f"{folder} is written by {', '.join(names)}")
+
+    # a case is its name with its options, the folder and --fold left out
+    cases = {}
+    for name, _, _, command in tests:
+        words = shlex.split(command)
+        if "tests/top/run_top.sh" not in words:
+            continue
+        words = words[words.index("tests/top/run_top.sh") + 1:]
+        fold, options = "3", []
+        rest = iter(words[2:])
+        for word in rest:
+            if word == "--fold":
+                fold = next(rest, "")
+            else:
+                options.append(word)
+        cases.setdefault((words[0], " ".join(options)), {}).setdefault(fold, []).append(name)
+    for (case, options), folds in sorted(cases.items()):
+        for fold in sorted(set(folds) - {"2", "3"}):
+            errors.append(f"{', '.join(folds[fold])}: {case} at FOLD {fold}, which no build has")
+        for fold in ("3", "2"):
+            if fold not in folds:
+                others = ", ".join(n for f in folds.values() for n in f)
+                errors.append(f"{others}: {case} {options} has no FOLD {fold} row")
+
+    for error in errors:
+        print(f"lists: {error}")
+    print(f"lists: {len(tests)} tests, {len(cases)} top-level cases, {len(errors)} errors")
+    return not errors
+
+
 def run_one(test, log_dir):
     name, _, timeout, command = test
     log = log_dir / f"{name}.log"
@@ -57,6 +99,8 @@ def main():
     parser.add_argument("--group", action="append", help="run only these groups or test names")
     parser.add_argument("--jobs", type=int, default=int(os.environ.get("TEST_JOBS", "6")))
     parser.add_argument("--log-dir", default=str(ROOT / "build" / "tests"))
+    parser.add_argument("--check-lists", action="store_true",
+                        help="check output folders and folds of the lists, run nothing")
     args = parser.parse_args()
 
     tests = []
@@ -69,6 +113,8 @@ def main():
     duplicates = {n for n in names if names.count(n) > 1}
     if duplicates:
         sys.exit(f"duplicate test names: {sorted(duplicates)}")
+    if args.check_lists:
+        sys.exit(0 if check_lists(tests) else 1)
     if args.group:
         tests = [t for t in tests if t[1] in args.group or t[0] in args.group]
     if not tests:

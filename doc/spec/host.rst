@@ -628,7 +628,9 @@ where they leave a detail open we name the reading that the case checks. All
 cases use short frames (N = 512, T = 2, D from the tables), a line sync every
 840 encode cycles (21 us, of which the line's 640 input samples take 16 us)
 and load only the delay knots that such a line reads. The cases are in
-``tests/cases/ctrl_*.json`` and run in CI from ``tests/list.d/top_ctrl.list``.
+``tests/cases/ctrl_*.json`` and run in CI at both folds from
+``tests/list.d/top_ctrl.list``, the FOLD 2 rows under the case's name with
+``_f2`` added.
 
 Normal operation
 """"""""""""""""

@@ -845,8 +845,10 @@ to ``_3``                  converter at its own value, data moved against    lin
                            CONV_LATENCY 17                                   every link at p = 7
 =========================  ================================================  ==========================================
 
-The five cases above also run at FOLD 2 (``_f2``), where they compare the
-frame packets and registers.
+Every other case above also runs at FOLD 2 in CI, under its name with
+``_f2`` added, and expects the same outcome there. ``top_link_fold2`` loads
+only the knots that its lines read, and ``top_link_fold3`` runs it with the
+same tables at FOLD 3.
 
 Besides the frame packets and registers, a link monitor in the testbench
 checks every live sample of every channel against the conversion that the
@@ -856,9 +858,7 @@ blanked sample per converter with the case. At FOLD 3 it watches each
 link's outputs in clk_link at the link's own slot copy. At FOLD 2 it watches
 the outputs of the ``link_join`` gates in clk_dp at the gearbox's
 ``dp_slot_first``, with the slot count that crossed beside the samples, so
-the same checks hold after the gearbox and the rejoin rule. CI runs the
-slip, clock-stop and window cases at both folds, and the coverage run at
-FOLD 2 runs all of them there.
+the same checks hold after the gearbox and the rejoin rule.
 
 Every test passes on the committed design. ``top_link_window`` places its
 two converters just outside the acceptance window, at the first sweep points
