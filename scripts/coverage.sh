@@ -23,7 +23,12 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # cases from the test lists
-grep -h "run_top.sh" tests/list.d/*.list | grep -v "^ *#" | sed 's/ *| */|/g' > "$out/cases.txt" || true
+# Every case runs at both folds in the lists. The fold is forced here, so
+# rows that differ only in --fold and their build folder run once.
+grep -h "run_top.sh" tests/list.d/*.list | grep -v "^ *#" | sed 's/ *| */|/g' \
+  | awk -F'|' '{ n = split($4, word, " "); key = word[2];
+                 for (i = 4; i <= n; i++) if (word[i] == "--fold") i++; else key = key " " word[i];
+                 if (!(key in seen)) { seen[key] = 1; print } }' > "$out/cases.txt" || true
 [ -s "$out/cases.txt" ] || { echo "coverage: no top-level cases in tests/list.d"; exit 1; }
 # an empty list is no failure, a missing one is
 [ -f tests/known_failures.txt ] || { echo "coverage: tests/known_failures.txt missing"; exit 1; }

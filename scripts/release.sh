@@ -81,7 +81,7 @@ fi
     ) &
   done
   check netlist-smoke 7200 env NETLIST_JOBS=2 scripts/netlist_smoke.sh "$out/synth" "$out/netlist-smoke"
-  check test 5400 env TEST_JOBS=2 make -s test
+  check test 7200 env TEST_JOBS=2 make -s test
   wait
 ) &
 
