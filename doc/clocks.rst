@@ -28,7 +28,7 @@ Clock              Frequency    Source                                      Logi
 ``clk_sram_fwd``   133.33 MHz   PLL B CLKOS, 5.0 ns after ``clk_sram``      ``sram_clk`` ODDRX1F only
 ``clk_sram_cap``   133.33 MHz   PLL B CLKOS2, 0.47 ns after ``clk_sram``    SRAM data pin registers
 ``clk_ctrl``       50 MHz       PLL B CLKOS3                                registers, converter SPI, LEDs
-``clk_bridge``     100 MHz      ``usb_clk`` through PLL C CLKOS, 1.25 ns    bridge pins and packets
+``clk_bridge``     100 MHz      ``usb_clk`` through PLL C CLKOS, 1.094 ns   bridge pins and packets
                                 before PLL C CLKOP
 =================  ===========  ==========================================  ===============================
 
@@ -120,10 +120,10 @@ Parameter              Value       Result
 =====================  ==========  =======================================================
 CLKI_DIV               1           phase detector at 100 MHz
 FEEDBK_PATH            CLKOP       through the DCCA ``u_bridge_feedback`` and back to CLKFB
-CLKFB_DIV              1           VCO 100 x 1 x 6 = 600 MHz, period 1.667 ns
-CLKOP_DIV, CPHASE      6, 5        zero phase, clocks nothing but the feedback
-CLKOS_DIV, CPHASE      6, 4        ``clk_bridge``, one VCO period before CLKOP
-CLKOS_FPHASE           2           back by 2/8 VCO period, 1.25 ns before CLKOP in all
+CLKFB_DIV              1           VCO 100 x 1 x 8 = 800 MHz, period 1.25 ns
+CLKOP_DIV, CPHASE      8, 7        zero phase, clocks nothing but the feedback
+CLKOS_DIV, CPHASE      8, 6        ``clk_bridge``, one VCO period before CLKOP
+CLKOS_FPHASE           1           back by 1/8 VCO period, 1.094 ns before CLKOP in all
 =====================  ==========  =======================================================
 
 ``usb_clk`` enters on ``E13`` (``PCLKT1_1``), which reaches this PLL directly.
@@ -135,15 +135,19 @@ tree at all (run j, 0.59 to 0.70 ns).
 
 The edge at CLKI trails the ``usb_clk`` pin by the input buffer (0.92 to
 0.97 ns at grade 8) and the 0.25 ns route, and the bridge budget in the pin
-and bank plan has no room for that. ``clk_bridge`` is therefore CLKOS, 1.25 ns
-ahead of CLKOP, which puts the edge at our I/O cells within a few tens of
-picoseconds of the pin edge, before the PLL error and tree skew. The phase
-comes from ``budget.py --search-bridge``.
+and bank plan has no room for that. ``clk_bridge`` is therefore CLKOS, 1.094 ns
+ahead of CLKOP, which puts the edge at our I/O cells within about 0.1 ns of
+the pin edge, before the PLL error and tree skew. The phase comes from
+``budget.py --search-bridge``. We run the VCO at 800 MHz, not 600 MHz as
+before, because its phase step of 0.156 ns is the finest that a 100 MHz
+output allows, and 7 steps come nearest the centre of the bridge's input
+windows. At 600 MHz the nearest step was 1.25 ns, which left the bottom-edge
+pins 0.07 ns of input setup at grade 7 (pin and bank plan).
 
 The whole bridge domain runs on CLKOS, not only the pin registers. With the
-fabric on CLKOP, an input register would launch 1.25 ns before the next
+fabric on CLKOP, an input register would launch 1.1 ns before the next
 fabric edge. The path to the first fabric register is about that long, so it
-would either have to meet setup in 1.25 ns or be guaranteed to miss that
+would either have to meet setup in 1.1 ns or be guaranteed to miss that
 edge, and neither can be built. With one clock for the domain there is no
 crossing between the two outputs at all, and the paths into the output
 registers keep the full 10 ns.

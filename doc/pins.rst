@@ -251,32 +251,76 @@ CLKI input with the fed-back clock, so the loop lines the end of the fed-back
 clock tree up with the edge at CLKI, not with the ``usb_clk`` pin. That edge
 trails the pin by the input buffer (0.92 to 0.97 ns at speed 8) and the
 dedicated route to the PLL (0.25 ns). ``clock_reset`` therefore feeds CLKOP
-back through a DCCA of its own and clocks the bridge from CLKOS, 1.25 ns
-ahead of CLKOP (6 steps of 0.208 ns at the 600 MHz VCO, the result of
-``budget.py --search-bridge``). The I/O cells then see the pin edge within
-the assumed 0.5 ns of PLL error and tree skew, plus 0.2 ns because CLKOS runs
-on a clock tree of its own. The bottom-edge pins add the top-to-bottom skew.
-Margins in ns at grades 8 and 7, with the pins on the fed-back output itself
-for comparison:
+back through a DCCA of its own and clocks the bridge from CLKOS, 1.094 ns
+ahead of CLKOP (7 steps of 0.156 ns at the 800 MHz VCO). The I/O cells then
+see the pin edge within the assumed 0.5 ns of PLL error and tree skew, plus
+0.2 ns because CLKOS runs on a clock tree of its own. The bottom-edge pins
+add the top-to-bottom skew. Data take a further 0.05 ns from the pad to the
+input register and 0.10 ns from the output register to the pad, the routed
+wires of the proof build, which are the same on every pin. Margins in ns at
+grades 8 and 7, with the pins on the fed-back output itself for comparison:
 
 ========================================  ===========  ===========  ===========  ===========
 Margin                                       CLKOS, 8     CLKOS, 7     CLKOP, 8     CLKOP, 7
 ========================================  ===========  ===========  ===========  ===========
-input setup, top                                 0.63         0.52         2.08         1.97
-input hold, top                                  0.69         0.62        -0.36        -0.43
-output setup, top                                4.12         3.70         3.07         2.65
-output hold, top                                 2.46         2.67         3.91         4.12
-input setup, bottom                              0.23         0.12         1.68         1.57
-input hold, bottom                               0.29         0.22        -0.76        -0.83
-output setup, bottom                             3.72         3.30         2.67         2.25
-output hold, bottom                              2.06         2.27         3.51         3.72
+input setup, top                                 0.74         0.63         2.03         1.92
+input hold, top                                  0.59         0.51        -0.31        -0.38
+output setup, top                                3.86         3.45         2.97         2.55
+output hold, top                                 2.71         2.92         4.01         4.22
+input setup, bottom                              0.34         0.23         1.63         1.52
+input hold, bottom                               0.19         0.11        -0.71        -0.78
+output setup, bottom                             3.46         3.05         2.57         2.15
+output hold, bottom                              2.31         2.52         3.61         3.82
 without PLL C: window less tree spread          -0.82        -0.96        -0.82        -0.96
 ========================================  ===========  ===========  ===========  ===========
 
 On CLKOP the capture edge comes after the bridge's earliest output change and
 the input hold fails, which ``budget.py --bridge-phase 0`` reports. On CLKOS
-the thinnest margin is the input setup of the bottom-edge pins, 0.12 ns at
-grade 7. It rests on the assumed bridge output delay of 7.0 ns at most.
+the thinnest margin is the input hold of the bottom-edge pins, 0.11 ns at
+grade 7.
+
+The bottom-edge window is what limits these margins, and no phase can give
+it 0.3 ns on both sides. At grade 8 the data at the pin are valid from 7.0
+ns after the bridge's edge (its assumed output delay) to 1.0 ns after the
+next one, which leaves 4.0 ns of the 10 ns period. The board flights of data
+and clock (0.2 to 0.5 ns each) take 0.6 ns, the input buffer's spread 0.05
+ns and the input register's setup and hold 0.58 ns, so 2.78 ns reach the
+register. Our clock edge at a bottom-edge I/O cell is known only within 1.1
+ns either way (0.5 PLL C error, 0.2 for the tree of CLKOS, 0.4 top to
+bottom), which takes 2.2 ns plus the buffer spread of the clock pin, and
+0.53 ns are left for setup and hold together. At grade 7 the slower buffer
+and register leave 0.34 ns. Every term of that arithmetic except the buffer
+and register figures is an assumed one: the bridge's output delay of 1.0 to
+7.0 ns, the flights, the PLL error and both clock tree skews. At grade 7,
+0.3 ns on both sides would need 0.26 ns more, for example a bridge output
+delay of at most 6.74 ns or a top-to-bottom skew of 0.27 ns.
+
+The phase therefore balances the two sides as closely as the PLL allows.
+With CLKOS at 1.25 ns ahead (6 steps at a 600 MHz VCO), the earlier setting,
+the bottom edge had 0.18 ns of setup and 0.34 ns of hold at grade 8 and 0.07
+and 0.27 ns at grade 7, so the centre of its window lay 0.08 and 0.10 ns
+later. The top edge's window has the same centre, because the top-to-bottom
+skew widens both of its sides equally, so a PLL output of the bottom edge's
+own would want the same phase, and it would add a crossing between two PLL
+outputs inside the domain (clock and reset plan). A phase step is one eighth
+of the VCO period. At 100 MHz the VCO runs at 100 MHz times CLKOP_DIV, 400
+to 800 MHz, so the finest step is 1.25 / 8 = 0.156 ns at 800 MHz. One step
+later than 1.25 ns gives 1.25 - 0.156 = 1.094 ns, which lands 0.077 ns past
+the centre at grade 8 and 0.060 ns past it at grade 7, against 0.080 and
+0.097 ns before it on the old setting. At 700 MHz the nearest step (6 steps
+of 0.179 ns, 1.071 ns) lands 0.099 and 0.082 ns past, and at 400 to 600 MHz
+no step lies nearer than 1.25 ns. ``budget.py --search-bridge`` tries every step at all five VCO
+frequencies and gives this phase. It raises the thinnest bridge margin from
+0.07 to 0.11 ns at grade 7 and from 0.18 to 0.19 ns at grade 8. Exactly
+centred, the bottom edge would have 0.26 ns each side at grade 8 and 0.17
+ns at grade 7.
+
+Input delay cells (DELAYG) could move the bottom-edge data by 25 ps steps
+and close the rest, two steps giving 0.29 and 0.24 ns at grade 8 and 0.18
+and 0.16 ns at grade 7. We do not use them. nextpnr packs a DELAYG into the
+I/O logic, but the Trellis timing data have no entry for it, so its delay
+would be one more assumed figure, with an unknown delay at step zero, that
+no routed run can check.
 
 The last row is the reason for PLL C. On the primary clock tree alone the
 capture edge moves by the assumed 3.2 ns spread of the tree plus the
@@ -286,8 +330,8 @@ valid at our registers, so no fixed input delay could centre it.
 ``scripts/io_placement.py`` recomputes these margins for every bridge pin of
 a routed run, from the routed wire into CLKI, the routed delay of the
 feedback, the clock delay of each I/O cell and the wires between pad and I/O
-cell. On run b-blocks-s1 it passes, with the bottom edge's input setup of
-0.18 ns as the thinnest bridge margin (runs/pnr-g8-8.md).
+cell, and prints them pin by pin. It fails when the PLL C phase in the
+netlist differs from the one above. RUNFIGURES
 
 Converter lanes at 480 Mb/s
 ---------------------------
@@ -351,7 +395,8 @@ Command                                   What it checks
                                           voltage, clock inputs on their pins with a
                                           FREQUENCY, registered ports on pins that have I/O
                                           registers
-``tests/pins/budget.py``                  every margin above at both grades
+``tests/pins/budget.py``                  every margin above at both grades, and the bridge
+                                          phase on the PLL C grid
 ``tests/pins/run_checks.sh``              all of the above, each shown failing once on a
                                           bad input
 ``tests/pins/run_io_build.sh``            the proof top built with nextpnr and packed, edge
@@ -359,6 +404,7 @@ Command                                   What it checks
 ``scripts/io_placement.py RUN``           every SRAM, bridge and converter pin register in
                                           the I/O logic of its own pin on its clock, the
                                           bridge and converter margins with the routed wires
+                                          (every bridge pin listed), the PLL C phase
 ``tests/hold/run_checks.sh``              the check above passing on a proof top with the
                                           bridge fix and failing on planted faults
 ========================================  ==================================================

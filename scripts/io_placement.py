@@ -290,6 +290,7 @@ def bridge_budget(design, timing, index, pins, figures):
     if not through_tree:
         tree = (assumed["insertion_min"] - buffer_high, assumed["insertion_max"] - buffer_low)
 
+    worst = {}
     lines = [f"bridge clock: {pad_cell} into {pll}/CLKI {pin_low:.3f} to {pin_high:.3f} ns, input buffer "
              f"{buffer_low:.3f} to {buffer_high:.3f} ns, I/O cells on {output}, {phase:+.3f} ns from the "
              f"fed-back {fed_back}",
@@ -298,7 +299,11 @@ def bridge_budget(design, timing, index, pins, figures):
         lines.append(f"bridge feedback: clock tree to the I/O cells not compensated, taken as "
                      f"{tree[0]:.2f} to {tree[1]:.2f} ns from the assumed tree from a PCLK pin less its buffer")
 
-    worst = {}
+    # the routed phase must be the one the pin plan's budget is worked at
+    if abs(phase - budget.PHASE_BRIDGE) > 1e-6:
+        worst["clock phase against the plan's"] = (phase - budget.PHASE_BRIDGE, f"{pll}/{output}")
+
+    per_pin = []
     for port, name, pio, iol, pio_site in bridge:
         low, high = timing.insertion(timing.node(iol, "CLK"))[root][:2]
         where = "top" if pio_site[1] == 0 else "bottom"
@@ -315,12 +320,26 @@ def bridge_budget(design, timing, index, pins, figures):
         rows = budget.bridge_margins(figures, where, (early, late), route_in, route_out)
         has_input = design.net(iol, "INFF") is not None
         has_output = design.net(iol, "IOLDO") is not None
+        kept = {}
         for row, margin in rows:
             if (row.startswith("input") and not has_input) or (row.startswith("output") and not has_output):
                 continue
+            kept[row.split(",")[0]] = margin
             if row not in worst or margin < worst[row][0]:
                 worst[row] = (margin, name)
-    return lines, worst
+        per_pin.append((name, where, route_in, kept))
+    return lines, worst, per_pin
+
+
+def pin_table(per_pin):
+    """Every bridge pin's margins, in port order."""
+    columns = ("input setup", "input hold", "output setup", "output hold")
+    out = [f"{'bridge pin, routed':16s} {'edge':6s} {'pad wire':>13s}  " + "  ".join(f"{c:>12s}" for c in columns)]
+    for name, where, route_in, margins in per_pin:
+        wire = f"{route_in[0]:.3f}-{route_in[1]:.3f}" if route_in != (0.0, 0.0) else "-"
+        cells = [f"{margins[c]:12.2f}" if c in margins else f"{'-':>12s}" for c in columns]
+        out.append(f"{name:16s} {where:6s} {wire:>13s}  " + "  ".join(cells))
+    return out
 
 
 def link_budget(design, timing, index, pins, figures):
@@ -401,7 +420,7 @@ def main():
         for source, sink, low, high in timing.net_arcs:
             index[(source, sink)] = (low, high)
         figures = budget.fpga(grade)
-        bridge_lines, bridge_rows = bridge_budget(design, timing, index, pins, figures)
+        bridge_lines, bridge_rows, bridge_pins = bridge_budget(design, timing, index, pins, figures)
         link_lines, link_rows, spread = link_budget(design, timing, index, pins, figures)
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"io_placement: FAIL, {error}")
@@ -412,9 +431,12 @@ def main():
         print(line)
     print(f"\n{'bridge margin, routed':36s} {'ns':>7s}  worst pin")
     for row, (margin, name) in bridge_rows.items():
-        bad = margin < 0
+        bad = margin < 0 or row.startswith("clock phase")
         failed += bad
         print(f"{row:36s} {margin:7.2f}  {name}{'  NOT MET' if bad else ''}")
+    print()
+    for line in pin_table(bridge_pins):
+        print(line)
 
     print()
     for line in link_lines:

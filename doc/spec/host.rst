@@ -64,6 +64,22 @@ The parser reads its words from an input register behind the receive FIFO,
 so its decisions start from a flop. It never looks inside data words except
 as the states below say.
 
+The FIFO pops on a registered ready, so no parser decision reaches its
+pointers, which sit beside the top pads. Between the two sits a one-word
+skid. The ready is high while the skid is empty. A word that the FIFO gives
+while the input register holds its word goes into the skid, and the FIFO then
+stops until the skid word has moved into the input register. The input
+register therefore loads the same words in the same cycles as with a
+combinational ready, and a word still takes one cycle from the FIFO head to
+the input register. Only the FIFO's count differs, since a word waiting in the
+skid no longer counts against its free places. In simulation the bridge stops
+on a skid word without an input word.
+
+Before the skid, ``clk_bridge`` missed on 6 of 18 grade 7 seeds by up to
+1.14 ns, on paths from the input register's valid flag, the range check and
+the table loader's reset through ``take`` and ``rx_ready`` into the FIFO
+count (runs/bridge-capture-1.md).
+
 ==============  ==========================================================================
 State           Action
 ==============  ==========================================================================
@@ -173,7 +189,9 @@ Pin engine
 Port                            Dir   Use
 ==============================  ====  ======================================================
 ``rx_valid``, ``rx_data``       out   word read from the host, from the 16-word receive FIFO
-``rx_ready``                    in
+``rx_ready``                    in    straight from a register (the parser's skid is
+                                      empty). A word leaves the FIFO in every cycle
+                                      with ``rx_valid`` and ``rx_ready`` high
 ``tx_valid``, ``tx_data``       in    word to send to the host
 ``tx_ready``                    out   high while the transmit stage or the staging register
                                       is empty
@@ -258,10 +276,10 @@ reference copies of their earlier forms.
 
 The loader's write side takes its reset from ``rst_bridge_tables``, a copy of
 ``rst_bridge`` that releases in the same cycle (clock and reset plan). The
-reset is a term of ``in_ready``, which the parser's load state and through it
-the bridge's receive FIFO depend on. From the single ``rst_bridge`` register
-that path took 4.5 ns of routing and missed ``clk_bridge`` by 1.48 ns at
-grade 7.
+reset is a term of ``in_ready``, which the parser's load state depends on.
+From the single ``rst_bridge`` register that path took 4.5 ns of routing and
+missed ``clk_bridge`` by 1.48 ns at grade 7. Since the skid it ends at the
+parser's own registers and no longer reaches the receive FIFO.
 
 ==============  =====  ==============  ============================================
 Port            Dir    Clock           Use

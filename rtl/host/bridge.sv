@@ -180,11 +180,29 @@ module bridge
   // register enables.
   wire header_pop = in_valid && rq_space;
 
-  assign rx_ready = !in_valid || pop;
+  // Receive skid. The receive FIFO pops on a registered ready, so no parser
+  // decision reaches its pointers beside the top pads; through take and
+  // rx_ready they missed clk_bridge by up to 1.14 ns at grade 7. A word that
+  // the FIFO gives while the input register holds waits in the skid, and the
+  // FIFO stops until the skid has moved on. The input register sees the same
+  // words in the same cycles as with a combinational ready.
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic        skid_header_ok;
+
+  wire in_free = !in_valid || pop;
+  wire push    = rx_valid && rx_ready;
+
+  assign rx_ready = !skid_valid;
 
   always_ff @(posedge clk_bridge or posedge rst_bridge)
-    if (rst_bridge)    in_valid <= 1'b0;
-    else if (rx_ready) in_valid <= rx_valid;
+    if (rst_bridge) begin
+      in_valid   <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (in_free) in_valid <= skid_valid || push;
+      skid_valid <= skid_valid ? !in_free : (push && !in_free);
+    end
 
   // header check, made as the word enters the input register
   function automatic logic header_valid(input logic [31:0] word);
@@ -201,11 +219,23 @@ module bridge
 
   logic header_ok;
 
-  always_ff @(posedge clk_bridge)
-    if (rx_ready && rx_valid) begin
-      in_data   <= rx_data;
-      header_ok <= header_valid(rx_data);
+  always_ff @(posedge clk_bridge) begin
+    if (!skid_valid) begin
+      skid_data      <= rx_data;
+      skid_header_ok <= header_valid(rx_data);
     end
+    if (in_free) begin
+      in_data   <= skid_valid ? skid_data : rx_data;
+      header_ok <= skid_valid ? skid_header_ok : header_valid(rx_data);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // the skid fills only behind a held input word
+  always @(posedge clk_bridge)
+    if (!rst_bridge && skid_valid && !in_valid)
+      $error("bridge: skid word without an input word");
+`endif
 
   wire [3:0]  h_type   = in_data[23:20];
   wire [19:0] h_length = in_data[19:0];

@@ -22,7 +22,7 @@ module bridge_phy #(
   output logic        usb_oe_n,
 
   output logic        rx_valid,
-  input  logic        rx_ready,
+  input  logic        rx_ready,    // from a register, it enables the pointers
   output logic [31:0] rx_data,
 
   input  logic        tx_valid,

@@ -106,8 +106,9 @@ module clock_reset #(
   // primary clock tree and back into CLKFB, so the loop cancels the tree
   // delay. The loop lines the tree up with CLKI, which trails the usb_clk pin
   // by about 1.2 ns of input buffer and route, so the whole bridge domain
-  // runs on CLKOS, 1.25 ns (CPHASE 4, FPHASE 2 at VCO 600 MHz) ahead of CLKOP.
-  // CLKOP itself clocks nothing.
+  // runs on CLKOS, 1.094 ns (7 steps of 0.156 ns at VCO 800 MHz) ahead of
+  // CLKOP, the grid step nearest the centre of the input windows (pin and
+  // bank plan). CLKOP itself clocks nothing.
   (* FREQUENCY_PIN_CLKI = "100", BEL = "X125/Y4/EHXPLL_UR" *)
   EHXPLLL #(
     .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"),
@@ -115,8 +116,8 @@ module clock_reset #(
     .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
     .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
     .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOP"),
-    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(4), .CLKOS_FPHASE(2)
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(8), .CLKOP_CPHASE(7), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(8), .CLKOS_CPHASE(6), .CLKOS_FPHASE(1)
   ) u_pll_c (
     .CLKI(usb_clk), .CLKFB(pll_c_fb),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),

@@ -3,9 +3,10 @@
 
 FPGA figures come from the Trellis speed-grade data at run time; board, part and clock
 tree figures are the assumed ones listed in ASSUMED. Prints one table per interface and
-fails if a margin the plan relies on is negative. With --search it scans the PLL B
-phase grid for the forward and capture phases with the largest smallest margin, and
-with --search-bridge the PLL C output phase for the bridge. --turnaround sets the
+fails if a margin the plan relies on is negative, or if the bridge phase is off the PLL C
+grid. With --search it scans the PLL B phase grid for the forward and capture phases
+with the largest smallest margin, and with --search-bridge the PLL C output phase for
+the bridge at every VCO frequency that gives 100 MHz. --turnaround sets the
 deselected cycles between a read and a write in either order (the controller's 1; 0
 shows the overlap that it removes).
 """
@@ -58,12 +59,16 @@ STEP = 1.25 / 8          # PLL B, VCO 800 MHz, one FPHASE step
 PHASE_FWD = 5.0
 PHASE_CAP = 0.46875
 
-# PLL C: usb_clk pin to CLKI on the dedicated route (routed figure of the I/O plan
-# proof build), the phase of clk_bridge (CLKOS) against the fed-back CLKOP as
-# clock_reset sets it, and the phase step at VCO 600 MHz
+# PLL C: usb_clk pin to CLKI on the dedicated route and the wires between pad and
+# I/O cell (routed figures of the I/O plan proof build), the phase step at VCO
+# 800 MHz and the phase of clk_bridge (CLKOS) against the fed-back CLKOP as
+# clock_reset sets it
 PLL_C_INPUT = 0.25
-STEP_BRIDGE = 1000.0 / 600.0 / 8
-PHASE_BRIDGE = -6 * STEP_BRIDGE
+PAD_WIRE_IN = 0.05
+PAD_WIRE_OUT = 0.10
+VCO_BRIDGE = 800.0
+STEP_BRIDGE = 1000.0 / VCO_BRIDGE / 8
+PHASE_BRIDGE = -7 * STEP_BRIDGE
 
 
 def fpga(speed):
@@ -169,8 +174,9 @@ def bridge_clock(f, phase, a=ASSUMED):
 
 def bridge(f, phase=0.0, a=ASSUMED):
     rows = []
+    wire_in, wire_out = (PAD_WIRE_IN, PAD_WIRE_IN), (PAD_WIRE_OUT, PAD_WIRE_OUT)
     for where, clock in bridge_clock(f, phase, a).items():
-        rows += bridge_margins(f, where, clock, a=a)
+        rows += bridge_margins(f, where, clock, wire_in, wire_out, a=a)
     # the same capture on the primary clock tree alone, for comparison
     spread = a["insertion_max"] - a["insertion_min"] + a["skew_edges"]
     window = (PERIOD_BRIDGE - (a["bridge_tco_max"] + a["flight_max"] - a["flight_min"] + f["ibuf33"][1])
@@ -229,13 +235,23 @@ def search(f8, f7):
 
 
 def search_bridge(f8, f7):
-    best = None
-    for step in range(-48, 49):
-        phase = step * STEP_BRIDGE
-        low = min(r[1] for f in (f8, f7) for r in bridge(f, phase)[:-1])
-        if best is None or low > best[0]:
-            best = (low, phase)
-    return best
+    """Best phase for each VCO frequency of PLL C (100 MHz times CLKOP_DIV, 400 to 800 MHz)."""
+    found = []
+    for divider in range(4, 9):
+        vco = 100.0 * divider
+        step = 1000.0 / vco / 8
+        best = None
+        for steps in range(-8 * divider, 8 * divider + 1):
+            low = min(r[1] for f in (f8, f7) for r in bridge(f, steps * step)[:-1])
+            if best is None or low > best[0] + 1e-9:
+                best = (low, steps)
+        found.append((vco, step, best[1], best[0]))
+    return found
+
+
+def off_grid(phase):
+    steps = phase / STEP_BRIDGE
+    return abs(steps - round(steps)) > 1e-6
 
 
 def main():
@@ -251,9 +267,12 @@ def main():
     f8, f7 = fpga(8), fpga(7)
 
     if args.search_bridge:
-        low, phase = search_bridge(f8, f7)
-        print(f"best: PLL C output {phase:.4f} ns against the fed-back clock ({round(phase / STEP_BRIDGE)} "
-              f"steps of {STEP_BRIDGE:.4f} ns), smallest margin {low:.3f} ns")
+        found = search_bridge(f8, f7)
+        for vco, step, steps, low in found:
+            print(f"VCO {vco:.0f} MHz: PLL C output {steps * step:.4f} ns against the fed-back clock "
+                  f"({steps} steps of {step:.4f} ns), smallest margin {low:.3f} ns")
+        vco, step, steps, low = max(found, key=lambda row: (round(row[3], 9), row[0]))
+        print(f"best: VCO {vco:.0f} MHz, {steps * step:.4f} ns ({steps} steps), smallest margin {low:.3f} ns")
         return 0
 
     if args.search:
@@ -280,8 +299,12 @@ def main():
                 failures.append(f"{title}: {name} {min(m8, m7):.2f} ns")
     for f in failures:
         print(f"budget: negative margin, {f}")
-    print(f"budget: {'FAIL' if failures else 'ok'}")
-    return 1 if failures else 0
+    grid = off_grid(args.bridge_phase)
+    if grid:
+        print(f"budget: bridge phase {args.bridge_phase} ns is not a whole number of "
+              f"{STEP_BRIDGE:.5f} ns steps at VCO {VCO_BRIDGE:.0f} MHz")
+    print(f"budget: {'FAIL' if failures or grid else 'ok'}")
+    return 1 if failures or grid else 0
 
 
 if __name__ == "__main__":

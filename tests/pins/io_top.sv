@@ -67,7 +67,7 @@ module rx_top (
   );
 
   // PLL C: bridge clock in zero-delay mode, fed from the bank 1 PCLK pin, CLKOP fed back through
-  // a primary clock buffer of its own, the bridge on CLKOS 1.25 ns ahead of it
+  // a primary clock buffer of its own, the bridge on CLKOS 1.094 ns ahead of it
   logic clk_bridge, lock_c, pll_c_op, clk_bridge_fb;
 
   DCCA u_fb_tree (.CLKI(pll_c_op), .CE(1'b1), .CLKO(clk_bridge_fb));
@@ -75,8 +75,8 @@ module rx_top (
   (* BEL = "X125/Y4/EHXPLL_UR" *)
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOP"),
-    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(4), .CLKOS_FPHASE(2)
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(8), .CLKOP_CPHASE(7), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(8), .CLKOS_CPHASE(6), .CLKOS_FPHASE(1)
   ) u_pll_c (
     .CLKI(usb_clk), .CLKFB(clk_bridge_fb), .CLKINTFB(),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),

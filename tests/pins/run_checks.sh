@@ -32,6 +32,8 @@ expect pass budget python3 tests/pins/budget.py
 expect fail bad_budget_phase python3 tests/pins/budget.py --fwd 0 --cap 2.5
 # bridge pins on the fed-back PLL C output itself: the input hold fails
 expect fail bad_budget_bridge_phase python3 tests/pins/budget.py --bridge-phase 0
+# a bridge phase between two steps of the PLL C grid
+expect fail bad_budget_bridge_grid python3 tests/pins/budget.py --bridge-phase -1.2
 
 # bad inputs, one per check
 mutate() {
