@@ -331,7 +331,10 @@ valid at our registers, so no fixed input delay could centre it.
 a routed run, from the routed wire into CLKI, the routed delay of the
 feedback, the clock delay of each I/O cell and the wires between pad and I/O
 cell, and prints them pin by pin. It fails when the PLL C phase in the
-netlist differs from the one above. RUNFIGURES
+netlist differs from the one above. On grade 7 and grade 8 seeds 1 and 2
+of run bridge-capture-1 every pin's routed margins equal the table's to the
+hundredth (runs/bridge-capture-1.md), since every pin has the same wires
+between pad and I/O cell and nextpnr takes the clock trees as ideal.
 
 Converter lanes at 480 Mb/s
 ---------------------------
