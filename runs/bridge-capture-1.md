@@ -2,7 +2,9 @@
 
 Netlist of commit 4664aac at each grade (`scripts/synth.sh`), placed and
 routed with `PNR_EXPLORE=1 scripts/pnr.sh GRADE SEED` and the release
-floorplan, four seeds side by side, 13 to 18 minutes a seed.
+floorplan, four seeds side by side, 12 to 18 minutes a seed: grade 7 and 8
+seeds 1 and 2, then grade 7 seeds 4, 5, 7 and 12, the seed numbers that
+missed clk_bridge before.
 
 ## Receive handshake
 
@@ -58,20 +60,47 @@ assumed figures (pin and bank plan) and cannot give 0.3 ns on both sides.
 
 ## Results
 
-| Grade, seed | clk_bridge (100) | before, same seed | clk_bridge inputs within 0.4 ns | other clocks missed |
+| Grade, seed | clk_bridge (100) | before, same seed | clk_bridge inputs within 0.4 ns (worst) | other clocks missed |
 | --- | --- | --- | --- | --- |
 | 7, 1 | 106.93 | 103.99 | 0 | clk_link 111.02 |
 | 7, 2 | 108.12 | 103.92 | 0 | none |
+| 7, 4 | 105.84 | 95.44 | 1 (0.31 ns) | clk_link 115.02 |
+| 7, 5 | 106.48 | 95.92 | 0 | clk_link 119.29, clk_sram 128.49 |
+| 7, 7 | 103.28 | 97.07 | 1 (-0.25 ns) | none |
+| 7, 12 | 112.70 | 90.29 | 0 | none |
 | 8, 1 | 126.95 | 132.87 | 0 | none |
 | 8, 2 | 128.09 | 131.10 | 0 | none |
 
+The inputs column counts the rows of `setup_paths.py --clock clk_bridge
+--margin 0.4`, with the worst slack in parentheses. Grade 7 seed 4 has one
+input at 0.31 ns and seed 7 one at -0.25 ns, a miss that nextpnr's own
+report does not show (its clk_bridge path there is 9.68 ns, 103.28 MHz).
+Both are the same path, which the skid did not change: the receive FIFO's read pointer by the
+top pads, the LUT RAM read, the header check of `bridge.sv` (a carry chain
+for the table length) and the input register's `header_ok`:
+
+```
+   -0.249 ns  u_bridge.u_phy.rx_rd_ptr_TRELLIS_FF_Q_1 -> u_bridge.header_ok_TRELLIS_FF_Q/DI (arrival 10.249)
+             rtl/host/bridge_phy.sv:308 -> rtl/host/bridge.sv:222
+        6.010  ('$nextpnr_CCU2C_531$CCU2_COMB0', 'F')
+        8.704  ('u_bridge.skid_header_ok_LUT4_B_D_LUT4_Z', 'D')
+       10.249  ('u_bridge.header_ok_TRELLIS_FF_Q', 'DI')
+```
+
+It was not fixed here. Checking the header as the word enters the FIFO, and
+keeping the result as a 33rd bit of the FIFO word, would leave one bit and
+a multiplexer on the read side. nextpnr's worst clk_bridge path of seeds 4
+and 5 at grade 7 is the bottom-left group's `offer_seen` to its word
+registers (9.45 and 9.39 ns, over 8.2 ns of it routing), and that of seed
+12 a parser register into the reply queue's push (8.87 ns).
+
 "Before" is the netlist of runs g7s and g8s (runs/pnr-g7-13.md). A netlist
 change moves every seed, so the columns compare distributions, not
-placements. The clk_link miss of grade 7 seed 1 is the known thin link
-margin, not a bridge path.
+placements. The clk_link and clk_sram misses lie in units this change does
+not touch (the known thin link margin and the seed spread).
 
 Every bridge pin's routed margins (`scripts/io_placement.py`, which now
-prints each pin) were the same on both seeds of a grade, and equal the pin
+prints each pin) were the same on every seed of a grade, and equal the pin
 plan's table, in ns:
 
 | Pins | Grade | input setup | input hold | output setup | output hold |
@@ -95,7 +124,7 @@ bridge clock: usb_clk$tr_io into u_clocks.u_pll_c/CLKI 0.250 to 0.250 ns, input 
 input setup, bottom                     0.23  usb_data[11]
 input hold, bottom                      0.11  usb_data[11]
 io_placement: ok
-45 crossing groups bounded, 0 unknown, 0 failed        (grade 7; 38 at grade 8, every seed)
+45 crossing groups bounded, 0 unknown, 0 failed        (grade 7; 38 at grade 8, all eight seeds)
 ```
 
 ## Checks seen failing
@@ -108,7 +137,11 @@ io_placement: ok
 ## Not checked
 
 Hold (`hold_report.py`) and the release's other rows were not run on these
-seeds, and no release was made. Only two seeds a grade were routed, so the
-closure rate over many seeds is unknown. The PLL at an 800 MHz VCO, the top
+seeds, and no release was made. Six seeds at grade 7 and two at grade 8
+were routed, so the closure rate over many seeds is not known. clk_link
+missed on three of the six grade 7 seeds and clk_sram on one, in units this
+change does not touch; the release seeds must be chosen again for this
+netlist. The skid was seen filling (59 times in `host_reply_order`, with a
+temporary display in a copy of the RTL), but no test counts it. The PLL at an 800 MHz VCO, the top
 of its range, is modelled by the simulation model and nextpnr only. The
 clock tree figures of the budget remain assumed.
