@@ -73,16 +73,18 @@ module link_timing_top (
     .train_done, .state_code, .frame_position, .word_slipped, .trained, .train_error,
     .lane_tap, .lane_offset);
 
-  // fold every output into one pin so nothing is trimmed
+  // Fold every output into one pin so nothing is trimmed, in two registered
+  // steps, because one 256-input XOR in a cycle set the clock on one seed.
   logic [255:0] observed;
+  logic [15:0]  partial;
   logic         folded;
 
   always_ff @(posedge clk_link) begin
     observed <= {35'(0), slot_count[31:8], phase_found, phase_error, lane_tap, lane_offset,
                  state_code, frame_position, live, clock_lost, returned, slip, window_error,
                  train_done, word_slipped, trained, train_error, sample};
-    folded   <= ^observed;
+    for (int k = 0; k < 16; k++) partial[k] <= ^observed[16*k +: 16];
+    folded   <= ^partial;
     adc_sdio <= folded;
   end
-
 endmodule
