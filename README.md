@@ -201,11 +201,18 @@ listed.
 4. The SRAM load margin is thin. The worst receive window carries 68.3%
    of the peak against the 70% limit, which leaves under two points for
    any SRAM traffic added later.
-5. The bridge's input setup margin on the bottom-edge pins is thin: 0.23 ns
-   at grade 8 and 0.12 ns at grade 7 in the pin and bank plan, and 0.18 ns
-   and 0.07 ns from the routed I/O cells of the committed seeds
-   (runs/release-g8-10.md, runs/release-g7-3.md). It rests on the assumed
-   bridge output delay of at most 7.0 ns.
+5. The bridge's bottom-edge input margins are 0.34 ns setup and 0.19 ns
+   hold at grade 8 and 0.23 and 0.11 ns at grade 7, planned and routed
+   alike (runs/bridge-capture-1.md, commit 4664aac), under the 0.3 ns aim.
+   The bottom window is 0.53 and 0.34 ns wide, set by assumed figures: the
+   bridge's output valid 1.0 to 7.0 ns, board flights, PLL C error 0.5 ns,
+   the CLKOS tree 0.2 ns and the top-to-bottom skew 0.4 ns, so 0.3 ns on
+   both sides cannot fit at grade 7. The top and bottom windows are centred
+   on the same point, so a bottom-only PLL output would take the same phase.
+   The PLL C phase grid (0.156 ns at VCO 800 MHz, the top of its range)
+   leaves the capture 0.06 to 0.08 ns past the window centre. Input delay
+   cells (DELAYG) could balance the rest, but neither nextpnr nor the
+   Trellis data give them a delay, so no routed run could check them.
 6. A bridge reset in the three or four bridge cycles between the last word
    of a frame packet leaving the pins and its take from the packet FIFO
    makes the buffer FULL again although the host has the frame, so the host
@@ -245,19 +252,22 @@ listed.
     mid-slot mark within 3.57 ns, the held payload and slot count within
     7.73 ns). Like the PLL B phase bounds, these windows leave out the clock
     tree skew between the two PLL A outputs.
-12. The link control's two-cycle decisions (link chapter) are checked by
-    the lockstep run against a reference written from the chapter, and the
-    run meets FIFO gaps, requests and disables in move cycles, but no
-    directed test puts a FIFO gap in the move cycle before S_OFFSETS, the
-    case that the review found (design review row 37). Seed 2 of the
-    lockstep run reaches a successful training only after 4M cycles, so it
-    runs 8M, and a change of behaviour can move that point again. A sweep
-    step no longer waits for the FIFO's gap flag, and the sweep registers
-    clear a cycle after the training decision; the outputs are unchanged,
-    and the lockstep run compares outputs only. The four registered control
-    terms (flag OR, lost clock, centring load, centre taps) are checked
+12. The link control's two-cycle decisions and the offsets step taken a
+    cycle after its compare are checked by the lockstep run against a
+    reference written from the link chapter. The run must meet FIFO gaps,
+    requests and disables in move cycles, and in the offsets step cycles a
+    lost clock's move, a training request, a FIFO gap at the last step and
+    disables in the last compare and step cycles. The directed cases
+    `link_offsets_*` check review rows 37 and 53 to 58 cycle by cycle on one
+    stimulus, with p = 2, 3, 6 and 8, the FIFO gap in the move cycle before
+    S_OFFSETS among them. They do not combine two disturbances in one
+    training or run a failing training. The lockstep places its
+    disturbances from the reference's state, so a change to either moves
+    every later draw of a seed, and the point at which seed 2 first trains
+    was not measured again. The four registered control terms are checked
     against their one-cycle forms by simulation checks in `link_align`, not
-    by a proof.
+    by a proof. The offsets step's rules (review rows 53 to 58) were set on
+    the chapter by a review made before the RTL.
 13. After a clock loss during training the delay taps stay where the sweep
     left them while LINK_STATUS keeps the last completed training's taps.
     The only sign is that train-done stays clear, and the host must train
@@ -297,26 +307,32 @@ listed.
     its top bit. `top_ctrl_reset_store_burst` resets at one point of one
     write burst; only `sram_reset_drain` resets at every phase. The bridge
     cap and the SRAM load are measured only by `make full-pause`, outside
-    CI. No case sweeps the link phase at FOLD 2. Several FOLD 2 cases run
-    only in the release's FOLD 2 coverage run, not in CI. The FOLD 2 link
+    CI. No case sweeps the link phase at FOLD 2. The FOLD 2 link
     monitor reads the gearbox's `dp_slot_count`, which `rx_top` leaves
     unconnected, so it works on the RTL only.
-19. Tool and flow limits: `scripts/ooc.sh` synthesizes at FOLD 3 only and
-    with synth_ecp5's own LUT mapping, while the whole design gives abc9 a
-    delay target, so unit and whole-design depth differ, and the unit aims
-    are grade 8 figures. `scripts/setup_paths.py` cannot read
+19. Tool and flow limits: `scripts/ooc.sh` synthesizes at FOLD 3 only,
+    and the unit aims are grade 8 figures. It now maps LUTs with the whole
+    design's abc9 delay target; out-of-context records before commit
+    7f1f6f1 used synth_ecp5's own mapping, which put up to nine LUT levels
+    where the whole design has about five, so their figures are not
+    comparable with later ones. `scripts/setup_paths.py` cannot read
     out-of-context run folders. `scripts/prerequisites.sh` checks that each
     tool is present, not its version. `tests/hold/run_io.sh` and
     `tests/pins/run_io_build.sh` read yosys's `cells_bb.v` by a fixed path.
     A plain `make test` does not run the prerequisite lookup, and with the
     default `PYTHON=python3` it fails `model_tests` where that interpreter
     has no pytest.
-20. The beamformer misses its out-of-context aim of 160 MHz on seed 3
-    (155.64 MHz, runs/ooc-beamformer-14.md). Its `go` net fans out to every
-    beam's flush, and the demodulator multiplier is inferred without its DSP
-    input registers (runs/ooc-chain-8.md). The frame store out of context
-    at grade 7 reaches 177.12 MHz on seed 2 against its 178 MHz aim
-    (runs/ooc-sram-6.md).
+20. The beamformer's `go` is a register with a kept copy per beam, the
+    demodulator's product register sits in its multiplier, and each weight
+    bank has its own read address register (runs/dp-margin-1.md, commit
+    ac223bd). The bank copies hold only because each register has an
+    asynchronous reset, which keeps yosys from folding it into the LUT-RAM
+    read port and merging the copies; no CI check reads the netlist for
+    copies merged back together. The demodulator's operand registers in
+    the multiplier were tried and cost the chain 20 to 30 MHz out of
+    context, because the table read then fed them directly. The frame
+    store out of context at grade 7 reaches 177.12 MHz on seed 2 against
+    its 178 MHz aim (runs/ooc-sram-6.md).
 21. The frame store's registered grant flags are checked against the old
     decode by a simulation check in every frame store and top-level test,
     not by a proof, and its `pkt_none` flag by a simulation check against
@@ -349,3 +365,20 @@ listed.
 27. The release seeds were chosen from eighteen exploration seeds at grade
     7 and twelve at grade 8 on the released netlist (runs/pnr-g7-13.md). A
     netlist change needs a new exploration before the seeds mean anything.
+28. Planted faults: the seeds of rows m001 to m006 were not recorded when
+    they were drawn. The table gives seeds that redraw each row from its
+    file at the commit that added it, which shows that the rows can come
+    from the script but does not record the original draws.
+    `scripts/mutate.py check` counts a fault as caught when the named
+    groups exit non-zero, so a crash or a missing tool in the mutant copy
+    would count as a catch; the four catches of m003 to m006 were read in
+    their logs and are real check failures. The faults group runs each
+    copy's tests at `TEST_JOBS` with Verilator builds of two jobs, so it
+    uses more cores than the runner's `--jobs`.
+29. The bridge's receive skid (host chapter) is filled by
+    `host_reply_order` (59 fills, counted once with a temporary display),
+    but no test counts its fills. At grade 7 the receive FIFO read into the
+    header check (`header_ok`) is now the worst bridge path, -0.25 ns by
+    `scripts/setup_paths.py` on one seed of run bridge-capture-1 where
+    nextpnr reports the clock met; checking the header as a word enters the
+    FIFO would take it off the read.
