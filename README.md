@@ -188,16 +188,17 @@ listed.
    netlist change moves the seeds: run g8p met on six of six seeds with the
    netlist before. At grade 7 clk_bridge misses by up to 1.08 ns on six of
    eighteen seeds.
-3. The link unit out of context: at grade 7 the link reaches 149.77 to
-   160.64 MHz over four seeds against its 160 MHz aim, one seed meeting it
-   (runs/ooc-link-9.md, 136.13 to 153.56 MHz before the registered control
-   terms, runs/ooc-link-8.md). The critical paths of the three seeds below
-   the aim were not traced. Earlier runs found the limit in the control's
-   slip and train-start terms, the FIFO's block RAM output (5.05 ns clock
-   to out at grade 7, 4.26 ns at grade 8) into the lane history and the
-   test wrapper. The grade 8 out-of-context run was not repeated on the
-   two-cycle control. Any logic added after `fifo_data` in `link_align`
-   becomes the link's critical path.
+3. The link unit out of context: at grade 7 the link reaches 149.19,
+   160.38, 160.82 and 155.91 MHz on seeds 1 to 4 against its 160 MHz aim,
+   two seeds meeting it (runs/ooc-link-10.md, commit a817ba0). Seeds 1 and
+   4 end on the FIFO's block RAM output (5.05 ns clock to out at grade 7)
+   straight into the lane history, 1.6 ns away. Four runs traced each
+   seed and removed what they showed: the test wrapper's own line start
+   and output fold, and the unit's LUT mapping, which now matches the
+   whole design's. Not tried: the DP16KD output register, which costs the
+   FIFO a read cycle and moves the control's first-word timing, and a
+   placement region for the unit. The grade 8 out-of-context run was not
+   repeated.
 4. The SRAM load margin is thin. The worst receive window carries 68.3%
    of the peak against the 70% limit, which leaves under two points for
    any SRAM traffic added later.
