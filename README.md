@@ -53,28 +53,28 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the 127 tests of `tests/list.d/*.list` six at a time: lint at
-both folds and a parse of every document, the model tests, the pin,
-primitive, hold and crossing checks with their bad inputs, the FIFO
-equivalence proofs, the unit tests, the top-level cases on the real pins
-against the model at FOLD 3 and some at FOLD 2, the four-state run,
-synthesis and pack at both grades, and the planted faults. It closes with
-`N passed, N failed`. Tests listed in `tests/known_failures.txt` must fail;
-the list is empty. Through `.ci/run` on a fresh clone with an empty HOME
-the whole of `.ci/run` took 9.6 minutes with the machine to itself
-(runs/test-suite-7.md, commit c7c9a49) and wrote 3.2 GB under `build/`
-(runs/test-suite-6.md, commit 7ca8717), and the
-suite took 11.4 minutes on 15 cores beside a release run
-(runs/test-suite-4.md, 126 tests then). `.ci/run` first asks for 8 GB free
-and `make release` for 10 GB (`scripts/prerequisites.sh --space`), because
-a full disk once failed CI at random tests (runs/test-suite-6.md).
+It runs the 152 tests of `tests/list.d/*.list` six at a time: lint at
+both folds, a parse of every document and a check of the test lists, the
+model tests, the pin, primitive, hold and crossing checks with their bad
+inputs, the FIFO equivalence proofs, the unit tests, every top-level case
+on the real pins against the model at FOLD 3 and at FOLD 2 (68 rows for 34
+cases), the four-state run, synthesis and pack at both grades, and the
+planted faults. It closes with `N passed, N failed`. Tests listed in
+`tests/known_failures.txt` must fail; the list is empty. `.ci/run` on a
+fresh clone with an empty HOME took 11.3 minutes with light load from
+other work on the machine, and 23.5 minutes beside 14 place and route runs
+(runs/test-suite-8.md, commit 7979094); the suite writes about 3.3 GB
+under `build/`. `.ci/run` first asks for 8 GB free and `make release` for
+10 GB (`scripts/prerequisites.sh --space`), because a full disk once failed
+CI at random tests (runs/test-suite-6.md).
 
 Full-size runs, outside CI, from a clean checkout:
 
 | Target | Contents |
 | --- | --- |
 | `make release GRADE=8` (or 7) | every release check of one grade, one table in `build/release-g8/summary.md` |
-| `make rebuild-all` | both releases, grade 8 then grade 7, from committed files |
+| `make rebuild-all` | both releases, grade 8 then grade 7, then both spreads, from committed files |
+| `make spread GRADE=8` (or 7) | seeds 1 to 12 of one netlist side by side, per-clock lowest and median and the count meeting every clock, in `build/spread-g8/spread.md` |
 | `make pnr GRADE=8 SEED=1`, `make pnr-seeds GRADE=8` | place and route of the whole design and its bitstream, one seed or seeds 1 to 4 |
 | `make crossings`, `make setup-paths` (`GRADE`, `SEED`) | crossings of a routed run against their bounds; every input that misses setup, by unit |
 | `make full-frame`, `make full-pause` (`GRADE`) | one full-length frame with its I/Q readback; three full-size frames at 125 us with a 2 ms host pause and the SRAM load |
@@ -88,19 +88,21 @@ bitstream, routed crossings, hold and I/O placement, and beside them the
 netlist smoke test, `make test`, both full-length runs at the grade's fold,
 line coverage of every top-level case at both folds (at least 90% each),
 the four-state run and the Murphi models. No allow-fail option is given, so
-every clock of every seed is listed. The seeds are chosen from exploration
-runs of the released netlist, which nextpnr repeats exactly: seeds 7, 9, 10
-and 11 with seed 7 committed at grade 8, seeds 1, 13, 18 and 7 with seed 1
-committed at grade 7 (`RELEASE_SEED`, `RELEASE_SEEDS`; runs/pnr-g7-13.md).
-It passes when the committed seed and one other seed meet every clock and
-every other row passes. A clock listed in `STATED_MISSES` of
-`scripts/release_report.py` would be shown as MISS rows that do not gate,
-with the known issue that states it, while every other clock still gates
-(seen failing on release run g7-1's logs, where clk_bridge missed on the
-committed seed). None is listed since grade 7's clk_link met. A check that cannot run, times out or prints no line the report can
-read is a failure. `PNR_EXPLORE=1` lets an exploratory place and route
-finish for its reports and never counts as a pass. `build/` may be a link
-to a folder under /var/cache.
+every clock of every seed is listed. The committed seed of each grade comes
+from the spread of seeds 1 to 12 on the released netlist (`make spread`),
+and the three other seeds are fixed in `scripts/release.sh` as the first
+three of 1 to 4 that are not the committed seed, never chosen from results;
+neither can be set from outside. A release passes when the committed seed
+and at least one of the other three meet every clock and every other row
+passes. A clock listed in `STATED_MISSES` of `scripts/release_report.py`
+would be shown as MISS rows that do not gate, with the known issue that
+states it, while every other clock still gates (seen failing on release run
+g7-1's logs, where clk_bridge missed on the committed seed); none is
+listed. A check that cannot run, times out or prints no line the report
+can read is a failure. `PNR_EXPLORE=1` lets an exploratory place and route
+finish for its reports and never counts as a pass; `make spread` uses it
+and fails on a seed without a report. `build/` may be a link to a folder
+under /var/cache.
 
 ## Status
 
