@@ -58,9 +58,11 @@ module chain_demod
     .wr_clk(clk), .wr_en(table_we), .wr_addr({table_sine, table_addr}), .wr_data(table_data),
     .rd_clk(clk), .rd_en(1'b1), .rd_addr(rd_addr), .rd_data(rd_data));
 
-  // Operands in the fabric, product register in the DSP. The table read
-  // (4.26 ns from the block RAM's clock) cannot also reach the DSP's operand
-  // registers in a cycle.
+  // Operands in the fabric. At FOLD 3 the product register sits in the DSP,
+  // because the table read (4.26 ns from the block RAM's clock) cannot also
+  // reach the DSP's operand registers in a cycle. At FOLD 2 it stays in the
+  // fabric: with it in the DSP the static placer's strict legalisation never
+  // ended on any of 12 grade 7 seeds (runs/pnr-spread-g7-1.md).
   logic signed [FILT_W-1:0] sample;
   logic signed [FILT_W-1:0] operand;
   logic signed [COEF_W-1:0] coef;
@@ -74,7 +76,11 @@ module chain_demod
     coef <= rd_data;
   end
 
-  chain_mult #(.REGS("OUTPUT")) u_mult (.clk, .a(operand), .b(coef), .p(product));
+  if (FOLD == 3) begin : g_product_dsp
+    chain_mult #(.REGS("OUTPUT")) u_mult (.clk, .a(operand), .b(coef), .p(product));
+  end else begin : g_product_fabric
+    always_ff @(posedge clk) product <= operand * coef;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
