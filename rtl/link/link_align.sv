@@ -386,7 +386,11 @@ module link_align
   logic [ENTRY_W-1:0] entry;
   logic [3:0]         next_slot;
 
-  assign write_slot = h_slot + write_offset;
+  // Ring slot a cycle ahead from the slot number, which h_slot follows a
+  // cycle late. write_offset moves only in S_CONFIG, where plan_ok keeps
+  // every transfer off; the adder in front of the ring's write address
+  // missed by 0.38 ns at grade 7.
+  always_ff @(posedge clk) write_slot <= slot_number + write_offset;
   assign frame_ok   = held[FCO] == FCO_FRAME;
 
   // a frame whose FCO bits moved, seen by the control one cycle later
@@ -769,7 +773,9 @@ module link_align
     else     train_clear <= in_state[S_RUN] && train_pending;
 
   assign center_load  = in_state[S_CENTER] && entered;
-  assign offsets_init = in_state[S_OFFSETS] && !underflow && !hold_offsets && at.zero;
+  // The offsets start in S_OFFSETS's first cycle even with a FIFO gap in
+  // it, which ends the training in S_CHECK before any step reads them.
+  assign offsets_init = in_state[S_OFFSETS] && entered;
   assign offsets_tick = in_state[S_OFFSETS] && enabled && !underflow && !hold_offsets && !at.zero &&
                         slot_end && offset_count == 2'd3;
 
@@ -1077,6 +1083,8 @@ module link_align
         $error("link_align: centring load differs from the first cycle of S_CENTER");
       if (center_load && (all_found != (edge_found == '1) || center_tap != center_tap_now))
         $error("link_align: centre taps differ from the edge taps");
+      if (transfer && write_slot != h_slot + write_offset)
+        $error("link_align: ring slot differs from the slot and its offset");
     end
 `endif
 
