@@ -124,7 +124,13 @@ register is the MULT18X18D's output register (``chain_mult`` with REGS
 "OUTPUT"). The coefficient comes straight from the block RAM, 4.26 ns after
 the clock, so with the DSP's input registers in its place the table read was
 the chain's worst path and reached only 140.63 and 146.91 MHz out of context
-(runs/dp-margin-1.md).
+(runs/dp-margin-1.md). This holds at FOLD 3. At FOLD 2 the product
+register stays in the fabric, where synthesis puts the DSP without
+registers: with it in the DSP the static placer's strict legalisation did
+not end on any of twelve grade 7 seeds within 45 minutes, and a grade 7
+build with only this change undone legalised on both seeds tried
+(runs/pnr-spread-g7-1.md). At 80 MHz the cycle has room for the
+multiplier and both routes.
 
 Low-pass filter and decimation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -590,6 +590,15 @@ cycle for cycle:
   eleven cycles or more before the first compare of S_OFFSETS, and a moved
   frame in S_OFFSETS sends the link to S_CHECK. In one placement the single
   step took 9.5 ns at grade 7.
+* The ring's write slot is a register loaded a cycle ahead from the slot
+  number, which ``h_slot`` follows a cycle late, so no adder stands in front
+  of the ring's write address. ``write_offset`` moves only in S_CONFIG,
+  where ``plan_ok`` keeps every transfer off, and a simulation check compares
+  the register with ``h_slot + write_offset`` at every transfer. The offsets
+  start (``try_offset`` -4, no lane found) in S_OFFSETS's first cycle
+  without the FIFO check; a gap in that cycle ends the training in S_CHECK
+  before any step reads them. Both paths missed clk_link by 0.3 to 0.4 ns
+  at grade 7 (run xdemod, runs/pnr-spread-g7-1.md).
 * The branch flags read their own copy of the registered ``enable``, because
   the one copy also drives the control and FIFO reading, and it missed by
   up to 1.3 ns on four of eighteen grade 7 placements.
