@@ -188,6 +188,34 @@ if chain_multipliers > 12:
     region_of[held[0]] = "enc_ref_sync"
 
 
+# The packer pairs a LUT with the flip-flop that takes its output on DI, and
+# the pair is placed as one. A pair held in two regions never legalises: the
+# static placer searches forever and the heap placer gives up on the LUT.
+# That happened on every grade 7 seed when the phase_zero_next LUT's DI
+# partner was a gearbox load step held in slot_mid (runs/pnr-spread-g7-1.md),
+# so the LUT follows a held partner and a free partner follows the LUT.
+def di_partners(cell):
+    for port_name, port in cell.ports:
+        if port_name not in ("F", "Z") or port.net is None:
+            continue
+        for user in port.net.users:
+            if user.cell.type == "TRELLIS_FF" and user.port == "DI":
+                yield user.cell.name
+
+
+for name in sorted(region_of):
+    cell = cells[name]
+    if cell.type != "TRELLIS_COMB":
+        continue
+    for partner in di_partners(cell):
+        if partner not in region_of:
+            region_of[partner] = region_of[name]
+            print(f"floorplan: {partner} joins its LUT in {region_of[name]}")
+        elif region_of[partner] != region_of[name]:
+            print(f"floorplan: {name} joins its DI partner in {region_of[partner]}")
+            region_of[name] = region_of[partner]
+
+
 def pad_tiles():
     """Tile of every constrained pad, from the BEL that the LPF gave its I/O
     buffer, keyed by the top-level port on the buffer's pad pin."""
