@@ -126,11 +126,13 @@ the clock, so with the DSP's input registers in its place the table read was
 the chain's worst path and reached only 140.63 and 146.91 MHz out of context
 (runs/dp-margin-1.md). This holds at FOLD 3. At FOLD 2 the product
 register stays in the fabric, where synthesis puts the DSP without
-registers: with it in the DSP the static placer's strict legalisation did
-not end on any of twelve grade 7 seeds within 45 minutes, and a grade 7
-build with only this change undone legalised on both seeds tried
-(runs/pnr-spread-g7-1.md). At 80 MHz the cycle has room for the
-multiplier and both routes.
+registers, and at 80 MHz the cycle has room for the multiplier and both
+routes. With it in the DSP no grade 7 seed legalised, and undoing it alone
+let two seeds legalise (runs/pnr-spread-g7-1.md). The stall was later
+traced to a floorplan LUT held in one region and paired with a flip-flop
+held in another (runs/pnr-spread-g7-2.md), which the undo had changed by
+chance, so the DSP form was never at fault; it was not placed at FOLD 2
+again.
 
 Low-pass filter and decimation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -61,8 +61,7 @@ module chain_demod
   // Operands in the fabric. At FOLD 3 the product register sits in the DSP,
   // because the table read (4.26 ns from the block RAM's clock) cannot also
   // reach the DSP's operand registers in a cycle. At FOLD 2 it stays in the
-  // fabric: with it in the DSP the static placer's strict legalisation never
-  // ended on any of 12 grade 7 seeds (runs/pnr-spread-g7-1.md).
+  // fabric, which 80 MHz allows (chain chapter).
   logic signed [FILT_W-1:0] sample;
   logic signed [FILT_W-1:0] operand;
   logic signed [COEF_W-1:0] coef;

@@ -354,11 +354,13 @@ listed.
     (runs/legalise-g7-1.md). They are now free; why they stall the
     legaliser was not found. The release stops a seed after 45 minutes,
     and no released seed came near it.
-    A second stall came with the demodulator's product register in its
-    multiplier at FOLD 2: every one of twelve grade 7 seeds stopped in the
-    final legalisation, and undoing that change alone let two of two seeds
-    legalise (runs/pnr-spread-g7-1.md). The register stays in the DSP at
-    FOLD 3 only. Why the legaliser cannot finish was not found.
+    Every grade 7 seed later stalled in the same step because the packer
+    paired the `phase_zero_next` LUT, held beside PLL A, with a gearbox
+    flip-flop held in slot_mid (runs/pnr-spread-g7-2.md). The floorplan now
+    keeps every held LUT and its DI partner in one region. A bisect had
+    first blamed the demodulator's product register in the DSP, whose undo
+    only moved the pairing; the register stays in the fabric at FOLD 2 and
+    that form was not placed again.
 25. The converter SPI model forgives an SDIO change in the instant that a
     control reset raises the chip selects (design review row 52). That a
     converter drops a transfer cut short by its chip select is how the

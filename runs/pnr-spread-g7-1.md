@@ -28,11 +28,15 @@ seeds 1 and 2 (`PNR_EXPLORE=1`):
 | xacq | packer's registered any-held flags | stalled | stalled |
 | xdemod | demodulator product register in the DSP | legalised, routed in 814 s | legalised, 865 s |
 
-So the demodulator's product register in the MULT18X18D stops the static
-placer's legalisation at grade 7, where the chains hold 116 multipliers in
-their FOLD 2 regions. Why the legaliser cannot finish was not found. The
-product register now stays in the fabric at FOLD 2 and in the DSP at FOLD 3
-(chain chapter), so the grade 8 netlist keeps it.
+So undoing the demodulator's product register in the MULT18X18D let grade
+7 legalise, and the register was kept in the fabric at FOLD 2 and in the
+DSP at FOLD 3 (chain chapter), so the grade 8 netlist keeps it. The next
+spread (runs/pnr-spread-g7-2.md) stalled again without it and found the
+real cause: a LUT held beside PLL A paired by the packer with a flip-flop
+held in another region. Undoing the demodulator change had only moved that
+pairing onto a free flip-flop. The bisect's conclusion was wrong, and the
+FOLD 2 product register stays in the fabric because the DSP form was not
+placed again.
 
 ## What xdemod showed
 
