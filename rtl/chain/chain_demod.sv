@@ -61,7 +61,8 @@ module chain_demod
   // Operands in the fabric. At FOLD 3 the product register sits in the DSP,
   // because the table read (4.26 ns from the block RAM's clock) cannot also
   // reach the DSP's operand registers in a cycle. At FOLD 2 it stays in the
-  // fabric, which 80 MHz allows (chain chapter).
+  // fabric, which 80 MHz allows. The DSP form was not placed at FOLD 2 after
+  // a floorplan stall that it was wrongly blamed for (chain chapter).
   logic signed [FILT_W-1:0] sample;
   logic signed [FILT_W-1:0] operand;
   logic signed [COEF_W-1:0] coef;
