@@ -1,13 +1,14 @@
-# Spread g8-2: grade 8, seeds 1 to 12 of the release 2.2 netlist
+# Spread g8-2: grade 8, seeds 1 to 12 of commit febbdaa
 
-`scripts/spread.sh 8` on a clone of commit febbdaa, the grade 8 netlist of
-release 2.2: later commits change only the floorplan's rule for LUT pairs,
-which holds no LUT at FOLD 3, the release script and documents. Netlist
-sha256 1bc63fc5c4677a0e (the release's synthesis is compared with it in
-its record). Twelve seeds side by side with `PNR_EXPLORE=1` beside a grade
+`scripts/spread.sh 8` on a clone of commit febbdaa. Netlist sha256
+1bc63fc5c4677a0e. The grade 7 fix that followed (a second copy of
+`phase_zero_next`, tied off at FOLD 3) still changed the grade 8 netlist,
+79,504 cells against 79,592 with the source attributes left out, because
+abc9 maps the whole design anew, so this spread is not that of the later
+netlist (runs/pnr-spread-g8-3.md). Twelve seeds side by side with `PNR_EXPLORE=1` beside a grade
 7 spread, about 30 minutes a seed.
 
-![placement, spread g8-2 seed 9, the committed seed](img/pnr-spread-g8-2.png)
+![placement, spread g8-2 seed 9](img/pnr-spread-g8-2.png)
 
 | Seed | clk_dp (120) | clk_sram (133.33) | clk_bridge (100) | clk_ctrl (50) | clk_link_q (120) | word clocks (120.02) |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -33,12 +34,11 @@ its record). Twelve seeds side by side with `PNR_EXPLORE=1` beside a grade
 | clk_link_q | 120.00 | 272.18 | 313.01 | 12 of 12 |
 | word clocks | 120.02 | 193.46 | 205.85 | 12 of 12 |
 
-Every seed meets every clock. Seed 9 is committed: its smallest margin,
-16.4% on clk_dp, is the largest of the twelve. The release takes seeds 1,
-2 and 3 beside it, fixed in `scripts/release.sh`. The lowest clk_dp, seed
+Every seed meets every clock. Seed 9 has the largest smallest margin,
+16.4% on clk_dp. The lowest clk_dp, seed
 12, has six sequencer inputs within 0.3 ns, the slot end into the line
 decision (0.08 ns):
 
     0.082 ns  u_seq.slot_end_LUT4_Z_D_TRELLIS_FF_Q -> u_seq.gated_ahead_LUT4_D_C_TRELLIS_FF_Q/DI
 
-Crossings, hold and I/O were checked only on the release's four seeds.
+Crossings, hold and I/O were not checked.
