@@ -14,7 +14,6 @@ module slot_timer #(
   output logic [1:0]  slot_phase,
   output logic        slot_first,
   output logic        phase_zero_next,
-  output logic        phase_zero_far,
   output logic [31:0] slot_count,
   output logic        phase_found,
   output logic        phase_error
@@ -43,22 +42,11 @@ module slot_timer #(
   // equals slot_phase == 0 when it is set by rst_link, as slot_phase is
   // cleared. Only the gearbox uses it, so the FOLD = 3 build ties it off
   // and synthesizes exactly as without it.
-  // The right-hand links' copy reads the phase's top bit, which the counter
-  // clears on, so synthesis keeps it apart from the near LUT, which the
-  // floorplan holds beside PLL A. Both are equal, as phase 3 never occurs.
   if (FOLD == 2) begin : g_phase_zero_next
     assign phase_zero_next = ref_rise || slot_phase == 2'(LAST_PHASE);
-    assign phase_zero_far  = ref_rise || slot_phase[1];
   end else begin : g_phase_zero_tied
     assign phase_zero_next = 1'b0;
-    assign phase_zero_far  = 1'b0;
   end
-
-`ifndef SYNTHESIS
-  always @(posedge clk_link)
-    if (!rst_link && phase_zero_far != phase_zero_next)
-      $error("slot_timer: far copy of phase_zero_next differs");
-`endif
 
   always_ff @(posedge clk_link or posedge rst_link)
     if (rst_link) begin
