@@ -44,8 +44,11 @@ Seed 8 alone meets every clock. The worst inputs of seeds 4 and 12:
     -1.006 ns  phase_early_... -> g_gearbox.u_gearbox.zero_data_TRELLIS_FF_Q_2/M
     -1.134 ns  phase_early_... -> g_gearbox.u_gearbox.load_middle_TRELLIS_FF_Q/M
 
-The right-hand links' load steps now take their own copy of
-`phase_zero_next` (gearbox and slot timer), so the held LUT feeds only the
-near load steps and pairs with a free one. Its spread is
-runs/pnr-spread-g7-3.md. No placement picture: this netlist is not
-released.
+A second copy of `phase_zero_next` for the right-hand links was tried next
+and reverted (runs/pnr-spread-g7-3.md), so this is the grade 7 netlist of
+main, and seed 8, the only seed that meets every clock, is the committed
+grade 7 seed in `scripts/release.sh`. Seeds 1, 2 and 3, fixed beside it,
+miss clk_link, so a grade 7 release of this netlist would fail its closure
+row.
+
+![placement, spread g7-2 seed 8](img/pnr-spread-g7-2.png)

@@ -1,14 +1,16 @@
-# Spread g8-2: grade 8, seeds 1 to 12 of commit febbdaa
+# Spread g8-2: grade 8, seeds 1 to 12 of main's netlist
 
 `scripts/spread.sh 8` on a clone of commit febbdaa. Netlist sha256
-1bc63fc5c4677a0e. The grade 7 fix that followed (a second copy of
-`phase_zero_next`, tied off at FOLD 3) still changed the grade 8 netlist,
-79,504 cells against 79,592 with the source attributes left out, because
-abc9 maps the whole design anew, so this spread is not that of the later
-netlist (runs/pnr-spread-g8-3.md). Twelve seeds side by side with `PNR_EXPLORE=1` beside a grade
+1bc63fc5c4677a0e. Later commits change the floorplan's rule for LUT pairs,
+which holds no LUT at FOLD 3, a comment of the same line count, records
+and documents, so this is the grade 8 netlist of main. A grade 7 fix tried
+after it (a second copy of `phase_zero_next`, tied off at FOLD 3, commit
+4e8551b) changed the grade 8 netlist too, 79,504 cells against 79,592,
+because abc9 maps the whole design anew; it was reverted
+(runs/pnr-spread-g7-3.md). Twelve seeds side by side with `PNR_EXPLORE=1` beside a grade
 7 spread, about 30 minutes a seed.
 
-![placement, spread g8-2 seed 9](img/pnr-spread-g8-2.png)
+![placement, spread g8-2 seed 9, the committed seed](img/pnr-spread-g8-2.png)
 
 | Seed | clk_dp (120) | clk_sram (133.33) | clk_bridge (100) | clk_ctrl (50) | clk_link_q (120) | word clocks (120.02) |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -35,7 +37,8 @@ netlist (runs/pnr-spread-g8-3.md). Twelve seeds side by side with `PNR_EXPLORE=1
 | word clocks | 120.02 | 193.46 | 205.85 | 12 of 12 |
 
 Every seed meets every clock. Seed 9 has the largest smallest margin,
-16.4% on clk_dp. The lowest clk_dp, seed
+16.4% on clk_dp, and is the committed seed in `scripts/release.sh`, with
+seeds 1, 2 and 3 fixed beside it. The lowest clk_dp, seed
 12, has six sequencer inputs within 0.3 ns, the slot end into the line
 decision (0.08 ns):
 
