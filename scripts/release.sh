@@ -10,8 +10,8 @@ out=${2:-build/release-g$grade}
 # the committed seed, and are never chosen from results. Neither can be set
 # from outside.
 case $grade in
-  8) seed=7 ;;
-  7) seed=1 ;;
+  8) seed=9 ;;
+  7) seed=8 ;;
   *) echo "release: grade must be 8 or 7"; exit 1 ;;
 esac
 seeds=$seed
