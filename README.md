@@ -106,12 +106,48 @@ under /var/cache.
 
 ## Status
 
-Release 2.1 at commit bb4c084: both grades pass their release from one
-clean checkout with every clock met, hold included, on the committed seed
-and at least one other. `make rebuild-all` ran on that commit from a fresh
-clone with no `build/` folder and an empty HOME (runs/release-g8-10.md,
-runs/release-g7-3.md). Figures name their run record, and each record names
-its commit. Later commits add only documents and run records.
+The last release is 2.1, at commit bb4c084: both grades passed their
+release from one clean checkout with every clock met on the committed seed
+and at least one other (runs/release-g8-10.md, runs/release-g7-3.md). Its
+tables follow below. Main has changed the design since, and release 2.2
+has not been run on it.
+
+Main (RTL of commit 799c48b; later commits change a comment, records,
+documents and the release script) carries the changes towards release
+2.2: the link's offsets step a cycle after its compare, the expected
+pattern in two steps, the ring write slot and the branch flags' enable
+copy (link chapter, runs/pnr-g7-14.md); the packer's registered any-held
+flags, the registered `go`, the weight bank address copies and the FOLD 3
+demodulator product register in the DSP (runs/dp-margin-1.md); the bridge's
+registered receive ready and PLL C at VCO 800 MHz (runs/bridge-capture-1.md);
+the floorplan rule that keeps a held LUT and its DI partner in one region
+(runs/pnr-spread-g7-2.md); seeds fixed before the run in
+`scripts/release.sh`; every top-level case at both folds in `make test`
+(runs/test-suite-8.md); the planted-fault table drawn by its script only.
+The twelve-seed spreads of main's netlists:
+
+| Clock, seeds 1 to 12 | Release 2.1, lowest / median / meeting | Main, lowest / median / meeting |
+| --- | --- | --- |
+| grade 8 clk_dp (120) | 108.11 / 122.09 / 7 of 12 | 121.20 / 131.90 / 12 of 12 |
+| grade 8 clk_sram (133.33) | 150.47 / 168.55 / 12 of 12 | 147.38 / 161.11 / 12 of 12 |
+| grade 8 clk_bridge (100) | 114.36 / 124.52 / 12 of 12 | 111.15 / 119.88 / 12 of 12 |
+| grade 8, every clock | 7 of 12 | **12 of 12** |
+| grade 7 clk_link (120) | 105.40 / 115.28 / 3 of 12 | 105.63 / 113.53 / 1 of 12 |
+| grade 7 clk_dp (80) | 92.11 / 103.42 / 12 of 12 | 99.86 / 107.06 / 12 of 12 |
+| grade 7 clk_sram (133.33) | 129.33 / 144.42 / 11 of 12 | 134.81 / 140.67 / 12 of 12 |
+| grade 7 clk_bridge (100) | 90.29 / 101.33 / 7 of 12 | 101.51 / 110.72 / 12 of 12 |
+| grade 7, every clock | 1 of 12 | 1 of 12 |
+
+Release 2.1 figures are from runs/pnr-g7-13.md (commit 6ef24c5, the
+netlist of bb4c084), main's from runs/pnr-spread-g8-2.md (commit febbdaa)
+and runs/pnr-spread-g7-2.md (commit 799c48b). Grade 8 meets its 9 of 12
+aim. Grade 7 does not: clk_link meets on seed 8 alone, held back by the
+gearbox's `phase_zero_next` path (known issue 1), and the release's fixed
+seeds 1, 2 and 3 miss it, so a grade 7 release of main would fail. The
+link alone at grade 7 reaches its 160 MHz aim on two seeds of four
+(runs/ooc-link-10.md).
+
+### Release 2.1 resources
 
 | Build | Multipliers | Block RAM | LUT4, CCU2C, FF |
 | --- | --- | --- | --- |
@@ -154,42 +190,41 @@ by two at 80 MHz, and the link, SRAM and bridge clocks are the same.
 | netlist smoke test (grade 7 netlist), four-state run at FOLD 2 | 201 checks each, no unknown control output |
 | Murphi models, `make test` | 877,964 and 61,218 states; 127 passed, 0 failed |
 
-Open: the grade 7 clk_link margin is thin (known issue 1), and the link
-unit alone at grade 7 meets its 160 MHz out-of-context aim on one seed of
-four (known issue 3). Every release row passes at both grades on this
-commit.
+At release 2.1 every release row passed at both grades on commit bb4c084.
 
 ## Known issues
 
 A test listed in tests/known_failures.txt would also stand here. None is
 listed.
 
-1. The grade 7 clk_link margin is thin. On the release
-   (runs/release-g7-3.md, commit bb4c084) it reaches 124.86 MHz on the
-   committed seed 1 and 120.57 and 120.74 MHz on seeds 13 and 18, 4.0%,
-   0.5% and 0.6% above 120 MHz. Three of eighteen exploration seeds meet
-   every clock (runs/pnr-g7-13.md), and over seeds 1 to 12 the clk_link
-   spread is the same as before the registered control terms (105.40 to
-   126.15 MHz, median 115.3), so the closure rests on the seed choice, and
-   a netlist change at grade 7 may need a wider seed search or lose it.
-   Cause: the link control's remaining paths of two to five LUT levels,
-   with routes of 1 to 3.6 ns inside a link's area; the offsets step's
-   registers now take 59 of the 131 clk_link inputs within 0.4 ns of setup
-   over twelve seeds. Before the registered terms the clock was missed
-   after five attempts, each with its run record (runs g7g, g7h, g7j, g7m,
-   g7q; runs/pnr-g7-7.md to runs/pnr-g7-12.md), and the release of commit
-   82c5966 stated it as a miss (runs/release-g7-2.md). Not tried:
-   registering the offsets compare, which moves the link chapter's event
-   times.
-2. Timing margins are small and seed-dependent at both grades. At grade 8
-   clk_dp reaches 131.30 to 139.39 MHz on the four seeds of release run 10
-   against 120 MHz (runs/release-g8-10.md), but seeds 1, 2, 4, 6 and 8 of
-   the same netlist miss it by up to 0.92 ns, on paths the last change did
-   not touch (a link offset register, the acquisition stage's valid flag
-   from its reset, a beam sum multiplier input; runs/pnr-g7-13.md). Every
-   netlist change moves the seeds: run g8p met on six of six seeds with the
-   netlist before. At grade 7 clk_bridge misses by up to 1.08 ns on six of
-   eighteen seeds.
+1. Grade 7 clk_link does not close on main. Over seeds 1 to 12 of main's
+   netlist it reaches 105.63 to 120.08 MHz, median 113.53, and only seed
+   8 meets every clock (runs/pnr-spread-g7-2.md, commit 799c48b); the
+   release's fixed seeds 1, 2 and 3 miss, so a grade 7 release of main
+   would fail. The leading path is the gearbox's `phase_zero_next`: the
+   floorplan holds its LUT beside PLL A, the packer pairs that LUT with
+   the flip-flop that takes it on DI, and on main's netlist that partner is
+   a right-hand link's load step held in slot_mid, so the pair now sits in
+   slot_mid and the path takes two long hops (-1.0 to -1.1 ns). Before the
+   pair rule the same netlist never legalised (runs/pnr-spread-g7-1.md).
+   Three attempts with run records: the offsets step after its compare
+   took clk_link to 120.71 to 130.46 MHz on seeds 1 to 4 alone
+   (runs/pnr-g7-14.md); the ring write slot and offsets start
+   (runs/pnr-spread-g7-1.md); a second `phase_zero_next` copy for the
+   right-hand links, 0 of 12, reverted (runs/pnr-spread-g7-3.md). Not
+   tried: a far copy from duplicated slot timer registers, which synthesis
+   cannot share with the counter; releasing the load steps of links 2 and
+   3 from slot_mid. Release 2.1 met grade 7 on 3 of 18 seeds
+   (runs/pnr-g7-13.md).
+2. Grade 8 meets every clock on all twelve seeds of main's netlist, clk_dp
+   121.20 to 139.74 MHz (runs/pnr-spread-g8-2.md), but the lowest seed has
+   six sequencer inputs within 0.3 ns and clk_sram meets by 0.3% on one
+   seed of an earlier netlist (runs/pnr-spread-g8-1.md). Any netlist
+   change moves every seed: a change tied off at FOLD 3 still changed the
+   grade 8 netlist, because abc9 maps the whole design anew
+   (runs/pnr-spread-g8-2.md). Grade 7 clk_bridge meets on all twelve seeds
+   of main (101.51 MHz lowest), but fell to 4 of 12 on the reverted netlist
+   of runs/pnr-spread-g7-3.md on paths the change did not touch.
 3. The link unit out of context: at grade 7 the link reaches 149.19,
    160.38, 160.82 and 155.91 MHz on seeds 1 to 4 against its 160 MHz aim,
    two seeds meeting it (runs/ooc-link-10.md, commit a817ba0). Seeds 1 and
@@ -372,9 +407,15 @@ listed.
     staging word and leaves the stage out; the stage passes a word every
     second edge, the pins' own limit, so the rates should hold, but the
     model was not rerun with it.
-27. The release seeds were chosen from eighteen exploration seeds at grade
-    7 and twelve at grade 8 on the released netlist (runs/pnr-g7-13.md). A
-    netlist change needs a new exploration before the seeds mean anything.
+27. Release 2.2 was not run. The release rule now takes the committed
+    seed from the spread of the released netlist and three seeds fixed in
+    `scripts/release.sh` (1, 2, 3), and no seed can be set from outside,
+    but it has not been exercised on a release: the crossings, hold, I/O,
+    full-length, coverage, netlist-smoke and four-state rows of main were
+    not run, and coverage now runs each top-level case once per fold (34
+    cases), which was not measured. `make rebuild-all` now also runs both
+    spreads after both releases; its length (about 100 minutes expected)
+    was not measured.
 28. Planted faults: the seeds of rows m001 to m006 were not recorded when
     they were drawn. The table gives seeds that redraw each row from its
     file at the commit that added it, which shows that the rows can come
