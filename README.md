@@ -53,7 +53,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the 152 tests of `tests/list.d/*.list` six at a time: lint at
+It runs the 164 tests of `tests/list.d/*.list` six at a time: lint at
 both folds, a parse of every document and a check of the test lists, the
 model tests, the pin, primitive, hold and crossing checks with their bad
 inputs, the FIFO equivalence proofs, the unit tests, every top-level case
