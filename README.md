@@ -61,10 +61,10 @@ on the real pins against the model at FOLD 3 and at FOLD 2 (68 rows for 34
 cases), the four-state run, synthesis and pack at both grades, and the
 planted faults. It closes with `N passed, N failed`. Tests listed in
 `tests/known_failures.txt` must fail; the list is empty. `.ci/run` on a
-fresh clone with an empty HOME took 11.3 minutes with light load from
-other work on the machine, and 23.5 minutes beside 14 place and route runs
-(runs/test-suite-8.md, commit 7979094); the suite writes about 3.3 GB
-under `build/`. `.ci/run` first asks for 8 GB free and `make release` for
+fresh clone with an empty HOME took 12.2 minutes with the machine to
+itself (runs/test-suite-9.md, commit 9e93f51), and 23.5 minutes at 152
+tests beside 14 place and route runs (runs/test-suite-8.md); the suite
+writes about 3.3 GB under `build/`. `.ci/run` first asks for 8 GB free and `make release` for
 10 GB (`scripts/prerequisites.sh --space`), because a full disk once failed
 CI at random tests (runs/test-suite-6.md).
 
