@@ -181,11 +181,16 @@ if chain_multipliers > 12:
     # registers. Left free, the LUT sat between the slot timer and the far
     # marks and the path took two long hops (run g7n, runs/pnr-g7-11.md), so
     # it is held beside the slot timer and the path takes one
-    # (runs/pnr-g7-12.md).
-    held = [name for name, cell in cells.items() if drives_lut(cell, ("phase_zero_next", "g_gearbox.u_gearbox.phase_zero_next"))]
-    if len(held) != 1:
-        raise RuntimeError(f"floorplan: phase_zero_next has {len(held)} driving LUTs, not 1")
-    region_of[held[0]] = "enc_ref_sync"
+    # (runs/pnr-g7-12.md). The right-hand links' load steps take their own
+    # copy, phase_zero_far, held with them in slot_mid, so that each LUT
+    # pairs with a load step in its own region and every path takes one hop
+    # (runs/pnr-spread-g7-2.md).
+    for net, region in (("phase_zero_next", "enc_ref_sync"), ("phase_zero_far", "slot_mid")):
+        names = (net, f"u_slot.{net}", f"g_gearbox.u_gearbox.{net}")
+        held = [name for name, cell in cells.items() if drives_lut(cell, names)]
+        if len(held) != 1:
+            raise RuntimeError(f"floorplan: {net} has {len(held)} driving LUTs, not 1")
+        region_of[held[0]] = region
 
 
 # The packer pairs a LUT with the flip-flop that takes its output on DI, and

@@ -14,6 +14,7 @@ module link_gearbox #(
   input  logic             clk_link,
   input  logic             rst_link,
   input  logic             phase_zero_next,
+  input  logic             phase_zero_far,    // equal copy, right-hand links
   input  logic [31:0]      slot_count,
   input  logic [WIDTH-1:0] link_data,
 
@@ -75,7 +76,7 @@ module link_gearbox #(
     (* keep *)
     always_ff @(posedge clk_link or posedge rst_link)
       if (rst_link) zero_data[k] <= 1'b1;
-      else          zero_data[k] <= phase_zero_next;
+      else          zero_data[k] <= (k >= LINKS / 2) ? phase_zero_far : phase_zero_next;
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_load

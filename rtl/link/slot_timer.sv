@@ -13,7 +13,7 @@ module slot_timer #(
   input  logic        enc_ref,
   output logic [1:0]  slot_phase,
   output logic        slot_first,
-  output logic        phase_zero_next,
+  output logic        phase_zero_next, phase_zero_far,
   output logic [31:0] slot_count,
   output logic        phase_found,
   output logic        phase_error
@@ -88,5 +88,21 @@ module slot_timer #(
         end
       end
     end
+
+  // Copy for the right-hand links' load steps, held mid-die, so that the
+  // near LUT held beside PLL A feeds near loads only. It differs from
+  // phase_zero_next only in phase 3, which never occurs, so synthesis
+  // cannot merge the two or share either with the counter's clear.
+  if (FOLD == 2) begin : g_phase_zero_far
+    assign phase_zero_far = ref_rise || (slot_phase[1] && !(slot_phase[0] && ref_prev));
+  end else begin : g_phase_zero_far_tied
+    assign phase_zero_far = 1'b0;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_link)
+    if (!rst_link && (slot_phase == 2'd3 || phase_zero_far != phase_zero_next))
+      $error("slot_timer: phase 3 reached, far copy of phase_zero_next unequal");
+`endif
 
 endmodule

@@ -1,9 +1,10 @@
 `verilator_config
 // unused outputs of primitives and status ports left open at the top
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/*.sv"
-// slot_count and phase_zero_next feed the gearbox only in the folded build
+// slot_count and the phase_zero copies feed the gearbox only in the folded build
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rx_top.sv" -match "*'slot_count'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rx_top.sv" -match "*'phase_zero_next'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rx_top.sv" -match "*'phase_zero_far'*"
 // status kept for probing in simulation, not mapped to registers
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rx_top.sv" -match "*'phase_found'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rx_top.sv" -match "*'phase_error'*"

@@ -114,13 +114,13 @@ module rx_top
 
   // slot timing
   logic [1:0]  slot_phase;
-  logic        phase_zero_next;
+  logic        phase_zero_next, phase_zero_far;
   logic [31:0] slot_count;
   logic        phase_found, phase_error;
 
   slot_timer #(.FOLD(FOLD)) u_slot (
     .clk_link, .rst_link(rst_link_slot), .enc_ref,
-    .slot_phase, .slot_first(), .phase_zero_next, .slot_count, .phase_found, .phase_error);
+    .slot_phase, .slot_first(), .phase_zero_next, .phase_zero_far, .slot_count, .phase_found, .phase_error);
 
   // Slot signals for each link-clock unit, from a register of its own so that
   // no net crosses the die. The keep attribute stops synthesis from merging
@@ -282,7 +282,7 @@ module rx_top
     end
 
     link_gearbox #(.FOLD(FOLD), .LINKS(NUM_LINKS), .WIDTH(NUM_LINKS*(CH_PER_LINK*SAMPLE_W+1))) u_gearbox (
-      .clk_link, .rst_link, .phase_zero_next, .slot_count, .link_data(link_word),
+      .clk_link, .rst_link, .phase_zero_next, .phase_zero_far, .slot_count, .link_data(link_word),
       .clk_dp, .rst_dp(rst_gearbox), .dp_slot_first, .dp_slot_phase, .dp_slot_count(),
       .dp_data(geared_word));
 

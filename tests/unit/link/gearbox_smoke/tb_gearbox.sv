@@ -47,7 +47,7 @@ module tb_gearbox;
   logic [WIDTH-1:0] dp_data;
 
   link_gearbox #(.FOLD(2), .WIDTH(WIDTH)) u_gearbox (
-    .clk_link, .rst_link, .phase_zero_next, .slot_count, .link_data,
+    .clk_link, .rst_link, .phase_zero_next, .phase_zero_far(phase_zero_next), .slot_count, .link_data,
     .clk_dp, .rst_dp, .dp_slot_first, .dp_slot_phase, .dp_slot_count, .dp_data);
 
   int errors = 0;

@@ -82,13 +82,13 @@ module tb_link_pair;
   logic [6:0]  cut = 7'(CUT_BITS);
   logic [1:0]  slot_phase;
   logic        slot_first;
-  logic        phase_zero_next;
+  logic        phase_zero_next, phase_zero_far;
   logic [31:0] slot_count;
   logic        phase_found, phase_error;
   logic        line_start;
 
   slot_timer #(.FOLD(FOLD)) u_slot (
-    .clk_link, .rst_link, .enc_ref, .slot_phase, .slot_first, .phase_zero_next, .slot_count, .phase_found,
+    .clk_link, .rst_link, .enc_ref, .slot_phase, .slot_first, .phase_zero_next, .phase_zero_far, .slot_count, .phase_found,
     .phase_error);
 
   logic [LINKS-1:0][7:0][11:0] sample, sample_raw;
@@ -130,7 +130,7 @@ module tb_link_pair;
     end
 
     link_gearbox #(.FOLD(2), .LINKS(LINKS), .WIDTH(LINKS * 97)) u_gearbox (
-      .clk_link, .rst_link, .phase_zero_next, .slot_count, .link_data(link_word),
+      .clk_link, .rst_link, .phase_zero_next, .phase_zero_far, .slot_count, .link_data(link_word),
       .clk_dp, .rst_dp, .dp_slot_first, .dp_slot_phase, .dp_slot_count,
       .dp_data(geared_word));
 
