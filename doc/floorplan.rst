@@ -157,6 +157,22 @@ LUT hold. Without the samples, the hold legalised on twelve of twelve seeds
 of run g7q and lifted clk_link from 103.31 to 118.86 MHz on run g7p's six
 seeds to 106.42 to 123.26 MHz (runs/pnr-g7-12.md).
 
+The packer pairs a LUT with the flip-flop that takes its output on DI, and
+places the pair as one. A pair held in two regions never legalises, so the
+script gives a held LUT's free DI partner the LUT's region and moves a LUT
+whose partner is held to the partner's region. With one ``phase_zero_next``
+LUT for every load mark, its partner was a load step of link 2 or 3, held
+in slot_mid; before the rule no grade 7 seed legalised
+(runs/pnr-spread-g7-1.md), and with it the LUT sat in slot_mid and the path
+to the near marks took two long hops again (1 of 12 seeds met clk_link,
+runs/pnr-spread-g7-2.md). A copy built as the counter's clear was shared
+with the counter and took two LUT levels (runs/pnr-spread-g7-3.md). The
+load steps of links 2 and 3 now take ``phase_zero_far``, a LUT of their own
+that synthesis cannot share (link chapter), held with them in slot_mid, and
+the near LUT beside PLL A feeds the near marks only, so it pairs with a
+free flip-flop that follows it. The script stops unless each of the two
+nets has exactly one driving LUT.
+
 Pin-side regions
 ----------------
 

@@ -49,6 +49,7 @@ Port                  Dir    Meaning
 ``slot_phase[1:0]``   out    0, 1, 2, with 0 in the cycle whose middle holds an encode edge
 ``slot_first``        out    high when ``slot_phase`` is 0
 ``phase_zero_next``   out    combinational, high when ``slot_phase`` is 0 in the next cycle (0 at FOLD 3)
+``phase_zero_far``    out    equal copy of ``phase_zero_next`` for the gearbox's right-hand links (0 at FOLD 3)
 ``slot_count[31:0]``  out    free-running, one per encode edge, steps in the
                              ``slot_first`` cycle
 ``phase_found``       out    status: 17 rises in a row in the expected cycle
@@ -682,11 +683,17 @@ share (25 bits at most). With a single step per link, the enables of the
 right-hand links sat 9 ns of routing from the slot timer, and each drove 97
 enables across the die edge. On the datapath side each link's share and the
 slot count take the mark through a capture of their own. All these
-registers are kept apart in synthesis. Every one is loaded from the slot timer's ``phase_zero_next``,
-which says that the phase will be 0 in the next cycle and includes a resync
+registers are kept apart in synthesis. Every one is loaded from the slot timer's ``phase_zero_next``
+(the first steps of links 2 and 3 from its copy ``phase_zero_far``), which says that the phase will be 0 in the next cycle and includes a resync
 on an early reference rise, and is set by ``rst_link`` while the phase is
 cleared. The enables are therefore high in exactly the cycles in which
-``slot_phase`` is 0. The payload crosses ungated (``sample_raw`` with
+``slot_phase`` is 0. The copy is ``ref_rise || (slot_phase[1] && !(slot_phase[0] && ref_prev))``:
+it differs from ``phase_zero_next`` only in phase 3, which the counter never
+reaches, so synthesis keeps the two LUTs apart and shares neither with the
+counter's clear (floorplan chapter). In simulation the slot timer stops on
+phase 3 or on unequal copies; unit test ``slot_far`` checks both copies
+through 200,000 cycles of a jumping reference and forces phase 3 as its bad
+input. The payload crosses ungated (``sample_raw`` with
 ``live``), and ``link_join`` zeros the samples of a link that is not live.
 Gated in the link, the live term became a synchronous reset on every held
 register beside the load enable.

@@ -21,7 +21,7 @@ Each destination domain receives its own copy of ``cfg_t`` through
    * - ``slot_timer``
      - clk_link
      - ``enc_ref``
-     - ``slot_phase``, ``slot_first``, ``phase_zero_next``, ``slot_count``
+     - ``slot_phase``, ``slot_first``, ``phase_zero_next``, ``phase_zero_far``, ``slot_count``
    * - ``link_rx`` x4
      - clk_word, clk_link
      - pins ``dco``, ``fco``, ``data[7:0]``; ``slot_first``, ``slot_phase``, ``line_start``, ``enable``, ``train_start``
