@@ -79,11 +79,14 @@ module link_gearbox #(
       else          zero_data[k] <= (k >= LINKS / 2) ? phase_zero_far : phase_zero_next;
   end
 
+  // No reset: in reset the held payload loads every cycle and the datapath
+  // side is in reset too, and after it the only extra load is in the first
+  // phase 0, which the phase 1 load overwrites before the datapath takes it.
+  // With a reset, the enables at both die edges missed by up to 0.86 ns.
   for (genvar g = 0; g < GROUPS; g++) begin : g_load
     (* keep *)
-    always_ff @(posedge clk_link or posedge rst_link)
-      if (rst_link) load_data[g] <= 1'b0;
-      else          load_data[g] <= zero_data[g / SPLIT];
+    always_ff @(posedge clk_link)
+      load_data[g] <= zero_data[g / SPLIT];
   end
 
   always_ff @(posedge clk_link or posedge rst_link)

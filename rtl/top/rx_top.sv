@@ -151,7 +151,17 @@ module rx_top
       first_early <= slot_phase == 2'd2;
     end
 
-  for (genvar u = 0; u < SLOT_USERS; u++) begin : g_slot_copy
+  // At FOLD 2 the beamformer and sequencer take the gearbox's phase, so
+  // only the links' copies are built. Kept copies without loads were placed
+  // and timed (their reset missed by 0.85 ns, run spread g7-4).
+  localparam int SLOT_COPIES = (FOLD == 3) ? SLOT_USERS : NUM_LINKS;
+
+  for (genvar u = SLOT_COPIES; u < SLOT_USERS; u++) begin : g_slot_none
+    assign copy_phase[u] = 2'd0;
+    assign copy_first[u] = 1'b0;
+  end
+
+  for (genvar u = 0; u < SLOT_COPIES; u++) begin : g_slot_copy
     logic [1:0] near_phase, mid_phase;
 
     (* keep *)
@@ -281,8 +291,11 @@ module rx_top
       assign {geared_live[k], geared_sample[CH_PER_LINK*k +: CH_PER_LINK]} = geared_word[k];
     end
 
+    // The link side takes the slot timer's reset copy beside PLL A, which
+    // releases with rst_link. On rst_link, whose register sits among the
+    // control units, the load marks beside PLL A missed by up to 1.0 ns.
     link_gearbox #(.FOLD(FOLD), .LINKS(NUM_LINKS), .WIDTH(NUM_LINKS*(CH_PER_LINK*SAMPLE_W+1))) u_gearbox (
-      .clk_link, .rst_link, .phase_zero_next, .phase_zero_far, .slot_count, .link_data(link_word),
+      .clk_link, .rst_link(rst_link_slot), .phase_zero_next, .phase_zero_far, .slot_count, .link_data(link_word),
       .clk_dp, .rst_dp(rst_gearbox), .dp_slot_first, .dp_slot_phase, .dp_slot_count(),
       .dp_data(geared_word));
 
