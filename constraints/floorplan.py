@@ -47,7 +47,7 @@ SLOT_MID_REGION = (56, 24, 84, 44)
 SLOT_MID_UNITS = (2, 3, 4, 5)
 
 # At FOLD 2 the beamformer and sequencer take the gearbox's phase, and their
-# copies are removed in synthesis.
+# copies are not built.
 SLOT_MID_UNITS_FOLD2 = (2, 3)
 
 # The grade 7 gearbox's first load step for the right-hand links' payload.

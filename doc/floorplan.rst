@@ -133,7 +133,9 @@ script picks these registers by the exact name of their Q net, because
 yosys names other nets after them, and stops when a copy has not exactly
 its three (two for the sequencer, which takes the phase only). At FOLD 2
 the beamformer and the sequencer take the gearbox's phase, their copies are
-removed in synthesis, and the region holds the stages of links 2 and 3.
+not built, and the region holds the stages of links 2 and 3. Until spread
+g7-5 they were built and kept without loads, and the kept middle stage of
+the sequencer's copy missed its reset by 0.85 ns (runs/pnr-spread-g7-4.md).
 
 At FOLD 2 the region also holds the grade 7 gearbox's first load step for
 links 2 and 3 (``zero_data``), which takes ``phase_zero_next`` from the slot

@@ -685,9 +685,16 @@ enables across the die edge. On the datapath side each link's share and the
 slot count take the mark through a capture of their own. All these
 registers are kept apart in synthesis. Every one is loaded from the slot timer's ``phase_zero_next``
 (the first steps of links 2 and 3 from its copy ``phase_zero_far``), which says that the phase will be 0 in the next cycle and includes a resync
-on an early reference rise, and is set by ``rst_link`` while the phase is
-cleared. The enables are therefore high in exactly the cycles in which
-``slot_phase`` is 0. The copy is ``ref_rise || (slot_phase[1] && !(slot_phase[0] && ref_prev))``:
+on an early reference rise, and is set by the slot timer's own reset copy
+(``rst_link_slot``, which releases with ``rst_link``) while the phase is
+cleared. The marks and the load steps are therefore high in exactly the
+cycles in which ``slot_phase`` is 0. The group enables take no reset: in
+reset they load every cycle while the datapath side is held in reset too,
+and after it the only extra load falls in the first phase 0, which the
+phase 1 load overwrites before the datapath takes the payload. On
+``rst_link``, whose register sits among the control units, the marks beside
+PLL A and the enables at both die edges missed their reset by up to 1.0 ns
+at grade 7 (runs/pnr-spread-g7-4.md). The copy is ``ref_rise || (slot_phase[1] && !(slot_phase[0] && ref_prev))``:
 it differs from ``phase_zero_next`` only in phase 3, which the counter never
 reaches, so synthesis keeps the two LUTs apart and shares neither with the
 counter's clear (floorplan chapter). In simulation the slot timer stops on
