@@ -53,7 +53,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the 164 tests of `tests/list.d/*.list` six at a time: lint at
+It runs the 166 tests of `tests/list.d/*.list` six at a time: lint at
 both folds, a parse of every document and a check of the test lists, the
 model tests, the pin, primitive, hold and crossing checks with their bad
 inputs, the FIFO equivalence proofs, the unit tests, every top-level case
@@ -197,34 +197,38 @@ At release 2.1 every release row passed at both grades on commit bb4c084.
 A test listed in tests/known_failures.txt would also stand here. None is
 listed.
 
-1. Grade 7 clk_link does not close on main. Over seeds 1 to 12 of main's
-   netlist it reaches 105.63 to 120.08 MHz, median 113.53, and only seed
-   8 meets every clock (runs/pnr-spread-g7-2.md, commit 799c48b); the
-   release's fixed seeds 1, 2 and 3 miss, so a grade 7 release of main
-   would fail. The leading path is the gearbox's `phase_zero_next`: the
-   floorplan holds its LUT beside PLL A, the packer pairs that LUT with
-   the flip-flop that takes it on DI, and on main's netlist that partner is
-   a right-hand link's load step held in slot_mid, so the pair now sits in
-   slot_mid and the path takes two long hops (-1.0 to -1.1 ns). Before the
-   pair rule the same netlist never legalised (runs/pnr-spread-g7-1.md).
-   Three attempts with run records: the offsets step after its compare
-   took clk_link to 120.71 to 130.46 MHz on seeds 1 to 4 alone
+1. Grade 7 meets every clock on 7 of 12 seeds of the released netlist
+   (1, 3, 4, 5, 6, 11, 12), against the aim of 9 of 12
+   (runs/pnr-spread-g7-5.md, commit 83d1915). clk_link reaches 100.82 to
+   134.64 MHz, median 124.10, and meets on 8; clk_link_q misses on seed 8.
+   Each miss is a different path that recurs on no second seed: link
+   control decisions of links 2 and 3 (`q_last` into its own enable,
+   -1.59 ns; `h_phase` into the held word enables, -0.59 ns; the quiet
+   counter's carry, -0.35 ns), link 0's reset copy into its FIFO's read
+   enables (-1.28 ns), and the unheld word-toggle samples (known issue
+   24). Attempts with run records: the offsets step after its compare
    (runs/pnr-g7-14.md); the ring write slot and offsets start
-   (runs/pnr-spread-g7-1.md); a second `phase_zero_next` copy for the
-   right-hand links, 0 of 12, reverted (runs/pnr-spread-g7-3.md). Not
-   tried: a far copy from duplicated slot timer registers, which synthesis
-   cannot share with the counter; releasing the load steps of links 2 and
-   3 from slot_mid. Release 2.1 met grade 7 on 3 of 18 seeds
-   (runs/pnr-g7-13.md).
-2. Grade 8 meets every clock on all twelve seeds of main's netlist, clk_dp
-   121.20 to 139.74 MHz (runs/pnr-spread-g8-2.md), but the lowest seed has
-   six sequencer inputs within 0.3 ns and clk_sram meets by 0.3% on one
-   seed of an earlier netlist (runs/pnr-spread-g8-1.md). Any netlist
-   change moves every seed: a change tied off at FOLD 3 still changed the
-   grade 8 netlist, because abc9 maps the whole design anew
-   (runs/pnr-spread-g8-2.md). Grade 7 clk_bridge meets on all twelve seeds
-   of main (101.51 MHz lowest), but fell to 4 of 12 on the reverted netlist
-   of runs/pnr-spread-g7-3.md on paths the change did not touch.
+   (runs/pnr-spread-g7-1.md); the floorplan's LUT pair rule, which made
+   every seed legalise but left the `phase_zero_next` LUT paired with a
+   load step in slot_mid, 1 of 12 (runs/pnr-spread-g7-2.md); a far copy
+   built as the counter's clear, shared with it, 0 of 12, reverted
+   (runs/pnr-spread-g7-3.md); a far copy of its own, 6 of 12
+   (runs/pnr-spread-g7-4.md); the gearbox on the slot timer's reset copy,
+   its payload enables without reset and no unloaded slot copies at FOLD
+   2, 7 of 12 (runs/pnr-spread-g7-5.md). The link control's decision
+   depth (four to seven LUT levels) is what the remaining misses share;
+   splitting those decisions moves the link chapter's event times.
+2. Grade 8 meets every clock on all twelve seeds of the released
+   netlist, clk_dp 123.44 to 140.39 MHz, median 133.36
+   (runs/pnr-spread-g8-3.md, commit 83d1915); the lowest seed has 2.9%
+   margin. Any netlist change moves every seed: a change tied off at FOLD
+   3 still changed the grade 8 netlist, because abc9 maps the whole design
+   anew (runs/pnr-spread-g8-2.md, runs/pnr-spread-g8-3.md). Grade 7
+   clk_bridge meets on all twelve seeds of the released netlist (101.08
+   MHz lowest), but fell to 4 of 12 on the reverted netlist of
+   runs/pnr-spread-g7-3.md and missed on one seed of spread g7-4 (the
+   parser's take into the request pop, -0.89 ns) on paths those changes
+   did not touch.
 3. The link unit out of context: at grade 7 the link reaches 149.19,
    160.38, 160.82 and 155.91 MHz on seeds 1 to 4 against its 160 MHz aim,
    two seeds meeting it (runs/ooc-link-10.md, commit a817ba0). Seeds 1 and
@@ -379,9 +383,17 @@ listed.
 22. The resource tables of the host and beamformer chapters mix yosys LUT4
     counts with nextpnr TRELLIS_COMB counts, and the beamformer's per-part
     table is that of commit 702ecba.
-23. Removing the reset from the grade 7 gearbox's held-payload load
-    enables cost 24 MHz of clk_link on one seed, so those enables keep it
-    (runs/reset-fanout-1.md).
+23. The grade 7 gearbox's held-payload load enables take no reset. A
+    first removal cost 24 MHz of clk_link on one seed while the
+    `phase_zero_next` LUT was free, so it was undone then
+    (runs/reset-fanout-1.md). With both `phase_zero` LUTs held it was
+    taken off again together with the move of the gearbox's marks to the
+    slot timer's reset copy, and twelve seeds went from 6 to 7 meeting
+    every clock (runs/pnr-spread-g7-4.md, runs/pnr-spread-g7-5.md); the
+    two changes were not placed apart. The argument that the extra loads
+    in reset and in the first phase 0 are never taken by the datapath is
+    in the link chapter; the FOLD 2 top-level cases, the gearbox smoke
+    test and the four-state run at FOLD 2 pass with it.
 24. Holding the word toggle's two samples (`clk_link_q`) beside the link
     pads stopped nextpnr's static placer in its final legalisation on two
     of two seeds, and on one of two with the samples alone held, while
@@ -396,6 +408,10 @@ listed.
     first blamed the demodulator's product register in the DSP, whose undo
     only moved the pairing; the register stays in the fabric at FOLD 2 and
     that form was not placed again.
+    Left free, the samples cost clk_link_q at grade 7 on some seeds: a
+    half-cycle path from the falling-edge sample to the phase decision
+    took 3.7 to 4.2 ns of routing on seeds 6 and 12 of spread g7-4 and
+    seed 8 of spread g7-5 (100.30 MHz against 120).
 25. The converter SPI model forgives an SDIO change in the instant that a
     control reset raises the chip selects (design review row 52). That a
     converter drops a transfer cut short by its chip select is how the
