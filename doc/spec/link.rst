@@ -682,7 +682,13 @@ register steps: one register per link, then one per quarter of the link's
 share (25 bits at most). With a single step per link, the enables of the
 right-hand links sat 9 ns of routing from the slot timer, and each drove 97
 enables across the die edge. On the datapath side each link's share and the
-slot count take the mark through a capture of their own. All these
+slot count take the mark through a capture of their own, and each capture
+from a mark register of its own beside it: one mark register took 4.43 ns
+to its farthest capture against the 3.57 ns mid-slot bound on one seed of
+release run g7-4 (runs/release-g7-4.md). The mark registers take no reset;
+they differ from a reset to 0 only in the first cycle after ``rst_link``,
+while the datapath side, reset through a synchronizer from ``rst_link``, is
+held for at least two more ``clk_dp`` edges. All these
 registers are kept apart in synthesis. Every one is loaded from the slot timer's ``phase_zero_next``
 (the first steps of links 2 and 3 from its copy ``phase_zero_far``), which says that the phase will be 0 in the next cycle and includes a resync
 on an early reference rise, and is set by the slot timer's own reset copy

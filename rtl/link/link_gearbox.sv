@@ -5,7 +5,8 @@
 // boundary the datapath takes the payload and slot count, which the link
 // side has held since the end of the slot's second cycle, so every transfer
 // has at least 8.33 ns of setup and hold. Latency is one slot, and the slot
-// count moves with the payload.
+// count moves with the payload. rst_dp must end at least two clk_dp edges
+// after rst_link, as the reset synchronizer in rx_top makes it.
 module link_gearbox #(
   parameter int FOLD  = 2,
   parameter int LINKS = 4,
@@ -45,7 +46,7 @@ module link_gearbox #(
   logic              load_count;
   logic [LINKS-1:0]  zero_data;
   logic [GROUPS-1:0] load_data;
-  logic              middle;
+  logic [LINKS+1:0]  middle;             // per capture: links, seen, count
   logic [WIDTH-1:0]  held_data;
   logic [31:0]       held_count;
 
@@ -89,9 +90,17 @@ module link_gearbox #(
       load_data[g] <= zero_data[g / SPLIT];
   end
 
-  always_ff @(posedge clk_link or posedge rst_link)
-    if (rst_link) middle <= 1'b0;
-    else          middle <= load_middle;
+  // One mark register per datapath capture, each placed beside it, because
+  // one register took 4.43 ns to the farthest capture against the 3.57 ns
+  // mid-slot bound (release run g7-4). No reset: the marks equal
+  // load_middle a cycle late, and they differ from a reset to 0 only in
+  // the first cycle after rst_link, while the datapath side is still held
+  // by rst_dp for at least two datapath edges.
+  for (genvar c = 0; c < LINKS + 2; c++) begin : g_mark
+    (* keep *)
+    always_ff @(posedge clk_link)
+      middle[c] <= load_middle;
+  end
 
   always_ff @(posedge clk_link)
     if (load_count) held_count <= slot_count;
@@ -116,7 +125,7 @@ module link_gearbox #(
       dp_slot_first <= 1'b0;
       dp_slot_phase <= 2'd1;
     end else begin
-      middle_seen   <= middle;
+      middle_seen   <= middle[LINKS];
       dp_slot_first <= middle_seen;
       dp_slot_phase <= middle_seen ? 2'd0 : 2'd1;
     end
@@ -124,13 +133,13 @@ module link_gearbox #(
   (* keep *)
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) middle_count <= 1'b0;
-    else        middle_count <= middle;
+    else        middle_count <= middle[LINKS+1];
 
   for (genvar k = 0; k < LINKS; k++) begin : g_middle
     (* keep *)
     always_ff @(posedge clk_dp or posedge rst_dp)
       if (rst_dp) middle_data[k] <= 1'b0;
-      else        middle_data[k] <= middle;
+      else        middle_data[k] <= middle[k];
 
     always_ff @(posedge clk_dp)
       if (middle_data[k]) dp_data[SLICE*k +: SLICE] <= held_data[SLICE*k +: SLICE];

@@ -83,6 +83,8 @@ module tb_gearbox;
   initial begin
     #(100000);
     rst_link = 1'b0;
+    // the datapath side leaves reset three clk_dp edges later, as in rx_top
+    repeat (3) @(posedge clk_dp);
     rst_dp   = 1'b0;
     #(100000000);
     if (slots < 3000) errors++;
