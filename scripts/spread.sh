@@ -1,5 +1,5 @@
 #!/bin/bash
-# Timing spread of one netlist over seeds 1 to 12: spread.sh GRADE [OUTDIR]
+# Timing and routed-crossing spread of one netlist over seeds 1 to 12: spread.sh GRADE [OUTDIR]
 # Every seed routes to the end for its reports (PNR_EXPLORE=1), so the
 # figures measure margin and no seed counts as a release pass.
 set -uo pipefail
@@ -19,6 +19,12 @@ for s in $(seq 1 12); do
     > "$out/pnr-s$s.log" 2>&1 &
 done
 wait
+
+# routed crossings of every seed, as the release checks them
+for s in $(seq 1 12); do
+  [ -f "$out/pnr-s$s/report.json" ] && $PYTHON scripts/crossings.py --grade "$grade" "$out/pnr-s$s/report.json" \
+    > "$out/pnr-s$s/crossings.log" 2>&1
+done
 
 git rev-parse HEAD > "$out/commit.txt" 2>/dev/null || echo unknown > "$out/commit.txt"
 $PYTHON scripts/spread_report.py "$grade" "$out" | tee "$out/spread.md"

@@ -74,7 +74,7 @@ Full-size runs, outside CI, from a clean checkout:
 | --- | --- |
 | `make release GRADE=8` (or 7) | every release check of one grade, one table in `build/release-g8/summary.md` |
 | `make rebuild-all` | both releases, grade 8 then grade 7, then both spreads, from committed files |
-| `make spread GRADE=8` (or 7) | seeds 1 to 12 of one netlist side by side, per-clock lowest and median and the count meeting every clock, in `build/spread-g8/spread.md` |
+| `make spread GRADE=8` (or 7) | seeds 1 to 12 of one netlist side by side with each seed's routed crossing check, per-clock lowest and median and the count meeting every clock and crossing bound, in `build/spread-g8/spread.md` |
 | `make pnr GRADE=8 SEED=1`, `make pnr-seeds GRADE=8` | place and route of the whole design and its bitstream, one seed or seeds 1 to 4 |
 | `make crossings`, `make setup-paths` (`GRADE`, `SEED`) | crossings of a routed run against their bounds; every input that misses setup, by unit |
 | `make full-frame`, `make full-pause` (`GRADE`) | one full-length frame with its I/Q readback; three full-size frames at 125 us with a 2 ms host pause and the SRAM load |
