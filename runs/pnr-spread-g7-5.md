@@ -51,6 +51,12 @@ Each is a different path in the link control or the word-toggle samples,
 and none recurs on a second seed. The word-toggle samples are not held
 (known issue 24). The 9 of 12 aim is not met.
 
+`scripts/crossings.py` on the twelve routed seeds, run after release run
+g7-4 failed on it (runs/release-g7-4.md): seed 1 misses the gearbox's
+mid-slot mark bound (4.43 ns against 3.57 ns), the other eleven bound all
+45 groups. So 6 of 12 seeds meet every clock and crossing bound (3, 4, 5,
+6, 11, 12).
+
 Committed grade 7 seed for `scripts/release.sh`: seed 5, whose smallest
 margin over every clock is the largest of the seven that meet (clk_link
 129.52 MHz, 7.9%). The release's fixed seeds beside it are 1, 2 and 3.

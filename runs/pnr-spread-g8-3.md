@@ -33,6 +33,10 @@ cells, as abc9 maps the whole design anew. Commit 9a07d47's grade 8 netlist
 
 Seeds meeting every clock: 12 of 12 (1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12)
 
+`scripts/crossings.py` on the twelve routed seeds, as the spread now runs
+it (commit 78b9a2c): 38 groups bounded, 0 unknown, 0 failed on every seed,
+so 12 of 12 meet every clock and crossing bound.
+
 Committed grade 8 seed for `scripts/release.sh`: seed 2, whose smallest
 margin over every clock is the largest of the twelve (clk_dp 140.39 MHz,
 17.0%). The release's fixed seeds beside it are 1, 3 and 4.
