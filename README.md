@@ -197,27 +197,29 @@ At release 2.1 every release row passed at both grades on commit bb4c084.
 A test listed in tests/known_failures.txt would also stand here. None is
 listed.
 
-1. Grade 7 meets every clock on 7 of 12 seeds of the released netlist
-   (1, 3, 4, 5, 6, 11, 12), against the aim of 9 of 12
-   (runs/pnr-spread-g7-5.md, commit 83d1915). clk_link reaches 100.82 to
-   134.64 MHz, median 124.10, and meets on 8; clk_link_q misses on seed 8.
-   Each miss is a different path that recurs on no second seed: link
-   control decisions of links 2 and 3 (`q_last` into its own enable,
-   -1.59 ns; `h_phase` into the held word enables, -0.59 ns; the quiet
-   counter's carry, -0.35 ns), link 0's reset copy into its FIFO's read
-   enables (-1.28 ns), and the unheld word-toggle samples (known issue
-   24). Attempts with run records: the offsets step after its compare
+1. Grade 7 meets every clock and crossing bound on 4 of 12 seeds of the
+   released netlist (2, 3, 4, 6), against the aim of 9 of 12
+   (runs/pnr-spread-g7-6.md, commit 04af758). clk_link, the clock this
+   release worked on, meets on 10 of 12 (113.34 to 137.49 MHz, median
+   126.69; release 2.1 3 of 12, median 115.28), but clk_sram meets on 6
+   (the frame store's `head_pixel` into `head_start`, up to -0.33 ns) and
+   clk_bridge on 9, on paths the last change did not touch. The netlist
+   before it met every clock on 7 of 12 (runs/pnr-spread-g7-5.md) but its
+   single gearbox mark register missed the mid-slot crossing bound on
+   seed 1, which failed release run g7-4 (runs/release-g7-4.md). Each
+   remaining miss is a path that recurs on few seeds; the link control's
+   decision depth (four to seven LUT levels) limits clk_link where it
+   misses, and splitting those decisions moves the link chapter's event
+   times. Attempts with run records: the offsets step after its compare
    (runs/pnr-g7-14.md); the ring write slot and offsets start
-   (runs/pnr-spread-g7-1.md); the floorplan's LUT pair rule, which made
-   every seed legalise but left the `phase_zero_next` LUT paired with a
-   load step in slot_mid, 1 of 12 (runs/pnr-spread-g7-2.md); a far copy
-   built as the counter's clear, shared with it, 0 of 12, reverted
-   (runs/pnr-spread-g7-3.md); a far copy of its own, 6 of 12
-   (runs/pnr-spread-g7-4.md); the gearbox on the slot timer's reset copy,
-   its payload enables without reset and no unloaded slot copies at FOLD
-   2, 7 of 12 (runs/pnr-spread-g7-5.md). The link control's decision
-   depth (four to seven LUT levels) is what the remaining misses share;
-   splitting those decisions moves the link chapter's event times.
+   (runs/pnr-spread-g7-1.md); the floorplan's LUT pair rule, 1 of 12
+   (runs/pnr-spread-g7-2.md); a far `phase_zero_next` copy built as the
+   counter's clear, 0 of 12, reverted (runs/pnr-spread-g7-3.md); a far
+   copy of its own, 6 of 12 (runs/pnr-spread-g7-4.md); the gearbox on the
+   slot timer's reset copy, payload enables without reset and no unloaded
+   slot copies at FOLD 2, 7 of 12 by clocks, 6 with crossings
+   (runs/pnr-spread-g7-5.md); a mark register per capture, 4 of 12
+   (runs/pnr-spread-g7-6.md).
 2. Grade 8 meets every clock on all twelve seeds of the released
    netlist, clk_dp 123.44 to 140.39 MHz, median 133.36
    (runs/pnr-spread-g8-3.md, commit 83d1915); the lowest seed has 2.9%
@@ -293,7 +295,10 @@ listed.
 11. The crossing check bounds the grade 7 gearbox by its own windows (the
     mid-slot mark within 3.57 ns, the held payload and slot count within
     7.73 ns). Like the PLL B phase bounds, these windows leave out the clock
-    tree skew between the two PLL A outputs.
+    tree skew between the two PLL A outputs. With one mark register for
+    six captures the mark missed its bound on one seed in twelve (4.43 ns,
+    release run g7-4); the spreads before spread g7-6 did not run the
+    crossing check, so their counts are of clocks only.
 12. The link control's two-cycle decisions and the offsets step taken a
     cycle after its compare are checked by the lockstep run against a
     reference written from the link chapter. The run must meet FIFO gaps,

@@ -7,7 +7,7 @@ from spread g8-3 (runs/pnr-spread-g8-3.md), and seeds 1, 3 and 4. The
 netlist (sha256 ab40f96d261e7f1c) is that of spread g8-3, and every clock
 figure repeats it. 48.4 minutes.
 
-![placement, seed 2](img/release-g8-11.png)
+Placement picture: runs/img/release-g8-12.png, the same placement.
 
 | Seed | clk_dp (120) | clk_sram (133.33) | clk_bridge (100) | clk_ctrl (50) | clk_link_q (120) | every clock |
 | --- | --- | --- | --- | --- | --- | --- |
