@@ -106,91 +106,95 @@ under /var/cache.
 
 ## Status
 
-The last release is 2.1, at commit bb4c084: both grades passed their
-release from one clean checkout with every clock met on the committed seed
-and at least one other (runs/release-g8-10.md, runs/release-g7-3.md). Its
-tables follow below. Main has changed the design since, and release 2.2
-has not been run on it.
+Release 2.2 is at commit 83d1668 (`make rebuild-all` from a fresh clone,
+empty HOME): both grades passed their release on seeds fixed before the
+run, the committed seed from the spread of the released netlist and the
+first three other seeds of 1 to 4 (runs/release-g8-12.md,
+runs/release-g7-5.md). Later commits change run records and documents
+only. Release 2.1 (commit bb4c084, runs/release-g8-10.md,
+runs/release-g7-3.md) is the one before.
 
-Main (RTL of commit 799c48b; later commits change a comment, records,
-documents and the release script) carries the changes towards release
-2.2: the link's offsets step a cycle after its compare, the expected
-pattern in two steps, the ring write slot and the branch flags' enable
-copy (link chapter, runs/pnr-g7-14.md); the packer's registered any-held
-flags, the registered `go`, the weight bank address copies and the FOLD 3
-demodulator product register in the DSP (runs/dp-margin-1.md); the bridge's
-registered receive ready and PLL C at VCO 800 MHz (runs/bridge-capture-1.md);
-the floorplan rule that keeps a held LUT and its DI partner in one region
+Release 2.2 changes against 2.1: the link's offsets step a cycle after its
+compare, the expected pattern in two steps, the ring write slot and the
+branch flags' enable copy (link chapter, runs/pnr-g7-14.md); the grade 7
+gearbox's far `phase_zero_next` copy, its link side on the slot timer's
+reset copy and a mid-slot mark register per capture, with no unloaded slot
+copies at FOLD 2 (runs/pnr-spread-g7-4.md to runs/pnr-spread-g7-6.md,
+runs/release-g7-4.md); the packer's registered any-held flags, the
+registered `go`, the weight bank address copies and the FOLD 3 demodulator
+product register in the DSP (runs/dp-margin-1.md); the bridge's registered
+receive ready and PLL C at VCO 800 MHz (runs/bridge-capture-1.md); the
+floorplan rule that keeps a held LUT and its DI partner in one region
 (runs/pnr-spread-g7-2.md); seeds fixed before the run in
-`scripts/release.sh`; every top-level case at both folds in `make test`
-(runs/test-suite-8.md); the planted-fault table drawn by its script only.
-The twelve-seed spreads of main's netlists:
+`scripts/release.sh`; spreads that check every seed's routed crossings;
+every top-level case at both folds in `make test` (runs/test-suite-8.md);
+the planted-fault table drawn by its script only.
 
-| Clock, seeds 1 to 12 | Release 2.1, lowest / median / meeting | Main, lowest / median / meeting |
+Twelve-seed spreads of the released netlists (grade 8 runs/pnr-spread-g8-3.md,
+netlist ab40f96d261e7f1c; grade 7 runs/pnr-spread-g7-6.md, netlist
+cdf8e4922ac2a203; both netlists are those of commit 83d1668) against
+release 2.1's (runs/pnr-g7-13.md, commit 6ef24c5, the netlist of bb4c084):
+
+| Clock, seeds 1 to 12 | Release 2.1, lowest / median / meeting | Release 2.2, lowest / median / meeting |
 | --- | --- | --- |
-| grade 8 clk_dp (120) | 108.11 / 122.09 / 7 of 12 | 121.20 / 131.90 / 12 of 12 |
-| grade 8 clk_sram (133.33) | 150.47 / 168.55 / 12 of 12 | 147.38 / 161.11 / 12 of 12 |
-| grade 8 clk_bridge (100) | 114.36 / 124.52 / 12 of 12 | 111.15 / 119.88 / 12 of 12 |
-| grade 8, every clock | 7 of 12 | **12 of 12** |
-| grade 7 clk_link (120) | 105.40 / 115.28 / 3 of 12 | 105.63 / 113.53 / 1 of 12 |
-| grade 7 clk_dp (80) | 92.11 / 103.42 / 12 of 12 | 99.86 / 107.06 / 12 of 12 |
-| grade 7 clk_sram (133.33) | 129.33 / 144.42 / 11 of 12 | 134.81 / 140.67 / 12 of 12 |
-| grade 7 clk_bridge (100) | 90.29 / 101.33 / 7 of 12 | 101.51 / 110.72 / 12 of 12 |
-| grade 7, every clock | 1 of 12 | 1 of 12 |
+| grade 8 clk_dp (120) | 108.11 / 122.09 / 7 of 12 | 123.44 / 133.36 / 12 of 12 |
+| grade 8 clk_sram (133.33) | 150.47 / 168.55 / 12 of 12 | 156.35 / 166.33 / 12 of 12 |
+| grade 8 clk_bridge (100) | 114.36 / 124.52 / 12 of 12 | 117.27 / 124.95 / 12 of 12 |
+| grade 8, every clock | 7 of 12 | **12 of 12** (and every crossing bound) |
+| grade 7 clk_link (120) | 105.40 / 115.28 / 3 of 12 | 113.34 / 126.69 / 10 of 12 |
+| grade 7 clk_dp (80) | 92.11 / 103.42 / 12 of 12 | 88.11 / 100.28 / 12 of 12 |
+| grade 7 clk_sram (133.33) | 129.33 / 144.42 / 11 of 12 | 127.78 / 133.90 / 6 of 12 |
+| grade 7 clk_bridge (100) | 90.29 / 101.33 / 7 of 12 | 97.58 / 103.93 / 9 of 12 |
+| grade 7, every clock | 1 of 12 | 4 of 12 (and every crossing bound) |
 
-Release 2.1 figures are from runs/pnr-g7-13.md (commit 6ef24c5, the
-netlist of bb4c084), main's from runs/pnr-spread-g8-2.md (commit febbdaa)
-and runs/pnr-spread-g7-2.md (commit 799c48b). Grade 8 meets its 9 of 12
-aim. Grade 7 does not: clk_link meets on seed 8 alone, held back by the
-gearbox's `phase_zero_next` path (known issue 1), and the release's fixed
-seeds 1, 2 and 3 miss it, so a grade 7 release of main would fail. The
-link alone at grade 7 reaches its 160 MHz aim on two seeds of four
-(runs/ooc-link-10.md).
+Grade 8 meets the 9 of 12 aim. Grade 7 does not (known issue 1): clk_link
+now meets on 10 seeds, but clk_sram and clk_bridge miss on seeds that meet
+clk_link. The release 2.1 counts are of clocks only; its spread did not
+run the crossing check. The link alone at grade 7 reaches its 160 MHz aim
+on two seeds of four (runs/ooc-link-10.md, known issue 3), and the bridge's
+bottom-edge input margins stay under the 0.3 ns aim (known issue 5).
 
-### Release 2.1 resources
+### Release 2.2 resources
 
 | Build | Multipliers | Block RAM | LUT4, CCU2C, FF |
 | --- | --- | --- | --- |
-| grade 8, FOLD 3, clk_dp 120 MHz | 84 MULT18X18D of 156 | 114 DP16KD of 208 | 20,586, 5,750, 48,619 |
-| grade 7, FOLD 2, clk_dp 80 MHz | 116 MULT18X18D of 156 | 146 DP16KD of 208 | 20,238, 6,823, 56,332 |
+| grade 8, FOLD 3, clk_dp 120 MHz | 84 MULT18X18D of 156 | 114 DP16KD of 208 | 20,638, 5,760, 48,647 |
+| grade 7, FOLD 2, clk_dp 80 MHz | 116 MULT18X18D of 156 | 146 DP16KD of 208 | 20,249, 6,798, 56,436 |
 
-### Grade 8, met at commit bb4c084 (runs/release-g8-10.md)
+### Grade 8, met at commit 83d1668 (runs/release-g8-12.md)
 
 `make release GRADE=8` passed: 73 rows, 69 PASS, 4 information rows, no
-FAIL, 28.2 minutes.
+FAIL, 46.2 minutes.
 
 | Check | Figure |
 | --- | --- |
-| every clock, all four seeds (committed seed 7; seeds 9, 10, 11) | clk_dp 138.29, 139.39, 131.30 and 131.54 MHz (120); clk_sram 150.47 MHz lowest (133.33); clk_bridge 114.36 MHz lowest (100); clk_ctrl 92.52 MHz lowest (50); word clocks 198.81 MHz lowest (120.02) |
-| hold, every seed | 102,133 register inputs in 17 clock pairs, none negative, thinnest 2 ps at the assumed skews (known issue 10) |
-| routed clock crossings, I/O placement and budgets, bitstream | every seed; thinnest bridge input setup 0.18 ns |
+| every clock, all four seeds (committed seed 2; seeds 1, 3, 4, fixed) | clk_dp 140.39, 125.80, 135.45 and 123.44 MHz (120); clk_sram 156.35 MHz lowest (133.33); clk_bridge 125.28 MHz lowest (100); clk_ctrl 95.36 MHz lowest (50); word clocks 191.02 MHz lowest (120.02) |
+| hold, every seed | 102,505 register inputs in 17 clock pairs, none negative, thinnest 2 ps at the assumed skews (known issue 10) |
+| routed clock crossings, I/O placement and budgets, bitstream | every seed, 38 crossing groups; bridge input setup/hold 0.74/0.59 ns top edge, 0.34/0.19 ns bottom edge |
 | full-length frame with its I/Q readback | 589,832 words bit-exact |
 | three full-size frames at 125 us, 2 ms host pause | 196,632 words bit-exact, no frame dropped, SRAM window worst 68.3% (70%) |
-| line coverage | 99.2% at FOLD 3 and 99.1% at FOLD 2, 44 cases each, every top-level case at both folds with the link monitor on |
+| line coverage | 99.2% at FOLD 3 and 99.1% at FOLD 2, 34 cases each at both folds |
 | netlist smoke test, four-state run | 201 checks each, no unknown control output |
 | Murphi models | 877,964 and 61,218 states |
-| `make test` | 127 passed, 0 failed |
+| `make test` | 166 passed, 0 failed |
 
-### Grade 7, met at commit bb4c084 (runs/release-g7-3.md)
+### Grade 7, met at commit 83d1668 (runs/release-g7-5.md)
 
-`make release GRADE=7` passed: 77 rows, 72 PASS, 4 information rows, 1
-FAIL row that does not gate (seed 7's clk_bridge, counted in the closure
-row), 27.3 minutes. Every rate of grade 8 is kept. The datapath is folded
-by two at 80 MHz, and the link, SRAM and bridge clocks are the same.
+`make release GRADE=7` passed: 77 rows, 72 PASS, 4 information rows, 1 FAIL row that does not gate (seed 1's clk_bridge, counted in the closure row), 43.5 minutes. Every rate of grade 8 is kept.
+The datapath is folded by two at 80 MHz, and the link, SRAM and bridge
+clocks are the same.
 
 | Check | Figure |
 | --- | --- |
-| every clock, committed seed 1 and seeds 13 and 18 | clk_link 124.86, 120.57 and 120.74 MHz (120); clk_dp 96.02 MHz lowest (80); clk_sram 135.78 MHz lowest (133.33); clk_bridge 102.88 MHz lowest (100); clk_ctrl 80.74 MHz lowest (50); word clocks 148.32 MHz lowest (120.02) |
-| seed 7 | every clock but clk_bridge, 97.07 MHz (100); clk_link 126.15 MHz |
-| hold, every seed | 114,597 register inputs in 20 clock pairs, none negative, thinnest 28 ps at the assumed skews |
-| routed clock crossings, I/O placement and budgets, bitstream | every seed; thinnest bridge input setup 0.07 ns |
+| every clock, committed seed 6 and seeds 2 and 3 (fixed) | clk_link 130.02, 120.93 and 132.29 MHz (120); clk_dp 100.81 MHz lowest (80); clk_sram 141.16 MHz lowest (133.33); clk_bridge 103.35 MHz lowest (100); clk_ctrl 74.77 MHz lowest (50); clk_link_q 130.99 MHz lowest (120); word clocks 166.53 MHz lowest (120.02) |
+| seed 1 (fixed) | every clock but clk_bridge, 98.17 MHz (100); clk_link 134.07 MHz |
+| hold, every seed | 114,939 register inputs in 20 clock pairs, none negative, thinnest 38 ps at the assumed skews |
+| routed clock crossings, I/O placement and budgets, bitstream | every seed, 45 crossing groups; bridge input setup/hold 0.63/0.51 ns top edge, 0.23/0.11 ns bottom edge |
 | full-length frame at FOLD 2 with its I/Q readback | 589,832 words bit-exact |
 | three full-size frames at FOLD 2, 2 ms host pause | 196,632 words bit-exact, no frame dropped, SRAM window worst 68.2% (70%) |
-| line coverage | 99.1% at FOLD 2 and 99.2% at FOLD 3, 44 cases each |
+| line coverage | 99.1% at FOLD 2 and 99.2% at FOLD 3, 34 cases each |
 | netlist smoke test (grade 7 netlist), four-state run at FOLD 2 | 201 checks each, no unknown control output |
-| Murphi models, `make test` | 877,964 and 61,218 states; 127 passed, 0 failed |
-
-At release 2.1 every release row passed at both grades on commit bb4c084.
+| Murphi models, `make test` | 877,964 and 61,218 states; 166 passed, 0 failed |
 
 ## Known issues
 
@@ -220,17 +224,16 @@ listed.
    slot copies at FOLD 2, 7 of 12 by clocks, 6 with crossings
    (runs/pnr-spread-g7-5.md); a mark register per capture, 4 of 12
    (runs/pnr-spread-g7-6.md).
-2. Grade 8 meets every clock on all twelve seeds of the released
-   netlist, clk_dp 123.44 to 140.39 MHz, median 133.36
-   (runs/pnr-spread-g8-3.md, commit 83d1915); the lowest seed has 2.9%
-   margin. Any netlist change moves every seed: a change tied off at FOLD
-   3 still changed the grade 8 netlist, because abc9 maps the whole design
-   anew (runs/pnr-spread-g8-2.md, runs/pnr-spread-g8-3.md). Grade 7
-   clk_bridge meets on all twelve seeds of the released netlist (101.08
-   MHz lowest), but fell to 4 of 12 on the reverted netlist of
-   runs/pnr-spread-g7-3.md and missed on one seed of spread g7-4 (the
-   parser's take into the request pop, -0.89 ns) on paths those changes
-   did not touch.
+2. Grade 8 meets every clock and crossing bound on all twelve seeds of
+   the released netlist, clk_dp 123.44 to 140.39 MHz, median 133.36
+   (runs/pnr-spread-g8-3.md, commit 83d1915, the same netlist as release
+   commit 83d1668); the lowest seed has 2.9% margin. Any netlist change
+   moves every seed: a change tied off at FOLD 3 still changed the grade 8
+   netlist, because abc9 maps the whole design anew
+   (runs/pnr-spread-g8-2.md, runs/pnr-spread-g8-3.md), and at grade 7 a
+   change to the gearbox moved clk_sram from 12 to 6 seeds of 12 and
+   clk_bridge from 12 to 9 on paths it did not touch
+   (runs/pnr-spread-g7-5.md, runs/pnr-spread-g7-6.md).
 3. The link unit out of context: at grade 7 the link reaches 149.19,
    160.38, 160.82 and 155.91 MHz on seeds 1 to 4 against its 160 MHz aim,
    two seeds meeting it (runs/ooc-link-10.md, commit a817ba0). Seeds 1 and
@@ -428,15 +431,15 @@ listed.
     staging word and leaves the stage out; the stage passes a word every
     second edge, the pins' own limit, so the rates should hold, but the
     model was not rerun with it.
-27. Release 2.2 was not run. The release rule now takes the committed
-    seed from the spread of the released netlist and three seeds fixed in
-    `scripts/release.sh` (1, 2, 3), and no seed can be set from outside,
-    but it has not been exercised on a release: the crossings, hold, I/O,
-    full-length, coverage, netlist-smoke and four-state rows of main were
-    not run, and coverage now runs each top-level case once per fold (34
-    cases), which was not measured. `make rebuild-all` now also runs both
-    spreads after both releases; its length (about 100 minutes expected)
-    was not measured.
+27. Release 2.2's `make rebuild-all` ran its two releases in 46.2 and
+    43.5 minutes; its spread stage was still running when these records
+    were written, so the spreads cited for release 2.2 are the exploration
+    spreads g8-3 and g7-6, whose netlists have the same sha256 as the
+    release's (ab40f96d261e7f1c, cdf8e4922ac2a203) and which used the same
+    floorplan script. The grade 7 committed seed was chosen twice: seed 5
+    from spread g7-5, whose release failed on seed 1's crossing (release
+    run g7-4), then seed 6 from spread g7-6 after the design fix. The three
+    other seeds stayed fixed by the script both times.
 28. Planted faults: the seeds of rows m001 to m006 were not recorded when
     they were drawn. The table gives seeds that redraw each row from its
     file at the commit that added it, which shows that the rows can come

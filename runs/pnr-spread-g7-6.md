@@ -50,4 +50,4 @@ margin over every clock is the largest of the four that meet every clock
 and crossing bound (clk_bridge 108.21 MHz, 8.2%). The release's fixed seeds
 beside it are 1, 2 and 3; seeds 2 and 3 meet, seed 1 misses clk_bridge.
 
-![placement, spread g7-6 seed 6](img/pnr-spread-g7-6.png)
+![placement, spread g7-6 seed 6, the same as release run g7-5](img/release-g7-5.png)
