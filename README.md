@@ -130,16 +130,16 @@ floorplan rule that keeps a held LUT and its DI partner in one region
 every top-level case at both folds in `make test` (runs/test-suite-8.md);
 the planted-fault table drawn by its script only.
 
-Twelve-seed spreads of the released netlists (grade 8 runs/pnr-spread-g8-3.md,
-netlist ab40f96d261e7f1c; grade 7 runs/pnr-spread-g7-6.md, netlist
-cdf8e4922ac2a203; both netlists are those of commit 83d1668) against
+Twelve-seed spreads of the released netlists, run by the same `make
+rebuild-all` (grade 8 runs/pnr-spread-g8-4.md, netlist ab40f96d261e7f1c;
+grade 7 runs/pnr-spread-g7-7.md, netlist cdf8e4922ac2a203), against
 release 2.1's (runs/pnr-g7-13.md, commit 6ef24c5, the netlist of bb4c084):
 
 | Clock, seeds 1 to 12 | Release 2.1, lowest / median / meeting | Release 2.2, lowest / median / meeting |
 | --- | --- | --- |
 | grade 8 clk_dp (120) | 108.11 / 122.09 / 7 of 12 | 123.44 / 133.36 / 12 of 12 |
-| grade 8 clk_sram (133.33) | 150.47 / 168.55 / 12 of 12 | 156.35 / 166.33 / 12 of 12 |
-| grade 8 clk_bridge (100) | 114.36 / 124.52 / 12 of 12 | 117.27 / 124.95 / 12 of 12 |
+| grade 8 clk_sram (133.33) | 150.47 / 168.55 / 12 of 12 | 156.35 / 166.50 / 12 of 12 |
+| grade 8 clk_bridge (100) | 114.36 / 124.52 / 12 of 12 | 117.27 / 124.78 / 12 of 12 |
 | grade 8, every clock | 7 of 12 | **12 of 12** (and every crossing bound) |
 | grade 7 clk_link (120) | 105.40 / 115.28 / 3 of 12 | 113.34 / 126.69 / 10 of 12 |
 | grade 7 clk_dp (80) | 92.11 / 103.42 / 12 of 12 | 88.11 / 100.28 / 12 of 12 |
@@ -431,15 +431,16 @@ listed.
     staging word and leaves the stage out; the stage passes a word every
     second edge, the pins' own limit, so the rates should hold, but the
     model was not rerun with it.
-27. Release 2.2's `make rebuild-all` ran its two releases in 46.2 and
-    43.5 minutes; its spread stage was still running when these records
-    were written, so the spreads cited for release 2.2 are the exploration
-    spreads g8-3 and g7-6, whose netlists have the same sha256 as the
-    release's (ab40f96d261e7f1c, cdf8e4922ac2a203) and which used the same
-    floorplan script. The grade 7 committed seed was chosen twice: seed 5
-    from spread g7-5, whose release failed on seed 1's crossing (release
-    run g7-4), then seed 6 from spread g7-6 after the design fix. The three
-    other seeds stayed fixed by the script both times.
+27. Release 2.2's `make rebuild-all` on commit 83d1668 ran its two
+    releases in 46.2 and 43.5 minutes and both spreads after them, and
+    ended with exit 0 (runs/pnr-spread-g8-4.md, runs/pnr-spread-g7-7.md).
+    The grade 7 spread repeats exploration spread g7-6 on every seed; the
+    grade 8 spread repeats spread g8-3 on eleven seeds, but seed 7 came out
+    different on the same netlist (clk_dp 139.55 against 137.25 MHz), and
+    why was not looked into. The grade 7 committed seed was chosen twice:
+    seed 5 from spread g7-5, whose release failed on seed 1's crossing
+    (release run g7-4), then seed 6 from spread g7-6 after the design fix.
+    The three other seeds stayed fixed by the script both times.
 28. Planted faults: the seeds of rows m001 to m006 were not recorded when
     they were drawn. The table gives seeds that redraw each row from its
     file at the commit that added it, which shows that the rows can come
