@@ -29,7 +29,7 @@ Port               Dir    Width   Standard   Use
 ``adc_pdwn``       out    4       LVCMOS25   converter power-down, high powers down
 ``line_sync``      in     1       LVCMOS25   line sync from the transmit controller
 ``frame_sync``     in     1       LVCMOS25   frame sync from the transmit controller
-``led``            out    2       LVCMOS25   board indicators
+``led``            out    2       LVCMOS25   ``led[0]`` high while PLL A and PLL B are both locked, ``led[1]`` high while STATUS.SCANNING is
 ``sram_clk``       out    1       LVCMOS33   forwarded SRAM clock, 133.33 MHz
 ``sram_a``         out    20      LVCMOS33   SRAM address
 ``sram_dq``        inout  36      LVCMOS33   SRAM data
@@ -203,8 +203,8 @@ Commands
 ==========  ==============  ======================  ================================================
 Type        Command         Length                  Words after the header
 ==========  ==============  ======================  ================================================
-0x1         register write  2                       address (bits 15:0), data
-0x2         register read   1                       address (bits 15:0)
+0x1         register write  2                       address (bits 15:0, 31:16 ignored), data
+0x2         register read   1                       address (bits 15:0, 31:16 ignored)
 0x3         table load      3 to 16,386             table select (bits 7:0), start address, n data
                                                     words (entry in the low bits)
 0x4         I/Q readback    2                       first point (l x 1,024 + m), point count

@@ -215,7 +215,9 @@ Pixels are averaged per position with the weight ``AVG_WEIGHT`` = w (1 to 16,
 
 The first frame is the first frame after power-up, after scanning is enabled
 and after unfreeze, and it stays first until a frame completes, so the lines of
-a frame that was cut short are also written unmodified. ``a_new`` is written
+a frame that was cut short are also written unmodified. If scanning is enabled
+again while a complete frame is still finishing, that frame's completion ends
+the first frame, and the next frame is averaged. ``a_new`` is written
 back to the average and to the ping-pong buffer, and the host receives
 ``a_new``. With w = 16 averaging is off.
 

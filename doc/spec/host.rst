@@ -122,7 +122,9 @@ the one that loads it.
 
 A register command crosses two two-flop synchronizers each way and spends
 three ``clk_ctrl`` cycles in the register file. A table load moves one entry per
-``clk_bridge`` cycle while the receive FIFO has words.
+``clk_bridge`` cycle at grade 8 while the receive FIFO has words. At grade 7
+it moves one per ``clk_dp`` cycle, 0.8 per ``clk_bridge`` cycle, because the
+table FIFO is read in the 80 MHz ``clk_dp``.
 
 Reply queue and multiplexer
 """""""""""""""""""""""""""
@@ -154,11 +156,12 @@ at once, because the packet has already been sent whole.
 The wait delays a reply queued behind a frame packet. ``tx_idle`` rises three
 edges after the edge that moves the packet's last word, the take and the
 return to idle follow one edge later, and a response chosen then reaches the
-pins six edges after the take. Without host stalls the response header
-therefore moves ten edges after the packet's last word, where it would
-follow two edges behind it without the wait. We derived these edges from the
-RTL and saw the same ten edges in the bridge smoke testbench with the host's
-stalls turned off; no committed test times them.
+pins seven edges after the take, one more than a word inside a burst because
+the transmit stage adds one edge before the first word of a burst. Without
+host stalls the response header therefore moves eleven edges after the edge
+that moved the packet's last word, where it would follow two edges behind it
+without the wait. We saw eleven edges at both grades with the host taking
+every word; no committed test times them.
 
 Between packets, while the frame FIFO is empty, the multiplexer holds
 ``pkt_ready`` high, which the frame store takes as the request for its next
@@ -250,7 +253,9 @@ stalled ``usb_rxf_n`` to strobes     4
 ===================================  =====================================================
 
 The write rates under the host model's stalls are given in the interface
-document. Without stalls a word leaves at every second edge.
+document. Without stalls a word leaves at every second edge while the engine
+has one. A readback's words can leave further apart while they arrive from the
+SRAM: its first point leaves four edges after its status word.
 
 Table loader
 ^^^^^^^^^^^^
