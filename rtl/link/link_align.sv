@@ -462,6 +462,10 @@ module link_align
   logic                   training;
   logic                   sweep_failed;
   logic                   lost_seen;
+  // Set from the clock_lost of a stop until the DCO toggles again, and while
+  // off, where the divider is held. Only the wait reads it: no other state
+  // is reached with a quiet DCO that was reported.
+  logic                   loss_reported;
 
   // p + r for r in -4..4, taken modulo 12
   function automatic logic [3:0] position_mod12(input logic [4:0] value);
@@ -601,6 +605,41 @@ module link_align
       if (l < 8) lane_match[l] = upper_match[l] && hist[l][3:0] == expected[3:0];
     end
 
+  // Frame check of the sweep. FCO is swept with the data lanes, so its word
+  // may move one bit later at its own edge and once more about a bit (83
+  // taps) after it. The guard lets it flicker between the first two places
+  // for a few taps at its edge. Any other word at a compare is a moved frame,
+  // which the control sees a cycle later.
+  localparam int FCO_GUARD_TAPS  = 8;
+  localparam int FCO_SECOND_TAPS = 64;
+
+  logic [11:0] fco_later;
+  logic [11:0] fco_second;
+  logic        fco_upper_later;
+  logic        fco_upper_second;
+  logic        fco_first_open;
+  logic        fco_second_open;
+  logic        fco_allowed;
+  logic        sweep_moved;
+
+  assign fco_later  = rotate_right(reference[FCO], 4'd1);
+  assign fco_second = rotate_right(reference[FCO], 4'd2);
+
+  always_ff @(posedge clk) begin
+    fco_upper_later  <= hist[FCO][7:0] == fco_later[11:4];
+    fco_upper_second <= hist[FCO][7:0] == fco_second[11:4];
+    fco_first_open   <= !edge_found[FCO] || 8'(tap) < 8'(edge_tap[FCO]) + 8'(FCO_GUARD_TAPS);
+    fco_second_open  <= edge_found[FCO] && 8'(tap) >= 8'(edge_tap[FCO]) + 8'(FCO_SECOND_TAPS);
+  end
+
+  assign fco_allowed = (!lane_moved[FCO] && fco_first_open) ||
+                       (fco_upper_later && hist[FCO][3:0] == fco_later[3:0]) ||
+                       (fco_upper_second && hist[FCO][3:0] == fco_second[3:0] && fco_second_open);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) sweep_moved <= 1'b0;
+    else     sweep_moved <= in_state[S_SWEEP] && slot_end && sweep_compare && !fco_allowed;
+
   // branch decisions
   logic phase_pass;
   logic fill_go;
@@ -609,6 +648,8 @@ module link_align
   logic align_retry;
   logic config_pass;
   logic run_check;
+  logic sweep_check;
+  logic offsets_check;
   logic sweep_end;
   logic center_move;
   logic center_go;
@@ -620,10 +661,12 @@ module link_align
   assign phase_pass   = phase_count >= 9'd128 || word_slipped;
   assign fill_go      = valid_copy && at.fill_done;
   assign align_seen   = at.from_24 && rise_seen;
-  assign align_done   = !underflow && align_seen && align_last;
-  assign align_retry  = !underflow && (align_seen ? !align_last && !align_first && rise_moved : at.at_200);
+  assign align_done   = !underflow && align_seen && align_last && !rise_moved;
+  assign align_retry  = !underflow && (align_seen ? !align_first && rise_moved : at.at_200);
   assign config_pass  = in_window && distance_ok;
   assign run_check    = underflow || frame_moved;
+  assign sweep_check  = underflow || sweep_moved;
+  assign offsets_check = underflow || rise_moved;
   assign sweep_end    = !underflow && slot_end && sweep_last;
   assign center_move  = timer[1:0] == 2'd0 && (at.from_8 || center_started);
   assign center_go    = center_move && center_end;
@@ -649,9 +692,9 @@ module link_align
     branch_next[S_WAIT_CLOCK] = enabled_branch && ((in_state[S_OFF]) || lost ||
                                                    (in_state[S_CHECK] && at.at_16 && clock_quiet));
 
-    branch_next[S_RESTART] = enabled_branch && ((in_state[S_WAIT_CLOCK] && return_done) ||
-                                                (in_state[S_CHECK] && at.at_16 && !clock_quiet) ||
-                                                (in_state[S_RETRY] && retry_done));
+    branch_next[S_RESTART] = steady && ((in_state[S_WAIT_CLOCK] && return_done) ||
+                                        (in_state[S_CHECK] && at.at_16) ||
+                                        (in_state[S_RETRY] && retry_done));
 
     branch_next[S_PHASE] = enabled_branch && ((in_state[S_RESTART] && at.at_24) || (in_state[S_SLIP] && at.at_31));
 
@@ -666,8 +709,9 @@ module link_align
 
     branch_next[S_RUN] = steady && in_state[S_CONFIG] && at.at_16 && config_pass;
 
-    branch_next[S_CHECK] = steady && (((in_state[S_ALIGN] || in_state[S_SWEEP]) && underflow) ||
-                                      (in_state[S_OFFSETS] && underflow && !offsets_final) ||
+    branch_next[S_CHECK] = steady && ((in_state[S_ALIGN] && underflow) ||
+                                      (in_state[S_SWEEP] && sweep_check) ||
+                                      (in_state[S_OFFSETS] && offsets_check && !offsets_final) ||
                                       (in_state[S_RUN] && run_check));
 
     branch_next[S_RETRY] = steady && ((in_state[S_ALIGN] && align_retry) ||
@@ -693,13 +737,13 @@ module link_align
 
   assign moving = !entered && branch_any;
 
-  // Lost clock in any running state, loaded with the next cycle's terms: the
-  // clock check, the state after this cycle's move or disable, and S_PHASE's
-  // timer mark (timer + 1 from 16, no clear). It keeps the state OR out of
-  // the branch and the control's enables.
+  // Lost clock in any running state and in the retry pause, loaded with the
+  // next cycle's terms: the clock check, the state after this cycle's move
+  // or disable, and S_PHASE's timer mark (timer + 1 from 16, no clear). It
+  // keeps the state OR out of the branch and the control's enables.
   localparam logic [STATES-1:0] RUNNING =
     (STATES'(1) << S_FILL) | (STATES'(1) << S_ALIGN) | (STATES'(1) << S_CONFIG) | (STATES'(1) << S_RUN) |
-    (STATES'(1) << S_SWEEP) | (STATES'(1) << S_CENTER) | (STATES'(1) << S_OFFSETS);
+    (STATES'(1) << S_SWEEP) | (STATES'(1) << S_CENTER) | (STATES'(1) << S_OFFSETS) | (STATES'(1) << S_RETRY);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) lost <= 1'b0;
@@ -776,7 +820,7 @@ module link_align
   // The offsets start in S_OFFSETS's first cycle even with a FIFO gap in
   // it, which ends the training in S_CHECK before any step reads them.
   assign offsets_init = in_state[S_OFFSETS] && entered;
-  assign offsets_tick = in_state[S_OFFSETS] && enabled && !underflow && !hold_offsets && !at.zero &&
+  assign offsets_tick = in_state[S_OFFSETS] && enabled && !offsets_check && !hold_offsets && !at.zero &&
                         slot_end && offset_count == 2'd3;
 
   // The offsets step is taken in the cycle after its compare, from these
@@ -905,6 +949,7 @@ module link_align
       train_pending  <= 1'b0;
       training       <= 1'b0;
       lost_seen      <= 1'b0;
+      loss_reported  <= 1'b1;
       clock_lost     <= 1'b0;
       returned       <= 1'b0;
       slip           <= 1'b0;
@@ -924,6 +969,7 @@ module link_align
       word_slip    <= 1'b0;
       delay_loadn  <= 1'b1;
       delay_move   <= '0;
+      if (!clock_quiet) loss_reported <= 1'b0;
 
       // Last offsets step, before a request of the same cycle. A request
       // held during the training keeps train_done low for the next one.
@@ -939,19 +985,26 @@ module link_align
 
       unique case (1'b1)
         in_state[S_OFF]: begin
-          eclk_stop  <= 1'b1;
-          div_reset  <= 1'b1;
-          word_reset <= 1'b1;
+          eclk_stop     <= 1'b1;
+          div_reset     <= 1'b1;
+          word_reset    <= 1'b1;
+          loss_reported <= 1'b1;
         end
 
-        // divider running, wait for a steady word clock
+        // Divider running, wait for a steady word clock. A clock that came
+        // back and stops again in the wait is a loss of its own.
         in_state[S_WAIT_CLOCK]: begin
           eclk_stop  <= 1'b0;
           div_reset  <= 1'b0;
           word_reset <= 1'b1;
-          if (return_done) begin
+          if (return_done && !clock_quiet) begin
             returned  <= lost_seen;
             lost_seen <= 1'b0;
+          end
+          if (clock_quiet && !loss_reported && !moving) begin
+            clock_lost    <= 1'b1;
+            lost_seen     <= 1'b1;
+            loss_reported <= 1'b1;
           end
         end
 
@@ -1021,8 +1074,9 @@ module link_align
           if (at.at_16) begin
             training <= 1'b0;
             if (clock_quiet) begin
-              clock_lost <= 1'b1;
-              lost_seen  <= 1'b1;
+              clock_lost    <= 1'b1;
+              lost_seen     <= 1'b1;
+              loss_reported <= 1'b1;
             end else slip <= 1'b1;
           end
         end
@@ -1050,12 +1104,13 @@ module link_align
       endcase
 
       if (lost && !hold_lost) begin
-        blank        <= 1'b1;
-        plan_ok      <= 1'b0;
-        training     <= 1'b0;
-        clock_lost   <= 1'b1;
-        lost_seen    <= 1'b1;
-        window_error <= 1'b0;  // the loss wins, one event per cycle
+        blank         <= 1'b1;
+        plan_ok       <= 1'b0;
+        training      <= 1'b0;
+        clock_lost    <= 1'b1;
+        lost_seen     <= 1'b1;
+        loss_reported <= 1'b1;
+        window_error  <= 1'b0;  // the loss wins, one event per cycle
       end
 
       if (!enabled) begin
@@ -1079,6 +1134,8 @@ module link_align
         $error("link_align: move differs from the branch flags");
       if (lost != (clock_quiet && ((in_state[S_PHASE] && at.from_16) || (in_state & RUNNING) != '0)))
         $error("link_align: lost differs from the clock check of the running states");
+      if (lost && !moving && loss_reported)
+        $error("link_align: a stop reported in the wait reached a running state");
       if (center_load != (in_state[S_CENTER] && at.zero && !center_started))
         $error("link_align: centring load differs from the first cycle of S_CENTER");
       if (center_load && (all_found != (edge_found == '1) || center_tap != center_tap_now))

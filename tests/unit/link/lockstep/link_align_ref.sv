@@ -1,5 +1,6 @@
-// Link control as of release run 2 with branches made a cycle after their decision and the offsets
-// step a cycle after its compare, the lockstep reference.
+// Link control as of release run 2 with branches made a cycle after their decision, the offsets
+// step a cycle after its compare, and the chapter's rules for clock losses and moved frames, the
+// lockstep reference.
 // Link clock side of one converter link: FIFO start, frame alignment, lane
 // deskew training, slot placement and the restart sequence. Raw 4-bit lane
 // words come from the link FIFO, the FCO lane gives the frame boundary in the
@@ -406,6 +407,8 @@ module link_align_ref
   logic                   training;
   logic                   sweep_failed;
   logic                   lost_seen;
+  logic                   loss_reported;
+  logic                   sweep_moved;
   logic                   underflow;
 
   // offsets step loaded at its compare, taken in the next cycle
@@ -464,6 +467,8 @@ module link_align_ref
       training       <= 1'b0;
       sweep_failed   <= 1'b0;
       lost_seen      <= 1'b0;
+      loss_reported  <= 1'b1;
+      sweep_moved    <= 1'b0;
       lane_tap       <= '0;
       lane_offset    <= '0;
       reference      <= '0;
@@ -496,6 +501,11 @@ module link_align_ref
       delay_loadn  <= 1'b1;
       delay_move   <= '0;
       offsets_step <= 1'b0;
+      sweep_moved  <= 1'b0;
+
+      // one clock_lost for each stop; the divider is held while off
+      if (state == S_OFF)    loss_reported <= 1'b1;
+      else if (!clock_quiet) loss_reported <= 1'b0;
 
       // The step cycle carries out what its compare loaded, in a move cycle
       // or on a disable too. The last step leaves train_done low under a
@@ -541,7 +551,13 @@ module link_align_ref
             eclk_stop  <= 1'b0;
             div_reset  <= 1'b0;
             word_reset <= 1'b1;
-            if (return_done) begin
+            if (clock_quiet) begin
+              if (!loss_reported) begin
+                clock_lost    <= 1'b1;
+                lost_seen     <= 1'b1;
+                loss_reported <= 1'b1;
+              end
+            end else if (return_done) begin
               returned  <= lost_seen;
               lost_seen <= 1'b0;
               next      = S_RESTART;
@@ -602,17 +618,17 @@ module link_align_ref
               next  = S_CHECK;
               clear_timer = 1'b1;
             end else if (at.from_24 && rise_seen) begin
+              count <= count + 1'b1;
               if (count == 9'd0) position <= rise_position;
               else if (rise_moved) begin
                 window_error <= 1'b1;
                 next         = S_RETRY;
                 clear_timer = 1'b1;
               end
-              count <= count + 1'b1;
   `ifdef LOCKSTEP_FAULT
-              if (count == 9'd15) begin
+              else if (count == 9'd15) begin
   `else
-              if (count == 9'd16) begin
+              else if (count == 9'd16) begin
   `endif
                 next  = training ? S_OFFSETS : S_CONFIG;
                 clear_timer = 1'b1;
@@ -679,9 +695,10 @@ module link_align_ref
               training <= 1'b0;
               clear_timer = 1'b1;
               if (clock_quiet) begin
-                clock_lost <= 1'b1;
-                lost_seen  <= 1'b1;
-                next       = S_WAIT_CLOCK;
+                clock_lost    <= 1'b1;
+                lost_seen     <= 1'b1;
+                loss_reported <= 1'b1;
+                next          = S_WAIT_CLOCK;
               end else begin
                 slip  <= 1'b1;
                 next  = S_RESTART;
@@ -702,16 +719,26 @@ module link_align_ref
           // Sweep every lane delay over all taps and note the first tap at which
           // the lane's slot-aligned bits change, which is a bit edge.
           S_SWEEP: begin
-            if (underflow) begin
+            if (underflow || sweep_moved) begin
               next  = S_CHECK;
               clear_timer = 1'b1;
             end else if (slot_end) begin
               count <= count + 1'b1;
               if (count == 9'(SETTLE_SLOTS) && tap == '0)
                 for (int l = 0; l < LANES; l++) reference[l] <= hist[l][11:0];
-              if (count > 9'(SETTLE_SLOTS))
+              if (count > 9'(SETTLE_SLOTS)) begin
                 for (int l = 0; l < LANES; l++)
                   if (hist[l][11:0] != reference[l]) moved[l] <= 1'b1;
+                // FCO may sit at its tap 0 word until a few taps past its
+                // edge, one bit later at any tap, and two bits later from 64
+                // taps past its edge; any other word is a moved frame
+                if (!((hist[FCO][11:0] == reference[FCO] &&
+                       (!edge_found[FCO] || int'(tap) < int'(edge_tap[FCO]) + 8)) ||
+                      hist[FCO][11:0] == rotate_right(reference[FCO], 4'd1) ||
+                      (hist[FCO][11:0] == rotate_right(reference[FCO], 4'd2) && edge_found[FCO] &&
+                       int'(tap) >= int'(edge_tap[FCO]) + 64)))
+                  sweep_moved <= 1'b1;
+              end
               if (count == 9'(SETTLE_SLOTS + COMPARE_SLOTS)) begin
                 for (int l = 0; l < LANES; l++)
                   if (moved[l] && !edge_found[l]) begin
@@ -762,7 +789,7 @@ module link_align_ref
               next  = S_CONFIG;
               clear_timer = 1'b1;
               count <= '0;
-            end else if (underflow) begin
+            end else if (underflow || rise_moved) begin
               next  = S_CHECK;
               clear_timer = 1'b1;
             end else if (at.zero) begin
@@ -782,16 +809,18 @@ module link_align_ref
           default: next  = S_OFF;
         endcase
 
-        // lost clock in any running state
+        // lost clock in any running state and in the retry pause
         if (clock_quiet && ((state == S_PHASE && at.from_16) || state == S_FILL ||
                             state == S_ALIGN || state == S_CONFIG || state == S_RUN ||
-                            state == S_SWEEP || state == S_CENTER || state == S_OFFSETS)) begin
-          blank        <= 1'b1;
-          plan_ok      <= 1'b0;
-          training     <= 1'b0;
-          clock_lost   <= 1'b1;
-          window_error <= 1'b0;
-          lost_seen    <= 1'b1;
+                            state == S_SWEEP || state == S_CENTER || state == S_OFFSETS ||
+                            state == S_RETRY)) begin
+          blank         <= 1'b1;
+          plan_ok       <= 1'b0;
+          training      <= 1'b0;
+          clock_lost    <= 1'b1;
+          window_error  <= 1'b0;
+          lost_seen     <= 1'b1;
+          loss_reported <= 1'b1;
           if (state == S_FILL) reading <= 1'b0;
           next         = S_WAIT_CLOCK;
           clear_timer = 1'b1;

@@ -94,6 +94,9 @@ module tb_lockstep;
   bit          enable_blip = 1'b0;
   int          forced_quiet = 0;
   int          fco_shift = 0;
+  int          fco_nudge_left = 0;
+  bit          fco_swept = 1'b0;
+  int          fco_edge_tap = 30;
   int          lane_shift [8];
   longint      bit_count = 0;
   int          slot_count = 0;
@@ -112,6 +115,11 @@ module tb_lockstep;
   longint      last_step_gaps = 0;
   longint      last_compare_disables = 0;
   longint      last_step_disables = 0;
+  longint      align_last_moves = 0;
+  longint      sweep_moves = 0;
+  longint      offsets_moves = 0;
+  longint      wait_losses = 0;
+  longint      retry_losses = 0;
 
   function automatic bit chance(int per_mille);
     return int'($urandom_range(999)) < per_mille;
@@ -250,6 +258,33 @@ module tb_lockstep;
     if (quiet_left == 0 && forced_quiet == 0) word_toggle = !word_toggle;
 
     if (chance(fco_move_per_mille)) fco_shift = int'($urandom_range(11));
+
+    // FCO's delay as the sweep sets it: one bit later (a lower shift) from a
+    // tap between 8 and 60, and back with the tap 0 load that starts the
+    // next training.
+    if (u_ref.state == 4'd8 && !want.delay_loadn) begin
+      fco_edge_tap = 8 + int'(cycle % 53);
+      if (fco_swept) fco_shift = (fco_shift + 1) % 12;
+      fco_swept = 1'b0;
+    end else if (u_ref.state == 4'd11 && want.delay_move != '0 && !fco_swept &&
+                 int'(u_ref.tap) == fco_edge_tap) begin
+      fco_shift = (fco_shift + 11) % 12;
+      fco_swept = 1'b1;
+    end
+
+    // Now and then FCO moves a bit just before the last align step or in
+    // the offsets, which random moves rarely meet. It moves back 300 cycles
+    // later, while the link restarts, so the lanes keep their offsets
+    // against FCO and later trainings can still pass.
+    if (fco_nudge_left > 0) begin
+      fco_nudge_left--;
+      if (fco_nudge_left == 0) fco_shift = (fco_shift + 11) % 12;
+    end else if (!u_ref.moving &&
+                 ((u_ref.state == 4'd6 && u_ref.count == 9'd16 && hashed_chance(30, 9)) ||
+                  (u_ref.state == 4'd13 && u_ref.slot_end && hashed_chance(3, 10)))) begin
+      fco_shift      = (fco_shift + 1) % 12;
+      fco_nudge_left = 300;
+    end
     fifo_valid_next = !chance(gap_per_mille);
 
     // and a FIFO gap in the step cycle of the last step
@@ -320,6 +355,17 @@ module tb_lockstep;
         u_ref.count[1:0] == 2'd3 && u_ref.try_offset == 4'sd5 && !u_ref.enabled)
       last_compare_disables <= last_compare_disables + 1;
 
+    // moved frames and clock losses that the later rules decide
+    if (!u_ref.moving && !u_ref.underflow) begin
+      if (u_ref.state == 4'd6 && u_ref.at.from_24 && u_ref.rise_seen && u_ref.count == 9'd16 && u_ref.rise_moved)
+        align_last_moves <= align_last_moves + 1;
+      if (u_ref.state == 4'd11 && u_ref.sweep_moved) sweep_moves <= sweep_moves + 1;
+      if (u_ref.state == 4'd13 && u_ref.rise_moved && !(u_ref.offsets_step && u_ref.offsets_step_last))
+        offsets_moves <= offsets_moves + 1;
+    end
+    wait_losses  <= wait_losses + longint'(want.clock_lost && want.state_code == 4'd1);
+    retry_losses <= retry_losses + longint'(want.clock_lost && want.state_code == 4'd10);
+
     if (got !== want) begin
       failures <= failures + 1;
       if (failures < 10)
@@ -356,6 +402,17 @@ module tb_lockstep;
       end
       if (last_compare_disables == 0 || last_step_disables == 0) begin
         $display("CHECK FAIL no disable in the compare or step cycle of a last offsets step");
+        missing++;
+      end
+      $display("moved frame at the last align step %0d, in the sweep %0d, in the offsets %0d",
+               align_last_moves, sweep_moves, offsets_moves);
+      $display("clock losses in the wait %0d, in the retry pause %0d", wait_losses, retry_losses);
+      if (align_last_moves == 0 || sweep_moves == 0 || offsets_moves == 0) begin
+        $display("CHECK FAIL no moved frame at the last align step, in the sweep or in the offsets");
+        missing++;
+      end
+      if (wait_losses == 0 || retry_losses == 0) begin
+        $display("CHECK FAIL no clock loss in the wait or in the retry pause");
         missing++;
       end
       if (failures == 0 && missing == 0) $display("RESULT PASS checks=%0d", checks);
