@@ -355,7 +355,7 @@ Bit  Flag            Event
 2    SHORT_FRAME     a frame sync before T transmits were done
 3    DELAY_CLAMP     a table delay clamped to D or the ring
 4    LINK_DROP       a converter bit clock stopped
-5    LINK_SLIP       a frame boundary moved on a live link
+5    LINK_SLIP       a frame boundary moved on an aligned or training link
 6    FRAME_DROPPED   DROPPED_COUNT changed
 7    BAD_PACKET      a bad header (status 3)
 8    PLL_UNLOCK      PLL A or PLL B lost lock
@@ -395,7 +395,10 @@ bit, which is set again when the training ends.
 
 A converter that is powered down through ADC_PDWN stops its bit clock, so its
 link counts a clock loss in LINK_COUNT, sets LINK_DROP and clears its ready
-bit. When the ADC_PDWN bit is cleared the link realigns by itself and sets
+bit. That holds whatever the link is doing, also while it waits for its bit
+clock after an earlier stop or pauses after a window error, and every stop
+of a bit clock counts once, however it comes about. Only a link whose
+LINK_ENABLE bit is clear sees no stop. When the ADC_PDWN bit is cleared the link realigns by itself and sets
 its ready bit again, about 41 us later with the simulated converters (the
 link chapter of the specification gives the sequence). A scan started by a
 CONTROL write that the host sends after it has read the ready bit set takes
@@ -422,11 +425,21 @@ power-down can bring are listed below, with the simulated board's figures.
      - the other links finish training. That link counts a clock loss and
        ends neither done nor in error, realigns once its clock is back and
        sets its ready bit. The host must train it again
-   * - frame boundary moves while a link aligns
-     - LINK_WINDOW is set and the ready bit stays clear through the retry
-       pause (546 us). A scan in that time has the converter blanked in
-       every line and flagged. After the pause the link restarts, aligns at
-       the new boundary, which its frame position shows, and sets ready
+   * - frame boundary moves while a link aligns, up to and including the
+       last slot of the alignment
+     - LINK_WINDOW is set, no slip is counted, and the ready bit stays clear
+       through the retry pause (546 us). A scan in that time has the
+       converter blanked in every line and flagged. After the pause the link
+       restarts, aligns at the new boundary, which its frame position shows,
+       and sets ready. A move after the alignment is a slip instead
+   * - frame boundary moves while a link trains
+     - the training ends neither done nor in error, LINK_SLIP is set and the
+       slip count goes up by one. The link realigns at the new boundary and
+       sets ready, and the host must train it again. In the delay sweep a
+       one-bit move is found at once, or at the frame lane's own bit edge
+       when it comes one bit later before that edge. A move that gives the
+       same frame lane words as the sweep alone is not found (link chapter,
+       Training)
    * - LINK_CUT written before training
      - the links align with the new cut in the training. A cut 12 bits lower
        presents every conversion one slot later, so CONV_LATENCY one higher

@@ -91,8 +91,8 @@ Port                       Dir     Meaning
 ``lane_offset[7:0][3:0]``  out     status: signed bit offset of each data lane against FCO
 =========================  ======  =====================================================================
 
-The events are single-cycle pulses in ``clk_link``, at most one per 16
-cycles. The register file counts clock losses and slips in ``clk_link``
+The events are single-cycle pulses in ``clk_link``, and two of them can
+come a few cycles apart. The register file counts clock losses and slips in ``clk_link``
 itself (``count_cdc``, host chapter), so LINK_COUNT is exact whatever their
 spacing. All status outputs are quasi-static and may be read through
 ``cdc_sync`` or ``cfg_cdc``. The top level registers ``state_code == 8``
@@ -143,7 +143,7 @@ link is reset by it.
 4. Release the FIFO. Reading starts four cycles after the first word is
    visible and then never pauses. A cycle without a word is a slip.
 5. Find p on FCO. The boundary must sit at the same p in 17 consecutive
-   slots, or the attempt ends with ``window_error``.
+   slots, the last one included, or the attempt ends with ``window_error``.
 6. Work out the capture plan (`Placement`_) and check the window. On success
    the link waits, blanked, for the next ``line_start`` at which its ring
    holds the entry of that slot. The plan is set in cycle 6 of the run
@@ -155,9 +155,17 @@ A DCO that stops shows as a toggle that no longer changes. After 8 link
 cycles without a change the link blanks at the next slot boundary, emits
 ``clock_lost`` and waits at step 1. If the FIFO runs dry first, the link
 blanks and waits in S_CHECK to tell a lost clock from a slip, and the event
-comes 19 cycles after the gap. The step times above count from the entry
-into each state, and every branch between states takes one more cycle
-(`Decisions in two cycles`_).
+comes 19 cycles after the gap. The retry pause after a window error is
+watched in the same way, and a loss ends the pause. In step 1 a DCO that
+has come back and stops again gives ``clock_lost`` once more, and the wait
+ends only on a toggling DCO. So every stop gives exactly one
+``clock_lost``, whatever the state, except in the off state, where the
+divider is held and no stop can be seen. The restart stops the word clock
+itself in step 2, so a stop that falls there or in the guard band's slip is
+reported by the phase measurement, which looks at the toggle from its 16th
+cycle on. The step times above count from the entry into each state, and
+every branch between states takes one more cycle (`Decisions in two
+cycles`_).
 
 Decisions in two cycles
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -242,9 +250,9 @@ the step flag.
   end, one cycle later than before, and every later event of the link after
   a training moves by one cycle, except a lost clock first seen in the step
   cycle (below).
-* The compare cycle qualifies the step as before: a FIFO gap in it, or a
-  move in progress (a branch decided in the cycle before), cancels the
-  step. A disable in the compare cycle cancels it as well, so no step is
+* The compare cycle qualifies the step as before: a FIFO gap or a moved
+  frame in it, or a move in progress (a branch decided in the cycle
+  before), cancels the step. A disable in the compare cycle cancels it as well, so no step is
   taken in S_OFF.
 * The step cycle carries out what the compare cycle decided, whatever
   happens in it. A move that starts in it (a lost clock decided in the
@@ -270,12 +278,12 @@ the step flag.
   second cycle after every ``train_start`` pulse until the training that
   the request starts has ended, whichever cycle of the last step the request meets. A
   request during a training is held and starts a new training from S_RUN.
-* A FIFO gap in the step cycle of a step that is not the last sends the
-  link to S_CHECK, as in any cycle of S_OFFSETS. In the step cycle of the
-  last step the branch to S_CONFIG takes precedence and the gap is not
-  counted, as the old control dropped a gap in its move cycle into
-  S_CONFIG. A word lost in that gap moves the frame, which the frame check
-  of S_RUN sees.
+* A FIFO gap or a moved frame in the step cycle of a step that is not the
+  last sends the link to S_CHECK, as in any cycle of S_OFFSETS. In the step
+  cycle of the last step the branch to S_CONFIG takes precedence and
+  neither is counted, as the old control dropped a gap in its move cycle
+  into S_CONFIG. A word lost in that gap, or a frame that stays moved,
+  fails the frame check of S_RUN, which reports a slip.
 
 Every state with a timed wait is therefore one cycle longer than its
 compare: S_RESTART takes 26 cycles, S_SLIP 33, S_PHASE 321, S_CONFIG 18 and
@@ -283,10 +291,16 @@ S_CHECK 18. A restart without the return wait passes six branches to
 S_RUN (S_RESTART, S_PHASE, S_FILL, S_ALIGN, S_CONFIG, S_RUN), or eight with
 the guard band's slip (S_PHASE, S_SLIP, S_PHASE), which the simulated board
 takes at every restart, so it takes six or eight cycles (50 or 67 ns) more
-than before. An empty FIFO or a moved frame seen in cycle n in S_ALIGN,
-S_RUN, S_SWEEP or S_OFFSETS gives S_CHECK from cycle n + 2 to n + 19, and
-``slip`` or ``clock_lost`` is high in cycle n + 19, one cycle later than
-before. The last offsets step at a slot end in cycle n gives ``train_done``
+than before. An empty FIFO seen in cycle n in S_ALIGN, S_RUN, S_SWEEP or
+S_OFFSETS, or a moved frame seen in cycle n in S_RUN, S_SWEEP or
+S_OFFSETS, gives S_CHECK from cycle n + 2 to n + 19, and ``slip`` or
+``clock_lost`` is high in cycle n + 19, one cycle later than before. A
+moved frame is seen in S_RUN in the cycle after its transfer into the ring
+fails the FCO check, in S_SWEEP in the cycle after a compare slot end whose
+FCO word breaks the sweep's rule (`Training`_), and in S_OFFSETS in every
+cycle in which the last frame boundary on FCO differs from p, from the
+cycle after that boundary's word is read. In S_ALIGN a moved boundary is a
+window error instead (`Window error during alignment`_). The last offsets step at a slot end in cycle n gives ``train_done``
 in cycle n + 2 and S_CONFIG from cycle n + 3.
 
 Link states
@@ -485,6 +499,39 @@ A lane without an edge or without a match sets ``train_error``, and all
 offsets fall back to 0. Taps and offsets are kept through later restarts
 and clock returns; only FCO alignment is redone.
 
+A frame that moves during a training would give every lane whose edge is
+not yet found the tap of the move as its edge, so the sweep and the offsets
+watch FCO. FCO is swept with the data lanes, so its slot-aligned word moves
+one bit later at its own edge, and once more about a bit (83 taps) after
+that when its edge lies low in the range. At every compare the sweep
+accepts three FCO words:
+
+=============================  ===================================================
+FCO word                       Accepted
+=============================  ===================================================
+the word at tap 0              until 8 taps past FCO's edge (the tap at which the
+                               FCO word first changed), or while no edge is found
+tap 0 word one bit later       at every tap
+tap 0 word two bits later      from 64 taps past FCO's edge
+=============================  ===================================================
+
+Any other FCO word is a moved frame. The 8 taps let FCO flicker at its edge,
+and 64 taps stays below a bit with room for the spread of the tap size. In
+S_OFFSETS FCO sits at its trained tap, so any boundary other than p is a
+moved frame. Either sends the link to S_CHECK, which ends the training,
+reports a slip and restarts the link.
+
+A move of one bit later looks like FCO's own edge at the tap where it comes,
+so the sweep finds it when FCO's edge follows less than 64 taps later and
+gives a third word. For example, with FCO's edge at tap 42 (trained FCO tap
+84, as on the simulated board), a move one bit later at tap 20 is found at
+tap 42, one at tap 42 to 105 at once, and one from tap 106 at FCO's second
+edge near tap 125. A move one bit earlier is found at once before tap 42
+and at tap 50 from there, and is not found after the second edge. A move
+one bit later that comes 64 taps or more before FCO's edge, or that comes
+64 taps or more after it when FCO has no second edge in the range, gives
+the same FCO words as a sweep without a move and is not found.
+
 A training ends without setting ``train_done`` or ``train_error`` when its last
 offsets step is not taken. That is the case for a lost clock decided before
 the compare cycle of the last step, and for a disable, an empty FIFO or a
@@ -624,7 +671,12 @@ the copy (the alignment ending a step early) must make it fail. Seed 1 runs
 within 4M.
 The run must also meet, in the step cycles of the offsets step, a lost
 clock's move, a training request, a FIFO gap at the last step and disables
-in the last compare and step cycles. The directed cases ``link_offsets_*``
+in the last compare and step cycles. The testbench moves FCO one bit later
+at one tap of every sweep and back with the next tap 0 load, as FCO's own
+delay would, and now and then moves FCO by a bit just before the last
+align step or during the offsets. The run must meet a moved frame at the
+last align step, in the sweep and in the offsets, and a clock loss in the
+wait for a steady DCO and in the retry pause. The directed cases ``link_offsets_*``
 (``tests/unit/link/offsets_cases``) check the rules of the offsets step
 cycle by cycle on one stimulus, with the frame boundary at p = 2, 3, 6 and
 8, and each cycle is found from ``state_code`` and the slot phase.
@@ -787,7 +839,13 @@ phase, because the guard band always slips the word clock once there. It then
 rejoins at the first ``line_start`` after that, with sample 0 of that line.
 A clock that stops again while the link restarts, before reading has begun,
 is found by the toggle alone after 8 quiet cycles, and the link goes back to
-waiting for a steady DCO, so the rejoin moves to a later line start.
+waiting for a steady DCO, so the rejoin moves to a later line start. A clock
+that comes back and stops again while the link still waits for 34.1 us of
+steady toggles is a loss of its own: the link reports ``clock_lost`` after
+8 quiet cycles, as in the running states, and starts the wait again. A stop
+in the retry pause after a window error is reported in the same way, and
+the link then waits for the clock and restarts without finishing the pause.
+Every such stop adds one to the clock loss count and sets LINK_DROP.
 
 Power-down between scans
 """"""""""""""""""""""""
@@ -840,10 +898,13 @@ Window error during alignment
 
 In the align state the link takes the frame boundary from its first rise,
 about eight slots after it enters the state, and the boundary must stay at
-that position for the next 16 slots. A converter whose frames move by a bit
-in that time ends the attempt with ``window_error``: LINK_WINDOW is set, no
-slip is counted, and the link stays blank through the retry pause
-(``RETRY_CYCLES``, 546 us) with its ready bit clear. A scan in that time has
+that position for the next 16 slots, the last one included. A converter
+whose frames move by a bit in that time ends the attempt with
+``window_error``: LINK_WINDOW is set, no slip is counted, and the link
+stays blank through the retry pause (``RETRY_CYCLES``, 546 us) with its
+ready bit clear. A move first seen after the last of those slots is found
+later as a slip (`Slip`_), so a move gives exactly one of the two
+outcomes. A scan in that time has
 the converter blanked from sample 0 in every line and flagged in every
 header. After the pause the link restarts without the return wait, finds
 the moved boundary (p = 8 for a move of one bit from the trained p = 7,

@@ -307,7 +307,11 @@ listed.
     reference written from the link chapter. The run must meet FIFO gaps,
     requests and disables in move cycles, and in the offsets step cycles a
     lost clock's move, a training request, a FIFO gap at the last step and
-    disables in the last compare and step cycles. The directed cases
+    disables in the last compare and step cycles, and it must meet moved
+    frames at the last align step, in the sweep and in the offsets and
+    clock losses in the wait for a steady DCO and in the retry pause. Its
+    FCO delay model is one bit step per sweep at a chosen tap, with no
+    flicker at the edge. The directed cases
     `link_offsets_*` check review rows 37 and 53 to 58 cycle by cycle on one
     stimulus, with p = 2, 3, 6 and 8, the FIFO gap in the move cycle before
     S_OFFSETS among them. They do not combine two disturbances in one
@@ -323,7 +327,12 @@ listed.
     The only sign is that train-done stays clear, and the host must train
     that link again (link chapter). The link cases do not reach an empty
     FIFO during alignment or a lane edge beyond tap 64, and their timing
-    rests on the simulated board's realignment of about 41 us.
+    rests on the simulated board's realignment of about 41 us. A frame move
+    in the delay sweep that gives the same FCO words as FCO's own edges
+    (link chapter, Training) is not found, and that training ends with taps
+    taken from the move. The 8-tap flicker guard and the 64-tap second-edge
+    limit of the sweep's frame check rest on the nominal 25 ps tap, not on
+    a measured tap spread or edge jitter.
 14. With the f-number apodization, a 512-sample line gives channels 0 to 7
     and 24 to 31 no weight. The short cases and the control cases that use
     it cannot see converters 0 and 3 in the image; the link cases and
