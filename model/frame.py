@@ -115,7 +115,8 @@ def apply_blanking(samples, blank):
     samples = np.array(samples, dtype=np.int64)
     mask = 0
     for transmit, converter, first_sample in blank:
-        if transmit < samples.shape[0]:
+        # a link blanked after the line's last input sample leaves the frame whole
+        if transmit < samples.shape[0] and first_sample < samples.shape[2]:
             samples[transmit, 8 * converter:8 * converter + 8, first_sample:] = 0
             mask |= 1 << converter
     return samples, mask

@@ -968,6 +968,10 @@ to ``_3``                  converter at its own value, data moved against    lin
                                                                              after it bit-exact
 ``top_link_cut``           LINK_CUT 25 written before training,              both frames bit-exact, LINK_CUT reads 25,
                            CONV_LATENCY 17                                   every link at p = 7
+``top_link_late_stop``     N = 256, T = 1, D = 40: converter 1's DCO stops   converter 1 blank from sample 295, 296
+                           for 100 cycles at sample 299, 300 and then 332    and 328; header word 3 is 2 in the first
+                           of the only line of three scans, each scan        frame and 0 in the other two; three clock
+                           started once the link is ready again              losses on link 1; every frame bit-exact
 =========================  ================================================  ==========================================
 
 Every other case above also runs at FOLD 2 in CI, under its name with
@@ -979,7 +983,8 @@ Besides the frame packets and registers, a link monitor in the testbench
 checks every live sample of every channel against the conversion that the
 slot grid assigns to it, checks that ``live`` rises only at a line start and
 never again within a line once it has fallen, and compares each line's first
-blanked sample per converter with the case. At FOLD 3 it watches each
+blanked sample per converter with the case. A blank that the case expects
+from sample N + D on is looked for in the 96 slots of pipeline after the line. At FOLD 3 it watches each
 link's outputs in clk_link at the link's own slot copy. At FOLD 2 it watches
 the outputs of the ``link_join`` gates in clk_dp at the gearbox's
 ``dp_slot_first``, with the slot count that crossed beside the samples, so

@@ -156,7 +156,9 @@ an unfreeze, which sets the first-frame flag again. ``blank`` lists
 (transmit, converter, first sample) entries. The model zeroes channels 8k to
 8k + 7 from that sample on and flags converter k in the header, while the
 exported samples stay unblanked, since the testbench stops the converter
-instead. ``AVG_WEIGHT``, ``LOG_OFFSET`` and ``LOG_SCALE`` can change per frame.
+instead. An entry from sample N + D on falls after the line's input, so it
+zeroes and flags nothing, and the test only checks that the link blanks there.
+``AVG_WEIGHT``, ``LOG_OFFSET`` and ``LOG_SCALE`` can change per frame.
 
 The entries are the outcomes that the link chapter derives for the case's
 link events ("Outcomes on the real pins"), because the model has no clocks to
@@ -175,7 +177,7 @@ Word   Field                           Source in the model
 =====  ==============================  ============================================================
 1      frame number                    completed frames since reset, this one included (first is 1)
 2      dropped-frame count             case (``dropped``), because it depends on the host
-3      blanked converters              converters blanked in this frame's transmits
+3      blanked converters              converters blanked while a line of this frame took samples
 4      error flags                     bit 1 after a frame cut short by a frame sync, bit 2 when any
                                        read offset clamps, bits 0 and 3 from the case
 5      ``{T[6:0], N[12:0]}``           registers

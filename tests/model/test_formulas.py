@@ -217,6 +217,14 @@ def test_blanking_zeroes_one_converter_from_a_sample():
     assert blanked[1, :8].min() == 1 and blanked[1, 16:].min() == 1
 
 
+def test_blanking_after_the_last_input_sample_flags_nothing():
+    samples = np.ones((1, chain.CHANNELS, 10), dtype=np.int64)
+    blanked, mask = frame.apply_blanking(samples, [(0, 2, 10), (0, 1, 42)])
+    assert mask == 0 and blanked.min() == 1
+    blanked, mask = frame.apply_blanking(samples, [(0, 2, 9)])
+    assert mask == 0b100 and blanked[0, 16:24, 9].max() == 0
+
+
 # Bridge packets
 def test_header_layout():
     registers = frame.Registers(lag=128, samples_per_line=4096, transmits_per_frame=64, avg_weight=0)

@@ -129,10 +129,15 @@
     assign monitor_sample = dut.dp_sample;
   end
 
+  // A blank expected from sample N + D on is looked for in the P = 96 slots
+  // of pipeline after the line's input.
+  localparam int LINK_TAIL = 96;
+
   typedef struct {
     int frame;
     int transmit;
     int first_blank [4];
+    int tail_blank [4];
   } link_result_t;
 
   typedef struct {
@@ -192,6 +197,7 @@
           link_current.frame    = line.frame;
           link_current.transmit = line.transmit;
           foreach (link_current.first_blank[k]) link_current.first_blank[k] = -1;
+          foreach (link_current.tail_blank[k]) link_current.tail_blank[k] = -1;
         end
       end
 
@@ -206,8 +212,8 @@
             $display("%t link: converter %0d %s in slot %0d, sample %0d of frame %0d transmit %0d", $time, k,
                      monitor_live[k] ? "live" : "blanked", slot, index, link_current.frame, link_current.transmit);
           else if (monitor_live[k] != link_was_live[k])
-            $display("%t link: converter %0d %s in slot %0d, between lines", $time, k,
-                     monitor_live[k] ? "live" : "blanked", slot);
+            $display("%t link: converter %0d %s in slot %0d, between lines, %0d slots after the last line start",
+                     $time, k, monitor_live[k] ? "live" : "blanked", slot, index);
           link_was_live[k] = monitor_live[k];
 
           if (monitor_live[k]) begin
@@ -227,7 +233,10 @@
                                   k, index, link_current.frame, link_current.transmit,
                                   link_current.first_blank[k]));
           end
-          if (link_in_line && k == 3 && index == link_line_length - 1) close_line();
+          if (link_in_line && index >= link_line_length && !monitor_live[k] && link_current.first_blank[k] < 0 &&
+              link_current.tail_blank[k] < 0)
+            link_current.tail_blank[k] = int'(index);
+          if (link_in_line && k == 3 && index == link_line_length + LINK_TAIL - 1) close_line();
         end
     end
   end
@@ -252,7 +261,7 @@
 
   // blanking seen against blanking expected, line by line
   task automatic link_check();
-    int want;
+    int want, seen;
     if (!link_watching) link_fail("link check without a link watch");
     close_line();
     if (link_results.size() != link_lines_wanted)
@@ -264,14 +273,14 @@
           if (link_expected[j].frame == link_results[i].frame && link_expected[j].transmit == link_results[i].transmit &&
               link_expected[j].converter == k)
             want = link_expected[j].first;
-        if (link_results[i].first_blank[k] >= 0 || want >= 0)
+        seen = link_results[i].first_blank[k];
+        if (want >= link_line_length && seen < 0) seen = link_results[i].tail_blank[k];
+        if (seen >= 0 || want >= 0)
           $display("%t link: frame %0d transmit %0d converter %0d blanked from sample %0d, expected %0d",
-                   $time, link_results[i].frame, link_results[i].transmit, k,
-                   link_results[i].first_blank[k], want);
-        if (link_results[i].first_blank[k] != want)
+                   $time, link_results[i].frame, link_results[i].transmit, k, seen, want);
+        if (seen != want)
           link_fail($sformatf("link: frame %0d transmit %0d converter %0d blanked from sample %0d, expected %0d",
-                              link_results[i].frame, link_results[i].transmit, k,
-                              link_results[i].first_blank[k], want));
+                              link_results[i].frame, link_results[i].transmit, k, seen, want));
       end
     $display("%t link monitor: %0d lines, %0d converter slots compared, %0d errors",
              $time, link_results.size(), link_slots_compared, link_errors);
