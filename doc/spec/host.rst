@@ -687,6 +687,20 @@ Normal operation
        answered with status 0, and the two frames after the reload are
        bit-exact with the second probe's tables, the first of them a first
        frame.
+   * - ``ctrl_log_frame``
+     - N = 256, T = 2, D = 20, a line sync every 476 encode cycles.
+       LOG_OFFSET written 900 so that it reaches ``clk_dp`` 100 encode
+       cycles after frame 0's frame sync, inside transmit 0's line, and
+       LOG_SCALE written 3,000 the same way in frame 1.
+     - Every line of frames 0 and 1 carries the values in force at their
+       frame start, frames 1 and 2 take the new ones, and all three packets
+       are bit-exact. The testbench checks that each write reached
+       ``clk_dp`` 50 to 100 encode cycles after its frame start.
+   * - ``ctrl_log_line``
+     - As ``ctrl_log_frame`` with T = 1, each write reaching ``clk_dp``
+       about 8 encode cycles after the frame's only line start.
+     - The same, with each write checked to arrive 2 to 20 encode cycles
+       after the frame start.
 
 The testbench delays the image's bridge outputs by 1 ns on their way to the
 host model, for the pads and the board. Without it an edge of PLL C's output

@@ -158,7 +158,8 @@ an unfreeze, which sets the first-frame flag again. ``blank`` lists
 exported samples stay unblanked, since the testbench stops the converter
 instead. An entry from sample N + D on falls after the line's input, so it
 zeroes and flags nothing, and the test only checks that the link blanks there.
-``AVG_WEIGHT``, ``LOG_OFFSET`` and ``LOG_SCALE`` can change per frame.
+``AVG_WEIGHT``, ``LOG_OFFSET`` and ``LOG_SCALE`` can change per frame, and a
+frame takes the values in force at its frame start.
 
 The entries are the outcomes that the link chapter derives for the case's
 link events ("Outcomes on the real pins"), because the model has no clocks to

@@ -64,6 +64,55 @@
     if (!$isunknown(dut.link_live))
       $display("%t ctrl: converters live %b, %0d line starts so far", $time, dut.link_live, ctrl_line_starts);
 
+  // LOG values as they reach clk_dp, against the frame syncs and frame starts
+  longint      ctrl_sync_at = -1;
+  longint      ctrl_frame_start_at = -1;
+  int          ctrl_frame_starts = 0;
+  logic [15:0] ctrl_log_value [2];
+  longint      ctrl_log_after_start [2] = '{-1, -1};
+  int          ctrl_log_frame [2] = '{-1, -1};
+  string       ctrl_log_name [2] = '{"LOG_OFFSET", "LOG_SCALE"};
+
+  always @(posedge frame_sync) ctrl_sync_at = enc_count - 1;
+
+  always @(posedge dut.clk_dp) begin
+    logic [15:0] now [2];
+    now[0] = 16'(dut.cfg_dp.log_offset);
+    now[1] = 16'(dut.cfg_dp.log_scale);
+    if (dut.frame_start) begin
+      ctrl_frame_start_at = enc_count;
+      ctrl_frame_starts++;
+      $display("%t ctrl: frame start %0d, %0d encode cycles after the frame sync", $time, ctrl_frame_starts,
+               enc_count - ctrl_sync_at);
+    end
+    for (int r = 0; r < 2; r++)
+      if (!$isunknown(now[r]) && now[r] !== ctrl_log_value[r]) begin
+        ctrl_log_value[r] = now[r];
+        if (ctrl_frame_start_at >= 0) begin
+          ctrl_log_after_start[r] = enc_count - ctrl_frame_start_at;
+          ctrl_log_frame[r] = ctrl_frame_starts;
+          $display("%t ctrl: %s %0d reaches clk_dp %0d encode cycles after the frame sync, %0d after frame start %0d",
+                   $time, ctrl_log_name[r], now[r], enc_count - ctrl_sync_at,
+                   ctrl_log_after_start[r], ctrl_frame_starts);
+        end
+      end
+  end
+
+  // The last LOG write must have reached clk_dp a number of encode cycles
+  // after the frame start before it, so that frame keeps the values it
+  // started with and the next one takes the write.
+  task automatic ctrl_landed(input logic [15:0] address, input int low, input int high);
+    int r;
+    case (address)
+      16'h0018: r = 0;
+      16'h0019: r = 1;
+      default: $fatal(1, "ctrl_landed: register %04h is not LOG_OFFSET or LOG_SCALE", address);
+    endcase
+    if (ctrl_log_frame[r] < 0 || ctrl_log_after_start[r] < low || ctrl_log_after_start[r] > high)
+      fail($sformatf("%s reached clk_dp %0d encode cycles after frame start %0d, not %0d to %0d",
+                     ctrl_log_name[r], ctrl_log_after_start[r], ctrl_log_frame[r], low, high));
+  endtask
+
   // wait conditions refer to module variables, never to a task's locals
   int  ctrl_wait_for = 0;
 
@@ -499,6 +548,10 @@
       "ctrl_spi_none": begin
         if (u_spi_model.done.size() != 0)
           fail($sformatf("%0d SPI transactions not expected", u_spi_model.done.size()));
+      end
+      "ctrl_landed": begin
+        void'($fscanf(fd, "%h %d %d", a, b, c));
+        ctrl_landed(16'(a), b, c);
       end
       "ctrl_check_resets": begin
         $display("%t ctrl: reset checks made %0d checks, %0d violations", $time,
