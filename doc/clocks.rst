@@ -47,6 +47,15 @@ from CPHASE = DIV - 1, FPHASE = 0, the setting Lattice's tools use for zero
 degrees. One CPHASE step is one VCO period and one FPHASE step an eighth of
 one. The simulation model in ``sim/primitives`` follows the same convention.
 
+``tests/clocks/check_vco.py`` reads every EHXPLLL in the RTL with its
+``FREQUENCY_PIN_CLKI`` attribute and fails when a VCO leaves that range with
+the reference 200 ppm off either way, or when it cannot work out a PLL's
+settings. ``tests/clocks/run_checks.sh`` runs it in CI on the RTL and on a
+clean case of four PLLs (``tests/cases/plls/vco_good.sv``), and on edited
+copies that must fail: a VCO of exactly 800 MHz or 400 MHz, one of 840 MHz, an
+unknown constant, a feedback path with no divider, a missing attribute, no
+PLL at all, and a divider taken from a parameter that an instance sets.
+
 ``clock_reset`` fixes each PLL to its site with a ``BEL`` attribute. Left to
 itself, nextpnr put PLL A on the lower-left site in both seeds of run j
 (``runs/hold-check-1.md``), where ``enc_clk`` reached it over 3.9 to 4.3 ns of
