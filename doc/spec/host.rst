@@ -642,10 +642,11 @@ the models of the host, the converters and their SPI ports, the SRAM and the
 transmit controller, and compare every frame packet and readback word with the
 model. Below is the outcome each case expects. We took every outcome from the
 interface document and the clock and reset plan before writing the case, and
-where they leave a detail open we name the reading that the case checks. All
-cases use short frames (N = 512, T = 2, D from the tables), a line sync every
-840 encode cycles (21 us, of which the line's 640 input samples take 16 us)
-and load only the delay knots that such a line reads. The cases are in
+where they leave a detail open we name the reading that the case checks. Unless
+a row says otherwise, cases use short frames (N = 512, T = 2, D from the
+tables) and a line sync every 840 encode cycles (21 us, of which the line's
+640 input samples take 16 us). Every case loads only the delay knots that its
+lines read. The cases are in
 ``tests/cases/ctrl_*.json`` and run in CI at both folds from
 ``tests/list.d/top_ctrl.list``, the FOLD 2 rows under the case's name with
 ``_f2`` added.
