@@ -647,10 +647,11 @@ the models of the host, the converters and their SPI ports, the SRAM and the
 transmit controller, and compare every frame packet and readback word with the
 model. Below is the outcome each case expects. We took every outcome from the
 interface document and the clock and reset plan before writing the case, and
-where they leave a detail open we name the reading that the case checks. All
-cases use short frames (N = 512, T = 2, D from the tables), a line sync every
-840 encode cycles (21 us, of which the line's 640 input samples take 16 us)
-and load only the delay knots that such a line reads. The cases are in
+where they leave a detail open we name the reading that the case checks. Unless
+a row says otherwise, cases use short frames (N = 512, T = 2, D from the
+tables) and a line sync every 840 encode cycles (21 us, of which the line's
+640 input samples take 16 us). Every case loads only the delay knots that its
+lines read. The cases are in
 ``tests/cases/ctrl_*.json`` and run in CI at both folds from
 ``tests/list.d/top_ctrl.list``, the FOLD 2 rows under the case's name with
 ``_f2`` added.
@@ -692,6 +693,20 @@ Normal operation
        answered with status 0, and the two frames after the reload are
        bit-exact with the second probe's tables, the first of them a first
        frame.
+   * - ``ctrl_log_frame``
+     - N = 256, T = 2, D = 20, a line sync every 476 encode cycles.
+       LOG_OFFSET written 900 so that it reaches ``clk_dp`` 100 encode
+       cycles after frame 0's frame sync, inside transmit 0's line, and
+       LOG_SCALE written 3,000 the same way in frame 1.
+     - Every line of frames 0 and 1 carries the values in force at their
+       frame start, frames 1 and 2 take the new ones, and all three packets
+       are bit-exact. The testbench checks that each write reached
+       ``clk_dp`` 50 to 100 encode cycles after its frame start.
+   * - ``ctrl_log_line``
+     - As ``ctrl_log_frame`` with T = 1, each write reaching ``clk_dp``
+       about 8 encode cycles after the frame's only line start.
+     - The same, with each write checked to arrive 2 to 20 encode cycles
+       after the frame start.
 
 The testbench delays the image's bridge outputs by 1 ns on their way to the
 host model, for the pads and the board. Without it an edge of PLL C's output
