@@ -47,6 +47,19 @@ module host_model #(
 
   assign usb_data = drive ? drive_data : 'z;
 
+  // clock stops, armed for a word of a packet at the pins
+  bit     stop_armed    = 0;
+  int     stop_type     = 0;
+  bit     stop_from_start = 0;
+  int     stop_position = 0;
+  int     stop_edges    = 0;
+  longint stop_length   = 0;
+  bit     stop_pending  = 0;
+  int     stop_after    = 0;
+  bit     clock_stopped = 0;
+  int     clock_stops   = 0;
+  time    clock_back_at = 0;
+
   // Edges follow a real-valued time base, so an offset of a few ppm shows as
   // an occasional picosecond step instead of being rounded away.
   initial begin
@@ -61,8 +74,35 @@ module host_model #(
       edge_at = edge_at + HALF_PERIOD / (1.0 + clock_ppm * 1.0e-6);
       #(longint'(edge_at) - longint'($time));
       usb_clk = ~usb_clk;
+
+      // The stop is armed at the edge that moves its word, after this
+      // process has made that edge, so only later rising edges count here.
+      if (stop_pending) begin
+        if (usb_clk) stop_after--;
+        else if (stop_after <= 0) begin
+          stop_pending  = 0;
+          clock_stopped = 1;
+          clock_stops++;
+          $display("%t host_model: usb_clk stopped for %0d ns", $time, stop_length / 1000);
+          resync();
+          #(stop_length);
+          edge_at       = real'($time);
+          clock_stopped = 0;
+          clock_back_at = $time + HALF_PERIOD;
+        end
+      end
     end
   end
+
+  task automatic stop_clock_at(input int packet_type, input bit from_start, input int position,
+                               input int edges, input longint length_ps);
+    stop_type       = packet_type;
+    stop_from_start = from_start;
+    stop_position   = position;
+    stop_edges      = edges;
+    stop_length     = length_ps;
+    stop_armed      = 1;
+  endtask
 
   // Our outputs reach the host FPGA_TO_HOST after our clock edge (output
   // register, buffer and trace). The model PLL has no input buffer delay, so
@@ -83,6 +123,21 @@ module host_model #(
   int         stall_left;
   bit         rx_gap;
 
+  // a fixed usb_txe_n pattern from edge to edge, bit 0 first, instead of
+  // the random stalls
+  int         txe_pattern_length = 0;
+  logic [15:0] txe_pattern;
+  int         txe_phase;
+
+  // packet framing at the pins, to time a clock stop to the word that moves
+  int         pin_left = -1;
+  int         pin_count;
+  logic [3:0] pin_type;
+
+  // offers: edges with usb_wr_n low, and those of them with usb_txe_n high
+  longint     offers;
+  longint     offers_refused;
+
   initial begin
     oe_seen    = 1'b0;
     wr_seen    = 1'b0;
@@ -90,6 +145,27 @@ module host_model #(
     stall_left = 0;
     rx_gap     = 1'b0;
   end
+
+  function automatic void pin_word(input logic [31:0] w);
+    if (pin_left < 0) begin
+      if (w[31:24] != 8'hA5) return;
+      pin_type  = w[23:20];
+      pin_left  = int'(w[19:0]);
+      pin_count = 1;
+    end else begin
+      pin_left--;
+      pin_count++;
+    end
+    if (stop_armed && pin_type == 4'(stop_type) &&
+        (stop_from_start ? pin_count == stop_position : pin_left == stop_position)) begin
+      stop_armed   = 0;
+      stop_pending = 1;
+      stop_after   = stop_edges;
+      $display("%t host_model: word %0d of a type %0d packet moved, %0d words to come, usb_clk stops after %0d more edges",
+               $time, pin_count, pin_type, pin_left, stop_edges);
+    end
+    if (pin_left == 0) pin_left = -1;
+  endfunction
 
   always @(posedge usb_clk) begin
     automatic logic rd = !rd_n_at_host;
@@ -104,7 +180,10 @@ module host_model #(
     if (wr && !usb_txe_n) begin
       from_fpga.push_back(data_at_host);
       words_received++;
+      pin_word(data_at_host);
     end
+    if (wr) offers++;
+    if (wr && usb_txe_n) offers_refused++;
 
     if (rd && !oe_seen) protocol_error("RD_N low without OE_N low at the previous edge");
     if (wr && (oe || oe_seen)) protocol_error("WR_N low while the bridge drives the bus");
@@ -124,8 +203,18 @@ module host_model #(
     if (stall_left > 0) stall_left--;
     else if ($urandom_range(999) < tx_pause_permille) stall_left = tx_pause_cycles;
     else if ($urandom_range(99) < tx_stall_percent) stall_left = $urandom_range(tx_stall_max, 1);
-    usb_txe_n = (stall_left > 0);
+    if (txe_pattern_length > 0) begin
+      usb_txe_n = txe_pattern[txe_phase];
+      txe_phase = (txe_phase + 1) % txe_pattern_length;
+    end else
+      usb_txe_n = (stall_left > 0);
   end
+
+  function automatic void set_txe_pattern(input string pattern);
+    txe_pattern_length = pattern.len();
+    txe_phase = 0;
+    for (int i = 0; i < pattern.len(); i++) txe_pattern[i] = (pattern[i] == "1");
+  endfunction
 
   function automatic void protocol_error(input string what);
     errors++;
@@ -139,7 +228,9 @@ module host_model #(
 
   initial remaining = -1;
 
-  always @(posedge usb_clk) begin
+  always @(posedge usb_clk) frame_moved_words();
+
+  function automatic void frame_moved_words();
     while (from_fpga.size() != 0) begin
       automatic logic [31:0] w = from_fpga.pop_front();
       if (remaining < 0) begin
@@ -167,7 +258,7 @@ module host_model #(
         remaining = -1;
       end
     end
-  end
+  endfunction
 
   // sending
   task automatic send(input logic [31:0] words [$]);
@@ -195,14 +286,16 @@ module host_model #(
   endtask
 
   // receiving
+  int reply_timeout = TIMEOUT;
+
   task automatic get_reply(output logic [31:0] words [$]);
     int waited = 0;
     words.delete();
     while (reply_lengths.size() == 0) begin
       @(posedge usb_clk);
-      if (++waited == TIMEOUT) begin
+      if (++waited == reply_timeout) begin
         errors++;
-        $display("%t host_model: no reply after %0d cycles", $time, TIMEOUT);
+        $display("%t host_model: no reply after %0d cycles", $time, reply_timeout);
         return;
       end
     end
@@ -288,13 +381,14 @@ module host_model #(
   int packets_cut = 0;
 
   function automatic void resync();
+    frame_moved_words();
     if (remaining >= 0) begin
       packets_cut++;
       $display("%t host_model: packet type %0d cut off after %0d words", $time, packet_type, packet.size());
     end
-    from_fpga.delete();
     packet.delete();
     remaining = -1;
+    pin_left  = -1;
   endfunction
 
   // words of the frame packet being received

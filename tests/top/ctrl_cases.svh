@@ -67,6 +67,88 @@
   // wait conditions refer to module variables, never to a task's locals
   int  ctrl_wait_for = 0;
 
+  // rising edges of every domain reset, for the clock stop checks
+  int       ctrl_reset_rises [9];
+  logic [8:0] ctrl_reset_before = '0;
+
+  always @(ctrl_reset_levels) begin
+    for (int i = 0; i < 9; i++)
+      if (ctrl_reset_levels[i] === 1'b1 && ctrl_reset_before[i] !== 1'b1) ctrl_reset_rises[i]++;
+    ctrl_reset_before = ctrl_reset_levels;
+  end
+
+  // A stop of usb_clk armed for a word of a packet at the pins. PLL C loses
+  // lock during the stop, so rst_bridge must rise and no other domain reset.
+  string ctrl_domain_names [9] = '{"dp", "link", "sram", "bridge", "ctrl", "word0", "word1", "word2", "word3"};
+  int ctrl_stops_armed = 0;
+  bit ctrl_stop_abandoned = 1'b0;
+  int ctrl_rises_at_arm [9];
+
+  // A stop whose word does not move within the bound fails and is disarmed.
+  task automatic ctrl_wait_stop(input int bound_us, output bit reached);
+    reached = !ctrl_stop_abandoned;
+    if (!reached) return;
+    for (int waited = 0; u_host.clock_stops < ctrl_stops_armed; waited++) begin
+      if (waited >= bound_us * 10) begin
+        fail($sformatf("usb_clk stop not reached within %0d us", bound_us));
+        u_host.stop_armed = 0;
+        ctrl_stops_armed--;
+        ctrl_stop_abandoned = 1'b1;
+        reached = 1'b0;
+        return;
+      end
+      #100000;
+    end
+  endtask
+
+  task automatic ctrl_clock_back();
+    bit reached;
+    ctrl_wait_stop(200, reached);
+    if (!reached) return;
+    // PLL C may drop its lock only at the first edge after a short stop, so
+    // we wait for two edges before waiting for its lock and the reset's end
+    wait (!u_host.clock_stopped);
+    repeat (2) @(posedge usb_clk);
+    wait (dut.u_clocks.pll_c_lock);
+    wait (!dut.rst_bridge);
+    $display("%t ctrl: usb_clk back at %0t, bridge reset ended", $time, u_host.clock_back_at);
+    foreach (ctrl_domain_names[i]) begin
+      automatic int rises = ctrl_reset_rises[i] - ctrl_rises_at_arm[i];
+      if (ctrl_domain_names[i] == "bridge" ? rises != 1 : rises != 0)
+        fail($sformatf("%s reset rose %0d times in the usb_clk stop", ctrl_domain_names[i], rises));
+    end
+  endtask
+
+  logic [31:0] ctrl_bounded_words [$];
+
+  // Waits for a reply packet no longer than a bound. A packet that misses
+  // the bound is still collected once usb_txe_n is low again, so the next
+  // step starts from an empty reply queue.
+  task automatic ctrl_readback_within(input int bound_us, input string file, input int offset, input int count,
+                                      input logic [7:0] status);
+    longint offers = u_host.offers;
+    longint refused = u_host.offers_refused;
+    longint moved = u_host.words_received;
+    time    start = $time;
+    int     errors_then = errors;
+    int     timeout = u_host.reply_timeout;
+    u_host.reply_timeout = bound_us * 1000000 / (2 * u_host.HALF_PERIOD);
+    u_host.get_reply(ctrl_bounded_words);
+    u_host.reply_timeout = timeout;
+    $display("%t ctrl: after %0d ns, %0d words moved, usb_wr_n low at %0d edges, %0d of them with usb_txe_n high",
+             $time, ($time - start) / 1000, u_host.words_received - moved, u_host.offers - offers,
+             u_host.offers_refused - refused);
+    if (ctrl_bounded_words.size() == 0) begin
+      fail($sformatf("no readback reply within %0d us", bound_us));
+      u_host.set_txe_pattern("");
+      u_host.get_reply(ctrl_bounded_words);
+      $display("%t ctrl: with usb_txe_n low, a reply of %0d words came after %0d ns", $time,
+               ctrl_bounded_words.size(), ($time - start) / 1000);
+    end
+    ctrl_check_readback(ctrl_bounded_words, file, offset, count, status);
+    if (errors == errors_then) $display("%t ctrl: readback reply within %0d us", $time, bound_us);
+  endtask
+
   // transmit controller with deviations: a frame without its frame sync, a
   // missing line sync, early line syncs and extra line syncs after the frame
   int ctrl_transmit = -1;
@@ -220,9 +302,14 @@
 
   task automatic ctrl_readback_reply(input string file, input int offset, input int count, input logic [7:0] status);
     logic [31:0] words [$];
+    u_host.get_reply(words);
+    ctrl_check_readback(words, file, offset, count, status);
+  endtask
+
+  task automatic ctrl_check_readback(input logic [31:0] words [$], input string file, input int offset,
+                                     input int count, input logic [7:0] status);
     logic [31:0] data [$];
     int          length;
-    u_host.get_reply(words);
     length = (status == 0) ? 1 + 2 * count : 1;
     if (words.size() != length + 1 || words[0] !== {8'hA5, 4'h3, 20'(length)} || words[1] !== 32'(status)) begin
       fail($sformatf("readback reply of %0d words, header %08h status %08h, expected status %0d and %0d words",
@@ -442,6 +529,39 @@
       "ctrl_no_frame": begin
         if (u_host.frame_lengths.size() != 0 || u_host.frame_words_in() != 0)
           fail($sformatf("%0d frame packets not expected", u_host.frame_lengths.size()));
+        // name each by its frame number and drop it, so later steps compare their own
+        while (u_host.frame_lengths.size() != 0) begin
+          u_host.get_frame(words);
+          fail($sformatf("frame packet of %0d words with frame number %0d not expected", words.size(),
+                         words.size() > 1 ? words[1] : 0));
+        end
+      end
+      // Stop usb_clk at the edge that moves a word of the next packet of a
+      // type, counted from its header ("word", header is 1) or as the words
+      // still to come after it ("tail", 0 is the last word), after a number
+      // of further rising edges, for a number of nanoseconds.
+      "ctrl_clock_stop": begin
+        void'($fscanf(fd, "%d %s %d %d %d", a, text, b, c, d));
+        if (text != "word" && text != "tail") $fatal(1, "ctrl_clock_stop: no position %s", text);
+        for (int i = 0; i < 9; i++) ctrl_rises_at_arm[i] = ctrl_reset_rises[i];
+        ctrl_stops_armed++;
+        ctrl_stop_abandoned = 1'b0;
+        u_host.stop_clock_at(a, text == "word", b, c, longint'(d) * 1000);
+      end
+      "ctrl_clock_stopped": begin
+        bit reached;
+        ctrl_wait_stop(200, reached);
+        if (reached) $display("%t ctrl: usb_clk stopped", $time);
+      end
+      "ctrl_clock_back": ctrl_clock_back();
+      "ctrl_txe_pattern": begin
+        void'($fscanf(fd, "%s", text));
+        u_host.set_txe_pattern(text == "none" ? "" : text);
+        $display("%t ctrl: usb_txe_n pattern %s", $time, text);
+      end
+      "ctrl_readback_within": begin
+        void'($fscanf(fd, "%d %s %d %d %d", a, file, b, c, d));
+        ctrl_readback_within(a, {vectors, "/", file}, b, c, 8'(d));
       end
       "ctrl_wait_frame_words": begin
         void'($fscanf(fd, "%d", ctrl_wait_for));
