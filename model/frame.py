@@ -117,7 +117,9 @@ def apply_blanking(samples, blank):
     for transmit, converter, first_sample in blank:
         if transmit < samples.shape[0]:
             samples[transmit, 8 * converter:8 * converter + 8, first_sample:] = 0
-            mask |= 1 << converter
+            # only a blank among the line's N + D input samples flags the frame
+            if first_sample < samples.shape[2]:
+                mask |= 1 << converter
     return samples, mask
 
 

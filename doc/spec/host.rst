@@ -365,7 +365,8 @@ Port                      Dir    Use
 ``line_sync``             in     pin, I/O register
 ``frame_sync``            in     pin, I/O register
 ``slot_phase``            in     0 to FOLD - 1 from the slot timer
-``cfg``                   in     ``scan_enable``, ``freeze``, ``transmits_per_frame``, ``conv_latency``
+``cfg``                   in     ``scan_enable``, ``freeze``, ``transmits_per_frame``, ``conv_latency``,
+                                 ``samples_per_line``, ``lag_d``
 ``cfg_valid``             in     ``cfg`` holds the registers' value, low from ``rst_dp`` until ``cfg_cdc``
                                  has delivered it
 ``pipe_busy``             in     OR of the datapath units' ``busy``
@@ -378,7 +379,8 @@ Port                      Dir    Use
 ``frame_start``           out    with the ``line_start`` of transmit 0
 ``frame_first``           out    first-frame flag of the frame, valid with ``frame_start``
 ``frame_done``            out    one cycle, once the datapath is idle after the frame's last line
-``frame_blanked[3:0]``    out    converters not live in some cycle of the frame, with ``frame_done``
+``frame_blanked[3:0]``    out    converters not live in an input slot of some line of the frame, with
+                                 ``frame_done``
 ``frame_errors[31:0]``    out    error flags of the frame, valid with ``frame_done``
 ``frame_cut``             out    one cycle, the frame in progress is abandoned
 ``freeze``                out    one cycle, the freeze marker
@@ -472,6 +474,16 @@ for one cycle, with the blanked converters and the frame's error flags. A cut
 and the next frame's start can come from one decision. ``frame_cut`` and
 ``frame_start`` are then high in the same cycle, and the cut belongs to the
 earlier frame.
+
+The blanked converters are collected only over the input window of each
+line, the N + D slots from its ``line_start``, and not while the pipeline
+drains after it. The sequencer counts the window itself from
+``samples_per_line`` and ``lag_d``. ``live`` comes through a register beside
+each link, so slot j of the line shows in cycles 1 + jF to (j + 1)F after
+``line_start``, and the window is taken one cycle late to match. A converter
+whose first blanked sample is N + D - 1 is flagged and one whose first
+blanked sample is N + D is not (unit test ``host_seq_blank_window``, both
+folds).
 
 =========================================  =====================================
 From                                       To, ``clk_dp`` cycles

@@ -760,7 +760,8 @@ position 7 of slot e + 19 and ends at position 6 of slot e + 20. The ring
 distance is 4 and the transfer phase is 2.
 
 A blanked converter delivers 0 on its eight channels from a slot boundary to
-the end of the line and is flagged in word 3 of the frame header. The model
+the end of the line. It is flagged in word 3 of the frame header when that
+boundary falls among the line's N + D input samples. The model
 applies the same blanking from the case file, as (transmit, converter, first
 sample) entries, so the frame packets stay comparable word for word. The
 other 24 channels are never touched.

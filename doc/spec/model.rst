@@ -175,7 +175,8 @@ Word   Field                           Source in the model
 =====  ==============================  ============================================================
 1      frame number                    completed frames since reset, this one included (first is 1)
 2      dropped-frame count             case (``dropped``), because it depends on the host
-3      blanked converters              converters blanked in this frame's transmits
+3      blanked converters              converters blanked from a sample below N + D in this frame's
+                                       transmits
 4      error flags                     bit 1 after a frame cut short by a frame sync, bit 2 when any
                                        read offset clamps, bits 0 and 3 from the case
 5      ``{T[6:0], N[12:0]}``           registers

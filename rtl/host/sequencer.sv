@@ -131,7 +131,6 @@ module sequencer
   logic       first;
   logic [4:0] guard;
   logic [3:0] blanked;
-  logic       line_start_seen;
   logic [31:0] flags;
   logic [31:0] flags_between;
 
@@ -151,6 +150,31 @@ module sequencer
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) pipe_busy_q <= 1'b0;
     else        pipe_busy_q <= pipe_busy;
+
+  // Input window of a line: the N + D slots from its line_start in which the
+  // datapath takes samples. The pipeline drains after it.
+  logic [13:0] window_last;
+  logic [13:0] window_left;
+  logic        taking, taking_seen;
+
+  always_ff @(posedge clk_dp)
+    window_last <= 14'(cfg.samples_per_line) + 14'(cfg.lag_d) - 14'd1;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      taking      <= 1'b0;
+      taking_seen <= 1'b0;
+      window_left <= '0;
+    end else begin
+      taking_seen <= taking;
+      if (line_start_next) begin
+        taking      <= 1'b1;
+        window_left <= window_last;
+      end else if (slot_end && taking) begin
+        if (window_left == '0) taking <= 1'b0;
+        window_left <= window_left - 1'b1;
+      end
+    end
 
   // After a reset the store's frozen level needs two cycles through its
   // synchronizer and the configuration a whole crossing; freeze and unfreeze
@@ -291,7 +315,6 @@ module sequencer
       flags         <= '0;
       flags_between <= '0;
       line_start    <= 1'b0;
-      line_start_seen <= 1'b0;
       line_tx       <= '0;
       frame_start   <= 1'b0;
       frame_first   <= 1'b0;
@@ -309,7 +332,6 @@ module sequencer
       short_frame   <= 1'b0;
     end else begin
       line_start  <= line_start_next;
-      line_start_seen <= line_start;
       frame_start <= start;
       frame_done  <= finish;
       frame_cut   <= cut || abort;
@@ -387,11 +409,11 @@ module sequencer
       end
 
       // frame flags
-      // A link counts as blanked for the frame only while a line takes its
-      // samples. It rejoins in a line_start cycle, and live arrives here one
-      // cycle later through a register by the link, so the line_start cycle
-      // itself does not count and the cycle after it does.
-      if (in_frame && (line_start_seen || (pipe_busy_q && !line_start))) blanked <= blanked | ~live;
+      // A link counts as blanked for the frame only inside a line's input
+      // window. live arrives here one cycle late through a register by the
+      // link, so the window is taken one cycle late as well. A link that
+      // rejoins at a line_start is then live in the first cycle counted.
+      if (in_frame && taking_seen && !start) blanked <= blanked | ~live;
 
       if (in_frame && !start) begin
         if (early)       flags[FRAME_EARLY_LINE]  <= 1'b1;

@@ -215,6 +215,9 @@ def test_blanking_zeroes_one_converter_from_a_sample():
     assert mask == 0b10 and blanked[0].min() == 1
     assert blanked[1, 8:16, :4].min() == 1 and blanked[1, 8:16, 4:].max() == 0
     assert blanked[1, :8].min() == 1 and blanked[1, 16:].min() == 1
+    # a blank from sample N + D on falls in the drain, so no converter is flagged
+    _, mask = frame.apply_blanking(samples, [(0, 2, 10), (1, 0, 9)])
+    assert mask == 0b1
 
 
 # Bridge packets

@@ -1,4 +1,5 @@
-// Sequencer unit test: outcome table, latency, first frame, freeze, scan disable, rst_dp
+// Sequencer unit test: outcome table, latency, first frame, freeze, scan disable, rst_dp,
+// blanked window
 `timescale 1ps/1ps
 
 module tb_seq_unit;
@@ -415,6 +416,45 @@ module tb_seq_unit;
     expect_counts("early between frames", 3, 1, 0, 1, 0, 0);
     if (done_cycles.size() > base_done)
       eq("early between frames flag", done_errors[base_done], 1 << FRAME_EARLY_LINE);
+  endtask
+
+  // Blanked converters against the input window of N + D slots. The live
+  // input stands for the link's live one cycle late, as the top level
+  // registers it, so slot j of the line is seen in cycles c0 + 1 + j*FOLD to
+  // c0 + (j + 1)*FOLD, where c0 is the line_start cycle. The datapath stays
+  // busy 40 slots past the window, as the pipeline drains.
+  task automatic blank_case(input string name, input int from_slot, input bit ahead,
+                            input int want);
+    int s, n;
+    live = ahead ? 4'b1101 : 4'hF;
+    mark();
+    n = lines.size();
+    launch(1, s);
+    wait (lines.size() > n);
+    if (from_slot < 0) #1 live = 4'hF;
+    else begin
+      repeat (from_slot * FOLD) @(posedge clk_dp);
+      #1 live = 4'b1101;
+    end
+    wait (done_cycles.size() > base_done);
+    live = 4'hF;
+    wait_slots(8);
+    expect_counts(name, 1, 1, 0, 0, 0, 0);
+    if (done_cycles.size() > base_done) eq({name, " blanked"}, done_blanked[base_done], want);
+  endtask
+
+  task automatic run_blank_window();
+    int window;
+    cfg.transmits_per_frame = 7'd1;
+    cfg.lag_d = 10'd20;
+    window = int'(cfg.samples_per_line) + int'(cfg.lag_d);
+    busy_slots = window + 40;
+    enable_scan();
+    blank_case("blanked up to the line start", -1, 1, 0);
+    blank_case("blanked from sample 0", 0, 0, 4'b0010);
+    blank_case("blanked from sample N + D - 1", window - 1, 0, 4'b0010);
+    blank_case("blanked from sample N + D", window, 0, 0);
+    blank_case("blanked from sample N + D + 3", window + 3, 0, 0);
   endtask
 
   task automatic run_latency();
@@ -842,6 +882,7 @@ module tb_seq_unit;
       "freeze":   run_freeze();
       "disable":  run_disable();
       "dp_reset": run_dp_reset();
+      "blank_window": run_blank_window();
       default: begin
         failures++;
         $display("ERROR unknown test %s", test);
