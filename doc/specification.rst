@@ -425,6 +425,39 @@ Registers that shape a frame (``LAG_D``, ``SAMPLES_PER_LINE``,
 scanning. ``LOG_OFFSET``, ``LOG_SCALE`` and ``AVG_WEIGHT`` may be written at
 any time and take effect at the next frame start.
 
+The datapath copies these three registers at the frame start, the line start
+of transmit 0, which comes L slots after the encode edge that launched the
+frame sync (host chapter, Capture and delay), and every line of the frame is
+computed with that copy. A write is in force for the first frame that starts
+after it has crossed into ``clk_dp``. The crossing (``cfg_cdc``) holds the
+whole register set steady in ``clk_ctrl`` while it crosses, captures every
+bit at one ``clk_dp`` edge and loads its output at one edge only after two
+successive captures agree. At any ``clk_dp`` edge each register is therefore
+wholly old or wholly new, and a frame start during the crossing takes one of
+the two values, never a mix. The crossing time counts from the ``clk_ctrl``
+edge at which the register file applies the write. A write waits at most one
+handshake round trip (4 ``clk_ctrl`` and 4 ``clk_dp`` periods, with one extra
+cycle at each synchronizer for a late sample) to be taken, needs one more
+round trip for the second capture, and the capture, compare and load take
+6 ``clk_dp`` periods.
+
+=====  ==================================  ===================================
+Grade  Bound, 8 ``clk_ctrl`` and 14         Simulated (``common_cfg_cdc_latency``)
+       ``clk_dp`` periods
+=====  ==================================  ===================================
+8      277 ns                              113 to 201 ns
+7      335 ns                              150 to 222 ns
+=====  ==================================  ===================================
+
+So a write applied more than 277 ns (grade 7 335 ns) before a frame start is
+in force for that frame, and a write applied after the frame start shows
+first in the next frame. In between, the frame takes the old or the new
+value whole. At the default latency of 16 the frame start comes about
+600 ns after the frame sync's encode edge (625 ns at grade 7). A write of
+LOG_SCALE applied 2.5 us after that edge, with T = 2, leaves both transmits
+of that frame at the old value, and the next frame is the first with the new
+one.
+
 Unit chapters
 =============
 

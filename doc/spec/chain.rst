@@ -30,8 +30,8 @@ Port                Dir    Use
 ``in_last``         in     with ``in_valid``, sample k = N - 1
 ``in_data[16:0]``   in     beam sample, signed
 ``decim_phase``     in     ``DECIM_PHASE``, sampled with the first sample
-``log_offset``      in     ``LOG_OFFSET``, sampled with the first sample
-``log_scale``       in     ``LOG_SCALE``, sampled with the first sample
+``log_offset``      in     ``LOG_OFFSET`` of the frame, sampled with the first sample
+``log_scale``       in     ``LOG_SCALE`` of the frame, sampled with the first sample
 ``tbl_we``          in     table write strobe
 ``tbl_write``       in     ``rx_pkg::table_write_t`` (select, address, data)
 ``iq_valid``        out    one I/Q point
@@ -57,7 +57,9 @@ between an accepted first sample and an accepted last one. Samples outside a
 line, for example after a reset that cut a line short, are ignored. The three
 line registers are latched from their inputs in the cycle of the accepted
 first sample, so a change in the middle of a line takes effect at the next
-line.
+line. The top level feeds ``log_offset`` and ``log_scale`` from a copy that
+it loads at ``frame_start``, beside the packer's copy of ``AVG_WEIGHT``, so
+they change only between frames.
 
 Table writes are registered once and decoded, and the decoded write enables
 are registered again together with the entry, so a write reaches its table

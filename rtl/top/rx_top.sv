@@ -429,13 +429,24 @@ module rx_top
     end
   end
 
+  // Log settings of the frame, taken at its start with the weight in the
+  // packer's start word, so a write during a frame shows first in the next.
+  logic [LOG_W-1:0] frame_log_offset;
+  logic [15:0]      frame_log_scale;
+
+  always_ff @(posedge clk_dp)
+    if (frame_start) begin
+      frame_log_offset <= cfg_dp.log_offset;
+      frame_log_scale  <= cfg_dp.log_scale;
+    end
+
   for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_chain
     rx_chain #(.FOLD(FOLD), .BEAM(b)) u_chain (
       .clk_dp, .rst_dp(rst_unit[b]),
       .in_valid(hop_valid[BEAM_HOPS][b]), .in_first(hop_first[BEAM_HOPS][b]),
       .in_last(hop_last[BEAM_HOPS][b]), .in_data(hop_beam[BEAM_HOPS][b]),
-      .decim_phase(cfg_dp.decim_phase), .log_offset(cfg_dp.log_offset),
-      .log_scale(cfg_dp.log_scale),
+      .decim_phase(cfg_dp.decim_phase), .log_offset(frame_log_offset),
+      .log_scale(frame_log_scale),
       .tbl_we(chain_tbl_we[b]), .tbl_write(chain_tbl_write[b]),
       .iq_valid(iq_valid[b]), .iq_index(iq_index[b]), .iq_i(iq_i[b]), .iq_q(iq_q[b]),
       .iq_last(),

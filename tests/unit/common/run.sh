@@ -12,6 +12,7 @@ declare -A rtl=(
   [hs_cdc]="rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/hs_cdc.sv"
   [cfg_cdc]="rtl/common/cdc_sync.sv rtl/common/cfg_cdc.sv"
   [cfg_cdc_reset]="rtl/common/cdc_sync.sv rtl/common/cfg_cdc.sv"
+  [cfg_cdc_latency]="rtl/common/cdc_sync.sv rtl/common/cfg_cdc.sv"
   [pulse_cdc]="rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/pulse_cdc.sv"
   [count_cdc]="rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/count_cdc.sv"
 )
