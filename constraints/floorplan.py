@@ -70,10 +70,10 @@ PAD_REACH = 8
 # bottom pads, it pulled the engine's decision LUTs there, and clk_bridge
 # fell to 66 to 82 MHz at grade 7 and 79 to 93 MHz at grade 8 (run g7m,
 # runs/pnr-g7-10.md).
-BRIDGE_GROUP_REGS = ("count", "place")
+BRIDGE_GROUP_REGS = ("count", "place", "retry", "hold")
 BRIDGE_PAD_REGS = ("window", "word_bit", "in_bit")
-BRIDGE_STROBE_REGS = ("g_group[0].g_top.base", "tag_valid", "tag", "due_q", "wr_sent_1", "wr_sent_2",
-                      "sent_count", "txe_n_top", "rd_n_pre", "oe_n_pre")
+BRIDGE_STROBE_REGS = ("g_group[0].g_top.base", "tag_valid", "tag", "due_high_q", "due_low_q", "wr_sent_1",
+                      "wr_sent_2", "sent_count", "txe_n_top", "refusals", "skip", "rd_n_pre", "oe_n_pre")
 SRAM_PIN_REGS = ("wdata_3", "wdata_neg", "write_3", "release_neg")
 # The two samples of the word toggle (clk_link_q, one on each edge) are not
 # held. Held as well, the static placer's strict legalisation did not end on

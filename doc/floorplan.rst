@@ -186,8 +186,8 @@ the window select to the pad's output stage then took 6.2 ns and missed
 clk_bridge by 1.70 ns (runs/pnr-g7-6.md). The held cells are registers only,
 picked by the name of their Q net, and their LUTs follow them:
 
-* a bridge group is the count and places of its window schedule
-  (``g_group[g]``, 8 registers) and the window, output and input registers
+* a bridge group is the count, places and hold flags of its window schedule
+  (``g_group[g]``, 10 registers) and the window, output and input registers
   of each of its data pins (five a pin). The top group also holds the write
   strobe logic and the RD_N and OE_N stages, because WR_N is gated straight
   from the TXE_N pad register.
@@ -216,9 +216,9 @@ and the box is X 2 to 18, Y 87 to 94.
 =============  =====================  ==============================  =============
 Region         Pads (X, Y)            Box X, Y                        Registers
 =============  =====================  ==============================  =============
-bridge_top     69-96, 0               66-99, 1-8                      76
-bridge_right   107-121, 95            104-124, 87-94                  78
-bridge_left    4-15, 95               2-18, 87-94                     43
+bridge_top     69-96, 0               66-99, 1-8                      85
+bridge_right   107-121, 95            104-124, 87-94                  80
+bridge_left    4-15, 95               2-18, 87-94                     45
 sram_dq_left   4-20, 0 (DQ 15:0)      2-23, 1-6                       64
 sram_dq_mid    49-65, 0 (DQ 31:16)    46-68, 1-6                      64
 sram_dq_right  119-121, 0 (DQ 35:32)  114-124, 1-6                    16

@@ -81,11 +81,15 @@ The image keeps these rules in turn.
    ``usb_data`` again no earlier than two edges after ``usb_oe_n`` rose, so
    the bridge has a whole cycle to let go of the bus.
 7. ``usb_wr_n`` is never low while the bridge may drive the bus.
-8. ``usb_wr_n`` is low at most at every second edge, and only if
-   ``usb_txe_n`` was low two edges before. The words at the edges with
-   ``usb_wr_n`` low follow the packet order, and a word is offered again
-   until an edge with ``usb_txe_n`` low takes it. At the other edges
-   ``usb_data`` carries no meaning.
+8. ``usb_wr_n`` is low at most at every second edge. The words at the edges
+   with ``usb_wr_n`` low follow the packet order, and a word is offered
+   again until an edge with ``usb_txe_n`` low takes it. At the other edges
+   ``usb_data`` carries no meaning. While words wait to be sent and
+   ``usb_rxf_n`` is high, a word moves at every second edge as long as
+   ``usb_txe_n`` stays low, and at least once every 128 edges while
+   ``usb_txe_n`` repeats any pattern of up to 32 edges with a low edge in
+   it. Patterns of 33 to 64 edges move a word at least once every 2,142
+   edges.
 
 Every pin passes a register in the fabric next to its pads and then its I/O
 register, and every input passes its I/O register and then a plain register
@@ -97,10 +101,30 @@ edges. Instead the image guesses which word the bridge will need at edge
 n + 3, assuming that the offers in between are taken, and puts that word on
 the pins. The WR_N logic next to the ``usb_wr_n`` pad decides one edge ahead
 and knows the outcome of every earlier offer, so it lowers ``usb_wr_n`` only
-when the word on the pins is the one due and ``usb_txe_n`` was low two edges
-before. A wrong guess therefore costs edges, never a lost or repeated word.
-The image guesses only while the last ``usb_txe_n`` it has seen is low, and
-otherwise puts the oldest word not known to be taken on the pins.
+when the word on the pins is the one due: the oldest word not taken, or
+right after an offer the same word again if ``usb_txe_n`` refused it and the
+next word if it took it. A wrong guess therefore costs edges, never a lost or
+repeated word. The image guesses only while the last ``usb_txe_n`` it has
+seen is low, and otherwise puts the oldest word not known to be taken on the
+pins.
+
+A steady rhythm of ``usb_txe_n`` can defeat guessing, so once a word has been
+refused twice in a row the image stops guessing and keeps that word on the
+pins until it sees it taken. The WR_N logic then offers it at every second
+edge, also after edges with ``usb_txe_n`` high. Offers two edges apart miss a
+pattern whose low edges all fall between them (``01`` against offers at its
+high edges, for example), so after every 32nd refusal in a row the next
+offer comes three edges after the last one instead of two. Runs of 32 offers
+then alternate between the two parities, which meets a low edge of every
+pattern of up to 64 edges. The bounds of rule 8 are the longest waits that
+the cycle model ``tests/unit/host/smoke/write_rate.py --rhythms 64`` finds
+over every state the schedule can reach, every phase of a pattern with one
+low edge, and words arriving at any rate. More low edges can only shorten
+the wait of a held word, and the model finds no pattern of up to 12 edges
+that waits longer than the one with a single low edge. The slowest lengths
+lie just below 64 (2,142 edges for 63), because a run of 32 offers then
+shifts the offers by only one place against the pattern. Up to 32 edges the
+worst is one low edge in 32, where the wait runs to 128 edges.
 
 The tables show a read burst that the bridge stalls for one edge, and a
 write whose first attempt meets ``usb_txe_n`` high. A column is a rising
@@ -166,9 +190,9 @@ write rates over 200,000 edges each:
 ``usb_txe_n`` of the host model                        Write rate
 =====================================================  ===============
 always low                                             50.0 M words/s
-high at 10% of free edges, 1 to 4 edges at a time      34.6 M words/s
-high at 30% of free edges, 1 to 6 edges at a time      15.1 M words/s
-as above, plus pauses of 300 edges at 0.2% of edges    11.9 M words/s
+high at 10% of free edges, 1 to 4 edges at a time      35.0 M words/s
+high at 30% of free edges, 1 to 6 edges at a time      18.4 M words/s
+as above, plus pauses of 300 edges at 0.2% of edges    14.5 M words/s
 =====================================================  ===============
 
 Even the last case leaves the frame stream's 8.2 M words/s with margin.

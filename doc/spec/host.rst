@@ -227,17 +227,24 @@ one edge before the first word of a burst and does not lower the rate. Every cyc
 three ahead. The pick is the oldest word not known to be taken, plus the
 offers of the last three edges that the bridge would have taken had it kept
 ``usb_txe_n`` low. The group guesses so only while the last ``usb_txe_n``
-it has seen is low. A place code per edge (the offset of its word in the
-window, or 3 for no offer) lets every group compute the pick from its own
-registers. The top group also tags each edge with the word's number
-(modulo 4). The WR_N logic beside the strobe pads decides one edge ahead: it
-counts the words taken so far, adds the offers of the last two edges that
-``usb_txe_n`` may still take, and lowers ``usb_wr_n`` only when the tag is
-that number, the previous edge had ``usb_wr_n`` high, and ``usb_txe_n`` of
-two edges before was low. This last term is the one path from an input pad
-register into logic, through a single LUT between neighbouring pads
-(``usb_txe_n`` and ``usb_wr_n`` are two columns apart), and it keeps rule 8
-of the protocol.
+it has seen is low, and not from the second refusal of a word in a row until
+it sees that word taken (``retry`` marks a refused word, ``hold`` the second
+refusal), so the held word stays on the pins. A place code per edge (the
+offset of its word in the window, or 3 for no offer) lets every group
+compute the pick from its own registers. The top group also tags each edge
+with the word's number (modulo 4).
+
+The WR_N logic beside the strobe pads decides one edge ahead. It counts the
+words taken so far and lowers ``usb_wr_n`` when the previous edge had
+``usb_wr_n`` high and the tag is the oldest word not taken. Right after an
+offer it prepares two decisions, one for a refusal (the same word again) and
+one for a take (the next word), and ``usb_txe_n`` of that offer's edge
+picks between them. This is the one path from an input pad register into
+logic, through a single LUT between neighbouring pads (``usb_txe_n`` and
+``usb_wr_n`` are two columns apart). A five-bit count of refusals in a row
+drops the repeat offer after every 32nd refusal, so a held word's offers
+move by one edge and meet the other parity of a ``usb_txe_n`` rhythm. The
+interface document gives the bounds that follow (Protocol, rule 8).
 
 ===================================  =====================================================
 Latency                              Edges
@@ -246,7 +253,8 @@ input pin to engine decision         1 (plain register after the pad register)
 engine decision to pin               3 (fabric register beside the pads, pad register)
 ``usb_rxf_n`` low to ``usb_oe_n``    4
 stalled ``usb_rxf_n`` to strobes     4
-``usb_txe_n`` refusal to re-offer    4 or more
+``usb_txe_n`` refusal to re-offer    4 or more, 2 for a held word (3 after every 32nd
+                                     refusal in a row)
 ===================================  =====================================================
 
 The write rates under the host model's stalls are given in the interface
@@ -620,7 +628,7 @@ RAM output enter the reply queue and packet logic. The run record
 Smoke tests
 ^^^^^^^^^^^
 
-``tests/unit/host/smoke/run.sh`` builds three Verilator testbenches. The bridge
+``tests/unit/host/smoke/run.sh`` builds four Verilator testbenches. The bridge
 test connects the host model, the bridge, the table loader, the register file
 and a stand-in for the frame store's two streams, and checks register
 defaults, range checks, refusal while scanning, a table load word by word,
@@ -630,7 +638,12 @@ frame packets under random ``usb_txe_n`` stalls and ``usb_rxf_n`` gaps. The
 host model checks the pin rules 5, 7 and 8 of the interface document at every
 edge. The pin engine test drives ``usb_txe_n`` and ``usb_rxf_n`` by script
 and compares the strobes, the bus drive and the words moved at every edge
-with the two tables of the interface document. The sequencer test checks
+with the two tables of the interface document. The rhythm test runs the pin
+engine against ``usb_txe_n`` patterns repeated from reset (``01``, ``011``,
+``0011``, ``00111``, one low edge in 2 to 32, 63 and 64 edges and others),
+some after 200 to 263 high edges that leave the refusal count anywhere, and
+needs every word taken once, in order, with no two takes further apart than
+the bounds of rule 8. The sequencer test checks
 the latency of 24 slots, each outcome of the table above, blanked
 converters, freeze with the store's markers, unfreeze and scan disable.
 

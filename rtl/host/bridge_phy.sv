@@ -5,7 +5,10 @@
 // Words to send wait in a three-word window beside every pad group, and the
 // engine puts the word it expects the bridge to need next on the pins. The
 // WR_N logic at the pads fires only for the word that is really due, so a
-// wrong guess costs time and never repeats or skips a word. Reads take a word
+// wrong guess costs time and never repeats or skips a word. A word refused
+// twice stays on the pins until it is taken, offered at every second edge and
+// one edge later after every 32nd refusal in a row, so that every TXE_N
+// rhythm of up to 64 edges with a low edge meets an offer. Reads take a word
 // at every edge with RD_N and RXF_N low, into a FIFO that keeps room for the
 // five words that can be in flight when the engine decides to read on.
 module bridge_phy #(
@@ -94,13 +97,18 @@ module bridge_phy #(
     (* keep *) logic       offer_seen;
     (* keep *) logic [1:0] count;
     (* keep *) logic [1:0] place [3];
+    (* keep *) logic       retry;
+    (* keep *) logic       hold;
 
     // Word taken four edges back, and the words the last three edges could
     // have taken if the bridge kept TXE_N low. The guess is made only while
-    // the last TXE_N seen was low. A place of 3 marks an edge that offered no
-    // word.
-    wire       guess = !txe_n_seen;
-    wire       taken = wr_seen && guess;
+    // the last TXE_N seen was low, and not at all once a word has been
+    // refused twice, until it is taken. The refused word then stays on the
+    // pins, so every offer the WR_N logic makes finds it there. A place of 3
+    // marks an edge that offered no word.
+    wire       taken = wr_seen && !txe_n_seen;
+    wire       refused = wr_seen && txe_n_seen;
+    wire       guess = !txe_n_seen && !hold;
     wire       fire_3 = guess && !wr_seen && (place[2] == 2'd0);
     wire       fire_2 = guess && !fire_3 && (place[1] == {1'b0, wr_seen});
     wire       fire_1 = guess && offer_seen && !fire_2 && (place[0] == 2'(wr_seen) + 2'(fire_3));
@@ -131,8 +139,12 @@ module bridge_phy #(
       if (rst) begin
         count <= '0;
         place <= '{default: 2'd3};
+        retry <= 1'b0;
+        hold  <= 1'b0;
       end else begin
         count    <= count_left + 2'(move);
+        retry    <= refused || (retry && !taken);
+        hold     <= (refused && retry) || (hold && !taken);
         place[0] <= pick_valid ? pick - 2'(taken) : 2'd3;
         place[1] <= (place[0] == 2'd3 || !offer_seen) ? 2'd3 : place[0] - 2'(taken);
         place[2] <= (place[1] == 2'd3) ? 2'd3 : place[1] - 2'(taken);
@@ -187,17 +199,33 @@ module bridge_phy #(
   // write strobe at the pads
   (* keep *) logic       tag_valid;
   (* keep *) logic [1:0] tag;
-  (* keep *) logic       due_q;
+  (* keep *) logic       due_high_q;
+  (* keep *) logic       due_low_q;
   (* keep *) logic       wr_sent_2;
   (* keep *) logic [1:0] sent_count;
   (* keep *) logic       txe_n_top;
+  (* keep *) logic [4:0] refusals;
+  (* keep *) logic       skip;
 
-  // WR_N of the coming edge, and TXE_N of the edge before the last
-  wire        wr_sent_0 = due_q && !txe_n_top;
-  wire        taken_top = wr_sent_2 && !txe_n_top;
-  // the word the bridge needs next if it keeps TXE_N low
-  wire  [1:0] due_word  = sent_count + 2'(taken_top) + 2'(wr_sent_1);
-  wire        due       = tag_valid && !wr_sent_0 && (tag == due_word);
+  // WR_N of the coming edge, and the outcome of the edge before the last
+  wire        wr_sent_0   = txe_n_top ? due_high_q : due_low_q;
+  wire        taken_top   = wr_sent_2 && !txe_n_top;
+  wire        refused_top = wr_sent_2 && txe_n_top;
+  wire  [1:0] due_word    = sent_count + 2'(taken_top);
+
+  // The word on the pins two edges ahead goes out if it is the oldest one
+  // not taken. Right after an offer that word depends on the offer's
+  // outcome, which only the TXE_N pad register knows in time: the same word
+  // if the offer was refused, the next one if it was taken.
+  wire        due_idle  = tag_valid && !wr_sent_0 && (tag == due_word);
+  wire        due_again = tag_valid && (tag == due_word) && !skip;
+  wire        due_next  = tag_valid && (tag == due_word + 2'd1);
+  wire        due_high  = wr_sent_1 ? due_again : due_idle;
+  wire        due_low   = wr_sent_1 ? due_next : due_idle;
+
+  // Every 32nd refusal in a row delays the next offer by one edge, so the
+  // offers of a held word meet both parities of a TXE_N rhythm.
+  wire  [4:0] refusals_next = taken_top ? 5'd0 : refusals + 5'(refused_top);
 
   // the tag is read only with tag_valid
   always_ff @(posedge clk) tag <= tag_next;
@@ -206,24 +234,30 @@ module bridge_phy #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       tag_valid  <= 1'b0;
-      due_q      <= 1'b0;
+      due_high_q <= 1'b0;
+      due_low_q  <= 1'b0;
       wr_sent_1  <= 1'b0;
       wr_sent_2  <= 1'b0;
       sent_count <= '0;
       txe_n_top  <= 1'b1;
+      refusals   <= '0;
+      skip       <= 1'b0;
     end else begin
       tag_valid  <= tag_valid_next;
-      due_q      <= due;
+      due_high_q <= due_high;
+      due_low_q  <= due_low;
       wr_sent_1  <= wr_sent_0;
       wr_sent_2  <= wr_sent_1;
       sent_count <= sent_count + 2'(taken_top);
       txe_n_top  <= txe_n_q;
+      refusals   <= refusals_next;
+      skip       <= &refusals_next;
     end
 
-  // Timing exception: WR_N is gated by TXE_N of two edges before, straight
-  // from the neighbouring TXE_N pad register through one LUT. This keeps
-  // rule 8 of the protocol, which no registered decision can know in time.
-  wire wr_n_gate = !(due && !txe_n_q);
+  // Timing exception: WR_N takes TXE_N of two edges before straight from
+  // the neighbouring TXE_N pad register through one LUT, because no
+  // registered decision can know that edge's outcome in time.
+  wire wr_n_gate = !(txe_n_q ? due_high : due_low);
 
   // strobe pins
   logic rd_n_pre;

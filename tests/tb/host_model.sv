@@ -77,16 +77,17 @@ module host_model #(
   assign #(FPGA_TO_HOST) oe_n_at_host = usb_oe_n;
 
   // pins: transfers at the edge, outputs one clock-to-out later
-  logic       oe_seen;
-  logic       wr_seen;
-  logic [1:0] txe_seen;
-  int         stall_left;
-  bit         rx_gap;
+  logic        oe_seen;
+  logic        wr_seen;
+  logic        refused;
+  logic [31:0] refused_word;
+  int          stall_left;
+  bit          rx_gap;
 
   initial begin
     oe_seen    = 1'b0;
     wr_seen    = 1'b0;
-    txe_seen   = 2'b11;
+    refused    = 1'b0;
     stall_left = 0;
     rx_gap     = 1'b0;
   end
@@ -110,10 +111,14 @@ module host_model #(
     if (wr && (oe || oe_seen)) protocol_error("WR_N low while the bridge drives the bus");
     if (wr && rd) protocol_error("WR_N and RD_N low together");
     if (wr && wr_seen) protocol_error("WR_N low at two edges in a row");
-    if (wr && txe_seen[1]) protocol_error("WR_N low although TXE_N was high two edges before");
+    if (wr && refused && data_at_host !== refused_word)
+      protocol_error($sformatf("WR_N offers %08h after %08h was refused", data_at_host, refused_word));
+    if (wr) begin
+      refused      = usb_txe_n;
+      refused_word = data_at_host;
+    end
     oe_seen  = oe;
     wr_seen  = wr;
-    txe_seen = {txe_seen[0], usb_txe_n};
 
     #(CLOCK_TO_OUT);
     drive      = oe;
@@ -288,6 +293,7 @@ module host_model #(
   int packets_cut = 0;
 
   function automatic void resync();
+    refused = 1'b0;
     if (remaining >= 0) begin
       packets_cut++;
       $display("%t host_model: packet type %0d cut off after %0d words", $time, packet_type, packet.size());

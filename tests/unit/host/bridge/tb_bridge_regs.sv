@@ -338,6 +338,7 @@ module tb_bridge_regs;
     u_host.from_fpga.delete();
     u_host.packet.delete();
     u_host.remaining = -1;
+    u_host.refused = 1'b0;
     u_host.reply_words.delete();
     u_host.reply_lengths.delete();
     u_host.frame_words.delete();

@@ -13,7 +13,7 @@ HOST="$ROOT/sim/primitives/BB.v $ROOT/sim/primitives/IFS1P3BX.v $ROOT/sim/primit
 FLAGS="--binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT"
 
 status=0
-for tb in ${TESTS:-tb_bridge tb_phy_tables tb_sequencer}; do
+for tb in ${TESTS:-tb_bridge tb_phy_tables tb_phy_rhythms tb_sequencer}; do
   verilator $FLAGS --top-module $tb -Mdir "$OUT/$tb" $COMMON $HOST \
     "$ROOT/tests/tb/host_model.sv" "$ROOT/tests/unit/host/smoke/$tb.sv" > "$OUT/$tb.build.log" 2>&1 \
     || { echo "FAIL $tb: build, see $OUT/$tb.build.log"; status=1; continue; }

@@ -206,8 +206,8 @@ module tb_bridge;
 
   // debug trace
   always @(posedge usb_clk) if ($test$plusargs("trace") && u_bridge.u_phy.state == 3'd3)
-    $display("%t st=%0d tag=%b/%0d due=%b sent=%0d taken=%b count=%0d next=%b txd=%08h out=%08h txe=%b",
-      $time, u_bridge.u_phy.state, u_bridge.u_phy.tag_valid, u_bridge.u_phy.tag, u_bridge.u_phy.due,
+    $display("%t st=%0d tag=%b/%0d wr=%b sent=%0d taken=%b count=%0d next=%b txd=%08h out=%08h txe=%b",
+      $time, u_bridge.u_phy.state, u_bridge.u_phy.tag_valid, u_bridge.u_phy.tag, u_bridge.u_phy.wr_sent_0,
       u_bridge.u_phy.sent_count, u_bridge.u_phy.word_taken, u_bridge.u_phy.count,
       u_bridge.u_phy.next_valid, u_bridge.u_phy.tx_data, u_bridge.u_phy.data_pad_out, usb_txe_n);
 
