@@ -189,8 +189,8 @@ picked by the name of their Q net, and their LUTs follow them:
 * a bridge group is the count, places and hold flags of its window schedule
   (``g_group[g]``, 10 registers) and the window, output and input registers
   of each of its data pins (five a pin). The top group also holds the write
-  strobe logic and the RD_N and OE_N stages, because WR_N is gated straight
-  from the TXE_N pad register.
+  strobe logic and the RD_N and OE_N stages, because WR_N takes the TXE_N
+  pad register straight through one LUT.
 * an SRAM data pin has its write data and bus release stages on both edges
   of ``clk_sram`` (``wdata_3``, ``wdata_neg``, ``write_3``,
   ``release_neg``), since the falling-edge half cycle and the 4.2 ns to
