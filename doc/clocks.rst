@@ -2,13 +2,13 @@
 Clock and reset plan
 =======================
 
-Three PLLs and four edge clocks make every clock of the receive image. PLL A
+Four PLLs and four edge clocks make every clock of the receive image. PLL A
 locks to the 40 MHz encode clock and makes the link and datapath clock, the
 encode phase reference and the grade 7 datapath clock. PLL B locks to the same
-encode clock and makes the SRAM clock with its forward and capture phases and
-the control clock. PLL C locks to the bridge's clock and gives it back to the
-bridge pins with the edge of the ``usb_clk`` pin, taking out the clock tree
-and the input buffer. Each converter's bit clock
+encode clock and makes the SRAM clock with its forward and capture phases, and
+PLL D makes the control clock from it. PLL C locks to the bridge's clock and
+gives it back to the bridge pins with the edge of the ``usb_clk`` pin, taking
+out the clock tree and the input buffer. Each converter's bit clock
 drives an edge clock of its own bank and a divider that makes its word clock.
 
 Clocks
@@ -25,16 +25,16 @@ Clock              Frequency    Source                                      Logi
 ``clk_dp``         120 MHz      same net as ``clk_link`` (grade 8)          beamformer to pixels
                    80 MHz       PLL A CLKOS2 (grade 7)
 ``clk_sram``       133.33 MHz   PLL B CLKOP                                 SRAM controller, frame store
-``clk_sram_fwd``   133.33 MHz   PLL B CLKOS, 5.0 ns after ``clk_sram``      ``sram_clk`` ODDRX1F only
-``clk_sram_cap``   133.33 MHz   PLL B CLKOS2, 0.47 ns after ``clk_sram``    SRAM data pin registers
-``clk_ctrl``       50 MHz       PLL B CLKOS3                                registers, converter SPI, LEDs
-``clk_bridge``     100 MHz      ``usb_clk`` through PLL C CLKOS, 1.094 ns   bridge pins and packets
+``clk_sram_fwd``   133.33 MHz   PLL B CLKOS, 4.5 ns after ``clk_sram``      ``sram_clk`` ODDRX1F only
+``clk_sram_cap``   133.33 MHz   PLL B CLKOS2, 0.375 ns after ``clk_sram``   SRAM data pin registers
+``clk_ctrl``       50 MHz       PLL D CLKOP                                 registers, converter SPI, LEDs
+``clk_bridge``     100 MHz      ``usb_clk`` through PLL C CLKOS, 1.071 ns   bridge pins and packets
                                 before PLL C CLKOP
 =================  ===========  ==========================================  ===============================
 
 That is 13 primary clocks at grade 8 (the four word clocks, three from PLL A,
-four from PLL B, the bridge clock and PLL C's feedback) and 14 at grade 7, of
-the device's 16.
+three from PLL B, the bridge clock, PLL C's feedback and the control clock)
+and 14 at grade 7, of the device's 16.
 The proof build of the pin plan routes 10 of them.
 
 PLL settings
@@ -42,10 +42,21 @@ PLL settings
 
 Each PLL is an EHXPLLL. The VCO runs at f_in / CLKI_DIV x CLKFB_DIV x the
 divider of the feedback output and must stay within 400 to 800 MHz, the phase
-detector at f_in / CLKI_DIV at or above 3.125 MHz. An output's phase counts
+detector at f_in / CLKI_DIV at or above 3.125 MHz. We assume that the encode
+clock and ``usb_clk`` are each within 200 ppm of their nominal frequency
+(the top-level case ``ctrl_bridge_clock`` runs ``usb_clk`` 150 ppm fast and
+slow). Every VCO must stay inside its range across that tolerance, so none
+may sit at either end of it. An output's phase counts
 from CPHASE = DIV - 1, FPHASE = 0, the setting Lattice's tools use for zero
 degrees. One CPHASE step is one VCO period and one FPHASE step an eighth of
 one. The simulation model in ``sim/primitives`` follows the same convention.
+It measures each reference period and stops the PLL, with LOCK low and an
+error message, when the VCO comes out below 400.0 or above 800.0 MHz, with no
+allowance, so a setting at the end of the range fails in any case that runs
+its reference fast or slow. On a routed run, ``hold_report.py`` computes each PLL's VCO
+from its routed parameters and fails one that leaves the range with its
+reference 200 ppm off either way. A copy of a routed test design whose
+CLKOP divider puts the VCO at 800 MHz fails it.
 
 ``clock_reset`` fixes each PLL to its site with a ``BEL`` attribute. Left to
 itself, nextpnr put PLL A on the lower-left site in both seeds of run j
@@ -90,27 +101,33 @@ Parameter              Value       Result
 =====================  ==========  =======================================================
 CLKI_DIV               3           phase detector at 13.33 MHz
 FEEDBK_PATH            CLKOP       fed back from the ``clk_sram`` clock tree
-CLKFB_DIV              10          VCO 13.33 x 10 x 6 = 800 MHz, period 1.25 ns
-CLKOP_DIV, CPHASE      6, 5        ``clk_sram`` 133.33 MHz, zero phase
-CLKOS_DIV, CPHASE      6, 9        ``clk_sram_fwd``, 4 VCO periods = 5.0 ns later
+CLKFB_DIV              10          VCO 13.33 x 10 x 5 = 666.67 MHz, period 1.5 ns
+CLKOP_DIV, CPHASE      5, 4        ``clk_sram`` 133.33 MHz, zero phase
+CLKOS_DIV, CPHASE      5, 7        ``clk_sram_fwd``, 3 VCO periods = 4.5 ns later
 CLKOS_FPHASE           0
-CLKOS2_DIV, CPHASE     6, 5        ``clk_sram_cap``
-CLKOS2_FPHASE          3           3/8 VCO period = 0.469 ns after ``clk_sram``
-CLKOS3_DIV, CPHASE     16, 15      ``clk_ctrl`` 50 MHz, zero phase
+CLKOS2_DIV, CPHASE     5, 4        ``clk_sram_cap``
+CLKOS2_FPHASE          2           2/8 VCO period = 0.375 ns after ``clk_sram``
 =====================  ==========  =======================================================
 
-The VCO sits at the top of its range, which the range includes. Of the VCO
-frequencies that give both 133.33 MHz and 50 MHz with integer dividers (400
-and 800 MHz), 800 MHz gives the finer phase step, 0.156 ns. The forward and
-capture phases are those of the SRAM budget in the pin and bank plan, and
-``clock_reset`` sets them as its defaults (``SRAM_FWD_CPHASE`` 9,
-``SRAM_FWD_FPHASE`` 0, ``SRAM_CAP_CPHASE`` 5, ``SRAM_CAP_FPHASE`` 3). A
-forward phase of 5.625 ns would leave the address bits on the bottom edge,
-which see more clock tree skew, only 0.19 ns of hold at grade 7. PLL B takes
+A 133.33 MHz output puts the VCO at 133.33 MHz times its divider, so 533.33
+and 666.67 MHz are the two settings inside the range. ``budget.py --search``
+finds the largest smallest SRAM margin at both grades to be 1.150 ns at
+533.33 MHz (forward 4.453 ns, capture 0.234 ns) and 1.147 ns at 666.67 MHz.
+We run at 666.67 MHz, because the two are equal at the precision of the
+assumed figures, and its capture phase keeps 0.14 ns more of the hold offset
+between ``clk_sram_cap`` and ``clk_sram`` (Hold, below). Its phase step is
+0.1875 ns. The forward and capture phases are those of the SRAM budget in the
+pin and bank plan, and ``clock_reset`` sets them as its defaults
+(``SRAM_FWD_CPHASE`` 7, ``SRAM_FWD_FPHASE`` 0, ``SRAM_CAP_CPHASE`` 4,
+``SRAM_CAP_FPHASE`` 2). PLL B takes
 the encode clock over fabric routing, since only PLL A has the dedicated
 path from its pin. Its phase against the encode clock does not
 matter, because everything it clocks reaches the other domains through the
 crossings listed below.
+
+The control clock cannot come from PLL B as well. The only VCO frequencies
+that give both 133.33 MHz and 50 MHz with integer dividers are 400 and
+800 MHz, both ends of the range, so it has a PLL of its own.
 
 PLL C (upper right, ``EHXPLL_UR``)
 ----------------------------------
@@ -120,10 +137,10 @@ Parameter              Value       Result
 =====================  ==========  =======================================================
 CLKI_DIV               1           phase detector at 100 MHz
 FEEDBK_PATH            CLKOP       through the DCCA ``u_bridge_feedback`` and back to CLKFB
-CLKFB_DIV              1           VCO 100 x 1 x 8 = 800 MHz, period 1.25 ns
-CLKOP_DIV, CPHASE      8, 7        zero phase, clocks nothing but the feedback
-CLKOS_DIV, CPHASE      8, 6        ``clk_bridge``, one VCO period before CLKOP
-CLKOS_FPHASE           1           back by 1/8 VCO period, 1.094 ns before CLKOP in all
+CLKFB_DIV              1           VCO 100 x 1 x 7 = 700 MHz, period 1.429 ns
+CLKOP_DIV, CPHASE      7, 6        zero phase, clocks nothing but the feedback
+CLKOS_DIV, CPHASE      7, 5        ``clk_bridge``, one VCO period before CLKOP
+CLKOS_FPHASE           2           back by 2/8 VCO period, 1.071 ns before CLKOP in all
 =====================  ==========  =======================================================
 
 ``usb_clk`` enters on ``E13`` (``PCLKT1_1``), which reaches this PLL directly.
@@ -135,14 +152,15 @@ tree at all (run j, 0.59 to 0.70 ns).
 
 The edge at CLKI trails the ``usb_clk`` pin by the input buffer (0.92 to
 0.97 ns at grade 8) and the 0.25 ns route, and the bridge budget in the pin
-and bank plan has no room for that. ``clk_bridge`` is therefore CLKOS, 1.094 ns
+and bank plan has no room for that. ``clk_bridge`` is therefore CLKOS, 1.071 ns
 ahead of CLKOP, which puts the edge at our I/O cells within about 0.1 ns of
 the pin edge, before the PLL error and tree skew. The phase comes from
-``budget.py --search-bridge``. We run the VCO at 800 MHz, not 600 MHz as
-before, because its phase step of 0.156 ns is the finest that a 100 MHz
-output allows, and 7 steps come nearest the centre of the bridge's input
-windows. At 600 MHz the nearest step was 1.25 ns, which left the bottom-edge
-pins 0.07 ns of input setup at grade 7 (pin and bank plan).
+``budget.py --search-bridge``. A 100 MHz output puts the VCO at 100 MHz times
+its divider, and of 500, 600 and 700 MHz, the settings inside the range, 700
+MHz has the finest phase step, 0.179 ns. Its 6 steps come nearest the centre
+of the bridge's input windows. At 500 and 600 MHz the nearest step is
+1.25 ns, which leaves the bottom-edge pins 0.07 ns of input setup at grade 7
+(pin and bank plan).
 
 The whole bridge domain runs on CLKOS, not only the pin registers. With the
 fabric on CLKOP, an input register would launch 1.1 ns before the next
@@ -154,6 +172,26 @@ registers keep the full 10 ns.
 
 ``rst_bridge`` is held while PLL C is out of lock. PLL C's lock is not
 reported in STATUS, which shows PLL A and PLL B only.
+
+PLL D (lower right, ``EHXPLL_LR``)
+----------------------------------
+
+=====================  ==========  =======================================================
+Parameter              Value       Result
+=====================  ==========  =======================================================
+CLKI_DIV               4           phase detector at 10 MHz
+FEEDBK_PATH            CLKOP       fed back from the ``clk_ctrl`` clock tree
+CLKFB_DIV              5           VCO 10 x 5 x 12 = 600 MHz, period 1.667 ns
+CLKOP_DIV, CPHASE      12, 11      ``clk_ctrl`` 50 MHz, zero phase
+=====================  ==========  =======================================================
+
+PLL D takes the encode clock over fabric routing, as PLL B does, and its
+phase does not matter either, because every path between ``clk_ctrl`` and
+another clock is one of the crossings below. ``rst_ctrl`` is held while PLL D
+is out of lock, so a loss of PLL D returns every register to its reset
+value, ERROR_FLAGS included. Its lock is therefore neither in STATUS nor in
+PLL_UNLOCK, which report PLL A and PLL B. The lock LED (``led[0]``) is lit
+while PLL A, PLL B and PLL D are all locked.
 
 Converter clocks
 ================
@@ -190,7 +228,8 @@ phase. The table lists each crossing in the RTL with the bound that the
 routed-delay check must confirm. A two-flop synchronizer's bound is the delay
 from the source register to the first synchronizer stage. A Gray pointer's
 bound is the spread between its bits, which must stay below one period of the
-faster clock, so the receiving side never sees two bits change at once.
+faster clock, so the receiving side never sees two bits change at once. Each
+bit of a pointer also enters a two-flop synchronizer and keeps that bound.
 
 ==================================  ============================  ==================================  ==================================
 From, to                            What                          Mechanism                           Routed bound
@@ -236,19 +275,39 @@ From, to                            What                          Mechanism     
                                                                                                       within one destination period
 ``clk_ctrl``, ``clk_link``          control reset of              ``reset_sync`` in ``clk_link``      asserted asynchronously, release
                                     ``count_cdc`` (LINK_COUNT)                                        within one destination period
-``clk_sram``, ``clk_sram_cap``      write data and enables        falling-edge register, fixed phase  4.22 ns path less setup
-``clk_sram_cap``, ``clk_sram``      read data                     fixed phase                         7.03 ns path less setup
+``clk_sram``, ``clk_sram_cap``      write data and enables        falling-edge register, fixed phase  4.13 ns path less setup
+``clk_sram_cap``, ``clk_sram``      read data                     fixed phase                         7.13 ns path less setup
 any, any                            domain resets                 ``reset_sync``                      release within one destination
                                                                                                       period
 ==================================  ============================  ==================================  ==================================
 
+``clk_sram`` and ``clk_ctrl`` come from different PLLs, so every signal
+between them goes through one of the asynchronous mechanisms of the table
+(``cfg_cdc``, ``pulse_cdc``, ``cdc_sync`` or ``reset_sync``), and the check
+fails any other path between them as an unknown crossing.
+
 Bounds counted in destination periods take the periods of the build's
 grade. At grade 7 ``clk_dp`` runs at 12.5 ns, so a synchronizer into it has
 12.5 ns and a handshake 25 ns where the table shows the grade 8 figures,
-while ``clk_link`` keeps 8.33 ns. The check tells the grade from the report,
+while ``clk_link`` keeps 8.33 ns. The Gray pointer bounds follow in the same
+way. The table loader's pointers are held to 10 ns at grade 7, where
+``clk_bridge`` is the faster clock, and the others keep their figures. The
+check tells the grade from the report,
 where only grade 7 has a ``clk_link`` net of its own, refuses a ``--grade``
 that disagrees, and fails any clock whose frequency in the report differs
 from that grade's.
+
+The check (``scripts/crossings.py``) takes every routed net from nextpnr's
+detailed timing report, with its fastest and slowest delay to each endpoint.
+For each Gray pointer of the table loader, the acquisition FIFO, the frame
+store's packet and readback FIFOs and the four link FIFOs, it collects the
+nets into that pointer's synchronizer (``u_wr_gray.meta`` or
+``u_rd_gray.meta`` of the FIFO). The spread is the slowest delay of the
+latest bit less the fastest delay of the earliest, and it must be below one
+period of the faster of the FIFO's two clocks. Each bit's slowest delay is
+also held to one destination period as a synchronizer input. A pointer with
+fewer than two bits in the report fails, and so does a pointer synchronizer
+of a FIFO that the check does not know.
 
 The grade 7 gearbox has two windows. The 80 MHz clock rises with the
 ``clk_link`` edge that starts each slot. ``middle`` rises at the end of the
@@ -270,16 +329,25 @@ without the mark, the payload or the reset fails as well.
 ``tests/crossings/run_checks.sh`` runs the check in CI on a small grade 7
 report (``tests/cases/reports/crossings_g7.json``), whose names and delays come from a
 routed grade 7 run, and on edited copies of it. The clean report passes, and
-so do a payload 7.72 ns late and a synchronizer into ``clk_dp`` 12.40 ns late.
-A payload at 7.80 ns, a mark at 3.60 ns, a synchronizer at 12.60 ns, a lost
+so do a payload 7.72 ns late and the table loader's write pointer into
+``clk_dp`` moved whole so that its latest bit arrives at 12.40 ns.
+A payload at 7.80 ns, a mark at 3.60 ns, that pointer at 12.60 ns, a lost
 mark, a load enable moved into ``clk_dp``, a ``clk_dp`` of 120 MHz and a
 ``--grade 8`` must each fail. The same report turned into a grade 8 build
-passes, and fails with the 12.40 ns synchronizer, whose bound is then 8.33 ns.
+passes, and fails with the pointer at 12.40 ns, whose bound is then 8.33 ns.
+For the Gray pointers, one bit of the packet FIFO's write pointer moved to
+9.0 ns fails on its spread while its own 10 ns bound holds, and every bit of
+the readback FIFO's write pointer moved past 10 ns fails on the bit bound
+with a small spread. A table loader pointer with a spread of 9.1 ns passes
+at grade 7 and fails as a grade 8 build, and a report without the
+acquisition FIFO's read pointer fails.
 
 The bound on ``enc_ref`` is a term of the alignment window in the
 specification. Half a link cycle (4.17 ns) separates the sampling edge from
 the reference edge, and 2.0 ns of routed skew leaves the rest for the
-register's setup and hold and the PLL's jitter.
+register's setup and hold and the PLL's jitter. nextpnr leaves this net out
+of its timing report, so ``hold_report.py --enc-ref`` checks it on the routed
+netlist (Hold, below).
 
 The line start never leaves ``clk_dp``. At grade 8 ``clk_link`` and
 ``clk_dp`` are one net, and at grade 7 the links' rejoin gates sit after the
@@ -324,7 +392,7 @@ Reset             Asserted by                            A reset of this domain 
                                                          read has been commanded, the store decides this
                                                          only after the reset has ended (frame store
                                                          chapter).
-``rst_ctrl``      ``rst_n``, PLL B lock                  Registers return to their reset values, which
+``rst_ctrl``      ``rst_n``, PLL D lock                  Registers return to their reset values, which
                                                          ``cfg_cdc`` carries into the other domains. A
                                                          register request in flight is sent again by the
                                                          parser (host chapter). An SPI transfer stops
@@ -505,12 +573,11 @@ Launch, capture                          Offset, ns  Reason
 =======================================  ==========  =================================================
 any clock, the same clock and edge       0           the capture edge is the launch edge
 ``clk_sram``, falling ``clk_sram``       3.750       half a period
-falling ``clk_sram``, ``clk_sram_cap``   3.281       ``clk_sram_cap`` rises 0.469 ns after ``clk_sram``
-``clk_sram_cap``, ``clk_sram``           0.469       the same phase step, the other way
+falling ``clk_sram``, ``clk_sram_cap``   3.375       ``clk_sram_cap`` rises 0.375 ns after ``clk_sram``
+``clk_sram_cap``, ``clk_sram``           0.375       the same phase step, the other way
 ``clk_link_q``, ``clk_dp`` (grade 8)     2.083       ``clk_link_q`` trails by one VCO period
 falling ``clk_link_q``, ``clk_link_q``   4.167       half a period
 ``enc_ref`` as data, ``clk_dp``          4.167       rising edge only, see below
-``clk_sram``, ``clk_ctrl`` and back      0           the edges meet every 60 ns
 ``clk_link``, ``clk_dp`` (grade 7)       0           the 80 MHz edge meets a link edge every 25 ns
 =======================================  ==========  =================================================
 
@@ -534,7 +601,16 @@ there costs at most one synchronizer cycle.
 edges only, because the falling edge of the 40 MHz reference lands on a
 ``clk_link`` edge. No other check times this net, since nextpnr leaves it
 out of its report, so ``hold_report.py`` also checks its setup to the link
-edge 4.17 ns after the reference edge, with the same 0.4 ns skew.
+edge 4.17 ns after the reference edge, with the same 0.4 ns skew. With
+``--enc-ref``, which the release gives, it holds the route to the bound of
+the crossing table as well: the slowest delay from PLL A's CLKOS to the
+first register's data input, less the fastest delay of ``clk_link`` to that
+register's clock pin, must be at most 2.0 ns, and a run in which no register
+of PLL A samples ``enc_ref`` fails. ``tests/hold/hold_enc_ref.sv`` samples a
+PLL output on another output of the same PLL. Its routed build passes, and
+copies of it whose SDF moves the route to 2.45 ns pass and to 2.60 ns fail,
+against 0.49 ns of clock delay, and ``--enc-ref`` on a design without the
+net fails.
 
 Not covered here: paths between clocks from different sources, which the
 crossing check bounds, paths from and to pins, which ``io_placement.py``

@@ -17,8 +17,8 @@ Ports
 =================  =====  ======  =========  ===================================================
 Port               Dir    Width   Standard   Use
 =================  =====  ======  =========  ===================================================
-``enc_clk``        in     1       LVDS       40 MHz encode clock from the board fanout, PLL A
-                                             and PLL B reference
+``enc_clk``        in     1       LVDS       40 MHz encode clock from the board fanout, PLL A,
+                                             PLL B and PLL D reference
 ``rst_n``          in     1       LVCMOS33   board reset, active low
 ``adc_dco[k]``     in     4       LVDS       bit clock of converter k, 240 MHz DDR
 ``adc_fco[k]``     in     4       LVDS       frame clock of converter k, 40 MHz
@@ -551,6 +551,10 @@ Reset              Effect seen from outside
                    Outside a freeze a frame in progress is lost, and the next frame sync
                    starts a first frame.
 =================  ===========================================================================
+
+``rst_ctrl`` is also held while the PLL of the control clock (PLL D) is out
+of lock, so a loss of that PLL returns every register to its reset value,
+ERROR_FLAGS included. PLL_UNLOCK and STATUS report PLL A and PLL B only.
 
 A reset of ``clk_dp`` or ``clk_link`` alone neither sets nor clears a bit of
 ERROR_FLAGS. Their event crossings make no pulse out of a reset, and a frame

@@ -66,9 +66,9 @@ Encode clock, converter control and syncs
 =========================================
 
 ``enc_clk`` enters on ``C2``/``C1``, the dedicated input of the upper-left PLL
-(PLL A, 0.25 ns routed). PLL B takes the same net through fabric routing
-(4.2 ns routed in the proof run), which costs nothing because PLL B's phase
-against the encode clock does not matter. The board needs no second copy of
+(PLL A, 0.25 ns routed). PLL B and PLL D take the same net through fabric
+routing (4.2 ns routed to PLL B in the proof run), which costs nothing because
+their phase against the encode clock does not matter. The board needs no second copy of
 the encode clock.
 
 The SPI and power-down pins (10) sit at the far end of bank 6, away from the
@@ -197,47 +197,51 @@ same cycle. Write data leave on ``clk_sram_cap`` edge j for SRAM edge j, and
 read data driven after SRAM edge k are captured on ``clk_sram_cap`` edge
 k + 2, two cycles after the address. This is the timeline of the SRAM
 controller in the specification. The address bits 19:16 on the bottom edge
-carry the larger clock tree skew. We searched the PLL B phase grid (0.156 ns
-steps) for the phases with the largest smallest margin at both grades and
-picked a forward phase of 5.0 ns (CLKOS_CPHASE 9, CLKOS_FPHASE 0) and a
-capture phase of 0.469 ns (CLKOS2_CPHASE 5, CLKOS2_FPHASE 3):
+carry the larger clock tree skew. ``budget.py --search`` tries every point
+of the PLL B phase grid (0.1875 ns steps at the 666.67 MHz VCO) for the
+phases with the largest smallest margin at both grades, and gives a forward
+phase of 4.5 ns (CLKOS_CPHASE 7, CLKOS_FPHASE 0) and a capture phase of
+0.375 ns (CLKOS2_CPHASE 4, CLKOS2_FPHASE 2):
 
 ======================================  ==========  ==========
 Margin                                     grade 8     grade 7
 ======================================  ==========  ==========
-address setup, top pins                       2.15        2.02
-address hold, top pins                        1.20        1.01
-address setup, bits 19:16                     1.95        1.82
-address hold, bits 19:16                      1.00        0.81
-write data setup                              1.68        1.55
-write data hold                               1.67        1.48
-read capture setup                            1.35        0.84
-read capture hold                             1.75        1.97
-read to write, SRAM off before FPGA on        6.21        6.03
-write to read, FPGA off before SRAM on        4.58        4.41
+address setup, top pins                       1.65        1.52
+address hold, top pins                        1.70        1.51
+address setup, bits 19:16                     1.45        1.32
+address hold, bits 19:16                      1.50        1.31
+write data setup                              1.27        1.15
+write data hold                               2.08        1.89
+read capture setup                            1.75        1.24
+read capture hold                             1.35        1.56
+read to write, SRAM off before FPGA on        6.61        6.43
+write to read, FPGA off before SRAM on        4.18        4.01
 ======================================  ==========  ==========
 
-These are the defaults of ``clock_reset`` (``SRAM_FWD_CPHASE`` 9,
-``SRAM_FWD_FPHASE`` 0, ``SRAM_CAP_CPHASE`` 5, ``SRAM_CAP_FPHASE`` 3). With a
-forward phase of 5.625 ns and the same capture phase, the bottom-edge address
-bits and the speed 7 figures would bring the smallest margins down to
-0.19 ns (address hold of bits 19:16) and 0.21 ns (read capture setup). The
-5.0 ns phase keeps at least 0.81 ns at both grades.
+These are the defaults of ``clock_reset`` (``SRAM_FWD_CPHASE`` 7,
+``SRAM_FWD_FPHASE`` 0, ``SRAM_CAP_CPHASE`` 4, ``SRAM_CAP_FPHASE`` 2). Every
+margin is at least 1.15 ns at both grades. The thinnest are the write data
+setup at grade 7, which a later capture phase would shorten, and the read
+capture setup at grade 7, which an earlier one would shorten. At the 533.33 MHz
+VCO, the other PLL B setting inside the range, the best grid point gives
+1.150 ns, the same to the precision of these figures (clock and reset plan).
 
 The two last rows are the bus turnaround. The FPGA drives a write for a
 whole cycle plus the spread of its tristate path, while the SRAM leaves a gap
 of one cycle less tCHZ plus tCLZ between its own read data. With a read and
 a write in adjacent SRAM cycles the drivers would overlap at any phase, by
-1.29 ns before and 2.92 ns after a write that sits between reads (1.47 and
-3.09 ns at grade 7). The frame store therefore never puts a read and a write
+0.88 ns before and 3.32 ns after a write that sits between reads (1.07 and
+3.49 ns at grade 7). The frame store therefore never puts a read and a write
 in adjacent cycles, and the deselected cycle between them moves the second
 driver one period (7.5 ns) later. For a write after a read the SRAM's drive
 ends at most tCHZ (3.5 ns) after the forwarded edge that ends its data, and
 ours starts at the capture edge that launches the write data, which the
-turnaround moves a period later, so the two are at least 6.21 ns apart. For a
+turnaround moves a period later, so the two are at least 6.61 ns apart
+(6.43 ns at grade 7). For a
 read after a write our drive ends at the capture edge after the write data,
 and the SRAM's starts tCLZ after the forwarded edge that samples the write
-data, again a period later, at least 4.58 ns after ours ends.
+data, again a period later, at least 4.18 ns after ours ends (4.01 ns at
+grade 7).
 ``budget.py --turnaround 0`` shows the overlaps without the cycle and fails
 on them.
 
@@ -251,8 +255,8 @@ CLKI input with the fed-back clock, so the loop lines the end of the fed-back
 clock tree up with the edge at CLKI, not with the ``usb_clk`` pin. That edge
 trails the pin by the input buffer (0.92 to 0.97 ns at speed 8) and the
 dedicated route to the PLL (0.25 ns). ``clock_reset`` therefore feeds CLKOP
-back through a DCCA of its own and clocks the bridge from CLKOS, 1.094 ns
-ahead of CLKOP (7 steps of 0.156 ns at the 800 MHz VCO). The I/O cells then
+back through a DCCA of its own and clocks the bridge from CLKOS, 1.071 ns
+ahead of CLKOP (6 steps of 0.179 ns at the 700 MHz VCO). The I/O cells then
 see the pin edge within the assumed 0.5 ns of PLL error and tree skew, plus
 0.2 ns because CLKOS runs on a clock tree of its own. The bottom-edge pins
 add the top-to-bottom skew. Data take a further 0.05 ns from the pad to the
@@ -263,20 +267,20 @@ grades 8 and 7, with the pins on the fed-back output itself for comparison:
 ========================================  ===========  ===========  ===========  ===========
 Margin                                       CLKOS, 8     CLKOS, 7     CLKOP, 8     CLKOP, 7
 ========================================  ===========  ===========  ===========  ===========
-input setup, top                                 0.74         0.63         2.03         1.92
-input hold, top                                  0.59         0.51        -0.31        -0.38
-output setup, top                                3.86         3.45         2.97         2.55
-output hold, top                                 2.71         2.92         4.01         4.22
-input setup, bottom                              0.34         0.23         1.63         1.52
-input hold, bottom                               0.19         0.11        -0.71        -0.78
-output setup, bottom                             3.46         3.05         2.57         2.15
-output hold, bottom                              2.31         2.52         3.61         3.82
+input setup, top                                 0.76         0.65         2.03         1.92
+input hold, top                                  0.56         0.49        -0.31        -0.38
+output setup, top                                3.84         3.42         2.97         2.55
+output hold, top                                 2.74         2.95         4.01         4.22
+input setup, bottom                              0.36         0.25         1.63         1.52
+input hold, bottom                               0.16         0.09        -0.71        -0.78
+output setup, bottom                             3.44         3.02         2.57         2.15
+output hold, bottom                              2.34         2.55         3.61         3.82
 without PLL C: window less tree spread          -0.82        -0.96        -0.82        -0.96
 ========================================  ===========  ===========  ===========  ===========
 
 On CLKOP the capture edge comes after the bridge's earliest output change and
 the input hold fails, which ``budget.py --bridge-phase 0`` reports. On CLKOS
-the thinnest margin is the input hold of the bottom-edge pins, 0.11 ns at
+the thinnest margin is the input hold of the bottom-edge pins, 0.09 ns at
 grade 7.
 
 The bottom-edge window is what limits these margins, and no phase can give
@@ -296,28 +300,27 @@ and register figures is an assumed one: the bridge's output delay of 1.0 to
 delay of at most 6.74 ns or a top-to-bottom skew of 0.27 ns.
 
 The phase therefore balances the two sides as closely as the PLL allows.
-With CLKOS at 1.25 ns ahead (6 steps at a 600 MHz VCO), the earlier setting,
-the bottom edge had 0.18 ns of setup and 0.34 ns of hold at grade 8 and 0.07
-and 0.27 ns at grade 7, so the centre of its window lay 0.08 and 0.10 ns
-later. The top edge's window has the same centre, because the top-to-bottom
+With CLKOS at 1.25 ns ahead, the bottom edge would have 0.18 ns of setup
+and 0.34 ns of hold at grade 8 and 0.07 and 0.27 ns at grade 7, so the
+centre of its window lies 0.08 and 0.10 ns later than that. The top edge's
+window has the same centre, because the top-to-bottom
 skew widens both of its sides equally, so a PLL output of the bottom edge's
 own would want the same phase, and it would add a crossing between two PLL
 outputs inside the domain (clock and reset plan). A phase step is one eighth
-of the VCO period. At 100 MHz the VCO runs at 100 MHz times CLKOP_DIV, 400
-to 800 MHz, so the finest step is 1.25 / 8 = 0.156 ns at 800 MHz. One step
-later than 1.25 ns gives 1.25 - 0.156 = 1.094 ns, which lands 0.077 ns past
-the centre at grade 8 and 0.060 ns past it at grade 7, against 0.080 and
-0.097 ns before it on the old setting. At 700 MHz the nearest step (6 steps
-of 0.179 ns, 1.071 ns) lands 0.099 and 0.082 ns past, and at 400 to 600 MHz
-no step lies nearer than 1.25 ns. ``budget.py --search-bridge`` tries every step at all five VCO
-frequencies and gives this phase. It raises the thinnest bridge margin from
-0.07 to 0.11 ns at grade 7 and from 0.18 to 0.19 ns at grade 8. Exactly
-centred, the bottom edge would have 0.26 ns each side at grade 8 and 0.17
-ns at grade 7.
+of the VCO period. At 100 MHz the VCO runs at 100 MHz times CLKOP_DIV, and
+with the reference off by up to 200 ppm (clock and reset plan) only 500, 600
+and 700 MHz stay inside 400 to 800 MHz. The finest step is then
+1.429 / 8 = 0.179 ns at 700 MHz, and 6 steps, 1.071 ns, land 0.099 ns past
+the centre at grade 8 and 0.082 ns past it at grade 7. At 500 and 600 MHz no
+step lies nearer than 1.25 ns. ``budget.py --search-bridge`` tries every step
+at the three VCO frequencies and gives this phase, whose thinnest bridge
+margin is 0.09 ns at grade 7 and 0.16 ns at grade 8, against 0.07 and
+0.18 ns at 1.25 ns. The 800 MHz VCO, at the end of the range, would allow
+1.094 ns and 0.11 ns at grade 7. Exactly centred, the bottom edge would have
+0.26 ns each side at grade 8 and 0.17 ns at grade 7.
 
 Input delay cells (DELAYG) could move the bottom-edge data by 25 ps steps
-and close the rest, two steps giving 0.29 and 0.24 ns at grade 8 and 0.18
-and 0.16 ns at grade 7. We do not use them. nextpnr packs a DELAYG into the
+and close the rest. We do not use them. nextpnr packs a DELAYG into the
 I/O logic, but the Trellis timing data have no entry for it, so its delay
 would be one more assumed figure, with an unknown delay at step zero, that
 no routed run can check.
@@ -331,10 +334,10 @@ valid at our registers, so no fixed input delay could centre it.
 a routed run, from the routed wire into CLKI, the routed delay of the
 feedback, the clock delay of each I/O cell and the wires between pad and I/O
 cell, and prints them pin by pin. It fails when the PLL C phase in the
-netlist differs from the one above. On grade 7 and grade 8 seeds 1 and 2
-of run bridge-capture-1 every pin's routed margins equal the table's to the
-hundredth (runs/bridge-capture-1.md), since every pin has the same wires
-between pad and I/O cell and nextpnr takes the clock trees as ideal.
+netlist differs from the one above. Every pin has the same wires between
+pad and I/O cell and nextpnr takes the clock trees as ideal, so the routed
+margins equal the table's to the hundredth, as they did on grade 8 seed 2 and
+grade 7 seed 6 with the 700 MHz setting.
 
 Converter lanes at 480 Mb/s
 ---------------------------

@@ -61,11 +61,11 @@ Name               Frequency    Source                                       Log
 ``clk_link``       120 MHz      PLL A CLKOP (VCO 480 MHz)                     link FIFO read side, alignment
 ``enc_ref``        40 MHz       PLL A CLKOS, 4.17 ns after CLKOP              sampled by ``clk_link``
 ``clk_dp``         120 MHz      same net as ``clk_link`` at grade 8           beamformer to pixels
-``clk_sram``       133.33 MHz   PLL B CLKOP (VCO 800 MHz)                     SRAM controller, frame store
+``clk_sram``       133.33 MHz   PLL B CLKOP (VCO 666.67 MHz)                  SRAM controller, frame store
 ``clk_sram_fwd``   133.33 MHz   PLL B CLKOS, forwarded by ODDRX1F             SRAM CLK pin only
 ``clk_sram_cap``   133.33 MHz   PLL B CLKOS2                                  SRAM read data capture
 ``clk_bridge``     100 MHz      PLL C CLKOP from the bridge CLK pin           bridge interface
-``clk_ctrl``       50 MHz       PLL B CLKOS3                                  registers, SPI, status
+``clk_ctrl``       50 MHz       PLL D CLKOP (VCO 600 MHz)                     registers, SPI, status
 =================  ===========  ===========================================  ===========================
 
 At grade 7 ``clk_dp`` is PLL A CLKOS2 at 80 MHz and the fold factor is 2.

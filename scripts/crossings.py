@@ -7,11 +7,14 @@ sorted into one of the crossing mechanisms of the clock and reset plan by the
 driver's name, and its routed delay is held against that mechanism's bound.
 Paths between phases of one PLL (the SRAM clock and its capture phase, and
 at grade 7 the gearbox from clk_link to the 80 MHz clk_dp) are timed against
-the phase difference. Any crossing that fits no mechanism, or that misses its
-bound, fails the check, and so does a report without the frame store's
-packet-sent toggle and its reset, or at grade 7 without the gearbox, which
-are looked for by name. The grade is taken from the report (a clk_link net of
-its own) and must match --grade when that is given."""
+the phase difference. Each Gray pointer of the dual-clock FIFOs is also held
+as a whole: the spread of its bits' routed delays into their synchronizer
+must stay below one period of the faster of the FIFO's two clocks. Any
+crossing that fits no mechanism, or that misses its bound, fails the check,
+and so does a report without the frame store's packet-sent toggle and its
+reset, without any bit of a Gray pointer, or at grade 7 without the gearbox,
+which are looked for by name. The grade is taken from the report (a clk_link
+net of its own) and must match --grade when that is given."""
 import argparse
 import json
 import re
@@ -23,8 +26,9 @@ PERIODS = {8: {"clk_dp": 8.333, "clk_link": 8.333, "clk_link_q": 8.333, "clk_sra
 PERIODS[7] = dict(PERIODS[8], clk_dp=12.5)
 # launch-to-capture window between phases of PLL B (falling edge of clk_sram
 # to the next clk_sram_cap edge, and clk_sram_cap to the next clk_sram edge)
-RELATED = {("negedge clk_sram", "posedge clk_sram_cap"): 7.5 / 2 + 0.469,
-           ("posedge clk_sram_cap", "posedge clk_sram"): 7.5 - 0.469}
+SRAM_CAPTURE_PHASE = 0.375
+RELATED = {("negedge clk_sram", "posedge clk_sram_cap"): 7.5 / 2 + SRAM_CAPTURE_PHASE,
+           ("posedge clk_sram_cap", "posedge clk_sram"): 7.5 - SRAM_CAPTURE_PHASE}
 CLOCK_TO_Q_AND_SETUP = 0.6
 
 # Grade 7 gearbox, matched on "source>target driver>endpoint". The 80 MHz edge
@@ -64,6 +68,28 @@ MECHANISMS = [
     ("handshake data, held two destination cycles", "driver",
      re.compile(r"^u_cfg_\w+\.|u_reg_(req|rsp)\.|^u_bridge\.rq_in(_q)?$|\.u_req\.q$"), 2.0),
 ]
+
+# Gray pointers: FIFO instance, its two clocks, and the bound on the spread
+# between the bits of one pointer, one period of the faster clock
+POINTERS = [("u_tables.u_fifo", "clk_bridge", "clk_dp"),
+            ("u_acq.u_fifo", "clk_dp", "clk_sram"),
+            ("u_store.u_pkt", "clk_sram", "clk_bridge"),
+            ("u_store.u_rbk", "clk_sram", "clk_bridge")]
+POINTERS += [(f"g_link[{k}].u_link.u_fifo", "clk_word", "clk_link") for k in range(4)]
+# A pointer bit is known by its synchronizer, since synthesis may merge the
+# top bit's register with the binary pointer's
+POINTER_BIT = re.compile(r"^(?P<fifo>.+)\.u_(?P<pointer>wr_gray|rd_gray)\.meta$")
+
+
+def pointer_bounds(grade):
+    """Spread bound of every Gray pointer, keyed by FIFO and pointer name."""
+    period = PERIODS[grade]
+    bounds = {}
+    for fifo, write_clock, read_clock in POINTERS:
+        faster = min(period[write_clock], period[read_clock])
+        for pointer in ("wr_gray", "rd_gray"):
+            bounds[(fifo, pointer)] = faster
+    return bounds
 
 
 def strip(name):
@@ -123,6 +149,8 @@ def main():
 
     worst = {}
     unknown = []
+    # routed delays of each Gray pointer bit into its synchronizer
+    pointer_bits = {}
     for net in nets:
         source = domain(net.get("event"))
         for end in net["endpoints"]:
@@ -134,6 +162,11 @@ def main():
             if base(source) == base(target) and base(source) != "clk_word":
                 continue
             delay = end["delay"][1]
+            pointer = POINTER_BIT.match(strip(end["cell"]))
+            if pointer and end.get("port") in ("M", "DI"):
+                bits = pointer_bits.setdefault((pointer.group("fifo"), pointer.group("pointer")), {})
+                low, high = bits.get(net["driver"], (end["delay"][0], delay))
+                bits[net["driver"]] = (min(low, end["delay"][0]), max(high, delay))
             pair = (source, target)
             geared = gearbox(source, target, net["driver"], end["cell"]) if grade == 7 else None
             if pair in RELATED:
@@ -164,6 +197,31 @@ def main():
         failed += not ok
         shown = "async" if bound is None else f"{bound:.2f}"
         print(f"{name[:44]:44s} {source[:13]:13s} {target[:13]:13s} {delay:7.2f} {shown:>6s} {'' if ok else 'MISSED ' + driver + ' -> ' + cell}")
+    # Gray pointers: spread between the latest and the earliest bit, from the
+    # slow corner of one to the fast corner of the other
+    bounds = pointer_bounds(grade)
+    pointers = 0
+    print(f"\n{'Gray pointer':44s} {'bits':>4s} {'first':>6s} {'last':>6s} {'spread':>7s} {'bound':>6s}")
+    for (fifo, pointer), bound in sorted(bounds.items()):
+        bits = pointer_bits.get((fifo, pointer))
+        name = f"{fifo}.{pointer}"
+        if not bits or len(bits) < 2:
+            print(f"MISSING Gray pointer: {name}, {len(bits or {})} bits into {fifo}.u_{pointer}.meta")
+            failed += 1
+            continue
+        first = min(low for low, _ in bits.values())
+        last = max(high for _, high in bits.values())
+        spread = last - first
+        ok = spread < bound
+        failed += not ok
+        latest = max(bits, key=lambda driver: bits[driver][1])
+        print(f"{name[:44]:44s} {len(bits):4d} {first:6.2f} {last:6.2f} {spread:7.2f} {bound:6.2f} "
+              f"{'' if ok else 'SPREAD MISSED, latest bit ' + latest}")
+        pointers += 1
+    for (fifo, pointer) in sorted(set(pointer_bits) - set(bounds)):
+        print(f"UNKNOWN Gray pointer: {fifo}.{pointer}")
+        failed += 1
+    print(f"{pointers} of {len(bounds)} Gray pointers bounded\n")
     for driver, cell, source, target, delay in unknown[:40]:
         print(f"UNKNOWN crossing {source} -> {target} {delay:.2f} ns: {driver} -> {cell}")
     failed += len(unknown)

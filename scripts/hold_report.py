@@ -20,6 +20,15 @@ SKEW_ONE_CLOCK = 0.2       # two sinks of one primary clock, ideal in nextpnr's 
 SKEW_PLL_OUTPUTS = 0.2     # two outputs of one PLL, on top of the tree skew
 SKEW_TWO_OUTPUTS = SKEW_ONE_CLOCK + SKEW_PLL_OUTPUTS
 
+# EHXPLLL VCO range, MHz, held with the board clocks off by the tolerance
+VCO_RANGE = (400, 800)
+REFERENCE_TOLERANCE = Fraction(200, 1000000)
+
+# clock plan bound: enc_ref at its first register at most this long after
+# clk_link reaches that register's clock pin
+ENC_REF = "enc_ref"
+ENC_REF_ROUTE = 2.0
+
 REGISTER_CLOCK_PINS = {"CLK", "CLKA", "CLKB", "WCK", "CLK0", "CLK1", "CLK2", "CLK3", "SCLK"}
 CONSTANT_DRIVERS = ("$PACKER_GND", "$PACKER_VCC")
 PLL_OUTPUTS = ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3")
@@ -325,8 +334,8 @@ def pll_input(netlist, name):
     raise CheckError(f"{name}: no input frequency, neither FREQUENCY_PIN_CLKI nor an LPF FREQUENCY for its pin")
 
 
-def pll_clock(netlist, name, port):
-    """Period and phase of a PLL output in ns, phase counted from CPHASE = DIV - 1."""
+def pll_vco(netlist, name):
+    """VCO frequency of a PLL in MHz."""
     cell = netlist.cells[name]
     frequency = pll_input(netlist, name)
     feedback = cell["parameters"].get("FEEDBK_PATH", "CLKOP").strip()
@@ -334,9 +343,14 @@ def pll_clock(netlist, name, port):
                        "CLKOS2": "CLKOS2", "INT_OS2": "CLKOS2", "CLKOS3": "CLKOS3", "INT_OS3": "CLKOS3"}
     if feedback not in feedback_output:
         raise CheckError(f"PLL feedback path {feedback} is not handled")
-    vco = (frequency / parameter(cell, "CLKI_DIV", 1) * parameter(cell, "CLKFB_DIV", 1)
-           * parameter(cell, feedback_output[feedback] + "_DIV", 1))
-    vco_period = Fraction(1000) / vco
+    return (frequency / parameter(cell, "CLKI_DIV", 1) * parameter(cell, "CLKFB_DIV", 1)
+            * parameter(cell, feedback_output[feedback] + "_DIV", 1))
+
+
+def pll_clock(netlist, name, port):
+    """Period and phase of a PLL output in ns, phase counted from CPHASE = DIV - 1."""
+    cell = netlist.cells[name]
+    vco_period = Fraction(1000) / pll_vco(netlist, name)
     divider = parameter(cell, port + "_DIV", 1)
     steps = parameter(cell, port + "_CPHASE") - (divider - 1) + Fraction(parameter(cell, port + "_FPHASE"), 8)
     period = divider * vco_period
@@ -499,18 +513,19 @@ def analyse(grade, netlist, timing, report):
             clock_input = (sink_pin in timing.clock_pins[sink_instance] or sink_pin in REGISTER_CLOCK_PINS
                            or timing.cell_type.get(sink_instance) in ("DCCA", "EHXPLLL", "CLKDIVF", "ECLKSYNCB"))
             if not clock_input:
-                sampled.append((clocks[source]["name"], "/".join(timing.nodes[sink]), low, high, None))
+                sampled.append((clocks[source]["name"], "/".join(timing.nodes[sink]), low, high, None, None, None))
             continue
         capture_root, capture_low, capture_high = clock_of(entry[0], entry[2])
         launch, capture = clocks[source], clocks[capture_root]
         if capture["group"] != launch["group"]:
-            sampled.append((launch["name"], "/".join(timing.nodes[sink]), low, high, None))
+            sampled.append((launch["name"], "/".join(timing.nodes[sink]), low, high, None, None, None))
             continue
         period, phase = edge_time(capture, entry[3])
         cycles = (launch["phase"] - phase) // period + 1
         window = phase + cycles * period - launch["phase"]
         slack = float(window) + capture_low - (high + entry[5]) - SKEW_TWO_OUTPUTS
-        sampled.append((launch["name"], "/".join(timing.nodes[sink]), low, high, slack))
+        sampled.append((launch["name"], "/".join(timing.nodes[sink]), low, high, slack,
+                        high - capture_low, capture["name"]))
     return groups, skipped, fabric_clocks, clocks, sampled, inputs
 
 
@@ -608,6 +623,8 @@ def run_grade(run, netlist):
 def main():
     parser = argparse.ArgumentParser(description="Hold check of a routed run")
     parser.add_argument("run", help="place and route output folder (pnr.log, routed.json, report.json)")
+    parser.add_argument("--enc-ref", action="store_true",
+                        help=f"the run must sample {ENC_REF} in a register, within {ENC_REF_ROUTE} ns of its clock")
     parser.add_argument("--skew-list", default="", metavar="NS,NS",
                         help="also list the inputs that would fail at these skews within one clock "
                              "(for information, the verdict keeps the assumed figures)")
@@ -632,6 +649,7 @@ def main():
         timing = Timing(sdf)
         compared = routing_agrees(report, timing)
         groups, skipped, fabric_clocks, clocks, sampled, inputs = analyse(grade, netlist, timing, report)
+        vcos = {name: pll_vco(netlist, name) for name, cell in netlist.cells.items() if cell["type"] == "EHXPLLL"}
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"hold_report: FAIL, {error}")
         return 1
@@ -648,8 +666,16 @@ def main():
         period = f"{float(clock['period']):7.3f}" if clock["period"] is not None else "      -"
         print(f"{clock['name']:26.26s} {'/'.join(timing.nodes[root]):32.32s} {period} {float(clock['phase']):7.3f}")
     print()
-    print(f"{'launch':26s} {'capture':26s} {'kind':9s} {'inputs':>7s} {'offset':>7s} {'slack':>7s}  worst path")
     failed = 0
+    for name, vco in sorted(vcos.items()):
+        low, high = vco * (1 - REFERENCE_TOLERANCE), vco * (1 + REFERENCE_TOLERANCE)
+        bad = low < VCO_RANGE[0] or high > VCO_RANGE[1]
+        failed += bad
+        print(f"PLL {name}: VCO {float(vco):.3f} MHz, {float(low):.3f} to {float(high):.3f} MHz with the reference "
+              f"{float(REFERENCE_TOLERANCE) * 1e6:.0f} ppm off, range {VCO_RANGE[0]} to {VCO_RANGE[1]} MHz"
+              f"{'  OUT OF RANGE' if bad else ''}")
+    print()
+    print(f"{'launch':26s} {'capture':26s} {'kind':9s} {'inputs':>7s} {'offset':>7s} {'slack':>7s}  worst path")
     for (launch, launch_edge, capture, capture_edge, kind), entry in sorted(groups.items(), key=lambda x: x[1]["slack"]):
         start, end, value, capture_high, hold = entry["path"]
         bad = entry["slack"] < 0 and entry["kind"] != "crossing"
@@ -667,7 +693,8 @@ def main():
     print("not checked here: asynchronous assertion of the domain resets")
     for name in sorted(fabric_clocks):
         print(f"clock through fabric logic: {name}")
-    for name, pin, low, high, slack in sampled:
+    enc_ref_seen = 0
+    for name, pin, low, high, slack, route, capture in sampled:
         if slack is None:
             failed += 1
             print(f"PLL output {name} reaches {pin}, which no check bounds  NOT BOUNDED")
@@ -676,6 +703,15 @@ def main():
         failed += bad
         print(f"PLL output sampled as data: {name} reaches {pin} in {low:.3f} to {high:.3f} ns, "
               f"setup slack to its capture edge {slack:.3f} ns{'  VIOLATED' if bad else ''}")
+        if name == ENC_REF or name.endswith("." + ENC_REF):
+            enc_ref_seen += 1
+            late = route > ENC_REF_ROUTE
+            failed += late
+            print(f"{ENC_REF} at {pin} {route:.3f} ns after {capture}, bound {ENC_REF_ROUTE:.1f} ns"
+                  f"{'  VIOLATED' if late else ''}")
+    if args.enc_ref and not enc_ref_seen:
+        failed += 1
+        print(f"{ENC_REF} is sampled by no register of its own PLL  MISSING")
     for one_clock in skews:
         print()
         print_skew_table(inputs, one_clock)
@@ -684,7 +720,8 @@ def main():
     if reported:
         print("hold_report: FAIL, nextpnr reports hold violations")
     if failed:
-        print(f"hold_report: FAIL, negative slack in {failed} clock pairs or sampled clocks")
+        print(f"hold_report: FAIL, {failed} PLLs out of range, clock pairs with negative slack or sampled clocks "
+              f"out of bound")
     if not total:
         print(f"hold_report: ok, {sum(e['count'] for e in groups.values())} register inputs in "
               f"{len(groups)} clock pairs")

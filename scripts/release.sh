@@ -76,7 +76,7 @@ fi
       check pnr-s$s 2700 scripts/pnr.sh "$grade" "$s" "$out/synth" "$run"
       check bitstream-s$s 900 ecppack --compress "$run/rx_top.config" "$run/rx_top.bit"
       check crossings-s$s 1800 $PYTHON scripts/crossings.py --grade "$grade" "$run/report.json"
-      check hold-s$s 1800 $PYTHON scripts/hold_report.py "$run" --skew-list 0.3,0.4
+      check hold-s$s 1800 $PYTHON scripts/hold_report.py "$run" --enc-ref --skew-list 0.3,0.4
       check io-s$s 1800 $PYTHON scripts/io_placement.py "$run"
     ) &
   done

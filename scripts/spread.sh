@@ -1,5 +1,5 @@
 #!/bin/bash
-# Timing and routed-crossing spread of one netlist over seeds 1 to 12: spread.sh GRADE [OUTDIR]
+# Timing, routed-crossing and enc_ref spread of one netlist over seeds 1 to 12: spread.sh GRADE [OUTDIR]
 # Every seed routes to the end for its reports (PNR_EXPLORE=1), so the
 # figures measure margin and no seed counts as a release pass.
 set -uo pipefail
@@ -20,11 +20,18 @@ for s in $(seq 1 12); do
 done
 wait
 
-# routed crossings of every seed, as the release checks them
+# routed crossings of every seed, as the release checks them, and the
+# enc_ref route from the hold check, three seeds at a time
 for s in $(seq 1 12); do
   [ -f "$out/pnr-s$s/report.json" ] && $PYTHON scripts/crossings.py --grade "$grade" "$out/pnr-s$s/report.json" \
     > "$out/pnr-s$s/crossings.log" 2>&1
 done
+for s in $(seq 1 12); do
+  [ -f "$out/pnr-s$s/routed.json" ] && $PYTHON scripts/hold_report.py "$out/pnr-s$s" --enc-ref \
+    > "$out/pnr-s$s/hold.log" 2>&1 &
+  [ $((s % 3)) -eq 0 ] && wait
+done
+wait
 
 git rev-parse HEAD > "$out/commit.txt" 2>/dev/null || echo unknown > "$out/commit.txt"
 $PYTHON scripts/spread_report.py "$grade" "$out" | tee "$out/spread.md"

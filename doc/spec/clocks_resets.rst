@@ -6,12 +6,14 @@ list of crossings with their mechanisms and routed bounds, and the effect of
 a reset of each domain alone. This chapter keeps the rules that the RTL and
 the tests rely on.
 
-Three PLLs make every internal clock. PLL A takes the 40 MHz encode clock on
+Four PLLs make every internal clock. PLL A takes the 40 MHz encode clock on
 its dedicated pin and is fed back from its 40 MHz reference output, so the
 link clock's phase against the encode clock is fixed by the loop at every
 power-up. PLL B takes the encode clock over fabric routing and makes the SRAM
-clock, its forward phase (5.0 ns) and capture phase (0.469 ns) and the 50 MHz
-control clock. PLL C deskews the bridge clock onto the bridge's I/O registers.
+clock, its forward phase (4.5 ns) and capture phase (0.375 ns). PLL D takes
+the encode clock the same way and makes the 50 MHz control clock. PLL C
+deskews the bridge clock onto the bridge's I/O registers. Every VCO stays
+inside its range with the reference 200 ppm off.
 
 Every domain has its own reset, asserted asynchronously by the board reset or
 a PLL out of lock and released synchronously in its own clock. A reset of one

@@ -403,16 +403,16 @@ SRAM interface budget
 
 The pin and bank plan works out the SRAM interface per pin with the device's
 own I/O timing at both grades and fixes the PLL B phases. The clock is
-forwarded 5.0 ns after ``clk_sram`` and read data are captured 0.469 ns after
-it, which leaves at least 0.81 ns on every address, write data and capture
+forwarded 4.5 ns after ``clk_sram`` and read data are captured 0.375 ns after
+it, which leaves at least 1.15 ns on every address, write data and capture
 path. ``clock_reset`` uses these phases as its defaults.
 
 ============  ========  ======================  ================
-PLL B output  Phase     CPHASE, FPHASE (DIV 6)  Use
+PLL B output  Phase     CPHASE, FPHASE (DIV 5)  Use
 ============  ========  ======================  ================
-CLKOP         0         5, 0                    ``clk_sram``
-CLKOS         5.0 ns    9, 0                    ``clk_sram_fwd``
-CLKOS2        0.469 ns  5, 3                    ``clk_sram_cap``
+CLKOP         0         4, 0                    ``clk_sram``
+CLKOS         4.5 ns    7, 0                    ``clk_sram_fwd``
+CLKOS2        0.375 ns  4, 2                    ``clk_sram_cap``
 ============  ========  ======================  ================
 
 The part and the board are not chosen yet. The SRAM model of the smoke test
@@ -430,11 +430,11 @@ Board flight                       0.5, 0.2 ns     slow and fast corner
 =================================  ==============  ======================================
 
 With the assumed tCHZ and tCLZ (3.5 and 1.5 ns) a read and a write in
-adjacent SRAM cycles would overlap the SRAM's drive with ours, by 1.29 ns
-when the write follows the read and by 2.92 ns when the read follows the
+adjacent SRAM cycles would overlap the SRAM's drive with ours, by 0.88 ns
+when the write follows the read and by 3.32 ns when the read follows the
 write (grade 8). No PLL B phase removes both. The store therefore leaves one
 deselected cycle at each change of bus direction, which turns the overlaps
-into margins of 6.21 ns and 4.58 ns at grade 8 (6.03 ns and 4.41 ns at grade
+into margins of 6.61 ns and 4.18 ns at grade 8 (6.43 ns and 4.01 ns at grade
 7), as the pin and bank plan derives. The SRAM model reports a read and a
 write on adjacent edges as an error.
 

@@ -776,9 +776,8 @@ The top level has one reset pin, so a case resets one domain by forcing the
 asynchronous input of that domain's ``reset_sync`` in ``clock_reset`` (for
 the word domain of link k, ``u_rst_word`` in the link), mostly for 1 or 2 us.
 The synchronizer then asserts the reset at once and releases it in its own
-clock, as for the board reset. The lock of PLL A or PLL B would reset two
-domains at once (the link and datapath, or the SRAM and control domains), so
-the cases do not use it. Every transfer named under "first cycle" is on the pins
+clock, as for the board reset. The lock of PLL A would reset two domains at
+once (the link and datapath), so the cases do not use the PLL locks. Every transfer named under "first cycle" is on the pins
 in the first cycle of the domain's clock after its reset ends: a line and
 frame sync seen by the sequencer's first cycle out of reset, or a host word
 offered at the first ``usb_clk`` edge after the reset ends.

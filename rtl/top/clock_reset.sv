@@ -1,17 +1,17 @@
 // PLLs and per-domain resets. PLL A makes the link/datapath clock and the
 // encode phase reference from the 40 MHz encode clock; PLL B makes the SRAM
-// clock, its forward and capture phases and the control clock; PLL C
-// deskews the bridge clock onto the bridge's I/O registers. Every domain
-// reset is asserted asynchronously by the board reset or a lost lock and
-// released synchronously to its clock.
+// clock with its forward and capture phases; PLL C deskews the bridge clock
+// onto the bridge's I/O registers; PLL D makes the control clock. Every
+// domain reset is asserted asynchronously by the board reset or a lost lock
+// and released synchronously to its clock.
 module clock_reset #(
   parameter int FOLD = 3,
-  // PLL B phases in VCO steps (1.25 ns) and eighths, DIV - 1 = 5 is zero:
-  // forward 5.0 ns late, capture 0.469 ns late, from the SRAM budget
-  parameter int SRAM_FWD_CPHASE = 9,
+  // PLL B phases in VCO steps (1.5 ns) and eighths, DIV - 1 = 4 is zero:
+  // forward 4.5 ns late, capture 0.375 ns late, from the SRAM budget
+  parameter int SRAM_FWD_CPHASE = 7,
   parameter int SRAM_FWD_FPHASE = 0,
-  parameter int SRAM_CAP_CPHASE = 5,
-  parameter int SRAM_CAP_FPHASE = 3
+  parameter int SRAM_CAP_CPHASE = 4,
+  parameter int SRAM_CAP_FPHASE = 2
 ) (
   input  logic       enc_clk,
   input  logic       usb_clk,
@@ -37,7 +37,8 @@ module clock_reset #(
   output logic rst_bridge_tables,
   output logic rst_ctrl,
   output logic pll_a_lock,
-  output logic pll_b_lock
+  output logic pll_b_lock,
+  output logic pll_d_lock
 );
 
   logic clk_80;
@@ -75,8 +76,10 @@ module clock_reset #(
   assign clk_link = pll_a_op;
   assign clk_dp   = (FOLD == 3) ? pll_a_op : clk_80;
 
-  // PLL B: 40 MHz in, PFD 13.33 MHz, VCO 800 MHz, 133.33 MHz SRAM clock with
-  // forward and capture phases, 50 MHz control
+  // PLL B: 40 MHz in, PFD 13.33 MHz, VCO 666.67 MHz, 133.33 MHz SRAM clock
+  // with forward and capture phases. The control clock has a PLL of its own,
+  // because the only VCOs that give both 133.33 and 50 MHz are 400 and
+  // 800 MHz, the two ends of the range.
   (* FREQUENCY_PIN_CLKI = "40", BEL = "X2/Y94/EHXPLL_LL" *)
   EHXPLLL #(
     .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"),
@@ -84,19 +87,18 @@ module clock_reset #(
     .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
     .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
     .CLKI_DIV(3), .CLKFB_DIV(10), .FEEDBK_PATH("CLKOP"),
-    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6),
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(4), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5),
     .CLKOS_CPHASE(SRAM_FWD_CPHASE), .CLKOS_FPHASE(SRAM_FWD_FPHASE),
-    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(6),
-    .CLKOS2_CPHASE(SRAM_CAP_CPHASE), .CLKOS2_FPHASE(SRAM_CAP_FPHASE),
-    .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(16), .CLKOS3_CPHASE(15), .CLKOS3_FPHASE(0)
+    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(5),
+    .CLKOS2_CPHASE(SRAM_CAP_CPHASE), .CLKOS2_FPHASE(SRAM_CAP_FPHASE)
   ) u_pll_b (
     .CLKI(enc_clk), .CLKFB(pll_b_fb),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
     .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(pll_b_fb), .CLKOS(clk_sram_fwd), .CLKOS2(clk_sram_cap), .CLKOS3(clk_ctrl),
+    .CLKOP(pll_b_fb), .CLKOS(clk_sram_fwd), .CLKOS2(clk_sram_cap), .CLKOS3(),
     .LOCK(pll_b_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
@@ -106,7 +108,7 @@ module clock_reset #(
   // primary clock tree and back into CLKFB, so the loop cancels the tree
   // delay. The loop lines the tree up with CLKI, which trails the usb_clk pin
   // by about 1.2 ns of input buffer and route, so the whole bridge domain
-  // runs on CLKOS, 1.094 ns (7 steps of 0.156 ns at VCO 800 MHz) ahead of
+  // runs on CLKOS, 1.071 ns (6 steps of 0.179 ns at VCO 700 MHz) ahead of
   // CLKOP, the grid step nearest the centre of the input windows (pin and
   // bank plan). CLKOP itself clocks nothing.
   (* FREQUENCY_PIN_CLKI = "100", BEL = "X125/Y4/EHXPLL_UR" *)
@@ -116,8 +118,8 @@ module clock_reset #(
     .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
     .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
     .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOP"),
-    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(8), .CLKOP_CPHASE(7), .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(8), .CLKOS_CPHASE(6), .CLKOS_FPHASE(1)
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(7), .CLKOP_CPHASE(6), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(7), .CLKOS_CPHASE(5), .CLKOS_FPHASE(2)
   ) u_pll_c (
     .CLKI(usb_clk), .CLKFB(pll_c_fb),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
@@ -131,6 +133,26 @@ module clock_reset #(
   // A direct CLKOP to CLKFB wire is routed beside the PLL and compensates
   // nothing, so the feedback takes a primary clock buffer of its own.
   DCCA u_bridge_feedback (.CLKI(pll_c_op), .CE(1'b1), .CLKO(pll_c_fb));
+
+  // PLL D: 40 MHz in over fabric like PLL B, PFD 10 MHz, VCO 600 MHz,
+  // 50 MHz control clock fed back from its own tree
+  (* FREQUENCY_PIN_CLKI = "40", BEL = "X124/Y94/EHXPLL_LR" *)
+  EHXPLLL #(
+    .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"),
+    .STDBY_ENABLE("DISABLED"), .DPHASE_SOURCE("DISABLED"),
+    .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
+    .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
+    .CLKI_DIV(4), .CLKFB_DIV(5), .FEEDBK_PATH("CLKOP"),
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(12), .CLKOP_CPHASE(11), .CLKOP_FPHASE(0)
+  ) u_pll_d (
+    .CLKI(enc_clk), .CLKFB(clk_ctrl),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(clk_ctrl), .CLKOS(), .CLKOS2(), .CLKOS3(),
+    .LOCK(pll_d_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
 
   // domain resets
   logic board_rst;
@@ -151,6 +173,6 @@ module clock_reset #(
   // pair releases in the same cycle.
   reset_sync #(.COPIES(2)) u_rst_sram   (.clk(clk_sram),   .arst(board_rst | !pll_b_lock), .rst({rst_sram_acq, rst_sram}));
   reset_sync #(.COPIES(2)) u_rst_bridge (.clk(clk_bridge), .arst(board_rst | !pll_c_lock), .rst({rst_bridge_tables, rst_bridge}));
-  reset_sync u_rst_ctrl   (.clk(clk_ctrl),   .arst(board_rst | !pll_b_lock), .rst(rst_ctrl));
+  reset_sync u_rst_ctrl   (.clk(clk_ctrl),   .arst(board_rst | !pll_d_lock), .rst(rst_ctrl));
 
 endmodule

@@ -49,7 +49,7 @@ module rx_top
   logic clk_sram, clk_sram_fwd, clk_sram_cap, clk_bridge, clk_ctrl;
   logic rst_link, rst_link_slot, rst_dp, rst_dp_seq, rst_sram, rst_sram_acq, rst_bridge, rst_bridge_tables;
   logic rst_ctrl;
-  logic pll_a_lock, pll_b_lock;
+  logic pll_a_lock, pll_b_lock, pll_d_lock;
 
   clock_reset #(.FOLD(FOLD)) u_clocks (
     .enc_clk, .usb_clk, .rst_n,
@@ -57,7 +57,7 @@ module rx_top
     .clk_sram, .clk_sram_fwd, .clk_sram_cap, .clk_bridge, .clk_ctrl,
     .rst_link, .rst_link_slot, .rst_dp, .rst_dp_seq, .rst_sram, .rst_sram_acq, .rst_bridge,
     .rst_bridge_tables, .rst_ctrl,
-    .pll_a_lock, .pll_b_lock
+    .pll_a_lock, .pll_b_lock, .pll_d_lock
   );
 
   // configuration into each domain
@@ -541,6 +541,6 @@ module rx_top
     .adc_pdwn, .adc_sclk, .adc_sdio, .adc_csb_n);
 
   // status lights: locked, scanning
-  assign led = {scanning, pll_a_lock & pll_b_lock};
+  assign led = {scanning, pll_a_lock & pll_b_lock & pll_d_lock};
 
 endmodule

@@ -198,7 +198,7 @@ module EHXPLLL #(
       in_mhz  = pfd_mhz * CLKI_DIV;
       vco_mhz = pfd_mhz * VCO_PER_PFD;
       out_of_range = pfd_mhz < 3.125 || pfd_mhz > 400.0 || in_mhz < 8.0 || in_mhz > 400.0 ||
-                     vco_mhz < 400.0 * 0.999 || vco_mhz > 800.0 * 1.001;
+                     vco_mhz < 400.0 || vco_mhz > 800.0;
       if (out_of_range && !range_error)
         $display("ERROR: EHXPLLL %m: CLKI %0.3f MHz, PFD %0.3f MHz, VCO %0.3f MHz out of range",
                  in_mhz, pfd_mhz, vco_mhz);

@@ -35,8 +35,9 @@ wait
 for variant in local fabric; do
   tests/hold/run_io.sh $variant "$out/io_$variant" > "$out/build_io_$variant.log" 2>&1 &
 done
+tests/hold/run.sh hold_enc_ref "$out/hold_enc_ref" > "$out/build_hold_enc_ref.log" 2>&1 &
 wait
-for design in hold_clean hold_skew hold_pll io_proof io_local io_fabric; do
+for design in hold_clean hold_skew hold_pll hold_enc_ref io_proof io_local io_fabric; do
   [ -s "$out/$design/routed.json" ] || { echo "FAILED  build of $design"; failed=$((failed + 1)); }
 done
 
@@ -58,6 +59,31 @@ expect fail hold_io_fabric_clock 'clk_link +clk_dp80 +one PLL .* VIOLATED' pytho
 expect pass io_proof 'io_placement: ok' python3 scripts/io_placement.py "$out/io_proof"
 expect fail io_local 'general routing, no clock tree.*|NOT MET' python3 scripts/io_placement.py "$out/io_local"
 expect fail io_fabric 'usb_wr_n: output register in the fabric' python3 scripts/io_placement.py "$out/io_fabric"
+
+# enc_ref sampled on clk_link: its route from the PLL against the 2.0 ns of
+# the clock plan, on the build and with the route made longer in its SDF
+expect pass hold_enc_ref 'enc_ref at ref_q_TRELLIS_FF_Q/M [01]\.[0-9]+ ns after clk_link, bound 2\.0 ns$' python3 scripts/hold_report.py "$out/hold_enc_ref" --enc-ref
+for late in edge:2450 late:2600; do
+  name=hold_enc_ref_${late%%:*}
+  rm -rf "$out/$name"
+  mkdir -p "$out/$name"
+  cp "$out/hold_enc_ref/"{pnr.log,report.json,summary.txt,routed.json} "$out/$name/"
+  sed -E "s#(INTERCONNECT u_pll/CLKOS ref_q_TRELLIS_FF_Q/M) .*#\1 (${late#*:}:${late#*:}:${late#*:}) (${late#*:}:${late#*:}:${late#*:}))#" \
+    "$out/hold_enc_ref/routed.sdf" > "$out/$name/routed.sdf"
+done
+expect pass hold_enc_ref_edge 'enc_ref at .* 1\.9[0-9]+ ns after clk_link, bound 2\.0 ns$' python3 scripts/hold_report.py "$out/hold_enc_ref_edge" --enc-ref
+expect fail hold_enc_ref_late 'enc_ref at .* 2\.[01][0-9]+ ns after clk_link, bound 2\.0 ns  VIOLATED' python3 scripts/hold_report.py "$out/hold_enc_ref_late" --enc-ref
+expect fail hold_enc_ref_missing 'enc_ref is sampled by no register of its own PLL  MISSING' python3 scripts/hold_report.py "$out/hold_clean" --enc-ref
+
+# every VCO inside 400 to 800 MHz with the reference 200 ppm off: the same
+# PLL with CLKOP_DIV 8 runs its VCO at 800 MHz
+rm -rf "$out/hold_vco_top"
+mkdir -p "$out/hold_vco_top"
+cp "$out/hold_enc_ref/"{pnr.log,report.json,summary.txt} "$out/hold_vco_top/"
+sed 's/"CLKOP_DIV": "00000000000000000000000000000110"/"CLKOP_DIV": "00000000000000000000000000001000"/' \
+  "$out/hold_enc_ref/routed.json" > "$out/hold_vco_top/routed.json"
+expect pass hold_vco 'PLL u_pll: VCO 600\.000 MHz, 599\.880 to 600\.120 MHz .*range 400 to 800 MHz$' cat "$out/hold_enc_ref.log"
+expect fail hold_vco_top 'PLL u_pll: VCO 800\.000 MHz, 799\.840 to 800\.160 MHz .*  OUT OF RANGE' python3 scripts/hold_report.py "$out/hold_vco_top"
 
 # the bridge budget at the phase of clock_reset, and at a phase that breaks it
 expect pass bridge_budget_ahead 'budget: ok$' python3 tests/pins/budget.py --bridge-phase -1.25

@@ -4,9 +4,10 @@
 FPGA figures come from the Trellis speed-grade data at run time; board, part and clock
 tree figures are the assumed ones listed in ASSUMED. Prints one table per interface and
 fails if a margin the plan relies on is negative, or if the bridge phase is off the PLL C
-grid. With --search it scans the PLL B phase grid for the forward and capture phases
-with the largest smallest margin, and with --search-bridge the PLL C output phase for
-the bridge at every VCO frequency that gives 100 MHz. --turnaround sets the
+or an SRAM phase is off its PLL grid. With --search it scans the PLL B phase grid for
+the forward and capture phases with the largest smallest margin, and with
+--search-bridge the PLL C output phase for the bridge, each at every VCO frequency
+that gives the clock and stays inside the VCO range at the reference tolerance. --turnaround sets the
 deselected cycles between a read and a write in either order (the controller's 1; 0
 shows the overlap that it removes).
 """
@@ -53,22 +54,35 @@ PERIOD_BRIDGE = 10.0
 PERIOD_ENCODE = 25.0
 PERIOD_LINK = 25.0 / 3
 UI = 1000.0 / 480.0
-STEP = 1.25 / 8          # PLL B, VCO 800 MHz, one FPHASE step
+
+# EHXPLLL VCO range, MHz, and the tolerance of the board clocks it must hold at
+VCO_RANGE = (400.0, 800.0)
+REFERENCE_TOLERANCE = 200e-6
+
+# PLL B: 40 MHz / 3 x 10 x CLKOP_DIV 5, one FPHASE step is an eighth of a VCO period
+VCO_SRAM = 40.0 / 3 * 10 * 5
+STEP = 1000.0 / VCO_SRAM / 8
 
 # chosen PLL B phases against clk_sram, ns
-PHASE_FWD = 5.0
-PHASE_CAP = 0.46875
+PHASE_FWD = 24 * STEP
+PHASE_CAP = 2 * STEP
 
 # PLL C: usb_clk pin to CLKI on the dedicated route and the wires between pad and
 # I/O cell (routed figures of the I/O plan proof build), the phase step at VCO
-# 800 MHz and the phase of clk_bridge (CLKOS) against the fed-back CLKOP as
+# 700 MHz and the phase of clk_bridge (CLKOS) against the fed-back CLKOP as
 # clock_reset sets it
 PLL_C_INPUT = 0.25
 PAD_WIRE_IN = 0.05
 PAD_WIRE_OUT = 0.10
-VCO_BRIDGE = 800.0
+VCO_BRIDGE = 700.0
 STEP_BRIDGE = 1000.0 / VCO_BRIDGE / 8
-PHASE_BRIDGE = -7 * STEP_BRIDGE
+PHASE_BRIDGE = -6 * STEP_BRIDGE
+
+
+def vco_inside(vco):
+    """The VCO stays inside its range with the reference off by the tolerance either way."""
+    return (vco * (1 - REFERENCE_TOLERANCE) >= VCO_RANGE[0]
+            and vco * (1 + REFERENCE_TOLERANCE) <= VCO_RANGE[1])
 
 
 def fpga(speed):
@@ -221,24 +235,32 @@ def table(title, rows):
 
 
 def search(f8, f7):
-    best = None
-    for i in range(0, 48):
-        for j in range(0, 48):
-            fwd, cap = i * STEP, j * STEP
-            m = [r[1] for f in (f8, f7) for r in sram(f, fwd, cap)[:8]]
-            ta = [r[1] for f in (f8, f7) for r in sram(f, fwd, cap, turnaround=0)[8:]]
-            # every margin at least 0.3 ns, then the smaller of the two bus overlaps
-            score = (min(min(m), 0.3), min(ta), min(m))
-            if best is None or score > best[0]:
-                best = (score, fwd, cap)
-    return best
+    """Phases with the largest smallest SRAM margin at both grades, for each VCO of PLL B
+    (133.33 MHz times CLKOP_DIV) inside the range; ties go to the later grid point."""
+    found = []
+    for divider in range(1, 8):
+        vco = 1000.0 / PERIOD_SRAM * divider
+        if not vco_inside(vco):
+            continue
+        step = 1000.0 / vco / 8
+        best = None
+        for i in range(8 * divider):
+            for j in range(8 * divider):
+                fwd, cap = i * step, j * step
+                low = min(r[1] for f in (f8, f7) for r in sram(f, fwd, cap))
+                if best is None or low > best[0] + 1e-9:
+                    best = (low, i, j)
+        found.append((vco, step, best[1], best[2], best[0]))
+    return found
 
 
 def search_bridge(f8, f7):
-    """Best phase for each VCO frequency of PLL C (100 MHz times CLKOP_DIV, 400 to 800 MHz)."""
+    """Best phase for each VCO frequency of PLL C (100 MHz times CLKOP_DIV) inside the range."""
     found = []
-    for divider in range(4, 9):
+    for divider in range(1, 9):
         vco = 100.0 * divider
+        if not vco_inside(vco):
+            continue
         step = 1000.0 / vco / 8
         best = None
         for steps in range(-8 * divider, 8 * divider + 1):
@@ -249,8 +271,8 @@ def search_bridge(f8, f7):
     return found
 
 
-def off_grid(phase):
-    steps = phase / STEP_BRIDGE
+def off_grid(phase, step):
+    steps = phase / step
     return abs(steps - round(steps)) > 1e-6
 
 
@@ -276,9 +298,9 @@ def main():
         return 0
 
     if args.search:
-        (_, turn, low), fwd, cap = search(f8, f7)
-        print(f"best: forward {fwd:.4f} ns, capture {cap:.4f} ns, smallest margin {low:.3f} ns, "
-              f"worst bus overlap {-turn:.3f} ns")
+        for vco, step, fwd, cap, low in search(f8, f7):
+            print(f"VCO {vco:.2f} MHz: forward {fwd * step:.4f} ns ({fwd} steps of {step:.4f} ns), "
+                  f"capture {cap * step:.4f} ns ({cap} steps), smallest margin {low:.3f} ns")
         return 0
 
     failures = []
@@ -299,10 +321,15 @@ def main():
                 failures.append(f"{title}: {name} {min(m8, m7):.2f} ns")
     for f in failures:
         print(f"budget: negative margin, {f}")
-    grid = off_grid(args.bridge_phase)
-    if grid:
-        print(f"budget: bridge phase {args.bridge_phase} ns is not a whole number of "
-              f"{STEP_BRIDGE:.5f} ns steps at VCO {VCO_BRIDGE:.0f} MHz")
+    grid = []
+    for name, phase, step, vco in (("bridge phase", args.bridge_phase, STEP_BRIDGE, VCO_BRIDGE),
+                                   ("forward phase", args.fwd, STEP, VCO_SRAM),
+                                   ("capture phase", args.cap, STEP, VCO_SRAM)):
+        if off_grid(phase, step):
+            grid.append(name)
+            print(f"budget: {name} {phase} ns is not a whole number of {step:.5f} ns steps "
+                  f"at VCO {vco:.2f} MHz")
+
     print(f"budget: {'FAIL' if failures or grid else 'ok'}")
     return 1 if failures or grid else 0
 

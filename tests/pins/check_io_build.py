@@ -7,7 +7,7 @@ import sys
 
 # converter k: bank of its DCO, its edge clock index, the partner bank whose ECLK0 it also drives
 CONVERTERS = [(7, 0, 6), (6, 1, None), (2, 0, 3), (3, 1, None)]
-PLL_SITES = {"u_pll_a": "EHXPLL_UL", "u_pll_b": "EHXPLL_LL", "u_pll_c": "EHXPLL_UR"}
+PLL_SITES = {"u_pll_a": "EHXPLL_UL", "u_pll_b": "EHXPLL_LL", "u_pll_c": "EHXPLL_UR", "u_pll_d": "EHXPLL_LR"}
 CLOCKS = ["clk_link", "clk_sram", "clk_bridge", "clk_ctrl"] + [f"g_conv[{k}].clk_word" for k in range(4)]
 
 
@@ -62,8 +62,8 @@ def main():
 
     # utilisation
     util = report.get("utilization", {})
-    if util.get("EHXPLLL", {}).get("used") != 3:
-        errors.append("expected three PLLs in use")
+    if util.get("EHXPLLL", {}).get("used") != 4:
+        errors.append("expected four PLLs in use")
     if util.get("CLKDIVF", {}).get("used") != 4:
         errors.append("expected four CLKDIVF in use")
 

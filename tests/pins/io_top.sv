@@ -47,27 +47,42 @@ module rx_top (
     .LOCK(lock_a), .INTLOCK(), .REFCLK()
   );
 
-  // PLL B: SRAM, forward and capture phases, control
-  logic clk_sram, clk_sram_fwd, clk_sram_cap, clk_ctrl, lock_b, fb_b;
+  // PLL B: SRAM, forward and capture phases
+  logic clk_sram, clk_sram_fwd, clk_sram_cap, lock_b, fb_b;
 
   (* BEL = "X2/Y94/EHXPLL_LL" *)
   EHXPLLL #(
     .CLKI_DIV(3), .CLKFB_DIV(10), .FEEDBK_PATH("INT_OP"),
-    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(9), .CLKOS_FPHASE(0),
-    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(6), .CLKOS2_CPHASE(5), .CLKOS2_FPHASE(3),
-    .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(16), .CLKOS3_CPHASE(15), .CLKOS3_FPHASE(0)
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(4), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5), .CLKOS_CPHASE(7), .CLKOS_FPHASE(0),
+    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(5), .CLKOS2_CPHASE(4), .CLKOS2_FPHASE(2)
   ) u_pll_b (
     .CLKI(enc_clk), .CLKFB(fb_b), .CLKINTFB(fb_b),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
-    .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b1), .ENCLKOS3(1'b1),
-    .CLKOP(clk_sram), .CLKOS(clk_sram_fwd), .CLKOS2(clk_sram_cap), .CLKOS3(clk_ctrl),
+    .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b1), .ENCLKOS3(1'b0),
+    .CLKOP(clk_sram), .CLKOS(clk_sram_fwd), .CLKOS2(clk_sram_cap), .CLKOS3(),
     .LOCK(lock_b), .INTLOCK(), .REFCLK()
   );
 
+  // PLL D: control
+  logic clk_ctrl, lock_d, fb_d;
+
+  (* BEL = "X124/Y94/EHXPLL_LR" *)
+  EHXPLLL #(
+    .CLKI_DIV(4), .CLKFB_DIV(5), .FEEDBK_PATH("INT_OP"),
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(12), .CLKOP_CPHASE(11), .CLKOP_FPHASE(0)
+  ) u_pll_d (
+    .CLKI(enc_clk), .CLKFB(fb_d), .CLKINTFB(fb_d),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+    .ENCLKOP(1'b1), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(clk_ctrl), .CLKOS(), .CLKOS2(), .CLKOS3(),
+    .LOCK(lock_d), .INTLOCK(), .REFCLK()
+  );
+
   // PLL C: bridge clock in zero-delay mode, fed from the bank 1 PCLK pin, CLKOP fed back through
-  // a primary clock buffer of its own, the bridge on CLKOS 1.094 ns ahead of it
+  // a primary clock buffer of its own, the bridge on CLKOS 1.071 ns ahead of it
   logic clk_bridge, lock_c, pll_c_op, clk_bridge_fb;
 
   DCCA u_fb_tree (.CLKI(pll_c_op), .CE(1'b1), .CLKO(clk_bridge_fb));
@@ -75,8 +90,8 @@ module rx_top (
   (* BEL = "X125/Y4/EHXPLL_UR" *)
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOP"),
-    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(8), .CLKOP_CPHASE(7), .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(8), .CLKOS_CPHASE(6), .CLKOS_FPHASE(1)
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(7), .CLKOP_CPHASE(6), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(7), .CLKOS_CPHASE(5), .CLKOS_FPHASE(2)
   ) u_pll_c (
     .CLKI(usb_clk), .CLKFB(clk_bridge_fb), .CLKINTFB(),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
@@ -91,7 +106,7 @@ module rx_top (
 
   proof_reset_sync u_rst_link   (.clk(clk_link), .arst(!rst_n || !lock_a), .rst(rst_link));
   proof_reset_sync u_rst_sram   (.clk(clk_sram), .arst(!rst_n || !lock_b), .rst(rst_sram));
-  proof_reset_sync u_rst_ctrl   (.clk(clk_ctrl), .arst(!rst_n || !lock_b), .rst(rst_ctrl));
+  proof_reset_sync u_rst_ctrl   (.clk(clk_ctrl), .arst(!rst_n || !lock_d), .rst(rst_ctrl));
   proof_reset_sync u_rst_bridge (.clk(clk_bridge), .arst(!rst_n || !lock_c), .rst(rst_bridge));
 
   // converter links

@@ -32,8 +32,9 @@ expect pass budget python3 tests/pins/budget.py
 expect fail bad_budget_phase python3 tests/pins/budget.py --fwd 0 --cap 2.5
 # bridge pins on the fed-back PLL C output itself: the input hold fails
 expect fail bad_budget_bridge_phase python3 tests/pins/budget.py --bridge-phase 0
-# a bridge phase between two steps of the PLL C grid
+# a bridge phase between two steps of the PLL C grid, a forward phase off the PLL B grid
 expect fail bad_budget_bridge_grid python3 tests/pins/budget.py --bridge-phase -1.2
+expect fail bad_budget_sram_grid python3 tests/pins/budget.py --fwd 4.6
 
 # bad inputs, one per check
 mutate() {

@@ -248,16 +248,17 @@ listed.
 4. The SRAM load margin is thin. The worst receive window carries 68.3%
    of the peak against the 70% limit, which leaves under two points for
    any SRAM traffic added later.
-5. The bridge's bottom-edge input margins are 0.34 ns setup and 0.19 ns
-   hold at grade 8 and 0.23 and 0.11 ns at grade 7, planned and routed
-   alike (runs/bridge-capture-1.md, commit 4664aac), under the 0.3 ns aim.
+5. The bridge's bottom-edge input margins are 0.36 ns setup and 0.16 ns
+   hold at grade 8 and 0.25 and 0.09 ns at grade 7 in the pin and bank
+   plan, under the 0.3 ns aim.
    The bottom window is 0.53 and 0.34 ns wide, set by assumed figures: the
    bridge's output valid 1.0 to 7.0 ns, board flights, PLL C error 0.5 ns,
    the CLKOS tree 0.2 ns and the top-to-bottom skew 0.4 ns, so 0.3 ns on
    both sides cannot fit at grade 7. The top and bottom windows are centred
    on the same point, so a bottom-only PLL output would take the same phase.
-   The PLL C phase grid (0.156 ns at VCO 800 MHz, the top of its range)
-   leaves the capture 0.06 to 0.08 ns past the window centre. Input delay
+   The PLL C phase grid (0.179 ns at VCO 700 MHz, the finest step whose VCO
+   stays inside its range at 200 ppm) leaves the capture 0.08 to 0.10 ns
+   past the window centre. Input delay
    cells (DELAYG) could balance the rest, but neither nextpnr nor the
    Trellis data give them a delay, so no routed run could check them.
 6. A bridge reset in the three or four bridge cycles between the last word
