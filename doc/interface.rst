@@ -29,7 +29,7 @@ Port               Dir    Width   Standard   Use
 ``adc_pdwn``       out    4       LVCMOS25   converter power-down, high powers down
 ``line_sync``      in     1       LVCMOS25   line sync from the transmit controller
 ``frame_sync``     in     1       LVCMOS25   frame sync from the transmit controller
-``led``            out    2       LVCMOS25   ``led[0]`` high while PLL A and PLL B are both locked, ``led[1]`` high while STATUS.SCANNING is
+``led``            out    2       LVCMOS25   ``led[0]`` high while PLL A, PLL B and PLL D are all locked, ``led[1]`` high while STATUS.SCANNING is
 ``sram_clk``       out    1       LVCMOS33   forwarded SRAM clock, 133.33 MHz
 ``sram_a``         out    20      LVCMOS33   SRAM address
 ``sram_dq``        inout  36      LVCMOS33   SRAM data
@@ -382,7 +382,7 @@ Bit  Flag            Event
 5    LINK_SLIP       a frame boundary moved on an aligned or training link
 6    FRAME_DROPPED   DROPPED_COUNT changed
 7    BAD_PACKET      a bad header (status 3)
-8    PLL_UNLOCK      PLL A or PLL B lost lock
+8    PLL_UNLOCK      PLL A or PLL B lost lock (a loss of PLL D resets every register instead)
 9    LINK_WINDOW     a link's frame boundary fell outside its acceptance window
 ===  ==============  ===========================================================
 
