@@ -390,6 +390,157 @@
              enc_count - 3);
   endtask
 
+  // frame move that starts a number of microseconds from now
+  task automatic link_move_in(input int k, input int after_us, input int ps);
+    adc_knob(k, "move", ps);
+    adc_knob(k, "at", enc_count + 40 * after_us);
+    $display("%t link: converter %0d frames move by %0d ps from conversion %0d", $time, k, ps,
+             enc_count + 40 * after_us);
+  endtask
+
+  // Align steps of each link, read from the aligner: the step at which a
+  // moved boundary was first seen, and whether it was the last of the 17.
+  int link_align_step [4] = '{0, 0, 0, 0};
+  int link_moved_step [4] = '{-1, -1, -1, -1};
+  bit link_moved_last [4] = '{0, 0, 0, 0};
+
+  for (genvar k = 0; k < 4; k++) begin : g_align_probe
+    always @(posedge dut.clk_link)
+      if (dut.g_link[k].u_link.state_code != 4'd6) begin
+        link_align_step[k] = 0;
+      end else if (dut.g_link[k].u_link.u_align.align_step) begin
+        if (dut.g_link[k].u_link.u_align.rise_moved && !dut.g_link[k].u_link.u_align.align_first &&
+            link_moved_step[k] < 0) begin
+          link_moved_step[k] = link_align_step[k];
+          link_moved_last[k] = dut.g_link[k].u_link.u_align.align_last;
+        end
+        link_align_step[k]++;
+      end
+  end
+
+  task automatic link_read(input logic [15:0] address, output logic [31:0] value);
+    logic [7:0] status;
+    u_host.reg_read(address, status, value);
+    expect_status(status, 0, $sformatf("read %04h", address));
+  endtask
+
+  task automatic link_write(input logic [15:0] address, input logic [31:0] value);
+    logic [7:0] status;
+    u_host.reg_write(address, value, status);
+    expect_status(status, 0, $sformatf("register %04h", address));
+  endtask
+
+  // Frame move at the end of an alignment. For each offset, converter k is
+  // powered down for 5 us and up again, and its frames move from the
+  // conversion sent `offset` encode edges after its link enters the align
+  // state, so the offsets sweep the move over the last align steps. Each
+  // must give exactly one outcome: LINK_WINDOW with no slip counted and the
+  // ready bit clear through the retry pause (546 us), or LINK_SLIP with one
+  // slip counted and the link ready again. A link left in its retry pause is
+  // disabled while its converter is down, so the next offset can start.
+  localparam logic [31:0] LINK_FLAG_DROP   = 32'h10;
+  localparam logic [31:0] LINK_FLAG_SLIP   = 32'h20;
+  localparam logic [31:0] LINK_FLAG_WINDOW = 32'h200;
+
+  task automatic link_end_move(input int k, input int ps, input int first, input int last, input int hold_us);
+    logic [31:0] value, flags, count_before, count_after;
+    bit          retrying = 0;
+    bit          ready_seen;
+    bit          last_hit = 0;
+    longint      start, event_time;
+    string       where;
+
+    for (int offset = first; offset <= last; offset++) begin
+      link_read(16'h0024 + 16'(k), count_before);
+      if (retrying) link_write(16'h0020, 32'hF & ~(32'd1 << k));
+      link_write(16'h0028, 32'd1 << k);
+      adc_knob(k, "shift", 0);
+      #5000000;
+      link_write(16'h0028, 0);
+      if (retrying) link_write(16'h0020, 32'hF);
+
+      // move timed from the align state
+      forever begin
+        logic [3:0] aligning;
+        @(posedge dut.clk_link);
+        aligning = link_states_in(4'd6);
+        if (aligning[k]) break;
+      end
+      link_moved_step[k] = -1;
+      link_moved_last[k] = 0;
+      adc_knob(k, "move", ps);
+      adc_knob(k, "at", enc_count - 3 + offset);
+      forever begin
+        logic [3:0] aligning;
+        @(posedge dut.clk_link);
+        aligning = link_states_in(4'd6);
+        if (!aligning[k]) break;
+      end
+      if (link_moved_step[k] < 0)  where = "after the alignment";
+      else if (link_moved_last[k]) where = $sformatf("at align step %0d, the last", link_moved_step[k] + 1);
+      else                         where = $sformatf("at align step %0d", link_moved_step[k] + 1);
+      if (link_moved_last[k]) last_hit = 1;
+
+      // first outcome
+      start = $time;
+      forever begin
+        link_read(16'h0004, flags);
+        if ((flags & (LINK_FLAG_SLIP | LINK_FLAG_WINDOW)) != 0) break;
+        if ($time - start > 40 * 64'd1000000) break;
+        repeat (20) @(posedge enc_clk);
+      end
+      event_time = $time;
+
+      // The bit clock stays clear for a window error and comes back after
+      // a slip; either way we watch it for hold_us.
+      ready_seen = 0;
+      while ($time - event_time < longint'(hold_us) * 1000000) begin
+        link_read(16'h0022, value);
+        if (value[28 + k]) ready_seen = 1;
+        repeat (20) @(posedge enc_clk);
+      end
+      link_read(16'h0004, flags);
+      link_read(16'h0024 + 16'(k), count_after);
+      compared += 3;
+      $display("%t link: converter %0d offset %0d, move seen %s: error flags %03h, slips %0d to %0d, ready %0s",
+               $time, k, offset, where, flags, count_before[31:16], count_after[31:16],
+               ready_seen ? "set" : "clear");
+
+      retrying = 0;
+      if ((flags & LINK_FLAG_WINDOW) != 0 && (flags & LINK_FLAG_SLIP) != 0) begin
+        fail($sformatf("link %0d: frame move %s gave both LINK_WINDOW and LINK_SLIP, slips %0d to %0d, ready %0s",
+                       k, where, count_before[31:16], count_after[31:16], ready_seen ? "set again" : "clear"));
+      end else if ((flags & LINK_FLAG_WINDOW) != 0) begin
+        retrying = 1;
+        if (count_after[31:16] != count_before[31:16])
+          fail($sformatf("link %0d: window error after a move %s counted a slip", k, where));
+        if (ready_seen) fail($sformatf("link %0d: ready within %0d us of a window error", k, hold_us));
+        // through the whole pause for the move at the last step
+        if (link_moved_last[k]) begin
+          while ($time - event_time < 64'd545000000) begin
+            link_read(16'h0022, value);
+            if (value[28 + k]) begin
+              fail($sformatf("link %0d: ready %0d ns after a window error, inside the retry pause", k,
+                             ($time - event_time) / 1000));
+              break;
+            end
+            repeat (20) @(posedge enc_clk);
+          end
+          $display("%t link: converter %0d not ready through the retry pause", $time, k);
+        end
+      end else if ((flags & LINK_FLAG_SLIP) != 0) begin
+        if (count_after[31:16] != count_before[31:16] + 1)
+          fail($sformatf("link %0d: slip after a move %s counted %0d slips", k, where,
+                         count_after[31:16] - count_before[31:16]));
+        if (!ready_seen) fail($sformatf("link %0d: not ready within %0d us of a slip", k, hold_us));
+      end else begin
+        fail($sformatf("link %0d: frame move %s gave neither LINK_WINDOW nor LINK_SLIP", k, where));
+      end
+      link_write(16'h0004, LINK_FLAG_DROP | LINK_FLAG_SLIP | LINK_FLAG_WINDOW);
+    end
+    if (!last_hit) fail($sformatf("link %0d: no frame move reached the last align step", k));
+  endtask
+
   task automatic link_command(input string command, input int fd, inout bit handled);
     int a, b, c, d, e;
     handled = 1'b1;
@@ -452,6 +603,21 @@
       "link_stop_in": begin
         void'($fscanf(fd, "%d %d %d", a, b, c));
         link_stop_in(a, b, c);
+      end
+      "link_move_in": begin
+        void'($fscanf(fd, "%d %d %d", a, b, c));
+        link_move_in(a, b, c);
+      end
+      "link_expect_state": begin
+        void'($fscanf(fd, "%d %d", a, b));
+        c = (a == 0) ? dut.g_link[0].u_link.state_code : (a == 1) ? dut.g_link[1].u_link.state_code :
+            (a == 2) ? dut.g_link[2].u_link.state_code : dut.g_link[3].u_link.state_code;
+        compared++;
+        if (c != b) fail($sformatf("link %0d in state %0d, expected %0d", a, c, b));
+      end
+      "link_end_move": begin
+        void'($fscanf(fd, "%d %d %d %d %d", a, b, c, d, e));
+        link_end_move(a, b, c, d, e);
       end
       "link_align_move": begin
         void'($fscanf(fd, "%d %d", a, b));

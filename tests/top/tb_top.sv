@@ -46,14 +46,21 @@ module tb_top #(
   logic test_mode = 1'b0;
   logic [3:0] power_down = '0;
 
+  // user test pattern, also selected through the SPI (register 0x0D at 0x08)
+  wire [3:0] spi_pattern;
+
+  for (genvar k = 0; k < 4; k++) begin : g_spi_pattern
+    assign spi_pattern[k] = u_spi_model.memory[k][8'h0D] == 8'h08;
+  end
+
   adc_model #(.OUT_DELAY_PS(2300)) u_adc0 (.enc(enc_clk), .power_down(power_down[0] | adc_pdwn[0]),
-    .test_mode, .test_pattern(12'hB38), .dco(adc_dco[0]), .fco(adc_fco[0]), .data(adc_data[7:0]));
+    .test_mode(test_mode | spi_pattern[0]), .test_pattern(12'hB38), .dco(adc_dco[0]), .fco(adc_fco[0]), .data(adc_data[7:0]));
   adc_model #(.OUT_DELAY_PS(2600)) u_adc1 (.enc(enc_clk), .power_down(power_down[1] | adc_pdwn[1]),
-    .test_mode, .test_pattern(12'hB38), .dco(adc_dco[1]), .fco(adc_fco[1]), .data(adc_data[15:8]));
+    .test_mode(test_mode | spi_pattern[1]), .test_pattern(12'hB38), .dco(adc_dco[1]), .fco(adc_fco[1]), .data(adc_data[15:8]));
   adc_model #(.OUT_DELAY_PS(2100)) u_adc2 (.enc(enc_clk), .power_down(power_down[2] | adc_pdwn[2]),
-    .test_mode, .test_pattern(12'hB38), .dco(adc_dco[2]), .fco(adc_fco[2]), .data(adc_data[23:16]));
+    .test_mode(test_mode | spi_pattern[2]), .test_pattern(12'hB38), .dco(adc_dco[2]), .fco(adc_fco[2]), .data(adc_data[23:16]));
   adc_model #(.OUT_DELAY_PS(2900)) u_adc3 (.enc(enc_clk), .power_down(power_down[3] | adc_pdwn[3]),
-    .test_mode, .test_pattern(12'hB38), .dco(adc_dco[3]), .fco(adc_fco[3]), .data(adc_data[31:24]));
+    .test_mode(test_mode | spi_pattern[3]), .test_pattern(12'hB38), .dco(adc_dco[3]), .fco(adc_fco[3]), .data(adc_data[31:24]));
 
   // SRAM and host
   int sram_errors, sram_writes, sram_reads;
@@ -348,6 +355,7 @@ module tb_top #(
           void'($fscanf(fd, "%h %h %h", a, b, c));
           u_host.reg_read(16'(a), status, value);
           expect_status(status, 0, $sformatf("read %04h", a));
+          compared++;
           if ((value & 32'(c)) !== 32'(b)) fail($sformatf("register %04h is %08h, expected %08h under mask %08h", a, value, b, c));
         end
         "train": train_links();
