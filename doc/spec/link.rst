@@ -968,6 +968,20 @@ to ``_3``                  converter at its own value, data moved against    lin
                                                                              after it bit-exact
 ``top_link_cut``           LINK_CUT 25 written before training,              both frames bit-exact, LINK_CUT reads 25,
                            CONV_LATENCY 17                                   every link at p = 7
+``top_link_align_end``     converter 1 powered down for 5 us; its frames     each move gives LINK_WINDOW with no slip
+                           move one bit later, timed from the align state    and ready clear (through the retry pause
+                           so that the move reaches align steps 15, 16 and   at the last step), or LINK_SLIP with one
+                           17 (the last) or comes just after alignment       slip and ready again, never both
+``top_link_retry_clock``   converter 3 at 9.5 ns; in its retry pause the     one clock loss and LINK_DROP for each
+                           DCO stops for 10 us, and 40 us later the          stop on link 3, no count on links 0 to 2
+                           converter is powered down for 10 us
+``top_link_wait_clock``    DCOs of converters 0 to 2 stop for 6 us, return   two clock losses on each of links 0 to 2,
+                           and stop again for 6 us 2, 10 and 25 us later,    LINK_DROP
+                           while the links wait for a steady DCO
+``top_link_train_move``    test pattern set through the SPI, lanes of        links 0 and 3 trained; links 1 and 2
+                           converters 1 and 2 skewed up to 1.5 ns; during    neither done nor in error, one slip each,
+                           the tap sweep of a training of all links their    LINK_SLIP, ready again, and trained
+                           frames move one bit later (1) and earlier (2)     cleanly when trained again
 =========================  ================================================  ==========================================
 
 Every other case above also runs at FOLD 2 in CI, under its name with
