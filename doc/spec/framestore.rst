@@ -384,9 +384,18 @@ still reach the SRAM with their data, and no other word changes. The frame
 being written sends no packet, FRAME_COUNT reads 0, and the next frame is a
 first frame with frame number 1, which the frame after it averages as usual.
 For example, with the reset forced after the sixth write of a burst, four
-more writes reach the pins and the burst ends there after ten. A reset of ``clk_bridge`` alone aborts the packet being read, and its
-buffer returns to FULL and is offered again. A readback in progress is
-dropped.
+more writes reach the pins and the burst ends there after ten.
+
+A reset of ``clk_bridge`` alone aborts the packet being read, and its
+buffer returns to FULL and is offered again. A readback in progress ends in
+the first cycle that sees the reset, and a readback request held but not yet
+decided is dropped. Reads of the readback already commanded keep returning
+for up to ``READ_LATENCY`` cycles. The store drops every one of them, also
+when a short reset has ended before the last returns, so the readback FIFO
+holds nothing of the aborted readback once it leaves its own reset, and the
+next readback's first word is its own status word. A return in the first
+cycle of the reset is still pushed, but the FIFO's write side entered its
+reset in that same cycle and leaves it no earlier than four cycles later.
 
 The bridge reset reaches the store at once, but the report of a last word
 taken just before it may still be in the synchronizer. Before the packet's
@@ -604,11 +613,16 @@ Test                             What it checks
 ``sram_bridge_reset_tail``       a ``clk_bridge`` reset after the last SRAM read of a packet
                                  (FULL, offered again), then resets from 0.1 to 40 ns after the
                                  last word was taken (FREE, not offered again)
+``sram_bridge_reset_readback``   ``clk_bridge`` resets of 1 to 400 bridge cycles during a
+                                 3,000-point readback, each followed by a readback whose
+                                 status word and points must be its own
 ===============================  ==============================================================
 
 The tail test fails when the abort decides FULL at once instead of waiting for
-the end of the reset, and the model's turnaround check fails
-``sram_bridge_cap`` when the turnaround rule is taken out of the grant logic
+the end of the reset. The readback test fails on every reset when the
+readback ends only with no read in flight, and on the resets of one and
+three cycles when the returns after the reset are pushed. The model's
+turnaround check fails ``sram_bridge_cap`` when the turnaround rule is taken out of the grant logic
 (``runs/ooc-sram-5.md``).
 
 The ``PADS`` = 1 path is simulated only in the top-level testbench, where

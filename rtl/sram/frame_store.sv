@@ -233,6 +233,7 @@ module frame_store
   logic [17:0] rb_left;
   logic [17:0] rb_returns_left;
   logic [8:0]  rbk_inflight;
+  logic        rb_drop;            // returns of an aborted readback still due
 
   // ---------------------------------------------------------------------
   // output FIFOs, write side
@@ -379,7 +380,7 @@ module frame_store
     // rule 15: the buffer is released once the bridge has taken the last word
     read_end_want   = reader == R_DATA && !bridge_in_reset && tail_taken;
     read_start_want = reader == R_IDLE && full_exists && bridge_wants && !bridge_in_reset && pkt_empty;
-    readback_want   = !rb_active && rb_request_valid && rbk_room_status && !bridge_in_reset;
+    readback_want   = !rb_active && rb_request_valid && rbk_room_status && !bridge_in_reset && !rb_drop;
     decide_free     = !decision_any && !marker_hold;
 
     // Bus turnaround: a read never follows a write in the next cycle, nor a
@@ -911,7 +912,7 @@ module frame_store
   logic        rb_request_held;
   logic        rb_request_checking;
 
-  assign rb_cdc_ready = !rb_request_held;
+  assign rb_cdc_ready = !rb_request_held && !bridge_in_reset;
 
   always_ff @(posedge clk_sram or posedge rst_store)
     if (rst_store) begin
@@ -919,10 +920,12 @@ module frame_store
       rb_request_checking <= 1'b0;
       rb_request_valid    <= 1'b0;
     end else begin
-      if (rb_cdc_valid && rb_cdc_ready) rb_request_held <= 1'b1;
-      else if (decide_readback)         rb_request_held <= 1'b0;
-      rb_request_checking <= rb_request_held && !decide_readback;
-      rb_request_valid    <= rb_request_checking && rb_request_held && !decide_readback;
+      // a request held at a bridge reset has lost its reply
+      if (bridge_in_reset)                   rb_request_held <= 1'b0;
+      else if (rb_cdc_valid && rb_cdc_ready) rb_request_held <= 1'b1;
+      else if (decide_readback)              rb_request_held <= 1'b0;
+      rb_request_checking <= rb_request_held && !decide_readback && !bridge_in_reset;
+      rb_request_valid    <= rb_request_checking && rb_request_held && !decide_readback && !bridge_in_reset;
     end
 
   // The range sum, its check and the status take a cycle each, so the
@@ -947,6 +950,15 @@ module frame_store
     rb_accept <= frozen && iq_kept_valid && rb_range_ok && rb_count_nonzero;
   end
 
+  // A bridge reset ends the readback at once. Its reads still in flight are
+  // dropped from the cycle after the reset is seen until the last has
+  // returned, also after a short reset has ended. A return in the first
+  // cycle is pushed into the FIFO, whose write side entered its reset
+  // together with bridge_in_reset and stays in it for several cycles more.
+  logic rb_keep;
+
+  assign rb_keep = rb_return && !rb_drop;
+
   // Reads are granted every other cycle at most, so returns never meet the
   // Q word of the return before.
   always_comb begin
@@ -958,7 +970,7 @@ module frame_store
     end else if (rb_hold_valid) begin
       rbk_push      = 1'b1;
       rbk_push_word = {rb_hold_last, {14{rb_hold_q[17]}}, rb_hold_q};
-    end else if (rb_return) begin
+    end else if (rb_keep) begin
       rbk_push      = 1'b1;
       rbk_push_word = {1'b0, {14{rd_data[17]}}, rd_data[17:0]};
     end
@@ -967,14 +979,19 @@ module frame_store
   always_ff @(posedge clk_sram or posedge rst_store)
     if (rst_store) begin
       rb_active     <= 1'b0;
+      rb_drop       <= 1'b0;
       rbk_inflight  <= '0;
       rb_hold_valid <= 1'b0;
     end else begin
       if (decide_readback && rb_accept) rb_active <= 1'b1;
-      rb_hold_valid <= rb_return;
+      rb_hold_valid <= rb_keep;
       rbk_inflight <= rbk_inflight + 9'(grant_rbk) - 9'(rb_return);
       if (rb_active && rb_hold_valid && rb_hold_last) rb_active <= 1'b0;
-      if (bridge_in_reset && rb_active && rbk_inflight == '0 && rb_left != '0) rb_active <= 1'b0;
+      if (bridge_in_reset) rb_active <= 1'b0;
+
+      // no grant follows once rb_active is low, so a zero count stays zero
+      if (bridge_in_reset)                           rb_drop <= 1'b1;
+      else if (rbk_inflight == '0 && !grant_rbk)     rb_drop <= 1'b0;
     end
 
   // readback counters, loaded at the accept and read only while active

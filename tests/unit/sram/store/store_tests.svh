@@ -848,3 +848,46 @@ task automatic run_bridge_reset_sent();
     eq({tag, ": nothing dropped"}, dropped_count, 0);
   end
 endtask
+
+// ---------------------------------------------------------------------
+// clk_bridge reset alone during a readback: long and short resets at several
+// points of a long readback, each followed by a readback that must carry its
+// own status word and the kept points
+
+task automatic run_bridge_reset_readback();
+  int status;
+  int taken [4] = '{150, 900, 40, 1700};
+  int length [4] = '{400, 10, 1, 3};
+  cfg.scan_enable = 1;
+  dp_slots(10);
+  whole_frame();
+  whole_frame();
+  cfg.freeze = 1;
+  line_and_wait(1);
+  settle();
+  wait_until_frozen(1, 20);
+  eq("frozen with a complete I/Q frame", store_frozen && iq_kept_valid, 1);
+
+  foreach (taken[i]) begin
+    string tag = $sformatf("reset of %0d bridge cycles after %0d words", length[i], taken[i]);
+    readback_request(0, 3000);
+    rb_reading = 1;
+    while (rb_words.size() < taken[i]) @(posedge clk_bridge);
+    rb_reading = 0;
+    bridge_cycles(3);
+    kick_bridge = 1;
+    bridge_cycles(length[i]);
+    kick_bridge = 0;
+    @(negedge rst_bridge);
+    eq({tag, ": readback ended"}, readback_active, 0);
+
+    // the next command from the first cycle after the reset
+    readback_request(0, 300);
+    readback_status(status);
+    eq({tag, ": status of the next readback"}, status, 0);
+    readback_rest();
+    check_readback_data(tag, 0, 300, 2);
+    eq({tag, ": nothing behind the readback"}, rb_words.size(), 601);
+  end
+  eq("no write while frozen", frozen_writes, 0);
+endtask

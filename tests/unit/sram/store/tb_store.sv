@@ -780,6 +780,7 @@ module tb_store;
       "sram_reset":   run_sram_reset();
       "bridge_reset": run_bridge_reset(0);
       "bridge_reset_tail": run_bridge_reset(1);
+      "bridge_reset_readback": run_bridge_reset_readback();
       default: begin
         failures++;
         $display("ERROR unknown test %s", test);
