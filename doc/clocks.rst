@@ -232,6 +232,10 @@ From, to                            What                          Mechanism     
 ``clk_bridge``, ``clk_sram``        bridge idle                   ``cdc_sync``, quasi-static          7.5 ns
 ``clk_bridge``, ``clk_sram``        packet's last word taken      ``cdc_sync`` on a toggle            7.5 ns
                                     (frame store)
+``clk_bridge``, ``clk_sram``        tail report of the pads       ``cdc_sync`` on levels that hold    7.5 ns
+                                    (``tail_toggle``,             still while the store reads them,
+                                    ``tail_offer``,               after the bridge reset (below)
+                                    ``tail_txe_n``)
 ``clk_sram``, ``clk_bridge``        store reset of that toggle    ``reset_sync`` in ``clk_bridge``    asserted asynchronously, release
                                                                                                       within one destination period
 ``clk_ctrl``, ``clk_link``          control reset of              ``reset_sync`` in ``clk_link``      asserted asynchronously, release
@@ -241,6 +245,23 @@ From, to                            What                          Mechanism     
 any, any                            domain resets                 ``reset_sync``                      release within one destination
                                                                                                       period
 ==================================  ============================  ==================================  ==================================
+
+The tail report of the bridge's pads crosses as three levels, and the frame
+store reads them only when it ends the abort of a packet, after its own
+``reset_sync`` of ``rst_bridge`` has released. The levels hold still from the
+first ``clk_bridge`` edge in ``rst_bridge`` (host chapter), or from the edge
+of the move if the clock stopped there, until the next packet's last word is
+offered, which needs a packet that the store starts only after the abort has
+ended. ``rst_bridge`` falls at the earliest two ``clk_bridge`` edges after
+that first edge, 20 ns later. The store's synchronizer releases at the third
+``clk_sram`` edge after the fall, and the decision, one cycle later, reads
+the report through the two synchronizer stages and one register, so as it
+was sampled at the first ``clk_sram`` edge after ``rst_bridge`` fell. The
+levels have then held still for at least 20 ns, and their route is bound by
+7.5 ns like any synchronizer input, so this is an order of events and no
+timing exception. In simulation the store stops with an error when the
+report changed in the four ``clk_sram`` edges before a decision that reads
+it (frame store chapter).
 
 Bounds counted in destination periods take the periods of the build's
 grade. At grade 7 ``clk_dp`` runs at 12.5 ns, so a synchronizer into it has
@@ -319,7 +340,7 @@ Reset             Asserted by                            A reset of this domain 
                                                          then the frame store resets and the frame in
                                                          progress is lost (frame store chapter).
 ``rst_bridge``    ``rst_n``, PLL C lock                  The packet on the bus is aborted. A frame whose
-                                                         last word the bridge has not taken returns to
+                                                         last word has not moved at the pins returns to
                                                          FULL and is offered again. Once its last SRAM
                                                          read has been commanded, the store decides this
                                                          only after the reset has ended (frame store
@@ -369,12 +390,15 @@ three of its clock edges after the reset ends. For example, after
 ``clk_bridge`` cycle, and the ``clk_dp`` side delivers it once its copy of the
 reset has gone.
 
-One register in ``clk_bridge`` is not cleared by ``rst_bridge``. The toggle
-that reports the take of a frame packet's last word to the frame store is
-cleared only by the store's own reset, which a ``reset_sync`` brings into
-``clk_bridge``. A take just before a bridge reset therefore still reaches the
-store, which waits for the end of that reset before it frees or returns the
-frame's buffer.
+Some registers in ``clk_bridge`` are not cleared by ``rst_bridge``. The
+toggle that reports the take of a frame packet's last word to the frame store
+is cleared only by the store's own reset, which a ``reset_sync`` brings into
+``clk_bridge``. The pin engine's ``tail_toggle`` and ``tail_offer`` and its
+flags of last words are cleared only by ``rst_sram`` through the bridge's
+``reset_sync`` of it, and the ``usb_txe_n`` pad register has no reset. A
+take or a move at the pins just before a bridge reset therefore still
+reaches the store, which waits for the end of that reset before it frees or
+returns the frame's buffer.
 
 ``pulse_cdc`` resets its destination with its source, because a source reset
 clears the toggle and the destination would take that for a pulse. After

@@ -532,8 +532,12 @@ Reset              Effect seen from outside
 ``rst_bridge``     the strobes go high at once and ``usb_data`` is released at the next
                    ``usb_clk`` edge. Commands not yet answered get no reply, and a packet
                    being sent is cut off, so the host must resynchronize on the next
-                   header. A frame whose last word had not been taken is sent again
-                   whole, with its own frame number. Register values are kept.
+                   header. A frame whose last word had not moved (rule 4) is sent again
+                   whole, with its own frame number. A frame whose last word had moved
+                   is not sent again, also when ``usb_clk`` stopped at that edge or one
+                   edge later. The image judges the move at its own pads, so an edge
+                   that PLL C still makes after ``usb_clk`` has stopped counts as one.
+                   Register values are kept.
 ``rst_ctrl``       every register returns to its reset value, which disables scanning. A
                    register command in flight is sent again after the reset and answered
                    from the reset register file.

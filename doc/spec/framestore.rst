@@ -205,7 +205,8 @@ Event                                       Action in the store
 read request (bridge waiting, packet        rule 3: newest FULL becomes READING, an older
 FIFO empty)                                 FULL one is released and counted as dropped
 bridge took the packet's last word          rules 4 and 15: READING becomes FREE
-bridge reset before that                    READING returns to FULL (see Reset)
+bridge reset before that                    rule 15: FREE if the last word moved at the
+                                            pins, else READING returns to FULL (see Reset)
 readback request                            rule 8: status 0 only while frozen with a
                                             complete I/Q frame, else 4
 ``ACQ_UNFREEZE``, frozen, no readback       rules 7 and 9: ``frozen`` clears and the
@@ -255,7 +256,9 @@ it from the FIFO only when every word of the packet has left the pins, so a
 take means the host has the whole frame. The take toggles a register in
 ``clk_bridge`` that only the store's own reset clears. The toggle crosses to
 ``clk_sram`` through a two-flop synchronizer, and the store then decides the
-read end (rule 15).
+read end (rule 15). A bridge reset can come between the move of the last word
+at the pins and the take, and for that case the store also reads the pin
+engine's tail report (see Reset).
 
 A readback packet body is one status word (``pkt_last`` set when no point
 follows) and two words a point, I then Q, each sign-extended from 18 bits.
@@ -281,6 +284,8 @@ Port                      Dir     Width  Meaning
 ``pkt_ready``             in      1      ``clk_bridge``, high with the FIFO empty asks for the
                                          next frame, the take of the ``pkt_last`` word
                                          ends the packet
+``tail_toggle/offer``,    in      3      tail report of the bridge's pads, ``clk_bridge``
+``tail_txe_n``                           levels read after a bridge reset (host chapter)
 ``rbq_valid/ready``       in/out  2      readback request, ``clk_bridge``
 ``rbq_first/count``       in      36     first point ``l * 1,024 + m``, point count
 ``rbk_valid/data/last``   out     34     readback words, ``clk_bridge``
@@ -387,7 +392,8 @@ For example, with the reset forced after the sixth write of a burst, four
 more writes reach the pins and the burst ends there after ten.
 
 A reset of ``clk_bridge`` alone aborts the packet being read, and its
-buffer returns to FULL and is offered again. A readback in progress ends in
+buffer returns to FULL and is offered again, unless the packet's last word
+had already moved at the pins (below). A readback in progress ends in
 the first cycle that sees the reset, and a readback request held but not yet
 decided is dropped. Reads of the readback already commanded keep returning
 for up to ``READ_LATENCY`` cycles. The store drops every one of them, also
@@ -402,10 +408,38 @@ taken just before it may still be in the synchronizer. Before the packet's
 last SRAM read is commanded no such report can exist, and the buffer is FULL
 again at once. After it the buffer stays READING until the reset has ended,
 by which time any report has arrived, and then becomes FREE if the last word
-was taken and FULL if not. A reset in the three or four bridge cycles between
-the last word leaving the pins and its take from the FIFO makes the frame
-FULL although the host has it, so the host receives that frame a second time
-with the same frame number.
+was taken.
+
+The bridge takes the last word three or four edges after the edge that moved
+it at the pins, and a bridge reset can fall in between, for example when
+``usb_clk`` stops one edge after the move and PLL C loses lock. The host then
+has the whole frame, and the store must not send it again. It learns of the
+move from the tail report of the pin engine (host chapter), whose value
+``tail_toggle ^ (tail_offer & !tail_txe_n)`` is the number of last words
+moved at the pins, modulo 2, already after the edge of the move. The store
+keeps its own count of delivered packets modulo 2 (``delivered``), which
+flips with every take and with every move found at the end of an abort. When
+the abort ends it compares the synchronized report with ``delivered``. A
+report one ahead means that the aborted packet's last word moved, and the
+buffer becomes FREE. Otherwise it becomes FULL and the frame is sent again
+whole, as when the host refused the last word at its final edge or had not
+been offered it yet. The report sees the pads, so an edge that PLL C still
+makes after ``usb_clk`` has stopped, before its lock falls, counts like a
+real one. The report holds still from the first bridge edge in
+the reset, or from the move if the clock stopped there, so the levels the
+store reads are stable (clock and reset plan, Crossings). In simulation the
+store stops with an error if the report changed during the four
+``clk_sram`` edges before such a decision.
+
+==========================================  ======================================
+Last word of the packet at the reset        Buffer after the abort
+==========================================  ======================================
+not yet read from the SRAM                  FULL at once
+taken from the FIFO                         FREE
+moved at the pins, not yet taken            FREE
+offered, ``usb_txe_n`` high at that edge    FULL, sent again whole
+not yet offered                             FULL, sent again whole
+==========================================  ======================================
 
 SRAM interface budget
 ^^^^^^^^^^^^^^^^^^^^^
@@ -616,12 +650,19 @@ Test                             What it checks
 ``sram_bridge_reset_readback``   ``clk_bridge`` resets of 1 to 400 bridge cycles during a
                                  3,000-point readback, each followed by a readback whose
                                  status word and points must be its own
+``sram_bridge_reset_pins``       a ``clk_bridge`` reset with the last word in the FIFO and the
+                                 tail report set as the pads leave it: moved at the last edge
+                                 (FREE, not sent again), refused there (FULL, sent again
+                                 whole), moved one edge earlier (FREE)
 ===============================  ==============================================================
 
 The tail test fails when the abort decides FULL at once instead of waiting for
 the end of the reset. The readback test fails on every reset when the
 readback ends only with no read in flight, and on the resets of one and
-three cycles when the returns after the reset are pushed. The model's
+three cycles when the returns after the reset are pushed. The pins test
+fails on its two moved cases when the store ignores the tail report, and with
+``+tail_settle_late``, which changes the report as the reset ends, the
+store's stability check stops it. The model's
 turnaround check fails ``sram_bridge_cap`` when the turnaround rule is taken out of the grant logic
 (``runs/ooc-sram-5.md``).
 

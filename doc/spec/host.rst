@@ -48,6 +48,8 @@ Port                                         Dir   Clock           Use
 ``rbk_ready``                                out   ``clk_bridge``
 ``pkt_valid``, ``pkt_data``, ``pkt_last``    in    ``clk_bridge``  frame packet stream, header word first
 ``pkt_ready``                                out   ``clk_bridge``
+``tail_toggle``, ``tail_offer``,             out   ``clk_bridge``  tail report of the pads: moves of frame packets' last
+``tail_txe_n``                                                     words, read by the frame store after a bridge reset
 ``rst_ctrl``, ``rst_sram``                   in    async           resets of the far ends, to recover a request lost in their
                                                                    reset
 ``bad_packet``                               out   ``clk_bridge``  one-cycle pulse for each bad header
@@ -141,15 +143,17 @@ reply stream follow. If the head is a readback still waiting for its status
 word, or the queue is empty, the next frame packet is sent, word by word until
 ``pkt_last``. Frame packets are forwarded unchanged.
 
-The last word of a frame packet is handed to the pin engine like the others
-but stays at the head of the packet FIFO. The multiplexer then waits in a
-tail state until the engine's ``tx_idle`` shows that every word handed over
-has left the pins, and only then takes the word from the FIFO. That take
-tells the frame store that the host has the whole frame, and the store frees
-the frame's buffer (ownership rule 15). A bridge reset before the take leaves
-the word in the FIFO, so the store offers the frame again. If a frame store
-reset empties the FIFO during the wait, the multiplexer leaves the tail state
-at once, because the packet has already been sent whole.
+The last word of a frame packet is handed to the pin engine like the others,
+flagged with ``tx_last``, but stays at the head of the packet FIFO. The
+multiplexer then waits in a tail state until the engine's ``tx_idle`` shows
+that every word handed over has left the pins, and only then takes the word
+from the FIFO. That take tells the frame store that the host has the whole
+frame, and the store frees the frame's buffer (ownership rule 15). A bridge
+reset before the take leaves the word in the FIFO. The store then learns
+from the pin engine's tail report whether the word had already moved at the
+pins, and offers the frame again only if it had not. If a frame store reset
+empties the FIFO during the wait, the multiplexer leaves the tail state at
+once, because the packet has already been sent whole.
 
 The wait delays a reply queued behind a frame packet. ``tx_idle`` rises three
 edges after the edge that moves the packet's last word, the take and the
@@ -193,10 +197,16 @@ Port                            Dir   Use
                                       empty). A word leaves the FIFO in every cycle
                                       with ``rx_valid`` and ``rx_ready`` high
 ``tx_valid``, ``tx_data``       in    word to send to the host
+``tx_last``                     in    the word is a frame packet's last one, taken with it
 ``tx_ready``                    out   high while the transmit stage or the staging register
                                       is empty
 ``tx_idle``                     out   every word handed over has left the pins, registered,
                                       low in reset
+``tail_toggle``                 out   toggles at the edge after each move of a flagged word
+``tail_offer``                  out   ``usb_wr_n`` offered a flagged word at the last edge
+``tail_txe_n``                  out   ``usb_txe_n`` of the last edge (its pad register)
+``rst_tail``                    in    the frame store's reset in ``clk_bridge``, which alone
+                                      clears the tail report and the flags
 ==============================  ====  ======================================================
 
 The pins are spread over the top edge (strobes and ``usb_data[10:0]``), the
@@ -251,6 +261,39 @@ stalled ``usb_rxf_n`` to strobes     4
 
 The write rates under the host model's stalls are given in the interface
 document. Without stalls a word leaves at every second edge.
+
+The tail report tells the frame store, after a bridge reset, whether the
+last word of the frame packet being sent had moved. The ``tx_last`` flag
+travels with its word through the stage, the staging register and the top
+group's window, and beside the tag of the word on the pins. The WR_N logic
+registers the flag of the due word, and from it ``tail_offer``, which is
+high after exactly those edges whose ``usb_wr_n`` offered the flagged word.
+At the same edge the ``usb_txe_n`` pad register takes that edge's
+``usb_txe_n``, so ``tail_offer`` and not ``tail_txe_n`` mean the word
+moved, with no further edge needed. At the next edge ``tail_toggle`` takes
+the move over. The count of moves modulo 2 is therefore
+
+    ``tail_toggle ^ (tail_offer & !tail_txe_n)``
+
+after every edge. For example, a last word offered at edge 20 with
+``usb_txe_n`` low gives ``tail_offer`` 1 and ``tail_txe_n`` 0 after edge 20,
+and ``tail_toggle`` flipped and ``tail_offer`` 0 after edge 21. The value is
+the same after both, and it stays so if the clock stops after edge 20.
+
+``rst_bridge`` clears none of the three, and the ``usb_txe_n`` pad register
+has no reset at all. The reset clears the WR_N logic, so ``tail_offer``
+falls at the first edge in the reset and ``tail_toggle`` takes the last
+move with it. From then until the next packet's last word is offered, which
+comes only after the frame store has read the report, the three hold still,
+and with the clock stopped they hold the values of the edge that moved the
+word. The flags and the report are cleared by the frame store's reset alone
+(``rst_tail``, from ``rst_sram``), so no word of a packet that that reset
+lost is ever counted. ``host_tail_report`` checks the report against the
+moves that the host model sees after every edge of both clocks under random
+``usb_txe_n`` stalls, and with the bridge clock stopped right after an edge
+that moved or refused a last word, followed by a bridge reset of 2 to 6 us.
+With the ``usb_txe_n`` pad register preset by ``rst_bridge`` it fails after
+the first stop at a move.
 
 Table loader
 ^^^^^^^^^^^^
@@ -840,7 +883,8 @@ offered at the first ``usb_clk`` edge after the reset ends.
    * - ``rst_bridge``
      - after the last SRAM read of frame 1's packet, the host having stopped
        reading at the start of the packet (``ctrl_reset_bridge_tail``)
-     - As above: frame 1 returns to FULL and is offered again whole.
+     - As above: frame 1's last word has not moved, so frame 1 returns to
+       FULL and is offered again whole.
    * - ``rst_dp``
      - while frozen after frame 5 (``ctrl_reset_dp``)
      - The freeze holds: STATUS.FROZEN stays set, a readback of the kept I/Q

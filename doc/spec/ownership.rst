@@ -92,19 +92,18 @@ decided the following.
     cycles.
 14. The first pixel word of a frame is not commanded until the frame start
     has committed and loaded the write buffer register.
-15. A read end is raised only once the bridge has taken the packet's last
-    word from the packet FIFO. The bridge takes it only when every word of
-    the packet has left its pins, so the host has the whole frame when the
-    buffer is freed. A bridge reset before the take returns the buffer to
-    FULL, and the frame is offered again, even if a newer frame was dropped
-    while it was READING. The take is reported to the store across clocks,
-    so once the packet's last SRAM read has been commanded, the store keeps
-    the buffer READING until the bridge reset has ended and then makes it
-    FREE or FULL from the report. All reads of the packet have been
-    commanded long before, so no write can reach the freed buffer ahead of
-    them. A bridge reset in the few cycles between the last word leaving
-    the pins and its take sends the frame to the host a second time, with
-    the same frame number.
+15. A read end is raised only once the host has the packet's last word. In
+    normal operation that is when the bridge takes the word from the packet
+    FIFO, which it does only when every word of the packet has left its
+    pins. A bridge reset before the take returns the buffer to FULL, and the
+    frame is offered again, even if a newer frame was dropped while it was
+    READING, unless the last word had already moved at the pins. Then the
+    buffer becomes FREE. The take and the move are reported to the store
+    across clocks, so once the packet's last SRAM read has been commanded,
+    the store keeps the buffer READING until the bridge reset has ended and
+    then makes it FREE or FULL from the reports. All reads of the packet
+    have been commanded long before, so no write can reach the freed buffer
+    ahead of them.
 16. The reader's decision sees a frame-complete update from the cycle after
     the marker reaches DQ. A request that misses it by a cycle gets "no frame"
     (or the older FULL frame) and the next request finds the new one.
@@ -226,12 +225,15 @@ saturates in the model). The crossings between domains are modelled as
 arbitrary delays between a request and its handling.
 
 Both models take the bridge's take of the last word as the delivery of the
-frame and let the store learn of it without delay. A bridge reset after the
-take is therefore not modelled, and neither is the store's wait for the end
-of the reset while the report may still be crossing. The unit test
-``sram_bridge_reset_tail`` sweeps a bridge reset over that crossing instead.
-The second delivery of a frame whose last word left the pins just before a
-reset is outside the models, because they do not see the pins.
+frame and let the store learn of it without delay. In the RTL the delivery is
+the move of the last word at the pins, which the store learns from the take
+or, after a bridge reset, from the pin engine's tail report. The models do
+not see the pins, so to them a reset between the move and the take is a
+reset after the delivery. A bridge reset after the delivery is not modelled,
+and neither is the store's wait for the end of the reset while the reports
+may still be crossing. The unit tests ``sram_bridge_reset_tail`` and
+``sram_bridge_reset_pins`` sweep a bridge reset over that crossing and over
+the moves at the pins instead.
 
 The pipeline model leaves out freeze, unfreeze and the I/Q buffers, which the
 message model covers, and the averaging and I/Q capture streams, which only

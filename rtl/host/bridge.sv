@@ -52,6 +52,11 @@ module bridge
   input  logic [31:0]  pkt_data,
   input  logic         pkt_last,
 
+  // moves of frame packets' last words at the pins, for the frame store
+  output logic         tail_toggle,
+  output logic         tail_offer,
+  output logic         tail_txe_n,
+
   output logic         bad_packet
 );
 
@@ -60,13 +65,17 @@ module bridge
   logic [31:0] rx_data;
   logic        tx_valid, tx_ready;
   logic [31:0] tx_data;
+  logic        tx_last;
   logic        tx_idle;
+  logic        sram_in_reset;
+  logic        sram_in_reset_tail;
 
   bridge_phy #(.BURST(BURST)) u_phy (
-    .clk(clk_bridge), .rst(rst_bridge),
+    .clk(clk_bridge), .rst(rst_bridge), .rst_tail(sram_in_reset_tail),
     .usb_data, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .rx_valid, .rx_ready, .rx_data,
-    .tx_valid, .tx_ready, .tx_data, .tx_idle);
+    .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_idle,
+    .tail_toggle, .tail_offer, .tail_txe_n);
 
   // crossings
   logic     creq_valid, creq_ready;
@@ -88,11 +97,12 @@ module bridge
 
   logic scanning_sync;
   logic ctrl_in_reset;
-  logic sram_in_reset;
 
   cdc_sync u_scanning (.clk(clk_bridge), .rst(rst_bridge), .d(scanning), .q(scanning_sync));
   reset_sync u_ctrl_rst (.clk(clk_bridge), .arst(rst_ctrl), .rst(ctrl_in_reset));
-  reset_sync u_sram_rst (.clk(clk_bridge), .arst(rst_sram), .rst(sram_in_reset));
+  // the copy is the tail report's asynchronous reset in the pin engine
+  reset_sync #(.COPIES(2)) u_sram_rst (
+    .clk(clk_bridge), .arst(rst_sram), .rst({sram_in_reset_tail, sram_in_reset}));
 
   // reply queue
   typedef enum logic [1:0] {
@@ -534,6 +544,9 @@ module bridge
     end
 
   wire [7:0] local_status = (head_q.kind == Q_READBACK) ? ST_NOT_FROZEN : head_q.status;
+
+  // the frame packet's last word, flagged for the tail report
+  assign tx_last = mstate == M_FRAME && pkt_last && !frame_lost;
 
   always_comb begin
     tx_valid = 1'b0;

@@ -7,12 +7,15 @@
 // WR_N logic at the pads fires only for the word that is really due, so a
 // wrong guess costs time and never repeats or skips a word. Reads take a word
 // at every edge with RD_N and RXF_N low, into a FIFO that keeps room for the
-// five words that can be in flight when the engine decides to read on.
+// five words that can be in flight when the engine decides to read on. The
+// pads also report the moves of words flagged as a frame packet's last one,
+// in registers that rst leaves alone.
 module bridge_phy #(
   parameter int BURST = 128
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_tail,    // frame store reset in clk, for the tail report
 
   inout  wire  [31:0] usb_data,
   input  logic        usb_txe_n,
@@ -28,7 +31,13 @@ module bridge_phy #(
   input  logic        tx_valid,
   output logic        tx_ready,
   input  logic [31:0] tx_data,
-  output logic        tx_idle      // every word handed over has left the pins
+  input  logic        tx_last,     // the word ends a frame packet
+  output logic        tx_idle,     // every word handed over has left the pins
+
+  // tail report: moves of flagged words, toggle ^ (offer & !txe_n)
+  output logic        tail_toggle,
+  output logic        tail_offer,
+  output logic        tail_txe_n
 );
 
   // Pin groups of the pin and bank plan: data 10:0 and the strobes on the
@@ -70,6 +79,18 @@ module bridge_phy #(
 
   always_ff @(posedge clk)
     if (next_load) next_word <= stage_word;
+
+  // last-word flags beside the words, cleared by a frame store reset so
+  // that no word of a lost packet is reported
+  logic stage_last, next_last;
+
+  always_ff @(posedge clk or posedge rst_tail)
+    if (rst_tail)        stage_last <= 1'b0;
+    else if (stage_load) stage_last <= tx_last;
+
+  always_ff @(posedge clk or posedge rst_tail)
+    if (rst_tail)       next_last <= 1'b0;
+    else if (next_load) next_last <= stage_last;
 
   // write strobe history from the pad logic
   logic        wr_sent_1;
@@ -184,10 +205,28 @@ module bridge_phy #(
     OFS1P3BX  u_t (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(release_group[G]), .Q(data_pad_t[i]));
   end
 
+  // last-word flag of the top group's window and of the word on the pins
+  logic [2:0] last_window;
+  logic       tag_last;
+
+  always_ff @(posedge clk or posedge rst_tail)
+    if (rst_tail) begin
+      last_window <= '0;
+      tag_last    <= 1'b0;
+    end else begin
+      last_window[0] <= load_group[0][0] ? next_last
+                      : shift_group[0] ? last_window[1] : last_window[0];
+      last_window[1] <= load_group[0][1] ? next_last
+                      : shift_group[0] ? last_window[2] : last_window[1];
+      last_window[2] <= load_group[0][2] ? next_last : last_window[2];
+      tag_last       <= last_window[pick_group[0]];
+    end
+
   // write strobe at the pads
   (* keep *) logic       tag_valid;
   (* keep *) logic [1:0] tag;
   (* keep *) logic       due_q;
+  (* keep *) logic       due_last_q;
   (* keep *) logic       wr_sent_2;
   (* keep *) logic [1:0] sent_count;
   (* keep *) logic       txe_n_top;
@@ -207,6 +246,7 @@ module bridge_phy #(
     if (rst) begin
       tag_valid  <= 1'b0;
       due_q      <= 1'b0;
+      due_last_q <= 1'b0;
       wr_sent_1  <= 1'b0;
       wr_sent_2  <= 1'b0;
       sent_count <= '0;
@@ -214,11 +254,30 @@ module bridge_phy #(
     end else begin
       tag_valid  <= tag_valid_next;
       due_q      <= due;
+      due_last_q <= due && tag_last;
       wr_sent_1  <= wr_sent_0;
       wr_sent_2  <= wr_sent_1;
       sent_count <= sent_count + 2'(taken_top);
       txe_n_top  <= txe_n_q;
     end
+
+  // Tail report. The offer flag is set for exactly the edge whose WR_N offers
+  // a flagged word, and the TXE_N pad register holds that edge's TXE_N, so
+  // their AND shows the move from the edge itself. The toggle takes it over at
+  // the next edge. None of the three is cleared by rst, and rst keeps the
+  // offer's input low, so the report holds still from the first edge in rst,
+  // or from the move itself when the clock stops there.
+  (* keep *)
+  always_ff @(posedge clk or posedge rst_tail)
+    if (rst_tail) begin
+      tail_offer  <= 1'b0;
+      tail_toggle <= 1'b0;
+    end else begin
+      tail_offer  <= due_last_q && !txe_n_top;
+      tail_toggle <= tail_toggle ^ (tail_offer && !txe_n_q);
+    end
+
+  assign tail_txe_n = txe_n_q;
 
   // Timing exception: WR_N is gated by TXE_N of two edges before, straight
   // from the neighbouring TXE_N pad register through one LUT. This keeps
@@ -239,7 +298,8 @@ module bridge_phy #(
       oe_n_pre <= oe_n_next;
     end
 
-  IFS1P3BX u_txe (.SCLK(clk), .SP(1'b1), .PD(rst), .D(usb_txe_n), .Q(txe_n_q));
+  // TXE_N has no reset, so it keeps the edge of the tail report through rst
+  IFS1P3DX u_txe (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(usb_txe_n), .Q(txe_n_q));
   IFS1P3BX u_rxf (.SCLK(clk), .SP(1'b1), .PD(rst), .D(usb_rxf_n), .Q(rxf_n_q));
   OFS1P3BX u_wr  (.SCLK(clk), .SP(1'b1), .PD(rst), .D(wr_n_gate), .Q(usb_wr_n));
   OFS1P3BX u_rd  (.SCLK(clk), .SP(1'b1), .PD(rst), .D(rd_n_pre), .Q(usb_rd_n));

@@ -42,6 +42,9 @@ module frame_store
   output logic [31:0] pkt_data,
   output logic        pkt_last,
   input  logic        pkt_ready,
+  input  logic        tail_toggle,       // tail report of the bridge's pads
+  input  logic        tail_offer,
+  input  logic        tail_txe_n,
   input  logic        rbq_valid,
   output logic        rbq_ready,
   input  logic [17:0] rbq_first,
@@ -214,6 +217,9 @@ module frame_store
   logic        read_done_issued;
   logic        packet_sent;        // the bridge took the packet's last word
   logic        tail_taken;
+  logic        tail_home;          // taken, or moved at the pins as the tail report shows
+  logic        delivered;          // parity of the packets counted as delivered
+  logic        abort_end, abort_moved;
   logic [8:0]  pkt_inflight;
   logic        pkt_none;
   logic [19:0] packet_length;
@@ -677,19 +683,24 @@ module frame_store
 
       // Packet header done, or aborted by a bridge reset. Before its last
       // read the frame cannot have reached the bridge and is FULL again at
-      // once. After it, the report of the last word may still be crossing,
-      // so the buffer stays READING until the reset has ended.
+      // once. After it, the take of the last word may still be crossing and
+      // the tail report settling, so the buffer stays READING until the
+      // reset has ended. It is then FREE if the last word moved at the pins.
       if (header_push && header_index == 3'd7) reader <= R_DATA;
       if (bridge_in_reset && (reader == R_HEADER || reader == R_DATA) && !decide_read_end) begin
         reader <= R_ABORT;
         if (!read_done_issued) state[read_buffer] <= FULL;
       end
-      if (reader == R_ABORT && pkt_none && !bridge_in_reset) begin
+      if (abort_end) begin
         reader <= R_IDLE;
-        if (read_done_issued && state[read_buffer] == READING && tail_taken)  state[read_buffer] <= FREE;
-        if (read_done_issued && state[read_buffer] == READING && !tail_taken) state[read_buffer] <= FULL;
+        if (read_done_issued && state[read_buffer] == READING && tail_home)  state[read_buffer] <= FREE;
+        if (read_done_issued && state[read_buffer] == READING && !tail_home) state[read_buffer] <= FULL;
       end
     end
+
+  assign abort_end   = reader == R_ABORT && pkt_none && !bridge_in_reset;
+  assign abort_moved = abort_end && read_done_issued && state[read_buffer] == READING
+                    && !tail_taken && tail_home;
 
   // frame parameters, from the start word
   always_ff @(posedge clk_sram)
@@ -870,6 +881,7 @@ module frame_store
     if (rst_store) begin
       read_done_issued <= 1'b0;
       tail_taken       <= 1'b0;
+      delivered        <= 1'b0;
       pkt_inflight     <= '0;
       pkt_none         <= 1'b1;
       tokens           <= '0;
@@ -882,6 +894,7 @@ module frame_store
         tail_taken       <= 1'b0;
       end
       if (packet_sent) tail_taken <= 1'b1;
+      if (packet_sent || abort_moved) delivered <= !delivered;
       if (grant_pkt && pkt_at_last) read_done_issued <= 1'b1;
       pkt_inflight <= pkt_inflight + 9'(grant_pkt) - 9'(pkt_return);
       pkt_none     <= (pkt_inflight == 9'd0 && grant_pkt == pkt_return)
@@ -1047,6 +1060,42 @@ module frame_store
     else           sent_seen <= sent_sync;
 
   assign packet_sent = sent_sync != sent_seen;
+
+  // Tail report of the bridge's pads: the parity of the frame packets whose
+  // last word moved at the pins is tail_toggle ^ (tail_offer & !tail_txe_n).
+  // It is read only when an abort ends, after the bridge reset, and by then
+  // the three levels have held still for longer than the synchronizer needs
+  // (clock and reset plan, Crossings). A report ahead of the packets counted
+  // as delivered is the move of the aborted packet's last word. tail_home
+  // follows tail_taken in every cycle and adds that move, so the abort's
+  // decision reads one register as before.
+  logic [2:0] tail_sync;
+
+  cdc_sync #(.WIDTH(3)) u_tail (
+    .clk(clk_sram), .rst(rst_store), .d({tail_toggle, tail_offer, tail_txe_n}), .q(tail_sync));
+
+  always_ff @(posedge clk_sram or posedge rst_store)
+    if (rst_store) tail_home <= 1'b0;
+    else           tail_home <= (tail_taken && !decide_read_start) || packet_sent
+                             || (tail_sync[2] ^ (tail_sync[1] && !tail_sync[0])) != delivered;
+
+`ifndef SYNTHESIS
+  // The report must have held still over the edges that fed the decision,
+  // from the one before the first synchronizer stage sampled it.
+  logic [2:0] tail_now;
+  logic [2:0] tail_seen [4];
+
+  assign tail_now = {tail_toggle, tail_offer, tail_offer && !tail_txe_n};
+
+  always @(posedge clk_sram) begin
+    tail_seen <= '{tail_now, tail_seen[0], tail_seen[1], tail_seen[2]};
+    if (!rst_store && abort_end && read_done_issued && state[read_buffer] == READING && !tail_taken
+        && (tail_seen[0] !== tail_now || tail_seen[1] !== tail_now || tail_seen[2] !== tail_now
+            || tail_seen[3] !== tail_now))
+      $error("frame_store: tail report read while it changed (%b %b %b %b %b)", tail_now,
+             tail_seen[0], tail_seen[1], tail_seen[2], tail_seen[3]);
+  end
+`endif
 
   logic pkt_rd_valid;
   logic [32:0] pkt_rd_data;

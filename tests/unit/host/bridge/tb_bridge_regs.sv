@@ -18,11 +18,16 @@ module tb_bridge_regs;
 
   host_model #(.TIMEOUT(400000)) u_host (.*);
 
+  // the bridge's clock, which a test can stop while usb_clk runs on; it is
+  // changed only while usb_clk is low
+  logic bridge_run = 1;
+  wire  bridge_clk = usb_clk && bridge_run;
+
   // resets, each domain alone
   logic rst_all = 1;
   logic kick_bridge = 0, kick_ctrl = 0, kick_sram = 0, kick_dp = 0;
   logic rst_bridge, rst_ctrl, rst_sram, rst_dp, rst_link;
-  reset_sync u_rb (.clk(usb_clk),  .arst(rst_all | kick_bridge), .rst(rst_bridge));
+  reset_sync u_rb (.clk(bridge_clk),  .arst(rst_all | kick_bridge), .rst(rst_bridge));
   reset_sync u_rc (.clk(clk_ctrl), .arst(rst_all | kick_ctrl),   .rst(rst_ctrl));
   reset_sync u_rs (.clk(clk_sram), .arst(rst_all | kick_sram),   .rst(rst_sram));
   reset_sync u_rd (.clk(clk_dp),   .arst(rst_all | kick_dp),     .rst(rst_dp));
@@ -40,9 +45,10 @@ module tb_bridge_regs;
   logic         rbk_valid, rbk_ready, pkt_valid, pkt_ready, pkt_last;
   logic [31:0]  rbk_data, pkt_data;
   logic         bad_packet;
+  logic         tail_toggle, tail_offer, tail_txe_n;
 
   bridge u_bridge (
-    .clk_bridge(usb_clk), .rst_bridge,
+    .clk_bridge(bridge_clk), .rst_bridge,
     .usb_data, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .clk_ctrl, .rst_ctrl, .reg_req_valid, .reg_req_ready, .reg_req,
     .reg_rsp_valid, .reg_rsp_ready, .reg_rsp,
@@ -50,13 +56,14 @@ module tb_bridge_regs;
     .rst_sram, .rbq_valid, .rbq_ready, .rbq_first, .rbq_count,
     .rbk_valid, .rbk_ready, .rbk_data,
     .pkt_valid, .pkt_ready, .pkt_data, .pkt_last,
+    .tail_toggle, .tail_offer, .tail_txe_n,
     .bad_packet);
 
   logic         tbl_we;
   table_write_t tbl_write;
 
   table_loader u_loader (
-    .clk_bridge(usb_clk), .rst_bridge, .in_valid(tw_valid), .in_ready(tw_ready),
+    .clk_bridge(bridge_clk), .rst_bridge, .in_valid(tw_valid), .in_ready(tw_ready),
     .in_data(tw_data), .in_empty(tw_empty),
     .clk_dp, .rst_dp, .tbl_we, .tbl_write);
 
@@ -81,7 +88,7 @@ module tb_bridge_regs;
     .clk_link, .rst_link, .link_live, .link_ready, .train_done, .train_error, .link_frame_position,
     .link_clock_lost, .link_slip, .link_window_error, .train_start,
     .clk_sram, .rst_sram, .frozen(frozen_in), .frame_count, .dropped_count,
-    .clk_bridge(usb_clk), .rst_bridge, .bad_packet, .pll_lock,
+    .clk_bridge(bridge_clk), .rst_bridge, .bad_packet, .pll_lock,
     .adc_pdwn, .adc_sclk, .adc_sdio, .adc_csb_n);
 
   pullup (adc_sdio);
@@ -100,7 +107,7 @@ module tb_bridge_regs;
     .link_frame_position(16'h0),
     .train_error(4'h0), .link_clock_lost(4'h0), .link_slip(4'h0), .link_window_error(4'h0),
     .train_start(), .clk_sram, .rst_sram, .frozen(1'b0), .frame_count(32'h0),
-    .dropped_count(32'h0), .clk_bridge(usb_clk), .rst_bridge, .bad_packet(1'b0),
+    .dropped_count(32'h0), .clk_bridge(bridge_clk), .rst_bridge, .bad_packet(1'b0),
     .pll_lock(2'b11), .adc_pdwn(), .adc_sclk(), .adc_sdio(), .adc_csb_n());
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -112,7 +119,7 @@ module tb_bridge_regs;
   logic [35:0] rq_data;
 
   hs_cdc #(.WIDTH(36)) u_rbq (
-    .src_clk(usb_clk), .src_rst(rst_bridge), .src_valid(rbq_valid), .src_ready(rbq_ready),
+    .src_clk(bridge_clk), .src_rst(rst_bridge), .src_valid(rbq_valid), .src_ready(rbq_ready),
     .src_data({rbq_first, rbq_count}),
     .dst_clk(clk_sram), .dst_rst(rst_sram), .dst_valid(rq_valid), .dst_ready(rq_ready),
     .dst_data(rq_data));
@@ -125,7 +132,7 @@ module tb_bridge_regs;
   dc_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) u_pkt_fifo (
     .wr_clk(clk_sram), .wr_rst(rst_sram), .wr_en(pkt_push), .wr_data(pkt_in),
     .wr_full(pkt_full), .wr_level(),
-    .rd_clk(usb_clk), .rd_rst(rst_bridge), .rd_en(pkt_ready), .rd_data(pkt_out),
+    .rd_clk(bridge_clk), .rd_rst(rst_bridge), .rd_en(pkt_ready), .rd_data(pkt_out),
     .rd_valid(pkt_valid));
   assign pkt_data = pkt_out[31:0];
   assign pkt_last = pkt_out[32];
@@ -137,7 +144,7 @@ module tb_bridge_regs;
   dc_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) u_rb_fifo (
     .wr_clk(clk_sram), .wr_rst(rst_sram), .wr_en(rb_push), .wr_data(rb_in),
     .wr_full(rb_full), .wr_level(),
-    .rd_clk(usb_clk), .rd_rst(rst_bridge), .rd_en(rbk_ready), .rd_data(rbk_data),
+    .rd_clk(bridge_clk), .rd_rst(rst_bridge), .rd_en(rbk_ready), .rd_data(rbk_data),
     .rd_valid(rbk_valid));
 
   int  frames_to_send = 0;
@@ -159,7 +166,7 @@ module tb_bridge_regs;
   // The store starts a frame only when the bridge asks with an empty FIFO,
   // and it abandons a packet whose FIFO was reset from either side.
   logic bridge_idle = 0, bridge_wants;
-  always @(posedge usb_clk) bridge_idle <= pkt_ready && !pkt_valid && !rst_bridge;
+  always @(posedge bridge_clk) bridge_idle <= pkt_ready && !pkt_valid && !rst_bridge;
   cdc_sync u_wants (.clk(clk_sram), .rst(rst_sram), .d(bridge_idle), .q(bridge_wants));
   logic bridge_gone;
   reset_sync u_bridge_gone (.clk(clk_sram), .arst(rst_bridge), .rst(bridge_gone));
@@ -872,6 +879,103 @@ module tb_bridge_regs;
     eq("host protocol errors", u_host.errors, 0);
   endtask
 
+  // Moves of frame packets' last words as the host sees them at the pins, and
+  // the bridge's tail report checked against them after every edge of either
+  // clock. The last word of a stand-in frame is known by its low half.
+  int  tail_moves = 0;
+  int  tail_offers_refused = 0;
+  int  tail_checks = 0;
+  int  tail_errors = 0;
+  bit  tail_moved_now = 0;
+  bit  tail_refused_now = 0;
+  int  tail_stop = 0;          // 1 stop after the next move, 2 after the next refusal
+
+  function automatic bit is_tail_word(input logic [31:0] w);
+    return w[15:0] == 16'((frame_length - 1) * 7 + 3) && w[31:24] != 8'hA5;
+  endfunction
+
+  always @(posedge usb_clk) begin
+    tail_moved_now   = 0;
+    tail_refused_now = 0;
+    if (!u_host.wr_n_at_host && is_tail_word(u_host.data_at_host)) begin
+      if (!usb_txe_n) begin
+        tail_moves++;
+        tail_moved_now = 1;
+      end else begin
+        tail_offers_refused++;
+        tail_refused_now = 1;
+      end
+    end
+    // the bridge clock makes no edge after this one
+    if ((tail_stop == 1 && tail_moved_now) || (tail_stop == 2 && tail_refused_now)) begin
+      tail_stop = 0;
+      @(negedge usb_clk);
+      bridge_run = 0;
+    end
+  end
+
+  task automatic tail_check(input string where);
+    logic reported = tail_toggle ^ (tail_offer && !tail_txe_n);
+    tail_checks++;
+    if (reported !== 1'(tail_moves)) begin
+      tail_errors++;
+      if (tail_errors < 6)
+        $display("ERROR %0t tail report %b after %0d moves (%s: toggle %b offer %b txe_n %b)", $time,
+                 reported, tail_moves, where, tail_toggle, tail_offer, tail_txe_n);
+    end
+  endtask
+
+  bit tail_watch = 0;
+  always @(posedge usb_clk) if (tail_watch) begin
+    #1;
+    tail_check("usb_clk edge");
+  end
+  always @(posedge bridge_clk) if (tail_watch) begin
+    #2;
+    tail_check("bridge edge");
+  end
+
+  // The tail report against the pins with frames on the bus and TXE_N high
+  // at random edges, then with the bridge clock stopped right after an edge
+  // that moved a last word, or refused it, and a bridge reset while it stands.
+  task automatic run_tail_report();
+    frame_length = 60;
+    frames_to_send = 100000;
+    u_host.tx_stall_percent = 30;
+    u_host.tx_stall_max = 3;
+    usb_cycles(200);
+    tail_watch = 1;
+    usb_cycles(20000);
+    ok($sformatf("last words moved (%0d) and refused (%0d)", tail_moves, tail_offers_refused),
+       tail_moves >= 30 && tail_offers_refused >= 5);
+
+    for (int trial = 0; trial < 6; trial++) begin
+      int moves_before;
+      // the clock stops after the edge of the move or of the refusal
+      tail_stop = 1 + trial % 2;
+      wait (!bridge_run);
+      moves_before = tail_moves;
+      #(300000);
+      kick_bridge = 1;
+      #(2000000 + 700000 * trial);
+      eq($sformatf("trial %0d pins idle while stopped", trial), tail_moves, moves_before);
+      @(negedge usb_clk);
+      bridge_run = 1;
+      usb_cycles(30);
+      kick_bridge = 0;
+      @(negedge rst_bridge);
+      reset_host_framing();
+      u_host.resync();
+      usb_cycles(4000);
+    end
+    tail_watch = 0;
+    frames_to_send = 0;
+    usb_cycles(5000);
+    eq($sformatf("tail report equal to the moves at %0d edges", tail_checks), tail_errors, 0);
+    ok($sformatf("tail report checked (%0d)", tail_checks), tail_checks > 40000);
+    eq("host protocol errors", u_host.errors, 0);
+  endtask
+
   // rst_ctrl alone in mid-traffic, requests around the end of the reset
   task automatic run_ctrl_reset();
     logic [7:0] status;
@@ -1064,6 +1168,7 @@ module tb_bridge_regs;
       "badpkt":          run_badpkt();
       "order":           run_order();
       "bridge_reset":    run_bridge_reset();
+      "tail_report":     run_tail_report();
       "ctrl_reset":      run_ctrl_reset();
       "sram_reset":      run_sram_reset();
       "sram_reset_frame": run_sram_reset_frame();

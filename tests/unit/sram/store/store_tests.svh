@@ -891,3 +891,75 @@ task automatic run_bridge_reset_readback();
   end
   eq("no write while frozen", frozen_writes, 0);
 endtask
+
+// ---------------------------------------------------------------------
+// clk_bridge reset while a packet's last word is at the pins and not yet
+// taken from the FIFO. The pad levels are set as the bridge leaves them: the
+// word offered at the last edge and moved (TXE_N low), the same word refused
+// (TXE_N high), or moved with one more edge, which the toggle then holds. A
+// moved word leaves the buffer FREE and nothing is sent again; a refused one
+// sends the frame again whole.
+
+task automatic run_bridge_reset_pins();
+  string what [3] = '{"moved at the last edge", "refused at the last edge", "moved one edge before the stop"};
+  bit late = $test$plusargs("tail_settle_late");
+  direct = 1;
+  transmits = 1;
+  samples = 256;
+  foreach (what[c]) begin
+    int count_before = packet_count;
+    int number = frame_count + 1;
+    int b;
+    string tag = what[c];
+    drive_queue.push_back(word_start(1, transmits, samples, 16));
+    drive_queue.push_back(word_marker(ACQ_FRAME_DONE));
+    sram_cycles(50);
+    b = buffer_of(number);
+    ok({tag, ": buffer of the frame"}, b >= 0);
+
+    // the whole packet but its last word read
+    hold_last = 1;
+    reader_mode = 1;
+    @(posedge clk_bridge iff (in_packet && pkt_valid && pkt_last));
+    bridge_cycles(5);
+    eq({tag, ": words taken"}, packet.size(), 7 + transmits * samples / 4);
+
+    // the pads as the clock stops
+    pads_by_test = 1;
+    if (c == 2) tail_toggle = !tail_toggle;
+    else begin
+      tail_offer = 1;
+      tail_txe_n = (c == 1);
+    end
+    bridge_cycles(2);
+    kick_bridge = 1;
+    // the first edge in the reset hands the move to the toggle
+    if (!late) begin
+      @(posedge clk_bridge);
+      tail_toggle = tail_toggle ^ (tail_offer && !tail_txe_n);
+      tail_offer = 0;
+    end
+    bridge_cycles(40);
+    kick_bridge = 0;
+    @(negedge rst_bridge);
+    if (late) begin
+      tail_toggle = tail_toggle ^ (tail_offer && !tail_txe_n);
+      tail_offer = 0;
+    end
+    hold_last = 0;
+    sram_cycles(20);
+    pads_by_test = 0;
+    if (b >= 0) eq({tag, ": buffer"}, state_of(b), c == 1 ? FULL : FREE);
+
+    reader_mode = 1;
+    sram_cycles(3000);
+    reader_mode = 0;
+    eq({tag, ": packets after the reset"}, packet_count, count_before + (c == 1));
+    if (c == 1 && packet_count == count_before + 1) begin
+      logic [31:0] p [$] = packets_done[count_before];
+      eq({tag, ": same frame sent again"}, p[1], number);
+      eq({tag, ": whole packet"}, p.size(), 8 + transmits * samples / 4);
+    end
+    eq({tag, ": nothing dropped"}, dropped_count, 0);
+  end
+endtask

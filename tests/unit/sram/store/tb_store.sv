@@ -256,7 +256,7 @@ module tb_store;
     .clk_sram, .rst_store, .rst_store_pkt, .rst_store_rbk, .acq_valid, .acq_word, .acq_ready,
     .cmd_valid, .cmd_write, .cmd_addr, .cmd_wdata, .cmd_tag, .rd_valid, .rd_tag, .rd_data,
     .clk_bridge, .rst_bridge, .pkt_valid, .pkt_data, .pkt_last, .pkt_ready,
-    .rbq_valid, .rbq_ready, .rbq_first, .rbq_count, .rbk_valid, .rbk_data, .rbk_last, .rbk_ready,
+    .tail_toggle, .tail_offer, .tail_txe_n, .rbq_valid, .rbq_ready, .rbq_first, .rbq_count, .rbk_valid, .rbk_data, .rbk_last, .rbk_ready,
     .frozen(store_frozen), .frame_count, .dropped_count, .buffer_state, .iq_capture,
     .iq_kept_valid, .readback_active);
 
@@ -490,7 +490,20 @@ module tb_store;
   time header_time = 0, last_word_time = 0;
   time packet_start_times [$], packet_end_times [$];
 
-  assign pkt_ready = !rst_bridge && (in_packet ? (gap_left == 0) : (reader_mode != 0 && !pkt_valid));
+  // With hold_last the reader leaves the packet's last word in the FIFO.
+  bit  hold_last = 0;
+
+  assign pkt_ready = !rst_bridge && (in_packet ? (gap_left == 0 && !(hold_last && pkt_last))
+                                               : (reader_mode != 0 && !pkt_valid));
+
+  // Tail report of the bridge's pads: the last word moves as the reader takes
+  // it, unless a test sets the pad levels itself.
+  logic tail_toggle = 0, tail_offer = 0, tail_txe_n = 1;
+  bit   pads_by_test = 0;
+
+  always @(posedge clk_bridge or posedge rst_sram)
+    if (rst_sram) tail_toggle <= 0;
+    else if (!pads_by_test && !rst_bridge && pkt_valid && pkt_ready && pkt_last) tail_toggle <= !tail_toggle;
 
   always @(posedge clk_bridge)
     if (rst_bridge || rst_store) begin
@@ -781,6 +794,7 @@ module tb_store;
       "bridge_reset": run_bridge_reset(0);
       "bridge_reset_tail": run_bridge_reset(1);
       "bridge_reset_readback": run_bridge_reset_readback();
+      "bridge_reset_pins": run_bridge_reset_pins();
       default: begin
         failures++;
         $display("ERROR unknown test %s", test);

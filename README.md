@@ -53,7 +53,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the 166 tests of `tests/list.d/*.list` six at a time: lint at
+It runs the 169 tests of `tests/list.d/*.list` six at a time: lint at
 both folds, a parse of every document and a check of the test lists, the
 model tests, the pin, primitive, hold and crossing checks with their bad
 inputs, the FIFO equivalence proofs, the unit tests, every top-level case
@@ -260,12 +260,18 @@ listed.
    leaves the capture 0.06 to 0.08 ns past the window centre. Input delay
    cells (DELAYG) could balance the rest, but neither nextpnr nor the
    Trellis data give them a delay, so no routed run could check them.
-6. A bridge reset in the three or four bridge cycles between the last word
-   of a frame packet leaving the pins and its take from the packet FIFO
-   makes the buffer FULL again although the host has the frame, so the host
-   receives that frame a second time with the same frame number (frame
-   store chapter, Reset). The Murphi models do not see the pins and leave
-   this case out.
+6. After a bridge reset the frame store sends a frame again only if its
+   last word had not moved at the pins, and it judges that from the pad
+   registers at `clk_bridge` edges (frame store chapter, Reset). If PLL C
+   runs on after `usb_clk` stops, until its lock falls two or more
+   reference periods later, its extra edges look like real ones at the
+   pads. A last word first offered at such an edge with `usb_txe_n` low at
+   the pin counts as moved, so the frame is not sent again and the host
+   misses it. The simulation model of PLL C runs on for two such edges,
+   and whether the device's PLL does is not known. A top-level run that
+   stopped `usb_clk` right after the word before the last moved showed
+   it: the store counted the frame as delivered and the host never
+   received its last word. No committed case covers it.
 7. A move of a converter's frame by 12 bits (one whole word) is not
    detected. The link sees a slip, realigns at the same frame position and
    rejoins one encode edge late, so every sample of that converter lands
