@@ -973,21 +973,15 @@ module frame_store
   assign rb_keep = rb_return && !rb_drop;
 
   // Reads are granted every other cycle at most, so returns never meet the
-  // Q word of the return before.
-  always_comb begin
-    rbk_push      = 1'b0;
-    rbk_push_word = '0;
-    if (decide_readback) begin
-      rbk_push      = 1'b1;
-      rbk_push_word = {!rb_accept, 24'h0, rb_status};
-    end else if (rb_hold_valid) begin
-      rbk_push      = 1'b1;
-      rbk_push_word = {rb_hold_last, {14{rb_hold_q[17]}}, rb_hold_q};
-    end else if (rb_keep) begin
-      rbk_push      = 1'b1;
-      rbk_push_word = {1'b0, {14{rd_data[17]}}, rd_data[17:0]};
-    end
-  end
+  // Q word of the return before. The word is chosen without the return's
+  // tag and the drop, which only the push takes, so they stay out of the
+  // 33 word bits.
+  assign rbk_push = decide_readback || rb_hold_valid || rb_keep;
+
+  always_comb
+    if (decide_readback)    rbk_push_word = {!rb_accept, 24'h0, rb_status};
+    else if (rb_hold_valid) rbk_push_word = {rb_hold_last, {14{rb_hold_q[17]}}, rb_hold_q};
+    else                    rbk_push_word = {1'b0, {14{rd_data[17]}}, rd_data[17:0]};
 
   always_ff @(posedge clk_sram or posedge rst_store)
     if (rst_store) begin
