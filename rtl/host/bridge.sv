@@ -53,9 +53,8 @@ module bridge
   input  logic         pkt_last,
 
   // moves of frame packets' last words at the pins, for the frame store
+  input  logic         usb_clk_pin,
   output logic         tail_toggle,
-  output logic         tail_offer,
-  output logic         tail_txe_n,
 
   output logic         bad_packet
 );
@@ -75,7 +74,7 @@ module bridge
     .usb_data, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .rx_valid, .rx_ready, .rx_data,
     .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_idle,
-    .tail_toggle, .tail_offer, .tail_txe_n);
+    .clk_pin(usb_clk_pin), .tail_toggle);
 
   // crossings
   logic     creq_valid, creq_ready;

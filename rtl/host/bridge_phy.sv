@@ -37,10 +37,9 @@ module bridge_phy #(
   input  logic        tx_last,     // the word ends a frame packet
   output logic        tx_idle,     // every word handed over has left the pins
 
-  // tail report: moves of flagged words, toggle ^ (offer & !txe_n)
-  output logic        tail_toggle,
-  output logic        tail_offer,
-  output logic        tail_txe_n
+  // tail report: toggles at each move of a flagged word
+  input  logic        clk_pin,     // the usb_clk pin as data
+  output logic        tail_toggle
 );
 
   // Pin groups of the pin and bank plan: data 10:0 and the strobes on the
@@ -296,11 +295,21 @@ module bridge_phy #(
     end
 
   // Tail report. The offer flag is set for exactly the edge whose WR_N offers
-  // a flagged word, and the TXE_N pad register holds that edge's TXE_N, so
-  // their AND shows the move from the edge itself. The toggle takes it over at
-  // the next edge. None of the three is cleared by rst, and rst keeps the
-  // offer's input low, so the report holds still from the first edge in rst,
-  // or from the move itself when the clock stops there.
+  // a flagged word, and the TXE_N pad register holds that edge's TXE_N. PLL C
+  // runs on for two or more edges after usb_clk stops, and at those edges the
+  // pads see a held TXE_N as if the bridge took the word. So the toggle counts
+  // the move at the next edge, and only if the usb_clk pin was low at our
+  // rising edge and high at the falling edge after it, which shows a real
+  // rising edge at the pins. The pin samples take a routed delay of 0.5 to
+  // 3.0 ns (clock and reset plan). rst clears neither register and keeps the
+  // offer's input low, so the report holds still through a bridge reset.
+  logic tail_offer;
+  (* keep *) logic clk_pin_rise;
+  (* keep *) logic clk_pin_fall;
+
+  always_ff @(posedge clk) clk_pin_rise <= clk_pin;
+  always_ff @(negedge clk) clk_pin_fall <= clk_pin;
+
   (* keep *)
   always_ff @(posedge clk or posedge rst_tail)
     if (rst_tail) begin
@@ -308,10 +317,8 @@ module bridge_phy #(
       tail_toggle <= 1'b0;
     end else begin
       tail_offer  <= wr_sent_0 && tag_last_q;
-      tail_toggle <= tail_toggle ^ (tail_offer && !txe_n_q);
+      tail_toggle <= tail_toggle ^ (tail_offer && !txe_n_q && !clk_pin_rise && clk_pin_fall);
     end
-
-  assign tail_txe_n = txe_n_q;
 
   // Timing exception: WR_N takes TXE_N of two edges before straight from
   // the neighbouring TXE_N pad register through one LUT, because no

@@ -43,8 +43,6 @@ module frame_store
   output logic        pkt_last,
   input  logic        pkt_ready,
   input  logic        tail_toggle,       // tail report of the bridge's pads
-  input  logic        tail_offer,
-  input  logic        tail_txe_n,
   input  logic        rbq_valid,
   output logic        rbq_ready,
   input  logic [17:0] rbq_first,
@@ -1055,38 +1053,32 @@ module frame_store
 
   assign packet_sent = sent_sync != sent_seen;
 
-  // Tail report of the bridge's pads: the parity of the frame packets whose
-  // last word moved at the pins is tail_toggle ^ (tail_offer & !tail_txe_n).
-  // It is read only when an abort ends, after the bridge reset, and by then
-  // the three levels have held still for longer than the synchronizer needs
-  // (clock and reset plan, Crossings). A report ahead of the packets counted
-  // as delivered is the move of the aborted packet's last word. tail_home
-  // follows tail_taken in every cycle and adds that move, so the abort's
-  // decision reads one register as before.
-  logic [2:0] tail_sync;
+  // Tail report of the bridge's pads: tail_toggle is the parity of the frame
+  // packets whose last word moved at the pins. It is read only when an abort
+  // ends, after the bridge reset, and by then it has held still for longer
+  // than the synchronizer needs (clock and reset plan, Crossings). A report
+  // ahead of the packets counted as delivered is the move of the aborted
+  // packet's last word. tail_home follows tail_taken in every cycle and adds
+  // that move, so the abort's decision reads one register as before.
+  logic tail_sync;
 
-  cdc_sync #(.WIDTH(3)) u_tail (
-    .clk(clk_sram), .rst(rst_store), .d({tail_toggle, tail_offer, tail_txe_n}), .q(tail_sync));
+  cdc_sync u_tail (.clk(clk_sram), .rst(rst_store), .d(tail_toggle), .q(tail_sync));
 
   always_ff @(posedge clk_sram or posedge rst_store)
     if (rst_store) tail_home <= 1'b0;
-    else           tail_home <= (tail_taken && !decide_read_start) || packet_sent
-                             || (tail_sync[2] ^ (tail_sync[1] && !tail_sync[0])) != delivered;
+    else           tail_home <= (tail_taken && !decide_read_start) || packet_sent || tail_sync != delivered;
 
 `ifndef SYNTHESIS
   // The report must have held still over the edges that fed the decision,
   // from the one before the first synchronizer stage sampled it.
-  logic [2:0] tail_now;
-  logic [2:0] tail_seen [4];
-
-  assign tail_now = {tail_toggle, tail_offer, tail_offer && !tail_txe_n};
+  logic tail_seen [4];
 
   always @(posedge clk_sram) begin
-    tail_seen <= '{tail_now, tail_seen[0], tail_seen[1], tail_seen[2]};
+    tail_seen <= '{tail_toggle, tail_seen[0], tail_seen[1], tail_seen[2]};
     if (!rst_store && abort_end && read_done_issued && state[read_buffer] == READING && !tail_taken
-        && (tail_seen[0] !== tail_now || tail_seen[1] !== tail_now || tail_seen[2] !== tail_now
-            || tail_seen[3] !== tail_now))
-      $error("frame_store: tail report read while it changed (%b %b %b %b %b)", tail_now,
+        && (tail_seen[0] !== tail_toggle || tail_seen[1] !== tail_toggle || tail_seen[2] !== tail_toggle
+            || tail_seen[3] !== tail_toggle))
+      $error("frame_store: tail report read while it changed (%b %b %b %b %b)", tail_toggle,
              tail_seen[0], tail_seen[1], tail_seen[2], tail_seen[3]);
   end
 `endif

@@ -36,8 +36,6 @@ module framestore_ooc
   output logic        pkt_last,
   input  logic        pkt_ready,
   input  logic        tail_toggle,
-  input  logic        tail_offer,
-  input  logic        tail_txe_n,
   input  logic        rbq_valid,
   output logic        rbq_ready,
   input  logic [17:0] rbq_first,

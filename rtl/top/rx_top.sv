@@ -476,7 +476,7 @@ module rx_top
   logic [35:0] rd_data;
   logic        pkt_valid, pkt_ready, pkt_last;
   logic [31:0] pkt_data;
-  logic        tail_toggle, tail_offer, tail_txe_n;
+  logic        tail_toggle;
   logic        rbq_valid, rbq_ready;
   logic [17:0] rbq_first, rbq_count;
   logic        rbk_valid, rbk_ready, rbk_last;
@@ -490,7 +490,7 @@ module rx_top
     .rd_valid, .rd_tag, .rd_data,
     .clk_bridge, .rst_bridge,
     .pkt_valid, .pkt_data, .pkt_last, .pkt_ready,
-    .tail_toggle, .tail_offer, .tail_txe_n,
+    .tail_toggle,
     .rbq_valid, .rbq_ready, .rbq_first, .rbq_count,
     .rbk_valid, .rbk_data, .rbk_last, .rbk_ready,
     .frozen(store_frozen), .frame_count, .dropped_count,
@@ -530,7 +530,7 @@ module rx_top
     .rbq_valid, .rbq_ready, .rbq_first, .rbq_count,
     .rbk_valid, .rbk_ready, .rbk_data,
     .pkt_valid, .pkt_ready, .pkt_data, .pkt_last,
-    .tail_toggle, .tail_offer, .tail_txe_n,
+    .usb_clk_pin(usb_clk), .tail_toggle,
     .bad_packet);
 
   table_loader u_tables (

@@ -45,7 +45,11 @@ module tb_bridge_regs;
   logic         rbk_valid, rbk_ready, pkt_valid, pkt_ready, pkt_last;
   logic [31:0]  rbk_data, pkt_data;
   logic         bad_packet;
-  logic         tail_toggle, tail_offer, tail_txe_n;
+  logic         tail_toggle;
+
+  // the usb_clk pin as the pads' samplers see it, after the input buffer
+  logic usb_clk_pin = 0;
+  always @(usb_clk) usb_clk_pin <= #1500 usb_clk;
 
   bridge u_bridge (
     .clk_bridge(bridge_clk), .rst_bridge,
@@ -56,7 +60,7 @@ module tb_bridge_regs;
     .rst_sram, .rbq_valid, .rbq_ready, .rbq_first, .rbq_count,
     .rbk_valid, .rbk_ready, .rbk_data,
     .pkt_valid, .pkt_ready, .pkt_data, .pkt_last,
-    .tail_toggle, .tail_offer, .tail_txe_n,
+    .usb_clk_pin, .tail_toggle,
     .bad_packet);
 
   logic         tbl_we;
@@ -916,13 +920,12 @@ module tb_bridge_regs;
   end
 
   task automatic tail_check(input string where);
-    logic reported = tail_toggle ^ (tail_offer && !tail_txe_n);
+    logic reported = tail_toggle;
     tail_checks++;
     if (reported !== 1'(tail_moves)) begin
       tail_errors++;
       if (tail_errors < 6)
-        $display("ERROR %0t tail report %b after %0d moves (%s: toggle %b offer %b txe_n %b)", $time,
-                 reported, tail_moves, where, tail_toggle, tail_offer, tail_txe_n);
+        $display("ERROR %0t tail report %b after %0d moves (%s)", $time, reported, tail_moves, where);
     end
   endtask
 

@@ -89,7 +89,7 @@ module tb_framestore;
     .clk_sram, .rst_store, .rst_store_pkt, .rst_store_rbk, .acq_valid, .acq_word, .acq_ready,
     .cmd_valid, .cmd_write, .cmd_addr, .cmd_wdata, .cmd_tag, .rd_valid, .rd_tag, .rd_data,
     .clk_bridge, .rst_bridge, .pkt_valid, .pkt_data, .pkt_last, .pkt_ready,
-    .tail_toggle(1'b0), .tail_offer(1'b0), .tail_txe_n(1'b1), .rbq_valid, .rbq_ready, .rbq_first, .rbq_count, .rbk_valid, .rbk_data, .rbk_last, .rbk_ready,
+    .tail_toggle(1'b0), .rbq_valid, .rbq_ready, .rbq_first, .rbq_count, .rbk_valid, .rbk_data, .rbk_last, .rbk_ready,
     .frozen, .frame_count, .dropped_count, .buffer_state, .iq_capture, .iq_kept_valid,
     .readback_active);
 

@@ -894,11 +894,11 @@ endtask
 
 // ---------------------------------------------------------------------
 // clk_bridge reset while a packet's last word is at the pins and not yet
-// taken from the FIFO. The pad levels are set as the bridge leaves them: the
-// word offered at the last edge and moved (TXE_N low), the same word refused
-// (TXE_N high), or moved with one more edge, which the toggle then holds. A
-// moved word leaves the buffer FREE and nothing is sent again; a refused one
-// sends the frame again whole.
+// taken from the FIFO. The pads' toggle is set as the bridge leaves it: the
+// word moved at the last edge, which the toggle counts at the first edge of
+// the reset, the same word refused (no count), or moved one edge before the
+// stop. A moved word leaves the buffer FREE and nothing is sent again; a
+// refused one sends the frame again whole.
 
 task automatic run_bridge_reset_pins();
   string what [3] = '{"moved at the last edge", "refused at the last edge", "moved one edge before the stop"};
@@ -927,25 +927,17 @@ task automatic run_bridge_reset_pins();
     // the pads as the clock stops
     pads_by_test = 1;
     if (c == 2) tail_toggle = !tail_toggle;
-    else begin
-      tail_offer = 1;
-      tail_txe_n = (c == 1);
-    end
     bridge_cycles(2);
     kick_bridge = 1;
-    // the first edge in the reset hands the move to the toggle
+    // the first edge in the reset counts the move of the last edge
     if (!late) begin
       @(posedge clk_bridge);
-      tail_toggle = tail_toggle ^ (tail_offer && !tail_txe_n);
-      tail_offer = 0;
+      if (c == 0) tail_toggle = !tail_toggle;
     end
     bridge_cycles(40);
     kick_bridge = 0;
     @(negedge rst_bridge);
-    if (late) begin
-      tail_toggle = tail_toggle ^ (tail_offer && !tail_txe_n);
-      tail_offer = 0;
-    end
+    if (late && c == 0) tail_toggle = !tail_toggle;
     hold_last = 0;
     sram_cycles(20);
     pads_by_test = 0;

@@ -256,7 +256,7 @@ module tb_store;
     .clk_sram, .rst_store, .rst_store_pkt, .rst_store_rbk, .acq_valid, .acq_word, .acq_ready,
     .cmd_valid, .cmd_write, .cmd_addr, .cmd_wdata, .cmd_tag, .rd_valid, .rd_tag, .rd_data,
     .clk_bridge, .rst_bridge, .pkt_valid, .pkt_data, .pkt_last, .pkt_ready,
-    .tail_toggle, .tail_offer, .tail_txe_n, .rbq_valid, .rbq_ready, .rbq_first, .rbq_count, .rbk_valid, .rbk_data, .rbk_last, .rbk_ready,
+    .tail_toggle, .rbq_valid, .rbq_ready, .rbq_first, .rbq_count, .rbk_valid, .rbk_data, .rbk_last, .rbk_ready,
     .frozen(store_frozen), .frame_count, .dropped_count, .buffer_state, .iq_capture,
     .iq_kept_valid, .readback_active);
 
@@ -498,7 +498,7 @@ module tb_store;
 
   // Tail report of the bridge's pads: the last word moves as the reader takes
   // it, unless a test sets the pad levels itself.
-  logic tail_toggle = 0, tail_offer = 0, tail_txe_n = 1;
+  logic tail_toggle = 0;
   bit   pads_by_test = 0;
 
   always @(posedge clk_bridge or posedge rst_sram)
