@@ -280,10 +280,11 @@ From, to                            What                          Mechanism     
 ``clk_bridge``, ``clk_sram``        bridge idle                   ``cdc_sync``, quasi-static          7.5 ns
 ``clk_bridge``, ``clk_sram``        packet's last word taken      ``cdc_sync`` on a toggle            7.5 ns
                                     (frame store)
-``clk_bridge``, ``clk_sram``        tail report of the pads       ``cdc_sync`` on levels that hold    7.5 ns
-                                    (``tail_toggle``,             still while the store reads them,
-                                    ``tail_offer``,               after the bridge reset (below)
-                                    ``tail_txe_n``)
+``clk_bridge``, ``clk_sram``        tail report of the pads       ``cdc_sync`` on a level that holds  7.5 ns
+                                    (``tail_toggle``)             still while the store reads it,
+                                                                  after the bridge reset (below)
+``usb_clk`` pin, ``clk_bridge``     pin samples of the tail       sampled as data at both edges of    route 0.5 to 3.0 ns (below)
+                                    report                        ``clk_bridge``, no synchronizer
 ``clk_sram``, ``clk_bridge``        store reset of that toggle    ``reset_sync`` in ``clk_bridge``    asserted asynchronously, release
                                                                                                       within one destination period
 ``clk_ctrl``, ``clk_link``          control reset of              ``reset_sync`` in ``clk_link``      asserted asynchronously, release
@@ -299,22 +300,35 @@ between them goes through one of the asynchronous mechanisms of the table
 (``cfg_cdc``, ``pulse_cdc``, ``cdc_sync`` or ``reset_sync``), and the check
 fails any other path between them as an unknown crossing.
 
-The tail report of the bridge's pads crosses as three levels, and the frame
-store reads them only when it ends the abort of a packet, after its own
-``reset_sync`` of ``rst_bridge`` has released. The levels hold still from the
-first ``clk_bridge`` edge in ``rst_bridge`` (host chapter), or from the edge
-of the move if the clock stopped there, until the next packet's last word is
-offered, which needs a packet that the store starts only after the abort has
-ended. ``rst_bridge`` falls at the earliest two ``clk_bridge`` edges after
+The tail report of the bridge's pads crosses as one level, and the frame
+store reads it only when it ends the abort of a packet, after its own
+``reset_sync`` of ``rst_bridge`` has released. The level holds still from the
+first ``clk_bridge`` edge in ``rst_bridge`` (host chapter) until the next
+packet's last word is offered, which needs a packet that the store starts
+only after the abort has ended. ``rst_bridge`` falls at the earliest two ``clk_bridge`` edges after
 that first edge, 20 ns later. The store's synchronizer releases at the third
 ``clk_sram`` edge after the fall, and the decision, one cycle later, reads
 the report through the two synchronizer stages and one register, so as it
 was sampled at the first ``clk_sram`` edge after ``rst_bridge`` fell. The
-levels have then held still for at least 20 ns, and their route is bound by
+level has then held still for at least 20 ns, and its route is bound by
 7.5 ns like any synchronizer input, so this is an order of events and no
 timing exception. In simulation the store stops with an error when the
 report changed in the four ``clk_sram`` edges before a decision that reads
 it (frame store chapter).
+
+The pads' two samples of the ``usb_clk`` pin (host chapter, tail report)
+take the pin as data in ``clk_bridge``, whose edge at our I/O cells lies
+within 0.7 ns of the pin edge (0.5 ns PLL C error, 0.2 ns for the CLKOS
+tree). The pin reaches them after its input buffer (0.92 to 0.97 ns at
+grade 8, more at grade 7) and a route r. The rising-edge sample must see the
+pin low, so the pin's rise must arrive after our edge, 0.92 + r > 0.7 plus
+hold, which any route gives. It must also see the fall half a period before,
+which allows r up to 3.6 ns with a duty cycle of 45 to 55%. The falling-edge
+sample must see the pin high: the rise must arrive 0.2 ns before our falling
+edge, 0.7 + 0.97 + r < 5.0 - 0.2, so r < 3.1 ns, and the fall must come
+after it, 4.5 - 0.7 + 0.92 + r > 5.0, so r > 0.3 ns. We bound the routed
+delay of both samples to 0.5 to 3.0 ns, and ``scripts/crossings.py`` fails a
+route outside that range or a missing sample.
 
 Bounds counted in destination periods take the periods of the build's
 grade. At grade 7 ``clk_dp`` runs at 12.5 ns, so a synchronizer into it has
@@ -472,7 +486,8 @@ toggle that reports the take of a frame packet's last word to the frame store
 is cleared only by the store's own reset, which a ``reset_sync`` brings into
 ``clk_bridge``. The pin engine's ``tail_toggle`` and ``tail_offer`` and its
 flags of last words are cleared only by ``rst_sram`` through the bridge's
-``reset_sync`` of it, and the ``usb_txe_n`` pad register has no reset. A
+``reset_sync`` of it, and the ``usb_txe_n`` pad register and the pads'
+samples of the ``usb_clk`` pin have no reset. A
 take or a move at the pins just before a bridge reset therefore still
 reaches the store, which waits for the end of that reset before it frees or
 returns the frame's buffer.

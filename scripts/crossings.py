@@ -107,6 +107,11 @@ def domain(event):
     return f"{match.group(1)} {name}"
 
 
+# the tail report's samples of the usb_clk pin (clock and reset plan, Crossings)
+PIN_SAMPLE = re.compile(r"clk_pin_(rise|fall)")
+PIN_ROUTE = (0.5, 3.0)
+
+
 def base(clock):
     return clock.split(" ", 1)[1] if clock and " " in clock else clock
 
@@ -225,6 +230,24 @@ def main():
     for driver, cell, source, target, delay in unknown[:40]:
         print(f"UNKNOWN crossing {source} -> {target} {delay:.2f} ns: {driver} -> {cell}")
     failed += len(unknown)
+    # the pads' samples of the usb_clk pin, routed within 0.5 to 3.0 ns
+    samples = {}
+    for net in nets:
+        for end in net["endpoints"]:
+            match = PIN_SAMPLE.search(end["cell"])
+            if match and end.get("port") in ("M", "DI"):
+                samples[match.group(1)] = (net["driver"], end["delay"][0], end["delay"][1])
+    print(f"\n{'usb_clk pin sample':44s} {'min ns':>7s} {'max ns':>7s} {'bounds':>10s}")
+    for edge in ("rise", "fall"):
+        if edge not in samples:
+            print(f"MISSING usb_clk pin sample: clk_pin_{edge}")
+            failed += 1
+            continue
+        driver, low, high = samples[edge]
+        ok = PIN_ROUTE[0] <= low and high <= PIN_ROUTE[1] and "usb_clk" in driver
+        failed += not ok
+        print(f"{'clk_pin_' + edge + ' from ' + driver:44.44s} {low:7.2f} {high:7.2f} "
+              f"{PIN_ROUTE[0]:4.1f} {PIN_ROUTE[1]:4.1f} {'' if ok else 'MISSED'}")
     errors = clock_errors(report, grade)
     for error in errors:
         print(error)

@@ -284,8 +284,8 @@ Port                      Dir     Width  Meaning
 ``pkt_ready``             in      1      ``clk_bridge``, high with the FIFO empty asks for the
                                          next frame, the take of the ``pkt_last`` word
                                          ends the packet
-``tail_toggle/offer``,    in      3      tail report of the bridge's pads, ``clk_bridge``
-``tail_txe_n``                           levels read after a bridge reset (host chapter)
+``tail_toggle``           in      1      tail report of the bridge's pads, ``clk_bridge``,
+                                         read after a bridge reset (host chapter)
 ``rbq_valid/ready``       in/out  2      readback request, ``clk_bridge``
 ``rbq_first/count``       in      36     first point ``l * 1,024 + m``, point count
 ``rbk_valid/data/last``   out     34     readback words, ``clk_bridge``
@@ -414,20 +414,20 @@ The bridge takes the last word three or four edges after the edge that moved
 it at the pins, and a bridge reset can fall in between, for example when
 ``usb_clk`` stops one edge after the move and PLL C loses lock. The host then
 has the whole frame, and the store must not send it again. It learns of the
-move from the tail report of the pin engine (host chapter), whose value
-``tail_toggle ^ (tail_offer & !tail_txe_n)`` is the number of last words
-moved at the pins, modulo 2, already after the edge of the move. The store
+move from the tail report of the pin engine (host chapter), whose
+``tail_toggle`` is the number of last words moved at the pins, modulo 2,
+from the bridge edge after the move. The store
 keeps its own count of delivered packets modulo 2 (``delivered``), which
 flips with every take and with every move found at the end of an abort. When
 the abort ends it compares the synchronized report with ``delivered``. A
 report one ahead means that the aborted packet's last word moved, and the
 buffer becomes FREE. Otherwise it becomes FULL and the frame is sent again
 whole, as when the host refused the last word at its final edge or had not
-been offered it yet. The report sees the pads, so an edge that PLL C still
-makes after ``usb_clk`` has stopped, before its lock falls, counts like a
-real one. The report holds still from the first bridge edge in
-the reset, or from the move if the clock stopped there, so the levels the
-store reads are stable (clock and reset plan, Crossings). In simulation the
+been offered it yet. The pads count a move only at an edge at which the
+``usb_clk`` pin really rose, so an offer at an edge that PLL C still makes
+after ``usb_clk`` has stopped, before its lock falls, is not counted. The
+report holds still from the first bridge edge in the reset, so the level the
+store reads is stable (clock and reset plan, Crossings). In simulation the
 store stops with an error if the report changed during the four
 ``clk_sram`` edges before such a decision.
 

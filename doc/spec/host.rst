@@ -48,8 +48,9 @@ Port                                         Dir   Clock           Use
 ``rbk_ready``                                out   ``clk_bridge``
 ``pkt_valid``, ``pkt_data``, ``pkt_last``    in    ``clk_bridge``  frame packet stream, header word first
 ``pkt_ready``                                out   ``clk_bridge``
-``tail_toggle``, ``tail_offer``,             out   ``clk_bridge``  tail report of the pads: moves of frame packets' last
-``tail_txe_n``                                                     words, read by the frame store after a bridge reset
+``usb_clk_pin``                              in    pin             the ``usb_clk`` pin as data, sampled by the pads
+``tail_toggle``                              out   ``clk_bridge``  tail report of the pads: moves of frame packets' last
+                                                                   words, read by the frame store after a bridge reset
 ``rst_ctrl``, ``rst_sram``                   in    async           resets of the far ends, to recover a request lost in their
                                                                    reset
 ``bad_packet``                               out   ``clk_bridge``  one-cycle pulse for each bad header
@@ -205,9 +206,8 @@ Port                            Dir   Use
                                       is empty
 ``tx_idle``                     out   every word handed over has left the pins, registered,
                                       low in reset
+``clk_pin``                     in    the ``usb_clk`` pin as data
 ``tail_toggle``                 out   toggles at the edge after each move of a flagged word
-``tail_offer``                  out   ``usb_wr_n`` offered a flagged word at the last edge
-``tail_txe_n``                  out   ``usb_txe_n`` of the last edge (its pad register)
 ``rst_tail``                    in    the frame store's reset in ``clk_bridge``, which alone
                                       clears the tail report and the flags
 ==============================  ====  ======================================================
@@ -282,31 +282,34 @@ group's window, and beside the tag of the word on the pins. The WR_N logic
 registers the flag of the due word, and from it ``tail_offer``, which is
 high after exactly those edges whose ``usb_wr_n`` offered the flagged word.
 At the same edge the ``usb_txe_n`` pad register takes that edge's
-``usb_txe_n``, so ``tail_offer`` and not ``tail_txe_n`` mean the word
-moved, with no further edge needed. At the next edge ``tail_toggle`` takes
-the move over. The count of moves modulo 2 is therefore
+``usb_txe_n``. At the next edge ``tail_toggle`` flips if the word moved, so
+its value is the count of moves modulo 2 from the edge after each move. For
+example, a last word offered at edge 20 with ``usb_txe_n`` low flips
+``tail_toggle`` at edge 21.
 
-    ``tail_toggle ^ (tail_offer & !tail_txe_n)``
+PLL C runs on for two or more edges after ``usb_clk`` stops, until its lock
+falls, and at those edges the pads see whatever ``usb_txe_n`` the frozen
+bridge holds. A word offered there has not moved. Two registers beside the
+strobes therefore sample the ``usb_clk`` pin itself, one at our rising edge
+and one at the falling edge after it, and the toggle counts a move only if
+the first saw the pin low and the second high, which means the pin rose
+between them. The pin reaches them through its input buffer and a routed
+delay that the release bounds to 0.5 to 3.0 ns (clock and reset plan,
+Crossings). The edge after a move that the toggle needs always comes,
+because the PLL makes at least two more.
 
-after every edge. For example, a last word offered at edge 20 with
-``usb_txe_n`` low gives ``tail_offer`` 1 and ``tail_txe_n`` 0 after edge 20,
-and ``tail_toggle`` flipped and ``tail_offer`` 0 after edge 21. The value is
-the same after both, and it stays so if the clock stops after edge 20.
-
-``rst_bridge`` clears none of the three, and the ``usb_txe_n`` pad register
-has no reset at all. The reset clears the WR_N logic, so ``tail_offer``
-falls at the first edge in the reset and ``tail_toggle`` takes the last
-move with it. From then until the next packet's last word is offered, which
-comes only after the frame store has read the report, the three hold still,
-and with the clock stopped they hold the values of the edge that moved the
-word. The flags and the report are cleared by the frame store's reset alone
-(``rst_tail``, from ``rst_sram``), so no word of a packet that that reset
-lost is ever counted. ``host_tail_report`` checks the report against the
-moves that the host model sees after every edge of both clocks under random
-``usb_txe_n`` stalls, and with the bridge clock stopped right after an edge
-that moved or refused a last word, followed by a bridge reset of 2 to 6 us.
-With the ``usb_txe_n`` pad register preset by ``rst_bridge`` it fails after
-the first stop at a move.
+``rst_bridge`` clears neither ``tail_offer`` nor ``tail_toggle``, and the
+``usb_txe_n`` pad register and the pin samples have no reset at all. The
+reset clears the WR_N logic, so ``tail_offer`` falls at the first edge in
+the reset and ``tail_toggle`` takes the last move with it. From then until
+the next packet's last word is offered, which comes only after the frame
+store has read the report, the toggle holds still. The flags and the report
+are cleared by the frame store's reset alone (``rst_tail``, from
+``rst_sram``), so no word of a packet that that reset lost is ever counted.
+``host_tail_report`` checks the report against the moves that the host
+model sees, one edge later, under random ``usb_txe_n`` stalls, and stops
+``usb_clk`` with two more bridge edges after it, as PLL C makes them, at a
+move, at a refusal and before an offer, followed by a bridge reset.
 
 Table loader
 ^^^^^^^^^^^^
