@@ -73,7 +73,8 @@ PAD_REACH = 8
 BRIDGE_GROUP_REGS = ("count", "place", "retry", "hold")
 BRIDGE_PAD_REGS = ("window", "word_bit", "in_bit")
 BRIDGE_STROBE_REGS = ("g_group[0].g_top.base", "tag_valid", "tag", "due_high_q", "due_low_q", "wr_sent_1",
-                      "wr_sent_2", "sent_count", "txe_n_top", "refusals", "skip", "rd_n_pre", "oe_n_pre")
+                      "wr_sent_2", "sent_count", "txe_n_top", "refusals", "skip", "rd_n_pre", "oe_n_pre",
+                      "clk_pin_rise", "clk_pin_fall")
 SRAM_PIN_REGS = ("wdata_3", "wdata_neg", "write_3", "release_neg")
 # The two samples of the word toggle (clk_link_q, one on each edge) are not
 # held. Held as well, the static placer's strict legalisation did not end on

@@ -283,7 +283,7 @@ From, to                            What                          Mechanism     
 ``clk_bridge``, ``clk_sram``        tail report of the pads       ``cdc_sync`` on a level that holds  7.5 ns
                                     (``tail_toggle``)             still while the store reads it,
                                                                   after the bridge reset (below)
-``usb_clk`` pin, ``clk_bridge``     pin samples of the tail       sampled as data at both edges of    route 0.5 to 3.0 ns (below)
+``usb_clk`` pin, ``clk_bridge``     pin samples of the tail       sampled as data at both edges of    route 0.4 to 2.6 ns (below)
                                     report                        ``clk_bridge``, no synchronizer
 ``clk_sram``, ``clk_bridge``        store reset of that toggle    ``reset_sync`` in ``clk_bridge``    asserted asynchronously, release
                                                                                                       within one destination period
@@ -317,18 +317,22 @@ report changed in the four ``clk_sram`` edges before a decision that reads
 it (frame store chapter).
 
 The pads' two samples of the ``usb_clk`` pin (host chapter, tail report)
-take the pin as data in ``clk_bridge``, whose edge at our I/O cells lies
-within 0.7 ns of the pin edge (0.5 ns PLL C error, 0.2 ns for the CLKOS
-tree). The pin reaches them after its input buffer (0.92 to 0.97 ns at
-grade 8, more at grade 7) and a route r. The rising-edge sample must see the
-pin low, so the pin's rise must arrive after our edge, 0.92 + r > 0.7 plus
-hold, which any route gives. It must also see the fall half a period before,
-which allows r up to 3.6 ns with a duty cycle of 45 to 55%. The falling-edge
-sample must see the pin high: the rise must arrive 0.2 ns before our falling
-edge, 0.7 + 0.97 + r < 5.0 - 0.2, so r < 3.1 ns, and the fall must come
-after it, 4.5 - 0.7 + 0.92 + r > 5.0, so r > 0.3 ns. We bound the routed
-delay of both samples to 0.5 to 3.0 ns, and ``scripts/crossings.py`` fails a
-route outside that range or a missing sample.
+take the pin as data in ``clk_bridge``. Our edge at the I/O cells lies
+within 0.7 ns of the pin edge either way (0.5 ns PLL C error, 0.2 ns for the
+CLKOS tree), the pin reaches the samples after its input buffer (0.92 to
+0.97 ns at grade 8) and a route r, and we allow the bridge a duty cycle of
+45 to 55%, with 0.2 ns of setup and 0.1 ns of hold at the samples. The
+rising-edge sample must see the pin low. The pin's rise arrives at
+0.92 - 0.7 + r at the earliest, after the hold for any r, and its fall
+before at 0.97 + 0.7 + r - 4.5 at the latest, which must come 0.2 ns before
+our edge, so r < 2.63 ns. The falling-edge sample at 5.0 ns must see the pin
+high. The rise must arrive 0.2 ns before it, 0.97 + 0.7 + r < 4.8, so
+r < 3.13 ns, and the fall may arrive 0.1 ns after it at the earliest,
+0.92 - 0.7 + 4.5 + r > 5.1, so r > 0.38 ns. We bound the routed delay of
+both samples to 0.4 to 2.6 ns and hold them in the bridge's top pad region,
+a few tiles from ``usb_clk``. ``scripts/crossings.py`` fails a route outside
+that range or a missing sample. At grade 7 the slower buffer moves both
+limits down by its extra delay, which the check does not take into account.
 
 Bounds counted in destination periods take the periods of the build's
 grade. At grade 7 ``clk_dp`` runs at 12.5 ns, so a synchronizer into it has

@@ -190,7 +190,8 @@ picked by the name of their Q net, and their LUTs follow them:
   (``g_group[g]``, 10 registers) and the window, output and input registers
   of each of its data pins (five a pin). The top group also holds the write
   strobe logic and the RD_N and OE_N stages, because WR_N takes the TXE_N
-  pad register straight through one LUT.
+  pad register straight through one LUT, and the tail report's two samples
+  of the ``usb_clk`` pin, whose route is bounded (clock and reset plan).
 * an SRAM data pin has its write data and bus release stages on both edges
   of ``clk_sram`` (``wdata_3``, ``wdata_neg``, ``write_3``,
   ``release_neg``), since the falling-edge half cycle and the 4.2 ns to
@@ -216,7 +217,7 @@ and the box is X 2 to 18, Y 87 to 94.
 =============  =====================  ==============================  =============
 Region         Pads (X, Y)            Box X, Y                        Registers
 =============  =====================  ==============================  =============
-bridge_top     69-96, 0               66-99, 1-8                      85
+bridge_top     69-96, 0               66-99, 1-8                      87
 bridge_right   107-121, 95            104-124, 87-94                  80
 bridge_left    4-15, 95               2-18, 87-94                     45
 sram_dq_left   4-20, 0 (DQ 15:0)      2-23, 1-6                       64

@@ -109,7 +109,7 @@ def domain(event):
 
 # the tail report's samples of the usb_clk pin (clock and reset plan, Crossings)
 PIN_SAMPLE = re.compile(r"clk_pin_(rise|fall)")
-PIN_ROUTE = (0.5, 3.0)
+PIN_ROUTE = (0.4, 2.6)
 
 
 def base(clock):
@@ -230,7 +230,7 @@ def main():
     for driver, cell, source, target, delay in unknown[:40]:
         print(f"UNKNOWN crossing {source} -> {target} {delay:.2f} ns: {driver} -> {cell}")
     failed += len(unknown)
-    # the pads' samples of the usb_clk pin, routed within 0.5 to 3.0 ns
+    # the pads' samples of the usb_clk pin, routed within 0.4 to 2.6 ns
     samples = {}
     for net in nets:
         for end in net["endpoints"]:

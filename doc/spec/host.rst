@@ -294,7 +294,7 @@ strobes therefore sample the ``usb_clk`` pin itself, one at our rising edge
 and one at the falling edge after it, and the toggle counts a move only if
 the first saw the pin low and the second high, which means the pin rose
 between them. The pin reaches them through its input buffer and a routed
-delay that the release bounds to 0.5 to 3.0 ns (clock and reset plan,
+delay that the release bounds to 0.4 to 2.6 ns (clock and reset plan,
 Crossings). The edge after a move that the toggle needs always comes,
 because the PLL makes at least two more.
 

@@ -300,8 +300,8 @@ module bridge_phy #(
   // pads see a held TXE_N as if the bridge took the word. So the toggle counts
   // the move at the next edge, and only if the usb_clk pin was low at our
   // rising edge and high at the falling edge after it, which shows a real
-  // rising edge at the pins. The pin samples take a routed delay of 0.5 to
-  // 3.0 ns (clock and reset plan). rst clears neither register and keeps the
+  // rising edge at the pins. The pin samples take a routed delay of 0.4 to
+  // 2.6 ns (clock and reset plan). rst clears neither register and keeps the
   // offer's input low, so the report holds still through a bridge reset.
   logic tail_offer;
   (* keep *) logic clk_pin_rise;

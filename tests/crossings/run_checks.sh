@@ -62,11 +62,11 @@ expect pass clean '^14 crossing groups bounded, 0 unknown, 0 failed$' check "$ca
 expect pass clean_grade7 '^14 crossing groups bounded, 0 unknown, 0 failed$' check --grade 7 "$case"
 expect fail clean_grade8 'is a grade 7 build' check --grade 8 "$case"
 
-# the usb_clk pin samples: route within 0.5 to 3.0 ns, both present
-variant pin_late 's/"delay": \[1.367, 1.461\]/"delay": [2.950, 3.050]/'
-expect fail pin_late 'clk_pin_fall from .* 3\.05 .*MISSED' check --grade 7 "$out/pin_late.json"
-variant pin_early 's/"delay": \[1.214, 1.298\]/"delay": [0.420, 0.480]/'
-expect fail pin_early 'clk_pin_rise from .* 0\.42 .*MISSED' check --grade 7 "$out/pin_early.json"
+# the usb_clk pin samples: route within 0.4 to 2.6 ns, both present
+variant pin_late 's/"delay": \[1.367, 1.461\]/"delay": [2.550, 2.650]/'
+expect fail pin_late 'clk_pin_fall from .* 2\.65 .*MISSED' check --grade 7 "$out/pin_late.json"
+variant pin_early 's/"delay": \[1.214, 1.298\]/"delay": [0.350, 0.420]/'
+expect fail pin_early 'clk_pin_rise from .* 0\.35 .*MISSED' check --grade 7 "$out/pin_early.json"
 variant pin_lost '/clk_pin_rise_TRELLIS_FF_Q/d'
 expect fail pin_lost 'MISSING usb_clk pin sample: clk_pin_rise' check --grade 7 "$out/pin_lost.json"
 
