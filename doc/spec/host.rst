@@ -301,12 +301,19 @@ comes only after the frame store has read the report, the three hold still,
 and with the clock stopped they hold the values of the edge that moved the
 word. The flags and the report are cleared by the frame store's reset alone
 (``rst_tail``, from ``rst_sram``), so no word of a packet that that reset
-lost is ever counted. ``host_tail_report`` checks the report against the
-moves that the host model sees after every edge of both clocks under random
-``usb_txe_n`` stalls, and with the bridge clock stopped right after an edge
-that moved or refused a last word, followed by a bridge reset of 2 to 6 us.
-With the ``usb_txe_n`` pad register preset by ``rst_bridge`` it fails after
-the first stop at a move.
+lost is ever counted.
+
+``host_tail_report`` checks ``tail_toggle`` at every ``clk_bridge`` edge
+against the count of last words that the host model saw move up to the edge
+before, under random ``usb_txe_n`` stalls. Its clock stops follow the
+device. ``usb_clk`` stops, and the bridge clock makes two more rising edges
+of PLL C with the bridge chip's ``usb_txe_n`` held, before a bridge reset of
+2.3 to 4.4 us. Two stops of each kind are made, after an edge that moved a
+last word, after an edge that refused one that the pads offer again at the
+second of those edges with ``usb_txe_n`` held low, and one or two edges before
+a last word's first offer with ``usb_txe_n`` held low. With the ``usb_clk``
+pin samples taken out of the toggle's condition, the test fails at every
+stop of the last three kinds.
 
 Table loader
 ^^^^^^^^^^^^

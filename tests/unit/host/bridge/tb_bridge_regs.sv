@@ -16,12 +16,20 @@ module tb_bridge_regs;
   wire  [31:0] usb_data;
   logic usb_txe_n, usb_rxf_n, usb_wr_n, usb_rd_n, usb_oe_n;
 
-  host_model #(.TIMEOUT(400000)) u_host (.*);
+  localparam int USB_HALF_PERIOD = 5000;
+  host_model #(.TIMEOUT(400000), .HALF_PERIOD(USB_HALF_PERIOD)) u_host (.*);
 
-  // the bridge's clock, which a test can stop while usb_clk runs on; it is
-  // changed only while usb_clk is low
-  logic bridge_run = 1;
-  wire  bridge_clk = usb_clk && bridge_run;
+  // The bridge clock is PLL C's output, which follows usb_clk. When usb_clk
+  // stops, PLL C runs on for two rising edges of its own before its lock
+  // falls, and at those edges the bridge chip is frozen with its usb_txe_n
+  // held. Both switches are made while both clocks are low.
+  logic bridge_follow = 1;
+  logic phantom_clk = 0;
+  int   phantom_edge = 0;
+  logic chip_frozen = 0;
+  logic txe_n_frozen = 1;
+  wire  bridge_clk = bridge_follow ? usb_clk : phantom_clk;
+  wire  bridge_txe_n = chip_frozen ? txe_n_frozen : usb_txe_n;
 
   // resets, each domain alone
   logic rst_all = 1;
@@ -53,7 +61,7 @@ module tb_bridge_regs;
 
   bridge u_bridge (
     .clk_bridge(bridge_clk), .rst_bridge,
-    .usb_data, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
+    .usb_data, .usb_txe_n(bridge_txe_n), .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .clk_ctrl, .rst_ctrl, .reg_req_valid, .reg_req_ready, .reg_req,
     .reg_rsp_valid, .reg_rsp_ready, .reg_rsp,
     .tw_valid, .tw_ready, .tw_data, .tw_empty, .scanning,
@@ -884,97 +892,181 @@ module tb_bridge_regs;
     eq("host protocol errors", u_host.errors, 0);
   endtask
 
-  // Moves of frame packets' last words as the host sees them at the pins, and
-  // the bridge's tail report checked against them after every edge of either
-  // clock. The last word of a stand-in frame is known by its low half.
+  // Moves of frame packets' last words as the host sees them at the pins. The
+  // last word of a stand-in frame is known by its low half.
   int  tail_moves = 0;
   int  tail_offers_refused = 0;
-  int  tail_checks = 0;
-  int  tail_errors = 0;
-  bit  tail_moved_now = 0;
-  bit  tail_refused_now = 0;
-  int  tail_stop = 0;          // 1 stop after the next move, 2 after the next refusal
+  bit  tail_refused_pending = 0;
 
   function automatic bit is_tail_word(input logic [31:0] w);
     return w[15:0] == 16'((frame_length - 1) * 7 + 3) && w[31:24] != 8'hA5;
   endfunction
 
+  // Clock stops. The host stops usb_clk low after the edge that fits the
+  // armed kind. We look one edge ahead at the pins, and two edges ahead at
+  // the WR_N pad register's input and the last-word flag of the word going
+  // onto the pins. A refused last word does not always come back two edges
+  // later, so STOP_REFUSED waits for a refusal after which it does.
+  typedef enum int {STOP_NONE, STOP_MOVED, STOP_REFUSED, STOP_AHEAD_1, STOP_AHEAD_2} stop_kind_e;
+  stop_kind_e stop_armed = STOP_NONE;
+  bit         stop_fired = 0;
+  longint     stop_length = 0;
+
+  function automatic bit tail_offer_in_two();
+    return !u_bridge.u_phy.wr_n_gate && u_bridge.u_phy.tag_last;
+  endfunction
+
   always @(posedge usb_clk) begin
-    tail_moved_now   = 0;
-    tail_refused_now = 0;
+    automatic bit moved = 0, refused = 0, fire = 0;
     if (!u_host.wr_n_at_host && is_tail_word(u_host.data_at_host)) begin
-      if (!usb_txe_n) begin
-        tail_moves++;
-        tail_moved_now = 1;
-      end else begin
-        tail_offers_refused++;
-        tail_refused_now = 1;
+      moved   = !usb_txe_n;
+      refused = usb_txe_n;
+      if (moved) tail_moves++;
+      else tail_offers_refused++;
+      tail_refused_pending = refused;
+    end
+
+    if (stop_armed != STOP_NONE) begin
+      #1;
+      case (stop_armed)
+        STOP_MOVED:   fire = moved;
+        STOP_REFUSED: fire = refused && tail_offer_in_two();
+        STOP_AHEAD_1: fire = !tail_refused_pending && !usb_wr_n && is_tail_word(usb_data);
+        STOP_AHEAD_2: fire = !tail_refused_pending && tail_offer_in_two();
+        default:      fire = 0;
+      endcase
+      if (fire) begin
+        u_host.stop_length  = stop_length;
+        u_host.stop_after   = 0;
+        u_host.stop_pending = 1;
+        stop_armed = STOP_NONE;
+        stop_fired = 1;
       end
     end
-    // the bridge clock makes no edge after this one
-    if ((tail_stop == 1 && tail_moved_now) || (tail_stop == 2 && tail_refused_now)) begin
-      tail_stop = 0;
-      @(negedge usb_clk);
-      bridge_run = 0;
-    end
   end
 
-  task automatic tail_check(input string where);
-    logic reported = tail_toggle;
+  // The tail report at every bridge edge, phantom edges included, against the
+  // moves the host saw up to the edge before. After a mismatch the expected
+  // value follows the report, so a wrong flip fails one check.
+  int    tail_checks = 0;
+  int    tail_errors = 0;
+  int    tail_moves_before = 0;
+  bit    tail_slip = 0;
+  bit    tail_watch = 0;
+  bit    tail_edge_back = 0;
+  bit    phantom_tail_offer [3];
+  string tail_trial = "before the stops";
+
+  always @(posedge bridge_clk) if (tail_watch) begin
+    automatic string where = phantom_edge != 0 ? $sformatf("phantom edge %0d", phantom_edge)
+                           : tail_edge_back ? "first edge back" : "running";
+    automatic logic want;
+    #2;
+    if (phantom_edge != 0)
+      phantom_tail_offer[phantom_edge] = !u_host.wr_n_at_host && is_tail_word(u_host.data_at_host);
+    tail_edge_back = 0;
     tail_checks++;
-    if (reported !== 1'(tail_moves)) begin
+    want = 1'(tail_moves_before) ^ tail_slip;
+    if (tail_toggle !== want) begin
       tail_errors++;
-      if (tail_errors < 6)
-        $display("ERROR %0t tail report %b after %0d moves (%s)", $time, reported, tail_moves, where);
+      tail_slip = !tail_slip;
+      if (tail_errors <= 10)
+        $display("ERROR %0t tail report %b, want %b after %0d moves, %s, %s", $time, tail_toggle,
+                 want, tail_moves_before, where, tail_trial);
     end
+    tail_moves_before = tail_moves;
+  end
+
+  // One clock stop: usb_clk stops after the last real edge, and the bridge
+  // clock makes two phantom edges with the bridge chip's usb_txe_n frozen.
+  // After the moved word the chip keeps the value it drove last, and in the
+  // other kinds it drives low. A bridge reset follows, then usb_clk returns.
+  localparam longint STOP_WAIT_LIMIT = 400000000;
+
+  task automatic tail_clock_stop(input int trial, input stop_kind_e kind);
+    int     errors_before = tail_errors;
+    longint words_before;
+    string  name = $sformatf("trial %0d (%s)", trial, kind.name());
+
+    stop_length = 2300000 + 700000 * (trial % 4);
+    stop_fired  = 0;
+    stop_armed  = kind;
+    fork
+      wait (stop_fired);
+      #(STOP_WAIT_LIMIT);
+    join_any
+    if (!stop_fired) begin
+      stop_armed = STOP_NONE;
+      ok({name, " stop found within 400 us"}, 0);
+      return;
+    end
+    tail_trial = name;
+
+    // the chip's last usb_txe_n, out 1.5 ns after the edge
+    #(1999);
+    txe_n_frozen = (kind == STOP_MOVED) ? usb_txe_n : 1'b0;
+    chip_frozen  = 1;
+    words_before = u_host.words_received;
+
+    // phantom edges
+    @(negedge usb_clk);
+    bridge_follow = 0;
+    phantom_tail_offer = '{0, 0, 0};
+    for (int p = 1; p <= 2; p++) begin
+      #(USB_HALF_PERIOD);
+      phantom_edge = p;
+      phantom_clk  = 1;
+      #(USB_HALF_PERIOD);
+      phantom_clk  = 0;
+    end
+    phantom_edge = 0;
+
+    // bridge reset, then usb_clk returns
+    #(300000);
+    kick_bridge = 1;
+    wait (!u_host.clock_stopped);
+    bridge_follow  = 1;
+    chip_frozen    = 0;
+    tail_edge_back = 1;
+    eq({name, " host took no word while stopped"}, u_host.words_received - words_before, 0);
+    usb_cycles(30);
+    kick_bridge = 0;
+    @(negedge rst_bridge);
+    reset_host_framing();
+    u_host.resync();
+    tail_refused_pending = 0;
+    usb_cycles(4000);
+
+    case (kind)
+      STOP_REFUSED: ok({name, " last word offered again at a phantom edge"},
+                       phantom_tail_offer[1] || phantom_tail_offer[2]);
+      STOP_AHEAD_1: ok({name, " last word first offered at phantom edge 1"}, phantom_tail_offer[1]);
+      STOP_AHEAD_2: ok({name, " last word first offered at phantom edge 2"}, phantom_tail_offer[2]);
+      default: ;
+    endcase
+    eq({name, " tail report through the stop"}, tail_errors - errors_before, 0);
+    tail_trial = "after the stops";
   endtask
 
-  bit tail_watch = 0;
-  always @(posedge usb_clk) if (tail_watch) begin
-    #1;
-    tail_check("usb_clk edge");
-  end
-  always @(posedge bridge_clk) if (tail_watch) begin
-    #2;
-    tail_check("bridge edge");
-  end
-
   // The tail report against the pins with frames on the bus and TXE_N high
-  // at random edges, then with the bridge clock stopped right after an edge
-  // that moved a last word, or refused it, and a bridge reset while it stands.
+  // at random edges, then through clock stops of every kind, two of each.
   task automatic run_tail_report();
     frame_length = 60;
+    tail_watch = 1;
     frames_to_send = 100000;
     u_host.tx_stall_percent = 30;
     u_host.tx_stall_max = 3;
-    usb_cycles(200);
-    tail_watch = 1;
-    usb_cycles(20000);
+    usb_cycles(20200);
     ok($sformatf("last words moved (%0d) and refused (%0d)", tail_moves, tail_offers_refused),
        tail_moves >= 30 && tail_offers_refused >= 5);
 
-    for (int trial = 0; trial < 6; trial++) begin
-      int moves_before;
-      // the clock stops after the edge of the move or of the refusal
-      tail_stop = 1 + trial % 2;
-      wait (!bridge_run);
-      moves_before = tail_moves;
-      #(300000);
-      kick_bridge = 1;
-      #(2000000 + 700000 * trial);
-      eq($sformatf("trial %0d pins idle while stopped", trial), tail_moves, moves_before);
-      @(negedge usb_clk);
-      bridge_run = 1;
-      usb_cycles(30);
-      kick_bridge = 0;
-      @(negedge rst_bridge);
-      reset_host_framing();
-      u_host.resync();
-      usb_cycles(4000);
-    end
+    for (int trial = 0; trial < 8; trial++)
+      tail_clock_stop(trial, stop_kind_e'(1 + trial % 4));
     tail_watch = 0;
     frames_to_send = 0;
     usb_cycles(5000);
+    $display("tail report: %0d last words moved, %0d offers of them refused, %0d edges checked",
+             tail_moves, tail_offers_refused, tail_checks);
     eq($sformatf("tail report equal to the moves at %0d edges", tail_checks), tail_errors, 0);
     ok($sformatf("tail report checked (%0d)", tail_checks), tail_checks > 40000);
     eq("host protocol errors", u_host.errors, 0);
