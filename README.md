@@ -262,17 +262,16 @@ listed.
    cells (DELAYG) could balance the rest, but neither nextpnr nor the
    Trellis data give them a delay, so no routed run could check them.
 6. After a bridge reset the frame store sends a frame again only if its
-   last word had not moved at the pins, and it judges that from the pad
-   registers at `clk_bridge` edges (frame store chapter, Reset). If PLL C
-   runs on after `usb_clk` stops, until its lock falls two or more
-   reference periods later, its extra edges look like real ones at the
-   pads. A last word first offered at such an edge with `usb_txe_n` low at
-   the pin counts as moved, so the frame is not sent again and the host
-   misses it. The simulation model of PLL C runs on for two such edges,
-   and whether the device's PLL does is not known. A top-level run that
-   stopped `usb_clk` right after the word before the last moved showed
-   it: the store counted the frame as delivered and the host never
-   received its last word. No committed case covers it.
+   last word had not moved at the pins. The pads judge a move from
+   `usb_txe_n` at the offer edge and from two samples of the `usb_clk` pin
+   that show a real rising edge, because PLL C runs on for two or more
+   edges after `usb_clk` stops (host chapter, tail report). The count needs
+   one bridge edge after the move, which PLL C gives. The samples' window
+   rests on assumed figures: 0.7 ns of PLL C error and CLKOS tree, a bridge
+   duty cycle of 45 to 55% and the grade 8 input buffer; the bound is not
+   narrowed for the slower grade 7 buffer (clock and reset plan,
+   Crossings). The simulation model of PLL C makes exactly two edges after
+   `usb_clk` stops, and how many the device's PLL makes was not measured.
 7. A move of a converter's frame by 12 bits (one whole word) is not
    detected. The link sees a slip, realigns at the same frame position and
    rejoins one encode edge late, so every sample of that converter lands
@@ -344,8 +343,10 @@ listed.
     and 24 to 31 no weight. The short cases and the control cases that use
     it cannot see converters 0 and 3 in the image; the link cases and
     `ctrl_reset_dp` use random apodization for this reason.
-15. Control-case resets are forced at the synchronizer inputs, never through
-    a PLL's loss of lock, so they always end on a clock edge. Whether a
+15. Control-case resets are forced at the synchronizer inputs, so they
+    always end on a clock edge, except the bridge resets of the `usb_clk`
+    stops (`ctrl_reset_bridge_readback`, `ctrl_reset_bridge_last_word`),
+    which come through PLL C's loss of lock. Whether a
     word-domain reset counts as a slip in LINK_COUNT is not specified, so
     the counters are not checked after one. A table load cut by a datapath
     reset is not simulated; the rule that the host repeats it rests on
@@ -442,11 +443,9 @@ listed.
     model already counted such a transfer; it was not checked against a
     converter data sheet, as none is on this machine.
 26. The bridge's transmit stage adds one edge before the first word of a
-    write burst. The interface document's write rates come from the cycle
-    model `tests/unit/host/smoke/write_rate.py`, which starts at the
-    staging word and leaves the stage out; the stage passes a word every
-    second edge, the pins' own limit, so the rates should hold, but the
-    model was not rerun with it.
+    write burst, so a response behind a frame packet moves eleven edges
+    after the packet's last word (host chapter). No committed test times
+    these edges.
 27. Release 2.2's `make rebuild-all` on commit 83d1668 ran its two
     releases in 46.2 and 43.5 minutes and both spreads after them, and
     ended with exit 0 (runs/pnr-spread-g8-4.md, runs/pnr-spread-g7-7.md).
@@ -474,3 +473,24 @@ listed.
     `scripts/setup_paths.py` on one seed of run bridge-capture-1 where
     nextpnr reports the clock met; checking the header as a word enters the
     FIFO would take it off the read.
+30. Bridge writes under steady `usb_txe_n` rhythms: the longest wait for
+    a word is 128 edges for any periodic pattern of up to 32 edges with a
+    low edge, and 2,142 edges up to 64 edges (interface document, rule 8).
+    These come from the cycle model `tests/unit/host/smoke/write_rate.py
+    --rhythms 64`, which searches every state the schedule reaches, not
+    from a proof, and assume `usb_rxf_n` high. Longer or non-periodic
+    patterns can still starve writes, since an offer can come at most
+    every second edge. `write_rate.py` is not run in CI; the RTL is
+    checked on 68 rhythms by `host_smoke`.
+31. LOG_OFFSET and LOG_SCALE take effect at the frame start after the
+    register file applies them. The margin before a frame start (277 ns
+    at grade 8, 335 ns at grade 7) was worked out by hand from the
+    `cfg_cdc` crossing; the simulation has no metastability and shows
+    only shorter times (`common_cfg_cdc_latency`). The LOG write cases
+    land their writes from one measured host path delay of about 361 ns
+    and fail if a write lands outside its window.
+32. The sequencer's input window for the header's blanked set assumes the
+    beamformer takes exactly N + D slots a line, which holds for every
+    accepted N and D. The LOG write cases run D = 20 and 40, below the
+    delays their geometry needs, so every frame flags DELAY_CLAMP; the
+    model predicts it and nothing fails.
