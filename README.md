@@ -53,11 +53,11 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the 169 tests of `tests/list.d/*.list` six at a time: lint at
+It runs the 193 tests of `tests/list.d/*.list` six at a time: lint at
 both folds, a parse of every document and a check of the test lists, the
-model tests, the pin, primitive, hold and crossing checks with their bad
+model tests, the pin, primitive, PLL VCO, hold and crossing checks with their bad
 inputs, the FIFO equivalence proofs, the unit tests, every top-level case
-on the real pins against the model at FOLD 3 and at FOLD 2 (68 rows for 34
+on the real pins against the model at FOLD 3 and at FOLD 2 (88 rows for 44
 cases), the four-state run, synthesis and pack at both grades, and the
 planted faults. It closes with `N passed, N failed`. Tests listed in
 `tests/known_failures.txt` must fail; the list is empty. `.ci/run` on a
@@ -106,134 +106,125 @@ under /var/cache.
 
 ## Status
 
-Release 2.2 is at commit 83d1668 (`make rebuild-all` from a fresh clone,
-empty HOME): both grades passed their release on seeds fixed before the
-run, the committed seed from the spread of the released netlist and the
-first three other seeds of 1 to 4 (runs/release-g8-12.md,
-runs/release-g7-5.md). Later commits change run records and documents
-only. Release 2.1 (commit bb4c084, runs/release-g8-10.md,
-runs/release-g7-3.md) is the one before.
+Release 2.3 is at commit 14dc824: both grades passed their release from a
+fresh clone with an empty HOME, on seeds fixed before the run, the
+committed seed from the spread of the released netlist and the first three
+other seeds of 1 to 4 (runs/release-g8-13.md, runs/release-g7-6.md). The
+netlists' sha256 equal their spreads'. Later commits change run records
+and documents only. Release 2.2 (commit 83d1668, runs/release-g8-12.md,
+runs/release-g7-5.md) is the one before. The layout of 2.3 is a full new
+place and route of each grade; no engineering-change scripts or patches
+exist in the tree.
 
-Release 2.2 changes against 2.1: the link's offsets step a cycle after its
-compare, the expected pattern in two steps, the ring write slot and the
-branch flags' enable copy (link chapter, runs/pnr-g7-14.md); the grade 7
-gearbox's far `phase_zero_next` copy, its link side on the slot timer's
-reset copy and a mid-slot mark register per capture, with no unloaded slot
-copies at FOLD 2 (runs/pnr-spread-g7-4.md to runs/pnr-spread-g7-6.md,
-runs/release-g7-4.md); the packer's registered any-held flags, the
-registered `go`, the weight bank address copies and the FOLD 3 demodulator
-product register in the DSP (runs/dp-margin-1.md); the bridge's registered
-receive ready and PLL C at VCO 800 MHz (runs/bridge-capture-1.md); the
-floorplan rule that keeps a held LUT and its DI partner in one region
-(runs/pnr-spread-g7-2.md); seeds fixed before the run in
-`scripts/release.sh`; spreads that check every seed's routed crossings;
-every top-level case at both folds in `make test` (runs/test-suite-8.md);
-the planted-fault table drawn by its script only.
+Release 2.3 repairs, each with a test that failed on release 2.2's design:
 
-Twelve-seed spreads of the released netlists, run by the same `make
-rebuild-all` (grade 8 runs/pnr-spread-g8-4.md, netlist ab40f96d261e7f1c;
-grade 7 runs/pnr-spread-g7-7.md, netlist cdf8e4922ac2a203), against
-release 2.1's (runs/pnr-g7-13.md, commit 6ef24c5, the netlist of bb4c084):
+| Repair | Tests |
+| --- | --- |
+| a bridge reset ends an I/Q readback at once and drops its reads still in flight | `top_ctrl_reset_bridge_readback` (both folds), `sram_bridge_reset_readback` |
+| LOG_OFFSET and LOG_SCALE taken at frame start for the whole frame | `top_ctrl_log_frame`, `top_ctrl_log_line` (both folds) |
+| a frame whose last word moved at the pins is not sent again after a bridge reset, and one offered only at an edge PLL C makes after `usb_clk` stopped is | `top_ctrl_reset_bridge_last_word` (both folds), `host_tail_report`, `sram_bridge_reset_pins` |
+| header word 3 collects blanked converters only in a line's N + D input slots | `top_link_late_stop` (both folds), `host_seq_blank_window` |
+| a frame move at the last align step is a window error only | `top_link_align_end` (both folds) |
+| a bit clock stop is counted in the wait for a steady clock and in the retry pause | `top_link_retry_clock`, `top_link_wait_clock` (both folds) |
+| a frame move in the tap sweep or the offsets ends the training | `top_link_train_move` (both folds) |
+| bridge writes pass every `usb_txe_n` rhythm of up to 64 edges (interface document, rule 8) | `top_ctrl_host_txe_rhythm` (both folds), `host_smoke` |
+| Gray pointer spreads, `enc_ref` route and `usb_clk` pin sample routes checked against the clock plan | `crossing_checks`, `hold_checks` bad inputs |
+| every PLL VCO inside 400 to 800 MHz at 200 ppm: PLL B 666.67 MHz, PLL C 700 MHz, `clk_ctrl` on a new PLL D at 600 MHz | `vco_checks`, `top_ctrl_bridge_clock` with the exact range in the PLL model |
 
-| Clock, seeds 1 to 12 | Release 2.1, lowest / median / meeting | Release 2.2, lowest / median / meeting |
+Twelve-seed spreads of the released netlists (grade 8
+runs/pnr-spread-g8-5.md, netlist caa450277d149c1c; grade 7
+runs/pnr-spread-g7-8.md, netlist 1be192bb0e881b7f), against release 2.2's
+(runs/pnr-spread-g8-3.md, runs/pnr-spread-g7-6.md). A seed counts when it
+meets every clock and every crossing bound:
+
+| Clock, seeds 1 to 12 | Release 2.2, lowest / median / meeting | Release 2.3, lowest / median / meeting |
 | --- | --- | --- |
-| grade 8 clk_dp (120) | 108.11 / 122.09 / 7 of 12 | 123.44 / 133.36 / 12 of 12 |
-| grade 8 clk_sram (133.33) | 150.47 / 168.55 / 12 of 12 | 156.35 / 166.50 / 12 of 12 |
-| grade 8 clk_bridge (100) | 114.36 / 124.52 / 12 of 12 | 117.27 / 124.78 / 12 of 12 |
-| grade 8, every clock | 7 of 12 | **12 of 12** (and every crossing bound) |
-| grade 7 clk_link (120) | 105.40 / 115.28 / 3 of 12 | 113.34 / 126.69 / 10 of 12 |
-| grade 7 clk_dp (80) | 92.11 / 103.42 / 12 of 12 | 88.11 / 100.28 / 12 of 12 |
-| grade 7 clk_sram (133.33) | 129.33 / 144.42 / 11 of 12 | 127.78 / 133.90 / 6 of 12 |
-| grade 7 clk_bridge (100) | 90.29 / 101.33 / 7 of 12 | 97.58 / 103.93 / 9 of 12 |
-| grade 7, every clock | 1 of 12 | 4 of 12 (and every crossing bound) |
+| grade 8 clk_dp (120) | 123.44 / 133.36 / 12 of 12 | 113.61 / 128.39 / 9 of 12 |
+| grade 8 clk_sram (133.33) | 156.35 / 166.50 / 12 of 12 | 162.02 / 173.25 / 12 of 12 |
+| grade 8 clk_bridge (100) | 117.27 / 124.78 / 12 of 12 | 107.97 / 127.04 / 12 of 12 |
+| grade 8, every clock | 12 of 12 | 9 of 12 |
+| grade 7 clk_link (120) | 113.34 / 126.69 / 10 of 12 | 115.13 / 123.67 / 10 of 12 |
+| grade 7 clk_dp (80) | 88.11 / 100.28 / 12 of 12 | 85.28 / 99.44 / 12 of 12 |
+| grade 7 clk_sram (133.33) | 127.78 / 133.90 / 6 of 12 | 128.85 / 143.96 / 11 of 12 |
+| grade 7 clk_bridge (100) | 97.58 / 103.93 / 9 of 12 | 91.52 / 101.38 / 7 of 12 |
+| grade 7, every clock | 4 of 12 | 6 of 12 |
 
-Grade 8 meets the 9 of 12 aim. Grade 7 does not (known issue 1): clk_link
-now meets on 10 seeds, but clk_sram and clk_bridge miss on seeds that meet
-clk_link. The release 2.1 counts are of clocks only; its spread did not
-run the crossing check. The link alone at grade 7 reaches its 160 MHz aim
-on two seeds of four (runs/ooc-link-10.md, known issue 3), and the bridge's
-bottom-edge input margins stay under the 0.3 ns aim (known issue 5).
+Grade 8 meets the 9 of 12 aim with no seed to spare (known issue 2).
+Grade 7 does not (known issue 1). The link alone at grade 7 reaches its
+160 MHz aim on two seeds of four (runs/ooc-link-10.md, known issue 3), and
+the bridge's bottom-edge input margins stay under the 0.3 ns aim (known
+issue 5).
 
-### Release 2.2 resources
+### Release 2.3 resources
 
 | Build | Multipliers | Block RAM | LUT4, CCU2C, FF |
 | --- | --- | --- | --- |
-| grade 8, FOLD 3, clk_dp 120 MHz | 84 MULT18X18D of 156 | 114 DP16KD of 208 | 20,638, 5,760, 48,647 |
-| grade 7, FOLD 2, clk_dp 80 MHz | 116 MULT18X18D of 156 | 146 DP16KD of 208 | 20,249, 6,798, 56,436 |
+| grade 8, FOLD 3, clk_dp 120 MHz | 84 MULT18X18D of 156 | 114 DP16KD of 208 | 20,868, 5,805, 48,759 |
+| grade 7, FOLD 2, clk_dp 80 MHz | 116 MULT18X18D of 156 | 146 DP16KD of 208 | 20,478, 6,884, 56,548 |
 
-### Grade 8, met at commit 83d1668 (runs/release-g8-12.md)
+### Grade 8, met at commit 14dc824 (runs/release-g8-13.md)
 
 `make release GRADE=8` passed: 73 rows, 69 PASS, 4 information rows, no
-FAIL, 46.2 minutes.
+FAIL, 61.7 minutes beside the grade 7 release.
 
 | Check | Figure |
 | --- | --- |
-| every clock, all four seeds (committed seed 2; seeds 1, 3, 4, fixed) | clk_dp 140.39, 125.80, 135.45 and 123.44 MHz (120); clk_sram 156.35 MHz lowest (133.33); clk_bridge 125.28 MHz lowest (100); clk_ctrl 95.36 MHz lowest (50); word clocks 191.02 MHz lowest (120.02) |
-| hold, every seed | 102,505 register inputs in 17 clock pairs, none negative, thinnest 2 ps at the assumed skews (known issue 10) |
-| routed clock crossings, I/O placement and budgets, bitstream | every seed, 38 crossing groups; bridge input setup/hold 0.74/0.59 ns top edge, 0.34/0.19 ns bottom edge |
-| full-length frame with its I/Q readback | 589,832 words bit-exact |
+| every clock, all four seeds (committed seed 6; seeds 1, 2, 3, fixed) | clk_dp 133.87, 128.19, 127.70 and 132.86 MHz (120); clk_sram 162.02 MHz lowest (133.33); clk_bridge 122.40 MHz lowest (100); clk_ctrl 81.56 MHz lowest (50); word clocks 186.36 MHz lowest (120.02) |
+| hold, every seed | 102,646 register inputs in 16 clock pairs, none negative (known issue 10) |
+| routed clock crossings, I/O placement and budgets, bitstream | every seed, 38 crossing groups and 16 Gray pointers; `enc_ref` route 0.98 to 1.14 ns (2.0); `usb_clk` pin samples 0.83 and 0.96 ns (0.4 to 2.6); bridge input setup/hold 0.76/0.56 ns top edge, 0.36/0.16 ns bottom edge |
+| full-length frame with its I/Q readback | 589,833 words bit-exact (524,288 I/Q words and one register read) |
 | three full-size frames at 125 us, 2 ms host pause | 196,632 words bit-exact, no frame dropped, SRAM window worst 68.3% (70%) |
-| line coverage | 99.2% at FOLD 3 and 99.1% at FOLD 2, 34 cases each at both folds |
+| line coverage | 99.3% at FOLD 3 and 99.2% at FOLD 2, 44 cases each |
 | netlist smoke test, four-state run | 201 checks each, no unknown control output |
 | Murphi models | 877,964 and 61,218 states |
-| `make test` | 166 passed, 0 failed |
+| `make test` | 193 passed, 0 failed |
 
-### Grade 7, met at commit 83d1668 (runs/release-g7-5.md)
+### Grade 7, met at commit 14dc824 (runs/release-g7-6.md)
 
-`make release GRADE=7` passed: 77 rows, 72 PASS, 4 information rows, 1 FAIL row that does not gate (seed 1's clk_bridge, counted in the closure row), 43.5 minutes. Every rate of grade 8 is kept.
-The datapath is folded by two at 80 MHz, and the link, SRAM and bridge
-clocks are the same.
+`make release GRADE=7` passed: 77 rows, 71 PASS, 4 information rows, 2 FAIL
+rows that do not gate (seed 2's clk_link and clk_bridge, counted in the
+closure row), 62.8 minutes. Every rate of grade 8 is kept. The datapath is
+folded by two at 80 MHz, and the link, SRAM and bridge clocks are the same.
 
 | Check | Figure |
 | --- | --- |
-| every clock, committed seed 6 and seeds 2 and 3 (fixed) | clk_link 130.02, 120.93 and 132.29 MHz (120); clk_dp 100.81 MHz lowest (80); clk_sram 141.16 MHz lowest (133.33); clk_bridge 103.35 MHz lowest (100); clk_ctrl 74.77 MHz lowest (50); clk_link_q 130.99 MHz lowest (120); word clocks 166.53 MHz lowest (120.02) |
-| seed 1 (fixed) | every clock but clk_bridge, 98.17 MHz (100); clk_link 134.07 MHz |
-| hold, every seed | 114,939 register inputs in 20 clock pairs, none negative, thinnest 38 ps at the assumed skews |
-| routed clock crossings, I/O placement and budgets, bitstream | every seed, 45 crossing groups; bridge input setup/hold 0.63/0.51 ns top edge, 0.23/0.11 ns bottom edge |
-| full-length frame at FOLD 2 with its I/Q readback | 589,832 words bit-exact |
+| every clock, committed seed 4 and seeds 1 and 3 (fixed) | clk_link 130.74, 131.11 and 121.80 MHz (120); clk_dp 88.72 MHz lowest (80); clk_sram 143.29 MHz lowest (133.33); clk_bridge 105.10, 100.53 and 102.22 MHz (100); clk_ctrl 60.43 MHz lowest (50); clk_link_q 151.24 MHz lowest (120); word clocks 155.71 MHz lowest (120.02) |
+| seed 2 (fixed) | clk_link 115.13 MHz (120), clk_bridge 96.91 MHz (100) |
+| hold, every seed | 115,080 register inputs in 19 clock pairs, none negative |
+| routed clock crossings, I/O placement and budgets, bitstream | every seed, 45 crossing groups and 16 Gray pointers; `enc_ref` route 1.13 to 1.40 ns (2.0); `usb_clk` pin samples 1.36 and 1.82 ns (0.4 to 2.6); bridge input setup/hold 0.65/0.49 ns top edge, 0.25/0.09 ns bottom edge |
+| full-length frame at FOLD 2 with its I/Q readback | 589,833 words bit-exact (524,288 I/Q words and one register read) |
 | three full-size frames at FOLD 2, 2 ms host pause | 196,632 words bit-exact, no frame dropped, SRAM window worst 68.2% (70%) |
-| line coverage | 99.1% at FOLD 2 and 99.2% at FOLD 3, 34 cases each |
+| line coverage | 99.2% at FOLD 2 and 99.3% at FOLD 3, 44 cases each |
 | netlist smoke test (grade 7 netlist), four-state run at FOLD 2 | 201 checks each, no unknown control output |
-| Murphi models, `make test` | 877,964 and 61,218 states; 166 passed, 0 failed |
+| Murphi models, `make test` | 877,964 and 61,218 states; 193 passed, 0 failed |
 
 ## Known issues
 
 A test listed in tests/known_failures.txt would also stand here. None is
 listed.
 
-1. Grade 7 meets every clock and crossing bound on 4 of 12 seeds of the
-   released netlist (2, 3, 4, 6), against the aim of 9 of 12
-   (runs/pnr-spread-g7-6.md, commit 04af758). clk_link, the clock this
-   release worked on, meets on 10 of 12 (113.34 to 137.49 MHz, median
-   126.69; release 2.1 3 of 12, median 115.28), but clk_sram meets on 6
-   (the frame store's `head_pixel` into `head_start`, up to -0.33 ns) and
-   clk_bridge on 9, on paths the last change did not touch. The netlist
-   before it met every clock on 7 of 12 (runs/pnr-spread-g7-5.md) but its
-   single gearbox mark register missed the mid-slot crossing bound on
-   seed 1, which failed release run g7-4 (runs/release-g7-4.md). Each
-   remaining miss is a path that recurs on few seeds; the link control's
+1. Grade 7 meets every clock and crossing bound on 6 of 12 seeds of the
+   released netlist (1, 3, 4, 8, 10, 11), against the aim of 9 of 12
+   (runs/pnr-spread-g7-8.md, commit ed50c7d, the netlist of release commit
+   14dc824). clk_link meets on 10, clk_sram on 11 and clk_bridge on 7. Of
+   the clk_bridge misses, three are the receive FIFO's read into the
+   header check (known issue 29, -0.63 to -1.24 ns) and two the
+   bottom-left data group's window and pad registers; the clk_link misses
+   are the link control's `ring_distance` and `all_found` inputs, whose
    decision depth (four to seven LUT levels) limits clk_link where it
-   misses, and splitting those decisions moves the link chapter's event
-   times. Attempts with run records: the offsets step after its compare
-   (runs/pnr-g7-14.md); the ring write slot and offsets start
-   (runs/pnr-spread-g7-1.md); the floorplan's LUT pair rule, 1 of 12
-   (runs/pnr-spread-g7-2.md); a far `phase_zero_next` copy built as the
-   counter's clear, 0 of 12, reverted (runs/pnr-spread-g7-3.md); a far
-   copy of its own, 6 of 12 (runs/pnr-spread-g7-4.md); the gearbox on the
-   slot timer's reset copy, payload enables without reset and no unloaded
-   slot copies at FOLD 2, 7 of 12 by clocks, 6 with crossings
-   (runs/pnr-spread-g7-5.md); a mark register per capture, 4 of 12
-   (runs/pnr-spread-g7-6.md).
-2. Grade 8 meets every clock and crossing bound on all twelve seeds of
-   the released netlist, clk_dp 123.44 to 140.39 MHz, median 133.36
-   (runs/pnr-spread-g8-3.md, commit 83d1915, the same netlist as release
-   commit 83d1668); the lowest seed has 2.9% margin. Any netlist change
-   moves every seed: a change tied off at FOLD 3 still changed the grade 8
-   netlist, because abc9 maps the whole design anew
-   (runs/pnr-spread-g8-2.md, runs/pnr-spread-g8-3.md), and at grade 7 a
-   change to the gearbox moved clk_sram from 12 to 6 seeds of 12 and
-   clk_bridge from 12 to 9 on paths it did not touch
-   (runs/pnr-spread-g7-5.md, runs/pnr-spread-g7-6.md).
+   misses. Release 2.2's netlist met on 4 of 12 (runs/pnr-spread-g7-6.md).
+   Attempts on clk_link with run records: runs/pnr-g7-14.md,
+   runs/pnr-spread-g7-1.md to runs/pnr-spread-g7-6.md. The header check
+   was not moved to the FIFO's write side in this release.
+2. Grade 8 meets every clock and crossing bound on 9 of 12 seeds of the
+   released netlist, the aim with none to spare (runs/pnr-spread-g8-5.md,
+   netlist caa450277d149c1c); release 2.2's met on all twelve. The three
+   misses are clk_dp in the receive chains, on valid flags that fan out
+   into a chain's stages (-0.23 to -0.62 ns), in units that this release
+   did not change. Any netlist change moves every seed: abc9 maps the whole
+   design anew, and a change in one corner moves margins of every clock
+   (runs/pnr-spread-g8-2.md, runs/pnr-spread-g7-5.md,
+   runs/pnr-spread-g7-6.md).
 3. The link unit out of context: at grade 7 the link reaches 149.19,
    160.38, 160.82 and 155.91 MHz on seeds 1 to 4 against its 160 MHz aim,
    two seeds meeting it (runs/ooc-link-10.md, commit a817ba0). Seeds 1 and
@@ -446,16 +437,14 @@ listed.
     write burst, so a response behind a frame packet moves eleven edges
     after the packet's last word (host chapter). No committed test times
     these edges.
-27. Release 2.2's `make rebuild-all` on commit 83d1668 ran its two
-    releases in 46.2 and 43.5 minutes and both spreads after them, and
-    ended with exit 0 (runs/pnr-spread-g8-4.md, runs/pnr-spread-g7-7.md).
-    The grade 7 spread repeats exploration spread g7-6 on every seed; the
-    grade 8 spread repeats spread g8-3 on eleven seeds, but seed 7 came out
-    different on the same netlist (clk_dp 139.55 against 137.25 MHz), and
-    why was not looked into. The grade 7 committed seed was chosen twice:
-    seed 5 from spread g7-5, whose release failed on seed 1's crossing
-    (release run g7-4), then seed 6 from spread g7-6 after the design fix.
-    The three other seeds stayed fixed by the script both times.
+27. Release 2.3 ran as two `make release` runs side by side from one fresh
+    clone of commit 14dc824 (61.7 and 62.8 minutes), after the spreads of
+    its netlists ran from a clone of commit ed50c7d, whose netlists have
+    the same sha256. `make rebuild-all` was not run for release 2.3; it
+    last ran on release 2.2's commit 83d1668 and ended with exit 0
+    (runs/pnr-spread-g8-4.md, runs/pnr-spread-g7-7.md). On release 2.2's
+    netlist, grade 8 seed 7 came out different in two spreads, and why was
+    not looked into.
 28. Planted faults: the seeds of rows m001 to m006 were not recorded when
     they were drawn. The table gives seeds that redraw each row from its
     file at the commit that added it, which shows that the rows can come
@@ -469,9 +458,10 @@ listed.
 29. The bridge's receive skid (host chapter) is filled by
     `host_reply_order` (59 fills, counted once with a temporary display),
     but no test counts its fills. At grade 7 the receive FIFO read into the
-    header check (`header_ok`) is now the worst bridge path, -0.25 ns by
-    `scripts/setup_paths.py` on one seed of run bridge-capture-1 where
-    nextpnr reports the clock met; checking the header as a word enters the
+    header check (`header_ok`) is the worst bridge path: -0.25 ns on one
+    seed of run bridge-capture-1, and -0.63, -0.79 and -1.24 ns on seeds
+    5, 6 and 9 of spread g7-8, where it misses clk_bridge
+    (`scripts/setup_paths.py`). Checking the header as a word enters the
     FIFO would take it off the read.
 30. Bridge writes under steady `usb_txe_n` rhythms: the longest wait for
     a word is 128 edges for any periodic pattern of up to 32 edges with a
