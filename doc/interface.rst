@@ -415,7 +415,9 @@ the link has aligned. Neither bit is set while the link waits for its bit
 clock, restarts, aligns, trains or pauses after a window error. The frame
 position of a link is the one found at its last alignment, whether or not
 the window check passed. A write to LINK_TRAIN clears the link's train done
-bit, which is set again when the training ends.
+bit, which is set again when the training ends. Train error keeps the result
+of the last training that finished, so a training cut short leaves it as it
+was.
 
 A converter that is powered down through ADC_PDWN stops its bit clock, so its
 link counts a clock loss in LINK_COUNT, sets LINK_DROP and clears its ready
@@ -572,8 +574,8 @@ Reset              Effect seen from outside
                    header. A frame whose last word had not moved (rule 4) is sent again
                    whole, with its own frame number. A frame whose last word had moved
                    is not sent again, also when ``usb_clk`` stopped at that edge or one
-                   edge later. The image judges the move at its own pads, so an edge
-                   that PLL C still makes after ``usb_clk`` has stopped counts as one.
+                   edge later. An offer at an edge that PLL C still makes after
+                   ``usb_clk`` has stopped is not a move, so that frame is sent again.
                    Register values are kept.
 ``rst_ctrl``       every register returns to its reset value, which disables scanning. A
                    register command in flight is sent again after the reset and answered

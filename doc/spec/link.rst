@@ -533,7 +533,8 @@ one bit later that comes 64 taps or more before FCO's edge, or that comes
 the same FCO words as a sweep without a move and is not found.
 
 A training ends without setting ``train_done`` or ``train_error`` when its last
-offsets step is not taken. That is the case for a lost clock decided before
+offsets step is not taken, and ``train_error`` keeps the result of the last
+training that finished. That is the case for a lost clock decided before
 the compare cycle of the last step, and for a disable, an empty FIFO or a
 moved frame up to and including that compare cycle. A link sent to S_CHECK
 ends its training in S_CHECK, whether it then reports a slip or a lost
