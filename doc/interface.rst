@@ -461,11 +461,13 @@ power-down can bring are listed below, with the simulated board's figures.
    * - frame boundary moves while a link trains
      - the training ends neither done nor in error, LINK_SLIP is set and the
        slip count goes up by one. The link realigns at the new boundary and
-       sets ready, and the host must train it again. In the delay sweep a
-       one-bit move is found at once, or at the frame lane's own bit edge
-       when it comes one bit later before that edge. A move that gives the
-       same frame lane words as the sweep alone is not found (link chapter,
-       Training)
+       sets ready, and the host must train it again. In the delay sweep the
+       words of every lane are checked, and a one-bit move is found at once
+       or at the next bit edge of a lane. A move that leaves every lane's
+       words as the sweep alone gives them is not found. That needs every
+       lane's edge between taps 45 and 82 and the move 64 taps or more from
+       all of them, and the training then ends done with every lane inside
+       its eye (link chapter, Training)
    * - LINK_CUT written before training
      - the links align with the new cut in the training. A cut 12 bits lower
        presents every conversion one slot later, so CONV_LATENCY one higher

@@ -296,8 +296,8 @@ S_OFFSETS, or a moved frame seen in cycle n in S_RUN, S_SWEEP or
 S_OFFSETS, gives S_CHECK from cycle n + 2 to n + 19, and ``slip`` or
 ``clock_lost`` is high in cycle n + 19, one cycle later than before. A
 moved frame is seen in S_RUN in the cycle after its transfer into the ring
-fails the FCO check, in S_SWEEP in the cycle after a compare slot end whose
-FCO word breaks the sweep's rule (`Training`_), and in S_OFFSETS in every
+fails the FCO check, in S_SWEEP two cycles after a compare slot end at
+which a lane's word breaks the sweep's rule (`Training`_), and in S_OFFSETS in every
 cycle in which the last frame boundary on FCO differs from p, from the
 cycle after that boundary's word is read. In S_ALIGN a moved boundary is a
 window error instead (`Window error during alignment`_). The last offsets step at a slot end in cycle n gives ``train_done``
@@ -500,37 +500,69 @@ offsets fall back to 0. Taps and offsets are kept through later restarts
 and clock returns; only FCO alignment is redone.
 
 A frame that moves during a training would give every lane whose edge is
-not yet found the tap of the move as its edge, so the sweep and the offsets
-watch FCO. FCO is swept with the data lanes, so its slot-aligned word moves
-one bit later at its own edge, and once more about a bit (83 taps) after
-that when its edge lies low in the range. At every compare the sweep
-accepts three FCO words:
+not yet found the tap of the move as its edge, so the sweep checks the
+words of all nine lanes at every compare, and S_OFFSETS watches FCO. Each
+lane's slot-aligned word moves one bit later at the lane's own edge, and
+once more about a bit (83 taps) after that when the edge lies low in the
+range. Near an edge the word may flicker, and with the converter's jitter
+(0.1 ns peak to peak, four taps, pin and bank plan) each bit that changes
+there may show either of its two values in any compare. At every compare
+the sweep accepts three sets of words for each lane:
 
-=============================  ===================================================
-FCO word                       Accepted
-=============================  ===================================================
-the word at tap 0              until 8 taps past FCO's edge (the tap at which the
-                               FCO word first changed), or while no edge is found
-tap 0 word one bit later       at every tap
-tap 0 word two bits later      from 64 taps past FCO's edge
-=============================  ===================================================
+================================================  ================================================
+Lane word                                         Accepted
+================================================  ================================================
+every bit as in the tap 0 word or as in that      until 8 taps past the lane's edge (the tap at
+word one bit later                                which its word first changed), or while no edge
+                                                  is found
+the tap 0 word one bit later                      at every tap
+every bit as in the tap 0 word one or two bits    from 64 taps past the lane's edge
+later
+================================================  ================================================
 
-Any other FCO word is a moved frame. The 8 taps let FCO flicker at its edge,
-and 64 taps stays below a bit with room for the spread of the tap size. In
-S_OFFSETS FCO sits at its trained tap, so any boundary other than p is a
-moved frame. Either sends the link to S_CHECK, which ends the training,
-reports a slip and restarts the link.
+Any other word of any lane is a moved frame. The 8 taps cover the flicker
+at an edge, and 64 taps stays below a bit with room for the spread of the
+tap size. The check is registered twice, each lane in the compare's cycle
+and their AND in the next, so the control sees a moved frame two cycles
+after the compare. A moved frame is held until the next training starts,
+and after its last compare the sweep waits those two cycles before it goes
+to S_CENTER, so a move at the last compare is still seen. In S_OFFSETS FCO
+sits at its trained tap, so any boundary other than p is a moved frame.
+Either sends the link to S_CHECK, which ends the training, reports a slip
+and restarts the link.
 
-A move of one bit later looks like FCO's own edge at the tap where it comes,
-so the sweep finds it when FCO's edge follows less than 64 taps later and
-gives a third word. For example, with FCO's edge at tap 42 (trained FCO tap
-84, as on the simulated board), a move one bit later at tap 20 is found at
-tap 42, one at tap 42 to 105 at once, and one from tap 106 at FCO's second
-edge near tap 125. A move one bit earlier is found at once before tap 42
-and at tap 50 from there, and is not found after the second edge. A move
-one bit later that comes 64 taps or more before FCO's edge, or that comes
-64 taps or more after it when FCO has no second edge in the range, gives
-the same FCO words as a sweep without a move and is not found.
+A move of one bit later looks like an edge of every lane whose edge is not
+yet found, at the tap where it comes. A lane finds it at once when it
+comes less than 64 taps after the lane's edge, at the lane's edge when
+that follows less than 64 taps later, and at the lane's second edge when
+that lies in the range, which then gives a third word. A move of one bit earlier gives a word one
+bit before the tap 0 word, or after the guard the tap 0 word itself, and
+every lane finds it at once, or at the end of its guard, unless the lane
+has passed its second edge.
+With no lane skew, as on the simulated board, every lane's edge lies at
+tap 42 (trained tap 84) and its second edge near tap 125. A move one bit later at tap 20 is found
+at tap 42, one at tap 42 to 105 at once, and one from tap 106 at the second
+edge or at once after it. A move one bit earlier is found at once before
+tap 42 and at tap 50 from there, and is not found after the second edge.
+
+With a bit of B = 83 taps, a lane gives the same words for a move one bit
+later as for the sweep alone only when it has no second edge in the range
+(its edge e lies between 128 - B = 45 and B - 1 = 82) and the move comes 64
+taps or more from e. A move escapes the check only when that holds for all
+nine lanes, so it comes 64 taps or more before the lowest lane edge (at
+tap 18 or below) or after the highest (at tap 109 or above), and never
+with the simulated board's edges. A move after every lane's
+edge leaves the edges as found, so the training is right. A move before
+the edges sets every lane at the move's tap m plus 42. At the nominal
+25 ps tap that point lies at
+least 64 - 42 = 22 taps (0.55 ns) before the lane's edge e and at least
+m + 43 taps after the edge before it (e - B), so it stays inside the eye of
+the pin and bank plan, by 0.05 ns at grade 8 and 0.03 ns at grade 7. A
+move one bit earlier escapes only after every lane's second edge, which
+also leaves the edges as found. In each of these cases the training ends
+done and no slip is counted. The link aligns at the moved boundary after
+S_CENTER, so its frame position is one higher, or one lower for a move one
+bit earlier.
 
 A training ends without setting ``train_done`` or ``train_error`` when its last
 offsets step is not taken, and ``train_error`` keeps the result of the last
@@ -616,7 +648,7 @@ cycle for cycle:
   centring load is S_CENTER's first cycle (``entered``), in which the timer
   is zero and the step count has not started. The centre taps and their
   all-found flag follow the edge taps a cycle late, and the edge taps stand
-  still from the last sweep step, two cycles before S_CENTER. In the twelve
+  still from the last sweep step, four cycles before S_CENTER. In the twelve
   placements of the grade 7 release netlist (run g7q) these terms stood in
   front of about half of the 105 clk_link inputs within 0.4 ns of their
   setup limit. A simulation check in ``link_align``

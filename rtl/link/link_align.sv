@@ -461,6 +461,7 @@ module link_align
   logic                   train_pending;
   logic                   training;
   logic                   sweep_failed;
+  logic                   train_clear;
   logic                   lost_seen;
   // Set from the clock_lost of a stop until the DCO toggles again, and while
   // off, where the divider is held. Only the wait reads it: no other state
@@ -605,40 +606,66 @@ module link_align
       if (l < 8) lane_match[l] = upper_match[l] && hist[l][3:0] == expected[3:0];
     end
 
-  // Frame check of the sweep. FCO is swept with the data lanes, so its word
-  // may move one bit later at its own edge and once more about a bit (83
-  // taps) after it. The guard lets it flicker between the first two places
-  // for a few taps at its edge. Any other word at a compare is a moved frame,
-  // which the control sees a cycle later.
-  localparam int FCO_GUARD_TAPS  = 8;
-  localparam int FCO_SECOND_TAPS = 64;
+  // Frame check of the sweep, on every lane. A lane's word may move one bit
+  // later at its own edge and once more about a bit (83 taps) after it. At
+  // an edge each bit may show either of its two places for a few taps, so
+  // the guard accepts any mix of them. Any other word at a compare is a
+  // moved frame. The check is registered twice: the lanes in the compare
+  // cycle, their AND in the next, so the control sees it two cycles later.
+  localparam int GUARD_TAPS  = 8;
+  localparam int SECOND_TAPS = 64;
 
-  logic [11:0] fco_later;
-  logic [11:0] fco_second;
-  logic        fco_upper_later;
-  logic        fco_upper_second;
-  logic        fco_first_open;
-  logic        fco_second_open;
-  logic        fco_allowed;
-  logic        sweep_moved;
+  logic [LANES-1:0][11:0] lane_later;
+  logic [LANES-1:0][11:0] lane_second;
+  logic [LANES-1:0]       first_open;
+  logic [LANES-1:0]       second_open;
+  logic [LANES-1:0]       upper_first;
+  logic [LANES-1:0]       upper_later;
+  logic [LANES-1:0]       upper_second;
+  logic [LANES-1:0]       lane_ok;
+  logic                   check_pending;
+  logic                   sweep_moved;
+  logic [1:0]             sweep_over;
 
-  assign fco_later  = rotate_right(reference[FCO], 4'd1);
-  assign fco_second = rotate_right(reference[FCO], 4'd2);
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      lane_later[l]  = rotate_right(reference[l], 4'd1);
+      lane_second[l] = rotate_right(reference[l], 4'd2);
+    end
 
-  always_ff @(posedge clk) begin
-    fco_upper_later  <= hist[FCO][7:0] == fco_later[11:4];
-    fco_upper_second <= hist[FCO][7:0] == fco_second[11:4];
-    fco_first_open   <= !edge_found[FCO] || 8'(tap) < 8'(edge_tap[FCO]) + 8'(FCO_GUARD_TAPS);
-    fco_second_open  <= edge_found[FCO] && 8'(tap) >= 8'(edge_tap[FCO]) + 8'(FCO_SECOND_TAPS);
-  end
+  // upper eight bits a cycle early, with the tap windows folded in
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES; l++) begin
+      first_open[l]   <= !edge_found[l] || 8'(tap) < 8'(edge_tap[l]) + 8'(GUARD_TAPS);
+      second_open[l]  <= edge_found[l] && 8'(tap) >= 8'(edge_tap[l]) + 8'(SECOND_TAPS);
+      upper_first[l]  <= first_open[l] &&
+                         ((hist[l][7:0] ^ reference[l][11:4]) & (hist[l][7:0] ^ lane_later[l][11:4])) == '0;
+      upper_later[l]  <= hist[l][7:0] == lane_later[l][11:4];
+      upper_second[l] <= second_open[l] &&
+                         ((hist[l][7:0] ^ lane_later[l][11:4]) & (hist[l][7:0] ^ lane_second[l][11:4])) == '0;
+    end
 
-  assign fco_allowed = (!lane_moved[FCO] && fco_first_open) ||
-                       (fco_upper_later && hist[FCO][3:0] == fco_later[3:0]) ||
-                       (fco_upper_second && hist[FCO][3:0] == fco_second[3:0] && fco_second_open);
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES; l++)
+      lane_ok[l] <= (upper_first[l] &&
+                     ((hist[l][3:0] ^ reference[l][3:0]) & (hist[l][3:0] ^ lane_later[l][3:0])) == '0) ||
+                    (upper_later[l] && hist[l][3:0] == lane_later[l][3:0]) ||
+                    (upper_second[l] &&
+                     ((hist[l][3:0] ^ lane_later[l][3:0]) & (hist[l][3:0] ^ lane_second[l][3:0])) == '0);
 
+  // Held from the failed compare to the next training's clear, so the
+  // sweep's last compare still stops the move to S_CENTER.
   always_ff @(posedge clk or posedge rst)
-    if (rst) sweep_moved <= 1'b0;
-    else     sweep_moved <= in_state[S_SWEEP] && slot_end && sweep_compare && !fco_allowed;
+    if (rst) begin
+      check_pending <= 1'b0;
+      sweep_moved   <= 1'b0;
+      sweep_over    <= '0;
+    end else begin
+      check_pending <= in_state[S_SWEEP] && slot_end && sweep_compare;
+      if (train_clear)                         sweep_moved <= 1'b0;
+      else if (check_pending && lane_ok != '1) sweep_moved <= 1'b1;
+      sweep_over <= {in_state[S_SWEEP] && sweep_over[0], in_state[S_SWEEP] && !underflow && slot_end && sweep_last && tap_last};
+    end
 
   // branch decisions
   logic phase_pass;
@@ -719,7 +746,7 @@ module link_align
 
     branch_next[S_SWEEP] = steady && in_state[S_RUN] && !run_check && train_pending;
 
-    branch_next[S_CENTER] = steady && in_state[S_SWEEP] && sweep_end && tap_last;
+    branch_next[S_CENTER] = steady && in_state[S_SWEEP] && sweep_over[1] && !sweep_check;
 
     branch_next[S_OFFSETS] = steady && in_state[S_ALIGN] && align_done && training;
   end
@@ -810,8 +837,6 @@ module link_align
   // harmless, since only S_SWEEP and S_CENTER read these registers. It keeps
   // the FIFO check and the branch holds off their enables
   // (runs/release-g7-1.md, seed 2).
-  logic train_clear;
-
   always_ff @(posedge clk or posedge rst)
     if (rst) train_clear <= 1'b0;
     else     train_clear <= in_state[S_RUN] && train_pending;
