@@ -323,13 +323,19 @@ listed.
     left them while LINK_STATUS keeps the last completed training's taps.
     The only sign is that train-done stays clear, and the host must train
     that link again (link chapter). The link cases do not reach an empty
-    FIFO during alignment or a lane edge beyond tap 64, and their timing
-    rests on the simulated board's realignment of about 41 us. A frame move
-    in the delay sweep that gives the same FCO words as FCO's own edges
-    (link chapter, Training) is not found, and that training ends with taps
-    taken from the move. The 8-tap flicker guard and the 64-tap second-edge
-    limit of the sweep's frame check rest on the nominal 25 ps tap, not on
-    a measured tap spread or edge jitter.
+    FIFO during alignment, and their timing rests on the simulated board's
+    realignment of about 41 us. The sweep checks every lane's words, and a
+    one-bit frame move still escapes it when every lane's edge lies between
+    taps 45 and 82 and the move comes 64 taps or more from all of them (one
+    bit earlier: after every lane's second edge). That training ends done
+    with no slip counted, one frame position away, and every lane samples
+    at least 22 taps (0.55 ns) from a bit edge, inside the pin and bank
+    plan's eye by 0.05 ns at grade 8 and 0.03 ns at grade 7 (link chapter,
+    Training). The 8-tap flicker guard, the mixes accepted in it and the
+    64-tap second-edge limit rest on the nominal 25 ps tap and the assumed
+    0.1 ns jitter, not on a measured tap spread or edge jitter. A bit error
+    in any lane at a sweep compare away from that lane's edge ends the
+    training as a moved frame, and the host trains again.
 14. With the f-number apodization, a 512-sample line gives channels 0 to 7
     and 24 to 31 no weight. The short cases and the control cases that use
     it cannot see converters 0 and 3 in the image; the link cases and
