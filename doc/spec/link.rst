@@ -1081,6 +1081,12 @@ to ``_3``                  converter at its own value, data moved against    lin
                            converters 1 and 2 skewed up to 1.5 ns; during    neither done nor in error, one slip each,
                            the tap sweep of a training of all links their    LINK_SLIP, ready again, and trained
                            frames move one bit later (1) and earlier (2)     cleanly when trained again
+``top_link_sweep_move``    FCO of converters 1 to 3 0.9 ns before their      link 0 trained; links 1 to 3 neither done
+                           data lanes (edges near taps 78 and 42); during    nor in error, one slip each, LINK_SLIP,
+                           the tap sweep of a training of all links their    ready again, and trained cleanly when
+                           serializers send the bit before bit 3 (1) or      trained again; the sweep ends at tap 42 on
+                           bit 7 (2) twice at tap 5, and the bit before      links 1 and 2 and at tap 60 on link 3
+                           bit 3 (3) twice at tap 60
 =========================  ================================================  ==========================================
 
 Every other case above also runs at FOLD 2 in CI, under its name with

@@ -40,6 +40,14 @@ module adc_model #(
   longint move_at = -1;
   int     move_ps = 0;
 
+  // In the frame of conversion repeat_at the serializer sends the bit before
+  // bit repeat_bit twice on every lane, so that frame is 13 bits long and
+  // every later bit comes one bit later. Bit 0 repeats the last bit of the
+  // frame before. repeat_ps is the time the repeated bit leaves on FCO.
+  longint repeat_at  = -1;
+  int     repeat_bit = 0;
+  longint repeat_ps  = -1;
+
   int unsigned conversion = 0;
   int unsigned awake      = 0;
 
@@ -66,12 +74,15 @@ module adc_model #(
     return (position * 25000 + 12) / 24;
   endfunction
 
-  task automatic send_lane(input int lane, input logic [11:0] word, input int start);
+  task automatic send_lane(input int lane, input logic [11:0] word, input int start, input int repeated = -1);
+    int bits, b;
+    bits = (repeated > 0) ? 13 : 12;
     #(start);
-    for (int b = 0; b < 12; b++) begin
+    for (int i = 0; i < bits; i++) begin
+      b = (repeated > 0 && i >= repeated) ? i - 1 : i;
       if (lane == 8) fco = (b < 6);
       else           data[lane] = word[11-b];
-      #(half_bit(2*b + 2) - half_bit(2*b));
+      #(half_bit(2*i + 2) - half_bit(2*i));
     end
   endtask
 
@@ -102,6 +113,7 @@ module adc_model #(
     int unsigned index;
     longint      frame_conversion;
     bit          clocked;
+    int          repeated;
 
     index = conversion;
     conversion++;
@@ -118,18 +130,30 @@ module adc_model #(
         if (frame_conversion == move_at) shift_ps = shift_ps + move_ps;
         clocked = !(frame_conversion >= dco_stop_first && frame_conversion <= dco_stop_last);
         start = 25000 + out_delay_ps + drift_ps;
+
+        // A 13-bit frame ends exactly where the next one starts one bit
+        // late, because half_bit(26) - half_bit(24) = half_bit(2).
+        repeated = -1;
+        if (frame_conversion == repeat_at) begin
+          repeated = repeat_bit;
+          if (repeat_bit == 0) shift_ps = shift_ps + half_bit(2);
+          repeat_ps = longint'($time) + start + shift_ps + lane_skew_ps[8] + half_bit(2 * repeat_bit) -
+                      (repeat_bit == 0 ? half_bit(2) : 0);
+        end
         lanes = start + shift_ps;
+        if (frame_conversion == repeat_at && repeat_bit != 0) shift_ps = shift_ps + half_bit(2);
+
         fork
           if (clocked) send_dco(start);
-          send_lane(0, frame[0], lanes + lane_skew_ps[0]);
-          send_lane(1, frame[1], lanes + lane_skew_ps[1]);
-          send_lane(2, frame[2], lanes + lane_skew_ps[2]);
-          send_lane(3, frame[3], lanes + lane_skew_ps[3]);
-          send_lane(4, frame[4], lanes + lane_skew_ps[4]);
-          send_lane(5, frame[5], lanes + lane_skew_ps[5]);
-          send_lane(6, frame[6], lanes + lane_skew_ps[6]);
-          send_lane(7, frame[7], lanes + lane_skew_ps[7]);
-          send_lane(8, 12'hFC0,  lanes + lane_skew_ps[8]);
+          send_lane(0, frame[0], lanes + lane_skew_ps[0], repeated);
+          send_lane(1, frame[1], lanes + lane_skew_ps[1], repeated);
+          send_lane(2, frame[2], lanes + lane_skew_ps[2], repeated);
+          send_lane(3, frame[3], lanes + lane_skew_ps[3], repeated);
+          send_lane(4, frame[4], lanes + lane_skew_ps[4], repeated);
+          send_lane(5, frame[5], lanes + lane_skew_ps[5], repeated);
+          send_lane(6, frame[6], lanes + lane_skew_ps[6], repeated);
+          send_lane(7, frame[7], lanes + lane_skew_ps[7], repeated);
+          send_lane(8, 12'hFC0,  lanes + lane_skew_ps[8], repeated);
         join_none
       end
     end

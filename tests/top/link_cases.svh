@@ -13,6 +13,9 @@
            "until": u_adc0.dco_stop_last = value;
            "move":  u_adc0.move_ps = int'(value);
            "at":    u_adc0.move_at = value;
+           "repeat_at":  u_adc0.repeat_at = value;
+           "repeat_bit": u_adc0.repeat_bit = int'(value);
+           "repeat_ps":  u_adc0.repeat_ps = value;
            default: $fatal(1, "adc_knob: %s", knob);
          endcase
       1: case (knob)
@@ -25,6 +28,9 @@
            "until": u_adc1.dco_stop_last = value;
            "move":  u_adc1.move_ps = int'(value);
            "at":    u_adc1.move_at = value;
+           "repeat_at":  u_adc1.repeat_at = value;
+           "repeat_bit": u_adc1.repeat_bit = int'(value);
+           "repeat_ps":  u_adc1.repeat_ps = value;
            default: $fatal(1, "adc_knob: %s", knob);
          endcase
       2: case (knob)
@@ -37,6 +43,9 @@
            "until": u_adc2.dco_stop_last = value;
            "move":  u_adc2.move_ps = int'(value);
            "at":    u_adc2.move_at = value;
+           "repeat_at":  u_adc2.repeat_at = value;
+           "repeat_bit": u_adc2.repeat_bit = int'(value);
+           "repeat_ps":  u_adc2.repeat_ps = value;
            default: $fatal(1, "adc_knob: %s", knob);
          endcase
       3: case (knob)
@@ -49,6 +58,9 @@
            "until": u_adc3.dco_stop_last = value;
            "move":  u_adc3.move_ps = int'(value);
            "at":    u_adc3.move_at = value;
+           "repeat_at":  u_adc3.repeat_at = value;
+           "repeat_bit": u_adc3.repeat_bit = int'(value);
+           "repeat_ps":  u_adc3.repeat_ps = value;
            default: $fatal(1, "adc_knob: %s", knob);
          endcase
       default: $fatal(1, "adc_knob: converter %0d", k);
@@ -407,6 +419,103 @@
              enc_count + 40 * after_us);
   endtask
 
+  function automatic longint adc_repeat_ps(input int k);
+    case (k)
+      0: return u_adc0.repeat_ps;
+      1: return u_adc1.repeat_ps;
+      2: return u_adc2.repeat_ps;
+      default: return u_adc3.repeat_ps;
+    endcase
+  endfunction
+
+  function automatic int link_sweep_tap(input int k);
+    case (k)
+      0: return int'(dut.g_link[0].u_link.u_align.tap);
+      1: return int'(dut.g_link[1].u_link.u_align.tap);
+      2: return int'(dut.g_link[2].u_link.u_align.tap);
+      default: return int'(dut.g_link[3].u_link.u_align.tap);
+    endcase
+  endfunction
+
+  function automatic int link_state_of(input int k);
+    case (k)
+      0: return int'(dut.g_link[0].u_link.state_code);
+      1: return int'(dut.g_link[1].u_link.state_code);
+      2: return int'(dut.g_link[2].u_link.state_code);
+      default: return int'(dut.g_link[3].u_link.state_code);
+    endcase
+  endfunction
+
+  // Bit repeat in the frame that reaches the pins about `after_ns` from now.
+  // A converter sends conversion c after encode edge c + 15, and once the
+  // repeated bit leaves FCO we note the tap that the link's sweep is at.
+  int link_repeat_tap [4] = '{-1, -1, -1, -1};
+
+  task automatic link_repeat_in(input int k, input int after_ns, input int bit_index);
+    longint at;
+    at = enc_count + after_ns / 25 - 16;
+    link_repeat_tap[k] = -1;
+    adc_knob(k, "repeat_ps", -1);
+    adc_knob(k, "repeat_bit", bit_index);
+    adc_knob(k, "repeat_at", at);
+    $display("%t link: converter %0d repeats the bit before bit %0d in the frame of conversion %0d", $time, k,
+             bit_index, at);
+    while (adc_repeat_ps(k) < 0) @(posedge enc_clk);
+    #(adc_repeat_ps(k) - longint'($time));
+    link_repeat_tap[k] = link_sweep_tap(k);
+    $display("%t link: converter %0d repeated bit on the pins, link %0d in state %0d at tap %0d", $time, k, k,
+             link_state_of(k), link_repeat_tap[k]);
+  endtask
+
+  // End of each sweep: the tap it reached, the state it went to and every
+  // lane's edge tap (data lanes 0 to 7, FCO 8).
+  int              link_sweep_end [4]  = '{-1, -1, -1, -1};
+  int              link_sweep_next [4] = '{-1, -1, -1, -1};
+  logic [8:0][6:0] link_sweep_edge [4];
+  logic [8:0]      link_sweep_found [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_sweep_probe
+    logic [3:0] state_before = '0;
+    always @(posedge dut.clk_link) begin
+      if (state_before == 4'd11 && dut.g_link[k].u_link.state_code != 4'd11) begin
+        link_sweep_end[k]   = int'(dut.g_link[k].u_link.u_align.tap);
+        link_sweep_next[k]  = int'(dut.g_link[k].u_link.state_code);
+        link_sweep_edge[k]  = dut.g_link[k].u_link.u_align.edge_tap;
+        link_sweep_found[k] = dut.g_link[k].u_link.u_align.edge_found;
+        $display("%t link %0d: sweep ends at tap %0d into state %0d, edges found %b, taps %0d %0d %0d %0d %0d %0d %0d %0d FCO %0d",
+                 $time, k, link_sweep_end[k], link_sweep_next[k], link_sweep_found[k],
+                 link_sweep_edge[k][0], link_sweep_edge[k][1], link_sweep_edge[k][2], link_sweep_edge[k][3],
+                 link_sweep_edge[k][4], link_sweep_edge[k][5], link_sweep_edge[k][6], link_sweep_edge[k][7],
+                 link_sweep_edge[k][8]);
+      end
+      state_before = dut.g_link[k].u_link.state_code;
+    end
+  end
+
+  // The last sweep of link k ended at a tap from first to last and went to
+  // state next.
+  task automatic link_expect_sweep(input int k, input int next, input int first, input int last);
+    compared++;
+    if (link_sweep_next[k] != next || link_sweep_end[k] < first || link_sweep_end[k] > last)
+      fail($sformatf("link %0d: last sweep ended at tap %0d into state %0d, expected taps %0d to %0d into state %0d",
+                     k, link_sweep_end[k], link_sweep_next[k], first, last, next));
+  endtask
+
+  // Every lane of the last sweep of link k found its edge, the data lanes
+  // within data_first to data_last and FCO within fco_first to fco_last.
+  task automatic link_expect_edges(input int k, input int data_first, input int data_last, input int fco_first,
+                                   input int fco_last);
+    for (int l = 0; l < 9; l++) begin
+      int first, last;
+      first = (l == 8) ? fco_first : data_first;
+      last  = (l == 8) ? fco_last : data_last;
+      compared++;
+      if (!link_sweep_found[k][l] || int'(link_sweep_edge[k][l]) < first || int'(link_sweep_edge[k][l]) > last)
+        fail($sformatf("link %0d lane %0d: edge %0s at tap %0d, expected taps %0d to %0d", k, l,
+                       link_sweep_found[k][l] ? "found" : "not found", link_sweep_edge[k][l], first, last));
+    end
+  endtask
+
   // Align steps of each link, read from the aligner: the step at which a
   // moved boundary was first seen, and whether it was the last of the 17.
   int link_align_step [4] = '{0, 0, 0, 0};
@@ -623,6 +732,28 @@
             (a == 2) ? dut.g_link[2].u_link.state_code : dut.g_link[3].u_link.state_code;
         compared++;
         if (c != b) fail($sformatf("link %0d in state %0d, expected %0d", a, c, b));
+      end
+      "link_repeat_in": begin
+        void'($fscanf(fd, "%d %d %d", a, b, c));
+        fork
+          automatic int k = a, after_ns = b, bit_index = c;
+          link_repeat_in(k, after_ns, bit_index);
+        join_none
+      end
+      "link_expect_repeat_tap": begin
+        void'($fscanf(fd, "%d %d %d", a, b, c));
+        compared++;
+        if (link_repeat_tap[a] < b || link_repeat_tap[a] > c)
+          fail($sformatf("link %0d: bit repeat reached the pins at tap %0d, expected taps %0d to %0d", a,
+                         link_repeat_tap[a], b, c));
+      end
+      "link_expect_sweep": begin
+        void'($fscanf(fd, "%d %d %d %d", a, b, c, d));
+        link_expect_sweep(a, b, c, d);
+      end
+      "link_expect_edges": begin
+        void'($fscanf(fd, "%d %d %d %d %d", a, b, c, d, e));
+        link_expect_edges(a, b, c, d, e);
       end
       "link_end_move": begin
         void'($fscanf(fd, "%d %d %d %d %d", a, b, c, d, e));
