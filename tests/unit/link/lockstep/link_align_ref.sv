@@ -409,6 +409,8 @@ module link_align_ref
   logic                   lost_seen;
   logic                   loss_reported;
   logic                   sweep_moved;
+  logic                   frame_broken;
+  logic [1:0]             sweep_wait;
   logic                   underflow;
 
   // offsets step loaded at its compare, taken in the next cycle
@@ -421,6 +423,22 @@ module link_align_ref
     if (value > 5'd27)  return 4'(value + 5'd12);
     if (value >= 5'd12) return 4'(value - 5'd12);
     return value[3:0];
+  endfunction
+
+  // A lane's word at a sweep compare may be any mix of the tap 0 word and
+  // that word one bit later while the guard is open, the word one bit later
+  // at any tap, and any mix of one and two bits later from 64 taps past the
+  // lane's edge.
+  function automatic bit sweep_word_ok(input logic [11:0] word, input logic [11:0] first,
+                                       input logic found, input logic [6:0] edge_at, input logic [6:0] at_tap);
+    logic [11:0] later;
+    logic [11:0] second;
+    later  = rotate_right(first, 4'd1);
+    second = rotate_right(first, 4'd2);
+    if (word == later) return 1'b1;
+    if ((!found || int'(at_tap) < int'(edge_at) + 8) && ((word ^ first) & (word ^ later)) == '0) return 1'b1;
+    if (found && int'(at_tap) >= int'(edge_at) + 64 && ((word ^ later) & (word ^ second)) == '0) return 1'b1;
+    return 1'b0;
   endfunction
 
   assign slot_end  = h_valid && h_phase == 2'd2;
@@ -469,6 +487,8 @@ module link_align_ref
       lost_seen      <= 1'b0;
       loss_reported  <= 1'b1;
       sweep_moved    <= 1'b0;
+      frame_broken   <= 1'b0;
+      sweep_wait     <= '0;
       lane_tap       <= '0;
       lane_offset    <= '0;
       reference      <= '0;
@@ -501,7 +521,11 @@ module link_align_ref
       delay_loadn  <= 1'b1;
       delay_move   <= '0;
       offsets_step <= 1'b0;
-      sweep_moved  <= 1'b0;
+
+      // A broken compare reaches the control two cycles later, and the moved
+      // frame holds until the next training starts.
+      frame_broken <= 1'b0;
+      if (frame_broken) sweep_moved <= 1'b1;
 
       // one clock_lost for each stop; the divider is held while off
       if (state == S_OFF)    loss_reported <= 1'b1;
@@ -681,6 +705,8 @@ module link_align_ref
               tap           <= '0;
               edge_found    <= '0;
               moved         <= '0;
+              sweep_moved   <= 1'b0;
+              sweep_wait    <= '0;
               next          = S_SWEEP;
               clear_timer = 1'b1;
               count         <= '0;
@@ -722,6 +748,10 @@ module link_align_ref
             if (underflow || sweep_moved) begin
               next  = S_CHECK;
               clear_timer = 1'b1;
+            end else if (sweep_wait == 2'd2) begin
+              next  = S_CENTER;
+            end else if (sweep_wait != '0) begin
+              sweep_wait <= sweep_wait + 1'b1;
             end else if (slot_end) begin
               count <= count + 1'b1;
               if (count == 9'(SETTLE_SLOTS) && tap == '0)
@@ -729,15 +759,9 @@ module link_align_ref
               if (count > 9'(SETTLE_SLOTS)) begin
                 for (int l = 0; l < LANES; l++)
                   if (hist[l][11:0] != reference[l]) moved[l] <= 1'b1;
-                // FCO may sit at its tap 0 word until a few taps past its
-                // edge, one bit later at any tap, and two bits later from 64
-                // taps past its edge; any other word is a moved frame
-                if (!((hist[FCO][11:0] == reference[FCO] &&
-                       (!edge_found[FCO] || int'(tap) < int'(edge_tap[FCO]) + 8)) ||
-                      hist[FCO][11:0] == rotate_right(reference[FCO], 4'd1) ||
-                      (hist[FCO][11:0] == rotate_right(reference[FCO], 4'd2) && edge_found[FCO] &&
-                       int'(tap) >= int'(edge_tap[FCO]) + 64)))
-                  sweep_moved <= 1'b1;
+                for (int l = 0; l < LANES; l++)
+                  if (!sweep_word_ok(hist[l][11:0], reference[l], edge_found[l], edge_tap[l], tap))
+                    frame_broken <= 1'b1;
               end
               if (count == 9'(SETTLE_SLOTS + COMPARE_SLOTS)) begin
                 for (int l = 0; l < LANES; l++)
@@ -745,10 +769,13 @@ module link_align_ref
                     edge_found[l] <= 1'b1;
                     edge_tap[l]   <= tap;
                   end
+                // after the last compare the sweep waits for its check
                 count <= '0;
-                clear_timer = 1'b1;
-                if (tap == 7'd127) next  = S_CENTER;
-                else               tap   <= tap + 1'b1;
+                if (tap == 7'd127) sweep_wait <= 2'd1;
+                else begin
+                  tap <= tap + 1'b1;
+                  clear_timer = 1'b1;
+                end
               end
             end
             // one MOVE pulse right after each step

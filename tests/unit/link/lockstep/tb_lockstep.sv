@@ -98,6 +98,12 @@ module tb_lockstep;
   bit          fco_swept = 1'b0;
   int          fco_edge_tap = 30;
   int          lane_shift [8];
+  int          lane_edge_tap [8];
+  bit          lane_swept [8];
+  bit          lane_flicker [8];
+  int          frame_shift = 0;
+  bit          sweep_clean = 1'b0;
+  int          frame_nudge_left = 0;
   longint      bit_count = 0;
   int          slot_count = 0;
   longint      visits [16];
@@ -117,6 +123,8 @@ module tb_lockstep;
   longint      last_step_disables = 0;
   longint      align_last_moves = 0;
   longint      sweep_moves = 0;
+  longint      last_compare_moves = 0;
+  longint      mixes_accepted = 0;
   longint      offsets_moves = 0;
   longint      wait_losses = 0;
   longint      retry_losses = 0;
@@ -127,12 +135,15 @@ module tb_lockstep;
 
   function automatic bit stream_bit(int lane, longint position);
     int phase;
+    int shift;
     if (lane == 8) begin
       if (fco_dead) return 1'b0;
-      phase = int'((position + fco_shift) % 12);
+      phase = int'((position + frame_shift + fco_shift) % 12);
       return phase < 6;
     end
-    phase = int'((position + lane_shift[lane]) % 12);
+    shift = lane_shift[lane];
+    if (lane_flicker[lane] && flicker_bit(lane, position)) shift++;
+    phase = int'((position + frame_shift + shift) % 12);
     return 12'hB38 >> (11 - phase);
   endfunction
 
@@ -261,15 +272,43 @@ module tb_lockstep;
 
     // FCO's delay as the sweep sets it: one bit later (a lower shift) from a
     // tap between 8 and 60, and back with the tap 0 load that starts the
-    // next training.
+    // next training. The data lanes do the same from taps of their own
+    // between 4 and 70, and for four taps from there each of their bits
+    // takes either of its two places, as the converter's jitter gives.
     if (u_ref.state == 4'd8 && !want.delay_loadn) begin
       fco_edge_tap = 8 + int'(cycle % 53);
       if (fco_swept) fco_shift = (fco_shift + 1) % 12;
       fco_swept = 1'b0;
-    end else if (u_ref.state == 4'd11 && want.delay_move != '0 && !fco_swept &&
-                 int'(u_ref.tap) == fco_edge_tap) begin
-      fco_shift = (fco_shift + 11) % 12;
-      fco_swept = 1'b1;
+      sweep_clean = hashed_chance(500, 20);
+      for (int l = 0; l < 8; l++) begin
+        lane_edge_tap[l] = 4 + int'(hashed_value(67, 12 + l));
+        if (lane_swept[l]) lane_shift[l]++;
+        lane_swept[l] = 1'b0;
+      end
+    end else if (u_ref.state == 4'd11 && want.delay_move != '0) begin
+      if (!fco_swept && int'(u_ref.tap) == fco_edge_tap) begin
+        fco_shift = (fco_shift + 11) % 12;
+        fco_swept = 1'b1;
+      end
+      for (int l = 0; l < 8; l++)
+        if (!lane_swept[l] && int'(u_ref.tap) == lane_edge_tap[l]) begin
+          lane_shift[l]--;
+          lane_swept[l] = 1'b1;
+        end
+    end
+    for (int l = 0; l < 8; l++)
+      lane_flicker[l] = u_ref.state == 4'd11 && lane_swept[l] && int'(u_ref.tap) < lane_edge_tap[l] + 4;
+
+    // Now and then every lane moves a bit earlier in the last slot of the
+    // sweep, which its last compare must find. It moves back 300 cycles
+    // later, in the restart that follows.
+    if (frame_nudge_left > 0) begin
+      frame_nudge_left--;
+      if (frame_nudge_left == 0) frame_shift = 0;
+    end else if (u_ref.state == 4'd11 && !u_ref.moving && u_ref.slot_end && u_ref.count == 9'd19 &&
+                 u_ref.tap == 7'd127 && hashed_chance(300, 11)) begin
+      frame_shift      = 1;
+      frame_nudge_left = 300;
     end
 
     // Now and then FCO moves a bit just before the last align step or in
@@ -301,18 +340,55 @@ module tb_lockstep;
     if (want.fifo_read) bit_count <= bit_count + 4;
   end
 
+  // Bit noise breaks the frame check of the sweep, so half the trainings
+  // sweep without it.
+  bit quiet_sweep;
+
+  assign quiet_sweep = sweep_clean && u_ref.state == 4'd11;
+
   always_comb
     for (int l = 0; l < 9; l++)
       for (int b = 0; b < 4; b++)
-        fifo_data[4*l + 3 - b] = stream_bit(l, bit_count + b) ^ (l < 8 && noise_bit(l, b));
+        fifo_data[4*l + 3 - b] = stream_bit(l, bit_count + b) ^ (l < 8 && !quiet_sweep && noise_bit(l, b));
 
-  function automatic bit hashed_chance(int per_mille, int salt);
+  function automatic int unsigned hashed_value(int range, int salt);
     int unsigned h;
     h = seed * 32'h85EBCA6B ^ 32'(cycle) * 32'h9E3779B1 ^ 32'(salt) * 32'hC2B2AE35;
     h = h ^ (h >> 15);
     h = h * 32'h2C1B3C6D;
     h = h ^ (h >> 12);
-    return (h % 1000) < 32'(per_mille);
+    return h % 32'(range);
+  endfunction
+
+  function automatic bit hashed_chance(int per_mille, int salt);
+    return hashed_value(1000, salt) < 32'(per_mille);
+  endfunction
+
+  // which place a flickering bit takes, fixed for each bit of the stream
+  function automatic bit flicker_bit(int lane, longint position);
+    int unsigned h;
+    h = seed * 32'hC2B2AE35 ^ 32'(position) * 32'h9E3779B1 ^ 32'(lane) * 32'h85EBCA6B;
+    h = h ^ (h >> 16);
+    h = h * 32'h7FEB352D;
+    h = h ^ (h >> 15);
+    return h[0];
+  endfunction
+
+  function automatic logic [11:0] rotate_right(logic [11:0] value, int amount);
+    return (value >> amount) | (value << (12 - amount));
+  endfunction
+
+  // a data lane word at a sweep compare that is a mix of the tap 0 word and
+  // that word one bit later, neither of them, and in the guard
+  function automatic bit mixed_word(int lane);
+    logic [11:0] word;
+    logic [11:0] first;
+    logic [11:0] later;
+    word  = u_ref.hist[lane][11:0];
+    first = u_ref.reference[lane];
+    later = rotate_right(first, 1);
+    return word != first && word != later && ((word ^ first) & (word ^ later)) == '0 &&
+           (!u_ref.edge_found[lane] || int'(u_ref.tap) < int'(u_ref.edge_tap[lane]) + 8);
   endfunction
 
   // noise flips taken from a hash, so both copies and every sample agree
@@ -360,6 +436,11 @@ module tb_lockstep;
       if (u_ref.state == 4'd6 && u_ref.at.from_24 && u_ref.rise_seen && u_ref.count == 9'd16 && u_ref.rise_moved)
         align_last_moves <= align_last_moves + 1;
       if (u_ref.state == 4'd11 && u_ref.sweep_moved) sweep_moves <= sweep_moves + 1;
+      if (u_ref.state == 4'd11 && u_ref.sweep_moved && u_ref.sweep_wait == 2'd2)
+        last_compare_moves <= last_compare_moves + 1;
+      if (u_ref.state == 4'd11 && !u_ref.sweep_moved && u_ref.slot_end && u_ref.sweep_wait == '0 &&
+          u_ref.count > 9'd4)
+        for (int l = 0; l < 8; l++) mixes_accepted += longint'(mixed_word(l));
       if (u_ref.state == 4'd13 && u_ref.rise_moved && !(u_ref.offsets_step && u_ref.offsets_step_last))
         offsets_moves <= offsets_moves + 1;
     end
@@ -406,6 +487,12 @@ module tb_lockstep;
       end
       $display("moved frame at the last align step %0d, in the sweep %0d, in the offsets %0d",
                align_last_moves, sweep_moves, offsets_moves);
+      $display("moved frame at the sweep's last compare %0d, mixed data lane words in the guard %0d",
+               last_compare_moves, mixes_accepted);
+      if (last_compare_moves == 0 || mixes_accepted == 0) begin
+        $display("CHECK FAIL no moved frame at the sweep's last compare or no mixed word in a guard");
+        missing++;
+      end
       $display("clock losses in the wait %0d, in the retry pause %0d", wait_losses, retry_losses);
       if (align_last_moves == 0 || sweep_moves == 0 || offsets_moves == 0) begin
         $display("CHECK FAIL no moved frame at the last align step, in the sweep or in the offsets");

@@ -305,10 +305,11 @@ listed.
     requests and disables in move cycles, and in the offsets step cycles a
     lost clock's move, a training request, a FIFO gap at the last step and
     disables in the last compare and step cycles, and it must meet moved
-    frames at the last align step, in the sweep and in the offsets and
-    clock losses in the wait for a steady DCO and in the retry pause. Its
-    FCO delay model is one bit step per sweep at a chosen tap, with no
-    flicker at the edge. The directed cases
+    frames at the last align step, in the sweep, at the sweep's last
+    compare and in the offsets and clock losses in the wait for a steady
+    DCO and in the retry pause. Its delay model gives every lane one bit
+    step per sweep at a chosen tap and no second edge, with four taps of
+    flicker on the data lanes and none on FCO. The directed cases
     `link_offsets_*` check review rows 37 and 53 to 58 cycle by cycle on one
     stimulus, with p = 2, 3, 6 and 8, the FIFO gap in the move cycle before
     S_OFFSETS among them. They do not combine two disturbances in one
