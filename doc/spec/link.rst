@@ -718,6 +718,17 @@ the wait for a steady DCO and in the retry pause. The directed cases ``link_offs
 (``tests/unit/link/offsets_cases``) check the rules of the offsets step
 cycle by cycle on one stimulus, with the frame boundary at p = 2, 3, 6 and
 8, and each cycle is found from ``state_code`` and the slot phase.
+The directed cases ``link_sweep_*`` (``tests/unit/link/sweep_cases``)
+train one link on lane delays that the converter model of the top-level
+cases cannot give. Each lane moves one bit later every 83 taps from its
+edge. Skewed lanes with second edges, whose bits take either of their two
+values for four taps from each edge, train done. So does a board with
+every edge between taps 70 and 82, flickering in the same way, and a move
+one bit later at tap 5 or 6, at tap 47 or 48 and one frame position
+higher, while the move at tap 7 is found at tap 70. With FCO's edge at tap
+78 and the data lanes' at 42 a move at tap 5 is found at tap 42. With
+every edge at tap 42 a move in the sweep's last slot is found at its
+compare and ends the training in S_CHECK.
 
 Over twelve placement seeds the clock varies by about 10%, so we give the
 spread rather than one seed (run records ``runs/ooc-link-5.md`` to
