@@ -723,7 +723,7 @@ train one link on lane delays that the converter model of the top-level
 cases cannot give. Each lane moves one bit later every 83 taps from its
 edge. Skewed lanes with second edges, whose bits take either of their two
 values for four taps from each edge, train done. So does a board with
-every edge between taps 70 and 82, flickering in the same way, and a move
+every edge between taps 70 and 79, flickering in the same way, and a move
 one bit later at tap 5 or 6, at tap 47 or 48 and one frame position
 higher, while the move at tap 7 is found at tap 70. With FCO's edge at tap
 78 and the data lanes' at 42 a move at tap 5 is found at tap 42. With

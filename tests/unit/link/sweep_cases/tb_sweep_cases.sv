@@ -71,9 +71,10 @@ module tb_sweep_cases;
   // Converter and DELAYF models. A lane's data moves one bit later at each
   // of its edges, every BIT_TAPS taps from its first edge. With flicker, for
   // FLICKER_TAPS taps from each edge every bit takes either of its two
-  // places, drawn afresh for each bit of the stream. A frame move makes the
-  // converter repeat one bit in every lane, so every later bit comes one bit
-  // later.
+  // places, drawn afresh for each bit of the stream. No edge lies above
+  // tap 79, so the edge a bit before it, which the model leaves out, would
+  // not flicker at tap 0. A frame move makes the converter repeat one bit in
+  // every lane, so every later bit comes one bit later.
   int       edge_at [9];
   bit       flicker;
   longint   move_from;
@@ -362,7 +363,7 @@ module tb_sweep_cases;
 
   // (a) skewed lanes that flicker at their edges, some with a second edge
   task automatic case_flicker();
-    int edges [9] = '{30, 36, 41, 44, 50, 58, 66, 80, 42};
+    int edges [9] = '{30, 36, 41, 44, 50, 58, 66, 79, 42};
     int taps [9];
     int offsets [8];
     start_run("flicker", edges, 1'b1, NONE, NONE);
@@ -375,12 +376,12 @@ module tb_sweep_cases;
     end_case();
   endtask
 
-  // (b) every edge between taps 45 and 82 and a move one bit later at tap 5
+  // (b) every edge between taps 70 and 79 and a move one bit later at tap 5
   // or 6, 65 or 64 taps before the lowest edge. No lane's words show it, so
   // every lane takes the move's tap m as its edge and is set at m + 42, and
   // the frame position is one higher than without the move.
   task automatic case_unseen();
-    int edges [9] = '{70, 72, 74, 75, 76, 78, 80, 82, 78};
+    int edges [9] = '{70, 72, 74, 75, 76, 78, 79, 79, 78};
     int taps [9];
     int offsets [8];
     foreach (offsets[d]) offsets[d] = BASE_OFFSET[d];
