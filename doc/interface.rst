@@ -464,10 +464,11 @@ power-down can bring are listed below, with the simulated board's figures.
        sets ready, and the host must train it again. In the delay sweep the
        words of every lane are checked, and a one-bit move is found at once
        or at the next bit edge of a lane. A move that leaves every lane's
-       words as the sweep alone gives them is not found. That needs every
-       lane's edge between taps 45 and 82 and the move 64 taps or more from
-       all of them, and the training then ends done with every lane inside
-       its eye (link chapter, Training)
+       words as the sweep alone gives them is not found. For a move one bit
+       later that needs the move in the first 18 taps or from tap 109 and no
+       lane edge between taps 13 and 44, and a move one bit earlier after
+       every lane's second edge is not found either. The training then ends
+       done with every lane inside its eye (link chapter, Training)
    * - LINK_CUT written before training
      - the links align with the new cut in the training. A cut 12 bits lower
        presents every conversion one slot later, so CONV_LATENCY one higher

@@ -522,47 +522,58 @@ later
 
 Any other word of any lane is a moved frame. The 8 taps cover the flicker
 at an edge, and 64 taps stays below a bit with room for the spread of the
-tap size. The check is registered twice, each lane in the compare's cycle
-and their AND in the next, so the control sees a moved frame two cycles
-after the compare. A moved frame is held until the next training starts,
-and after its last compare the sweep waits those two cycles before it goes
-to S_CENTER, so a move at the last compare is still seen. In S_OFFSETS FCO
-sits at its trained tap, so any boundary other than p is a moved frame.
-Either sends the link to S_CHECK, which ends the training, reports a slip
-and restarts the link.
+tap size. A lane whose edge lies within the flicker's four taps of tap 0
+may give a tap 0 word that is itself a mix, which would fail every later
+compare. So the words of the first 12 taps are not checked, and a lane
+whose edge is found in the first four taps takes the word it shows at tap
+12 (at the reference compare slot, as for tap 0), one bit earlier, as its
+tap 0 word for the check. The edge search keeps the word taken at tap 0.
+
+The check is registered twice, each lane in the compare's cycle and their
+AND in the next, so the control sees a moved frame two cycles after the
+compare. A moved frame is held until the clear that starts the next
+training, and after its last compare the sweep waits those two cycles
+before it goes to S_CENTER, so a move at the last compare is still seen.
+In S_OFFSETS FCO sits at its trained tap, so any boundary other than p is
+a moved frame. Either sends the link to S_CHECK, which ends the training,
+reports a slip and restarts the link.
 
 A move of one bit later looks like an edge of every lane whose edge is not
-yet found, at the tap where it comes. A lane finds it at once when it
-comes less than 64 taps after the lane's edge, at the lane's edge when
-that follows less than 64 taps later, and at the lane's second edge when
-that lies in the range, which then gives a third word. A move of one bit earlier gives a word one
-bit before the tap 0 word, or after the guard the tap 0 word itself, and
-every lane finds it at once, or at the end of its guard, unless the lane
-has passed its second edge.
-With no lane skew, as on the simulated board, every lane's edge lies at
-tap 42 (trained tap 84) and its second edge near tap 125. A move one bit later at tap 20 is found
-at tap 42, one at tap 42 to 105 at once, and one from tap 106 at the second
-edge or at once after it. A move one bit earlier is found at once before
-tap 42 and at tap 50 from there, and is not found after the second edge.
+yet found, at the tap where it comes. From tap 12 on, a lane finds it at
+once when it comes less than 64 taps after the lane's edge, at the lane's
+edge when that follows less than 64 taps later, and at the lane's second
+edge when that lies in the range, which then gives a third word. A move of
+one bit earlier gives a word one bit before the tap 0 word, or after the
+guard the tap 0 word itself, and every lane finds it at once, or at the
+end of its guard, unless the lane has passed its second edge. With no lane
+skew, as on the simulated board, every lane's edge lies at tap 42 (trained
+tap 84) and its second edge near tap 125. A move one bit later at tap 20
+is found at tap 42, one at tap 42 to 105 at once, and one from tap 106 at
+the second edge or at once after it. A move one bit earlier is found at
+once before tap 42 and at tap 50 from there, and is not found after the
+second edge.
 
-With a bit of B = 83 taps, a lane gives the same words for a move one bit
-later as for the sweep alone only when it has no second edge in the range
-(its edge e lies between 128 - B = 45 and B - 1 = 82) and the move comes 64
-taps or more from e. A move escapes the check only when that holds for all
-nine lanes, so it comes 64 taps or more before the lowest lane edge (at
-tap 18 or below) or after the highest (at tap 109 or above), and never
-with the simulated board's edges. A move after every lane's
-edge leaves the edges as found, so the training is right. A move before
-the edges sets every lane at the move's tap m plus 42. At the nominal
-25 ps tap that point lies at
-least 64 - 42 = 22 taps (0.55 ns) before the lane's edge e and at least
-m + 43 taps after the edge before it (e - B), so it stays inside the eye of
-the pin and bank plan, by 0.05 ns at grade 8 and 0.03 ns at grade 7. A
-move one bit earlier escapes only after every lane's second edge, which
-also leaves the edges as found. In each of these cases the training ends
-done and no slip is counted. The link aligns at the moved boundary after
-S_CENTER, so its frame position is one higher, or one lower for a move one
-bit earlier.
+With a bit of B = 83 taps, a lane misses a move one bit later in three
+cases: it has no second edge in the range (its edge e lies between
+128 - B = 45 and B - 1 = 82) and the move comes 64 taps or more from e,
+its edge lies in the first four taps and the move in the first 12, or the
+move comes in the first four taps and its edge by tap 12. A move escapes
+the check only when all nine lanes miss it. That needs the move in the
+first 18 taps or from tap 109 and no lane edge between taps 13 and 44, so
+it never escapes with the simulated board's edges. A lane misses a move
+one bit earlier after its second edge, at its own edge, where the move and
+the tap step cancel, in the first 12 taps when its edge lies in the first
+four, and in the first four taps when its edge lies by tap 12 or 64 taps
+or more after the move. When a move escapes, the training ends done and
+no slip is counted. Every lane whose edge came before the move keeps that
+edge. Every other lane takes the move's tap m as its edge and is set at
+m + 42. Over every edge and move that a lane misses, that point lies at
+least 22 taps (0.55 ns at the nominal 25 ps tap) from each of the lane's
+bit edges (e + kB), the closest case being e = 64 with a move at tap 0.
+That stays
+inside the eye of the pin and bank plan, by 0.05 ns at grade 8 and 0.03 ns
+at grade 7. The link aligns at the moved boundary after S_CENTER, so its
+frame position is one higher, or one lower for a move one bit earlier.
 
 A training ends without setting ``train_done`` or ``train_error`` when its last
 offsets step is not taken, and ``train_error`` keeps the result of the last

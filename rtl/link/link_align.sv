@@ -612,8 +612,13 @@ module link_align
   // the guard accepts any mix of them. Any other word at a compare is a
   // moved frame. The check is registered twice: the lanes in the compare
   // cycle, their AND in the next, so the control sees it two cycles later.
+  // A lane flickering at tap 0 may give a mixed tap 0 word, so the first
+  // twelve taps go unchecked, and a lane whose edge lies in the first four
+  // takes its word at tap 12, one bit earlier, as its tap 0 word.
   localparam int GUARD_TAPS  = 8;
   localparam int SECOND_TAPS = 64;
+  localparam int START_TAPS  = 12;
+  localparam int EARLY_TAPS  = 4;
 
   logic [LANES-1:0][11:0] lane_later;
   logic [LANES-1:0][11:0] lane_second;
@@ -624,6 +629,9 @@ module link_align
   logic [LANES-1:0]       upper_second;
   logic [LANES-1:0]       lane_ok;
   logic                   check_pending;
+  logic                   tap_checked;
+  logic                   tap_retake;
+  logic [LANES-1:0]       early_edge;
   logic                   sweep_moved;
   logic [1:0]             sweep_over;
 
@@ -632,6 +640,12 @@ module link_align
       lane_later[l]  = rotate_right(reference[l], 4'd1);
       lane_second[l] = rotate_right(reference[l], 4'd2);
     end
+
+  always_ff @(posedge clk) begin
+    tap_checked <= tap >= 7'(START_TAPS);
+    tap_retake  <= tap == 7'(START_TAPS);
+    for (int l = 0; l < LANES; l++) early_edge[l] <= edge_found[l] && edge_tap[l] < 7'(EARLY_TAPS);
+  end
 
   // upper eight bits a cycle early, with the tap windows folded in
   always_ff @(posedge clk)
@@ -661,7 +675,7 @@ module link_align
       sweep_moved   <= 1'b0;
       sweep_over    <= '0;
     end else begin
-      check_pending <= in_state[S_SWEEP] && slot_end && sweep_compare;
+      check_pending <= in_state[S_SWEEP] && slot_end && sweep_compare && tap_checked;
       if (train_clear)                         sweep_moved <= 1'b0;
       else if (check_pending && lane_ok != '1) sweep_moved <= 1'b1;
       sweep_over <= {in_state[S_SWEEP] && sweep_over[0], in_state[S_SWEEP] && !underflow && slot_end && sweep_last && tap_last};
@@ -899,13 +913,14 @@ module link_align
     end else if (sweep_tick) begin
       for (int l = 0; l < LANES; l++) begin
         if (sweep_settle && tap_zero)                 reference[l] <= hist[l][11:0];
+        if (sweep_settle && tap_retake && early_edge[l]) reference[l] <= rotate_right(hist[l][11:0], 4'd11);
         if (sweep_last && moved[l] && !edge_found[l]) edge_tap[l]  <= tap;
       end
     end
 
   // Half a bit from the edge, towards the middle of the delay range. The
   // centre taps and the all-found flag follow the edges a cycle late; the
-  // edges stand still from the last sweep step, two cycles before S_CENTER.
+  // edges stand still from the last sweep step, four cycles before S_CENTER.
   logic [LANES-1:0][6:0] center_tap;
   logic                  all_found;
 

@@ -326,17 +326,22 @@ listed.
     that link again (link chapter). The link cases do not reach an empty
     FIFO during alignment, and their timing rests on the simulated board's
     realignment of about 41 us. The sweep checks every lane's words, and a
-    one-bit frame move still escapes it when every lane's edge lies between
-    taps 45 and 82 and the move comes 64 taps or more from all of them (one
-    bit earlier: after every lane's second edge). That training ends done
-    with no slip counted, one frame position away, and every lane samples
-    at least 22 taps (0.55 ns) from a bit edge, inside the pin and bank
-    plan's eye by 0.05 ns at grade 8 and 0.03 ns at grade 7 (link chapter,
-    Training). The 8-tap flicker guard, the mixes accepted in it and the
-    64-tap second-edge limit rest on the nominal 25 ps tap and the assumed
-    0.1 ns jitter, not on a measured tap spread or edge jitter. A bit error
-    in any lane at a sweep compare away from that lane's edge ends the
-    training as a moved frame, and the host trains again.
+    one-bit frame move still escapes it when all nine lanes miss it: a move
+    one bit later in the first 18 taps or from tap 109 on a board with no
+    lane edge between taps 13 and 44, or one bit earlier after every lane's
+    second edge (link chapter, Training, which lists the cases). That
+    training ends done with no slip counted, one frame position away, and
+    every lane samples at least 22 taps (0.55 ns) from a bit edge, inside
+    the pin and bank plan's eye by 0.05 ns at grade 8 and 0.03 ns at grade
+    7. Because a lane flickering at tap 0 can give a mixed tap 0 word, the
+    first 12 taps are not checked, which adds the escapes in those taps.
+    The 8-tap flicker guard, the mixes accepted in it, the
+    12-tap start and the 64-tap second-edge limit rest on the nominal 25 ps
+    tap and the assumed 0.1 ns jitter, not on a measured tap spread or edge
+    jitter. The sweep cases give flicker only after a lane's edge, and no
+    case flickers a lane at tap 0. A bit error in any lane at a sweep
+    compare away from that lane's edge ends the training as a moved frame,
+    and the host trains again.
 14. With the f-number apodization, a 512-sample line gives channels 0 to 7
     and 24 to 31 no weight. The short cases and the control cases that use
     it cannot see converters 0 and 3 in the image; the link cases and
