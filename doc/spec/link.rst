@@ -718,14 +718,17 @@ clock's move, a training request, a FIFO gap at the last step and disables
 in the last compare and step cycles. The testbench moves every lane one bit
 later at a tap of its own in every sweep and back with the next tap 0 load,
 as the lane's own delay would, FCO at tap 8 to 60 and the data lanes at
-tap 4 to 70. For four taps from a data lane's move each of its bits takes
-either of its two values, and half the trainings sweep without bit noise.
+tap 4 to 70, or now and then at tap 0 to 3. For four taps from a data
+lane's move each of its bits takes either of its two values, and for a
+data lane that moves in the first four taps it does so from tap 0, so its
+tap 0 word is a mix. Half the trainings sweep without bit noise.
 Now and then FCO moves by a bit just before the last align step or during
 the offsets, and every lane a bit earlier in the last slot of a sweep. The
 run must meet a moved frame at the last align step, in the sweep, at the
 sweep's last compare and in the offsets, a data lane word inside its guard
-that mixes the tap 0 word and the word one bit later, and a clock loss in
-the wait for a steady DCO and in the retry pause. The directed cases ``link_offsets_*``
+that mixes the tap 0 word and the word one bit later at a checked compare,
+a clean sweep that reaches S_CENTER with a mixed tap 0 word, and a clock
+loss in the wait for a steady DCO and in the retry pause. The directed cases ``link_offsets_*``
 (``tests/unit/link/offsets_cases``) check the rules of the offsets step
 cycle by cycle on one stimulus, with the frame boundary at p = 2, 3, 6 and
 8, and each cycle is found from ``state_code`` and the slot phase.

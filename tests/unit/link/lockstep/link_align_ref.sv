@@ -395,6 +395,7 @@ module link_align_ref
 
   // training captures: the slot-aligned 12 bits of every lane
   logic [LANES-1:0][11:0] reference;
+  logic [LANES-1:0][11:0] check_word;
   logic [LANES-1:0]       moved;
   logic [LANES-1:0]       edge_found;
   logic [LANES-1:0][6:0]  edge_tap;
@@ -492,6 +493,7 @@ module link_align_ref
       lane_tap       <= '0;
       lane_offset    <= '0;
       reference      <= '0;
+      check_word     <= '0;
       moved          <= '0;
       edge_found     <= '0;
       edge_tap       <= '0;
@@ -755,12 +757,23 @@ module link_align_ref
             end else if (slot_end) begin
               count <= count + 1'b1;
               if (count == 9'(SETTLE_SLOTS) && tap == '0)
-                for (int l = 0; l < LANES; l++) reference[l] <= hist[l][11:0];
+                for (int l = 0; l < LANES; l++) begin
+                  reference[l]  <= hist[l][11:0];
+                  check_word[l] <= hist[l][11:0];
+                end
+
+              // A tap 0 word may be a mix when the lane flickers there, so
+              // the frame check starts at tap 12, and a lane whose edge came
+              // in the first four taps takes its tap 12 word one bit earlier
+              // as its tap 0 word from then on.
+              if (count == 9'(SETTLE_SLOTS) && tap == 7'd12)
+                for (int l = 0; l < LANES; l++)
+                  if (edge_found[l] && edge_tap[l] < 7'd4) check_word[l] <= rotate_right(hist[l][11:0], 4'd11);
               if (count > 9'(SETTLE_SLOTS)) begin
                 for (int l = 0; l < LANES; l++)
                   if (hist[l][11:0] != reference[l]) moved[l] <= 1'b1;
                 for (int l = 0; l < LANES; l++)
-                  if (!sweep_word_ok(hist[l][11:0], reference[l], edge_found[l], edge_tap[l], tap))
+                  if (tap >= 7'd12 && !sweep_word_ok(hist[l][11:0], check_word[l], edge_found[l], edge_tap[l], tap))
                     frame_broken <= 1'b1;
               end
               if (count == 9'(SETTLE_SLOTS + COMPARE_SLOTS)) begin

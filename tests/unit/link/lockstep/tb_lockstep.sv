@@ -125,6 +125,8 @@ module tb_lockstep;
   longint      sweep_moves = 0;
   longint      last_compare_moves = 0;
   longint      mixes_accepted = 0;
+  longint      mixed_starts = 0;
+  logic [3:0]  ref_state_before = '0;
   longint      offsets_moves = 0;
   longint      wait_losses = 0;
   longint      retry_losses = 0;
@@ -142,7 +144,7 @@ module tb_lockstep;
       return phase < 6;
     end
     shift = lane_shift[lane];
-    if (lane_flicker[lane] && flicker_bit(lane, position)) shift++;
+    if (lane_flicker[lane] && flicker_bit(lane, position)) shift += lane_swept[lane] ? 1 : -1;
     phase = int'((position + frame_shift + shift) % 12);
     return 12'hB38 >> (11 - phase);
   endfunction
@@ -274,7 +276,9 @@ module tb_lockstep;
     // tap between 8 and 60, and back with the tap 0 load that starts the
     // next training. The data lanes do the same from taps of their own
     // between 4 and 70, and for four taps from there each of their bits
-    // takes either of its two places, as the converter's jitter gives.
+    // takes either of its two places, as the converter's jitter gives. Now
+    // and then a data lane's edge lies in the first four taps instead, and
+    // it flickers from tap 0, so its tap 0 word is a mix.
     if (u_ref.state == 4'd8 && !want.delay_loadn) begin
       fco_edge_tap = 8 + int'(cycle % 53);
       if (fco_swept) fco_shift = (fco_shift + 1) % 12;
@@ -282,8 +286,13 @@ module tb_lockstep;
       sweep_clean = hashed_chance(500, 20);
       for (int l = 0; l < 8; l++) begin
         lane_edge_tap[l] = 4 + int'(hashed_value(67, 12 + l));
+        if (hashed_chance(150, 30 + l)) lane_edge_tap[l] = int'(hashed_value(4, 40 + l));
         if (lane_swept[l]) lane_shift[l]++;
         lane_swept[l] = 1'b0;
+        if (lane_edge_tap[l] == 0) begin
+          lane_shift[l]--;
+          lane_swept[l] = 1'b1;
+        end
       end
     end else if (u_ref.state == 4'd11 && want.delay_move != '0) begin
       if (!fco_swept && int'(u_ref.tap) == fco_edge_tap) begin
@@ -297,7 +306,8 @@ module tb_lockstep;
         end
     end
     for (int l = 0; l < 8; l++)
-      lane_flicker[l] = u_ref.state == 4'd11 && lane_swept[l] && int'(u_ref.tap) < lane_edge_tap[l] + 4;
+      lane_flicker[l] = u_ref.state == 4'd11 && int'(u_ref.tap) < lane_edge_tap[l] + 4 &&
+                        (lane_swept[l] || lane_edge_tap[l] < 4);
 
     // Now and then every lane moves a bit earlier in the last slot of the
     // sweep, which its last compare must find. It moves back 300 cycles
@@ -378,17 +388,25 @@ module tb_lockstep;
     return (value >> amount) | (value << (12 - amount));
   endfunction
 
-  // a data lane word at a sweep compare that is a mix of the tap 0 word and
-  // that word one bit later, neither of them, and in the guard
+  // a data lane word at a checked sweep compare that is a mix of the tap 0
+  // word and that word one bit later, neither of them, and in the guard
   function automatic bit mixed_word(int lane);
     logic [11:0] word;
     logic [11:0] first;
     logic [11:0] later;
     word  = u_ref.hist[lane][11:0];
-    first = u_ref.reference[lane];
+    first = u_ref.check_word[lane];
     later = rotate_right(first, 1);
-    return word != first && word != later && ((word ^ first) & (word ^ later)) == '0 &&
+    return word != first && word != later && ((word ^ first) & (word ^ later)) == '0 && u_ref.tap >= 7'd12 &&
            (!u_ref.edge_found[lane] || int'(u_ref.tap) < int'(u_ref.edge_tap[lane]) + 8);
+  endfunction
+
+  // a data lane whose edge came in the first four taps and whose tap 0 word
+  // is no rotation of the pattern
+  function automatic bit mixed_start(int lane);
+    for (int k = 0; k < 12; k++)
+      if (u_ref.reference[lane] == rotate_right(12'hB38, k)) return 1'b0;
+    return u_ref.edge_found[lane] && u_ref.edge_tap[lane] < 7'd4;
   endfunction
 
   // noise flips taken from a hash, so both copies and every sample agree
@@ -444,6 +462,15 @@ module tb_lockstep;
       if (u_ref.state == 4'd13 && u_ref.rise_moved && !(u_ref.offsets_step && u_ref.offsets_step_last))
         offsets_moves <= offsets_moves + 1;
     end
+
+    // clean sweeps that pass with a lane's tap 0 word mixed by flicker
+    ref_state_before <= u_ref.state;
+    if (u_ref.state == 4'd12 && ref_state_before == 4'd11 && sweep_clean) begin
+      bit mixed;
+      mixed = 1'b0;
+      for (int l = 0; l < 8; l++) mixed |= mixed_start(l);
+      mixed_starts <= mixed_starts + longint'(mixed);
+    end
     wait_losses  <= wait_losses + longint'(want.clock_lost && want.state_code == 4'd1);
     retry_losses <= retry_losses + longint'(want.clock_lost && want.state_code == 4'd10);
 
@@ -491,6 +518,11 @@ module tb_lockstep;
                last_compare_moves, mixes_accepted);
       if (last_compare_moves == 0 || mixes_accepted == 0) begin
         $display("CHECK FAIL no moved frame at the sweep's last compare or no mixed word in a guard");
+        missing++;
+      end
+      $display("clean sweeps passed with a mixed tap 0 word of an early edge %0d", mixed_starts);
+      if (mixed_starts == 0) begin
+        $display("CHECK FAIL no clean sweep passed with a mixed tap 0 word");
         missing++;
       end
       $display("clock losses in the wait %0d, in the retry pause %0d", wait_losses, retry_losses);
