@@ -742,7 +742,15 @@ one bit later at tap 5 or 6, at tap 47 or 48 and one frame position
 higher, while the move at tap 7 is found at tap 70. With FCO's edge at tap
 78 and the data lanes' at 42 a move at tap 5 is found at tap 42. With
 every edge at tap 42 a move in the sweep's last slot is found at its
-compare and ends the training in S_CHECK.
+compare and ends the training in S_CHECK. Data lanes with edges at taps -2
+to 7 and 30, whose bits take either of their two values for four taps
+before and after each edge, train done although several of their tap 0
+words are mixes. Each lane is set 42 taps above the tap at which its words
+first change, which is four taps below its edge or tap 0. With every
+lane's edge found in the first four taps and flickering in the same way, a
+move one bit later at tap 8 trains done from those edges, one frame
+position higher. With five lanes' edges at tap 30 and the others at taps 1
+to 3, the same move is found at tap 30.
 
 Over twelve placement seeds the clock varies by about 10%, so we give the
 spread rather than one seed (run records ``runs/ooc-link-5.md`` to

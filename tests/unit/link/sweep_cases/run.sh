@@ -1,8 +1,8 @@
 #!/bin/bash
 # Frame check cases of the link training sweep: run.sh CASE [fault]
-# CASE is flicker, unseen, data_move, last_compare or all. With "fault" the
-# last_compare case also expects S_CENTER after the last compare and must
-# fail.
+# CASE is flicker, unseen, data_move, last_compare, start_flicker,
+# start_move or all. With "fault" the last_compare case also expects
+# S_CENTER after the last compare and must fail.
 set -euo pipefail
 cd "$(dirname "$0")/../../../.."
 source tests/unit/host/lib/vtest.sh

@@ -70,13 +70,15 @@ module tb_sweep_cases;
 
   // Converter and DELAYF models. A lane's data moves one bit later at each
   // of its edges, every BIT_TAPS taps from its first edge. With flicker, for
-  // FLICKER_TAPS taps from each edge every bit takes either of its two
-  // places, drawn afresh for each bit of the stream. No edge lies above
-  // tap 79, so the edge a bit before it, which the model leaves out, would
-  // not flicker at tap 0. A frame move makes the converter repeat one bit in
-  // every lane, so every later bit comes one bit later.
+  // FLICKER_TAPS taps from each edge, and for flicker_before taps before it,
+  // every bit takes either of its two places, drawn afresh for each bit of
+  // the stream. No edge lies above tap 79, so the edge a bit before it,
+  // which the model leaves out, would not flicker at tap 0. A frame move
+  // makes the converter repeat one bit in every lane, so every later bit
+  // comes one bit later.
   int       edge_at [9];
   bit       flicker;
+  int       flicker_before;
   longint   move_from;
   longint   bit_count;
   int       tap [9];
@@ -93,11 +95,14 @@ module tb_sweep_cases;
 
   function automatic int delay_shift(int lane, longint position);
     int shift;
+    int at;
     shift = 0;
-    for (int k = 0; edge_at[lane] + k * BIT_TAPS <= tap[lane]; k++) begin
-      shift++;
-      if (flicker && tap[lane] < edge_at[lane] + k * BIT_TAPS + FLICKER_TAPS && flicker_bit(lane, position))
-        shift--;
+    for (int k = 0; edge_at[lane] + k * BIT_TAPS - flicker_before <= tap[lane]; k++) begin
+      at = edge_at[lane] + k * BIT_TAPS;
+      if (flicker && tap[lane] >= at - flicker_before && tap[lane] < at + FLICKER_TAPS)
+        shift += int'(!flicker_bit(lane, position));
+      else if (tap[lane] >= at)
+        shift++;
     end
     return shift;
   endfunction
@@ -175,6 +180,7 @@ module tb_sweep_cases;
   int center_entry;
   int check_entry;
   int mixed_words;
+  int start_mixed;
   int slips;
 
   always @(negedge clk)
@@ -213,7 +219,10 @@ module tb_sweep_cases;
         check_entry = cycle;
       if (state_code == 4'(S_SWEEP) && now.slot_end && trace[cycle-3].tap == 7'(tap[0])) begin
         for (int l = 0; l < 9; l++)
-          if (!is_rotation(word_read[l], (l == 8) ? 12'hFC0 : PATTERN)) mixed_words++;
+          if (!is_rotation(word_read[l], (l == 8) ? 12'hFC0 : PATTERN)) begin
+            mixed_words++;
+            if (tap[0] == 0) start_mixed++;
+          end
       end
       slips += int'(slip);
 
@@ -260,14 +269,15 @@ module tb_sweep_cases;
     if (!condition) fail(what);
   endtask
 
-  task automatic start_run(string name, int edges [9], bit with_flicker, int at_tap, int at_cycle);
+  task automatic start_run(string name, int edges [9], bit with_flicker, int lead_taps, int at_tap, int at_cycle);
     case_name     = name;
     case_failures = 0;
     @(posedge clk);
     #1;
-    rst           = 1'b1;
-    edge_at       = edges;
-    flicker       = with_flicker;
+    rst            = 1'b1;
+    edge_at        = edges;
+    flicker        = with_flicker;
+    flicker_before = lead_taps;
     move_tap      = at_tap;
     move_cycle    = at_cycle;
     move_from     = -1;
@@ -277,6 +287,7 @@ module tb_sweep_cases;
     center_entry  = -1;
     check_entry   = -1;
     mixed_words   = 0;
+    start_mixed   = 0;
     slips         = 0;
     for (int k = 0; k < MAX_CYCLES; k++) trace[k] = '0;
     repeat (3) @(posedge clk);
@@ -352,7 +363,7 @@ module tb_sweep_cases;
   // The last compare is the last slot end of the sweep two or more cycles
   // before S_CENTER, so it is found from the training without a move.
   task automatic locate();
-    start_run("locate", board, 1'b0, NONE, NONE);
+    start_run("locate", board, 1'b0, 0, NONE, NONE);
     run_training();
     board_last_compare = -1;
     for (int k = center_entry - 2; k > sweep_entry && board_last_compare < 0; k--)
@@ -366,7 +377,7 @@ module tb_sweep_cases;
     int edges [9] = '{30, 36, 41, 44, 50, 58, 66, 79, 42};
     int taps [9];
     int offsets [8];
-    start_run("flicker", edges, 1'b1, NONE, NONE);
+    start_run("flicker", edges, 1'b1, 0, NONE, NONE);
     run_training();
     foreach (edges[l]) taps[l] = centre(edges[l]);
     foreach (offsets[d]) offsets[d] = BASE_OFFSET[d] - ((edges[d] < 64) ? 0 : 1);
@@ -386,7 +397,7 @@ module tb_sweep_cases;
     int offsets [8];
     foreach (offsets[d]) offsets[d] = BASE_OFFSET[d];
 
-    start_run("unseen_without_move", edges, 1'b1, NONE, NONE);
+    start_run("unseen_without_move", edges, 1'b1, 0, NONE, NONE);
     run_training();
     foreach (edges[l]) taps[l] = centre(edges[l]);
     expect_done(taps, offsets);
@@ -394,7 +405,7 @@ module tb_sweep_cases;
     end_case();
 
     for (int m = 5; m <= 6; m++) begin
-      start_run($sformatf("unseen_at_tap_%0d", m), edges, 1'b1, m, NONE);
+      start_run($sformatf("unseen_at_tap_%0d", m), edges, 1'b1, 0, m, NONE);
       run_training();
       foreach (edges[l]) taps[l] = m + HALF_BIT;
       expect_done(taps, offsets);
@@ -404,7 +415,7 @@ module tb_sweep_cases;
     end
 
     // 63 taps before the lowest edge the move is found at that edge
-    start_run("unseen_limit", edges, 1'b1, 7, NONE);
+    start_run("unseen_limit", edges, 1'b1, 0, 7, NONE);
     run_training();
     expect_true(check_entry >= 4 && trace[check_entry - 4].state == 4'(S_SWEEP) && trace[check_entry - 4].tap == 7'd70,
                 $sformatf("S_CHECK in cycle %0d is not four cycles after a sweep slot end at tap 70", check_entry));
@@ -418,7 +429,7 @@ module tb_sweep_cases;
   // two bits later at 42, 37 taps after their edge at the move.
   task automatic case_data_move();
     int edges [9] = '{42, 42, 42, 42, 42, 42, 42, 42, 78};
-    start_run("data_move", edges, 1'b0, 5, NONE);
+    start_run("data_move", edges, 1'b0, 0, 5, NONE);
     run_training();
     expect_true(check_entry >= 4 && trace[check_entry - 4].slot_end && trace[check_entry - 4].state == 4'(S_SWEEP) &&
                 trace[check_entry - 4].tap == 7'd42,
@@ -430,7 +441,7 @@ module tb_sweep_cases;
   // (d) the board of the locate run and a move one bit later with the words
   // of the sweep's last slot, at tap 127, past every lane's second edge
   task automatic case_last_compare();
-    start_run("last_compare", board, 1'b0, NONE, board_last_compare - 3);
+    start_run("last_compare", board, 1'b0, 0, NONE, board_last_compare - 3);
     run_training();
 `ifdef SWEEP_CASES_FAULT
     // bad expectation on purpose: the sweep ends in S_CENTER
@@ -438,6 +449,52 @@ module tb_sweep_cases;
 `endif
     expect_slip(board_last_compare);
     expect_true(trace[board_last_compare].tap == 7'd127, "the last compare is not at tap 127");
+    end_case();
+  endtask
+
+  // (e) data lane edges at or just below tap 0 and in the first taps, every
+  // bit flickering for four taps before and after each edge, so several
+  // tap 0 words are mixes. Each lane finds its edge four taps before it, or
+  // at tap 0, and the words of the first 12 taps go unchecked. FCO must not
+  // flicker at tap 0, where the link aligns before the training.
+  task automatic case_start_flicker();
+    int edges [9] = '{-2, 0, 1, 2, 3, 5, 7, 30, 5};
+    int taps [9];
+    int offsets [8];
+    start_run("start_flicker", edges, 1'b1, FLICKER_TAPS, NONE, NONE);
+    run_training();
+    foreach (edges[l]) taps[l] = centre((edges[l] > FLICKER_TAPS) ? edges[l] - FLICKER_TAPS : 0);
+    foreach (offsets[d]) offsets[d] = BASE_OFFSET[d];
+    expect_done(taps, offsets);
+    expect_true(frame_position == 4'd8, $sformatf("frame_position %0d, expected 8", frame_position));
+    expect_true(start_mixed > 0, "no mixed word at a slot end of tap 0");
+    end_case();
+  endtask
+
+  // (f) a move one bit later at tap 8. With every edge found in the first
+  // four taps no lane's words show it: the edges stay, the taps follow from
+  // them and the frame position is one higher. With five lanes' edges at
+  // tap 30 instead, those lanes take the move as their edge and show the
+  // word two bits later at tap 30, which ends the training there.
+  task automatic case_start_move();
+    int early [9] = '{-2, 0, 1, 2, 3, 5, 6, 7, 6};
+    int later [9] = '{1, 2, 3, 30, 30, 30, 30, 30, 2};
+    int taps [9];
+    int offsets [8];
+    start_run("start_move_unseen", early, 1'b1, FLICKER_TAPS, 8, NONE);
+    run_training();
+    foreach (early[l]) taps[l] = centre((early[l] > FLICKER_TAPS) ? early[l] - FLICKER_TAPS : 0);
+    foreach (offsets[d]) offsets[d] = BASE_OFFSET[d];
+    expect_done(taps, offsets);
+    expect_true(frame_position == 4'd9, $sformatf("frame_position %0d, expected 9", frame_position));
+    end_case();
+
+    start_run("start_move_found", later, 1'b0, 0, 8, NONE);
+    run_training();
+    expect_true(check_entry >= 4 && trace[check_entry - 4].slot_end && trace[check_entry - 4].state == 4'(S_SWEEP) &&
+                trace[check_entry - 4].tap == 7'd30,
+                $sformatf("S_CHECK in cycle %0d is not four cycles after a sweep slot end at tap 30", check_entry));
+    expect_slip(check_entry - 4);
     end_case();
   endtask
 
@@ -454,6 +511,8 @@ module tb_sweep_cases;
     if (which == "unseen" || which == "all")       case_unseen();
     if (which == "data_move" || which == "all")    case_data_move();
     if (which == "last_compare" || which == "all") case_last_compare();
+    if (which == "start_flicker" || which == "all") case_start_flicker();
+    if (which == "start_move" || which == "all")    case_start_move();
     if (checks == 0) $display("RESULT FAIL no case named %s", which);
     else if (failures == 0) $display("RESULT PASS checks=%0d", checks);
     else                    $display("RESULT FAIL checks=%0d failures=%0d", checks, failures);

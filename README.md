@@ -338,10 +338,12 @@ listed.
     The 8-tap flicker guard, the mixes accepted in it, the
     12-tap start and the 64-tap second-edge limit rest on the nominal 25 ps
     tap and the assumed 0.1 ns jitter, not on a measured tap spread or edge
-    jitter. The sweep cases give flicker only after a lane's edge, and no
-    case flickers a lane at tap 0. A bit error in any lane at a sweep
-    compare away from that lane's edge ends the training as a moved frame,
-    and the host trains again.
+    jitter. The sweep cases flicker a lane for four taps after each edge,
+    and in the cases with data lane edges near tap 0 for four taps before
+    it as well, so some tap 0 words are mixes. No case flickers FCO at
+    tap 0, where the link aligns before its first training. A bit error in
+    any lane at a sweep compare away from that lane's edge ends the training
+    as a moved frame, and the host trains again.
 14. With the f-number apodization, a 512-sample line gives channels 0 to 7
     and 24 to 31 no weight. The short cases and the control cases that use
     it cannot see converters 0 and 3 in the image; the link cases and
