@@ -527,7 +527,7 @@ may give a tap 0 word that is itself a mix, which would fail every later
 compare. So the words of the first 12 taps are not checked, and a lane
 whose edge is found in the first four taps takes the word it shows at tap
 12 (at the reference compare slot, as for tap 0), one bit earlier, as its
-tap 0 word for the check. The edge search keeps the word taken at tap 0.
+tap 0 word. The edge search of such a lane has ended by then.
 
 The check is registered twice, each lane in the compare's cycle and their
 AND in the next, so the control sees a moved frame two cycles after the

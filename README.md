@@ -498,3 +498,10 @@ listed.
     accepted N and D. The LOG write cases run D = 20 and 40, below the
     delays their geometry needs, so every frame flags DELAY_CLAMP; the
     model predicts it and nothing fails.
+33. A link aligns on FCO at DELAYF tap 0 before its first training. A
+    converter whose FCO edge lies within the jitter's taps of tap 0 may
+    then never pass the alignment window, and the link never reaches the
+    run state in which it takes a training. A directed sweep case with FCO
+    flickering at tap 0 stayed in S_RETRY for 40,000 cycles. The sweep
+    cases therefore keep FCO's edge at tap 5 or above. This was found
+    while testing the sweep check and was not repaired in this release.
