@@ -249,21 +249,22 @@ module bridge
   wire [3:0]  h_type   = in_data[23:20];
   wire [19:0] h_length = in_data[19:0];
 
-  // table select and range check on the start address word
+  // Table size and beam check of the select word, registered with it, so
+  // the range check starts from registers (grade 7, spread of f0a4524).
   logic [14:0] table_size;
-  always_comb begin
-    unique case (load_select[7:4])
-      TBL_DELAY: table_size = 15'd16384;
-      TBL_APOD:  table_size = 15'd1024;
-      TBL_BPF:   table_size = 15'd12;
-      TBL_COS:   table_size = 15'd512;
-      TBL_SIN:   table_size = 15'd512;
-      TBL_LPF:   table_size = 15'd24;
-      default:   table_size = 15'd0;
-    endcase
-  end
+  logic        beam_ok;
 
-  wire        beam_ok   = (load_select[3:0] < 4'd4) || (load_select[3:0] == TBL_ALL_BEAMS);
+  function automatic logic [14:0] size_of(input logic [3:0] table_id);
+    unique case (table_id)
+      TBL_DELAY: return 15'd16384;
+      TBL_APOD:  return 15'd1024;
+      TBL_BPF:   return 15'd12;
+      TBL_COS:   return 15'd512;
+      TBL_SIN:   return 15'd512;
+      TBL_LPF:   return 15'd24;
+      default:   return 15'd0;
+    endcase
+  endfunction
   // the word count is registered, since plength settles at the header
   logic [14:0] load_n;
 
@@ -301,8 +302,9 @@ module bridge
   always @(posedge clk_bridge or posedge rst_bridge)
     if (!rst_bridge) begin
       if (pstate == P_LOAD_CHECK &&
-          range_ok != (beam_ok && (table_size != 0) && (load_start < 32'(table_size))
-                       && (33'(load_start) + 33'(load_n) <= 33'(table_size))))
+          range_ok != (((load_select[3:0] < 4'd4) || (load_select[3:0] == TBL_ALL_BEAMS)) &&
+                       (size_of(load_select[7:4]) != 0) && (load_start < 32'(size_of(load_select[7:4])))
+                       && (33'(load_start) + 33'(load_n) <= 33'(size_of(load_select[7:4])))))
         $error("bridge: range_ok %0b read for start %0h, count %0d, select %02h",
                range_ok, load_start, load_n, load_select);
       if (pstate == P_RB_CHECK &&
@@ -489,7 +491,11 @@ module bridge
         if (in_valid) pdata <= in_data;
 
       P_SELECT:
-        if (in_valid) load_select <= in_data[7:0];
+        if (in_valid) begin
+          load_select <= in_data[7:0];
+          table_size  <= size_of(in_data[7:4]);
+          beam_ok     <= (in_data[3:0] < 4'd4) || (in_data[3:0] == TBL_ALL_BEAMS);
+        end
 
       P_START:
         if (in_valid) load_start <= in_data;

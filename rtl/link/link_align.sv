@@ -839,11 +839,24 @@ module link_align
   // the link to S_CHECK, which ends the training, and the next training
   // clears every sweep register that a step loads before reading it.
   logic sweep_tick;
+  logic sweep_load;
   logic center_load;
   logic offsets_init;
   logic offsets_tick;
 
-  assign sweep_tick   = in_state[S_SWEEP] && slot_end;
+  // The sweep tick is a register loaded with the next cycle's state and
+  // slot end, and the clear-or-tick enable of the edge flags one of its
+  // own, because their enable nets reach about 200 registers. From the
+  // state decode they missed clk_link at grade 7 (spread of f0a4524).
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sweep_tick <= 1'b0;
+      sweep_load <= 1'b0;
+    end else begin
+      sweep_tick <= enabled && (moving ? branch[S_SWEEP] : in_state[S_SWEEP]) && taking && slot_phase == 2'd2;
+      sweep_load <= (enabled && (moving ? branch[S_SWEEP] : in_state[S_SWEEP]) && taking && slot_phase == 2'd2) ||
+                    (in_state[S_RUN] && train_pending);
+    end
 
   // Sweep clear, a cycle after S_RUN holds a pending training. S_RUN takes
   // the training two cycles before S_SWEEP is entered at the earliest, so
@@ -896,13 +909,15 @@ module link_align
     if (rst) begin
       edge_found <= '0;
       moved      <= '0;
-    end else if (train_clear) begin
-      edge_found <= '0;
-      moved      <= '0;
-    end else if (sweep_tick) begin
-      for (int l = 0; l < LANES; l++) begin
-        if (sweep_compare && lane_moved[l])        moved[l]      <= 1'b1;
-        if (sweep_last && moved[l] && !edge_found[l]) edge_found[l] <= 1'b1;
+    end else if (sweep_load) begin
+      if (train_clear) begin
+        edge_found <= '0;
+        moved      <= '0;
+      end else begin
+        for (int l = 0; l < LANES; l++) begin
+          if (sweep_compare && lane_moved[l])           moved[l]      <= 1'b1;
+          if (sweep_last && moved[l] && !edge_found[l]) edge_found[l] <= 1'b1;
+        end
       end
     end
 
@@ -1178,6 +1193,8 @@ module link_align
         $error("link_align: a stop reported in the wait reached a running state");
       if (center_load != (in_state[S_CENTER] && at.zero && !center_started))
         $error("link_align: centring load differs from the first cycle of S_CENTER");
+      if (sweep_tick != (in_state[S_SWEEP] && slot_end) || sweep_load != (sweep_tick || train_clear))
+        $error("link_align: sweep tick differs from the state and slot end");
       if (center_load && (all_found != (edge_found == '1) || center_tap != center_tap_now))
         $error("link_align: centre taps differ from the edge taps");
       if (transfer && write_slot != h_slot + write_offset)
