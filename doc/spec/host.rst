@@ -93,8 +93,9 @@ header          waits for a free reply queue place, takes the header. A bad head
 address, data   take the register address and data words
 reg send/wait   hand the request to ``hs_cdc`` and wait for the response, then queue it
                 and copy its scan enable into the scan shadow
-select, start   take the table select and start address. The start word also enters the
-                first range check stage (end address add and start compare)
+select, start   take the table select, with its table size and beam check, and the start
+                address. The start word also enters the first range check stage (end
+                address add and start compare)
 load wait       second range check stage (end compare)
 load check      sets the load status: 1 if refused at the header, 2 if the select or
                 range is bad, else 0
@@ -114,8 +115,10 @@ Both range checks take two registered stages, so neither has a 33-bit add and
 a compare in one cycle. The first stage is loaded from the input register in
 every cycle of the start or count state, and the last load is the word taken.
 The wait state always lasts one cycle, so the check state reads the end
-compare of exactly that word. In simulation the bridge compares each result
-read with the one-stage check of the held words and stops on a difference.
+compare of exactly that word. The table size and beam check are registered
+with the select word, so the end compare starts from registers. In
+simulation the bridge compares each result read with the one-stage check
+of the held words, the select decoded again, and stops on a difference.
 
 Only the parser state, the resynchronization flag, the scan shadow and the
 bad-packet pulse are reset. The fields that the states take (type, length,

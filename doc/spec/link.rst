@@ -665,6 +665,14 @@ cycle for cycle:
   setup limit. A simulation check in ``link_align``
   compares each with its one-cycle form in every cycle. Each check stopped
   ``link_lockstep`` when its register was altered on purpose.
+* The sweep tick (S_SWEEP and a slot end) is a register loaded from the
+  state after the cycle's move or disable and the next slot end, and the
+  edge flags' enable (the tick or the training's clear) a register of its
+  own. Their nets reach about 200 registers (edge flags, edge taps, tap and
+  the reference words). Decoded from the state they missed clk_link on two
+  of twelve grade 7 placements (``runs/pnr-spread-g7-9.md``). A simulation
+  check compares both with their one-cycle forms; with the move term left
+  out of the tick it stopped ``link_lockstep``.
 * The offsets step is taken a cycle after its compare (`Decisions in two
   cycles`_), so the 46 registers that it loads have register-only enables.
   Over twelve placements of the grade 7 release netlist (run g7s,
