@@ -53,11 +53,11 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the 193 tests of `tests/list.d/*.list` six at a time: lint at
+It runs the 202 tests of `tests/list.d/*.list` six at a time: lint at
 both folds, a parse of every document and a check of the test lists, the
 model tests, the pin, primitive, PLL VCO, hold and crossing checks with their bad
 inputs, the FIFO equivalence proofs, the unit tests, every top-level case
-on the real pins against the model at FOLD 3 and at FOLD 2 (88 rows for 44
+on the real pins against the model at FOLD 3 and at FOLD 2 (90 rows for 45
 cases), the four-state run, synthesis and pack at both grades, and the
 planted faults. It closes with `N passed, N failed`. Tests listed in
 `tests/known_failures.txt` must fail; the list is empty. `.ci/run` on a
@@ -203,39 +203,37 @@ folded by two at 80 MHz, and the link, SRAM and bridge clocks are the same.
 A test listed in tests/known_failures.txt would also stand here. None is
 listed.
 
-1. Grade 7 meets every clock and crossing bound on 6 of 12 seeds of the
-   released netlist (1, 3, 4, 8, 10, 11), against the aim of 9 of 12
-   (runs/pnr-spread-g7-8.md, commit ed50c7d, the netlist of release commit
-   14dc824). clk_link meets on 10, clk_sram on 11 and clk_bridge on 7. Of
-   the clk_bridge misses, three are the receive FIFO's read into the
-   header check (known issue 29, -0.63 to -1.24 ns) and two the
-   bottom-left data group's window and pad registers; the clk_link misses
-   are the link control's `ring_distance` and `all_found` inputs, whose
-   decision depth (four to seven LUT levels) limits clk_link where it
-   misses. Release 2.2's netlist met on 4 of 12 (runs/pnr-spread-g7-6.md).
-   Attempts on clk_link with run records: runs/pnr-g7-14.md,
-   runs/pnr-spread-g7-1.md to runs/pnr-spread-g7-6.md. The header check
-   was not moved to the FIFO's write side in this release.
-2. Grade 8 meets every clock and crossing bound on 9 of 12 seeds of the
-   released netlist, the aim with none to spare (runs/pnr-spread-g8-5.md,
-   netlist caa450277d149c1c); release 2.2's met on all twelve. The three
-   misses are clk_dp in the receive chains, on valid flags that fan out
-   into a chain's stages (-0.23 to -0.62 ns), in units that this release
-   did not change. Any netlist change moves every seed: abc9 maps the whole
-   design anew, and a change in one corner moves margins of every clock
-   (runs/pnr-spread-g8-2.md, runs/pnr-spread-g7-5.md,
-   runs/pnr-spread-g7-6.md).
-3. The link unit out of context: at grade 7 the link reaches 149.19,
-   160.38, 160.82 and 155.91 MHz on seeds 1 to 4 against its 160 MHz aim,
-   two seeds meeting it (runs/ooc-link-10.md, commit a817ba0). Seeds 1 and
-   4 end on the FIFO's block RAM output (5.05 ns clock to out at grade 7)
-   straight into the lane history, 1.6 ns away. Four runs traced each
-   seed and removed what they showed: the test wrapper's own line start
-   and output fold, and the unit's LUT mapping, which now matches the
-   whole design's. Not tried: the DP16KD output register, which costs the
-   FIFO a read cycle and moves the control's first-word timing, and a
-   placement region for the unit. The grade 8 out-of-context run was not
-   repeated.
+1. Grade 7 meets every clock and crossing bound on 4 of 12 seeds of the
+   released netlist (3, 7, 11, 12), against the aim of 9 of 12
+   (runs/pnr-spread-g7-10.md, commit 3f0dea5, the netlist of the release
+   commit). clk_link meets on 10, clk_sram on 11 and clk_bridge on 5. Six
+   of the seven clk_bridge misses are the receive FIFO's read into the
+   header check (known issue 29, -0.49 to -1.10 ns). The first netlist with
+   the sweep check on every lane met on 1 of 12, with clk_link missing on
+   six seeds, two of them on the sweep's enable, which is now a register
+   (runs/pnr-spread-g7-9.md). Release 2.3's netlist met on 6 of 12
+   (runs/pnr-spread-g7-8.md) and release 2.2's on 4. Attempts on clk_link
+   with run records: runs/pnr-g7-14.md, runs/pnr-spread-g7-1.md to
+   runs/pnr-spread-g7-6.md. The header check was not moved to the FIFO's
+   write side in this release.
+2. Grade 8 meets every clock and crossing bound on 10 of 12 seeds of the
+   released netlist, one above the aim (runs/pnr-spread-g8-6.md, netlist
+   aade4a194f81d457). The two misses are clk_dp, on one input each in units
+   this release did not change (envelope `add_finished`, -0.029 ns, and
+   `cfg_cdc`'s `agree`, -0.437 ns). Any netlist change moves every seed:
+   abc9 maps the whole design anew, and a change in one corner moves
+   margins of every clock. The netlist before the registered sweep tick
+   met on all twelve (runs/pnr-spread-g7-9.md), release 2.3's on 9.
+3. The link unit out of context: at grade 7 the link with the sweep check
+   on every lane reaches 160.51, 155.71, 161.60 and 157.93 MHz on seeds 1
+   to 4 against its 160 MHz aim, two seeds meeting it
+   (runs/ooc-link-11.md, commit 5e00ed0, before the start rule and the
+   registered sweep tick, which were not run out of context). The worst
+   path is still the FIFO's block RAM output (5.05 ns clock to out at
+   grade 7) straight into the lane history. Not tried: the DP16KD output
+   register, which costs the FIFO a read cycle and moves the control's
+   first-word timing, and a placement region for the unit. The grade 8
+   out-of-context run was not repeated.
 4. The SRAM load margin is thin. The worst receive window carries 68.3%
    of the peak against the 70% limit, which leaves under two points for
    any SRAM traffic added later.
@@ -441,7 +439,8 @@ listed.
     Left free, the samples cost clk_link_q at grade 7 on some seeds: a
     half-cycle path from the falling-edge sample to the phase decision
     took 3.7 to 4.2 ns of routing on seeds 6 and 12 of spread g7-4 and
-    seed 8 of spread g7-5 (100.30 MHz against 120).
+    seed 8 of spread g7-5 (100.30 MHz against 120), and seeds 1 and 7 of
+    spread g7-9 and 1 and 4 of spread g7-10 (96.60 MHz lowest).
 25. The converter SPI model forgives an SDIO change in the instant that a
     control reset raises the chip selects (design review row 52). That a
     converter drops a transfer cut short by its chip select is how the
@@ -474,7 +473,8 @@ listed.
     but no test counts its fills. At grade 7 the receive FIFO read into the
     header check (`header_ok`) is the worst bridge path: -0.25 ns on one
     seed of run bridge-capture-1, and -0.63, -0.79 and -1.24 ns on seeds
-    5, 6 and 9 of spread g7-8, where it misses clk_bridge
+    5, 6 and 9 of spread g7-8, and -0.49 to -1.10 ns on seeds 1, 4, 5, 6,
+    8 and 10 of spread g7-10, where it misses clk_bridge
     (`scripts/setup_paths.py`). Checking the header as a word enters the
     FIFO would take it off the read.
 30. Bridge writes under steady `usb_txe_n` rhythms: the longest wait for

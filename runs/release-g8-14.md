@@ -41,7 +41,6 @@ before the run in `scripts/release.sh`: committed seed 3 from spread g8-6
 Against release run 13 (release 2.3, commit 14dc824, runs/release-g8-13.md)
 the netlist has 1,991 LUT4s, 448 CCU2Cs and 271 flip-flops more, nearly
 all in the four links' sweep check. Line coverage falls from 99.3% to
-99.1% at FOLD 3: the sweep check's lines that only a move, a lane edge in
-the first four taps or a mixed word reach are not met by every top-level
-case. The four INFO rows are the hold tables at larger skews (clock and
+99.1% at FOLD 3 and from 99.2% to 99.0% at FOLD 2; which of the points
+left unmet are new was not listed. The four INFO rows are the hold tables at larger skews (clock and
 reset plan, Hold).
