@@ -106,97 +106,110 @@ under /var/cache.
 
 ## Status
 
-Release 2.3 is at commit 14dc824: both grades passed their release from a
+Release 2.4 is at commit 918115b: both grades passed their release from a
 fresh clone with an empty HOME, on seeds fixed before the run, the
 committed seed from the spread of the released netlist and the first three
-other seeds of 1 to 4 (runs/release-g8-13.md, runs/release-g7-6.md). The
+other seeds of 1 to 4 (runs/release-g8-14.md, runs/release-g7-7.md). The
 netlists' sha256 equal their spreads'. Later commits change run records
-and documents only. Release 2.2 (commit 83d1668, runs/release-g8-12.md,
-runs/release-g7-5.md) is the one before. The layout of 2.3 is a full new
+and documents only. Release 2.3 (commit 14dc824, runs/release-g8-13.md,
+runs/release-g7-6.md) is the one before. The layout of 2.4 is a full new
 place and route of each grade; no engineering-change scripts or patches
 exist in the tree.
 
-Release 2.3 repairs, each with a test that failed on release 2.2's design:
+Release 2.4 checks the words of every lane in the training's tap sweep,
+where release 2.3 watched FCO alone (link chapter, Training). Repairs since
+release 2.2, each with tests that failed on the design before it:
 
-| Repair | Tests |
-| --- | --- |
-| a bridge reset ends an I/Q readback at once and drops its reads still in flight | `top_ctrl_reset_bridge_readback` (both folds), `sram_bridge_reset_readback` |
-| LOG_OFFSET and LOG_SCALE taken at frame start for the whole frame | `top_ctrl_log_frame`, `top_ctrl_log_line` (both folds) |
-| a frame whose last word moved at the pins is not sent again after a bridge reset, and one offered only at an edge PLL C makes after `usb_clk` stopped is | `top_ctrl_reset_bridge_last_word` (both folds), `host_tail_report`, `sram_bridge_reset_pins` |
-| header word 3 collects blanked converters only in a line's N + D input slots | `top_link_late_stop` (both folds), `host_seq_blank_window` |
-| a frame move at the last align step is a window error only | `top_link_align_end` (both folds) |
-| a bit clock stop is counted in the wait for a steady clock and in the retry pause | `top_link_retry_clock`, `top_link_wait_clock` (both folds) |
-| a frame move in the tap sweep or the offsets ends the training | `top_link_train_move` (both folds) |
-| bridge writes pass every `usb_txe_n` rhythm of up to 64 edges (interface document, rule 8) | `top_ctrl_host_txe_rhythm` (both folds), `host_smoke` |
-| Gray pointer spreads, `enc_ref` route and `usb_clk` pin sample routes checked against the clock plan | `crossing_checks`, `hold_checks` bad inputs |
-| every PLL VCO inside 400 to 800 MHz at 200 ppm: PLL B 666.67 MHz, PLL C 700 MHz, `clk_ctrl` on a new PLL D at 600 MHz | `vco_checks`, `top_ctrl_bridge_clock` with the exact range in the PLL model |
+| Release | Repair | Tests |
+| --- | --- | --- |
+| 2.4 | a frame move in the tap sweep that any lane's words show ends the training with a slip; flicker at an edge, also at tap 0, is accepted | `top_link_sweep_move` (both folds), `link_sweep_data_move`, `link_sweep_last_compare`, `link_sweep_flicker`, `link_sweep_unseen`, `link_sweep_start_flicker`, `link_sweep_start_move`, `link_lockstep` |
+| 2.3 | a bridge reset ends an I/Q readback at once and drops its reads still in flight | `top_ctrl_reset_bridge_readback` (both folds), `sram_bridge_reset_readback` |
+| 2.3 | LOG_OFFSET and LOG_SCALE taken at frame start for the whole frame | `top_ctrl_log_frame`, `top_ctrl_log_line` (both folds) |
+| 2.3 | a frame whose last word moved at the pins is not sent again after a bridge reset, and one offered only at an edge PLL C makes after `usb_clk` stopped is | `top_ctrl_reset_bridge_last_word` (both folds), `host_tail_report`, `sram_bridge_reset_pins` |
+| 2.3 | header word 3 collects blanked converters only in a line's N + D input slots | `top_link_late_stop` (both folds), `host_seq_blank_window` |
+| 2.3 | a frame move at the last align step is a window error only | `top_link_align_end` (both folds) |
+| 2.3 | a bit clock stop is counted in the wait for a steady clock and in the retry pause | `top_link_retry_clock`, `top_link_wait_clock` (both folds) |
+| 2.3 | a frame move in the tap sweep or the offsets ends the training | `top_link_train_move` (both folds) |
+| 2.3 | bridge writes pass every `usb_txe_n` rhythm of up to 64 edges (interface document, rule 8) | `top_ctrl_host_txe_rhythm` (both folds), `host_smoke` |
+| 2.3 | Gray pointer spreads, `enc_ref` route and `usb_clk` pin sample routes checked against the clock plan | `crossing_checks`, `hold_checks` bad inputs |
+| 2.3 | every PLL VCO inside 400 to 800 MHz at 200 ppm: PLL B 666.67 MHz, PLL C 700 MHz, `clk_ctrl` on a new PLL D at 600 MHz | `vco_checks`, `top_ctrl_bridge_clock` with the exact range in the PLL model |
+
+The sweep check costs about 340 LUT4s a link (runs/ooc-link-11.md). Its
+first netlist met every clock on 12 of 12 grade 8 seeds but 1 of 12 at
+grade 7, where the sweep's enable and the bridge's table range check
+missed (runs/pnr-spread-g7-9.md). Both now start from registers (link
+chapter, Timing and resources; host chapter, parser), each checked
+against its one-cycle form in simulation.
 
 Twelve-seed spreads of the released netlists (grade 8
-runs/pnr-spread-g8-5.md, netlist caa450277d149c1c; grade 7
-runs/pnr-spread-g7-8.md, netlist 1be192bb0e881b7f), against release 2.2's
-(runs/pnr-spread-g8-3.md, runs/pnr-spread-g7-6.md). A seed counts when it
+runs/pnr-spread-g8-6.md, netlist aade4a194f81d457; grade 7
+runs/pnr-spread-g7-10.md, netlist 86048e70f1f6d05a), against release 2.3's
+(runs/pnr-spread-g8-5.md, runs/pnr-spread-g7-8.md). A seed counts when it
 meets every clock and every crossing bound:
 
-| Clock, seeds 1 to 12 | Release 2.2, lowest / median / meeting | Release 2.3, lowest / median / meeting |
+| Clock, seeds 1 to 12 | Release 2.3, lowest / median / meeting | Release 2.4, lowest / median / meeting |
 | --- | --- | --- |
-| grade 8 clk_dp (120) | 123.44 / 133.36 / 12 of 12 | 113.61 / 128.39 / 9 of 12 |
-| grade 8 clk_sram (133.33) | 156.35 / 166.50 / 12 of 12 | 162.02 / 173.25 / 12 of 12 |
-| grade 8 clk_bridge (100) | 117.27 / 124.78 / 12 of 12 | 107.97 / 127.04 / 12 of 12 |
-| grade 8, every clock | 12 of 12 | 9 of 12 |
-| grade 7 clk_link (120) | 113.34 / 126.69 / 10 of 12 | 115.13 / 123.67 / 10 of 12 |
-| grade 7 clk_dp (80) | 88.11 / 100.28 / 12 of 12 | 85.28 / 99.44 / 12 of 12 |
-| grade 7 clk_sram (133.33) | 127.78 / 133.90 / 6 of 12 | 128.85 / 143.96 / 11 of 12 |
-| grade 7 clk_bridge (100) | 97.58 / 103.93 / 9 of 12 | 91.52 / 101.38 / 7 of 12 |
-| grade 7, every clock | 4 of 12 | 6 of 12 |
+| grade 8 clk_dp (120) | 113.61 / 128.39 / 9 of 12 | 114.03 / 127.55 / 10 of 12 |
+| grade 8 clk_sram (133.33) | 162.02 / 173.25 / 12 of 12 | 160.69 / 171.29 / 12 of 12 |
+| grade 8 clk_bridge (100) | 107.97 / 127.04 / 12 of 12 | 113.52 / 124.88 / 12 of 12 |
+| grade 8, every clock | 9 of 12 | 10 of 12 |
+| grade 7 clk_link (120) | 115.13 / 123.67 / 10 of 12 | 112.23 / 123.93 / 10 of 12 |
+| grade 7 clk_dp (80) | 85.28 / 99.44 / 12 of 12 | 83.53 / 95.31 / 12 of 12 |
+| grade 7 clk_sram (133.33) | 128.85 / 143.96 / 11 of 12 | 126.82 / 141.05 / 11 of 12 |
+| grade 7 clk_bridge (100) | 91.52 / 101.38 / 7 of 12 | 92.16 / 99.31 / 5 of 12 |
+| grade 7 clk_link_q (120) | 141.84 / 157.55 / 12 of 12 | 96.60 / 130.93 / 10 of 12 |
+| grade 7, every clock | 6 of 12 | 4 of 12 |
 
-Grade 8 meets the 9 of 12 aim with no seed to spare (known issue 2).
-Grade 7 does not (known issue 1). The link alone at grade 7 reaches its
-160 MHz aim on two seeds of four (runs/ooc-link-10.md, known issue 3), and
-the bridge's bottom-edge input margins stay under the 0.3 ns aim (known
-issue 5).
+Grade 8 meets the 9 of 12 aim with one seed to spare (known issue 2).
+Grade 7 does not (known issue 1): six of its seven clk_bridge misses are
+the receive FIFO read into the header check (known issue 29). The link
+alone at grade 7 reaches its 160 MHz aim on two seeds of four
+(runs/ooc-link-11.md, known issue 3), and the bridge's bottom-edge input
+margins stay under the 0.3 ns aim (known issue 5).
 
-### Release 2.3 resources
+### Release 2.4 resources
 
 | Build | Multipliers | Block RAM | LUT4, CCU2C, FF |
 | --- | --- | --- | --- |
-| grade 8, FOLD 3, clk_dp 120 MHz | 84 MULT18X18D of 156 | 114 DP16KD of 208 | 20,868, 5,805, 48,759 |
-| grade 7, FOLD 2, clk_dp 80 MHz | 116 MULT18X18D of 156 | 146 DP16KD of 208 | 20,478, 6,884, 56,548 |
+| grade 8, FOLD 3, clk_dp 120 MHz | 84 MULT18X18D of 156 | 114 DP16KD of 208 | 22,859, 6,253, 49,030 |
+| grade 7, FOLD 2, clk_dp 80 MHz | 116 MULT18X18D of 156 | 146 DP16KD of 208 | 22,761, 7,326, 56,819 |
 
-### Grade 8, met at commit 14dc824 (runs/release-g8-13.md)
+### Grade 8, met at commit 918115b (runs/release-g8-14.md)
 
 `make release GRADE=8` passed: 73 rows, 69 PASS, 4 information rows, no
-FAIL, 61.7 minutes beside the grade 7 release.
+FAIL, 65.0 minutes beside the grade 7 release.
 
 | Check | Figure |
 | --- | --- |
-| every clock, all four seeds (committed seed 6; seeds 1, 2, 3, fixed) | clk_dp 133.87, 128.19, 127.70 and 132.86 MHz (120); clk_sram 162.02 MHz lowest (133.33); clk_bridge 122.40 MHz lowest (100); clk_ctrl 81.56 MHz lowest (50); word clocks 186.36 MHz lowest (120.02) |
-| hold, every seed | 102,646 register inputs in 16 clock pairs, none negative (known issue 10) |
-| routed clock crossings, I/O placement and budgets, bitstream | every seed, 38 crossing groups and 16 Gray pointers; `enc_ref` route 0.98 to 1.14 ns (2.0); `usb_clk` pin samples 0.83 and 0.96 ns (0.4 to 2.6); bridge input setup/hold 0.76/0.56 ns top edge, 0.36/0.16 ns bottom edge |
+| every clock, all four seeds (committed seed 3; seeds 1, 2, 4, fixed) | clk_dp 138.31, 121.82, 124.18 and 138.06 MHz (120); clk_sram 165.32 MHz lowest (133.33); clk_bridge 117.63 MHz lowest (100); clk_ctrl 74.47 MHz lowest (50); word clocks 198.61 MHz lowest (120.02) |
+| hold, every seed | 102,954 register inputs in 16 clock pairs, none negative (known issue 10) |
+| routed clock crossings, I/O placement and budgets, bitstream | every seed, 38 crossing groups and 16 Gray pointers; `enc_ref` route 0.99 to 1.14 ns (2.0); `usb_clk` pin samples 1.60 and 1.06 ns (0.4 to 2.6); bridge input setup/hold 0.76/0.56 ns top edge, 0.36/0.16 ns bottom edge |
 | full-length frame with its I/Q readback | 589,833 words bit-exact (524,288 I/Q words and one register read) |
 | three full-size frames at 125 us, 2 ms host pause | 196,632 words bit-exact, no frame dropped, SRAM window worst 68.3% (70%) |
-| line coverage | 99.3% at FOLD 3 and 99.2% at FOLD 2, 44 cases each |
+| line coverage | 99.1% at FOLD 3 and 99.0% at FOLD 2, 45 cases each |
 | netlist smoke test, four-state run | 201 checks each, no unknown control output |
 | Murphi models | 877,964 and 61,218 states |
-| `make test` | 193 passed, 0 failed |
+| `make test` | 202 passed, 0 failed |
 
-### Grade 7, met at commit 14dc824 (runs/release-g7-6.md)
+### Grade 7, met at commit 918115b (runs/release-g7-7.md)
 
-`make release GRADE=7` passed: 77 rows, 71 PASS, 4 information rows, 2 FAIL
-rows that do not gate (seed 2's clk_link and clk_bridge, counted in the
-closure row), 62.8 minutes. Every rate of grade 8 is kept. The datapath is
-folded by two at 80 MHz, and the link, SRAM and bridge clocks are the same.
+`make release GRADE=7` passed: 77 rows, 70 PASS, 4 information rows, 3 FAIL
+rows that do not gate (seed 1's clk_bridge and clk_link_q, seed 2's
+clk_bridge, counted in the closure row), 65.8 minutes. Every rate of grade
+8 is kept. The datapath is folded by two at 80 MHz, and the link, SRAM and
+bridge clocks are the same.
 
 | Check | Figure |
 | --- | --- |
-| every clock, committed seed 4 and seeds 1 and 3 (fixed) | clk_link 130.74, 131.11 and 121.80 MHz (120); clk_dp 88.72 MHz lowest (80); clk_sram 143.29 MHz lowest (133.33); clk_bridge 105.10, 100.53 and 102.22 MHz (100); clk_ctrl 60.43 MHz lowest (50); clk_link_q 151.24 MHz lowest (120); word clocks 155.71 MHz lowest (120.02) |
-| seed 2 (fixed) | clk_link 115.13 MHz (120), clk_bridge 96.91 MHz (100) |
-| hold, every seed | 115,080 register inputs in 19 clock pairs, none negative |
-| routed clock crossings, I/O placement and budgets, bitstream | every seed, 45 crossing groups and 16 Gray pointers; `enc_ref` route 1.13 to 1.40 ns (2.0); `usb_clk` pin samples 1.36 and 1.82 ns (0.4 to 2.6); bridge input setup/hold 0.65/0.49 ns top edge, 0.25/0.09 ns bottom edge |
+| every clock, committed seed 12 and seed 3 (fixed) | clk_link 124.84 and 124.67 MHz (120); clk_dp 90.08 MHz lowest (80); clk_sram 137.99 MHz lowest (133.33); clk_bridge 103.14 and 101.83 MHz (100); clk_ctrl 73.92 MHz lowest (50); clk_link_q 123.46 MHz lowest (120); word clocks 163.96 MHz lowest (120.02) |
+| seeds 1 and 2 (fixed) | seed 1 clk_bridge 98.04 MHz (100) and clk_link_q 117.21 MHz (120); seed 2 clk_bridge 99.42 MHz (100) |
+| hold, every seed | 115,388 register inputs in 19 clock pairs, none negative |
+| routed clock crossings, I/O placement and budgets, bitstream | every seed, 45 crossing groups and 16 Gray pointers; `enc_ref` route 1.01 to 1.67 ns (2.0); `usb_clk` pin samples 1.35 and 1.11 ns (0.4 to 2.6); bridge input setup/hold 0.65/0.49 ns top edge, 0.25/0.09 ns bottom edge |
 | full-length frame at FOLD 2 with its I/Q readback | 589,833 words bit-exact (524,288 I/Q words and one register read) |
 | three full-size frames at FOLD 2, 2 ms host pause | 196,632 words bit-exact, no frame dropped, SRAM window worst 68.2% (70%) |
-| line coverage | 99.2% at FOLD 2 and 99.3% at FOLD 3, 44 cases each |
+| line coverage | 99.0% at FOLD 2 and 99.1% at FOLD 3, 45 cases each |
 | netlist smoke test (grade 7 netlist), four-state run at FOLD 2 | 201 checks each, no unknown control output |
-| Murphi models, `make test` | 877,964 and 61,218 states; 193 passed, 0 failed |
+| Murphi models, `make test` | 877,964 and 61,218 states; 202 passed, 0 failed |
 
 ## Known issues
 
@@ -314,9 +327,9 @@ listed.
     training or run a failing training. The lockstep places its
     disturbances from the reference's state, so a change to either moves
     every later draw of a seed, and the point at which seed 2 first trains
-    was not measured again. The four registered control terms are checked
-    against their one-cycle forms by simulation checks in `link_align`, not
-    by a proof. The offsets step's rules (review rows 53 to 58) were set on
+    was not measured again. The six registered control terms (with the
+    sweep tick and the edge flags' enable) are checked against their
+    one-cycle forms by simulation checks in `link_align`, not by a proof. The offsets step's rules (review rows 53 to 58) were set on
     the chapter by a review made before the RTL.
 13. After a clock loss during training the delay taps stay where the sweep
     left them while LINK_STATUS keeps the last completed training's taps.
@@ -324,10 +337,11 @@ listed.
     that link again (link chapter). The link cases do not reach an empty
     FIFO during alignment, and their timing rests on the simulated board's
     realignment of about 41 us. The sweep checks every lane's words, and a
-    one-bit frame move still escapes it when all nine lanes miss it: a move
-    one bit later in the first 18 taps or from tap 109 on a board with no
-    lane edge between taps 13 and 44, or one bit earlier after every lane's
-    second edge (link chapter, Training, which lists the cases). That
+    one-bit frame move escapes it only when all nine lanes miss it. For a
+    move one bit later that needs the move in the first 18 taps or from tap
+    109 and no lane edge between taps 13 and 44; a move one bit earlier
+    escapes after every lane's second edge or, on some boards, in the first
+    12 taps (link chapter, Training, which lists each lane's cases). That
     training ends done with no slip counted, one frame position away, and
     every lane samples at least 22 taps (0.55 ns) from a bit edge, inside
     the pin and bank plan's eye by 0.05 ns at grade 8 and 0.03 ns at grade
@@ -450,14 +464,14 @@ listed.
     write burst, so a response behind a frame packet moves eleven edges
     after the packet's last word (host chapter). No committed test times
     these edges.
-27. Release 2.3 ran as two `make release` runs side by side from one fresh
-    clone of commit 14dc824 (61.7 and 62.8 minutes), after the spreads of
-    its netlists ran from a clone of commit ed50c7d, whose netlists have
-    the same sha256. `make rebuild-all` was not run for release 2.3; it
-    last ran on release 2.2's commit 83d1668 and ended with exit 0
-    (runs/pnr-spread-g8-4.md, runs/pnr-spread-g7-7.md). On release 2.2's
-    netlist, grade 8 seed 7 came out different in two spreads, and why was
-    not looked into.
+27. Release 2.4 ran as two `make release` runs side by side, each from a
+    fresh clone of commit 918115b (65.0 and 65.8 minutes), after the
+    spreads of its netlists ran from clones of commit 3f0dea5, whose
+    netlists have the same sha256. `make rebuild-all` was not run for
+    release 2.4; it last ran on release 2.2's commit 83d1668 and ended with
+    exit 0 (runs/pnr-spread-g8-4.md, runs/pnr-spread-g7-7.md). On release
+    2.2's netlist, grade 8 seed 7 came out different in two spreads, and
+    why was not looked into.
 28. Planted faults: the seeds of rows m001 to m006 were not recorded when
     they were drawn. The table gives seeds that redraw each row from its
     file at the commit that added it, which shows that the rows can come
