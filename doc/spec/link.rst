@@ -783,7 +783,10 @@ wrapper's line start into ``live`` rather than through the control.
 The wrapper run used 1,341 LUT4, 211 CCU2C, 26 LUT-RAM blocks (the
 placement ring), 1,307 flip-flops, one DP16KD and no multiplier, of which
 the wrapper's output fold takes about 90 LUT4 and 257 flip-flops. That is
-about 1.6 times the estimate of 800 LUTs per link.
+about 1.6 times the estimate of 800 LUTs per link. The sweep's frame check
+on all nine lanes later added about 340 LUT4 and 53 flip-flops per link,
+and the link alone at grade 7 then reached 155.71 to 161.60 MHz on seeds 1
+to 4 (``runs/ooc-link-11.md``).
 
 Grade 7 gearbox
 ^^^^^^^^^^^^^^^
