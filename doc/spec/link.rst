@@ -142,9 +142,11 @@ link is reset by it.
    slip is made per restart.
 4. Release the FIFO. Reading starts four cycles after the first word is
    visible and then never pauses. A cycle without a word is a slip.
-5. Find p on FCO. The boundary must sit at the same p in 17 consecutive
+5. On untrained taps, watch FCO for 64 slots and move it half a bit when
+   its word keeps changing (`FCO at an untrained tap`_).
+6. Find p on FCO. The boundary must sit at the same p in 17 consecutive
    slots, the last one included, or the attempt ends with ``window_error``.
-6. Work out the capture plan (`Placement`_) and check the window. On success
+7. Work out the capture plan (`Placement`_) and check the window. On success
    the link waits, blanked, for the next ``line_start`` at which its ring
    holds the entry of that slot. The plan is set in cycle 6 of the run
    state, the held samples follow it one slot later and the ring distance
@@ -323,6 +325,7 @@ Code  State             Meaning
 11    sweep             training: DELAYF sweep
 12    centre            training: setting the lane taps
 13    offsets           training: lane bit offsets
+14    probe             watching FCO on untrained taps before the alignment
 ====  ================  ========================================================
 
 Guard band
@@ -586,6 +589,55 @@ where the training left them and with the offsets as its steps left them.
 A lane that a step of S_OFFSETS has already matched carries its new offset,
 and every other lane the offset of the last completed training (0 before
 the first). The host must train the link again.
+
+FCO at an untrained tap
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Until a sweep has set the taps, every DELAYF sits at an untrained tap. That
+is tap 0 after reset and from the start of a training to its centring, the
+sweep's last tap after a training that ended in the sweep, and tap 0 after a
+sweep that missed an edge. On some boards FCO's bit edge lies at that tap.
+A converter whose FCO arrives about 1.0 ns later than on the simulated
+board puts it at tap 0. With the converter's jitter (0.1 ns peak to peak,
+four taps, pin and bank plan) FCO's bits at that edge take either value
+from frame to frame, so the boundary moves between two positions. Every
+alignment then ends in a window error, and one that passes by chance is
+followed by slips in the run state, so the link could never be trained.
+
+A link on untrained taps therefore watches FCO in S_PROBE before it aligns.
+It enters S_PROBE instead of S_ALIGN from S_FILL, and from S_CENTER after a
+sweep that missed an edge. At every slot end FCO's slot-aligned 12 bits are
+compared with those of the slot before, and a stable FCO gives the same word
+in every slot.
+
+* At the second slot whose word differs, the link goes to S_CENTER, which
+  loads every DELAYF with tap 0, steps FCO half a bit (42 taps) from where
+  it was, up from a tap below 64 and down from the others, and leaves the
+  data lanes at tap 0. From there it goes to S_ALIGN without a second probe.
+* After 64 compares with at most one change it goes to S_ALIGN at the taps
+  it has.
+* A FIFO gap sends it to S_CHECK, as in S_ALIGN.
+
+The probe gives no event. It keeps the sweep's result, ``train_error``, the
+offsets and a training in progress, and ``lane_tap`` shows the taps it
+sets. A real move of the frame changes the word once and then stays, so it
+is left to S_ALIGN, which reports it as before. A second change needs a bit
+that came back, which is flicker. After the step FCO lies 41 or 42 taps
+(1.0 ns) from the edge that flickered, which is half of the 83-tap bit and
+far outside the four taps of jitter, so the alignment sees a steady
+boundary. Every restart on untrained taps probes again, from the tap it
+has. The probe adds 65 slots (1.6 us) to every alignment on untrained taps,
+and a step adds S_CENTER's 520 cycles (4.3 us).
+
+Each of FCO's two transitions in a frame whose edge lies within the jitter
+of the tap lands on either side of the sampling point, with probability q
+for the later bit, so a frame's word differs from the one before with
+probability 1 - (q^2 + (1 - q)^2)^2. That is 0.75 with the edge at the
+sampling point and 0.18 at q = 0.05 (edge 45 ps from it, uniform jitter),
+where 64 compares miss two changes with probability below 10^-4. An edge
+at the rim of the jitter flickers so seldom that the probe may pass it.
+The link then aligns and reports a slip when a frame flickers in the run
+state, and the next restart probes again (README known issues).
 
 Timing and resources
 ^^^^^^^^^^^^^^^^^^^^

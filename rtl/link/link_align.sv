@@ -63,11 +63,12 @@ module link_align
   localparam int HALF_BIT    = 42;
   localparam int SETTLE_SLOTS = 4;
   localparam int COMPARE_SLOTS = 16;
+  localparam int PROBE_SLOTS  = 64;
   localparam logic [11:0] FCO_FRAME = 12'hFC0;
 
   typedef enum logic [3:0] {
     S_OFF, S_WAIT_CLOCK, S_RESTART, S_PHASE, S_SLIP, S_FILL, S_ALIGN,
-    S_CONFIG, S_RUN, S_CHECK, S_RETRY, S_SWEEP, S_CENTER, S_OFFSETS
+    S_CONFIG, S_RUN, S_CHECK, S_RETRY, S_SWEEP, S_CENTER, S_OFFSETS, S_PROBE
   } state_e;
 
   // The state is kept one-hot by hand, so every state test reads one register
@@ -75,7 +76,7 @@ module link_align
   // put eight LUT levels in front of its own clock enable. S_OFF's bit is
   // held inverted, so the all-zero register that a simulator starts from
   // before the first reset is S_OFF, as it was for the binary state.
-  localparam int                STATES   = int'(S_OFFSETS) + 1;
+  localparam int                STATES   = int'(S_PROBE) + 1;
   localparam logic [STATES-1:0] OFF_FLIP = STATES'(1) << S_OFF;
 
   (* fsm_encoding = "none" *) logic [STATES-1:0] state_held;
@@ -681,6 +682,55 @@ module link_align
       sweep_over <= {in_state[S_SWEEP] && sweep_over[0], in_state[S_SWEEP] && !underflow && slot_end && sweep_last && tap_last};
     end
 
+  // FCO probe at an untrained tap. Until a sweep has set the taps, FCO's
+  // bit edge may lie at its tap, and with the converter's jitter its bits
+  // then flicker from frame to frame, which fails every alignment and
+  // frame check. Before aligning on untrained taps the link watches FCO's
+  // word for 64 slots, and a second change of it moves FCO half a bit
+  // through S_CENTER. One real move changes the word once and is left to
+  // the alignment.
+  logic                   untrained;
+  logic [6:0]             fco_tap;
+  logic [6:0]             flip_tap;
+  logic                   flipping;
+  logic [11:0]            probe_word;
+  logic                   probe_diff;
+  logic [6:0]             probe_count;
+  logic [1:0]             probe_changes;
+  logic                   probe_flip;
+  logic                   probe_pass;
+
+  always_ff @(posedge clk) begin
+    flip_tap <= (fco_tap < 7'd64) ? fco_tap + 7'(HALF_BIT) : fco_tap - 7'(HALF_BIT);
+    if (slot_end) probe_word <= hist[FCO][11:0];
+  end
+
+  // entered from S_PROBE or from the sweep, held through S_CENTER
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                    flipping <= 1'b0;
+    else if (!in_state[S_CENTER]) flipping <= in_state[S_PROBE];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      probe_diff    <= 1'b0;
+      probe_count   <= '0;
+      probe_changes <= '0;
+      probe_flip    <= 1'b0;
+      probe_pass    <= 1'b0;
+    end else if (!in_state[S_PROBE]) begin
+      probe_diff    <= 1'b0;
+      probe_count   <= '0;
+      probe_changes <= '0;
+      probe_flip    <= 1'b0;
+      probe_pass    <= 1'b0;
+    end else begin
+      probe_diff <= slot_end && probe_count != '0 && hist[FCO][11:0] != probe_word;
+      if (slot_end && probe_count != 7'(PROBE_SLOTS + 1)) probe_count <= probe_count + 1'b1;
+      if (probe_diff && probe_changes != 2'd2)            probe_changes <= probe_changes + 1'b1;
+      probe_flip <= probe_changes == 2'd2;
+      probe_pass <= probe_count == 7'(PROBE_SLOTS + 1) && !probe_diff && probe_changes != 2'd2;
+    end
+
   // branch decisions
   logic phase_pass;
   logic fill_go;
@@ -743,7 +793,12 @@ module link_align
 
     branch_next[S_FILL] = steady && in_state[S_PHASE] && at.at_319 && phase_pass;
 
-    branch_next[S_ALIGN] = steady && ((in_state[S_FILL] && fill_go) || (in_state[S_CENTER] && center_go));
+    branch_next[S_ALIGN] = steady && ((in_state[S_FILL] && fill_go && !untrained) ||
+                                      (in_state[S_CENTER] && center_go && (flipping || !untrained)) ||
+                                      (in_state[S_PROBE] && !underflow && probe_pass));
+
+    branch_next[S_PROBE] = steady && ((in_state[S_FILL] && fill_go && untrained) ||
+                                      (in_state[S_CENTER] && center_go && !flipping && untrained));
 
     branch_next[S_CONFIG] = steady && ((in_state[S_ALIGN] && align_done && !training) ||
                                        (in_state[S_OFFSETS] && offsets_final));
@@ -751,6 +806,7 @@ module link_align
     branch_next[S_RUN] = steady && in_state[S_CONFIG] && at.at_16 && config_pass;
 
     branch_next[S_CHECK] = steady && ((in_state[S_ALIGN] && underflow) ||
+                                      (in_state[S_PROBE] && underflow) ||
                                       (in_state[S_SWEEP] && sweep_check) ||
                                       (in_state[S_OFFSETS] && offsets_check && !offsets_final) ||
                                       (in_state[S_RUN] && run_check));
@@ -760,7 +816,8 @@ module link_align
 
     branch_next[S_SWEEP] = steady && in_state[S_RUN] && !run_check && train_pending;
 
-    branch_next[S_CENTER] = steady && in_state[S_SWEEP] && sweep_over[1] && !sweep_check;
+    branch_next[S_CENTER] = steady && ((in_state[S_SWEEP] && sweep_over[1] && !sweep_check) ||
+                                       (in_state[S_PROBE] && !underflow && probe_flip));
 
     branch_next[S_OFFSETS] = steady && in_state[S_ALIGN] && align_done && training;
   end
@@ -784,7 +841,8 @@ module link_align
   // keeps the state OR out of the branch and the control's enables.
   localparam logic [STATES-1:0] RUNNING =
     (STATES'(1) << S_FILL) | (STATES'(1) << S_ALIGN) | (STATES'(1) << S_CONFIG) | (STATES'(1) << S_RUN) |
-    (STATES'(1) << S_SWEEP) | (STATES'(1) << S_CENTER) | (STATES'(1) << S_OFFSETS) | (STATES'(1) << S_RETRY);
+    (STATES'(1) << S_SWEEP) | (STATES'(1) << S_CENTER) | (STATES'(1) << S_OFFSETS) | (STATES'(1) << S_RETRY) |
+    (STATES'(1) << S_PROBE);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) lost <= 1'b0;
@@ -841,6 +899,7 @@ module link_align
   logic sweep_tick;
   logic sweep_load;
   logic center_load;
+  logic train_take;
   logic offsets_init;
   logic offsets_tick;
 
@@ -869,6 +928,7 @@ module link_align
     else     train_clear <= in_state[S_RUN] && train_pending;
 
   assign center_load  = in_state[S_CENTER] && entered;
+  assign train_take   = in_state[S_RUN] && !hold_run && !run_check && train_pending;
   // The offsets start in S_OFFSETS's first cycle even with a FIFO gap in
   // it, which ends the training in S_CHECK before any step reads them.
   assign offsets_init = in_state[S_OFFSETS] && entered;
@@ -946,13 +1006,28 @@ module link_align
                                              : edge_tap[l] - 7'(HALF_BIT);
   end
 
+  // A probe's centring loads every lane with tap 0 and FCO half a bit from
+  // where it was, and keeps the sweep's result.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       sweep_failed <= 1'b0;
       lane_tap     <= '0;
+      untrained    <= 1'b1;
+      fco_tap      <= '0;
+    end else if (center_load && flipping) begin
+      lane_tap      <= '0;
+      lane_tap[FCO] <= flip_tap;
+      fco_tap       <= flip_tap;
     end else if (center_load) begin
       sweep_failed <= !all_found;
       lane_tap     <= all_found ? center_tap : '0;
+      untrained    <= !all_found;
+      fco_tap      <= all_found ? center_tap[FCO] : '0;
+    end else if (train_take) begin
+      untrained    <= 1'b1;
+      fco_tap      <= '0;
+    end else if (in_state[S_SWEEP]) begin
+      fco_tap      <= tap;
     end
 
   // each data lane's bit offset against the FCO boundary
@@ -1155,6 +1230,9 @@ module link_align
 
         // lane bit offsets, stepped outside the case
         in_state[S_OFFSETS]: ;
+
+        // FCO watched outside the case
+        in_state[S_PROBE]: ;
 
       endcase
 
