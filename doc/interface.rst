@@ -467,7 +467,8 @@ power-down can bring are listed below, with the simulated board's figures.
        words as the sweep alone gives them is not found. For a move one bit
        later that needs the move in the first 18 taps or from tap 109 and no
        lane edge between taps 13 and 44, and a move one bit earlier after
-       every lane's second edge is not found either. The training then ends
+       every lane's second edge, or in the first 12 taps when the lanes'
+       edges lie near tap 0, is not found either. The training then ends
        done with every lane inside its eye (link chapter, Training)
    * - LINK_CUT written before training
      - the links align with the new cut in the training. A cut 12 bits lower
