@@ -451,6 +451,14 @@ power-down can bring are listed below, with the simulated board's figures.
      - the other links finish training. That link counts a clock loss and
        ends neither done nor in error, realigns once its clock is back and
        sets its ready bit. The host must train it again
+   * - a converter's FCO edge lies at the DELAYF tap that its link samples
+       before training (for example FCO about 1.0 ns later than on the
+       simulated board, at tap 0)
+     - no event. Before it aligns the link sees FCO's word change from frame
+       to frame, moves FCO half a bit and aligns there, and sets its ready
+       bit about 3 us later than a link without it. The training then sets
+       FCO half a bit from its edge like every lane (link chapter, FCO at
+       an untrained tap)
    * - frame boundary moves while a link aligns, up to and including the
        last slot of the alignment
      - LINK_WINDOW is set, no slip is counted, and the ready bit stays clear

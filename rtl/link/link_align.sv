@@ -195,17 +195,22 @@ module link_align
   // clock presence
   logic       toggle_seen;
   logic [3:0] quiet;
+  logic       steady;
 
+  // steady is enabled_branch && !clock_quiet, loaded from their inputs,
+  // so each branch term has one input less
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       toggle_seen <= 1'b0;
       quiet       <= '0;
       clock_quiet <= 1'b0;
+      steady      <= 1'b0;
     end else begin
       toggle_seen <= word_toggle;
       if (word_toggle != toggle_seen) quiet <= '0;
       else if (quiet != '1)           quiet <= quiet + 1'b1;
       clock_quiet <= quiet >= 4'(LOST_CYCLES);
+      steady      <= enable && quiet < 4'(LOST_CYCLES);
     end
 
   // lane history
@@ -586,6 +591,12 @@ module link_align
   always_ff @(posedge clk)
     distance_ok <= ring_distance >= 5'd2 && ring_distance <= 5'd7;
 
+  // window and distance, registered once more; settled by cycle 14
+  logic config_pass;
+
+  always_ff @(posedge clk)
+    config_pass <= in_window && distance_ok;
+
   // Lane compares of the training steps. At a slot end the upper eight bits
   // of each lane are the lower eight of the cycle before, and the reference
   // and expected words stand still for more than a slot before a compare,
@@ -737,7 +748,6 @@ module link_align
   logic align_seen;
   logic align_done;
   logic align_retry;
-  logic config_pass;
   logic run_check;
   logic sweep_check;
   logic offsets_check;
@@ -754,7 +764,6 @@ module link_align
   assign align_seen   = at.from_24 && rise_seen;
   assign align_done   = !underflow && align_seen && align_last && !rise_moved;
   assign align_retry  = !underflow && (align_seen ? !align_first && rise_moved : at.at_200);
-  assign config_pass  = in_window && distance_ok;
   assign run_check    = underflow || frame_moved;
   assign sweep_check  = underflow || sweep_moved;
   assign offsets_check = underflow || rise_moved;
@@ -768,14 +777,11 @@ module link_align
   // timer. Flags loaded in the first cycle of a state belong to the state
   // just left and are ignored. At grade 7 a decision and its use took up to
   // seven LUT levels in one cycle. A disable still moves to S_OFF at once.
-  logic              steady;
   logic [STATES-1:0] branch_next;
   logic [STATES-1:0] branch;
   logic              branch_any;
   logic              entered;
   logic              moving;
-
-  assign steady = enabled_branch && !clock_quiet;
 
   always_comb begin
     branch_next[S_OFF] = 1'b0;
@@ -1277,6 +1283,10 @@ module link_align
         $error("link_align: centre taps differ from the edge taps");
       if (transfer && write_slot != h_slot + write_offset)
         $error("link_align: ring slot differs from the slot and its offset");
+      if (steady != (enabled_branch && !clock_quiet))
+        $error("link_align: steady differs from the enable and the clock check");
+      if (in_state[S_CONFIG] && at.at_16 && config_pass != (in_window && distance_ok))
+        $error("link_align: window check differs from its inputs at the decision");
     end
 `endif
 
