@@ -606,9 +606,10 @@ followed by slips in the run state, so the link could never be trained.
 
 A link on untrained taps therefore watches FCO in S_PROBE before it aligns.
 It enters S_PROBE instead of S_ALIGN from S_FILL, and from S_CENTER after a
-sweep that missed an edge. At every slot end FCO's slot-aligned 12 bits are
-compared with those of the slot before, and a stable FCO gives the same word
-in every slot.
+sweep that missed an edge. Its first slot end may hold bits from before
+reading started, so it is skipped and the second only takes FCO's word. At
+every later slot end FCO's slot-aligned 12 bits are compared with those of
+the slot before, and a stable FCO gives the same word in every slot.
 
 * At the second slot whose word differs, the link goes to S_CENTER, which
   loads every DELAYF with tap 0, steps FCO half a bit (42 taps) from where
@@ -626,8 +627,8 @@ that came back, which is flicker. After the step FCO lies 41 or 42 taps
 (1.0 ns) from the edge that flickered, which is half of the 83-tap bit and
 far outside the four taps of jitter, so the alignment sees a steady
 boundary. Every restart on untrained taps probes again, from the tap it
-has. The probe adds 65 slots (1.6 us) to every alignment on untrained taps,
-and a step adds S_CENTER's 520 cycles (4.3 us).
+has. The probe adds 66 slots (1.7 us) to every alignment on untrained taps,
+and a step adds S_CENTER's 522 cycles (4.4 us).
 
 Each of FCO's two transitions in a frame whose edge lies within the jitter
 of the tap lands on either side of the sampling point, with probability q
@@ -754,6 +755,11 @@ cycle for cycle:
 * The branch flags read their own copy of the registered ``enable``, because
   the one copy also drives the control and FIFO reading, and it missed by
   up to 1.3 ns on four of eighteen grade 7 placements.
+* Most branch terms read ``steady``, a register loaded with the enable and
+  the clock count, which equals that copy and no quiet clock, so each term
+  has one input less. The window check of S_CONFIG is registered once more
+  and settles by cycle 14, two cycles before its read. Both have simulation
+  checks against their one-cycle forms.
 * The placement ring is read in the last cycle of each slot at the next
   slot number, which holds through the slot, so the read address is a
   register loaded a cycle ahead and not an adder in front of the 101-bit

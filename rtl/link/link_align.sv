@@ -699,7 +699,8 @@ module link_align
   // frame check. Before aligning on untrained taps the link watches FCO's
   // word for 64 slots, and a second change of it moves FCO half a bit
   // through S_CENTER. One real move changes the word once and is left to
-  // the alignment.
+  // the alignment. The first slot end may hold bits from before reading
+  // started, so it is skipped.
   logic                   untrained;
   logic [6:0]             fco_tap;
   logic [6:0]             flip_tap;
@@ -735,11 +736,11 @@ module link_align
       probe_flip    <= 1'b0;
       probe_pass    <= 1'b0;
     end else begin
-      probe_diff <= slot_end && probe_count != '0 && hist[FCO][11:0] != probe_word;
-      if (slot_end && probe_count != 7'(PROBE_SLOTS + 1)) probe_count <= probe_count + 1'b1;
+      probe_diff <= slot_end && probe_count >= 7'd2 && hist[FCO][11:0] != probe_word;
+      if (slot_end && probe_count != 7'(PROBE_SLOTS + 2)) probe_count <= probe_count + 1'b1;
       if (probe_diff && probe_changes != 2'd2)            probe_changes <= probe_changes + 1'b1;
       probe_flip <= probe_changes == 2'd2;
-      probe_pass <= probe_count == 7'(PROBE_SLOTS + 1) && !probe_diff && probe_changes != 2'd2;
+      probe_pass <= probe_count == 7'(PROBE_SLOTS + 2) && !probe_diff && probe_changes != 2'd2;
     end
 
   // branch decisions
