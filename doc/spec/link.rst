@@ -812,6 +812,26 @@ move one bit later at tap 8 trains done from those edges, one frame
 position higher. With five lanes' edges at tap 30 and the others at taps 1
 to 3, the same move is found at tap 30.
 
+The directed cases ``link_probe_*`` (``tests/unit/link/probe_cases``)
+drive one link's FIFO words in the same way, so that FCO flickers at exactly
+the tap under test, and hold every visit of S_PROBE to the rules of `FCO at
+an untrained tap`_, with FCO's slot words compared from the first slot read
+whole. FCO flickering at tap 0 after reset is stepped to tap 42 through
+S_CENTER and aligns there one bit later, with no window error or slip. A
+move one bit later in the probe goes to S_ALIGN after 64 compares and
+aligns at the new boundary, and a move in the alignment gives a window
+error, after which the retry probes again. With a data lane that has no
+edge and FCO flickering at tap 0, a training passes from S_CENTER through
+the probe and a step to S_OFFSETS and ends done with ``train_error``. A
+FIFO gap that ends a training in the sweep at tap 30 or 100, where FCO
+flickers, leads to a probe at that tap and FCO at tap 72 or 58. A FIFO gap
+in the probe, or in the move cycle into it, gives S_CHECK and a slip as in
+S_ALIGN, and a trained link restarts after a slip without a probe. One
+frame whose boundary comes a bit late steps FCO at compares 20 and 63 but
+not at compare 64, while a move at compare 63 does not. The single move is
+also given with the FIFO's first word in each of the three slot phases,
+and must go to S_ALIGN in each.
+
 Over twelve placement seeds the clock varies by about 10%, so we give the
 spread rather than one seed (run records ``runs/ooc-link-5.md`` to
 ``runs/ooc-link-7.md``):
