@@ -821,8 +821,8 @@ to 3, the same move is found at tap 30.
 The directed cases ``link_probe_*`` (``tests/unit/link/probe_cases``)
 drive one link's FIFO words in the same way, so that FCO flickers at exactly
 the tap under test, and hold every visit of S_PROBE to the rules of `FCO at
-an untrained tap`_, with FCO's slot words compared from the first slot read
-whole. FCO flickering at tap 0 after reset is stepped to tap 42 through
+an untrained tap`_, with FCO's slot words compared from the probe's third
+slot end on. FCO flickering at tap 0 after reset is stepped to tap 42 through
 S_CENTER and aligns there one bit later, with no window error or slip. A
 move one bit later in the probe goes to S_ALIGN after 64 compares and
 aligns at the new boundary, and a move in the alignment gives a window
@@ -836,7 +836,8 @@ S_ALIGN, and a trained link restarts after a slip without a probe. One
 frame whose boundary comes a bit late steps FCO at compares 20 and 63 but
 not at compare 64, while a move at compare 63 does not. The single move is
 also given with the FIFO's first word in each of the three slot phases,
-and must go to S_ALIGN in each.
+which between them give the probe a first slot end read in part and one
+read whole, and must go to S_ALIGN in each.
 
 Over twelve placement seeds the clock varies by about 10%, so we give the
 spread rather than one seed (run records ``runs/ooc-link-5.md`` to

@@ -12,16 +12,15 @@ module tb_probe_cases;
   localparam int FLICKER_TAPS   = 4;
   localparam int HALF_BIT       = 42;
   localparam int PROBE_COMPARES = 64;
-  localparam int CENTER_CYCLES  = 520;
+  localparam int PROBE_ENDS     = PROBE_COMPARES + 2;
+  localparam int CENTER_CYCLES  = 522;
   localparam logic [11:0] PATTERN = 12'hB38;
 
-  // A probe's branch may come up to two slots after the slot end that
-  // decides it, because the chapter gives no exact cycle for it.
-  localparam int DECIDE_SLACK = 6;
-
-  // S_CENTER is given as 520 cycles (4.3 us) and shows for 522, the same
-  // as in a training, so two cycles either way are allowed.
-  localparam int CENTER_SLACK = 2;
+  // A probe's branch starts its new state two cycles after the slot end
+  // that decides it at the earliest, as every decision takes two cycles.
+  // The chapter gives no exact cycle for it, so up to two slots are allowed.
+  localparam int DECIDE_EARLIEST = 2;
+  localparam int DECIDE_SLACK    = 6;
 
   localparam int S_RESTART = 2;
   localparam int S_FILL    = 5;
@@ -255,14 +254,15 @@ module tb_probe_cases;
       end
       if (state_code == 4'(S_SWEEP) && sweep_entry < 0) sweep_entry = cycle;
 
-      // Moves and flips are placed by the compares of the first probe,
-      // counted from its first slot end, which the default FIFO phase reads
-      // whole. A move starts with the first word of the slot.
+      // Moves and flips are placed by the compares of the first probe.
+      // Its first slot end is skipped and the second takes FCO's word, so
+      // compare n is made at slot end n + 2 with the slot read after slot
+      // end n + 1. A move starts with the first word of that slot.
       if (state_code == 4'(S_PROBE) && probe_entry < 0) begin
         probe_entry = cycle;
         first_end   = cycle + (3 - cycle % 3) % 3;
-        if (flip_compare != NONE)    flip_slot = first_end / 3 + flip_compare - 1;
-        if (move_compare != NONE)    move_at = first_end + 3 * (move_compare - 1);
+        if (flip_compare != NONE)    flip_slot = first_end / 3 + flip_compare;
+        if (move_compare != NONE)    move_at = first_end + 3 * move_compare;
         if (gap_probe_after != NONE) gap_cycle = cycle + gap_probe_after;
       end
       if (state_code == 4'(S_ALIGN) && align_entry < 0) begin
@@ -432,20 +432,22 @@ module tb_probe_cases;
                           train_done, trained, train_error, done, good, error));
   endtask
 
-  // Rules for every visit of S_PROBE. FCO's word is compared at every slot
-  // end with the slot before, from the first slot read whole. The second
-  // change among compares 1 to 64 goes to S_CENTER, 64 compares with at
-  // most one change go to S_ALIGN, and a FIFO gap goes to S_CHECK two cycles
-  // after it is seen. The taps stand still, no event comes, and the
-  // training results and offsets are kept. A step goes on through S_CENTER
-  // to S_ALIGN, with every data lane at tap 0 and FCO half a bit from its
-  // probe tap.
+  // Rules for every visit of S_PROBE. Its first slot end is skipped, the
+  // second takes FCO's word, and every later one compares FCO's word with
+  // the slot before. The second change among compares 1 to 64 (slot ends 3
+  // to 66) goes to S_CENTER, 64 compares with at most one change go to
+  // S_ALIGN, and a FIFO gap goes to S_CHECK two cycles after it is seen.
+  // The taps stand still, no event comes, and the training results and
+  // offsets are kept. A step goes on through S_CENTER (522 cycles) to
+  // S_ALIGN, with every data lane at tap 0 and FCO half a bit from its probe
+  // tap.
   int visits;
   int visit_from [8];
   int visit_fco_tap [8];
   int visit_data_tap [8];
   int visit_changes [8];
   bit visit_step [8];
+  bit visit_first_whole [8];
 
   task automatic check_probes();
     int k;
@@ -462,7 +464,8 @@ module tb_probe_cases;
         int          gap;
         int          second;
         int          changes;
-        int          part;
+        bit          first_whole;
+        string       first_read;
         int          decide;
         int          want;
         string       why;
@@ -478,17 +481,16 @@ module tb_probe_cases;
         gap     = -1;
         second  = -1;
         changes = 0;
-        part    = 0;
+        first_whole = 1'b0;
         // a gap in the move cycle into S_PROBE counts in its first cycle
         if (trace[e-1].gap) gap = e;
         for (int c = e; c < x; c++) begin
           if (trace[c].gap && gap < 0) gap = c;
-          // the slot words compared are those read whole
-          if (trace[c].slot_end && ends == 0 && !(trace[c-1].read && trace[c-2].read && trace[c-3].read)) part++;
-          else if (trace[c].slot_end && ends < 80) begin
+          if (trace[c].slot_end && ends < 80) begin
+            if (ends == 0) first_whole = trace[c-1].read && trace[c-2].read && trace[c-3].read;
             end_at[ends]  = c;
             word_at[ends] = trace[c].fco_word;
-            if (ends > 0 && ends <= PROBE_COMPARES && word_at[ends] != word_at[ends-1]) begin
+            if (ends >= 2 && ends < PROBE_ENDS && word_at[ends] != word_at[ends-1]) begin
               changes++;
               if (changes == 2) second = ends;
             end
@@ -496,21 +498,25 @@ module tb_probe_cases;
           end
         end
 
-        if (gap >= 0 && (second < 0 || gap <= end_at[second]) && (ends <= PROBE_COMPARES || gap <= end_at[PROBE_COMPARES])) begin
+        if (gap >= 0 && (second < 0 || gap <= end_at[second]) && (ends < PROBE_ENDS || gap <= end_at[PROBE_ENDS-1])) begin
           want   = S_CHECK;
           decide = gap;
           why    = "FIFO gap";
         end else if (second >= 0) begin
           want   = S_CENTER;
           decide = end_at[second];
-          why    = $sformatf("second change at compare %0d", second);
+          why    = $sformatf("second change at compare %0d", second - 1);
         end else begin
           want   = S_ALIGN;
-          decide = (ends > PROBE_COMPARES) ? end_at[PROBE_COMPARES] : NONE;
-          why    = $sformatf("%0d compares, %0d change(s)", (ends > 0) ? ends - 1 : 0, changes);
+          decide = (ends >= PROBE_ENDS) ? end_at[PROBE_ENDS-1] : NONE;
+          why    = $sformatf("%0d compares, %0d change(s)", (ends < 2) ? 0 : (ends < PROBE_ENDS) ? ends - 2 : PROBE_COMPARES, changes);
         end
-        $display("%s: S_PROBE from %0d to %0d at FCO tap %0d, data taps %0d to %0d, %0d whole slots after %0d part, %s, then state %0d %s",
-                 case_name, e, x - 1, trace[e].fco_tap, trace[e].data_tap_low, trace[e].data_tap_high, ends, part, why,
+        if (ends == 0)        first_read = "";
+        else if (first_whole) first_read = ", the first read whole";
+        else                  first_read = ", the first read in part";
+        $display("%s: S_PROBE from %0d to %0d at FCO tap %0d, data taps %0d to %0d, %0d slot ends%s, %s, then state %0d %s",
+                 case_name, e, x - 1, trace[e].fco_tap, trace[e].data_tap_low, trace[e].data_tap_high, ends,
+                 first_read, why,
                  trace[x].state, (decide == NONE) ? "before its decision" : $sformatf("at decision + %0d", x - decide));
 
         expect_true(trace[x].state == 4'(want),
@@ -518,7 +524,7 @@ module tb_probe_cases;
         if (want == S_CHECK)
           expect_true(x == gap + 2, $sformatf("S_CHECK from cycle %0d, expected %0d, two cycles after the gap", x, gap + 2));
         else
-          expect_true(decide != NONE && x > decide && x <= decide + DECIDE_SLACK,
+          expect_true(decide != NONE && x >= decide + DECIDE_EARLIEST && x <= decide + DECIDE_SLACK,
                       $sformatf("S_PROBE from cycle %0d left in cycle %0d, %s", e, x,
                                 (decide == NONE) ? "before its 64th compare" :
                                 $sformatf("%0d cycles after its deciding slot end", x - decide)));
@@ -541,7 +547,7 @@ module tb_probe_cases;
           while (y < cycle && trace[y].state == 4'(S_CENTER)) y++;
           expect_true(y < cycle && trace[y].state == 4'(S_ALIGN),
                       $sformatf("S_CENTER after the probe left for state %0d, expected S_ALIGN", trace[y].state));
-          expect_true(y - x >= CENTER_CYCLES - CENTER_SLACK && y - x <= CENTER_CYCLES + CENTER_SLACK,
+          expect_true(y - x == CENTER_CYCLES,
                       $sformatf("S_CENTER after the probe took %0d cycles, expected %0d", y - x, CENTER_CYCLES));
           expect_true(trace[y].fco_tap == 7'(stepped(trace[e].fco_tap)) && trace[y].fco_shown == trace[y].fco_tap,
                       $sformatf("FCO at tap %0d, shown %0d, after the step from tap %0d, expected %0d",
@@ -558,11 +564,12 @@ module tb_probe_cases;
           end
 
         if (visits < 8) begin
-          visit_from[visits]     = e;
-          visit_fco_tap[visits]  = trace[e].fco_tap;
-          visit_data_tap[visits] = trace[e].data_tap_high;
-          visit_changes[visits]  = changes;
-          visit_step[visits]     = trace[x].state == 4'(S_CENTER);
+          visit_from[visits]        = e;
+          visit_fco_tap[visits]     = trace[e].fco_tap;
+          visit_data_tap[visits]    = trace[e].data_tap_high;
+          visit_changes[visits]     = changes;
+          visit_step[visits]        = trace[x].state == 4'(S_CENTER);
+          visit_first_whole[visits] = first_whole;
         end
         visits++;
         k = x;
@@ -753,8 +760,9 @@ module tb_probe_cases;
 
   // (g) FCO's edge just below tap 0, where its boundary comes a bit late in
   // one frame only. That frame changes FCO's word twice and steps, while a
-  // change that stays does not. At compares 63 and 64 the frame still
-  // steps, and from compare 64 on it is left to the alignment.
+  // change that stays does not. A late frame at compare 63 changes compares
+  // 63 and 64 and still steps, while at compare 64, the last, it is left to
+  // the alignment.
   task automatic case_one_frame();
     int edges [9] = '{42, 42, 42, 42, 42, 42, 42, 42, 0};
     int at [3] = '{20, 63, 64};
@@ -789,11 +797,14 @@ module tb_probe_cases;
     end_case();
   endtask
 
-  // The FIFO's first word may come in any phase of the slot, and in two of
-  // the three the first slot end of S_PROBE holds part of a slot. The
-  // compares count from the first slot read whole, so a stable FCO with one
-  // real move still goes to S_ALIGN after 64 compares in every phase.
+  // The FIFO's first word may come in any phase of the slot, and in some
+  // the first slot end of S_PROBE holds part of a slot. That slot end is
+  // skipped, so a stable FCO with one real move still goes to S_ALIGN after
+  // 64 compares in every phase. The case must meet both kinds of first slot
+  // end.
   task automatic case_fill_phase();
+    bit [1:0] first_seen;
+    first_seen = '0;
     for (int phase = 0; phase < 3; phase++) begin
       start_run($sformatf("stable_phase_%0d", phase), board, 9'h1FF);
       fill_phase = phase;
@@ -819,9 +830,12 @@ module tb_probe_cases;
       expect_events(0, 0);
       expect_taps(0, 0);
       expect_position(8);
+      if (visits >= 1) first_seen[visit_first_whole[0]] = 1'b1;
       end_case();
     end
     fill_phase = 1;
+    case_name  = "fill_phase";
+    expect_true(first_seen == 2'b11, $sformatf("first slot ends of S_PROBE read in part and whole: %b, expected 11", first_seen));
   endtask
 
   string which;
