@@ -619,6 +619,14 @@ the slot before, and a stable FCO gives the same word in every slot.
   it has.
 * A FIFO gap sends it to S_CHECK, as in S_ALIGN.
 
+The compare and the change count are registers, so the step is decided in
+the third cycle after the slot end of the second change, and the pass in
+the second cycle after the 66th slot end, or the third when that slot's
+compare changed. Each branch then takes its move cycle (`Decisions in two
+cycles`_). The link counts FCO's tap from its own LOADN and MOVE outputs,
+so a step that a lost clock or a disable cuts short leaves the tap that
+the delay has, and the next probe steps from there.
+
 The probe gives no event. It keeps the sweep's result, ``train_error``, the
 offsets and a training in progress, and ``lane_tap`` shows the taps it
 sets. A real move of the frame changes the word once and then stays, so it

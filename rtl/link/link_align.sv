@@ -1020,21 +1020,30 @@ module link_align
       sweep_failed <= 1'b0;
       lane_tap     <= '0;
       untrained    <= 1'b1;
-      fco_tap      <= '0;
     end else if (center_load && flipping) begin
       lane_tap      <= '0;
       lane_tap[FCO] <= flip_tap;
-      fco_tap       <= flip_tap;
     end else if (center_load) begin
       sweep_failed <= !all_found;
       lane_tap     <= all_found ? center_tap : '0;
       untrained    <= !all_found;
-      fco_tap      <= all_found ? center_tap[FCO] : '0;
     end else if (train_take) begin
       untrained    <= 1'b1;
-      fco_tap      <= '0;
-    end else if (in_state[S_SWEEP]) begin
-      fco_tap      <= tap;
+    end
+
+  // FCO's DELAYF tap, counted from the control's own LOADN and MOVE
+  // outputs, so a centring cut short by a lost clock or a disable leaves
+  // the tap the delay really has. DELAYF steps on MOVE's falling edge.
+  logic fco_move_seen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fco_tap       <= '0;
+      fco_move_seen <= 1'b0;
+    end else begin
+      fco_move_seen <= delay_move[FCO];
+      if (!delay_loadn)                                              fco_tap <= '0;
+      else if (fco_move_seen && !delay_move[FCO] && fco_tap != 7'd127) fco_tap <= fco_tap + 1'b1;
     end
 
   // each data lane's bit offset against the FCO boundary
