@@ -4,7 +4,8 @@
 module adc_model #(
   parameter int LATENCY      = 16,      // encode cycles
   parameter int OUT_DELAY_PS = 2300,    // encode edge to the first bit of a frame
-  parameter int SOURCE_DEPTH = 8192
+  parameter int SOURCE_DEPTH = 8192,
+  parameter int JITTER_SEED  = 1
 ) (
   input  logic        enc,
   input  logic        power_down,
@@ -26,6 +27,7 @@ module adc_model #(
   int lane_skew_ps [9];             // data lanes 0..7, FCO 8
   int drift_ps = 0;                 // moves every output
   int shift_ps = 0;                 // data and FCO only
+  int lane_jitter_ps [9];           // peak to peak, every transition of the lane
 
   // drift ramp, turning at +-drift_limit_ps
   int     drift_slope_fs = 0;       // per encode cycle
@@ -51,8 +53,14 @@ module adc_model #(
   int unsigned conversion = 0;
   int unsigned awake      = 0;
 
+  // one xorshift stream per lane, so a lane's draws do not depend on the
+  // order in which the lanes' processes run
+  int unsigned jitter_state [9];
+
   initial begin
     foreach (lane_skew_ps[l]) lane_skew_ps[l] = 0;
+    foreach (lane_jitter_ps[l]) lane_jitter_ps[l] = 0;
+    foreach (jitter_state[l]) jitter_state[l] = 32'h9E3779B9 * (9 * JITTER_SEED + l + 1);
     dco  = 1'b0;
     fco  = 1'b0;
     data = '0;
@@ -74,15 +82,30 @@ module adc_model #(
     return (position * 25000 + 12) / 24;
   endfunction
 
+  // offset of the next transition of a lane, -J/2 to +J/2 for J peak to peak
+  function automatic int jitter(input int lane);
+    int unsigned x;
+    if (lane_jitter_ps[lane] <= 0) return 0;
+    x = jitter_state[lane];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    jitter_state[lane] = x;
+    return int'(x % 32'(lane_jitter_ps[lane] + 1)) - lane_jitter_ps[lane] / 2;
+  endfunction
+
   task automatic send_lane(input int lane, input logic [11:0] word, input int start, input int repeated = -1);
-    int bits, b;
+    int bits, b, offset, next;
     bits = (repeated > 0) ? 13 : 12;
-    #(start);
+    offset = jitter(lane);
+    #(start + offset);
     for (int i = 0; i < bits; i++) begin
       b = (repeated > 0 && i >= repeated) ? i - 1 : i;
       if (lane == 8) fco = (b < 6);
       else           data[lane] = word[11-b];
-      #(half_bit(2*i + 2) - half_bit(2*i));
+      next = (i < bits - 1) ? jitter(lane) : 0;
+      #(half_bit(2*i + 2) - half_bit(2*i) + next - offset);
+      offset = next;
     end
   endtask
 

@@ -7,6 +7,7 @@
            "delay": u_adc0.out_delay_ps = int'(value);
            "shift": u_adc0.shift_ps = int'(value);
            "skew":  u_adc0.lane_skew_ps[lane] = int'(value);
+           "jitter": u_adc0.lane_jitter_ps[lane] = int'(value);
            "limit": u_adc0.drift_limit_ps = int'(value);
            "slope": u_adc0.drift_slope_fs = int'(value);
            "stop":  u_adc0.dco_stop_first = value;
@@ -22,6 +23,7 @@
            "delay": u_adc1.out_delay_ps = int'(value);
            "shift": u_adc1.shift_ps = int'(value);
            "skew":  u_adc1.lane_skew_ps[lane] = int'(value);
+           "jitter": u_adc1.lane_jitter_ps[lane] = int'(value);
            "limit": u_adc1.drift_limit_ps = int'(value);
            "slope": u_adc1.drift_slope_fs = int'(value);
            "stop":  u_adc1.dco_stop_first = value;
@@ -37,6 +39,7 @@
            "delay": u_adc2.out_delay_ps = int'(value);
            "shift": u_adc2.shift_ps = int'(value);
            "skew":  u_adc2.lane_skew_ps[lane] = int'(value);
+           "jitter": u_adc2.lane_jitter_ps[lane] = int'(value);
            "limit": u_adc2.drift_limit_ps = int'(value);
            "slope": u_adc2.drift_slope_fs = int'(value);
            "stop":  u_adc2.dco_stop_first = value;
@@ -52,6 +55,7 @@
            "delay": u_adc3.out_delay_ps = int'(value);
            "shift": u_adc3.shift_ps = int'(value);
            "skew":  u_adc3.lane_skew_ps[lane] = int'(value);
+           "jitter": u_adc3.lane_jitter_ps[lane] = int'(value);
            "limit": u_adc3.drift_limit_ps = int'(value);
            "slope": u_adc3.drift_slope_fs = int'(value);
            "stop":  u_adc3.dco_stop_first = value;
@@ -674,6 +678,11 @@
       "link_skew": begin
         void'($fscanf(fd, "%d %d %d", a, b, c));
         adc_knob(a, "skew", c, b);
+      end
+      "link_jitter": begin
+        void'($fscanf(fd, "%d %d", a, b));
+        for (int lane = 0; lane < 9; lane++) adc_knob(a, "jitter", b, lane);
+        $display("%t link: converter %0d lanes jitter by %0d ps peak to peak", $time, a, b);
       end
       "link_drift": begin
         void'($fscanf(fd, "%d %d %d", a, b, c));

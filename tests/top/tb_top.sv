@@ -53,13 +53,13 @@ module tb_top #(
     assign spi_pattern[k] = u_spi_model.memory[k][8'h0D] == 8'h08;
   end
 
-  adc_model #(.OUT_DELAY_PS(2300)) u_adc0 (.enc(enc_clk), .power_down(power_down[0] | adc_pdwn[0]),
+  adc_model #(.OUT_DELAY_PS(2300), .JITTER_SEED(1)) u_adc0 (.enc(enc_clk), .power_down(power_down[0] | adc_pdwn[0]),
     .test_mode(test_mode | spi_pattern[0]), .test_pattern(12'hB38), .dco(adc_dco[0]), .fco(adc_fco[0]), .data(adc_data[7:0]));
-  adc_model #(.OUT_DELAY_PS(2600)) u_adc1 (.enc(enc_clk), .power_down(power_down[1] | adc_pdwn[1]),
+  adc_model #(.OUT_DELAY_PS(2600), .JITTER_SEED(2)) u_adc1 (.enc(enc_clk), .power_down(power_down[1] | adc_pdwn[1]),
     .test_mode(test_mode | spi_pattern[1]), .test_pattern(12'hB38), .dco(adc_dco[1]), .fco(adc_fco[1]), .data(adc_data[15:8]));
-  adc_model #(.OUT_DELAY_PS(2100)) u_adc2 (.enc(enc_clk), .power_down(power_down[2] | adc_pdwn[2]),
+  adc_model #(.OUT_DELAY_PS(2100), .JITTER_SEED(3)) u_adc2 (.enc(enc_clk), .power_down(power_down[2] | adc_pdwn[2]),
     .test_mode(test_mode | spi_pattern[2]), .test_pattern(12'hB38), .dco(adc_dco[2]), .fco(adc_fco[2]), .data(adc_data[23:16]));
-  adc_model #(.OUT_DELAY_PS(2900)) u_adc3 (.enc(enc_clk), .power_down(power_down[3] | adc_pdwn[3]),
+  adc_model #(.OUT_DELAY_PS(2900), .JITTER_SEED(4)) u_adc3 (.enc(enc_clk), .power_down(power_down[3] | adc_pdwn[3]),
     .test_mode(test_mode | spi_pattern[3]), .test_pattern(12'hB38), .dco(adc_dco[3]), .fco(adc_fco[3]), .data(adc_data[31:24]));
 
   // SRAM and host
