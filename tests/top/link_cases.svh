@@ -520,6 +520,28 @@
     end
   endtask
 
+  // After a training every lane of link k sits half a bit (42 taps) from the
+  // edge that its last sweep found, towards the middle of the range.
+  task automatic link_expect_centred(input int k);
+    logic [8:0][6:0] taps;
+    int              want;
+    case (k)
+      0: taps = dut.g_link[0].u_link.lane_tap;
+      1: taps = dut.g_link[1].u_link.lane_tap;
+      2: taps = dut.g_link[2].u_link.lane_tap;
+      default: taps = dut.g_link[3].u_link.lane_tap;
+    endcase
+    for (int l = 0; l < 9; l++) begin
+      want = (link_sweep_edge[k][l] < 64) ? int'(link_sweep_edge[k][l]) + 42 : int'(link_sweep_edge[k][l]) - 42;
+      compared++;
+      if (!link_sweep_found[k][l] || int'(taps[l]) != want)
+        fail($sformatf("link %0d lane %0d: tap %0d with the edge %0s at tap %0d, expected tap %0d", k, l, taps[l],
+                       link_sweep_found[k][l] ? "found" : "not found", link_sweep_edge[k][l], want));
+    end
+    $display("%t link %0d: taps %0d %0d %0d %0d %0d %0d %0d %0d FCO %0d", $time, k, taps[0], taps[1], taps[2],
+             taps[3], taps[4], taps[5], taps[6], taps[7], taps[8]);
+  endtask
+
   // Align steps of each link, read from the aligner: the step at which a
   // moved boundary was first seen, and whether it was the last of the 17.
   int link_align_step [4] = '{0, 0, 0, 0};
@@ -763,6 +785,10 @@
       "link_expect_edges": begin
         void'($fscanf(fd, "%d %d %d %d %d", a, b, c, d, e));
         link_expect_edges(a, b, c, d, e);
+      end
+      "link_expect_centred": begin
+        void'($fscanf(fd, "%d", a));
+        link_expect_centred(a);
       end
       "link_end_move": begin
         void'($fscanf(fd, "%d %d %d %d %d", a, b, c, d, e));

@@ -86,15 +86,20 @@ def link_train(manifest):
     return lines
 
 
-def link_arming(manifest):
-    link = manifest.get("link")
-    if not link:
-        return []
+def link_watch(manifest):
     lines = [f"link_watch {manifest['input_samples_per_line']} "
              f"{sum(frame['transmits'] for frame in manifest['frames'])}"]
     for number, frame in enumerate(manifest["frames"]):
         for transmit, converter, first in frame["blank"]:
             lines.append(f"link_blank {number} {transmit} {converter} {first}")
+    return lines
+
+
+def link_arming(manifest):
+    link = manifest.get("link")
+    if not link:
+        return []
+    lines = link_watch(manifest)
     for event in link.get("events", []):
         where = f"{event['converter']} {event['frame']} {event.get('transmit', 0)} {event.get('sample', 0)}"
         if "stop_cycles" in event:
@@ -318,6 +323,15 @@ def control_plan(manifest, args):
             for name, value in manifest["registers"].items():
                 write(name, value)
             lines += table_steps(manifest["table_loads"], "tables", n, args.tables)
+        elif word == "scan_setup":
+            # setup without the lock, link enable and training, for a case
+            # that brings the links up itself
+            put(f"geometry {n + d} {args.period or n + d + PIPE_MARGIN}")
+            for name, value in manifest["registers"].items():
+                write(name, value)
+            lines += table_steps(manifest["table_loads"], "tables", n, args.tables)
+        elif word == "link_watch":
+            lines += link_watch(manifest)
         elif word == "registers":
             for name, value in manifest["registers"].items():
                 write(name, value)
