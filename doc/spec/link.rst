@@ -1188,6 +1188,12 @@ to ``_3``                  converter at its own value, data moved against    lin
                            serializers send the bit before bit 3 (1) or      trained again; the sweep ends at tap 42 on
                            bit 7 (2) twice at tap 5, and the bit before      links 1 and 2 and at tap 60 on link 3
                            bit 3 (3) twice at tap 60
+``top_link_fco_edge``      FCO of converters 0 to 3 1.002, 1.024, 1.040      every link ready within 40 us of the first
+                           and 1.064 ns later than on the simulated board,   register answer, no LINK_WINDOW, no slip;
+                           its edge at the sampling point of tap 0; every    training done without error, every lane
+                           lane of every converter jitters by 0.1 ns peak    half a bit from its edge, FCO's found in
+                           to peak; after power-up the test pattern is set   the first four taps; the scan after it
+                           through the SPI and all links are trained         bit-exact, no event counted
 =========================  ================================================  ==========================================
 
 Every other case above also runs at FOLD 2 in CI, under its name with

@@ -352,8 +352,10 @@ listed.
     tap and the assumed 0.1 ns jitter, not on a measured tap spread or edge
     jitter. The sweep cases flicker a lane for four taps after each edge,
     and in the cases with data lane edges near tap 0 for four taps before
-    it as well, so some tap 0 words are mixes. No case flickers FCO at
-    tap 0, where the link aligns before its first training. A bit error in
+    it as well, so some tap 0 words are mixes. In `top_link_fco_edge`
+    (both folds) FCO flickers at tap 0, where the link aligns before its
+    first training, because every lane of its converters jitters by 0.1 ns
+    peak to peak, drawn from one fixed seed per converter. A bit error in
     any lane at a sweep compare away from that lane's edge ends the training
     as a moved frame, and the host trains again.
 14. With the f-number apodization, a 512-sample line gives channels 0 to 7
