@@ -7,6 +7,7 @@
            "delay": u_adc0.out_delay_ps = int'(value);
            "shift": u_adc0.shift_ps = int'(value);
            "skew":  u_adc0.lane_skew_ps[lane] = int'(value);
+           "jitter": u_adc0.lane_jitter_ps[lane] = int'(value);
            "limit": u_adc0.drift_limit_ps = int'(value);
            "slope": u_adc0.drift_slope_fs = int'(value);
            "stop":  u_adc0.dco_stop_first = value;
@@ -22,6 +23,7 @@
            "delay": u_adc1.out_delay_ps = int'(value);
            "shift": u_adc1.shift_ps = int'(value);
            "skew":  u_adc1.lane_skew_ps[lane] = int'(value);
+           "jitter": u_adc1.lane_jitter_ps[lane] = int'(value);
            "limit": u_adc1.drift_limit_ps = int'(value);
            "slope": u_adc1.drift_slope_fs = int'(value);
            "stop":  u_adc1.dco_stop_first = value;
@@ -37,6 +39,7 @@
            "delay": u_adc2.out_delay_ps = int'(value);
            "shift": u_adc2.shift_ps = int'(value);
            "skew":  u_adc2.lane_skew_ps[lane] = int'(value);
+           "jitter": u_adc2.lane_jitter_ps[lane] = int'(value);
            "limit": u_adc2.drift_limit_ps = int'(value);
            "slope": u_adc2.drift_slope_fs = int'(value);
            "stop":  u_adc2.dco_stop_first = value;
@@ -52,6 +55,7 @@
            "delay": u_adc3.out_delay_ps = int'(value);
            "shift": u_adc3.shift_ps = int'(value);
            "skew":  u_adc3.lane_skew_ps[lane] = int'(value);
+           "jitter": u_adc3.lane_jitter_ps[lane] = int'(value);
            "limit": u_adc3.drift_limit_ps = int'(value);
            "slope": u_adc3.drift_slope_fs = int'(value);
            "stop":  u_adc3.dco_stop_first = value;
@@ -516,6 +520,28 @@
     end
   endtask
 
+  // After a training every lane of link k sits half a bit (42 taps) from the
+  // edge that its last sweep found, towards the middle of the range.
+  task automatic link_expect_centred(input int k);
+    logic [8:0][6:0] taps;
+    int              want;
+    case (k)
+      0: taps = dut.g_link[0].u_link.lane_tap;
+      1: taps = dut.g_link[1].u_link.lane_tap;
+      2: taps = dut.g_link[2].u_link.lane_tap;
+      default: taps = dut.g_link[3].u_link.lane_tap;
+    endcase
+    for (int l = 0; l < 9; l++) begin
+      want = (link_sweep_edge[k][l] < 64) ? int'(link_sweep_edge[k][l]) + 42 : int'(link_sweep_edge[k][l]) - 42;
+      compared++;
+      if (!link_sweep_found[k][l] || int'(taps[l]) != want)
+        fail($sformatf("link %0d lane %0d: tap %0d with the edge %0s at tap %0d, expected tap %0d", k, l, taps[l],
+                       link_sweep_found[k][l] ? "found" : "not found", link_sweep_edge[k][l], want));
+    end
+    $display("%t link %0d: taps %0d %0d %0d %0d %0d %0d %0d %0d FCO %0d", $time, k, taps[0], taps[1], taps[2],
+             taps[3], taps[4], taps[5], taps[6], taps[7], taps[8]);
+  endtask
+
   // Align steps of each link, read from the aligner: the step at which a
   // moved boundary was first seen, and whether it was the last of the 17.
   int link_align_step [4] = '{0, 0, 0, 0};
@@ -675,6 +701,11 @@
         void'($fscanf(fd, "%d %d %d", a, b, c));
         adc_knob(a, "skew", c, b);
       end
+      "link_jitter": begin
+        void'($fscanf(fd, "%d %d", a, b));
+        for (int lane = 0; lane < 9; lane++) adc_knob(a, "jitter", b, lane);
+        $display("%t link: converter %0d lanes jitter by %0d ps peak to peak", $time, a, b);
+      end
       "link_drift": begin
         void'($fscanf(fd, "%d %d %d", a, b, c));
         adc_knob(a, "limit", b);
@@ -754,6 +785,10 @@
       "link_expect_edges": begin
         void'($fscanf(fd, "%d %d %d %d %d", a, b, c, d, e));
         link_expect_edges(a, b, c, d, e);
+      end
+      "link_expect_centred": begin
+        void'($fscanf(fd, "%d", a));
+        link_expect_centred(a);
       end
       "link_end_move": begin
         void'($fscanf(fd, "%d %d %d %d %d", a, b, c, d, e));
