@@ -108,6 +108,9 @@
       16'h0019: r = 1;
       default: $fatal(1, "ctrl_landed: register %04h is not LOG_OFFSET or LOG_SCALE", address);
     endcase
+    // The write's response can come before the value crosses into clk_dp,
+    // so a value not yet seen in this frame is waited for, up to 1 us.
+    for (int waited = 0; ctrl_log_frame[r] != ctrl_frame_starts && waited < 200; waited++) #5000;
     if (ctrl_log_frame[r] < 0 || ctrl_log_after_start[r] < low || ctrl_log_after_start[r] > high)
       fail($sformatf("%s reached clk_dp %0d encode cycles after frame start %0d, not %0d to %0d",
                      ctrl_log_name[r], ctrl_log_after_start[r], ctrl_log_frame[r], low, high));
