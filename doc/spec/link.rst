@@ -594,9 +594,9 @@ FCO at an untrained tap
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 Until a sweep has set the taps, every DELAYF sits at an untrained tap. That
-is tap 0 after reset and from the start of a training to its centring, the
-sweep's last tap after a training that ended in the sweep, and tap 0 after a
-sweep that missed an edge. On some boards FCO's bit edge lies at that tap.
+is tap 0 after ``rst_link``, which holds LOADN low, and from the start of a
+training to its centring, the sweep's last tap after a training that ended
+in the sweep, and tap 0 after a sweep that missed an edge. On some boards FCO's bit edge lies at that tap.
 A converter whose FCO arrives about 1.0 ns later than on the simulated
 board puts it at tap 0. With the converter's jitter (0.1 ns peak to peak,
 four taps, pin and bank plan) FCO's bits at that edge take either value

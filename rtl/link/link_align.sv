@@ -1081,7 +1081,7 @@ module link_align
       div_reset      <= 1'b1;
       word_slip      <= 1'b0;
       word_reset     <= 1'b1;
-      delay_loadn    <= 1'b1;
+      delay_loadn    <= 1'b0;  // taps to 0 in reset, as the count says
       delay_move     <= '0;
       blank          <= 1'b1;
       position       <= '0;
