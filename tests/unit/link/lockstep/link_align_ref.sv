@@ -1,6 +1,6 @@
 // Link control as of release run 2 with branches made a cycle after their decision, the offsets
-// step a cycle after its compare, and the chapter's rules for clock losses and moved frames, the
-// lockstep reference.
+// step a cycle after its compare, the chapter's rules for clock losses and moved frames, and the
+// FCO probe on untrained taps, the lockstep reference.
 // Link clock side of one converter link: FIFO start, frame alignment, lane
 // deskew training, slot placement and the restart sequence. Raw 4-bit lane
 // words come from the link FIFO, the FCO lane gives the frame boundary in the
@@ -68,7 +68,7 @@ module link_align_ref
 
   typedef enum logic [3:0] {
     S_OFF, S_WAIT_CLOCK, S_RESTART, S_PHASE, S_SLIP, S_FILL, S_ALIGN,
-    S_CONFIG, S_RUN, S_CHECK, S_RETRY, S_SWEEP, S_CENTER, S_OFFSETS
+    S_CONFIG, S_RUN, S_CHECK, S_RETRY, S_SWEEP, S_CENTER, S_OFFSETS, S_PROBE
   } state_e;
 
   state_e      state;
@@ -414,6 +414,30 @@ module link_align_ref
   logic [1:0]             sweep_wait;
   logic                   underflow;
 
+  // FCO probe on untrained taps
+  logic                   untrained;
+  logic [11:0]            probe_word;
+  logic                   probe_first;
+  logic                   probe_diff;
+  logic [1:0]             probe_changes;
+  logic                   probe_two;
+  logic                   probe_done;
+  logic                   probe_step;
+
+  // FCO's DELAYF tap as the load and move pulses leave it
+  logic [6:0]             fco_tap;
+  logic                   fco_move_seen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fco_tap       <= '0;
+      fco_move_seen <= 1'b0;
+    end else begin
+      fco_move_seen <= delay_move[FCO];
+      if (!delay_loadn)                         fco_tap <= '0;
+      else if (delay_move[FCO] && !fco_move_seen) fco_tap <= fco_tap + 1'b1;
+    end
+
   // offsets step loaded at its compare, taken in the next cycle
   logic                   offsets_step;
   logic                   offsets_step_last;
@@ -508,6 +532,14 @@ module link_align_ref
       slip           <= 1'b0;
       window_error   <= 1'b0;
       frame_position <= '0;
+      untrained      <= 1'b1;
+      probe_word     <= '0;
+      probe_first    <= 1'b1;
+      probe_diff     <= 1'b0;
+      probe_changes  <= '0;
+      probe_two      <= 1'b0;
+      probe_done     <= 1'b0;
+      probe_step     <= 1'b0;
     end else begin : control
       logic   clear_timer;
       state_e next;
@@ -528,6 +560,9 @@ module link_align_ref
       // frame holds until the next training starts.
       frame_broken <= 1'b0;
       if (frame_broken) sweep_moved <= 1'b1;
+
+      // a probe step lasts until S_CENTER is left
+      if (state != S_PROBE && state != S_CENTER) probe_step <= 1'b0;
 
       // one clock_lost for each stop; the divider is held while off
       if (state == S_OFF)    loss_reported <= 1'b1;
@@ -632,9 +667,14 @@ module link_align_ref
             if (!fifo_valid) clear_timer = 1'b1;
             else if (at.fill_done) begin
               reading <= 1'b1;
-              next    = S_ALIGN;
+              next    = untrained ? S_PROBE : S_ALIGN;
               clear_timer = 1'b1;
               count   <= '0;
+              probe_first   <= 1'b1;
+              probe_diff    <= 1'b0;
+              probe_changes <= '0;
+              probe_two     <= 1'b0;
+              probe_done    <= 1'b0;
             end
           end
 
@@ -704,6 +744,7 @@ module link_align_ref
               blank         <= 1'b1;
               plan_ok       <= 1'b0;
               delay_loadn   <= 1'b0;
+              untrained     <= 1'b1;
               tap           <= '0;
               edge_found    <= '0;
               moved         <= '0;
@@ -800,11 +841,15 @@ module link_align_ref
             if (at.zero && count == '0) begin
               delay_loadn <= 1'b0;
               count       <= '0;
-              if (edge_found != '1) begin
+              if (probe_step) begin
+                lane_tap      <= '0;
+                lane_tap[FCO] <= (fco_tap < 7'd64) ? fco_tap + 7'(HALF_BIT) : fco_tap - 7'(HALF_BIT);
+              end else if (edge_found != '1) begin
                 sweep_failed <= 1'b1;
                 lane_tap     <= '0;
               end else begin
                 sweep_failed <= 1'b0;
+                untrained    <= 1'b0;
                 for (int l = 0; l < LANES; l++)
                   lane_tap[l] <= (edge_tap[l] < 7'd64) ? edge_tap[l] + 7'(HALF_BIT)
                                                        : edge_tap[l] - 7'(HALF_BIT);
@@ -813,9 +858,14 @@ module link_align_ref
               for (int l = 0; l < LANES; l++) delay_move[l] <= count < {2'b00, lane_tap[l]};
               count <= count + 1'b1;
               if (count == 9'd128) begin
-                next  = S_ALIGN;
+                next  = (sweep_failed && !probe_step) ? S_PROBE : S_ALIGN;
                 clear_timer = 1'b1;
                 count <= '0;
+                probe_first   <= 1'b1;
+                probe_diff    <= 1'b0;
+                probe_changes <= '0;
+                probe_two     <= 1'b0;
+                probe_done    <= 1'b0;
               end
             end
           end
@@ -846,6 +896,39 @@ module link_align_ref
             end
           end
 
+          // FCO's word against the slot before. The compare is registered and
+          // counted a cycle later, and a second change steps FCO half a bit
+          // through S_CENTER from the cycle after it is counted.
+          S_PROBE: begin
+            probe_diff <= slot_end && !probe_first && hist[FCO][11:0] != probe_word;
+            if (slot_end) begin
+              probe_word  <= hist[FCO][11:0];
+              probe_first <= 1'b0;
+              if (!probe_first) count <= count + 1'b1;
+            end
+            if (probe_diff && probe_changes != 2'd2) probe_changes <= probe_changes + 1'b1;
+  `ifdef LOCKSTEP_PROBE_FAULT
+            probe_two  <= probe_changes != 2'd0;
+  `else
+            probe_two  <= probe_changes == 2'd2;
+  `endif
+            probe_done <= count == 9'd64 && !probe_diff && probe_changes != 2'd2;
+
+            if (underflow) begin
+              next  = S_CHECK;
+              clear_timer = 1'b1;
+            end else if (probe_two) begin
+              probe_step <= 1'b1;
+              next  = S_CENTER;
+              clear_timer = 1'b1;
+              count <= '0;
+            end else if (probe_done) begin
+              next  = S_ALIGN;
+              clear_timer = 1'b1;
+              count <= '0;
+            end
+          end
+
           default: next  = S_OFF;
         endcase
 
@@ -853,7 +936,7 @@ module link_align_ref
         if (clock_quiet && ((state == S_PHASE && at.from_16) || state == S_FILL ||
                             state == S_ALIGN || state == S_CONFIG || state == S_RUN ||
                             state == S_SWEEP || state == S_CENTER || state == S_OFFSETS ||
-                            state == S_RETRY)) begin
+                            state == S_PROBE || state == S_RETRY)) begin
           blank         <= 1'b1;
           plan_ok       <= 1'b0;
           training      <= 1'b0;

@@ -483,7 +483,7 @@ module tb_lockstep;
     if (cycle == cycles) begin
       int missing;
       missing = 0;
-      for (int s = 0; s < 14; s++) begin
+      for (int s = 0; s < 15; s++) begin
         $display("state %0d visited %0d cycles", s, visits[s]);
         if (visits[s] == 0) missing++;
       end
