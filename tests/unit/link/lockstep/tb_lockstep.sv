@@ -130,6 +130,19 @@ module tb_lockstep;
   longint      offsets_moves = 0;
   longint      wait_losses = 0;
   longint      retry_losses = 0;
+  int          fco_tap_now = 0;
+  bit          fco_move_before = 1'b0;
+  int          fco_jitter_tap = -1;
+  int          fco_jitter_rate = 0;
+  bit          fco_flicker = 1'b0;
+  longint      failed_sweeps = 0;
+  longint      probe_steps = 0;
+  longint      flicker_steps = 0;
+  longint      failed_sweep_steps = 0;
+  longint      one_change_passes = 0;
+  longint      probe_gaps = 0;
+  longint      probe_losses = 0;
+  longint      probe_step_losses = 0;
 
   function automatic bit chance(int per_mille);
     return int'($urandom_range(999)) < per_mille;
@@ -140,7 +153,8 @@ module tb_lockstep;
     int shift;
     if (lane == 8) begin
       if (fco_dead) return 1'b0;
-      phase = int'((position + frame_shift + fco_shift) % 12);
+      shift = fco_shift + ((fco_flicker && fco_flicker_bit(position)) ? 11 : 0);
+      phase = int'((position + frame_shift + shift) % 12);
       return phase < 6;
     end
     shift = lane_shift[lane];
@@ -180,6 +194,11 @@ module tb_lockstep;
            u_ref.slot_end && u_ref.count[1:0] == 2'd0 && u_ref.try_offset == 4'sd5;
   endfunction
 
+  // the reference's probe compares for the n-th time in this cycle
+  function automatic bit probe_compare(int n);
+    return u_ref.state == 4'd14 && !u_ref.moving && u_ref.slot_end && !u_ref.probe_first && int'(u_ref.count) == n - 1;
+  endfunction
+
   task automatic new_episode();
     bit clean;
     clean = chance(700);
@@ -194,6 +213,14 @@ module tb_lockstep;
     if (chance(300))
       for (int l = 0; l < 8; l++) lane_shift[l] = int'($urandom_range(8)) - 4 + 12;
     if (chance(300)) cut_bits = 7'($urandom_range(95));
+
+    // Now and then FCO's edge lies at tap 0 or at the untrained tap it has,
+    // where it flickers often or, at the rim of the jitter, seldom. These
+    // draws come from a hash, so the episodes stay those of the seed.
+    if (hashed_chance(150, 60)) begin
+      fco_jitter_tap  = hashed_chance(500, 61) ? 0 : u_ref.untrained ? fco_tap_now : -1;
+      fco_jitter_rate = hashed_chance(700, 62) ? 5000 : 10 + int'(hashed_value(30, 63));
+    end else if (hashed_chance(300, 64)) fco_jitter_tap = -1;
   endtask
 
   initial begin
@@ -218,6 +245,11 @@ module tb_lockstep;
 
   // drive on the falling edge, so both copies see settled inputs
   always @(negedge clk) if (!rst) begin
+    // FCO's tap as the reference's load and move pulses leave it
+    if (!want.delay_loadn) fco_tap_now = 0;
+    else if (want.delay_move[8] && !fco_move_before) fco_tap_now++;
+    fco_move_before = want.delay_move[8];
+
     if (episode_left == 0) new_episode();
     episode_left--;
 
@@ -263,7 +295,8 @@ module tb_lockstep;
              ((u_ref.state == 4'd7 && u_ref.timer <= 9'd8 && hashed_chance(2, 3)) ||
               (u_ref.state == 4'd12 && u_ref.sweep_failed && u_ref.timer >= 9'd100 && u_ref.timer <= 9'd103 &&
                hashed_chance(30, 4)) ||
-              (offsets_last_ahead() && hashed_chance(150, 6))))
+              (offsets_last_ahead() && hashed_chance(150, 6)) ||
+              (probe_compare(40) && hashed_chance(30, 70))))
       forced_quiet = 40;
 
     if (quiet_left > 0) quiet_left--;
@@ -271,6 +304,9 @@ module tb_lockstep;
     if (quiet_left == 0 && forced_quiet == 0) word_toggle = !word_toggle;
 
     if (chance(fco_move_per_mille)) fco_shift = int'($urandom_range(11));
+
+    // now and then a single move of FCO in the probe, which it must pass
+    if (probe_compare(20) && hashed_chance(100, 68)) fco_shift = (fco_shift + 1) % 12;
 
     // FCO's delay as the sweep sets it: one bit later (a lower shift) from a
     // tap between 8 and 60, and back with the tap 0 load that starts the
@@ -287,6 +323,7 @@ module tb_lockstep;
       for (int l = 0; l < 8; l++) begin
         lane_edge_tap[l] = 4 + int'(hashed_value(67, 12 + l));
         if (hashed_chance(150, 30 + l)) lane_edge_tap[l] = int'(hashed_value(4, 40 + l));
+        if (hashed_chance(100, 66) && hashed_value(8, 67) == l) lane_edge_tap[l] = 1000;
         if (lane_swept[l]) lane_shift[l]++;
         lane_swept[l] = 1'b0;
         if (lane_edge_tap[l] == 0) begin
@@ -305,6 +342,16 @@ module tb_lockstep;
           lane_swept[l] = 1'b1;
         end
     end
+    // A sweep that missed an edge now and then leaves FCO at tap 0 on its
+    // edge, so the probe that follows steps. FCO flickers at its edge tap
+    // outside the sweep, where its move is modelled as above.
+    if (u_ref.state == 4'd12 && !u_ref.probe_step && u_ref.sweep_failed && u_ref.timer == 9'd1 &&
+        hashed_chance(500, 65)) begin
+      fco_jitter_tap  = 0;
+      fco_jitter_rate = 5000;
+    end
+    fco_flicker = fco_jitter_tap == fco_tap_now && u_ref.state != 4'd11;
+
     for (int l = 0; l < 8; l++)
       lane_flicker[l] = u_ref.state == 4'd11 && int'(u_ref.tap) < lane_edge_tap[l] + 4 &&
                         (lane_swept[l] || lane_edge_tap[l] < 4);
@@ -338,6 +385,9 @@ module tb_lockstep;
 
     // and a FIFO gap in the step cycle of the last step
     if (offsets_compare(1'b1) && hashed_chance(150, 7)) fifo_valid_next = 1'b0;
+
+    // and now and then in the probe
+    if (probe_compare(30) && hashed_chance(30, 69)) fifo_valid_next = 1'b0;
   end
 
   // valid is a register, as in the FIFO, whose next value the control takes too
@@ -409,6 +459,16 @@ module tb_lockstep;
     return u_ref.edge_found[lane] && u_ref.edge_tap[lane] < 7'd4;
   endfunction
 
+  // whether a bit of a flickering FCO comes a bit late
+  function automatic bit fco_flicker_bit(longint position);
+    int unsigned h;
+    h = seed * 32'h27D4EB2F ^ 32'(position) * 32'h165667B1 ^ 32'h61C88647;
+    h = h ^ (h >> 15);
+    h = h * 32'h2C1B3C6D;
+    h = h ^ (h >> 13);
+    return (h % 10000) < 32'(fco_jitter_rate);
+  endfunction
+
   // noise flips taken from a hash, so both copies and every sample agree
   function automatic bit noise_bit(int lane, int b);
     int unsigned h;
@@ -471,6 +531,19 @@ module tb_lockstep;
       for (int l = 0; l < 8; l++) mixed |= mixed_start(l);
       mixed_starts <= mixed_starts + longint'(mixed);
     end
+    // the probe's outcomes
+    if (u_ref.state == 4'd12 && !u_ref.moving && u_ref.timer == 9'd1 && u_ref.sweep_failed && !u_ref.probe_step)
+      failed_sweeps <= failed_sweeps + 1;
+    if (u_ref.state == 4'd14 && u_ref.moving && u_ref.move_to == 4'd12) begin
+      probe_steps        <= probe_steps + 1;
+      flicker_steps      <= flicker_steps + longint'(fco_flicker);
+      failed_sweep_steps <= failed_sweep_steps + longint'(u_ref.training && u_ref.sweep_failed);
+    end
+    if (u_ref.state == 4'd14 && u_ref.moving && u_ref.move_to == 4'd6 && u_ref.probe_changes == 2'd1)
+      one_change_passes <= one_change_passes + 1;
+    if (u_ref.state == 4'd14 && !u_ref.moving && u_ref.underflow) probe_gaps <= probe_gaps + 1;
+    probe_losses      <= probe_losses + longint'(want.clock_lost && want.state_code == 4'd14);
+    probe_step_losses <= probe_step_losses + longint'(want.clock_lost && want.state_code == 4'd12 && u_ref.probe_step);
     wait_losses  <= wait_losses + longint'(want.clock_lost && want.state_code == 4'd1);
     retry_losses <= retry_losses + longint'(want.clock_lost && want.state_code == 4'd10);
 
@@ -532,6 +605,18 @@ module tb_lockstep;
       end
       if (wait_losses == 0 || retry_losses == 0) begin
         $display("CHECK FAIL no clock loss in the wait or in the retry pause");
+        missing++;
+      end
+      $display("sweeps that missed an edge %0d, probe steps %0d, on a flickering FCO %0d, after a sweep that missed an edge %0d",
+               failed_sweeps, probe_steps, flicker_steps, failed_sweep_steps);
+      $display("probes passed with one change %0d, FIFO gaps in the probe %0d, clock losses in the probe %0d, in a probe's step %0d",
+               one_change_passes, probe_gaps, probe_losses, probe_step_losses);
+      if (flicker_steps == 0 || failed_sweep_steps == 0 || one_change_passes == 0) begin
+        $display("CHECK FAIL no probe step on a flickering FCO or after a sweep that missed an edge, or no probe passed with one change");
+        missing++;
+      end
+      if (probe_gaps == 0 || probe_losses == 0) begin
+        $display("CHECK FAIL no FIFO gap or no clock loss in the probe");
         missing++;
       end
       if (failures == 0 && missing == 0) $display("RESULT PASS checks=%0d", checks);
