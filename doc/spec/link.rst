@@ -766,13 +766,18 @@ every cycle. The reference is the one-cycle control from before these steps
 with the rules of `Decisions in two cycles`_ added in its own way: a move
 register that holds each change of state for a cycle, mutes every action in
 the move cycle and carries a FIFO gap, written from this chapter and not
-from the RTL. The stimulus also puts one-cycle disables, training requests
-and clock stops into the move cycles of timed branches, and the run must
-meet a FIFO gap, a request and a disable in move cycles. It must also see
-every state, live output and a successful training, and a planted fault in
-the copy (the alignment ending a step early) must make it fail. Seed 1 runs
-16M cycles and seed 2 8M, because seed 2 reaches no successful training
-within 4M.
+from the RTL. Its probe (`FCO at an untrained tap`_) follows FCO's tap from
+its own load and move pulses. This chapter gives no latency for the probe's
+decisions, so the reference takes the control's: a step three cycles after
+the slot end of the second change, and a pass two cycles after the slot end
+of the 64th compare, or three when that compare changed the word.
+The stimulus also puts one-cycle disables, training requests and clock
+stops into the move cycles of timed branches, and the run must meet a FIFO
+gap, a request and a disable in move cycles. It must also see
+every state, live output and a successful training, and each of two planted
+faults in the copy (the alignment ending a step early, the probe stepping
+at the first change) must make it fail. Seed 1 runs 16M cycles and seed 2
+8M.
 The run must also meet, in the step cycles of the offsets step, a lost
 clock's move, a training request, a FIFO gap at the last step and disables
 in the last compare and step cycles. The testbench moves every lane one bit
@@ -788,10 +793,19 @@ run must meet a moved frame at the last align step, in the sweep, at the
 sweep's last compare and in the offsets, a data lane word inside its guard
 that mixes the tap 0 word and the word one bit later at a checked compare,
 a clean sweep that reaches S_CENTER with a mixed tap 0 word, and a clock
-loss in the wait for a steady DCO and in the retry pause. The directed cases ``link_offsets_*``
-(``tests/unit/link/offsets_cases``) check the rules of the offsets step
-cycle by cycle on one stimulus, with the frame boundary at p = 2, 3, 6 and
-8, and each cycle is found from ``state_code`` and the slot phase.
+loss in the wait for a steady DCO and in the retry pause.
+Now and then FCO's edge lies at tap 0 or at the untrained tap FCO has, and
+outside the sweep each FCO bit then takes the value of the bit before it
+with a probability of one half, or of 0.1 to 0.4% at the rim of the jitter.
+A sweep now and then misses a data lane's edge and leaves FCO flickering at
+tap 0, and now and then FCO moves by a bit, the FIFO runs dry or the DCO
+stops during a probe. The run must meet a probe step on a flickering FCO
+and one after a sweep that missed an edge, a probe that passes with exactly
+one change, and a FIFO gap and a clock loss in the probe.
+The directed cases ``link_offsets_*`` (``tests/unit/link/offsets_cases``)
+check the rules of the offsets step cycle by cycle on one stimulus, with
+the frame boundary at p = 2, 3, 6 and 8, and each cycle is found from
+``state_code`` and the slot phase.
 The directed cases ``link_sweep_*`` (``tests/unit/link/sweep_cases``)
 train one link on lane delays that the converter model of the top-level
 cases cannot give. Each lane moves one bit later every 83 taps from its
