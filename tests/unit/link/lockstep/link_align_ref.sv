@@ -424,7 +424,8 @@ module link_align_ref
   logic                   probe_done;
   logic                   probe_step;
 
-  // FCO's DELAYF tap as the load and move pulses leave it
+  // FCO's DELAYF tap as the load and move pulses leave it. A sweep step's
+  // move pulse lasts two cycles, so rising edges are counted.
   logic [6:0]             fco_tap;
   logic                   fco_move_seen;
 
