@@ -417,15 +417,16 @@ module link_align_ref
   // FCO probe on untrained taps
   logic                   untrained;
   logic [11:0]            probe_word;
-  logic                   probe_first;
+  logic [1:0]             probe_lead;
   logic                   probe_diff;
   logic [1:0]             probe_changes;
   logic                   probe_two;
   logic                   probe_done;
   logic                   probe_step;
 
-  // FCO's DELAYF tap as the load and move pulses leave it. A sweep step's
-  // move pulse lasts two cycles, so rising edges are counted.
+  // FCO's DELAYF tap as the load and move outputs leave it. The delay
+  // steps up on the falling edge of MOVE, stops at 127, and LOADN low loads
+  // tap 0, so a centring cut short leaves the tap of its last pulse.
   logic [6:0]             fco_tap;
   logic                   fco_move_seen;
 
@@ -435,8 +436,8 @@ module link_align_ref
       fco_move_seen <= 1'b0;
     end else begin
       fco_move_seen <= delay_move[FCO];
-      if (!delay_loadn)                         fco_tap <= '0;
-      else if (delay_move[FCO] && !fco_move_seen) fco_tap <= fco_tap + 1'b1;
+      if (!delay_loadn) fco_tap <= '0;
+      else if (fco_move_seen && !delay_move[FCO] && fco_tap != 7'd127) fco_tap <= fco_tap + 1'b1;
     end
 
   // offsets step loaded at its compare, taken in the next cycle
@@ -535,7 +536,7 @@ module link_align_ref
       frame_position <= '0;
       untrained      <= 1'b1;
       probe_word     <= '0;
-      probe_first    <= 1'b1;
+      probe_lead     <= '0;
       probe_diff     <= 1'b0;
       probe_changes  <= '0;
       probe_two      <= 1'b0;
@@ -671,7 +672,7 @@ module link_align_ref
               next    = untrained ? S_PROBE : S_ALIGN;
               clear_timer = 1'b1;
               count   <= '0;
-              probe_first   <= 1'b1;
+              probe_lead    <= '0;
               probe_diff    <= 1'b0;
               probe_changes <= '0;
               probe_two     <= 1'b0;
@@ -862,7 +863,7 @@ module link_align_ref
                 next  = (sweep_failed && !probe_step) ? S_PROBE : S_ALIGN;
                 clear_timer = 1'b1;
                 count <= '0;
-                probe_first   <= 1'b1;
+                probe_lead    <= '0;
                 probe_diff    <= 1'b0;
                 probe_changes <= '0;
                 probe_two     <= 1'b0;
@@ -897,15 +898,17 @@ module link_align_ref
             end
           end
 
-          // FCO's word against the slot before. The compare is registered and
-          // counted a cycle later, and a second change steps FCO half a bit
-          // through S_CENTER from the cycle after it is counted.
+          // FCO's word against the slot before. The first slot end is
+          // skipped and the second only takes the word. The compare is
+          // registered and counted a cycle later, and a second change steps
+          // FCO half a bit through S_CENTER from the cycle after it is
+          // counted.
           S_PROBE: begin
-            probe_diff <= slot_end && !probe_first && hist[FCO][11:0] != probe_word;
+            probe_diff <= slot_end && probe_lead == 2'd2 && hist[FCO][11:0] != probe_word;
             if (slot_end) begin
-              probe_word  <= hist[FCO][11:0];
-              probe_first <= 1'b0;
-              if (!probe_first) count <= count + 1'b1;
+              if (probe_lead != 2'd0) probe_word <= hist[FCO][11:0];
+              if (probe_lead != 2'd2) probe_lead <= probe_lead + 1'b1;
+              else                    count      <= count + 1'b1;
             end
             if (probe_diff && probe_changes != 2'd2) probe_changes <= probe_changes + 1'b1;
   `ifdef LOCKSTEP_PROBE_FAULT

@@ -143,6 +143,12 @@ module tb_lockstep;
   longint      probe_gaps = 0;
   longint      probe_losses = 0;
   longint      probe_step_losses = 0;
+  int          cut_at = -1;
+  bit          cut_by_disable = 1'b0;
+  bit          cut_pending = 1'b0;
+  bit          cut_probed = 1'b0;
+  longint      cut_steps = 0;
+  longint      cut_then_steps = 0;
 
   function automatic bit chance(int per_mille);
     return int'($urandom_range(999)) < per_mille;
@@ -196,7 +202,8 @@ module tb_lockstep;
 
   // the reference's probe compares for the n-th time in this cycle
   function automatic bit probe_compare(int n);
-    return u_ref.state == 4'd14 && !u_ref.moving && u_ref.slot_end && !u_ref.probe_first && int'(u_ref.count) == n - 1;
+    return u_ref.state == 4'd14 && !u_ref.moving && u_ref.slot_end && u_ref.probe_lead == 2'd2 &&
+           int'(u_ref.count) == n - 1;
   endfunction
 
   task automatic new_episode();
@@ -245,9 +252,10 @@ module tb_lockstep;
 
   // drive on the falling edge, so both copies see settled inputs
   always @(negedge clk) if (!rst) begin
-    // FCO's tap as the reference's load and move pulses leave it
+    // FCO's tap as the reference's load and move outputs leave the delay,
+    // which steps on MOVE's falling edge
     if (!want.delay_loadn) fco_tap_now = 0;
-    else if (want.delay_move[8] && !fco_move_before) fco_tap_now++;
+    else if (fco_move_before && !want.delay_move[8] && fco_tap_now != 127) fco_tap_now++;
     fco_move_before = want.delay_move[8];
 
     if (episode_left == 0) new_episode();
@@ -279,6 +287,16 @@ module tb_lockstep;
         enable      = 1'b0;
         enable_blip = 1'b1;
       end else train_start = 1'b1;
+    end else if (cut_by_disable && u_ref.state == 4'd12 && !u_ref.moving && int'(u_ref.timer) == cut_at) begin
+      enable      = 1'b0;
+      enable_blip = 1'b1;
+    end
+
+    // Now and then a lost clock or a disable cuts a probe's step short
+    // while FCO moves, at a cycle drawn at its start.
+    if (u_ref.state == 4'd12 && !u_ref.moving && u_ref.timer == 9'd1) begin
+      cut_at         = (u_ref.probe_step && hashed_chance(300, 71)) ? 12 + int'(hashed_value(140, 72)) : -1;
+      cut_by_disable = cut_at >= 0 && hashed_chance(500, 73);
     end
 
     // A training request now and then in the step cycle of an offsets step.
@@ -286,17 +304,18 @@ module tb_lockstep;
 
     // The DCO also stops now and then early in S_CONFIG and in S_CENTER, so
     // that the loss is decided near their timed steps. In S_CENTER only a
-    // training that has already failed is cut short. A stop nine cycles
-    // before the last offsets compare is decided in that compare on a clean
-    // stream. This outage has its own count, which leaves the seed's own
-    // draws as they were.
+    // training that has already failed and a probe's step are cut short. A
+    // stop nine cycles before the last offsets compare is decided in that
+    // compare on a clean stream. This outage has its own count, which leaves
+    // the seed's own draws as they were.
     if (forced_quiet > 0) forced_quiet--;
     else if (!u_ref.moving &&
              ((u_ref.state == 4'd7 && u_ref.timer <= 9'd8 && hashed_chance(2, 3)) ||
               (u_ref.state == 4'd12 && u_ref.sweep_failed && u_ref.timer >= 9'd100 && u_ref.timer <= 9'd103 &&
                hashed_chance(30, 4)) ||
               (offsets_last_ahead() && hashed_chance(150, 6)) ||
-              (probe_compare(40) && hashed_chance(30, 70))))
+              (probe_compare(40) && hashed_chance(30, 70)) ||
+              (!cut_by_disable && u_ref.state == 4'd12 && int'(u_ref.timer) == cut_at)))
       forced_quiet = 40;
 
     if (quiet_left > 0) quiet_left--;
@@ -349,6 +368,28 @@ module tb_lockstep;
         hashed_chance(500, 65)) begin
       fco_jitter_tap  = 0;
       fco_jitter_rate = 5000;
+    end
+
+    // A probe's step cut short while FCO moves leaves FCO between its taps.
+    // Half the time FCO's edge lies at that tap, so the next probe steps
+    // from there, unless a load comes first.
+    if (u_ref.state == 4'd12 && !u_ref.moving && u_ref.probe_step && u_ref.count != '0 &&
+        u_ref.count < {2'b00, u_ref.lane_tap[8]} && (u_ref.clock_quiet || !u_ref.enabled)) begin
+      cut_pending = 1'b1;
+      cut_probed  = 1'b0;
+      cut_steps++;
+    end
+    if (cut_pending && u_ref.state == 4'd14 && u_ref.moving && u_ref.move_to == 4'd12) begin
+      cut_pending = 1'b0;
+      cut_then_steps++;
+    end
+    if (!want.delay_loadn && u_ref.state != 4'd12) cut_pending = 1'b0;
+    if (cut_pending && !cut_probed && u_ref.state == 4'd14) begin
+      cut_probed = 1'b1;
+      if (hashed_chance(500, 74)) begin
+        fco_jitter_tap  = fco_tap_now;
+        fco_jitter_rate = 5000;
+      end
     end
     fco_flicker = fco_jitter_tap == fco_tap_now && u_ref.state != 4'd11;
 
@@ -617,6 +658,12 @@ module tb_lockstep;
       end
       if (probe_gaps == 0 || probe_losses == 0) begin
         $display("CHECK FAIL no FIFO gap or no clock loss in the probe");
+        missing++;
+      end
+      $display("probe steps cut short while FCO moves %0d, followed by a probe step from the tap left %0d",
+               cut_steps, cut_then_steps);
+      if (cut_then_steps == 0) begin
+        $display("CHECK FAIL no probe step cut short and followed by a later probe step");
         missing++;
       end
       if (failures == 0 && missing == 0) $display("RESULT PASS checks=%0d", checks);
