@@ -780,11 +780,9 @@ every cycle. The reference is the one-cycle control from before these steps
 with the rules of `Decisions in two cycles`_ added in its own way: a move
 register that holds each change of state for a cycle, mutes every action in
 the move cycle and carries a FIFO gap, written from this chapter and not
-from the RTL. Its probe (`FCO at an untrained tap`_) follows FCO's tap from
-its own load and move pulses. This chapter gives no latency for the probe's
-decisions, so the reference takes the control's: a step three cycles after
-the slot end of the second change, and a pass two cycles after the slot end
-of the 64th compare, or three when that compare changed the word.
+from the RTL. Its probe follows `FCO at an untrained tap`_ with the cycles
+given there, and it counts FCO's tap from its own LOADN and MOVE outputs as
+the DELAYF steps, on MOVE's falling edge.
 The stimulus also puts one-cycle disables, training requests and clock
 stops into the move cycles of timed branches, and the run must meet a FIFO
 gap, a request and a disable in move cycles. It must also see
@@ -813,9 +811,12 @@ outside the sweep each FCO bit then takes the value of the bit before it
 with a probability of one half, or of 0.1 to 0.4% at the rim of the jitter.
 A sweep now and then misses a data lane's edge and leaves FCO flickering at
 tap 0, and now and then FCO moves by a bit, the FIFO runs dry or the DCO
-stops during a probe. The run must meet a probe step on a flickering FCO
-and one after a sweep that missed an edge, a probe that passes with exactly
-one change, and a FIFO gap and a clock loss in the probe.
+stops during a probe. A lost clock or a disable now and then cuts a probe's
+step short while FCO moves, and half the time FCO's edge then lies at the
+tap that is left. The run must meet a probe step on a flickering FCO and
+one after a sweep that missed an edge, a probe that passes with exactly one
+change, a FIFO gap and a clock loss in the probe, and a probe step cut
+short by a lost clock or a disable and followed by a later probe step.
 The directed cases ``link_offsets_*`` (``tests/unit/link/offsets_cases``)
 check the rules of the offsets step cycle by cycle on one stimulus, with
 the frame boundary at p = 2, 3, 6 and 8, and each cycle is found from
