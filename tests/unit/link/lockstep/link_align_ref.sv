@@ -495,7 +495,7 @@ module link_align_ref
       word_slip      <= 1'b0;
       word_reset     <= 1'b1;
       reading        <= 1'b0;
-      delay_loadn    <= 1'b1;
+      delay_loadn    <= 1'b0;
       delay_move     <= '0;
       blank          <= 1'b1;
       position       <= '0;
