@@ -9,6 +9,7 @@ module tb_lockstep;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  int   reset_left = 3;
 
   always #4 clk = !clk;
 
@@ -149,6 +150,7 @@ module tb_lockstep;
   bit          cut_probed = 1'b0;
   longint      cut_steps = 0;
   longint      cut_then_steps = 0;
+  longint      resets [2] = '{0, 0};
 
   function automatic bit chance(int per_mille);
     return int'($urandom_range(999)) < per_mille;
@@ -246,8 +248,12 @@ module tb_lockstep;
     word_toggle = 1'b0;
     for (int l = 0; l < 8; l++) lane_shift[l] = 12;
     for (int s = 0; s < 16; s++) visits[s] = 0;
-    repeat (3) @(posedge clk);
-    rst <= 1'b0;
+  end
+
+  // every reset ends on a rising edge, the third after the start or the fourth in the run
+  always @(posedge clk) if (reset_left > 0) begin
+    reset_left <= reset_left - 1;
+    if (reset_left == 1) rst <= 1'b0;
   end
 
   // drive on the falling edge, so both copies see settled inputs
@@ -257,6 +263,14 @@ module tb_lockstep;
     if (!want.delay_loadn) fco_tap_now = 0;
     else if (fco_move_before && !want.delay_move[8] && fco_tap_now != 127) fco_tap_now++;
     fco_move_before = want.delay_move[8];
+
+    // now and then a reset as the run state starts on trained taps or after a probe's step
+    if (u_ref.moving && u_ref.move_to == 4'd8 &&
+        (u_ref.untrained ? u_ref.lane_tap[8] != '0 && hashed_chance(100, 75) : hashed_chance(50, 76))) begin
+      resets[u_ref.untrained]++;
+      rst        <= 1'b1;
+      reset_left  = 4;
+    end
 
     if (episode_left == 0) new_episode();
     episode_left--;
@@ -328,13 +342,13 @@ module tb_lockstep;
     if (probe_compare(20) && hashed_chance(100, 68)) fco_shift = (fco_shift + 1) % 12;
 
     // FCO's delay as the sweep sets it: one bit later (a lower shift) from a
-    // tap between 8 and 60, and back with the tap 0 load that starts the
-    // next training. The data lanes do the same from taps of their own
+    // tap between 8 and 60, and back with the next tap 0 load of a training
+    // or a reset. The data lanes do the same from taps of their own
     // between 4 and 70, and for four taps from there each of their bits
     // takes either of its two places, as the converter's jitter gives. Now
     // and then a data lane's edge lies in the first four taps instead, and
     // it flickers from tap 0, so its tap 0 word is a mix.
-    if (u_ref.state == 4'd8 && !want.delay_loadn) begin
+    if ((u_ref.state == 4'd8 || u_ref.state == 4'd0) && !want.delay_loadn) begin
       fco_edge_tap = 8 + int'(cycle % 53);
       if (fco_swept) fco_shift = (fco_shift + 1) % 12;
       fco_swept = 1'b0;
@@ -664,6 +678,11 @@ module tb_lockstep;
                cut_steps, cut_then_steps);
       if (cut_then_steps == 0) begin
         $display("CHECK FAIL no probe step cut short and followed by a later probe step");
+        missing++;
+      end
+      $display("resets on trained taps %0d, after a probe step %0d", resets[0], resets[1]);
+      if (resets[0] == 0 || resets[1] == 0) begin
+        $display("CHECK FAIL no reset on trained taps or after a probe step");
         missing++;
       end
       if (failures == 0 && missing == 0) $display("RESULT PASS checks=%0d", checks);
