@@ -817,6 +817,11 @@ tap that is left. The run must meet a probe step on a flickering FCO and
 one after a sweep that missed an edge, a probe that passes with exactly one
 change, a FIFO gap and a clock loss in the probe, and a probe step cut
 short by a lost clock or a disable and followed by a later probe step.
+Besides the reset at its start, the testbench now and then asserts
+``rst_link`` for four cycles as the reference enters S_RUN, and the run must
+meet such a reset on trained taps and one after a probe step. The reference
+holds LOADN low in reset, and the testbench puts FCO and the lanes back at
+tap 0 with that load.
 The directed cases ``link_offsets_*`` (``tests/unit/link/offsets_cases``)
 check the rules of the offsets step cycle by cycle on one stimulus, with
 the frame boundary at p = 2, 3, 6 and 8, and each cycle is found from
