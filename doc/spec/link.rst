@@ -340,7 +340,11 @@ word clock phase and keep it in the middle half of the link cycle.
 A toggle driven by the word clock is sampled on the rising edge of
 ``clk_link_q`` (a quarter into the link cycle) and on its falling edge
 (three quarters in). The two samples differ exactly when the word clock edge
-lies in the middle half. The result is synchronized into ``clk_link`` and
+lies in the middle half. Each sample passes a second register on the
+rising edge before they are compared, so the half-cycle path from the
+falling-edge sample has no logic and one load; through the compare it took
+up to 4.2 ns of routing at grade 7 (runs/pnr-spread-g7-11.md). The result
+is synchronized into ``clk_link`` and
 counted over 256 cycles. With 128 or more hits the phase is kept; otherwise
 one ALIGNWD slip moves the word clock by 2.08 ns, half a link cycle, which
 puts it into the middle half. Near the quarter points the count may go

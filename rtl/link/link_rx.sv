@@ -137,15 +137,22 @@ module link_rx
   // and three quarters into the link cycle; the two samples differ when the
   // word clock edge lies in the middle half, away from the link edge at which
   // the FIFO synchronizer samples.
+  // The falling-edge sample is taken onto the rising edge alone before the
+  // compare, so the half-cycle path has no logic and one load. Through the
+  // XOR it took up to 4.2 ns of routing at grade 7.
   logic quarter_sample;
   logic three_quarter_sample;
+  logic quarter_held;
+  logic three_quarter_held;
   logic phase_middle;
   logic phase_safe;
   logic toggle_link;
 
   always_ff @(posedge clk_link_q) begin
-    quarter_sample <= word_toggle;
-    phase_middle   <= quarter_sample ^ three_quarter_sample;
+    quarter_sample     <= word_toggle;
+    quarter_held       <= quarter_sample;
+    three_quarter_held <= three_quarter_sample;
+    phase_middle       <= quarter_held ^ three_quarter_held;
   end
 
   always_ff @(negedge clk_link_q) three_quarter_sample <= word_toggle;
