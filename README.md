@@ -53,11 +53,11 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the 202 tests of `tests/list.d/*.list` six at a time: lint at
+It runs the 214 tests of `tests/list.d/*.list` six at a time: lint at
 both folds, a parse of every document and a check of the test lists, the
 model tests, the pin, primitive, PLL VCO, hold and crossing checks with their bad
 inputs, the FIFO equivalence proofs, the unit tests, every top-level case
-on the real pins against the model at FOLD 3 and at FOLD 2 (90 rows for 45
+on the real pins against the model at FOLD 3 and at FOLD 2 (92 rows for 46
 cases), the four-state run, synthesis and pack at both grades, and the
 planted faults. It closes with `N passed, N failed`. Tests listed in
 `tests/known_failures.txt` must fail; the list is empty. `.ci/run` on a
@@ -122,6 +122,7 @@ release 2.2, each with tests that failed on the design before it:
 
 | Release | Repair | Tests |
 | --- | --- | --- |
+| 2.5 | a link whose FCO edge lies at its untrained DELAYF tap watches FCO before it aligns and moves it half a bit, so it aligns, sets ready and trains | `top_link_fco_edge` (both folds), `link_probe_flicker`, `link_probe_move`, `link_probe_missed_edge`, `link_probe_sweep_end`, `link_probe_gap`, `link_probe_trained`, `link_probe_one_frame`, `link_probe_fill_phase`, `link_lockstep` |
 | 2.4 | a frame move in the tap sweep that any lane's words show ends the training with a slip; flicker at an edge, also at tap 0, is accepted | `top_link_sweep_move` (both folds), `link_sweep_data_move`, `link_sweep_last_compare`, `link_sweep_flicker`, `link_sweep_unseen`, `link_sweep_start_flicker`, `link_sweep_start_move`, `link_lockstep` |
 | 2.3 | a bridge reset ends an I/Q readback at once and drops its reads still in flight | `top_ctrl_reset_bridge_readback` (both folds), `sram_bridge_reset_readback` |
 | 2.3 | LOG_OFFSET and LOG_SCALE taken at frame start for the whole frame | `top_ctrl_log_frame`, `top_ctrl_log_line` (both folds) |
@@ -237,14 +238,18 @@ listed.
    abc9 maps the whole design anew, and a change in one corner moves
    margins of every clock. The netlist before the registered sweep tick
    met on all twelve (runs/pnr-spread-g7-9.md), release 2.3's on 9.
-3. The link unit out of context: at grade 7 the link with the sweep check
-   on every lane reaches 160.51, 155.71, 161.60 and 157.93 MHz on seeds 1
-   to 4 against its 160 MHz aim, two seeds meeting it
-   (runs/ooc-link-11.md, commit 5e00ed0, before the start rule and the
-   registered sweep tick, which were not run out of context). The worst
-   path is still the FIFO's block RAM output (5.05 ns clock to out at
-   grade 7) straight into the lane history. Not tried: the DP16KD output
-   register, which costs the FIFO a read cycle and moves the control's
+3. The link unit out of context: at grade 7 the link of commit 6ddf613
+   reaches 157.31, 148.99, 158.55 and 152.11 MHz on seeds 1 to 4 against
+   its 160 MHz aim, no seed meeting it (runs/ooc-link-12.md, run 18).
+   Release 2.4's link RTL (d5e342a) gives 162.42, 147.15, 156.42 and
+   157.41 MHz on the same seeds in the same record, and the probe's first
+   form (1bea2eb) met the aim on two seeds. The 155.71 MHz
+   lowest that release 2.4's documents gave was taken on commit 5e00ed0,
+   before the sweep's start rule and registered tick (runs/ooc-link-11.md),
+   so the link's lowest is below that figure. The worst path is still the
+   FIFO's block RAM output (5.05 ns clock to out at grade 7) straight into
+   the lane history, whose routing moves by up to 0.6 ns with placement.
+   Not tried: the DP16KD output register, which costs the FIFO a read cycle and moves the control's
    first-word timing, and a placement region for the unit. The grade 8
    out-of-context run was not repeated.
 4. The SRAM load margin is thin. The worst receive window carries 68.3%
@@ -318,9 +323,15 @@ listed.
     disables in the last compare and step cycles, and it must meet moved
     frames at the last align step, in the sweep, at the sweep's last
     compare and in the offsets and clock losses in the wait for a steady
-    DCO and in the retry pause. Its delay model gives every lane one bit
-    step per sweep at a chosen tap and no second edge, with four taps of
-    flicker on the data lanes and none on FCO. The directed cases
+    DCO and in the retry pause. For the FCO probe it must meet steps on a
+    flickering FCO, after a sweep that missed an edge and after a step cut
+    short, probes that pass with one change, FIFO gaps and clock losses in
+    the probe, and `rst_link` on trained taps and after a probe step; no
+    reset lands inside a probe step. Its delay model gives every lane one
+    bit step per sweep at a chosen tap and no second edge, with four taps
+    of flicker on the data lanes and none on FCO in the sweep. Outside the
+    sweep an FCO bit at its edge takes the bit before it with a fixed
+    chance per bit, not from a jitter model. The directed cases
     `link_offsets_*` check review rows 37 and 53 to 58 cycle by cycle on one
     stimulus, with p = 2, 3, 6 and 8, the FIFO gap in the move cycle before
     S_OFFSETS among them. They do not combine two disturbances in one
@@ -514,10 +525,18 @@ listed.
     accepted N and D. The LOG write cases run D = 20 and 40, below the
     delays their geometry needs, so every frame flags DELAY_CLAMP; the
     model predicts it and nothing fails.
-33. A link aligns on FCO at DELAYF tap 0 before its first training. A
-    converter whose FCO edge lies within the jitter's taps of tap 0 may
-    then never pass the alignment window, and the link never reaches the
-    run state in which it takes a training. A directed sweep case with FCO
-    flickering at tap 0 stayed in S_RETRY for 40,000 cycles. The sweep
-    cases therefore keep FCO's edge at tap 5 or above. This was found
-    while testing the sweep check and was not repaired in this release.
+33. A link on untrained taps watches FCO for 66 slots before it aligns
+    and steps FCO half a bit at the second change of its word (link
+    chapter, FCO at an untrained tap). An FCO edge at the rim of the jitter
+    flickers so seldom that the probe may pass it. The link then aligns,
+    reports a slip (LINK_SLIP, counted) at the first flicker in the run
+    state, and the next restart probes again, so such a board may show
+    slips at power-up until a probe sees the flicker. The miss rate was
+    worked out for uniform jitter (below 10^-4 for an edge 45 ps from the
+    sampling point) and not simulated. Two real frame moves within one
+    probe also step FCO, and where the other tap lies on FCO's edge that
+    alignment ends in a window error and the retry pause. The jitter
+    figure (0.1 ns peak to peak) is the pin and bank plan's assumption, and
+    the converter model draws each transition uniformly within it. The
+    probe adds 1.7 us to every alignment on untrained taps, and a step
+    4.4 us more.
