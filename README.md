@@ -217,27 +217,28 @@ bridge clocks are the same.
 A test listed in tests/known_failures.txt would also stand here. None is
 listed.
 
-1. Grade 7 meets every clock and crossing bound on 4 of 12 seeds of the
-   released netlist (3, 7, 11, 12), against the aim of 9 of 12
-   (runs/pnr-spread-g7-10.md, commit 3f0dea5, the netlist of the release
-   commit). clk_link meets on 10, clk_sram on 11 and clk_bridge on 5. Six
-   of the seven clk_bridge misses are the receive FIFO's read into the
-   header check (known issue 29, -0.49 to -1.10 ns). The first netlist with
-   the sweep check on every lane met on 1 of 12, with clk_link missing on
-   six seeds, two of them on the sweep's enable, which is now a register
-   (runs/pnr-spread-g7-9.md). Release 2.3's netlist met on 6 of 12
-   (runs/pnr-spread-g7-8.md) and release 2.2's on 4. Attempts on clk_link
+1. Grade 7 meets every clock and crossing bound on 2 of 12 seeds of the
+   released netlist (8 and 10), against the aim of 9 of 12 and below
+   release 2.4's 4 of 12 (runs/pnr-spread-g7-12.md, commit 6ddf613,
+   netlist 00ae8e87b2d93b23). clk_bridge meets on 4, clk_sram on 8,
+   clk_link on 10 and clk_link_q on 11. The clk_bridge misses are the pin
+   engine's `offer_seen` into the pads and `place` and `rst_bridge` into
+   the receive skid; the clk_sram misses are the frame store's
+   `head_pixel` into its line end register. None of these units changed.
+   The release's fixed seeds 1, 2 and 3 all miss, so the grade 7 release
+   of this netlist failed its seed rule (runs/release-g7-8.md). The
+   probe's first netlist (bc18625) also met on 2 of 12, with clk_link_q
+   missing on four seeds, which the held phase samples took to one
+   (runs/pnr-spread-g7-11.md). Release 2.4's netlist met on 4 of 12
+   (runs/pnr-spread-g7-10.md) and release 2.3's on 6. Attempts on clk_link
    with run records: runs/pnr-g7-14.md, runs/pnr-spread-g7-1.md to
-   runs/pnr-spread-g7-6.md. The header check was not moved to the FIFO's
-   write side in this release.
-2. Grade 8 meets every clock and crossing bound on 10 of 12 seeds of the
-   released netlist, one above the aim (runs/pnr-spread-g8-6.md, netlist
-   aade4a194f81d457). The two misses are clk_dp, on one input each in units
-   this release did not change (envelope `add_finished`, -0.029 ns, and
-   `cfg_cdc`'s `agree`, -0.437 ns). Any netlist change moves every seed:
-   abc9 maps the whole design anew, and a change in one corner moves
-   margins of every clock. The netlist before the registered sweep tick
-   met on all twelve (runs/pnr-spread-g7-9.md), release 2.3's on 9.
+   runs/pnr-spread-g7-6.md.
+2. Grade 8 meets every clock and crossing bound on 11 of 12 seeds of the
+   released netlist, two above the aim (runs/pnr-spread-g8-8.md, netlist
+   5647067e2ac43a6a). The miss is clk_dp on seed 1, on chain 2's bandpass
+   (-0.577 ns), a unit this release did not change. Any netlist change
+   moves every seed: abc9 maps the whole design anew, and a change in one
+   corner moves margins of every clock. Release 2.4's netlist met on 10.
 3. The link unit out of context: at grade 7 the link of commit 6ddf613
    reaches 157.31, 148.99, 158.55 and 152.11 MHz on seeds 1 to 4 against
    its 160 MHz aim, no seed meeting it (runs/ooc-link-12.md, run 18).
@@ -467,7 +468,12 @@ listed.
     half-cycle path from the falling-edge sample to the phase decision
     took 3.7 to 4.2 ns of routing on seeds 6 and 12 of spread g7-4 and
     seed 8 of spread g7-5 (100.30 MHz against 120), and seeds 1 and 7 of
-    spread g7-9 and 1 and 4 of spread g7-10 (96.60 MHz lowest).
+    spread g7-9, 1 and 4 of spread g7-10 and 3, 7, 8 and 9 of spread g7-11
+    (96.60 MHz lowest). Both samples now pass a rising-edge register before
+    the compare, so the half-cycle path has no logic and one load. Spread
+    g7-12 then missed clk_link_q on seed 9 alone, where the placer put the
+    held register 3.97 ns of routing from the falling-edge sample
+    (112.76 MHz).
 25. The converter SPI model forgives an SDIO change in the instant that a
     control reset raises the chip selects (design review row 52). That a
     converter drops a transfer cut short by its chip select is how the
@@ -477,11 +483,11 @@ listed.
     write burst, so a response behind a frame packet moves eleven edges
     after the packet's last word (host chapter). No committed test times
     these edges.
-27. Release 2.4 ran as two `make release` runs side by side, each from a
-    fresh clone of commit 918115b (65.0 and 65.8 minutes), after the
-    spreads of its netlists ran from clones of commit 3f0dea5, whose
-    netlists have the same sha256. `make rebuild-all` was not run for
-    release 2.4; it last ran on release 2.2's commit 83d1668 and ended with
+27. The releases of commit 77a3418 ran as two `make release` runs side by
+    side, each from a fresh clone with an empty HOME, after the spreads of
+    its netlists ran from clones of commit 6ddf613, whose netlists have the
+    same sha256. `make rebuild-all` was not run for them or for release
+    2.4; it last ran on release 2.2's commit 83d1668 and ended with
     exit 0 (runs/pnr-spread-g8-4.md, runs/pnr-spread-g7-7.md). On release
     2.2's netlist, grade 8 seed 7 came out different in two spreads, and
     why was not looked into.
@@ -503,7 +509,8 @@ listed.
     5, 6 and 9 of spread g7-8, and -0.49 to -1.10 ns on seeds 1, 4, 5, 6,
     8 and 10 of spread g7-10, where it misses clk_bridge
     (`scripts/setup_paths.py`). Checking the header as a word enters the
-    FIFO would take it off the read.
+    FIFO would take it off the read. In spreads g7-11 and g7-12 no seed
+    missed on it, and the clk_bridge misses moved to the pin engine.
 30. Bridge writes under steady `usb_txe_n` rhythms: the longest wait for
     a word is 128 edges for any periodic pattern of up to 32 edges with a
     low edge, and 2,142 edges up to 64 edges (interface document, rule 8).
