@@ -106,23 +106,31 @@ under /var/cache.
 
 ## Status
 
-Release 2.4 is at commit 918115b: both grades passed their release from a
-fresh clone with an empty HOME, on seeds fixed before the run, the
-committed seed from the spread of the released netlist and the first three
-other seeds of 1 to 4 (runs/release-g8-14.md, runs/release-g7-7.md). The
-netlists' sha256 equal their spreads'. Later commits change run records
-and documents only. Release 2.3 (commit 14dc824, runs/release-g8-13.md,
-runs/release-g7-6.md) is the one before. The layout of 2.4 is a full new
-place and route of each grade; no engineering-change scripts or patches
-exist in the tree.
+Commit 77a3418 repairs the link's alignment on untrained DELAYF taps. Its
+grade 8 release passed from a fresh clone with an empty HOME
+(runs/release-g8-15.md). Its grade 7 release failed its seed rule: the
+committed seed 10 meets every clock, but none of the fixed seeds 1, 2 and 3
+does, each missing clk_bridge and two of them clk_sram, in units the repair
+did not touch (runs/release-g7-8.md). Every other release check passed at
+both grades. Release 2.4 (commit 918115b, runs/release-g8-14.md,
+runs/release-g7-7.md) is therefore still the last release that passed at
+both grades. Later commits than 77a3418 change run records and documents
+only. The layouts are full new place and route runs of each grade; no
+engineering-change scripts or patches exist in the tree.
 
-Release 2.4 checks the words of every lane in the training's tap sweep,
-where release 2.3 watched FCO alone (link chapter, Training). Repairs since
-release 2.2, each with tests that failed on the design before it:
+A link on untrained taps now watches FCO for 66 slots before it aligns,
+and at the second change of FCO's word it moves FCO half a bit through
+S_CENTER (link chapter, FCO at an untrained tap). Before, a converter
+whose FCO edge lay at tap 0 never aligned, so its link could never be
+trained. `top_link_fco_edge` puts FCO 1.002 to 1.064 ns late on every
+converter with every lane jittering 0.1 ns peak to peak; it failed on
+d5e342a with every link in the retry pause, and passes at both folds.
+Repairs since release 2.2, each with tests that failed on the design
+before it:
 
 | Release | Repair | Tests |
 | --- | --- | --- |
-| 2.5 | a link whose FCO edge lies at its untrained DELAYF tap watches FCO before it aligns and moves it half a bit, so it aligns, sets ready and trains | `top_link_fco_edge` (both folds), `link_probe_flicker`, `link_probe_move`, `link_probe_missed_edge`, `link_probe_sweep_end`, `link_probe_gap`, `link_probe_trained`, `link_probe_one_frame`, `link_probe_fill_phase`, `link_lockstep` |
+| 77a3418 | a link whose FCO edge lies at its untrained DELAYF tap watches FCO before it aligns and moves it half a bit, so it aligns, sets ready and trains | `top_link_fco_edge` (both folds), `link_probe_flicker`, `link_probe_move`, `link_probe_missed_edge`, `link_probe_sweep_end`, `link_probe_gap`, `link_probe_trained`, `link_probe_one_frame`, `link_probe_fill_phase`, `link_lockstep` |
 | 2.4 | a frame move in the tap sweep that any lane's words show ends the training with a slip; flicker at an edge, also at tap 0, is accepted | `top_link_sweep_move` (both folds), `link_sweep_data_move`, `link_sweep_last_compare`, `link_sweep_flicker`, `link_sweep_unseen`, `link_sweep_start_flicker`, `link_sweep_start_move`, `link_lockstep` |
 | 2.3 | a bridge reset ends an I/Q readback at once and drops its reads still in flight | `top_ctrl_reset_bridge_readback` (both folds), `sram_bridge_reset_readback` |
 | 2.3 | LOG_OFFSET and LOG_SCALE taken at frame start for the whole frame | `top_ctrl_log_frame`, `top_ctrl_log_line` (both folds) |
@@ -135,82 +143,86 @@ release 2.2, each with tests that failed on the design before it:
 | 2.3 | Gray pointer spreads, `enc_ref` route and `usb_clk` pin sample routes checked against the clock plan | `crossing_checks`, `hold_checks` bad inputs |
 | 2.3 | every PLL VCO inside 400 to 800 MHz at 200 ppm: PLL B 666.67 MHz, PLL C 700 MHz, `clk_ctrl` on a new PLL D at 600 MHz | `vco_checks`, `top_ctrl_bridge_clock` with the exact range in the PLL model |
 
-The sweep check costs about 340 LUT4s a link (runs/ooc-link-11.md). Its
-first netlist met every clock on 12 of 12 grade 8 seeds but 1 of 12 at
-grade 7, where the sweep's enable and the bridge's table range check
-missed (runs/pnr-spread-g7-9.md). Both now start from registers (link
-chapter, Timing and resources; host chapter, parser), each checked
-against its one-cycle form in simulation.
+The probe costs about 70 LUT4s and 45 registers a link
+(runs/ooc-link-12.md). Its first netlist met every clock on 11 of 12 grade
+8 seeds and 2 of 12 at grade 7, where four seeds missed clk_link_q on the
+falling-edge word toggle sample (runs/pnr-spread-g8-7.md,
+runs/pnr-spread-g7-11.md). Both samples now pass a rising-edge register
+before the phase compare (link chapter, Guard band), and FCO's tap is
+counted from the control's own LOADN and MOVE outputs.
 
 Twelve-seed spreads of the released netlists (grade 8
-runs/pnr-spread-g8-6.md, netlist aade4a194f81d457; grade 7
-runs/pnr-spread-g7-10.md, netlist 86048e70f1f6d05a), against release 2.3's
-(runs/pnr-spread-g8-5.md, runs/pnr-spread-g7-8.md). A seed counts when it
-meets every clock and every crossing bound:
+runs/pnr-spread-g8-8.md, netlist 5647067e2ac43a6a; grade 7
+runs/pnr-spread-g7-12.md, netlist 00ae8e87b2d93b23, both from commit
+6ddf613), against release 2.4's (runs/pnr-spread-g8-6.md,
+runs/pnr-spread-g7-10.md). A seed counts when it meets every clock and
+every crossing bound:
 
-| Clock, seeds 1 to 12 | Release 2.3, lowest / median / meeting | Release 2.4, lowest / median / meeting |
+| Clock, seeds 1 to 12 | Release 2.4, lowest / median / meeting | Commit 6ddf613, lowest / median / meeting |
 | --- | --- | --- |
-| grade 8 clk_dp (120) | 113.61 / 128.39 / 9 of 12 | 114.03 / 127.55 / 10 of 12 |
-| grade 8 clk_sram (133.33) | 162.02 / 173.25 / 12 of 12 | 160.69 / 171.29 / 12 of 12 |
-| grade 8 clk_bridge (100) | 107.97 / 127.04 / 12 of 12 | 113.52 / 124.88 / 12 of 12 |
-| grade 8, every clock | 9 of 12 | 10 of 12 |
-| grade 7 clk_link (120) | 115.13 / 123.67 / 10 of 12 | 112.23 / 123.93 / 10 of 12 |
-| grade 7 clk_dp (80) | 85.28 / 99.44 / 12 of 12 | 83.53 / 95.31 / 12 of 12 |
-| grade 7 clk_sram (133.33) | 128.85 / 143.96 / 11 of 12 | 126.82 / 141.05 / 11 of 12 |
-| grade 7 clk_bridge (100) | 91.52 / 101.38 / 7 of 12 | 92.16 / 99.31 / 5 of 12 |
-| grade 7 clk_link_q (120) | 141.84 / 157.55 / 12 of 12 | 96.60 / 130.93 / 10 of 12 |
-| grade 7, every clock | 6 of 12 | 4 of 12 |
+| grade 8 clk_dp (120) | 114.03 / 127.55 / 10 of 12 | 117.88 / 133.11 / 11 of 12 |
+| grade 8 clk_sram (133.33) | 160.69 / 171.29 / 12 of 12 | 141.86 / 170.75 / 12 of 12 |
+| grade 8 clk_bridge (100) | 113.52 / 124.88 / 12 of 12 | 106.69 / 120.63 / 12 of 12 |
+| grade 8, every clock | 10 of 12 | 11 of 12 |
+| grade 7 clk_link (120) | 112.23 / 123.93 / 10 of 12 | 102.26 / 126.08 / 10 of 12 |
+| grade 7 clk_dp (80) | 83.53 / 95.31 / 12 of 12 | 94.36 / 97.64 / 12 of 12 |
+| grade 7 clk_sram (133.33) | 126.82 / 141.05 / 11 of 12 | 127.65 / 139.54 / 8 of 12 |
+| grade 7 clk_bridge (100) | 92.16 / 99.31 / 5 of 12 | 90.73 / 95.57 / 4 of 12 |
+| grade 7 clk_link_q (120) | 96.60 / 130.93 / 10 of 12 | 112.76 / 152.01 / 11 of 12 |
+| grade 7, every clock | 4 of 12 | 2 of 12 |
 
-Grade 8 meets the 9 of 12 aim with one seed to spare (known issue 2).
-Grade 7 does not (known issue 1): six of its seven clk_bridge misses are
-the receive FIFO read into the header check (known issue 29). The link
-alone at grade 7 reaches its 160 MHz aim on two seeds of four
-(runs/ooc-link-11.md, known issue 3), and the bridge's bottom-edge input
-margins stay under the 0.3 ns aim (known issue 5).
+Grade 8 meets the 9 of 12 aim with two seeds to spare (known issue 2).
+Grade 7 does not, and falls below release 2.4's 4 of 12 (known issue 1):
+clk_bridge, whose median fell to 95.57 MHz, and clk_sram sink most seeds.
+The link alone at grade 7 reaches 148.99 MHz at its lowest against its
+160 MHz aim, above release 2.4's link RTL on the same seeds (147.15 MHz)
+but below the 155.71 MHz that release 2.4's documents gave from an earlier
+commit (runs/ooc-link-12.md, known issue 3). The bridge's bottom-edge
+input margins stay under the 0.3 ns aim (known issue 5).
 
-### Release 2.4 resources
+### Resources at commit 77a3418
 
 | Build | Multipliers | Block RAM | LUT4, CCU2C, FF |
 | --- | --- | --- | --- |
-| grade 8, FOLD 3, clk_dp 120 MHz | 84 MULT18X18D of 156 | 114 DP16KD of 208 | 22,859, 6,253, 49,030 |
-| grade 7, FOLD 2, clk_dp 80 MHz | 116 MULT18X18D of 156 | 146 DP16KD of 208 | 22,761, 7,326, 56,819 |
+| grade 8, FOLD 3, clk_dp 120 MHz | 84 MULT18X18D of 156 | 114 DP16KD of 208 | 23,074, 6,291, 49,218 |
+| grade 7, FOLD 2, clk_dp 80 MHz | 116 MULT18X18D of 156 | 146 DP16KD of 208 | 22,713, 7,368, 57,007 |
 
-### Grade 8, met at commit 918115b (runs/release-g8-14.md)
+### Grade 8, met at commit 77a3418 (runs/release-g8-15.md)
 
-`make release GRADE=8` passed: 73 rows, 69 PASS, 4 information rows, no
-FAIL, 65.0 minutes beside the grade 7 release.
+`make release GRADE=8` passed: 73 rows, 68 PASS, 4 information rows, 1
+FAIL row that does not gate (seed 1's clk_dp, counted in the closure row),
+71.8 minutes beside the grade 7 release.
 
 | Check | Figure |
 | --- | --- |
-| every clock, all four seeds (committed seed 3; seeds 1, 2, 4, fixed) | clk_dp 138.31, 121.82, 124.18 and 138.06 MHz (120); clk_sram 165.32 MHz lowest (133.33); clk_bridge 117.63 MHz lowest (100); clk_ctrl 74.47 MHz lowest (50); word clocks 198.61 MHz lowest (120.02) |
-| hold, every seed | 102,954 register inputs in 16 clock pairs, none negative (known issue 10) |
-| routed clock crossings, I/O placement and budgets, bitstream | every seed, 38 crossing groups and 16 Gray pointers; `enc_ref` route 0.99 to 1.14 ns (2.0); `usb_clk` pin samples 1.60 and 1.06 ns (0.4 to 2.6); bridge input setup/hold 0.76/0.56 ns top edge, 0.36/0.16 ns bottom edge |
-| full-length frame with its I/Q readback | 589,833 words bit-exact (524,288 I/Q words and one register read) |
-| three full-size frames at 125 us, 2 ms host pause | 196,632 words bit-exact, no frame dropped, SRAM window worst 68.3% (70%) |
-| line coverage | 99.1% at FOLD 3 and 99.0% at FOLD 2, 45 cases each |
+| every clock, committed seed 4 and seeds 2 and 3 (fixed) | clk_dp 142.23, 127.93 and 131.63 MHz (120); clk_sram 157.26 MHz lowest (133.33); clk_bridge 123.58 MHz lowest (100); clk_ctrl 84.30 MHz lowest (50); word clocks 200.88 MHz lowest over all four seeds (120.02) |
+| seed 1 (fixed) | clk_dp 117.88 MHz (120) |
+| hold, every seed | 103,362 register inputs in 16 clock pairs, none negative (known issue 10) |
+| routed clock crossings, I/O placement, bitstream | every seed, 38 crossing groups; `enc_ref` route 0.33 to 1.13 ns over the spread's twelve seeds (2.0) |
+| full-length frame with its I/Q readback | 589,833 words bit-exact |
+| three full-size frames at 125 us, 2 ms host pause | 196,632 words bit-exact, SRAM window worst 68.3% (70%) |
+| line coverage | 99.1% at FOLD 3 and 99.0% at FOLD 2, 46 cases each |
 | netlist smoke test, four-state run | 201 checks each, no unknown control output |
 | Murphi models | 877,964 and 61,218 states |
-| `make test` | 202 passed, 0 failed |
+| `make test` | 214 passed, 0 failed |
 
-### Grade 7, met at commit 918115b (runs/release-g7-7.md)
+### Grade 7, not met at commit 77a3418 (runs/release-g7-8.md)
 
-`make release GRADE=7` passed: 77 rows, 70 PASS, 4 information rows, 3 FAIL
-rows that do not gate (seed 1's clk_bridge and clk_link_q, seed 2's
-clk_bridge, counted in the closure row), 65.8 minutes. Every rate of grade
-8 is kept. The datapath is folded by two at 80 MHz, and the link, SRAM and
-bridge clocks are the same.
+`make release GRADE=7` failed: 77 rows, 67 PASS, 4 information rows, 6
+FAIL rows, of which the closure row gates, 73.5 minutes. Every rate of
+grade 8 is kept. The datapath is folded by two at 80 MHz, and the link,
+SRAM and bridge clocks are the same.
 
 | Check | Figure |
 | --- | --- |
-| every clock, committed seed 12 and seed 3 (fixed) | clk_link 124.84 and 124.67 MHz (120); clk_dp 90.08 MHz lowest (80); clk_sram 137.99 MHz lowest (133.33); clk_bridge 103.14 and 101.83 MHz (100); clk_ctrl 73.92 MHz lowest (50); clk_link_q 123.46 MHz lowest (120); word clocks 163.96 MHz lowest (120.02) |
-| seeds 1 and 2 (fixed) | seed 1 clk_bridge 98.04 MHz (100) and clk_link_q 117.21 MHz (120); seed 2 clk_bridge 99.42 MHz (100) |
-| hold, every seed | 115,388 register inputs in 19 clock pairs, none negative |
-| routed clock crossings, I/O placement and budgets, bitstream | every seed, 45 crossing groups and 16 Gray pointers; `enc_ref` route 1.01 to 1.67 ns (2.0); `usb_clk` pin samples 1.35 and 1.11 ns (0.4 to 2.6); bridge input setup/hold 0.65/0.49 ns top edge, 0.25/0.09 ns bottom edge |
-| full-length frame at FOLD 2 with its I/Q readback | 589,833 words bit-exact (524,288 I/Q words and one register read) |
-| three full-size frames at FOLD 2, 2 ms host pause | 196,632 words bit-exact, no frame dropped, SRAM window worst 68.2% (70%) |
-| line coverage | 99.0% at FOLD 2 and 99.1% at FOLD 3, 45 cases each |
+| timing closure | FAIL: committed seed 10 meets every clock (clk_link 122.14, clk_dp 94.77, clk_sram 140.90, clk_bridge 101.15, clk_ctrl 81.26, clk_link_q 150.60 MHz); seeds 1, 2 and 3 (fixed) miss clk_bridge (93.66, 93.90, 95.95 MHz) and seeds 1 and 3 clk_sram (131.06, 127.65 MHz) |
+| hold, every seed | 115,796 register inputs in 19 clock pairs, none negative |
+| routed clock crossings, I/O placement, bitstream | every seed, 45 crossing groups; `enc_ref` route 1.02 to 1.50 ns over the spread's twelve seeds (2.0) |
+| full-length frame at FOLD 2 with its I/Q readback | 589,833 words bit-exact |
+| three full-size frames at FOLD 2, 2 ms host pause | 196,632 words bit-exact, SRAM window worst 68.2% (70%) |
+| line coverage | 99.0% at FOLD 2 and 99.1% at FOLD 3, 46 cases each |
 | netlist smoke test (grade 7 netlist), four-state run at FOLD 2 | 201 checks each, no unknown control output |
-| Murphi models, `make test` | 877,964 and 61,218 states; 202 passed, 0 failed |
+| Murphi models, `make test` | 877,964 and 61,218 states; 214 passed, 0 failed |
 
 ## Known issues
 
