@@ -459,9 +459,13 @@ a full flag or an accept, is taken from a copy beside that logic.
 Copy                   Copy of         Loads
 =====================  ==============  ==================================================
 ``rst_link_slot``      ``rst_link``    slot timer, first stages of the slot phase copies
+``rst_link_copy``      ``rst_link``    later stages of the slot phase copies
+``rst_link_regs``      ``rst_link``    link side of the register file's crossings
 ``rst_dp_seq``         ``rst_dp``      sequencer
 ``rst_sram_acq``       ``rst_sram``    read side of the acquisition FIFO
 ``rst_bridge_tables``  ``rst_bridge``  write side of the table loader's FIFO
+``rst_bridge_pins``    ``rst_bridge``  pin engine and the top pin group
+``rst_bridge_far``     ``rst_bridge``  bottom-edge pin groups of the bridge
 ``rst_store_pkt``,     ``rst_store``   write sides of the frame store's packet and
 ``rst_store_rbk``                      readback FIFOs
 accept copy in         ``rst_store``   the SRAM controller's command accept
@@ -470,7 +474,11 @@ accept copy in         ``rst_store``   the SRAM controller's command accept
 
 At grade 7 the single SRAM and bridge registers sat up to 4.5 ns of routing
 from the FIFOs and missed ``clk_sram`` by up to 1.0 ns and ``clk_bridge`` by
-1.48 ns. The last four rows are the copies made for that.
+1.48 ns, which the FIFO side copies remove. On spread g7-12
+(runs/pnr-spread-g7-12.md) ``rst_link`` still reached a slot phase copy
+1.45 ns late and the register file's training crossing 0.49 ns late, and
+``rst_bridge`` reached the bridge core 0.68 ns late and a bottom pin group
+0.16 ns late. Those loads now take the four newer copies.
 
 A port never accepts a transfer while the logic behind it is in reset.
 ``dc_fifo``, ``store_fifo`` and ``hs_cdc`` take each side's reset into the

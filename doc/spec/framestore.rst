@@ -223,7 +223,10 @@ cycles. An unfreeze marker that waits for a running readback holds off
 nothing, and nothing follows it in the FIFO, because the sequencer starts
 again only when ``frozen`` has fallen. The readback status is registered in
 the cycle before its decision, which is exact because that cycle holds no
-other decision.
+other decision. The marker's kind is registered with its decision, from the
+next head's kind, so the buffer states start from one flag per kind. The
+head then holds that marker, and in simulation the store stops if a flag
+differs from the decision and the head's kind.
 
 The messages of rule 10 are reported in simulation with ``$error``: a start
 while a buffer is WRITING, an end or cut with none WRITING, a freeze marker

@@ -78,6 +78,13 @@ the input register. Only the FIFO's count differs, since a word waiting in the
 skid no longer counts against its free places. In simulation the bridge stops
 on a skid word without an input word.
 
+The header check is made on the word as it leaves the FIFO, into the skid and
+into the input register. The input register keeps two results, one from the
+FIFO and one from the skid, and a flag of which one it loaded, so the FIFO
+read and the check end at a register without a select behind them. With the
+select, the path missed ``clk_bridge`` by up to 0.61 ns at grade 7
+(runs/pnr-spread-g7-12.md).
+
 Before the skid, ``clk_bridge`` missed on 6 of 18 grade 7 seeds by up to
 1.14 ns, on paths from the input register's valid flag, the range check and
 the table loader's reset through ``take`` and ``rx_ready`` into the FIFO

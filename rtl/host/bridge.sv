@@ -13,6 +13,8 @@ module bridge
 ) (
   input  logic         clk_bridge,
   input  logic         rst_bridge,
+  input  logic         rst_pins,    // copies of rst_bridge for the pin engine
+  input  logic         rst_far,     // and its bottom-edge groups
 
   inout  wire  [31:0]  usb_data,
   input  logic         usb_txe_n,
@@ -70,7 +72,7 @@ module bridge
   logic        sram_in_reset_tail;
 
   bridge_phy #(.BURST(BURST)) u_phy (
-    .clk(clk_bridge), .rst(rst_bridge), .rst_tail(sram_in_reset_tail),
+    .clk(clk_bridge), .rst(rst_pins), .rst_far, .rst_tail(sram_in_reset_tail),
     .usb_data, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .rx_valid, .rx_ready, .rx_data,
     .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_idle,
@@ -226,6 +228,11 @@ module bridge
     return ok && (word[31:24] == SYNC_HOST);
   endfunction
 
+  // The input register's flag is kept as two registers and a select, so the
+  // FIFO read into the check ends at a register whose enable is in_free
+  // alone. With the select in front of it the path missed clk_bridge by up
+  // to 0.61 ns at grade 7 (runs/pnr-spread-g7-12.md).
+  logic header_ok_rx, header_ok_skid, header_from_skid;
   logic header_ok;
 
   always_ff @(posedge clk_bridge) begin
@@ -234,10 +241,14 @@ module bridge
       skid_header_ok <= header_valid(rx_data);
     end
     if (in_free) begin
-      in_data   <= skid_valid ? skid_data : rx_data;
-      header_ok <= skid_valid ? skid_header_ok : header_valid(rx_data);
+      in_data          <= skid_valid ? skid_data : rx_data;
+      header_from_skid <= skid_valid;
+      header_ok_skid   <= skid_header_ok;
+      header_ok_rx     <= header_valid(rx_data);
     end
   end
+
+  assign header_ok = header_from_skid ? header_ok_skid : header_ok_rx;
 
 `ifndef SYNTHESIS
   // the skid fills only behind a held input word

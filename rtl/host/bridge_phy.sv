@@ -18,6 +18,7 @@ module bridge_phy #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_far,     // copy of rst for the bottom-edge groups
   input  logic        rst_tail,    // frame store reset in clk, for the tail report
 
   inout  wire  [31:0] usb_data,
@@ -100,6 +101,9 @@ module bridge_phy #(
   logic [GROUPS-1:0]    release_group;
   logic [GROUPS-1:0]    shift_group;
   logic [1:0]           pick_group [GROUPS];
+  logic [1:0]           pick_idle_group [GROUPS];
+  logic [1:0]           pick_offer_group [GROUPS];
+  logic [GROUPS-1:0]    offer_group;
   logic [2:0]           load_group [GROUPS];
   logic                 tag_valid_next;
   logic [1:0]           tag_next;
@@ -120,6 +124,10 @@ module bridge_phy #(
     (* keep *) logic       retry;
     (* keep *) logic       hold;
 
+    // The bottom groups sit a die height from the engine and take their own
+    // copy of the reset.
+    wire group_rst = (g == 0) ? rst : rst_far;
+
     // Word taken four edges back, and the words the last three edges could
     // have taken if the bridge kept TXE_N low. The guess is made only while
     // the last TXE_N seen was low, and not at all once a word has been
@@ -131,16 +139,25 @@ module bridge_phy #(
     wire       guess = !txe_n_seen && !hold;
     wire       fire_3 = guess && !wr_seen && (place[2] == 2'd0);
     wire       fire_2 = guess && !fire_3 && (place[1] == {1'b0, wr_seen});
-    wire       fire_1 = guess && offer_seen && !fire_2 && (place[0] == 2'(wr_seen) + 2'(fire_3));
-    wire [1:0] pick = 2'(taken) + 2'(fire_3) + 2'(fire_2) + 2'(fire_1);
-    wire       pick_valid = (pick < count);
+    wire       fire_1 = guess && !fire_2 && (place[0] == 2'(wr_seen) + 2'(fire_3));
+
+    // offer_seen comes from the engine across the die, so every term it
+    // steers is built for both of its values and it chooses in the last LUT.
+    // Through the pick adder it missed clk_bridge by up to 1.02 ns at grade 7
+    // (runs/pnr-spread-g7-12.md).
+    (* keep *) wire [1:0] pick_idle  = 2'(taken) + 2'(fire_3) + 2'(fire_2);
+    (* keep *) wire [1:0] pick_offer = pick_idle + 2'(fire_1);
+    (* keep *) wire [1:0] place_idle  = (pick_idle < count) ? pick_idle - 2'(taken) : 2'd3;
+    (* keep *) wire [1:0] place_offer = (pick_offer < count) ? pick_offer - 2'(taken) : 2'd3;
+    (* keep *) wire [1:0] place_moved = (place[0] == 2'd3) ? 2'd3 : place[0] - 2'(taken);
+    wire [1:0] pick = offer_seen ? pick_offer : pick_idle;
 
     wire [1:0] count_left = count - 2'(taken);
     wire       move = next_valid_copy && (count_left != 2'd3);
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
+    always_ff @(posedge clk or posedge group_rst)
+      if (group_rst) begin
         release_q       <= 1'b1;
         txe_n_seen      <= 1'b1;
         wr_seen         <= 1'b0;
@@ -155,8 +172,8 @@ module bridge_phy #(
       end
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
+    always_ff @(posedge clk or posedge group_rst)
+      if (group_rst) begin
         count <= '0;
         place <= '{default: 2'd3};
         retry <= 1'b0;
@@ -165,13 +182,26 @@ module bridge_phy #(
         count    <= count_left + 2'(move);
         retry    <= refused || (retry && !taken);
         hold     <= (refused && retry) || (hold && !taken);
-        place[0] <= pick_valid ? pick - 2'(taken) : 2'd3;
-        place[1] <= (place[0] == 2'd3 || !offer_seen) ? 2'd3 : place[0] - 2'(taken);
+        place[0] <= offer_seen ? place_offer : place_idle;
+        place[1] <= offer_seen ? place_moved : 2'd3;
         place[2] <= (place[1] == 2'd3) ? 2'd3 : place[1] - 2'(taken);
       end
 
+`ifndef SYNTHESIS
+    // split terms against their one-term form
+    wire [1:0] pick_joint = 2'(taken) + 2'(fire_3) + 2'(fire_2) + 2'(fire_1 && offer_seen);
+
+    always @(posedge clk)
+      if (pick != pick_joint || (offer_seen ? place_offer : place_idle)
+                                != ((pick_joint < count) ? pick_joint - 2'(taken) : 2'd3))
+        $error("bridge_phy: split pick term");
+`endif
+
     assign release_group[g] = release_q;
     assign shift_group[g]   = taken;
+    assign pick_idle_group[g]  = pick_idle;
+    assign pick_offer_group[g] = pick_offer;
+    assign offer_group[g]   = offer_seen;
     assign pick_group[g]    = pick;
     assign load_group[g]    = {move && count_left == 2'd2, move && count_left == 2'd1,
                                move && count_left == 2'd0};
@@ -185,7 +215,7 @@ module bridge_phy #(
         if (rst) base <= '0;
         else     base <= base + 2'(taken);
 
-      assign tag_valid_next = pick_valid && offer;
+      assign tag_valid_next = (pick < count) && offer;
       assign tag_next       = base + pick;
     end
   end
@@ -198,11 +228,15 @@ module bridge_phy #(
     logic       word_bit;
     logic       in_bit;
 
+    // both picks, chosen by the group's offer_seen in the last LUT
+    (* keep *) wire bit_idle  = window[pick_idle_group[G]];
+    (* keep *) wire bit_offer = window[pick_offer_group[G]];
+
     always_ff @(posedge clk) begin
       window[0] <= load_group[G][0] ? next_word[i] : shift_group[G] ? window[1] : window[0];
       window[1] <= load_group[G][1] ? next_word[i] : shift_group[G] ? window[2] : window[1];
       window[2] <= load_group[G][2] ? next_word[i] : window[2];
-      word_bit  <= window[pick_group[G]];
+      word_bit  <= offer_group[G] ? bit_offer : bit_idle;
       in_bit    <= data_in_q[i];
     end
 

@@ -405,6 +405,16 @@ module frame_store
   // At grade 7 the decode from head_iq missed clk_sram by 0.79 ns.
   logic write_granted_next, read_granted_next, rmw_enter_next;
 
+  // The marker's kind is registered beside decide_marker, from the next
+  // head's terms as above, so the buffer states start from one register per
+  // marker kind. Decoded from decide_marker and the head, the state update
+  // took six LUT levels and missed clk_sram by up to 0.33 ns at grade 7
+  // (runs/pnr-spread-g7-12.md).
+  logic marker_go;
+  logic decide_start, decide_done, decide_cut, decide_freeze, decide_unfreeze;
+
+  assign marker_go = !decision_any && marker_ready && drained;
+
   assign write_granted_next = wb_go || iq_go;
   assign rmw_enter_next     = !wb_go && pixel_go;
   assign read_granted_next  = (!wb_go && !acq_go && pkt_go) || (!wb_go && !pkt_go && rbk_go)
@@ -418,6 +428,11 @@ module frame_store
       grant_rbk         <= 1'b0;
       grant_drop        <= 1'b0;
       decide_marker     <= 1'b0;
+      decide_start      <= 1'b0;
+      decide_done       <= 1'b0;
+      decide_cut        <= 1'b0;
+      decide_freeze     <= 1'b0;
+      decide_unfreeze   <= 1'b0;
       decide_read_end   <= 1'b0;
       decide_read_start <= 1'b0;
       decide_readback   <= 1'b0;
@@ -431,7 +446,12 @@ module frame_store
       // a readback runs only while frozen, when no data word is granted
       grant_rbk         <= !wb_go && !pkt_go && rbk_go;
       grant_drop        <= drop_want;
-      decide_marker     <= !decision_any && marker_ready && drained;
+      decide_marker     <= marker_go;
+      decide_start      <= marker_go && (keep ? head_start : acq_word.kind == ACQ_FRAME_START);
+      decide_done       <= marker_go && (keep ? head_done : acq_word.kind == ACQ_FRAME_DONE);
+      decide_cut        <= marker_go && (keep ? head_cut : acq_word.kind == ACQ_FRAME_CUT);
+      decide_freeze     <= marker_go && (keep ? head_freeze : acq_word.kind == ACQ_FREEZE);
+      decide_unfreeze   <= marker_go && (keep ? head_unfreeze : fifo_unfreeze);
       decide_read_end   <= decide_free && read_end_want;
       decide_read_start <= decide_free && !read_end_want && read_start_want;
       decide_readback   <= decide_free && !read_end_want && !read_start_want && readback_want;
@@ -608,11 +628,11 @@ module frame_store
     grant_releases = state[!grant_buffer] == FULL;
   end
 
-  assign marker_start    = decide_marker && head_start;
-  assign marker_done     = decide_marker && head_done;
-  assign marker_cut      = decide_marker && head_cut;
-  assign marker_freeze   = decide_marker && head_freeze;
-  assign marker_unfreeze = decide_marker && head_unfreeze;
+  assign marker_start    = decide_start;
+  assign marker_done     = decide_done;
+  assign marker_cut      = decide_cut;
+  assign marker_freeze   = decide_freeze;
+  assign marker_unfreeze = decide_unfreeze;
 
   always_ff @(posedge clk_sram or posedge rst_store)
     if (rst_store) begin
@@ -768,6 +788,10 @@ module frame_store
           || read_granted != (grant_pkt || grant_rbk || (grant_acq && head_pixel))
           || rmw_enter != (grant_acq && head_pixel))
         $error("frame_store: registered grant flags differ from the grants");
+      if (marker_start != (decide_marker && head_start) || marker_done != (decide_marker && head_done)
+          || marker_cut != (decide_marker && head_cut) || marker_freeze != (decide_marker && head_freeze)
+          || marker_unfreeze != (decide_marker && head_unfreeze))
+        $error("frame_store: registered marker kinds differ from the head");
       if (reset_seen && pkt_none != (pkt_inflight == '0))
         $error("frame_store: pkt_none differs from the count of reads in flight");
     end

@@ -29,12 +29,16 @@ module clock_reset #(
 
   output logic rst_link,
   output logic rst_link_slot,
+  output logic rst_link_copy,
+  output logic rst_link_regs,
   output logic rst_dp,
   output logic rst_dp_seq,
   output logic rst_sram,
   output logic rst_sram_acq,
   output logic rst_bridge,
   output logic rst_bridge_tables,
+  output logic rst_bridge_pins,
+  output logic rst_bridge_far,
   output logic rst_ctrl,
   output logic pll_a_lock,
   output logic pll_b_lock,
@@ -160,8 +164,12 @@ module clock_reset #(
 
   // The slot timer and the first stages of the slot copies beside PLL A take
   // a copy of rst_link's last stage, because one register reaching them and
-  // every other link-clock user missed by 0.69 ns. Both release together.
-  reset_sync #(.COPIES(2)) u_rst_link (.clk(clk_link), .arst(board_rst | !pll_a_lock), .rst({rst_link_slot, rst_link}));
+  // every other link-clock user missed by 0.69 ns. The later stages of the
+  // slot copies and the register file's link-side crossings take copies too;
+  // on the last grade 7 spread rst_link reached them 0.49 and 1.45 ns late.
+  // All four release together.
+  reset_sync #(.COPIES(4)) u_rst_link (.clk(clk_link), .arst(board_rst | !pll_a_lock),
+    .rst({rst_link_regs, rst_link_copy, rst_link_slot, rst_link}));
   // The sequencer takes a copy of rst_dp's last stage, placed beside it,
   // because one register reaching it and the rest of the datapath's direct
   // users missed clk_dp by 0.91 ns. Both release in the same cycle.
@@ -172,7 +180,11 @@ module clock_reset #(
   // reset terms missed clk_sram by 0.41 ns and clk_bridge by 1.48 ns. Each
   // pair releases in the same cycle.
   reset_sync #(.COPIES(2)) u_rst_sram   (.clk(clk_sram),   .arst(board_rst | !pll_b_lock), .rst({rst_sram_acq, rst_sram}));
-  reset_sync #(.COPIES(2)) u_rst_bridge (.clk(clk_bridge), .arst(board_rst | !pll_c_lock), .rst({rst_bridge_tables, rst_bridge}));
+  // The pin engine and its bottom-edge groups take copies of rst_bridge, so
+  // that the bridge core's register can sit by the core. One register for
+  // all reached the core 0.68 ns late at grade 7. All four release together.
+  reset_sync #(.COPIES(4)) u_rst_bridge (.clk(clk_bridge), .arst(board_rst | !pll_c_lock),
+    .rst({rst_bridge_far, rst_bridge_pins, rst_bridge_tables, rst_bridge}));
   reset_sync u_rst_ctrl   (.clk(clk_ctrl),   .arst(board_rst | !pll_d_lock), .rst(rst_ctrl));
 
 endmodule

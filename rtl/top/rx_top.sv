@@ -47,7 +47,8 @@ module rx_top
   // clocks and resets
   logic clk_link, clk_link_q, clk_dp, enc_ref;
   logic clk_sram, clk_sram_fwd, clk_sram_cap, clk_bridge, clk_ctrl;
-  logic rst_link, rst_link_slot, rst_dp, rst_dp_seq, rst_sram, rst_sram_acq, rst_bridge, rst_bridge_tables;
+  logic rst_link, rst_link_slot, rst_link_copy, rst_link_regs, rst_dp, rst_dp_seq, rst_sram, rst_sram_acq;
+  logic rst_bridge, rst_bridge_tables, rst_bridge_pins, rst_bridge_far;
   logic rst_ctrl;
   logic pll_a_lock, pll_b_lock, pll_d_lock;
 
@@ -55,8 +56,8 @@ module rx_top
     .enc_clk, .usb_clk, .rst_n,
     .clk_link, .clk_link_q, .clk_dp, .enc_ref,
     .clk_sram, .clk_sram_fwd, .clk_sram_cap, .clk_bridge, .clk_ctrl,
-    .rst_link, .rst_link_slot, .rst_dp, .rst_dp_seq, .rst_sram, .rst_sram_acq, .rst_bridge,
-    .rst_bridge_tables, .rst_ctrl,
+    .rst_link, .rst_link_slot, .rst_link_copy, .rst_link_regs, .rst_dp, .rst_dp_seq, .rst_sram,
+    .rst_sram_acq, .rst_bridge, .rst_bridge_tables, .rst_bridge_pins, .rst_bridge_far, .rst_ctrl,
     .pll_a_lock, .pll_b_lock, .pll_d_lock
   );
 
@@ -170,13 +171,13 @@ module rx_top
       else          near_phase <= phase_early;
 
     (* keep *)
-    always_ff @(posedge clk_link or posedge rst_link)
-      if (rst_link) mid_phase <= 2'd0;
+    always_ff @(posedge clk_link or posedge rst_link_copy)
+      if (rst_link_copy) mid_phase <= 2'd0;
       else          mid_phase <= near_phase;
 
     (* keep *)
-    always_ff @(posedge clk_link or posedge rst_link)
-      if (rst_link) copy_phase[u] <= 2'd0;
+    always_ff @(posedge clk_link or posedge rst_link_copy)
+      if (rst_link_copy) copy_phase[u] <= 2'd0;
       else          copy_phase[u] <= mid_phase;
 
     // the sequencer takes the phase only
@@ -191,13 +192,13 @@ module rx_top
         else          near_first <= first_early;
 
       (* keep *)
-      always_ff @(posedge clk_link or posedge rst_link)
-        if (rst_link) mid_first <= 1'b0;
+      always_ff @(posedge clk_link or posedge rst_link_copy)
+        if (rst_link_copy) mid_first <= 1'b0;
         else          mid_first <= near_first;
 
       (* keep *)
-      always_ff @(posedge clk_link or posedge rst_link)
-        if (rst_link) copy_first[u] <= 1'b0;
+      always_ff @(posedge clk_link or posedge rst_link_copy)
+        if (rst_link_copy) copy_first[u] <= 1'b0;
         else          copy_first[u] <= mid_first;
     end
   end
@@ -520,7 +521,7 @@ module rx_top
   cdc_sync u_scanning (.clk(clk_bridge), .rst(rst_bridge), .d(scanning), .q(scanning_bridge));
 
   bridge u_bridge (
-    .clk_bridge, .rst_bridge,
+    .clk_bridge, .rst_bridge, .rst_pins(rst_bridge_pins), .rst_far(rst_bridge_far),
     .usb_data, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .clk_ctrl, .rst_ctrl,
     .reg_req_valid, .reg_req_ready, .reg_req,
@@ -545,7 +546,7 @@ module rx_top
     .cfg(cfg_ctrl),
     .clk_dp, .rst_dp, .scanning, .early_line, .extra_line, .short_frame,
     .delay_clamp(clamp_event),
-    .clk_link, .rst_link, .link_live(status_live), .link_ready, .train_done, .train_error,
+    .clk_link, .rst_link(rst_link_regs), .link_live(status_live), .link_ready, .train_done, .train_error,
     .link_frame_position(link_position),
     .link_clock_lost(link_lost), .link_slip, .link_window_error(link_window),
     .train_start,

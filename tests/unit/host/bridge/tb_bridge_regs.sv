@@ -60,7 +60,7 @@ module tb_bridge_regs;
   always @(usb_clk) usb_clk_pin <= #1500 usb_clk;
 
   bridge u_bridge (
-    .clk_bridge(bridge_clk), .rst_bridge,
+    .clk_bridge(bridge_clk), .rst_bridge, .rst_pins(rst_bridge), .rst_far(rst_bridge),
     .usb_data, .usb_txe_n(bridge_txe_n), .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .clk_ctrl, .rst_ctrl, .reg_req_valid, .reg_req_ready, .reg_req,
     .reg_rsp_valid, .reg_rsp_ready, .reg_rsp,

@@ -43,7 +43,7 @@ module tb_bridge;
   logic         bad_packet;
 
   bridge u_bridge (
-    .clk_bridge(usb_clk), .rst_bridge,
+    .clk_bridge(usb_clk), .rst_bridge, .rst_pins(rst_bridge), .rst_far(rst_bridge),
     .usb_data, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .clk_ctrl, .rst_ctrl, .reg_req_valid, .reg_req_ready, .reg_req,
     .reg_rsp_valid, .reg_rsp_ready, .reg_rsp,

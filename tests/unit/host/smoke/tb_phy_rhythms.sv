@@ -20,7 +20,7 @@ module tb_phy_rhythms;
   logic [31:0] tx_data = 0;
 
   bridge_phy u_phy (
-    .clk, .rst, .usb_data, .usb_txe_n, .usb_rxf_n(1'b1), .usb_wr_n, .usb_rd_n, .usb_oe_n,
+    .clk, .rst, .rst_far(rst), .usb_data, .usb_txe_n, .usb_rxf_n(1'b1), .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .rx_valid, .rx_ready(1'b1), .rx_data, .tx_valid, .tx_ready, .tx_data);
 
   // endless stream of numbered words

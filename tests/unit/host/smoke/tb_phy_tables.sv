@@ -16,7 +16,7 @@ module tb_phy_tables;
   logic [31:0] tx_data = 0;
 
   bridge_phy u_phy (
-    .clk, .rst, .rst_tail(rst), .usb_data, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
+    .clk, .rst, .rst_far(rst), .rst_tail(rst), .usb_data, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .rx_valid, .rx_ready(1'b1), .rx_data, .tx_valid, .tx_ready, .tx_data, .tx_last(1'b0));
 
   // bridge side: drives from the edge that sees OE_N low
