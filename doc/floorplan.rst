@@ -261,12 +261,15 @@ groups a registered valid (host chapter).
 On spread g7-12 group 2's ``offer_seen`` sat a third of the way down from
 the engine, and its route to the group took 6.2 ns before five LUT levels of
 the pick adder, missing clk_bridge by up to 1.02 ns
-(runs/pnr-spread-g7-12.md). Every term that ``offer_seen`` steers (the
-pick, ``place[0]``, ``place[1]`` and each pad's ``word_bit``) is now built
-for both of its values from the group's own registers, and ``offer_seen``
-chooses between them in the last LUT. The two forms are kept apart by
-``keep`` on the intermediate nets, and in simulation the engine stops if
-the chosen pick differs from the one-term form.
+(runs/pnr-spread-g7-12.md). With only ``offer_seen`` split off, the next
+spread missed by up to 0.31 ns from ``wr_seen`` and ``txe_n_seen`` through
+the same adder (runs/pnr-spread-g7-13.md). So every term that the first
+stage steers (the pick, ``place[0]``, ``place[1]`` and each pad's
+``word_bit``) is built from the group's own registers for each outcome of
+TXE_N, the take and the offer, and the three first-stage registers choose
+among them in the last two LUT levels. The outcomes are kept apart by
+``keep`` on their nets, and in simulation the engine stops if a chosen term
+differs from the one-term form.
 
 The bridge registers carry ``keep`` on their declarations. Without it yosys
 gave their nets the names of the logic around them, and the script could

@@ -52,6 +52,14 @@ module bridge_phy #(
     return (bit_index < 11) ? 0 : (bit_index < 25) ? 1 : 2;
   endfunction
 
+  // Choice among the outcomes of TXE_N (x), the word taken (w) and the offer
+  // (o) of the edge four back
+  function automatic logic [1:0] choose2(input logic x, input logic w, input logic o, input logic [1:0] on_txe,
+                                         input logic [1:0] n_idle, input logic [1:0] n_offer,
+                                         input logic [1:0] t_idle, input logic [1:0] t_offer);
+    return x ? on_txe : w ? (o ? t_offer : t_idle) : (o ? n_offer : n_idle);
+  endfunction
+
   logic [31:0] data_in_q;
   logic [31:0] data_pad_out;
   logic [31:0] data_pad_in;
@@ -101,9 +109,8 @@ module bridge_phy #(
   logic [GROUPS-1:0]    release_group;
   logic [GROUPS-1:0]    shift_group;
   logic [1:0]           pick_group [GROUPS];
-  logic [1:0]           pick_idle_group [GROUPS];
-  logic [1:0]           pick_offer_group [GROUPS];
-  logic [GROUPS-1:0]    offer_group;
+  logic [7:0]           pick_cand_group [GROUPS];
+  logic [2:0]           far_group [GROUPS];
   logic [2:0]           load_group [GROUPS];
   logic                 tag_valid_next;
   logic [1:0]           tag_next;
@@ -136,21 +143,35 @@ module bridge_phy #(
     // marks an edge that offered no word.
     wire       taken = wr_seen && !txe_n_seen;
     wire       refused = wr_seen && txe_n_seen;
-    wire       guess = !txe_n_seen && !hold;
-    wire       fire_3 = guess && !wr_seen && (place[2] == 2'd0);
-    wire       fire_2 = guess && !fire_3 && (place[1] == {1'b0, wr_seen});
-    wire       fire_1 = guess && !fire_2 && (place[0] == 2'(wr_seen) + 2'(fire_3));
 
-    // offer_seen comes from the engine across the die, so every term it
-    // steers is built for both of its values and it chooses in the last LUT.
-    // Through the pick adder it missed clk_bridge by up to 1.02 ns at grade 7
-    // (runs/pnr-spread-g7-12.md).
-    (* keep *) wire [1:0] pick_idle  = 2'(taken) + 2'(fire_3) + 2'(fire_2);
-    (* keep *) wire [1:0] pick_offer = pick_idle + 2'(fire_1);
-    (* keep *) wire [1:0] place_idle  = (pick_idle < count) ? pick_idle - 2'(taken) : 2'd3;
-    (* keep *) wire [1:0] place_offer = (pick_offer < count) ? pick_offer - 2'(taken) : 2'd3;
-    (* keep *) wire [1:0] place_moved = (place[0] == 2'd3) ? 2'd3 : place[0] - 2'(taken);
-    wire [1:0] pick = offer_seen ? pick_offer : pick_idle;
+    // The first stage's txe_n_seen, wr_seen and offer_seen come from the
+    // engine across the die, so the pick is built from the group's own
+    // registers for each of their outcomes, and they choose in the last
+    // LUTs. Through the pick adder they missed clk_bridge by up to 1.02 ns
+    // at grade 7 (runs/pnr-spread-g7-12.md, runs/pnr-spread-g7-13.md). With
+    // TXE_N high there is no guess and the pick is 0. Otherwise, with the
+    // word not taken (n) or taken (t):
+    wire       guess = !hold;
+    wire       fire_3_n = guess && (place[2] == 2'd0);
+    wire       fire_2_n = guess && !fire_3_n && (place[1] == 2'd0);
+    wire       fire_1_n = guess && !fire_2_n && (place[0] == 2'(fire_3_n));
+    wire       fire_2_t = guess && (place[1] == 2'd1);
+    wire       fire_1_t = guess && !fire_2_t && (place[0] == 2'd1);
+
+    (* keep *) wire [1:0] pick_n_idle  = 2'(fire_3_n) + 2'(fire_2_n);
+    (* keep *) wire [1:0] pick_n_offer = pick_n_idle + 2'(fire_1_n);
+    (* keep *) wire [1:0] pick_t_idle  = 2'd1 + 2'(fire_2_t);
+    (* keep *) wire [1:0] pick_t_offer = pick_t_idle + 2'(fire_1_t);
+
+    (* keep *) wire [1:0] place_txe     = (count != 2'd0) ? 2'd0 : 2'd3;
+    (* keep *) wire [1:0] place_n_idle  = (pick_n_idle < count) ? pick_n_idle : 2'd3;
+    (* keep *) wire [1:0] place_n_offer = (pick_n_offer < count) ? pick_n_offer : 2'd3;
+    (* keep *) wire [1:0] place_t_idle  = (pick_t_idle < count) ? pick_t_idle - 2'd1 : 2'd3;
+    (* keep *) wire [1:0] place_t_offer = (pick_t_offer < count) ? pick_t_offer - 2'd1 : 2'd3;
+    (* keep *) wire [1:0] moved_t       = (place[0] == 2'd3) ? 2'd3 : place[0] - 2'd1;
+
+    wire [1:0] pick = choose2(txe_n_seen, wr_seen, offer_seen, 2'd0, pick_n_idle, pick_n_offer,
+                              pick_t_idle, pick_t_offer);
 
     wire [1:0] count_left = count - 2'(taken);
     wire       move = next_valid_copy && (count_left != 2'd3);
@@ -182,26 +203,34 @@ module bridge_phy #(
         count    <= count_left + 2'(move);
         retry    <= refused || (retry && !taken);
         hold     <= (refused && retry) || (hold && !taken);
-        place[0] <= offer_seen ? place_offer : place_idle;
-        place[1] <= offer_seen ? place_moved : 2'd3;
+        place[0] <= choose2(txe_n_seen, wr_seen, offer_seen, place_txe, place_n_idle, place_n_offer,
+                            place_t_idle, place_t_offer);
+        place[1] <= !offer_seen ? 2'd3 : taken ? moved_t : place[0];
         place[2] <= (place[1] == 2'd3) ? 2'd3 : place[1] - 2'(taken);
       end
 
 `ifndef SYNTHESIS
     // split terms against their one-term form
-    wire [1:0] pick_joint = 2'(taken) + 2'(fire_3) + 2'(fire_2) + 2'(fire_1 && offer_seen);
+    wire       guess_joint = !txe_n_seen && !hold;
+    wire       fire_3_joint = guess_joint && !wr_seen && (place[2] == 2'd0);
+    wire       fire_2_joint = guess_joint && !fire_3_joint && (place[1] == {1'b0, wr_seen});
+    wire       fire_1_joint = guess_joint && offer_seen && !fire_2_joint
+                           && (place[0] == 2'(wr_seen) + 2'(fire_3_joint));
+    wire [1:0] pick_joint = 2'(taken) + 2'(fire_3_joint) + 2'(fire_2_joint) + 2'(fire_1_joint);
 
     always @(posedge clk)
-      if (pick != pick_joint || (offer_seen ? place_offer : place_idle)
-                                != ((pick_joint < count) ? pick_joint - 2'(taken) : 2'd3))
+      if (pick != pick_joint
+          || choose2(txe_n_seen, wr_seen, offer_seen, place_txe, place_n_idle, place_n_offer,
+                     place_t_idle, place_t_offer) != ((pick_joint < count) ? pick_joint - 2'(taken) : 2'd3)
+          || (!offer_seen ? 2'd3 : taken ? moved_t : place[0])
+             != ((place[0] == 2'd3 || !offer_seen) ? 2'd3 : place[0] - 2'(taken)))
         $error("bridge_phy: split pick term");
 `endif
 
     assign release_group[g] = release_q;
     assign shift_group[g]   = taken;
-    assign pick_idle_group[g]  = pick_idle;
-    assign pick_offer_group[g] = pick_offer;
-    assign offer_group[g]   = offer_seen;
+    assign pick_cand_group[g] = {pick_t_offer, pick_t_idle, pick_n_offer, pick_n_idle};
+    assign far_group[g]       = {txe_n_seen, wr_seen, offer_seen};
     assign pick_group[g]    = pick;
     assign load_group[g]    = {move && count_left == 2'd2, move && count_left == 2'd1,
                                move && count_left == 2'd0};
@@ -228,15 +257,25 @@ module bridge_phy #(
     logic       word_bit;
     logic       in_bit;
 
-    // both picks, chosen by the group's offer_seen in the last LUT
-    (* keep *) wire bit_idle  = window[pick_idle_group[G]];
-    (* keep *) wire bit_offer = window[pick_offer_group[G]];
+    // the bit of each pick, chosen by the first stage in the last LUTs
+    (* keep *) wire bit_n_idle  = window[pick_cand_group[G][1:0]];
+    (* keep *) wire bit_n_offer = window[pick_cand_group[G][3:2]];
+    (* keep *) wire bit_t_idle  = window[pick_cand_group[G][5:4]];
+    (* keep *) wire bit_t_offer = window[pick_cand_group[G][7:6]];
+    wire       bit_next = far_group[G][2] ? window[0]
+                        : far_group[G][1] ? (far_group[G][0] ? bit_t_offer : bit_t_idle)
+                        : (far_group[G][0] ? bit_n_offer : bit_n_idle);
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+      if (bit_next != window[pick_group[G]]) $error("bridge_phy: split word bit");
+`endif
 
     always_ff @(posedge clk) begin
       window[0] <= load_group[G][0] ? next_word[i] : shift_group[G] ? window[1] : window[0];
       window[1] <= load_group[G][1] ? next_word[i] : shift_group[G] ? window[2] : window[1];
       window[2] <= load_group[G][2] ? next_word[i] : window[2];
-      word_bit  <= offer_group[G] ? bit_offer : bit_idle;
+      word_bit  <= bit_next;
       in_bit    <= data_in_q[i];
     end
 
