@@ -15,7 +15,15 @@ We keep the word clock domain down to the IDDRX2F outputs, the FIFO write
 side and one free-running toggle. The FIFO is ``link_fifo``, a copy of the
 shared ``dc_fifo`` whose full flag is registered, because a combinational
 full path reached only 95 MHz on the word clock (see
-`Timing and resources`_).
+`Timing and resources`_). Its read side puts a fabric output register
+behind the block RAM's read register, and the two form a show-ahead
+prefetch of two words that still passes one word per cycle. A word shows at
+the FIFO output two cycles after its fetch from the block RAM, and the
+block RAM's clock-to-out (5.05 ns at grade 7) ends at the output register,
+which has no other load, rather than in the control's lane history. While
+reading runs, the word being read, the word in the read register and five
+words in the block RAM have crossed the pointer synchronizer, so each
+word's pointer crosses four cycles before its fetch.
 
 Slot timer
 ^^^^^^^^^^
@@ -140,8 +148,9 @@ link is reset by it.
    near the link edge, pulse ALIGNWD of the CLKDIVF, which stretches one word
    clock period by one edge clock cycle, and measure again. At most one
    slip is made per restart.
-4. Release the FIFO. Reading starts four cycles after the first word is
-   visible and then never pauses. A cycle without a word is a slip.
+4. Release the FIFO. Reading starts three cycles after the first word is
+   visible at the FIFO output and then never pauses. A cycle without a word
+   is a slip.
 5. On untrained taps, watch FCO for 64 slots and move it half a bit when
    its word keeps changing (`FCO at an untrained tap`_).
 6. Find p on FCO. The boundary must sit at the same p in 17 consecutive

@@ -1,8 +1,11 @@
-// Link FIFO: dc_fifo with a registered, early full flag. The write side runs
-// on the converter's word clock, where dc_fifo's combinational full path
-// (Gray decode, subtract, compare) does not reach 120 MHz. Both sides move one
-// word per cycle, so a full flag two cycles late with four words of headroom
-// never lets a write through into a full FIFO.
+// Link FIFO: dc_fifo with a registered, early full flag and a fabric output
+// register. The write side runs on the converter's word clock, where
+// dc_fifo's combinational full path (Gray decode, subtract, compare) does not
+// reach 120 MHz. Both sides move one word per cycle, so a full flag two cycles
+// late with four words of headroom never lets a write through into a full
+// FIFO. On the read side the block RAM's read register and the output
+// register form a two-word show-ahead prefetch, so the RAM's clock-to-out
+// ends at a register of its own and not in the reader's logic.
 module link_fifo #(
   parameter int WIDTH      = 36,
   parameter int DEPTH_LOG2 = 9
@@ -75,29 +78,67 @@ module link_fifo #(
   // storage
   logic                fetch;
   logic [DEPTH_LOG2:0] rd_ptr, wr_gray_sync;
+  logic [WIDTH-1:0]    ram_data;
 
   sdp_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_ram (
     .wr_clk(wr_clk), .wr_en(wr_accept), .wr_addr(wr_ptr[DEPTH_LOG2-1:0]), .wr_data(wr_data),
-    .rd_clk(rd_clk), .rd_en(fetch), .rd_addr(rd_ptr[DEPTH_LOG2-1:0]), .rd_data(rd_data));
+    .rd_clk(rd_clk), .rd_en(fetch), .rd_addr(rd_ptr[DEPTH_LOG2-1:0]), .rd_data(ram_data));
 
   // read side
   cdc_sync #(.WIDTH(DEPTH_LOG2+1)) u_wr_gray (
     .clk(rd_clk), .rst(rd_side_rst), .d(wr_gray), .q(wr_gray_sync));
 
-  assign fetch         = !rd_side_rst && (rd_gray != wr_gray_sync) && (!rd_valid || rd_en);
-  assign rd_valid_next = fetch || (rd_valid && !rd_en);
+  // RAM read register (ram_valid) and output register (rd_valid)
+  logic ram_valid;
+  logic ram_valid_next;
+  logic out_load;
+
+  assign out_load       = ram_valid && (!rd_valid || rd_en);
+  assign fetch          = !rd_side_rst && (rd_gray != wr_gray_sync) && (!ram_valid || out_load);
+  assign ram_valid_next = fetch || (ram_valid && !out_load);
+  assign rd_valid_next  = out_load || (rd_valid && !rd_en);
 
   always_ff @(posedge rd_clk or posedge rd_side_rst)
     if (rd_side_rst) begin
-      rd_ptr   <= '0;
-      rd_gray  <= '0;
-      rd_valid <= 1'b0;
+      rd_ptr    <= '0;
+      rd_gray   <= '0;
+      ram_valid <= 1'b0;
+      rd_valid  <= 1'b0;
     end else begin
       if (fetch) begin
         rd_ptr  <= rd_ptr + 1'b1;
         rd_gray <= bin2gray(rd_ptr + 1'b1);
       end
-      rd_valid <= rd_valid_next;
+      ram_valid <= ram_valid_next;
+      rd_valid  <= rd_valid_next;
     end
+
+  always_ff @(posedge rd_clk)
+    if (out_load) rd_data <= ram_data;
+
+`ifndef SYNTHESIS
+  // Each word carries its write count through shadows of the RAM and both
+  // read registers, and every read must show the count after the last one.
+  logic [DEPTH_LOG2:0] count_ram [DEPTH];
+  logic [DEPTH_LOG2:0] count_fetched;
+  logic [DEPTH_LOG2:0] count_out;
+  logic [DEPTH_LOG2:0] count_read;
+
+  always @(posedge wr_clk)
+    if (wr_accept) count_ram[wr_ptr[DEPTH_LOG2-1:0]] <= wr_ptr;
+
+  always @(posedge rd_clk) begin
+    if (fetch)    count_fetched <= count_ram[rd_ptr[DEPTH_LOG2-1:0]];
+    if (out_load) count_out     <= count_fetched;
+  end
+
+  always @(posedge rd_clk or posedge rd_side_rst)
+    if (rd_side_rst) count_read <= '0;
+    else if (rd_en && rd_valid) begin
+      if (count_out != count_read)
+        $error("link_fifo: word %0d read where word %0d was due", count_out, count_read);
+      count_read <= count_read + 1'b1;
+    end
+`endif
 
 endmodule

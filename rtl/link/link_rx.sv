@@ -161,9 +161,12 @@ module link_rx
   cdc_sync u_toggle (.clk(clk_link), .rst(rst_link), .d(word_toggle), .q(toggle_link));
 
   // link clock side
+  // The FIFO shows a word two cycles after its fetch, and reading starts
+  // three cycles after the first word shows. That fixes the link cycle in
+  // which each word is read, and with it the frame position p.
   link_align #(
     .WINDOW_GUARD(WINDOW_GUARD), .TRAIN_PATTERN(TRAIN_PATTERN),
-    .RETURN_CYCLES(RETURN_CYCLES), .RETRY_CYCLES(RETRY_CYCLES)
+    .RETURN_CYCLES(RETURN_CYCLES), .RETRY_CYCLES(RETRY_CYCLES), .FILL_SLACK(3)
   ) u_align (
     .clk(clk_link), .rst(rst_link),
     .slot_first, .slot_phase, .line_start, .enable, .train_start, .cut_bits,

@@ -17,7 +17,8 @@ module link_align_ref
   parameter logic [11:0] TRAIN_PATTERN = 12'hB38,
   parameter int          LOST_CYCLES   = 8,
   parameter int          RETURN_CYCLES = 4096,
-  parameter int          RETRY_CYCLES  = 65536
+  parameter int          RETRY_CYCLES  = 65536,
+  parameter int          FILL_SLACK    = 4
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -60,7 +61,6 @@ module link_align_ref
 
   localparam int LANES       = 9;
   localparam int FCO         = 8;
-  localparam int FILL_SLACK  = 4;
   localparam int HALF_BIT    = 42;
   localparam int SETTLE_SLOTS = 4;
   localparam int COMPARE_SLOTS = 16;

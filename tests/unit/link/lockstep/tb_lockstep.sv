@@ -6,6 +6,7 @@ module tb_lockstep;
 
   parameter int RETURN_CYCLES = 64;
   parameter int RETRY_CYCLES  = 200;
+  parameter int FILL_SLACK    = 3;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -54,7 +55,7 @@ module tb_lockstep;
   outputs_t got;
   outputs_t want;
 
-  link_align #(.RETURN_CYCLES(RETURN_CYCLES), .RETRY_CYCLES(RETRY_CYCLES)) u_new (
+  link_align #(.RETURN_CYCLES(RETURN_CYCLES), .RETRY_CYCLES(RETRY_CYCLES), .FILL_SLACK(FILL_SLACK)) u_new (
     .clk, .rst, .slot_first, .slot_phase, .line_start, .enable, .train_start, .cut_bits,
     .fifo_data, .fifo_valid, .fifo_valid_next, .fifo_read(got.fifo_read), .phase_safe, .word_toggle,
     .eclk_stop(got.eclk_stop), .div_reset(got.div_reset), .word_slip(got.word_slip),
@@ -65,7 +66,7 @@ module tb_lockstep;
     .word_slipped(got.word_slipped), .trained(got.trained), .train_error(got.train_error),
     .lane_tap(got.lane_tap), .lane_offset(got.lane_offset));
 
-  link_align_ref #(.RETURN_CYCLES(RETURN_CYCLES), .RETRY_CYCLES(RETRY_CYCLES)) u_ref (
+  link_align_ref #(.RETURN_CYCLES(RETURN_CYCLES), .RETRY_CYCLES(RETRY_CYCLES), .FILL_SLACK(FILL_SLACK)) u_ref (
     .clk, .rst, .slot_first, .slot_phase, .line_start, .enable, .train_start, .cut_bits,
     .fifo_data, .fifo_valid, .fifo_read(want.fifo_read), .phase_safe, .word_toggle,
     .eclk_stop(want.eclk_stop), .div_reset(want.div_reset), .word_slip(want.word_slip),
