@@ -12,6 +12,7 @@ declare -A deps=(
   [iddrx2f]="IDDRX2F CLKDIVF ECLKSYNCB"
   [delayf]="DELAYF"
   [oddrx1f]="ODDRX1F"
+  [dp16kd]="DP16KD"
 )
 
 passed=0
@@ -31,7 +32,7 @@ check() {
   fi
 }
 
-for tb in ehxplll eclksyncb clkdivf iddrx2f delayf oddrx1f; do
+for tb in ehxplll eclksyncb clkdivf iddrx2f delayf oddrx1f dp16kd; do
   models=""
   for m in ${deps[$tb]}; do models="$models sim/primitives/$m.v"; done
 
@@ -50,6 +51,24 @@ for tb in ehxplll eclksyncb clkdivf iddrx2f delayf oddrx1f; do
     echo "FAILED  verilator $tb does not compile (see $out/$tb.verilator.log)"; failed=$((failed + 2))
   fi
 done
+
+# the DP16KD model must refuse a configuration it does not model
+bad_param() {
+  local sim=$1 log=$2
+  shift 2
+  if "$@" > "$log" 2>&1; then
+    echo "FAILED  $sim dp16kd, 9-bit port accepted (see $log)"; failed=$((failed + 1))
+  elif grep -q "data width 9/18 not modelled" "$log"; then
+    echo "ok      $sim dp16kd 9-bit port (refused as it must)"; passed=$((passed + 1))
+  else
+    echo "FAILED  $sim dp16kd, 9-bit port not refused by the model (see $log)"; failed=$((failed + 1))
+  fi
+}
+bad_param iverilog "$out/dp16kd_param.icarus.log" \
+  sh -c "iverilog -g2012 -DBAD_PARAM -o $out/dp16kd_param.vvp tests/primitives/tb_dp16kd.sv sim/primitives/DP16KD.v && vvp -n $out/dp16kd_param.vvp"
+bad_param verilator "$out/dp16kd_param.vl.log" \
+  sh -c "verilator --binary --timing -j 2 -Wno-fatal -DBAD_PARAM --top-module tb_dp16kd -Mdir $out/vl_dp16kd_param -o tb \
+    tests/primitives/tb_dp16kd.sv sim/primitives/DP16KD.v && $out/vl_dp16kd_param/tb"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
