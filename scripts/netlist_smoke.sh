@@ -33,6 +33,10 @@ module \$_TBUF_ (input A, input E, output Y);
 endmodule
 VERILOG
 
+# yosys's empty DP16KD stays in. The block RAM that synthesis inferred
+# elsewhere has 9-bit and 36-bit ports, READBEFOREWRITE and asynchronous
+# reset, which the project's DP16KD model does not model and refuses.
+
 # The model runs for 8 us, so the C++ is compiled without optimization and
 # in one file per class. At the default -Os one grouped file of the netlist
 # took 30 minutes of gcc alone.

@@ -12,8 +12,8 @@ mkdir -p "$out"
 common="rtl/common/rx_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/pulse_cdc.sv rtl/common/count_cdc.sv
   rtl/common/cfg_cdc.sv rtl/common/dc_fifo.sv rtl/common/hs_cdc.sv rtl/common/sdp_ram.sv"
 host="rtl/host/host_pkg.sv $(ls rtl/host/*.sv | grep -v _pkg.sv)"
-link="rtl/common/rx_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/sdp_ram.sv
-  rtl/link/link_fifo.sv rtl/link/slot_timer.sv rtl/link/link_align.sv rtl/link/link_rx.sv"
+link="rtl/common/rx_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv
+  rtl/link/link_ram.sv rtl/link/link_fifo.sv rtl/link/slot_timer.sv rtl/link/link_align.sv rtl/link/link_rx.sv"
 place=(--out-of-context)
 prepare=""
 finish=""

@@ -6,7 +6,8 @@ edge clock feeds nine IDDRX2F (eight data lanes and FCO) and a CLKDIVF that
 divides by two into the converter's 120 MHz word clock ``clk_word[k]``. Every
 lane has a DELAYF in front of its IDDRX2F. Each word clock delivers 4 bits
 per lane, 36 bits in all, and these are written raw into the link FIFO
-(512 x 36, one DP16KD). Everything else happens on the read side in
+(512 x 36, two DP16KD of 1024 x 18, each holding half of every word).
+Everything else happens on the read side in
 ``clk_link``: word alignment from FCO, lane deskew and bit offsets, the
 placement of every sample in the slot grid, clock-loss detection, blanking
 and the restart sequence. The four links share one ``slot_timer``.
@@ -15,15 +16,17 @@ We keep the word clock domain down to the IDDRX2F outputs, the FIFO write
 side and one free-running toggle. The FIFO is ``link_fifo``, a copy of the
 shared ``dc_fifo`` whose full flag is registered, because a combinational
 full path reached only 95 MHz on the word clock (see
-`Timing and resources`_). Its read side puts a fabric output register
-behind the block RAM's read register, and the two form a show-ahead
+`Timing and resources`_). Its read side uses the block RAM's read latch
+and its output register (``REGMODE_B`` ``OUTREG``) as a show-ahead
 prefetch of two words that still passes one word per cycle. A word shows at
-the FIFO output two cycles after its fetch from the block RAM, and the
-block RAM's clock-to-out (5.05 ns at grade 7) ends at the output register,
-which has no other load, rather than in the control's lane history. While
-reading runs, the word being read, the word in the read register and five
-words in the block RAM have crossed the pointer synchronizer, so each
-word's pointer crosses four cycles before its fetch.
+the FIFO output two cycles after its fetch, and the block RAM's data leaves
+from its own output register (0.84 ns clock to out at grade 7, against
+5.05 ns from the read latch) towards the control's lane history. yosys maps
+memories to DP16KD without the output register, so ``link_ram``
+instantiates the two blocks. While reading runs, the word being read, the
+word in the read latch and five words in the block RAM have crossed the
+pointer synchronizer, so each word's pointer crosses four cycles before its
+fetch.
 
 Slot timer
 ^^^^^^^^^^

@@ -1,11 +1,11 @@
-// Link FIFO: dc_fifo with a registered, early full flag and a fabric output
-// register. The write side runs on the converter's word clock, where
-// dc_fifo's combinational full path (Gray decode, subtract, compare) does not
-// reach 120 MHz. Both sides move one word per cycle, so a full flag two cycles
-// late with four words of headroom never lets a write through into a full
-// FIFO. On the read side the block RAM's read register and the output
-// register form a two-word show-ahead prefetch, so the RAM's clock-to-out
-// ends at a register of its own and not in the reader's logic.
+// Link FIFO: dc_fifo with a registered, early full flag and the block RAM's
+// output register in use. The write side runs on the converter's word clock,
+// where dc_fifo's combinational full path (Gray decode, subtract, compare)
+// does not reach 120 MHz. Both sides move one word per cycle, so a full flag
+// two cycles late with four words of headroom never lets a write through into
+// a full FIFO. On the read side the block RAM's read latch and its output
+// register form a two-word show-ahead prefetch, so the RAM's 5 ns read path
+// ends at the block's own register and not in the reader's logic.
 module link_fifo #(
   parameter int WIDTH      = 36,
   parameter int DEPTH_LOG2 = 9
@@ -77,21 +77,25 @@ module link_fifo #(
 
   // storage
   logic                fetch;
+  logic                out_load;
   logic [DEPTH_LOG2:0] rd_ptr, wr_gray_sync;
-  logic [WIDTH-1:0]    ram_data;
 
-  sdp_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_ram (
+  if (WIDTH != 36 || DEPTH_LOG2 != 9) begin : g_size_check
+    $error("link_fifo: link_ram holds 512 words of 36 bits");
+  end
+
+  link_ram u_ram (
     .wr_clk(wr_clk), .wr_en(wr_accept), .wr_addr(wr_ptr[DEPTH_LOG2-1:0]), .wr_data(wr_data),
-    .rd_clk(rd_clk), .rd_en(fetch), .rd_addr(rd_ptr[DEPTH_LOG2-1:0]), .rd_data(ram_data));
+    .rd_clk(rd_clk), .rd_en(fetch), .out_en(out_load), .rd_addr(rd_ptr[DEPTH_LOG2-1:0]),
+    .rd_data(rd_data));
 
   // read side
   cdc_sync #(.WIDTH(DEPTH_LOG2+1)) u_wr_gray (
     .clk(rd_clk), .rst(rd_side_rst), .d(wr_gray), .q(wr_gray_sync));
 
-  // RAM read register (ram_valid) and output register (rd_valid)
+  // RAM read latch (ram_valid) and output register (rd_valid)
   logic ram_valid;
   logic ram_valid_next;
-  logic out_load;
 
   assign out_load       = ram_valid && (!rd_valid || rd_en);
   assign fetch          = !rd_side_rst && (rd_gray != wr_gray_sync) && (!ram_valid || out_load);
@@ -113,12 +117,10 @@ module link_fifo #(
       rd_valid  <= rd_valid_next;
     end
 
-  always_ff @(posedge rd_clk)
-    if (out_load) rd_data <= ram_data;
-
 `ifndef SYNTHESIS
-  // Each word carries its write count through shadows of the RAM and both
-  // read registers, and every read must show the count after the last one.
+  // Each word carries its write count through shadows of the RAM, its read
+  // latch and its output register, and every read must show the count after
+  // the last one.
   logic [DEPTH_LOG2:0] count_ram [DEPTH];
   logic [DEPTH_LOG2:0] count_fetched;
   logic [DEPTH_LOG2:0] count_out;

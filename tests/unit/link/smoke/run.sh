@@ -16,8 +16,8 @@ mkdir -p "$out"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_link -GOUT_DELAY_PS=$delay -GSCENARIO=$scenario -GCUT_BITS=$cut \
   --Mdir "$out" -o tb_link \
-  rtl/common/rx_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/sdp_ram.sv \
-  rtl/link/link_fifo.sv rtl/link/slot_timer.sv rtl/link/link_align.sv rtl/link/link_rx.sv \
+  rtl/common/rx_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv sim/primitives/DP16KD.v \
+  rtl/link/link_ram.sv rtl/link/link_fifo.sv rtl/link/slot_timer.sv rtl/link/link_align.sv rtl/link/link_rx.sv \
   $prims tests/tb/adc_model.sv tests/unit/link/smoke/tb_link.sv > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 "$out/tb_link" | tee "$out/run.log"

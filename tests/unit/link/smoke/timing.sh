@@ -4,12 +4,12 @@ set -euo pipefail
 cd "$(dirname "$0")/../../../.."
 seed=${1:-1}
 freq=${2:-160}
-blackbox=${LINK_BLACKBOX:-build/link/prims/ecp5_blackbox.sv}
+blackbox=${LINK_BLACKBOX:-syn/ecp5_blackbox.sv}
 out=build/link/timing-s$seed${TIMING_TAG:-}
 mkdir -p "$out"
 
 files="$blackbox rtl/common/rx_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv
-  rtl/common/sdp_ram.sv rtl/link/link_fifo.sv rtl/link/slot_timer.sv rtl/link/link_align.sv
+  rtl/link/link_ram.sv rtl/link/link_fifo.sv rtl/link/slot_timer.sv rtl/link/link_align.sv
   rtl/link/link_rx.sv tests/unit/link/smoke/link_timing_top.sv"
 files=$(echo $files)
 yosys -q -l "$out/synth.log" -p "
