@@ -97,8 +97,9 @@ module link_fifo #(
   logic ram_valid;
   logic ram_valid_next;
 
+  // In reset rd_gray and wr_gray_sync are both zero, so fetch is low.
   assign out_load       = ram_valid && (!rd_valid || rd_en);
-  assign fetch          = !rd_side_rst && (rd_gray != wr_gray_sync) && (!ram_valid || out_load);
+  assign fetch          = (rd_gray != wr_gray_sync) && (!ram_valid || out_load);
   assign ram_valid_next = fetch || (ram_valid && !out_load);
   assign rd_valid_next  = out_load || (rd_valid && !rd_en);
 
