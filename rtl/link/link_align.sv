@@ -114,6 +114,7 @@ module link_align
     logic from_64;
     logic at_200;
     logic at_319;
+    logic from_15_below_511;
   } timer_mark_t;
 
   function automatic timer_mark_t timer_marks(input logic [8:0] value);
@@ -135,6 +136,7 @@ module link_align
     mark.from_64   = value >= 9'd64;
     mark.at_200    = value == 9'd200;
     mark.at_319    = value == 9'd319;
+    mark.from_15_below_511 = value >= 9'd15 && value != 9'd511;
     return mark;
   endfunction
 
@@ -855,7 +857,7 @@ module link_align
     if (rst) lost <= 1'b0;
     else     lost <= quiet >= 4'(LOST_CYCLES) && enabled &&
                      (((moving ? branch : in_state) & RUNNING) != '0 ||
-                      (!moving && in_state[S_PHASE] && timer >= 9'd15 && timer != '1));
+                      (!moving && in_state[S_PHASE] && at.from_15_below_511));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) gap_carried <= 1'b0;
