@@ -910,10 +910,12 @@ about 1.6 times the estimate of 800 LUTs per link. The sweep's frame check
 on all nine lanes later added about 340 LUT4 and 53 flip-flops per link,
 and the link alone at grade 7 then reached 155.71 to 161.60 MHz on seeds 1
 to 4 (``runs/ooc-link-11.md``). The FCO probe adds about 70 LUT4 and 45
-flip-flops per link, and with it the link alone at grade 7 reaches 148.99
+flip-flops per link, and with it the link alone at grade 7 reached 148.99
 to 158.55 MHz on seeds 1 to 4, limited on three of them by the FIFO's
 block RAM output into the lane history (``runs/ooc-link-12.md``, commit
-6ddf613).
+6ddf613). With the block RAM's output register in use (two DP16KD per
+link instead of one) it reaches 167.53 to 176.46 MHz on seeds 1 to 4, and
+its worst paths lie inside the control.
 
 Grade 7 gearbox
 ^^^^^^^^^^^^^^^
