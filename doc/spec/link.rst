@@ -6,7 +6,8 @@ edge clock feeds nine IDDRX2F (eight data lanes and FCO) and a CLKDIVF that
 divides by two into the converter's 120 MHz word clock ``clk_word[k]``. Every
 lane has a DELAYF in front of its IDDRX2F. Each word clock delivers 4 bits
 per lane, 36 bits in all, and these are written raw into the link FIFO
-(512 x 36, one DP16KD). Everything else happens on the read side in
+(512 x 36, two DP16KD of 1024 x 18, each holding half of every word).
+Everything else happens on the read side in
 ``clk_link``: word alignment from FCO, lane deskew and bit offsets, the
 placement of every sample in the slot grid, clock-loss detection, blanking
 and the restart sequence. The four links share one ``slot_timer``.
@@ -15,7 +16,17 @@ We keep the word clock domain down to the IDDRX2F outputs, the FIFO write
 side and one free-running toggle. The FIFO is ``link_fifo``, a copy of the
 shared ``dc_fifo`` whose full flag is registered, because a combinational
 full path reached only 95 MHz on the word clock (see
-`Timing and resources`_).
+`Timing and resources`_). Its read side uses the block RAM's read latch
+and its output register (``REGMODE_B`` ``OUTREG``) as a show-ahead
+prefetch of two words that still passes one word per cycle. A word shows at
+the FIFO output two cycles after its fetch, and the block RAM's data leaves
+from its own output register (0.84 ns clock to out at grade 7, against
+5.05 ns from the read latch) towards the control's lane history. yosys maps
+memories to DP16KD without the output register, so ``link_ram``
+instantiates the two blocks. While reading runs, the word being read, the
+word in the read latch and five words in the block RAM have crossed the
+pointer synchronizer, so each word's pointer crosses four cycles before its
+fetch.
 
 Slot timer
 ^^^^^^^^^^
@@ -140,8 +151,9 @@ link is reset by it.
    near the link edge, pulse ALIGNWD of the CLKDIVF, which stretches one word
    clock period by one edge clock cycle, and measure again. At most one
    slip is made per restart.
-4. Release the FIFO. Reading starts four cycles after the first word is
-   visible and then never pauses. A cycle without a word is a slip.
+4. Release the FIFO. Reading starts three cycles after the first word is
+   visible at the FIFO output and then never pauses. A cycle without a word
+   is a slip.
 5. On untrained taps, watch FCO for 64 slots and move it half a bit when
    its word keeps changing (`FCO at an untrained tap`_).
 6. Find p on FCO. The boundary must sit at the same p in 17 consecutive
@@ -898,10 +910,12 @@ about 1.6 times the estimate of 800 LUTs per link. The sweep's frame check
 on all nine lanes later added about 340 LUT4 and 53 flip-flops per link,
 and the link alone at grade 7 then reached 155.71 to 161.60 MHz on seeds 1
 to 4 (``runs/ooc-link-11.md``). The FCO probe adds about 70 LUT4 and 45
-flip-flops per link, and with it the link alone at grade 7 reaches 148.99
+flip-flops per link, and with it the link alone at grade 7 reached 148.99
 to 158.55 MHz on seeds 1 to 4, limited on three of them by the FIFO's
 block RAM output into the lane history (``runs/ooc-link-12.md``, commit
-6ddf613).
+6ddf613). With the block RAM's output register in use (two DP16KD per
+link instead of one) it reaches 167.53 to 176.46 MHz on seeds 1 to 4, and
+its worst paths lie inside the control.
 
 Grade 7 gearbox
 ^^^^^^^^^^^^^^^
