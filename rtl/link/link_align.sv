@@ -18,6 +18,7 @@ module link_align
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 rst_train,   // copy of rst for the training registers
   input  logic                 slot_first,
   input  logic [1:0]           slot_phase,
   input  logic                 line_start,
@@ -957,8 +958,8 @@ module link_align
 
   // The sweep registers are split by enable, so the 108 reference bits and
   // the edge taps load on the sweep tick alone and not behind the start.
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_train)
+    if (rst_train) begin
       tap      <= '0;
       tap_zero <= 1'b1;
       tap_last <= 1'b0;
@@ -972,8 +973,8 @@ module link_align
       tap_last <= tap == 7'd126;
     end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_train)
+    if (rst_train) begin
       edge_found <= '0;
       moved      <= '0;
     end else if (sweep_load) begin
@@ -988,8 +989,8 @@ module link_align
       end
     end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_train)
+    if (rst_train) begin
       edge_tap  <= '0;
       reference <= '0;
     end else if (sweep_tick) begin
@@ -1015,8 +1016,8 @@ module link_align
 
   // A probe's centring loads every lane with tap 0 and FCO half a bit from
   // where it was, and keeps the sweep's result.
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_train)
+    if (rst_train) begin
       sweep_failed <= 1'b0;
       lane_tap     <= '0;
       untrained    <= 1'b1;
@@ -1036,8 +1037,8 @@ module link_align
   // the tap the delay really has. DELAYF steps on MOVE's falling edge.
   logic fco_move_seen;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_train)
+    if (rst_train) begin
       fco_tap       <= '0;
       fco_move_seen <= 1'b0;
     end else begin
@@ -1047,8 +1048,8 @@ module link_align
     end
 
   // each data lane's bit offset against the FCO boundary
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_train)
+    if (rst_train) begin
       try_offset   <= '0;
       offset_found <= '0;
       lane_offset  <= '0;

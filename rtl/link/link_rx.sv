@@ -20,7 +20,7 @@ module link_rx
 ) (
   input  logic             clk_link,
   input  logic             clk_link_q,
-  input  logic             rst_link,
+  input  logic             rst_link,    // registered once more here
 
   // converter pins
   input  logic             dco,
@@ -101,6 +101,18 @@ module link_rx
     assign word[4*l +: 4] = bits;
   end
 
+  // Second stage of the link reset, in three kept copies that release
+  // together: the control, its training registers, and the rest of the
+  // link. One register for all 677 loads took up to 9.3 ns of routing at
+  // grade 7 (runs/pnr-spread-g7-14.md).
+  (* keep *) logic rst_local;
+  (* keep *) logic rst_control;
+  (* keep *) logic rst_train;
+
+  (* keep *) always_ff @(posedge clk_link) rst_local <= rst_link;
+  (* keep *) always_ff @(posedge clk_link) rst_control <= rst_link;
+  (* keep *) always_ff @(posedge clk_link) rst_train <= rst_link;
+
   // word domain
   logic rst_word;
 
@@ -109,7 +121,7 @@ module link_rx
   logic word_toggle = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
-  reset_sync u_rst_word (.clk(clk_word), .arst(rst_link | word_reset), .rst(rst_word));
+  reset_sync u_rst_word (.clk(clk_word), .arst(rst_local | word_reset), .rst(rst_word));
 
   // The toggle has no reset, so it keeps running while the FIFO is held in
   // reset and shows the DCO's return.
@@ -122,14 +134,14 @@ module link_rx
 
   link_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) u_fifo (
     .wr_clk(clk_word), .wr_rst(rst_word), .wr_en(1'b1), .wr_data(word), .wr_full(fifo_full),
-    .rd_clk(clk_link), .rd_rst(rst_link), .rd_en(fifo_read),
+    .rd_clk(clk_link), .rd_rst(rst_local), .rd_en(fifo_read),
     .rd_data(fifo_data), .rd_valid(fifo_valid), .rd_valid_next(fifo_valid_next));
 
 `ifndef SYNTHESIS
   // The control's valid copy follows the FIFO's flag a cycle late only at an
   // asynchronous read-side reset of the FIFO, which clears the flag at once.
   always @(posedge clk_link)
-    if (!rst_link && !u_fifo.rd_side_rst && u_align.reading && u_align.valid_copy != fifo_valid)
+    if (!rst_local && !u_fifo.rd_side_rst && u_align.reading && u_align.valid_copy != fifo_valid)
       $error("link_rx: FIFO valid copy differs from the FIFO while reading");
 `endif
 
@@ -157,15 +169,15 @@ module link_rx
 
   always_ff @(negedge clk_link_q) three_quarter_sample <= word_toggle;
 
-  cdc_sync u_safe (.clk(clk_link), .rst(rst_link), .d(phase_middle), .q(phase_safe));
-  cdc_sync u_toggle (.clk(clk_link), .rst(rst_link), .d(word_toggle), .q(toggle_link));
+  cdc_sync u_safe (.clk(clk_link), .rst(rst_local), .d(phase_middle), .q(phase_safe));
+  cdc_sync u_toggle (.clk(clk_link), .rst(rst_local), .d(word_toggle), .q(toggle_link));
 
   // link clock side
   link_align #(
     .WINDOW_GUARD(WINDOW_GUARD), .TRAIN_PATTERN(TRAIN_PATTERN),
     .RETURN_CYCLES(RETURN_CYCLES), .RETRY_CYCLES(RETRY_CYCLES)
   ) u_align (
-    .clk(clk_link), .rst(rst_link),
+    .clk(clk_link), .rst(rst_control), .rst_train,
     .slot_first, .slot_phase, .line_start, .enable, .train_start, .cut_bits,
     .fifo_data, .fifo_valid, .fifo_valid_next, .fifo_read, .phase_safe, .word_toggle(toggle_link),
     .eclk_stop, .div_reset, .word_slip, .word_reset, .delay_loadn, .delay_move,

@@ -204,16 +204,17 @@ module rx_top
   end
 
   // Link reset, two kept register stages per link, because the links sit at
-  // opposite edges and one reset register took 13.1 ns to reach them.
+  // opposite edges and one reset register took 13.1 ns to reach them. The
+  // second stage sits in the link, copied for its loads, and here for the
+  // ready flag.
+  logic [NUM_LINKS-1:0] rst_link_first;
   logic [NUM_LINKS-1:0] rst_link_unit;
 
   for (genvar k = 0; k < NUM_LINKS; k++) begin : g_rst_link
-    logic stage;
-
     (* keep *)
     always_ff @(posedge clk_link) begin
-      stage            <= rst_link;
-      rst_link_unit[k] <= stage;
+      rst_link_first[k] <= rst_link;
+      rst_link_unit[k]  <= rst_link_first[k];
     end
   end
 
@@ -232,7 +233,7 @@ module rx_top
 
   for (genvar k = 0; k < NUM_LINKS; k++) begin : g_link
     link_rx #(.INDEX(k), .ECLK_INDEX(k % 2)) u_link (
-      .clk_link, .clk_link_q, .rst_link(rst_link_unit[k]),
+      .clk_link, .clk_link_q, .rst_link(rst_link_first[k]),
       .dco(adc_dco[k]), .fco(adc_fco[k]), .data(adc_data[8*k +: 8]),
       .slot_first(copy_first[k]), .slot_phase(copy_phase[k]), .line_start(line_start_to_link[k]),
       .enable(link_enable[k]), .train_start(train_start[k]), .cut_bits(link_cut),

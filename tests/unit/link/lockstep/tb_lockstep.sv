@@ -55,7 +55,7 @@ module tb_lockstep;
   outputs_t want;
 
   link_align #(.RETURN_CYCLES(RETURN_CYCLES), .RETRY_CYCLES(RETRY_CYCLES)) u_new (
-    .clk, .rst, .slot_first, .slot_phase, .line_start, .enable, .train_start, .cut_bits,
+    .clk, .rst, .rst_train(rst), .slot_first, .slot_phase, .line_start, .enable, .train_start, .cut_bits,
     .fifo_data, .fifo_valid, .fifo_valid_next, .fifo_read(got.fifo_read), .phase_safe, .word_toggle,
     .eclk_stop(got.eclk_stop), .div_reset(got.div_reset), .word_slip(got.word_slip),
     .word_reset(got.word_reset), .delay_loadn(got.delay_loadn), .delay_move(got.delay_move),

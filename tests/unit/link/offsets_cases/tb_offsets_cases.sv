@@ -29,6 +29,7 @@ module tb_offsets_cases;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  wire  rst_train = rst;
 
   always #4 clk = !clk;
 

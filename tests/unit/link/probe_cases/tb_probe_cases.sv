@@ -41,6 +41,7 @@ module tb_probe_cases;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  wire  rst_train = rst;
 
   always #4 clk = !clk;
 
