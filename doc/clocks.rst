@@ -461,6 +461,9 @@ Copy                   Copy of         Loads
 ``rst_link_slot``      ``rst_link``    slot timer, first stages of the slot phase copies
 ``rst_link_copy``      ``rst_link``    later stages of the slot phase copies
 ``rst_link_regs``      ``rst_link``    link side of the register file's crossings
+``rst_control``,       ``rst_link``    second stage in each link, for its control, the
+``rst_train``,                         control's training registers, and the FIFO read
+``rst_local``                          side with the rest of the link
 ``rst_dp_seq``         ``rst_dp``      sequencer
 ``rst_sram_acq``       ``rst_sram``    read side of the acquisition FIFO
 ``rst_bridge_tables``  ``rst_bridge``  write side of the table loader's FIFO

@@ -55,7 +55,11 @@ two register stages of their own that follow ``rst_dp``. They enter reset two
 cycles after ``rst_dp`` rises and leave it two cycles after it falls, so a
 single reset register no longer spans the die. The beamformer's second stage
 is itself five registers, one for its control and one per beam, because its
-registers cover most of the die. The sequencer, the table
+registers cover most of the die. Each link takes ``rst_link`` the same way,
+the first stage in the top level and the second in the link, as three
+registers (its control, the control's training registers, and the FIFO and
+the rest), because one register for the link's 677 reset loads took up to
+9.3 ns of routing at grade 7 (``runs/pnr-spread-g7-14.md``). The sequencer, the table
 loader and the crossing blocks take ``rst_dp`` itself. The sequencer's sync
 pad flops and its register of the previous slot's line sync sample have no
 reset and keep sampling through ``rst_dp``, so a reset that ends while a sync
