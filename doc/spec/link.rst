@@ -914,8 +914,10 @@ flip-flops per link, and with it the link alone at grade 7 reached 148.99
 to 158.55 MHz on seeds 1 to 4, limited on three of them by the FIFO's
 block RAM output into the lane history (``runs/ooc-link-12.md``, commit
 6ddf613). With the block RAM's output register in use (two DP16KD per
-link instead of one) it reaches 167.53 to 176.46 MHz on seeds 1 to 4, and
-its worst paths lie inside the control.
+link instead of one) and the link's reset copies it reaches 158.73 to
+173.46 MHz on seeds 1 to 4, below the 160 MHz aim on seed 1 alone, and its
+worst paths lie inside the control (``runs/ooc-link-13.md``, commit
+496647f).
 
 Grade 7 gearbox
 ^^^^^^^^^^^^^^^
