@@ -251,20 +251,17 @@ listed.
    (-0.577 ns), a unit this release did not change. Any netlist change
    moves every seed: abc9 maps the whole design anew, and a change in one
    corner moves margins of every clock. Release 2.4's netlist met on 10.
-3. The link unit out of context: at grade 7 the link of commit 6ddf613
-   reaches 157.31, 148.99, 158.55 and 152.11 MHz on seeds 1 to 4 against
-   its 160 MHz aim, no seed meeting it (runs/ooc-link-12.md, run 18).
-   Release 2.4's link RTL (d5e342a) gives 162.42, 147.15, 156.42 and
-   157.41 MHz on the same seeds in the same record, and the probe's first
-   form (1bea2eb) met the aim on two seeds. The 155.71 MHz
-   lowest that release 2.4's documents gave was taken on commit 5e00ed0,
-   before the sweep's start rule and registered tick (runs/ooc-link-11.md),
-   so the link's lowest is below that figure. The worst path is still the
-   FIFO's block RAM output (5.05 ns clock to out at grade 7) straight into
-   the lane history, whose routing moves by up to 0.6 ns with placement.
-   Not tried: the DP16KD output register, which costs the FIFO a read cycle and moves the control's
-   first-word timing, and a placement region for the unit. The grade 8
-   out-of-context run was not repeated.
+3. The link unit out of context: at grade 7 the link of commit 496647f
+   reaches 158.73, 173.46, 169.15 and 161.21 MHz on seeds 1 to 4 against
+   its 160 MHz aim, seed 1 below it on the placement ring's LUT RAM read
+   into `join_now` (runs/ooc-link-13.md, run 21). Its lowest is above the
+   155.71 MHz of release 2.4's documents (commit 5e00ed0,
+   runs/ooc-link-11.md) and above release 2.4's own link RTL on the same
+   seeds (147.15 MHz, runs/ooc-link-12.md). The FIFO's read now leaves
+   from the block RAM's own output register, which costs a second DP16KD
+   per link, four more in the design (150 of 208 at grade 7, 118 at grade
+   8); the 36-bit mode that held the FIFO in one block was not tried with
+   its output register. The grade 8 out-of-context run was not repeated.
 4. The SRAM load margin is thin. The worst receive window carries 68.3%
    of the peak against the 70% limit, which leaves under two points for
    any SRAM traffic added later.
@@ -516,13 +513,13 @@ listed.
 29. The bridge's receive skid (host chapter) is filled by
     `host_reply_order` (59 fills, counted once with a temporary display),
     but no test counts its fills. At grade 7 the receive FIFO read into the
-    header check (`header_ok`) is the worst bridge path: -0.25 ns on one
-    seed of run bridge-capture-1, and -0.63, -0.79 and -1.24 ns on seeds
-    5, 6 and 9 of spread g7-8, and -0.49 to -1.10 ns on seeds 1, 4, 5, 6,
-    8 and 10 of spread g7-10, where it misses clk_bridge
-    (`scripts/setup_paths.py`). Checking the header as a word enters the
-    FIFO would take it off the read. In spreads g7-11 and g7-12 no seed
-    missed on it, and the clk_bridge misses moved to the pin engine.
+    header check (`header_ok`) was the worst bridge path on up to six
+    seeds of a spread (-0.49 to -1.24 ns in spreads g7-8 and g7-10), and
+    through the skid select still -0.57 to -0.61 ns on seeds 1, 3 and 6 of
+    spread g7-12. The input register now keeps the FIFO's and the skid's
+    check results apart (host chapter, Parser). In spreads g7-13 and g7-14
+    no seed missed on it, but its slack still varies with placement (0.21
+    to 1.82 ns over the twelve seeds of g7-14).
 30. Bridge writes under steady `usb_txe_n` rhythms: the longest wait for
     a word is 128 edges for any periodic pattern of up to 32 edges with a
     low edge, and 2,142 edges up to 64 edges (interface document, rule 8).
@@ -559,3 +556,13 @@ listed.
     the converter model draws each transition uniformly within it. The
     probe adds 1.7 us to every alignment on untrained taps, and a step
     4.4 us more.
+34. The DP16KD simulation model (sim/primitives/DP16KD.v) is written from
+    the primitive's documented ports and settings for the configuration
+    the link FIFO uses (18-bit ports, NORMAL write, NOREG or OUTREG), and
+    was not checked against silicon or a vendor model; GSR and INITVAL are
+    not modelled and its reset acts regardless of CE. Its testbench
+    (`primitive_models`) checks read latency, the CE and OCE holds, byte
+    enables and reset, and fails on a bad input. The netlist smoke test
+    keeps yosys's empty DP16KD for every block RAM, because the inferred
+    ones use 9- and 36-bit ports, READBEFOREWRITE and asynchronous reset,
+    which the model refuses, so block RAM contents are not simulated there.
