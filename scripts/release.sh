@@ -5,13 +5,13 @@ cd "$(dirname "$0")/.."
 grade=$1
 out=${2:-build/release-g$grade}
 # The committed seed of each grade comes from the exploration of seeds 1 to
-# 12 on this netlist (runs/pnr-spread-g8-8.md, runs/pnr-spread-g7-12.md). The
+# 12 on this netlist (runs/pnr-spread-g8-9.md, runs/pnr-spread-g7-15.md). The
 # other three seeds are fixed here, the first three of 1 to 4 that are not
 # the committed seed, and are never chosen from results. Neither can be set
 # from outside.
 case $grade in
   8) seed=4 ;;
-  7) seed=10 ;;
+  7) seed=5 ;;
   *) echo "release: grade must be 8 or 7"; exit 1 ;;
 esac
 seeds=$seed
