@@ -144,41 +144,50 @@ before it:
 | 2.3 | every PLL VCO inside 400 to 800 MHz at 200 ppm: PLL B 666.67 MHz, PLL C 700 MHz, `clk_ctrl` on a new PLL D at 600 MHz | `vco_checks`, `top_ctrl_bridge_clock` with the exact range in the PLL model |
 
 The probe costs about 70 LUT4s and 45 registers a link
-(runs/ooc-link-12.md). Its first netlist met every clock on 11 of 12 grade
-8 seeds and 2 of 12 at grade 7, where four seeds missed clk_link_q on the
-falling-edge word toggle sample (runs/pnr-spread-g8-7.md,
-runs/pnr-spread-g7-11.md). Both samples now pass a rising-edge register
-before the phase compare (link chapter, Guard band), and FCO's tap is
-counted from the control's own LOADN and MOVE outputs.
+(runs/ooc-link-12.md). Its first netlists lost grade 7 timing in units it
+did not touch, so the same layout round carries timing repairs that change
+no function. The bridge, frame store and FIFO repairs have simulation
+checks against their one-term forms, each seen to fail on a mutated copy,
+and a trace of every FIFO read in three link benches matched the earlier
+RTL line for line. Each reset copy releases in the same cycle as the
+register it copies (runs/pnr-spread-g7-13.md to runs/pnr-spread-g7-15.md):
+
+| Unit | Repair | Missed before, grade 7 |
+| --- | --- | --- |
+| bridge pin groups | the pick, `place` and word bits built for every outcome of the first stage (`txe_n_seen`, `wr_seen`, `offer_seen`), which chooses in the last two LUT levels (floorplan chapter) | clk_bridge on 8 of 12 seeds, up to -1.02 ns |
+| bridge parser | the header check's two results kept apart from the skid select (host chapter, Parser) | clk_bridge, up to -0.61 ns |
+| frame store | the marker's kind registered with its decision (frame store chapter) | clk_sram, up to -0.33 ns |
+| resets | copies of `rst_bridge` for the pin engine and the bottom pin groups, of `rst_link` for the slot copies and the register file, and each link's second reset stage in three registers (clock and reset plan) | up to -1.75 ns |
+| link FIFO | read through the block RAM's own output register, two DP16KD a link, every word read in the same link cycle as before (link chapter) | the link alone at grade 7, 148.99 MHz lowest |
+| link control | a timer mark for the lost-clock term | clk_link, up to -1.02 ns |
 
 Twelve-seed spreads of the released netlists (grade 8
-runs/pnr-spread-g8-8.md, netlist 5647067e2ac43a6a; grade 7
-runs/pnr-spread-g7-12.md, netlist 00ae8e87b2d93b23, both from commit
-6ddf613), against release 2.4's (runs/pnr-spread-g8-6.md,
+runs/pnr-spread-g8-9.md, netlist 416f13d9c1bb1f96; grade 7
+runs/pnr-spread-g7-15.md, netlist 1fe89f800d7f7fac, both from commit
+496647f), against release 2.4's (runs/pnr-spread-g8-6.md,
 runs/pnr-spread-g7-10.md). A seed counts when it meets every clock and
 every crossing bound:
 
-| Clock, seeds 1 to 12 | Release 2.4, lowest / median / meeting | Commit 6ddf613, lowest / median / meeting |
+| Clock, seeds 1 to 12 | Release 2.4, lowest / median / meeting | Commit 496647f, lowest / median / meeting |
 | --- | --- | --- |
-| grade 8 clk_dp (120) | 114.03 / 127.55 / 10 of 12 | 117.88 / 133.11 / 11 of 12 |
-| grade 8 clk_sram (133.33) | 160.69 / 171.29 / 12 of 12 | 141.86 / 170.75 / 12 of 12 |
-| grade 8 clk_bridge (100) | 113.52 / 124.88 / 12 of 12 | 106.69 / 120.63 / 12 of 12 |
+| grade 8 clk_dp (120) | 114.03 / 127.55 / 10 of 12 | 119.88 / 129.74 / 11 of 12 |
+| grade 8 clk_sram (133.33) | 160.69 / 171.29 / 12 of 12 | 156.59 / 167.19 / 12 of 12 |
+| grade 8 clk_bridge (100) | 113.52 / 124.88 / 12 of 12 | 110.24 / 124.68 / 12 of 12 |
 | grade 8, every clock | 10 of 12 | 11 of 12 |
-| grade 7 clk_link (120) | 112.23 / 123.93 / 10 of 12 | 102.26 / 126.08 / 10 of 12 |
-| grade 7 clk_dp (80) | 83.53 / 95.31 / 12 of 12 | 94.36 / 97.64 / 12 of 12 |
-| grade 7 clk_sram (133.33) | 126.82 / 141.05 / 11 of 12 | 127.65 / 139.54 / 8 of 12 |
-| grade 7 clk_bridge (100) | 92.16 / 99.31 / 5 of 12 | 90.73 / 95.57 / 4 of 12 |
-| grade 7 clk_link_q (120) | 96.60 / 130.93 / 10 of 12 | 112.76 / 152.01 / 11 of 12 |
-| grade 7, every clock | 4 of 12 | 2 of 12 |
+| grade 7 clk_link (120) | 112.23 / 123.93 / 10 of 12 | 104.72 / 127.71 / 9 of 12 |
+| grade 7 clk_dp (80) | 83.53 / 95.31 / 12 of 12 | 86.90 / 100.29 / 12 of 12 |
+| grade 7 clk_sram (133.33) | 126.82 / 141.05 / 11 of 12 | 126.09 / 140.57 / 9 of 12 |
+| grade 7 clk_bridge (100) | 92.16 / 99.31 / 5 of 12 | 99.92 / 108.58 / 11 of 12 |
+| grade 7 clk_link_q (120) | 96.60 / 130.93 / 10 of 12 | 104.98 / 136.63 / 9 of 12 |
+| grade 7, every clock | 4 of 12 | 4 of 12 |
 
 Grade 8 meets the 9 of 12 aim with two seeds to spare (known issue 2).
-Grade 7 does not, and falls below release 2.4's 4 of 12 (known issue 1):
-clk_bridge, whose median fell to 95.57 MHz, and clk_sram sink most seeds.
-The link alone at grade 7 reaches 148.99 MHz at its lowest against its
-160 MHz aim, above release 2.4's link RTL on the same seeds (147.15 MHz)
-but below the 155.71 MHz that release 2.4's documents gave from an earlier
-commit (runs/ooc-link-12.md, known issue 3). The bridge's bottom-edge
-input margins stay under the 0.3 ns aim (known issue 5).
+Grade 7 meets on as many seeds as release 2.4 and not the 9 of 12 aim
+(known issue 1); clk_bridge, which sank most seeds of the probe's first
+netlists, now meets on 11. The link alone at grade 7 reaches 158.73 MHz
+at its lowest, above release 2.4's 155.71 MHz and below the 160 MHz aim
+on one seed of four (runs/ooc-link-13.md, known issue 3). The bridge's
+bottom-edge input margins stay under the 0.3 ns aim (known issue 5).
 
 ### Resources at commit 77a3418
 
@@ -229,28 +238,32 @@ SRAM and bridge clocks are the same.
 A test listed in tests/known_failures.txt would also stand here. None is
 listed.
 
-1. Grade 7 meets every clock and crossing bound on 2 of 12 seeds of the
-   released netlist (8 and 10), against the aim of 9 of 12 and below
-   release 2.4's 4 of 12 (runs/pnr-spread-g7-12.md, commit 6ddf613,
-   netlist 00ae8e87b2d93b23). clk_bridge meets on 4, clk_sram on 8,
-   clk_link on 10 and clk_link_q on 11. The clk_bridge misses are the pin
-   engine's `offer_seen` into the pads and `place` and `rst_bridge` into
-   the receive skid; the clk_sram misses are the frame store's
-   `head_pixel` into its line end register. None of these units changed.
-   The release's fixed seeds 1, 2 and 3 all miss, so the grade 7 release
-   of this netlist failed its seed rule (runs/release-g7-8.md). The
-   probe's first netlist (bc18625) also met on 2 of 12, with clk_link_q
-   missing on four seeds, which the held phase samples took to one
-   (runs/pnr-spread-g7-11.md). Release 2.4's netlist met on 4 of 12
-   (runs/pnr-spread-g7-10.md) and release 2.3's on 6. Attempts on clk_link
-   with run records: runs/pnr-g7-14.md, runs/pnr-spread-g7-1.md to
-   runs/pnr-spread-g7-6.md.
+1. Grade 7 meets every clock and crossing bound on 4 of 12 seeds of the
+   released netlist (2, 4, 5 and 8), against the aim of 9 of 12 and equal
+   to release 2.4's 4 of 12 (runs/pnr-spread-g7-15.md, commit 496647f,
+   netlist 1fe89f800d7f7fac). clk_bridge meets on 11, clk_link, clk_sram
+   and clk_link_q on 9 each. The clk_link misses are a link's lane history
+   into a training compare (-1.22 and -0.77 ns on seeds 3 and 7) and a
+   training counter into the offsets tick (-0.11 ns); the clk_sram misses
+   are the acquisition FIFO's read side (-0.04, -0.06 ns) and `frozen`
+   into the frame store's buffer state (-0.43 ns); the clk_link_q misses
+   are the falling-edge sample route of known issue 24, and the clk_bridge
+   miss is `rst_bridge_far` by 0.008 ns. Group 2's `release_q` into its
+   pads' tristate registers, routing only, missed on one seed of each of
+   spreads g7-13 and g7-14 and on none of g7-15. The probe's first
+   netlists met on 2 of 12 (runs/pnr-spread-g7-11.md,
+   runs/pnr-spread-g7-12.md), and the timing repairs of this layout round
+   went through spreads g7-13 (2 of 12) and g7-14 (4 of 12). Release
+   2.3's netlist met on 6. Attempts on clk_link with run records:
+   runs/pnr-g7-14.md, runs/pnr-spread-g7-1.md to runs/pnr-spread-g7-6.md.
 2. Grade 8 meets every clock and crossing bound on 11 of 12 seeds of the
-   released netlist, two above the aim (runs/pnr-spread-g8-8.md, netlist
-   5647067e2ac43a6a). The miss is clk_dp on seed 1, on chain 2's bandpass
-   (-0.577 ns), a unit this release did not change. Any netlist change
-   moves every seed: abc9 maps the whole design anew, and a change in one
-   corner moves margins of every clock. Release 2.4's netlist met on 10.
+   released netlist, two above the aim (runs/pnr-spread-g8-9.md, netlist
+   416f13d9c1bb1f96). The miss is clk_dp on seed 7 by 0.009 ns, chain 3's
+   low-pass `load_copy` into its history registers' LSR, a unit this
+   layout round did not change. Any netlist change moves every seed: abc9
+   maps the whole design anew, and a change in one corner moves margins of
+   every clock. Release 2.4's netlist met on 10 and the probe's first
+   released netlist on 11 (runs/pnr-spread-g8-8.md).
 3. The link unit out of context: at grade 7 the link of commit 496647f
    reaches 158.73, 173.46, 169.15 and 161.21 MHz on seeds 1 to 4 against
    its 160 MHz aim, seed 1 below it on the placement ring's LUT RAM read
@@ -482,7 +495,8 @@ listed.
     the compare, so the half-cycle path has no logic and one load. Spread
     g7-12 then missed clk_link_q on seed 9 alone, where the placer put the
     held register 3.97 ns of routing from the falling-edge sample
-    (112.76 MHz).
+    (112.76 MHz). The released netlist's spread g7-15 misses it on seeds 9,
+    11 and 12 (104.98 MHz lowest) on the same route, with no logic on it.
 25. The converter SPI model forgives an SDIO change in the instant that a
     control reset raises the chip selects (design review row 52). That a
     converter drops a transfer cut short by its chip select is how the
