@@ -106,17 +106,15 @@ under /var/cache.
 
 ## Status
 
-Commit 77a3418 repairs the link's alignment on untrained DELAYF taps. Its
-grade 8 release passed from a fresh clone with an empty HOME
-(runs/release-g8-15.md). Its grade 7 release failed its seed rule: the
-committed seed 10 meets every clock, but none of the fixed seeds 1, 2 and 3
-does, each missing clk_bridge and two of them clk_sram, in units the repair
-did not touch (runs/release-g7-8.md). Every other release check passed at
-both grades. Release 2.4 (commit 918115b, runs/release-g8-14.md,
-runs/release-g7-7.md) is therefore still the last release that passed at
-both grades. Later commits than 77a3418 change run records and documents
-only. The layouts are full new place and route runs of each grade; no
-engineering-change scripts or patches exist in the tree.
+Commit 0a73021 repairs the link's alignment on untrained DELAYF taps and
+carries the timing repairs of its layout round. Both releases passed from
+fresh clones with empty HOMEs: grade 8 with all four seeds meeting every
+clock (runs/release-g8-16.md), grade 7 with the committed seed 5 and seed 2
+meeting (runs/release-g7-9.md). Figures below come from that commit, whose
+netlists equal those of commit 496647f, where the spreads and the link's
+out-of-context runs were made. Later commits change run records and
+documents only. The layouts are full new place and route runs of each
+grade; no engineering-change scripts or patches exist in the tree.
 
 A link on untrained taps now watches FCO for 66 slots before it aligns,
 and at the second change of FCO's word it moves FCO half a bit through
@@ -130,7 +128,7 @@ before it:
 
 | Release | Repair | Tests |
 | --- | --- | --- |
-| 77a3418 | a link whose FCO edge lies at its untrained DELAYF tap watches FCO before it aligns and moves it half a bit, so it aligns, sets ready and trains | `top_link_fco_edge` (both folds), `link_probe_flicker`, `link_probe_move`, `link_probe_missed_edge`, `link_probe_sweep_end`, `link_probe_gap`, `link_probe_trained`, `link_probe_one_frame`, `link_probe_fill_phase`, `link_lockstep` |
+| 0a73021 | a link whose FCO edge lies at its untrained DELAYF tap watches FCO before it aligns and moves it half a bit, so it aligns, sets ready and trains | `top_link_fco_edge` (both folds), `link_probe_flicker`, `link_probe_move`, `link_probe_missed_edge`, `link_probe_sweep_end`, `link_probe_gap`, `link_probe_trained`, `link_probe_one_frame`, `link_probe_fill_phase`, `link_lockstep` |
 | 2.4 | a frame move in the tap sweep that any lane's words show ends the training with a slip; flicker at an edge, also at tap 0, is accepted | `top_link_sweep_move` (both folds), `link_sweep_data_move`, `link_sweep_last_compare`, `link_sweep_flicker`, `link_sweep_unseen`, `link_sweep_start_flicker`, `link_sweep_start_move`, `link_lockstep` |
 | 2.3 | a bridge reset ends an I/Q readback at once and drops its reads still in flight | `top_ctrl_reset_bridge_readback` (both folds), `sram_bridge_reset_readback` |
 | 2.3 | LOG_OFFSET and LOG_SCALE taken at frame start for the whole frame | `top_ctrl_log_frame`, `top_ctrl_log_line` (both folds) |
@@ -189,25 +187,27 @@ at its lowest, above release 2.4's 155.71 MHz and below the 160 MHz aim
 on one seed of four (runs/ooc-link-13.md, known issue 3). The bridge's
 bottom-edge input margins stay under the 0.3 ns aim (known issue 5).
 
-### Resources at commit 77a3418
+### Resources at commit 0a73021
 
 | Build | Multipliers | Block RAM | LUT4, CCU2C, FF |
 | --- | --- | --- | --- |
-| grade 8, FOLD 3, clk_dp 120 MHz | 84 MULT18X18D of 156 | 114 DP16KD of 208 | 23,074, 6,291, 49,218 |
-| grade 7, FOLD 2, clk_dp 80 MHz | 116 MULT18X18D of 156 | 146 DP16KD of 208 | 22,713, 7,368, 57,007 |
+| grade 8, FOLD 3, clk_dp 120 MHz | 84 MULT18X18D of 156 | 118 DP16KD of 208 | 23,324, 6,305, 49,249 |
+| grade 7, FOLD 2, clk_dp 80 MHz | 116 MULT18X18D of 156 | 150 DP16KD of 208 | 22,979, 7,368, 57,038 |
 
-### Grade 8, met at commit 77a3418 (runs/release-g8-15.md)
+Each link FIFO now takes two DP16KD instead of one (known issue 3), four
+more in each build; grade 8 still leaves 90 block RAM, above the 32 that
+the folding chapter reserves.
 
-`make release GRADE=8` passed: 73 rows, 68 PASS, 4 information rows, 1
-FAIL row that does not gate (seed 1's clk_dp, counted in the closure row),
-71.8 minutes beside the grade 7 release.
+### Grade 8, met at commit 0a73021 (runs/release-g8-16.md)
+
+`make release GRADE=8` passed: 73 rows, 69 PASS, 4 information rows, no
+FAIL, 69.7 minutes beside the grade 7 release.
 
 | Check | Figure |
 | --- | --- |
-| every clock, committed seed 4 and seeds 2 and 3 (fixed) | clk_dp 142.23, 127.93 and 131.63 MHz (120); clk_sram 157.26 MHz lowest (133.33); clk_bridge 123.58 MHz lowest (100); clk_ctrl 84.30 MHz lowest (50); word clocks 200.88 MHz lowest over all four seeds (120.02) |
-| seed 1 (fixed) | clk_dp 117.88 MHz (120) |
-| hold, every seed | 103,362 register inputs in 16 clock pairs, none negative (known issue 10) |
-| routed clock crossings, I/O placement, bitstream | every seed, 38 crossing groups; `enc_ref` route 0.33 to 1.13 ns over the spread's twelve seeds (2.0) |
+| every clock, committed seed 4 and seeds 1, 2 and 3 (fixed) | clk_dp 134.68, 124.12, 122.03 and 134.66 MHz (120); clk_sram 156.59 MHz lowest (133.33); clk_bridge 110.24 MHz lowest (100); clk_ctrl 76.49 MHz lowest (50); word clocks 202.76 MHz lowest (120.02) |
+| hold, every seed | 103,492 register inputs in 16 clock pairs, none negative (known issue 10) |
+| routed clock crossings, I/O placement, bitstream | every seed, 38 crossing groups; `enc_ref` route 0.78 to 1.21 ns over the spread's twelve seeds (2.0) |
 | full-length frame with its I/Q readback | 589,833 words bit-exact |
 | three full-size frames at 125 us, 2 ms host pause | 196,632 words bit-exact, SRAM window worst 68.3% (70%) |
 | line coverage | 99.1% at FOLD 3 and 99.0% at FOLD 2, 46 cases each |
@@ -215,18 +215,19 @@ FAIL row that does not gate (seed 1's clk_dp, counted in the closure row),
 | Murphi models | 877,964 and 61,218 states |
 | `make test` | 214 passed, 0 failed |
 
-### Grade 7, not met at commit 77a3418 (runs/release-g7-8.md)
+### Grade 7, met at commit 0a73021 (runs/release-g7-9.md)
 
-`make release GRADE=7` failed: 77 rows, 67 PASS, 4 information rows, 6
-FAIL rows, of which the closure row gates, 73.5 minutes. Every rate of
-grade 8 is kept. The datapath is folded by two at 80 MHz, and the link,
-SRAM and bridge clocks are the same.
+`make release GRADE=7` passed: 77 rows, 71 PASS, 4 information rows, 2
+FAIL rows that do not gate (seed 1's clk_sram and seed 3's clk_link,
+counted in the closure row), 68.9 minutes. Every rate of grade 8 is kept.
+The datapath is folded by two at 80 MHz, and the link, SRAM and bridge
+clocks are the same.
 
 | Check | Figure |
 | --- | --- |
-| timing closure | FAIL: committed seed 10 meets every clock (clk_link 122.14, clk_dp 94.77, clk_sram 140.90, clk_bridge 101.15, clk_ctrl 81.26, clk_link_q 150.60 MHz); seeds 1, 2 and 3 (fixed) miss clk_bridge (93.66, 93.90, 95.95 MHz) and seeds 1 and 3 clk_sram (131.06, 127.65 MHz) |
-| hold, every seed | 115,796 register inputs in 19 clock pairs, none negative |
-| routed clock crossings, I/O placement, bitstream | every seed, 45 crossing groups; `enc_ref` route 1.02 to 1.50 ns over the spread's twelve seeds (2.0) |
+| timing closure | committed seed 5 meets every clock (clk_link 129.28, clk_dp 89.06, clk_sram 144.30, clk_bridge 108.38, clk_ctrl 67.49, clk_link_q 188.61 MHz), and seed 2 (fixed) does; seeds 1 and 3 (fixed) miss clk_sram (132.57 MHz) and clk_link (104.72 MHz) |
+| hold, every seed | 115,926 register inputs in 19 clock pairs, none negative |
+| routed clock crossings, I/O placement, bitstream | every seed, 45 crossing groups; `enc_ref` route 0.97 to 1.43 ns over the spread's twelve seeds (2.0) |
 | full-length frame at FOLD 2 with its I/Q readback | 589,833 words bit-exact |
 | three full-size frames at FOLD 2, 2 ms host pause | 196,632 words bit-exact, SRAM window worst 68.2% (70%) |
 | line coverage | 99.0% at FOLD 2 and 99.1% at FOLD 3, 46 cases each |
@@ -506,14 +507,16 @@ listed.
     write burst, so a response behind a frame packet moves eleven edges
     after the packet's last word (host chapter). No committed test times
     these edges.
-27. The releases of commit 77a3418 ran as two `make release` runs side by
+27. The releases of commit 0a73021 ran as two `make release` runs side by
     side, each from a fresh clone with an empty HOME, after the spreads of
-    its netlists ran from clones of commit 6ddf613, whose netlists have the
-    same sha256. `make rebuild-all` was not run for them or for release
-    2.4; it last ran on release 2.2's commit 83d1668 and ended with
-    exit 0 (runs/pnr-spread-g8-4.md, runs/pnr-spread-g7-7.md). On release
-    2.2's netlist, grade 8 seed 7 came out different in two spreads, and
-    why was not looked into.
+    its netlists ran from clones of commit 496647f, whose netlists have the
+    same sha256. `make rebuild-all` was not run for them, for commit
+    77a3418 or for release 2.4; it last ran on release 2.2's commit 83d1668
+    and ended with exit 0 (runs/pnr-spread-g8-4.md,
+    runs/pnr-spread-g7-7.md). On release 2.2's netlist, grade 8 seed 7 came
+    out different in two spreads, and why was not looked into. The
+    releases of commit 77a3418 (runs/release-g8-15.md, runs/release-g7-8.md)
+    are superseded: its grade 7 release failed its seed rule.
 28. Planted faults: the seeds of rows m001 to m006 were not recorded when
     they were drawn. The table gives seeds that redraw each row from its
     file at the commit that added it, which shows that the rows can come
