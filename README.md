@@ -61,8 +61,8 @@ on the real pins against the model at FOLD 3 and at FOLD 2 (92 rows for 46
 cases), the four-state run, synthesis and pack at both grades, and the
 planted faults. It closes with `N passed, N failed`. Tests listed in
 `tests/known_failures.txt` must fail; the list is empty. `.ci/run` on a
-fresh clone with an empty HOME took 16.8 minutes with the machine to
-itself (runs/test-suite-12.md, commit 7381e02), and 23.5 minutes at 152
+fresh clone with an empty HOME took 15.7 minutes with the machine to
+itself (runs/test-suite-13.md, commit 59e9364), and 23.5 minutes at 152
 tests beside 14 place and route runs (runs/test-suite-8.md); the suite
 writes about 3.3 GB under `build/`. `.ci/run` first asks for 8 GB free and `make release` for
 10 GB (`scripts/prerequisites.sh --space`), because a full disk once failed
